@@ -1,0 +1,32 @@
+// ============================================================================
+// clock_divider.sv : divide-by-two clock with scan bypass
+// ============================================================================
+
+module clock_divider (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic clear,
+  output logic clk_out,
+  output logic phase
+);
+
+  logic next_phase;
+  logic divided;
+
+  assign next_phase = ~clear & ~divided;
+
+  // Toggle flop
+  always_ff @(posedge clk) begin
+    divided <= next_phase;
+  end
+
+  // The copy shares the toggle flop's next state, so it follows the divided
+  // clock from the first edge without loading the clock net with data logic.
+  always_ff @(posedge clk) begin
+    phase <= next_phase;
+  end
+
+  // Scan bypass
+  assign clk_out = test_mode ? clk : divided;
+
+endmodule
