@@ -1,0 +1,22 @@
+# ============================================================================
+# vectors.mk : test vectors and self-test of the reference model
+# ============================================================================
+
+VECTOR_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+VECTOR_PYTHON ?= python3
+VECTOR_CHECK  := build/model/cases
+
+.PHONY: vectors vectors-check model-selftest
+
+model-selftest:
+	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.selftest
+
+vectors: model-selftest
+	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.cases --out tests/cases
+
+# Regenerates into build/ and compares, so stale committed vectors fail
+vectors-check: model-selftest
+	cd $(VECTOR_ROOT) && rm -rf $(VECTOR_CHECK)
+	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.cases --out $(VECTOR_CHECK)
+	cd $(VECTOR_ROOT) && diff -r -q -x README.rst tests/cases $(VECTOR_CHECK)
+	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.selftest --files tests/cases
