@@ -142,7 +142,7 @@ def set_scales():
 
 
 def set_wrap():
-    width, height, frames = 4, 2, 3
+    width, height, frames = 2, 3, 3
     inputs = {i: desktop_slices(500 + 10 * i, width, height, frames, i) for i in range(INPUTS)}
     outputs = [
         [full(1)],
