@@ -1,0 +1,115 @@
+==================================
+Frame-Store Splicer Design Review
+==================================
+
+1. Review Results
+=================
+
+The architecture was reviewed by working concrete cases through it: traffic
+in normal operation, limits, errors and mode changes, and a recomputation of
+its budgets. Every fault found was shown with a failing case, and the design
+was changed for each. A second review of the changed design added cases C1 to
+C6. The protocol model checks added the cases M1 and up.
+
+The results are given in the following table. Bench runs are runs of the top
+testbench with the named +test. An entry marked as due in a later stage names
+a run that needs a layout or netlist that does not exist yet.
+
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| No. | Failing case                                 | Severity | Fix, or reason for none                  | Covered by                     |
++=====+==============================================+==========+==========================================+================================+
+| R1  | The row tag restarted every frame, so at a   | high     | Row tag is an 8-bit count that never     | +test=wrap, +test=resets,      |
+|     | frame wrap a late decoder expecting row 268  |          | restarts at a frame start. All           | +test=random_start, Murphi     |
+|     | found row 0 and retried for most of a frame, |          | descriptors are cleared after core reset | model store                    |
+|     | and an early one found row 268 and sent      |          | before any input is ready or any read is |                                |
+|     | grey. After a core reset old valid           |          | granted.                                 |                                |
+|     | descriptors matched and were shown as new,   |          |                                          |                                |
+|     | and at power-up descriptors read as unknown. |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R2  | Nothing held a decoder a row behind the      | high     | Progress of every input goes to the      | +test=workload (no overrun     |
+|     | encoder. With ready always high it reached   |          | decoders, and an output row starts only  | counted), +test=backpressure   |
+|     | the write front after about 70 slices, read  |          | when its live inputs have completed it.  | (ready low for three rows, in  |
+|     | D1 old and D2 new, and sent grey for a good  |          | D1/D2 outcome table. After an overrun    | step again within two), Murphi |
+|     | slot. After 3.5 rows of egress backpressure  |          | the decoder goes on with the newest      | model store                    |
+|     | it stayed grey for good.                     |          | completed row.                           |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R3  | An input that stopped mid-slice held the     | high     | A slice with no beat for 256 cycles is   | +test=stall, +test=lost        |
+|     | shared DCT, so every input's ready fell, and |          | completed with mid-grey and the input is |                                |
+|     | decoders retried its slots without end and   |          | marked stalled. An input with no         |                                |
+|     | froze all four outputs.                      |          | completed row for LOST_TIME is lost and  |                                |
+|     |                                              |          | its windows are grey without waiting.    |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R4  | A single active input sends slices back to   | medium   | The ingress starts an input's next slice | +test=single (bit-exact        |
+|     | back, and its next slice reached the cost    |          | only once that input's choice is         | against the model),            |
+|     | unit before its last choice existed, so its  |          | registered, and round-robin skips inputs | +test=workload (192 cycles per |
+|     | candidates were undefined.                   |          | that are not valid.                      | slice with four inputs)        |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R5  | Requests held across registered legs were    | medium   | One-cycle requests with credits into a   | Murphi model crossbar,         |
+|     | granted up to four times, and one-cycle      |          | request FIFO per decoder in the top.     | +test=onebank (every word once |
+|     | requests that met a write burst were lost.   |          | Only the FIFO head is arbitrated, and a  | and in order)                  |
+|     |                                              |          | credit returns with each grant.          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R6  | At 4 lanes each lane decoded two substreams  | medium   | Each lane keeps a context per substream  | decoder partition bench and    |
+|     | one after the other, so rows 0 to 3 of all   |          | and alternates per coefficient.          | trial synthesis at DEC_LANES 4 |
+|     | 192 columns (12,288 bits of flops) waited    |          |                                          | and 8                          |
+|     | for the IDCT and the 4-lane decoder was      |          |                                          |                                |
+|     | larger than the 8-lane one.                  |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R7  | After reset the candidates were 12 to 19, a  | medium   | Candidates at -6, -3, -1, 0, +1, +3, +6  | +test=scales (noise after      |
+|     | noisy slice fitted none and fell to scale    |          | and +12 from the last choice. Scale 31   | reset, flat to detail, a slice |
+|     | 31, which had no substream starts. Every     |          | uses fixed-length DC codes with constant | that fits no candidate)        |
+|     | change from flat to detailed content sent    |          | starts.                                  |                                |
+|     | one slice to DC only and four more too       |          |                                          |                                |
+|     | coarse.                                      |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R8  | The latency monitor kept the largest value   | medium   | Monitors clear on a register write, and  | +test=workload (16 probes,     |
+|     | ever seen, so contention (8 + 3) and write   |          | a probe register makes an idle decoder   | FIGURE read_latency_cycles)    |
+|     | bursts (8 + 21) made the reported figure 11  |          | read a named bank with inputs idle and   |                                |
+|     | to 29.                                       |          | outputs disabled.                        |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R9  | clk_axi sinks arrive at least 220 ps after   | medium   | Skew of 120 ps within each clock. Every  | +test=crossing, flat timing at |
+|     | clk sinks, so 120 ps of chip-wide skew could |          | crossing sits inside the register block  | both corners (due in a later   |
+|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | stage, needs the routed        |
+|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | levels)                        |
+|     | 168 ps for 450 um.                           |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R10 | Each pair's read data ran to the spine on    | medium   | A chain of 2:1 selects through the pair  | top global route without       |
+|     | its own, 1,024 read nets plus address and    |          | channels brings 256 read nets to the     | overflow (due in a later       |
+|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | stage, needs the top           |
+|     | against 1,312 M6 tracks.                     |          |                                          | floorplan)                     |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R11 | One scan_in and one scan_out port could not  | medium   | scan_in and scan_out are 48-bit buses    | scan target check in CI and    |
+|     | serve chains of at most 2,000 flops that     |          | with 8 chains per level instance.        | scan shift simulation (due in  |
+|     | stay inside their level, since the top alone |          |                                          | a later stage, need stitched   |
+|     | has over 10,000 flops.                       |          |                                          | netlists)                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C1  | LOST_TIME is two row periods, but vertical   | high     | After the last row of a frame an input   | +test=lost, +test=wrap         |
+|     | blanking lasts about 11, so every input was  |          | is lost only after LOST_TIME +           | (blanking gap between frames)  |
+|     | marked lost in every blanking and row 0 of   |          | VBLANK_TIME.                             |                                |
+|     | every output frame went out grey.            |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C2  | A master on clk could not tell which clk     | medium   | axi_phase output. The divider phase is   | +test=crossing, +test=resets   |
+|     | edges were clk_axi edges, and a core reset   |          | set only while both resets are asserted  | (axi_phase checked through     |
+|     | alone re-set the divider under a running AXI |          | together.                                | each reset alone)              |
+|     | access.                                      |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C3  | With vout_ready flopped at the pin, the      | high     | vout_ready is exempt from the flop-at-   | +test=backpressure, flat       |
+|     | decoder saw a fall of ready one cycle late   |          | pin rule and drives the output and skid  | timing of the vout_ready path  |
+|     | and changed vout_data while valid was high   |          | register enables directly, with a budget | (due in a later stage, needs   |
+|     | and ready low.                               |          | of 373 ps.                               | the routed levels)             |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C4  | The registered grant reaches the FIFO a      | high     | The head is presented for one cycle, and | Murphi model crossbar (fault   |
+|     | cycle after its head was presented. A FIFO   |          | the FIFO then waits for the registered   | variant fails), +test=onebank  |
+|     | that kept presenting the head until it saw   |          | grant or refusal.                        |                                |
+|     | the grant had it granted twice.              |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C5  | After a stall fill the late beats of the     | high     | Late beats of a filled slice are         | +test=stall, +test=resets      |
+|     | slice were taken as the next slice, shifting |          | discarded, an input discards beats after |                                |
+|     | every later slice, and after core reset an   |          | core reset until sof, and sof always     |                                |
+|     | input in mid-frame was taken as row 0.       |          | starts row 0, slice 0.                   |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C6  | An unplugged input is not lost for two row   | medium   | A decoder waits at most TOLERANCE cycles | +test=lost, +test=windows      |
+|     | periods, and every output that used it       |          | after the first live input of a row      |                                |
+|     | waited for it in each of those rows, so the  |          | completed it, and late inputs' windows   |                                |
+|     | display blocks ran dry.                      |          | are grey for that row.                   |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
