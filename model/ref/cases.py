@@ -11,12 +11,33 @@ from pathlib import Path
 import numpy as np
 
 from . import content
-from .codec import (BEATS, OFFSETS, SCALE_DC_ONLY, Stream, decode_slot,
+from .codec import (BEATS, GREY, OFFSETS, SCALE_DC_ONLY, Stream, decode_slot,
                     image_to_beats, pack_beat)
 from .content import Random, make_slice
 from .slot import TAG_MASK, Descriptor, slot_to_words
 from .store import (INPUTS, Window, compose_output, compose_through_store,
                     register_writes)
+
+
+STALL_CYCLES = 256
+
+
+@dataclass
+class Pause:
+    """The source of one input holds back one beat for a number of cycles.
+
+    A pause of STALL_CYCLES or more inside a slice makes the encoder complete
+    the slice with mid-grey from the held beat on. With skip set, the source
+    never sends the rest of that slice and goes on with the next frame.
+    """
+    input: int
+    slice: int
+    beat: int
+    cycles: int
+    skip: int = 0
+
+    def fills(self):
+        return self.cycles >= STALL_CYCLES and self.beat > 0
 
 
 @dataclass
@@ -28,6 +49,7 @@ class CaseSet:
     inputs: dict
     outputs: list
     enable: int = 0xF
+    pauses: list = field(default_factory=list)
 
 
 @dataclass
@@ -153,12 +175,30 @@ def set_wrap():
     return CaseSet("wrap", width, height, frames, inputs, outputs)
 
 
+def set_stall():
+    width, height, frames = 4, 3, 2
+    inputs = {i: desktop_slices(600 + 10 * i, width, height, frames, i) for i in range(INPUTS)}
+    pauses = [
+        Pause(0, 5, 100, 300),
+        Pause(0, 9, 60, 200),
+        Pause(1, 8, 0, 600),
+        Pause(1, 14, 130, 240),
+        Pause(2, 11, 120, 400, skip=1),
+        Pause(2, 20, 1, 300),
+        Pause(3, 3, 191, 300),
+        Pause(3, 17, 150, 300),
+    ]
+    outputs = [[full(o)] for o in range(INPUTS)]
+    return CaseSet("stall", width, height, frames, inputs, outputs, pauses=pauses)
+
+
 SETS = {
     "workload": set_workload,
     "single":   set_single,
     "onebank":  set_onebank,
     "scales":   set_scales,
     "wrap":     set_wrap,
+    "stall":    set_stall,
 }
 
 
@@ -166,7 +206,20 @@ SETS = {
 # Encoding
 # ----------------------------------------------------------------------------
 
-def encode_input(case, images):
+def filled_beats(case, input_index, k, beats):
+    """Beats the encoder codes for slice k, after any stall fill."""
+    coded = beats.copy()
+    for pause in case.pauses:
+        if (pause.input, pause.slice) != (input_index, k):
+            continue
+        if pause.skip and (k + 1) % (case.width * case.height) != 0:
+            raise AssertionError("%s input %d: a skip must end a frame" % (case.name, input_index))
+        if pause.fills():
+            coded[pause.beat:] = GREY
+    return coded
+
+
+def encode_input(case, input_index, images):
     stream = Stream()
     per_frame = case.width * case.height
     records = []
@@ -176,7 +229,7 @@ def encode_input(case, images):
         tag = (frame * case.height + row) & TAG_MASK
         beats = image_to_beats(image)
         last_scale = stream.last_scale
-        scale, slot_bits, starts = stream.encode(beats)
+        scale, slot_bits, starts = stream.encode(filled_beats(case, input_index, k, beats))
         desc = Descriptor.for_slice(tag, scale, starts)
         decoded = decode_slot(slot_to_words(slot_bits), desc.pack())
         records.append(SliceRecord(frame, row, x, tag, beats, last_scale, scale,
@@ -190,7 +243,7 @@ def build(case):
     for i, images in case.inputs.items():
         if len(images) != expected:
             raise AssertionError("%s input %d has %d slices" % (case.name, i, len(images)))
-        records[i] = encode_input(case, images)
+        records[i] = encode_input(case, i, images)
 
     # Outputs through the band store, checked against direct composition
     active = sorted(records)
@@ -243,6 +296,11 @@ def write_set(case, records, outputs, folder):
         write_lines(folder / ("scale%d.hex" % i), scale)
         write_lines(folder / ("slot%d.hex" % i), slot)
         write_lines(folder / ("desc%d.hex" % i), desc)
+
+        pauses = [p for p in case.pauses if p.input == i]
+        if pauses:
+            write_lines(folder / ("pause%d.hex" % i),
+                        ["%01x%07x%08x" % (p.skip, BEATS * p.slice + p.beat, p.cycles) for p in pauses])
 
     writes = register_writes(case.width, case.height, case.outputs, case.enable)
     write_lines(folder / "regs_addr.hex", ["%03x" % address for address, _ in writes])
