@@ -1,0 +1,81 @@
+// ============================================================================
+// clock_reset.sv : AXI clock divider and reset pipelines
+// ============================================================================
+
+module clock_reset (
+  input  logic       clk,
+  input  logic       core_rst_n,
+  input  logic       axi_rst_n,
+  input  logic       test_mode,
+  output logic       clk_axi,
+  output logic       axi_phase,
+  output logic [5:0] core_reset_n,
+  output logic       axi_reset_n
+);
+
+  logic       core_sync_n;
+  logic       axi_sync_n;
+  logic       both_reset;
+  logic       both_seen;
+  logic       phase_clear;
+  logic       core_stage_n;
+  logic [3:0] axi_hold_n;
+  logic       axi_release_n;
+
+  // Synchronizers
+  reset_sync u_core_sync (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_sync_n)
+  );
+
+  reset_sync u_axi_core_sync (
+    .clk        (clk),
+    .rst_n      (axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (axi_sync_n)
+  );
+
+  // The clk_axi synchronizer stays in reset for four clk cycles after the clk
+  // copy releases. It then sees clk_axi edges under reset even where the
+  // divider phase only became known at the release.
+  always_ff @(posedge clk) begin
+    axi_hold_n <= {axi_hold_n[2:0], axi_sync_n};
+  end
+
+  assign axi_release_n = axi_rst_n & (axi_hold_n[3] | test_mode);
+
+  reset_sync u_axi_sync (
+    .clk        (clk_axi),
+    .rst_n      (axi_release_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (axi_reset_n)
+  );
+
+  // The divider phase is set in the cycle after a period in which both
+  // resets were asserted together. Holding the divider through the reset would stop clk_axi, and
+  // the clk_axi synchronizer and register block would then see no reset edge
+  // in a simulation that starts with the resets already low.
+  assign both_reset  = ~core_sync_n & ~axi_sync_n;
+  assign phase_clear = both_seen & ~both_reset;
+
+  always_ff @(posedge clk) begin
+    both_seen <= both_reset;
+  end
+
+  clock_divider u_divider (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .clear     (phase_clear),
+    .clk_out   (clk_axi),
+    .phase     (axi_phase)
+  );
+
+  // Core reset stages, one copy for each partition and one for the top
+  always_ff @(posedge clk) begin
+    core_stage_n <= core_sync_n;
+    core_reset_n <= {6{core_stage_n}};
+  end
+
+endmodule
