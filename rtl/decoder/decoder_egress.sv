@@ -1,0 +1,122 @@
+// ============================================================================
+// decoder_egress.sv : output slices, grey fill and vout handshake
+// ============================================================================
+
+module decoder_egress (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Slice order
+  input  logic        order_valid,
+  input  logic        order_fetch,
+  input  logic [1:0]  order_slot,
+  input  logic        order_sof,
+  output logic        order_pop,
+  input  logic [3:0]  slot_ready,
+  input  logic [3:0]  slot_grey,
+  output logic        done,
+  output logic [1:0]  done_slot,
+
+  // Decoded beats
+  input  logic        beat_valid,
+  input  logic [79:0] beat,
+  output logic        beat_take,
+
+  // Output pins
+  output logic [79:0] vout_data,
+  output logic        vout_valid,
+  output logic        vout_sof,
+  input  logic        vout_ready
+);
+
+  localparam logic [79:0] GREY_BEAT = {8{10'd512}};
+
+  // ==========================================================================
+  // Current slice
+  // ==========================================================================
+
+  logic       active_q;
+  logic       grey_q;
+  logic       fetch_q;
+  logic [1:0] slot_q;
+  logic       sof_q;
+  logic [7:0] count_q;
+
+  logic       head_ok;
+  logic       head_grey;
+  logic       skid_valid_q;
+  logic       available;
+  logic       fire;
+  logic       last_beat;
+  logic       load;
+
+  assign head_ok   = order_valid & (!order_fetch | slot_ready[order_slot] | slot_grey[order_slot]);
+  assign head_grey = !order_fetch | slot_grey[order_slot];
+  assign available = active_q & (grey_q | beat_valid);
+  assign fire      = available & !skid_valid_q;
+  assign last_beat = fire & (count_q == 8'd191);
+  assign load      = head_ok & (!active_q | last_beat);
+  assign order_pop = load;
+  assign beat_take = fire & !grey_q;
+  assign done      = last_beat & fetch_q;
+  assign done_slot = slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else if (load) begin
+      active_q <= 1'b1;
+    end else if (last_beat) begin
+      active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      grey_q  <= head_grey;
+      fetch_q <= order_fetch;
+      slot_q  <= order_slot;
+      sof_q   <= order_sof;
+      count_q <= 8'd0;
+    end else if (fire) begin
+      sof_q   <= 1'b0;
+      count_q <= count_q + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Output and skid registers
+  // ==========================================================================
+
+  // vout_ready comes straight from the pin and only drives the load enables
+  // of these two registers, everything else sees registered state.
+  logic [80:0] source;
+  logic [80:0] skid_q;
+  logic        output_load;
+
+  assign source      = {sof_q, grey_q ? GREY_BEAT : beat};
+  assign output_load = !vout_valid | vout_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vout_valid   <= 1'b0;
+      vout_sof     <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (output_load) begin
+      vout_valid   <= skid_valid_q | fire;
+      vout_sof     <= skid_valid_q ? skid_q[80] : fire & source[80];
+      skid_valid_q <= 1'b0;
+    end else if (fire) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      vout_data <= skid_valid_q ? skid_q[79:0] : source[79:0];
+    end else if (fire) begin
+      skid_q <= source;
+    end
+  end
+
+endmodule

@@ -1,0 +1,264 @@
+// ============================================================================
+// decoder_feed.sv : staged bits of one substream for its lane
+// ============================================================================
+
+module decoder_feed #(
+  parameter int SUBSTREAM = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Staging slot table
+  input  logic [3:0]       slot_ready,
+  input  logic [3:0]       slot_grey,
+  input  logic [3:0][4:0]  slot_scale,
+  input  logic [3:0][83:0] slot_starts,
+  input  logic [3:0][4:0]  slot_last_half,
+  input  logic [2:0]       alloc_pointer,
+  output logic [2:0]       slot_pointer,
+
+  // Staging reads
+  output logic             read_request,
+  output logic [5:0]       read_address,
+  output logic             read_half,
+  output logic             read_entry,
+  input  logic             read_grant,
+  input  logic             return_valid,
+  input  logic             return_entry,
+  input  logic [127:0]     return_data,
+
+  // Chunks to the lane, first slot bit in chunk_data[31]
+  output logic             chunk_valid,
+  output logic [31:0]      chunk_data,
+  output logic [4:0]       chunk_skip,
+  output logic             chunk_first,
+  output logic [1:0]       chunk_mode,
+  input  logic             chunk_take,
+  input  logic             terminal
+);
+
+  localparam logic [1:0] FEED_NORMAL = 2'd0;
+  localparam logic [1:0] FEED_DC     = 2'd1;
+  localparam logic [1:0] FEED_ZERO   = 2'd2;
+
+  localparam int START_LSB = (SUBSTREAM == 0) ? 0 : 12 * (SUBSTREAM - 1);
+  localparam int END_LSB   = (SUBSTREAM == 7) ? 0 : 12 * SUBSTREAM;
+
+  // ==========================================================================
+  // Substream bounds of the slot at the pointer
+  // ==========================================================================
+
+  logic [1:0]  slot;
+  logic        allocated;
+  logic [11:0] start;
+  logic [4:0]  first_half;
+  logic [4:0]  last_half;
+  logic [1:0]  mode;
+  logic [12:0] bound;
+
+  assign slot      = slot_pointer[1:0];
+  assign allocated = slot_pointer != alloc_pointer;
+
+  always_comb begin
+    start = (SUBSTREAM == 0) ? 12'd0 : slot_starts[slot][START_LSB +: 12];
+    bound = (SUBSTREAM == 7) ? 13'd0 : {1'b0, slot_starts[slot][END_LSB +: 12]};
+    first_half = start[11:7];
+
+    if (SUBSTREAM == 7) begin
+      last_half = slot_last_half[slot];
+    end else if (bound > {1'b0, start}) begin
+      last_half = 5'(({1'b0, bound} - 14'd1) >> 7);
+    end else begin
+      last_half = first_half;
+    end
+    if (last_half < first_half) begin
+      last_half = first_half;
+    end
+
+    mode = FEED_NORMAL;
+    if (slot_scale[slot] == 5'd31) begin
+      mode = (SUBSTREAM == 0) ? FEED_DC : FEED_ZERO;
+      start = 12'd0;
+      first_half = 5'd0;
+      last_half = 5'd2;
+    end
+  end
+
+  // ==========================================================================
+  // Request stream
+  // ==========================================================================
+
+  // One half past the last one is fetched, or a blank one past the slot end,
+  // so that the parser always sees a full token window.
+
+  logic        busy_q;
+  logic [5:0]  half_q;
+  logic [5:0]  last_q;
+  logic [4:0]  first_q;
+  logic [1:0]  chunk0_q;
+  logic [4:0]  skip_q;
+  logic [1:0]  mode_q;
+  logic [1:0]  fill_slice_q;
+  logic [1:0]  parse_slice_q;
+  logic        pending_q;
+
+  logic [1:0]  used_q;
+  logic        head_q;
+  logic        tail;
+  logic        push;
+  logic        abort;
+  logic        pop;
+
+  assign tail  = head_q ^ used_q[0];
+  assign abort = terminal & busy_q & (fill_slice_q == parse_slice_q);
+  assign push  = busy_q & !abort & (used_q != 2'd2) & !pending_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pointer  <= 3'd0;
+      busy_q        <= 1'b0;
+      fill_slice_q  <= 2'd0;
+      pending_q     <= 1'b0;
+    end else begin
+      if (!busy_q && allocated && slot_grey[slot]) begin
+        slot_pointer <= slot_pointer + 3'd1;
+      end else if (!busy_q && allocated && slot_ready[slot]) begin
+        busy_q <= 1'b1;
+      end
+
+      if (abort || (push && (half_q == last_q || mode_q == FEED_ZERO))) begin
+        busy_q        <= 1'b0;
+        slot_pointer  <= slot_pointer + 3'd1;
+        fill_slice_q  <= fill_slice_q + 2'd1;
+      end
+
+      if (push && mode_q != FEED_ZERO && !half_q[5]) begin
+        pending_q <= 1'b1;
+      end else if (read_grant) begin
+        pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!busy_q) begin
+      half_q   <= {1'b0, first_half};
+      last_q   <= {1'b0, last_half} + 6'd1;
+      first_q  <= first_half;
+      chunk0_q <= start[6:5];
+      skip_q   <= start[4:0];
+      mode_q   <= mode;
+    end else if (push) begin
+      half_q <= half_q + 6'd1;
+    end
+    if (push) begin
+      read_address <= {slot, half_q[4:1]};
+      read_half    <= half_q[0];
+      read_entry   <= tail;
+    end
+  end
+
+  assign read_request = pending_q;
+
+  // ==========================================================================
+  // Half queue
+  // ==========================================================================
+
+  logic [1:0][127:0] data_q;
+  logic [1:0]        filled_q;
+  logic [1:0]        stale_q;
+  logic [1:0]        start_q;
+  logic [1:0]        blank_q;
+  logic [1:0][1:0]   entry_chunk0_q;
+  logic [1:0][4:0]   entry_skip_q;
+  logic [1:0][1:0]   entry_mode_q;
+  logic [1:0][1:0]   slice_q;
+  logic [1:0]        index_q;
+  logic              started_q;
+
+  logic [1:0]        index;
+  logic              head_start;
+  logic              head_ready;
+  logic [31:0]       chunk;
+
+  assign head_start = start_q[head_q] & !started_q;
+  assign head_ready = (used_q != 2'd0) & filled_q[head_q] & !stale_q[head_q];
+  assign index      = started_q ? index_q : (start_q[head_q] ? entry_chunk0_q[head_q] : 2'd0);
+  assign chunk      = blank_q[head_q] ? 32'd0 : data_q[head_q][32 * index +: 32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_reverse
+    assign chunk_data[31 - i] = chunk[i];
+  end
+
+  assign chunk_valid = head_ready;
+  assign chunk_first = head_start;
+  assign chunk_skip  = head_start ? entry_skip_q[head_q] : 5'd0;
+  assign chunk_mode  = entry_mode_q[head_q];
+
+  always_comb begin
+    pop = 1'b0;
+    if (chunk_take && index == 2'd3) begin
+      pop = 1'b1;
+    end else if (used_q != 2'd0 && filled_q[head_q] && stale_q[head_q]) begin
+      pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      data_q[return_entry] <= return_data;
+    end
+    if (push) begin
+      start_q[tail]        <= half_q == {1'b0, first_q};
+      blank_q[tail]        <= half_q[5];
+      entry_chunk0_q[tail] <= chunk0_q;
+      entry_skip_q[tail]   <= skip_q;
+      entry_mode_q[tail]   <= mode_q;
+      slice_q[tail]        <= fill_slice_q;
+    end
+    if (chunk_take) begin
+      index_q <= index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q         <= 2'd0;
+      head_q         <= 1'b0;
+      filled_q       <= 2'b00;
+      stale_q        <= 2'b00;
+      started_q      <= 1'b0;
+      parse_slice_q  <= 2'd0;
+    end else begin
+      used_q <= used_q + {1'b0, push} - {1'b0, pop};
+
+      if (pop) begin
+        head_q    <= !head_q;
+        started_q <= 1'b0;
+      end else if (chunk_take) begin
+        started_q <= 1'b1;
+      end
+
+      if (return_valid) begin
+        filled_q[return_entry] <= 1'b1;
+      end
+      if (push) begin
+        filled_q[tail] <= (mode_q == FEED_ZERO) | half_q[5];
+        stale_q[tail]  <= 1'b0;
+      end
+
+      // Entries of the finished substream are dropped once their data is in.
+      // The queue can hold entries of the next two slices, so the slice
+      // count has two bits.
+      if (terminal) begin
+        parse_slice_q <= parse_slice_q + 2'd1;
+        for (int e = 0; e < 2; e++) begin
+          if (slice_q[e] == parse_slice_q && (used_q == 2'd2 || (used_q == 2'd1 && 1'(e) == head_q))) begin
+            stale_q[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// ============================================================================
+// decoder_monitor.sv : overrun, retry and read latency status
+// ============================================================================
+
+module decoder_monitor (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [2:0]  overwritten,
+  input  logic        overrun,
+  input  logic        retry,
+  input  logic        latency_valid,
+  input  logic [1:0]  latency_bank,
+  input  logic [7:0]  latency_value,
+  input  logic        latency_clear,
+
+  output logic [15:0] sts_overruns,
+  output logic [15:0] sts_retries,
+  output logic [31:0] sts_latency
+);
+
+  // ==========================================================================
+  // Saturating counts
+  // ==========================================================================
+
+  logic [16:0] overruns_sum;
+
+  assign overruns_sum = {1'b0, sts_overruns} + {14'd0, overwritten} + {16'd0, overrun};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_overruns <= 16'd0;
+      sts_retries  <= 16'd0;
+    end else begin
+      sts_overruns <= overruns_sum[16] ? 16'hFFFF : overruns_sum[15:0];
+      if (retry && sts_retries != 16'hFFFF) begin
+        sts_retries <= sts_retries + 16'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Largest latency per bank
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || latency_clear) begin
+      sts_latency <= 32'd0;
+    end else if (latency_valid && latency_value > sts_latency[8 * latency_bank +: 8]) begin
+      sts_latency[8 * latency_bank +: 8] <= latency_value;
+    end
+  end
+
+endmodule

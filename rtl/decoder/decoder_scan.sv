@@ -1,0 +1,259 @@
+// ============================================================================
+// decoder_scan.sv : output frame walk, windows and row start rule
+// ============================================================================
+
+module decoder_scan (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Configuration, registered at the pins
+  input  logic        cfg_enable,
+  input  logic [6:0]  cfg_width,
+  input  logic [8:0]  cfg_height,
+  input  logic        cfg_store_ready,
+  input  logic [3:0]  cfg_win_enable,
+  input  logic [7:0]  cfg_win_input,
+  input  logic [23:0] cfg_win_x0,
+  input  logic [23:0] cfg_win_x1,
+  input  logic [23:0] cfg_win_sx,
+  input  logic [35:0] cfg_win_y0,
+  input  logic [35:0] cfg_win_y1,
+  input  logic [35:0] cfg_in_index,
+  input  logic [31:0] cfg_in_tag,
+  input  logic [3:0]  cfg_in_done,
+  input  logic [3:0]  cfg_in_lost,
+  input  logic [23:0] cfg_tolerance,
+
+  // Slice jobs
+  output logic        job_valid,
+  input  logic        job_ready,
+  output logic        job_fetch,
+  output logic        job_sof,
+  output logic [1:0]  job_input,
+  output logic [1:0]  job_bank,
+  output logic [6:0]  job_slot,
+  output logic [7:0]  job_tag,
+  output logic [2:0]  job_row,
+
+  // Inputs found two or more rows ahead at a row start
+  output logic [2:0]  overwritten
+);
+
+  localparam logic [1:0] SCAN_IDLE   = 2'd0;
+  localparam logic [1:0] SCAN_SETTLE = 2'd1;
+  localparam logic [1:0] SCAN_WAIT   = 2'd2;
+  localparam logic [1:0] SCAN_SLICES = 2'd3;
+
+  // ==========================================================================
+  // Frame shadows
+  // ==========================================================================
+
+  logic [1:0]       state_q;
+  logic [6:0]       width_q;
+  logic [8:0]       height_q;
+  logic [3:0]       enable_q;
+  logic [3:0][1:0]  input_q;
+  logic [3:0][5:0]  x0_q;
+  logic [3:0][5:0]  x1_q;
+  logic [3:0][5:0]  sx_q;
+  logic [3:0][8:0]  y0_q;
+  logic [3:0][8:0]  y1_q;
+  logic             frame_start;
+
+  assign frame_start = (state_q == SCAN_IDLE) & cfg_store_ready & cfg_enable;
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      width_q  <= (cfg_width == 7'd0) ? 7'd1 : ((cfg_width > 7'd64) ? 7'd64 : cfg_width);
+      height_q <= (cfg_height == 9'd0) ? 9'd1 : cfg_height;
+      input_q  <= cfg_win_input;
+      x0_q     <= cfg_win_x0;
+      x1_q     <= cfg_win_x1;
+      sx_q     <= cfg_win_sx;
+      y0_q     <= cfg_win_y0;
+      y1_q     <= cfg_win_y1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 4'd0;
+    end else if (frame_start) begin
+      enable_q <= cfg_win_enable;
+    end
+  end
+
+  // ==========================================================================
+  // Frame position
+  // ==========================================================================
+
+  logic [5:0] x_q;
+  logic [8:0] y_q;
+  logic [2:0] row_q;
+  logic       slice_out;
+  logic       row_end;
+  logic       frame_end;
+  logic       row_start;
+
+  assign slice_out = (state_q == SCAN_SLICES) & (!job_valid | job_ready);
+  assign row_end   = slice_out & ({1'b0, x_q} == width_q - 7'd1);
+  assign frame_end = row_end & (y_q == height_q - 9'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= SCAN_IDLE;
+      x_q     <= 6'd0;
+      y_q     <= 9'd0;
+      row_q   <= 3'd0;
+    end else begin
+      case (state_q)
+        SCAN_IDLE: begin
+          if (frame_start) begin
+            state_q <= SCAN_SETTLE;
+            y_q     <= 9'd0;
+          end
+        end
+        SCAN_SETTLE: begin
+          state_q <= SCAN_WAIT;
+        end
+        SCAN_WAIT: begin
+          if (row_start) begin
+            state_q <= SCAN_SLICES;
+            x_q     <= 6'd0;
+            row_q   <= row_q + 3'd1;
+          end
+        end
+        default: begin
+          if (frame_end) begin
+            state_q <= SCAN_IDLE;
+          end else if (row_end) begin
+            state_q <= SCAN_SETTLE;
+            y_q     <= y_q + 9'd1;
+          end else if (slice_out) begin
+            x_q <= x_q + 6'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Input progress against the row
+  // ==========================================================================
+
+  logic [3:0]      row_hit_q;
+  logic [3:0]      used_q;
+  logic [3:0]      done_q;
+  logic [3:0]      ahead_q;
+  logic [3:0][7:0] use_tag_q;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      row_hit_q[w] <= enable_q[w] & (y_q >= y0_q[w]) & (y_q <= y1_q[w]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [9:0] difference;
+      logic [8:0] distance;
+      logic       in_row;
+      in_row = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        if (enable_q[w] && input_q[w] == 2'(i) && y_q >= y0_q[w] && y_q <= y1_q[w]) begin
+          in_row = 1'b1;
+        end
+      end
+      difference = {1'b0, cfg_in_index[9 * i +: 9]} - {1'b0, y_q};
+      distance   = difference[9] ? 9'(difference + {1'b0, height_q}) : difference[8:0];
+      used_q[i]    <= in_row & !cfg_in_lost[i];
+      done_q[i]    <= cfg_in_done[i] & (distance <= 9'd1);
+      ahead_q[i]   <= cfg_in_done[i] & (distance >= 9'd2) & ({1'b0, distance} + 10'd2 <= {1'b0, height_q});
+      use_tag_q[i] <= (distance == 9'd0) ? cfg_in_tag[8 * i +: 8] : cfg_in_tag[8 * i +: 8] - 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Row start
+  // ==========================================================================
+
+  logic [23:0]     timer_q;
+  logic [3:0]      live_q;
+  logic [3:0][7:0] tag_q;
+  logic            any_done;
+  logic            all_done;
+
+  assign any_done  = |(used_q & (done_q | ahead_q));
+  assign all_done  = &(~used_q | done_q | ahead_q);
+  assign row_start = (state_q == SCAN_WAIT) & (all_done | (any_done & (timer_q >= cfg_tolerance)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer_q     <= 24'd0;
+      overwritten <= 3'd0;
+    end else begin
+      overwritten <= 3'd0;
+      if (state_q != SCAN_WAIT || row_start || !any_done) begin
+        timer_q <= 24'd0;
+      end else if (timer_q != 24'hFFFFFF) begin
+        timer_q <= timer_q + 24'd1;
+      end
+      if (row_start) begin
+        overwritten <= 3'(used_q[0] & ahead_q[0]) + 3'(used_q[1] & ahead_q[1])
+                     + 3'(used_q[2] & ahead_q[2]) + 3'(used_q[3] & ahead_q[3]);
+      end
+    end
+  end
+
+  // Late, overwritten and lost inputs show grey for the whole row
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      live_q <= used_q & done_q;
+      tag_q  <= use_tag_q;
+    end
+  end
+
+  // ==========================================================================
+  // Window of each slice
+  // ==========================================================================
+
+  logic       hit;
+  logic [1:0] window;
+  logic [6:0] source;
+  logic [1:0] source_input;
+  logic [7:0] source_tag;
+
+  always_comb begin
+    hit    = 1'b0;
+    window = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (row_hit_q[w] && x_q >= x0_q[w] && x_q <= x1_q[w]) begin
+        hit    = 1'b1;
+        window = 2'(w);
+      end
+    end
+    source       = {1'b0, sx_q[window]} + {1'b0, x_q} - {1'b0, x0_q[window]};
+    source_input = input_q[window];
+    source_tag   = tag_q[source_input];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+    end else if (slice_out) begin
+      job_valid <= 1'b1;
+    end else if (job_ready) begin
+      job_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_out) begin
+      job_fetch <= hit & (source < width_q) & live_q[source_input];
+      job_sof   <= (x_q == 6'd0) & (y_q == 9'd0);
+      job_input <= source_input;
+      job_bank  <= source[1:0];
+      job_slot  <= {source_input, source_tag[0], source[5:2]};
+      job_tag   <= source_tag;
+      job_row   <= row_q;
+    end
+  end
+
+endmodule
