@@ -20,43 +20,46 @@ module clock_reset (
   logic       phase_clear;
   logic       core_stage_n;
   logic [3:0] axi_hold_n;
-  logic       axi_release_n;
 
   // Synchronizers
   reset_sync u_core_sync (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_sync_n)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .release_enable (1'b1),
+    .rst_n_sync     (core_sync_n)
   );
 
   reset_sync u_axi_core_sync (
-    .clk        (clk),
-    .rst_n      (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (axi_sync_n)
+    .clk            (clk),
+    .rst_n          (axi_rst_n),
+    .test_mode      (test_mode),
+    .release_enable (1'b1),
+    .rst_n_sync     (axi_sync_n)
   );
 
-  // The clk_axi synchronizer stays in reset for four clk cycles after the clk
-  // copy releases. It then sees clk_axi edges under reset even where the
-  // divider phase only became known at the release.
+  // The clk_axi synchronizer releases at least four clk cycles after the clk
+  // copy. It then clocks in a reset even where the divider phase only became
+  // known at the release and its own flops missed the asynchronous assertion.
+  // The last stage changes only where clk_axi falls, half a cycle before the
+  // synchronizer clocks, so simulation and silicon release in the same cycle.
   always_ff @(posedge clk) begin
-    axi_hold_n <= {axi_hold_n[2:0], axi_sync_n};
+    axi_hold_n[2:0] <= {axi_hold_n[1:0], axi_sync_n};
+    axi_hold_n[3]   <= axi_hold_n[2] & (axi_hold_n[3] | axi_phase);
   end
 
-  assign axi_release_n = axi_rst_n & (axi_hold_n[3] | test_mode);
-
   reset_sync u_axi_sync (
-    .clk        (clk_axi),
-    .rst_n      (axi_release_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (axi_reset_n)
+    .clk            (clk_axi),
+    .rst_n          (axi_rst_n),
+    .test_mode      (test_mode),
+    .release_enable (axi_hold_n[3]),
+    .rst_n_sync     (axi_reset_n)
   );
 
   // The divider phase is set in the cycle after a period in which both
-  // resets were asserted together. Holding the divider through the reset would stop clk_axi, and
-  // the clk_axi synchronizer and register block would then see no reset edge
-  // in a simulation that starts with the resets already low.
+  // resets were asserted together. Holding the divider through the reset
+  // would stop clk_axi, and the clk_axi synchronizer and register block would
+  // then see no reset edge in a simulation that starts with the resets low.
   assign both_reset  = ~core_sync_n & ~axi_sync_n;
   assign phase_clear = both_seen & ~both_reset;
 

@@ -407,7 +407,9 @@ module reg_block (
 
   // Lane count is a constant of the decoders
   always_ff @(posedge clk) begin
-    status_lanes <= sts_lanes;
+    if (axi_phase) begin
+      status_lanes <= sts_lanes;
+    end
   end
 
   always_ff @(posedge clk_axi) begin
