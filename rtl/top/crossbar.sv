@@ -36,9 +36,9 @@ module crossbar (
   logic             write_desc;
   logic [1:0]       write_bank;
   logic [10:0]      write_addr;
-  logic [3:0]       present;
+  logic [3:0][3:0]  present;
+  logic [3:0][3:0]  bank_present;
   logic [3:0]       head_desc;
-  logic [3:0][1:0]  head_bank;
   logic [3:0][10:0] head_addr;
   logic [3:0][3:0]  grant;
   logic [3:0]       granted;
@@ -62,10 +62,11 @@ module crossbar (
     .write_data    (write_data)
   );
 
-  // Grants back to the request FIFOs
-  always_comb begin
-    for (int d = 0; d < 4; d++) begin
-      granted[d] = grant[0][d] | grant[1][d] | grant[2][d] | grant[3][d];
+  // Requests by bank, grants back by decoder
+  for (genvar d = 0; d < 4; d++) begin : g_route
+    assign granted[d] = grant[0][d] | grant[1][d] | grant[2][d] | grant[3][d];
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign bank_present[b][d] = present[d][b];
     end
   end
 
@@ -83,7 +84,6 @@ module crossbar (
       .granted       (granted[d]),
       .present       (present[d]),
       .head_desc     (head_desc[d]),
-      .head_bank     (head_bank[d]),
       .head_addr     (head_addr[d])
     );
 
@@ -115,9 +115,8 @@ module crossbar (
       .write_desc     (write_desc),
       .write_bank     (write_bank),
       .write_addr     (write_addr),
-      .present        (present),
+      .present        (bank_present[b]),
       .head_desc      (head_desc),
-      .head_bank      (head_bank),
       .head_addr      (head_addr),
       .grant          (grant[b]),
       .access_valid   (access_valid[b]),

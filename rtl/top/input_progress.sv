@@ -31,6 +31,7 @@ module input_progress (
   logic [24:0]      frame_limit;
   logic [3:0]       update;
   logic [3:0]       after_frame;
+  logic [24:0]      limit [4];
   logic [24:0]      idle [4];
   logic [3:0]       expired;
 
@@ -60,12 +61,15 @@ module input_progress (
   always_ff @(posedge clk) begin
     row_limit   <= {1'b0, lost_time};
     frame_limit <= {1'b0, lost_time} + {1'b0, vblank_time};
+    for (int i = 0; i < 4; i++) begin
+      limit[i] <= after_frame[i] ? frame_limit : row_limit;
+    end
   end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       update[i]  = event_valid[DELAY-1] & (event_input[DELAY-1] == 2'(i));
-      expired[i] = idle[i] >= (after_frame[i] ? frame_limit : row_limit);
+      expired[i] = idle[i] >= limit[i];
     end
   end
 

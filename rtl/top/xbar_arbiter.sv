@@ -15,7 +15,6 @@ module xbar_arbiter #(
   input  logic [10:0]      write_addr,
   input  logic [3:0]       present,
   input  logic [3:0]       head_desc,
-  input  logic [3:0][1:0]  head_bank,
   input  logic [3:0][10:0] head_addr,
   output logic [3:0]       grant,
   output logic             access_valid,
@@ -35,11 +34,7 @@ module xbar_arbiter #(
   assign write_here = write_valid & (write_all | (write_bank == BANK));
 
   // Reads wait for the descriptor clear
-  always_comb begin
-    for (int d = 0; d < 4; d++) begin
-      request[d] = store_ready & present[d] & (head_bank[d] == BANK);
-    end
-  end
+  assign request = {4{store_ready}} & present;
 
   // Round robin from the pointer
   always_comb begin

@@ -11,9 +11,8 @@ module xbar_request (
   input  logic [10:0] rd_req_addr,
   output logic        rd_req_credit,
   input  logic        granted,
-  output logic        present,
+  output logic [3:0]  present,
   output logic        head_desc,
-  output logic [1:0]  head_bank,
   output logic [10:0] head_addr
 );
 
@@ -22,8 +21,9 @@ module xbar_request (
   localparam int DEPTH      = 7;
 
   logic [ENTRY_BITS-1:0] incoming;
-  logic [ENTRY_BITS-1:0] head;
+  logic [3:0]            head_banks;
   logic                  head_valid;
+  logic                  presenting;
   logic                  waiting;
   logic [ENTRY_BITS-1:0] storage [DEPTH];
   logic [2:0]            write_pointer;
@@ -41,14 +41,12 @@ module xbar_request (
 
   assign incoming = {rd_req_desc, rd_req_bank, rd_req_addr};
 
-  assign head_desc = head[13];
-  assign head_bank = head[12:11];
-  assign head_addr = head[10:0];
-
   // A head is presented for one cycle, then the next cycle waits for the
-  // registered grant. A refused head is presented again.
-  assign present = head_valid & ~waiting;
-  assign pop     = waiting & granted;
+  // registered grant. A refused head is presented again. The bank is kept
+  // decoded, so each arbiter sees its own request line.
+  assign presenting = head_valid & ~waiting;
+  assign present    = {4{presenting}} & head_banks;
+  assign pop        = waiting & granted;
 
   // Entry moves
   assign head_free     = ~head_valid | pop;
@@ -66,7 +64,7 @@ module xbar_request (
       rd_req_credit <= 1'b0;
     end else begin
       head_valid    <= take_stored | take_incoming | (head_valid & ~pop);
-      waiting       <= present;
+      waiting       <= presenting;
       count         <= count + {2'd0, push} - {2'd0, take_stored};
       rd_req_credit <= pop;
       if (push) begin
@@ -81,9 +79,13 @@ module xbar_request (
   // Entries
   always_ff @(posedge clk) begin
     if (take_stored) begin
-      head <= storage[read_pointer];
+      head_desc  <= storage[read_pointer][13];
+      head_banks <= 4'd1 << storage[read_pointer][12:11];
+      head_addr  <= storage[read_pointer][10:0];
     end else if (take_incoming) begin
-      head <= incoming;
+      head_desc  <= rd_req_desc;
+      head_banks <= 4'd1 << rd_req_bank;
+      head_addr  <= rd_req_addr;
     end
     if (push) begin
       storage[write_pointer] <= incoming;
