@@ -1,0 +1,438 @@
+// ============================================================================
+// encoder_tb.sv : self-checking bench of the encoder partition
+// ============================================================================
+
+module encoder_tb;
+
+  localparam int  STALL        = 256;
+  localparam int  RESET_CYCLES = 16;
+  localparam int  RESET_ACTS   = 3;
+  localparam int  CLEAR_CYCLES = 130;
+  localparam int  QUIET_CYCLES = 3000;
+  localparam int  RISE_MARGIN  = 1000;
+  localparam int  CLEAR_MARGIN = 2000;
+
+  // ==========================================================================
+  // Clock, cycle count and run options
+  // ==========================================================================
+
+  logic   clk;
+  longint cycle;
+  real    period_ns;
+  string  test;
+  string  root;
+  string  folder;
+  longint watchdog;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7143;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         rst_n;
+  logic [79:0]  vin_data  [4];
+  logic         vin_valid [4];
+  logic         vin_sof   [4];
+  logic         vin_ready [4];
+  logic         wr_valid;
+  logic         wr_desc;
+  logic [1:0]   wr_bank;
+  logic [10:0]  wr_addr;
+  logic [255:0] wr_data;
+  logic         wr_row_done;
+  logic [1:0]   wr_row_input;
+  logic [8:0]   wr_row_index;
+  logic [7:0]   wr_row_tag;
+  logic         wr_row_last;
+  logic [6:0]   cfg_width;
+  logic [8:0]   cfg_height;
+  logic         cfg_store_ready;
+  logic [3:0]   sts_stalled;
+  logic [7:0]   scan_out;
+
+  encoder dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out),
+    .vin0_data       (vin_data[0]),
+    .vin0_valid      (vin_valid[0]),
+    .vin0_sof        (vin_sof[0]),
+    .vin0_ready      (vin_ready[0]),
+    .vin1_data       (vin_data[1]),
+    .vin1_valid      (vin_valid[1]),
+    .vin1_sof        (vin_sof[1]),
+    .vin1_ready      (vin_ready[1]),
+    .vin2_data       (vin_data[2]),
+    .vin2_valid      (vin_valid[2]),
+    .vin2_sof        (vin_sof[2]),
+    .vin2_ready      (vin_ready[2]),
+    .vin3_data       (vin_data[3]),
+    .vin3_valid      (vin_valid[3]),
+    .vin3_sof        (vin_sof[3]),
+    .vin3_ready      (vin_ready[3]),
+    .wr_valid        (wr_valid),
+    .wr_desc         (wr_desc),
+    .wr_bank         (wr_bank),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .wr_row_done     (wr_row_done),
+    .wr_row_input    (wr_row_input),
+    .wr_row_index    (wr_row_index),
+    .wr_row_tag      (wr_row_tag),
+    .wr_row_last     (wr_row_last),
+    .cfg_width       (cfg_width),
+    .cfg_height      (cfg_height),
+    .cfg_store_ready (cfg_store_ready),
+    .sts_stalled     (sts_stalled)
+  );
+
+  // ==========================================================================
+  // Sources and store
+  // ==========================================================================
+
+  bit     restart;
+  int     junk_beats [4];
+  bit     tail       [4];
+  bit     gaps;
+  bit     timed;
+  bit     active     [4];
+  bit     finished   [4];
+  int     source_errors [4];
+  int     longest_slice [4];
+  int     slices_timed  [4];
+  longint fill_start    [4];
+  longint fill_cleared  [4];
+  longint tail_start    [4];
+
+  for (genvar i = 0; i < 4; i++) begin : source
+    encoder_tb_source #(.INDEX(i)) port (
+      .clk                (clk),
+      .cycle              (cycle),
+      .restart            (restart),
+      .junk_beats         (junk_beats[i]),
+      .tail               (tail[i]),
+      .gaps               (gaps),
+      .timed              (timed),
+      .data               (vin_data[i]),
+      .valid              (vin_valid[i]),
+      .sof                (vin_sof[i]),
+      .ready              (vin_ready[i]),
+      .active             (active[i]),
+      .finished           (finished[i]),
+      .errors             (source_errors[i]),
+      .longest_slice      (longest_slice[i]),
+      .slices_timed       (slices_timed[i]),
+      .fill_start         (fill_start[i]),
+      .fill_cleared_after (fill_cleared[i]),
+      .tail_start         (tail_start[i])
+    );
+  end
+
+  bit       store_clear;
+  bit [3:0] active_mask;
+  bit [3:0] tail_mask;
+  bit       complete;
+  int       store_errors;
+  int       writes;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      active_mask[i] = active[i];
+      tail_mask[i]   = tail[i];
+    end
+  end
+
+  encoder_tb_store store (
+    .clk          (clk),
+    .clear        (store_clear),
+    .wr_valid     (wr_valid),
+    .wr_desc      (wr_desc),
+    .wr_bank      (wr_bank),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .wr_row_done  (wr_row_done),
+    .wr_row_input (wr_row_input),
+    .wr_row_index (wr_row_index),
+    .wr_row_tag   (wr_row_tag),
+    .wr_row_last  (wr_row_last),
+    .active       (active_mask),
+    .tail         (tail_mask),
+    .complete     (complete),
+    .errors       (store_errors),
+    .writes       (writes)
+  );
+
+  // ==========================================================================
+  // Bench errors
+  // ==========================================================================
+
+  int errors;
+  int reported;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (reported < 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    reported++;
+  endfunction
+
+  function automatic int total_errors();
+    int total;
+    total = errors + store_errors;
+    for (int i = 0; i < 4; i++) begin
+      total += source_errors[i];
+    end
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Ports held quiet in reset and until the store is ready
+  // ==========================================================================
+
+  int reset_age;
+  bit held;
+
+  initial begin
+    errors    = 0;
+    reported  = 0;
+    reset_age = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= reset_age + 1;
+    end else if (cfg_store_ready) begin
+      reset_age <= 0;
+    end
+  end
+
+  assign held = reset_age >= RESET_ACTS && !cfg_store_ready;
+
+  always @(posedge clk) begin
+    if (held) begin
+      for (int i = 0; i < 4; i++) begin
+        if (vin_ready[i] !== 1'b0) begin
+          fail($sformatf("vin%0d_ready is %b before the store is ready", i, vin_ready[i]));
+        end
+      end
+      if (wr_valid !== 1'b0 || wr_row_done !== 1'b0) begin
+        fail($sformatf("write port active before the store is ready (wr_valid %b, wr_row_done %b)",
+                       wr_valid, wr_row_done));
+      end
+      if (rst_n && sts_stalled !== 4'b0000) begin
+        fail($sformatf("sts_stalled is %b after reset", sts_stalled));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stalled flags
+  // ==========================================================================
+
+  logic   [3:0] stalled_before;
+  bit           rise_allowed [4];
+  bit           rise_seen    [4];
+  longint       fill_known   [4];
+
+  initial begin
+    stalled_before = '0;
+    for (int i = 0; i < 4; i++) begin
+      rise_allowed[i] = 1'b0;
+      rise_seen[i]    = 1'b0;
+      fill_known[i]   = -1;
+    end
+  end
+
+  // One rise of the flag per fill, no earlier than 256 idle cycles into the
+  // slice, and one fall once the next slice has been taken whole
+  always @(posedge clk) begin
+    stalled_before <= sts_stalled;
+    for (int i = 0; i < 4; i++) begin
+      if (fill_start[i] != fill_known[i]) begin
+        fill_known[i]   <= fill_start[i];
+        rise_allowed[i] <= fill_start[i] >= 0;
+        rise_seen[i]    <= 1'b0;
+      end
+      if (reset_age > 0 || !cfg_store_ready || tail_start[i] >= 0) begin
+        continue;
+      end
+      if (sts_stalled[i] === 1'b1 && stalled_before[i] === 1'b0) begin
+        if (!rise_allowed[i] || cycle < fill_start[i] + STALL) begin
+          fail($sformatf("sts_stalled[%0d] set without %0d idle cycles in a slice", i, STALL));
+        end else begin
+          $display("cycle %0d: input %0d stalled, %0d cycles after its last beat", cycle, i,
+                   cycle - fill_start[i]);
+        end
+        rise_allowed[i] <= 1'b0;
+        rise_seen[i]    <= 1'b1;
+      end
+      if (sts_stalled[i] === 1'b0 && stalled_before[i] === 1'b1) begin
+        if (fill_cleared[i] < 0 || cycle <= fill_cleared[i]) begin
+          fail($sformatf("sts_stalled[%0d] cleared before a normal slice completed", i));
+        end else begin
+          $display("cycle %0d: input %0d no longer stalled, %0d cycles after its next slice", cycle, i,
+                   cycle - fill_cleared[i]);
+        end
+      end
+      if (fill_start[i] >= 0 && !rise_seen[i] && cycle == fill_start[i] + STALL + RISE_MARGIN) begin
+        fail($sformatf("sts_stalled[%0d] not set %0d cycles after a stall", i, STALL + RISE_MARGIN));
+      end
+      if (fill_cleared[i] >= 0 && sts_stalled[i] !== 1'b0 && cycle == fill_cleared[i] + CLEAR_MARGIN) begin
+        fail($sformatf("sts_stalled[%0d] still set %0d cycles after a normal slice", i, CLEAR_MARGIN));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset in mid-traffic
+  // ==========================================================================
+
+  task automatic core_reset();
+    rst_n           = 1'b0;
+    restart         = 1'b1;
+    cfg_store_ready = 1'b0;
+    repeat (RESET_ACTS - 1) @(negedge clk);
+    store_clear = 1'b1;
+    @(negedge clk);
+    store_clear = 1'b0;
+    repeat (RESET_CYCLES - RESET_ACTS) @(negedge clk);
+    rst_n   = 1'b1;
+    restart = 1'b0;
+    repeat (CLEAR_CYCLES) @(negedge clk);
+    cfg_store_ready = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  function automatic bit sources_finished();
+    for (int i = 0; i < 4; i++) begin
+      if (active[i] && !finished[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  initial begin
+    int     longest;
+    int     timed_slices;
+    longint reset_at;
+
+    rst_n           = 1'b0;
+    restart         = 1'b0;
+    store_clear     = 1'b0;
+    cfg_store_ready = 1'b0;
+    gaps            = 1'b0;
+    timed           = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      junk_beats[i] = 0;
+      tail[i]       = 1'b0;
+    end
+
+    // Run options
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("set=%s", folder)) begin
+      folder = "workload";
+    end
+    if (!$value$plusargs("cases=%s", root)) begin
+      root = "tests/cases";
+    end
+    if (test != "workload") begin
+      junk_beats[0] = test == "single" ? 100 : 0;
+      junk_beats[1] = 37;
+      junk_beats[3] = 200;
+    end
+    gaps    = test == "scales";
+    tail[1] = test == "stall";
+
+    // Slice time is judged only where every source is always valid
+    timed = test != "scales" && test != "stall";
+    watchdog = 200000;
+
+    #1;
+    cfg_width  = 7'(store.width);
+    cfg_height = 9'(store.height);
+    $display("encoder bench: test %s, set %s (W %0d, H %0d, %0d frames), clock %.4f ns",
+             test, folder, store.width, store.height, store.frames, period_ns);
+    if (!active[0] && !active[1] && !active[2] && !active[3]) begin
+      $display("BENCH FAIL: no input vectors in %s/%s", root, folder);
+      $finish;
+    end
+
+    // Core reset and descriptor clear
+    repeat (RESET_CYCLES + 4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (CLEAR_CYCLES) @(negedge clk);
+    cfg_store_ready = 1'b1;
+
+    if (test == "reset") begin
+      reset_at = cycle + 4000 + longint'($urandom_range(191));
+      wait (cycle >= reset_at);
+      @(negedge clk);
+      $display("core reset at cycle %0d after %0d writes", cycle, writes);
+      core_reset();
+    end
+
+    // Traffic until every slice and row is written
+    wait (complete && sources_finished() || cycle >= watchdog);
+    if (cycle >= watchdog) begin
+      fail($sformatf("watchdog:%s", store.progress()));
+    end else begin
+      $display("all slices written at cycle %0d (%0d writes)", cycle, writes);
+      repeat (QUIET_CYCLES) @(negedge clk);
+      store.check_contents();
+      for (int i = 0; i < 4; i++) begin
+        if (active[i] && tail_start[i] < 0 && sts_stalled[i] !== 1'b0) begin
+          fail($sformatf("sts_stalled[%0d] set at the end", i));
+        end
+      end
+    end
+
+    // Figures and verdict
+    longest = 0;
+    timed_slices = 0;
+    for (int i = 0; i < 4; i++) begin
+      timed_slices += slices_timed[i];
+      if (longest_slice[i] > longest) begin
+        longest = longest_slice[i];
+      end
+    end
+    if (timed_slices > 0) begin
+      $display("FIGURE enc_slice_cycles %0d", longest);
+    end
+    $display("%0d slices timed, %0d errors", timed_slices, total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

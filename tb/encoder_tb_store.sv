@@ -1,0 +1,330 @@
+// ============================================================================
+// encoder_tb_store.sv : band store write side and write checks
+// ============================================================================
+
+module encoder_tb_store (
+  input  logic         clk,
+  input  bit           clear,
+  input  logic         wr_valid,
+  input  logic         wr_desc,
+  input  logic [1:0]   wr_bank,
+  input  logic [10:0]  wr_addr,
+  input  logic [255:0] wr_data,
+  input  logic         wr_row_done,
+  input  logic [1:0]   wr_row_input,
+  input  logic [8:0]   wr_row_index,
+  input  logic [7:0]   wr_row_tag,
+  input  logic         wr_row_last,
+  input  bit  [3:0]    active,
+  input  bit  [3:0]    tail,
+  output bit           complete,
+  output int           errors,
+  output int           writes
+);
+
+  localparam int MAX_SLICES = 64;
+  localparam int WORDS      = 16;
+  localparam int TAIL       = 2;
+
+  // ==========================================================================
+  // Expected slots
+  // ==========================================================================
+
+  logic [255:0] slot_words [0:4*MAX_SLICES*WORDS-1];
+  logic [127:0] descs      [0:4*MAX_SLICES-1];
+  logic [7:0]   scales     [0:4*MAX_SLICES-1];
+  int           width;
+  int           height;
+  int           frames;
+  int           slices;
+
+  initial begin
+    string root;
+    string folder;
+    logic [31:0] params [0:3];
+
+    if (!$value$plusargs("cases=%s", root)) begin
+      root = "tests/cases";
+    end
+    if (!$value$plusargs("set=%s", folder)) begin
+      folder = "workload";
+    end
+    folder = {root, "/", folder};
+    $readmemh($sformatf("%s/params.hex", folder), params);
+    width  = int'(params[0]);
+    height = int'(params[1]);
+    frames = int'(params[2]);
+    slices = int'(params[3]);
+    for (int i = 0; i < 4; i++) begin
+      int handle;
+      handle = $fopen($sformatf("%s/slot%0d.hex", folder, i), "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        $readmemh($sformatf("%s/slot%0d.hex", folder, i), slot_words, i * MAX_SLICES * WORDS);
+        $readmemh($sformatf("%s/desc%0d.hex", folder, i), descs, i * MAX_SLICES);
+        $readmemh($sformatf("%s/scale%0d.hex", folder, i), scales, i * MAX_SLICES);
+      end
+    end
+  end
+
+  // Slice k of an input: k < slices follows the frame order of the set, and
+  // the tail slices sit at row 0, slice 0 after the last frame.
+  function automatic int slice_x(input int k);
+    return k < slices ? k % width : 0;
+  endfunction
+
+  function automatic int slice_row(input int k);
+    return k < slices ? (k / width) % height : 0;
+  endfunction
+
+  function automatic int slice_tag(input int k);
+    return (k < slices ? k / width : frames * height) & 8'hFF;
+  endfunction
+
+  function automatic int slot_of(input int i, input int k);
+    return (i << 5) | ((slice_tag(k) & 1) << 4) | ((slice_x(k) >> 2) & 4'hF);
+  endfunction
+
+  // ==========================================================================
+  // Store and slot state
+  // ==========================================================================
+
+  logic [255:0] payload [4][0:2047];
+  logic [127:0] desc    [4][0:127];
+  int           open_slice [4][0:127];
+  int           next_word  [4][0:127];
+  int           last_slice [4][0:127];
+  int           started    [4];
+  int           finished   [4];
+  int           rows_done  [4];
+  bit           written    [4][0:MAX_SLICES+TAIL-1];
+
+  task automatic reset_state();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 128; s++) begin
+        open_slice[b][s] = -1;
+        next_word[b][s]  = 0;
+        last_slice[b][s] = -1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      started[i]   = 0;
+      finished[i]  = 0;
+      rows_done[i] = 0;
+      for (int k = 0; k < MAX_SLICES + TAIL; k++) begin
+        written[i][k] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic int expected_slices(input int i);
+    return active[i] ? slices + (tail[i] ? TAIL : 0) : 0;
+  endfunction
+
+  initial begin
+    complete = 1'b0;
+    errors   = 0;
+    writes   = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < 2048; a++) begin
+        payload[b][a] = '0;
+      end
+      for (int s = 0; s < 128; s++) begin
+        desc[b][s] = '0;
+      end
+    end
+    reset_state();
+  end
+
+  int reported;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (reported < 40) begin
+      $display("ERROR %s", text);
+    end
+    reported++;
+  endfunction
+
+  initial begin
+    reported = 0;
+  end
+
+  // ==========================================================================
+  // Write checks
+  // ==========================================================================
+
+  function automatic void check_descriptor(input int bank, input int slot, input logic [127:0] value);
+    int k;
+    int i;
+    logic [127:0] expected;
+
+    i = slot >> 5;
+    k = open_slice[bank][slot];
+
+    // Closing write of an open slot
+    if (k >= 0) begin
+      if (next_word[bank][slot] != WORDS) begin
+        fail($sformatf("bank %0d slot %0d: final descriptor after %0d words", bank, slot, next_word[bank][slot]));
+      end
+      if (k < slices) begin
+        expected = descs[i * MAX_SLICES + k];
+        if (value !== expected) begin
+          fail($sformatf("input %0d slice %0d: final descriptor %h, expected %h (scale %0d)",
+                         i, k, value, expected, scales[i * MAX_SLICES + k]));
+        end
+      end else if (value[0] !== 1'b1 || value[127:1] !== desc[bank][slot][127:1]) begin
+        fail($sformatf("input %0d slice %0d: final descriptor %h after %h", i, k, value, desc[bank][slot]));
+      end
+      open_slice[bank][slot] = -1;
+      last_slice[bank][slot] = k;
+      written[i][k]          = 1'b1;
+      finished[i]++;
+      return;
+    end
+
+    // Opening write of the next slice of the input
+    k = started[i];
+    if (!active[i] || k >= expected_slices(i)) begin
+      fail($sformatf("bank %0d slot %0d: descriptor write %h with no slice expected of input %0d",
+                     bank, slot, value, i));
+      return;
+    end
+    if (bank != slice_x(k) % 4 || slot != slot_of(i, k)) begin
+      fail($sformatf("input %0d slice %0d: opened at bank %0d slot %0d, expected bank %0d slot %0d",
+                     i, k, bank, slot, slice_x(k) % 4, slot_of(i, k)));
+    end
+    if (k < slices) begin
+      expected = {descs[i * MAX_SLICES + k][127:1], 1'b0};
+      if (value !== expected) begin
+        fail($sformatf("input %0d slice %0d: first descriptor %h, expected %h", i, k, value, expected));
+      end
+    end else if (value[0] !== 1'b0 || int'(value[8:1]) != slice_tag(k) || value[127:98] !== '0) begin
+      fail($sformatf("input %0d slice %0d: first descriptor %h, expected tag %0d", i, k, value, slice_tag(k)));
+    end
+    started[i]++;
+    open_slice[bank][slot] = k;
+    next_word[bank][slot]  = 0;
+  endfunction
+
+  function automatic void check_word(input int bank, input int address, input logic [255:0] value);
+    int slot;
+    int word;
+    int k;
+    int i;
+
+    slot = address >> 4;
+    word = address & 15;
+    i    = slot >> 5;
+    k    = open_slice[bank][slot];
+    if (k < 0) begin
+      fail($sformatf("bank %0d word %0d: payload write to a slot that is not open", bank, address));
+      return;
+    end
+    if (word != next_word[bank][slot]) begin
+      fail($sformatf("input %0d slice %0d: word %0d written, expected word %0d", i, k, word, next_word[bank][slot]));
+    end
+    if (k < slices && value !== slot_words[(i * MAX_SLICES + k) * WORDS + word]) begin
+      fail($sformatf("input %0d slice %0d word %0d: %h, expected %h (scale %0d)",
+                     i, k, word, value, slot_words[(i * MAX_SLICES + k) * WORDS + word], scales[i * MAX_SLICES + k]));
+    end
+    next_word[bank][slot] = word + 1;
+  endfunction
+
+  function automatic void check_row(input int i, input int index, input int tag, input bit last);
+    int row;
+
+    row = rows_done[i];
+    if (!active[i] || row >= frames * height) begin
+      fail($sformatf("row done of input %0d (index %0d, tag %0d) with no row expected", i, index, tag));
+      return;
+    end
+    if (index != row % height || tag != (row & 8'hFF) || last != (row % height == height - 1)) begin
+      fail($sformatf("input %0d row %0d: done with index %0d tag %0d last %0d, expected %0d %0d %0d",
+                     i, row, index, tag, last, row % height, row & 8'hFF, row % height == height - 1));
+    end
+    for (int k = row * width; k < (row + 1) * width; k++) begin
+      if (!written[i][k]) begin
+        fail($sformatf("input %0d row %0d: done before slice %0d was written", i, row, k));
+      end
+    end
+    rows_done[i]++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (clear) begin
+      reset_state();
+    end else begin
+      if (wr_valid === 1'b1) begin
+        writes++;
+        if (wr_desc) begin
+          check_descriptor(int'(wr_bank), int'(wr_addr[6:0]), wr_data[127:0]);
+          desc[wr_bank][wr_addr[6:0]] <= wr_data[127:0];
+        end else begin
+          check_word(int'(wr_bank), int'(wr_addr), wr_data);
+          payload[wr_bank][wr_addr] <= wr_data;
+        end
+      end
+      if (wr_row_done === 1'b1) begin
+        check_row(int'(wr_row_input), int'(wr_row_index), int'(wr_row_tag), wr_row_last);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Completion and final contents
+  // ==========================================================================
+
+  function automatic bit all_written();
+    for (int i = 0; i < 4; i++) begin
+      if (finished[i] != expected_slices(i) || started[i] != expected_slices(i)) begin
+        return 1'b0;
+      end
+      if (active[i] && rows_done[i] != frames * height) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    complete <= all_written();
+  end
+
+  // Every slot holds what its last complete slice wrote
+  function automatic void check_contents();
+    int k;
+    int i;
+
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 128; s++) begin
+        k = last_slice[b][s];
+        i = s >> 5;
+        if (k < 0 || k >= slices) begin
+          continue;
+        end
+        if (desc[b][s] !== descs[i * MAX_SLICES + k]) begin
+          fail($sformatf("bank %0d slot %0d: holds descriptor %h, expected %h", b, s, desc[b][s], descs[i * MAX_SLICES + k]));
+        end
+        for (int w = 0; w < WORDS; w++) begin
+          if (payload[b][s * WORDS + w] !== slot_words[(i * MAX_SLICES + k) * WORDS + w]) begin
+            fail($sformatf("bank %0d slot %0d word %0d: holds %h", b, s, w, payload[b][s * WORDS + w]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic string progress();
+    string text;
+    text = "";
+    for (int i = 0; i < 4; i++) begin
+      if (active[i]) begin
+        text = {text, $sformatf(" input %0d: %0d of %0d slices, %0d rows;", i, finished[i],
+                                expected_slices(i), rows_done[i])};
+      end
+    end
+    return text;
+  endfunction
+
+endmodule
