@@ -240,6 +240,7 @@ module encoder
   logic                      code_valid;
   logic                      code_first;
   logic                      code_last;
+  logic [7:0][4:0]           pad;
   logic [7:0][3:0]           word_base;
   logic [1:0]                region;
 
@@ -285,6 +286,7 @@ module encoder
     .code_valid     (code_valid),
     .code_first     (code_first),
     .code_last      (code_last),
+    .pad            (pad),
     .word_base      (word_base),
     .region         (region),
     .slice_valid    (slice_valid),
@@ -325,6 +327,7 @@ module encoder
     .code_valid   (code_valid),
     .code_first   (code_first),
     .code_last    (code_last),
+    .pad          (pad),
     .word_base    (word_base),
     .region       (region),
     .read_region  (read_region),

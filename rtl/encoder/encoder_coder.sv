@@ -41,6 +41,7 @@ module encoder_coder
   output logic                          code_valid,
   output logic                          code_first,
   output logic                          code_last,
+  output logic [7:0][4:0]               pad,
   output logic [7:0][3:0]               word_base,
   output logic [1:0]                    region,
 
@@ -67,19 +68,12 @@ module encoder_coder
 
   logic [META_BITS-1:0] meta_queue [4];
   logic [1:0]           meta_write;
-  logic [1:0]           meta_read;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       meta_write <= 2'd0;
-      meta_read  <= 2'd0;
-    end else begin
-      if (meta_valid) begin
-        meta_write <= meta_write + 2'd1;
-      end
-      if (result_valid) begin
-        meta_read <= meta_read + 2'd1;
-      end
+    end else if (meta_valid) begin
+      meta_write <= meta_write + 2'd1;
     end
   end
 
@@ -100,11 +94,13 @@ module encoder_coder
     logic [META_BITS-1:0]     meta;
   } params_t;
 
-  params_t next_params;
-  params_t read_params;
-  params_t code_params;
-  params_t done_params;
-  logic    next_valid;
+  // The select registers keep a result until the next slice is chosen,
+  // about 190 cycles after this one starts to be read, so the parameters
+  // are copied only at the first column and at the last.
+  params_t    code_params;
+  params_t    done_params;
+  logic       next_valid;
+  logic [1:0] meta_next;
   logic [1:0] code_region;
   logic [1:0] done_region;
 
@@ -115,6 +111,7 @@ module encoder_coder
       next_valid  <= 1'b0;
       slice_valid <= 1'b0;
       code_region <= 2'd3;
+      meta_next   <= 2'd0;
     end else begin
       if (result_valid) begin
         next_valid <= 1'b1;
@@ -123,6 +120,7 @@ module encoder_coder
       end
       if (column_valid && column_first) begin
         code_region <= code_region + 2'd1;
+        meta_next   <= meta_next + 2'd1;
       end
       if (column_valid && column_last) begin
         slice_valid <= 1'b1;
@@ -133,17 +131,11 @@ module encoder_coder
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      next_params.scale  <= result_scale;
-      next_params.start  <= result_start;
-      next_params.length <= result_length;
-      next_params.meta   <= meta_queue[meta_read];
-    end
-    if (read_start) begin
-      read_params <= next_params;
-    end
     if (column_valid && column_first) begin
-      code_params <= read_params;
+      code_params.scale  <= result_scale;
+      code_params.start  <= result_start;
+      code_params.length <= result_length;
+      code_params.meta   <= meta_queue[meta_next];
     end
     if (column_valid && column_last) begin
       done_params <= code_params;
@@ -154,6 +146,7 @@ module encoder_coder
   assign region = code_region;
 
   for (genvar s = 0; s < 8; s++) begin : g_base
+    assign pad[s]       = code_params.start[s][4:0];
     assign word_base[s] = code_params.start[s][11:8];
   end
 
@@ -167,37 +160,41 @@ module encoder_coder
   // Column flags and scale along the lane stages
   // ==========================================================================
 
-  logic [3:1] valid;
-  logic [3:1] first;
-  logic [3:1] last;
-  logic [2:1] dc;
+  // Stage k holds the column that entered k cycles ago; the scale goes
+  // along so that two slices can be in the lanes at once.
+  logic [4:1] valid;
+  logic [4:1] first;
+  logic [4:1] last;
+  logic [3:1] dc;
   logic [SCALE_BITS-1:0] scale_0;
   logic [SCALE_BITS-1:0] scale_held;
   logic [SCALE_BITS-1:0] scale_1;
   logic [SCALE_BITS-1:0] scale_2;
+  logic [SCALE_BITS-1:0] scale_3;
 
-  assign scale_0 = column_first ? read_params.scale : scale_held;
+  assign scale_0 = column_first ? result_scale : scale_held;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:1], column_valid};
+      valid <= {valid[3:1], column_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    first      <= {first[2:1], column_valid & column_first};
-    last       <= {last[2:1], column_valid & column_last};
-    dc         <= {dc[1], column_dc};
+    first      <= {first[3:1], column_valid & column_first};
+    last       <= {last[3:1], column_valid & column_last};
+    dc         <= {dc[2:1], column_dc};
     scale_held <= scale_0;
     scale_1    <= scale_0;
     scale_2    <= scale_1;
+    scale_3    <= scale_2;
   end
 
-  assign code_valid = valid[3];
-  assign code_first = first[3];
-  assign code_last  = last[3];
+  assign code_valid = valid[4];
+  assign code_first = first[4];
+  assign code_last  = last[4];
 
   // ==========================================================================
   // Lanes
@@ -208,17 +205,17 @@ module encoder_coder
       .CODE_BITS (CODE_BITS),
       .DC_LANE   (v == 0)
     ) u_lane (
-      .clk         (clk),
-      .coefficient (column_data[v]),
-      .multiplier_0 (scale_0[1:0]),
-      .exponent_1   (scale_1[4:2]),
-      .dc_only_2    (scale_2 == 5'(SCALE_DC_ONLY)),
-      .valid_2     (valid[2]),
-      .first_2     (first[2]),
-      .last_2      (last[2]),
-      .dc_2        (dc[2]),
-      .code        (code[v]),
-      .code_length (code_length[v])
+      .clk          (clk),
+      .coefficient  (column_data[v]),
+      .multiplier   (scale_1[1:0]),
+      .exponent     (scale_2[4:2]),
+      .dc_only      (scale_3 == 5'(SCALE_DC_ONLY)),
+      .code_valid   (valid[3]),
+      .code_first   (first[3]),
+      .code_last    (last[3]),
+      .code_dc      (dc[3]),
+      .code         (code[v]),
+      .code_length  (code_length[v])
     );
   end
 

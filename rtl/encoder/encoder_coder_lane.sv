@@ -11,13 +11,13 @@ module encoder_coder_lane
   input  logic                     clk,
 
   input  logic [COEF_BITS-1:0]     coefficient,
-  input  logic [1:0]               multiplier_0,
-  input  logic [2:0]               exponent_1,
-  input  logic                     dc_only_2,
-  input  logic                     valid_2,
-  input  logic                     first_2,
-  input  logic                     last_2,
-  input  logic                     dc_2,
+  input  logic [1:0]               multiplier,
+  input  logic [2:0]               exponent,
+  input  logic                     dc_only,
+  input  logic                     code_valid,
+  input  logic                     code_first,
+  input  logic                     code_last,
+  input  logic                     code_dc,
 
   output logic [CODE_BITS-1:0]     code,
   output logic [5:0]               code_length
@@ -38,10 +38,36 @@ module encoder_coder_lane
   endfunction
 
   // ==========================================================================
+  // Magnitude
+  // ==========================================================================
+
+  logic [MAG_BITS-1:0] absolute;
+  logic [MAG_BITS-1:0] magnitude_0;
+  logic                negative_0;
+  logic [11:0]         dc_code_0;
+
+  // DC code of the DC-only scale: coefficient / 2 clamped to 12 bits
+  logic signed [COEF_BITS-1:0] half_coefficient;
+
+  assign absolute         = coefficient[COEF_BITS-1] ? MAG_BITS'(-coefficient) : coefficient[MAG_BITS-1:0];
+  assign half_coefficient = signed'(coefficient) >>> 1;
+
+  always_ff @(posedge clk) begin
+    magnitude_0 <= absolute;
+    negative_0  <= coefficient[COEF_BITS-1];
+    if (half_coefficient > 16'sd2047) begin
+      dc_code_0 <= 12'h7FF;
+    end else if (half_coefficient < -16'sd2048) begin
+      dc_code_0 <= 12'h800;
+    end else begin
+      dc_code_0 <= half_coefficient[11:0];
+    end
+  end
+
+  // ==========================================================================
   // Magnitude times multiplier
   // ==========================================================================
 
-  logic [MAG_BITS-1:0]  absolute;
   logic [PROD_BITS-1:0] magnitude;
   logic [PROD_BITS-1:0] product;
   logic [PROD_BITS-1:0] product_1;
@@ -49,11 +75,10 @@ module encoder_coder_lane
   logic [11:0]          dc_code_1;
   logic [11:0]          dc_code_2;
 
-  assign absolute  = coefficient[COEF_BITS-1] ? MAG_BITS'(-coefficient) : coefficient[MAG_BITS-1:0];
-  assign magnitude = PROD_BITS'(absolute);
+  assign magnitude = PROD_BITS'(magnitude_0);
 
   always_comb begin
-    case (multiplier_0)
+    case (multiplier)
       2'd0:    product = magnitude << 4;
       2'd1:    product = (magnitude << 3) + (magnitude << 2) + magnitude;
       2'd2:    product = (magnitude << 3) + (magnitude << 1) + magnitude;
@@ -61,21 +86,10 @@ module encoder_coder_lane
     endcase
   end
 
-  // DC code of the DC-only scale: coefficient / 2 clamped to 12 bits
-  logic signed [COEF_BITS-1:0] half_coefficient;
-
-  assign half_coefficient = signed'(coefficient) >>> 1;
-
   always_ff @(posedge clk) begin
     product_1  <= product;
-    negative_1 <= coefficient[COEF_BITS-1];
-    if (half_coefficient > 16'sd2047) begin
-      dc_code_1 <= 12'h7FF;
-    end else if (half_coefficient < -16'sd2048) begin
-      dc_code_1 <= 12'h800;
-    end else begin
-      dc_code_1 <= half_coefficient[11:0];
-    end
+    negative_1 <= negative_0;
+    dc_code_1  <= dc_code_0;
   end
 
   // ==========================================================================
@@ -88,7 +102,7 @@ module encoder_coder_lane
   logic [12:0]          value_2;
   logic [3:0]           value_exp_2;
 
-  assign level          = product_1 >> (4'd4 + {1'b0, exponent_1});
+  assign level          = product_1 >> (4'd4 + {1'b0, exponent});
   assign value_plus_one = {level[11:0], 1'b0} - 13'd1 + {12'd0, negative_1};
 
   always_ff @(posedge clk) begin
@@ -107,12 +121,12 @@ module encoder_coder_lane
   logic [3:0] run_exp;
   logic [3:0] tail_exp;
 
-  assign run_before = first_2 ? 8'd0 : run;
+  assign run_before = code_first ? 8'd0 : run;
   assign run_exp    = log2_floor({5'd0, run_before + 8'd1});
   assign tail_exp   = log2_floor({5'd0, run_before + 8'd2});
 
   always_ff @(posedge clk) begin
-    if (valid_2) begin
+    if (code_valid) begin
       run <= nonzero_2 ? 8'd0 : run_before + 8'd1;
     end
   end
@@ -120,16 +134,16 @@ module encoder_coder_lane
   always_ff @(posedge clk) begin
     code        <= '0;
     code_length <= 6'd0;
-    if (valid_2) begin
-      if (dc_only_2) begin
-        if (DC_LANE && dc_2) begin
+    if (code_valid) begin
+      if (dc_only) begin
+        if (DC_LANE && code_dc) begin
           code        <= CODE_BITS'(dc_code_2);
           code_length <= 6'd12;
         end
       end else if (nonzero_2) begin
         code        <= (CODE_BITS'(run_before + 8'd1) << {value_exp_2, 1'b1}) | CODE_BITS'(value_2);
         code_length <= {1'b0, run_exp, 1'b0} + {1'b0, value_exp_2, 1'b0} + 6'd2;
-      end else if (last_2) begin
+      end else if (code_last) begin
         code        <= CODE_BITS'(run_before + 8'd2);
         code_length <= {1'b0, tail_exp, 1'b1};
       end

@@ -127,20 +127,30 @@ module encoder_cost_lane
   // Zero runs and code lengths
   // ==========================================================================
 
+  // One exponent of the run register serves both codes: the run code of a
+  // level in the cycle it is coded, and the trailing run code one cycle
+  // later, when the register already counts the last zero.
   logic [7:0][7:0] run;
+  logic [7:0][2:0] run_exp;
   logic [7:0][5:0] code_length_e;
+  logic [7:0]      trailing_e;
+
+  for (genvar i = 0; i < 8; i++) begin : g_run_exp
+    assign run_exp[i] = log2_floor(run[i] + 8'd1);
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      logic [7:0] run_before;
-      run_before = first_e ? 8'd0 : run[i];
+      logic [2:0] exp_before;
+      exp_before    = first_e ? 3'd0 : run_exp[i];
+      trailing_e[i] <= valid_e & last_e & ~nonzero_d[i];
       if (valid_e) begin
         if (nonzero_d[i]) begin
           run[i]           <= 8'd0;
-          code_length_e[i] <= {2'd0, log2_floor(run_before + 8'd1), 1'b0} + {1'b0, level_exp_d[i], 1'b0} + 6'd2;
+          code_length_e[i] <= {2'd0, exp_before, 1'b0} + {1'b0, level_exp_d[i], 1'b0} + 6'd2;
         end else begin
-          run[i]           <= run_before + 8'd1;
-          code_length_e[i] <= last_e ? {2'd0, log2_floor(run_before + 8'd2), 1'b1} : 6'd0;
+          run[i]           <= (first_e ? 8'd0 : run[i]) + 8'd1;
+          code_length_e[i] <= 6'd0;
         end
       end else begin
         code_length_e[i] <= 6'd0;
@@ -154,8 +164,10 @@ module encoder_cost_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
+      logic [5:0] trailing_length;
+      trailing_length = trailing_e[i] ? {2'd0, run_exp[i], 1'b1} : 6'd0;
       if (valid_f) begin
-        length[i] <= (first_f ? '0 : length[i]) + SUM_BITS'(code_length_e[i]);
+        length[i] <= (first_f ? '0 : length[i]) + SUM_BITS'(code_length_e[i]) + SUM_BITS'(trailing_length);
       end
     end
   end

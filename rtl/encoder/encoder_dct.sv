@@ -43,24 +43,24 @@ module encoder_dct
     .y_out (row_out)
   );
 
-  // Side band follows the three stages
-  logic [2:0]      row_valid;
-  logic [2:0]      row_first;
-  logic [2:0]      row_last;
-  logic [2:0][1:0] row_stream;
+  // Side band follows the four stages
+  logic [3:0]      row_valid;
+  logic [3:0]      row_first;
+  logic [3:0]      row_last;
+  logic [3:0][1:0] row_stream;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      row_valid <= 3'd0;
+      row_valid <= 4'd0;
     end else begin
-      row_valid <= {row_valid[1:0], beat_valid};
+      row_valid <= {row_valid[2:0], beat_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    row_first  <= {row_first[1:0], beat_first};
-    row_last   <= {row_last[1:0], beat_last};
-    row_stream <= {row_stream[1:0], beat_stream};
+    row_first  <= {row_first[2:0], beat_first};
+    row_last   <= {row_last[2:0], beat_last};
+    row_stream <= {row_stream[2:0], beat_stream};
   end
 
   // ==========================================================================
@@ -81,10 +81,10 @@ module encoder_dct
 
   logic [2:0] row_index;
 
-  assign row_index = row_first[2] ? 3'd0 : write_row;
+  assign row_index = row_first[3] ? 3'd0 : write_row;
 
   always_ff @(posedge clk) begin
-    if (row_valid[2]) begin
+    if (row_valid[3]) begin
       for (int k = 0; k < 8; k++) begin
         bank[write_bank][row_index][k] <= row_out[k];
       end
@@ -107,7 +107,7 @@ module encoder_dct
       reading     <= 1'b0;
       read_column <= 3'd0;
     end else begin
-      if (row_valid[2]) begin
+      if (row_valid[3]) begin
         write_row <= row_index + 3'd1;
         if (row_index == 3'd7) begin
           bank_full[write_bank] <= 1'b1;
@@ -128,13 +128,13 @@ module encoder_dct
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid[2] && row_index == 3'd0) begin
-      block_first <= row_first[2];
+    if (row_valid[3] && row_index == 3'd0) begin
+      block_first <= row_first[3];
     end
-    if (row_valid[2] && row_index == 3'd7) begin
+    if (row_valid[3] && row_index == 3'd7) begin
       bank_first[write_bank]  <= block_first;
-      bank_last[write_bank]   <= row_last[2];
-      bank_stream[write_bank] <= row_stream[2];
+      bank_last[write_bank]   <= row_last[3];
+      bank_stream[write_bank] <= row_stream[3];
     end
   end
 
@@ -184,28 +184,28 @@ module encoder_dct
     assign column_data[v] = {{(COEF_BITS-COLUMN_BITS_OUT){column_out[v][COLUMN_BITS_OUT-1]}}, column_out[v]};
   end
 
-  logic [2:0]      column_valid_d;
-  logic [2:0]      column_first_d;
-  logic [2:0]      column_last_d;
-  logic [2:0][1:0] column_stream_d;
+  logic [3:0]      column_valid_d;
+  logic [3:0]      column_first_d;
+  logic [3:0]      column_last_d;
+  logic [3:0][1:0] column_stream_d;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      column_valid_d <= 3'd0;
+      column_valid_d <= 4'd0;
     end else begin
-      column_valid_d <= {column_valid_d[1:0], column_in_valid};
+      column_valid_d <= {column_valid_d[2:0], column_in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    column_first_d  <= {column_first_d[1:0], column_in_first};
-    column_last_d   <= {column_last_d[1:0], column_in_last};
-    column_stream_d <= {column_stream_d[1:0], column_in_stream};
+    column_first_d  <= {column_first_d[2:0], column_in_first};
+    column_last_d   <= {column_last_d[2:0], column_in_last};
+    column_stream_d <= {column_stream_d[2:0], column_in_stream};
   end
 
-  assign column_valid  = column_valid_d[2];
-  assign column_first  = column_first_d[2];
-  assign column_last   = column_last_d[2];
-  assign column_stream = column_stream_d[2];
+  assign column_valid  = column_valid_d[3];
+  assign column_first  = column_first_d[3];
+  assign column_last   = column_last_d[3];
+  assign column_stream = column_stream_d[3];
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// encoder_dct_stage.sv : eight-point integer forward DCT, three cycles
+// encoder_dct_stage.sv : eight-point integer forward DCT, four cycles
 // ============================================================================
 
 module encoder_dct_stage #(
@@ -13,13 +13,9 @@ module encoder_dct_stage #(
 
   localparam int SUM_BITS = IN_BITS + 10;
 
-  localparam logic signed [SUM_BITS-1:0] C1    = 63;
   localparam logic signed [SUM_BITS-1:0] C2    = 59;
-  localparam logic signed [SUM_BITS-1:0] C3    = 53;
   localparam logic signed [SUM_BITS-1:0] C4    = 45;
-  localparam logic signed [SUM_BITS-1:0] C5    = 36;
   localparam logic signed [SUM_BITS-1:0] C6    = 24;
-  localparam logic signed [SUM_BITS-1:0] C7    = 12;
   localparam logic signed [SUM_BITS-1:0] ROUND = 64;
 
   logic signed [IN_BITS-1:0] x [8];
@@ -43,43 +39,65 @@ module encoder_dct_stage #(
   end
 
   // ==========================================================================
-  // Even sums and odd partial products
+  // Even sums and odd products
   // ==========================================================================
 
   logic signed [SUM_BITS-1:0] s0;
   logic signed [SUM_BITS-1:0] s1;
   logic signed [SUM_BITS-1:0] s2;
   logic signed [SUM_BITS-1:0] s3;
-  logic signed [SUM_BITS-1:0] d0;
-  logic signed [SUM_BITS-1:0] d1;
-  logic signed [SUM_BITS-1:0] d2;
-  logic signed [SUM_BITS-1:0] d3;
+  logic signed [SUM_BITS-1:0] d [4];
 
   assign s0 = SUM_BITS'(sum_q[0]);
   assign s1 = SUM_BITS'(sum_q[1]);
   assign s2 = SUM_BITS'(sum_q[2]);
   assign s3 = SUM_BITS'(sum_q[3]);
-  assign d0 = SUM_BITS'(diff_q[0]);
-  assign d1 = SUM_BITS'(diff_q[1]);
-  assign d2 = SUM_BITS'(diff_q[2]);
-  assign d3 = SUM_BITS'(diff_q[3]);
 
-  logic signed [SUM_BITS-1:0] even_q [4];
-  logic signed [SUM_BITS-1:0] odd_q  [4][2];
+  for (genvar n = 0; n < 4; n++) begin : g_diff
+    assign d[n] = SUM_BITS'(diff_q[n]);
+  end
+
+  // Odd rows: coefficient of d[n] in output 2k+1
+  localparam int ODD [4][4] = '{
+    '{63,  53,  36,  12},
+    '{53, -12, -63, -36},
+    '{36, -63,  12,  53},
+    '{12, -36,  53, -63}
+  };
+
+  logic signed [SUM_BITS-1:0] even_a [4];
+  logic signed [SUM_BITS-1:0] odd_a  [4][4];
 
   always_ff @(posedge clk) begin
-    even_q[0]   <= s0 + s1 + s2 + s3;
-    even_q[1]   <= s0 - s1 - s2 + s3;
-    even_q[2]   <= s0 - s3;
-    even_q[3]   <= s1 - s2;
-    odd_q[0][0] <= C1 * d0 + C3 * d1;
-    odd_q[0][1] <= C5 * d2 + C7 * d3;
-    odd_q[1][0] <= C3 * d0 - C7 * d1;
-    odd_q[1][1] <= -(C1 * d2) - C5 * d3;
-    odd_q[2][0] <= C5 * d0 - C1 * d1;
-    odd_q[2][1] <= C7 * d2 + C3 * d3;
-    odd_q[3][0] <= C7 * d0 - C5 * d1;
-    odd_q[3][1] <= C3 * d2 - C1 * d3;
+    even_a[0] <= s0 + s3;
+    even_a[1] <= s1 + s2;
+    even_a[2] <= s0 - s3;
+    even_a[3] <= s1 - s2;
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        odd_a[k][n] <= SUM_BITS'(ODD[k][n]) * d[n];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Even products and odd pairs
+  // ==========================================================================
+
+  logic signed [SUM_BITS-1:0] even_b [6];
+  logic signed [SUM_BITS-1:0] odd_b  [4][2];
+
+  always_ff @(posedge clk) begin
+    even_b[0] <= even_a[0] + even_a[1];
+    even_b[1] <= even_a[0] - even_a[1];
+    even_b[2] <= C2 * even_a[2];
+    even_b[3] <= C6 * even_a[3];
+    even_b[4] <= C6 * even_a[2];
+    even_b[5] <= C2 * even_a[3];
+    for (int k = 0; k < 4; k++) begin
+      odd_b[k][0] <= odd_a[k][0] + odd_a[k][1];
+      odd_b[k][1] <= odd_a[k][2] + odd_a[k][3];
+    end
   end
 
   // ==========================================================================
@@ -88,14 +106,14 @@ module encoder_dct_stage #(
 
   logic signed [SUM_BITS-1:0] total [8];
 
-  assign total[0] = C4 * even_q[0] + ROUND;
-  assign total[4] = C4 * even_q[1] + ROUND;
-  assign total[2] = C2 * even_q[2] + C6 * even_q[3] + ROUND;
-  assign total[6] = C6 * even_q[2] - C2 * even_q[3] + ROUND;
-  assign total[1] = odd_q[0][0] + odd_q[0][1] + ROUND;
-  assign total[3] = odd_q[1][0] + odd_q[1][1] + ROUND;
-  assign total[5] = odd_q[2][0] + odd_q[2][1] + ROUND;
-  assign total[7] = odd_q[3][0] + odd_q[3][1] + ROUND;
+  assign total[0] = C4 * even_b[0] + ROUND;
+  assign total[4] = C4 * even_b[1] + ROUND;
+  assign total[2] = even_b[2] + even_b[3] + ROUND;
+  assign total[6] = even_b[4] - even_b[5] + ROUND;
+  assign total[1] = odd_b[0][0] + odd_b[0][1] + ROUND;
+  assign total[3] = odd_b[1][0] + odd_b[1][1] + ROUND;
+  assign total[5] = odd_b[2][0] + odd_b[2][1] + ROUND;
+  assign total[7] = odd_b[3][0] + odd_b[3][1] + ROUND;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin

@@ -16,6 +16,7 @@ module encoder_packer
   input  logic                          code_first,
   input  logic                          code_last,
 
+  input  logic [7:0][4:0]               pad,
   input  logic [7:0][3:0]               word_base,
   input  logic [1:0]                    region,
 
@@ -54,6 +55,7 @@ module encoder_packer
       .valid        (code_valid),
       .first        (code_first),
       .last         (code_last),
+      .pad          (pad[s]),
       .word_base    (word_base[s]),
       .region       (region),
       .full_valid   (full_valid[s]),

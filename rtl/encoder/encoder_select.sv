@@ -25,7 +25,7 @@ module encoder_select
   output logic [7:0][SUM_BITS-1:0]         result_length
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 8;
 
   logic [STAGES:1] valid;
 
@@ -57,19 +57,17 @@ module encoder_select
   // Candidate totals
   // ==========================================================================
 
-  logic [7:0][3:0][SUM_BITS:0]   pair_sum;
-  logic [7:0][1:0][SUM_BITS+1:0] quad_sum;
-  logic [7:0][SUM_BITS+2:0]      total;
+  // Eight operands in one stage: a carry-save tree and one carry adder
+  logic [7:0][SUM_BITS+2:0] total;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      for (int p = 0; p < 4; p++) begin
-        pair_sum[i][p] <= {1'b0, lane_sum[2*p][i]} + {1'b0, lane_sum[2*p+1][i]};
+      logic [SUM_BITS+2:0] sum;
+      sum = '0;
+      for (int v = 0; v < 8; v++) begin
+        sum = sum + (SUM_BITS+3)'(lane_sum[v][i]);
       end
-      for (int q = 0; q < 2; q++) begin
-        quad_sum[i][q] <= {1'b0, pair_sum[i][2*q]} + {1'b0, pair_sum[i][2*q+1]};
-      end
-      total[i] <= {1'b0, quad_sum[i][0]} + {1'b0, quad_sum[i][1]};
+      total[i] <= sum;
     end
   end
 
@@ -106,7 +104,7 @@ module encoder_select
   logic [SCALE_BITS-1:0] chosen_scale;
 
   always_ff @(posedge clk) begin
-    if (valid[5]) begin
+    if (valid[3]) begin
       dc_only      <= ~pick_any;
       chosen_index <= pick_index;
       chosen_scale <= pick_scale;
@@ -119,12 +117,12 @@ module encoder_select
       for (int s = 0; s < 4; s++) begin
         last_scale[s] <= 5'(SCALE_RESET);
       end
-    end else if (valid[5]) begin
+    end else if (valid[3]) begin
       last_scale[stream_q] <= pick_scale;
     end
   end
 
-  assign choice_valid  = valid[6];
+  assign choice_valid  = valid[4];
   assign choice_stream = stream_q;
 
   // ==========================================================================
@@ -158,7 +156,7 @@ module encoder_select
     end
   end
 
-  assign result_valid  = valid[10];
+  assign result_valid  = valid[8];
   assign result_scale  = chosen_scale;
   assign result_length = chosen_length;
 

@@ -60,6 +60,8 @@ module encoder_write_port
   // Slice parameters
   // ==========================================================================
 
+  // The coder holds the parameters of a finished slice until the next one
+  // finishes, which is long after this port is done with them.
   logic [SCALE_BITS-1:0]      scale;
   logic [7:0][SUM_BITS-1:0]   start;
   logic [7:0][SUM_BITS-1:0]   length;
@@ -71,27 +73,23 @@ module encoder_write_port
   logic                       row_end;
   logic                       last_row;
 
+  assign scale    = slice_scale;
+  assign start    = slice_start;
+  assign length   = slice_length;
+  assign region   = slice_region;
+  assign stream   = slice_stream;
+  assign x        = slice_x;
+  assign y        = slice_y;
+  assign tag      = slice_tag;
+  assign row_end  = slice_row_end;
+  assign last_row = slice_last_row;
+
   logic begin_slice;
 
   assign read_region  = slice_region;
   assign begin_slice  = (state == IDLE) & slice_valid & slice_ready;
-  assign slice_accept = begin_slice;
+  assign slice_accept = (state == ROW);
   assign slice_taken  = begin_slice;
-
-  always_ff @(posedge clk) begin
-    if (begin_slice) begin
-      scale    <= slice_scale;
-      start    <= slice_start;
-      length   <= slice_length;
-      region   <= slice_region;
-      stream   <= slice_stream;
-      x        <= slice_x;
-      y        <= slice_y;
-      tag      <= slice_tag;
-      row_end  <= slice_row_end;
-      last_row <= slice_last_row;
-    end
-  end
 
   function automatic logic [DESC_BITS-1:0] make_descriptor(
     input logic                      valid,
@@ -116,17 +114,20 @@ module encoder_write_port
   // Walk over the lane words
   // ==========================================================================
 
-  // Full words come from the slot buffer, the last partial word of a lane
-  // from its tail register.
-  logic [2:0] lane;
-  logic [4:0] word;
-  logic       tail_sent;
-  logic [4:0] full_words;
-  logic       has_tail;
-  logic [3:0] base;
+  // Lane words start at the 32-bit boundary below the lane start. Full
+  // words come from the slot buffer, the last partial word of a lane from
+  // its tail register.
+  logic [2:0]          lane;
+  logic [4:0]          word;
+  logic                tail_sent;
+  logic [SUM_BITS-1:0] lane_bits;
+  logic [4:0]          full_words;
+  logic                has_tail;
+  logic [3:0]          base;
 
-  assign full_words = 5'(length[lane] >> 8);
-  assign has_tail   = length[lane][7:0] != 8'd0;
+  assign lane_bits  = length[lane] + SUM_BITS'(start[lane][4:0]);
+  assign full_words = 5'(lane_bits >> 8);
+  assign has_tail   = lane_bits[7:0] != 8'd0;
   assign base       = start[lane][11:8];
 
   logic issue;
@@ -180,74 +181,74 @@ module encoder_write_port
   // Item pipeline: issue, SRAM, data, rotate, merge
   // ==========================================================================
 
-  logic [4:1]      item_valid;
-  logic [4:1]      item_end;
-  logic [4:1][4:0] item_slot_word;
+  logic [3:1]      item_valid;
+  logic [3:1]      item_end;
+  logic [3:1][4:0] item_slot_word;
   logic [2:1]      item_tail;
   logic [2:1][2:0] item_lane;
-  logic [3:1][7:0] item_offset;
+  logic [2:1][2:0] item_offset;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       item_valid <= '0;
       item_end   <= '0;
     end else begin
-      item_valid <= {item_valid[3:1], issue};
-      item_end   <= {item_end[3:1], walk_done};
+      item_valid <= {item_valid[2:1], issue};
+      item_end   <= {item_end[2:1], walk_done};
     end
   end
 
   always_ff @(posedge clk) begin
     item_tail      <= {item_tail[1], issue_tail};
     item_lane      <= {item_lane[1], lane};
-    item_slot_word <= {item_slot_word[3:1], 5'(base) + word};
-    item_offset    <= {item_offset[2:1], start[lane][7:0]};
+    item_slot_word <= {item_slot_word[2:1], 5'(base) + word};
+    item_offset    <= {item_offset[1], start[lane][7:5]};
   end
 
   // Read data arrives two cycles after the grant and is registered at once
   logic [WORD_BITS-1:0] data_q;
+  logic [2:0]           offset_q;
 
   assign tail_lane = item_lane[2];
 
   always_ff @(posedge clk) begin
-    data_q <= item_tail[2] ? tail_word : read_data;
+    data_q   <= item_tail[2] ? tail_word : read_data;
+    offset_q <= item_offset[2];
   end
 
-  // Rotate into slot position and split at the offset
-  logic [WORD_BITS-1:0] rotated;
-  logic [WORD_BITS-1:0] offset_mask;
-  logic [WORD_BITS-1:0] part_low;
-  logic [WORD_BITS-1:0] part_high;
+  // Shift into slot position: the low half goes to the current slot word
+  // and the high half to the next one.
+  logic [2*WORD_BITS-1:0] shifted;
 
-  assign rotated     = (data_q << item_offset[3]) | (data_q >> (9'd256 - {1'b0, item_offset[3]}));
-  assign offset_mask = {WORD_BITS{1'b1}} << item_offset[3];
-
-  always_ff @(posedge clk) begin
-    part_low  <= rotated & offset_mask;
-    part_high <= rotated & ~offset_mask;
+  always_comb begin
+    shifted = {{WORD_BITS{1'b0}}, data_q};
+    for (int b = 0; b < 3; b++) begin
+      if (offset_q[b]) begin
+        shifted = shifted << (32 << b);
+      end
+    end
   end
 
-  // Merge into the current slot word and the one after it
   logic [4:0]           current;
   logic [WORD_BITS-1:0] low;
   logic [WORD_BITS-1:0] high;
   logic                 merge_emit;
 
-  assign merge_emit = item_valid[4] & (item_slot_word[4] != current);
+  assign merge_emit = item_valid[3] & (item_slot_word[3] != current);
 
   always_ff @(posedge clk) begin
     if (begin_slice) begin
       current <= 5'd0;
       low     <= '0;
       high    <= '0;
-    end else if (item_valid[4]) begin
+    end else if (item_valid[3]) begin
       if (merge_emit) begin
-        low     <= high | part_low;
-        high    <= part_high;
+        low     <= high | shifted[WORD_BITS-1:0];
+        high    <= shifted[2*WORD_BITS-1:WORD_BITS];
         current <= current + 5'd1;
       end else begin
-        low  <= low | part_low;
-        high <= high | part_high;
+        low  <= low | shifted[WORD_BITS-1:0];
+        high <= high | shifted[2*WORD_BITS-1:WORD_BITS];
       end
     end else if (state == FLUSH) begin
       low     <= high;
@@ -276,7 +277,7 @@ module encoder_write_port
           end
         end
         DRAIN: begin
-          if (item_end[4]) begin
+          if (item_end[3]) begin
             state <= FLUSH;
           end
         end
