@@ -51,6 +51,9 @@ module encoder_ingress
   logic [3:0]                head_sof;
   logic [3:0][BEAT_BITS-1:0] head_data;
   logic [3:0]                offered;
+  logic [3:0]                sof_offered;
+  logic [3:0]                careful;
+  logic [3:0]                abandon;
   logic [3:0]                slice_requested;
   logic [3:0]                slice_cut;
 
@@ -66,10 +69,13 @@ module encoder_ingress
       .store_ready     (store_ready),
       .grant           (grant[i]),
       .pop             (pop[i]),
+      .careful         (careful[i]),
+      .abandon         (abandon[i]),
       .head_valid      (head_valid[i]),
       .head_sof        (head_sof[i]),
       .head_data       (head_data[i]),
       .offered         (offered[i]),
+      .sof_offered     (sof_offered[i]),
       .slice_requested (slice_requested[i]),
       .slice_cut       (slice_cut[i])
     );
@@ -186,9 +192,13 @@ module encoder_ingress
   logic [3:0] drop_active;
   logic [3:0] drop_pop;
 
+  // A sof beat still at the source ends the drop at once; one that came in
+  // with the last beat taken ends it from the buffer.
   for (genvar i = 0; i < 4; i++) begin : g_drop
-    assign drop_active[i] = head_valid[i] & (~synced[i] | (discard[i] != 8'd0));
+    assign careful[i]     = ~synced[i] | (discard[i] != 8'd0);
+    assign drop_active[i] = head_valid[i] & careful[i];
     assign drop_pop[i]    = drop_active[i] & ~head_sof[i];
+    assign abandon[i]     = careful[i] & ~head_valid[i] & sof_offered[i];
   end
 
   always_comb begin
@@ -269,7 +279,10 @@ module encoder_ingress
 
       // Drop state
       for (int i = 0; i < 4; i++) begin
-        if (drop_active[i]) begin
+        if (abandon[i]) begin
+          synced[i]  <= 1'b1;
+          discard[i] <= 8'd0;
+        end else if (drop_active[i]) begin
           if (head_sof[i]) begin
             synced[i]  <= 1'b1;
             discard[i] <= 8'd0;

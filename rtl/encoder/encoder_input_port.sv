@@ -17,11 +17,14 @@ module encoder_input_port
   input  logic                  store_ready,
   input  logic                  grant,
   input  logic                  pop,
+  input  logic                  careful,
+  input  logic                  abandon,
 
   output logic                  head_valid,
   output logic                  head_sof,
   output logic [BEAT_BITS-1:0]  head_data,
   output logic                  offered,
+  output logic                  sof_offered,
   output logic                  slice_requested,
   output logic                  slice_cut
 );
@@ -50,6 +53,15 @@ module encoder_input_port
   assign beat_in = pin_valid & ready_d;
   assign refund  = ready_d & ~pin_valid;
   assign offered = pin_valid;
+
+  // A beat seen in the pin register after a cycle without ready is still
+  // on offer, since a source holds it until taken. While beats are dropped,
+  // only such a beat without sof is taken, so a sof beat stays at the source
+  // until its slice is granted and the slice then arrives without a gap.
+  logic peeked_junk;
+
+  assign peeked_junk = ~ready_q & ~ready_d & pin_valid & ~pin_sof;
+  assign sof_offered = ~ready_d & pin_valid & pin_sof;
 
   // ==========================================================================
   // Two-beat buffer, bypassed when empty
@@ -107,7 +119,11 @@ module encoder_input_port
     requested_live = requested - {7'd0, refund};
     known_next     = known + {7'd0, beat_in};
     open_next      = open;
-    if (new_slice) begin
+    if (abandon) begin
+      requested_live = 8'd0;
+      known_next     = 8'd0;
+      open_next      = 1'b0;
+    end else if (new_slice) begin
       requested_live = 8'd1 + {7'd0, ready_q};
       known_next     = 8'd1;
       open_next      = 1'b1;
@@ -122,7 +138,7 @@ module encoder_input_port
 
   assign space_ok   = ({1'b0, count_next} + {2'd0, ready_q}) <= 3'd1;
   assign budget_ok  = ~(synced | new_slice) | (open_next & (requested_live < 8'(BEATS_PER_SLICE)));
-  assign ready_next = reset_n & store_ready & space_ok & budget_ok;
+  assign ready_next = reset_n & store_ready & space_ok & budget_ok & (~careful | peeked_junk) & ~abandon;
 
   assign slice_requested = open & (requested == 8'(BEATS_PER_SLICE));
 
@@ -145,7 +161,7 @@ module encoder_input_port
     end else begin
       ready_d   <= ready_q;
       count     <= count_next;
-      synced    <= synced | new_slice;
+      synced    <= synced | new_slice | abandon;
       open      <= open_next;
       requested <= requested_live + {7'd0, ready_next};
       known     <= known_next;
