@@ -59,6 +59,16 @@ module decoder #(
   localparam int ROUNDS = (8 + LANES - 1) / LANES;
 
   // ==========================================================================
+  // Reset pin register
+  // ==========================================================================
+
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Input pin registers
   // ==========================================================================
 
@@ -86,7 +96,7 @@ module decoder #(
   logic         lat_clear_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_q      <= 1'b0;
       ret_valid_q   <= 1'b0;
       enable_q      <= 1'b0;
@@ -130,7 +140,7 @@ module decoder #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sts_lanes <= 4'(LANES);
     end
   end
@@ -158,7 +168,7 @@ module decoder #(
 
   decoder_scan u_scan (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cfg_enable      (enable_q),
     .cfg_width       (width_q),
     .cfg_height      (height_q),
@@ -216,7 +226,7 @@ module decoder #(
 
   decoder_fetch u_fetch (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_fetch         (job_fetch),
@@ -276,7 +286,7 @@ module decoder #(
 
   decoder_stage u_stage (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .write_enable    (stage_write),
     .write_address   (stage_address),
     .write_data      (ret_data_q),
@@ -308,7 +318,7 @@ module decoder #(
       .SUBSTREAM (s)
     ) u_feed (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
       .slot_ready     (slot_ready),
       .slot_grey      (slot_grey),
       .slot_scale     (slot_scale),
@@ -388,7 +398,7 @@ module decoder #(
       .ROUNDS (ROUNDS)
     ) u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .round         (round),
       .phase         (phase),
       .step          (step),
@@ -426,14 +436,13 @@ module decoder #(
   logic [7:0][15:0] column;
   logic             beat_valid;
   logic [79:0]      beat;
-  logic             beat_take;
 
   decoder_column #(
     .LANES  (LANES),
     .ROUNDS (ROUNDS)
   ) u_column (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .advance           (advance),
     .slot_ready        (slot_ready),
     .slot_grey         (slot_grey),
@@ -453,7 +462,7 @@ module decoder #(
 
   decoder_idct u_idct (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .advance      (advance),
     .column_valid (column_valid),
     .column       (column),
@@ -461,16 +470,13 @@ module decoder #(
     .beat         (beat)
   );
 
-  // The whole transform pipeline holds while its last beat waits
-  assign advance = !beat_valid | beat_take;
-
   // ==========================================================================
   // Egress
   // ==========================================================================
 
   decoder_egress u_egress (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .order_valid (order_valid),
     .order_fetch (order_fetch),
     .order_slot  (order_slot),
@@ -482,7 +488,7 @@ module decoder #(
     .done_slot   (egress_slot),
     .beat_valid  (beat_valid),
     .beat        (beat),
-    .beat_take   (beat_take),
+    .advance     (advance),
     .vout_data   (vout_data),
     .vout_valid  (vout_valid),
     .vout_sof    (vout_sof),
@@ -495,7 +501,7 @@ module decoder #(
 
   decoder_monitor u_monitor (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .overwritten   (overwritten),
     .overrun       (overrun_event),
     .retry         (retry_event),

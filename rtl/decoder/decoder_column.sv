@@ -89,22 +89,22 @@ module decoder_column #(
   // Valid and phase along the dequantizer
   // ==========================================================================
 
-  logic [2:0] valid_q;
-  logic [2:0] phase_pipe_q;
+  logic [3:0] valid_q;
+  logic [3:0] phase_pipe_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q      <= 3'd0;
+      valid_q      <= 4'd0;
       column_valid <= 1'b0;
     end else if (advance) begin
-      valid_q      <= {valid_q[1:0], step};
-      column_valid <= valid_q[2] & ((ROUNDS == 1) | phase_pipe_q[2]);
+      valid_q      <= {valid_q[2:0], step};
+      column_valid <= valid_q[3] & ((ROUNDS == 1) | phase_pipe_q[3]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      phase_pipe_q <= {phase_pipe_q[1:0], phase_q};
+      phase_pipe_q <= {phase_pipe_q[2:0], phase_q};
       if (step) begin
         scale <= slot_scale[pointer_q[1:0]];
       end
@@ -118,8 +118,8 @@ module decoder_column #(
   logic [LANES-1:0][15:0] held_q;
 
   always_ff @(posedge clk) begin
-    if (advance && valid_q[2]) begin
-      if (!phase_pipe_q[2]) begin
+    if (advance && valid_q[3]) begin
+      if (!phase_pipe_q[3]) begin
         held_q <= value;
       end
       for (int v = 0; v < 8; v++) begin

@@ -15,26 +15,43 @@ module decoder_dequant (
 );
 
   // ==========================================================================
-  // Product
+  // Odd multiple
   // ==========================================================================
 
-  logic [15:0] odd;
-  logic [4:0]  divisor;
-  logic [20:0] product;
-
-  logic [20:0] product_q;
-  logic        negative_q;
-  logic [2:0]  exponent_q;
+  logic [15:0] odd_q;
+  logic [4:0]  scale_q;
   logic        nonzero_q;
   logic        dc_q;
   logic [11:0] dc_code_q;
+  logic        negative_q;
 
   // The code value is 2|l| - 1 for a positive and 2|l| for a negative level,
   // so its low bit gives the sign and 2|l| + 1 is the code plus 2 or plus 1.
-  assign odd = {1'b0, code} + (code[0] ? 16'd2 : 16'd1);
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      odd_q      <= {1'b0, code} + (code[0] ? 16'd2 : 16'd1);
+      negative_q <= !code[0];
+      scale_q    <= scale;
+      nonzero_q  <= nonzero;
+      dc_q       <= dc;
+      dc_code_q  <= code[11:0];
+    end
+  end
+
+  // ==========================================================================
+  // Product
+  // ==========================================================================
+
+  logic [4:0]  divisor;
+  logic [20:0] product_q;
+  logic        product_negative_q;
+  logic [2:0]  exponent_q;
+  logic        product_nonzero_q;
+  logic        product_dc_q;
+  logic [11:0] product_dc_code_q;
 
   always_comb begin
-    case (scale[1:0])
+    case (scale_q[1:0])
       2'd0:    divisor = 5'd16;
       2'd1:    divisor = 5'd20;
       2'd2:    divisor = 5'd23;
@@ -42,16 +59,14 @@ module decoder_dequant (
     endcase
   end
 
-  assign product = odd * divisor;
-
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_q  <= product;
-      negative_q <= !code[0];
-      exponent_q <= scale[4:2];
-      nonzero_q  <= nonzero;
-      dc_q       <= dc;
-      dc_code_q  <= code[11:0];
+      product_q          <= odd_q * divisor;
+      product_negative_q <= negative_q;
+      exponent_q         <= scale_q[4:2];
+      product_nonzero_q  <= nonzero_q;
+      product_dc_q       <= dc_q;
+      product_dc_code_q  <= dc_code_q;
     end
   end
 
@@ -69,7 +84,7 @@ module decoder_dequant (
       magnitude = {2'b00, product_q} >> (3'd5 - exponent_q);
     end
 
-    if (negative_q) begin
+    if (product_negative_q) begin
       clamped = (magnitude >= 23'd32768) ? 16'h8000 : 16'(-magnitude);
     end else begin
       clamped = (magnitude >= 23'd32767) ? 16'h7FFF : magnitude[15:0];
@@ -78,10 +93,10 @@ module decoder_dequant (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (!nonzero_q) begin
+      if (!product_nonzero_q) begin
         value <= 16'd0;
-      end else if (dc_q) begin
-        value <= {{3{dc_code_q[11]}}, dc_code_q, 1'b0};
+      end else if (product_dc_q) begin
+        value <= {{3{product_dc_code_q[11]}}, product_dc_code_q, 1'b0};
       end else begin
         value <= clamped;
       end

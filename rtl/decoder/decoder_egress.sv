@@ -17,10 +17,10 @@ module decoder_egress (
   output logic        done,
   output logic [1:0]  done_slot,
 
-  // Decoded beats
+  // Decoded beats, one per advance while beat_valid
   input  logic        beat_valid,
   input  logic [79:0] beat,
-  output logic        beat_take,
+  output logic        advance,
 
   // Output pins
   output logic [79:0] vout_data,
@@ -52,14 +52,51 @@ module decoder_egress (
 
   assign head_ok   = order_valid & (!order_fetch | slot_ready[order_slot] | slot_grey[order_slot]);
   assign head_grey = !order_fetch | slot_grey[order_slot];
-  assign available = active_q & (grey_q | beat_valid);
+  assign available = active_q & (grey_q | (queued_q != 2'd0));
   assign fire      = available & !skid_valid_q;
   assign last_beat = fire & (count_q == 8'd191);
   assign load      = head_ok & (!active_q | last_beat);
   assign order_pop = load;
-  assign beat_take = fire & !grey_q;
   assign done      = last_beat & fetch_q;
   assign done_slot = slot_q;
+
+  // ==========================================================================
+  // Beat queue
+  // ==========================================================================
+
+  // The transform pipeline advances on a registered enable, so the queue
+  // keeps one free entry for the beat that may arrive after it fills.
+  logic [1:0][79:0] queue_q;
+  logic             write_q;
+  logic             read_q;
+  logic [1:0]       queued_q;
+  logic             push;
+  logic             pop;
+  logic [1:0]       queued_next;
+
+  assign push        = advance & beat_valid;
+  assign pop         = fire & !grey_q;
+  assign queued_next = queued_q + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_q[write_q] <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q  <= 1'b0;
+      read_q   <= 1'b0;
+      queued_q <= 2'd0;
+      advance  <= 1'b0;
+    end else begin
+      write_q  <= write_q ^ push;
+      read_q   <= read_q ^ pop;
+      queued_q <= queued_next;
+      advance  <= queued_next != 2'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,7 +131,7 @@ module decoder_egress (
   logic [80:0] skid_q;
   logic        output_load;
 
-  assign source      = {sof_q, grey_q ? GREY_BEAT : beat};
+  assign source      = {sof_q, grey_q ? GREY_BEAT : queue_q[read_q]};
   assign output_load = !vout_valid | vout_ready;
 
   always_ff @(posedge clk) begin

@@ -46,6 +46,18 @@ module decoder_lane #(
   localparam logic [1:0] MODE_DC     = 2'd3;
 
   localparam int EVENT_BITS = 26;
+
+  localparam int NEAR_0   = 0;
+  localparam int NEAR_177 = 1;
+  localparam int NEAR_189 = 2;
+  localparam int NEAR_190 = 3;
+  localparam int NEAR_191 = 4;
+
+  localparam logic [2:0] STEP_1   = 3'd0;
+  localparam logic [2:0] STEP_2   = 3'd1;
+  localparam logic [2:0] STEP_3   = 3'd2;
+  localparam logic [2:0] STEP_8   = 3'd3;
+  localparam logic [2:0] STEP_RUN = 3'd4;
   localparam int DEPTH      = 4;
 
   localparam logic [1:0] EXISTS = {(LANE + LANES < 8), 1'b1};
@@ -79,54 +91,115 @@ module decoder_lane #(
   logic [1:0][6:0]  count_q;
   logic [1:0][1:0]  mode_q;
   logic [1:0][7:0]  pos_q;
+  logic [1:0][7:0]  end_code_q;
+  logic [1:0][2:0]  end_zeros_q;
+  logic [1:0][4:0]  near_q;
+  // Code value of a pending run, one more than the run
   logic [1:0][7:0]  run_q;
+  logic [1:0]       staged_q;
+  logic [1:0][31:0] stage_data_q;
+  logic [1:0][5:0]  stage_width_q;
+  logic [1:0]       stage_first_q;
+  logic [1:0][1:0]  stage_mode_q;
 
   logic [95:0]      bits_next;
   logic [6:0]       count_next;
   logic [1:0]       mode_next;
   logic [7:0]       pos_next;
+  logic [7:0]       end_code_next;
+  logic [2:0]       end_zeros_next;
+  logic [4:0]       near_next;
   logic [7:0]       run_next;
+  logic             staged_next;
+  logic [31:0]      stage_data_next;
+  logic [5:0]       stage_width_next;
+  logic             stage_first_next;
+  logic [1:0]       stage_mode_next;
 
   logic             head;
   logic [95:0]      bits;
   logic [6:0]       count;
   logic [1:0]       mode;
   logic [7:0]       pos;
+  logic [7:0]       end_code;
+  logic [2:0]       end_zeros;
+  logic [4:0]       near;
   logic [7:0]       run;
+  logic             staged;
+  logic [31:0]      stage_data;
+  logic [5:0]       stage_width;
+  logic             stage_first;
+  logic [1:0]       stage_mode;
 
   assign head  = round & (ROUNDS == 2);
   assign bits  = bits_q[0];
   assign count = count_q[0];
   assign mode  = mode_q[0];
   assign pos   = pos_q[0];
+
+  assign end_code  = end_code_q[0];
+  assign end_zeros = end_zeros_q[0];
+  assign near      = near_q[0];
   assign run   = run_q[0];
+
+  assign staged      = staged_q[0];
+  assign stage_data  = stage_data_q[0];
+  assign stage_width = stage_width_q[0];
+  assign stage_first = stage_first_q[0];
+  assign stage_mode  = stage_mode_q[0];
 
   always_ff @(posedge clk) begin
     if (ROUNDS == 1) begin
       bits_q[0] <= bits_next;
-      count_q[0] <= count_next;
       pos_q[0] <= pos_next;
+      end_code_q[0] <= end_code_next;
+      end_zeros_q[0] <= end_zeros_next;
+      near_q[0] <= near_next;
       run_q[0] <= run_next;
+      stage_data_q[0] <= stage_data_next;
+      stage_width_q[0] <= stage_width_next;
+      stage_first_q[0] <= stage_first_next;
+      stage_mode_q[0] <= stage_mode_next;
     end else begin
       bits_q[1] <= bits_next;
-      count_q[1] <= count_next;
       pos_q[1] <= pos_next;
+      end_code_q[1] <= end_code_next;
+      end_zeros_q[1] <= end_zeros_next;
+      near_q[1] <= near_next;
       run_q[1] <= run_next;
+      stage_data_q[1] <= stage_data_next;
+      stage_width_q[1] <= stage_width_next;
+      stage_first_q[1] <= stage_first_next;
+      stage_mode_q[1] <= stage_mode_next;
       bits_q[0] <= bits_q[1];
-      count_q[0] <= count_q[1];
       pos_q[0] <= pos_q[1];
+      end_code_q[0] <= end_code_q[1];
+      end_zeros_q[0] <= end_zeros_q[1];
+      near_q[0] <= near_q[1];
       run_q[0] <= run_q[1];
+      stage_data_q[0] <= stage_data_q[1];
+      stage_width_q[0] <= stage_width_q[1];
+      stage_first_q[0] <= stage_first_q[1];
+      stage_mode_q[0] <= stage_mode_q[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mode_q <= '0;
+      mode_q   <= '0;
+      count_q  <= '0;
+      staged_q <= '0;
     end else if (ROUNDS == 1) begin
-      mode_q[0] <= mode_next;
+      mode_q[0]   <= mode_next;
+      count_q[0]  <= count_next;
+      staged_q[0] <= staged_next;
     end else begin
-      mode_q[1] <= mode_next;
-      mode_q[0] <= mode_q[1];
+      mode_q[1]   <= mode_next;
+      mode_q[0]   <= mode_q[1];
+      count_q[1]  <= count_next;
+      count_q[0]  <= count_q[1];
+      staged_q[1] <= staged_next;
+      staged_q[0] <= staged_q[1];
     end
   end
 
@@ -170,31 +243,20 @@ module decoder_lane #(
   logic        start;
   logic        start_zero;
   logic        insert;
-  logic [6:0]  insert_at;
   logic [95:0] insert_bits;
-  logic [95:0] keep;
   logic [95:0] merged;
 
   assign idle       = mode == MODE_IDLE;
-  assign start      = idle & feed_valid & feed_first & (feed_mode != FEED_ZERO);
-  assign start_zero = idle & feed_valid & feed_first & (feed_mode == FEED_ZERO) & room;
-  assign insert     = !idle & feed_valid & !feed_first & (count <= 7'd64);
+  assign start      = idle & staged & stage_first & (stage_mode != FEED_ZERO);
+  assign start_zero = idle & staged & stage_first & (stage_mode == FEED_ZERO) & room;
+  assign insert     = !idle & staged & !stage_first & (count <= 7'd64);
 
-  // A first chunk lands above the buffer top by its skip, which drops the
-  // bits of the previous substream in that chunk.
-  assign insert_at   = start ? 7'd32 - {2'b00, feed_skip} : 7'd32 + count;
-  assign insert_bits = 96'({feed_data, 96'b0} >> insert_at);
-  assign keep        = ~({96{1'b1}} >> count);
-
-  always_comb begin
-    if (start) begin
-      merged = insert_bits;
-    end else if (insert) begin
-      merged = (bits & keep) | insert_bits;
-    end else begin
-      merged = bits;
-    end
-  end
+  // A held chunk is already shifted past the bits of the previous substream,
+  // and the buffer is empty at a start, so every chunk goes in at the count.
+  // Bits below the count are always zero, except after a finish, when only
+  // a start can follow.
+  assign insert_bits = {stage_data, 64'b0} >> count;
+  assign merged      = (start ? 96'd0 : bits) | ((start | insert) ? insert_bits : 96'd0);
 
   // ==========================================================================
   // Token decode
@@ -207,7 +269,7 @@ module decoder_lane #(
   logic [14:0] value_a;
   logic [14:0] value_b;
   logic [14:0] value_c;
-  logic [8:0]  remaining;
+  logic [7:0]  end_field;
   logic        short_run;
   logic [7:0]  short_length;
   logic        short_end;
@@ -226,9 +288,15 @@ module decoder_lane #(
   // cycle, so only runs of 3 or more take a second cycle for the level.
   assign short_run    = bits[95:94] == 2'b01;
   assign short_length = bits[93] ? 8'd2 : 8'd1;
-  assign short_end    = short_run & (bits[93] ? (pos == 8'd190) : (pos == 8'd191));
-  assign remaining    = 9'd193 - {1'b0, pos};
-  assign long_end     = {1'b0, value_a} >= {7'b0, remaining};
+  assign short_end    = short_run & (bits[93] ? near[NEAR_190] : near[NEAR_191]);
+
+  // A long run ends the substream when its code reaches the code of the
+  // remaining positions, held with its leading zero count beside pos. The
+  // test compares zero counts and the code field at the held count, so it
+  // does not wait for the run value.
+  assign end_field = 8'({bits[95:80]} >> (5'd15 - {1'b0, end_zeros, 1'b0}));
+  assign long_end  = (zeros_a > {1'b0, end_zeros})
+                   | ((zeros_a == {1'b0, end_zeros}) & (end_field >= end_code));
 
   // ==========================================================================
   // Token selection
@@ -240,6 +308,7 @@ module decoder_lane #(
   logic        emit_end;
   logic        to_level;
   logic [7:0]  event_run;
+  logic [2:0]  event_step;
   logic [14:0] event_code;
   logic        event_last;
   logic        event_dc;
@@ -251,6 +320,7 @@ module decoder_lane #(
     emit_end   = 1'b0;
     to_level   = 1'b0;
     event_run  = 8'd0;
+    event_step = STEP_1;
     event_code = value_a;
     event_last = 1'b0;
     event_dc   = 1'b0;
@@ -260,15 +330,17 @@ module decoder_lane #(
         prefix     = 2'd1;
         zeros      = 4'd5;
         emit_value = 1'b1;
-        event_run  = (pos == 8'd0) ? 8'd0 : 8'd7;
+        event_run  = near[NEAR_0] ? 8'd0 : 8'd7;
+        event_step = near[NEAR_0] ? STEP_1 : STEP_8;
         event_code = {3'b000, bits[95:84]};
-        event_last = pos == 8'd177;
+        event_last = near[NEAR_177];
         event_dc   = 1'b1;
       end
       MODE_LEVEL: begin
         emit_value = 1'b1;
-        event_run  = run;
-        event_last = (pos + run) == 8'd191;
+        event_run  = run - 8'd1;
+        event_step = STEP_RUN;
+        event_last = (pos + run) == 8'd192;
       end
       MODE_RUN: begin
         if (bits[95]) begin
@@ -276,14 +348,15 @@ module decoder_lane #(
           zeros      = zeros_b;
           emit_value = 1'b1;
           event_code = value_b;
-          event_last = pos == 8'd191;
+          event_last = near[NEAR_191];
         end else if (short_run && !short_end) begin
           prefix     = 2'd2;
           zeros      = zeros_c;
           emit_value = 1'b1;
           event_run  = short_length;
+          event_step = bits[93] ? STEP_3 : STEP_2;
           event_code = value_c;
-          event_last = bits[93] ? (pos == 8'd189) : (pos == 8'd190);
+          event_last = bits[93] ? near[NEAR_189] : near[NEAR_190];
         end else if (short_run || long_end) begin
           emit_end   = 1'b1;
         end else begin
@@ -301,7 +374,6 @@ module decoder_lane #(
 
   logic [95:0] prefixed;
   logic [95:0] shifted;
-  logic [5:0]  length;
 
   always_comb begin
     case (prefix)
@@ -313,11 +385,17 @@ module decoder_lane #(
 
   assign shifted = prefixed << {zeros, 1'b0};
 
+  // Count after the token, with the prefix taken off ahead of the zeros
+  logic [6:0] grown;
+  logic [6:0] base;
+
+  assign grown = count + (insert ? {1'b0, stage_width} : 7'd0);
+
   always_comb begin
     case (prefix)
-      2'd0:    length = {1'b0, zeros, 1'b0} + 6'd1;
-      2'd1:    length = {1'b0, zeros, 1'b0} + 6'd2;
-      default: length = {1'b0, zeros, 1'b0} + 6'd4;
+      2'd0:    base = grown - 7'd1;
+      2'd1:    base = grown - 7'd2;
+      default: base = grown - 7'd4;
     endcase
   end
 
@@ -333,26 +411,33 @@ module decoder_lane #(
     bits_next  = merged;
     count_next = count;
     mode_next  = mode;
-    pos_next   = pos;
+    pos_next       = pos;
+    end_code_next  = end_code;
+    end_zeros_next = end_zeros;
+    near_next      = near;
     run_next   = run;
 
     if (start) begin
-      count_next = 7'd32 - {2'b00, feed_skip};
-      mode_next  = (feed_mode == FEED_NORMAL) ? MODE_RUN : MODE_DC;
-      pos_next   = 8'd0;
+      count_next = {1'b0, stage_width};
+      mode_next  = (stage_mode == FEED_NORMAL) ? MODE_RUN : MODE_DC;
+      pos_next       = 8'd0;
+      end_code_next  = 8'd193;
+      end_zeros_next = 3'd7;
+      near_next      = 5'd1 << NEAR_0;
     end else begin
-      if (insert) begin
-        count_next = count + 7'd32;
-      end
+      count_next = grown;
       if (parse) begin
         bits_next  = shifted;
-        count_next = count + (insert ? 7'd32 : 7'd0) - {1'b0, length};
+        count_next = base - {2'b00, zeros, 1'b0};
         if (emit_value) begin
-          pos_next = pos + event_run + 8'd1;
+          pos_next       = step_pos[event_step];
+          end_code_next  = step_code[event_step];
+          end_zeros_next = step_zeros[event_step];
+          near_next      = step_near[event_step];
         end
         if (to_level) begin
           mode_next = MODE_LEVEL;
-          run_next  = value_a[7:0] - 8'd1;
+          run_next  = value_a[7:0];
         end else if (mode == MODE_LEVEL) begin
           mode_next = MODE_RUN;
         end
@@ -365,16 +450,75 @@ module decoder_lane #(
   end
 
   // ==========================================================================
+  // Position flags
+  // ==========================================================================
+
+  // Every position step a token can make is worked out ahead, and the token
+  // only selects one, which keeps the flags off the decode path.
+  logic [4:0][7:0] step_pos;
+  logic [4:0][7:0] step_code;
+  logic [4:0][2:0] step_zeros;
+  logic [4:0][4:0] step_near;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      logic [7:0] size;
+      case (c)
+        0:       size = 8'd1;
+        1:       size = 8'd2;
+        2:       size = 8'd3;
+        3:       size = 8'd8;
+        default: size = run;
+      endcase
+      step_pos[c]  = pos + size;
+      step_code[c] = end_code - size;
+      step_zeros[c] = 3'd0;
+      for (int i = 1; i < 8; i++) begin
+        if (step_code[c][i]) begin
+          step_zeros[c] = 3'(i);
+        end
+      end
+      step_near[c][NEAR_0]   = step_pos[c] == 8'd0;
+      step_near[c][NEAR_177] = step_pos[c] == 8'd177;
+      step_near[c][NEAR_189] = step_pos[c] == 8'd189;
+      step_near[c][NEAR_190] = step_pos[c] == 8'd190;
+      step_near[c][NEAR_191] = step_pos[c] == 8'd191;
+    end
+  end
+
+  // ==========================================================================
   // Event push and feed handshake
   // ==========================================================================
 
   assign push       = (parse & (emit_value | emit_end)) | start_zero;
   assign push_event = {event_run, event_code, emit_value & !start_zero, event_last | emit_end | start_zero, event_dc};
 
+  // A chunk is held one cycle in the ring before it is inserted, which keeps
+  // the feed's chunk select out of the insertion path. Held chunks of a
+  // finished substream are dropped, also one taken in the finishing cycle.
+  logic take;
+
+  assign take = feed_valid & (!staged | start | insert) & !start_zero;
+
+  always_comb begin
+    staged_next      = staged & !(start | start_zero | insert) & !(finish & !stage_first);
+    stage_data_next  = stage_data;
+    stage_width_next = stage_width;
+    stage_first_next = stage_first;
+    stage_mode_next  = stage_mode;
+    if (take) begin
+      staged_next      = !(finish & !feed_first);
+      stage_data_next  = feed_data << feed_skip;
+      stage_width_next = 6'd32 - {1'b0, feed_skip};
+      stage_first_next = feed_first;
+      stage_mode_next  = feed_mode;
+    end
+  end
+
   always_comb begin
     chunk_take = 2'b00;
     terminal   = 2'b00;
-    chunk_take[head] = start | insert;
+    chunk_take[head] = take;
     terminal[head]   = finish | start_zero;
   end
 

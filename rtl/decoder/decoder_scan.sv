@@ -95,7 +95,9 @@ module decoder_scan (
   logic       frame_end;
   logic       row_start;
 
-  assign slice_out = (state_q == SCAN_SLICES) & (!job_valid | job_ready);
+  logic       judged_q;
+
+  assign slice_out = (state_q == SCAN_SLICES) & judged_q & (!job_valid | job_ready);
   assign row_end   = slice_out & ({1'b0, x_q} == width_q - 7'd1);
   assign frame_end = row_end & (y_q == height_q - 9'd1);
 
@@ -105,7 +107,9 @@ module decoder_scan (
       x_q     <= 6'd0;
       y_q     <= 9'd0;
       row_q   <= 3'd0;
+      judged_q <= 1'b0;
     end else begin
+      judged_q <= (state_q == SCAN_SLICES) & !slice_out;
       case (state_q)
         SCAN_IDLE: begin
           if (frame_start) begin
@@ -214,22 +218,33 @@ module decoder_scan (
   // Window of each slice
   // ==========================================================================
 
-  logic       hit;
-  logic [1:0] window;
-  logic [6:0] source;
-  logic [1:0] source_input;
-  logic [7:0] source_tag;
+  // A slice takes two cycles, the window compares in the first and the
+  // priority pick in the second.
+  logic [3:0]      hit_q;
+  logic [3:0][6:0] source_q;
+  logic            hit;
+  logic [1:0]      window;
+  logic [6:0]      source;
+  logic [1:0]      source_input;
+  logic [7:0]      source_tag;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      hit_q[w]    <= row_hit_q[w] & (x_q >= x0_q[w]) & (x_q <= x1_q[w]);
+      source_q[w] <= {1'b0, sx_q[w]} + {1'b0, x_q} - {1'b0, x0_q[w]};
+    end
+  end
 
   always_comb begin
     hit    = 1'b0;
     window = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      if (row_hit_q[w] && x_q >= x0_q[w] && x_q <= x1_q[w]) begin
+      if (hit_q[w]) begin
         hit    = 1'b1;
         window = 2'(w);
       end
     end
-    source       = {1'b0, sx_q[window]} + {1'b0, x_q} - {1'b0, x0_q[window]};
+    source       = source_q[window];
     source_input = input_q[window];
     source_tag   = tag_q[source_input];
   end
