@@ -116,19 +116,21 @@ module encoder_write_port
 
   // Lane words start at the 32-bit boundary below the lane start. Full
   // words come from the slot buffer, the last partial word of a lane from
-  // its tail register.
-  logic [2:0]          lane;
-  logic [4:0]          word;
-  logic                tail_sent;
-  logic [SUM_BITS-1:0] lane_bits;
-  logic [4:0]          full_words;
-  logic                has_tail;
-  logic [3:0]          base;
+  // its tail register. The figures of a lane are registered as the walk
+  // enters it.
+  logic [2:0] lane;
+  logic [4:0] word;
+  logic       tail_sent;
+  logic [4:0] full_words;
+  logic       has_tail;
+  logic [3:0] base;
+  logic [2:0] unit_shift;
 
-  assign lane_bits  = length[lane] + SUM_BITS'(start[lane][4:0]);
-  assign full_words = 5'(lane_bits >> 8);
-  assign has_tail   = lane_bits[7:0] != 8'd0;
-  assign base       = start[lane][11:8];
+  logic [2:0]          next_lane;
+  logic [SUM_BITS-1:0] next_bits;
+
+  assign next_lane = begin_slice ? 3'd0 : lane + 3'd1;
+  assign next_bits = length[next_lane] + SUM_BITS'(start[next_lane][4:0]);
 
   logic issue;
   logic issue_tail;
@@ -157,22 +159,25 @@ module encoder_write_port
 
   assign read_address = {region, base + word[3:0]};
 
+  logic enter_lane;
+
+  assign enter_lane = begin_slice | ((state == WALK) & lane_finished & (lane != 3'd7));
+
   always_ff @(posedge clk) begin
-    if (begin_slice) begin
-      lane      <= 3'd0;
-      word      <= 5'd0;
-      tail_sent <= 1'b0;
+    if (enter_lane) begin
+      lane       <= next_lane;
+      word       <= 5'd0;
+      tail_sent  <= 1'b0;
+      full_words <= 5'(next_bits >> 8);
+      has_tail   <= next_bits[7:0] != 8'd0;
+      base       <= start[next_lane][11:8];
+      unit_shift <= start[next_lane][7:5];
     end else if (state == WALK) begin
       if (issue && !issue_tail) begin
         word <= word + 5'd1;
       end
       if (issue_tail) begin
         tail_sent <= 1'b1;
-      end
-      if (lane_finished && lane != 3'd7) begin
-        lane      <= lane + 3'd1;
-        word      <= 5'd0;
-        tail_sent <= 1'b0;
       end
     end
   end
@@ -202,7 +207,7 @@ module encoder_write_port
     item_tail      <= {item_tail[1], issue_tail};
     item_lane      <= {item_lane[1], lane};
     item_slot_word <= {item_slot_word[2:1], 5'(base) + word};
-    item_offset    <= {item_offset[1], start[lane][7:5]};
+    item_offset    <= {item_offset[1], unit_shift};
   end
 
   // Read data arrives two cycles after the grant and is registered at once
