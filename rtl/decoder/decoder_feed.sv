@@ -88,12 +88,10 @@ module decoder_feed #(
   // Request stream
   // ==========================================================================
 
-  // One half past the last one is fetched, or a blank one past the slot end,
-  // so that the parser always sees a full token window.
 
   logic        busy_q;
-  logic [5:0]  half_q;
-  logic [5:0]  last_q;
+  logic [4:0]  half_q;
+  logic [4:0]  last_q;
   logic [4:0]  first_q;
   logic [1:0]  chunk0_q;
   logic [4:0]  skip_q;
@@ -132,7 +130,7 @@ module decoder_feed #(
         fill_slice_q  <= fill_slice_q + 2'd1;
       end
 
-      if (push && mode_q != FEED_ZERO && !half_q[5]) begin
+      if (push && mode_q != FEED_ZERO) begin
         pending_q <= 1'b1;
       end else if (read_grant) begin
         pending_q <= 1'b0;
@@ -142,14 +140,14 @@ module decoder_feed #(
 
   always_ff @(posedge clk) begin
     if (!busy_q) begin
-      half_q   <= {1'b0, first_half};
-      last_q   <= {1'b0, last_half} + 6'd1;
+      half_q   <= first_half;
+      last_q   <= last_half;
       first_q  <= first_half;
       chunk0_q <= start[6:5];
       skip_q   <= start[4:0];
       mode_q   <= mode;
     end else if (push) begin
-      half_q <= half_q + 6'd1;
+      half_q <= half_q + 5'd1;
     end
     if (push) begin
       read_address <= {slot, half_q[4:1]};
@@ -168,13 +166,14 @@ module decoder_feed #(
   logic [1:0]        filled_q;
   logic [1:0]        stale_q;
   logic [1:0]        start_q;
-  logic [1:0]        blank_q;
+  logic [1:0]        final_q;
   logic [1:0][1:0]   entry_chunk0_q;
   logic [1:0][4:0]   entry_skip_q;
   logic [1:0][1:0]   entry_mode_q;
   logic [1:0][1:0]   slice_q;
   logic [1:0]        index_q;
   logic              started_q;
+  logic              blank_q;
 
   logic [1:0]        index;
   logic              head_start;
@@ -182,22 +181,25 @@ module decoder_feed #(
   logic [31:0]       chunk;
 
   assign head_start = start_q[head_q] & !started_q;
-  assign head_ready = (used_q != 2'd0) & filled_q[head_q] & !stale_q[head_q];
+  assign head_ready = blank_q | ((used_q != 2'd0) & filled_q[head_q] & !stale_q[head_q]);
   assign index      = started_q ? index_q : (start_q[head_q] ? entry_chunk0_q[head_q] : 2'd0);
-  assign chunk      = blank_q[head_q] ? 32'd0 : data_q[head_q][32 * index +: 32];
+  assign chunk      = blank_q ? 32'd0 : data_q[head_q][32 * index +: 32];
 
   for (genvar i = 0; i < 32; i++) begin : g_reverse
     assign chunk_data[31 - i] = chunk[i];
   end
 
   assign chunk_valid = head_ready;
-  assign chunk_first = head_start;
-  assign chunk_skip  = head_start ? entry_skip_q[head_q] : 5'd0;
+  assign chunk_first = head_start & !blank_q;
+  assign chunk_skip  = chunk_first ? entry_skip_q[head_q] : 5'd0;
   assign chunk_mode  = entry_mode_q[head_q];
 
+  // Once the last half of a substream is used up the feed gives zero chunks
+  // until the substream ends. They fill the token window at its end, and the
+  // queue is free for the halves of the next slice.
   always_comb begin
     pop = 1'b0;
-    if (chunk_take && index == 2'd3) begin
+    if (chunk_take && !blank_q && index == 2'd3) begin
       pop = 1'b1;
     end else if (used_q != 2'd0 && filled_q[head_q] && stale_q[head_q]) begin
       pop = 1'b1;
@@ -209,14 +211,14 @@ module decoder_feed #(
       data_q[return_entry] <= return_data;
     end
     if (push) begin
-      start_q[tail]        <= half_q == {1'b0, first_q};
-      blank_q[tail]        <= half_q[5];
+      start_q[tail]        <= half_q == first_q;
+      final_q[tail]        <= half_q == last_q;
       entry_chunk0_q[tail] <= chunk0_q;
       entry_skip_q[tail]   <= skip_q;
       entry_mode_q[tail]   <= mode_q;
       slice_q[tail]        <= fill_slice_q;
     end
-    if (chunk_take) begin
+    if (chunk_take && !blank_q) begin
       index_q <= index + 2'd1;
     end
   end
@@ -228,6 +230,7 @@ module decoder_feed #(
       filled_q       <= 2'b00;
       stale_q        <= 2'b00;
       started_q      <= 1'b0;
+      blank_q        <= 1'b0;
       parse_slice_q  <= 2'd0;
     end else begin
       used_q <= used_q + {1'b0, push} - {1'b0, pop};
@@ -235,15 +238,21 @@ module decoder_feed #(
       if (pop) begin
         head_q    <= !head_q;
         started_q <= 1'b0;
-      end else if (chunk_take) begin
+      end else if (chunk_take && !blank_q) begin
         started_q <= 1'b1;
+      end
+
+      if (terminal) begin
+        blank_q <= 1'b0;
+      end else if (chunk_take && !blank_q && index == 2'd3 && final_q[head_q]) begin
+        blank_q <= 1'b1;
       end
 
       if (return_valid) begin
         filled_q[return_entry] <= 1'b1;
       end
       if (push) begin
-        filled_q[tail] <= (mode_q == FEED_ZERO) | half_q[5];
+        filled_q[tail] <= mode_q == FEED_ZERO;
         stale_q[tail]  <= 1'b0;
       end
 

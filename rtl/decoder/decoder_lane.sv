@@ -58,7 +58,8 @@ module decoder_lane #(
   localparam logic [2:0] STEP_3   = 3'd2;
   localparam logic [2:0] STEP_8   = 3'd3;
   localparam logic [2:0] STEP_RUN = 3'd4;
-  localparam int DEPTH      = 4;
+  localparam int DEPTH      = 8;
+  localparam int DEPTH_BITS = $clog2(DEPTH);
 
   localparam logic [1:0] EXISTS = {(LANE + LANES < 8), 1'b1};
 
@@ -208,16 +209,16 @@ module decoder_lane #(
   // ==========================================================================
 
   logic [1:0][DEPTH-1:0][EVENT_BITS-1:0] queue_q;
-  logic [1:0][1:0]                       write_q;
-  logic [1:0][1:0]                       read_q;
-  logic [1:0][2:0]                       used_q;
+  logic [1:0][DEPTH_BITS-1:0]            write_q;
+  logic [1:0][DEPTH_BITS-1:0]            read_q;
+  logic [1:0][DEPTH_BITS:0]              used_q;
 
   logic                                  push;
   logic [EVENT_BITS-1:0]                 push_event;
   logic [1:0]                            pop;
   logic                                  room;
 
-  assign room = used_q[head] != 3'(DEPTH);
+  assign room = used_q[head] != (DEPTH_BITS + 1)'(DEPTH);
 
   // ==========================================================================
   // Head context inputs
@@ -548,7 +549,7 @@ module decoder_lane #(
   assign emit_code     = !pad_q[phase] & !behind & current_value;
 
   for (genvar r = 0; r < 2; r++) begin : g_ready
-    assign ready[r] = EXISTS[r] ? (pad_q[r] | (used_q[r] != 3'd0)) : 1'b1;
+    assign ready[r] = EXISTS[r] ? (pad_q[r] | (used_q[r] != '0)) : 1'b1;
   end
 
   always_comb begin
@@ -595,12 +596,12 @@ module decoder_lane #(
         logic pushed;
         pushed = push & (head == 1'(r));
         if (pushed) begin
-          write_q[r] <= write_q[r] + 2'd1;
+          write_q[r] <= write_q[r] + 1'b1;
         end
         if (pop[r]) begin
-          read_q[r] <= read_q[r] + 2'd1;
+          read_q[r] <= read_q[r] + 1'b1;
         end
-        used_q[r] <= used_q[r] + {2'b00, pushed} - {2'b00, pop[r]};
+        used_q[r] <= used_q[r] + (DEPTH_BITS + 1)'(pushed) - (DEPTH_BITS + 1)'(pop[r]);
       end
     end
   end
