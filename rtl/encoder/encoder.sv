@@ -237,9 +237,10 @@ module encoder
 
   logic [7:0][CODE_BITS-1:0] code;
   logic [7:0][5:0]           code_length;
-  logic                      code_valid;
-  logic                      code_first;
-  logic                      code_last;
+  logic [7:0]                code_valid;
+  logic [7:0]                code_first;
+  logic [7:0]                code_last;
+  logic [7:0]                code_next_first;
   logic [7:0][4:0]           pad;
   logic [7:0][3:0]           word_base;
   logic [1:0]                region;
@@ -286,6 +287,7 @@ module encoder
     .code_valid     (code_valid),
     .code_first     (code_first),
     .code_last      (code_last),
+    .code_next_first (code_next_first),
     .pad            (pad),
     .word_base      (word_base),
     .region         (region),
@@ -327,6 +329,7 @@ module encoder
     .code_valid   (code_valid),
     .code_first   (code_first),
     .code_last    (code_last),
+    .code_next_first (code_next_first),
     .pad          (pad),
     .word_base    (word_base),
     .region       (region),

@@ -38,9 +38,10 @@ module encoder_coder
   // Codes to the packer
   output logic [7:0][CODE_BITS-1:0]     code,
   output logic [7:0][5:0]               code_length,
-  output logic                          code_valid,
-  output logic                          code_first,
-  output logic                          code_last,
+  output logic [7:0]                    code_valid,
+  output logic [7:0]                    code_first,
+  output logic [7:0]                    code_last,
+  output logic [7:0]                    code_next_first,
   output logic [7:0][4:0]               pad,
   output logic [7:0][3:0]               word_base,
   output logic [1:0]                    region,
@@ -157,44 +158,17 @@ module encoder_coder
   assign {slice_stream, slice_x, slice_y, slice_tag, slice_row_end, slice_last_row} = done_params.meta;
 
   // ==========================================================================
-  // Column flags and scale along the lane stages
+  // Scale of the slice at the lane inputs
   // ==========================================================================
 
-  // Stage k holds the column that entered k cycles ago; the scale goes
-  // along so that two slices can be in the lanes at once.
-  logic [4:1] valid;
-  logic [4:1] first;
-  logic [4:1] last;
-  logic [3:1] dc;
   logic [SCALE_BITS-1:0] scale_0;
   logic [SCALE_BITS-1:0] scale_held;
-  logic [SCALE_BITS-1:0] scale_1;
-  logic [SCALE_BITS-1:0] scale_2;
-  logic [SCALE_BITS-1:0] scale_3;
 
   assign scale_0 = column_first ? result_scale : scale_held;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[3:1], column_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first      <= {first[3:1], column_valid & column_first};
-    last       <= {last[3:1], column_valid & column_last};
-    dc         <= {dc[2:1], column_dc};
     scale_held <= scale_0;
-    scale_1    <= scale_0;
-    scale_2    <= scale_1;
-    scale_3    <= scale_2;
   end
-
-  assign code_valid = valid[4];
-  assign code_first = first[4];
-  assign code_last  = last[4];
 
   // ==========================================================================
   // Lanes
@@ -206,16 +180,19 @@ module encoder_coder
       .DC_LANE   (v == 0)
     ) u_lane (
       .clk          (clk),
+      .reset_n      (reset_n),
       .coefficient  (column_data[v]),
-      .multiplier   (scale_1[1:0]),
-      .exponent     (scale_2[4:2]),
-      .dc_only      (scale_3 == 5'(SCALE_DC_ONLY)),
-      .code_valid   (valid[3]),
-      .code_first   (first[3]),
-      .code_last    (last[3]),
-      .code_dc      (dc[3]),
+      .scale        (scale_0),
+      .column_valid (column_valid),
+      .column_first (column_first),
+      .column_last  (column_last),
+      .column_dc    (column_dc),
       .code         (code[v]),
-      .code_length  (code_length[v])
+      .code_length  (code_length[v]),
+      .out_valid    (code_valid[v]),
+      .out_first    (code_first[v]),
+      .out_last     (code_last[v]),
+      .next_first   (code_next_first[v])
     );
   end
 

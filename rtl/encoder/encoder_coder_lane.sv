@@ -9,24 +9,36 @@ module encoder_coder_lane
   parameter bit DC_LANE   = 1'b0
 ) (
   input  logic                     clk,
+  input  logic                     reset_n,
 
   input  logic [COEF_BITS-1:0]     coefficient,
-  input  logic [1:0]               multiplier,
-  input  logic [2:0]               exponent,
-  input  logic                     dc_only,
-  input  logic                     code_valid,
-  input  logic                     code_first,
-  input  logic                     code_last,
-  input  logic                     code_dc,
+  input  logic [SCALE_BITS-1:0]    scale,
+  input  logic                     column_valid,
+  input  logic                     column_first,
+  input  logic                     column_last,
+  input  logic                     column_dc,
 
   output logic [CODE_BITS-1:0]     code,
-  output logic [5:0]               code_length
+  output logic [5:0]               code_length,
+  output logic                     out_valid,
+  output logic                     out_first,
+  output logic                     out_last,
+  output logic                     next_first
 );
 
   // Transform gain keeps every coefficient within +-4050, so a magnitude
   // fits 12 bits and a level code never exceeds 25 bits.
   localparam int MAG_BITS  = 12;
   localparam int PROD_BITS = 16;
+
+  function automatic logic [2:0] run_log2(input logic [7:0] value);
+    run_log2 = 3'd0;
+    for (int b = 1; b < 8; b++) begin
+      if (value[b]) begin
+        run_log2 = 3'(b);
+      end
+    end
+  endfunction
 
   function automatic logic [3:0] log2_floor(input logic [12:0] value);
     log2_floor = 4'd0;
@@ -36,6 +48,49 @@ module encoder_coder_lane
       end
     end
   endfunction
+
+  // ==========================================================================
+  // Column flags and scale
+  // ==========================================================================
+
+  // Each lane keeps its own copy, so that no flag fans out over all lanes.
+  // Stage k holds the column that entered k cycles ago.
+  logic [3:1]                 valid;
+  logic [3:1]                 first;
+  logic [3:1]                 last;
+  logic [3:1]                 dc;
+  logic [3:1][SCALE_BITS-1:0] stage_scale;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[2:1], column_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first       <= {first[2:1], column_valid & column_first};
+    last        <= {last[2:1], column_valid & column_last};
+    dc          <= {dc[2:1], column_dc};
+    stage_scale <= {stage_scale[2:1], scale};
+  end
+
+  logic [1:0] multiplier;
+  logic [2:0] exponent;
+  logic       dc_only;
+  logic       code_valid;
+  logic       code_first;
+  logic       code_last;
+  logic       code_dc;
+
+  assign multiplier = stage_scale[1][1:0];
+  assign exponent   = stage_scale[2][4:2];
+  assign dc_only    = stage_scale[3] == 5'(SCALE_DC_ONLY);
+  assign code_valid = valid[3];
+  assign code_first = first[3];
+  assign code_last  = last[3];
+  assign code_dc    = dc[3];
 
   // ==========================================================================
   // Magnitude
@@ -118,17 +173,44 @@ module encoder_coder_lane
 
   logic [7:0] run;
   logic [7:0] run_before;
-  logic [3:0] run_exp;
-  logic [3:0] tail_exp;
+  logic [2:0] run_exp;
+  logic [2:0] tail_exp;
 
   assign run_before = code_first ? 8'd0 : run;
-  assign run_exp    = log2_floor({5'd0, run_before + 8'd1});
-  assign tail_exp   = log2_floor({5'd0, run_before + 8'd2});
+  assign run_exp    = run_log2(run_before + 8'd1);
+  assign tail_exp   = run_log2(run_before + 8'd2);
 
   always_ff @(posedge clk) begin
     if (code_valid) begin
       run <= nonzero_2 ? 8'd0 : run_before + 8'd1;
     end
+  end
+
+  // Codes leave most significant bit first at bit CODE_BITS-1, so the
+  // packer only reverses the wires: the run part ue(R) takes the top
+  // 2*exp+1 bits and the level part ue(v) the bits just below it.
+  logic [7:0] run_value;
+  logic [2:0] run_code_exp;
+  logic [4:0] code_exp_sum;
+
+  assign run_value    = nonzero_2 ? run_before + 8'd1 : run_before + 8'd2;
+  assign run_code_exp = nonzero_2 ? run_exp : tail_exp;
+  assign code_exp_sum = {2'd0, run_code_exp} + {1'b0, value_exp_2};
+
+  assign next_first = code_valid & code_first;
+
+  // Each lane carries its own copy of the column flags to its packer lane
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= code_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_first <= code_valid & code_first;
+    out_last  <= code_valid & code_last;
   end
 
   always_ff @(posedge clk) begin
@@ -137,15 +219,16 @@ module encoder_coder_lane
     if (code_valid) begin
       if (dc_only) begin
         if (DC_LANE && code_dc) begin
-          code        <= CODE_BITS'(dc_code_2);
+          code        <= {dc_code_2, 28'd0};
           code_length <= 6'd12;
         end
       end else if (nonzero_2) begin
-        code        <= (CODE_BITS'(run_before + 8'd1) << {value_exp_2, 1'b1}) | CODE_BITS'(value_2);
-        code_length <= {1'b0, run_exp, 1'b0} + {1'b0, value_exp_2, 1'b0} + 6'd2;
+        code        <= ((CODE_BITS'(run_value) << 25) << (6'd14 - {2'd0, run_code_exp, 1'b0}))
+                     | (CODE_BITS'(value_2) << (6'd38 - {code_exp_sum, 1'b0}));
+        code_length <= {code_exp_sum, 1'b0} + 6'd2;
       end else if (code_last) begin
-        code        <= CODE_BITS'(run_before + 8'd2);
-        code_length <= {1'b0, tail_exp, 1'b1};
+        code        <= (CODE_BITS'(run_value) << 25) << (6'd14 - {2'd0, run_code_exp, 1'b0});
+        code_length <= {2'd0, run_code_exp, 1'b1};
       end
     end
   end

@@ -15,6 +15,7 @@ module encoder_pack_lane
   input  logic                    valid,
   input  logic                    first,
   input  logic                    last,
+  input  logic                    next_first,
 
   input  logic [4:0]              pad,
   input  logic [3:0]              word_base,
@@ -37,78 +38,66 @@ module encoder_pack_lane
   // ==========================================================================
 
   // Bits are kept in slot order: the first bit of a code sits at the lowest
-  // position, so a code (most significant bit first) is reversed and moved
-  // down to bit 0 in a stage of its own.
-  logic [CODE_BITS-1:0] reversed;
+  // position. Codes arrive left aligned, so reversing the wires brings the
+  // first bit to bit 0.
   logic [CODE_BITS-1:0] aligned;
-  logic [5:0]           aligned_length;
-  logic                 aligned_valid;
-  logic                 aligned_first;
-  logic                 aligned_last;
 
   for (genvar b = 0; b < CODE_BITS; b++) begin : g_reverse
-    assign reversed[b] = code[CODE_BITS-1-b];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      aligned_valid <= 1'b0;
-    end else begin
-      aligned_valid <= valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    aligned        <= reversed >> (6'(CODE_BITS) - code_length);
-    aligned_length <= code_length;
-    aligned_first  <= first;
-    aligned_last   <= last;
+    assign aligned[b] = code[CODE_BITS-1-b];
   end
 
   // A slice starts with pad zero bits, which aligns its words to 32 bits of
-  // the slot and leaves the write port a shift by whole units.
+  // the slot and leaves the write port a shift by whole units. The insert
+  // position and the clear of the old bits are prepared a cycle ahead, from
+  // the first flag of the next code, so that the shift starts from a flop.
   logic [UNIT_BITS-1:0] accumulator;
   logic [6:0]           fill;
+  logic                 clear;
   logic                 flush_pending;
 
-  logic                 start_new;
   logic                 last_now;
-  logic [ACC_BITS-1:0]  base_bits;
-  logic [6:0]           base_fill;
-  logic [6:0]           new_fill;
   logic [ACC_BITS-1:0]  merged;
+  logic [6:0]           new_fill;
   logic                 emit;
   logic                 end_now;
+  logic                 flush_next;
+  logic [6:0]           fill_next;
+  logic                 clear_next;
 
-  assign start_new = aligned_valid & aligned_first;
-  assign last_now  = aligned_valid & aligned_last;
-  assign base_bits = (start_new | flush_pending) ? '0 : ACC_BITS'(accumulator);
-  assign base_fill = start_new ? {2'd0, pad} : (flush_pending ? 7'd0 : fill);
-  assign new_fill  = base_fill + (aligned_valid ? {1'b0, aligned_length} : 7'd0);
-  assign merged    = base_bits | (aligned_valid ? ACC_BITS'(aligned) << base_fill : '0);
+  assign last_now  = valid & last;
+  assign new_fill  = fill + (valid ? {1'b0, code_length} : 7'd0);
+  assign merged    = (clear ? '0 : ACC_BITS'(accumulator)) | (valid ? ACC_BITS'(aligned) << fill : '0);
   assign emit      = new_fill >= 7'(UNIT_BITS);
   assign end_now   = last_now & (new_fill <= 7'(UNIT_BITS));
+  assign flush_next = last_now & ~end_now;
+
+  always_comb begin
+    if (next_first) begin
+      fill_next  = {2'd0, pad};
+      clear_next = 1'b1;
+    end else if (flush_next || end_now) begin
+      fill_next  = 7'd0;
+      clear_next = 1'b1;
+    end else begin
+      fill_next  = emit ? new_fill - 7'(UNIT_BITS) : new_fill;
+      clear_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill          <= 7'd0;
+      clear         <= 1'b1;
       flush_pending <= 1'b0;
     end else begin
-      flush_pending <= last_now & ~end_now;
-      if (end_now) begin
-        fill <= 7'd0;
-      end else if (emit) begin
-        fill <= new_fill - 7'(UNIT_BITS);
-      end else begin
-        fill <= new_fill;
-      end
+      fill          <= fill_next;
+      clear         <= clear_next;
+      flush_pending <= flush_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (end_now) begin
-      accumulator <= '0;
-    end else if (emit) begin
+    if (emit) begin
       accumulator <= UNIT_BITS'(merged[ACC_BITS-1:UNIT_BITS]);
     end else begin
       accumulator <= merged[UNIT_BITS-1:0];
@@ -139,7 +128,7 @@ module encoder_pack_lane
     end else begin
       body_valid  <= emit & ~end_now;
       tail_event  <= flush_pending | end_now;
-      slice_start <= start_new;
+      slice_start <= valid & first;
     end
   end
 
