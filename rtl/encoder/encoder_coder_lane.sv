@@ -132,14 +132,21 @@ module encoder_coder_lane
 
   assign magnitude = PROD_BITS'(magnitude_0);
 
+  // 16m, 13m, 11m and 10m as 8m plus two chosen terms, so the select comes
+  // before the adder rather than after it.
+  logic [PROD_BITS-1:0] second_term;
+  logic [PROD_BITS-1:0] third_term;
+
   always_comb begin
     case (multiplier)
-      2'd0:    product = magnitude << 4;
-      2'd1:    product = (magnitude << 3) + (magnitude << 2) + magnitude;
-      2'd2:    product = (magnitude << 3) + (magnitude << 1) + magnitude;
-      default: product = (magnitude << 3) + (magnitude << 1);
+      2'd0:    second_term = magnitude << 3;
+      2'd1:    second_term = magnitude << 2;
+      default: second_term = magnitude << 1;
     endcase
+    third_term = (multiplier == 2'd1 || multiplier == 2'd2) ? magnitude : '0;
   end
+
+  assign product = (magnitude << 3) + second_term + third_term;
 
   always_ff @(posedge clk) begin
     product_1  <= product;
