@@ -9,7 +9,7 @@ The architecture was reviewed by working concrete cases through it: traffic
 in normal operation, limits, errors and mode changes, and a recomputation of
 its budgets. Every fault found was shown with a failing case, and the design
 was changed for each. A second review of the changed design added cases C1 to
-C6. The protocol model checks added the cases M1 and up.
+C6. The protocol model checks added cases M1 to M6.
 
 The results are given in the following table. Bench runs are runs of the top
 testbench with the named +test. An entry marked as due in a later stage names
@@ -44,10 +44,10 @@ a run that needs a layout or netlist that does not exist yet.
 |     | unit before its last choice existed, so its  |          | registered, and round-robin skips inputs | +test=workload (192 cycles per |
 |     | candidates were undefined.                   |          | that are not valid.                      | slice with four inputs)        |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R5  | Requests held across registered legs were    | medium   | One-cycle requests with credits into a   | Murphi model crossbar,         |
-|     | granted up to four times, and one-cycle      |          | request FIFO per decoder in the top.     | +test=onebank (every word once |
-|     | requests that met a write burst were lost.   |          | Only the FIFO head is arbitrated, and a  | and in order)                  |
-|     |                                              |          | credit returns with each grant.          |                                |
+| R5  | Requests held across registered legs were    | medium   | One-cycle requests with credits into a   | Murphi model crossbar (variant |
+|     | granted up to four times, and one-cycle      |          | request FIFO per decoder in the top.     | crossbar_pop fails),           |
+|     | requests that met a write burst were lost.   |          | Only the FIFO head is arbitrated, and a  | +test=onebank (every word once |
+|     |                                              |          | credit returns with each grant.          | and in order)                  |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R6  | At 4 lanes each lane decoded two substreams  | medium   | Each lane keeps a context per substream  | decoder partition bench and    |
 |     | one after the other, so rows 0 to 3 of all   |          | and alternates per coefficient.          | trial synthesis at DEC_LANES 4 |
@@ -98,9 +98,9 @@ a run that needs a layout or netlist that does not exist yet.
 |     | and changed vout_data while valid was high   |          | register enables directly, with a budget | (due in a later stage, needs   |
 |     | and ready low.                               |          | of 373 ps.                               | the routed levels)             |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| C4  | The registered grant reaches the FIFO a      | high     | The head is presented for one cycle, and | Murphi model crossbar (fault   |
-|     | cycle after its head was presented. A FIFO   |          | the FIFO then waits for the registered   | variant fails), +test=onebank  |
-|     | that kept presenting the head until it saw   |          | grant or refusal.                        |                                |
+| C4  | The registered grant reaches the FIFO a      | high     | The head is presented for one cycle, and | Murphi model crossbar (variant |
+|     | cycle after its head was presented. A FIFO   |          | the FIFO then waits for the registered   | crossbar_hold fails after 4    |
+|     | that kept presenting the head until it saw   |          | grant or refusal.                        | cycles), +test=onebank         |
 |     | the grant had it granted twice.              |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C5  | After a stall fill the late beats of the     | high     | Late beats of a filled slice are         | +test=stall, +test=resets      |
@@ -112,4 +112,39 @@ a run that needs a layout or netlist that does not exist yet.
 |     | periods, and every output that used it       |          | after the first live input of a row      |                                |
 |     | waited for it in each of those rows, so the  |          | completed it, and late inputs' windows   |                                |
 |     | display blocks ran dry.                      |          | are grey for that row.                   |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M1  | With H = 2 the progress index of an input    | high     | Each decoder keeps an expected tag per   | Murphi model store (variant    |
+|     | one row behind equals that of an input one   |          | input and uses the index only when it    | store_index fails), +test=wrap |
+|     | row ahead. Classified by index alone, a      |          | has none.                                | at H = 2 and 3, every output   |
+|     | window from row 1 showed input row 1 of one  |          |                                          | row once and in order          |
+|     | frame again in the next output frame.        |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M2  | With the expected tag dropped for rows that  | high     | The expected tag is kept and incremented | Murphi model store,            |
+|     | do not use the input, a window starting at   |          | through every output row.                | +test=windows with a window    |
+|     | row 1 of a two-row frame showed the same     |          |                                          | starting below row 0           |
+|     | input row in two frames.                     |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M3  | A decoder that decided a retry at D1 issued  | high     | A fetch decided at D1 is drained before  | Murphi model store (variant    |
+|     | its next fetch at once, and the 17 returns   |          | the next read.                           | store_nodrain fails),          |
+|     | still due from the old fetch were taken as   |          |                                          | +test=backpressure (overruns   |
+|     | the new fetch.                               |          |                                          | and retries counted, output in |
+|     |                                              |          |                                          | step again)                    |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M4  | With H = 3, an input that had completed only | high     | The descriptor clear after core reset    | Murphi model store (variant    |
+|     | row 0 since reset was read with tag t - 1    |          | (R1) turns the read into retries and     | store_noclear fails),          |
+|     | for a window at row 2, and that slot still   |          | then an overrun.                         | +test=resets with a window at  |
+|     | held a valid descriptor from before the      |          |                                          | row H - 1                      |
+|     | reset.                                       |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M5  | A repeater stage added to the far banks only | medium   | Repeater stages are added to all banks   | Murphi model crossbar (variant |
+|     | made two banks return to one decoder in the  |          | alike.                                   | crossbar_skew fails),          |
+|     | same cycle, once their depths differed by    |          |                                          | +test=workload (16 probes give |
+|     | two stages.                                  |          |                                          | the same latency for every     |
+|     |                                              |          |                                          | bank)                          |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M6  | A decoder held by vout_ready for 256 input   | low      | None. Display blocks never hold ready    | none, outside the bound of the |
+|     | rows (about 16 ms) in the middle of a row    |          | for a whole frame, and the 8-bit tag is  | store model                    |
+|     | finds the tags of the remaining slots        |          | part of the slot format.                 |                                |
+|     | matching again and can show slices of a      |          |                                          |                                |
+|     | later row.                                   |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -163,6 +163,9 @@ valid, any other tag               any                          overrun
 
 A retry reads D1, the payload and D2 again. Every retry is counted. A fetch
 for an input that becomes lost is abandoned, and its windows are mid-grey.
+When D1 already decides a retry or an overrun, the decoder still takes the
+remaining 17 returns of that fetch and discards them before it issues the
+next read, because returns cannot be cancelled.
 A decoder issues the 18 reads of a slot only when its staging memory has room
 for the whole slot, so the time from D1 to D2 depends on arbitration alone.
 
@@ -350,9 +353,11 @@ any other d                                   overwritten
 When e is valid, a completed input whose index differs from
 (Y + k) mod H has restarted its frame, and its e is cleared and the input is
 classified again by index. A classification as completed or overwritten sets
-e to the tag of row Y (for overwritten, t - d). At the end of every row e is
-incremented for every input of L. It is cleared by core reset, when the
-input becomes lost, and for every input that is not in L for a row.
+e to the tag of row Y (for overwritten, t - d). At the end of every output
+row e is incremented for every input whose e is valid, including rows that
+do not use the input. e is cleared by core reset, when the input becomes
+lost, and at an output frame start for an input that no enabled window of
+the new frame uses.
 
 Row Y starts when no input of L is waiting. Once any input of L is completed
 for row Y, the decoder waits at most TOLERANCE cycles for the others. Inputs
@@ -459,7 +464,9 @@ Edge  Register                                    Place
 The macro output comes about 218 ps after edge 4. This figure rests on the
 abstract, typical-only macro model and is an estimate until flat timing at
 the slow corner confirms it. The 2 cycles between 8 and the limit of 10 are
-kept for a repeater stage that the floorplan may need.
+kept for a repeater stage that the floorplan may need. Such a stage must be
+added to all four banks alike, because a decoder's return register takes one
+bank per cycle and relies on every bank having the same depth.
 
 The pairs' read data goes through a chain of 2:1 selects in the pair
 channels, so only 256 read nets cross each macro on the way to the spine.
@@ -735,9 +742,114 @@ uses it as a clock enable in the next clk cycle.
 11. Protocol Model Checks
 =========================
 
-The store protocol and the crossbar pipeline are checked in Murphi before
-their RTL is written. ``make model`` runs both. The models, their results and
-the decisions they forced are described below.
+The store protocol and the crossbar pipeline were checked in Murphi before
+their RTL was written. ``make model`` generates and compiles each model and
+runs it with a limit of 300 s, and fails on an error, a time-out or a
+missing tool. It also runs six variants that each break one rule and must
+fail.
+
+11.1 Models
+-----------
+
+The store model has one writer and two decoders exchanging messages with one
+bank. The writer writes the descriptor with valid = 0, the payload and the
+descriptor with valid = 1, and then sends its row done event, which the top
+turns into progress. The descriptors start with arbitrary contents and are
+cleared before the store is ready. Each decoder classifies its rows with the
+rule of section 5.4, reads D1, the payload and D2 of a slot as a burst, and
+acts on the outcome table of section 3.6. A return of the wrong kind for the
+decoder's state is an error. The model checks that a shown slot holds the
+data of one row, was not read while the writer owned it, belongs to the
+output row, and comes after every row shown or passed before. A liveness
+property checks that every decoder can always finish rows.
+
+The crossbar model advances all registers once per rule, so one rule is one
+clock cycle. Each decoder may send a request to either bank in any cycle in
+which it holds a credit, and the writer may take either bank in any cycle.
+The model has the request registers, the request FIFOs with their head
+register, the registered grants, the bank arbiters with write priority and
+round-robin pointers, the read stages, the return registers and the credit
+return pulses. It checks that every request is granted once and in order,
+that no request is lost, that returns arrive in request order, that credits
+are conserved, that the FIFO never overflows, and that every request can
+still return from any state.
+
+11.2 Results
+------------
+
+The runs are given in the following table. The times are for 4 threads.
+
+=================  ==========================================  ==========  ======  ======
+Run                Size                                        States      Time    Result
+=================  ==========================================  ==========  ======  ======
+crossbar           2 decoders, 2 banks, 2 credits              552,192     59 s    pass
+store_rows2        2 decoders, H = 2, 2 payload words          3,312,610   30 s    pass
+store_rows3        2 decoders, H = 3, 1 payload word           8,846,555   86 s    pass
+=================  ==========================================  ==========  ======  ======
+
+Two larger runs were made once by hand and are not part of ``make model``:
+the crossbar with bank 1 one stage deeper than bank 0 passed (1,051,648
+states, 119 s), and the store model at H = 3 with 2 payload words passed
+(26,072,198 states, 281 s, too close to the limit to keep).
+
+The fault variants are given in the following table. Each fails within a
+second, and each failing trace is a bench case in the review table.
+
+==============  ======================================================  =========================================
+Variant         Rule broken                                             Failure
+==============  ======================================================  =========================================
+crossbar_hold   head presented until the registered grant arrives       request granted twice, after 4 cycles
+crossbar_pop    head removed in the cycle it is presented               refused request lost
+crossbar_skew   bank 1 two stages deeper than bank 0                    two banks return to one decoder at once
+store_index     row classified by the progress index alone              H = 2, one input row shown twice
+store_noclear   no descriptor clear after core reset                    H = 3, a slot from before reset shown
+store_nodrain   next fetch issued as soon as D1 decides                 old return taken as the new D1
+==============  ======================================================  =========================================
+
+11.3 Findings and decisions
+---------------------------
+
+The models led to these decisions, which the sections above already state.
+
+* With H below 4 the progress index cannot tell an input one row ahead from
+  one row behind, so a decoder showed the same input row in two frames. The
+  decoder therefore keeps an expected tag per input and uses the index only
+  to start (section 5.4).
+* A first version of that rule dropped the expected tag for rows outside the
+  windows. A window starting below row 0 then showed an input row twice. The
+  expected tag is now kept through every output row.
+* Returns cannot be cancelled, so a fetch decided at D1 is drained before
+  the next read (section 3.6).
+* The descriptor clear is needed even though decoders fetch only completed
+  rows. With H of 3 or more, an input that has completed only row 0 since
+  reset is read with tag t - 1 for a window that starts at row H - 1, and
+  that slot still holds a valid descriptor from before the reset. With the
+  clear the fetch is retried until the input writes that slot, and the row
+  is then counted as an overrun.
+* The FIFO must wait for the registered grant (C4), and a refused head must
+  stay at the head. The return register takes one bank per cycle, which is
+  safe while bank depths differ by at most one stage, so repeater stages are
+  added to all banks alike (section 6.2).
+
+11.4 What the models leave out
+------------------------------
+
+The store model has one input with one slice per row, 2 payload words (1 at
+H = 3) for 16, and tags that wrap at 8 for 256. Eight is the smallest wrap at
+which the four outcomes of section 3.6 stay distinct. The writer is kept
+less than half the tag range ahead of every decoder, which stands for a
+decoder never being stalled for 128 input rows (about 7.9 ms). A longer
+stall in the middle of a row is not covered, and after 256 input rows the
+tags of the remaining slots of that row match again. Start of frame,
+changes of FRAME, lost inputs, the genlock tolerance, several windows and
+the probe are left out, and reads and writes meet at the bank in any order
+rather than through the crossbar.
+
+The crossbar model has 2 decoders, 2 banks and 2 credits for 4, 4 and 8. The
+five stages between the address register and the return register are one
+stage, because every bank has the same depth. Requests carry sequence
+numbers in place of addresses and data. The descriptor clear, resets in
+mid-traffic and the probe are left out.
 
 12. Verification
 ================
