@@ -59,7 +59,7 @@ module decoder_lane #(
   localparam logic [2:0] STEP_8   = 3'd3;
   localparam logic [2:0] STEP_RUN = 3'd4;
   localparam int DEPTH      = 8;
-  localparam int DEPTH_BITS = $clog2(DEPTH);
+  localparam int DEPTH_BITS = 3;
 
   localparam logic [1:0] EXISTS = {(LANE + LANES < 8), 1'b1};
 

@@ -20,12 +20,44 @@ module decoder_monitor (
 );
 
   // ==========================================================================
+  // Event registers
+  // ==========================================================================
+
+  // The events come late from the row start and return logic, so they are
+  // counted one cycle after they happen.
+  logic [2:0] overwritten_q;
+  logic       overrun_q;
+  logic       retry_q;
+  logic       latency_valid_q;
+  logic [1:0] latency_bank_q;
+  logic [7:0] latency_value_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overwritten_q   <= 3'd0;
+      overrun_q       <= 1'b0;
+      retry_q         <= 1'b0;
+      latency_valid_q <= 1'b0;
+    end else begin
+      overwritten_q   <= overwritten;
+      overrun_q       <= overrun;
+      retry_q         <= retry;
+      latency_valid_q <= latency_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    latency_bank_q  <= latency_bank;
+    latency_value_q <= latency_value;
+  end
+
+  // ==========================================================================
   // Saturating counts
   // ==========================================================================
 
   logic [16:0] overruns_sum;
 
-  assign overruns_sum = {1'b0, sts_overruns} + {14'd0, overwritten} + {16'd0, overrun};
+  assign overruns_sum = {1'b0, sts_overruns} + {14'd0, overwritten_q} + {16'd0, overrun_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,7 +65,7 @@ module decoder_monitor (
       sts_retries  <= 16'd0;
     end else begin
       sts_overruns <= overruns_sum[16] ? 16'hFFFF : overruns_sum[15:0];
-      if (retry && sts_retries != 16'hFFFF) begin
+      if (retry_q && sts_retries != 16'hFFFF) begin
         sts_retries <= sts_retries + 16'd1;
       end
     end
@@ -46,8 +78,8 @@ module decoder_monitor (
   always_ff @(posedge clk) begin
     if (!rst_n || latency_clear) begin
       sts_latency <= 32'd0;
-    end else if (latency_valid && latency_value > sts_latency[8 * latency_bank +: 8]) begin
-      sts_latency[8 * latency_bank +: 8] <= latency_value;
+    end else if (latency_valid_q && latency_value_q > sts_latency[8 * latency_bank_q +: 8]) begin
+      sts_latency[8 * latency_bank_q +: 8] <= latency_value_q;
     end
   end
 
