@@ -54,13 +54,18 @@ module encoder
   // Pin registers
   // ==========================================================================
 
+  // The pin register of rst_n clears the ready flops, and the rest of the
+  // logic leaves and enters reset one cycle later, so no ready is high in
+  // a cycle in which the logic behind it is in reset.
+  logic                  reset_pin_n;
   logic                  reset_n;
   logic [WIDTH_BITS-1:0] width;
   logic [ROW_BITS-1:0]   height;
   logic                  store_ready;
 
   always_ff @(posedge clk) begin
-    reset_n     <= rst_n;
+    reset_pin_n <= rst_n;
+    reset_n     <= reset_pin_n;
     width       <= cfg_width;
     height      <= cfg_height;
     store_ready <= cfg_store_ready;
@@ -98,12 +103,10 @@ module encoder
   assign vin2_ready = vin_ready[2];
   assign vin3_ready = vin_ready[3];
 
-  // The ready flops are cleared by the pin itself, so no beat is taken in
-  // the cycle in which the registered reset first reaches the logic.
   encoder_ingress u_ingress (
     .clk           (clk),
     .reset_n       (reset_n),
-    .pin_reset_n   (rst_n),
+    .pin_reset_n   (reset_pin_n),
     .vin_data      ({vin3_data, vin2_data, vin1_data, vin0_data}),
     .vin_valid     ({vin3_valid, vin2_valid, vin1_valid, vin0_valid}),
     .vin_sof       ({vin3_sof, vin2_sof, vin1_sof, vin0_sof}),
