@@ -85,7 +85,7 @@ module encoder_coder
   end
 
   // ==========================================================================
-  // Parameters: waiting, being read, being coded, finished
+  // Slice parameters
   // ==========================================================================
 
   typedef struct packed {

@@ -75,8 +75,9 @@ module encoder_packer
   // Slot buffer port: full words first, round robin, then reads
   // ==========================================================================
 
-  // A lane fills a word in no less than eight cycles and waits at most
-  // seven for its grant, so its single word register never overflows.
+  // A lane needs at least eight cycles to fill a word (codes carry at most
+  // 26 bits a cycle), and round robin grants a waiting word within eight,
+  // so one full-word register per lane never overflows.
   logic [2:0] last_grant;
   logic       any_full;
   logic [2:0] pick;
