@@ -19,39 +19,17 @@ module decoder_dequant (
   // ==========================================================================
 
   logic [15:0] odd_q;
-  logic [4:0]  scale_q;
+  logic [4:0]  divisor_q;
+  logic [2:0]  exponent_early_q;
   logic        nonzero_q;
   logic        dc_q;
   logic [11:0] dc_code_q;
   logic        negative_q;
 
-  // The code value is 2|l| - 1 for a positive and 2|l| for a negative level,
-  // so its low bit gives the sign and 2|l| + 1 is the code plus 2 or plus 1.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      odd_q      <= {1'b0, code} + (code[0] ? 16'd2 : 16'd1);
-      negative_q <= !code[0];
-      scale_q    <= scale;
-      nonzero_q  <= nonzero;
-      dc_q       <= dc;
-      dc_code_q  <= code[11:0];
-    end
-  end
-
-  // ==========================================================================
-  // Product
-  // ==========================================================================
-
   logic [4:0]  divisor;
-  logic [20:0] product_q;
-  logic        product_negative_q;
-  logic [2:0]  exponent_q;
-  logic        product_nonzero_q;
-  logic        product_dc_q;
-  logic [11:0] product_dc_code_q;
 
   always_comb begin
-    case (scale_q[1:0])
+    case (scale[1:0])
       2'd0:    divisor = 5'd16;
       2'd1:    divisor = 5'd20;
       2'd2:    divisor = 5'd23;
@@ -59,11 +37,36 @@ module decoder_dequant (
     endcase
   end
 
+  // The code value is 2|l| - 1 for a positive and 2|l| for a negative level,
+  // so its low bit gives the sign and 2|l| + 1 is the code plus 2 or plus 1.
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_q          <= odd_q * divisor;
+      odd_q            <= {1'b0, code} + (code[0] ? 16'd2 : 16'd1);
+      negative_q       <= !code[0];
+      divisor_q        <= divisor;
+      exponent_early_q <= scale[4:2];
+      nonzero_q        <= nonzero;
+      dc_q             <= dc;
+      dc_code_q        <= code[11:0];
+    end
+  end
+
+  // ==========================================================================
+  // Product
+  // ==========================================================================
+
+  logic [20:0] product_q;
+  logic        product_negative_q;
+  logic [2:0]  exponent_q;
+  logic        product_nonzero_q;
+  logic        product_dc_q;
+  logic [11:0] product_dc_code_q;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      product_q          <= odd_q * divisor_q;
       product_negative_q <= negative_q;
-      exponent_q         <= scale_q[4:2];
+      exponent_q         <= exponent_early_q;
       product_nonzero_q  <= nonzero_q;
       product_dc_q       <= dc_q;
       product_dc_code_q  <= dc_code_q;

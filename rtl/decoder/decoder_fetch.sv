@@ -357,7 +357,12 @@ module decoder_fetch (
 
   // Substream 7 has no end in the descriptor. Its last code ends at most 14
   // bits after the last one bit of the slot, which bounds the halves it reads.
-  logic        word_nonzero;
+  // The search is registered, because the bound is needed only at the second
+  // descriptor.
+  logic        found_q;
+  logic [1:0]  found_slot_q;
+  logic [3:0]  found_word_q;
+  logic [7:0]  top_bit_q;
   logic [7:0]  top_bit;
   logic [5:0]  last_bit_half;
   logic [4:0]  word_last_half;
@@ -371,8 +376,21 @@ module decoder_fetch (
     end
   end
 
-  assign word_nonzero   = |ret_data;
-  assign last_bit_half  = 6'(({1'b0, 4'(head_item - 5'd1), top_bit} + 13'd14) >> 7);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_q <= 1'b0;
+    end else begin
+      found_q <= head_word & (|ret_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    found_slot_q <= head_slot;
+    found_word_q <= 4'(head_item - 5'd1);
+    top_bit_q    <= top_bit;
+  end
+
+  assign last_bit_half  = 6'(({1'b0, found_word_q, top_bit_q} + 13'd14) >> 7);
   assign word_last_half = last_bit_half[5] ? 5'd31 : last_bit_half[4:0];
 
   // ==========================================================================
@@ -408,8 +426,8 @@ module decoder_fetch (
       slot_starts[head_slot]    <= ret_data[97:14];
       slot_last_half[head_slot] <= 5'd31;
     end
-    if (head_word && word_nonzero) begin
-      slot_last_half[head_slot] <= word_last_half;
+    if (found_q) begin
+      slot_last_half[found_slot_q] <= word_last_half;
     end
   end
 
