@@ -14,7 +14,8 @@ module encoder_dct_stage #(
   localparam int SUM_BITS = IN_BITS + 10;
 
   localparam logic signed [SUM_BITS-1:0] C2    = 59;
-  localparam logic signed [SUM_BITS-1:0] C4    = 45;
+  localparam logic signed [SUM_BITS-1:0] FIVE  = 5;
+  localparam logic signed [SUM_BITS-1:0] NINE  = 9;
   localparam logic signed [SUM_BITS-1:0] C6    = 24;
   localparam logic signed [SUM_BITS-1:0] ROUND = 64;
 
@@ -87,9 +88,11 @@ module encoder_dct_stage #(
   logic signed [SUM_BITS-1:0] even_b [6];
   logic signed [SUM_BITS-1:0] odd_b  [4][2];
 
+  // The factor 45 of the DC and middle rows is taken as 5 here and 9 in
+  // the last stage, which keeps both stages to about three operands.
   always_ff @(posedge clk) begin
-    even_b[0] <= even_a[0] + even_a[1];
-    even_b[1] <= even_a[0] - even_a[1];
+    even_b[0] <= FIVE * (even_a[0] + even_a[1]);
+    even_b[1] <= FIVE * (even_a[0] - even_a[1]);
     even_b[2] <= C2 * even_a[2];
     even_b[3] <= C6 * even_a[3];
     even_b[4] <= C6 * even_a[2];
@@ -106,8 +109,8 @@ module encoder_dct_stage #(
 
   logic signed [SUM_BITS-1:0] total [8];
 
-  assign total[0] = C4 * even_b[0] + ROUND;
-  assign total[4] = C4 * even_b[1] + ROUND;
+  assign total[0] = NINE * even_b[0] + ROUND;
+  assign total[4] = NINE * even_b[1] + ROUND;
   assign total[2] = even_b[2] + even_b[3] + ROUND;
   assign total[6] = even_b[4] - even_b[5] + ROUND;
   assign total[1] = odd_b[0][0] + odd_b[0][1] + ROUND;
