@@ -1,0 +1,1161 @@
+// ============================================================================
+// decoder_tb.sv : self-checking bench of the decoder partition
+// ============================================================================
+
+module decoder_tb;
+
+  localparam int BEATS        = 192;
+  localparam int WORDS        = 16;
+  localparam int MAX_SLICES   = 64;
+  localparam int MAX_ROWS     = 64;
+  localparam int RESET_CYCLES = 16;
+  localparam int RESET_ACTS   = 3;
+  localparam int CLEAR_CYCLES = 130;
+  localparam int WRITE_PIPE   = 3;
+  localparam int LATE_CYCLES  = 400;
+  localparam int QUIET_CYCLES = 1500;
+  localparam int PASS_CYCLES  = 60000;
+  localparam int TOLERANCE    = 11520;
+
+  // ==========================================================================
+  // Clock and cycle count
+  // ==========================================================================
+
+  logic   clk;
+  longint cycle;
+  real    period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7143;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         rst_n;
+  logic         rd_req_valid;
+  logic         rd_req_desc;
+  logic [1:0]   rd_req_bank;
+  logic [10:0]  rd_req_addr;
+  logic         rd_req_credit;
+  logic         rd_ret_valid;
+  logic [255:0] rd_ret_data;
+  logic [79:0]  vout_data;
+  logic         vout_valid;
+  logic         vout_sof;
+  logic         vout_ready;
+  logic         cfg_enable;
+  logic [6:0]   cfg_width;
+  logic [8:0]   cfg_height;
+  logic         cfg_store_ready;
+  logic [3:0]   cfg_win_enable;
+  logic [7:0]   cfg_win_input;
+  logic [23:0]  cfg_win_x0;
+  logic [23:0]  cfg_win_x1;
+  logic [23:0]  cfg_win_sx;
+  logic [35:0]  cfg_win_y0;
+  logic [35:0]  cfg_win_y1;
+  logic [35:0]  cfg_in_index;
+  logic [31:0]  cfg_in_tag;
+  logic [3:0]   cfg_in_done;
+  logic [3:0]   cfg_in_lost;
+  logic [23:0]  cfg_tolerance;
+  logic         cfg_probe;
+  logic [1:0]   cfg_probe_bank;
+  logic         cfg_lat_clear;
+  logic [15:0]  sts_overruns;
+  logic [15:0]  sts_retries;
+  logic [31:0]  sts_latency;
+  logic [3:0]   sts_lanes;
+  logic [7:0]   scan_out;
+
+  decoder dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out),
+    .rd_req_valid    (rd_req_valid),
+    .rd_req_desc     (rd_req_desc),
+    .rd_req_bank     (rd_req_bank),
+    .rd_req_addr     (rd_req_addr),
+    .rd_req_credit   (rd_req_credit),
+    .rd_ret_valid    (rd_ret_valid),
+    .rd_ret_data     (rd_ret_data),
+    .vout_data       (vout_data),
+    .vout_valid      (vout_valid),
+    .vout_sof        (vout_sof),
+    .vout_ready      (vout_ready),
+    .cfg_enable      (cfg_enable),
+    .cfg_width       (cfg_width),
+    .cfg_height      (cfg_height),
+    .cfg_store_ready (cfg_store_ready),
+    .cfg_win_enable  (cfg_win_enable),
+    .cfg_win_input   (cfg_win_input),
+    .cfg_win_x0      (cfg_win_x0),
+    .cfg_win_x1      (cfg_win_x1),
+    .cfg_win_sx      (cfg_win_sx),
+    .cfg_win_y0      (cfg_win_y0),
+    .cfg_win_y1      (cfg_win_y1),
+    .cfg_in_index    (cfg_in_index),
+    .cfg_in_tag      (cfg_in_tag),
+    .cfg_in_done     (cfg_in_done),
+    .cfg_in_lost     (cfg_in_lost),
+    .cfg_tolerance   (cfg_tolerance),
+    .cfg_probe       (cfg_probe),
+    .cfg_probe_bank  (cfg_probe_bank),
+    .cfg_lat_clear   (cfg_lat_clear),
+    .sts_overruns    (sts_overruns),
+    .sts_retries     (sts_retries),
+    .sts_latency     (sts_latency),
+    .sts_lanes       (sts_lanes)
+  );
+
+  // ==========================================================================
+  // Band store, responder and display side
+  // ==========================================================================
+
+  bit           clear;
+  bit           wr_valid;
+  bit           wr_desc;
+  bit   [1:0]   wr_bank;
+  bit   [10:0]  wr_addr;
+  logic [255:0] wr_data;
+  int           refuse_percent;
+  int           extra_delay;
+  bit   [3:0]   lost;
+  bit           latency_clear;
+  int           store_errors;
+  int           ready_mode;
+  bit           hold_when_empty;
+  bit           timed;
+  int           slice_cycles;
+  int           sink_errors;
+
+  decoder_tb_store store (
+    .clk            (clk),
+    .cycle          (cycle),
+    .clear          (clear),
+    .store_ready    (cfg_store_ready),
+    .wr_valid       (wr_valid),
+    .wr_desc        (wr_desc),
+    .wr_bank        (wr_bank),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .rd_req_valid   (rd_req_valid),
+    .rd_req_desc    (rd_req_desc),
+    .rd_req_bank    (rd_req_bank),
+    .rd_req_addr    (rd_req_addr),
+    .rd_req_credit  (rd_req_credit),
+    .rd_ret_valid   (rd_ret_valid),
+    .rd_ret_data    (rd_ret_data),
+    .refuse_percent (refuse_percent),
+    .extra_delay    (extra_delay),
+    .lost           (lost),
+    .latency_clear  (latency_clear),
+    .errors         (store_errors)
+  );
+
+  decoder_tb_sink sink (
+    .clk          (clk),
+    .cycle        (cycle),
+    .clear        (clear),
+    .vout_data    (vout_data),
+    .vout_valid   (vout_valid),
+    .vout_sof     (vout_sof),
+    .vout_ready   (vout_ready),
+    .ready_mode   (ready_mode),
+    .hold_empty   (hold_when_empty),
+    .timed        (timed),
+    .slice_cycles (slice_cycles),
+    .errors       (sink_errors)
+  );
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  string        test;
+  string        root;
+  string        folder;
+  int           width;
+  int           height;
+  int           frames;
+  int           slices;
+  int           rows;
+  bit   [3:0]   active;
+  logic [255:0] slot_words [0:4*MAX_SLICES*WORDS-1];
+  logic [127:0] descs      [0:4*MAX_SLICES-1];
+  logic [11:0]  reg_addr   [0:127];
+  logic [31:0]  reg_data   [0:127];
+
+  task automatic load_vectors();
+    logic [31:0] params [0:3];
+    int          handle;
+
+    $readmemh($sformatf("%s/params.hex", folder), params);
+    width  = int'(params[0]);
+    height = int'(params[1]);
+    frames = int'(params[2]);
+    slices = int'(params[3]);
+    rows   = frames * height;
+    active = '0;
+    for (int i = 0; i < 4; i++) begin
+      handle = $fopen($sformatf("%s/slot%0d.hex", folder, i), "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        active[i] = 1'b1;
+        $readmemh($sformatf("%s/slot%0d.hex", folder, i), slot_words, i * MAX_SLICES * WORDS);
+        $readmemh($sformatf("%s/desc%0d.hex", folder, i), descs, i * MAX_SLICES);
+      end
+    end
+    for (int n = 0; n < 128; n++) begin
+      reg_addr[n] = '1;
+    end
+    $readmemh($sformatf("%s/regs_addr.hex", folder), reg_addr);
+    $readmemh($sformatf("%s/regs_data.hex", folder), reg_data);
+  endtask
+
+  // ==========================================================================
+  // Windows
+  // ==========================================================================
+
+  typedef struct {
+    bit enable;
+    int source;
+    int x0;
+    int x1;
+    int y0;
+    int y1;
+    int sx;
+  } window_t;
+
+  window_t windows [4];
+
+  function automatic window_t window(input bit enable, input int source, input int x0, input int x1,
+                                     input int y0, input int y1, input int sx);
+    return '{enable: enable, source: source, x0: x0, x1: x1, y0: y0, y1: y1, sx: sx};
+  endfunction
+
+  // Windows of one output as the register list of the set writes them
+  task automatic windows_of_output(input int output_index);
+    int base;
+    int offset;
+
+    for (int w = 0; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    for (int n = 0; n < 128 && reg_addr[n] !== '1; n++) begin
+      if (reg_addr[n] < 12'h100 || int'(reg_addr[n] - 12'h100) / 'h40 != output_index) begin
+        continue;
+      end
+      base   = int'(reg_addr[n] - 12'h100) % 'h40;
+      offset = base % 'h10;
+      if (offset == 0) begin
+        windows[base / 'h10].enable = reg_data[n][0];
+        windows[base / 'h10].source = int'(reg_data[n][5:4]);
+      end else if (offset == 4) begin
+        windows[base / 'h10].x0 = int'(reg_data[n][5:0]);
+        windows[base / 'h10].x1 = int'(reg_data[n][13:8]);
+        windows[base / 'h10].sx = int'(reg_data[n][21:16]);
+      end else if (offset == 8) begin
+        windows[base / 'h10].y0 = int'(reg_data[n][8:0]);
+        windows[base / 'h10].y1 = int'(reg_data[n][24:16]);
+      end
+    end
+  endtask
+
+  task automatic drive_windows();
+    for (int w = 0; w < 4; w++) begin
+      cfg_win_enable[w]           = windows[w].enable;
+      cfg_win_input[2 * w +: 2]   = 2'(windows[w].source);
+      cfg_win_x0[6 * w +: 6]      = 6'(windows[w].x0);
+      cfg_win_x1[6 * w +: 6]      = 6'(windows[w].x1);
+      cfg_win_sx[6 * w +: 6]      = 6'(windows[w].sx);
+      cfg_win_y0[9 * w +: 9]      = 9'(windows[w].y0);
+      cfg_win_y1[9 * w +: 9]      = 9'(windows[w].y1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Expected output
+  // ==========================================================================
+
+  // Input windows shown mid-grey in a row (lost, late or overwritten), and
+  // the column from which a row is mid-grey after a D1/D2 overrun
+  bit grey_input [4][MAX_ROWS];
+  int grey_from  [MAX_ROWS];
+
+  task automatic clear_expectations();
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      grey_from[g] = MAX_SLICES;
+      for (int i = 0; i < 4; i++) begin
+        grey_input[i][g] = !active[i];
+      end
+    end
+  endtask
+
+  // Output frame shows global input rows frame * H to frame * H + H - 1
+  task automatic expect_frame(input int frame);
+    int g;
+    int source;
+    int index;
+    int column;
+
+    for (int y = 0; y < height; y++) begin
+      g = frame * height + y;
+      for (int x = 0; x < width; x++) begin
+        source = -1;
+        index  = 0;
+        for (int w = 0; w < 4; w++) begin
+          if (windows[w].enable && x >= windows[w].x0 && x <= windows[w].x1
+              && y >= windows[w].y0 && y <= windows[w].y1) begin
+            column = windows[w].sx + x - windows[w].x0;
+            if (column < width) begin
+              source = windows[w].source;
+              index  = g * width + column;
+            end
+            break;
+          end
+        end
+        if (source >= 0 && (grey_input[source][g] || x >= grey_from[g] || g >= rows)) begin
+          source = -1;
+        end
+        sink.expect_slice(y == 0 && x == 0, frame, y, x, source, index);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Encoder side: slot writes and input progress
+  // ==========================================================================
+
+  int  pass;
+  int  write_ahead;
+  int  slot_gap;
+  int  rows_written [4];
+  int  own_tag      [4];
+  bit  skip_row    [4][MAX_ROWS];
+  int  late_slice  [4][MAX_ROWS];
+  int  late_mode   [4][MAX_ROWS];
+  bit  burst_row   [MAX_ROWS];
+  bit  hold_row    [MAX_ROWS];
+  bit  first_row   [4][MAX_ROWS];
+  longint completed_at [4][MAX_ROWS];
+
+  task automatic clear_writer();
+    for (int i = 0; i < 4; i++) begin
+      rows_written[i]  = 0;
+      own_tag[i]       = 0;
+      for (int g = 0; g < MAX_ROWS; g++) begin
+        first_row[i][g]    = 1'b0;
+        skip_row[i][g]     = 1'b0;
+        late_slice[i][g]   = -1;
+        late_mode[i][g]    = 0;
+        completed_at[i][g] = -1;
+      end
+    end
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      burst_row[g] = 1'b0;
+      hold_row[g]  = 1'b0;
+    end
+    write_ahead = 1;
+  endtask
+
+  task automatic write(input bit is_desc, input int bank, input int address, input logic [255:0] data);
+    wr_valid = 1'b1;
+    wr_desc  = is_desc;
+    wr_bank  = 2'(bank);
+    wr_addr  = 11'(address);
+    wr_data  = data;
+    @(negedge clk);
+    wr_valid = 1'b0;
+  endtask
+
+  // Parts: 1 first descriptor, 2 words and final descriptor, 3 both. A
+  // writer left over from a pass that a reset ended writes nothing more.
+  task automatic write_slice(input int my_pass, input int i, input int k, input int tag, input int parts);
+    int           x;
+    int           bank;
+    int           slot;
+    logic [127:0] value;
+
+    x     = k % width;
+    bank  = x % 4;
+    slot  = (i << 5) | ((tag & 1) << 4) | ((x >> 2) & 15);
+    value = descs[i * MAX_SLICES + k];
+    value[8:1] = 8'(tag);
+    if (pass != my_pass) begin
+      return;
+    end
+    if (parts & 1) begin
+      write(1'b1, bank, slot, {128'(0), value[127:1], 1'b0});
+    end
+    if (parts & 2) begin
+      for (int w = 0; w < WORDS; w++) begin
+        write(1'b0, bank, slot * WORDS + w, slot_words[(i * MAX_SLICES + k) * WORDS + w]);
+      end
+      write(1'b1, bank, slot, {128'(0), value});
+      repeat (slot_gap) @(negedge clk);
+    end
+  endtask
+
+  task automatic report_progress(input int i, input int g, input int tag);
+    cfg_in_index[9 * i +: 9] = 9'(g % height);
+    cfg_in_tag[8 * i +: 8]   = 8'(tag);
+    cfg_in_done[i]           = 1'b1;
+    lost[i]                  = 1'b0;
+    cfg_in_lost[i]           = 1'b0;
+  endtask
+
+  task automatic write_row(input int my_pass, input int i, input int g);
+    int late;
+
+    late = late_slice[i][g];
+    for (int x = 0; x < width; x++) begin
+      if (x != late) begin
+        write_slice(my_pass, i, g * width + x, own_tag[i], 3);
+      end else if (late_mode[i][g] == 1) begin
+        write_slice(my_pass, i, g * width + x, own_tag[i], 1);
+      end
+    end
+  endtask
+
+  task automatic complete_row(input int my_pass, input int i, input int g);
+    if (pass != my_pass) begin
+      return;
+    end
+    completed_at[i][g] = cycle;
+    rows_written[i]++;
+    if (!hold_row[g]) begin
+      report_progress(i, g, own_tag[i]);
+    end
+  endtask
+
+  // A slot that progress already counts is written only after the others
+  task automatic write_late(input int my_pass, input int i, input int g);
+    int late;
+
+    late = late_slice[i][g];
+    if (late >= 0) begin
+      repeat (LATE_CYCLES) @(negedge clk);
+      write_slice(my_pass, i, g * width + late, own_tag[i], late_mode[i][g] == 1 ? 2 : 3);
+    end
+  endtask
+
+  // Inputs of one group write their rows and then report them together,
+  // as genlocked inputs complete a row within a few slices of each other.
+  // Group 0 goes first and group 1 follows 100 cycles later.
+  task automatic write_group(input int my_pass, input int g, input int group);
+    bit members [4];
+    bit any;
+
+    any = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      members[i] = active[i] && !skip_row[i][g]
+                && (first_row[i][g] ? 0 : 1) == group;
+      any |= members[i];
+    end
+    if (!any) begin
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (members[i]) begin
+        write_row(my_pass, i, g);
+      end
+    end
+    repeat (WRITE_PIPE) @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      if (members[i]) begin
+        complete_row(my_pass, i, g);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (members[i] && pass == my_pass) begin
+        write_late(my_pass, i, g);
+        own_tag[i] = (own_tag[i] + 1) & 255;
+      end
+    end
+    if (group == 0) begin
+      repeat (100) @(negedge clk);
+    end
+  endtask
+
+  // Row g is written once output row g - 1 - write_ahead has gone out, so
+  // the decoder has read the row that g overwrites
+  task automatic writer(input int my_pass);
+    for (int g = 0; g < rows; g++) begin
+      if (!burst_row[g]) begin
+        while (pass == my_pass && sink.rows_done < g - write_ahead) begin
+          @(negedge clk);
+        end
+      end
+      for (int group = 0; group < 2 && pass == my_pass; group++) begin
+        write_group(my_pass, g, group);
+      end
+      if (pass != my_pass) begin
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Bench errors and status
+  // ==========================================================================
+
+  int errors;
+  int reported;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (reported < 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    reported++;
+  endfunction
+
+  function automatic int total_errors();
+    return errors + store_errors + sink_errors;
+  endfunction
+
+  // Status after the read port has been idle long enough for the monitors
+  task automatic check_status(input int overruns, input int retries_min, input int retries_max);
+    while (!store.idle()) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    if (int'(sts_overruns) != overruns) begin
+      fail($sformatf("sts_overruns %0d, expected %0d", sts_overruns, overruns));
+    end
+    if (int'(sts_retries) < retries_min || int'(sts_retries) > retries_max) begin
+      fail($sformatf("sts_retries %0d, expected %0d to %0d", sts_retries, retries_min, retries_max));
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (int'(sts_latency[8 * b +: 8]) != store.latency_max[b]) begin
+        fail($sformatf("sts_latency bank %0d is %0d, the largest read latency since the clear is %0d",
+                       b, sts_latency[8 * b +: 8], store.latency_max[b]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset and quiet ports
+  // ==========================================================================
+
+  int reset_age;
+
+  initial begin
+    reset_age = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= reset_age + 1;
+    end else if (cfg_store_ready) begin
+      reset_age <= 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_age >= RESET_ACTS && !cfg_store_ready) begin
+      if (vout_valid !== 1'b0) begin
+        fail($sformatf("vout_valid is %b in reset or before the store is ready", vout_valid));
+      end
+      if (rd_req_valid !== 1'b0) begin
+        fail($sformatf("rd_req_valid is %b in reset or before the store is ready", rd_req_valid));
+      end
+    end
+    if (rst_n && reset_age == 0 && $isunknown({vout_valid, rd_req_valid})) begin
+      fail("vout_valid or rd_req_valid unknown after reset");
+    end
+  end
+
+  // Core reset of the decoder and of the bench's own top side. Idle inputs
+  // are shown lost, as the top reports them long after a reset.
+  task automatic core_reset();
+    pass++;
+    rst_n           = 1'b0;
+    cfg_store_ready = 1'b0;
+    clear           = 1'b1;
+    wr_valid        = 1'b0;
+    cfg_in_index    = '0;
+    cfg_in_tag      = '0;
+    cfg_in_done     = '0;
+    lost            = ~active;
+    cfg_in_lost     = ~active;
+    cfg_probe       = 1'b0;
+    cfg_lat_clear   = 1'b0;
+    clear_writer();
+    clear_expectations();
+    repeat (RESET_CYCLES) @(negedge clk);
+    clear = 1'b0;
+    rst_n = 1'b1;
+    repeat (CLEAR_CYCLES) @(negedge clk);
+    cfg_store_ready = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Idle output and descriptor requests
+  // ==========================================================================
+
+  bit     expect_idle;
+  longint desc_requests;
+
+  initial begin
+    expect_idle   = 1'b0;
+    desc_requests = 0;
+  end
+
+  always @(posedge clk) begin
+    if (expect_idle && vout_valid !== 1'b0) begin
+      fail("vout_valid set while the output is disabled");
+    end
+    if (rd_req_valid === 1'b1 && rd_req_desc === 1'b1) begin
+      desc_requests <= desc_requests + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Passes
+  // ==========================================================================
+
+  longint pass_start;
+  int     longest_interval;
+
+  task automatic wait_output(input string what);
+    pass_start = cycle;
+    while (sink.pending() != 0 && cycle <= pass_start + PASS_CYCLES) begin
+      @(negedge clk);
+    end
+    if (sink.pending() != 0) begin
+      fail($sformatf("watchdog in %s: %0d slices not shown, %0d rows out, rows written %0d %0d %0d %0d",
+                     what, sink.pending(), sink.rows_done, rows_written[0], rows_written[1],
+                     rows_written[2], rows_written[3]));
+    end
+    repeat (QUIET_CYCLES) @(negedge clk);
+    if (sink.longest_interval > longest_interval) begin
+      longest_interval = sink.longest_interval;
+    end
+  endtask
+
+  task automatic start_writer();
+    int my_pass;
+
+    my_pass = pass;
+    fork
+      writer(my_pass);
+    join_none
+  endtask
+
+  task automatic report_pass(input string what);
+    $display("%s: %0d slices, %0d reads, %0d refusals, %0d bubbles, %0d overruns, %0d retries, cycle %0d",
+             what, sink.slices_done, store.total_reads, store.refusals, sink.bubbles, sts_overruns,
+             sts_retries, cycle);
+  endtask
+
+  // One output's windows from the set, every input live and in time
+  task automatic standard_pass(input int output_index);
+    core_reset();
+    windows_of_output(output_index);
+    drive_windows();
+    cfg_enable = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    sink.compare_file(output_index);
+    start_writer();
+    wait_output($sformatf("output %0d", output_index));
+    check_status(0, 0, 0);
+    report_pass($sformatf("output %0d", output_index));
+  endtask
+
+  // ==========================================================================
+  // Retries and overruns
+  // ==========================================================================
+
+  // Slots written after progress counts them, and D1/D2 faults on return
+  task automatic retry_pass();
+    core_reset();
+    windows_of_output(0);
+    drive_windows();
+    cfg_enable = 1'b1;
+
+    // Never written, half written, and still holding the row two back
+    late_slice[0][1] = 2;
+    late_mode[0][1]  = 0;
+    late_slice[0][4] = 3;
+    late_mode[0][4]  = 1;
+    late_slice[0][5] = 0;
+    late_mode[0][5]  = 0;
+
+    // D1 with a newer tag in row 3 slice 1, D2 invalid in row 6 slice 2
+    grey_from[3] = 1;
+    grey_from[6] = 2;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    store.arm(1, 1, 16, 3);
+    start_writer();
+    while (store.injected == 0 && sink.pending() != 0) begin
+      @(negedge clk);
+    end
+    store.arm(2, 2, 0, 6);
+    wait_output("retries and D1/D2 overruns");
+    check_status(2, 3, 65535);
+    if (store.injected != 2) begin
+      fail($sformatf("%0d of 2 descriptor faults were read", store.injected));
+    end
+    report_pass("retries and D1/D2 overruns");
+  endtask
+
+  // Rows 2 to 4 written while progress still shows row 1, then reported at
+  // once: row 2 is overwritten, rows 3 and 4 are read normally
+  task automatic overwrite_pass();
+    core_reset();
+    windows_of_output(0);
+    drive_windows();
+    cfg_enable  = 1'b1;
+    write_ahead = 0;
+    hold_row[2]  = 1'b1;
+    hold_row[3]  = 1'b1;
+    burst_row[3] = 1'b1;
+    burst_row[4] = 1'b1;
+    grey_input[0][2] = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    start_writer();
+    wait_output("overwritten row");
+    check_status(1, 0, 0);
+    report_pass("overwritten row");
+  endtask
+
+  // ==========================================================================
+  // Probes and latency monitors
+  // ==========================================================================
+
+  task automatic send_probe(input int bank);
+    cfg_probe_bank = 2'(bank);
+    cfg_probe      = 1'b1;
+    @(negedge clk);
+    cfg_probe = 1'b0;
+  endtask
+
+  task automatic check_latency(input string what);
+    repeat (20) @(negedge clk);
+    while (!store.idle()) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    for (int b = 0; b < 4; b++) begin
+      if (int'(sts_latency[8 * b +: 8]) != store.latency_max[b]) begin
+        fail($sformatf("%s: sts_latency bank %0d is %0d, expected %0d", what, b,
+                       sts_latency[8 * b +: 8], store.latency_max[b]));
+      end
+    end
+    $display("%s: sts_latency %0d %0d %0d %0d", what, sts_latency[7:0], sts_latency[15:8],
+             sts_latency[23:16], sts_latency[31:24]);
+  endtask
+
+  task automatic check_probe_reads(input string what, input longint earlier [4], input int added [4]);
+    for (int b = 0; b < 4; b++) begin
+      if (store.slot0_desc[b] != earlier[b] + added[b]) begin
+        fail($sformatf("%s: %0d probe reads of bank %0d, expected %0d", what,
+                       store.slot0_desc[b] - earlier[b], b, added[b]));
+      end
+    end
+  endtask
+
+  task automatic probe_test();
+    longint earlier [4];
+    int     added  [4];
+    longint reads;
+
+    // Idle decoder: one descriptor read of slot 0 per probe
+    core_reset();
+    cfg_enable = 1'b0;
+    repeat (50) @(negedge clk);
+    for (int b = 0; b < 4; b++) begin
+      earlier[b] = store.slot0_desc[b];
+      added[b]  = 1;
+      reads     = store.total_reads;
+      extra_delay = 3 * b;
+      send_probe(b);
+      repeat (60) @(negedge clk);
+      if (store.total_reads != reads + 1) begin
+        fail($sformatf("probe of bank %0d gave %0d reads", b, store.total_reads - reads));
+      end
+    end
+    check_probe_reads("probes of an idle decoder", earlier, added);
+    check_latency("after four probes");
+
+    // The monitor keeps the largest value until it is cleared
+    extra_delay = 0;
+    send_probe(3);
+    check_latency("after a faster probe");
+    extra_delay = 20;
+    send_probe(0);
+    check_latency("after a slower probe");
+    cfg_lat_clear = 1'b1;
+    latency_clear = 1'b1;
+    @(negedge clk);
+    cfg_lat_clear = 1'b0;
+    latency_clear = 1'b0;
+    check_latency("after the clear");
+    extra_delay = 0;
+    send_probe(2);
+    check_latency("after a probe of bank 2");
+
+    // Probes while fetching are served once the decoder is idle, and a
+    // second probe before then replaces the first
+    windows[0] = window(1, 3, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    cfg_enable  = 1'b1;
+    extra_delay = 2;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    start_writer();
+    for (int b = 0; b < 4; b++) begin
+      earlier[b] = store.slot0_desc[b];
+      added[b]  = 0;
+    end
+    reads = desc_requests;
+    while (desc_requests == reads) begin
+      @(negedge clk);
+    end
+    send_probe(1);
+    send_probe(3);
+    added[3] = 1;
+    repeat (2000) @(negedge clk);
+    reads = desc_requests;
+    while (desc_requests == reads) begin
+      @(negedge clk);
+    end
+    send_probe(0);
+    added[0] = 1;
+    wait_output("probes while fetching");
+    check_probe_reads("probes while fetching", earlier, added);
+    check_status(0, 0, 0);
+    report_pass("probes while fetching");
+  endtask
+
+  // ==========================================================================
+  // Windows, enable and frame starts
+  // ==========================================================================
+
+  window_t set_a [4];
+  window_t set_b [4];
+  window_t set_c [4];
+
+  task automatic use_windows(input window_t chosen [4]);
+    for (int w = 0; w < 4; w++) begin
+      windows[w] = chosen[w];
+    end
+  endtask
+
+  task automatic windows_test();
+    // Frame 0: overlap, a source column past W, and a hidden window
+    set_a[0] = window(1, 2, 1, 2, 0, 1, 0);
+    set_a[1] = window(1, 3, 2, 3, 2, 2, 3);
+    set_a[2] = window(1, 0, 0, 63, 0, 511, 0);
+    set_a[3] = window(1, 1, 0, 3, 0, 2, 0);
+
+    // Frame 1: one window, two columns in no window
+    set_b[0] = window(1, 1, 0, 1, 0, 2, 2);
+    set_b[1] = window(0, 3, 0, 63, 0, 511, 0);
+    set_b[2] = window(0, 2, 0, 63, 0, 511, 0);
+    set_b[3] = window(0, 0, 0, 63, 0, 511, 0);
+
+    // Frame 2, after the output was disabled
+    set_c[0] = window(1, 3, 0, 3, 0, 0, 0);
+    set_c[1] = window(1, 2, 1, 2, 1, 2, 1);
+    set_c[2] = window(1, 0, 0, 3, 2, 2, 0);
+    set_c[3] = window(0, 1, 0, 63, 0, 511, 0);
+
+    core_reset();
+    use_windows(set_a);
+    expect_frame(0);
+    use_windows(set_b);
+    expect_frame(1);
+    use_windows(set_c);
+    expect_frame(2);
+    use_windows(set_a);
+    drive_windows();
+    cfg_enable = 1'b1;
+    start_writer();
+
+    // New windows in the middle of frame 0 apply from frame 1
+    while (sink.rows_done < 1) begin
+      @(negedge clk);
+    end
+    use_windows(set_b);
+    drive_windows();
+
+    // Disabled once frame 1 has started, which still goes out whole
+    while (sink.rows_done < 3) begin
+      @(negedge clk);
+    end
+    cfg_enable = 1'b0;
+    while (sink.rows_done < 6) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    expect_idle = 1'b1;
+    repeat (2000) @(negedge clk);
+    expect_idle = 1'b0;
+
+    // Enabled again with new windows, which start a frame at once
+    use_windows(set_c);
+    drive_windows();
+    cfg_enable = 1'b1;
+    wait_output("windows");
+    check_status(0, 0, 0);
+    report_pass("windows");
+  endtask
+
+  // ==========================================================================
+  // Late and lost inputs
+  // ==========================================================================
+
+  localparam int TOLERANCE_TEST = 1200;
+  localparam int START_MARGIN   = 600;
+
+  task automatic check_row_start(input int g, input bit waits);
+    longint delay;
+
+    delay = sink.row_start[g] - completed_at[0][g];
+    $display("row %0d started %0d cycles after input 0 completed it", g, delay);
+    if (waits && (delay < TOLERANCE_TEST || delay > TOLERANCE_TEST + START_MARGIN)) begin
+      fail($sformatf("row %0d started %0d cycles after input 0 completed it, expected %0d to %0d",
+                     g, delay, TOLERANCE_TEST, TOLERANCE_TEST + START_MARGIN));
+    end
+    if (!waits && (delay < 0 || delay > START_MARGIN)) begin
+      fail($sformatf("row %0d started %0d cycles after its only live input completed it, expected 0 to %0d",
+                     g, delay, START_MARGIN));
+    end
+  endtask
+
+  task automatic lost_test();
+    core_reset();
+    windows[0] = window(1, 0, 0, 1, 0, 511, 0);
+    windows[1] = window(1, 1, 2, 3, 0, 511, 2);
+    windows[2] = window(0, 0, 0, 0, 0, 0, 0);
+    windows[3] = window(0, 0, 0, 0, 0, 0, 0);
+    drive_windows();
+    cfg_enable    = 1'b1;
+    cfg_tolerance = 24'(TOLERANCE_TEST);
+    write_ahead   = 0;
+
+    // Input 1 stops for frame 1: late twice, then lost, then back first
+    for (int g = 3; g < 6; g++) begin
+      skip_row[1][g]   = 1'b1;
+      grey_input[1][g] = 1'b1;
+    end
+    first_row[1][6] = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    start_writer();
+    while (sink.slices_done < 4 * width + 2) begin
+      @(negedge clk);
+    end
+    lost[1]        = 1'b1;
+    cfg_in_lost[1] = 1'b1;
+
+    // Every input of the output lost: rows start at once, all mid-grey
+    while (sink.rows_done < rows) begin
+      @(negedge clk);
+    end
+    repeat (200) @(negedge clk);
+    lost[0]         = 1'b1;
+    lost[1]         = 1'b1;
+    cfg_in_lost     = cfg_in_lost | 4'b0011;
+    hold_when_empty = 1'b1;
+    expect_frame(frames);
+    wait_output("late and lost inputs");
+    check_row_start(3, 1'b1);
+    check_row_start(4, 1'b1);
+    check_row_start(5, 1'b0);
+    check_status(0, 0, 0);
+    report_pass("late and lost inputs");
+  endtask
+
+  // ==========================================================================
+  // Core reset in mid-traffic
+  // ==========================================================================
+
+  task automatic reset_test();
+    core_reset();
+    windows_of_output(0);
+    drive_windows();
+    cfg_enable = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    start_writer();
+    while (sink.rows_done < 4 || sink.beat != 100) begin
+      @(negedge clk);
+    end
+    $display("core reset at cycle %0d, in row %0d", cycle, sink.rows_done);
+    standard_pass(0);
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  localparam longint WATCHDOG = 400000;
+
+  always @(posedge clk) begin
+    if (cycle == WATCHDOG) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, WATCHDOG));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int lanes;
+
+    errors           = 0;
+    reported         = 0;
+    pass             = 0;
+    longest_interval = 0;
+    rst_n            = 1'b0;
+    clear            = 1'b1;
+    wr_valid         = 1'b0;
+    wr_desc          = 1'b0;
+    wr_bank          = '0;
+    wr_addr          = '0;
+    wr_data          = '0;
+    refuse_percent   = 0;
+    extra_delay      = 0;
+    lost             = '0;
+    latency_clear    = 1'b0;
+    ready_mode       = 0;
+    hold_when_empty  = 1'b0;
+    timed            = 1'b0;
+    slice_cycles     = BEATS;
+    slot_gap         = 0;
+    cfg_enable       = 1'b0;
+    cfg_store_ready  = 1'b0;
+    cfg_in_index     = '0;
+    cfg_in_tag       = '0;
+    cfg_in_done      = '0;
+    cfg_in_lost      = '0;
+    cfg_tolerance    = 24'(TOLERANCE);
+    cfg_probe        = 1'b0;
+    cfg_probe_bank   = '0;
+    cfg_lat_clear    = 1'b0;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("cases=%s", root)) begin
+      root = "tests/cases";
+    end
+    if (!$value$plusargs("set=%s", folder)) begin
+      folder = "workload";
+    end
+    folder = {root, "/", folder};
+    load_vectors();
+    cfg_width  = 7'(width);
+    cfg_height = 9'(height);
+    windows_of_output(0);
+    drive_windows();
+    $display("decoder bench: test %s, %s (W %0d, H %0d, %0d frames), clock %.4f ns",
+             test, folder, width, height, frames, period_ns);
+    if (active == '0) begin
+      $display("BENCH FAIL: no slots in %s", folder);
+      $finish;
+    end
+
+    core_reset();
+    lanes = int'(sts_lanes);
+    if (lanes < 4 || lanes > 8) begin
+      fail($sformatf("sts_lanes is %0d", lanes));
+    end
+    slice_cycles = lanes == 8 ? BEATS : 2 * BEATS;
+    $display("FIGURE dec_lanes %0d", lanes);
+
+    // Slots arrive at the encoder's rate of one per slice time, unless the
+    // run wants the write port busy
+    slot_gap = BEATS - 18;
+    case (test)
+      "backpressure": begin
+        slot_gap       = 0;
+        refuse_percent = 25;
+        extra_delay    = 6;
+        for (int o = 0; o < 4; o++) begin
+          ready_mode = o % 2 == 0 ? 2 : 1;
+          standard_pass(o);
+        end
+        ready_mode = 0;
+      end
+      "retry_overrun": begin
+        slot_gap = 0;
+        retry_pass();
+        overwrite_pass();
+      end
+      "probe": begin
+        timed = 1'b1;
+        probe_test();
+      end
+      "windows": begin
+        timed = 1'b1;
+        windows_test();
+      end
+      "lost": begin
+        timed = 1'b1;
+        lost_test();
+      end
+      "reset": begin
+        timed = 1'b1;
+        reset_test();
+      end
+      default: begin
+        timed = 1'b1;
+        for (int o = 0; o < 4; o++) begin
+          standard_pass(o);
+        end
+      end
+    endcase
+
+    if (timed && longest_interval > 0) begin
+      $display("FIGURE dec_slice_cycles %0d", longest_interval);
+    end
+    $display("%0d errors", total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
