@@ -277,11 +277,11 @@ module decoder #(
   logic [7:0]       read_request;
   logic [7:0][5:0]  read_address;
   logic [7:0]       read_half;
-  logic [7:0]       read_entry;
+  logic [7:0][1:0]  read_entry;
   logic [7:0]       read_grant;
   logic             return_valid;
   logic [2:0]       return_feed;
-  logic             return_entry;
+  logic [1:0]       return_entry;
   logic [127:0]     return_data;
 
   decoder_stage u_stage (

@@ -21,10 +21,10 @@ module decoder_feed #(
   output logic             read_request,
   output logic [5:0]       read_address,
   output logic             read_half,
-  output logic             read_entry,
+  output logic [1:0]       read_entry,
   input  logic             read_grant,
   input  logic             return_valid,
-  input  logic             return_entry,
+  input  logic [1:0]       return_entry,
   input  logic [127:0]     return_data,
 
   // Chunks to the lane, first slot bit in chunk_data[31]
@@ -101,15 +101,21 @@ module decoder_feed #(
   logic        pending_q;
 
   logic [1:0]  used_q;
-  logic        head_q;
-  logic        tail;
+  logic [1:0]  head_q;
+  logic [1:0]  tail;
   logic        push;
   logic        abort;
   logic        pop;
 
-  assign tail  = head_q ^ used_q[0];
+  // Three entries let a half be requested two halves ahead, which covers the
+  // read round trip at the full chunk rate of the lane.
+  logic [2:0]  end_of_queue;
+
+  assign end_of_queue = {1'b0, head_q} + {1'b0, used_q};
+  assign tail         = (end_of_queue >= 3'd3) ? 2'(end_of_queue - 3'd3) : end_of_queue[1:0];
+
   assign abort = terminal & busy_q & (fill_slice_q == parse_slice_q);
-  assign push  = busy_q & !abort & (used_q != 2'd2) & !pending_q;
+  assign push  = busy_q & !abort & (used_q != 2'd3) & !pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,15 +168,15 @@ module decoder_feed #(
   // Half queue
   // ==========================================================================
 
-  logic [1:0][127:0] data_q;
-  logic [1:0]        filled_q;
-  logic [1:0]        stale_q;
-  logic [1:0]        start_q;
-  logic [1:0]        final_q;
-  logic [1:0][1:0]   entry_chunk0_q;
-  logic [1:0][4:0]   entry_skip_q;
-  logic [1:0][1:0]   entry_mode_q;
-  logic [1:0][1:0]   slice_q;
+  logic [2:0][127:0] data_q;
+  logic [2:0]        filled_q;
+  logic [2:0]        stale_q;
+  logic [2:0]        start_q;
+  logic [2:0]        final_q;
+  logic [2:0][1:0]   entry_chunk0_q;
+  logic [2:0][4:0]   entry_skip_q;
+  logic [2:0][1:0]   entry_mode_q;
+  logic [2:0][1:0]   slice_q;
   logic [1:0]        index_q;
   logic              started_q;
   logic              blank_q;
@@ -226,9 +232,9 @@ module decoder_feed #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used_q         <= 2'd0;
-      head_q         <= 1'b0;
-      filled_q       <= 2'b00;
-      stale_q        <= 2'b00;
+      head_q         <= 2'd0;
+      filled_q       <= 3'b000;
+      stale_q        <= 3'b000;
       started_q      <= 1'b0;
       blank_q        <= 1'b0;
       parse_slice_q  <= 2'd0;
@@ -236,7 +242,7 @@ module decoder_feed #(
       used_q <= used_q + {1'b0, push} - {1'b0, pop};
 
       if (pop) begin
-        head_q    <= !head_q;
+        head_q    <= (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
         started_q <= 1'b0;
       end else if (chunk_take && !blank_q) begin
         started_q <= 1'b1;
@@ -257,12 +263,14 @@ module decoder_feed #(
       end
 
       // Entries of the finished substream are dropped once their data is in.
-      // The queue can hold entries of the next two slices, so the slice
+      // The queue can hold entries of the next three slices, so the slice
       // count has two bits.
       if (terminal) begin
         parse_slice_q <= parse_slice_q + 2'd1;
-        for (int e = 0; e < 2; e++) begin
-          if (slice_q[e] == parse_slice_q && (used_q == 2'd2 || (used_q == 2'd1 && 1'(e) == head_q))) begin
+        for (int e = 0; e < 3; e++) begin
+          logic [1:0] age;
+          age = (2'(e) >= head_q) ? 2'(2'(e) - head_q) : 2'(2'(e) + 2'd3 - head_q);
+          if (slice_q[e] == parse_slice_q && age < used_q) begin
             stale_q[e] <= 1'b1;
           end
         end

@@ -96,6 +96,7 @@ module decoder_scan (
   logic       row_start;
 
   logic       judged_q;
+  logic       settled_q;
 
   assign slice_out = (state_q == SCAN_SLICES) & judged_q & (!job_valid | job_ready);
   assign row_end   = slice_out & ({1'b0, x_q} == width_q - 7'd1);
@@ -108,6 +109,7 @@ module decoder_scan (
       y_q     <= 9'd0;
       row_q   <= 3'd0;
       judged_q <= 1'b0;
+      settled_q <= 1'b0;
     end else begin
       judged_q <= (state_q == SCAN_SLICES) & !slice_out;
       case (state_q)
@@ -118,7 +120,11 @@ module decoder_scan (
           end
         end
         SCAN_SETTLE: begin
-          state_q <= SCAN_WAIT;
+          settled_q <= 1'b1;
+          if (settled_q) begin
+            state_q   <= SCAN_WAIT;
+            settled_q <= 1'b0;
+          end
         end
         SCAN_WAIT: begin
           if (row_start) begin
@@ -146,18 +152,26 @@ module decoder_scan (
   // ==========================================================================
 
   logic [3:0]      row_hit_q;
+  logic [3:0]      seen_used_q;
+  logic [3:0]      seen_live_q;
+  logic [3:0]      seen_done_q;
+  logic [3:0][8:0] seen_distance_q;
+  logic [3:0][7:0] seen_tag_q;
   logic [3:0]      used_q;
+  logic [3:0]      pace_q;
   logic [3:0]      done_q;
   logic [3:0]      ahead_q;
   logic [3:0][7:0] use_tag_q;
+  logic [3:0][7:0] last_tag_q;
+  logic [3:0]      last_valid_q;
 
+  // Distance of each input's last completed row ahead of the output row
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
       row_hit_q[w] <= enable_q[w] & (y_q >= y0_q[w]) & (y_q <= y1_q[w]);
     end
     for (int i = 0; i < 4; i++) begin
       logic [9:0] difference;
-      logic [8:0] distance;
       logic       in_row;
       in_row = 1'b0;
       for (int w = 0; w < 4; w++) begin
@@ -165,12 +179,33 @@ module decoder_scan (
           in_row = 1'b1;
         end
       end
-      difference = {1'b0, cfg_in_index[9 * i +: 9]} - {1'b0, y_q};
-      distance   = difference[9] ? 9'(difference + {1'b0, height_q}) : difference[8:0];
-      used_q[i]    <= in_row & !cfg_in_lost[i];
-      done_q[i]    <= cfg_in_done[i] & (distance <= 9'd1);
-      ahead_q[i]   <= cfg_in_done[i] & (distance >= 9'd2) & ({1'b0, distance} + 10'd2 <= {1'b0, height_q});
-      use_tag_q[i] <= (distance == 9'd0) ? cfg_in_tag[8 * i +: 8] : cfg_in_tag[8 * i +: 8] - 8'd1;
+      difference            = {1'b0, cfg_in_index[9 * i +: 9]} - {1'b0, y_q};
+      seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, height_q}) : difference[8:0];
+      seen_used_q[i]       <= in_row & !cfg_in_lost[i];
+      seen_live_q[i]       <= !cfg_in_lost[i];
+      seen_done_q[i]       <= cfg_in_done[i];
+      seen_tag_q[i]        <= cfg_in_tag[8 * i +: 8];
+    end
+  end
+
+  // The row's own tag must be newer than the last one taken from that input.
+  // The index alone cannot tell row Y of this frame from row Y of the last
+  // one, which the output reaches first when rows without inputs start at
+  // once or an input stops.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] row_tag;
+      logic [7:0] step;
+      logic       newer;
+      row_tag = seen_tag_q[i] - seen_distance_q[i][7:0];
+      step    = row_tag - last_tag_q[i];
+      newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7]);
+      used_q[i]    <= seen_used_q[i];
+      pace_q[i]    <= (seen_used_q != 4'd0) ? seen_used_q[i] : seen_live_q[i];
+      done_q[i]    <= seen_done_q[i] & newer & (seen_distance_q[i] <= 9'd1);
+      ahead_q[i]   <= seen_done_q[i] & newer & (seen_distance_q[i] >= 9'd2)
+                    & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, height_q});
+      use_tag_q[i] <= row_tag;
     end
   end
 
@@ -184,8 +219,11 @@ module decoder_scan (
   logic            any_done;
   logic            all_done;
 
-  assign any_done  = |(used_q & (done_q | ahead_q));
-  assign all_done  = &(~used_q | done_q | ahead_q);
+  // A row without windows still waits for the live inputs, which keeps the
+  // output frame in step with them. Only the inputs of its windows are
+  // fetched or counted as overwritten.
+  assign any_done  = |(pace_q & (done_q | ahead_q));
+  assign all_done  = &(~pace_q | done_q | ahead_q);
   assign row_start = (state_q == SCAN_WAIT) & (all_done | (any_done & (timer_q >= cfg_tolerance)));
 
   always_ff @(posedge clk) begin
@@ -211,6 +249,19 @@ module decoder_scan (
     if (row_start) begin
       live_q <= used_q & done_q;
       tag_q  <= use_tag_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid_q <= 4'd0;
+    end else if (row_start) begin
+      for (int i = 0; i < 4; i++) begin
+        if (pace_q[i] && (done_q[i] || ahead_q[i])) begin
+          last_valid_q[i] <= 1'b1;
+          last_tag_q[i]   <= use_tag_q[i];
+        end
+      end
     end
   end
 

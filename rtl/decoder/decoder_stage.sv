@@ -15,13 +15,13 @@ module decoder_stage (
   input  logic [7:0]      request,
   input  logic [7:0][5:0] request_address,
   input  logic [7:0]      request_half,
-  input  logic [7:0]      request_entry,
+  input  logic [7:0][1:0] request_entry,
   output logic [7:0]      grant,
 
   // Read data, two cycles after the grant
   output logic            return_valid,
   output logic [2:0]      return_feed,
-  output logic            return_entry,
+  output logic [1:0]      return_entry,
   output logic [127:0]    return_data
 );
 
@@ -82,7 +82,7 @@ module decoder_stage (
 
   logic       read_valid_q;
   logic [2:0] read_feed_q;
-  logic       read_entry_q;
+  logic [1:0] read_entry_q;
   logic       read_half_q;
 
   always_ff @(posedge clk) begin
