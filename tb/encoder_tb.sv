@@ -25,6 +25,10 @@ module encoder_tb;
   longint watchdog;
 
   initial begin
+    watchdog = 200000;
+  end
+
+  initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.7143;
     end
@@ -111,6 +115,7 @@ module encoder_tb;
   // Sources and store
   // ==========================================================================
 
+  bit     start;
   bit     restart;
   int     junk_beats [4];
   bit     tail       [4];
@@ -129,6 +134,7 @@ module encoder_tb;
     encoder_tb_source #(.INDEX(i)) port (
       .clk                (clk),
       .cycle              (cycle),
+      .start              (start),
       .restart            (restart),
       .junk_beats         (junk_beats[i]),
       .tail               (tail[i]),
@@ -247,6 +253,25 @@ module encoder_tb;
     end
   end
 
+  always @(posedge clk) begin
+    if (rst_n && reset_age == 0 && cfg_store_ready
+        && $isunknown({wr_valid, wr_row_done, sts_stalled, vin_ready[0], vin_ready[1], vin_ready[2], vin_ready[3]})) begin
+      fail("write port, ready or stalled outputs unknown after reset");
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (cycle == watchdog + QUIET_CYCLES + 1000) begin
+      fail($sformatf("watchdog: test %s still running", test));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
   // ==========================================================================
   // Stalled flags
   // ==========================================================================
@@ -343,8 +368,9 @@ module encoder_tb;
     longint reset_at;
 
     rst_n           = 1'b0;
+    start           = 1'b0;
     restart         = 1'b0;
-    store_clear     = 1'b0;
+    store_clear     = 1'b1;
     cfg_store_ready = 1'b0;
     gaps            = 1'b0;
     timed           = 1'b0;
@@ -373,7 +399,6 @@ module encoder_tb;
 
     // Slice time is judged only where every source is always valid
     timed = test != "scales" && test != "stall";
-    watchdog = 200000;
 
     #1;
     cfg_width  = 7'(store.width);
@@ -385,9 +410,13 @@ module encoder_tb;
       $finish;
     end
 
-    // Core reset and descriptor clear
-    repeat (RESET_CYCLES + 4) @(negedge clk);
-    rst_n = 1'b1;
+    // Core reset and descriptor clear. Nothing from the design is judged,
+    // and no beat is offered, before the reset has acted.
+    repeat (RESET_ACTS + 1) @(negedge clk);
+    start = 1'b1;
+    repeat (RESET_CYCLES - RESET_ACTS - 1) @(negedge clk);
+    store_clear = 1'b0;
+    rst_n       = 1'b1;
     repeat (CLEAR_CYCLES) @(negedge clk);
     cfg_store_ready = 1'b1;
 

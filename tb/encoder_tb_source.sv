@@ -7,6 +7,7 @@ module encoder_tb_source #(
 ) (
   input  logic        clk,
   input  longint      cycle,
+  input  bit          start,
   input  bit          restart,
   input  int          junk_beats,
   input  bit          tail,
@@ -252,8 +253,7 @@ module encoder_tb_source #(
     taken_at  = 0;
     fill_open = 1'b0;
     #1;
-    wait (active);
-    @(negedge clk);
+    wait (active && start);
 
     // Beats ahead of the first sof, which the encoder must discard
     for (junk = 0; junk < junk_beats && !aborted; junk++) begin
