@@ -355,6 +355,7 @@ module decoder #(
   logic                   last_position;
   logic [4:0]             scale;
   logic [LANES-1:0][1:0]  lane_ready;
+  logic [LANES-1:0][1:0]  lane_deep;
   logic [LANES-1:0][15:0] value;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -412,6 +413,7 @@ module decoder #(
       .chunk_take    (lane_chunk_take),
       .terminal      (lane_terminal),
       .ready         (lane_ready[l]),
+      .deep          (lane_deep[l]),
       .coef_nonzero  (coef_nonzero),
       .coef_code     (coef_code),
       .coef_dc       (coef_dc)
@@ -450,6 +452,7 @@ module decoder #(
     .alloc_pointer     (alloc_pointer),
     .generator_pointer (generator_pointer),
     .lane_ready        (lane_ready),
+    .lane_deep         (lane_deep),
     .round             (round),
     .phase             (phase),
     .step              (step),

@@ -19,6 +19,7 @@ module decoder_column #(
 
   // Lane control
   input  logic [LANES-1:0][1:0]       lane_ready,
+  input  logic [LANES-1:0][1:0]       lane_deep,
   output logic                        round,
   output logic                        phase,
   output logic                        step,
@@ -43,6 +44,7 @@ module decoder_column #(
   logic       lanes_ok;
   logic       last_phase;
   logic       slice_done;
+  logic       follow_q;
 
   assign generator_pointer = pointer_q;
   assign slot_ok    = (pointer_q != alloc_pointer) & slot_ready[pointer_q[1:0]];
@@ -54,6 +56,9 @@ module decoder_column #(
     lanes_ok = 1'b1;
     for (int l = 0; l < LANES; l++) begin
       if (!lane_ready[l][phase_q]) begin
+        lanes_ok = 1'b0;
+      end
+      if (position_q == 8'd0 && !phase_q && !follow_q && lane_deep[l] != 2'b11) begin
         lanes_ok = 1'b0;
       end
     end
@@ -69,7 +74,11 @@ module decoder_column #(
       phase_q    <= 1'b0;
       round_q    <= 1'b0;
       pointer_q  <= 3'd0;
+      follow_q   <= 1'b0;
     end else begin
+      if (advance) begin
+        follow_q <= slice_done;
+      end
       round_q <= (ROUNDS == 2) & !round_q;
       if (step) begin
         phase_q <= (ROUNDS == 2) & !phase_q;

@@ -28,6 +28,7 @@ module decoder_lane #(
 
   // Coefficient codes
   output logic [1:0]       ready,
+  output logic [1:0]       deep,
   output logic             coef_nonzero,
   output logic [14:0]      coef_code,
   output logic             coef_dc
@@ -548,8 +549,14 @@ module decoder_lane #(
   assign behind        = zeros_done_q[phase] < current_run;
   assign emit_code     = !pad_q[phase] & !behind & current_value;
 
+  // A slice that does not follow straight on from the last one starts only
+  // when every queue is well ahead, so that a parser that is still filling
+  // its buffer cannot leave a gap inside the slice.
+  logic [1:0][DEPTH_BITS:0] lasts_q;
+
   for (genvar r = 0; r < 2; r++) begin : g_ready
     assign ready[r] = EXISTS[r] ? (pad_q[r] | (used_q[r] != '0)) : 1'b1;
+    assign deep[r]  = EXISTS[r] ? (pad_q[r] | (lasts_q[r] != '0) | (used_q[r] >= (DEPTH_BITS + 1)'(DEPTH - 2))) : 1'b1;
   end
 
   always_comb begin
@@ -591,6 +598,7 @@ module decoder_lane #(
       write_q <= '0;
       read_q  <= '0;
       used_q  <= '0;
+      lasts_q <= '0;
     end else begin
       for (int r = 0; r < 2; r++) begin
         logic pushed;
@@ -601,7 +609,9 @@ module decoder_lane #(
         if (pop[r]) begin
           read_q[r] <= read_q[r] + 1'b1;
         end
-        used_q[r] <= used_q[r] + (DEPTH_BITS + 1)'(pushed) - (DEPTH_BITS + 1)'(pop[r]);
+        used_q[r]  <= used_q[r] + (DEPTH_BITS + 1)'(pushed) - (DEPTH_BITS + 1)'(pop[r]);
+        lasts_q[r] <= lasts_q[r] + (DEPTH_BITS + 1)'(pushed && push_event[1])
+                    - (DEPTH_BITS + 1)'(pop[r] && current_last);
       end
     end
   end
