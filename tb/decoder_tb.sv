@@ -881,8 +881,8 @@ module decoder_tb;
     set_a[2] = window(1, 0, 0, 63, 0, 511, 0);
     set_a[3] = window(1, 1, 0, 3, 0, 2, 0);
 
-    // Frame 1: one window, two columns in no window
-    set_b[0] = window(1, 1, 0, 1, 0, 2, 2);
+    // Frame 1: one window, the first row and two columns in no window
+    set_b[0] = window(1, 1, 0, 1, 1, 2, 2);
     set_b[1] = window(0, 3, 0, 63, 0, 511, 0);
     set_b[2] = window(0, 2, 0, 63, 0, 511, 0);
     set_b[3] = window(0, 0, 0, 63, 0, 511, 0);
@@ -966,6 +966,10 @@ module decoder_tb;
     cfg_enable    = 1'b1;
     cfg_tolerance = 24'(TOLERANCE_TEST);
     write_ahead   = 0;
+
+    // Rows are written in bursts so that input 1, back first in frame 2,
+    // and input 0 complete that row well within the tolerance
+    slot_gap = 0;
 
     // Input 1 stops for frame 1: late twice, then lost, then back first
     for (int g = 3; g < 6; g++) begin
