@@ -10,6 +10,9 @@ PNR_TOOL    := laypnr
 SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
+# The router's own commands, sourced by the layout stages at fixed points
+PNR_HOOKS   := tools/pnr_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Kit libraries (slow corner for synthesis)
 # ----------------------------------------------------------------------------
