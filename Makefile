@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and sign-off of the splicer
+# ============================================================================
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+
+LEVELS     := encoder decoder splicer
+PARTITIONS := encoder decoder
+BUILD      := build
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/ref/vectors.mk
+-include model/murphi/model.mk
+
+.DEFAULT_GOAL := synth
+.SECONDEXPANSION:
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+design_json = $(if $(filter splicer,$(1)),design.json,designs/$(1).json)
+
+# The top is built with the partitions as black boxes, since they are
+# hardened apart and come in as their own views.
+SYNTH_BOXES_splicer := encoder decoder
+
+SYNTH_RESETS_splicer := core_rst_n axi_rst_n
+SYNTH_RESETS_encoder := rst_n
+SYNTH_RESETS_decoder := rst_n
+
+# Placed layouts, as the flow leaves them
+$(foreach level,$(LEVELS),$(eval PLACED_DEF_$(level) ?= $(BUILD)/$(level)/place.def))
+$(foreach level,$(LEVELS),$(eval PLACE_TARGET_$(level) ?= place-$(level)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+
+$(BUILD)/%/synth.v: $$(call design_json,%) \
+                    $$(shell $(PYTHON) scripts/design_files.py $$(call design_json,%)) \
+                    constraints/%_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(@D)
+	@echo "synthesis of $*, log in $(@D)/synth.log"
+	@$(PYTHON) scripts/design_files.py $< > $(@D)/synth_files.f
+	@$(call synth_command,$*,$(@D)/synth_files.f,constraints/$*_func.sdc,$(@D),$(SYNTH_RESETS_$*),$(SYNTH_BOXES_$*)) \
+	    > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@$(call synth_constraint_warnings,$(@D))
+	@$(PYTHON) scripts/cell_mix.py $@ --top $* --lef $(SYNTH_LEFS) | tee $(@D)/synth_mix.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off configuration
+# ----------------------------------------------------------------------------
+.PHONY: lock validate
+
+lock:
+	signoff lock
+
+validate:
+	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Function: design, bench and mutants
+# ----------------------------------------------------------------------------
+# Mutants run once the bench passes at that level, so that survivors show as
+# soon as there is a bench to improve.
+.PHONY: $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only mutants
+
+# ----------------------------------------------------------------------------
+# Placed layouts: constraints, taps, macros, supplies, floorplan targets
+# ----------------------------------------------------------------------------
+# These read the placed DEF as it stands and never start the flow, so a level
+# that did not place fails here rather than placing a second time.
+.PHONY: $(addprefix early-,$(LEVELS)) $(addprefix placed-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	test -f $(PLACED_DEF_$*) || { echo "no placed layout at $(PLACED_DEF_$*)"; exit 1; }
+	signoff run signoff/$*.toml --early $(PLACED_DEF_$*)
+
+$(addprefix placed-,$(LEVELS)): placed-%:
+	test -f $(PLACED_DEF_$*) || { echo "no placed layout at $(PLACED_DEF_$*)"; exit 1; }
+	signoff run signoff/$*.toml --only macros,grid -D layout=$(PLACED_DEF_$*)
+
+$(addprefix floorplan-,$(LEVELS)): floorplan-%:
+	$(PYTHON) scripts/check_floorplan.py $* $(PLACED_DEF_$*) --settings flow/settings/$*.tcl \
+	    --lef $(SYNTH_LEFS) $(foreach block,$(if $(filter splicer,$*),$(PARTITIONS)),$(BUILD)/$(block)/$(block).lef) \
+	    --pending signoff/pending
+
+# Shows the floorplan check failing on a layout that breaks its rules
+.PHONY: floorplan-bad
+floorplan-bad:
+	@! $(PYTHON) scripts/check_floorplan.py decoder tests/cases/floorplan_bad/place.def \
+	    --settings tests/cases/floorplan_bad/settings.tcl --lef $(SYNTH_LEFS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs whatever came before it failed, and the last line counts them.
+CI_STEPS := lock validate \
+    $(addprefix function-,$(LEVELS)) \
+    synth \
+    $(foreach level,$(LEVELS),$(PLACE_TARGET_$(level))) \
+    $(addprefix early-,$(LEVELS)) \
+    $(addprefix placed-,$(LEVELS)) \
+    $(addprefix floorplan-,$(LEVELS))
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off (outside CI)
+# ----------------------------------------------------------------------------
+.PHONY: $(addprefix signoff-,$(LEVELS))
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+.PHONY: clean-synth
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth* $(BUILD)/$(level)/stages)

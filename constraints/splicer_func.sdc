@@ -1,0 +1,102 @@
+# ============================================================================
+# splicer_func.sdc : splicer top, functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 714 [get_ports clk]
+
+# clk_axi is defined on the output of the divider's bypass cell and not on the
+# toggle flop, because the tree builder fails on a generated clock at a
+# register output. With test_mode at 0 the cell passes the toggle flop.
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 \
+    [get_pins u_clock_divider.u_bypass/Y]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode holds scan shift and the test bypasses off.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Ingress (west, clk)
+# ----------------------------------------------------------------------------
+set core_edge [at_mean_arrival clk]
+
+set vin_inputs  [get_ports -filter "direction == input" vin*]
+set vin_outputs [get_ports -filter "direction == output" vin*]
+set_input_delay  {*}$core_edge -max 290 $vin_inputs
+set_input_delay  {*}$core_edge -min   0 $vin_inputs
+set_output_delay {*}$core_edge -max 290 $vin_outputs
+set_output_delay {*}$core_edge -min   0 $vin_outputs
+
+# ----------------------------------------------------------------------------
+# Egress (east, clk)
+# ----------------------------------------------------------------------------
+set vout_inputs  [get_ports -filter "direction == input" vout*]
+set vout_outputs [get_ports -filter "direction == output" vout*]
+set_input_delay  {*}$core_edge -max 320 $vout_inputs
+set_input_delay  {*}$core_edge -min   0 $vout_inputs
+set_output_delay {*}$core_edge -max 320 $vout_outputs
+set_output_delay {*}$core_edge -min   0 $vout_outputs
+
+# axi_phase leaves a clk flop, so it takes the egress budget.
+set_output_delay {*}$core_edge -max 320 [get_ports axi_phase]
+set_output_delay {*}$core_edge -min   0 [get_ports axi_phase]
+
+# ----------------------------------------------------------------------------
+# Register port (north, clk_axi)
+# ----------------------------------------------------------------------------
+set axi_edge [at_mean_arrival clk_axi]
+
+set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay  {*}$axi_edge -max 785 $axi_inputs
+set_input_delay  {*}$axi_edge -min   0 $axi_inputs
+set_output_delay {*}$axi_edge -max 785 $axi_outputs
+set_output_delay {*}$axi_edge -min   0 $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports (south, clk)
+# ----------------------------------------------------------------------------
+# The chains carry no functional data, but their ports are timed here too so
+# that no path from them is left unconstrained. They take the ingress budget.
+set_input_delay  {*}$core_edge -max 290 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min   0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 290 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min   0 [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Resets (south, asynchronous)
+# ----------------------------------------------------------------------------
+# Both resets are asserted asynchronously and reach only their synchronizers.
+# The wire to them is bounded to one clk period, and removal is not checked
+# because release is synchronized.
+set_max_delay 714 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -1,0 +1,84 @@
+# ============================================================================
+# splicer.toml : sign-off configuration of the splicer top
+# ============================================================================
+
+include  = "signoff/splicer.limits.toml"
+design   = "design.json"
+patience = 2
+
+# clk_axi is clk divided by two in the top, so the two keep a fixed phase.
+related_clocks = [["clk", "clk_axi"]]
+
+# The routed layout by default; CI points this at the placed one.
+[vars]
+layout = "build/splicer/final.def"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/splicer/synth.v"
+def   = "$layout"
+gds   = "build/splicer/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "encoder"
+lef  = "build/encoder/encoder.lef"
+gds  = "build/encoder/final.gds"
+lib  = { slow = "build/encoder/encoder_slow.lib", typical = "build/encoder/encoder_typical.lib", fast = "build/encoder/encoder_fast.lib" }
+
+[[macro]]
+name = "decoder"
+lef  = "build/decoder/decoder.lef"
+gds  = "build/decoder/final.gds"
+lib  = { slow = "build/decoder/decoder_slow.lib", typical = "build/decoder/decoder_typical.lib", fast = "build/decoder/decoder_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/splicer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/splicer_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+modes  = ["func"]
+reason = "register port reset, asserted asynchronously and released through a two-stage synchronizer on clk_axi"
