@@ -154,6 +154,7 @@ module decoder_scan (
   logic [3:0]      row_hit_q;
   logic [3:0]      seen_used_q;
   logic [3:0]      seen_live_q;
+  logic [3:0]      seen_row_q;
   logic [3:0]      seen_done_q;
   logic [3:0][8:0] seen_distance_q;
   logic [3:0][7:0] seen_tag_q;
@@ -183,6 +184,7 @@ module decoder_scan (
       seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, height_q}) : difference[8:0];
       seen_used_q[i]       <= in_row & !cfg_in_lost[i];
       seen_live_q[i]       <= !cfg_in_lost[i];
+      seen_row_q[i]        <= in_row;
       seen_done_q[i]       <= cfg_in_done[i];
       seen_tag_q[i]        <= cfg_in_tag[8 * i +: 8];
     end
@@ -201,7 +203,7 @@ module decoder_scan (
       step    = row_tag - last_tag_q[i];
       newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7]);
       used_q[i]    <= seen_used_q[i];
-      pace_q[i]    <= (seen_used_q != 4'd0) ? seen_used_q[i] : seen_live_q[i];
+      pace_q[i]    <= (seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i];
       done_q[i]    <= seen_done_q[i] & newer & (seen_distance_q[i] <= 9'd1);
       ahead_q[i]   <= seen_done_q[i] & newer & (seen_distance_q[i] >= 9'd2)
                     & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, height_q});
