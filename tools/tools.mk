@@ -11,9 +11,6 @@ SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
 # The router's own commands, sourced by the layout stages at fixed points
-PNR_HOOKS   := tools/pnr_hooks.tcl
-
-# Hooks that the layout scripts call at fixed points of the flow
 PNR_HOOKS   := $(wildcard tools/pnr_hooks.tcl)
 
 # ----------------------------------------------------------------------------
