@@ -1,0 +1,21 @@
+# ============================================================================
+# decoder.tcl : decoder outline and staging memory
+# ============================================================================
+
+partition_outline
+set core [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Staging memory
+# ----------------------------------------------------------------------------
+
+# The slots arrive at the west edge and the lanes read them to the east, so
+# the macro sits in the south-west corner with its pins facing east.  The
+# strip to its west holds the return registers next to their pins.
+set staging [macros_of fakeram7_64x256]
+if {[llength $staging] != 1} {
+  error "decoder: expected one staging macro, found [llength $staging]"
+}
+set staging_strip 21.6
+place_fixed [lindex $staging 0] \
+  [expr {[microns [$core xMin]] + $staging_strip}] [microns [$core yMin]] MY

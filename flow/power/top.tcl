@@ -1,0 +1,94 @@
+# ============================================================================
+# top.tcl : top grid from the M9 bumps down to the rails
+# ============================================================================
+
+source $flow_dir/bumps.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+
+# Offset, from the core's lower-left corner, of the first strap of a set whose
+# straps are centred on first + k * pitch.
+proc strap_offset {first pitch core_origin} {
+  set offset [expr {fmod($first - $core_origin, $pitch)}]
+  return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+
+# ----------------------------------------------------------------------------
+# Rails and low straps
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+
+# ----------------------------------------------------------------------------
+# Mesh
+# ----------------------------------------------------------------------------
+
+# M7 also carries the top's signals over the partitions, so its straps stay
+# sparse.  M8 and M9 carry power alone.  VSS comes first in each set, so the
+# M9 VSS straps fall on 12k um and VDD on 6 + 12k um, under the bumps.
+set mesh_pitch [expr {2 * $strap_step}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.0 \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+  -pitch $mesh_pitch -starts_with GROUND -extend_to_boundary \
+  -offset [strap_offset [expr {$bump_first - $strap_step}] $mesh_pitch $core_y0]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+  -pitch $mesh_pitch -starts_with GROUND -extend_to_boundary \
+  -offset [strap_offset [expr {$bump_first - $strap_step}] $mesh_pitch $core_x0]
+
+# Cut pitches above M6 keep the via arrays to the deck's spacing, which
+# pdngen's own arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions and memories
+# ----------------------------------------------------------------------------
+
+# The partitions' supply pins are their M6 straps, reached from the M7 mesh.
+define_pdn_grid -name partitions -macro -cells {encoder decoder} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name memories -macro -cells {fakeram7_.*} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen -dont_add_pins
+
+# ----------------------------------------------------------------------------
+# Bump pins
+# ----------------------------------------------------------------------------
+
+# The supply pins are the M9 strap lengths under the bump pads of their net,
+# the same places that sign-off takes as sources.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set m9 [[[ord::get_db] getTech] findLayer M9]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+}
+foreach bump [bump_array [microns [$die dx]] [microns [$die dy]]] {
+  lassign $bump net_name x y
+  set offsets [expr {$net_name eq "VDD" ? [list 0.0] : [list -$strap_step $strap_step]}]
+  foreach dx $offsets {
+    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $pin $m9 \
+      [dbu [expr {$x + $dx - $strap_width / 2}]] [dbu [expr {$y - $bump_pad / 2}]] \
+      [dbu [expr {$x + $dx + $strap_width / 2}]] [dbu [expr {$y + $bump_pad / 2}]]
+    $pin setPlacementStatus FIRM
+  }
+}
