@@ -449,12 +449,13 @@ module decoder_tb;
     end
   endtask
 
-  // A slot that progress already counts is written only after the others
+  // A slot that progress already counts is written only after the others,
+  // or never with late mode 2
   task automatic write_late(input int my_pass, input int i, input int g);
     int late;
 
     late = late_slice[i][g];
-    if (late >= 0) begin
+    if (late >= 0 && late_mode[i][g] != 2) begin
       repeat (LATE_CYCLES) @(negedge clk);
       write_slice(my_pass, i, g * width + late, own_tag[i], late_mode[i][g] == 1 ? 2 : 3);
     end
@@ -690,12 +691,15 @@ module decoder_tb;
   // Retries and overruns
   // ==========================================================================
 
-  // Slots written after progress counts them, and D1/D2 faults on return
+  // Slots written after progress counts them, and D1/D2 faults on return.
+  // Rows are written only once the row before has gone out, so the decoder
+  // fetches a whole row at once and has later slots in flight at an overrun.
   task automatic retry_pass();
     core_reset();
     windows_of_output(0);
     drive_windows();
-    cfg_enable = 1'b1;
+    cfg_enable  = 1'b1;
+    write_ahead = 0;
 
     // Never written, half written, and still holding the row two back
     late_slice[0][1] = 2;
@@ -705,9 +709,9 @@ module decoder_tb;
     late_slice[0][5] = 0;
     late_mode[0][5]  = 0;
 
-    // D1 with a newer tag in row 3 slice 1, D2 invalid in row 6 slice 2
+    // D1 with a newer tag in row 3 slice 1, D2 invalid in row 6 slice 0
     grey_from[3] = 1;
-    grey_from[6] = 2;
+    grey_from[6] = 0;
     for (int f = 0; f < frames; f++) begin
       expect_frame(f);
     end
@@ -716,7 +720,7 @@ module decoder_tb;
     while (store.injected == 0 && sink.pending() != 0) begin
       @(negedge clk);
     end
-    store.arm(2, 2, 0, 6);
+    store.arm(2, 0, 0, 6);
     wait_output("retries and D1/D2 overruns");
     check_status(2, 3, 65535);
     if (store.injected != 2) begin
@@ -745,6 +749,37 @@ module decoder_tb;
     wait_output("overwritten row");
     check_status(1, 0, 0);
     report_pass("overwritten row");
+  endtask
+
+  // Input 0 becomes lost while the decoder retries the last slot of row 2,
+  // which is never written, after the slices ahead of it have gone out. The
+  // fetch is abandoned and every later row of the input is mid-grey.
+  task automatic lost_fetch_pass();
+    core_reset();
+    windows_of_output(0);
+    drive_windows();
+    cfg_enable = 1'b1;
+    late_slice[0][2] = width - 1;
+    late_mode[0][2]  = 2;
+    grey_from[2]     = width - 1;
+    for (int g = 3; g < rows; g++) begin
+      skip_row[0][g]   = 1'b1;
+      grey_input[0][g] = 1'b1;
+    end
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    hold_when_empty = 1'b1;
+    start_writer();
+    pass_start = cycle;
+    while ((sink.slices_done < 3 * width - 1 || sts_retries < 3) && cycle < pass_start + PASS_CYCLES) begin
+      @(negedge clk);
+    end
+    lost[0]        = 1'b1;
+    cfg_in_lost[0] = 1'b1;
+    wait_output("input lost during a retried fetch");
+    check_status(0, 3, 65535);
+    report_pass("input lost during a retried fetch");
   endtask
 
   // ==========================================================================
@@ -1125,6 +1160,7 @@ module decoder_tb;
         slot_gap = 0;
         retry_pass();
         overwrite_pass();
+        lost_fetch_pass();
       end
       "probe": begin
         timed = 1'b1;
