@@ -3,7 +3,7 @@
 // ============================================================================
 
 module decoder #(
-  parameter int DEC_LANES = 8
+  parameter int DEC_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
