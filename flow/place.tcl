@@ -60,7 +60,7 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > $report_dir/place_setup.rpt
-report_cell_usage > $report_dir/place_cells.rpt
+report_cell_usage -verbose > $report_dir/place_cells.rpt
 run_hook place_reports $report_dir
 
 # Congestion as the router will find it
