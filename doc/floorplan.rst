@@ -1,0 +1,220 @@
+=======================
+Floorplan and Placement
+=======================
+
+1 Layout
+========
+
+The splicer is laid out in two partition types and the top.  Data enters
+at the west edge, is coded by the encoder, waits in the band store in the
+middle of the die and leaves through the four decoders on the east edge.
+The floorplan follows that flow.
+
+.. image:: images/splicer_place.png
+   :width: 640
+
+The flow builds each level in four stages from its synthesized netlist:
+floorplan, scan swap, power grid and placement.  Each stage saves a database
+and a DEF, and make restarts from the stage whose inputs changed.  The top
+is placed against the partitions' abstracts, which are written from their
+placements.  Figures in this document come from placement with estimated
+wires at the slow corner with 5% derates.  The SRAM macros have a typical
+view only and are timed with 10% derates, so all figures are estimates.
+
+2 Partitions
+============
+
+2.1 Outlines
+------------
+
+Each partition is a rectangle whose core holds the synthesized cells, taken
+at the size of their scan twins, and its macros at the starting
+utilization.  The core edges are rounded up to whole rows (0.27 um) and
+sites (0.054 um), and a margin of 1.08 um separates the core from the die
+edge for the pins.  The outlines of the netlists placed in P08 and P09 are
+given in the following table.
+
+=======  ==========  ===========  ===========  ======  ==============  ===============
+Level    Cells       Macro area   Utilization  Aspect  Core (um)       Die (um)
+=======  ==========  ===========  ===========  ======  ==============  ===============
+decoder  9,564 um2   1,556 um2    64%          0.70    157.6 x 110.4   159.7 x 112.6
+encoder  13,804 um2  7,780 um2    62%          1.00    186.6 x 186.6   188.8 x 188.7
+=======  ==========  ===========  ===========  ======  ==============  ===============
+
+The decoder's aspect ratio keeps four decoders and three channels under the
+height of the band store.  The encoder is square, which leaves its west edge
+long enough for the four input ports.
+
+2.2 Decoder
+-----------
+
+The staging memory is written from the read returns at the west edge and
+read by the lanes to the east.  Its macro stands flush with the south core
+edge, 21.6 um in from the west core edge, and is mirrored so that its pins
+face east into the lanes.  The strip to its west holds the return registers
+beside their pins.  Routes and the write data cross the macro on M5 and M6.
+
+2.3 Encoder
+-----------
+
+The four coefficient macros share one write word and one read select.
+They stand in the middle of the south edge as two columns, 4 um apart in
+height, whose pins face a common channel of 14 um.  The transform writes
+into the channel from the west and the coder reads it from the east.
+
+The slot buffer stands in the north-east corner, 21.6 um in from the east
+core edge, with its pins facing east, where the write port registers sit
+beside the ``wr_`` pins.  A place lower on the east side crowded the routes
+(run P07).
+
+2.4 Halos
+---------
+
+Rows are cut 2 um clear of every macro and partition on all sides, so no
+cell is placed in that halo.
+
+3 Top
+=====
+
+3.1 Arrangement
+---------------
+
+The encoder stands on the west edge, centred in height.  The band store
+fills the middle as four bank rows, bank 0 to the south.  Each row holds
+four mirrored pairs of 256x256 macros, pair 0 to the west where the write
+data enters, with the pins of each pair facing the pair channel between
+its two macros.  The two descriptor macros of a bank stand one above the
+other at the east end of the row, facing the spine.  The spine is an open
+strip of top logic between the store and the decoders.  The decoders are
+stacked on the east edge, decoder 0 to the south, and bank k lies beside
+decoder k on the same pitch.  The register block is held in a region of
+rows above the store, under the register port pins.
+
+3.2 Sizes
+---------
+
+Partitions are placed on a 0.96 um grid, the least common multiple of the
+M4 to M9 pitches, so that their pins and straps fall on the top's tracks.
+The sizes that set the die are given in the following table.
+
+================  ===================  ==============================================
+Item              Size                 Derivation
+================  ===================  ==============================================
+Edge margin       8.64 um              die edge to core, where partitions abut
+Write side        30.72 um             write port and the four bank write trunks
+Pair channel      12.0 um              pair registers, hold buffers of 2 x 265 inputs
+Pair gap          4.32 um              two 2 um halos back to back
+Pair pitch        82.82 um             2 x 33.25 + 12.0 + 4.32
+Store width       348.0 um             4 x 82.82 + 16.72 (descriptor macro)
+Spine             60.48 um             arbiters, request FIFOs, read and return
+Decoder pitch     118.08 um            112.59 decoder + 4.8 least channel, on grid
+Decoder channel   5.49 um              plain, under the 12 um limit
+Stack height      466.8 um             3 x 118.08 + 112.59
+Register rows     22.08 um             twice the block's cell area over 348 um
+Die               806.4 x 506.9 um     sum of the above with the encoder's 188.8 um
+================  ===================  ==============================================
+
+4 Pins
+======
+
+Pins are grouped by interface and spread evenly over their span of an edge,
+one empty slot between groups, bus bits in ascending order from south to
+north or from west to east.  West and east pins alternate between M4 and
+M6, north and south pins are on M5, and pins on one layer are at least
+0.144 um (three tracks) apart.  The pin groups are given in the following
+table.
+
+=======  =====  ==========  ====================================================
+Level    Edge   Span        Groups in order
+=======  =====  ==========  ====================================================
+decoder  west   whole edge  test and scan, ``rd_req_``, ``clk``, ``rd_ret_``,
+                            ``sts_``, ``cfg_``
+decoder  east   20 to 80%   ``vout_``
+encoder  west   whole edge  ``vin0_`` to ``vin3_``
+encoder  east   10 to 90%   ``wr_valid``, ``wr_desc``, ``wr_bank``,
+                            ``wr_addr``, ``wr_data``
+encoder  north  10 to 90%   ``cfg_``, ``sts_``, ``wr_row_``
+encoder  south  10 to 90%   test and scan, ``clk``
+splicer  west   encoder     each ``vinN_`` pin level with the encoder's pin
+splicer  east   decoders    each ``voutN_`` pin level with decoder N's pin
+splicer  north  store       ``s_axi_`` write channels, ``axi_phase``,
+                            ``s_axi_`` read channels
+splicer  south  per level   each level's scan range under it, clock, resets
+                            and scan controls under the store
+=======  =====  ==========  ====================================================
+
+Every decoder placement has the spine to its west, the register block to
+the north and the scan ports to the south, so one pin order serves all four.
+
+5 Power grid
+============
+
+5.1 Partitions
+--------------
+
+The partitions carry rails on M1 and M2, straps on M5 (0.12 um, two per
+5.4 um) and M6 (0.288 um, two per 5.4 um), and reach their macros' M4
+supply bars from the M5 straps.  The M6 straps run to the die edge and are
+the partitions' supply pins.
+
+5.2 Top
+-------
+
+The top carries the same rails and M5 and M6 straps in its own rows, M7
+straps of 0.544 um at 5.4 um spacing, and a mesh of 1.6 um straps on M8
+and M9 that alternate VSS and VDD every 6 um.  The M7 straps land on the
+partitions' M6 pins.  Vias above M6 use cut pitches of 0.078 um (M6 to M8)
+and 0.114 um (M8 to M9), to keep the deck's cut spacing.
+
+5.3 Bumps
+---------
+
+The top is fed from a checkerboard of bumps on a 36 um pitch, the first
+centred at (18, 18) um, each 16 um wide and at least 10 um inside the die.
+VDD bumps sit on a VDD strap of M9 (6 + 12k um) and VSS bumps between two
+VSS straps (12k um).  The die of section 3.2 holds 308 bumps, 154 of each
+net.  The top's supply pins are the M9 strap lengths under the pads, and
+``tclsh flow/bumps.tcl WIDTH HEIGHT`` prints the same places as sources for
+sign-off.
+
+6 Scan
+======
+
+The flip-flops are swapped for their scan twins after the floorplan, with
+the enable on ``scan_en``.  The reset synchronizers keep their plain
+flip-flops, since the kit has no scan flip-flop with an asynchronous reset.
+After a first wire-length placement the chains are stitched by location.
+Each chain takes a band of the die by height and runs through it in strips
+eight rows high, alternating direction.  A buffer drives each
+``scan_out`` port.  The chain count per level is eight and a chain holds at
+most 2,000 flip-flops.  The order of every chain is written to
+``scan_chains.txt`` beside the level's database.
+
+7 Placement
+===========
+
+Taps stand every 25 um in each row.  Placement is timing-driven with the
+functional constraints, at a target density of 0.72 in the partitions and
+0.60 at the top.  The placer's own buffers are removed before repair (run
+P03), and repair does not buffer against crosstalk, which sign-off does not
+time (run P05).  Design repair, setup repair and detailed placement follow,
+and a global route reports congestion.
+
+8 Results
+=========
+
+The placed figures of the latest runs are given in the following table.
+The encoder and top figures rest on a scan limit raised to 2,600 and, at
+the top, on a stand-in definition of ``clk_axi`` (run P10).
+
+=======  ======  =======  ===========  =========  ==========  ========  =====
+Level    Run     Cells    Utilization  WNS (ps)   TNS (ns)    Overflow  SLVT
+=======  ======  =======  ===========  =========  ==========  ========  =====
+decoder  P09     63,867   66%          +12.3      0.0         0         11.9%
+encoder  P08     92,684   65%          -2.2       -0.004      0         7.2%
+splicer  P12     83,571   56%          -612.8     -33.8       0         18.2%
+=======  ======  =======  ===========  =========  ==========  ========  =====
+
+Cell counts leave out taps.  The top's utilization counts its macros and
+partitions.  Hold is not repaired before the clock tree, and no level has
+been routed.

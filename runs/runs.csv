@@ -1,0 +1,13 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+P01,decoder,place,-295.2,-543369,,,,10888,before 75d7b89
+P02,splicer,place,-956.3,-229288,,,,211609,before 75d7b89
+P03,splicer,place,-960.3,-197687,,,,211181,before 75d7b89
+P04,splicer,place,-925.3,-228197,,0,,217941,before 75d7b89
+P05,splicer,place,-751.0,-76822,,0,,218013,before 75d7b89
+P06,encoder,place,-65.5,-20127,,0,,22820,before 75d7b89
+P07,encoder,place,-74.2,-31383,,123,,22845,before 75d7b89
+P08,encoder,place,-2.2,-4.1,,0,,22472,3984109
+P09,decoder,place,12.3,0.0,,0,,11527,3984109
+P10,encoder,power,,,,,,,3984109
+P11,splicer,synth,,,,,,,3984109
+P12,splicer,place,-612.8,-33763,,0,,214704,3984109
