@@ -477,7 +477,9 @@ module decoder #(
   // Egress
   // ==========================================================================
 
-  decoder_egress u_egress (
+  decoder_egress #(
+    .SLICE_CYCLES (192 * ROUNDS)
+  ) u_egress (
     .clk         (clk),
     .rst_n       (reset_n),
     .order_valid (order_valid),

@@ -2,7 +2,9 @@
 // decoder_egress.sv : output slices, grey fill and vout handshake
 // ============================================================================
 
-module decoder_egress (
+module decoder_egress #(
+  parameter int SLICE_CYCLES = 192
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -31,6 +33,8 @@ module decoder_egress (
 
   localparam logic [79:0] GREY_BEAT = {8{10'd512}};
 
+  localparam int SPACING_BITS = $clog2(SLICE_CYCLES + 1);
+
   // ==========================================================================
   // Current slice
   // ==========================================================================
@@ -49,11 +53,12 @@ module decoder_egress (
   logic       fire;
   logic       last_beat;
   logic       load;
+  logic       spaced;
 
   assign head_ok   = order_valid & (!order_fetch | slot_ready[order_slot] | slot_grey[order_slot]);
   assign head_grey = !order_fetch | slot_grey[order_slot];
   assign available = active_q & (grey_q | (queued_q != 2'd0));
-  assign fire      = available & !skid_valid_q;
+  assign fire      = available & !skid_valid_q & (spaced | (count_q != 8'd0));
   assign last_beat = fire & (count_q == 8'd191);
   assign load      = head_ok & (!active_q | last_beat);
   assign order_pop = load;
@@ -118,6 +123,28 @@ module decoder_egress (
     end else if (fire) begin
       sof_q   <= 1'b0;
       count_q <= count_q + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Slice pace
+  // ==========================================================================
+
+  // The first beat of a slice is held until SLICE_CYCLES after the first beat
+  // of the slice before. Below 8 lanes a decoded slice comes in bursts of one
+  // block and a mid-grey slice in 192 cycles, and the hold keeps every slice
+  // of a row at the same pace.
+  logic [SPACING_BITS-1:0] since_q;
+
+  assign spaced = since_q == SPACING_BITS'(SLICE_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_q <= SPACING_BITS'(SLICE_CYCLES);
+    end else if (fire && count_q == 8'd0) begin
+      since_q <= SPACING_BITS'(1);
+    end else if (!spaced) begin
+      since_q <= since_q + SPACING_BITS'(1);
     end
   end
 
