@@ -104,6 +104,11 @@ proc open_stage {stage {sdc_file ""}} {
   read_sdc $sdc_file
   run_hook constraints
   source $platform/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops drop analysis
+  # on the top's mesh.  The values are those of the extraction rules.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use [get_lib_cells $::dont_use_cells]
   if {$stage ne "synth"} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
