@@ -39,9 +39,10 @@ package splicer_pkg;
   localparam int LATENCY_BITS   = 8;
 
   // Scan chains per level instance
-  localparam int SCAN_TOP       = 8;
-  localparam int SCAN_PART      = 8;
-  localparam int SCAN_ALL       = SCAN_TOP + 5 * SCAN_PART;
+  localparam int SCAN_TOP       = 10;
+  localparam int SCAN_ENCODER   = 12;
+  localparam int SCAN_DECODER   = 8;
+  localparam int SCAN_ALL       = SCAN_TOP + SCAN_ENCODER + 4 * SCAN_DECODER;
 
   // Descriptor fields
   localparam int DESC_VALID     = 0;

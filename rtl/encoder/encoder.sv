@@ -9,8 +9,8 @@ module encoder
   input  logic                        rst_n,
   input  logic                        test_mode,
   input  logic                        scan_en,
-  input  logic [SCAN_PART-1:0]        scan_in,
-  output logic [SCAN_PART-1:0]        scan_out,
+  input  logic [SCAN_ENCODER-1:0]        scan_in,
+  output logic [SCAN_ENCODER-1:0]        scan_out,
 
   input  logic [BEAT_BITS-1:0]        vin0_data,
   input  logic                        vin0_valid,

@@ -58,8 +58,8 @@ module splicer (
   output logic         axi_phase,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out
+  input  logic [53:0]  scan_in,
+  output logic [53:0]  scan_out
 );
 
   logic              clk_axi;
@@ -152,7 +152,7 @@ module splicer (
   );
 
   // The top's own chains are stitched in the flow
-  assign scan_out[7:0] = 8'd0;
+  assign scan_out[9:0] = 10'd0;
 
   // ==========================================================================
   // Register block
@@ -266,8 +266,8 @@ module splicer (
     .rst_n           (core_reset_n[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:8]),
-    .scan_out        (scan_out[15:8]),
+    .scan_in         (scan_in[21:10]),
+    .scan_out        (scan_out[21:10]),
     .vin0_data       (vin0_data),
     .vin0_valid      (vin0_valid),
     .vin0_sof        (vin0_sof),
@@ -363,8 +363,8 @@ module splicer (
     .rst_n           (core_reset_n[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:16]),
-    .scan_out        (scan_out[23:16]),
+    .scan_in         (scan_in[29:22]),
+    .scan_out        (scan_out[29:22]),
     .rd_req_valid    (rd_req_valid[0]),
     .rd_req_desc     (rd_req_desc[0]),
     .rd_req_bank     (rd_req_bank[0]),
@@ -406,8 +406,8 @@ module splicer (
     .rst_n           (core_reset_n[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:24]),
-    .scan_out        (scan_out[31:24]),
+    .scan_in         (scan_in[37:30]),
+    .scan_out        (scan_out[37:30]),
     .rd_req_valid    (rd_req_valid[1]),
     .rd_req_desc     (rd_req_desc[1]),
     .rd_req_bank     (rd_req_bank[1]),
@@ -449,8 +449,8 @@ module splicer (
     .rst_n           (core_reset_n[4]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[39:32]),
-    .scan_out        (scan_out[39:32]),
+    .scan_in         (scan_in[45:38]),
+    .scan_out        (scan_out[45:38]),
     .rd_req_valid    (rd_req_valid[2]),
     .rd_req_desc     (rd_req_desc[2]),
     .rd_req_bank     (rd_req_bank[2]),
@@ -492,8 +492,8 @@ module splicer (
     .rst_n           (core_reset_n[5]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[47:40]),
-    .scan_out        (scan_out[47:40]),
+    .scan_in         (scan_in[53:46]),
+    .scan_out        (scan_out[53:46]),
     .rd_req_valid    (rd_req_valid[3]),
     .rd_req_desc     (rd_req_desc[3]),
     .rd_req_bank     (rd_req_bank[3]),
