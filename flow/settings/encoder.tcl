@@ -46,5 +46,5 @@ set place_density        0.72
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_chains          8
+set scan_chains          12
 set scan_chain_max       2000

@@ -37,6 +37,6 @@ set place_density        0.60
 # Scan
 # ----------------------------------------------------------------------------
 
-# The top's own chains take scan_in[7:0] and scan_out[7:0].
-set scan_chains          8
+# The top's own chains take scan_in[9:0] and scan_out[9:0].
+set scan_chains          10
 set scan_chain_max       2000
