@@ -89,8 +89,12 @@ module decoder_lane #(
   // Parse state ring
   // ==========================================================================
 
+  // With two contexts, slot 1 of the ring holds the buffer and its count
+  // before the token is shifted out, and the shift is made on the way to
+  // slot 0. Each context then has two cycles for its parse step.
   logic [1:0][95:0] bits_q;
   logic [1:0][6:0]  count_q;
+  logic [5:0]       shift_q;
   logic [1:0][1:0]  mode_q;
   logic [1:0][7:0]  pos_q;
   logic [1:0][7:0]  end_code_q;
@@ -106,6 +110,7 @@ module decoder_lane #(
 
   logic [95:0]      bits_next;
   logic [6:0]       count_next;
+  logic [5:0]       shift_next;
   logic [1:0]       mode_next;
   logic [7:0]       pos_next;
   logic [7:0]       end_code_next;
@@ -152,7 +157,7 @@ module decoder_lane #(
 
   always_ff @(posedge clk) begin
     if (ROUNDS == 1) begin
-      bits_q[0] <= bits_next;
+      bits_q[0] <= bits_next << shift_next;
       pos_q[0] <= pos_next;
       end_code_q[0] <= end_code_next;
       end_zeros_q[0] <= end_zeros_next;
@@ -173,7 +178,7 @@ module decoder_lane #(
       stage_width_q[1] <= stage_width_next;
       stage_first_q[1] <= stage_first_next;
       stage_mode_q[1] <= stage_mode_next;
-      bits_q[0] <= bits_q[1];
+      bits_q[0] <= bits_q[1] << shift_q;
       pos_q[0] <= pos_q[1];
       end_code_q[0] <= end_code_q[1];
       end_zeros_q[0] <= end_zeros_q[1];
@@ -193,16 +198,28 @@ module decoder_lane #(
       staged_q <= '0;
     end else if (ROUNDS == 1) begin
       mode_q[0]   <= mode_next;
-      count_q[0]  <= count_next;
+      count_q[0]  <= count_next - {1'b0, shift_next};
       staged_q[0] <= staged_next;
     end else begin
       mode_q[1]   <= mode_next;
       mode_q[0]   <= mode_q[1];
       count_q[1]  <= count_next;
-      count_q[0]  <= count_q[1];
+      count_q[0]  <= count_q[1] - {1'b0, shift_q};
       staged_q[1] <= staged_next;
       staged_q[0] <= staged_q[1];
     end
+  end
+
+  if (ROUNDS == 2) begin : g_shift
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shift_q <= 6'd0;
+      end else begin
+        shift_q <= shift_next;
+      end
+    end
+  end else begin : g_no_shift
+    assign shift_q = 6'd0;
   end
 
   // ==========================================================================
@@ -371,35 +388,21 @@ module decoder_lane #(
   end
 
   // ==========================================================================
-  // Buffer shift
+  // Token length
   // ==========================================================================
 
-  logic [95:0] prefixed;
-  logic [95:0] shifted;
+  logic [5:0] consumed;
+  logic [6:0] grown;
 
   always_comb begin
     case (prefix)
-      2'd0:    prefixed = merged << 1;
-      2'd1:    prefixed = merged << 2;
-      default: prefixed = merged << 4;
+      2'd0:    consumed = {1'b0, zeros, 1'b0} + 6'd1;
+      2'd1:    consumed = {1'b0, zeros, 1'b0} + 6'd2;
+      default: consumed = {1'b0, zeros, 1'b0} + 6'd4;
     endcase
   end
-
-  assign shifted = prefixed << {zeros, 1'b0};
-
-  // Count after the token, with the prefix taken off ahead of the zeros
-  logic [6:0] grown;
-  logic [6:0] base;
 
   assign grown = count + (insert ? {1'b0, stage_width} : 7'd0);
-
-  always_comb begin
-    case (prefix)
-      2'd0:    base = grown - 7'd1;
-      2'd1:    base = grown - 7'd2;
-      default: base = grown - 7'd4;
-    endcase
-  end
 
   // ==========================================================================
   // Next state of the head context
@@ -412,6 +415,7 @@ module decoder_lane #(
   always_comb begin
     bits_next  = merged;
     count_next = count;
+    shift_next = 6'd0;
     mode_next  = mode;
     pos_next       = pos;
     end_code_next  = end_code;
@@ -429,8 +433,7 @@ module decoder_lane #(
     end else begin
       count_next = grown;
       if (parse) begin
-        bits_next  = shifted;
-        count_next = base - {2'b00, zeros, 1'b0};
+        shift_next = consumed;
         if (emit_value) begin
           pos_next       = step_pos[event_step];
           end_code_next  = step_code[event_step];
@@ -446,6 +449,7 @@ module decoder_lane #(
       end
       if (finish) begin
         count_next = 7'd0;
+        shift_next = 6'd0;
         mode_next  = MODE_IDLE;
       end
     end
