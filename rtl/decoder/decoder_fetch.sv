@@ -277,12 +277,24 @@ module decoder_fetch (
   logic [4:0]        tags_used_q;
   logic [17:0]       tag_push;
   logic [17:0]       tag_head;
+  logic [3:0]        tags_read_next;
 
-  assign tags_full  = tags_used_q == 5'd16;
-  assign tags_empty = tags_used_q == 5'd0;
-  assign tag_push   = issue_probe ? {1'b1, 2'b00, 5'd0, probe_bank_q, now_q + 8'd1}
-                                  : {1'b0, current_q, item_q, bank_q[current_q], now_q + 8'd1};
-  assign tag_head   = tags_q[tags_read_q];
+  assign tags_full      = tags_used_q == 5'd16;
+  assign tags_empty     = tags_used_q == 5'd0;
+  assign tag_push       = issue_probe ? {1'b1, 2'b00, 5'd0, probe_bank_q, now_q + 8'd1}
+                                      : {1'b0, current_q, item_q, bank_q[current_q], now_q + 8'd1};
+  assign tags_read_next = tags_read_q + {3'b000, ret_valid};
+
+  // The head entry is read a cycle ahead into a register, which keeps the
+  // tag memory select out of the return and cancel paths. A tag pushed into
+  // an empty queue goes straight to the head.
+  always_ff @(posedge clk) begin
+    if ((issue || issue_probe) && tags_read_next == tags_write_q) begin
+      tag_head <= tag_push;
+    end else begin
+      tag_head <= tags_q[tags_read_next];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (issue || issue_probe) begin
