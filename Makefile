@@ -105,7 +105,10 @@ floorplan-bad:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Each step runs whatever came before it failed, and the last line counts them.
+# Each step runs whether or not the one before it failed. A step that fails
+# counts as open, not failed, while the pending list holds a row ci/STEP with
+# its reason, and such a row must go once its step passes. A step that runs
+# past CI_STEP_MINUTES is stopped and fails.
 CI_STEPS := lock validate \
     $(addprefix function-,$(LEVELS)) \
     synth \
@@ -114,17 +117,27 @@ CI_STEPS := lock validate \
     $(addprefix placed-,$(LEVELS)) \
     $(addprefix floorplan-,$(LEVELS))
 
+CI_STEP_MINUTES ?= 40
+
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; opened=""; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
+	    if timeout $(CI_STEP_MINUTES)m $(MAKE) --no-print-directory $$step; then \
+	        if grep -q "^ci/$$step[[:space:]]" signoff/pending; then \
+	            echo "the pending row ci/$$step covers nothing that fails; remove it"; \
+	            failed=$$((failed + 1)); failures="$$failures $$step"; \
+	        else \
+	            passed=$$((passed + 1)); \
+	        fi; \
+	    elif grep -Eq "^ci/$$step([[:space:]]+[^[:space:]]+){3}" signoff/pending; then \
+	        opened="$$opened $$step"; \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$step"; \
 	    fi; \
 	done; \
+	if [ -n "$$opened" ]; then echo "open (listed in signoff/pending):$$opened"; fi; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

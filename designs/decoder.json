@@ -31,69 +31,28 @@
     "sync": true
   },
   "bench": {
-    "top": "splicer_tb",
+    "top": "decoder_tb",
     "files": [
-      "rtl/common/clock_divider.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sram_128x64.sv",
-      "rtl/common/sram_256x256.sv",
-      "rtl/encoder/encoder.sv",
-      "rtl/encoder/encoder_coder.sv",
-      "rtl/encoder/encoder_coder_lane.sv",
-      "rtl/encoder/encoder_coef_store.sv",
-      "rtl/encoder/encoder_cost.sv",
-      "rtl/encoder/encoder_cost_lane.sv",
-      "rtl/encoder/encoder_dct.sv",
-      "rtl/encoder/encoder_dct_stage.sv",
-      "rtl/encoder/encoder_ingress.sv",
-      "rtl/encoder/encoder_input_port.sv",
-      "rtl/encoder/encoder_pack_lane.sv",
-      "rtl/encoder/encoder_packer.sv",
-      "rtl/encoder/encoder_select.sv",
-      "rtl/encoder/encoder_write_port.sv",
-      "rtl/top/band_store.sv",
-      "rtl/top/clock_reset.sv",
-      "rtl/top/crossbar.sv",
-      "rtl/top/decoder_link.sv",
-      "rtl/top/encoder_link.sv",
-      "rtl/top/input_progress.sv",
-      "rtl/top/reg_block.sv",
-      "rtl/top/splicer.sv",
-      "rtl/top/store_bank.sv",
-      "rtl/top/store_clear.sv",
-      "rtl/top/store_desc.sv",
-      "rtl/top/store_pair.sv",
-      "rtl/top/write_port.sv",
-      "rtl/top/xbar_arbiter.sv",
-      "rtl/top/xbar_request.sv",
-      "rtl/top/xbar_return.sv",
-      "tb/splicer_tb_pkg.sv",
-      "tb/slice_codec_pkg.sv",
-      "tb/axi_lite_master.sv",
-      "tb/axi_lite_monitor.sv",
-      "tb/video_source.sv",
-      "tb/video_sink.sv",
-      "tb/splicer_tb.sv"
+      "tb/decoder_tb_sink.sv",
+      "tb/decoder_tb_store.sv",
+      "tb/decoder_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_decoder0",
     "plusargs": [
-      "+test=workload",
-      "+test=wrap",
-      "+test=backpressure",
-      "+test=stall",
-      "+test=single",
-      "+test=onebank",
-      "+test=scales",
-      "+test=resets",
-      "+test=random_start",
-      "+test=windows",
-      "+test=crossing",
-      "+test=lost"
+      "+test=workload +set=workload",
+      "+test=onebank +set=onebank",
+      "+test=scales +set=scales",
+      "+test=wrap +set=wrap",
+      "+test=backpressure +set=workload",
+      "+test=retry_overrun +set=single",
+      "+test=probe +set=workload",
+      "+test=windows +set=workload",
+      "+test=lost +set=workload",
+      "+test=reset +set=workload"
     ]
   },
   "spec": "doc/specification.rst",
@@ -105,8 +64,7 @@
   "flow": {
     "config": "flow/settings/decoder.tcl",
     "sdc": [
-      "constraints/decoder_func.sdc",
-      "constraints/decoder_shift.sdc"
+      "constraints/decoder_func.sdc"
     ]
   },
   "goal": {

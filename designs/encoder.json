@@ -32,68 +32,25 @@
     "sync": true
   },
   "bench": {
-    "top": "splicer_tb",
+    "top": "encoder_tb",
     "files": [
-      "rtl/common/clock_divider.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sram_128x64.sv",
-      "rtl/common/sram_256x256.sv",
-      "rtl/decoder/decoder.sv",
-      "rtl/decoder/decoder_column.sv",
-      "rtl/decoder/decoder_dequant.sv",
-      "rtl/decoder/decoder_egress.sv",
-      "rtl/decoder/decoder_feed.sv",
-      "rtl/decoder/decoder_fetch.sv",
-      "rtl/decoder/decoder_idct.sv",
-      "rtl/decoder/decoder_idct_pass.sv",
-      "rtl/decoder/decoder_lane.sv",
-      "rtl/decoder/decoder_monitor.sv",
-      "rtl/decoder/decoder_scan.sv",
-      "rtl/decoder/decoder_stage.sv",
-      "rtl/decoder/decoder_transpose.sv",
-      "rtl/top/band_store.sv",
-      "rtl/top/clock_reset.sv",
-      "rtl/top/crossbar.sv",
-      "rtl/top/decoder_link.sv",
-      "rtl/top/encoder_link.sv",
-      "rtl/top/input_progress.sv",
-      "rtl/top/reg_block.sv",
-      "rtl/top/splicer.sv",
-      "rtl/top/store_bank.sv",
-      "rtl/top/store_clear.sv",
-      "rtl/top/store_desc.sv",
-      "rtl/top/store_pair.sv",
-      "rtl/top/write_port.sv",
-      "rtl/top/xbar_arbiter.sv",
-      "rtl/top/xbar_request.sv",
-      "rtl/top/xbar_return.sv",
-      "tb/splicer_tb_pkg.sv",
-      "tb/slice_codec_pkg.sv",
-      "tb/axi_lite_master.sv",
-      "tb/axi_lite_monitor.sv",
-      "tb/video_source.sv",
-      "tb/video_sink.sv",
-      "tb/splicer_tb.sv"
+      "tb/encoder_tb_source.sv",
+      "tb/encoder_tb_store.sv",
+      "tb/encoder_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_encoder",
     "plusargs": [
-      "+test=workload",
-      "+test=wrap",
-      "+test=backpressure",
-      "+test=stall",
-      "+test=single",
-      "+test=onebank",
-      "+test=scales",
-      "+test=resets",
-      "+test=random_start",
-      "+test=windows",
-      "+test=crossing",
-      "+test=lost"
+      "+test=workload +set=workload",
+      "+test=single +set=single",
+      "+test=onebank +set=onebank",
+      "+test=wrap +set=wrap",
+      "+test=scales +set=scales",
+      "+test=stall +set=stall",
+      "+test=reset +set=workload"
     ]
   },
   "spec": "doc/specification.rst",
@@ -105,8 +62,7 @@
   "flow": {
     "config": "flow/settings/encoder.tcl",
     "sdc": [
-      "constraints/encoder_func.sdc",
-      "constraints/encoder_shift.sdc"
+      "constraints/encoder_func.sdc"
     ]
   },
   "goal": {

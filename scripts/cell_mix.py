@@ -20,7 +20,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 def masters_of_verilog(text):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
     module = re.search(r"\bmodule\s+(\S+)", text)
-    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w\[\]]*)\s*\(", re.M | re.S)
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M | re.S)
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "logic", "endmodule"}
     return [match[1] for match in pattern.finditer(text) if match[1] not in keywords], module[1] if module else None
 

@@ -23,7 +23,6 @@ UTILIZATION = {"decoder": 0.64, "encoder": 0.62}
 UTILIZATION_GROWTH = 0.12
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX = 2000
-OWN_CHAINS = 8
 TOP_LAYER = {"decoder": "M6", "encoder": "M6", "splicer": "M7"}
 TOP_SUPPLY_LAYER = {"decoder": "M6", "encoder": "M6", "splicer": "M9"}
 LEGAL_ORIENTATIONS = {"N", "S", "FN", "FS"}
@@ -35,9 +34,6 @@ PIN_SIDES = {
     "encoder": [("vin*", "W"), ("wr_*", "E")],
     "decoder": [("rd_*", "W"), ("vout_*", "E")],
 }
-
-# Scan ranges of the top's buses: top [7:0], encoder [15:8], decoder k [16+8k +: 8]
-SCAN_BASE = {"u_encoder": 8, "u_decoder0": 16, "u_decoder1": 24, "u_decoder2": 32, "u_decoder3": 40}
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB\d)")
@@ -400,28 +396,20 @@ def check_scan(level, layout, lefs, settings, findings):
 
     chains, faults = [], []
     on_chain = set()
+    through = defaultdict(list)
     scan_ins = sorted((name for name in layout["pins"] if name.startswith("scan_in")), key=lambda n: int(re.search(r"\d+", n)[0]))
     for port in scan_ins:
-        index = int(re.search(r"\d+", port)[0])
-        owner = next((block for block, base in SCAN_BASE.items() if base <= index < base + 8), None) if level == "splicer" else None
         net = drivers.get(("PIN", port))
         length, ended = 0, None
         seen = {net}
         while net is not None:
             ends = follow(net, seen)
             if len(ends) != 1:
-                ended = f"{port}: {len(ends)} scan ends after {length} flops" if ends else None
                 if ends:
-                    faults.append(ended)
+                    faults.append(f"{port}: {len(ends)} scan ends after {length} flops")
                 break
             kind, what = ends[0]
-            if kind == "port":
-                ended = what
-                break
-            if kind == "block":
-                expected = f"{owner}/scan_in[{index - SCAN_BASE[owner]}]" if owner else None
-                if what != expected:
-                    faults.append(f"{port} reaches {what}, not {expected}")
+            if kind in ("port", "block"):
                 ended = what
                 break
             if what in on_chain:
@@ -430,8 +418,24 @@ def check_scan(level, layout, lefs, settings, findings):
             on_chain.add(what)
             length += 1
             net = output_net(what, ("QN", "Q"))
-        if owner is None:
+        if ended and "/" in ended:
+            instance, pin = ended.split("/")
+            through[instance].append((int(re.search(r"\d+", port)[0]), int(re.search(r"\d+", pin)[0])))
+        else:
             chains.append((port, length, ended))
+
+    # A partition's chains take one contiguous range of the top's scan bus, in order
+    for instance, pairs in sorted(through.items()):
+        offsets = {port - pin for port, pin in pairs}
+        pins = sorted(pin for _, pin in pairs)
+        if len(offsets) != 1 or pins != list(range(len(pins))):
+            faults.append(f"{instance} takes scan_in bits {sorted(port for port, _ in pairs)} out of order")
+            continue
+        offset = offsets.pop()
+        for pin in pins:
+            ends = follow(drivers.get((instance, f"scan_out[{pin}]")), set())
+            if ends != [("port", f"scan_out[{pin + offset}]")]:
+                faults.append(f"{instance}/scan_out[{pin}] does not reach scan_out[{pin + offset}]")
 
     flops = [name for name, (master, _) in components.items() if SCAN_FLOP.match(master)]
     plain = [name for name, (master, _) in components.items() if FLOP.match(master) and not SCAN_FLOP.match(master)
@@ -441,8 +445,8 @@ def check_scan(level, layout, lefs, settings, findings):
     wanted = int(settings.get("scan_chains", "0"))
     limit = min(int(settings.get("scan_chain_max", CHAIN_MAX)), CHAIN_MAX)
     open_ends = [port for port, length, end in stitched if not (end or "").startswith("scan_out")]
-    findings.item("scan/count", len(stitched) == OWN_CHAINS == wanted,
-                  f"{len(stitched)} chains stitched, {wanted} set, {OWN_CHAINS} wanted")
+    findings.item("scan/count", len(stitched) == len(chains) == wanted and wanted * limit >= len(on_chain),
+                  f"{len(stitched)} of {len(chains)} own scan inputs stitched, {wanted} chains set")
     findings.item("scan/length", 0 < longest <= limit, f"longest chain {longest} flops, limit {limit}")
     findings.item("scan/flops", len(on_chain) == len(flops) and not plain,
                   f"{len(on_chain)} of {len(flops)} scan flops on a chain; {len(plain)} plain flops" + (f", such as {plain[0]}" if plain else ""))

@@ -36,6 +36,28 @@ name = "shift"
 sdc  = ["constraints/encoder_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every port is a flop at the pin. An output may take 200 ps
+# after the mean clock arrival and an input 150 ps before the capture, with
+# the 21 ps setup uncertainty taken out of the rest of the 714 ps cycle.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.543]
+output_ns = [0.0, 0.493]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -60,6 +60,23 @@ name = "shift"
 sdc  = ["constraints/splicer_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The locked limits give the video and register ports. The scan ports carry no
+# data in functional mode and take the ingress budget there, and axi_phase
+# leaves a clk flop with the egress budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name      = "axi_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.320]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
