@@ -85,6 +85,27 @@ module decoder_lane #(
     return 15'(field >> (5'd29 - {zeros, 1'b0}));
   endfunction
 
+  // A token shift is held as the prefix select and the leading zero count
+  function automatic logic [95:0] drop(input logic [95:0] window, input logic [5:0] shift);
+    logic [95:0] prefixed;
+    case (shift[5:4])
+      2'd0:    prefixed = window << 1;
+      2'd1:    prefixed = window << 2;
+      default: prefixed = window << 4;
+    endcase
+    return prefixed << {shift[3:0], 1'b0};
+  endfunction
+
+  function automatic logic [6:0] length(input logic [5:0] shift);
+    logic [6:0] prefix_length;
+    case (shift[5:4])
+      2'd0:    prefix_length = 7'd1;
+      2'd1:    prefix_length = 7'd2;
+      default: prefix_length = 7'd4;
+    endcase
+    return prefix_length + {2'b00, shift[3:0], 1'b0};
+  endfunction
+
   // ==========================================================================
   // Parse state ring
   // ==========================================================================
@@ -94,6 +115,7 @@ module decoder_lane #(
   // slot 0. Each context then has two cycles for its parse step.
   logic [1:0][95:0] bits_q;
   logic [1:0][6:0]  count_q;
+  logic             parsed_q;
   logic [5:0]       shift_q;
   logic [1:0][1:0]  mode_q;
   logic [1:0][7:0]  pos_q;
@@ -110,6 +132,7 @@ module decoder_lane #(
 
   logic [95:0]      bits_next;
   logic [6:0]       count_next;
+  logic             parsed_next;
   logic [5:0]       shift_next;
   logic [1:0]       mode_next;
   logic [7:0]       pos_next;
@@ -157,7 +180,7 @@ module decoder_lane #(
 
   always_ff @(posedge clk) begin
     if (ROUNDS == 1) begin
-      bits_q[0] <= bits_next << shift_next;
+      bits_q[0] <= parsed_next ? drop(bits_next, shift_next) : bits_next;
       pos_q[0] <= pos_next;
       end_code_q[0] <= end_code_next;
       end_zeros_q[0] <= end_zeros_next;
@@ -178,7 +201,7 @@ module decoder_lane #(
       stage_width_q[1] <= stage_width_next;
       stage_first_q[1] <= stage_first_next;
       stage_mode_q[1] <= stage_mode_next;
-      bits_q[0] <= bits_q[1] << shift_q;
+      bits_q[0] <= parsed_q ? drop(bits_q[1], shift_q) : bits_q[1];
       pos_q[0] <= pos_q[1];
       end_code_q[0] <= end_code_q[1];
       end_zeros_q[0] <= end_zeros_q[1];
@@ -198,13 +221,13 @@ module decoder_lane #(
       staged_q <= '0;
     end else if (ROUNDS == 1) begin
       mode_q[0]   <= mode_next;
-      count_q[0]  <= count_next - {1'b0, shift_next};
+      count_q[0]  <= count_next - (parsed_next ? length(shift_next) : 7'd0);
       staged_q[0] <= staged_next;
     end else begin
       mode_q[1]   <= mode_next;
       mode_q[0]   <= mode_q[1];
       count_q[1]  <= count_next;
-      count_q[0]  <= count_q[1] - {1'b0, shift_q};
+      count_q[0]  <= count_q[1] - (parsed_q ? length(shift_q) : 7'd0);
       staged_q[1] <= staged_next;
       staged_q[0] <= staged_q[1];
     end
@@ -213,13 +236,18 @@ module decoder_lane #(
   if (ROUNDS == 2) begin : g_shift
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        shift_q <= 6'd0;
+        parsed_q <= 1'b0;
       end else begin
-        shift_q <= shift_next;
+        parsed_q <= parsed_next;
       end
     end
+
+    always_ff @(posedge clk) begin
+      shift_q <= shift_next;
+    end
   end else begin : g_no_shift
-    assign shift_q = 6'd0;
+    assign parsed_q = 1'b0;
+    assign shift_q  = 6'd0;
   end
 
   // ==========================================================================
@@ -388,19 +416,10 @@ module decoder_lane #(
   end
 
   // ==========================================================================
-  // Token length
+  // Count after insertion
   // ==========================================================================
 
-  logic [5:0] consumed;
   logic [6:0] grown;
-
-  always_comb begin
-    case (prefix)
-      2'd0:    consumed = {1'b0, zeros, 1'b0} + 6'd1;
-      2'd1:    consumed = {1'b0, zeros, 1'b0} + 6'd2;
-      default: consumed = {1'b0, zeros, 1'b0} + 6'd4;
-    endcase
-  end
 
   assign grown = count + (insert ? {1'b0, stage_width} : 7'd0);
 
@@ -413,10 +432,11 @@ module decoder_lane #(
   assign finish = parse & (emit_end | (emit_value & event_last));
 
   always_comb begin
-    bits_next  = merged;
-    count_next = count;
-    shift_next = 6'd0;
-    mode_next  = mode;
+    bits_next   = merged;
+    count_next  = count;
+    parsed_next = 1'b0;
+    shift_next  = {prefix, zeros};
+    mode_next   = mode;
     pos_next       = pos;
     end_code_next  = end_code;
     end_zeros_next = end_zeros;
@@ -433,7 +453,7 @@ module decoder_lane #(
     end else begin
       count_next = grown;
       if (parse) begin
-        shift_next = consumed;
+        parsed_next = 1'b1;
         if (emit_value) begin
           pos_next       = step_pos[event_step];
           end_code_next  = step_code[event_step];
@@ -448,9 +468,9 @@ module decoder_lane #(
         end
       end
       if (finish) begin
-        count_next = 7'd0;
-        shift_next = 6'd0;
-        mode_next  = MODE_IDLE;
+        count_next  = 7'd0;
+        parsed_next = 1'b0;
+        mode_next   = MODE_IDLE;
       end
     end
   end
