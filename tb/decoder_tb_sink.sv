@@ -299,7 +299,9 @@ module decoder_tb_sink (
         held_sof  = vout_sof;
       end else begin
         waiting = 1'b0;
-        if (ready && beat > 0 && expected.size() > 0) begin
+        // Below eight lanes a slice leaves in bursts of eight beats, so gaps
+        // inside a slice are allowed there and only its interval is judged.
+        if (ready && beat > 0 && expected.size() > 0 && slice_cycles == BEATS) begin
           bubbles++;
           if (!slice_wrong) begin
             fail($sformatf("frame %0d row %0d slice %0d: no beat %0d while vout_ready was high",

@@ -110,6 +110,24 @@ module decoder_tb_store (
   bit       inject_d1_seen;
   int       injected;
 
+  // Lost inputs
+  // The decoder registers cfg_in_lost at its pin and its requests at the
+  // rd_req pins, so a read decided before lost rose may still appear for
+  // two cycles.
+  localparam int LOST_PIPELINE = 2;
+
+  int lost_cycles [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!lost[i]) begin
+        lost_cycles[i] <= 0;
+      end else if (lost_cycles[i] < 1000) begin
+        lost_cycles[i] <= lost_cycles[i] + 1;
+      end
+    end
+  end
+
   function automatic void fail(input string text);
     errors++;
     if (reported < 40) begin
@@ -204,7 +222,7 @@ module decoder_tb_store (
         if (queue.size() >= CREDITS) begin
           fail("request queue of 8 entries overflows");
         end
-        if (lost[slot_input]) begin
+        if (lost_cycles[slot_input] > LOST_PIPELINE) begin
           fail($sformatf("read of bank %0d address %0d, a slot of lost input %0d",
                          rd_req_bank, rd_req_addr, slot_input));
         end
