@@ -3,7 +3,7 @@
 -- ============================================================================
 
 #ifndef ROWS
-#define ROWS 2
+#define ROWS 3
 #endif
 #ifndef PAYLOAD
 #define PAYLOAD 2
@@ -50,13 +50,18 @@ type
 
   dstate_t : enum { D_ROW, D_FETCH, D_DRAIN };
   outcome_t : enum { O_RETRY, O_OVERRUN };
+  class_t : enum { C_WAIT, C_DONE, C_AHEAD };
 
   decoder_state_t : record
     state     : dstate_t;
     y         : row_t;
     first_row : row_t;
-    expected  : tag_t;
-    exp_valid : boolean;
+    other     : boolean;
+    last_tag  : tag_t;
+    last_valid : boolean;
+    -- Ghost tag of the input row at the output row, for the writer bound
+    position  : tag_t;
+    position_valid : boolean;
     fetch_tag : tag_t;
     next_pos  : pos_t;
     words_ok  : boolean;
@@ -141,8 +146,8 @@ procedure end_row(d : decoder_t);
 begin
   dec[d].state := D_ROW;
   dec[d].y := (dec[d].y + 1) % H;
-  if dec[d].exp_valid then
-    dec[d].expected := (dec[d].expected + 1) % TAGS;
+  if dec[d].position_valid then
+    dec[d].position := (dec[d].position + 1) % TAGS;
   end;
   dec[d].toggle := !dec[d].toggle;
   undefine dec[d].fetch_tag;
@@ -183,11 +188,62 @@ begin
   end_row(d);
 end;
 
+-- A decoder is never stalled long enough for an input to lead the row it
+-- waits for by H - 1 rows, or the row it fetches by H rows. Beyond that the
+-- index and the eight tags no longer tell the lead apart. A decoder that
+-- passes rows of a lost input runs up to H - 1 rows ahead of the writer.
+function too_far(lead : tag_t; limit : tag_t) : boolean;
+begin
+  return lead > limit & lead <= TAGS - H;
+end;
+
+-- Rows above the window belong to a window of another input, which is lost
+function other_row(d : decoder_t) : boolean;
+begin
+  return dec[d].other & dec[d].y < dec[d].first_row;
+end;
+
+function distance(d : decoder_t) : row_t;
+begin
+  return (p_index + H - dec[d].y) % H;
+end;
+
+function row_tag(d : decoder_t) : tag_t;
+begin
+  return minus(p_tag, distance(d));
+end;
+
+-- The tag of the row must be newer than the last one taken from the input
+function row_class(d : decoder_t) : class_t;
+var
+  step : tag_t;
+begin
+  if !p_done then
+    return C_WAIT;
+  end;
+-- Fault: without the tag test the progress index alone decides
+#ifndef FAULT_INDEX_RULE
+  if dec[d].last_valid then
+    step := minus(row_tag(d), dec[d].last_tag);
+    if step = 0 | step >= HALF then
+      return C_WAIT;
+    end;
+  end;
+#endif
+  if distance(d) <= 1 then
+    return C_DONE;
+  elsif distance(d) + 2 <= H then
+    return C_AHEAD;
+  else
+    return C_WAIT;
+  end;
+end;
+
 -- ============================================================================
 -- Reset, with arbitrary descriptors and words left from before
 -- ============================================================================
 
-ruleset g0 : tag_t; g1 : tag_t; v0 : boolean; v1 : boolean; y0 : row_t do
+ruleset g0 : tag_t; g1 : tag_t; v0 : boolean; v1 : boolean; y0 : row_t; o : boolean do
 startstate "core reset"
   desc[0].valid := v0;
   desc[0].tag := g0;
@@ -223,8 +279,15 @@ startstate "core reset"
     dec[d].state := D_ROW;
     dec[d].y := 0;
     dec[d].first_row := y0;
-    undefine dec[d].expected;
-    dec[d].exp_valid := false;
+#ifdef NO_LOST_ROWS
+    dec[d].other := false;
+#else
+    dec[d].other := o;
+#endif
+    undefine dec[d].last_tag;
+    dec[d].last_valid := false;
+    undefine dec[d].position;
+    dec[d].position_valid := false;
     undefine dec[d].fetch_tag;
     undefine dec[d].next_pos;
     undefine dec[d].words_ok;
@@ -265,22 +328,16 @@ end;
 -- Encoder writes one slot per row
 -- ============================================================================
 
--- A decoder is never stalled for half the tag range, so the writer never
--- leads the expected or fetched tag of a decoder by HALF rows. A decoder
--- that waits for a row is up to two rows ahead of the writer.
-function too_far(lead : tag_t) : boolean;
-begin
-  return lead >= HALF & lead <= TAGS - HALF;
-end;
-
 function writer_may_start() : boolean;
 begin
   for d : decoder_t do
-    if dec[d].exp_valid & too_far(minus(w_tag, dec[d].expected)) then
-      return false;
-    end;
-    if dec[d].state != D_ROW & too_far(minus(w_tag, dec[d].fetch_tag)) then
-      return false;
+    if dec[d].position_valid then
+      if dec[d].state = D_ROW & too_far(minus(w_tag, dec[d].position), H - 2) then
+        return false;
+      end;
+      if dec[d].state != D_ROW & too_far(minus(w_tag, dec[d].position), H - 1) then
+        return false;
+      end;
     end;
   end;
   return true;
@@ -345,73 +402,42 @@ end;
 
 ruleset d : decoder_t do
 
--- Rows above the window use no input and start at once
-rule "row outside the window"
-  store_ready & dec[d].state = D_ROW & dec[d].y < dec[d].first_row
+-- Rows in the window of a lost input start at once and show grey
+rule "row of a lost input"
+  store_ready & dec[d].state = D_ROW & other_row(d)
 ==>
 begin
+-- Proposed rule: the last tag follows the rows that do not wait for the input
+#ifdef FIX_ADVANCE
+  if dec[d].last_valid then
+    dec[d].last_tag := (dec[d].last_tag + 1) % TAGS;
+  end;
+#endif
   end_row(d);
 end;
 
+-- Rows without a window wait for the live input as well. A first row may
+-- find the writer further ahead than the bound allows, so it waits until the
+-- bound holds.
 rule "start row"
-  store_ready & dec[d].state = D_ROW & dec[d].y >= dec[d].first_row & p_done
+  store_ready & dec[d].state = D_ROW & !other_row(d) & row_class(d) != C_WAIT
+  & !too_far(minus(w_tag, row_tag(d)), H - 1)
 ==>
 var
-  k       : tag_t;
-  dist    : row_t;
-  decided : boolean;
-  grey    : boolean;
+  c : class_t;
+  t : tag_t;
 begin
-  decided := false;
-  grey := false;
-  dist := (p_index + H - dec[d].y) % H;
-#ifdef FAULT_INDEX_RULE
-  -- Fault: the progress index alone decides
-  if dist = 0 then
-    dec[d].fetch_tag := p_tag;
-    decided := true;
-  elsif dist = 1 then
-    dec[d].fetch_tag := minus(p_tag, 1);
-    decided := true;
-  else
-    grey := true;
-  end;
-#else
-  if dec[d].exp_valid then
-    k := minus(p_tag, dec[d].expected);
-    if k <= 1 & p_index != (dec[d].y + k) % H then
-      dec[d].exp_valid := false;
-      undefine dec[d].expected;
-    end;
-  end;
-  if dec[d].exp_valid then
-    if k <= 1 then
-      dec[d].fetch_tag := dec[d].expected;
-      decided := true;
-    elsif k < HALF then
-      pass_row(d, dec[d].expected);
-      grey := true;
-    end;
-  else
-    if dist = 0 then
-      dec[d].fetch_tag := p_tag;
-      decided := true;
-    elsif dist = 1 & H >= 3 then
-      dec[d].fetch_tag := minus(p_tag, 1);
-      decided := true;
-    elsif dist != H - 1 then
-      dec[d].expected := minus(p_tag, dist);
-      dec[d].exp_valid := true;
-      pass_row(d, dec[d].expected);
-      grey := true;
-    end;
-  end;
-#endif
-  if decided then
-    dec[d].expected := dec[d].fetch_tag;
-    dec[d].exp_valid := true;
+  c := row_class(d);
+  t := row_tag(d);
+  dec[d].last_tag := t;
+  dec[d].last_valid := true;
+  dec[d].position := t;
+  dec[d].position_valid := true;
+  if dec[d].y >= dec[d].first_row & c = C_DONE then
+    dec[d].fetch_tag := t;
     issue_fetch(d);
-  elsif grey then
+  else
+    pass_row(d, t);
     end_row(d);
   end;
 end;
