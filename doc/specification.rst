@@ -19,17 +19,19 @@ clock ``clk`` runs at 1.4 GHz (714 ps).
 
 The following table gives the main figures of the design.
 
-=============================  ============================================
+=============================  ========================================================
 Item                           Value
-=============================  ============================================
+=============================  ========================================================
 Inputs and outputs             4 and 4, 8 samples of 10 bits per beat
 Slice                          64x8 pixels, 3 components, 192 beats
 Slot                           4,096 bits, 16 words of 256 bits
 Band store                     4 banks of 128 slots, 40 macros
-Placed cells (estimate)        30,000 top, 60,000 encoder, 4 x 60,000 decoder
+Cells, planned                 30,000 top, 60,000 encoder, 4 x 60,000 decoder
+Cells, trial synthesis         42,700 top, 76,000 encoder, 56,000 to 59,000 per decoder
 SRAM macros                    49 (40 top, 5 encoder, 1 per decoder)
+Decoder lanes (DEC_LANES)      4, 384 cycles per slice
 Read latency                   8 cycles without contention, limit 10
-=============================  ============================================
+=============================  ========================================================
 
 2. Rates and Sizes
 ==================
@@ -41,11 +43,12 @@ the active lines of a frame with 90 blanking lines in 2,250 the rate rises to
 one slice every 1,383 cycles, and the row period falls from 86,400 to 82,963
 cycles.
 
-A slice holds 64 x 8 x 3 = 1,536 samples. A codec with 8 lanes takes one
-sample per lane per cycle, so it needs 192 cycles for a slice. The encoder
-codes all four inputs and is busy for 4 x 192 = 768 of every 1,440 cycles
-(53%, or 56% of the 1,383 cycles during active lines). A decoder with 8 lanes
-is busy for 192 of its 1,440 cycles, and with 4 lanes for 384.
+A slice holds 64 x 8 x 3 = 1,536 samples. A codec takes one sample per lane
+per cycle. The encoder has 8 lanes and needs 192 cycles for a slice, so with
+all four inputs it is busy for 4 x 192 = 768 of every 1,440 cycles (53%, or
+56% of the 1,383 cycles during active lines). A decoder has 4 lanes
+(section 7) and needs 384 cycles for a slice, which is 27% of its 1,440
+cycles.
 
 The band store holds two slice rows of every input. Four inputs, two rows and
 60 slices need 480 slots. Each of the four banks holds 8 payload macros of
@@ -64,8 +67,9 @@ The following table collects the derived figures.
 Figure                                 Derivation                Value
 =====================================  ========================  ==========
 Cycles per slice per input (average)   1.4 GHz / 972,000         1,440
-Cycles per slice per codec at 8 lanes  1,536 / 8                 192
+Cycles per slice, encoder (8 lanes)    1,536 / 8                 192
 Encoder load for four inputs           4 x 192 of 1,440          768
+Cycles per slice, decoder (4 lanes)    1,536 / 4                 384
 Row period                             60 x 1,440                86,400
 Store slots used                       4 x 2 x 60 of 4 x 128     480 of 512
 Tracks over a payload macro            84 um / 64 nm             1,312
@@ -139,18 +143,22 @@ has completed since core reset. The first row after reset has tag 0. The tag
 wraps at 256 and never restarts at a frame start. A row cut short by a start
 of frame is not completed, so the next row takes the same tag.
 
-The encoder writes a slot in this order: the descriptor with valid = 0 and the
-new tag in its tag field, the 16 payload words from word 0, and the descriptor
-with valid = 1. After core reset the top writes 0 to all 128 descriptors of
-every bank, the four banks together in 128 cycles, before any input is ready
-and before any read is granted.
+The encoder writes a slot in this order: the descriptor with valid = 0, the
+16 payload words from word 0, and the descriptor with valid = 1. The first
+descriptor write already carries the new tag, scale and starts, so the two
+descriptor writes differ only in bit 0. After core reset the top writes 0 to
+all 128 descriptors of every bank, the four banks together in 128 cycles.
+STORE.ready and cfg_store_ready rise 4 cycles after the last clear write
+leaves the clear sequencer, when it has reached the macros. No input is
+ready and no read is granted before then.
 
 3.6 Slot read
 -------------
 
 A decoder reads a slot as the descriptor (D1), the 16 payload words and the
-descriptor again (D2), with exp the tag it expects. The outcome is given in
-the following table, where the first matching line applies.
+descriptor again (D2), with exp the row tag of the output row (section 5.4).
+The outcome is decided when D2 returns. It is given in the following table,
+where the first matching line applies.
 
 =================================  ===========================  ======================
 D1                                 D2                           Outcome
@@ -161,13 +169,18 @@ valid, tag = exp                   invalid or other tag         overrun
 valid, any other tag               any                          overrun
 =================================  ===========================  ======================
 
-A retry reads D1, the payload and D2 again. Every retry is counted. A fetch
-for an input that becomes lost is abandoned, and its windows are mid-grey.
-When D1 already decides a retry or an overrun, the decoder still takes the
-remaining 17 returns of that fetch and discards them before it issues the
-next read, because returns cannot be cancelled.
-A decoder issues the 18 reads of a slot only when its staging memory has room
-for the whole slot, so the time from D1 to D2 depends on arbitration alone.
+A decoder has four staging slots. It issues the 18 reads of a slot back to
+back, as credits allow, and only once a staging slot is free for it, so the
+time from D1 to D2 depends on arbitration alone. The reads of a slot are
+always issued in full, even when D1 already decides the outcome, because
+returns cannot be cancelled. Each return is matched to its read through a
+queue of request tags, so the returns of a retried or overrun fetch are never
+taken for those of another.
+
+A retried slot is read again in full (D1, payload and D2) as the oldest slot
+waiting to be issued. Retries have no limit. If the input of a retried slot
+is lost when its D2 returns, the slice is mid-grey and no retry is counted.
+Every other retry is counted once.
 
 4. Codec Arithmetic
 ===================
@@ -282,9 +295,12 @@ slice has every sample at 512.
 5.1 Frame and progress
 ----------------------
 
-The frame is W slices wide (1 to 64) and H slice rows high (1 to 511), from
-the FRAME register. A beat with sof starts row 0, slice 0 of a new frame.
-After row H - 1 the position wraps to row 0 with or without sof.
+The frame is W slices wide (1 to 64) and H slice rows high (3 to 511), from
+the FRAME register. H must be 3 or more, because the row rule of section 5.4
+reads an input one row ahead as completed and one H - 1 rows ahead as
+waiting. The behaviour with H below 3 is not specified. A beat with sof
+starts row 0, slice 0 of a new frame. After row H - 1 the position wraps to
+row 0 with or without sof.
 
 The top keeps the progress of every input: the index (0 to H - 1) and tag of
 the last row it completed, a done flag (at least one row completed since core
@@ -298,8 +314,8 @@ before its slots are in the macros.
 
 An input becomes lost when it completes no row for LOST_TIME cycles, or for
 LOST_TIME + VBLANK_TIME cycles after completing the last row (H - 1) of a
-frame. Without a completed row since reset the time counts from the end of
-the descriptor clear. An input that completes a row is no longer lost. Lost
+frame. Without a completed row since reset the time counts from the release
+of the core reset. An input that completes a row is no longer lost. Lost
 inputs are not fetched, and their windows are mid-grey.
 
 The reset values of the time registers follow from the rates of section 2.
@@ -313,74 +329,95 @@ LOST_TIME is two row periods (2 x 86,400 = 172,800 cycles). VBLANK_TIME
 Each output has four windows, and window 0 has the highest priority. A window
 has an enable, an input, output columns x0 to x1, output rows y0 to y1 (all
 inclusive) and a source column sx. Output slice (X, Y) in window w shows
-slice (sx + X - x0, Y) of input w.input. Rows are never offset. A source
-column of W or more, or an output slice in no enabled window, is mid-grey.
+slice (sx + X - x0, Y) of input w.input. Rows are never offset. The enabled
+window of highest priority that covers the slice decides it. If its source
+column sx + X - x0, taken as a full sum without wrap, is W or more, the slice
+is mid-grey, and lower windows are not consulted. An output slice in no
+enabled window is mid-grey. The first output frame after core reset shows
+input frame 0 when the registers are written before the first sof.
 
 5.4 Row rule
 ------------
 
-Output row Y uses the set U of inputs of the enabled windows that cover row Y.
-The live inputs of U (not lost) form the set L. For each input the decoder
-keeps an expected tag e with a valid bit. At the start of row Y every input
-of L is classified from its progress (index, tag t, done) in one of three
-ways: completed (with the tag to read), waiting, or overwritten.
+A decoder starts each output row once the inputs it needs have written that
+row. Output row Y uses the set U of inputs named by the enabled windows whose
+rows y0 to y1 include Y. Only the rows of a window are compared, so a window
+whose columns lie outside the frame, or whose source columns are all W or
+more, still puts its input in U. The row waits for the set P of inputs, which
+is the live inputs of U. If no enabled window covers row Y, P is every live
+input instead, which keeps the output frame in step with the inputs.
 
-With e valid, k = (t - e) mod 256 decides, as shown in the following table.
+For every input the decoder keeps the tag of the last row that it took from
+that input, with a valid bit. Core reset clears the valid bit, and nothing
+else does. For each input of P with progress (index, tag t, done) the
+decoder computes the distance d = (index - Y) mod H and the row tag
+r = (t - d) mod 256, which is the tag of row Y if the input is d rows ahead.
+The row tag is newer when the valid bit is clear or when (r - last tag) mod
+256 is 1 to 127. The input is then classified as shown in the following
+table, where the first matching line applies.
 
-=============  =====================================
-k              Class
-=============  =====================================
-0 or 1         completed, read with tag e
-2 to 127       overwritten
-128 to 255     waiting
-=============  =====================================
+==========================================  ===========
+Condition                                   Class
+==========================================  ===========
+done = 0, or r is not newer                 waiting
+d = 0 or d = 1                              completed
+d = 2 to H - 2                              overwritten
+d = H - 1                                   waiting
+==========================================  ===========
 
-With e not valid, the decoder uses d = (index - Y) mod H, as shown in the
-following table. The index decides only when the decoder has no expected
-tag, because with H below 4 the index alone cannot tell a row ahead from a
-row behind.
+Row Y starts as soon as no input of P is waiting. Once at least one input of
+P is completed or overwritten, the decoder waits at most TOLERANCE cycles for
+the others, and the inputs still waiting then are late. If P is empty, row Y
+starts at once. This is the case when every input of U is lost, or when no
+window covers row Y and no input is live. The decoder evaluates the rule in
+every cycle while it waits.
 
-============================================  ==================================
-Condition                                     Class
-============================================  ==================================
-done = 0                                      waiting
-d = 0                                         completed, tag t
-d = 1 and H >= 3                              completed, tag t - 1
-d = H - 1                                     waiting
-any other d                                   overwritten
-============================================  ==================================
+At the start of row Y the decoder acts as follows:
 
-When e is valid, a completed input whose index differs from
-(Y + k) mod H has restarted its frame, and its e is cleared and the input is
-classified again by index. A classification as completed or overwritten sets
-e to the tag of row Y (for overwritten, t - d). At the end of every output
-row e is incremented for every input whose e is valid, including rows that
-do not use the input. e is cleared by core reset, when the input becomes
-lost, and at an output frame start for an input that no enabled window of
-the new frame uses.
+* Every input of P that is completed or overwritten takes r as its last tag.
+  A late input keeps its last tag.
+* The windows of a completed input of U are fetched with row tag r
+  (section 3.6).
+* The windows of an input of U that is overwritten, late or lost are
+  mid-grey for the whole row.
+* Each overwritten input of U counts one overrun. An input of P that is not
+  in U is never counted.
 
-Row Y starts when no input of L is waiting. Once any input of L is completed
-for row Y, the decoder waits at most TOLERANCE cycles for the others. Inputs
-still waiting then are late, and their windows in row Y are mid-grey. An
-overwritten input has its windows in row Y mid-grey and counts one overrun.
-If L is empty, row Y starts at once, and the windows of lost inputs are
-mid-grey.
+An input that is H - 1 rows ahead cannot be told from one that is one row
+behind, so row Y then waits for row Y of the next input frame and counts no
+overrun. The tag test keeps a decoder that gets ahead of an input, for
+example by passing rows of lost inputs at once, from taking the same input
+row twice.
+
+The last tag is updated only in rows that wait for the input. When an output
+passes 127 or more successive rows without waiting for an input, the last
+tag of that input is half the tag range old or more, and the next row that
+needs the input waits until r becomes newer again. This happens in a 2x2
+mosaic at H = 270, after an output has been disabled for some frames, and
+after an input returns from being lost with a new frame phase. At H = 270
+the output then stops for up to about ten input frames, and at H = 256 r
+never becomes newer again. This is open item M7 of the design review.
 
 5.5 Overrun
 -----------
 
-A D1/D2 overrun in row Y makes the rest of row Y mid-grey and counts one
-overrun. Later rows follow the row rule, so rows that are already overwritten
-go out mid-grey until the decoder is back in step.
+A D1/D2 overrun of a slice in row Y makes that slice and every later slice of
+row Y mid-grey, including slices already fetched, and counts one overrun.
+Later rows follow the row rule, so rows that are already overwritten go out
+mid-grey until the decoder is back in step.
 
 5.6 Output frames
 -----------------
 
 An enabled decoder sends every row of every frame in order, each slice as 192
-beats, with vout_sof on the first beat of slice (0, 0). At each output frame
-start it takes the enable, the frame size and the windows from the registers.
-A disabled decoder keeps vout_valid at 0 and checks the enable in every cycle,
-so enabling takes effect at once as a frame start.
+beats, with vout_sof on the first beat of slice (0, 0). The first beats of two
+successive slices are at least 192 x ceil(8 / DEC_LANES) = 384 cycles apart,
+for mid-grey slices as well, so every slice of a row goes out at the same
+pace. At each output frame start the decoder takes the enable, the frame size
+and the windows from its configuration ports. A disabled decoder keeps
+vout_valid at 0 and checks the enable in every cycle, so enabling takes effect
+at once as a frame start. Disabling takes effect at the end of the frame in
+progress.
 
 6. Units and Pipelines
 ======================
@@ -410,12 +447,25 @@ source that is always valid, the 192 beats of a slice are accepted in 192
 consecutive cycles.
 
 A slice that receives no beat for 256 cycles is completed with mid-grey beats,
-and the input is marked stalled. The beats of that slice that arrive later
-are accepted and discarded, unless a beat with sof comes first. The stalled
-flag clears when the input completes a slice normally. A sof beat in the
-middle of a slice completes the partial slice with mid-grey in the same way
-and then starts a new frame. After core reset each input discards beats until
-a beat with sof.
+and the input is marked stalled. The beats of that slice that arrive later are
+accepted and discarded, unless a beat with sof comes first. The stalled flag
+clears when the input completes a slice normally. A sof beat in the middle of
+a slice also completes the partial slice with mid-grey, but leaves the stalled
+flag as it is, and the sof beat then starts the input's next slice as slice 0
+of row 0. The filled slice keeps its own position, so unless it was the last
+slice of its row, that row is not completed and its tag passes to row 0 of the
+new frame. After core reset each input discards beats until a beat with sof.
+
+While an input discards beats, its port raises ready only for a beat that the
+source already offers, seen in the pin register after a cycle without ready,
+and only if that beat has no sof. Discarded beats are therefore taken at most
+one every three cycles. A sof beat is left at the source until the input's
+next slice is granted, so that slice then arrives without a gap.
+
+The encoder registers rst_n once at its pin. That register clears the ready
+flops of the ports, and the rest of the encoder leaves and enters reset one
+cycle later, so no ready is high in a cycle in which the logic behind it is
+in reset.
 
 The select unit is the worst logic path. Lane sums, candidate totals,
 compares, the priority pick and the prefix sums of the starts each have a
@@ -425,8 +475,8 @@ registers, because the slot macro has no write mask.
 
 For every slice the write port sends 18 writes to bank x mod 4, at most one
 per cycle. After the last slice of a row (x = W - 1) it sends a row done
-event with the index, the tag and a flag for the last row of the frame, no
-earlier than the last descriptor write of the row.
+event with the index, the tag and a flag for the last row of the frame, one
+cycle after the last descriptor write of the row.
 
 6.2 Top
 -------
@@ -437,12 +487,19 @@ descriptor clear and the clock and reset logic. Each bank has 8 payload macros
 between the two macros of a pair, and 2 descriptor macros (fakeram7_128x64).
 A bank allows one access per cycle, and the encoder write always has priority.
 
-Every decoder has a request FIFO of 8 entries in the top, beside the decoder.
-A FIFO presents its head to the arbiter of the head's bank for one cycle, then
-waits for the registered grant or refusal before it presents that head again
-or the next one. A bank arbiter serves the write first and then the presented
-heads in round-robin order. A decoder therefore never has two requests
-presented at once, and a returned credit follows every grant.
+Every decoder has a request FIFO of 8 entries in the top, beside the decoder,
+of which the head register is one. A FIFO presents its head to the arbiter of
+the head's bank for one cycle, and in the next cycle it sees the registered
+grant or refusal. A granted head is replaced by the next entry, and a refused
+head is presented again in the cycle after. A decoder therefore never has two
+requests presented at once and gets at most one grant every 2 cycles, and a
+credit pulse follows every grant. A bank arbiter serves the write first and
+then the presented heads in round-robin order, starting after the decoder
+last granted. Reads are refused until the descriptor clear has ended.
+
+Each refusal delays a read by 2 cycles, so a read that meets one write on its
+bank returns at a latency of 10. A descriptor read returns the descriptor in
+rd_ret_data[127:0], and bits 255:128 are 0.
 
 The read pipeline from a decoder's request register to its input register is
 given in the following table. Without contention every read takes 8 cycles.
@@ -479,11 +536,12 @@ way.
 6.3 Decoder
 -----------
 
-The decoder contains the units of the following table.
+The decoder contains the units of the following table. It registers rst_n
+once at its pin, and all its logic is reset from that register.
 
-===================  ==========================================================
+===================  ===========================================================
 Unit                 Function
-===================  ==========================================================
+===================  ===========================================================
 window scan          walks the output frame and finds the window, input and slot
 fetch                issues reads, checks tags, up to 4 slots in flight
 staging              one 64x256 macro holding 4 slots
@@ -491,16 +549,17 @@ lanes                DEC_LANES substream parsers and run-length decoders
 inverse quantizer    one multiplier per lane
 idct                 column IDCT, transpose, row IDCT
 egress               8 samples per beat, valid/ready, output and skid register
-===================  ==========================================================
+===================  ===========================================================
 
 A decoder starts with 8 read credits after reset, sends a request only while
 it holds one, and gets one back with every grant. Returns arrive in request
 order. For every read the decoder measures the cycles from the request
-leaving its request register to the first returned word in its input
-register, and keeps the largest value per bank since the last clear. A probe
-makes an idle decoder (no fetch in progress) read the descriptor of slot 0 of
-a named bank. With the inputs idle and the outputs disabled, the 16 probes
-see no contention.
+leaving its request register to the returned word in its input register, and
+keeps the largest value per bank since the last clear. A probe makes an idle
+decoder (no slot being issued or waiting for returns, no read outstanding)
+read the descriptor of slot 0 of a named bank. A probe that arrives while the
+decoder is busy waits, and a second one before it is served replaces it. With
+the inputs idle and the outputs disabled, the 16 probes see no contention.
 
 vout_ready drives the load enables of the output register and its skid
 register directly, without a flop at the pin. This is the one exception to
@@ -509,23 +568,35 @@ the rule of section 10.1, and it keeps the ready path to one cycle.
 7. Sizing Parameter DEC_LANES
 =============================
 
-DEC_LANES sets the number of coefficient lanes per decoder. It is planned at
-8 and accepted from 4 to 8. It is never overridden at the top, and PARAMS and
-sts_lanes report it. The slot format keeps eight substreams and the encoder
-keeps 8 lanes. Lane l serves substreams l, l + DEC_LANES and so on, and keeps
-a context for each, alternating per coefficient, so a full column reaches the
-IDCT every ceil(8 / DEC_LANES) cycles.
+DEC_LANES sets the number of coefficient lanes per decoder. It is accepted
+from 4 to 8 and is set to 4, which is the decoder's default, and the top
+never overrides it. PARAMS and sts_lanes report it. The slot format keeps
+eight substreams and the encoder keeps 8 lanes. Lane l serves substreams l
+and l + DEC_LANES and keeps a context for each, alternating per coefficient,
+so a full column reaches the IDCT every ceil(8 / DEC_LANES) cycles.
+
+The value was taken from trial synthesis of the decoder, given in the
+following table. Of the values 4 to 8, 4 lanes come nearest the planned
+60,000 cells.
+
+=========  =======================
+DEC_LANES  Cells, trial synthesis
+=========  =======================
+4          56,000 to 59,000
+8          67,000 to 72,000
+=========  =======================
 
 The cycles per slice and the rate per lane for each value are given in the
 following table. Only 4 and 8 balance the substreams and sustain one sample
-per lane per cycle.
+per lane per cycle. At 4 lanes a decoder needs 384 of the 1,440 cycles in
+which an input delivers a slice.
 
 =========  ================  =============================
 DEC_LANES  Cycles per slice  Samples per lane per cycle
 =========  ================  =============================
-8          192               1.00
-5 to 7     384               0.80 to 0.57
 4          384               1.00
+5 to 7     384               0.80 to 0.57
+8          192               1.00
 =========  ================  =============================
 
 8. Clocks, Resets and Modes
@@ -549,14 +620,15 @@ so paths between the two are timed without exceptions. Its sinks arrive about
 100 to 200 ps after the clk sinks, which is why every crossing stays inside
 the register block.
 
-The divider is a toggle flop behind the clock_divider wrapper. Its phase is
-set by a one-cycle clear at the end of a period in which both resets were
-asserted together, as seen through two-flop synchronizers in clk. clk_axi
-keeps running through every reset, so that the clk_axi synchronizer and the
-register block see their reset, and a reset of either domain alone never
-changes the phase. The axi_phase output is a clk flop with the same next
-state as the divider, so it is 1 while clk_axi is high. In scan, test_mode
-selects clk in place of clk_axi.
+The divider is a toggle flop behind the clock_divider wrapper. It keeps
+toggling through every reset, so that the clk_axi synchronizer and the
+register block see their reset. Its phase is set by a one-cycle clear in the
+clk cycle after the two resets, as seen through their two-flop synchronizers
+in clk, stop being asserted together, that is when the first of them is
+released. The clear holds clk_axi low for one more clk cycle. A reset of
+either domain alone never changes the phase. The axi_phase output is a clk
+flop with the same next state as the divider, so it is 1 while clk_axi is
+high. In scan, test_mode selects clk in place of clk_axi.
 
 8.2 Resets
 ----------
@@ -564,21 +636,39 @@ selects clk in place of clk_axi.
 core_rst_n resets the clk logic. It passes a two-flop synchronizer in clk
 (asserted asynchronously, released synchronously) and two register stages,
 and then reaches the partitions' rst_n pins and the top's clk logic, so every
-partition leaves reset in the same cycle. axi_rst_n passes a synchronizer in
-clk_axi and resets the register block. All other flops have synchronous
-resets. test_mode bypasses the synchronizer flops.
+partition leaves reset in the same cycle. Each partition registers rst_n once
+at its pin. All other flops have synchronous resets. test_mode bypasses the
+synchronizer flops.
 
-The minimum length of either reset is 16 clk cycles. It must cover the
-longest chain that a reset has to clear, which is given in the following
-table. 16 cycles covers it four times over.
+axi_rst_n resets the register block through a synchronizer in clk_axi, which
+is asserted asynchronously and gates the AXI ready and valid outputs at once.
+Its release is held back by a copy of axi_rst_n synchronized in clk and
+delayed by four clk flops, the last of which changes only at a clk edge at
+which clk_axi falls. The clk_axi synchronizer therefore clocks in its reset
+even where the divider phase was set only as the resets ended, and simulation
+and silicon release it in the same cycle.
 
-==========  ===================================================================
-clk cycles  Chain
-==========  ===================================================================
-4           core: two register stages, partition pin flop, partition flops
-4           axi: 2 clk_axi cycles, synchronizer output to the crossing registers
-3           both together: synchronizer of the phase clear, divider flop
-==========  ===================================================================
+The release of each reset reaches the logic at the clk edges given in the
+following table, where edge 1 is the first clk edge after the pin rises. The
+figures are from simulation. A synchronizer that resolves late in silicon
+adds one clk cycle, or one clk_axi cycle for the register block.
+
+==========  =======================================================  ========
+Reset       Logic released                                           clk edge
+==========  =======================================================  ========
+core_rst_n  top clk logic                                            4
+core_rst_n  decoder logic, encoder ready flops                       5
+core_rst_n  encoder logic other than the ready flops                 6
+core_rst_n  descriptor clear ends, cfg_store_ready rises at the top  136
+core_rst_n  first cycle in which vinN_ready can be 1                 139
+axi_rst_n   register block and AXI port (5th clk_axi rising edge)    9 or 10
+both        divider phase set, counted from the first release        3
+==========  =======================================================  ========
+
+The minimum length of either reset is 16 clk cycles at the pin. The
+assertion reaches every core flop by the fifth clk edge and the register
+block at once, and 16 cycles give the register block at least eight clk_axi
+edges in reset before the release starts.
 
 What each reset alone does is given in the following table.
 
@@ -592,8 +682,9 @@ core_rst_n     Resets the clk logic of the top and the partitions, the
 axi_rst_n      Resets the register block. FRAME, the time registers,
                OUT_ENABLE and the windows return to their reset values, and
                the decoders take them at their next output frame start. The
-               clk logic and clk keep running.
-both           As both rows above, and the divider phase is set as they end.
+               clk logic and clk_axi keep running.
+both           As both rows above, and the divider phase is set as the first
+               of them ends.
 =============  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The
@@ -613,17 +704,18 @@ shift  scan_en = 1, test_mode = 1       5 ns (200 MHz)   2 ns, inputs and output
 
 Scan flops in ASAP7 have no asynchronous reset, so only the synchronizer
 flops keep one, and test_mode bypasses them. Every chain stays inside its
-level instance and holds at most 2,000 flops. Each level instance has 8
-chains, on the ranges of the top's scan buses given in the following table.
-The ranges may be resized from the flop counts after synthesis.
+level instance and holds at most 2,000 flops. The chains are sized from the
+flop counts of the first synthesis, about 17,400 in the top and 20,500 in
+the encoder, and use the ranges of the top's 54-bit scan buses given in the
+following table.
 
-=============  ==============================
-Instance       scan_in and scan_out bits
-=============  ==============================
-top            7:0
-encoder        15:8
-decoder k      16 + 8k +: 8 (23:16 to 47:40)
-=============  ==============================
+=============  ======  ==============================
+Instance       Chains  scan_in and scan_out bits
+=============  ======  ==============================
+top            10      9:0
+encoder        12      21:10
+decoder k      8       22 + 8k +: 8 (29:22 to 53:46)
+=============  ======  ==============================
 
 9. Floorplan and Power
 ======================
@@ -642,20 +734,28 @@ registers. The four decoders are stacked on the east edge with decoder 0 to
 the south. The register block sits in the north, by the AXI pins. Channels
 between partitions are at most 12 um wide.
 
-The sizes are estimated in the following table. Macro areas are those of the
+The sizes planned from 60,000 cells per partition are given in the following
+table, with 8,600 um2 of cells for 60,000 cells. Macro areas are those of the
 abstract macro views, so the die size is an estimate, and the outline is set
-from the first synthesis.
+from the first full synthesis.
 
 ======================  ========================================  ============
 Region                  Derivation                                Size
 ======================  ========================================  ============
-decoder                 (8,600 + 1,556) um2 / 0.64                150 x 106 um
-encoder                 (8,600 + 5 x 1,556) um2 / 0.62            140 x 190 um
+decoder, planned        (8,600 + 1,556) um2 / 0.64                150 x 106 um
+encoder, planned        (8,600 + 5 x 1,556) um2 / 0.62            140 x 190 um
 bank row                4 x (2 x 33.25 + 15) + 16.72, 84 + 20     350 x 104 um
 band store              32 x 2,793 + 8 x 361 = 92,266 um2         350 x 430 um
 die, width              140 + 12 + 350 + 60 + 12 + 150            730 um
 die, height             4 x 106 + 3 x 12 + register block         500 um
 ======================  ========================================  ============
+
+Trial synthesis gives 76,000 cells for the encoder, 56,000 to 59,000 for a
+decoder at 4 lanes and 42,700 for the top's own logic. At the same area per
+cell the decoder still fits its planned outline, but the encoder needs about
+(10,900 + 7,780) um2 / 0.62 = 30,100 um2, 13% more than 140 x 190 um, and
+the top logic needs about 1,800 um2 more than planned in the spine and the
+channels.
 
 Partitions are rectangles at a starting utilization of 64% (decoder) and 62%
 (encoder). Partitions route signals to M6, with power straps on M5 and M6.
@@ -743,10 +843,11 @@ uses it as a clock enable in the next clk cycle.
 =========================
 
 The store protocol and the crossbar pipeline were checked in Murphi before
-their RTL was written. ``make model`` generates and compiles each model and
-runs it with a limit of 300 s, and fails on an error, a time-out or a
-missing tool. It also runs six variants that each break one rule and must
-fail.
+their RTL was written, and the store model was brought in line with the
+decoder's row rule once the RTL was complete. ``make model`` generates and
+compiles each model, runs it with a limit of 300 s and prints one result
+line per run. It fails on an error, a time-out or a missing tool in a run
+that must pass, and on a variant that breaks one rule and passes.
 
 11.1 Models
 -----------
@@ -755,13 +856,16 @@ The store model has one writer and two decoders exchanging messages with one
 bank. The writer writes the descriptor with valid = 0, the payload and the
 descriptor with valid = 1, and then sends its row done event, which the top
 turns into progress. The descriptors start with arbitrary contents and are
-cleared before the store is ready. Each decoder classifies its rows with the
-rule of section 5.4, reads D1, the payload and D2 of a slot as a burst, and
-acts on the outcome table of section 3.6. A return of the wrong kind for the
-decoder's state is an error. The model checks that a shown slot holds the
-data of one row, was not read while the writer owned it, belongs to the
-output row, and comes after every row shown or passed before. A liveness
-property checks that every decoder can always finish rows.
+cleared before the store is ready. Each decoder has one window, on rows
+first_row to H - 1 of the input. The rows above it either have no window or
+belong to the window of a second input that is lost, and both choices are
+made at the start. Each decoder starts its rows with the rule of section 5.4,
+reads D1, the payload and D2 of a slot as a burst, and acts on the outcome
+table of section 3.6. A return of the wrong kind for the decoder's state is
+an error. The model checks that a shown slot holds the data of one row, was
+not read while the writer owned it, belongs to the output row, and comes
+after every row shown or passed before. A deadlock is an error, and a
+liveness property checks that every decoder can always finish rows.
 
 The crossbar model advances all registers once per rule, so one rule is one
 clock cycle. Each decoder may send a request to either bank in any cycle in
@@ -777,55 +881,69 @@ still return from any state.
 11.2 Results
 ------------
 
-The runs are given in the following table. The times are for 4 threads.
+The runs are given in the following table. Each run uses 4 threads, and the
+times are wall-clock times of one ``make model`` run, 4 minutes 5 seconds in
+all. The state count of a failing run depends on the order in which the
+threads meet the error.
 
-=================  ==========================================  ==========  ======  ======
-Run                Size                                        States      Time    Result
-=================  ==========================================  ==========  ======  ======
-crossbar           2 decoders, 2 banks, 2 credits              552,192     59 s    pass
-store_rows2        2 decoders, H = 2, 2 payload words          3,312,610   30 s    pass
-store_rows3        2 decoders, H = 3, 1 payload word           8,846,555   86 s    pass
-=================  ==========================================  ==========  ======  ======
+=================  ==================================================  ==========  ======  ======
+Run                Size                                                States      Time    Result
+=================  ==================================================  ==========  ======  ======
+crossbar           2 decoders, 2 banks, 2 credits                      552,192     58 s    pass
+store_rows3        2 decoders, H = 3, 2 payload words                  12,181,307  120 s   pass
+store_rows4_paced  H = 4, 1 payload word, no lost input above          927,495     7 s     pass
+store_rows4        H = 4, 1 payload word                               234,120     1 s     fail
+store_advance      as store_rows4, last tag advanced in rows not       2,332,617   20 s    pass
+                   waiting for the input
+=================  ==================================================  ==========  ======  ======
 
-Two larger runs were made once by hand and are not part of ``make model``:
-the crossbar with bank 1 one stage deeper than bank 0 passed (1,051,648
-states, 119 s), and the store model at H = 3 with 2 payload words passed
-(26,072,198 states, 281 s, too close to the limit to keep).
+store_rows4 fails with a deadlock, which is open item M7 of the design
+review. Both decoders have their window on row 3 only, and rows 0 to 2 belong
+to a lost input. A decoder passes rows 0 to 2 at once and finds the input at
+index 1, so row 3 is overwritten and takes row tag 7 (tag -1 with 8 tags).
+It then passes rows 0 to 2 again while the input writes four more rows. At
+row 3 the row tag is 3, which is half the tag range after 7 and so not
+newer, and at H = 4 it stays half the range away in every later frame. The
+decoder waits for good, and the writer is stopped by the bound of section
+11.4. With 256 tags the same happens once an output has not waited for an
+input for 127 rows or more, as section 5.4 describes. store_advance shows
+that the rule passes when the last tag is advanced by one at the end of
+every row that does not wait for the input.
 
 The fault variants are given in the following table. Each fails within a
 second, and each failing trace is a bench case in the review table.
 
-==============  ======================================================  =========================================
+==============  ======================================================  ===========================================
 Variant         Rule broken                                             Failure
-==============  ======================================================  =========================================
+==============  ======================================================  ===========================================
 crossbar_hold   head presented until the registered grant arrives       request granted twice, after 4 cycles
-crossbar_pop    head removed in the cycle it is presented               refused request lost
+crossbar_pop    head removed in the cycle it is presented               refused request lost, next one out of order
 crossbar_skew   bank 1 two stages deeper than bank 0                    two banks return to one decoder at once
-store_index     row classified by the progress index alone              H = 2, one input row shown twice
-store_noclear   no descriptor clear after core reset                    H = 3, a slot from before reset shown
-store_nodrain   next fetch issued as soon as D1 decides                 old return taken as the new D1
-==============  ======================================================  =========================================
+store_index     row classified by the progress index alone (H = 3)      one input row shown twice
+store_noclear   no descriptor clear after core reset (H = 3)            a slot from before reset shown
+store_nodrain   next fetch issued as soon as D1 decides (H = 3)         old return taken as the new D1
+==============  ======================================================  ===========================================
 
 11.3 Findings and decisions
 ---------------------------
 
 The models led to these decisions, which the sections above already state.
 
-* With H below 4 the progress index cannot tell an input one row ahead from
-  one row behind, so a decoder showed the same input row in two frames. The
-  decoder therefore keeps an expected tag per input and uses the index only
-  to start (section 5.4).
-* A first version of that rule dropped the expected tag for rows outside the
-  windows. A window starting below row 0 then showed an input row twice. The
-  expected tag is now kept through every output row.
-* Returns cannot be cancelled, so a fetch decided at D1 is drained before
-  the next read (section 3.6).
+* The progress index cannot tell row Y of one input frame from row Y of the
+  next. A decoder that passes rows at once, because their inputs are lost,
+  reached row Y again while the input was still at row Y and showed the same
+  input row twice. The decoder therefore takes a row from an input only if
+  its tag is newer than the last one taken from that input (section 5.4).
+* That test needs a last tag that is less than half the tag range old. The
+  RTL updates it only in rows that wait for the input, which fails as shown
+  in section 11.2 (open item M7).
+* Returns cannot be cancelled, so a fetch is always read in full and each
+  return is matched to its read (section 3.6).
 * The descriptor clear is needed even though decoders fetch only completed
-  rows. With H of 3 or more, an input that has completed only row 0 since
-  reset is read with tag t - 1 for a window that starts at row H - 1, and
-  that slot still holds a valid descriptor from before the reset. With the
-  clear the fetch is retried until the input writes that slot, and the row
-  is then counted as an overrun.
+  rows. At H = 3 an input that has completed only row 0 since reset is read
+  with tag t - 1 for a window at row 2, and that slot may still hold a valid
+  descriptor from before the reset. With the clear the fetch is retried until
+  the input writes that slot, and the row is then counted as an overrun.
 * The FIFO must wait for the registered grant (C4), and a refused head must
   stay at the head. The return register takes one bank per cycle, which is
   safe while bank depths differ by at most one stage, so repeater stages are
@@ -834,16 +952,19 @@ The models led to these decisions, which the sections above already state.
 11.4 What the models leave out
 ------------------------------
 
-The store model has one input with one slice per row, 2 payload words (1 at
-H = 3) for 16, and tags that wrap at 8 for 256. Eight is the smallest wrap at
-which the four outcomes of section 3.6 stay distinct. The writer is kept
-less than half the tag range ahead of every decoder, which stands for a
-decoder never being stalled for 128 input rows (about 7.9 ms). A longer
-stall in the middle of a row is not covered, and after 256 input rows the
-tags of the remaining slots of that row match again. Start of frame,
-changes of FRAME, lost inputs, the genlock tolerance, several windows and
-the probe are left out, and reads and writes meet at the bank in any order
-rather than through the crossbar.
+The store model has one input with one slice per row, 1 or 2 payload words
+for 16, and tags that wrap at 8 for 256. Eight is the smallest wrap at which
+the four outcomes of section 3.6 stay distinct. The writer does not start a row
+H - 1 or more rows after the row that a decoder waits for, or H or more rows
+after the row that a decoder fetches, so the index and the eight tags stay
+unambiguous. This stands for a decoder never being stalled for about 127
+input rows (about 7.8 ms). A decoder may still find the writer further ahead
+at its first row, and then waits until the bound holds. A decoder that is
+H - 1 rows behind, and a longer stall in the middle of a row, are not
+covered. Start of frame, changes of FRAME, an input that becomes lost, the
+genlock tolerance, several windows of the modelled input, disabling an
+output, and the probe are left out, and reads and writes meet at the bank in
+any order rather than through the crossbar.
 
 The crossbar model has 2 decoders, 2 banks and 2 credits for 4, 4 and 8. The
 five stages between the address register and the return register are one
@@ -859,11 +980,11 @@ top testbench is self-checking, and its workload run drives all four inputs at
 full rate and reads all four outputs. It prints the figures of the following
 table.
 
-=========================  ================================  ===============
+=========================  ================================  ==================================
 Figure                     Meaning                           Limit
-=========================  ================================  ===============
+=========================  ================================  ==================================
 enc_slice_cycles           cycles for the beats of a slice   192 at most
-dec_slice_cycles           cycles per output slice           see section 7
-dec_lanes                  DEC_LANES                         4 to 8
+dec_slice_cycles           cycles per output slice           384, paced by the egress (5.6)
+dec_lanes                  DEC_LANES                         4
 read_latency_cycles        largest monitor after 16 probes   10 at most
-=========================  ================================  ===============
+=========================  ================================  ==================================
