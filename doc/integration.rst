@@ -5,11 +5,11 @@ Frame-Store Splicer Integration Notes
 1. Placement in the Chip
 ========================
 
-The splicer is a hard block of about 730 x 500 um (estimate until the outline
-is frozen), placed four times in the 16-port chip. Each placement takes four
-inputs from video input blocks on its west edge and drives four display
-output blocks on its east edge. The pin sides are given in the following
-table.
+The splicer is a hard block of about 730 x 500 um, planned from partitions
+of 60,000 cells and an estimate until the outline is frozen. It is placed
+four times in the 16-port chip. Each placement takes four inputs from video
+input blocks on its west edge and drives four display output blocks on its
+east edge. The pin sides are given in the following table.
 
 =====  =================================================================
 Edge   Ports
@@ -46,11 +46,13 @@ cycle.
 core_rst_n and axi_rst_n are active low and may be asserted asynchronously.
 Each must be held low for at least 16 clk cycles with clk running. Release is
 synchronized inside the block. Asserting both together sets the phase of
-clk_axi as they end, so at power-up both must be asserted together. A reset of one alone leaves the phase of clk_axi
+clk_axi as the first of them is released, so at power-up both must be
+asserted together. A reset of one alone leaves the phase of clk_axi
 unchanged, so the AXI master can keep its own phase across a core reset.
-After core_rst_n is released the inputs stay not ready for up to 192 clk
-cycles while the block clears its store, and each input then waits for a
-beat with sof.
+The AXI port is ready again 9 or 10 clk cycles after axi_rst_n is released.
+After core_rst_n is released the inputs stay not ready for at least 138 clk cycles
+while the block clears its store, and each input then waits for a beat with
+sof.
 
 In scan, test_mode = 1 bypasses the reset synchronizers and makes clk_axi
 equal to clk. test_mode must be 0 in functional operation.

@@ -56,8 +56,8 @@ s_axi_rready   1      in   north  clk_axi  read data ready
 axi_phase      1      out  north  clk      1 while clk_axi is high
 scan_en        1      in   south  clk      scan shift enable
 test_mode      1      in   south           selects clk for clk_axi, bypasses reset synchronizers
-scan_in        48     in   south  clk      scan chain inputs
-scan_out       48     out  south  clk      scan chain outputs
+scan_in        54     in   south  clk      scan chain inputs
+scan_out       54     out  south  clk      scan chain outputs
 =============  =====  ===  =====  =======  =====================================================
 
 The vinN ports connect straight to the encoder pins, and the voutN ports
@@ -71,16 +71,16 @@ by a flop at the pin or drives a flop at the pin. The ports common to both
 partitions are given in the following table. They are placed on the south
 edge of the encoder and on the west edge of the decoder.
 
-=========  =====  ===  =====  ============================================================
+=========  =====  ===  =====  ===================================================================================
 Port       Width  Dir  Clock  Description
-=========  =====  ===  =====  ============================================================
+=========  =====  ===  =====  ===================================================================================
 clk        1      in          clock
-rst_n      1      in   clk    synchronous reset, active low, from the top's reset pipeline
+rst_n      1      in   clk    synchronous reset, active low, from the top's reset pipeline, registered at the pin
 test_mode  1      in          test mode
 scan_en    1      in   clk    scan shift enable
-scan_in    8      in   clk    scan chain inputs
-scan_out   8      out  clk    scan chain outputs, tied 0 in RTL and stitched in the flow
-=========  =====  ===  =====  ============================================================
+scan_in    8, 12  in   clk    scan chain inputs, 12 in the encoder and 8 in the decoder
+scan_out   8, 12  out  clk    scan chain outputs, tied 0 in RTL and stitched in the flow
+=========  =====  ===  =====  ===================================================================================
 
 3.1 Encoder
 -----------
@@ -156,8 +156,8 @@ sts_latency      32     out  west  clk    largest read latency per bank since th
 sts_lanes        4      out  west  clk    DEC_LANES, constant
 ===============  =====  ===  ====  =====  ==========================================================================
 
-The decoder has one parameter, DEC_LANES (default 8, accepted 4 to 8). The
-top never overrides it.
+The decoder has one parameter, DEC_LANES (default 4, accepted 4 to 8). The
+top never overrides it, so every decoder has 4 lanes.
 
 4. Protocols
 ============
@@ -172,11 +172,19 @@ encoder serves one input at a time for a whole slice, in round-robin order
 among the inputs whose valid is 1. A slice from a source that is always valid
 is taken in 192 consecutive cycles.
 
+While an input discards beats, after core reset until a sof beat or for the
+rest of a slice completed with grey after a stall, the encoder raises its
+ready for one cycle only when the source already offers a beat without sof,
+at most once every three cycles. A sof beat is left at the source, with
+ready low, until that input's next slice is taken.
+
 A decoder raises vout_valid only with a beat, and keeps vout_valid, vout_data
-and vout_sof unchanged until the beat is taken. vout_ready may change in any
-cycle, and a decoder holds one beat in its skid register, so it loses no beat
-when ready falls. vout_sof is 1 on the first beat of slice (0, 0) of every
-output frame and 0 on every other beat.
+and vout_sof unchanged until the beat is taken. The first beats of two
+successive slices are at least 384 clk cycles apart, and the beats within a
+slice may have gaps. vout_ready may change in any cycle, and a decoder holds
+one beat in its skid register, so it loses no beat when ready falls. vout_sof
+is 1 on the first beat of slice (0, 0) of every output frame and 0 on every
+other beat.
 
 4.2 Write port
 --------------
@@ -188,8 +196,8 @@ wr_bank. Writes are performed in the order sent. A slot is written in the
 order descriptor with valid = 0, words 0 to 15, descriptor with valid = 1.
 
 wr_row_done is a one-cycle event with the input, index, tag and last flag of
-the completed row. It is sent in the cycle of the last descriptor write of
-the row or later. The top updates the input's progress only once that write
+the completed row. It is sent one cycle after the last descriptor write of
+the row. The top updates the input's progress only once that write
 has been performed in the bank, and passes it to the decoders on
 cfg_in_index, cfg_in_tag, cfg_in_done and cfg_in_lost.
 
@@ -199,15 +207,18 @@ cfg_in_index, cfg_in_tag, cfg_in_done and cfg_in_lost.
 A decoder starts with 8 credits after reset. It sends a one-cycle request
 (rd_req_valid = 1) only while it holds a credit, and each request uses one.
 The top returns one credit per granted request as a one-cycle pulse on
-rd_req_credit. The top's request FIFO has 8 entries, so it never overflows.
-No request is sent before cfg_store_ready is 1.
+rd_req_credit. The top's request FIFO has 8 entries including its head
+register, so it never overflows. A decoder gets at most one grant every 2
+cycles. Slot reads start only once cfg_store_ready is 1. A probe may be sent
+earlier, and the top then holds it in the FIFO until the descriptor clear
+has ended.
 
 Each request returns exactly one word on rd_ret_valid and rd_ret_data, in
 the order of the requests. For a descriptor read the descriptor is in
-bits 127:0 and bits 255:128 carry no meaning. The latency of a request is
-the number of cycles from the cycle it leaves the rd_req register to the
-cycle its word is in the rd_ret input register. It is 8 without contention
-and longer when the bank is busy with writes or other decoders' reads.
+bits 127:0 and bits 255:128 are 0. The latency of a request is the number of
+cycles from the cycle it leaves the rd_req register to the cycle its word is
+in the rd_ret input register. It is 8 without contention. Each refusal at
+the bank, for a write or for another decoder's read, adds 2 cycles.
 
 4.4 Configuration and status
 ----------------------------
@@ -216,10 +227,11 @@ The cfg ports are levels, except cfg_probe and cfg_lat_clear, which are
 one-cycle pulses. The top drives them from the register block through clk
 pipeline registers, so a register write reaches the partitions at most 16 clk
 cycles after its B handshake. Status travels back the same way, and a read
-returns a value at most 16 clk cycles old. A decoder takes cfg_enable,
-cfg_width, cfg_height and the window ports only at its output frame starts.
-cfg_store_ready is 0 from core reset until the descriptor clear has ended,
-and 1 after it.
+returns a value at most 16 clk cycles old. The progress ports of a decoder
+change 3 clk cycles after the last descriptor write of a row has been
+performed in the macro. A decoder takes cfg_enable, cfg_width, cfg_height and
+the window ports only at its output frame starts. cfg_store_ready is 0 from
+core reset until the descriptor clear has ended, and 1 after it.
 
 4.5 AXI4-Lite
 -------------
@@ -229,9 +241,12 @@ bits 1:0 are ignored. A write needs an AW and a W handshake, in either order
 or in the same cycle. The slave takes one write and one read at a time. After
 its handshake, awready or wready stays 0 until the B handshake of that write,
 and arready stays 0 until the R handshake of that read. Every response is
-OKAY. A write changes only the bytes whose wstrb bit is 1. Unmapped
-addresses read 0 and ignore writes. Write-only registers read 0, and writes
-to read-only registers are ignored.
+OKAY. A write changes only the bytes whose wstrb bit is 1, except that a
+write to PROBE or LAT_CLEAR acts whatever its strobes. A write is performed
+at the first clk_axi edge after the later of its AW and W handshakes, and
+bvalid rises with it. A read takes the register value in the cycle after its
+AR handshake. Unmapped addresses read 0 and ignore writes. Write-only
+registers read 0, and writes to read-only registers are ignored.
 
 An outside master clocked by clk must launch and sample the AXI signals only
 at clk edges at which clk_axi rises. These are the edges at which axi_phase,
@@ -280,11 +295,11 @@ PARAMS (0x004) reports the decoder size.
 ====  =====  ======  =========  ============================================
 Bits  Field  Access  Reset      Description
 ====  =====  ======  =========  ============================================
-3:0   lanes  RO      DEC_LANES  coefficient lanes per decoder (8 as planned)
+3:0   lanes  RO      4          coefficient lanes per decoder (DEC_LANES)
 ====  =====  ======  =========  ============================================
 
 FRAME (0x008) holds the frame size used by the encoder and the decoders.
-Values outside 1 to 64 and 1 to 511 are not supported.
+Widths outside 1 to 64 and heights outside 3 to 511 are not supported.
 
 =====  ======  ======  =====  =======================
 Bits   Field   Access  Reset  Description
@@ -427,18 +442,17 @@ The outcome of every case in which two requests can meet on one address or
 resource is given in the following table. Where the order is free, both
 outcomes listed are correct and the testbench must accept either.
 
-=============================================================================  ======================================================================================================================
+=============================================================================  =======================================================================================================================================
 Case                                                                           Outcome
-=============================================================================  ======================================================================================================================
-encoder write and a decoder read of one bank in one cycle                      the write is performed, the read head is refused and presented again after the refusal has been seen
-two or more decoder heads at one bank in one cycle                             one is granted in round-robin order and the others are refused, so the order between decoders is free
-requests of one decoder to different banks                                     returned in request order, one head presented at a time
+=============================================================================  =======================================================================================================================================
+encoder write and a decoder read of one bank in one cycle                      the write is performed, and the read head is refused and presented again 2 cycles later, so it returns at latency 10
+two or more decoder heads at one bank in one cycle                             one is granted in round-robin order after the decoder last granted there, and the others are refused and presented again 2 cycles later
+requests of one decoder to different banks                                     returned in request order, one head presented at a time, at most one grant every 2 cycles
 write and read of one payload word                                             the read returns the word as it is in the macro at the read's access, including a write performed at an earlier access
 write and read of one slot                                                     D1/D2 outcome table of the specification, section 3.6
 descriptor clear and any write or read                                         cannot meet, because no input is ready and no read is granted before the clear ends
 AXI read and write of one register in one cycle                                the read returns the value before the write
-AXI read accepted after the write's last handshake and before its B handshake  order free, old or new value
-AXI read accepted after the write's B handshake                                the new value
+AXI read accepted after the write's later handshake                            the new value, also before the B handshake
 AXI read and write of different registers in one cycle                         both are performed, independently
 window, size or enable register written mid-frame                              takes effect at the decoder's next output frame start
 such a write within 16 clk cycles before a frame start                         order free, that frame start or the next
@@ -448,7 +462,7 @@ PROBE while the decoder is fetching                                            k
 LAT_CLEAR in the cycle of a latency update                                     order free, the monitor holds 0 or the new latency
 progress update in the cycle a decoder classifies a row                        order free, the decoder sees the old or new progress
 core status read in a cycle of a core reset assertion or release               order free, value before the reset or reset value
-=============================================================================  ======================================================================================================================
+=============================================================================  =======================================================================================================================================
 
 The time of a register access is the edge of its handshake, which for a
 write is the later of its AW and W handshakes.
@@ -459,17 +473,20 @@ write is the later of its AW and W handshakes.
 7.1 Behaviour during reset
 --------------------------
 
-No port accepts a transfer while the logic behind it is in reset. The cycles
-are given in the following table, counted in cycles of the port's own clock.
+No port accepts a transfer while the logic behind it is in reset. The
+cycles are given in the following table, counted in clk edges from the pin,
+where edge 1 is the first clk edge after the reset pin changes. They are
+simulation figures, and a synchronizer that resolves late in silicon adds
+one clk cycle to a release, or one clk_axi cycle for the AXI port.
 
-==========  ============================================  =======================================  ====================================
-Reset       Ports                                         From                                     Until
-==========  ============================================  =======================================  ====================================
-core_rst_n  vinN_ready = 0                                5 clk cycles after assertion at the pin  the encoder sees cfg_store_ready
-core_rst_n  voutN_valid = 0                               5 clk cycles after assertion             an enabled decoder has a row to send
-core_rst_n  rd_req_valid = 0, rd_ret_valid = 0            5 clk cycles after assertion             cfg_store_ready
-axi_rst_n   awready, wready, arready, bvalid, rvalid = 0  2 clk_axi cycles after assertion         2 to 3 clk_axi cycles after release
-==========  ============================================  =======================================  ====================================
+==========  ============================================  ===============================  ==================================================
+Reset       Ports                                         From                             Until
+==========  ============================================  ===============================  ==================================================
+core_rst_n  vinN_ready = 0                                by edge 4 after assertion        edge 139 after release at the earliest
+core_rst_n  voutN_valid = 0                               by edge 4 after assertion        an enabled decoder has a row to send
+core_rst_n  rd_req_valid = 0, rd_ret_valid = 0            by edge 4 after assertion        cfg_store_ready, edge 136 after release at the top
+axi_rst_n   awready, wready, arready, bvalid, rvalid = 0  at once on assertion             edge 9 or 10 after release, a clk_axi rising edge
+==========  ============================================  ===============================  ==================================================
 
 A transfer taken in the cycles before these limits is lost. A slice in
 progress at a core reset is cut short at the input and at the output. An AXI
@@ -482,26 +499,26 @@ The effect of each reset alone on the ports and registers is given in the
 following table. The minimum length of either reset is 16 clk cycles, held
 at the pin.
 
-==========  =====================================================  ===============================================================================================  =============================================================
+==========  =====================================================  ===============================================================================================  ===============================================================================
 Reset       Ports                                                  Registers                                                                                        Clocks
-==========  =====================================================  ===============================================================================================  =============================================================
+==========  =====================================================  ===============================================================================================  ===============================================================================
 core_rst_n  video ports idle, then inputs discard beats until sof  RW registers kept, core status reads reset values, STORE reads 0 until the clear ends            clk_axi keeps its phase
 axi_rst_n   AXI port idle, video ports keep running                RW registers to reset values, taken by each decoder at its next output frame start, status kept  clk_axi keeps its phase
-both        all ports idle                                         all registers to reset values                                                                    clk_axi keeps running, and its phase is set as the resets end
-==========  =====================================================  ===============================================================================================  =============================================================
+both        all ports idle                                         all registers to reset values                                                                    clk_axi keeps running, and its phase is set 3 clk edges after the first release
+==========  =====================================================  ===============================================================================================  ===============================================================================
 
 7.3 First cycle after a reset
 -----------------------------
 
 The first accesses after each reset are handled as follows.
 
-==============  ==========================================================  ==========================================================================================================================
+==============  ==========================================================  ===========================================================================================================================
 Reset released  Access in the first cycle after release                     Outcome
-==============  ==========================================================  ==========================================================================================================================
-core_rst_n      vinN_valid = 1                                              not taken until the clear has ended, at most 192 clk cycles after release, then beats without sof are taken and discarded
+==============  ==========================================================  ===========================================================================================================================
+core_rst_n      vinN_valid = 1                                              not taken until vinN_ready rises, at edge 139 after release at the earliest, then beats without sof are taken and discarded
 core_rst_n      AXI read of IN_STATUS, OVERRUNS, RETRIES, LATENCY or STORE  reset values, STORE = 0
 core_rst_n      AXI write of any register                                   performed, the register block was not in reset
 core_rst_n      PROBE write                                                 order free, served once the store is ready, or lost if the pulse reaches the decoder while it is still in reset
-axi_rst_n       AXI read or write                                           held until the port is ready 2 to 3 clk_axi cycles later, then performed, a read of an RW register returns its reset value
+axi_rst_n       AXI read or write                                           held until the port is ready at edge 9 or 10, then performed, a read of an RW register returns its reset value
 axi_rst_n       video ports                                                 unaffected
-==============  ==========================================================  ==========================================================================================================================
+==============  ==========================================================  ===========================================================================================================================
