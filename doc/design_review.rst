@@ -9,7 +9,7 @@ The architecture was reviewed by working concrete cases through it: traffic
 in normal operation, limits, errors and mode changes, and a recomputation of
 its budgets. Every fault found was shown with a failing case, and the design
 was changed for each. A second review of the changed design added cases C1 to
-C6. The protocol model checks added cases M1 to M6.
+C6. The protocol model checks added cases M1 to M7, and M7 is open.
 
 The results are given in the following table. Bench runs are runs of the top
 testbench with the named +test. An entry marked as due in a later stage names
@@ -51,8 +51,8 @@ a run that needs a layout or netlist that does not exist yet.
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R6  | At 4 lanes each lane decoded two substreams  | medium   | Each lane keeps a context per substream  | decoder partition bench and    |
 |     | one after the other, so rows 0 to 3 of all   |          | and alternates per coefficient.          | trial synthesis at DEC_LANES 4 |
-|     | 192 columns (12,288 bits of flops) waited    |          |                                          | and 8                          |
-|     | for the IDCT and the 4-lane decoder was      |          |                                          |                                |
+|     | 192 columns (12,288 bits of flops) waited    |          |                                          | and 8 (56,000 to 59,000 and    |
+|     | for the IDCT and the 4-lane decoder was      |          |                                          | 67,000 to 72,000 cells)        |
 |     | larger than the 8-lane one.                  |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R7  | After reset the candidates were 12 to 19, a  | medium   | Candidates at -6, -3, -1, 0, +1, +3, +6  | +test=scales (noise after      |
@@ -78,10 +78,10 @@ a run that needs a layout or netlist that does not exist yet.
 |     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | stage, needs the top           |
 |     | against 1,312 M6 tracks.                     |          |                                          | floorplan)                     |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R11 | One scan_in and one scan_out port could not  | medium   | scan_in and scan_out are 48-bit buses    | scan target check in CI and    |
-|     | serve chains of at most 2,000 flops that     |          | with 8 chains per level instance.        | scan shift simulation (due in  |
-|     | stay inside their level, since the top alone |          |                                          | a later stage, need stitched   |
-|     | has over 10,000 flops.                       |          |                                          | netlists)                      |
+| R11 | One scan_in and one scan_out port could not  | medium   | scan_in and scan_out are 54-bit buses,   | scan target check in CI and    |
+|     | serve chains of at most 2,000 flops that     |          | with 10 chains in the top, 12 in the     | scan shift simulation (due in  |
+|     | stay inside their level, since the top alone |          | encoder and 8 in each decoder, sized     | a later stage, need stitched   |
+|     | has over 10,000 flops.                       |          | from the first synthesis.                | netlists)                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C1  | LOST_TIME is two row periods, but vertical   | high     | After the last row of a frame an input   | +test=lost, +test=wrap         |
 |     | blanking lasts about 11, so every input was  |          | is lost only after LOST_TIME +           | (blanking gap between frames)  |
@@ -89,14 +89,14 @@ a run that needs a layout or netlist that does not exist yet.
 |     | every output frame went out grey.            |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C2  | A master on clk could not tell which clk     | medium   | axi_phase output. The divider phase is   | +test=crossing, +test=resets   |
-|     | edges were clk_axi edges, and a core reset   |          | set only while both resets are asserted  | (axi_phase checked through     |
-|     | alone re-set the divider under a running AXI |          | together.                                | each reset alone)              |
-|     | access.                                      |          |                                          |                                |
+|     | edges were clk_axi edges, and a core reset   |          | set only after both resets were asserted | (axi_phase checked through     |
+|     | alone re-set the divider under a running AXI |          | together, as the first of them is        | each reset alone)              |
+|     | access.                                      |          | released.                                |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| C3  | With vout_ready flopped at the pin, the      | high     | vout_ready is exempt from the flop-at-   | +test=backpressure, flat       |
-|     | decoder saw a fall of ready one cycle late   |          | pin rule and drives the output and skid  | timing of the vout_ready path  |
-|     | and changed vout_data while valid was high   |          | register enables directly, with a budget | (due in a later stage, needs   |
-|     | and ready low.                               |          | of 373 ps.                               | the routed levels)             |
+| C3  | With vout_ready flopped at the pin, the      | high     | vout_ready is exempt from the            | +test=backpressure, flat       |
+|     | decoder saw a fall of ready one cycle late   |          | flop-at-pin rule and drives the output   | timing of the vout_ready path  |
+|     | and changed vout_data while valid was high   |          | and skid register enables directly, with | (due in a later stage, needs   |
+|     | and ready low.                               |          | a budget of 373 ps.                      | the routed levels)             |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C4  | The registered grant reaches the FIFO a      | high     | The head is presented for one cycle, and | Murphi model crossbar (variant |
 |     | cycle after its head was presented. A FIFO   |          | the FIFO then waits for the registered   | crossbar_hold fails after 4    |
@@ -113,20 +113,24 @@ a run that needs a layout or netlist that does not exist yet.
 |     | waited for it in each of those rows, so the  |          | completed it, and late inputs' windows   |                                |
 |     | display blocks ran dry.                      |          | are grey for that row.                   |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| M1  | With H = 2 the progress index of an input    | high     | Each decoder keeps an expected tag per   | Murphi model store (variant    |
-|     | one row behind equals that of an input one   |          | input and uses the index only when it    | store_index fails), +test=wrap |
-|     | row ahead. Classified by index alone, a      |          | has none.                                | at H = 2 and 3, every output   |
-|     | window from row 1 showed input row 1 of one  |          |                                          | row once and in order          |
-|     | frame again in the next output frame.        |          |                                          |                                |
+| M1  | The progress index cannot tell row Y of one  | high     | H must be 3 or more. A decoder takes a   | Murphi model store (variant    |
+|     | input frame from row Y of the next. With H = |          | row from an input only if its row tag is | store_index fails at H = 3),   |
+|     | 2 an input one row behind looked one row     |          | newer than the last tag taken from that  | +test=wrap at H = 3, every     |
+|     | ahead, and at H = 3 a decoder that passed    |          | input.                                   | output row once and in order   |
+|     | the rows of a lost input at once reached row |          |                                          |                                |
+|     | Y again while the input was still at row Y.  |          |                                          |                                |
+|     | Classified by index alone, one input row was |          |                                          |                                |
+|     | shown twice.                                 |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| M2  | With the expected tag dropped for rows that  | high     | The expected tag is kept and incremented | Murphi model store,            |
-|     | do not use the input, a window starting at   |          | through every output row.                | +test=windows with a window    |
-|     | row 1 of a two-row frame showed the same     |          |                                          | starting below row 0           |
-|     | input row in two frames.                     |          |                                          |                                |
+| M2  | With the expected tag dropped for rows that  | high     | The expected tag was to be kept and      | Murphi model store,            |
+|     | do not use the input, a window starting at   |          | incremented through every output row.    | +test=windows with a window    |
+|     | row 1 of a two-row frame showed the same     |          | The RTL keeps instead the last tag taken | starting below row 0           |
+|     | input row in two frames.                     |          | and updates it only in rows that wait    |                                |
+|     |                                              |          | for the input, see M7.                   |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| M3  | A decoder that decided a retry at D1 issued  | high     | A fetch decided at D1 is drained before  | Murphi model store (variant    |
-|     | its next fetch at once, and the 17 returns   |          | the next read.                           | store_nodrain fails),          |
-|     | still due from the old fetch were taken as   |          |                                          | +test=backpressure (overruns   |
+| M3  | A decoder that decided a retry at D1 issued  | high     | A fetch is always read in full, and each | Murphi model store (variant    |
+|     | its next fetch at once, and the 17 returns   |          | return is matched to its read through a  | store_nodrain fails),          |
+|     | still due from the old fetch were taken as   |          | queue of request tags.                   | +test=backpressure (overruns   |
 |     | the new fetch.                               |          |                                          | and retries counted, output in |
 |     |                                              |          |                                          | step again)                    |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -147,4 +151,16 @@ a run that needs a layout or netlist that does not exist yet.
 |     | finds the tags of the remaining slots        |          | part of the slot format.                 |                                |
 |     | matching again and can show slices of a      |          |                                          |                                |
 |     | later row.                                   |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| M7  | The last tag of an input is updated only in  | high     | Open. Proposed: advance the last tag by  | Murphi model store             |
+|     | rows that wait for it. In a 2x2 mosaic at H  |          | one at the end of every row that does    | (store_rows4 fails,            |
+|     | = 270 the upper inputs are not waited for in |          | not wait for the input, and clear it     | store_advance passes), decoder |
+|     | rows 135 to 269, so at row 0 of the next     |          | when the input is lost and while the     | bench of a 2x2 mosaic at H =   |
+|     | frame their row tag is 136 rows after the    |          | output is disabled. The store model      | 256 over three frames, due     |
+|     | last tag, not newer, and the output stops    |          | passes with the first part.              | with the fix                   |
+|     | for about nine input frames, at H = 256 for  |          |                                          |                                |
+|     | good. The same follows an output disabled    |          |                                          |                                |
+|     | for some frames and a lost input that        |          |                                          |                                |
+|     | returns with a new frame phase. The store    |          |                                          |                                |
+|     | model at H = 4 deadlocks.                    |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
