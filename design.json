@@ -115,8 +115,7 @@
   "flow": {
     "config": "flow/common.tcl",
     "sdc": [
-      "constraints/splicer_func.sdc",
-      "constraints/splicer_shift.sdc"
+      "constraints/splicer_func.sdc"
     ]
   },
   "goal": {

@@ -35,7 +35,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

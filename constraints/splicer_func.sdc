@@ -13,7 +13,7 @@ create_clock -name clk -period 714 [get_ports clk]
 # toggle flop, because the tree builder fails on a generated clock at a
 # register output. With test_mode at 0 the cell passes the toggle flop.
 create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 \
-    [get_pins u_clock_divider.u_bypass/Y]
+    [get_pins u_clock_reset.u_divider.u_bypass/Y]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
