@@ -12,6 +12,7 @@ module clock_divider (
 
   logic next_phase;
   logic divided;
+  logic functional;
 
   assign next_phase = ~clear & ~divided;
 
@@ -26,7 +27,16 @@ module clock_divider (
     phase <= next_phase;
   end
 
-  // Scan bypass
-  assign clk_out = test_mode ? clk : divided;
+  // Scan bypass. The select is a kit cell under a fixed name, because the
+  // constraints define the divided clock at its output pin.
+  assign functional = ~test_mode;
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (clk),
+    .A2 (test_mode),
+    .B1 (divided),
+    .B2 (functional),
+    .Y  (clk_out)
+  );
 
 endmodule
