@@ -20,6 +20,7 @@ module clock_reset (
   logic       phase_clear;
   logic       core_stage_n;
   logic [3:0] axi_hold_n;
+  logic       axi_domain_sync_n;
 
   // Synchronizers
   reset_sync u_core_sync (
@@ -53,8 +54,15 @@ module clock_reset (
     .rst_n          (axi_rst_n),
     .test_mode      (test_mode),
     .release_enable (axi_hold_n[3]),
-    .rst_n_sync     (axi_reset_n)
+    .rst_n_sync     (axi_domain_sync_n)
   );
+
+  // A plain stage after the clk_axi synchronizer keeps the asynchronous
+  // assertion beside it, so the register block sees the reset only through
+  // clk_axi paths and no path runs from the reset pin to an AXI output.
+  always_ff @(posedge clk_axi) begin
+    axi_reset_n <= axi_domain_sync_n;
+  end
 
   // The divider phase is set in the cycle after a period in which both
   // resets were asserted together. Holding the divider through the reset

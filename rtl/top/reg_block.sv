@@ -81,9 +81,10 @@ module reg_block (
   localparam logic [23:0] RESET_TOLERANCE = 24'd11520;
 
   // ==========================================================================
-  // Write channel
+  // Reset stage and write channel
   // ==========================================================================
 
+  logic        logic_rst_n;
   logic        aw_full;
   logic [9:0]  aw_word;
   logic        w_full;
@@ -91,36 +92,40 @@ module reg_block (
   logic [3:0]  w_strb;
   logic        b_pending;
   logic        write_now;
+  logic        aw_full_next;
+  logic        w_full_next;
+  logic        b_pending_next;
 
-  // Nothing is accepted while the AXI reset is asserted, even with clk_axi held
-  assign s_axi_awready = axi_rst_n & ~aw_full & ~b_pending;
-  assign s_axi_wready  = axi_rst_n & ~w_full & ~b_pending;
-  assign s_axi_bvalid  = axi_rst_n & b_pending;
-  assign s_axi_bresp   = 2'b00;
+  // The logic takes the reset one clk_axi edge after the handshake flops, so
+  // the port stops accepting before the first edge at which the logic is in
+  // reset and starts again at the first edge at which it is out.
+  always_ff @(posedge clk_axi) begin
+    logic_rst_n <= axi_rst_n;
+  end
 
-  assign write_now = aw_full & w_full;
+  assign s_axi_bresp = 2'b00;
+  assign write_now   = aw_full & w_full;
+
+  assign aw_full_next   = logic_rst_n & ((s_axi_awvalid & s_axi_awready) | (aw_full & ~write_now));
+  assign w_full_next    = logic_rst_n & ((s_axi_wvalid & s_axi_wready) | (w_full & ~write_now));
+  assign b_pending_next = logic_rst_n & (write_now | (b_pending & ~s_axi_bready));
 
   always_ff @(posedge clk_axi) begin
+    aw_full   <= aw_full_next;
+    w_full    <= w_full_next;
+    b_pending <= b_pending_next;
+  end
+
+  // Handshake outputs straight from flops
+  always_ff @(posedge clk_axi) begin
     if (!axi_rst_n) begin
-      aw_full   <= 1'b0;
-      w_full    <= 1'b0;
-      b_pending <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+      s_axi_bvalid  <= 1'b0;
     end else begin
-      if (s_axi_awvalid & s_axi_awready) begin
-        aw_full <= 1'b1;
-      end else if (write_now) begin
-        aw_full <= 1'b0;
-      end
-      if (s_axi_wvalid & s_axi_wready) begin
-        w_full <= 1'b1;
-      end else if (write_now) begin
-        w_full <= 1'b0;
-      end
-      if (write_now) begin
-        b_pending <= 1'b1;
-      end else if (s_axi_bready) begin
-        b_pending <= 1'b0;
-      end
+      s_axi_awready <= ~aw_full_next & ~b_pending_next;
+      s_axi_wready  <= ~w_full_next & ~b_pending_next;
+      s_axi_bvalid  <= b_pending_next;
     end
   end
 
@@ -182,7 +187,7 @@ module reg_block (
 
   // Frame, times and enables
   always_ff @(posedge clk_axi) begin
-    if (!axi_rst_n) begin
+    if (!logic_rst_n) begin
       frame_width  <= RESET_WIDTH;
       frame_height <= RESET_HEIGHT;
       lost_time    <= RESET_LOST;
@@ -244,7 +249,7 @@ module reg_block (
     assign selected = window_write & (aw_word[5:2] == 4'(i));
 
     always_ff @(posedge clk_axi) begin
-      if (!axi_rst_n) begin
+      if (!logic_rst_n) begin
         win_enable[i] <= 1'b0;
         win_input[i]  <= 2'd0;
         win_x0[i]     <= 6'd0;
@@ -295,7 +300,7 @@ module reg_block (
 
   // Probe and latency clear, each high for one clk_axi cycle
   always_ff @(posedge clk_axi) begin
-    if (!axi_rst_n) begin
+    if (!logic_rst_n) begin
       probe_request <= 1'b0;
       clear_request <= 1'b0;
       probe_decoder <= 2'd0;
@@ -431,25 +436,29 @@ module reg_block (
   logic [9:0]  ar_word;
   logic        r_pending;
   logic [31:0] read_value;
+  logic        ar_full_next;
+  logic        r_pending_next;
 
-  assign s_axi_arready = axi_rst_n & ~ar_full & ~r_pending;
-  assign s_axi_rvalid  = axi_rst_n & r_pending;
-  assign s_axi_rresp   = 2'b00;
+  assign s_axi_rresp = 2'b00;
 
   // The address is registered first and the register read a cycle later, so
   // a write performed in the cycle after its handshake is not yet seen by a
   // read accepted in the same cycle.
+  assign ar_full_next   = logic_rst_n & s_axi_arvalid & s_axi_arready;
+  assign r_pending_next = logic_rst_n & (ar_full | (r_pending & ~s_axi_rready));
+
+  always_ff @(posedge clk_axi) begin
+    ar_full   <= ar_full_next;
+    r_pending <= r_pending_next;
+  end
+
   always_ff @(posedge clk_axi) begin
     if (!axi_rst_n) begin
-      ar_full   <= 1'b0;
-      r_pending <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_rvalid  <= 1'b0;
     end else begin
-      ar_full <= s_axi_arvalid & s_axi_arready;
-      if (ar_full) begin
-        r_pending <= 1'b1;
-      end else if (s_axi_rready) begin
-        r_pending <= 1'b0;
-      end
+      s_axi_arready <= ~ar_full_next & ~r_pending_next;
+      s_axi_rvalid  <= r_pending_next;
     end
   end
 
