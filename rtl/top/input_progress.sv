@@ -32,7 +32,11 @@ module input_progress (
   logic [3:0]       update;
   logic [3:0]       after_frame;
   logic [24:0]      limit [4];
-  logic [24:0]      idle [4];
+  logic [25:0]      elapsed [4];
+  logic [3:0]       high_above;
+  logic [3:0]       high_equal;
+  logic [3:0]       low_reached;
+  logic [3:0]       recent;
   logic [3:0]       expired;
 
   // Event delay
@@ -69,7 +73,19 @@ module input_progress (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       update[i]  = event_valid[DELAY-1] & (event_input[DELAY-1] == 2'(i));
-      expired[i] = idle[i] >= limit[i];
+      expired[i] = high_above[i] | (high_equal[i] & low_reached[i]);
+    end
+  end
+
+  // Idle compare in two stages. The count starts at 1, one ahead of the
+  // cycles without a row, to make up for the compare register, and a row
+  // event masks the two compares still in flight. The count stops at its top
+  // bit, which lies above the largest limit.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      high_above[i]  <= elapsed[i][25:12] > {1'b0, limit[i][24:12]};
+      high_equal[i]  <= elapsed[i][25:12] == {1'b0, limit[i][24:12]};
+      low_reached[i] <= elapsed[i][11:0] >= limit[i][11:0];
     end
   end
 
@@ -79,23 +95,25 @@ module input_progress (
       for (int i = 0; i < 4; i++) begin
         in_index[i] <= 9'd0;
         in_tag[i]   <= 8'd0;
-        idle[i]     <= 25'd0;
+        elapsed[i]  <= 26'd1;
       end
       in_done     <= 4'd0;
       in_lost     <= 4'd0;
       after_frame <= 4'd0;
+      recent      <= 4'd0;
     end else begin
+      recent <= update;
       for (int i = 0; i < 4; i++) begin
         if (update[i]) begin
           in_index[i]    <= event_index[DELAY-1];
           in_tag[i]      <= event_tag[DELAY-1];
           in_done[i]     <= 1'b1;
           after_frame[i] <= event_last[DELAY-1];
-          idle[i]        <= 25'd0;
-        end else if (idle[i] != 25'h1ffffff) begin
-          idle[i] <= idle[i] + 25'd1;
+          elapsed[i]     <= 26'd1;
+        end else if (!elapsed[i][25]) begin
+          elapsed[i] <= elapsed[i] + 26'd1;
         end
-        in_lost[i] <= expired[i] & ~update[i];
+        in_lost[i] <= expired[i] & ~update[i] & ~recent[i];
       end
     end
   end
