@@ -18,9 +18,9 @@ module input_progress (
   output logic [3:0]      in_lost
 );
 
-  // The row event is held back for the four edges of the write pipeline, so
+  // The row event is held back for the five edges of the write pipeline, so
   // the progress never runs ahead of the descriptor in the bank.
-  localparam int DELAY = 4;
+  localparam int DELAY = 5;
 
   logic [DELAY-1:0] event_valid;
   logic [1:0]       event_input [DELAY];

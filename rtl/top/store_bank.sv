@@ -16,6 +16,7 @@ module store_bank (
   output logic [255:0] return_data
 );
 
+  logic [255:0] entry_write_data;
   logic [255:0] bank_write_data;
   logic [255:0] chain_pair0;
   logic [255:0] chain_pair1;
@@ -29,10 +30,12 @@ module store_bank (
   logic [1:0]   decoder_stage4;
   logic [1:0]   decoder_stage5;
 
-  // Write data arrives one cycle ahead of its access, so this register lines
-  // it up with the arbiter's address register.
+  // Write data arrives two cycles ahead of its access. It takes one register
+  // where it enters the row and one midway along it, which lines it up with
+  // the arbiter's address register and halves the wire to the farthest pair.
   always_ff @(posedge clk) begin
-    bank_write_data <= write_data;
+    entry_write_data <= write_data;
+    bank_write_data  <= entry_write_data;
   end
 
   // ==========================================================================

@@ -10,9 +10,9 @@ module store_clear (
   output logic       store_ready
 );
 
-  // Four cycles after the last clear leaves this block it has been written
+  // Five cycles after the last clear leaves this block it has been written
   // into the macros.
-  localparam logic [7:0] LAST_COUNT = 8'd131;
+  localparam logic [7:0] LAST_COUNT = 8'd132;
 
   logic [7:0] count;
 

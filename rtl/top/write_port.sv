@@ -20,26 +20,51 @@ module write_port (
   output logic [255:0] write_data
 );
 
+  logic        taken_valid;
+  logic        taken_all;
+  logic        taken_desc;
+  logic [1:0]  taken_bank;
+  logic [10:0] taken_addr;
+
   // The encoder holds off until the clear has finished, so a clear write
   // never meets one of its writes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+      taken_all   <= 1'b0;
+      taken_desc  <= 1'b0;
+    end else begin
+      taken_valid <= wr_valid | clear_valid;
+      taken_all   <= clear_valid;
+      taken_desc  <= wr_desc | clear_valid;
+    end
+  end
+
+  // Only the descriptor half of the data is cleared
+  always_ff @(posedge clk) begin
+    taken_bank          <= wr_bank;
+    taken_addr          <= clear_valid ? {4'd0, clear_address} : wr_addr;
+    write_data[127:0]   <= clear_valid ? 128'd0 : wr_data[127:0];
+    write_data[255:128] <= wr_data[255:128];
+  end
+
+  // The access reaches the arbiters one cycle after the data leaves, because
+  // the data crosses each bank row in two stages of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_all   <= 1'b0;
       write_desc  <= 1'b0;
     end else begin
-      write_valid <= wr_valid | clear_valid;
-      write_all   <= clear_valid;
-      write_desc  <= wr_desc | clear_valid;
+      write_valid <= taken_valid;
+      write_all   <= taken_all;
+      write_desc  <= taken_desc;
     end
   end
 
-  // Only the descriptor half of the data is cleared
   always_ff @(posedge clk) begin
-    write_bank          <= wr_bank;
-    write_addr          <= clear_valid ? {4'd0, clear_address} : wr_addr;
-    write_data[127:0]   <= clear_valid ? 128'd0 : wr_data[127:0];
-    write_data[255:128] <= wr_data[255:128];
+    write_bank <= taken_bank;
+    write_addr <= taken_addr;
   end
 
 endmodule
