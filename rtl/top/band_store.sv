@@ -17,7 +17,8 @@ module band_store (
   output logic [3:0]        rd_req_credit,
   output logic [3:0]        rd_ret_valid,
   output logic [3:0][255:0] rd_ret_data,
-  output logic              store_ready
+  output logic              store_ready,
+  output logic              status_ready
 );
 
   logic              clear_valid;
@@ -37,7 +38,8 @@ module band_store (
     .rst_n         (rst_n),
     .clear_valid   (clear_valid),
     .clear_address (clear_address),
-    .store_ready   (store_ready)
+    .store_ready   (store_ready),
+    .status_ready  (status_ready)
   );
 
   crossbar u_crossbar (

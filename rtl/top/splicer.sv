@@ -82,6 +82,7 @@ module splicer (
   logic [1:0]        cfg_probe_bank;
   logic              cfg_lat_clear;
   logic              store_ready;
+  logic              store_status_ready;
   logic [3:0][8:0]   in_index;
   logic [3:0][7:0]   in_tag;
   logic [3:0]        in_done;
@@ -200,7 +201,7 @@ module splicer (
     .sts_stalled     (stalled),
     .sts_lost        (in_lost),
     .sts_done        (in_done),
-    .sts_store_ready (store_ready),
+    .sts_store_ready (store_status_ready),
     .sts_lanes       (lanes[0]),
     .sts_overruns    (overruns),
     .sts_retries     (retries),
@@ -226,7 +227,8 @@ module splicer (
     .rd_req_credit (rd_req_credit),
     .rd_ret_valid  (rd_ret_valid),
     .rd_ret_data   (rd_ret_data),
-    .store_ready   (store_ready)
+    .store_ready   (store_ready),
+    .status_ready  (store_status_ready)
   );
 
   input_progress u_progress (

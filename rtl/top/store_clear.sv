@@ -7,7 +7,8 @@ module store_clear (
   input  logic       rst_n,
   output logic       clear_valid,
   output logic [6:0] clear_address,
-  output logic       store_ready
+  output logic       store_ready,
+  output logic       status_ready
 );
 
   // Five cycles after the last clear leaves this block it has been written
@@ -30,6 +31,16 @@ module store_clear (
       if (count == LAST_COUNT) begin
         store_ready <= 1'b1;
       end
+    end
+  end
+
+  // A second copy feeds the status register in the north, away from the
+  // arbiters and links that read the first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_ready <= 1'b0;
+    end else begin
+      status_ready <= store_ready;
     end
   end
 
