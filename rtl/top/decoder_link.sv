@@ -52,23 +52,59 @@ module decoder_link (
   output logic [3:0]  lanes
 );
 
+  logic        relay_enable;
+  logic [6:0]  relay_width;
+  logic [8:0]  relay_height;
+  logic        relay_store_ready;
+  logic [3:0]  relay_win_enable;
+  logic [7:0]  relay_win_input;
+  logic [23:0] relay_win_x0;
+  logic [23:0] relay_win_x1;
+  logic [23:0] relay_win_sx;
+  logic [35:0] relay_win_y0;
+  logic [35:0] relay_win_y1;
+  logic [23:0] relay_tolerance;
+  logic        relay_probe;
+  logic [1:0]  relay_probe_bank;
+  logic        relay_lat_clear;
+
+  // Configuration relay. The register block stands in the north and decoder 0
+  // in the south, so configuration crosses the die in two register stages.
+  always_ff @(posedge clk) begin
+    relay_enable      <= enable;
+    relay_width       <= width;
+    relay_height      <= height;
+    relay_store_ready <= store_ready;
+    relay_win_enable  <= win_enable;
+    relay_win_input   <= win_input;
+    relay_win_x0      <= win_x0;
+    relay_win_x1      <= win_x1;
+    relay_win_sx      <= win_sx;
+    relay_win_y0      <= win_y0;
+    relay_win_y1      <= win_y1;
+    relay_tolerance   <= tolerance;
+    relay_probe       <= probe;
+    relay_probe_bank  <= probe_bank;
+    relay_lat_clear   <= lat_clear;
+  end
+
   // Configuration
   always_ff @(posedge clk) begin
-    cfg_enable      <= enable;
-    cfg_width       <= width;
-    cfg_height      <= height;
-    cfg_store_ready <= store_ready;
-    cfg_win_enable  <= win_enable;
-    cfg_win_input   <= win_input;
-    cfg_win_x0      <= win_x0;
-    cfg_win_x1      <= win_x1;
-    cfg_win_sx      <= win_sx;
-    cfg_win_y0      <= win_y0;
-    cfg_win_y1      <= win_y1;
-    cfg_tolerance   <= tolerance;
-    cfg_probe       <= probe;
-    cfg_probe_bank  <= probe_bank;
-    cfg_lat_clear   <= lat_clear;
+    cfg_enable      <= relay_enable;
+    cfg_width       <= relay_width;
+    cfg_height      <= relay_height;
+    cfg_store_ready <= relay_store_ready;
+    cfg_win_enable  <= relay_win_enable;
+    cfg_win_input   <= relay_win_input;
+    cfg_win_x0      <= relay_win_x0;
+    cfg_win_x1      <= relay_win_x1;
+    cfg_win_sx      <= relay_win_sx;
+    cfg_win_y0      <= relay_win_y0;
+    cfg_win_y1      <= relay_win_y1;
+    cfg_tolerance   <= relay_tolerance;
+    cfg_probe       <= relay_probe;
+    cfg_probe_bank  <= relay_probe_bank;
+    cfg_lat_clear   <= relay_lat_clear;
   end
 
   // Input progress
