@@ -57,13 +57,16 @@ $(BUILD)/%/synth.v: $$(call design_json,%) \
 # ----------------------------------------------------------------------------
 # Sign-off configuration
 # ----------------------------------------------------------------------------
-.PHONY: lock validate
+.PHONY: lock validate design-lists
 
 lock:
 	signoff lock
 
 validate:
 	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
+
+design-lists:
+	$(PYTHON) scripts/check_design.py
 
 # ----------------------------------------------------------------------------
 # Function: design, bench and mutants
@@ -109,7 +112,7 @@ floorplan-bad:
 # counts as open, not failed, while the pending list holds a row ci/STEP with
 # its reason, and such a row must go once its step passes. A step that runs
 # past CI_STEP_MINUTES is stopped and fails.
-CI_STEPS := lock validate \
+CI_STEPS := lock validate design-lists \
     $(addprefix function-,$(LEVELS)) \
     synth \
     $(foreach level,$(LEVELS),$(PLACE_TARGET_$(level))) \

@@ -96,7 +96,7 @@
       "+test=onebank",
       "+test=scales",
       "+test=resets",
-      "+test=random_start",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=windows",
       "+test=crossing",
       "+test=lost"
