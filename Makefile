@@ -108,17 +108,19 @@ floorplan-bad:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Each step runs whether or not the one before it failed. A step that fails
+# Each step runs whether or not the one before it failed. The top's bench
+# comes last, since it takes longest to build. A step that fails
 # counts as open, not failed, while the pending list holds a row ci/STEP with
 # its reason, and such a row must go once its step passes. A step that runs
 # past CI_STEP_MINUTES is stopped and fails.
 CI_STEPS := lock validate design-lists \
-    $(addprefix function-,$(LEVELS)) \
+    $(addprefix function-,$(PARTITIONS)) \
     synth \
     $(foreach level,$(LEVELS),$(PLACE_TARGET_$(level))) \
     $(addprefix early-,$(LEVELS)) \
     $(addprefix placed-,$(LEVELS)) \
-    $(addprefix floorplan-,$(LEVELS))
+    $(addprefix floorplan-,$(LEVELS)) \
+    function-splicer
 
 CI_STEP_MINUTES ?= 40
 

@@ -11,6 +11,7 @@ floorplan/LEVEL/RULE and may stand in the pending list under that key.
 
 import argparse
 import fnmatch
+import os
 import re
 import subprocess
 import sys
@@ -31,7 +32,7 @@ LEGAL_ORIENTATIONS = {"N", "S", "FN", "FS"}
 PIN_SIDES = {
     "splicer": [("vin*", "W"), ("vout*", "E"), ("s_axi_*", "N"), ("axi_phase", "N"),
                 ("clk", "S"), ("core_rst_n", "S"), ("axi_rst_n", "S"), ("scan_*", "S"), ("test_mode", "S")],
-    "encoder": [("vin*", "W"), ("wr_*", "E")],
+    "encoder": [("vin*", "W"), ("wr_valid", "E"), ("wr_desc", "E"), ("wr_bank", "E"), ("wr_addr", "E"), ("wr_data", "E")],
     "decoder": [("rd_*", "W"), ("vout_*", "E")],
 }
 
@@ -95,6 +96,8 @@ def unescape(name):
 
 
 def read_def(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"no placed layout at {path}")
     with open(path, errors="replace") as stream:
         text = stream.read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
