@@ -106,6 +106,15 @@ floorplan-bad:
 	    --settings tests/cases/floorplan_bad/settings.tcl --lef $(SYNTH_LEFS)
 
 # ----------------------------------------------------------------------------
+# Supply sources of the top
+# ----------------------------------------------------------------------------
+# The bumps depend on the top's die, so the sources are written again, and
+# committed, whenever the top's floorplan changes its size.
+.PHONY: power-sources
+power-sources: $(BUILD)/splicer/floorplan.def scripts/power_sources.py flow/bumps.tcl
+	$(PYTHON) scripts/power_sources.py $< -o signoff/splicer.power.toml
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs whether or not the one before it failed. The top's bench
