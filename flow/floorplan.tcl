@@ -95,10 +95,21 @@ puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
 # Pins
 # ----------------------------------------------------------------------------
 
+# A port wired to one partition pin and nothing else is written with that
+# pin, so that the pin order can place it across from the partition.
 set plan [open $level_dir/pin_plan.txt w]
 puts $plan [format "die %.3f %.3f" [microns [$die dx]] [microns [$die dy]]]
 foreach bterm [$block getBTerms] {
-  puts $plan "port [$bterm getName]"
+  set link {}
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
+      set link " [$inst getName] [[$iterm getMTerm] getName]"
+    }
+  }
+  puts $plan "port [$bterm getName]$link"
 }
 foreach inst [$block getInsts] {
   if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {

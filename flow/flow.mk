@@ -39,8 +39,8 @@ $(BUILD)/%/power.odb: $(BUILD)/%/scan.odb $(FLOW_SCRIPTS) flow/power.tcl \
                       flow/power/partition.tcl flow/power/top.tcl flow/bumps.tcl
 	$(call run_stage,$*,power,power)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl \
-                      $(PNR_HOOKS)
+$(BUILD)/%/place.odb: $(BUILD)/%/power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/port_registers.tcl \
+                      flow/scan_stitch.tcl $(PNR_HOOKS)
 	$(call run_stage,$*,place,place)
 
 # Each stage writes its DEF beside its database.

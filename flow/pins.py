@@ -20,7 +20,7 @@ CORNER_SPACE = 2.16
 PARTITION_EDGES = {
     "decoder": {
         "west": (0.0, 1.0, [
-            ["test_mode", "scan_en", "rst_n", r"scan_in\[.*", r"scan_out\[.*"],
+            ["test_mode", "scan_en", "rst_n"],
             ["rd_req_.*"],
             ["clk"],
             ["rd_ret_valid", "rd_ret_data.*"],
@@ -46,12 +46,21 @@ PARTITION_EDGES = {
             ["sts_.*"],
             ["wr_row_.*"],
         ]),
-        "south": (0.1, 0.9, [
-            ["test_mode", "scan_en", "rst_n", r"scan_in\[.*", r"scan_out\[.*"],
+        "south": (0.0, 1.0, [
+            ["test_mode", "scan_en", "rst_n"],
             ["clk"],
         ]),
     },
 }
+
+# Each scan chain runs through a strip of the partition that starts at its
+# own scan_in and scan_out pins, so the pairs are spread over one edge in
+# chain order, scan_in[k] a quarter and scan_out[k] three quarters of the way
+# across the k-th of equal shares of the edge.
+SCAN_EDGE = {"decoder": "west", "encoder": "south"}
+
+# Die edges of the top's ports that feed partition pins
+TOP_EDGES = [(r"vin\d_.*", "west"), (r"vout\d_.*", "east"), (r"scan_.*", "south")]
 
 
 def bit_key(name):
@@ -64,7 +73,7 @@ def bit_key(name):
 
 def read_plan(path):
     """Reads the die, ports, blocks and regions that the floorplan wrote."""
-    plan = {"ports": [], "blocks": [], "regions": {}}
+    plan = {"ports": [], "links": {}, "blocks": {}, "regions": {}}
     with open(path) as plan_file:
         for line in plan_file:
             words = line.split()
@@ -74,17 +83,20 @@ def read_plan(path):
                 plan["die"] = (float(words[1]), float(words[2]))
             elif words[0] == "port":
                 plan["ports"].append(words[1])
+                if len(words) == 4:
+                    plan["links"][words[1]] = (words[2], words[3])
             elif words[0] == "block":
                 instance, master, x, y = words[1], words[2], float(words[3]), float(words[4])
-                plan["blocks"].append((instance, master, x, y))
+                plan["blocks"][instance] = (master, x, y)
             elif words[0] == "region":
                 plan["regions"][words[1]] = tuple(float(w) for w in words[2:6])
     return plan
 
 
 def read_lef_pins(path):
-    """Layer and centre of the first shape of each pin in a block's LEF."""
+    """Size of a block and the layer, centre and edge of the first shape of each pin."""
     pins = {}
+    size = None
     name = None
     layer = None
     with open(path) as lef:
@@ -92,7 +104,9 @@ def read_lef_pins(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "PIN":
+            if words[0] == "SIZE" and size is None:
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
                 name = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
@@ -101,7 +115,11 @@ def read_lef_pins(path):
             elif words[0] == "RECT" and name and name not in pins:
                 x1, y1, x2, y2 = (float(w) for w in words[1:5])
                 pins[name] = (layer, (x1 + x2) / 2, (y1 + y2) / 2)
-    return pins
+    edged = {}
+    for name, (layer, x, y) in pins.items():
+        distances = {"west": x, "east": size[0] - x, "south": y, "north": size[1] - y}
+        edged[name] = (layer, x, y, min(distances, key=distances.get))
+    return edged
 
 
 def take(ports, patterns, used):
@@ -115,13 +133,40 @@ def take(ports, patterns, used):
     return group
 
 
-def spread(groups, start, end, layers=1):
-    """Even places along one span, with one empty slot between groups."""
+def slots_of(groups):
+    """Pins of the groups in order, with one empty slot between groups."""
     slots = []
     for index, group in enumerate(groups):
         if index and group:
             slots.append(None)
         slots.extend(group)
+    return slots
+
+
+def scan_pairs(ports, used):
+    """scan_in and scan_out of each chain, with their shares of the edge."""
+    chains = sorted({int(match.group(1)) for match in
+                     (re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", port) for port in ports) if match})
+    pins = []
+    for index, chain in enumerate(chains):
+        for name, share in ((f"scan_in[{chain}]", 0.25), (f"scan_out[{chain}]", 0.75)):
+            if name in ports and name not in used:
+                pins.append((name, (index + share) / len(chains)))
+                used.add(name)
+    return pins
+
+
+def interleave(slots, pins):
+    """Slots with each (name, share) pin put in at its share of the span."""
+    slots = list(slots)
+    total = len(slots) + len(pins)
+    for name, share in sorted(pins, key=lambda pin: pin[1]):
+        slots.insert(min(int(share * total), len(slots)), name)
+    return slots
+
+
+def spread(slots, start, end, layers=1):
+    """Even places along one span, for the named slots."""
     if not slots:
         return []
     step = (end - start) / len(slots)
@@ -146,12 +191,15 @@ def partition_pins(level, plan, layer_counts):
     die = plan["die"]
     used = set()
     placed = []
+    scan = scan_pairs(plan["ports"], used)
     for edge, (first, last, patterns) in PARTITION_EDGES[level].items():
         length = die[1] if edge in ("west", "east") else die[0]
         start = CORNER_SPACE + first * (length - 2 * CORNER_SPACE)
         end = CORNER_SPACE + last * (length - 2 * CORNER_SPACE)
-        groups = [take(plan["ports"], group, used) for group in patterns]
-        for name, offset in spread(groups, start, end, layer_counts[edge]):
+        slots = slots_of([take(plan["ports"], group, used) for group in patterns])
+        if edge == SCAN_EDGE[level]:
+            slots = interleave(slots, scan)
+        for name, offset in spread(slots, start, end, layer_counts[edge]):
             placed.append((name, edge, edge_place(edge, offset, die), None))
     return placed, used
 
@@ -161,45 +209,48 @@ def top_pins(plan, lef_dir):
     die = plan["die"]
     used = set()
     placed = []
+    masters = {master for master, _, _ in plan["blocks"].values()}
+    block_pins = {master: read_lef_pins(f"{lef_dir}/{master}/{master}.lef") for master in masters}
 
-    # Streams straight across to the partitions
-    for instance, master, x, y in plan["blocks"]:
-        block_pins = read_lef_pins(f"{lef_dir}/{master}/{master}.lef")
-        if master == "encoder":
-            pairs = [(p, p) for p in plan["ports"] if re.match(r"vin\d_", p)]
-            edge = "west"
-        else:
-            number = re.search(r"(\d+)\D*$", instance).group(1)
-            prefix = f"vout{number}_"
-            pairs = [(p, "vout_" + p[len(prefix):]) for p in plan["ports"] if p.startswith(prefix)]
-            edge = "east"
-        for port, pin in pairs:
-            layer, _, pin_y = block_pins[pin]
-            placed.append((port, edge, edge_place(edge, y + pin_y, die), layer))
-            used.add(port)
+    # Ports straight across from the partition pins that they feed, where
+    # those face the port's own die edge
+    for port, (instance, pin) in sorted(plan["links"].items()):
+        master, x, y = plan["blocks"][instance]
+        layer, pin_x, pin_y, pin_edge = block_pins[master][pin]
+        wanted = next((edge for pattern, edge in TOP_EDGES if re.fullmatch(pattern, port)), None)
+        if pin_edge != wanted:
+            continue
+        offset = y + pin_y if wanted in ("west", "east") else x + pin_x
+        placed.append((port, wanted, edge_place(wanted, offset, die), layer))
+        used.add(port)
 
     # Register port over the register block
     x1, _, x2, _ = plan["regions"]["registers"]
     groups = [take(plan["ports"], ["s_axi_aw.*", "s_axi_w.*", "s_axi_b.*"], used),
               take(plan["ports"], ["axi_phase"], used),
               take(plan["ports"], ["s_axi_ar.*", "s_axi_r.*"], used)]
-    for name, offset in spread(groups, x1, x2):
+    for name, offset in spread(slots_of(groups), x1, x2):
         placed.append((name, "north", edge_place("north", offset, die), None))
 
-    # Clock, resets and each level's scan range under that level
-    top_bits = r"\[[0-7]\]"
-    encoder_bits = r"\[(8|9|1[0-5])\]"
-    decoder_bits = r"\[(1[6-9]|[2-4][0-9])\]"
-    for region, patterns in (
-        ("encoder", [["scan_in" + encoder_bits], ["scan_out" + encoder_bits]]),
-        ("store", [["scan_in" + top_bits], ["scan_en", "test_mode"],
-                   ["core_rst_n", "clk", "axi_rst_n"], ["scan_out" + top_bits]]),
-        ("decoders", [["scan_in" + decoder_bits], ["scan_out" + decoder_bits]]),
-    ):
-        x1, _, x2, _ = plan["regions"][region]
-        groups = [take(plan["ports"], group, used) for group in patterns]
-        for name, offset in spread(groups, x1, x2):
-            placed.append((name, "south", edge_place("south", offset, die), None))
+    # Scan ranges of the decoders under the spine, which leads up to their
+    # west edges, one decoder after the other
+    x1, _, x2, _ = plan["regions"]["spine"]
+    groups = []
+    for instance in sorted(i for i, (master, _, _) in plan["blocks"].items() if master == "decoder"):
+        linked = [p for p, (i, _) in plan["links"].items() if i == instance and p not in used]
+        group = sorted(linked, key=lambda p: (not p.startswith("scan_in"), bit_key(plan["links"][p][1])))
+        used.update(group)
+        groups.append(group)
+    for name, offset in spread(slots_of(groups), x1, x2):
+        placed.append((name, "south", edge_place("south", offset, die), None))
+
+    # The top's own chains, clock and resets under the store
+    x1, _, x2, _ = plan["regions"]["store"]
+    groups = [take(plan["ports"], ["scan_en", "test_mode"], used),
+              take(plan["ports"], ["core_rst_n", "clk", "axi_rst_n"], used)]
+    own = scan_pairs([p for p in plan["ports"] if p not in used], used)
+    for name, offset in spread(interleave(slots_of(groups), own), x1, x2):
+        placed.append((name, "south", edge_place("south", offset, die), None))
     return placed, used
 
 

@@ -15,12 +15,14 @@ tapcell -distance $tap_distance \
 global_connect
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Port registers
 # ----------------------------------------------------------------------------
 
-# A wire-length placement alone is enough to order the chains.
-global_placement -skip_nesterov_place -density $place_density
-source $flow_dir/scan_stitch.tcl
+# The registers of a partition's ports are fixed beside their pins before
+# placement, so that the rest of the logic is placed around them.
+if {$pin_registers} {
+  source $flow_dir/port_registers.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
@@ -32,6 +34,25 @@ global_placement -timing_driven {*}[run_hook placement_options] -density $place_
 # had added 62,000 of them, and repair built on them chains of weak buffers
 # that ran up and down the spine.
 remove_buffers
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains are stitched on the global placement, after the buffers have
+# gone, so that their output buffers stay.
+source $flow_dir/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+
+# Repair sizes no fixed cell, so the port registers are freed until the last
+# legalization, which moves them by a few sites at most.
+if {$pin_registers} {
+  set_port_cells_status PLACED
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -43,6 +64,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+if {$pin_registers} {
+  set_port_cells_status FIRM
+}
 improve_placement
 check_placement
 
@@ -60,7 +84,14 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > $report_dir/place_setup.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 10 \
+  -fields {slew cap fanout} > $report_dir/place_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 10 \
+  -fields {slew cap fanout} > $report_dir/place_outputs.rpt
 report_cell_usage -verbose > $report_dir/place_cells.rpt
+if {$pin_registers} {
+  report_port_cells
+}
 run_hook place_reports $report_dir
 
 # Congestion as the router will find it

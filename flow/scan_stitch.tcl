@@ -6,6 +6,49 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
+# Scan edge
+# ----------------------------------------------------------------------------
+
+# Places are taken in the frame of the die edge that holds the scan pins,
+# as a distance along that edge and a depth into the die.
+set die [$block getDieArea]
+
+proc edge_frame {edge x y} {
+  global die
+  switch $edge {
+    west    { return [list $y [expr {$x - [$die xMin]}]] }
+    east    { return [list $y [expr {[$die xMax] - $x}]] }
+    south   { return [list $x [expr {$y - [$die yMin]}]] }
+    default { return [list $x [expr {[$die yMax] - $y}]] }
+  }
+}
+
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+lassign [pin_centre [$block findBTerm "scan_in\[0\]"]] x y
+set depths [list \
+  west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}] \
+  south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+set scan_edge [lindex [lsort -stride 2 -index 1 -integer $depths] 0]
+
+foreach direction {in out} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
+    if {$bterm eq "NULL"} {
+      error "scan: no port scan_${direction}\[$chain\]"
+    }
+    lassign [edge_frame $scan_edge {*}[pin_centre $bterm]] along depth
+    if {$depth > [dbu 1.0]} {
+      error "scan: scan_${direction}\[$chain\] is not on the $scan_edge edge"
+    }
+    set pin_along($direction,$chain) $along
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
 
@@ -13,7 +56,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst {*}[edge_frame $scan_edge $x $y]]
   }
 }
 set flop_count [llength $flops]
@@ -22,35 +65,84 @@ if {$chain_length > $scan_chain_max} {
   error "scan: $flop_count flip-flops need chains of $chain_length, over $scan_chain_max"
 }
 
-# Each chain takes a band of the die by height and snakes along it in strips
-# eight rows high, so that neighbours in a chain stand close together.
-set strip [dbu 2.16]
-set flops [lsort -integer -index 2 $flops]
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+# Flops in the order of a snake through one half of a strip, in bands of
+# depth eight rows deep, outward or back toward the edge.
+set band [dbu 2.16]
+proc snake {flops outward} {
+  global band
   set keyed {}
-  foreach flop $band {
-    lassign $flop inst x y
-    set row [expr {$y / $strip}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  foreach flop $flops {
+    lassign $flop inst along depth
+    set row [expr {$depth / $band}]
+    lappend keyed [list $inst [expr {$outward ? $row : -$row}] [expr {$row % 2 ? -$along : $along}]]
   }
-  set ordered {}
-  foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend ordered [lindex $flop 0]
+  return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+}
+
+# The flop nearest each scan pin starts or ends that chain, so that the
+# port paths stay short where a strip starts far from the edge, as it does
+# above a macro.
+foreach direction {in out} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set nearest 0
+    set nearest_distance Inf
+    set index 0
+    foreach flop $flops {
+      lassign $flop inst along depth
+      set distance [expr {abs($along - $pin_along($direction,$chain)) + $depth}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set chain_end($direction,$chain) [lindex $flops $nearest 0]
+    set flops [lreplace $flops $nearest $nearest]
   }
-  lappend chains $ordered
+}
+
+# The other flops fill strips across the scan edge, each with an equal share,
+# which go to the chains in the order of their scan_in pins along the edge.
+# A chain runs out through the half of its strip on the scan_in side and back
+# through the other half, so that both ends of the strip lie at the edge.
+set pins {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend pins [list $chain $pin_along(in,$chain)]
+}
+set chain_of_strip [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
+
+set flops [lsort -integer -index 1 $flops]
+set strip_length [expr {$chain_length - 2}]
+for {set strip 0} {$strip < $scan_chains} {incr strip} {
+  set chain [lindex $chain_of_strip $strip]
+  set members [lrange $flops [expr {$strip * $strip_length}] [expr {($strip + 1) * $strip_length - 1}]]
+  set half [expr {[llength $members] / 2}]
+  set low  [lrange $members 0 [expr {$half - 1}]]
+  set high [lrange $members $half end]
+  if {$pin_along(in,$chain) <= $pin_along(out,$chain)} {
+    set path [concat [snake $low 1] [snake $high 0]]
+  } else {
+    set path [concat [snake $high 1] [snake $low 0]]
+  }
+  set chain_flops($chain) [concat [list $chain_end(in,$chain)] $path [list $chain_end(out,$chain)]]
 }
 
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
 
+# Buffer removal can leave the scan outputs on one tie net that keeps the
+# first port's name, so a new port net takes another name where that is
+# taken.
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
   if {[$bterm getNet] eq "NULL"} {
-    $bterm connect [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
+    }
+    $bterm connect $net
   }
   return [$bterm getNet]
 }
@@ -97,11 +189,15 @@ proc drop_unloaded_drivers {net} {
   }
 }
 
+# The output buffer starts at its pin and is legalized with the other cells.
+set core [$block getCoreArea]
 set scan_buffer [$db findMaster BUFx4_ASAP7_75t_R]
 set report [open $level_dir/scan_chains.txt w]
+set farthest_end 0.0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
   set previous [port_net "scan_in\[$chain\]"]
-  foreach inst [lindex $chains $chain] {
+  foreach inst $chain_flops($chain) {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
@@ -115,12 +211,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect [port_net "scan_out\[$chain\]"]
+  lassign [pin_centre $out_port] x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$scan_buffer getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$scan_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
 
-  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength [lindex $chains $chain]]"
-  foreach inst [lindex $chains $chain] {
+  lassign [pin_centre $in_port] in_x in_y
+  lassign [[lindex $chain_flops($chain) 0] getLocation] head_x head_y
+  lassign [[lindex $chain_flops($chain) end] getLocation] tail_x tail_y
+  set head [microns [expr {abs($head_x - $in_x) + abs($head_y - $in_y)}]]
+  set tail [microns [expr {abs($tail_x - $x) + abs($tail_y - $y)}]]
+  set farthest_end [expr {max($farthest_end, $head, $tail)}]
+  puts $report [format "chain %d scan_in\[%d\] scan_out\[%d\] %d flops, head %.1f um from scan_in, tail %.1f um from scan_out" \
+    $chain $chain $chain [llength $chain_flops($chain)] $head $tail]
+  foreach inst $chain_flops($chain) {
     puts $report "  [$inst getName]"
   }
 }
 close $report
 
-puts "Scan: $flop_count flip-flops in $scan_chains chains of at most $chain_length"
+puts [format "Scan: %d flip-flops in %d chains of at most %d, chain ends at most %.1f um from their pins" \
+  $flop_count $scan_chains $chain_length $farthest_end]

@@ -146,7 +146,7 @@ foreach inst [$block getInsts] {
 set pin_regions(registers) "$store_x0 $register_y0 $store_x1 $register_y1"
 set pin_regions(encoder)   "$edge_margin 0 [expr {$edge_margin + $encoder_width}] 0"
 set pin_regions(store)     "$store_x0 0 $store_x1 0"
-set pin_regions(decoders)  "$decoder_x 0 [expr {$decoder_x + $decoder_width}] 0"
+set pin_regions(spine)     "$store_x1 0 $decoder_x 0"
 
 puts [format "Floorplan: store %.1f x %.1f um at %.1f, decoder pitch %.2f um, register rows %.1f um" \
   $store_width $stack_height $store_x0 $decoder_pitch $register_height]

@@ -42,6 +42,10 @@ set power_straps {
 set tap_distance         25
 set place_density        0.72
 
+# Registers fixed beside their pins, for all ports but these
+set pin_registers        1
+set pin_register_exempt  {clk scan_en test_mode scan_in* scan_out*}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

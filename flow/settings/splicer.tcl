@@ -32,6 +32,7 @@ set power_grid           top
 
 set tap_distance         25
 set place_density        0.60
+set pin_registers        0
 
 # ----------------------------------------------------------------------------
 # Scan
