@@ -7,7 +7,7 @@ module decoder_tb;
   localparam int BEATS        = 192;
   localparam int WORDS        = 16;
   localparam int MAX_SLICES   = 64;
-  localparam int MAX_ROWS     = 64;
+  localparam int MAX_ROWS     = 512;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_ACTS   = 3;
   localparam int CLEAR_CYCLES = 130;
@@ -330,7 +330,7 @@ module decoder_tb;
             column = windows[w].sx + x - windows[w].x0;
             if (column < width) begin
               source = windows[w].source;
-              index  = g * width + column;
+              index  = (g * width + column) % slices;
             end
             break;
           end
@@ -349,6 +349,7 @@ module decoder_tb;
 
   int  pass;
   int  write_ahead;
+  int  unseen_rows;
   int  slot_gap;
   int  rows_written [4];
   int  own_tag      [4];
@@ -357,6 +358,7 @@ module decoder_tb;
   int  late_mode   [4][MAX_ROWS];
   bit  burst_row   [MAX_ROWS];
   bit  hold_row    [MAX_ROWS];
+  int  write_after [MAX_ROWS];
   bit  first_row   [4][MAX_ROWS];
   longint completed_at [4][MAX_ROWS];
 
@@ -373,10 +375,12 @@ module decoder_tb;
       end
     end
     for (int g = 0; g < MAX_ROWS; g++) begin
-      burst_row[g] = 1'b0;
-      hold_row[g]  = 1'b0;
+      burst_row[g]   = 1'b0;
+      hold_row[g]    = 1'b0;
+      write_after[g] = 0;
     end
     write_ahead = 1;
+    unseen_rows = 0;
   endtask
 
   task automatic write(input bit is_desc, input int bank, input int address, input logic [255:0] data);
@@ -400,7 +404,7 @@ module decoder_tb;
     x     = k % width;
     bank  = x % 4;
     slot  = (i << 5) | ((tag & 1) << 4) | ((x >> 2) & 15);
-    value = descs[i * MAX_SLICES + k];
+    value = descs[i * MAX_SLICES + k % slices];
     value[8:1] = 8'(tag);
     if (pass != my_pass) begin
       return;
@@ -410,7 +414,7 @@ module decoder_tb;
     end
     if (parts & 2) begin
       for (int w = 0; w < WORDS; w++) begin
-        write(1'b0, bank, slot * WORDS + w, slot_words[(i * MAX_SLICES + k) * WORDS + w]);
+        write(1'b0, bank, slot * WORDS + w, slot_words[(i * MAX_SLICES + k % slices) * WORDS + w]);
       end
       write(1'b1, bank, slot, {128'(0), value});
       repeat (slot_gap) @(negedge clk);
@@ -500,13 +504,18 @@ module decoder_tb;
   endtask
 
   // Row g is written once output row g - 1 - write_ahead has gone out, so
-  // the decoder has read the row that g overwrites
+  // the decoder has read the row that g overwrites. Input rows that no
+  // output frame shows count as gone out, and a row may also wait for a
+  // given number of output rows.
   task automatic writer(input int my_pass);
     for (int g = 0; g < rows; g++) begin
       if (!burst_row[g]) begin
-        while (pass == my_pass && sink.rows_done < g - write_ahead) begin
+        while (pass == my_pass && sink.rows_done + unseen_rows < g - write_ahead) begin
           @(negedge clk);
         end
+      end
+      while (pass == my_pass && sink.rows_done < write_after[g]) begin
+        @(negedge clk);
       end
       for (int group = 0; group < 2 && pass == my_pass; group++) begin
         write_group(my_pass, g, group);
@@ -638,11 +647,12 @@ module decoder_tb;
   // ==========================================================================
 
   longint pass_start;
+  longint pass_cycles;
   int     longest_interval;
 
   task automatic wait_output(input string what);
     pass_start = cycle;
-    while (sink.pending() != 0 && cycle <= pass_start + PASS_CYCLES) begin
+    while (sink.pending() != 0 && cycle <= pass_start + pass_cycles) begin
       @(negedge clk);
     end
     if (sink.pending() != 0) begin
@@ -1061,14 +1071,156 @@ module decoder_tb;
   endtask
 
   // ==========================================================================
+  // Rows that take nothing from an input
+  // ==========================================================================
+
+  localparam int UNSEEN_FRAMES = 33;
+
+  // Frame size of one pass in place of the set's. The set's slices repeat
+  // down the frame.
+  task automatic frame_size(input int new_width, input int new_height, input int new_frames);
+    width      = new_width;
+    height     = new_height;
+    frames     = new_frames;
+    rows       = frames * height;
+    sink.width = width;
+    cfg_width  = 7'(width);
+    cfg_height = 9'(height);
+  endtask
+
+  task automatic skip_input(input int i);
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      skip_row[i][g] = 1'b1;
+    end
+  endtask
+
+  // At H = 130 input 0 has row 0 alone, lost input 1 rows 1 to 64 and input
+  // 2 rows 65 to 129. Input 0 is not waited for in 129 rows, and in frame 1
+  // the output passes rows 1 to 64 at once and finds input 2 still near the
+  // top of its frame, at a distance that looks ahead by the index alone.
+  task automatic skipped_rows_pass();
+    core_reset();
+    frame_size(1, 130, 2);
+    windows[0] = window(1, 0, 0, 0, 0, 0, 0);
+    windows[1] = window(1, 1, 0, 0, 1, 64, 0);
+    windows[2] = window(1, 2, 0, 0, 65, 129, 0);
+    windows[3] = window(0, 0, 0, 0, 0, 0, 0);
+    drive_windows();
+    lost[1]        = 1'b1;
+    cfg_in_lost[1] = 1'b1;
+    skip_input(1);
+    skip_input(3);
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      grey_input[1][g] = 1'b1;
+    end
+
+    // Rows 2 to 65 are written ahead of the output. The rest of frame 1
+    // waits for output row 49 of that frame and then comes at the slice rate.
+    for (int g = 2; g <= 65; g++) begin
+      burst_row[g]   = 1'b1;
+      write_after[g] = 1;
+    end
+    write_after[height + 1] = height + 50;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    slot_gap    = 0;
+    pass_cycles = 400000;
+    cfg_enable  = 1'b1;
+    start_writer();
+    while (sink.rows_done < 130) begin
+      @(negedge clk);
+    end
+    slot_gap = BEATS - 18;
+    wait_output("input skipped for 129 rows");
+    check_status(0, 0, 0);
+    report_pass("input skipped for 129 rows");
+  endtask
+
+  // Input 0 writes 33 frames while the output is disabled, which is then
+  // enabled as the input completes row H - 1
+  task automatic disabled_pass();
+    core_reset();
+    frame_size(1, 4, UNSEEN_FRAMES + 3);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    write_after[height] = height;
+    for (int g = height; g < (UNSEEN_FRAMES + 1) * height; g++) begin
+      burst_row[g] = 1'b1;
+    end
+    expect_frame(0);
+    expect_frame(UNSEEN_FRAMES + 1);
+    expect_frame(UNSEEN_FRAMES + 2);
+    slot_gap    = 0;
+    pass_cycles = 100000;
+    cfg_enable  = 1'b1;
+    start_writer();
+    while (sink.rows_done < 1) begin
+      @(negedge clk);
+    end
+    cfg_enable = 1'b0;
+    while (sink.rows_done < height) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    expect_idle = 1'b1;
+    while (rows_written[0] < (UNSEEN_FRAMES + 1) * height) begin
+      @(negedge clk);
+    end
+    expect_idle = 1'b0;
+    unseen_rows = UNSEEN_FRAMES * height;
+    cfg_enable  = 1'b1;
+    wait_output("output disabled for 33 input frames");
+    check_status(0, 0, 0);
+    report_pass("output disabled for 33 input frames");
+  endtask
+
+  // Input 1 completes rows 4 to 135 after the tolerance and is late in each,
+  // then completes rows with input 0 again
+  task automatic late_rows_pass();
+    core_reset();
+    frame_size(1, 4, 36);
+    windows[0] = window(1, 1, 0, 63, 0, 511, 0);
+    windows[1] = window(1, 0, 0, 63, 0, 511, 0);
+    windows[2] = window(0, 0, 0, 0, 0, 0, 0);
+    windows[3] = window(0, 0, 0, 0, 0, 0, 0);
+    drive_windows();
+    skip_input(2);
+    skip_input(3);
+    for (int g = 4; g < 136; g++) begin
+      first_row[0][g]  = 1'b1;
+      grey_input[1][g] = 1'b1;
+    end
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    write_ahead   = 0;
+    slot_gap      = 0;
+    pass_cycles   = 300000;
+    cfg_tolerance = 24'd50;
+    cfg_enable    = 1'b1;
+    start_writer();
+    wait_output("input late in 132 rows");
+    check_status(0, 0, 0);
+    cfg_tolerance = 24'(TOLERANCE);
+    report_pass("input late in 132 rows");
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
-  localparam longint WATCHDOG = 400000;
+  longint watchdog;
 
   always @(posedge clk) begin
-    if (cycle == WATCHDOG) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test, WATCHDOG));
+    if (cycle == watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog));
       $display("BENCH FAIL");
       $finish;
     end
@@ -1084,6 +1236,8 @@ module decoder_tb;
     errors           = 0;
     reported         = 0;
     pass             = 0;
+    pass_cycles      = PASS_CYCLES;
+    watchdog         = 400000;
     longest_interval = 0;
     rst_n            = 1'b0;
     clear            = 1'b1;
@@ -1177,6 +1331,12 @@ module decoder_tb;
       "reset": begin
         timed = 1'b1;
         reset_test();
+      end
+      "row_tags": begin
+        watchdog = 1500000;
+        skipped_rows_pass();
+        disabled_pass();
+        late_rows_pass();
       end
       default: begin
         timed = 1'b1;
