@@ -58,6 +58,7 @@ module decoder_scan (
   logic [3:0][5:0]  sx_q;
   logic [3:0][8:0]  y0_q;
   logic [3:0][8:0]  y1_q;
+  logic [7:0]       earlier_step_q;
   logic             frame_start;
 
   assign frame_start = (state_q == SCAN_IDLE) & cfg_store_ready & cfg_enable;
@@ -80,6 +81,16 @@ module decoder_scan (
       enable_q <= 4'd0;
     end else if (frame_start) begin
       enable_q <= cfg_win_enable;
+    end
+  end
+
+  // Row Y of the input frame before has a tag step of 1 - H, which lies in
+  // the newer half for H of 130 to 255 and 386 to 511 and is refused apart.
+  // At H = 256 that is the step of row Y itself, so 0, which is always
+  // refused, is kept in its place.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      earlier_step_q <= (cfg_height[7:0] == 8'd0) ? 8'd0 : 8'd1 - cfg_height[7:0];
     end
   end
 
@@ -201,7 +212,7 @@ module decoder_scan (
       logic       newer;
       row_tag = seen_tag_q[i] - seen_distance_q[i][7:0];
       step    = row_tag - last_tag_q[i];
-      newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7]);
+      newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7] & (step != earlier_step_q));
       used_q[i]    <= seen_used_q[i];
       pace_q[i]    <= (seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i];
       done_q[i]    <= seen_done_q[i] & newer & (seen_distance_q[i] <= 9'd1);
@@ -254,14 +265,32 @@ module decoder_scan (
     end
   end
 
+  // Last tag taken from each input. A row that takes nothing from the input,
+  // because it is not waited for or is late, adds one to it, so that it
+  // keeps pace with the output and never falls half the tag range behind.
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      for (int i = 0; i < 4; i++) begin
+        if (pace_q[i] && (done_q[i] || ahead_q[i])) begin
+          last_tag_q[i] <= use_tag_q[i];
+        end else begin
+          last_tag_q[i] <= last_tag_q[i] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // A lost input may come back with a new frame phase, and a disabled
+  // output loses step with every input, so both start again from the index.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid_q <= 4'd0;
-    end else if (row_start) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
-        if (pace_q[i] && (done_q[i] || ahead_q[i])) begin
+        if (cfg_in_lost[i] || (state_q == SCAN_IDLE && !frame_start)) begin
+          last_valid_q[i] <= 1'b0;
+        end else if (row_start && pace_q[i] && (done_q[i] || ahead_q[i])) begin
           last_valid_q[i] <= 1'b1;
-          last_tag_q[i]   <= use_tag_q[i];
         end
       end
     end
