@@ -11,11 +11,10 @@ MURPHI_LIMIT := 300
 
 # Models that must pass, then variants with one rule broken that must fail.
 # store_rows4 puts the window of a lost input above the window of the
-# modelled input. It deadlocks with the present decoder row rule, and
-# store_advance passes with the last tag advanced in rows that do not wait
-# for the input.
-MURPHI_PASS := crossbar store_rows3 store_rows4_paced store_rows4 store_advance
-MURPHI_FAIL := crossbar_hold crossbar_pop crossbar_skew store_index store_noclear store_nodrain
+# modelled input, and store_stale deadlocks there because the last tag is
+# not moved on in the rows of the lost input.
+MURPHI_PASS := crossbar store_rows3 store_rows4_paced store_rows4
+MURPHI_FAIL := crossbar_hold crossbar_pop crossbar_skew store_index store_noclear store_nodrain store_stale
 
 # Preprocess, generate and compile one variant: name, model, defines
 define murphi_variant
@@ -32,13 +31,13 @@ $(eval $(call murphi_variant,crossbar,crossbar,))
 $(eval $(call murphi_variant,store_rows3,store,-DROWS=3 -DPAYLOAD=2))
 $(eval $(call murphi_variant,store_rows4_paced,store,-DROWS=4 -DPAYLOAD=1 -DNO_LOST_ROWS))
 $(eval $(call murphi_variant,store_rows4,store,-DROWS=4 -DPAYLOAD=1))
-$(eval $(call murphi_variant,store_advance,store,-DROWS=4 -DPAYLOAD=1 -DFIX_ADVANCE))
 $(eval $(call murphi_variant,crossbar_hold,crossbar,-DFAULT_HOLD))
 $(eval $(call murphi_variant,crossbar_pop,crossbar,-DFAULT_SAME_CYCLE_POP))
 $(eval $(call murphi_variant,crossbar_skew,crossbar,-DEXTRA=2))
 $(eval $(call murphi_variant,store_index,store,-DROWS=3 -DPAYLOAD=1 -DFAULT_INDEX_RULE))
 $(eval $(call murphi_variant,store_noclear,store,-DROWS=3 -DPAYLOAD=1 -DFAULT_NO_CLEAR))
 $(eval $(call murphi_variant,store_nodrain,store,-DROWS=3 -DPAYLOAD=1 -DFAULT_NO_DRAIN))
+$(eval $(call murphi_variant,store_stale,store,-DROWS=4 -DPAYLOAD=1 -DFAULT_STALE_TAG))
 
 # Every run leaves a result line, so that one failure does not hide the
 # others. A time-out or a crash counts as a failure of a pass run, and a

@@ -402,13 +402,15 @@ end;
 
 ruleset d : decoder_t do
 
--- Rows in the window of a lost input start at once and show grey
+-- Rows in the window of a lost input start at once and show grey. The last
+-- tag of the modelled input moves on by one, as in every row that takes
+-- nothing from it.
 rule "row of a lost input"
   store_ready & dec[d].state = D_ROW & other_row(d)
 ==>
 begin
--- Proposed rule: the last tag follows the rows that do not wait for the input
-#ifdef FIX_ADVANCE
+-- Fault: the last tag is kept, so it falls behind the input
+#ifndef FAULT_STALE_TAG
   if dec[d].last_valid then
     dec[d].last_tag := (dec[d].last_tag + 1) % TAGS;
   end;
