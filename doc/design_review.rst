@@ -9,7 +9,7 @@ The architecture was reviewed by working concrete cases through it: traffic
 in normal operation, limits, errors and mode changes, and a recomputation of
 its budgets. Every fault found was shown with a failing case, and the design
 was changed for each. A second review of the changed design added cases C1 to
-C6. The protocol model checks added cases M1 to M7, and M7 is open.
+C6. The protocol model checks added cases M1 to M7.
 
 The results are given in the following table. Bench runs are runs of the top
 testbench with the named +test. An entry marked as due in a later stage names
@@ -152,15 +152,16 @@ a run that needs a layout or netlist that does not exist yet.
 |     | matching again and can show slices of a      |          |                                          |                                |
 |     | later row.                                   |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| M7  | The last tag of an input is updated only in  | high     | Open. Proposed: advance the last tag by  | Murphi model store             |
-|     | rows that wait for it. In a 2x2 mosaic at H  |          | one at the end of every row that does    | (store_rows4 fails,            |
-|     | = 270 the upper inputs are not waited for in |          | not wait for the input, and clear it     | store_advance passes), decoder |
-|     | rows 135 to 269, so at row 0 of the next     |          | when the input is lost and while the     | bench of a 2x2 mosaic at H =   |
-|     | frame their row tag is 136 rows after the    |          | output is disabled. The store model      | 256 over three frames, due     |
-|     | last tag, not newer, and the output stops    |          | passes with the first part.              | with the fix                   |
-|     | for about nine input frames, at H = 256 for  |          |                                          |                                |
-|     | good. The same follows an output disabled    |          |                                          |                                |
-|     | for some frames and a lost input that        |          |                                          |                                |
-|     | returns with a new frame phase. The store    |          |                                          |                                |
-|     | model at H = 4 deadlocks.                    |          |                                          |                                |
+| M7  | The last tag of an input was updated only in | high     | Fixed. Every row that takes nothing from | decoder partition bench        |
+|     | rows that waited for it. In a 2x2 mosaic at  |          | an input, late rows included, adds one   | +test=row_tags (input 0 not    |
+|     | H = 270 the upper inputs are not waited for  |          | to its last tag. The valid bit is        | waited for in 129 rows at H =  |
+|     | in rows 135 to 269, so at row 0 of the next  |          | cleared while the input is lost and      | 130, output disabled for 33    |
+|     | frame their row tag was 136 rows after the   |          | while the output is disabled. A step of  | frames, input late in 132      |
+|     | last tag, not newer, and the output stopped  |          | 1 - H, row Y of the input frame before,  | rows) and +test=lost (input    |
+|     | for about nine input frames, at H = 256 for  |          | is refused, which H of 130 to 255 and    | back with a new frame phase),  |
+|     | good. The same followed an output disabled   |          | 386 to 511 need once the last tag moves  | Murphi model store (variant    |
+|     | for some frames and a lost input that        |          | on.                                      | store_stale fails)             |
+|     | returned with a new frame phase. A late      |          |                                          |                                |
+|     | input kept its last tag as well. The store   |          |                                          |                                |
+|     | model at H = 4 deadlocked.                   |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -348,13 +348,16 @@ is the live inputs of U. If no enabled window covers row Y, P is every live
 input instead, which keeps the output frame in step with the inputs.
 
 For every input the decoder keeps the tag of the last row that it took from
-that input, with a valid bit. Core reset clears the valid bit, and nothing
-else does. For each input of P with progress (index, tag t, done) the
-decoder computes the distance d = (index - Y) mod H and the row tag
-r = (t - d) mod 256, which is the tag of row Y if the input is d rows ahead.
-The row tag is newer when the valid bit is clear or when (r - last tag) mod
-256 is 1 to 127. The input is then classified as shown in the following
-table, where the first matching line applies.
+that input, with a valid bit. For each input of P with progress (index, tag
+t, done) the decoder computes the distance d = (index - Y) mod H and the row
+tag r = (t - d) mod 256, which is the tag of row Y if the input is d rows
+ahead. With the step s = (r - last tag) mod 256, the row tag is newer when
+the valid bit is clear, or when s is 1 to 127 and s is not (1 - H) mod 256.
+The second condition refuses row Y of the input frame before, which the
+first condition alone would pass when H is 130 to 255 or 386 to 511. At
+H = 256 both rows have the same step, and the second condition is dropped.
+The input is then classified as shown in the following table, where the
+first matching line applies.
 
 ==========================================  ===========
 Condition                                   Class
@@ -375,7 +378,7 @@ every cycle while it waits.
 At the start of row Y the decoder acts as follows:
 
 * Every input of P that is completed or overwritten takes r as its last tag.
-  A late input keeps its last tag.
+* Every other input, late ones included, adds one to its last tag.
 * The windows of a completed input of U are fetched with row tag r
   (section 3.6).
 * The windows of an input of U that is overwritten, late or lost are
@@ -383,20 +386,24 @@ At the start of row Y the decoder acts as follows:
 * Each overwritten input of U counts one overrun. An input of P that is not
   in U is never counted.
 
+The last tag of an input therefore follows the output row by row, also
+through rows that do not wait for the input, and a row of an input in step
+with the output gives a step of 1. Core reset clears the valid bit. It is
+also cleared in every cycle in which the input is lost, and in every cycle in
+which the decoder is idle between frames because it is disabled. A lost
+input may come back with a new frame phase, and a disabled output loses step
+with every input, so the next row that uses the input is classified by the
+index alone.
+
 An input that is H - 1 rows ahead cannot be told from one that is one row
 behind, so row Y then waits for row Y of the next input frame and counts no
 overrun. The tag test keeps a decoder that gets ahead of an input, for
 example by passing rows of lost inputs at once, from taking the same input
-row twice.
-
-The last tag is updated only in rows that wait for the input. When an output
-passes 127 or more successive rows without waiting for an input, the last
-tag of that input is half the tag range old or more, and the next row that
-needs the input waits until r becomes newer again. This happens in a 2x2
-mosaic at H = 270, after an output has been disabled for some frames, and
-after an input returns from being lost with a new frame phase. At H = 270
-the output then stops for up to about ten input frames, and at H = 256 r
-never becomes newer again. This is open item M7 of the design review.
+row twice. With the valid bit clear, an input that is 2 to H - 2 rows behind
+the output cannot be told from one that is ahead. It is classified as
+overwritten, and stays so in later rows while it remains that far behind.
+The same holds at H = 256 for a live input that the output has passed by 2
+or more rows, because row Y of the input frame before then has a step of 1.
 
 5.5 Overrun
 -----------
@@ -882,36 +889,22 @@ still return from any state.
 ------------
 
 The runs are given in the following table. Each run uses 4 threads, and the
-times are wall-clock times of one ``make model`` run, 4 minutes 5 seconds in
-all. The state count of a failing run depends on the order in which the
-threads meet the error.
+times are wall-clock times of one ``make model`` run, 4 minutes 24 seconds in
+all.
 
 =================  ==================================================  ==========  ======  ======
 Run                Size                                                States      Time    Result
 =================  ==================================================  ==========  ======  ======
-crossbar           2 decoders, 2 banks, 2 credits                      552,192     58 s    pass
-store_rows3        2 decoders, H = 3, 2 payload words                  12,181,307  120 s   pass
-store_rows4_paced  H = 4, 1 payload word, no lost input above          927,495     7 s     pass
-store_rows4        H = 4, 1 payload word                               234,120     1 s     fail
-store_advance      as store_rows4, last tag advanced in rows not       2,332,617   20 s    pass
-                   waiting for the input
+crossbar           2 decoders, 2 banks, 2 credits                      552,192     56 s    pass
+store_rows3        2 decoders, H = 3, 2 payload words                  12,181,307  130 s   pass
+store_rows4_paced  H = 4, 1 payload word, no lost input above          927,495     9 s     pass
+store_rows4        H = 4, 1 payload word                               2,332,617   21 s    pass
 =================  ==================================================  ==========  ======  ======
 
-store_rows4 fails with a deadlock, which is open item M7 of the design
-review. Both decoders have their window on row 3 only, and rows 0 to 2 belong
-to a lost input. A decoder passes rows 0 to 2 at once and finds the input at
-index 1, so row 3 is overwritten and takes row tag 7 (tag -1 with 8 tags).
-It then passes rows 0 to 2 again while the input writes four more rows. At
-row 3 the row tag is 3, which is half the tag range after 7 and so not
-newer, and at H = 4 it stays half the range away in every later frame. The
-decoder waits for good, and the writer is stopped by the bound of section
-11.4. With 256 tags the same happens once an output has not waited for an
-input for 127 rows or more, as section 5.4 describes. store_advance shows
-that the rule passes when the last tag is advanced by one at the end of
-every row that does not wait for the input.
-
 The fault variants are given in the following table. Each fails within a
-second, and each failing trace is a bench case in the review table.
+second, and each failing trace is a bench case in the review table. The
+state count of a failing run depends on the order in which the threads meet
+the error.
 
 ==============  ======================================================  ===========================================
 Variant         Rule broken                                             Failure
@@ -922,7 +915,19 @@ crossbar_skew   bank 1 two stages deeper than bank 0                    two bank
 store_index     row classified by the progress index alone (H = 3)      one input row shown twice
 store_noclear   no descriptor clear after core reset (H = 3)            a slot from before reset shown
 store_nodrain   next fetch issued as soon as D1 decides (H = 3)         old return taken as the new D1
+store_stale     last tag kept in rows of the lost input (H = 4)         deadlock, the decoder waits for good
 ==============  ======================================================  ===========================================
+
+store_stale is case M7 of the design review. Both decoders have their window
+on row 3 only, and rows 0 to 2 belong to a lost input. A decoder passes rows
+0 to 2 at once and finds the input at index 1, so row 3 is overwritten and
+takes row tag 7 (tag -1 with 8 tags). It then passes rows 0 to 2 again while
+the input writes four more rows. At row 3 the row tag is 3, which is half
+the tag range after 7 and so not newer, and at H = 4 it stays half the range
+away in every later frame. The decoder waits for good, and the writer is
+stopped by the bound of section 11.4. With 256 tags the same happens once an
+output has taken nothing from an input for 127 rows or more. store_rows4
+passes because the last tag moves on in each of rows 0 to 2.
 
 11.3 Findings and decisions
 ---------------------------
@@ -934,9 +939,10 @@ The models led to these decisions, which the sections above already state.
   reached row Y again while the input was still at row Y and showed the same
   input row twice. The decoder therefore takes a row from an input only if
   its tag is newer than the last one taken from that input (section 5.4).
-* That test needs a last tag that is less than half the tag range old. The
-  RTL updates it only in rows that wait for the input, which fails as shown
-  in section 11.2 (open item M7).
+* That test needs a last tag that is less than half the tag range old, so
+  the last tag moves on by one in every row that takes nothing from the
+  input (section 5.4). Kept in those rows, it deadlocks as store_stale shows
+  in section 11.2.
 * Returns cannot be cancelled, so a fetch is always read in full and each
   return is matched to its read (section 3.6).
 * The descriptor clear is needed even though decoders fetch only completed
@@ -962,9 +968,13 @@ input rows (about 7.8 ms). A decoder may still find the writer further ahead
 at its first row, and then waits until the bound holds. A decoder that is
 H - 1 rows behind, and a longer stall in the middle of a row, are not
 covered. Start of frame, changes of FRAME, an input that becomes lost, the
-genlock tolerance, several windows of the modelled input, disabling an
-output, and the probe are left out, and reads and writes meet at the bank in
-any order rather than through the crossbar.
+genlock tolerance and late inputs, several windows of the modelled input,
+disabling an output, and the probe are left out, and reads and writes meet
+at the bank in any order rather than through the crossbar. The clearing of
+the valid bit for a lost input or a disabled output is therefore not
+modelled. Nor is the refusal of the step 1 - H, which at 8 tags and H of 3
+or 4 lies in the older half anyway. The decoder bench covers these
+(+test=row_tags and +test=lost).
 
 The crossbar model has 2 decoders, 2 banks and 2 credits for 4, 4 and 8. The
 five stages between the address register and the return register are one
