@@ -15,6 +15,31 @@ tapcell -distance $tap_distance \
 global_connect
 
 # ----------------------------------------------------------------------------
+# Placement groups
+# ----------------------------------------------------------------------------
+
+# Repair adds each new buffer to the group of the cell that drives it, and
+# the legalizer then pulls the buffer into that group's region, far from its
+# loads.  Only the cells that the floorplan put into a group stay there.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    set grouped([$inst getName]) 1
+  }
+}
+
+proc release_added_cells {} {
+  global block grouped
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      if {![info exists grouped([$inst getName])]} {
+        $group removeInst $inst
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 
@@ -55,6 +80,7 @@ if {$pin_registers} {
 
 estimate_parasitics -placement
 repair_design
+release_added_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -63,6 +89,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+release_added_cells
 detailed_placement
 if {$pin_registers} {
   set_port_cells_status FIRM
