@@ -18,8 +18,10 @@ close $model_sdc
 open_stage $::env(ABSTRACT_STAGE) $level_dir/abstract.sdc
 
 # The top places and routes against this outline, its pins and its M6
-# supply straps, and times against the model.
-write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+# supply straps, and times against the model of each corner.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+}
 
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow $level_dir/${level}_slow.lib
+write_timing_model -library_name ${level}_$corner $level_dir/${level}_$corner.lib

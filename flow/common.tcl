@@ -25,18 +25,24 @@ proc run_hook {name args} {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner
+# Corner
 # ----------------------------------------------------------------------------
+
+# Every stage runs at the slow corner.  The partition views are also written
+# at the typical and fast corners, each in a session of its own, because a
+# view written with several corners loaded takes the slow clock-to-output.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
 
 set lib_dir $platform/lib/NLDM
 set cell_libs {}
 foreach vt {RVT LVT SLVT} {
   lappend cell_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_code}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_code}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_code}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_code}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
 }
 
 # On-chip variation, each way
@@ -84,7 +90,7 @@ proc open_stage {stage {sdc_file ""}} {
     read_liberty $lib_dir/$macro.lib
   }
   foreach block $partitions {
-    read_liberty $build_dir/$block/${block}_slow.lib
+    read_liberty $build_dir/$block/${block}_${::corner}.lib
   }
 
   if {$stage eq "synth"} {

@@ -49,16 +49,22 @@ $(BUILD)/%/scan.def: $(BUILD)/%/scan.odb ;
 $(BUILD)/%/power.def: $(BUILD)/%/power.odb ;
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 
-# Partition views for the top, from the placed partition
+# Partition views for the top, from the placed partition, each corner's
+# timing model in a session of its own
 ABSTRACT_STAGE ?= place
+VIEW_CORNERS   := slow typical fast
+
+abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 define abstract_rule
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
-	$(call flow_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
-	    $(PNR_TOOL) -exit flow/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/abstract.log; exit 1; }
+$(call abstract_views,$(1)) &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/common.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    $(call flow_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=$$$$corner \
+	        $(PNR_TOOL) -exit flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
+	        || { tail -30 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib
+abstract-$(1): $(call abstract_views,$(1))
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rule,$(block))))
 
