@@ -92,8 +92,8 @@ place-all: $(addprefix place-,$(LEVELS))
 
 PICTURE_STAGE ?= place
 
-# Cells show only at some two pixels a row, so the layout is drawn at twice
-# the width and scaled down, in few colours, to keep the file small.
+# The layout is drawn at twice the width or more and scaled down, in few
+# colours, so that cells show and the file stays small.
 $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/$(PICTURE_STAGE).def flow/picture.tcl
 	mkdir -p doc/images
 	LEVEL=$* STAGE=$(PICTURE_STAGE) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(ASAP7_DIR) \

@@ -36,4 +36,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+# Cells are drawn only where a row is about a pixel high or more, so a large
+# die is drawn at five pixels a micron at least.
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+save_image -width [expr {max($::env(PICTURE_WIDTH), round(5 * $die_width))}] $::env(PICTURE)
