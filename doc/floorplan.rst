@@ -31,14 +31,14 @@ Each partition is a rectangle whose core holds the synthesized cells, taken
 at the size of their scan twins, and its macros at the starting
 utilization.  The core edges are rounded up to whole rows (0.27 um) and
 sites (0.054 um), and a margin of 1.08 um separates the core from the die
-edge for the pins.  The outlines of the netlists placed in P08 and P09 are
+edge for the pins.  The outlines of the netlists placed in P19 and P20 are
 given in the following table.
 
 =======  ==========  ===========  ===========  ======  ==============  ===============
 Level    Cells       Macro area   Utilization  Aspect  Core (um)       Die (um)
 =======  ==========  ===========  ===========  ======  ==============  ===============
-decoder  9,564 um2   1,556 um2    64%          0.70    157.6 x 110.4   159.7 x 112.6
-encoder  13,804 um2  7,780 um2    62%          1.00    186.6 x 186.6   188.8 x 188.7
+decoder  9,605 um2   1,556 um2    64%          0.70    157.8 x 110.7   160.0 x 112.9
+encoder  13,834 um2  7,780 um2    62%          1.00    186.7 x 186.8   188.9 x 189.0
 =======  ==========  ===========  ===========  ======  ==============  ===============
 
 The decoder's aspect ratio keeps four decoders and three channels under the
@@ -107,44 +107,54 @@ Pair gap          4.32 um              two 2 um halos back to back
 Pair pitch        82.82 um             2 x 33.25 + 12.0 + 4.32
 Store width       348.0 um             4 x 82.82 + 16.72 (descriptor macro)
 Spine             60.48 um             arbiters, request FIFOs, read and return
-Decoder pitch     118.08 um            112.59 decoder + 4.8 least channel, on grid
-Decoder channel   5.49 um              plain, under the 12 um limit
-Stack height      466.8 um             3 x 118.08 + 112.59
+Decoder pitch     118.08 um            112.86 decoder + 4.8 least channel, on grid
+Decoder channel   5.22 um              plain, under the 12 um limit
+Stack height      467.1 um             3 x 118.08 + 112.86
 Register rows     22.08 um             twice the block's cell area over 348 um
-Die               806.4 x 506.9 um     sum of the above with the encoder's 188.8 um
+Die               806.4 x 506.9 um     sum of the above with the encoder's 188.9 um
 ================  ===================  ==============================================
 
 4 Pins
 ======
 
-Pins are grouped by interface and spread evenly over their span of an edge,
-one empty slot between groups, bus bits in ascending order from south to
-north or from west to east.  West and east pins alternate between M4 and
-M6, north and south pins are on M5, and pins on one layer are at least
+Pins are grouped by interface and spread evenly over their span of an
+edge, one empty slot between groups, bus bits in ascending order from south
+to north or from west to east.  The scan pins of a partition are spread
+over one edge in chain order, ``scan_in[k]`` a quarter and ``scan_out[k]``
+three quarters of the way across the k-th of equal shares of the edge,
+between the other pins.  West and east pins alternate between M4 and M6,
+north and south pins are on M5, and pins on one layer are at least
 0.144 um (three tracks) apart.  The pin groups are given in the following
 table.
 
 =======  =====  ==========  ====================================================
 Level    Edge   Span        Groups in order
 =======  =====  ==========  ====================================================
-decoder  west   whole edge  test and scan, ``rd_req_``, ``clk``, ``rd_ret_``,
-                            ``sts_``, ``cfg_``
+decoder  west   whole edge  test and reset, ``rd_req_``, ``clk``, ``rd_ret_``,
+                            ``sts_``, ``cfg_``, with the pins of the eight
+                            chains spread over the edge
 decoder  east   20 to 80%   ``vout_``
 encoder  west   whole edge  ``vin0_`` to ``vin3_``
 encoder  east   10 to 90%   ``wr_valid``, ``wr_desc``, ``wr_bank``,
                             ``wr_addr``, ``wr_data``
 encoder  north  10 to 90%   ``cfg_``, ``sts_``, ``wr_row_``
-encoder  south  10 to 90%   test and scan, ``clk``
+encoder  south  whole edge  test and reset, ``clk``, with the pins of the
+                            twelve chains spread over the edge
 splicer  west   encoder     each ``vinN_`` pin level with the encoder's pin
 splicer  east   decoders    each ``voutN_`` pin level with decoder N's pin
 splicer  north  store       ``s_axi_`` write channels, ``axi_phase``,
                             ``s_axi_`` read channels
-splicer  south  per level   each level's scan range under it, clock, resets
-                            and scan controls under the store
+splicer  south  encoder     the encoder's scan range, each port under the
+                            encoder's pin
+splicer  south  spine       the scan ranges of decoders 0 to 3
+splicer  south  store       the top's own chains, scan controls, clock and
+                            resets
 =======  =====  ==========  ====================================================
 
-Every decoder placement has the spine to its west, the register block to
-the north and the scan ports to the south, so one pin order serves all four.
+The floorplan finds each top port that is wired to a single partition pin,
+so the scan ranges of the top's buses follow the netlist.  Every decoder
+placement has the spine to its west, the register block to the north and
+its scan ports under the spine, so one pin order serves all four.
 
 5 Power grid
 ============
@@ -183,38 +193,71 @@ sign-off.
 The flip-flops are swapped for their scan twins after the floorplan, with
 the enable on ``scan_en``.  The reset synchronizers keep their plain
 flip-flops, since the kit has no scan flip-flop with an asynchronous reset.
-After a first wire-length placement the chains are stitched by location.
-Each chain takes a band of the die by height and runs through it in strips
-eight rows high, alternating direction.  A buffer drives each
-``scan_out`` port.  The chain count per level is eight and a chain holds at
-most 2,000 flip-flops.  The order of every chain is written to
-``scan_chains.txt`` beside the level's database.
+
+The chains are stitched on the timing-driven global placement, before
+repair, so that their order follows the final places.  The flip-flop
+nearest each ``scan_in`` pin starts its chain and the one nearest each
+``scan_out`` pin ends it, which keeps the scan port paths short in the
+functional mode as well.  The other flip-flops are shared out in equal
+numbers among strips that run across the scan edge, taken in the order of
+the chains' pins.  A chain runs out from the edge through the half of its
+strip on the ``scan_in`` side, in bands eight rows deep that alternate in
+direction, and back through the other half.  A buffer beside each
+``scan_out`` pin drives the port.  The chains of the runs in section 8 are
+given in the following table.
+
+=======  =========  ======  ===========  =============  ====================
+Level    Scan edge  Chains  Flip-flops   Longest chain  Ends from their pins
+=======  =========  ======  ===========  =============  ====================
+encoder  south      12      20,524       1,711          34.4 um at most
+decoder  west       8       13,146       1,644          1.4 um at most
+splicer  south      10      19,282       1,929          62.2 um at most
+=======  =========  ======  ===========  =============  ====================
+
+A chain holds at most 2,000 flip-flops.  The order of every chain is
+written to ``scan_chains.txt`` beside the level's database, with the
+distance of each end from its pin.
 
 7 Placement
 ===========
 
-Taps stand every 25 um in each row.  Placement is timing-driven with the
-functional constraints, at a target density of 0.72 in the partitions and
-0.60 at the top.  The placer's own buffers are removed before repair (run
-P03), and repair does not buffer against crosstalk, which sign-off does not
-time (run P05).  Design repair, setup repair and detailed placement follow,
-and a global route reports congestion.
+Taps stand every 25 um in each row.  In the partitions the port registers
+are then fixed beside their pins.  These are the registers whose D input a
+port drives, or that drive a port, with at most one cell between them, for
+every port but ``clk``, ``scan_en``, ``test_mode``, the scan ports and the
+decoder's ``vout_ready``.  Each register and the cell between it and its
+pin take the nearest free sites to the pin before global placement, so that
+the rest of the logic is placed around them.  Repair sizes no fixed cell,
+so they are freed for repair and fixed again after the last legalization,
+which moves them by a few sites.
+
+Placement is timing-driven with the functional constraints, at a target
+density of 0.72 in the partitions and 0.60 at the top.  The placer's own
+buffers are removed before repair (run P03), and repair does not buffer
+against crosstalk, which sign-off does not time (run P05).  Repair puts a
+new buffer into the placement group of its driver, so the buffers that it
+adds are taken out of the register block's group before each legalization
+(run P18).  Design repair, setup repair and detailed placement follow, and
+a global route reports congestion.
 
 8 Results
 =========
 
 The placed figures of the latest runs are given in the following table.
-The encoder and top figures rest on a scan limit raised to 2,600 and, at
-the top, on a stand-in definition of ``clk_axi`` (run P10).
+The encoder and the top come from the netlists of commit 6a3c9a4 and the
+decoder from that of commit 0e3edce.  The top is placed against the
+abstracts of P19 and P20.
 
 =======  ======  =======  ===========  =========  ==========  ========  =====
 Level    Run     Cells    Utilization  WNS (ps)   TNS (ns)    Overflow  SLVT
 =======  ======  =======  ===========  =========  ==========  ========  =====
-decoder  P09     63,867   66%          +12.3      0.0         0         11.9%
-encoder  P08     92,684   65%          -2.2       -0.004      0         7.2%
-splicer  P12     83,571   56%          -612.8     -33.8       0         18.2%
+encoder  P19     87,812   64%          +20.3      0.0         0         8.4%
+decoder  P20     62,345   66%          +26.4      0.0         0         10.0%
+splicer  P21     104,546  56%          +16.7      0.0         0         2.2%
 =======  ======  =======  ===========  =========  ==========  ========  =====
 
-Cell counts leave out taps.  The top's utilization counts its macros and
-partitions.  Hold is not repaired before the clock tree, and no level has
-been routed.
+Cell counts leave out taps and macros.  The top's utilization counts its
+macros and partitions.  The worst ends of the top are the scan outputs of
+decoders 2 and 3, which are timed in the functional mode with the ingress
+budget and lie 300 to 450 um from their pins.  Hold is not repaired before
+the clock tree, and no level has been routed.

@@ -11,3 +11,12 @@ P09,decoder,place,12.3,0.0,,0,,11527,3984109
 P10,encoder,power,,,,,,,3984109
 P11,splicer,synth,,,,,,,3984109
 P12,splicer,place,-612.8,-33763,,0,,214704,3984109
+P13,encoder,place,-59.5,-1895.5,,0,,22475,6a3c9a4
+P14,decoder,place,12.2,0.0,,0,,11492,6a3c9a4
+P15,encoder,place,20.3,0.0,,0,,22200,8c99f87
+P16,decoder,place,28.9,0.0,,0,,11424,8c99f87
+P17,splicer,place,-226.2,-623.4,,0,,215735,8c99f87
+P18,splicer,place,10.5,0.0,,0,,216081,95c19a7
+P19,encoder,place,20.3,0.0,,0,,22200,b88269b
+P20,decoder,place,26.4,0.0,,0,,11468,b88269b
+P21,splicer,place,16.7,0.0,,0,,216263,b88269b
