@@ -84,10 +84,33 @@ module encoder_write_port
   assign row_end  = slice_row_end;
   assign last_row = slice_last_row;
 
+  // Word counts of every lane, registered from the slice parameters. They
+  // follow a new slice one cycle late, so the walk waits for that cycle.
+  logic [7:0][4:0] lane_words;
+  logic [7:0]      lane_tail;
+  logic            params_settled;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      logic [SUM_BITS-1:0] bits;
+      bits          = length[s] + SUM_BITS'(start[s][4:0]);
+      lane_words[s] <= 5'(bits >> 8);
+      lane_tail[s]  <= bits[7:0] != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      params_settled <= 1'b0;
+    end else begin
+      params_settled <= slice_valid;
+    end
+  end
+
   logic begin_slice;
 
   assign read_region  = slice_region;
-  assign begin_slice  = (state == IDLE) & slice_valid & slice_ready;
+  assign begin_slice  = (state == IDLE) & slice_valid & params_settled & slice_ready;
   assign slice_accept = (state == ROW);
   assign slice_taken  = begin_slice;
 
@@ -117,7 +140,8 @@ module encoder_write_port
   // Lane words start at the 32-bit boundary below the lane start. Full
   // words come from the slot buffer, the last partial word of a lane from
   // its tail register. The figures of a lane are registered as the walk
-  // enters it.
+  // enters it. The lane index follows the state alone, so the slice
+  // handshake only enables these registers.
   logic [2:0] lane;
   logic [4:0] word;
   logic       tail_sent;
@@ -126,11 +150,9 @@ module encoder_write_port
   logic [3:0] base;
   logic [2:0] unit_shift;
 
-  logic [2:0]          next_lane;
-  logic [SUM_BITS-1:0] next_bits;
+  logic [2:0] next_lane;
 
-  assign next_lane = begin_slice ? 3'd0 : lane + 3'd1;
-  assign next_bits = length[next_lane] + SUM_BITS'(start[next_lane][4:0]);
+  assign next_lane = (state == WALK) ? lane + 3'd1 : 3'd0;
 
   logic issue;
   logic issue_tail;
@@ -168,8 +190,8 @@ module encoder_write_port
       lane       <= next_lane;
       word       <= 5'd0;
       tail_sent  <= 1'b0;
-      full_words <= 5'(next_bits >> 8);
-      has_tail   <= next_bits[7:0] != 8'd0;
+      full_words <= lane_words[next_lane];
+      has_tail   <= lane_tail[next_lane];
       base       <= start[next_lane][11:8];
       unit_shift <= start[next_lane][7:5];
     end else if (state == WALK) begin
