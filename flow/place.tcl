@@ -67,6 +67,7 @@ remove_buffers
 # The chains are stitched on the global placement, after the buffers have
 # gone, so that their output buffers stay.
 source $flow_dir/scan_stitch.tcl
+global_connect
 
 # ----------------------------------------------------------------------------
 # Design repair
