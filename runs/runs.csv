@@ -17,6 +17,6 @@ P15,encoder,place,20.3,0.0,,0,,22200,8c99f87
 P16,decoder,place,28.9,0.0,,0,,11424,8c99f87
 P17,splicer,place,-226.2,-623.4,,0,,215735,8c99f87
 P18,splicer,place,10.5,0.0,,0,,216081,95c19a7
-P19,encoder,place,20.3,0.0,,0,,22200,b88269b
-P20,decoder,place,26.4,0.0,,0,,11468,b88269b
-P21,splicer,place,16.7,0.0,,0,,216263,b88269b
+P19,encoder,place,20.3,0.0,,0,,22200,734ce32
+P20,decoder,place,26.4,0.0,,0,,11468,734ce32
+P21,splicer,place,16.7,0.0,,0,,216263,734ce32
