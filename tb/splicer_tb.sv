@@ -1,0 +1,1832 @@
+// ============================================================================
+// splicer_tb.sv : self-checking top-level testbench of the splicer
+// ============================================================================
+
+module splicer_tb;
+
+  import splicer_tb_pkg::*;
+  import slice_codec_pkg::*;
+
+  // Ports fall quiet 5 clk cycles after a core reset and 2 clk_axi cycles after an AXI reset
+  // assertion; one more cycle allows for the bench's edge count.
+  localparam int CORE_GRACE   = 6;
+  localparam int AXI_GRACE    = 5;
+  localparam int AXI_RELEASE  = 3;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int CLEAR_LIMIT  = 200;
+  localparam int RESET_CYCLES = 16;
+
+  localparam logic [11:0] UNMAPPED [7] = '{12'h02C, 12'h03C, 12'h070, 12'h0FC, 12'h10C, 12'h400, 12'hFFC};
+
+  // ==========================================================================
+  // Clock, resets and ports
+  // ==========================================================================
+
+  real         period_ns  = 0.714;
+  logic        clk        = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        axi_rst_n  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [47:0] scan_in    = '0;
+  logic [47:0] scan_out;
+  logic        axi_phase;
+
+  logic [79:0] vin_data  [INPUTS];
+  logic        vin_valid [INPUTS];
+  logic        vin_sof   [INPUTS];
+  logic        vin_ready [INPUTS];
+  logic [79:0] vout_data  [OUTPUTS];
+  logic        vout_valid [OUTPUTS];
+  logic        vout_sof   [OUTPUTS];
+  logic        vout_ready [OUTPUTS];
+
+  logic [11:0] awaddr;
+  logic        awvalid;
+  logic        awready;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        wvalid;
+  logic        wready;
+  logic [1:0]  bresp;
+  logic        bvalid;
+  logic        bready;
+  logic [11:0] araddr;
+  logic        arvalid;
+  logic        arready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        rvalid;
+  logic        rready;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  splicer dut (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .vin0_data     (vin_data[0]),
+    .vin0_valid    (vin_valid[0]),
+    .vin0_sof      (vin_sof[0]),
+    .vin0_ready    (vin_ready[0]),
+    .vin1_data     (vin_data[1]),
+    .vin1_valid    (vin_valid[1]),
+    .vin1_sof      (vin_sof[1]),
+    .vin1_ready    (vin_ready[1]),
+    .vin2_data     (vin_data[2]),
+    .vin2_valid    (vin_valid[2]),
+    .vin2_sof      (vin_sof[2]),
+    .vin2_ready    (vin_ready[2]),
+    .vin3_data     (vin_data[3]),
+    .vin3_valid    (vin_valid[3]),
+    .vin3_sof      (vin_sof[3]),
+    .vin3_ready    (vin_ready[3]),
+    .vout0_data    (vout_data[0]),
+    .vout0_valid   (vout_valid[0]),
+    .vout0_sof     (vout_sof[0]),
+    .vout0_ready   (vout_ready[0]),
+    .vout1_data    (vout_data[1]),
+    .vout1_valid   (vout_valid[1]),
+    .vout1_sof     (vout_sof[1]),
+    .vout1_ready   (vout_ready[1]),
+    .vout2_data    (vout_data[2]),
+    .vout2_valid   (vout_valid[2]),
+    .vout2_sof     (vout_sof[2]),
+    .vout2_ready   (vout_ready[2]),
+    .vout3_data    (vout_data[3]),
+    .vout3_valid   (vout_valid[3]),
+    .vout3_sof     (vout_sof[3]),
+    .vout3_ready   (vout_ready[3]),
+    .s_axi_awaddr  (awaddr),
+    .s_axi_awvalid (awvalid),
+    .s_axi_awready (awready),
+    .s_axi_wdata   (wdata),
+    .s_axi_wstrb   (wstrb),
+    .s_axi_wvalid  (wvalid),
+    .s_axi_wready  (wready),
+    .s_axi_bresp   (bresp),
+    .s_axi_bvalid  (bvalid),
+    .s_axi_bready  (bready),
+    .s_axi_araddr  (araddr),
+    .s_axi_arvalid (arvalid),
+    .s_axi_arready (arready),
+    .s_axi_rdata   (rdata),
+    .s_axi_rresp   (rresp),
+    .s_axi_rvalid  (rvalid),
+    .s_axi_rready  (rready),
+    .axi_phase     (axi_phase),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  axi_lite_master u_axi (
+    .clk       (clk),
+    .axi_phase (axi_phase),
+    .awaddr    (awaddr),
+    .awvalid   (awvalid),
+    .awready   (awready),
+    .wdata     (wdata),
+    .wstrb     (wstrb),
+    .wvalid    (wvalid),
+    .wready    (wready),
+    .bresp     (bresp),
+    .bvalid    (bvalid),
+    .bready    (bready),
+    .araddr    (araddr),
+    .arvalid   (arvalid),
+    .arready   (arready),
+    .rdata     (rdata),
+    .rresp     (rresp),
+    .rvalid    (rvalid),
+    .rready    (rready)
+  );
+
+  logic ports_armed = 1'b0;
+  logic axi_quiet   = 1'b0;
+
+  axi_lite_monitor u_axi_monitor (
+    .clk       (clk),
+    .axi_phase (axi_phase),
+    .armed     (ports_armed),
+    .in_reset  (axi_quiet),
+    .awvalid   (awvalid),
+    .awready   (awready),
+    .wvalid    (wvalid),
+    .wready    (wready),
+    .bresp     (bresp),
+    .bvalid    (bvalid),
+    .bready    (bready),
+    .arvalid   (arvalid),
+    .arready   (arready),
+    .rdata     (rdata),
+    .rresp     (rresp),
+    .rvalid    (rvalid),
+    .rready    (rready)
+  );
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_input
+    video_source #(.INDEX(i)) u_source (
+      .clk   (clk),
+      .data  (vin_data[i]),
+      .valid (vin_valid[i]),
+      .sof   (vin_sof[i]),
+      .ready (vin_ready[i])
+    );
+  end
+
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+    video_sink #(.INDEX(o)) u_sink (
+      .clk   (clk),
+      .data  (vout_data[o]),
+      .valid (vout_valid[o]),
+      .sof   (vout_sof[o]),
+      .ready (vout_ready[o])
+    );
+  end
+
+  // ==========================================================================
+  // Cycle count and watchdog
+  // ==========================================================================
+
+  longint watchdog = 400000;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle >= watchdog) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog));
+      report();
+    end
+  end
+
+  function automatic void report();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      note($sformatf("output %0d: %0d frames, %0d rows, %0d beats, %0d grey window slices, %0d instance changes",
+                     o, output_frames[o], output_rows[o], output_beats[o], output_grey[o], output_resyncs[o]));
+    end
+    note($sformatf("longest slice %0d cycles at the input, %0d at an output with ready high (limit %0d)",
+                   enc_slice_cycles, dec_slice_cycles, slice_limit));
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Ports in reset
+  // ==========================================================================
+
+  longint core_asserted = 0;
+  longint axi_asserted  = 0;
+  longint axi_released  = 0;
+  longint both_asserted = 0;
+  logic   phase_before  = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n && !axi_rst_n) begin
+      both_asserted = cycle;
+    end
+    axi_quiet = (!axi_rst_n && cycle - axi_asserted >= AXI_GRACE) || (axi_rst_n && cycle - axi_released < AXI_RELEASE);
+
+    if (ports_armed) begin
+      for (int p = 0; p < 4; p++) begin
+        assert ($isunknown({vin_ready[p], vout_valid[p]}) == 0)
+          else fail($sformatf("ready of input %0d or valid of output %0d unknown", p, p));
+        if (vout_valid[p] === 1'b1) begin
+          assert ($isunknown(vout_sof[p]) == 0)
+            else fail($sformatf("sof of output %0d unknown while valid", p));
+        end
+      end
+
+      // Nothing is taken or offered while the core is in reset or clearing the store
+      if (!core_rst_n && cycle - core_asserted >= CORE_GRACE) begin
+        for (int p = 0; p < 4; p++) begin
+          assert (vin_ready[p] !== 1'b1)
+            else fail($sformatf("input %0d ready while the core is in reset", p));
+          assert (vout_valid[p] !== 1'b1)
+            else fail($sformatf("output %0d valid while the core is in reset", p));
+        end
+      end
+      if (core_rst_n && cycle - core_release < CLEAR_CYCLES) begin
+        for (int p = 0; p < 4; p++) begin
+          assert (vin_ready[p] !== 1'b1)
+            else fail($sformatf("input %0d ready before the descriptor clear can have ended", p));
+        end
+      end
+
+      // The divided clock keeps its phase unless both resets are asserted
+      assert ($isunknown(axi_phase) == 0)
+        else fail("axi_phase unknown");
+      if (cycle - both_asserted > 8) begin
+        assert (axi_phase !== phase_before)
+          else fail("axi_phase did not toggle");
+      end
+    end
+    phase_before = axi_phase;
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Every register access goes through the master's one serving process
+  task automatic axi_access(int kind, logic [11:0] address, logic [31:0] data, logic [3:0] strobes,
+                            bit immediate, output logic [31:0] result, output bit ok);
+    int ticket;
+    ticket = u_axi.ticket_next;
+    u_axi.ticket_next++;
+    wait (u_axi.ticket_serving == ticket);
+    u_axi.request_kind      = kind;
+    u_axi.request_address   = address;
+    u_axi.request_data      = data;
+    u_axi.request_strobes   = strobes;
+    u_axi.request_immediate = immediate;
+    u_axi.request_count++;
+    wait (u_axi.answer_count == u_axi.request_count);
+    result = u_axi.answer_data;
+    ok     = u_axi.answer_ok;
+    u_axi.ticket_serving++;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value, bit immediate = 1'b0,
+                           logic [3:0] strobes = 4'hF);
+    logic [31:0] unused;
+    bit          ok;
+    axi_access(1, address, value, strobes, immediate, unused, ok);
+    if (ok && strobes == 4'hF) begin
+      mirror_write(address, value);
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value, input bit immediate = 1'b0);
+    bit ok;
+    axi_access(2, address, 32'd0, 4'hF, immediate, value, ok);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic set_window(int o, int w, bit enable, int source, int x0, int x1, int sx, int y0, int y1);
+    reg_write(window_address(o, w, 1), {10'd0, 6'(sx), 2'd0, 6'(x1), 2'd0, 6'(x0)});
+    reg_write(window_address(o, w, 2), {7'd0, 9'(y1), 7'd0, 9'(y0)});
+    reg_write(window_address(o, w, 0), {26'd0, 2'(source), 3'd0, enable});
+  endtask
+
+  task automatic clear_windows();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (window_register[o][w].enable) begin
+          reg_write(window_address(o, w, 0), 32'd0);
+        end
+      end
+    end
+  endtask
+
+  task automatic set_frame(int width, int height);
+    reg_write(REG_FRAME, {7'd0, 9'(height), 9'd0, 7'(width)});
+  endtask
+
+  task automatic set_timing(int lost, int vblank, int tolerance);
+    reg_write(REG_LOST_TIME, 32'(lost));
+    reg_write(REG_VBLANK_TIME, 32'(vblank));
+    reg_write(REG_TOLERANCE, 32'(tolerance));
+  endtask
+
+  // ==========================================================================
+  // Vector sets
+  // ==========================================================================
+
+  string       cases      = "tests/cases";
+  logic [83:0] load_wide  [MAX_OUTPUT];
+  logic [79:0] load_beats [MAX_BEATS];
+  logic [4:0]  load_scale [MAX_SLICES];
+  logic [31:0] load_words [256];
+  logic [63:0] load_pause [MAX_PAUSES];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_set(string name);
+    string folder;
+    string path;
+    int    count;
+
+    folder = {cases, "/", name, "/"};
+    path = {folder, "params.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("vector set %s is missing (%s)", name, path));
+      report();
+    end
+    for (int n = 0; n < 256; n++) begin
+      load_words[n] = '1;
+    end
+    $readmemh(path, load_words);
+    set_width  = int'(load_words[0]);
+    set_height = int'(load_words[1]);
+    set_frames = int'(load_words[2]);
+    count      = int'(load_words[3]);
+    if (count > MAX_SLICES || set_width * set_height * set_frames != count) begin
+      fail($sformatf("vector set %s: %0d slices for %0d x %0d x %0d", name, count, set_width, set_height, set_frames));
+      report();
+    end
+
+    // Streams
+    for (int i = 0; i < INPUTS; i++) begin
+      stream_slices[i] = 0;
+      path = $sformatf("%svin%0d.hex", folder, i);
+      if (file_exists(path)) begin
+        for (int n = 0; n < count * BEATS; n++) begin
+          load_wide[n] = '1;
+        end
+        $readmemh(path, load_wide);
+        for (int n = 0; n < count * BEATS; n++) begin
+          stream_beat[i][n] = load_wide[n];
+          if (load_wide[n][83:81] != 3'b000) begin
+            fail($sformatf("vector set %s: vin%0d.hex is short (%0d beats)", name, i, n));
+            report();
+          end
+          if (load_wide[n][80] != (n % (set_width * set_height * BEATS) == 0)) begin
+            fail($sformatf("vector set %s: vin%0d.hex beat %0d has sof %0d", name, i, n, load_wide[n][80]));
+          end
+        end
+        $readmemh($sformatf("%sdec%0d.hex", folder, i), load_beats);
+        for (int n = 0; n < count * BEATS; n++) begin
+          stream_decoded[i][n] = load_beats[n];
+        end
+        $readmemh($sformatf("%sscale%0d.hex", folder, i), load_scale);
+        for (int n = 0; n < count; n++) begin
+          stream_scale[i][n] = load_scale[n];
+          stream_fill[i][n]  = BEATS;
+        end
+        stream_slices[i] = count;
+
+        // Pauses, and the slices the model filled because of them
+        pause_count[i] = 0;
+        path = $sformatf("%spause%0d.hex", folder, i);
+        if (file_exists(path)) begin
+          for (int n = 0; n < MAX_PAUSES; n++) begin
+            load_pause[n] = '1;
+          end
+          $readmemh(path, load_pause);
+          while (pause_count[i] < MAX_PAUSES && load_pause[pause_count[i]] != '1) begin
+            pause_skip[i][pause_count[i]]   = load_pause[pause_count[i]][63:60] != 0;
+            pause_beat[i][pause_count[i]]   = int'(load_pause[pause_count[i]][59:32]);
+            pause_cycles[i][pause_count[i]] = int'(load_pause[pause_count[i]][31:0]);
+            if (pause_cycles[i][pause_count[i]] >= STALL_CYCLES && pause_beat[i][pause_count[i]] % BEATS > 0) begin
+              stream_fill[i][pause_beat[i][pause_count[i]] / BEATS] = pause_beat[i][pause_count[i]] % BEATS;
+            end
+            pause_count[i]++;
+          end
+        end
+      end
+    end
+
+    // Composed outputs of the set's windows
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_length[o] = 0;
+      path = $sformatf("%svout%0d.hex", folder, o);
+      if (file_exists(path)) begin
+        for (int n = 0; n < MAX_OUTPUT; n++) begin
+          load_wide[n] = '1;
+        end
+        $readmemh(path, load_wide);
+        while (vout_length[o] < MAX_OUTPUT && load_wide[vout_length[o]][83:81] == 3'b000) begin
+          vout_beat[o][vout_length[o]] = load_wide[vout_length[o]];
+          vout_length[o]++;
+        end
+      end
+    end
+
+    // Standard register writes
+    set_register_count = 0;
+    path = {folder, "regs_addr.hex"};
+    if (file_exists(path)) begin
+      for (int n = 0; n < 256; n++) begin
+        load_words[n] = '1;
+      end
+      $readmemh(path, load_words);
+      while (set_register_count < 256 && load_words[set_register_count] != '1) begin
+        set_register_address[set_register_count] = load_words[set_register_count][11:0];
+        set_register_count++;
+      end
+      $readmemh({folder, "regs_data.hex"}, load_words);
+      for (int n = 0; n < set_register_count; n++) begin
+        set_register_data[n] = load_words[n];
+      end
+    end
+    note($sformatf("set %s: W %0d H %0d frames %0d, %0d slices per input", name, set_width, set_height,
+                   set_frames, count));
+  endtask
+
+  task automatic apply_set_registers();
+    for (int n = 0; n < set_register_count; n++) begin
+      reg_write(set_register_address[n], set_register_data[n]);
+    end
+  endtask
+
+  // The bench's own slice coder must agree with the model before it stands in for it
+  task automatic check_codec(int stream, int slices);
+    slice_t samples;
+    slice_t decoded;
+    int     scale;
+    int     last;
+    last = SCALE_RESET;
+    for (int s = 0; s < slices && s < stream_slices[stream]; s++) begin
+      for (int b = 0; b < BEATS; b++) begin
+        samples[b] = stream_beat[stream][s * BEATS + b][79:0];
+      end
+      code_slice(samples, last, decoded, scale);
+      if (scale != int'(stream_scale[stream][s])) begin
+        fail($sformatf("bench coder picks scale %0d for stream %0d slice %0d, the model %0d", scale, stream, s,
+                       stream_scale[stream][s]));
+        return;
+      end
+      for (int b = 0; b < BEATS; b++) begin
+        if (decoded[b] !== stream_decoded[stream][s * BEATS + b]) begin
+          fail($sformatf("bench coder differs from the model at stream %0d slice %0d beat %0d", stream, s, b));
+          return;
+        end
+      end
+      last = scale;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sources and sinks
+  // ==========================================================================
+
+  // Play stream from position on input i; beats < 0 plays to the end of the stream
+  task automatic play(int i, int stream, int position, int beats, bit frame_start = 1'b1);
+    source_stream[i]    = stream;
+    source_position[i]  = position % (stream_slices[stream] * BEATS);
+    source_remaining[i] = beats;
+    source_sof_next[i]  = frame_start;
+    source_jump_from[i] = -1;
+    if (source_position[i] == 0) begin
+      source_next_pause[i] = 0;
+    end
+    source_play[i]      = 1'b1;
+  endtask
+
+  // Continue input i from where it stopped, up to the given stream position
+  task automatic resume_to(int i, int position);
+    source_remaining[i] = position - source_position[i];
+    source_play[i]      = source_remaining[i] != 0;
+  endtask
+
+  task automatic stop_at(int i, int position);
+    source_remaining[i] = position - source_position[i];
+    if (source_remaining[i] == 0) begin
+      source_play[i] = 1'b0;
+    end
+  endtask
+
+  task automatic wait_inputs_idle(logic [3:0] mask, longint limit);
+    longint start;
+    bit     busy;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int i = 0; i < INPUTS; i++) begin
+        if (mask[i] && (source_play[i] || source_junk[i] > 0)) begin
+          busy = 1'b1;
+        end
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("inputs %b still sending after %0d cycles", mask, limit));
+        report();
+      end
+    end while (busy);
+  endtask
+
+  task automatic wait_position(int i, int position, longint limit);
+    longint start;
+    start = cycle;
+    while (source_position[i] < position) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("input %0d did not reach beat %0d within %0d cycles", i, position, limit));
+        report();
+      end
+    end
+  endtask
+
+  task automatic wait_rows(logic [3:0] mask, int rows, longint limit);
+    longint start;
+    bit     short;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      short = 1'b0;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (mask[o] && output_rows[o] < rows) begin
+          short = 1'b1;
+        end
+      end
+      if (cycle - start > limit) begin
+        for (int o = 0; o < OUTPUTS; o++) begin
+          if (mask[o] && output_rows[o] < rows) begin
+            fail($sformatf("output %0d stopped after %0d of %0d rows", o, output_rows[o], rows));
+          end
+        end
+        report();
+      end
+    end while (short);
+  endtask
+
+  task automatic hold_outputs(logic [3:0] mask, bit hold);
+    if (mask[0]) g_output[0].u_sink.hold = hold;
+    if (mask[1]) g_output[1].u_sink.hold = hold;
+    if (mask[2]) g_output[2].u_sink.hold = hold;
+    if (mask[3]) g_output[3].u_sink.hold = hold;
+  endtask
+
+  task automatic ready_chance(int unsigned percent);
+    g_output[0].u_sink.ready_chance = percent;
+    g_output[1].u_sink.ready_chance = percent;
+    g_output[2].u_sink.ready_chance = percent;
+    g_output[3].u_sink.ready_chance = percent;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic assert_core();
+    note("core reset asserted");
+    core_rst_n    = 1'b0;
+    core_reset    = 1'b1;
+    core_asserted = cycle;
+    for (int i = 0; i < INPUTS; i++) begin
+      input_reset(i);
+      taken_after_reset[i] = 0;
+    end
+  endtask
+
+  task automatic release_core();
+    core_rst_n   = 1'b1;
+    core_reset   = 1'b0;
+    core_release = cycle;
+  endtask
+
+  task automatic assert_axi();
+    note("AXI reset asserted");
+    axi_rst_n    = 1'b0;
+    axi_reset    = 1'b1;
+    axi_asserted = cycle;
+    mirror_reset();
+  endtask
+
+  task automatic release_axi();
+    axi_rst_n    = 1'b1;
+    axi_reset    = 1'b0;
+    axi_released = cycle;
+  endtask
+
+  // Both resets from power-up, then the store clear
+  task automatic startup();
+    logic [31:0] value;
+    for (int i = 0; i < INPUTS; i++) begin
+      source_play[i]      = 1'b0;
+      source_junk[i]      = 0;
+      source_jump_from[i] = -1;
+      source_stream[i]    = i;
+      source_position[i]  = 0;
+      encoder_fills[i]    = 0;
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      output_rows[o]    = 0;
+      output_frames[o]  = 0;
+      output_grey[o]    = 0;
+      output_resyncs[o] = 0;
+      output_last[o]    = 0;
+      vout_check[o]     = 1'b0;
+    end
+    scoreboard_strict();
+
+    wait_cycles(4);
+    assert_core();
+    assert_axi();
+    wait_cycles(CORE_GRACE);
+    ports_armed = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    u_axi.axi_setup_point();
+    release_core();
+    release_axi();
+    reg_expect(REG_ID, ID_VALUE, "identification");
+    read_lanes();
+    wait_store_ready();
+  endtask
+
+  task automatic wait_store_ready();
+    logic [31:0] value;
+    longint      start;
+    start = cycle;
+    do begin
+      reg_read(REG_STORE, value);
+      if (cycle - start > 2000) begin
+        fail("store never reports ready after the core reset");
+        report();
+      end
+    end while (value[0] !== 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Status registers
+  // ==========================================================================
+
+  task automatic expect_counters(logic [3:0] overrun_mask, string what);
+    logic [31:0] value;
+    for (int d = 0; d < OUTPUTS; d++) begin
+      reg_read(REG_OVERRUNS + 12'(4 * d), value);
+      if (overrun_mask[d] && value[15:0] == 0) begin
+        fail($sformatf("%s: decoder %0d counted no overrun", what, d));
+      end
+      if (!overrun_mask[d] && value[15:0] != 0) begin
+        fail($sformatf("%s: decoder %0d counted %0d overruns", what, d, value[15:0]));
+      end
+    end
+  endtask
+
+  task automatic read_status(output logic [3:0] stalled, output logic [3:0] lost, output logic [3:0] done);
+    logic [31:0] value;
+    reg_read(REG_IN_STATUS, value);
+    stalled = value[3:0];
+    lost    = value[7:4];
+    done    = value[11:8];
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  int dec_lanes = 0;
+
+  task automatic read_lanes();
+    logic [31:0] value;
+    reg_read(REG_PARAMS, value);
+    dec_lanes = int'(value[3:0]);
+    if (dec_lanes < 4 || dec_lanes > 8) begin
+      fail($sformatf("PARAMS gives %0d decoder lanes", dec_lanes));
+    end else begin
+      slice_limit = BEATS * ((8 + dec_lanes - 1) / dec_lanes);
+    end
+  endtask
+
+  // One probe per decoder and bank, with the inputs idle and the outputs disabled
+  task automatic measure_latency();
+    logic [31:0] value;
+    logic [31:0] expected_value;
+    int          largest;
+    int          latency;
+
+    reg_write(REG_OUT_ENABLE, 32'd0);
+    wait_cycles(400);
+    reg_write(REG_LAT_CLEAR, 32'd1);
+    wait_cycles(16);
+    for (int d = 0; d < OUTPUTS; d++) begin
+      reg_expect(REG_LATENCY + 12'(4 * d), 32'd0, "latency monitor after clear");
+    end
+
+    largest = 0;
+    for (int d = 0; d < OUTPUTS; d++) begin
+      expected_value = 32'd0;
+      for (int b = 0; b < BANKS; b++) begin
+        reg_write(REG_PROBE, {26'd0, 2'(b), 2'd0, 2'(d)});
+        wait_cycles(48);
+        reg_read(REG_LATENCY + 12'(4 * d), value);
+        latency = int'(value[8 * b +: 8]);
+        if (latency == 0 || latency > 10) begin
+          fail($sformatf("decoder %0d bank %0d: read latency %0d cycles", d, b, latency));
+        end
+        expected_value[8 * b +: 8] = value[8 * b +: 8];
+        if (value !== expected_value) begin
+          fail($sformatf("probe of decoder %0d bank %0d changed another monitor (%h)", d, b, value));
+        end
+        if (latency > largest) begin
+          largest = latency;
+        end
+      end
+    end
+    for (int d = 0; d < OUTPUTS; d++) begin
+      reg_read(REG_LATENCY + 12'(4 * d), value);
+      note($sformatf("latency of decoder %0d by bank: %0d %0d %0d %0d", d, value[7:0], value[15:8],
+                     value[23:16], value[31:24]));
+    end
+    $display("FIGURE read_latency_cycles %0d", largest);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ==========================================================================
+  // Run building blocks
+  // ==========================================================================
+
+  int stream_count = 0;
+  int stream_list [INPUTS];
+
+  function automatic logic [3:0] set_inputs();
+    logic [3:0] mask;
+    stream_count = 0;
+    for (int i = 0; i < INPUTS; i++) begin
+      mask[i] = stream_slices[i] > 0;
+      if (mask[i]) begin
+        stream_list[stream_count] = i;
+        stream_count++;
+      end
+    end
+    return mask;
+  endfunction
+
+  // An enabled window of the set that shows an input with no stream
+  function automatic bit set_uses_idle_input(logic [3:0] inputs);
+    for (int n = 0; n < set_register_count; n++) begin
+      if (set_register_address[n] >= REG_WINDOW && set_register_address[n][3:2] == 2'd0 &&
+          set_register_data[n][0] && !inputs[set_register_data[n][5:4]]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic set_watchdog(longint cycles);
+    watchdog = cycle + cycles;
+  endtask
+
+  // Two windows side by side on output o
+  task automatic split_output(int o, int left, int right, int split);
+    set_window(o, 0, 1'b1, left, 0, split - 1, 0, 0, 511);
+    set_window(o, 1, 1'b1, right, split, 63, split, 0, 511);
+  endtask
+
+  // A row gap lets the outputs keep up with fewer than four inputs at full rate,
+  // because a decoder of 4 lanes takes twice as long for a slice as the encoder.
+  task automatic pace_inputs(logic [3:0] mask, int width);
+    longint natural;
+    longint needed;
+    natural = longint'($countones(mask) * width * BEATS);
+    needed  = longint'(width * slice_limit + 256);
+    for (int i = 0; i < INPUTS; i++) begin
+      source_row_gap[i] = mask[i] && needed > natural ? int'(needed - natural) : 0;
+    end
+  endtask
+
+  task automatic play_all(logic [3:0] mask, bit loop);
+    pace_inputs(mask, frame_width);
+    for (int i = 0; i < INPUTS; i++) begin
+      if (mask[i]) begin
+        source_loop[i] = loop;
+        input_live[i]  = 1'b1;
+        play(i, stream_list[i % stream_count], 0, -1);
+      end
+    end
+  endtask
+
+  task automatic stop_all();
+    for (int i = 0; i < INPUTS; i++) begin
+      source_play[i] = 1'b0;
+      source_loop[i] = 1'b0;
+      input_live[i]  = 1'b0;
+    end
+  endtask
+
+  task automatic expect_outputs_complete(logic [3:0] enabled);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (vout_check[o] && output_beats[o] < vout_length[o]) begin
+        fail($sformatf("output %0d gave %0d of the model's %0d beats", o, output_beats[o], vout_length[o]));
+      end
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    reg_expect(address, expected, what);
+  endtask
+
+  // Register block contents as the mirror holds them
+  task automatic expect_configuration(string what);
+    reg_expect(REG_FRAME, {7'd0, 9'(frame_height), 9'd0, 7'(frame_width)}, what);
+    reg_expect(REG_OUT_ENABLE, {28'd0, output_enable}, what);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      reg_expect(window_address(o, 0, 0), {26'd0, window_register[o][0].source, 3'd0, window_register[o][0].enable}, what);
+    end
+  endtask
+
+  // Core reset in mid-traffic; afterwards input i plays stream list entry i + shift from its start
+  task automatic core_reset_in_traffic(logic [3:0] inputs, int shift, int cycles);
+    logic [31:0] value;
+    bit          ok;
+    @(negedge clk);
+    assert_core();
+    for (int i = 0; i < INPUTS; i++) begin
+      if (inputs[i]) begin
+        source_loop[i] = 1'b1;
+        play(i, stream_list[(i + shift) % stream_count], 0, -1);
+        source_junk[i] = 20 + 5 * i;
+      end
+    end
+    wait_cycles(cycles);
+    u_axi.axi_setup_point();
+    release_core();
+
+    // Access in the first cycle after the reset ends
+    reg_read(REG_STORE, value, 1'b1);
+    if (value[0] !== 1'b0) begin
+      fail("store reads ready right after a core reset");
+    end
+    reg_expect(REG_IN_STATUS, 32'd0, "input status right after a core reset");
+    for (int d = 0; d < OUTPUTS; d++) begin
+      reg_expect(REG_OVERRUNS + 12'(4 * d), 32'd0, "overruns after a core reset");
+      reg_expect(REG_RETRIES + 12'(4 * d), 32'd0, "retries after a core reset");
+      reg_expect(REG_LATENCY + 12'(4 * d), 32'd0, "latency after a core reset");
+    end
+    expect_taken_after_clear(inputs);
+  endtask
+
+  // Inputs held valid through a core reset are taken once the descriptor clear ends
+  task automatic expect_taken_after_clear(logic [3:0] inputs);
+    longint first;
+    while (cycle - core_release <= CLEAR_LIMIT + 8) begin
+      @(negedge clk);
+    end
+    first = 0;
+    for (int i = 0; i < INPUTS; i++) begin
+      if (inputs[i] && taken_after_reset[i] != 0 && (first == 0 || taken_after_reset[i] < first)) begin
+        first = taken_after_reset[i];
+      end
+    end
+    if (first == 0 || first - core_release > CLEAR_LIMIT) begin
+      fail($sformatf("no input beat taken within %0d cycles of a core reset release", CLEAR_LIMIT));
+    end
+  endtask
+
+  function automatic longint row_cycles(int inputs, int width);
+    return longint'(inputs * width * BEATS);
+  endfunction
+
+  // ==========================================================================
+  // Runs on the model's configuration
+  // ==========================================================================
+
+  task automatic run_set(string name, int unsigned chance);
+    logic [3:0] inputs;
+    logic [3:0] enabled;
+    longint     row;
+    longint     rows;
+
+    inputs = set_inputs();
+    row    = row_cycles(stream_count, set_width);
+    rows   = set_height * set_frames;
+    set_watchdog(rows * row * 3 + 20000);
+    if (set_uses_idle_input(inputs)) begin
+      set_timing(int'(2 * row + 1000), int'(row), 64);
+    end else begin
+      set_timing(int'(8 * row), int'(8 * row), int'(row));
+    end
+    apply_set_registers();
+    enabled = output_enable;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_check[o] = enabled[o] && vout_length[o] > 0;
+    end
+    ready_chance(chance);
+
+    play_all(inputs, 1'b0);
+    wait_inputs_idle(inputs, rows * row * 2 + 5000);
+    wait_rows(enabled, int'(rows), 4 * row + 5000);
+    expect_outputs_complete(enabled);
+    expect_counters(4'b0000, name);
+    for (int i = 0; i < INPUTS; i++) begin
+      if (encoder_fills[i] != 0) begin
+        fail($sformatf("input %0d: the bench saw a slice filled with grey", i));
+      end
+    end
+  endtask
+
+  task automatic workload_figures();
+    longint span;
+    span = ingress_last - ingress_first + 1;
+    note($sformatf("ingress took %0d slices in %0d cycles", ingress_slices, span));
+    if (span * 100 > longint'(ingress_slices) * BEATS * 101) begin
+      fail($sformatf("four inputs always valid: %0d slices took %0d cycles", ingress_slices, span));
+    end
+    if (enc_slice_cycles != BEATS) begin
+      fail($sformatf("a slice took %0d cycles to enter, %0d expected", enc_slice_cycles, BEATS));
+    end
+    $display("FIGURE enc_slice_cycles %0d", enc_slice_cycles);
+    $display("FIGURE dec_slice_cycles %0d", dec_slice_cycles);
+    $display("FIGURE dec_lanes %0d", dec_lanes);
+    measure_latency();
+  endtask
+
+  // Power-up from random state: the plusargs of this run randomize every flop and memory
+  task automatic run_random_start();
+    logic [3:0] inputs;
+    logic [3:0] enabled;
+    longint     row;
+    longint     rows;
+
+    inputs = set_inputs();
+    row    = row_cycles(stream_count, set_width);
+    rows   = set_height * set_frames;
+    set_watchdog(rows * row * 3 + 20000);
+
+    // Reset values
+    reg_expect(REG_FRAME, FRAME_RESET, "frame after reset");
+    reg_expect(REG_LOST_TIME, LOST_RESET, "lost time after reset");
+    reg_expect(REG_VBLANK_TIME, VBLANK_RESET, "blanking time after reset");
+    reg_expect(REG_TOLERANCE, TOLERANCE_RESET, "tolerance after reset");
+    reg_expect(REG_OUT_ENABLE, 32'd0, "output enable after reset");
+    reg_expect(REG_IN_STATUS, 32'd0, "input status after reset");
+    for (int d = 0; d < OUTPUTS; d++) begin
+      reg_expect(REG_OVERRUNS + 12'(4 * d), 32'd0, "overruns after reset");
+      reg_expect(REG_RETRIES + 12'(4 * d), 32'd0, "retries after reset");
+      reg_expect(REG_LATENCY + 12'(4 * d), 32'd0, "latency after reset");
+      for (int w = 0; w < WINDOWS; w++) begin
+        reg_expect(window_address(d, w, 0), 32'd0, "window control after reset");
+        reg_expect(window_address(d, w, 1), 32'd0, "window columns after reset");
+        reg_expect(window_address(d, w, 2), 32'd0, "window rows after reset");
+      end
+    end
+
+    set_timing(int'(8 * row), int'(8 * row), int'(row));
+    apply_set_registers();
+    enabled = output_enable;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_check[o] = enabled[o] && vout_length[o] > 0;
+    end
+    play_all(inputs, 1'b0);
+    wait_inputs_idle(inputs, rows * row * 2 + 5000);
+    wait_rows(enabled, int'(rows), 4 * row + 5000);
+    expect_outputs_complete(enabled);
+    expect_counters(4'b0000, "random start");
+  endtask
+
+  // ==========================================================================
+  // Frame wraps and a core reset against the model
+  // ==========================================================================
+
+  task automatic run_wrap();
+    logic [3:0] inputs;
+    logic [3:0] enabled;
+    longint     row;
+    int         rows;
+    int         base [OUTPUTS];
+
+    inputs = set_inputs();
+    row    = row_cycles(stream_count, set_width);
+    rows   = set_height * set_frames;
+    set_watchdog(longint'(rows + 3 * set_height + 4) * row * 3 + 30000);
+    set_timing(int'(8 * row), int'(8 * row), int'(row));
+    apply_set_registers();
+    enabled = output_enable;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_check[o] = enabled[o] && vout_length[o] > 0;
+    end
+    check_codec(stream_list[0], 2);
+
+    // Two frame wraps, then a core reset in the middle of a row
+    play_all(inputs, 1'b1);
+    wait_rows(enabled, 2 * set_height + 1, longint'(2 * set_height + 2) * row + 5000);
+    while (sink_column[0] != set_width / 2 || !sink_in_frame[0]) begin
+      @(negedge clk);
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_check[o] = 1'b0;
+    end
+
+    // Each input takes another stream after the reset, so a slot left from before it shows
+    core_reset_in_traffic(inputs, 1, RESET_CYCLES);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      base[o] = output_rows[o];
+    end
+    wait_store_ready();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (enabled[o] && output_rows[o] < base[o] + 2 * set_height + 1) begin
+        @(negedge clk);
+      end
+    end
+    stop_all();
+    expect_counters(4'b0000, "wrap");
+  endtask
+
+  // ==========================================================================
+  // Egress backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    logic [3:0] inputs;
+    longint     row;
+    int         base [OUTPUTS];
+    bit         settled [OUTPUTS];
+    bit         waiting;
+
+    void'(set_inputs());
+    inputs = 4'b0011;
+    row    = row_cycles(2, 4);
+    set_watchdog(20 * row + 20000);
+    set_frame(4, 4);
+    set_timing(int'(10 * row), int'(10 * row), int'(row / 2));
+    split_output(0, 0, 1, 2);
+    split_output(1, 1, 0, 1);
+    split_output(2, 0, 1, 3);
+    split_output(3, 1, 0, 2);
+    reg_write(REG_OUT_ENABLE, 32'hF);
+    check_codec(stream_list[0], 3);
+    check_codec(stream_list[1 % stream_count], 3);
+
+    // Egress ready always high
+    play_all(inputs, 1'b1);
+    wait_rows(4'hF, 3, 5 * row + 5000);
+    expect_counters(4'b0000, "egress ready always high");
+
+    // Outputs 0 and 1 held for three input rows from the middle of a row
+    while (sink_column[0] != 1) begin
+      @(negedge clk);
+    end
+    for (int o = 0; o < 2; o++) begin
+      resync_allowed[o] = 1'b1;
+      lag_check[o]      = 1'b0;
+      for (int i = 0; i < INPUTS; i++) begin
+        grey_allowed[o][i] = 1'b1;
+      end
+    end
+    hold_outputs(4'b0011, 1'b1);
+    wait_cycles(int'(3 * row));
+    hold_outputs(4'b0011, 1'b0);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      base[o]    = output_rows[o];
+      settled[o] = o >= 2;
+    end
+
+    // Back in step after the interrupted row and two more
+    do begin
+      @(negedge clk);
+      waiting = 1'b0;
+      for (int o = 0; o < 2; o++) begin
+        if (!settled[o] && output_rows[o] >= base[o] + 3) begin
+          settled[o]        = 1'b1;
+          resync_allowed[o] = 1'b0;
+          lag_check[o]      = 1'b1;
+          for (int i = 0; i < INPUTS; i++) begin
+            grey_allowed[o][i] = 1'b0;
+          end
+        end
+        if (!settled[o]) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      base[o] = output_rows[o];
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (output_rows[o] < base[o] + 3) begin
+        @(negedge clk);
+      end
+    end
+    stop_all();
+    expect_counters(4'b0011, "three rows held on outputs 0 and 1");
+    note($sformatf("grey slices %0d %0d %0d %0d, instance changes %0d %0d", output_grey[0], output_grey[1],
+                   output_grey[2], output_grey[3], output_resyncs[0], output_resyncs[1]));
+  endtask
+
+  // ==========================================================================
+  // Ingress stalls
+  // ==========================================================================
+
+  logic [3:0] stalled_seen = 4'h0;
+  bit         polling      = 1'b0;
+
+  task automatic poll_stalled();
+    logic [3:0] stalled;
+    logic [3:0] lost;
+    logic [3:0] done;
+    while (polling) begin
+      read_status(stalled, lost, done);
+      stalled_seen |= stalled;
+    end
+  endtask
+
+  task automatic run_stall();
+    logic [3:0] inputs;
+    logic [3:0] enabled;
+    logic [3:0] stalled;
+    logic [3:0] lost;
+    logic [3:0] done;
+    longint     row;
+    int         frame;
+    int         jump;
+
+    inputs = set_inputs();
+    row    = row_cycles(stream_count, set_width);
+    frame  = set_width * set_height * BEATS;
+    set_watchdog(set_frames * set_height * row * 3 + 30000);
+    set_timing(int'(8 * row), int'(8 * row), int'(row));
+    apply_set_registers();
+    enabled = output_enable;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_check[o] = enabled[o] && vout_length[o] > 0;
+    end
+    for (int s = 0; s < stream_count; s++) begin
+      check_codec(stream_list[s], 2);
+    end
+
+    // The set's pauses, plus a frame start in the middle of the last slice of frame 0 on input 1
+    jump = frame - BEATS + 80;
+    for (int i = 0; i < INPUTS; i++) begin
+      source_pauses[i] = 1'b1;
+    end
+    play_all(inputs, 1'b0);
+    source_jump_from[1] = jump;
+    source_jump_to[1]   = frame;
+    vout_check[1]       = 1'b0;
+    polling = 1'b1;
+    fork
+      poll_stalled();
+      begin
+        wait_inputs_idle(inputs, set_frames * set_height * row * 2 + 5000);
+        wait_rows(enabled, set_height * set_frames, 4 * row + 5000);
+        polling = 1'b0;
+      end
+    join
+
+    expect_outputs_complete(enabled);
+    expect_counters(4'b0000, "stall");
+    read_status(stalled, lost, done);
+    if (stalled != 4'b0000 || lost != 4'b0000 || done != inputs) begin
+      fail($sformatf("input status stalled %b lost %b done %b at the end", stalled, lost, done));
+    end
+    for (int i = 0; i < INPUTS; i++) begin
+      int planned;
+      planned = i == 1 ? 1 : 0;
+      for (int n = 0; n < pause_count[i]; n++) begin
+        if (pause_cycles[i][n] >= STALL_CYCLES && pause_beat[i][n] % BEATS > 0) begin
+          planned++;
+        end
+      end
+      if (encoder_fills[i] != planned) begin
+        fail($sformatf("input %0d: %0d slices filled, %0d planned", i, encoder_fills[i], planned));
+      end
+      if (planned > 0 && !stalled_seen[i]) begin
+        fail($sformatf("input %0d never read as stalled", i));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Lost inputs and vertical blanking
+  // ==========================================================================
+
+  task automatic run_lost();
+    logic [3:0] stalled;
+    logic [3:0] lost;
+    logic [3:0] done;
+    longint     row;
+    longint     start;
+    longint     baseline;
+    int         frame;
+    int         lost_time;
+    int         blank_time;
+    int         tolerance;
+    int         base [OUTPUTS];
+
+    void'(set_inputs());
+    row        = row_cycles(2, 4);
+    frame      = 4 * 3 * BEATS;
+    lost_time  = 2500;
+    blank_time = 2000;
+    tolerance  = 400;
+    set_watchdog(30 * row + 30000);
+    set_frame(4, 3);
+    set_timing(lost_time, blank_time, tolerance);
+    split_output(0, 0, 1, 2);
+    split_output(1, 1, 0, 2);
+    set_window(2, 0, 1'b1, 0, 0, 63, 0, 0, 511);
+    split_output(3, 1, 0, 3);
+    reg_write(REG_OUT_ENABLE, 32'hF);
+    check_codec(stream_list[0], 3);
+
+    // Frame 0, then blanking longer than the lost time but shorter than both times together
+    input_live[0] = 1'b1;
+    input_live[1] = 1'b1;
+    pace_inputs(4'b0011, 4);
+    play(0, stream_list[0], 0, frame);
+    play(1, stream_list[1 % stream_count], 0, frame);
+    wait_inputs_idle(4'b0011, 10 * row);
+    start = cycle;
+    while (cycle - start < 2000) begin
+      read_status(stalled, lost, done);
+      if (lost[1:0] != 2'b00) begin
+        fail($sformatf("inputs %b marked lost during vertical blanking", lost));
+      end
+      wait_cycles(300);
+    end
+    baseline = 0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (latency_max[o] > baseline) begin
+        baseline = latency_max[o];
+      end
+      output_last[o] = 0;
+    end
+    note($sformatf("rows start up to %0d cycles after the last input row", baseline));
+
+    // Frame 1: input 1 is unplugged after row 0, and later rows keep coming
+    row_gap_limit = 4 * slice_limit + 256 + tolerance + 400;
+    source_loop[0] = 1'b1;
+    play(0, stream_list[0], frame, 5 * frame);
+    play(1, stream_list[1 % stream_count], frame, 4 * BEATS);
+    while (source_play[1]) begin
+      read_status(stalled, lost, done);
+      if (lost[1:0] != 2'b00) begin
+        fail($sformatf("inputs %b marked lost in the first row after vertical blanking", lost));
+      end
+    end
+    input_live[1] = 1'b0;
+    pace_inputs(4'b0001, 4);
+    start = cycle;
+    do begin
+      read_status(stalled, lost, done);
+      if (cycle - start > lost_time + 2 * row) begin
+        fail("unplugged input 1 never marked lost");
+        report();
+      end
+    end while (!lost[1]);
+    if (lost[0]) begin
+      fail("input 0 marked lost while it sends");
+    end
+
+    // Once input 1 is lost, rows start without waiting for it
+    latency_from = cycle;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      base[o]        = output_rows[o];
+      latency_max[o] = 0;
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (output_rows[o] < base[o] + 4) begin
+        @(negedge clk);
+      end
+      if (latency_max[o] > baseline + tolerance / 2) begin
+        fail($sformatf("output %0d rows start %0d cycles after input 0, with input 1 lost", o, latency_max[o]));
+      end
+    end
+
+    // Input 0 ends at a frame end: lost only after both times
+    input_live[0] = 1'b0;
+    stop_at(0, ((source_position[0] + frame - 1) / frame) * frame);
+    wait_inputs_idle(4'b0001, 4 * row);
+    row_gap_limit = 0;
+    wait_cycles(lost_time + blank_time - 1000);
+    read_status(stalled, lost, done);
+    if (lost[0]) begin
+      fail("input 0 marked lost before the lost and blanking times after its last row");
+    end
+    wait_cycles(2000);
+    read_status(stalled, lost, done);
+    if (!lost[0]) begin
+      fail("input 0 not marked lost after the lost and blanking times");
+    end
+  endtask
+
+  // ==========================================================================
+  // Window and size registers written in mid-frame
+  // ==========================================================================
+
+  function automatic bit outputs_at(logic [3:0] mask, int frames, int row);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (mask[o] && !(output_frames[o] == frames && sink_in_frame[o] && sink_row[o] == row)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_outputs_at(logic [3:0] mask, int frames, int row, longint limit);
+    longint start;
+    start = cycle;
+    while (!outputs_at(mask, frames, row)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("outputs %b never reached frame %0d row %0d together", mask, frames, row));
+        report();
+      end
+    end
+  endtask
+
+  task automatic wait_outputs_in_row(logic [3:0] mask, int row, longint limit);
+    longint start;
+    bit     there;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      there = 1'b1;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        if (mask[o] && !(sink_in_frame[o] && sink_row[o] == row)) begin
+          there = 1'b0;
+        end
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("outputs %b never in row %0d together", mask, row));
+        report();
+      end
+    end while (!there);
+  endtask
+
+  task automatic run_windows();
+    longint row;
+    int     frame;
+
+    void'(set_inputs());
+    row   = row_cycles(2, 4);
+    frame = 4 * 3 * BEATS;
+    set_watchdog(30 * row + 30000);
+    set_frame(4, 3);
+    set_timing(int'(10 * row), int'(10 * row), int'(row / 2));
+    check_codec(stream_list[0], 3);
+    check_codec(stream_list[1 % stream_count], 3);
+
+    // Frame 0: splits, a row split, grey columns and a hidden lower window. Every row of
+    // every output shows a live input and every frame uses both, so outputs stay in step.
+    split_output(0, 0, 1, 2);
+    set_window(1, 0, 1'b1, 1, 0, 3, 0, 0, 0);
+    set_window(1, 1, 1'b1, 0, 0, 3, 0, 1, 2);
+    set_window(2, 0, 1'b1, 0, 1, 2, 2, 0, 2);
+    set_window(2, 1, 1'b1, 1, 0, 0, 3, 0, 2);
+    set_window(3, 0, 1'b1, 1, 0, 3, 1, 0, 1);
+    set_window(3, 1, 1'b1, 0, 0, 3, 0, 0, 2);
+    reg_write(REG_OUT_ENABLE, 32'hF);
+    play_all(4'b0011, 1'b1);
+
+    // Rewritten in row 1 of frame 0, in use from frame 1
+    wait_outputs_at(4'hF, 0, 1, 4 * row);
+    split_output(0, 1, 0, 1);
+    set_window(1, 0, 1'b1, 0, 0, 1, 2, 0, 2);
+    set_window(1, 1, 1'b1, 1, 2, 3, 0, 0, 2);
+    set_window(2, 0, 1'b1, 1, 0, 3, 0, 1, 2);
+    set_window(2, 1, 1'b1, 0, 0, 1, 0, 0, 0);
+    set_window(3, 0, 1'b1, 0, 2, 3, 0, 0, 2);
+    set_window(3, 1, 1'b1, 1, 0, 3, 0, 0, 2);
+
+    // Output 2 disabled in row 1 of frame 1, so frame 1 is its last
+    wait_outputs_at(4'hF, 1, 1, 4 * row);
+    reg_write(REG_OUT_ENABLE, 32'hB);
+
+    // New frame size written in the last row of frame 2 while the inputs wait between frames
+    stop_at(0, 3 * frame);
+    stop_at(1, 3 * frame);
+    wait_inputs_idle(4'b0011, 6 * row);
+    wait_outputs_at(4'b1011, 2, 2, 4 * row);
+    hold_outputs(4'b1011, 1'b1);
+    set_frame(2, 2);
+    set_window(0, 0, 1'b1, 0, 0, 0, 1, 0, 511);
+    set_window(0, 1, 1'b1, 1, 1, 1, 0, 0, 511);
+    set_window(1, 0, 1'b1, 1, 0, 1, 0, 0, 0);
+    set_window(1, 1, 1'b1, 0, 0, 1, 0, 1, 1);
+    set_window(3, 0, 1'b1, 0, 0, 5, 0, 0, 0);
+    set_window(3, 1, 1'b1, 1, 0, 1, 0, 0, 1);
+    hold_outputs(4'b1011, 1'b0);
+    pace_inputs(4'b0011, 2);
+    play(0, stream_list[0], 3 * frame, 2 * 4 * BEATS);
+    play(1, stream_list[1 % stream_count], 3 * frame, 2 * 4 * BEATS);
+    wait_inputs_idle(4'b0011, 6 * row);
+    wait_rows(4'b1011, 13, 6 * row);
+    if (output_rows[2] != 6) begin
+      fail($sformatf("disabled output 2 showed %0d rows, 6 expected", output_rows[2]));
+    end
+    expect_counters(4'b0000, "windows");
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  task automatic configure_resets_run(longint row);
+    set_frame(4, 3);
+    set_timing(int'(10 * row), int'(10 * row), int'(row / 2));
+    split_output(0, 0, 1, 2);
+    split_output(1, 1, 0, 1);
+    split_output(2, 0, 1, 3);
+    split_output(3, 1, 0, 2);
+    reg_write(REG_OUT_ENABLE, 32'hF);
+  endtask
+
+  task automatic wait_more_rows(int rows, longint limit);
+    int base [OUTPUTS];
+    longint start;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      base[o] = output_rows[o];
+    end
+    start = cycle;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (output_rows[o] < base[o] + rows) begin
+        @(negedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("output %0d stopped after %0d rows", o, output_rows[o]));
+          report();
+        end
+      end
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit          ok;
+    longint      row;
+
+    void'(set_inputs());
+    row = row_cycles(2, 4);
+    set_watchdog(40 * row + 40000);
+    configure_resets_run(row);
+    check_codec(stream_list[0], 3);
+    check_codec(stream_list[1 % stream_count], 3);
+    play_all(4'b0011, 1'b1);
+    wait_rows(4'hF, 2, 4 * row);
+
+    // Core reset alone, in the middle of a row
+    while (sink_column[0] != 2) begin
+      @(negedge clk);
+    end
+    core_reset_in_traffic(4'b0011, 0, RESET_CYCLES);
+    expect_configuration("register block after a core reset");
+    wait_store_ready();
+    wait_more_rows(4, 8 * row);
+    expect_counters(4'b0000, "after a core reset");
+
+    // AXI reset alone, early in an output frame and inside an input slice
+    wait_outputs_in_row(4'hF, 0, 8 * row);
+    while (encoder_beat[0] != 40 && encoder_beat[1] != 40) begin
+      @(negedge clk);
+    end
+    assert_axi();
+    wait_cycles(RESET_CYCLES);
+    u_axi.axi_setup_point();
+    release_axi();
+    reg_write(REG_FRAME, {7'd0, 9'd3, 9'd0, 7'd4}, 1'b1);
+    reg_expect(REG_LOST_TIME, LOST_RESET, "lost time after an AXI reset");
+    reg_expect(REG_TOLERANCE, TOLERANCE_RESET, "tolerance after an AXI reset");
+    reg_expect(REG_OUT_ENABLE, 32'd0, "output enable after an AXI reset");
+    reg_expect(window_address(0, 0, 0), 32'd0, "window control after an AXI reset");
+    configure_resets_run(row);
+    wait_more_rows(4, 8 * row);
+    expect_counters(4'b0000, "after an AXI reset");
+
+    // Both resets together; the inputs start again once the registers are restored
+    while (sink_column[1] != 1) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    assert_core();
+    assert_axi();
+    stop_all();
+    wait_cycles(RESET_CYCLES);
+    u_axi.axi_setup_point();
+    release_core();
+    release_axi();
+    reg_read(REG_ID, value, 1'b1);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("identification reads %h right after both resets", value));
+    end
+    configure_resets_run(row);
+    wait_store_ready();
+    for (int i = 0; i < 2; i++) begin
+      source_loop[i] = 1'b1;
+      input_live[i]  = 1'b1;
+      play(i, stream_list[(i + 1) % stream_count], 0, -1);
+    end
+    wait_more_rows(4, 8 * row);
+    stop_all();
+    expect_counters(4'b0000, "after both resets");
+  endtask
+
+  // ==========================================================================
+  // Resets during transfers between clk and clk_axi
+  // ==========================================================================
+
+  task automatic expect_masked(logic [11:0] address, logic [31:0] mask, string what);
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, mask, what);
+    reg_write(address, 32'd0);
+    reg_expect(address, 32'd0, what);
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] value;
+    logic [31:0] seen;
+    int          order;
+    bit          ok;
+
+    // Implemented bits
+    reg_write(REG_FRAME, 32'hFFFF_FFFF);
+    reg_expect(REG_FRAME, 32'h01FF_007F, "frame bits");
+    expect_masked(REG_LOST_TIME, 32'h00FF_FFFF, "lost time bits");
+    expect_masked(REG_VBLANK_TIME, 32'h00FF_FFFF, "blanking time bits");
+    expect_masked(REG_TOLERANCE, 32'h00FF_FFFF, "tolerance bits");
+    reg_write(REG_OUT_ENABLE, 32'hFFFF_FFF0);
+    reg_expect(REG_OUT_ENABLE, 32'd0, "output enable bits");
+    for (int o = 0; o < OUTPUTS; o++) begin
+      reg_write(window_address(o, o, 0), 32'hFFFF_FFFE);
+      reg_expect(window_address(o, o, 0), 32'h0000_0030, "window control bits");
+      reg_write(window_address(o, o, 0), 32'd0);
+      expect_masked(window_address(o, 3 - o, 1), 32'h003F_3F3F, "window column bits");
+      expect_masked(window_address(o, (o + 1) % 4, 2), 32'h01FF_01FF, "window row bits");
+    end
+
+    // Byte strobes, and address bits 1:0
+    reg_write(REG_TOLERANCE, 32'h0011_2233);
+    reg_write(REG_TOLERANCE, 32'hAABB_CCDD, 1'b0, 4'b0010);
+    reg_expect(REG_TOLERANCE, 32'h0011_CC33, "tolerance after a write of byte 1");
+    reg_write(REG_TOLERANCE, 32'h0066_7788, 1'b0, 4'b0101);
+    reg_expect(REG_TOLERANCE, 32'h0066_CC88, "tolerance after a write of bytes 0 and 2");
+    reg_write(REG_TOLERANCE + 12'd3, 32'h0000_0042);
+    reg_expect(REG_TOLERANCE + 12'd2, 32'h0000_0042, "tolerance written and read at unaligned addresses");
+
+    // Read-only, write-only and unmapped addresses
+    reg_write(REG_ID, 32'd0);
+    reg_expect(REG_ID, ID_VALUE, "identification after a write");
+    reg_read(REG_PARAMS, value);
+    reg_write(REG_PARAMS, ~value);
+    reg_expect(REG_PARAMS, value, "parameters after a write");
+    reg_write(REG_STORE, 32'd0);
+    reg_expect(REG_STORE, 32'd1, "store status after a write");
+    reg_expect(REG_PROBE, 32'd0, "write-only probe register");
+    reg_expect(REG_LAT_CLEAR, 32'd0, "write-only clear register");
+    for (int n = 0; n < 7; n++) begin
+      reg_write(UNMAPPED[n], 32'hFFFF_FFFF);
+      reg_expect(UNMAPPED[n], 32'd0, "unmapped address");
+    end
+
+    // Read and write of one register on the same edge
+    reg_write(REG_TOLERANCE, 32'h0000_1234);
+    axi_access(3, REG_TOLERANCE, 32'h0000_5678, 4'hF, 1'b0, seen, ok);
+    order = u_axi.answer_order;
+    if (ok) begin
+      mirror_write(REG_TOLERANCE, 32'h0000_5678);
+      if ((order == 0 && seen !== 32'h0000_1234) || (order == 2 && seen !== 32'h0000_5678) ||
+          (order == 1 && seen !== 32'h0000_1234 && seen !== 32'h0000_5678)) begin
+        fail($sformatf("read with a write of the same register gave %h (order %0d)", seen, order));
+      end
+    end
+    reg_expect(REG_TOLERANCE, 32'h0000_5678, "tolerance after the same-edge write");
+  endtask
+
+  // Grey frames of one slice on every enabled output, since every input is lost
+  task automatic configure_crossing_run(logic [3:0] enable);
+    set_frame(1, 1);
+    set_timing(150, 100, 50);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      set_window(o, 0, 1'b1, o, 0, 0, 0, 0, 0);
+    end
+    reg_write(REG_OUT_ENABLE, {28'd0, enable});
+  endtask
+
+  // Frames counted over a window of a few slices after the queued ones have drained
+  task automatic expect_frames(logic [3:0] enable, string what);
+    int frames_seen [OUTPUTS];
+    wait_cycles(10 * slice_limit);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      frames_seen[o] = output_frames[o];
+    end
+    wait_cycles(4 * slice_limit);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (enable[o] && output_frames[o] < frames_seen[o] + 2) begin
+        fail($sformatf("%s: enabled output %0d gave %0d frames", what, o, output_frames[o] - frames_seen[o]));
+      end
+      if (!enable[o] && output_frames[o] != frames_seen[o]) begin
+        fail($sformatf("%s: disabled output %0d gave %0d frames", what, o, output_frames[o] - frames_seen[o]));
+      end
+    end
+  endtask
+
+  // A disabled output shows no frame from its first frame start after a core reset
+  task automatic expect_frames_after_reset(logic [3:0] enable, string what);
+    int frames_seen [OUTPUTS];
+    for (int o = 0; o < OUTPUTS; o++) begin
+      frames_seen[o] = output_frames[o];
+    end
+    wait_cycles(4 * slice_limit);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (enable[o] && output_frames[o] < frames_seen[o] + 2) begin
+        fail($sformatf("%s: enabled output %0d gave %0d frames", what, o, output_frames[o] - frames_seen[o]));
+      end
+      if (!enable[o] && output_frames[o] != frames_seen[o]) begin
+        fail($sformatf("%s: disabled output %0d gave %0d frames", what, o, output_frames[o] - frames_seen[o]));
+      end
+    end
+  endtask
+
+  task automatic run_crossing();
+    logic [31:0] value;
+    logic [3:0]  enable;
+    logic [3:0]  lost;
+    logic [3:0]  done;
+    logic [3:0]  stalled;
+    longint      taken;
+    string       what;
+    int          kind;
+    int          offset;
+
+    set_watchdog(150000);
+    register_checks();
+    config_timing = 1'b0;
+    configure_crossing_run(4'hF);
+    expect_frames(4'hF, "grey frames with every input lost");
+
+    // Core resets at every cycle of the transfer, then AXI resets over its first cycles
+    for (int step = 0; step < 16; step++) begin
+      kind   = step < 10 ? 0 : 1;
+      offset = step < 10 ? step : 2 * (step - 10);
+      enable = 4'(step * 7 + 3);
+      what   = $sformatf("%s reset %0d cycles after a write of output enable %b",
+                         kind == 0 ? "core" : "AXI", offset, enable);
+      note(what);
+      taken  = u_axi.write_taken;
+      fork
+        reg_write(REG_OUT_ENABLE, {28'd0, enable});
+        begin
+          while (u_axi.write_taken == taken) begin
+            @(posedge clk);
+          end
+          repeat (offset) @(posedge clk);
+          @(negedge clk);
+          if (kind == 0) begin
+            assert_core();
+          end else begin
+            assert_axi();
+          end
+          wait_cycles(RESET_CYCLES);
+          u_axi.axi_setup_point();
+          if (kind == 0) begin
+            release_core();
+          end else begin
+            release_axi();
+          end
+        end
+      join
+
+      if (kind == 0) begin
+        // The register block keeps the value, and the core takes it up again
+        if (output_enable != enable) begin
+          fail($sformatf("%s: write did not complete", what));
+        end
+        reg_expect(REG_OUT_ENABLE, {28'd0, enable}, what);
+        wait_store_ready();
+        wait_cycles(160);
+        expect_frames_after_reset(enable, what);
+      end else begin
+        // Reset values reach the core and stop every output, then the restored ones start them
+        reg_expect(REG_OUT_ENABLE, 32'd0, what);
+        reg_expect(REG_FRAME, FRAME_RESET, what);
+        expect_frames(4'h0, what);
+        configure_crossing_run(enable);
+        expect_frames(enable, what);
+      end
+
+      // A probe crosses to the core and its result comes back
+      reg_write(REG_LAT_CLEAR, 32'd1);
+      reg_write(REG_PROBE, {26'd0, 2'(step), 2'd0, 2'(step + kind)});
+      wait_cycles(48);
+      reg_read(REG_LATENCY + 12'(4 * ((step + kind) % 4)), value);
+      if (value[8 * (step % 4) +: 8] == 0) begin
+        fail($sformatf("%s: probe of decoder %0d bank %0d gave no latency", what, (step + kind) % 4, step % 4));
+      end
+    end
+    read_status(stalled, lost, done);
+    if (lost != 4'hF || done != 4'h0 || stalled != 4'h0) begin
+      fail($sformatf("input status stalled %b lost %b done %b with no input traffic", stalled, lost, done));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    string test;
+    string set_name;
+    for (int i = 0; i < INPUTS; i++) begin
+      source_play[i]       = 1'b0;
+      source_junk[i]       = 0;
+      source_jump_from[i]  = -1;
+      source_remaining[i]  = 0;
+      source_position[i]   = 0;
+      source_stream[i]     = i;
+      source_sof_next[i]   = 1'b1;
+      source_frame_left[i] = 1;
+      source_loop[i]       = 1'b0;
+      source_pauses[i]     = 1'b0;
+      source_row_gap[i]    = 0;
+      source_next_pause[i] = 0;
+      pause_count[i]       = 0;
+      stream_slices[i]     = 0;
+      taken_after_reset[i] = 0;
+      input_live[i]        = 1'b0;
+      input_reset(i);
+    end
+    scoreboard_strict();
+    void'($value$plusargs("cases=%s", cases));
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    note($sformatf("run %s, clock period %0.3f ns", test, period_ns));
+    case (test)
+      "workload", "single", "onebank", "scales", "wrap", "stall": set_name = test;
+      "random_start":                                            set_name = "onebank";
+      default:                                                   set_name = "workload";
+    endcase
+    load_set(set_name);
+    startup();
+
+    case (test)
+      "workload", "single", "onebank", "scales": run_set(test, test == "onebank" ? 75 : 100);
+      "wrap":         run_wrap();
+      "backpressure": run_backpressure();
+      "stall":        run_stall();
+      "resets":       run_resets();
+      "random_start": run_random_start();
+      "windows":      run_windows();
+      "crossing":     run_crossing();
+      "lost":         run_lost();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    if (test == "workload") begin
+      workload_figures();
+    end
+    report();
+  end
+
+endmodule

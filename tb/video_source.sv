@@ -1,0 +1,252 @@
+// ============================================================================
+// video_source.sv : video input driver and encoder mirror
+// ============================================================================
+
+module video_source #(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  output logic [79:0] data,
+  output logic        valid,
+  output logic        sof,
+  input  logic        ready
+);
+
+  import splicer_tb_pkg::*;
+  import slice_codec_pkg::*;
+
+  logic [79:0] next_data  = '0;
+  logic        next_valid = 1'b0;
+  logic        next_sof   = 1'b0;
+  bit          junk_beat  = 1'b0;
+  bit          in_slice   = 1'b0;
+  int          hold_left  = 0;
+  int          gap_left   = 0;
+
+  initial begin
+    data  = '0;
+    valid = 1'b0;
+    sof   = 1'b0;
+  end
+
+  // ==========================================================================
+  // Encoder mirror
+  // ==========================================================================
+
+  function automatic void record_row();
+    int k;
+    k = rows_sent[INDEX];
+    if (k >= MAX_ROWS) begin
+      fail($sformatf("input %0d: more rows than the bench holds", INDEX));
+      return;
+    end
+    row_first_slice[INDEX][k] = sent_slices[INDEX] - encoder_width[INDEX];
+    row_width[INDEX][k]       = encoder_width[INDEX];
+    row_index[INDEX][k]       = encoder_y[INDEX];
+    row_sent[INDEX][k]        = cycle;
+    rows_sent[INDEX]          = k + 1;
+  endfunction
+
+  // One slice leaves the ingress, filled with grey from encoder_beat on when filled is set
+  function automatic void finish_slice(bit filled);
+    slice_t samples;
+    slice_t decoded;
+    int     stream;
+    int     first;
+    int     fill_from;
+    int     n;
+    int     scale;
+
+    stream    = encoder_stream[INDEX];
+    first     = encoder_start[INDEX] / BEATS;
+    fill_from = filled ? encoder_beat[INDEX] : BEATS;
+    n         = sent_slices[INDEX];
+    if (n >= MAX_SLICES) begin
+      fail($sformatf("input %0d: more slices than the bench holds", INDEX));
+      return;
+    end
+
+    // The model's slice where the bench sent it as the model did, else the bench's coder
+    if (encoder_aligned[INDEX] && first < stream_slices[stream] && fill_from == stream_fill[stream][first] &&
+        encoder_scale[INDEX] == model_scale_before(stream, first)) begin
+      for (int b = 0; b < BEATS; b++) begin
+        sent_decoded[INDEX][n * BEATS + b] = stream_decoded[stream][first * BEATS + b];
+      end
+      encoder_scale[INDEX] = int'(stream_scale[stream][first]);
+    end else begin
+      for (int b = 0; b < BEATS; b++) begin
+        samples[b] = b >= fill_from ? GREY_BEAT : encoder_samples[INDEX][b];
+      end
+      code_slice(samples, encoder_scale[INDEX], decoded, scale);
+      for (int b = 0; b < BEATS; b++) begin
+        sent_decoded[INDEX][n * BEATS + b] = decoded[b];
+      end
+      encoder_scale[INDEX] = scale;
+    end
+
+    if (filled) begin
+      encoder_fills[INDEX]++;
+    end
+    sent_slices[INDEX] = n + 1;
+    encoder_beat[INDEX] = 0;
+    encoder_x[INDEX]++;
+    if (encoder_x[INDEX] == encoder_width[INDEX]) begin
+      record_row();
+      encoder_x[INDEX] = 0;
+      encoder_y[INDEX]++;
+      if (encoder_y[INDEX] == encoder_height[INDEX]) begin
+        encoder_y[INDEX] = 0;
+      end
+    end
+  endfunction
+
+  // A beat taken by the ingress, treated as the encoder must treat it
+  function automatic void take_beat(logic [79:0] beat, logic start, int position, bit junk);
+    if (start) begin
+      if (encoder_beat[INDEX] > 0) begin
+        finish_slice(1'b1);
+      end
+      encoder_wait_sof[INDEX] = 1'b0;
+      encoder_discard[INDEX]  = 0;
+      encoder_x[INDEX]        = 0;
+      encoder_y[INDEX]        = 0;
+      encoder_width[INDEX]    = frame_width;
+      encoder_height[INDEX]   = frame_height;
+    end else if (encoder_wait_sof[INDEX]) begin
+      return;
+    end else if (encoder_discard[INDEX] > 0) begin
+      encoder_discard[INDEX]--;
+      return;
+    end
+
+    if (encoder_beat[INDEX] == 0) begin
+      encoder_start[INDEX]   = position;
+      encoder_stream[INDEX]  = source_stream[INDEX];
+      encoder_aligned[INDEX] = !junk && position % BEATS == 0;
+      encoder_first[INDEX]   = cycle;
+    end else if (junk || position != encoder_start[INDEX] + encoder_beat[INDEX]) begin
+      encoder_aligned[INDEX] = 1'b0;
+    end
+    encoder_samples[INDEX][encoder_beat[INDEX]] = beat;
+    encoder_beat[INDEX]++;
+    if (encoder_beat[INDEX] == BEATS) begin
+      if (int'(cycle - encoder_first[INDEX]) + 1 > enc_slice_cycles) begin
+        enc_slice_cycles = int'(cycle - encoder_first[INDEX]) + 1;
+      end
+      if (ingress_first == 0) begin
+        ingress_first = encoder_first[INDEX];
+      end
+      ingress_last = cycle;
+      ingress_slices++;
+      finish_slice(1'b0);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Port handshake
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      // Beats taken while the reset spreads are lost, and the source keeps its place
+      encoder_idle[INDEX] = 0;
+      in_slice = 1'b0;
+    end else if (valid && ready) begin
+      take_beat(data, sof, junk_beat ? -1 : source_position[INDEX], junk_beat);
+      if (taken_after_reset[INDEX] == 0) begin
+        taken_after_reset[INDEX] = cycle;
+      end
+      encoder_idle[INDEX] = 0;
+      if (junk_beat) begin
+        source_junk[INDEX]--;
+      end else begin
+        if (source_remaining[INDEX] > 0) begin
+          source_remaining[INDEX]--;
+        end
+        if (sof) begin
+          source_frame_left[INDEX] = frame_width * frame_height * BEATS;
+        end
+        source_frame_left[INDEX]--;
+        source_position[INDEX]++;
+        if (source_row_gap[INDEX] > 0 && source_frame_left[INDEX] % (frame_width * BEATS) == 0) begin
+          gap_left = source_row_gap[INDEX];
+        end
+        source_sof_next[INDEX] = source_frame_left[INDEX] == 0;
+        if (source_position[INDEX] == source_jump_from[INDEX]) begin
+          source_position[INDEX]  = source_jump_to[INDEX];
+          source_sof_next[INDEX]  = 1'b1;
+          source_jump_from[INDEX] = -1;
+        end
+        if (source_position[INDEX] >= stream_slices[source_stream[INDEX]] * BEATS) begin
+          if (source_loop[INDEX]) begin
+            source_position[INDEX] = 0;
+          end else begin
+            source_play[INDEX] = 1'b0;
+          end
+        end
+        if (source_remaining[INDEX] == 0) begin
+          source_play[INDEX] = 1'b0;
+        end
+      end
+      in_slice = encoder_beat[INDEX] > 0;
+    end else begin
+      // No bubble inside a slice while the source keeps its beats coming
+      if (valid && in_slice) begin
+        fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", INDEX, encoder_beat[INDEX]));
+      end
+      in_slice = 1'b0;
+      if (encoder_beat[INDEX] > 0) begin
+        encoder_idle[INDEX]++;
+        if (encoder_idle[INDEX] == STALL_CYCLES) begin
+          // The ingress completes the slice with grey and drops its missing beats
+          encoder_discard[INDEX] = BEATS - encoder_beat[INDEX];
+          finish_slice(1'b1);
+        end
+      end
+    end
+
+    // Gap after a row, then planned pauses before a held beat
+    if (gap_left > 0) begin
+      gap_left--;
+    end else if (hold_left > 0) begin
+      hold_left--;
+      if (hold_left == 0 && pause_skip[source_stream[INDEX]][source_next_pause[INDEX] - 1]) begin
+        source_position[INDEX] = (source_position[INDEX] / (frame_width * frame_height * BEATS) + 1) *
+                                 frame_width * frame_height * BEATS;
+        source_sof_next[INDEX] = 1'b1;
+      end
+    end else if (source_play[INDEX] && source_pauses[INDEX] && source_junk[INDEX] == 0 &&
+                 source_next_pause[INDEX] < pause_count[source_stream[INDEX]] &&
+                 source_position[INDEX] == pause_beat[source_stream[INDEX]][source_next_pause[INDEX]]) begin
+      hold_left = pause_cycles[source_stream[INDEX]][source_next_pause[INDEX]];
+      source_next_pause[INDEX]++;
+    end
+
+    // Next beat
+    junk_beat  = 1'b0;
+    next_valid = 1'b0;
+    if (source_junk[INDEX] > 0) begin
+      junk_beat  = 1'b1;
+      next_valid = 1'b1;
+      next_data  = stream_beat[source_stream[INDEX]][source_position[INDEX]][79:0];
+      next_sof   = 1'b0;
+    end else if (source_play[INDEX] && hold_left == 0 && gap_left == 0) begin
+      next_valid = 1'b1;
+      next_data  = stream_beat[source_stream[INDEX]][source_position[INDEX]][79:0];
+      next_sof   = source_sof_next[INDEX];
+    end
+
+    // A beat that comes back within a few cycles of the fill time could go either way
+    if (next_valid && !valid && encoder_beat[INDEX] > 0 && !core_reset &&
+        encoder_idle[INDEX] >= STALL_CYCLES - STALL_MARGIN && encoder_idle[INDEX] < STALL_CYCLES) begin
+      fail($sformatf("input %0d: bench resumed a held slice too close to the fill time", INDEX));
+    end
+  end
+
+  always @(negedge clk) begin
+    valid <= next_valid;
+    data  <= next_data;
+    sof   <= next_valid & next_sof;
+  end
+
+endmodule
