@@ -31,7 +31,7 @@ proc run_hook {name args} {
 # Every stage runs at the slow corner.  The partition views are also written
 # at the typical and fast corners, each in a session of its own, because a
 # view written with several corners loaded takes the slow clock-to-output.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set corner_code [dict get {slow SS typical TT fast FF} $corner]
 
 set lib_dir $platform/lib/NLDM

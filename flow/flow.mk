@@ -59,7 +59,7 @@ abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD
 define abstract_rule
 $(call abstract_views,$(1)) &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/common.tcl
 	for corner in $(VIEW_CORNERS); do \
-	    $(call flow_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=$$$$corner \
+	    $(call flow_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$$$$corner \
 	        $(PNR_TOOL) -exit flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
 	        || { tail -30 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
