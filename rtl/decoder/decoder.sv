@@ -95,29 +95,42 @@ module decoder #(
   logic [1:0]   probe_bank_q;
   logic         lat_clear_q;
 
+  // The pin registers of the control inputs take the pins as they are, so
+  // that nothing but a buffer sits between pin and register. Reset is applied
+  // after them through a register of the same delay.
+  logic         pin_reset_n;
+  logic         credit_pin;
+  logic         ret_valid_pin;
+  logic         enable_pin;
+  logic         store_ready_pin;
+  logic [3:0]   win_enable_pin;
+  logic [3:0]   in_done_pin;
+  logic [3:0]   in_lost_pin;
+  logic         probe_pin;
+  logic         lat_clear_pin;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credit_q      <= 1'b0;
-      ret_valid_q   <= 1'b0;
-      enable_q      <= 1'b0;
-      store_ready_q <= 1'b0;
-      win_enable_q  <= 4'd0;
-      in_done_q     <= 4'd0;
-      in_lost_q     <= 4'd0;
-      probe_q       <= 1'b0;
-      lat_clear_q   <= 1'b0;
-    end else begin
-      credit_q      <= rd_req_credit;
-      ret_valid_q   <= rd_ret_valid;
-      enable_q      <= cfg_enable;
-      store_ready_q <= cfg_store_ready;
-      win_enable_q  <= cfg_win_enable;
-      in_done_q     <= cfg_in_done;
-      in_lost_q     <= cfg_in_lost;
-      probe_q       <= cfg_probe;
-      lat_clear_q   <= cfg_lat_clear;
-    end
+    pin_reset_n     <= reset_n;
+    credit_pin      <= rd_req_credit;
+    ret_valid_pin   <= rd_ret_valid;
+    enable_pin      <= cfg_enable;
+    store_ready_pin <= cfg_store_ready;
+    win_enable_pin  <= cfg_win_enable;
+    in_done_pin     <= cfg_in_done;
+    in_lost_pin     <= cfg_in_lost;
+    probe_pin       <= cfg_probe;
+    lat_clear_pin   <= cfg_lat_clear;
   end
+
+  assign credit_q      = credit_pin & pin_reset_n;
+  assign ret_valid_q   = ret_valid_pin & pin_reset_n;
+  assign enable_q      = enable_pin & pin_reset_n;
+  assign store_ready_q = store_ready_pin & pin_reset_n;
+  assign win_enable_q  = win_enable_pin & {4{pin_reset_n}};
+  assign in_done_q     = in_done_pin & {4{pin_reset_n}};
+  assign in_lost_q     = in_lost_pin & {4{pin_reset_n}};
+  assign probe_q       = probe_pin & pin_reset_n;
+  assign lat_clear_q   = lat_clear_pin & pin_reset_n;
 
   always_ff @(posedge clk) begin
     ret_data_q   <= rd_ret_data;
