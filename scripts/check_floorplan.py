@@ -129,7 +129,8 @@ def read_def(path):
                 boxes.append(tuple(float(value) / units for value in numbers))
             if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
                 place = (float(words[index + 2]) / units, float(words[index + 3]) / units)
-        pins[name] = {"layers": layers, "place": place}
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        pins[name] = {"layers": layers, "place": place, "supply": use in ("POWER", "GROUND")}
 
     nets = {}
     routed_layers = set()
@@ -281,6 +282,8 @@ def check_pin_sides(level, layout, lefs, findings):
     box = (min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2]))
     wrong, unplaced = [], []
     for name, pin in layout["pins"].items():
+        if pin["supply"]:
+            continue
         if pin["place"] is None:
             unplaced.append(name)
             continue
@@ -354,12 +357,13 @@ def check_layers(level, layout, settings, findings):
     clock = top_of_range(settings.get("clock_layers"))
     findings.item("layers/signal", signal == top, f"signal_layers end at {signal}, the target {top}")
     findings.item("layers/clock", clock is not None and layer_number(clock) <= layer_number(top), f"clock_layers end at {clock}")
-    pin_layers = {layer for pin in layout["pins"].values() for layer in pin["layers"]}
+    pin_layers = {layer for pin in layout["pins"].values() if not pin["supply"] for layer in pin["layers"]}
+    supply_pins = {layer for pin in layout["pins"].values() if pin["supply"] for layer in pin["layers"]}
     above = sorted(layer for layer in pin_layers | layout["routed_layers"] if layer_number(layer) > layer_number(top))
     findings.item("layers/pins", not above, f"ports and wires above {top}: {', '.join(above) or 'none'}")
     supply_top = TOP_SUPPLY_LAYER[level]
     straps = re.findall(r"\b(M\d+)\b", settings.get("power_straps", ""))
-    high = sorted({layer for layer in straps + sorted(layout["supply_layers"]) if layer_number(layer) > layer_number(supply_top)})
+    high = sorted({layer for layer in straps + sorted(layout["supply_layers"] | supply_pins) if layer_number(layer) > layer_number(supply_top)})
     findings.item("layers/supply", not high, f"power straps above {supply_top}: {', '.join(high) or 'none'}")
 
 

@@ -2,7 +2,7 @@
 # splicer.toml : sign-off configuration of the splicer top
 # ============================================================================
 
-include  = "signoff/splicer.limits.toml"
+include  = ["signoff/splicer.limits.toml", "signoff/splicer.power.toml"]
 design   = "design.json"
 patience = 2
 
