@@ -79,3 +79,23 @@ Latest path                     output      register
   levels has yet been timed after placement.
 * The encoder has 20,524 flops, which need at least 11 chains of 2,000. With
   the 8 scan ports of this commit the encoder does not place.
+
+5. Top with clk_axi
+===================
+
+From commit 1d9dcf6 the clock divider instantiates its bypass as the kit cell
+``u_bypass``, and the top was synthesized again at commit b88269b with
+clk_axi defined. The following table compares the top before and after.
+
+==============================  ==========  ==========
+Top                             9f787f4     b88269b
+==============================  ==========  ==========
+Standard cells                  42,461      46,434
+Registers                       17,391      19,288
+Estimate at 714 ps              not valid   +3 ps
+Latest path                     s_axi port  request FIFO
+                                to register to arbiter
+==============================  ==========  ==========
+
+The scan buses were resized in the same interval (top 10 chains, encoder 12,
+decoder 8), and all three levels now place.
