@@ -63,7 +63,9 @@ lock:
 	signoff lock
 
 validate:
-	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
+	for config in $(foreach level,$(LEVELS),signoff/$(level).limits.toml signoff/$(level).toml); do \
+	    signoff validate $$config || exit 1; \
+	done
 
 design-lists:
 	$(PYTHON) scripts/check_design.py
