@@ -96,6 +96,18 @@ module video_sink #(
     return "no difference";
   endfunction
 
+  // Any sent slice that the output shows instead, for the report
+  function automatic string look_up();
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int n = sent_slices[i] - 1; n >= 0; n--) begin
+        if (slice_matches(i, n)) begin
+          return $sformatf(" (it is slice %0d of input %0d)", n, i);
+        end
+      end
+    end
+    return "";
+  endfunction
+
   function automatic void check_slice();
     int    source_input;
     int    source_column;
@@ -195,9 +207,9 @@ module video_sink #(
     end
 
     if (instance_fits(source_input, k, source_column)) begin
-      fail($sformatf("%s: input %0d row instance %0d slice %0d differs, %s", place, source_input, k,
+      fail($sformatf("%s: input %0d row instance %0d slice %0d differs, %s%s", place, source_input, k,
                      row_first_slice[source_input][k] + source_column,
-                     difference(source_input, row_first_slice[source_input][k] + source_column)));
+                     difference(source_input, row_first_slice[source_input][k] + source_column), look_up()));
     end else begin
       fail($sformatf("%s: shows data that no completed row of input %0d holds (expected %s)", place,
                      source_input, k < rows_before(source_input, row_start) ? "another row" : "mid-grey"));
