@@ -64,7 +64,7 @@ module axi_lite_master (
     rready  = 1'b0;
   end
 
-  // A clk edge that is also a rising edge of clk_axi; returns just after it
+  // Returns just after a clk edge that is also a rising edge of clk_axi
   task automatic axi_edge();
     do begin
       @(posedge clk);

@@ -102,7 +102,8 @@ package slice_codec_pkg;
       matrix[entry / 8][entry % 8] = dct(entry / 8, entry % 8);
     end
 
-    // Level shift; loops run over whole blocks so that they stay loops
+    // Level shift. Each loop runs over all blocks at once, because the simulator
+    // unrolls short nested loops into very large code.
     for (int entry = 0; entry < 24 * 64; entry++) begin
       b = entry / 64;
       r = entry / 8 % 8;

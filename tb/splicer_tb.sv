@@ -8,7 +8,7 @@ module splicer_tb;
   import slice_codec_pkg::*;
 
   // Ports fall quiet 5 clk cycles after a core reset and 2 clk_axi cycles after an AXI reset
-  // assertion; one more cycle allows for the bench's edge count.
+  // is asserted. One more cycle allows for the way the bench counts edges.
   localparam int CORE_GRACE   = 6;
   localparam int AXI_GRACE    = 5;
   localparam int AXI_RELEASE  = 3;
@@ -344,16 +344,6 @@ module splicer_tb;
     reg_write(window_address(o, w, 0), {26'd0, 2'(source), 3'd0, enable});
   endtask
 
-  task automatic clear_windows();
-    for (int o = 0; o < OUTPUTS; o++) begin
-      for (int w = 0; w < WINDOWS; w++) begin
-        if (window_register[o][w].enable) begin
-          reg_write(window_address(o, w, 0), 32'd0);
-        end
-      end
-    end
-  endtask
-
   task automatic set_frame(int width, int height);
     reg_write(REG_FRAME, {7'd0, 9'(height), 9'd0, 7'(width)});
   endtask
@@ -534,7 +524,7 @@ module splicer_tb;
   // Sources and sinks
   // ==========================================================================
 
-  // Play stream from position on input i; beats < 0 plays to the end of the stream
+  // Play a stream on input i from a position, to the end of the stream when beats is negative
   task automatic play(int i, int stream, int position, int beats, bit frame_start = 1'b1);
     source_stream[i]    = stream;
     source_position[i]  = position % (stream_slices[stream] * BEATS);
@@ -545,12 +535,6 @@ module splicer_tb;
       source_next_pause[i] = 0;
     end
     source_play[i]      = 1'b1;
-  endtask
-
-  // Continue input i from where it stopped, up to the given stream position
-  task automatic resume_to(int i, int position);
-    source_remaining[i] = position - source_position[i];
-    source_play[i]      = source_remaining[i] != 0;
   endtask
 
   task automatic stop_at(int i, int position);
@@ -577,18 +561,6 @@ module splicer_tb;
         report();
       end
     end while (busy);
-  endtask
-
-  task automatic wait_position(int i, int position, longint limit);
-    longint start;
-    start = cycle;
-    while (source_position[i] < position) begin
-      @(negedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("input %0d did not reach beat %0d within %0d cycles", i, position, limit));
-        report();
-      end
-    end
   endtask
 
   task automatic wait_rows(logic [3:0] mask, int rows, longint limit);
@@ -798,10 +770,6 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
-  // Runs
-  // ==========================================================================
-
-  // ==========================================================================
   // Run building blocks
   // ==========================================================================
 
@@ -881,10 +849,6 @@ module splicer_tb;
     end
   endtask
 
-  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
-    reg_expect(address, expected, what);
-  endtask
-
   // Register block contents as the mirror holds them
   task automatic expect_configuration(string what);
     reg_expect(REG_FRAME, {7'd0, 9'(frame_height), 9'd0, 7'(frame_width)}, what);
@@ -894,7 +858,7 @@ module splicer_tb;
     end
   endtask
 
-  // Core reset in mid-traffic; afterwards input i plays stream list entry i + shift from its start
+  // Core reset in mid-traffic, after which input i plays stream list entry i + shift from its start
   task automatic core_reset_in_traffic(logic [3:0] inputs, int shift, int cycles);
     logic [31:0] value;
     bit          ok;

@@ -14,7 +14,7 @@ module video_sink #(
 
   import splicer_tb_pkg::*;
 
-  localparam int UNDECIDED = -2;
+  localparam int UNDECIDED  = -2;
   localparam int SHOWN_GREY = -1;
 
   // Ready pattern, set by the test
@@ -22,20 +22,20 @@ module video_sink #(
   int unsigned ready_chance = 100;
 
   // Frame being received
-  bit          in_frame     = 1'b0;
-  bit          restarted    = 1'b1;
-  int          frame_w      = 0;
-  int          frame_h      = 0;
+  bit          in_frame          = 1'b0;
+  bit          restarted         = 1'b1;
+  int          shown_width       = 0;
+  int          shown_height      = 0;
   window_t     windows [WINDOWS];
-  int          beat         = 0;
-  int          column       = 0;
-  int          row          = 0;
-  longint      row_start    = 0;
-  longint      row_input    = 0;
-  longint      row_before_end = 0;
-  longint      slice_first  = 0;
-  bit          slice_paced  = 1'b1;
-  longint      frame_end    = 0;
+  int          beat              = 0;
+  int          column            = 0;
+  int          row               = 0;
+  longint      row_start         = 0;
+  longint      row_input         = 0;
+  longint      row_before_end    = 0;
+  longint      slice_first       = 0;
+  bit          slice_paced       = 1'b1;
+  longint      frame_end         = 0;
   int          stream_beat_count = 0;
   int          vout_reported     = -1;
   logic [79:0] slice_beats [BEATS];
@@ -132,7 +132,7 @@ module video_sink #(
         source_column = int'(windows[w].sx) + column - int'(windows[w].x0);
       end
     end
-    if (!found || source_column >= frame_w) begin
+    if (!found || source_column >= shown_width) begin
       if (!grey) begin
         fail($sformatf("%s: shows data where mid-grey is expected (%s)", place,
                        found ? "source column past the frame" : "no window"));
@@ -224,9 +224,9 @@ module video_sink #(
       fail($sformatf("output %0d: frame started while the output is disabled", INDEX));
     end
     // A frame that starts just after the output was disabled keeps the last enabled setup
-    if (output_enable[INDEX] || frame_w == 0) begin
-      frame_w = frame_width;
-      frame_h = frame_height;
+    if (output_enable[INDEX] || shown_width == 0) begin
+      shown_width = frame_width;
+      shown_height = frame_height;
       for (int w = 0; w < WINDOWS; w++) begin
         windows[w] = window_register[INDEX][w];
       end
@@ -260,7 +260,7 @@ module video_sink #(
     output_rows[INDEX]++;
     column = 0;
     row++;
-    if (row == frame_h) begin
+    if (row == shown_height) begin
       in_frame  = 1'b0;
       frame_end = cycle;
       output_frames[INDEX]++;
@@ -340,12 +340,12 @@ module video_sink #(
             fail($sformatf("output %0d frame %0d row %0d column %0d: slice took %0d cycles with ready high",
                            INDEX, output_frames[INDEX], row, column, int'(cycle - slice_first) + 1));
           end
-          if (frame_w > 0) begin
+          if (shown_width > 0) begin
             check_slice();
           end
           beat = 0;
           column++;
-          if (column >= frame_w) begin
+          if (column >= shown_width) begin
             end_row();
           end
         end
