@@ -119,6 +119,14 @@ module video_source #(
       return;
     end
 
+    // One input at a time, for a whole slice
+    for (int j = 0; j < INPUTS; j++) begin
+      if (j != INDEX && encoder_beat[j] > 0) begin
+        fail($sformatf("input %0d: beat taken while the slice of input %0d has %0d of 192 beats", INDEX, j,
+                       encoder_beat[j]));
+      end
+    end
+
     if (encoder_beat[INDEX] == 0) begin
       encoder_start[INDEX]   = position;
       encoder_stream[INDEX]  = source_stream[INDEX];
