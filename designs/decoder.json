@@ -52,7 +52,8 @@
       "+test=probe +set=workload",
       "+test=windows +set=workload",
       "+test=lost +set=workload",
-      "+test=reset +set=workload"
+      "+test=reset +set=workload",
+      "+test=row_tags +set=workload"
     ]
   },
   "spec": "doc/specification.rst",
