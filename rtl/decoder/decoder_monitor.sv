@@ -75,11 +75,15 @@ module decoder_monitor (
   // Largest latency per bank
   // ==========================================================================
 
+  // Each bank gets its own comparator and a constant slice, because one
+  // synthesis frontend read a variable part-select as a target wrongly.
   always_ff @(posedge clk) begin
-    if (!rst_n || latency_clear) begin
-      sts_latency <= 32'd0;
-    end else if (latency_valid_q && latency_value_q > sts_latency[8 * latency_bank_q +: 8]) begin
-      sts_latency[8 * latency_bank_q +: 8] <= latency_value_q;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!rst_n || latency_clear) begin
+        sts_latency[8 * bank +: 8] <= 8'd0;
+      end else if (latency_valid_q && latency_bank_q == 2'(bank) && latency_value_q > sts_latency[8 * bank +: 8]) begin
+        sts_latency[8 * bank +: 8] <= latency_value_q;
+      end
     end
   end
 
