@@ -120,6 +120,7 @@ module encoder_tb;
   int     junk_beats [4];
   bit     tail       [4];
   bit     gaps;
+  bit     hold_last;
   bit     timed;
   bit     active     [4];
   bit     finished   [4];
@@ -139,6 +140,7 @@ module encoder_tb;
       .junk_beats         (junk_beats[i]),
       .tail               (tail[i]),
       .gaps               (gaps),
+      .hold_last          (hold_last),
       .timed              (timed),
       .data               (vin_data[i]),
       .valid              (vin_valid[i]),
@@ -331,6 +333,80 @@ module encoder_tb;
   end
 
   // ==========================================================================
+  // One input at a time
+  // ==========================================================================
+
+  // The ingress as the sources see it. A beat opens or continues a slice,
+  // unless the input waits for sof or still drops the rest of a filled
+  // slice. A slice with no beat for STALL cycles counts as filled.
+  int slice_beats [4];
+  int drop_beats  [4];
+  bit wait_sof    [4];
+  int quiet       [4];
+  bit streaming   [4];
+  bit cut_slice   [4];
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n) begin
+        slice_beats[i] = 0;
+        drop_beats[i]  = 0;
+        wait_sof[i]    = 1'b1;
+        quiet[i]       = 0;
+        streaming[i]   = 1'b0;
+        cut_slice[i]   = 1'b0;
+        continue;
+      end
+
+      // Ready must hold while a slice streams. A sof beat that cuts a slice
+      // is the exception, because its slice waits for the choice of the
+      // filled one.
+      if (vin_valid[i] !== 1'b1 || vin_ready[i] !== 1'b1) begin
+        if (vin_valid[i] === 1'b1 && streaming[i] && !cut_slice[i]) begin
+          fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", i, slice_beats[i]));
+        end
+        streaming[i] = 1'b0;
+        if (slice_beats[i] > 0) begin
+          quiet[i]++;
+          if (quiet[i] == STALL) begin
+            drop_beats[i]  = 192 - slice_beats[i];
+            slice_beats[i] = 0;
+            cut_slice[i]   = 1'b0;
+          end
+        end
+        continue;
+      end
+
+      // Beat taken
+      quiet[i]     = 0;
+      streaming[i] = 1'b0;
+      if (vin_sof[i] === 1'b1) begin
+        cut_slice[i]   = slice_beats[i] > 0;
+        slice_beats[i] = 0;
+        drop_beats[i]  = 0;
+        wait_sof[i]    = 1'b0;
+      end else if (wait_sof[i] || drop_beats[i] > 0) begin
+        if (!wait_sof[i]) begin
+          drop_beats[i]--;
+        end
+        continue;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && slice_beats[j] > 0) begin
+          fail($sformatf("input %0d: beat taken while the slice of input %0d has %0d of 192 beats",
+                         i, j, slice_beats[j]));
+        end
+      end
+      slice_beats[i]++;
+      if (slice_beats[i] == 192) begin
+        slice_beats[i] = 0;
+        cut_slice[i]   = 1'b0;
+      end
+      streaming[i] = slice_beats[i] > 0;
+    end
+  end
+
+  // ==========================================================================
   // Reset in mid-traffic
   // ==========================================================================
 
@@ -373,6 +449,7 @@ module encoder_tb;
     store_clear     = 1'b1;
     cfg_store_ready = 1'b0;
     gaps            = 1'b0;
+    hold_last       = 1'b0;
     timed           = 1'b0;
     for (int i = 0; i < 4; i++) begin
       junk_beats[i] = 0;
@@ -394,8 +471,9 @@ module encoder_tb;
       junk_beats[1] = 37;
       junk_beats[3] = 200;
     end
-    gaps    = test == "scales";
-    tail[1] = test == "stall";
+    gaps      = test == "scales";
+    hold_last = test == "stall";
+    tail[1]   = test == "stall";
 
     // Slice time is judged only where every source is always valid
     timed = test != "scales" && test != "stall";

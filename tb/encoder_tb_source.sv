@@ -12,6 +12,7 @@ module encoder_tb_source #(
   input  int          junk_beats,
   input  bit          tail,
   input  bit          gaps,
+  input  bit          hold_last,
   input  bit          timed,
   output logic [79:0] data,
   output logic        valid,
@@ -190,6 +191,12 @@ module encoder_tb_source #(
         if (pauses[pause][63:60] != 4'd0) begin
           beat = (beat / BEATS + 1) * BEATS;
           continue;
+        end
+      end else if (hold_last && beat % BEATS == BEATS - 1) begin
+        slice_clean = 1'b0;
+        idle(1 + (beat / BEATS + INDEX) % 4);
+        if (aborted) begin
+          return;
         end
       end else if (gaps && beat % BEATS != 0 && $urandom_range(15) == 0) begin
         slice_clean = 1'b0;
