@@ -54,7 +54,7 @@ module encoder_ingress
   logic [3:0]                sof_offered;
   logic [3:0]                careful;
   logic [3:0]                abandon;
-  logic [3:0]                slice_requested;
+  logic [3:0]                slice_received;
   logic [3:0]                slice_cut;
 
   for (genvar i = 0; i < 4; i++) begin : g_port
@@ -76,7 +76,7 @@ module encoder_ingress
       .head_data       (head_data[i]),
       .offered         (offered[i]),
       .sof_offered     (sof_offered[i]),
-      .slice_requested (slice_requested[i]),
+      .slice_received  (slice_received[i]),
       .slice_cut       (slice_cut[i])
     );
   end
@@ -99,6 +99,8 @@ module encoder_ingress
   logic       owner_valid;
   logic [1:0] owner;
   logic [1:0] last_pick;
+  logic       reserved_valid;
+  logic [1:0] reserved;
   logic [1:0] queue [4];
   logic [2:0] queue_count;
 
@@ -152,18 +154,27 @@ module encoder_ingress
 
   // Pick the next input for the port
   logic       trigger;
+  logic       cut;
   logic [3:0] eligible;
   logic       pick_valid;
   logic [1:0] pick;
 
+  // After a stall the port passes on only once the grey fill has left, so
+  // that the next input is not held back by a full port buffer.
+  assign cut     = owner_valid & slice_cut[owner];
   assign trigger = ~owner_valid
-                 | slice_requested[owner]
-                 | slice_cut[owner]
-                 | (stall_event & (current == owner));
+                 | slice_received[owner]
+                 | cut
+                 | (filling & slice_done & (current == owner));
 
+  // A sof beat that cuts a slice already sits in the port with the beat
+  // after it. The port stays reserved for that input until the filled
+  // slice's choice is registered, so no other input starts a slice while
+  // this one is open.
   for (genvar i = 0; i < 4; i++) begin : g_eligible
     assign eligible[i] = synced[i] & (discard[i] == 8'd0) & ~pending[i]
-                       & (head_valid[i] | offered[i]) & store_ready;
+                       & (head_valid[i] | offered[i]) & store_ready
+                       & (~reserved_valid | (reserved == 2'(i)));
   end
 
   always_comb begin
@@ -179,7 +190,7 @@ module encoder_ingress
 
   logic pick_now;
 
-  assign pick_now = trigger & pick_valid & (queue_count != 3'd4);
+  assign pick_now = trigger & ~cut & pick_valid & (queue_count != 3'd4);
 
   always_comb begin
     grant = 4'd0;
@@ -228,18 +239,20 @@ module encoder_ingress
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      owner_valid <= 1'b0;
-      owner       <= 2'd0;
-      last_pick   <= 2'd3;
-      queue_count <= 3'd0;
-      pos         <= 8'd0;
-      filling     <= 1'b0;
-      filled      <= 1'b0;
-      idle        <= 8'd0;
-      sof_seen    <= 1'b0;
-      synced      <= 4'd0;
-      pending     <= 4'd0;
-      stalled     <= 4'd0;
+      owner_valid    <= 1'b0;
+      owner          <= 2'd0;
+      last_pick      <= 2'd3;
+      reserved_valid <= 1'b0;
+      reserved       <= 2'd0;
+      queue_count    <= 3'd0;
+      pos            <= 8'd0;
+      filling        <= 1'b0;
+      filled         <= 1'b0;
+      idle           <= 8'd0;
+      sof_seen       <= 1'b0;
+      synced         <= 4'd0;
+      pending        <= 4'd0;
+      stalled        <= 4'd0;
       for (int i = 0; i < 4; i++) begin
         discard[i]    <= 8'd0;
         position_x[i] <= '0;
@@ -255,6 +268,12 @@ module encoder_ingress
           owner     <= pick;
           last_pick <= pick;
         end
+      end
+      if (cut) begin
+        reserved_valid <= 1'b1;
+        reserved       <= owner;
+      end else if (pick_now) begin
+        reserved_valid <= 1'b0;
       end
 
       // Consumer queue
