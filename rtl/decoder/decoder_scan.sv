@@ -204,7 +204,9 @@ module decoder_scan (
   // The row's own tag must be newer than the last one taken from that input.
   // The index alone cannot tell row Y of this frame from row Y of the last
   // one, which the output reaches first when rows without inputs start at
-  // once or an input stops.
+  // once or an input stops. Without a last tag an input two or more rows
+  // away may as well be behind, so it is waited for and never counted as
+  // overwritten.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       logic [7:0] row_tag;
@@ -216,7 +218,7 @@ module decoder_scan (
       used_q[i]    <= seen_used_q[i];
       pace_q[i]    <= (seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i];
       done_q[i]    <= seen_done_q[i] & newer & (seen_distance_q[i] <= 9'd1);
-      ahead_q[i]   <= seen_done_q[i] & newer & (seen_distance_q[i] >= 9'd2)
+      ahead_q[i]   <= seen_done_q[i] & last_valid_q[i] & newer & (seen_distance_q[i] >= 9'd2)
                     & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, height_q});
       use_tag_q[i] <= row_tag;
     end
