@@ -957,8 +957,9 @@ module decoder_tb;
     use_windows(set_b);
     drive_windows();
 
-    // Disabled once frame 1 has started, which still goes out whole
-    while (sink.rows_done < 3) begin
+    // Disabled once the first beat of frame 1 is out, so frame 1 still goes
+    // out whole
+    while (sink.rows_done < 3 || sink.beat == 0) begin
       @(negedge clk);
     end
     cfg_enable = 1'b0;

@@ -177,6 +177,7 @@ module decoder #(
   logic [6:0] job_slot;
   logic [7:0] job_tag;
   logic [2:0] job_row;
+  logic       slice_sent;
   logic [2:0] overwritten;
 
   decoder_scan u_scan (
@@ -207,6 +208,7 @@ module decoder #(
     .job_slot        (job_slot),
     .job_tag         (job_tag),
     .job_row         (job_row),
+    .slice_sent      (slice_sent),
     .overwritten     (overwritten)
   );
 
@@ -504,6 +506,7 @@ module decoder #(
     .slot_grey   (slot_grey),
     .done        (egress_done),
     .done_slot   (egress_slot),
+    .slice_sent  (slice_sent),
     .beat_valid  (beat_valid),
     .beat        (beat),
     .advance     (advance),

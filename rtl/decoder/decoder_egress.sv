@@ -18,6 +18,7 @@ module decoder_egress #(
   input  logic [3:0]  slot_grey,
   output logic        done,
   output logic [1:0]  done_slot,
+  output logic        slice_sent,
 
   // Decoded beats, one per advance while beat_valid
   input  logic        beat_valid,
@@ -152,23 +153,27 @@ module decoder_egress #(
   // Output and skid registers
   // ==========================================================================
 
-  // vout_ready comes straight from the pin and only drives the load enables
-  // of these two registers, everything else sees registered state.
-  logic [80:0] source;
-  logic [80:0] skid_q;
+  // vout_ready comes straight from the pin and drives only the load enables
+  // of these two registers and the slice sent flag. Everything else sees
+  // registered state.
+  logic [81:0] source;
+  logic [81:0] skid_q;
   logic        output_load;
+  logic        vout_last;
 
-  assign source      = {sof_q, grey_q ? GREY_BEAT : queue_q[read_q]};
+  assign source      = {count_q == 8'd191, sof_q, grey_q ? GREY_BEAT : queue_q[read_q]};
   assign output_load = !vout_valid | vout_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vout_valid   <= 1'b0;
       vout_sof     <= 1'b0;
+      vout_last    <= 1'b0;
       skid_valid_q <= 1'b0;
     end else if (output_load) begin
       vout_valid   <= skid_valid_q | fire;
       vout_sof     <= skid_valid_q ? skid_q[80] : fire & source[80];
+      vout_last    <= skid_valid_q ? skid_q[81] : fire & source[81];
       skid_valid_q <= 1'b0;
     end else if (fire) begin
       skid_valid_q <= 1'b1;
@@ -180,6 +185,15 @@ module decoder_egress #(
       vout_data <= skid_valid_q ? skid_q[79:0] : source[79:0];
     end else if (fire) begin
       skid_q <= source;
+    end
+  end
+
+  // Last beat of a slice taken at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_sent <= 1'b0;
+    end else begin
+      slice_sent <= vout_valid & vout_ready & vout_last;
     end
   end
 

@@ -109,14 +109,16 @@ module decoder_fetch (
   // Slice order queue
   // ==========================================================================
 
-  logic [7:0][3:0] order_q;
-  logic [2:0]      order_write_q;
-  logic [2:0]      order_read_q;
-  logic [3:0]      order_used_q;
+  // The scan issues at most four slices that have not left at vout, so four
+  // entries are enough.
+  logic [3:0][3:0] order_q;
+  logic [1:0]      order_write_q;
+  logic [1:0]      order_read_q;
+  logic [2:0]      order_used_q;
   logic            order_push;
   logic [3:0]      order_entry;
 
-  assign order_valid = order_used_q != 4'd0;
+  assign order_valid = order_used_q != 3'd0;
   assign order_fetch = order_q[order_read_q][3];
   assign order_slot  = order_q[order_read_q][2:1];
   assign order_sof   = order_q[order_read_q][0];
@@ -129,17 +131,17 @@ module decoder_fetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write_q <= 3'd0;
-      order_read_q  <= 3'd0;
-      order_used_q  <= 4'd0;
+      order_write_q <= 2'd0;
+      order_read_q  <= 2'd0;
+      order_used_q  <= 3'd0;
     end else begin
       if (order_push) begin
-        order_write_q <= order_write_q + 3'd1;
+        order_write_q <= order_write_q + 2'd1;
       end
       if (order_pop) begin
-        order_read_q <= order_read_q + 3'd1;
+        order_read_q <= order_read_q + 2'd1;
       end
-      order_used_q <= order_used_q + {3'b000, order_push} - {3'b000, order_pop};
+      order_used_q <= order_used_q + {2'b00, order_push} - {2'b00, order_pop};
     end
   end
 
@@ -153,7 +155,7 @@ module decoder_fetch (
   logic       allocate;
 
   assign row_grey   = row_flag_q & (job_row == row_flagged_q);
-  assign job_ready  = (order_used_q != 4'd8) & (!job_fetch | row_grey | (in_use != 3'd4));
+  assign job_ready  = (order_used_q != 3'd4) & (!job_fetch | row_grey | (in_use != 3'd4));
   assign allocate   = job_valid & job_ready & job_fetch & !row_grey;
   assign order_push = job_valid & job_ready;
   assign order_entry = {allocate, alloc_q[1:0], job_sof};

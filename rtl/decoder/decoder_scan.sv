@@ -35,6 +35,9 @@ module decoder_scan (
   output logic [7:0]  job_tag,
   output logic [2:0]  job_row,
 
+  // Last beat of a slice taken at vout
+  input  logic        slice_sent,
+
   // Inputs found two or more rows ahead at a row start
   output logic [2:0]  overwritten
 );
@@ -43,6 +46,9 @@ module decoder_scan (
   localparam logic [1:0] SCAN_SETTLE = 2'd1;
   localparam logic [1:0] SCAN_WAIT   = 2'd2;
   localparam logic [1:0] SCAN_SLICES = 2'd3;
+
+  // One slice per staging slot of the fetch
+  localparam logic [2:0] SLICES_AHEAD = 3'd4;
 
   // ==========================================================================
   // Frame shadows
@@ -59,9 +65,12 @@ module decoder_scan (
   logic [3:0][8:0]  y0_q;
   logic [3:0][8:0]  y1_q;
   logic [7:0]       earlier_step_q;
+  logic [2:0]       unsent_q;
   logic             frame_start;
 
-  assign frame_start = (state_q == SCAN_IDLE) & cfg_store_ready & cfg_enable;
+  // A frame starts only once every slice of the frame before has left at
+  // vout, so that its shadows hold what was written before its first beat.
+  assign frame_start = (state_q == SCAN_IDLE) & cfg_store_ready & cfg_enable & (unsent_q == 3'd0);
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
@@ -109,9 +118,21 @@ module decoder_scan (
   logic       judged_q;
   logic       settled_q;
 
-  assign slice_out = (state_q == SCAN_SLICES) & judged_q & (!job_valid | job_ready);
+  assign slice_out = (state_q == SCAN_SLICES) & judged_q & (!job_valid | job_ready)
+                   & (unsent_q != SLICES_AHEAD);
   assign row_end   = slice_out & ({1'b0, x_q} == width_q - 7'd1);
   assign frame_end = row_end & (y_q == height_q - 9'd1);
+
+  // Slices issued and not yet sent. The bound keeps each row start close to
+  // the output, so a held output does not leave rows judged long before they
+  // go out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsent_q <= 3'd0;
+    end else begin
+      unsent_q <= unsent_q + 3'(slice_out) - 3'(slice_sent);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,12 +305,13 @@ module decoder_scan (
 
   // A lost input may come back with a new frame phase, and a disabled
   // output loses step with every input, so both start again from the index.
+  // An enabled scan waiting for the last frame to leave keeps its tags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid_q <= 4'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (cfg_in_lost[i] || (state_q == SCAN_IDLE && !frame_start)) begin
+        if (cfg_in_lost[i] || (state_q == SCAN_IDLE && !cfg_enable)) begin
           last_valid_q[i] <= 1'b0;
         end else if (row_start && pace_q[i] && (done_q[i] || ahead_q[i])) begin
           last_valid_q[i] <= 1'b1;
