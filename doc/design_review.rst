@@ -165,3 +165,15 @@ a run that needs a layout or netlist that does not exist yet.
 |     | input kept its last tag as well. The store   |          |                                          |                                |
 |     | model at H = 4 deadlocked.                   |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| T1  | The ingress passed the port on once it had   | high     | The port passes on once the last beat is | encoder partition bench        |
+|     | raised ready for the 192nd beat of a slice.  |          | in the pin register, one cycle between   | +test=stall (last beat of      |
+|     | A source that held back the last beat (stall |          | slices of different inputs. After a      | every slice held 1 to 4        |
+|     | set, input 3 at beat 767) left the slice     |          | stall it passes on when the grey fill    | cycles, one input at a time    |
+|     | open while the next input's beats were       |          | has left, and after a sof beat in        | checked) and +test=scales,     |
+|     | taken, the two readies then alternated, and  |          | mid-slice it stays with that input until | +test=stall, +test=workload    |
+|     | output slices were wrong. After a stall fill |          | the filled slice's choice is registered. | (193 cycles per slice with     |
+|     | or a sof beat in mid-slice the next input    |          |                                          | four inputs)                   |
+|     | was granted while the port could not take    |          |                                          |                                |
+|     | its beats, and its ready fell inside a       |          |                                          |                                |
+|     | slice.                                       |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -451,7 +451,9 @@ The ingress takes whole slices, round-robin among the inputs that are valid.
 It starts an input's next slice only when that input's last choice L is
 registered, because the candidates of the next slice depend on it. With a
 source that is always valid, the 192 beats of a slice are accepted in 192
-consecutive cycles.
+consecutive cycles. The next input's ready rises one cycle after the last beat
+of a slice has reached the pin register, because a source may hold that beat
+back, so slices of different inputs start at least 193 cycles apart.
 
 A slice that receives no beat for 256 cycles is completed with mid-grey beats,
 and the input is marked stalled. The beats of that slice that arrive later are
@@ -461,7 +463,10 @@ a slice also completes the partial slice with mid-grey, but leaves the stalled
 flag as it is, and the sof beat then starts the input's next slice as slice 0
 of row 0. The filled slice keeps its own position, so unless it was the last
 slice of its row, that row is not completed and its tag passes to row 0 of the
-new frame. After core reset each input discards beats until a beat with sof.
+new frame. After such a sof beat the input keeps the port, with its ready
+low, until the choice of the filled slice is registered, which takes less than
+the 256 cycles of a stall. After core reset each input discards beats until a
+beat with sof.
 
 While an input discards beats, its port raises ready only for a beat that the
 source already offers, seen in the pin register after a cycle without ready,
