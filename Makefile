@@ -73,13 +73,21 @@ design-lists:
 # ----------------------------------------------------------------------------
 # Function: design, bench and mutants
 # ----------------------------------------------------------------------------
-# Mutants run once the bench passes at that level, so that survivors show as
-# soon as there is a bench to improve.
+# Mutants run once every bench run passes at that level, so that survivors
+# show as soon as there is a working bench to improve. An open bench is not
+# enough, since mutants need every run to pass without a mutant.
 .PHONY: $(addprefix function-,$(LEVELS))
+
+bench_passed = $(PYTHON) -c 'import json, sys; \
+    sys.exit(json.load(open("build/signoff/$(1)/report.json"))["checks"]["bench"]["status"] != "pass")'
 
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only lock,design,bench
-	signoff run signoff/$*.toml --only mutants
+	if $(call bench_passed,$*); then \
+	    signoff run signoff/$*.toml --only mutants; \
+	else \
+	    echo "mutants of $* wait for a bench whose runs all pass"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Placed layouts: constraints, taps, macros, supplies, floorplan targets
