@@ -20,6 +20,7 @@ module video_source #(
   logic        next_sof   = 1'b0;
   bit          junk_beat  = 1'b0;
   bit          in_slice   = 1'b0;
+  bit          sof_cut    = 1'b0;
   int          hold_left  = 0;
   int          gap_left   = 0;
 
@@ -159,7 +160,11 @@ module video_source #(
       // Beats taken while the reset spreads are lost, and the source keeps its place
       encoder_idle[INDEX] = 0;
       in_slice = 1'b0;
+      sof_cut  = 1'b0;
     end else if (valid && ready) begin
+      if (sof && in_slice) begin
+        sof_cut = 1'b1;
+      end
       take_beat(data, sof, junk_beat ? -1 : source_position[INDEX], junk_beat);
       if (taken_after_reset[INDEX] == 0) begin
         taken_after_reset[INDEX] = cycle;
@@ -197,9 +202,14 @@ module video_source #(
         end
       end
       in_slice = encoder_beat[INDEX] > 0;
+      if (!in_slice) begin
+        sof_cut = 1'b0;
+      end
     end else begin
-      // No bubble inside a slice while the source keeps its beats coming
-      if (valid && in_slice) begin
+      // No bubble inside a slice while the source keeps its beats coming. A
+      // slice opened by a sof inside another waits until the cut slice has
+      // its scale, so ready may fall in it.
+      if (valid && in_slice && !sof_cut) begin
         fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", INDEX, encoder_beat[INDEX]));
       end
       in_slice = 1'b0;
