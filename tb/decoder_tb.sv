@@ -1214,6 +1214,113 @@ module decoder_tb;
   endtask
 
   // ==========================================================================
+  // Frame starts
+  // ==========================================================================
+
+  localparam int HOLD_CYCLES = 1000;
+
+  longint last_take;
+  int     frame_gap;
+
+  initial begin
+    last_take = -1;
+    frame_gap = -1;
+  end
+
+  always @(posedge clk) begin
+    if (vout_valid === 1'b1 && vout_ready === 1'b1) begin
+      if (vout_sof === 1'b1 && last_take >= 0) begin
+        frame_gap <= int'(cycle - last_take);
+      end
+      last_take <= cycle;
+    end
+  end
+
+  // Ready held low in the last slice of a frame, which cannot end before
+  task automatic hold_last_slice(input int frame);
+    while (sink.rows_done < (frame + 1) * height - 1 || sink.beat < 8) begin
+      @(negedge clk);
+    end
+    ready_mode = 3;
+    repeat (HOLD_CYCLES) @(negedge clk);
+  endtask
+
+  // Input 0 has completed rows 0 to 2 when the output is enabled, so row 0
+  // has no last tag and the input is two rows away. The output waits for
+  // input row 4 and shows input frame 1 with no row overwritten.
+  task automatic no_tag_pass();
+    cfg_enable = 1'b0;
+    core_reset();
+    frame_size(1, 4, 3);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    expect_frame(1);
+    expect_frame(2);
+    unseen_rows = 1;
+    expect_idle = 1'b1;
+    start_writer();
+    while (rows_written[0] < 3) begin
+      @(negedge clk);
+    end
+    repeat (50) @(negedge clk);
+    expect_idle = 1'b0;
+    unseen_rows = 3;
+    cfg_enable  = 1'b1;
+    wait_output("enabled with no last tag, input two rows away");
+    check_status(0, 0, 0);
+    report_pass("enabled with no last tag, input two rows away");
+  endtask
+
+  // Windows written while the last beat of frame 0 is held apply from frame
+  // 1, and an enable cleared while the last beat of frame 1 is held stops
+  // the output after frame 1. Every input row of frame 1 is complete before
+  // frame 0 ends, which gives the cost of a frame start.
+  task automatic frame_edge_pass();
+    core_reset();
+    frame_size(1, 4, 3);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    expect_frame(0);
+    frame_gap  = -1;
+    cfg_enable = 1'b1;
+    start_writer();
+
+    hold_last_slice(0);
+    windows[0] = window(1, 0, 0, 63, 0, 1, 0);
+    drive_windows();
+    expect_frame(1);
+    repeat (20) @(negedge clk);
+    ready_mode = 0;
+
+    hold_last_slice(1);
+    if (frame_gap < 0 || frame_gap >= BEATS) begin
+      fail($sformatf("frame 1 started %0d cycles after the last beat of frame 0, limit %0d", frame_gap, BEATS - 1));
+    end
+    $display("frame 1 started %0d cycles after the last beat of frame 0", frame_gap);
+    cfg_enable = 1'b0;
+    repeat (20) @(negedge clk);
+    ready_mode = 0;
+    wait_output("registers written before the last beat of a frame");
+    expect_idle = 1'b1;
+    repeat (4 * slice_cycles) @(negedge clk);
+    expect_idle = 1'b0;
+    check_status(0, 0, 0);
+    report_pass("registers written before the last beat of a frame");
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -1324,6 +1431,7 @@ module decoder_tb;
       "windows": begin
         timed = 1'b1;
         windows_test();
+        frame_edge_pass();
       end
       "lost": begin
         timed = 1'b1;
@@ -1338,6 +1446,7 @@ module decoder_tb;
         skipped_rows_pass();
         disabled_pass();
         late_rows_pass();
+        no_tag_pass();
       end
       default: begin
         timed = 1'b1;

@@ -158,6 +158,9 @@ module decoder_tb_sink (
     if (ready_mode == 1) begin
       return $urandom_range(1) == 1;
     end
+    if (ready_mode == 3) begin
+      return 1'b0;
+    end
     if (run_left == 0) begin
       run_high = !run_high;
       if (run_high) begin
