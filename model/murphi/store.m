@@ -232,7 +232,15 @@ begin
 #endif
   if distance(d) <= 1 then
     return C_DONE;
-  elsif distance(d) + 2 <= H then
+  end;
+-- Without a last tag an input two or more rows away may be behind, so it
+-- is waited for and never taken as overwritten
+#ifndef FAULT_INDEX_RULE
+  if !dec[d].last_valid then
+    return C_WAIT;
+  end;
+#endif
+  if distance(d) + 2 <= H then
     return C_AHEAD;
   else
     return C_WAIT;
