@@ -9,7 +9,8 @@ The architecture was reviewed by working concrete cases through it: traffic
 in normal operation, limits, errors and mode changes, and a recomputation of
 its budgets. Every fault found was shown with a failing case, and the design
 was changed for each. A second review of the changed design added cases C1 to
-C6. The protocol model checks added cases M1 to M7.
+C6. The protocol model checks added cases M1 to M7, and the testbenches
+added cases T1 to T3.
 
 The results are given in the following table. Bench runs are runs of the top
 testbench with the named +test. An entry marked as due in a later stage names
@@ -176,4 +177,23 @@ a run that needs a layout or netlist that does not exist yet.
 |     | was granted while the port could not take    |          |                                          |                                |
 |     | its beats, and its ready fell inside a       |          |                                          |                                |
 |     | slice.                                       |          |                                          |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| T2  | An output judged an input without a valid    | high     | Without a valid last tag an input at     | +test=onebank, decoder         |
+|     | last tag, after core reset or with the       |          | distance 0 or 1 is completed, with tag t | partition bench +test=row_tags |
+|     | output disabled, by its progress index       |          | or t - 1, and at any other distance it   | (output enabled with its input |
+|     | alone. In +test=onebank output 0 reached row |          | waits. Only an input with a valid last   | two rows away, no overrun),    |
+|     | 2 while input 1 had completed only row 0, at |          | tag can be overwritten, so a newly       | Murphi model store             |
+|     | H = 4 a distance of 2, so input 1 was taken  |          | enabled output waits for its inputs to   |                                |
+|     | as overwritten and row 2 went out mid-grey.  |          | come round to its row.                   |                                |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+
+| T3  | The window scan ran about 11 slices ahead of | high     | The scan issues a slice only while fewer | +test=backpressure,            |
+|     | the output beats. A held output went on with |          | than four issued slices, one per staging | +test=windows, +test=crossing, |
+|     | rows judged long before                      |          | slot, wait for their last beat at vout.  | decoder partition bench        |
+|     | (+test=backpressure), window and size        |          | A frame starts, taking the enable, size  | +test=windows (registers       |
+|     | registers written before the first beat of a |          | and window shadows, only after the last  | written and enable cleared     |
+|     | frame were not used for it because the       |          | beat of the frame before is taken. The   | while the last beat of a frame |
+|     | shadows had been taken slices earlier        |          | output keeps 384 cycles per slice, and a | is held, frame start time) and |
+|     | (+test=windows), and an output whose enable  |          | frame start costs about 130 cycles.      | +test=workload (384 cycles per |
+|     | an AXI reset cleared sent about 11 more      |          |                                          | slice)                         |
+|     | slices (+test=crossing).                     |          |                                          |                                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -230,7 +230,10 @@ cycles after its B handshake. Status travels back the same way, and a read
 returns a value at most 16 clk cycles old. The progress ports of a decoder
 change 3 clk cycles after the last descriptor write of a row has been
 performed in the macro. A decoder takes cfg_enable, cfg_width, cfg_height and
-the window ports only at its output frame starts. cfg_store_ready is 0 from
+the window ports only at its output frame starts, as they are at its pins at
+the first clk edge after the edge at which vout takes the last beat of the
+frame before. A disabled decoder starts a frame with the values at the first
+edge at which its cfg_enable pin is 1. cfg_store_ready is 0 from
 core reset until the descriptor clear has ended, and 1 after it.
 
 4.5 AXI4-Lite
@@ -455,7 +458,7 @@ AXI read and write of one register in one cycle                                t
 AXI read accepted after the write's later handshake                            the new value, also before the B handshake
 AXI read and write of different registers in one cycle                         both are performed, independently
 window, size or enable register written mid-frame                              takes effect at the decoder's next output frame start
-such a write within 16 clk cycles before a frame start                         order free, that frame start or the next
+such a write within 16 clk cycles before the last beat of a frame is taken     order free, that frame start or the next
 the three registers of one window written across a frame start                 one frame may show old and new fields together, which disabling the window first avoids
 FRAME written while an input is mid-frame                                      not supported, that input's rows are wrong until its next sof
 PROBE while the decoder is fetching                                            kept and served when the decoder is idle, and a second PROBE to that decoder before then replaces it

@@ -364,8 +364,8 @@ Condition                                   Class
 ==========================================  ===========
 done = 0, or r is not newer                 waiting
 d = 0 or d = 1                              completed
-d = 2 to H - 2                              overwritten
-d = H - 1                                   waiting
+d = 2 to H - 2, valid bit set               overwritten
+any other d                                 waiting
 ==========================================  ===========
 
 Row Y starts as soon as no input of P is waiting. Once at least one input of
@@ -386,24 +386,27 @@ At the start of row Y the decoder acts as follows:
 * Each overwritten input of U counts one overrun. An input of P that is not
   in U is never counted.
 
-The last tag of an input therefore follows the output row by row, also
-through rows that do not wait for the input, and a row of an input in step
-with the output gives a step of 1. Core reset clears the valid bit. It is
-also cleared in every cycle in which the input is lost, and in every cycle in
-which the decoder is idle between frames because it is disabled. A lost
-input may come back with a new frame phase, and a disabled output loses step
-with every input, so the next row that uses the input is classified by the
-index alone.
+The last tag of an input therefore follows the output row by row, also through
+rows that do not wait for the input, and a row of an input in step with the
+output gives a step of 1. Core reset clears the valid bit. It is also cleared
+in every cycle in which the input is lost, and in every cycle between frames
+in which the decoder's enable is 0. A lost input may come back with a new
+frame phase, and a disabled output loses step with every input, so the next
+row that uses the input is classified without a last tag.
 
 An input that is H - 1 rows ahead cannot be told from one that is one row
 behind, so row Y then waits for row Y of the next input frame and counts no
-overrun. The tag test keeps a decoder that gets ahead of an input, for
-example by passing rows of lost inputs at once, from taking the same input
-row twice. With the valid bit clear, an input that is 2 to H - 2 rows behind
-the output cannot be told from one that is ahead. It is classified as
-overwritten, and stays so in later rows while it remains that far behind.
-The same holds at H = 256 for a live input that the output has passed by 2
-or more rows, because row Y of the input frame before then has a step of 1.
+overrun. The tag test keeps a decoder that gets ahead of an input, for example
+by passing rows of lost inputs at once, from taking the same input row twice.
+With the valid bit clear, an input that is 2 to H - 2 rows away may be behind
+the output as well as ahead of it, so it waits and no overrun is counted. An
+output that starts without last tags, after core reset or after it was
+disabled, therefore waits until each input of P comes round to its row, or
+until TOLERANCE has run out after another input of P completed it. This also
+brings a newly enabled output into step with the frames of its inputs. Only an
+input with the valid bit set is classified as overwritten. At H = 256 this
+includes a live input that the output has passed by 2 or more rows, because
+row Y of the input frame before then has a step of 1.
 
 5.5 Overrun
 -----------
@@ -420,11 +423,28 @@ An enabled decoder sends every row of every frame in order, each slice as 192
 beats, with vout_sof on the first beat of slice (0, 0). The first beats of two
 successive slices are at least 192 x ceil(8 / DEC_LANES) = 384 cycles apart,
 for mid-grey slices as well, so every slice of a row goes out at the same
-pace. At each output frame start the decoder takes the enable, the frame size
-and the windows from its configuration ports. A disabled decoder keeps
-vout_valid at 0 and checks the enable in every cycle, so enabling takes effect
-at once as a frame start. Disabling takes effect at the end of the frame in
-progress.
+pace.
+
+The window scan issues a slice only while fewer than four of the slices it has
+issued, mid-grey ones included, are still waiting for their last beat to be
+taken at vout. Four is the number of staging slots, so the fetch always has a
+slot for an issued slice, and with vout_ready high the decoder still sends one
+slice every 384 cycles. A row is therefore judged at most four slices before
+its first slice goes out, however long vout_ready has been low.
+
+A new output frame starts only after the last beat of the frame before has
+been taken. The decoder then takes the enable, the frame size and the
+windows as its configuration ports show them at the first clk edge after the
+edge at which vout takes that beat. A disabled decoder keeps vout_valid at 0
+and samples the enable at every edge, so enabling takes effect at once as a
+frame start, with the values sampled at that edge. Disabling takes effect at
+the end of the frame in progress.
+
+The first slice of a frame is judged, fetched and decoded only after the
+frame start. With that row complete at every input of P and no read
+contention, the first beat of a frame therefore follows the last beat of the
+frame before by less than 192 cycles, about 130 cycles in the decoder
+bench.
 
 6. Units and Pipelines
 ======================
@@ -894,16 +914,16 @@ still return from any state.
 ------------
 
 The runs are given in the following table. Each run uses 4 threads, and the
-times are wall-clock times of one ``make model`` run, 4 minutes 24 seconds in
+times are wall-clock times of one ``make model`` run, 4 minutes 13 seconds in
 all.
 
 =================  ==================================================  ==========  ======  ======
 Run                Size                                                States      Time    Result
 =================  ==================================================  ==========  ======  ======
-crossbar           2 decoders, 2 banks, 2 credits                      552,192     56 s    pass
-store_rows3        2 decoders, H = 3, 2 payload words                  12,181,307  130 s   pass
-store_rows4_paced  H = 4, 1 payload word, no lost input above          927,495     9 s     pass
-store_rows4        H = 4, 1 payload word                               2,332,617   21 s    pass
+crossbar           2 decoders, 2 banks, 2 credits                      552,192     58 s    pass
+store_rows3        2 decoders, H = 3, 2 payload words                  12,181,307  128 s   pass
+store_rows4_paced  H = 4, 1 payload word, no lost input above          927,495     8 s     pass
+store_rows4        H = 4, 1 payload word                               2,293,136   20 s    pass
 =================  ==================================================  ==========  ======  ======
 
 The fault variants are given in the following table. Each fails within a
