@@ -20,3 +20,6 @@ P18,splicer,place,10.5,0.0,,0,,216081,95c19a7
 P19,encoder,place,20.3,0.0,,0,,22200,734ce32
 P20,decoder,place,26.4,0.0,,0,,11468,734ce32
 P21,splicer,place,16.7,0.0,,0,,216263,734ce32
+P22,encoder,place,10.3,0.0,,0,,22142,aed8b90
+P23,decoder,place,36.9,0.0,,0,,11477,aed8b90
+P24,splicer,place,22.2,0.0,,0,,216016,aed8b90
