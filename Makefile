@@ -180,3 +180,24 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 .PHONY: clean-synth
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth* $(BUILD)/$(level)/stages)
+
+# ----------------------------------------------------------------------------
+# Decoder at eight lanes (outside sign-off)
+# ----------------------------------------------------------------------------
+# The decoder is built at four lanes. This target checks the sizing parameter's
+# other end: the decoder bench and synthesis with DEC_LANES at 8, from a copy
+# of the decoder's top file with only the default changed.
+LANES8 := $(BUILD)/lanes8
+
+.PHONY: decoder-lanes8
+decoder-lanes8:
+	mkdir -p $(LANES8)
+	sed 's/parameter int DEC_LANES = 4$$/parameter int DEC_LANES = 8/' rtl/decoder/decoder.sv > $(LANES8)/decoder.sv
+	grep -q 'parameter int DEC_LANES = 8$$' $(LANES8)/decoder.sv
+	$(PYTHON) scripts/bench_runs.py designs/decoder.json --out $(LANES8)/bench \
+	    --replace rtl/decoder/decoder.sv=$(LANES8)/decoder.sv --extra rtl/models/fakeram7_64x256.sv
+	$(PYTHON) scripts/design_files.py designs/decoder.json \
+	    | sed 's|^rtl/decoder/decoder.sv$$|$(LANES8)/decoder.sv|' > $(LANES8)/synth_files.f
+	$(call synth_command,decoder,$(LANES8)/synth_files.f,constraints/decoder_func.sdc,$(LANES8),$(SYNTH_RESETS_decoder),) \
+	    > $(LANES8)/synth.log 2>&1 || { tail -40 $(LANES8)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_mix.py $(LANES8)/synth.v --top decoder --lef $(SYNTH_LEFS)
