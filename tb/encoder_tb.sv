@@ -70,14 +70,14 @@ module encoder_tb;
   logic [8:0]   cfg_height;
   logic         cfg_store_ready;
   logic [3:0]   sts_stalled;
-  logic [7:0]   scan_out;
+  logic [11:0]  scan_out;
 
   encoder dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (1'b0),
     .scan_en         (1'b0),
-    .scan_in         (8'h00),
+    .scan_in         (12'h000),
     .scan_out        (scan_out),
     .vin0_data       (vin_data[0]),
     .vin0_valid      (vin_valid[0]),
@@ -122,6 +122,7 @@ module encoder_tb;
   bit     gaps;
   bit     hold_last;
   bit     timed;
+  bit     rotation;
   bit     active     [4];
   bit     finished   [4];
   int     source_errors [4];
@@ -345,8 +346,14 @@ module encoder_tb;
   int quiet       [4];
   bit streaming   [4];
   bit cut_slice   [4];
+  bit cut_waited  [4];
+  int last_start;
+  int next_start;
 
   always @(posedge clk) begin
+    if (!rst_n) begin
+      last_start = -1;
+    end
     for (int i = 0; i < 4; i++) begin
       if (!rst_n) begin
         slice_beats[i] = 0;
@@ -355,15 +362,19 @@ module encoder_tb;
         quiet[i]       = 0;
         streaming[i]   = 1'b0;
         cut_slice[i]   = 1'b0;
+        cut_waited[i]  = 1'b0;
         continue;
       end
 
       // Ready must hold while a slice streams. A sof beat that cuts a slice
-      // is the exception, because its slice waits for the choice of the
-      // filled one.
+      // may wait once, for the choice of the filled slice, and the rest of
+      // its slice then streams without a gap.
       if (vin_valid[i] !== 1'b1 || vin_ready[i] !== 1'b1) begin
         if (vin_valid[i] === 1'b1 && streaming[i] && !cut_slice[i]) begin
           fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", i, slice_beats[i]));
+        end
+        if (vin_valid[i] === 1'b1 && cut_slice[i]) begin
+          cut_waited[i] = 1'b1;
         end
         streaming[i] = 1'b0;
         if (slice_beats[i] > 0) begin
@@ -382,6 +393,7 @@ module encoder_tb;
       streaming[i] = 1'b0;
       if (vin_sof[i] === 1'b1) begin
         cut_slice[i]   = slice_beats[i] > 0;
+        cut_waited[i]  = 1'b0;
         slice_beats[i] = 0;
         drop_beats[i]  = 0;
         wait_sof[i]    = 1'b0;
@@ -390,12 +402,30 @@ module encoder_tb;
           drop_beats[i]--;
         end
         continue;
+      end else if (cut_waited[i]) begin
+        cut_slice[i]  = 1'b0;
+        cut_waited[i] = 1'b0;
       end
       for (int j = 0; j < 4; j++) begin
         if (j != i && slice_beats[j] > 0) begin
           fail($sformatf("input %0d: beat taken while the slice of input %0d has %0d of 192 beats",
                          i, j, slice_beats[j]));
         end
+      end
+
+      // With every source always valid the inputs take turns in index order
+      if (slice_beats[i] == 0) begin
+        if (rotation && last_start >= 0) begin
+          next_start = (last_start + 1) % 4;
+          while (!active[next_start]) begin
+            next_start = (next_start + 1) % 4;
+          end
+          if (i != next_start) begin
+            fail($sformatf("input %0d: slice started after one of input %0d, expected input %0d",
+                           i, last_start, next_start));
+          end
+        end
+        last_start = i;
       end
       slice_beats[i]++;
       if (slice_beats[i] == 192) begin
@@ -473,16 +503,20 @@ module encoder_tb;
     end
     gaps      = test == "scales";
     hold_last = test == "stall";
-    tail[1]   = test == "stall";
+    for (int i = 0; i < 4; i++) begin
+      tail[i] = test == "stall";
+    end
 
-    // Slice time is judged only where every source is always valid
-    timed = test != "scales" && test != "stall";
+    // Slice time is judged only where every source is always valid, and
+    // the turn order only where no input also waits for sof
+    timed    = test != "scales" && test != "stall";
+    rotation = test == "workload";
 
     #1;
     cfg_width  = 7'(store.width);
     cfg_height = 9'(store.height);
-    $display("encoder bench: test %s, set %s (W %0d, H %0d, %0d frames), clock %.4f ns",
-             test, folder, store.width, store.height, store.frames, period_ns);
+    $display("encoder bench: test %s, set %s (W %0d, H %0d, %0d rows), clock %.4f ns",
+             test, folder, store.width, store.height, store.rows, period_ns);
     if (!active[0] && !active[1] && !active[2] && !active[3]) begin
       $display("BENCH FAIL: no input vectors in %s/%s", root, folder);
       $finish;
@@ -515,7 +549,7 @@ module encoder_tb;
       repeat (QUIET_CYCLES) @(negedge clk);
       store.check_contents();
       for (int i = 0; i < 4; i++) begin
-        if (active[i] && tail_start[i] < 0 && sts_stalled[i] !== 1'b0) begin
+        if (active[i] && sts_stalled[i] !== 1'b0) begin
           fail($sformatf("sts_stalled[%0d] set at the end", i));
         end
       end

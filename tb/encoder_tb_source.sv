@@ -42,11 +42,13 @@ module encoder_tb_source #(
   int          beat_count;
   int          pause_count;
   int          row_beats;
+  bit          first_sof_only;
 
   initial begin
     string root;
     string folder;
     string path;
+    string text;
     int    handle;
     logic [31:0] params [0:3];
 
@@ -79,6 +81,12 @@ module encoder_tb_source #(
     folder = {root, "/", folder};
     $readmemh($sformatf("%s/params.hex", folder), params);
     row_beats = BEATS * int'(params[0]);
+
+    // With sof=first the stream is one long frame that wraps by its height
+    first_sof_only = 1'b0;
+    if ($value$plusargs("sof=%s", text) && text == "first") begin
+      first_sof_only = 1'b1;
+    end
 
     path   = $sformatf("%s/vin%0d.hex", folder, INDEX);
     handle = $fopen(path, "r");
@@ -206,7 +214,7 @@ module encoder_tb_source #(
         end
       end
 
-      send(beats[beat][79:0], beats[beat][80]);
+      send(beats[beat][79:0], beats[beat][80] && (beat == 0 || !first_sof_only));
       if (aborted) begin
         return;
       end

@@ -37,6 +37,7 @@ module encoder_tb_store (
   int           height;
   int           frames;
   int           slices;
+  int           rows;
 
   initial begin
     string root;
@@ -55,6 +56,11 @@ module encoder_tb_store (
     height = int'(params[1]);
     frames = int'(params[2]);
     slices = int'(params[3]);
+
+    // Frame size other than the set's. The stream must still fill whole rows.
+    void'($value$plusargs("width=%d", width));
+    void'($value$plusargs("height=%d", height));
+    rows = slices / width;
     for (int i = 0; i < 4; i++) begin
       int handle;
       handle = $fopen($sformatf("%s/slot%0d.hex", folder, i), "r");
@@ -68,7 +74,7 @@ module encoder_tb_store (
   end
 
   // Slice k of an input: k < slices follows the frame order of the set, and
-  // the tail slices sit at row 0, slice 0 after the last frame.
+  // the tail slices sit at row 0, slice 0 after the last row.
   function automatic int slice_x(input int k);
     return k < slices ? k % width : 0;
   endfunction
@@ -78,7 +84,15 @@ module encoder_tb_store (
   endfunction
 
   function automatic int slice_tag(input int k);
-    return (k < slices ? k / width : frames * height) & 8'hFF;
+    return (k < slices ? k / width : rows) & 8'hFF;
+  endfunction
+
+  // Descriptor of the set with the row tag of this run's frame size
+  function automatic logic [127:0] expected_descriptor(input int i, input int k);
+    logic [127:0] value;
+    value      = descs[i * MAX_SLICES + k];
+    value[8:1] = 8'(slice_tag(k));
+    return value;
   endfunction
 
   function automatic int slot_of(input int i, input int k);
@@ -168,7 +182,7 @@ module encoder_tb_store (
         fail($sformatf("bank %0d slot %0d: final descriptor after %0d words", bank, slot, next_word[bank][slot]));
       end
       if (k < slices) begin
-        expected = descs[i * MAX_SLICES + k];
+        expected = expected_descriptor(i, k);
         if (value !== expected) begin
           fail($sformatf("input %0d slice %0d: final descriptor %h, expected %h (scale %0d)",
                          i, k, value, expected, scales[i * MAX_SLICES + k]));
@@ -195,7 +209,8 @@ module encoder_tb_store (
                      i, k, bank, slot, slice_x(k) % 4, slot_of(i, k)));
     end
     if (k < slices) begin
-      expected = {descs[i * MAX_SLICES + k][127:1], 1'b0};
+      expected    = expected_descriptor(i, k);
+      expected[0] = 1'b0;
       if (value !== expected) begin
         fail($sformatf("input %0d slice %0d: first descriptor %h, expected %h", i, k, value, expected));
       end
@@ -235,7 +250,7 @@ module encoder_tb_store (
     int row;
 
     row = rows_done[i];
-    if (!active[i] || row >= frames * height) begin
+    if (!active[i] || row >= rows) begin
       fail($sformatf("row done of input %0d (index %0d, tag %0d) with no row expected", i, index, tag));
       return;
     end
@@ -280,7 +295,7 @@ module encoder_tb_store (
       if (finished[i] != expected_slices(i) || started[i] != expected_slices(i)) begin
         return 1'b0;
       end
-      if (active[i] && rows_done[i] != frames * height) begin
+      if (active[i] && rows_done[i] != rows) begin
         return 1'b0;
       end
     end
@@ -303,8 +318,8 @@ module encoder_tb_store (
         if (k < 0 || k >= slices) begin
           continue;
         end
-        if (desc[b][s] !== descs[i * MAX_SLICES + k]) begin
-          fail($sformatf("bank %0d slot %0d: holds descriptor %h, expected %h", b, s, desc[b][s], descs[i * MAX_SLICES + k]));
+        if (desc[b][s] !== expected_descriptor(i, k)) begin
+          fail($sformatf("bank %0d slot %0d: holds descriptor %h, expected %h", b, s, desc[b][s], expected_descriptor(i, k)));
         end
         for (int w = 0; w < WORDS; w++) begin
           if (payload[b][s * WORDS + w] !== slot_words[(i * MAX_SLICES + k) * WORDS + w]) begin
