@@ -27,7 +27,7 @@ Slice                          64x8 pixels, 3 components, 192 beats
 Slot                           4,096 bits, 16 words of 256 bits
 Band store                     4 banks of 128 slots, 40 macros
 Cells, planned                 30,000 top, 60,000 encoder, 4 x 60,000 decoder
-Cells, trial synthesis         42,700 top, 76,000 encoder, 56,000 to 59,000 per decoder
+Cells, synthesis               46,434 top, 81,303 encoder, 59,195 per decoder
 SRAM macros                    49 (40 top, 5 encoder, 1 per decoder)
 Decoder lanes (DEC_LANES)      4, 384 cycles per slice
 Read latency                   8 cycles without contention, limit 10
@@ -44,9 +44,11 @@ one slice every 1,383 cycles, and the row period falls from 86,400 to 82,963
 cycles.
 
 A slice holds 64 x 8 x 3 = 1,536 samples. A codec takes one sample per lane
-per cycle. The encoder has 8 lanes and needs 192 cycles for a slice, so with
-all four inputs it is busy for 4 x 192 = 768 of every 1,440 cycles (53%, or
-56% of the 1,383 cycles during active lines). A decoder has 4 lanes
+per cycle. The encoder has 8 lanes and takes the beats of a slice in 192
+cycles. The ingress hands its port to the next input one cycle after the last
+beat of a slice (section 6.1), so with all four inputs a slice occupies 193
+cycles and the encoder is busy for 4 x 193 = 772 of every 1,440 cycles (54%,
+or 56% of the 1,383 cycles during active lines). A decoder has 4 lanes
 (section 7) and needs 384 cycles for a slice, which is 27% of its 1,440
 cycles.
 
@@ -68,7 +70,7 @@ Figure                                 Derivation                Value
 =====================================  ========================  ==========
 Cycles per slice per input (average)   1.4 GHz / 972,000         1,440
 Cycles per slice, encoder (8 lanes)    1,536 / 8                 192
-Encoder load for four inputs           4 x 192 of 1,440          768
+Encoder load for four inputs           4 x (192 + 1) of 1,440    772
 Cycles per slice, decoder (4 lanes)    1,536 / 4                 384
 Row period                             60 x 1,440                86,400
 Store slots used                       4 x 2 x 60 of 4 x 128     480 of 512
@@ -148,9 +150,9 @@ The encoder writes a slot in this order: the descriptor with valid = 0, the
 descriptor write already carries the new tag, scale and starts, so the two
 descriptor writes differ only in bit 0. After core reset the top writes 0 to
 all 128 descriptors of every bank, the four banks together in 128 cycles.
-STORE.ready and cfg_store_ready rise 4 cycles after the last clear write
-leaves the clear sequencer, when it has reached the macros. No input is
-ready and no read is granted before then.
+The store is ready at the first clk edge after the last clear write has been
+performed in the macros. No input is ready and no read is granted before
+then. The cycles are given in section 8.2.
 
 3.6 Slot read
 -------------
@@ -519,6 +521,14 @@ descriptor clear and the clock and reset logic. Each bank has 8 payload macros
 between the two macros of a pair, and 2 descriptor macros (fakeram7_128x64).
 A bank allows one access per cycle, and the encoder write always has priority.
 
+An encoder write is performed in the macros at the fifth clk edge after the
+encoder's write register. The write data crosses a bank row in two register
+stages, one where it enters the row and one midway along it, and the access
+takes a second register in the write port, so data and address meet at the
+pair registers. The row done event is delayed by the same five edges before
+it updates the progress, so the progress ports of the decoders change 3
+cycles after the last descriptor write of the row has been performed.
+
 Every decoder has a request FIFO of 8 entries in the top, beside the decoder,
 of which the head register is one. A FIFO presents its head to the arbiter of
 the head's bank for one cycle, and in the next cycle it sees the registered
@@ -562,19 +572,27 @@ channels, so only 256 read nets cross each macro on the way to the spine.
 
 All transfers between clk_axi and clk take place inside the register block,
 between registers placed next to each other. Configuration then reaches the
-partitions through clk pipeline registers, and status comes back the same
-way.
+partitions through clk pipeline registers. The link of the encoder has one
+register stage. The link of each decoder has a relay register and a pin
+register, because the register block in the north is up to 552 um from
+decoder 0, so the decoders see configuration and cfg_store_ready one cycle
+after the encoder. Progress and status take one register in each link.
 
 6.3 Decoder
 -----------
 
 The decoder contains the units of the following table. It registers rst_n
-once at its pin, and all its logic is reset from that register.
+once at its pin, and all its logic is reset from that register. The pin
+registers of the control inputs (rd_req_credit, rd_ret_valid, cfg_enable,
+cfg_store_ready, cfg_win_enable, cfg_in_done, cfg_in_lost, cfg_probe and
+cfg_lat_clear) have no reset, so that only a buffer lies between pin and
+register. A second copy of the reset register masks their outputs, which
+gives the same values in every cycle as a reset at the pin register.
 
 ===================  ===========================================================
 Unit                 Function
 ===================  ===========================================================
-window scan          walks the output frame and finds the window, input and slot
+window scan          walks the output frame, at most four slices ahead of vout
 fetch                issues reads, checks tags, up to 4 slots in flight
 staging              one 64x256 macro holding 4 slots
 lanes                DEC_LANES substream parsers and run-length decoders
@@ -607,16 +625,18 @@ eight substreams and the encoder keeps 8 lanes. Lane l serves substreams l
 and l + DEC_LANES and keeps a context for each, alternating per coefficient,
 so a full column reaches the IDCT every ceil(8 / DEC_LANES) cycles.
 
-The value was taken from trial synthesis of the decoder, given in the
+The value was chosen from the decoder's synthesized size, given in the
 following table. Of the values 4 to 8, 4 lanes come nearest the planned
-60,000 cells.
+60,000 cells. The 4-lane figure is that of the synthesis run record. The
+8-lane figure comes from a trial run outside sign-off, and the decoder bench
+passed at 8 lanes before the default changed to 4.
 
-=========  =======================
-DEC_LANES  Cells, trial synthesis
-=========  =======================
-4          56,000 to 59,000
-8          67,000 to 72,000
-=========  =======================
+=========  =========  ============================
+DEC_LANES  Cells      Source
+=========  =========  ============================
+4          59,195     synthesis run record
+8          70,125     trial run outside sign-off
+=========  =========  ============================
 
 The cycles per slice and the rate per lane for each value are given in the
 following table. Only 4 and 8 balance the substreams and sustain one sample
@@ -672,35 +692,52 @@ partition leaves reset in the same cycle. Each partition registers rst_n once
 at its pin. All other flops have synchronous resets. test_mode bypasses the
 synchronizer flops.
 
-axi_rst_n resets the register block through a synchronizer in clk_axi, which
-is asserted asynchronously and gates the AXI ready and valid outputs at once.
-Its release is held back by a copy of axi_rst_n synchronized in clk and
-delayed by four clk flops, the last of which changes only at a clk edge at
-which clk_axi falls. The clk_axi synchronizer therefore clocks in its reset
-even where the divider phase was set only as the resets ended, and simulation
-and silicon release it in the same cycle.
+axi_rst_n resets the register block through a two-flop synchronizer in
+clk_axi and a plain clk_axi register behind it. The AXI handshake outputs
+(awready, wready, arready, bvalid and rvalid) come straight from flops, which
+that register clears. The rest of the register block takes the reset one
+clk_axi edge later, so the port stops accepting before the first edge at
+which the logic is in reset and starts again at the first edge at which it is
+out. The release of the synchronizer is held back by a copy of axi_rst_n
+synchronized in clk and delayed by four clk flops, the last of which changes
+only at a clk edge at which clk_axi falls. The clk_axi synchronizer therefore
+clocks in its reset even where the divider phase was set only as the resets
+ended, and simulation and silicon release it in the same cycle.
+
+When axi_rst_n is asserted, the handshake outputs are 0 from the third
+clk_axi edge after the pin falls (clk edge 5 or 6) onward. A handshake at
+either of the first two clk_axi edges can still complete, and its access is
+lost because the register logic is reset at the third edge and no response
+is given. A write whose later handshake is at the first of these edges is
+performed before the reset, so a PROBE or LAT_CLEAR pulse from it can still
+reach the decoders.
 
 The release of each reset reaches the logic at the clk edges given in the
 following table, where edge 1 is the first clk edge after the pin rises. The
 figures are from simulation. A synchronizer that resolves late in silicon
-adds one clk cycle, or one clk_axi cycle for the register block.
+adds one clk cycle, or one clk_axi cycle for the register block. The plain
+register behind the clk_axi synchronizer samples the asynchronous assertion,
+so in silicon it can also take the assertion one clk_axi edge late.
 
-==========  =======================================================  ========
-Reset       Logic released                                           clk edge
-==========  =======================================================  ========
-core_rst_n  top clk logic                                            4
-core_rst_n  decoder logic, encoder ready flops                       5
-core_rst_n  encoder logic other than the ready flops                 6
-core_rst_n  descriptor clear ends, cfg_store_ready rises at the top  136
-core_rst_n  first cycle in which vinN_ready can be 1                 139
-axi_rst_n   register block and AXI port (5th clk_axi rising edge)    9 or 10
-both        divider phase set, counted from the first release        3
-==========  =======================================================  ========
+==========  =========================================================  ========
+Reset       Event                                                      clk edge
+==========  =========================================================  ========
+core_rst_n  top clk logic released                                     4
+core_rst_n  decoder logic and encoder ready flops released             5
+core_rst_n  encoder logic other than the ready flops released          6
+core_rst_n  last descriptor clear write performed in the macros        136
+core_rst_n  store ready at the top (arbiters and links)                137
+core_rst_n  cfg_store_ready at the encoder pin                         138
+core_rst_n  cfg_store_ready at the decoder pins                        139
+core_rst_n  first cycle in which vinN_ready can be 1                   140
+axi_rst_n   AXI handshake outputs can be 1 (7th clk_axi rising edge)   13 or 14
+both        divider phase set, counted from the first release          3
+==========  =========================================================  ========
 
-The minimum length of either reset is 16 clk cycles at the pin. The
-assertion reaches every core flop by the fifth clk edge and the register
-block at once, and 16 cycles give the register block at least eight clk_axi
-edges in reset before the release starts.
+The minimum length of either reset is 16 clk cycles at the pin. The core
+assertion reaches every core flop by the fifth clk edge. The register logic
+is in reset from the third clk_axi edge, so a pulse of 16 clk cycles holds it
+in reset for at least six clk_axi edges before the release starts.
 
 What each reset alone does is given in the following table.
 
@@ -782,12 +819,14 @@ die, width              140 + 12 + 350 + 60 + 12 + 150            730 um
 die, height             4 x 106 + 3 x 12 + register block         500 um
 ======================  ========================================  ============
 
-Trial synthesis gives 76,000 cells for the encoder, 56,000 to 59,000 for a
-decoder at 4 lanes and 42,700 for the top's own logic. At the same area per
-cell the decoder still fits its planned outline, but the encoder needs about
-(10,900 + 7,780) um2 / 0.62 = 30,100 um2, 13% more than 140 x 190 um, and
-the top logic needs about 1,800 um2 more than planned in the spine and the
-channels.
+Synthesis gives 81,303 cells (12,301 um2) for the encoder, 59,195 cells
+(8,628 um2) for a decoder at 4 lanes and 46,434 cells (7,808 um2) for the
+top's own logic. The outlines are set from these areas at the starting
+utilization, and the placed levels of runs P22 to P24 have dies of
+188.8 x 188.7 um (encoder), 159.9 x 112.6 um (decoder) and 806.4 x 506.9 um
+(top). The encoder is about 34% larger in area than planned, and the die is
+about 76 um wider. The Floorplan and Placement notes, sections 2 and 3,
+derive these sizes.
 
 Partitions are rectangles at a starting utilization of 64% (decoder) and 62%
 (encoder). Partitions route signals to M6, with power straps on M5 and M6.
@@ -845,6 +884,21 @@ partition input, pin to capture                  -150
 top leg, partition to partition or top flop      307
 ===============================================  ========
 
+The partition constraints give these budgets as external delays from the
+mean clock arrival at the partition's registers. The partition's own check
+takes the 21 ps setup uncertainty off the cycle again, so each external delay
+is the rest of the cycle less that uncertainty. The partition then keeps its
+full 200 ps and 150 ps, and the uncertainty is charged once, to the top leg.
+The values are given in the following table.
+
+==========================  ============  ==============  ========
+Ports                       Constraint    Derivation      Value
+==========================  ============  ==============  ========
+every output                output delay  714 - 200 - 21  493 ps
+every input but vout_ready  input delay   714 - 150 - 21  543 ps
+vout_ready (decoder)        input delay   top port delay  320 ps
+==========================  ============  ==============  ========
+
 The partition clock insertion is kept near 200 ps, so the top tree must reach
 the partition clock pins within 646 - 200 = 446 ps.
 
@@ -863,13 +917,25 @@ decoder vout data, valid, sof      714 - 21 - 36 - 200 - 320           137 ps
 voutN_ready to register enables    714 - 320 - 21                      373 ps
 s_axi inputs and outputs           1,428 - 21 - 71 - 785               551 ps
 axi_phase flop to port             714 - 21 - 36 - 320                 337 ps
+scan_in port to partition pin      714 - 21 - 36 - 290 - 150           217 ps
+partition scan_out pin to port     714 - 21 - 36 - 200 - 290           167 ps
 =================================  ==================================  ========
 
-vout_ready is exempt from the flop-at-pin rule. Its 373 ps is shared as 223 ps
-from the port to the decoder pin and 150 ps from the pin to the enables of the
-output and skid registers, with the derate taken on the path delay. axi_phase
-is timed on clk with an output delay of 320 ps, because an outside master
-uses it as a clock enable in the next clk cycle.
+vout_ready is exempt from the flop-at-pin rule. The decoder constrains it
+with the same 320 ps as the top port, so the decoder alone may take the whole
+373 ps from its pin to the enables of the output and skid registers, with the
+derate taken on the path delay. The voutN_ready port sits level with the
+decoder's pin, about 9 um away across the edge margin, and only the top's
+check covers port, wire and decoder together.
+
+axi_phase leaves a clk flop and is timed on clk with the egress delay of
+320 ps, because an outside master uses it as a clock enable in the next clk
+cycle.
+
+The scan ports carry no data in the functional mode, but they are timed there
+as well, so that no path from them is left unconstrained. They take the
+ingress budget of 290 ps at the top ports and the partition budget at the
+partition pins. In the shift mode every port has 2 ns (section 8.3).
 
 11. Protocol Model Checks
 =========================
@@ -1013,13 +1079,21 @@ mid-traffic and the probe are left out.
 The reference model of the codec and the splice writes the test vectors. The
 top testbench is self-checking, and its workload run drives all four inputs at
 full rate and reads all four outputs. It prints the figures of the following
-table.
+table, given with the values of the run at commit d0f227e.
 
-=========================  ================================  ==================================
-Figure                     Meaning                           Limit
-=========================  ================================  ==================================
-enc_slice_cycles           cycles for the beats of a slice   192 at most
-dec_slice_cycles           cycles per output slice           384, paced by the egress (5.6)
-dec_lanes                  DEC_LANES                         4
-read_latency_cycles        largest monitor after 16 probes   10 at most
-=========================  ================================  ==================================
+===================  ===================================  ==========  ========
+Figure               Meaning                              Limit       Measured
+===================  ===================================  ==========  ========
+enc_slice_cycles     first to last beat of an input       192         192
+                     slice
+dec_slice_cycles     first to last beat of an output      384         376
+                     slice with vout_ready high
+dec_lanes            DEC_LANES                            4           4
+read_latency_cycles  largest monitor after 16 probes      10          8
+===================  ===================================  ==========  ========
+
+All 16 probes of that run give 8 cycles. The same run takes 144 input slices
+in 27,791 cycles, 193 cycles a slice, which it reports but does not check.
+The decoder bench measures the interval between the first beats of two
+slices as its dec_slice_cycles, 384 at 4 lanes, which is the egress pace of
+section 5.6.
