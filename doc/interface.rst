@@ -170,7 +170,13 @@ source may lower vinN_valid between beats at any time. The encoder's ready is
 a registered output and does not depend on valid in the same cycle. The
 encoder serves one input at a time for a whole slice, in round-robin order
 among the inputs whose valid is 1. A slice from a source that is always valid
-is taken in 192 consecutive cycles.
+is taken in 192 consecutive cycles. The port passes to the next input only
+after the last beat of a slice has been taken, and no beat is taken at the
+edge that follows it, so with four inputs always valid the slices start 193
+cycles apart. An input's next slice starts only once the scale of its last
+slice is chosen. After a beat with sof inside a slice, the input keeps the
+port with its ready low until the slice filled with grey has its scale, and
+the sof beat then starts the new slice.
 
 While an input discards beats, after core reset until a sof beat or for the
 rest of a slice completed with grey after a stall, the encoder raises its
@@ -480,20 +486,28 @@ No port accepts a transfer while the logic behind it is in reset. The
 cycles are given in the following table, counted in clk edges from the pin,
 where edge 1 is the first clk edge after the reset pin changes. They are
 simulation figures, and a synchronizer that resolves late in silicon adds
-one clk cycle to a release, or one clk_axi cycle for the AXI port.
+one clk cycle to a release, or one clk_axi cycle to the release or the
+assertion at the AXI port.
 
 ==========  ============================================  ===============================  ==================================================
 Reset       Ports                                         From                             Until
 ==========  ============================================  ===============================  ==================================================
-core_rst_n  vinN_ready = 0                                by edge 4 after assertion        edge 139 after release at the earliest
+core_rst_n  vinN_ready = 0                                by edge 4 after assertion        edge 140 after release at the earliest
 core_rst_n  voutN_valid = 0                               by edge 4 after assertion        an enabled decoder has a row to send
-core_rst_n  rd_req_valid = 0, rd_ret_valid = 0            by edge 4 after assertion        cfg_store_ready, edge 136 after release at the top
-axi_rst_n   awready, wready, arready, bvalid, rvalid = 0  at once on assertion             edge 9 or 10 after release, a clk_axi rising edge
+core_rst_n  slot reads (rd_req_valid)                     by edge 4 after assertion        cfg_store_ready at the decoder pin, edge 139 after release
+core_rst_n  rd_ret_valid = 0                              by edge 4 after assertion        the first grant, after the store is ready at edge 137
+axi_rst_n   awready, wready, arready, bvalid, rvalid = 0  third clk_axi edge (5 or 6)      edge 13 or 14 after release, a clk_axi rising edge
 ==========  ============================================  ===============================  ==================================================
 
 A transfer taken in the cycles before these limits is lost. A slice in
 progress at a core reset is cut short at the input and at the output. An AXI
-access in progress at an axi reset gets no response.
+access in progress at an axi reset gets no response, and so does an access
+whose handshake falls on either of the first two clk_axi edges after the
+assertion. Of such an access only a PROBE or LAT_CLEAR pulse can remain, from
+a write whose later handshake is at the first of these edges. The cfg ports
+of the encoder change one cycle before those of the decoders, so
+cfg_store_ready rises at edge 138 at the encoder pin and at edge 139 at the
+decoder pins.
 
 7.2 What each reset alone does
 ------------------------------
@@ -518,10 +532,10 @@ The first accesses after each reset are handled as follows.
 ==============  ==========================================================  ===========================================================================================================================
 Reset released  Access in the first cycle after release                     Outcome
 ==============  ==========================================================  ===========================================================================================================================
-core_rst_n      vinN_valid = 1                                              not taken until vinN_ready rises, at edge 139 after release at the earliest, then beats without sof are taken and discarded
+core_rst_n      vinN_valid = 1                                              not taken until vinN_ready rises, at edge 140 after release at the earliest, then beats without sof are taken and discarded
 core_rst_n      AXI read of IN_STATUS, OVERRUNS, RETRIES, LATENCY or STORE  reset values, STORE = 0
 core_rst_n      AXI write of any register                                   performed, the register block was not in reset
 core_rst_n      PROBE write                                                 order free, served once the store is ready, or lost if the pulse reaches the decoder while it is still in reset
-axi_rst_n       AXI read or write                                           held until the port is ready at edge 9 or 10, then performed, a read of an RW register returns its reset value
+axi_rst_n       AXI read or write                                           held until the port is ready at edge 13 or 14, then performed, a read of an RW register returns its reset value
 axi_rst_n       video ports                                                 unaffected
 ==============  ==========================================================  ===========================================================================================================================
