@@ -5,9 +5,8 @@ Frame-Store Splicer Integration Notes
 1. Placement in the Chip
 ========================
 
-The splicer is a hard block of about 730 x 500 um, planned from partitions
-of 60,000 cells and an estimate until the outline is frozen. It is placed
-four times in the 16-port chip. Each placement takes four inputs from video
+The splicer is a hard block of 806.4 x 506.9 um, the die of the latest
+placement (run P24). It is placed four times in the 16-port chip. Each placement takes four inputs from video
 input blocks on its west edge and drives four display output blocks on its
 east edge. The pin sides are given in the following table.
 
@@ -40,6 +39,9 @@ before the edge, is 0. axi_phase is timed on clk with an external delay of
 320 ps. The AXI ports have 785 ps of external delay in a 1,428 ps clk_axi
 cycle.
 
+The external delays of all ports and the legs inside the block are derived
+in the Frame-Store Splicer Specification, section 10.
+
 3. Resets
 =========
 
@@ -49,10 +51,14 @@ synchronized inside the block. Asserting both together sets the phase of
 clk_axi as the first of them is released, so at power-up both must be
 asserted together. A reset of one alone leaves the phase of clk_axi
 unchanged, so the AXI master can keep its own phase across a core reset.
-The AXI port is ready again 9 or 10 clk cycles after axi_rst_n is released.
-After core_rst_n is released the inputs stay not ready for at least 138 clk cycles
-while the block clears its store, and each input then waits for a beat with
-sof.
+
+The AXI port stops accepting at the third clk_axi edge after axi_rst_n falls.
+An access whose handshake falls on one of the first two clk_axi edges gets
+no response, so the master must treat every access open at the reset as
+lost. The port is ready again 13 or 14 clk cycles after axi_rst_n is
+released. After core_rst_n is released the inputs stay not ready for at least
+139 clk cycles while the block clears its store, and each input then waits
+for a beat with sof.
 
 In scan, test_mode = 1 bypasses the reset synchronizers and makes clk_axi
 equal to clk. test_mode must be 0 in functional operation.
