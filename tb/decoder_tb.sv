@@ -792,6 +792,50 @@ module decoder_tb;
     report_pass("input lost during a retried fetch");
   endtask
 
+  // An overrun decided in the cycle in which the scan allocates the next
+  // slot of the same row. The second descriptor of row 1 slice 1 is held and
+  // let go at every cycle of a window around the allocation of slice 2, which
+  // follows the last beat of output slice 2.
+  localparam int SWEEP_FIRST = -8;
+  localparam int SWEEP_LAST  = 4;
+
+  task automatic overrun_sweep_pass();
+    longint reference;
+    int     injected;
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      core_reset();
+      frame_size(width, 3, 1);
+      windows_of_output(0);
+      drive_windows();
+      cfg_enable   = 1'b1;
+      grey_from[1] = 1;
+      expect_frame(0);
+      injected = store.injected;
+      store.arm_held(1, 16, 1);
+      start_writer();
+      while (sink.slices_done < 2) begin
+        @(negedge clk);
+      end
+      reference = cycle;
+      while (cycle < reference + slice_cycles + offset) begin
+        @(negedge clk);
+      end
+      store.hold_release = 1'b1;
+      wait_output($sformatf("overrun %0d cycles after the allocation reference", offset));
+      if (store.injected != injected + 1 || store.held_at < 0 || store.released_at < 0) begin
+        fail($sformatf("offset %0d: the second descriptor of row 1 slice 1 was not held", offset));
+      end
+      cfg_lat_clear = 1'b1;
+      latency_clear = 1'b1;
+      @(negedge clk);
+      cfg_lat_clear = 1'b0;
+      latency_clear = 1'b0;
+      check_status(1, 0, 0);
+    end
+    report_pass("overrun as the next slot of its row is allocated");
+  endtask
+
   // ==========================================================================
   // Probes and latency monitors
   // ==========================================================================
@@ -1423,6 +1467,7 @@ module decoder_tb;
         retry_pass();
         overwrite_pass();
         lost_fetch_pass();
+        overrun_sweep_pass();
       end
       "probe": begin
         timed = 1'b1;

@@ -84,6 +84,7 @@ module decoder_tb_store (
     longint       at;
     longint       launch;
     bit [1:0]     bank;
+    bit           held;
     logic [255:0] data;
   } return_t;
 
@@ -109,6 +110,14 @@ module decoder_tb_store (
   int       inject_tag;
   bit       inject_d1_seen;
   int       injected;
+
+  // Return of the second descriptor after an injected D1 fault, held until
+  // the bench lets it go
+  bit       hold_second;
+  bit       hold_pending;
+  bit       hold_release;
+  longint   held_at;
+  longint   released_at;
 
   // Lost inputs
   // The decoder registers cfg_in_lost at its pin and its requests at the
@@ -146,6 +155,11 @@ module decoder_tb_store (
     credits_sampled = 0;
     inject_kind     = 0;
     inject_d1_seen  = 1'b0;
+    hold_second     = 1'b0;
+    hold_pending    = 1'b0;
+    hold_release    = 1'b0;
+    held_at         = -1;
+    released_at     = -1;
   endtask
 
   initial begin
@@ -172,8 +186,10 @@ module decoder_tb_store (
       return result;
     end
     if (inject_kind == 1) begin
-      result[8:1] = 8'(inject_tag + 2);
-      inject_kind = 0;
+      result[8:1]  = 8'(inject_tag + 2);
+      inject_kind  = 0;
+      hold_pending = hold_second;
+      hold_second  = 1'b0;
       injected++;
     end else if (!inject_d1_seen) begin
       inject_d1_seen = 1'b1;
@@ -265,6 +281,13 @@ module decoder_tb_store (
           entry.launch = head.launch;
           entry.bank   = head.bank;
           entry.data   = data;
+          entry.held   = 1'b0;
+          if (hold_pending && head.is_desc && head.bank == 2'(inject_bank)
+              && head.addr[6:0] == 7'(inject_slot) && data[8:1] == 8'(inject_tag)) begin
+            entry.held   = 1'b1;
+            hold_pending = 1'b0;
+            held_at      = cycle;
+          end
           returns.push_back(entry);
         end
       end
@@ -276,7 +299,12 @@ module decoder_tb_store (
       end
 
       // Return register of the top, edge 7; the decoder samples at edge 8
-      if (returns.size() > 0 && returns[0].at <= cycle) begin
+      if (returns.size() > 0 && returns[0].held && hold_release) begin
+        returns[0].held = 1'b0;
+        hold_release    = 1'b0;
+        released_at     = cycle;
+      end
+      if (returns.size() > 0 && returns[0].at <= cycle && !returns[0].held) begin
         entry = returns.pop_front();
         rd_ret_valid <= 1'b1;
         rd_ret_data  <= entry.data;
@@ -298,11 +326,19 @@ module decoder_tb_store (
   endfunction
 
   task automatic arm(input int kind, input int bank, input int slot, input int tag);
+    hold_second    = 1'b0;
+    hold_pending   = 1'b0;
     inject_kind    = kind;
     inject_bank    = bank;
     inject_slot    = slot;
     inject_tag     = tag;
     inject_d1_seen = 1'b0;
+  endtask
+
+  // D1 of the slot given a tag two rows on, and its D2 return held
+  task automatic arm_held(input int bank, input int slot, input int tag);
+    arm(1, bank, slot, tag);
+    hold_second = 1'b1;
   endtask
 
 endmodule
