@@ -31,14 +31,14 @@ Each partition is a rectangle whose core holds the synthesized cells, taken
 at the size of their scan twins, and its macros at the starting
 utilization.  The core edges are rounded up to whole rows (0.27 um) and
 sites (0.054 um), and a margin of 1.08 um separates the core from the die
-edge for the pins.  The outlines of the netlists placed in P19 and P20 are
+edge for the pins.  The outlines of the netlists placed in P22 and P23 are
 given in the following table.
 
 =======  ==========  ===========  ===========  ======  ==============  ===============
 Level    Cells       Macro area   Utilization  Aspect  Core (um)       Die (um)
 =======  ==========  ===========  ===========  ======  ==============  ===============
-decoder  9,605 um2   1,556 um2    64%          0.70    157.8 x 110.7   160.0 x 112.9
-encoder  13,834 um2  7,780 um2    62%          1.00    186.7 x 186.8   188.9 x 189.0
+decoder  9,586 um2   1,556 um2    64%          0.70    157.7 x 110.4   159.9 x 112.6
+encoder  13,801 um2  7,780 um2    62%          1.00    186.6 x 186.6   188.8 x 188.7
 =======  ==========  ===========  ===========  ======  ==============  ===============
 
 The decoder's aspect ratio keeps four decoders and three channels under the
@@ -107,11 +107,11 @@ Pair gap          4.32 um              two 2 um halos back to back
 Pair pitch        82.82 um             2 x 33.25 + 12.0 + 4.32
 Store width       348.0 um             4 x 82.82 + 16.72 (descriptor macro)
 Spine             60.48 um             arbiters, request FIFOs, read and return
-Decoder pitch     118.08 um            112.86 decoder + 4.8 least channel, on grid
-Decoder channel   5.22 um              plain, under the 12 um limit
-Stack height      467.1 um             3 x 118.08 + 112.86
+Decoder pitch     118.08 um            112.59 decoder + 4.8 least channel, on grid
+Decoder channel   5.49 um              plain, under the 12 um limit
+Stack height      466.8 um             3 x 118.08 + 112.59
 Register rows     22.08 um             twice the block's cell area over 348 um
-Die               806.4 x 506.9 um     sum of the above with the encoder's 188.9 um
+Die               806.4 x 506.9 um     sum of the above with the encoder's 188.8 um
 ================  ===================  ==============================================
 
 4 Pins
@@ -209,9 +209,9 @@ given in the following table.
 =======  =========  ======  ===========  =============  ====================
 Level    Scan edge  Chains  Flip-flops   Longest chain  Ends from their pins
 =======  =========  ======  ===========  =============  ====================
-encoder  south      12      20,524       1,711          34.4 um at most
-decoder  west       8       13,146       1,644          1.4 um at most
-splicer  south      10      19,282       1,929          62.2 um at most
+encoder  south      12      20,576       1,715          31.4 um at most
+decoder  west       8       13,134       1,642          1.4 um at most
+splicer  south      10      19,282       1,929          57.6 um at most
 =======  =========  ======  ===========  =============  ====================
 
 A chain holds at most 2,000 flip-flops.  The order of every chain is
@@ -244,16 +244,15 @@ a global route reports congestion.
 =========
 
 The placed figures of the latest runs are given in the following table.
-The encoder and the top come from the netlists of commit 6a3c9a4 and the
-decoder from that of commit 0e3edce.  The top is placed against the
-abstracts of P19 and P20.
+All three levels come from the netlists of commit aed8b90, and the top is
+placed against the abstracts of P22 and P23.
 
 =======  ======  =======  ===========  =========  ==========  ========  =====
 Level    Run     Cells    Utilization  WNS (ps)   TNS (ns)    Overflow  SLVT
 =======  ======  =======  ===========  =========  ==========  ========  =====
-encoder  P19     87,812   64%          +20.3      0.0         0         8.4%
-decoder  P20     62,345   66%          +26.4      0.0         0         10.0%
-splicer  P21     104,546  56%          +16.7      0.0         0         2.2%
+encoder  P22     86,867   64%          +10.3      0.0         0         6.6%
+decoder  P23     62,315   66%          +36.9      0.0         0         11.0%
+splicer  P24     104,703  56%          +22.2      0.0         0         3.1%
 =======  ======  =======  ===========  =========  ==========  ========  =====
 
 Cell counts leave out taps and macros.  The top's utilization counts its
