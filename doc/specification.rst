@@ -27,7 +27,7 @@ Slice                          64x8 pixels, 3 components, 192 beats
 Slot                           4,096 bits, 16 words of 256 bits
 Band store                     4 banks of 128 slots, 40 macros
 Cells, planned                 30,000 top, 60,000 encoder, 4 x 60,000 decoder
-Cells, synthesis               46,434 top, 81,303 encoder, 59,195 per decoder
+Cells, synthesis (aed8b90)     46,434 top, 81,303 encoder, 59,195 per decoder
 SRAM macros                    49 (40 top, 5 encoder, 1 per decoder)
 Decoder lanes (DEC_LANES)      4, 384 cycles per slice
 Read latency                   8 cycles without contention, limit 10
@@ -627,14 +627,15 @@ so a full column reaches the IDCT every ceil(8 / DEC_LANES) cycles.
 
 The value was chosen from the decoder's synthesized size, given in the
 following table. Of the values 4 to 8, 4 lanes come nearest the planned
-60,000 cells. The 4-lane figure is that of the synthesis run record. The
-8-lane figure comes from a trial run outside sign-off, and the decoder bench
-passed at 8 lanes before the default changed to 4.
+60,000 cells. The 4-lane figure is that of the synthesis at commit aed8b90,
+whose netlists were placed in runs P22 to P24. The 8-lane figure comes from a
+trial run outside sign-off, and the decoder bench passed at 8 lanes before
+the default changed to 4.
 
 =========  =========  ============================
 DEC_LANES  Cells      Source
 =========  =========  ============================
-4          59,195     synthesis run record
+4          59,195     synthesis at aed8b90
 8          70,125     trial run outside sign-off
 =========  =========  ============================
 
@@ -819,9 +820,9 @@ die, width              140 + 12 + 350 + 60 + 12 + 150            730 um
 die, height             4 x 106 + 3 x 12 + register block         500 um
 ======================  ========================================  ============
 
-Synthesis gives 81,303 cells (12,301 um2) for the encoder, 59,195 cells
-(8,628 um2) for a decoder at 4 lanes and 46,434 cells (7,808 um2) for the
-top's own logic. The outlines are set from these areas at the starting
+Synthesis at commit aed8b90 gives 81,303 cells (12,301 um2) for the
+encoder, 59,195 cells (8,628 um2) for a decoder at 4 lanes and 46,434 cells
+(7,808 um2) for the top's own logic. The outlines are set from these areas at the starting
 utilization, and the placed levels of runs P22 to P24 have dies of
 188.8 x 188.7 um (encoder), 159.9 x 112.6 um (decoder) and 806.4 x 506.9 um
 (top). The encoder is about 34% larger in area than planned, and the die is
