@@ -711,14 +711,14 @@ either of the first two clk_axi edges can still complete, and its access is
 lost because the register logic is reset at the third edge and no response
 is given. A write whose later handshake is at the first of these edges is
 performed before the reset, so a PROBE or LAT_CLEAR pulse from it can still
-reach the decoders.
+reach the decoders. These edges are simulation figures. The plain register
+samples the asynchronous assertion, so in silicon it can take it one clk_axi
+edge late, and the outputs are then 0 from the fourth edge.
 
 The release of each reset reaches the logic at the clk edges given in the
 following table, where edge 1 is the first clk edge after the pin rises. The
 figures are from simulation. A synchronizer that resolves late in silicon
-adds one clk cycle, or one clk_axi cycle for the register block. The plain
-register behind the clk_axi synchronizer samples the asynchronous assertion,
-so in silicon it can also take the assertion one clk_axi edge late.
+adds one clk cycle, or one clk_axi cycle for the register block.
 
 ==========  =========================================================  ========
 Reset       Event                                                      clk edge
