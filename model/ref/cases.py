@@ -11,8 +11,9 @@ from pathlib import Path
 import numpy as np
 
 from . import content
-from .codec import (BEATS, GREY, OFFSETS, SCALE_DC_ONLY, Stream, decode_slot,
-                    image_to_beats, pack_beat)
+from .codec import (BEATS, DCT, GREY, OFFSETS, SCALE_DC_ONLY, SLOT_BITS, Stream,
+                    beats_to_blocks, decode_slot, forward_dct, image_to_beats,
+                    pack_beat, quantize, substream_lengths, to_lanes)
 from .content import Random, make_slice
 from .slot import TAG_MASK, Descriptor, slot_to_words
 from .store import (INPUTS, Window, compose_output, compose_through_store,
@@ -90,6 +91,55 @@ def listed_slices(seed, plan):
     return [make_slice(rng, kind, value) for kind, value in plan]
 
 
+def slot_total(image, scale):
+    lanes = to_lanes(forward_dct(beats_to_blocks(image_to_beats(image))))
+    return int(substream_lengths(quantize(lanes, scale)).sum())
+
+
+def exact_slice(seed, scale, finer):
+    """Noise slice that codes to exactly SLOT_BITS at scale and to more at finer.
+
+    Pair codes are even and a trailing run code is odd, so the parity of a
+    total is set by which lanes end on a zero. The last block is drawn until
+    the parity is even, and the walk then moves single samples of the other
+    blocks towards the slot size.
+    """
+    rng = Random(seed)
+    image = np.clip(np.rint(512 + rng.normal(0, 75.0, (3, 8, 64))), 0, 1023).astype(np.int64)
+    total = slot_total(image, scale)
+    while total % 2:
+        image[2, :, 56:] = np.clip(np.rint(512 + rng.normal(0, 75.0, (8, 8))), 0, 1023)
+        total = slot_total(image, scale)
+    for _ in range(20000):
+        if total == SLOT_BITS:
+            return image
+        comp = rng.integers(3)
+        row = rng.integers(8)
+        col = rng.integers(56 if comp == 2 else 64)
+        old = image[comp, row, col]
+        image[comp, row, col] = np.clip(old + rng.integers(-8, 9), 0, 1023)
+        new_total = slot_total(image, scale)
+        if abs(new_total - SLOT_BITS) <= abs(total - SLOT_BITS) and slot_total(image, finer) > SLOT_BITS:
+            total = new_total
+        else:
+            image[comp, row, col] = old
+    raise AssertionError("no slice of exactly %d bits at scale %d" % (SLOT_BITS, scale))
+
+
+def vertical_six_slices(seed, amplitudes):
+    """Slices whose energy sits almost all in vertical frequency 6 (lane 6)."""
+    rng = Random(seed)
+    profile = DCT[6] / 64.0
+    slices = []
+    for amplitude in amplitudes:
+        planes = np.zeros((3, 8, 64))
+        for comp in range(3):
+            columns = amplitude * (2.0 * rng.random(64) - 1.0)
+            planes[comp] = 512 + np.outer(profile, columns) + rng.normal(0, 1.0, (8, 64))
+        slices.append(np.clip(np.rint(planes), 0, 1023).astype(np.int64))
+    return slices
+
+
 # ----------------------------------------------------------------------------
 # Set definitions
 # ----------------------------------------------------------------------------
@@ -163,6 +213,20 @@ def set_scales():
     return CaseSet("scales", width, height, frames, inputs, outputs)
 
 
+def set_fit():
+    width, height, frames = 4, 3, 1
+    count = width * height * frames
+    inputs = {}
+    for i in range(INPUTS):
+        amplitudes = [300.0 + 20.0 * ((k + 3 * i) % 12) for k in range(count)]
+        inputs[i] = vertical_six_slices(700 + i, amplitudes)
+
+    # After reset the candidates are 10 to 28, and 22 is the finest that fits
+    inputs[0][0] = exact_slice(710, 22, 19)
+    outputs = [[full(o)] for o in range(INPUTS)]
+    return CaseSet("fit", width, height, frames, inputs, outputs)
+
+
 def set_wrap():
     width, height, frames = 2, 3, 3
     inputs = {i: desktop_slices(500 + 10 * i, width, height, frames, i) for i in range(INPUTS)}
@@ -199,6 +263,7 @@ SETS = {
     "scales":   set_scales,
     "wrap":     set_wrap,
     "stall":    set_stall,
+    "fit":      set_fit,
 }
 
 
