@@ -174,9 +174,10 @@ is taken in 192 consecutive cycles. The port passes to the next input only
 after the last beat of a slice has been taken, and no beat is taken at the
 edge that follows it, so with four inputs always valid the slices start 193
 cycles apart. An input's next slice starts only once the scale of its last
-slice is chosen. After a beat with sof inside a slice, the input keeps the
-port with its ready low until the slice filled with grey has its scale, and
-the sof beat then starts the new slice.
+slice is chosen. After a beat with sof inside a slice, the sof beat and the
+beat after it wait in the input's port with its ready low, and no other input
+is served until the slice filled with grey has its scale. The sof beat then
+starts the new slice.
 
 While an input discards beats, after core reset until a sof beat or for the
 rest of a slice completed with grey after a stall, the encoder raises its
