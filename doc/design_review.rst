@@ -57,11 +57,11 @@ yet is marked so, with its reason.
 |     |                                              |          | credit returns with each grant.          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R6  | At 4 lanes each lane decoded two substreams  | medium   | Each lane keeps a context per substream  | decoder bench and synthesis at the       |
-|     | one after the other, so rows 0 to 3 of all   |          | and alternates per coefficient.          | default DEC_LANES of 4. The 8-lane       |
-|     | 192 columns (12,288 bits of flops) waited    |          |                                          | figure of 70,125 cells is from a trial   |
-|     | for the IDCT and the 4-lane decoder was      |          |                                          | run outside sign-off, and the decoder    |
-|     | larger than the 8-lane one.                  |          |                                          | bench passed at 8 lanes before the       |
-|     |                                              |          |                                          | default changed.                         |
+|     | one after the other, so rows 0 to 3 of all   |          | and alternates per coefficient.          | default DEC_LANES of 4. At 8 lanes,      |
+|     | 192 columns (12,288 bits of flops) waited    |          |                                          | outside sign-off, make decoder-lanes8    |
+|     | for the IDCT and the 4-lane decoder was      |          |                                          | gives 69,993 cells and passes all eleven |
+|     | larger than the 8-lane one.                  |          |                                          | decoder bench runs at 192 cycles per     |
+|     |                                              |          |                                          | slice.                                   |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R7  | After reset the candidates were 12 to 19, a  | medium   | Candidates at -6, -3, -1, 0, +1, +3, +6  | top, encoder and decoder bench           |
 |     | noisy slice fitted none and fell to scale    |          | and +12 from the last choice. Scale 31   | +test=scales (noise after reset, flat to |
