@@ -29,8 +29,8 @@ yet is marked so, with its reason.
 |     | frame wrap a late decoder expecting row 268  |          | restarts at a frame start. All           | +test=random_start, encoder and decoder  |
 |     | found row 0 and retried for most of a frame, |          | descriptors are cleared after core reset | bench +test=reset, Murphi store_rows3    |
 |     | and an early one found row 268 and sent      |          | before any input is ready or any read is | and store_rows4 (store_noclear fails).   |
-|     | grey. After a core reset old valid           |          | granted.                                 | Four-state reset simulation: not run     |
-|     | descriptors matched and were shown as new,   |          |                                          | yet, no script.                          |
+|     | grey. After a core reset old valid           |          | granted.                                 | The four-state reset simulation has not  |
+|     | descriptors matched and were shown as new,   |          |                                          | run yet, since it has no script.         |
 |     | and at power-up descriptors read as unknown. |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R2  | Nothing held a decoder a row behind the      | high     | Progress of every input goes to the      | top bench +test=workload (no overrun     |
@@ -77,19 +77,20 @@ yet is marked so, with its reason.
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R9  | clk_axi sinks arrive at least 220 ps after   | medium   | Skew of 120 ps within each clock. Every  | top bench +test=crossing. Flat timing at |
 |     | clk sinks, so 120 ps of chip-wide skew could |          | crossing sits inside the register block  | both corners with the clk_axi to clk     |
-|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | paths, and insertion and skew per clock: |
-|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | not run yet, due once every level has    |
-|     | 168 ps for 450 um.                           |          |                                          | its clock tree and routing.              |
+|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | paths, and insertion and skew per clock, |
+|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | have not run yet and are due once every  |
+|     | 168 ps for 450 um.                           |          |                                          | level has its clock tree and routing.    |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R10 | Each pair's read data ran to the spine on    | medium   | A chain of 2:1 selects through the pair  | global route of the top placement P24    |
-|     | its own, 1,024 read nets plus address and    |          | channels brings 256 read nets to the     | (no overflow). Top global route with the |
-|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | congestion map in the run record: not    |
-|     | against 1,312 M6 tracks.                     |          |                                          | run yet, due with the top's routing.     |
+|     | its own, 1,024 read nets plus address and    |          | channels brings 256 read nets to the     | (no overflow). The top global route with |
+|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | its congestion map in a run record has   |
+|     | against 1,312 M6 tracks.                     |          |                                          | not run yet and is due with the top's    |
+|     |                                              |          |                                          | routing.                                 |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R11 | One scan_in and one scan_out port could not  | medium   | scan_in and scan_out are 54-bit buses,   | scan target check in CI on the placed    |
-|     | serve chains of at most 2,000 flops that     |          | with 10 chains in the top, 12 in the     | levels (P22 to P24). Scan shift          |
-|     | stay inside their level, since the top alone |          | encoder and 8 in each decoder, sized     | simulation through every chain: not run  |
-|     | has over 10,000 flops.                       |          | from the first synthesis.                | yet, no script.                          |
+|     | serve chains of at most 2,000 flops that     |          | with 10 chains in the top, 12 in the     | levels (P22 to P24). The scan shift      |
+|     | stay inside their level, since the top alone |          | encoder and 8 in each decoder, sized     | simulation through every chain has not   |
+|     | has over 10,000 flops.                       |          | from the first synthesis.                | run yet, since it has no script.         |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | C1  | LOST_TIME is two row periods, but vertical   | high     | After the last row of a frame an input   | top bench +test=lost (blanking shorter   |
 |     | blanking lasts about 11, so every input was  |          | is lost only after LOST_TIME +           | than both lost times) and +test=wrap,    |
@@ -103,8 +104,9 @@ yet is marked so, with its reason.
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | C3  | With vout_ready flopped at the pin, the      | high     | vout_ready is exempt from the            | top and decoder bench                    |
 |     | decoder saw a fall of ready one cycle late   |          | flop-at-pin rule and drives the output   | +test=backpressure. Flat timing of the   |
-|     | and changed vout_data while valid was high   |          | and skid register enables directly, with | vout_ready path: not run yet, due once   |
-|     | and ready low.                               |          | a budget of 373 ps.                      | the top and the decoders are routed.     |
+|     | and changed vout_data while valid was high   |          | and skid register enables directly, with | vout_ready path has not run yet and is   |
+|     | and ready low.                               |          | a budget of 373 ps.                      | due once the top and the decoders are    |
+|     |                                              |          |                                          | routed.                                  |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | C4  | The registered grant reaches the FIFO a      | high     | The head is presented for one cycle, and | Murphi crossbar (crossbar_hold fails     |
 |     | cycle after its head was presented. A FIFO   |          | the FIFO then waits for the registered   | after 4 cycles), top bench +test=onebank |
