@@ -1081,7 +1081,7 @@ mid-traffic and the probe are left out.
 The reference model of the codec and the splice writes the test vectors. The
 top testbench is self-checking, and its workload run drives all four inputs at
 full rate and reads all four outputs. It prints the figures of the following
-table, given with the values of the run at commit d0f227e.
+table, given with the values of the run on the RTL of commit aed8b90.
 
 ===================  ===================================  ==========  ========
 Figure               Meaning                              Limit       Measured
