@@ -99,3 +99,22 @@ Latest path                     s_axi port  request FIFO
 
 The scan buses were resized in the same interval (top 10 chains, encoder 12,
 decoder 8), and all three levels now place.
+
+6. Netlists placed at aed8b90
+=============================
+
+The netlists of placement runs P22 to P24 were synthesized from commit
+aed8b90, after the encoder's ingress hand-over, the decoder's four lanes, its
+scan limit and its row-rule changes. The following table gives their sizes.
+
+=========  ========  =========  ==========  =========  ============
+Level      Standard  Registers  SLVT share  Cell area  Estimate
+           cells                            (um2)      at 714 ps
+=========  ========  =========  ==========  =========  ============
+encoder    81,303    20,576     5.5%        12,301     met, +1 ps
+decoder    59,195    13,134     6.7%        8,628      met, +3 ps
+splicer    46,434    19,288     0.4%        7,808      met, +3 ps
+=========  ========  =========  ==========  =========  ============
+
+The encoder, four decoders and the top come to 364,517 standard cells, 10%
+over the estimate of about 330,000 and under every level's ceiling.

@@ -28,8 +28,8 @@ module splicer_tb;
   logic        axi_rst_n  = 1'b0;
   logic        scan_en    = 1'b0;
   logic        test_mode  = 1'b0;
-  logic [47:0] scan_in    = '0;
-  logic [47:0] scan_out;
+  logic [53:0] scan_in    = '0;
+  logic [53:0] scan_out;
   logic        axi_phase;
 
   logic [79:0] vin_data  [INPUTS];
