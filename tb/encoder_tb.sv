@@ -121,6 +121,7 @@ module encoder_tb;
   bit     tail       [4];
   bit     gaps;
   bit     hold_last;
+  bit     cut;
   bit     timed;
   bit     rotation;
   bit     active     [4];
@@ -142,6 +143,7 @@ module encoder_tb;
       .tail               (tail[i]),
       .gaps               (gaps),
       .hold_last          (hold_last),
+      .cut                (cut),
       .timed              (timed),
       .data               (vin_data[i]),
       .valid              (vin_valid[i]),
@@ -159,6 +161,7 @@ module encoder_tb;
   end
 
   bit       store_clear;
+  bit       sof_start [4][0:65];
   bit [3:0] active_mask;
   bit [3:0] tail_mask;
   bit       complete;
@@ -187,6 +190,7 @@ module encoder_tb;
     .wr_row_last  (wr_row_last),
     .active       (active_mask),
     .tail         (tail_mask),
+    .sof_start    (sof_start),
     .complete     (complete),
     .errors       (store_errors),
     .writes       (writes)
@@ -346,9 +350,9 @@ module encoder_tb;
   int quiet       [4];
   bit streaming   [4];
   bit cut_slice   [4];
-  bit cut_waited  [4];
   int last_start;
   int next_start;
+  int opened [4];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -362,19 +366,16 @@ module encoder_tb;
         quiet[i]       = 0;
         streaming[i]   = 1'b0;
         cut_slice[i]   = 1'b0;
-        cut_waited[i]  = 1'b0;
+        opened[i]      = 0;
         continue;
       end
 
-      // Ready must hold while a slice streams. A sof beat that cuts a slice
-      // may wait once, for the choice of the filled slice, and the rest of
-      // its slice then streams without a gap.
+      // Ready must hold while a slice streams. After a sof beat that cuts a
+      // slice, the port holds that beat and the next one while the choice of
+      // the filled slice is pending, so ready may fall only before the third.
       if (vin_valid[i] !== 1'b1 || vin_ready[i] !== 1'b1) begin
-        if (vin_valid[i] === 1'b1 && streaming[i] && !cut_slice[i]) begin
+        if (vin_valid[i] === 1'b1 && streaming[i] && !(cut_slice[i] && slice_beats[i] < 3)) begin
           fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", i, slice_beats[i]));
-        end
-        if (vin_valid[i] === 1'b1 && cut_slice[i]) begin
-          cut_waited[i] = 1'b1;
         end
         streaming[i] = 1'b0;
         if (slice_beats[i] > 0) begin
@@ -393,7 +394,6 @@ module encoder_tb;
       streaming[i] = 1'b0;
       if (vin_sof[i] === 1'b1) begin
         cut_slice[i]   = slice_beats[i] > 0;
-        cut_waited[i]  = 1'b0;
         slice_beats[i] = 0;
         drop_beats[i]  = 0;
         wait_sof[i]    = 1'b0;
@@ -402,9 +402,6 @@ module encoder_tb;
           drop_beats[i]--;
         end
         continue;
-      end else if (cut_waited[i]) begin
-        cut_slice[i]  = 1'b0;
-        cut_waited[i] = 1'b0;
       end
       for (int j = 0; j < 4; j++) begin
         if (j != i && slice_beats[j] > 0) begin
@@ -426,6 +423,10 @@ module encoder_tb;
           end
         end
         last_start = i;
+        if (opened[i] <= 65) begin
+          sof_start[i][opened[i]] = vin_sof[i] === 1'b1;
+        end
+        opened[i]++;
       end
       slice_beats[i]++;
       if (slice_beats[i] == 192) begin
@@ -480,6 +481,7 @@ module encoder_tb;
     cfg_store_ready = 1'b0;
     gaps            = 1'b0;
     hold_last       = 1'b0;
+    cut             = 1'b0;
     timed           = 1'b0;
     for (int i = 0; i < 4; i++) begin
       junk_beats[i] = 0;
@@ -503,20 +505,21 @@ module encoder_tb;
     end
     gaps      = test == "scales";
     hold_last = test == "stall";
+    cut       = test == "cut";
     for (int i = 0; i < 4; i++) begin
       tail[i] = test == "stall";
     end
 
     // Slice time is judged only where every source is always valid, and
     // the turn order only where no input also waits for sof
-    timed    = test != "scales" && test != "stall";
+    timed    = test != "scales" && test != "stall" && test != "cut";
     rotation = test == "workload";
 
     #1;
     cfg_width  = 7'(store.width);
     cfg_height = 9'(store.height);
-    $display("encoder bench: test %s, set %s (W %0d, H %0d, %0d rows), clock %.4f ns",
-             test, folder, store.width, store.height, store.rows, period_ns);
+    $display("encoder bench: test %s, set %s (W %0d, H %0d, %0d slices per input), clock %.4f ns",
+             test, folder, store.width, store.height, store.slices, period_ns);
     if (!active[0] && !active[1] && !active[2] && !active[3]) begin
       $display("BENCH FAIL: no input vectors in %s/%s", root, folder);
       $finish;

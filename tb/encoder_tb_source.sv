@@ -13,6 +13,7 @@ module encoder_tb_source #(
   input  bit          tail,
   input  bit          gaps,
   input  bit          hold_last,
+  input  bit          cut,
   input  bit          timed,
   output logic [79:0] data,
   output logic        valid,
@@ -169,12 +170,14 @@ module encoder_tb_source #(
   bit     slice_clean;
   bit     slice_filled;
   bit     fill_open;
+  bit     cut_sof;
 
   task automatic play();
     int pause;
     int cycles;
 
-    beat = 0;
+    beat    = 0;
+    cut_sof = 1'b0;
     while (beat < beat_count) begin
       if (beat % BEATS == 0) begin
         slice_clean  = 1'b1;
@@ -183,6 +186,14 @@ module encoder_tb_source #(
 
       // Pauses from the vector set, or short random gaps
       pause = pause_at(beat);
+
+      // In place of a fill, the next slice starts at once with sof. The
+      // encoder codes the same grey-filled slice, only its row is left open.
+      if (pause >= 0 && cut && int'(pauses[pause][31:0]) >= STALL && beat % BEATS != 0) begin
+        beat    = (beat / BEATS + 1) * BEATS;
+        cut_sof = 1'b1;
+        continue;
+      end
       if (pause >= 0) begin
         cycles      = int'(pauses[pause][31:0]);
         slice_clean = 1'b0;
@@ -214,7 +225,8 @@ module encoder_tb_source #(
         end
       end
 
-      send(beats[beat][79:0], beats[beat][80] && (beat == 0 || !first_sof_only));
+      send(beats[beat][79:0], beats[beat][80] && (beat == 0 || !first_sof_only) || cut_sof);
+      cut_sof = 1'b0;
       if (aborted) begin
         return;
       end

@@ -17,6 +17,7 @@ module encoder_tb_store (
   input  logic         wr_row_last,
   input  bit  [3:0]    active,
   input  bit  [3:0]    tail,
+  input  bit           sof_start [4][0:65],
   output bit           complete,
   output int           errors,
   output int           writes
@@ -37,7 +38,6 @@ module encoder_tb_store (
   int           height;
   int           frames;
   int           slices;
-  int           rows;
 
   initial begin
     string root;
@@ -57,10 +57,9 @@ module encoder_tb_store (
     frames = int'(params[2]);
     slices = int'(params[3]);
 
-    // Frame size other than the set's. The stream must still fill whole rows.
+    // Frame size other than the set's
     void'($value$plusargs("width=%d", width));
     void'($value$plusargs("height=%d", height));
-    rows = slices / width;
     for (int i = 0; i < 4; i++) begin
       int handle;
       handle = $fopen($sformatf("%s/slot%0d.hex", folder, i), "r");
@@ -73,30 +72,60 @@ module encoder_tb_store (
     end
   end
 
-  // Slice k of an input: k < slices follows the frame order of the set, and
-  // the tail slices sit at row 0, slice 0 after the last row.
-  function automatic int slice_x(input int k);
-    return k < slices ? k % width : 0;
+  // ==========================================================================
+  // Slice positions
+  // ==========================================================================
+
+  // Each input walks its frame as the slices open, in order. A slice that
+  // starts with sof is slice 0 of row 0, and an unfinished row hands its
+  // tag on to that row. Rows completed on the way are expected as row done
+  // events in the same order.
+  int slice_x    [4][0:MAX_SLICES+TAIL-1];
+  int slice_tag  [4][0:MAX_SLICES+TAIL-1];
+  int walk_x     [4];
+  int walk_y     [4];
+  int walk_tag   [4];
+  int row_first  [4];
+  int rows       [4];
+  int row_index  [4][0:MAX_SLICES+TAIL-1];
+  int row_tag    [4][0:MAX_SLICES+TAIL-1];
+  int row_start  [4][0:MAX_SLICES+TAIL-1];
+  int row_end    [4][0:MAX_SLICES+TAIL-1];
+
+  function automatic void walk(input int i, input int k);
+    if (sof_start[i][k]) begin
+      walk_x[i] = 0;
+      walk_y[i] = 0;
+    end
+    if (walk_x[i] == 0) begin
+      row_first[i] = k;
+    end
+    slice_x[i][k]   = walk_x[i];
+    slice_tag[i][k] = walk_tag[i] & 8'hFF;
+    if (walk_x[i] == width - 1) begin
+      row_index[i][rows[i]] = walk_y[i];
+      row_tag[i][rows[i]]   = walk_tag[i] & 8'hFF;
+      row_start[i][rows[i]] = row_first[i];
+      row_end[i][rows[i]]   = k;
+      rows[i]++;
+      walk_x[i]   = 0;
+      walk_y[i]   = walk_y[i] == height - 1 ? 0 : walk_y[i] + 1;
+      walk_tag[i] = walk_tag[i] + 1;
+    end else begin
+      walk_x[i]++;
+    end
   endfunction
 
-  function automatic int slice_row(input int k);
-    return k < slices ? (k / width) % height : 0;
-  endfunction
-
-  function automatic int slice_tag(input int k);
-    return (k < slices ? k / width : rows) & 8'hFF;
-  endfunction
-
-  // Descriptor of the set with the row tag of this run's frame size
+  // Descriptor of the set with the row tag of this run's walk
   function automatic logic [127:0] expected_descriptor(input int i, input int k);
     logic [127:0] value;
     value      = descs[i * MAX_SLICES + k];
-    value[8:1] = 8'(slice_tag(k));
+    value[8:1] = 8'(slice_tag[i][k]);
     return value;
   endfunction
 
   function automatic int slot_of(input int i, input int k);
-    return (i << 5) | ((slice_tag(k) & 1) << 4) | ((slice_x(k) >> 2) & 4'hF);
+    return (i << 5) | ((slice_tag[i][k] & 1) << 4) | ((slice_x[i][k] >> 2) & 4'hF);
   endfunction
 
   // ==========================================================================
@@ -125,6 +154,11 @@ module encoder_tb_store (
       started[i]   = 0;
       finished[i]  = 0;
       rows_done[i] = 0;
+      walk_x[i]    = 0;
+      walk_y[i]    = 0;
+      walk_tag[i]  = 0;
+      row_first[i] = 0;
+      rows[i]      = 0;
       for (int k = 0; k < MAX_SLICES + TAIL; k++) begin
         written[i][k] = 1'b0;
       end
@@ -204,9 +238,10 @@ module encoder_tb_store (
                      bank, slot, value, i));
       return;
     end
-    if (bank != slice_x(k) % 4 || slot != slot_of(i, k)) begin
+    walk(i, k);
+    if (bank != slice_x[i][k] % 4 || slot != slot_of(i, k)) begin
       fail($sformatf("input %0d slice %0d: opened at bank %0d slot %0d, expected bank %0d slot %0d",
-                     i, k, bank, slot, slice_x(k) % 4, slot_of(i, k)));
+                     i, k, bank, slot, slice_x[i][k] % 4, slot_of(i, k)));
     end
     if (k < slices) begin
       expected    = expected_descriptor(i, k);
@@ -214,8 +249,8 @@ module encoder_tb_store (
       if (value !== expected) begin
         fail($sformatf("input %0d slice %0d: first descriptor %h, expected %h", i, k, value, expected));
       end
-    end else if (value[0] !== 1'b0 || int'(value[8:1]) != slice_tag(k) || value[127:98] !== '0) begin
-      fail($sformatf("input %0d slice %0d: first descriptor %h, expected tag %0d", i, k, value, slice_tag(k)));
+    end else if (value[0] !== 1'b0 || int'(value[8:1]) != slice_tag[i][k] || value[127:98] !== '0) begin
+      fail($sformatf("input %0d slice %0d: first descriptor %h, expected tag %0d", i, k, value, slice_tag[i][k]));
     end
     started[i]++;
     open_slice[bank][slot] = k;
@@ -250,15 +285,15 @@ module encoder_tb_store (
     int row;
 
     row = rows_done[i];
-    if (!active[i] || row >= rows) begin
+    if (!active[i] || row >= rows[i]) begin
       fail($sformatf("row done of input %0d (index %0d, tag %0d) with no row expected", i, index, tag));
       return;
     end
-    if (index != row % height || tag != (row & 8'hFF) || last != (row % height == height - 1)) begin
+    if (index != row_index[i][row] || tag != row_tag[i][row] || last != (row_index[i][row] == height - 1)) begin
       fail($sformatf("input %0d row %0d: done with index %0d tag %0d last %0d, expected %0d %0d %0d",
-                     i, row, index, tag, last, row % height, row & 8'hFF, row % height == height - 1));
+                     i, row, index, tag, last, row_index[i][row], row_tag[i][row], row_index[i][row] == height - 1));
     end
-    for (int k = row * width; k < (row + 1) * width; k++) begin
+    for (int k = row_start[i][row]; k <= row_end[i][row]; k++) begin
       if (!written[i][k]) begin
         fail($sformatf("input %0d row %0d: done before slice %0d was written", i, row, k));
       end
@@ -295,7 +330,7 @@ module encoder_tb_store (
       if (finished[i] != expected_slices(i) || started[i] != expected_slices(i)) begin
         return 1'b0;
       end
-      if (active[i] && rows_done[i] != rows) begin
+      if (active[i] && rows_done[i] != rows[i]) begin
         return 1'b0;
       end
     end
