@@ -9,6 +9,24 @@ LEVELS     := encoder decoder splicer
 PARTITIONS := encoder decoder
 BUILD      := build
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Stages depend on a stamp of each source file that is rewritten only when the
+# file's content changes, so a stage is redone for a new content and never for
+# a new date alone.
+content = $(patsubst %,$(BUILD)/content/%.sha256,$(1))
+
+$(BUILD)/content/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE: ;
+
+.PRECIOUS: $(BUILD)/content/%.sha256
+
 include tools/tools.mk
 -include flow/flow.mk
 -include model/ref/vectors.mk
@@ -43,12 +61,12 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
-$(BUILD)/%/synth.v: $$(call design_json,%) \
+$(BUILD)/%/synth.v: $$(call content,$$(call design_json,%) \
                     $$(shell $(PYTHON) scripts/design_files.py $$(call design_json,%)) \
-                    constraints/%_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+                    constraints/%_func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	@mkdir -p $(@D)
 	@echo "synthesis of $*, log in $(@D)/synth.log"
-	@$(PYTHON) scripts/design_files.py $< > $(@D)/synth_files.f
+	@$(PYTHON) scripts/design_files.py $(call design_json,$*) > $(@D)/synth_files.f
 	@$(call synth_command,$*,$(@D)/synth_files.f,constraints/$*_func.sdc,$(@D),$(SYNTH_RESETS_$*),$(SYNTH_BOXES_$*)) \
 	    > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@$(call synth_constraint_warnings,$(@D))

@@ -27,20 +27,20 @@ level_blocks = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS), \
 # Stages
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v constraints/%_func.sdc $(FLOW_SCRIPTS) \
-                          flow/floorplan.tcl flow/floorplan/%.tcl flow/pins.py \
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(call content,constraints/%_func.sdc $(FLOW_SCRIPTS) \
+                          flow/floorplan.tcl flow/floorplan/%.tcl flow/pins.py) \
                           $$(call level_blocks,$$*)
 	$(call run_stage,$*,floorplan,floorplan)
 
-$(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $(FLOW_SCRIPTS) flow/scan_swap.tcl
+$(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $$(call content,$(FLOW_SCRIPTS) flow/scan_swap.tcl)
 	$(call run_stage,$*,scan_swap,scan)
 
-$(BUILD)/%/power.odb: $(BUILD)/%/scan.odb $(FLOW_SCRIPTS) flow/power.tcl \
-                      flow/power/partition.tcl flow/power/top.tcl flow/bumps.tcl
+$(BUILD)/%/power.odb: $(BUILD)/%/scan.odb $$(call content,$(FLOW_SCRIPTS) flow/power.tcl \
+                      flow/power/partition.tcl flow/power/top.tcl flow/bumps.tcl)
 	$(call run_stage,$*,power,power)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/power.odb $(FLOW_SCRIPTS) flow/place.tcl flow/port_registers.tcl \
-                      flow/scan_stitch.tcl $(PNR_HOOKS)
+$(BUILD)/%/place.odb: $(BUILD)/%/power.odb $$(call content,$(FLOW_SCRIPTS) flow/place.tcl \
+                      flow/port_registers.tcl flow/scan_stitch.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,place,place)
 
 # Each stage writes its DEF beside its database.
@@ -57,7 +57,7 @@ VIEW_CORNERS   := slow typical fast
 abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 define abstract_rule
-$(call abstract_views,$(1)) &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/common.tcl
+$(call abstract_views,$(1)) &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(call content,flow/abstract.tcl flow/common.tcl)
 	for corner in $(VIEW_CORNERS); do \
 	    $(call flow_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$$$$corner \
 	        $(PNR_TOOL) -exit flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
