@@ -11,6 +11,7 @@ module encoder_tb;
   localparam int  QUIET_CYCLES = 3000;
   localparam int  RISE_MARGIN  = 1000;
   localparam int  CLEAR_MARGIN = 2000;
+  localparam int  RECORDS      = 66;
 
   // ==========================================================================
   // Clock, cycle count and run options
@@ -161,7 +162,7 @@ module encoder_tb;
   end
 
   bit       store_clear;
-  bit       sof_start [4][0:65];
+  bit       sof_start [4][0:RECORDS-1];
   bit [3:0] active_mask;
   bit [3:0] tail_mask;
   bit       complete;
@@ -175,7 +176,10 @@ module encoder_tb;
     end
   end
 
-  encoder_tb_store store (
+  encoder_tb_store #(
+    .MAX_SLICES (RECORDS - 2),
+    .TAIL       (2)
+  ) store (
     .clk          (clk),
     .clear        (store_clear),
     .wr_valid     (wr_valid),
@@ -423,7 +427,7 @@ module encoder_tb;
           end
         end
         last_start = i;
-        if (opened[i] <= 65) begin
+        if (opened[i] < RECORDS) begin
           sof_start[i][opened[i]] = vin_sof[i] === 1'b1;
         end
         opened[i]++;

@@ -188,7 +188,7 @@ module encoder_tb_source #(
       pause = pause_at(beat);
 
       // In place of a fill, the next slice starts at once with sof. The
-      // encoder codes the same grey-filled slice, only its row is left open.
+      // encoder codes the same grey-filled slice, and the frame restarts.
       if (pause >= 0 && cut && int'(pauses[pause][31:0]) >= STALL && beat % BEATS != 0) begin
         beat    = (beat / BEATS + 1) * BEATS;
         cut_sof = 1'b1;

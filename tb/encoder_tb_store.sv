@@ -2,7 +2,10 @@
 // encoder_tb_store.sv : band store write side and write checks
 // ============================================================================
 
-module encoder_tb_store (
+module encoder_tb_store #(
+  parameter int MAX_SLICES = 64,
+  parameter int TAIL       = 2
+) (
   input  logic         clk,
   input  bit           clear,
   input  logic         wr_valid,
@@ -17,15 +20,13 @@ module encoder_tb_store (
   input  logic         wr_row_last,
   input  bit  [3:0]    active,
   input  bit  [3:0]    tail,
-  input  bit           sof_start [4][0:65],
+  input  bit           sof_start [4][0:MAX_SLICES+TAIL-1],
   output bit           complete,
   output int           errors,
   output int           writes
 );
 
-  localparam int MAX_SLICES = 64;
-  localparam int WORDS      = 16;
-  localparam int TAIL       = 2;
+  localparam int WORDS = 16;
 
   // ==========================================================================
   // Expected slots
