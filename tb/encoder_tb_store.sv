@@ -37,7 +37,6 @@ module encoder_tb_store #(
   logic [7:0]   scales     [0:4*MAX_SLICES-1];
   int           width;
   int           height;
-  int           frames;
   int           slices;
 
   initial begin
@@ -55,7 +54,6 @@ module encoder_tb_store #(
     $readmemh($sformatf("%s/params.hex", folder), params);
     width  = int'(params[0]);
     height = int'(params[1]);
-    frames = int'(params[2]);
     slices = int'(params[3]);
 
     // Frame size other than the set's
