@@ -12,6 +12,7 @@ from . import codec
 from .codec import (DC_ONLY_START, SCALE_DC_ONLY, SLOT_BITS, SlotError, Stream,
                     candidates, code_slice, code_substream, decode_slot,
                     encode_slice, forward_dct, image_to_beats, inverse_dct)
+from .cases import SETS
 from .content import Random, make_slice
 from .slot import Descriptor, slot_to_words, words_to_slot
 from .store import (BandStore, Window, compose_output, macro_of,
@@ -299,8 +300,9 @@ def windows_from_registers(addresses, values):
 
 
 def test_files(root):
-    folders = sorted(path for path in Path(root).iterdir() if path.is_dir())
-    check("vector sets present in %s" % root, len(folders) > 0)
+    # The model's own sets only: other folders there are inputs of other checks
+    folders = [Path(root) / name for name in SETS]
+    check("vector sets present in %s" % root, all(folder.is_dir() for folder in folders))
     for folder in folders:
         errors = []
         width, height, frames, count = read_hex(folder / "params.hex")
