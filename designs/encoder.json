@@ -50,7 +50,11 @@
       "+test=wrap +set=wrap",
       "+test=scales +set=scales",
       "+test=stall +set=stall",
-      "+test=reset +set=workload"
+      "+test=reset +set=workload",
+      "+test=geometry +set=workload +width=3 +height=4",
+      "+test=tall +set=workload +width=1 +height=33 +sof=first",
+      "+test=fit +set=fit",
+      "+test=cut +set=stall"
     ]
   },
   "spec": "doc/specification.rst",
