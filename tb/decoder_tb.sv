@@ -698,6 +698,183 @@ module decoder_tb;
   endtask
 
   // ==========================================================================
+  // Slots built from chosen levels
+  // ==========================================================================
+
+  localparam int CRAFT_RUNS   [10] = '{3, 0, 7, 1, 12, 2, 20, 4, 33, 5};
+  localparam int CRAFT_LEVELS [12] = '{1025, -1024, 2047, -2100, 4095, -4096, 6000, -8000, 1, -2, 300, -77};
+
+  int craft_levels [8][192];
+
+  // Runs of every length class with levels of up to 13 leading zeros in
+  // their codes, so that each lane parses its widest level codes
+  task automatic craft_substreams(input int seed);
+    int position;
+    int n;
+
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 192; p++) begin
+        craft_levels[s][p] = 0;
+      end
+      position = 0;
+      n        = seed + 3 * s;
+      while (position + CRAFT_RUNS[n % 10] < 192) begin
+        position += CRAFT_RUNS[n % 10];
+        craft_levels[s][position] = CRAFT_LEVELS[(n * 7 + s) % 12];
+        position++;
+        n++;
+      end
+    end
+  endtask
+
+  // Exp-Golomb code of value at bit position at, MSB first
+  function automatic int put_code(ref logic [4095:0] bits, input int at, input int value);
+    int size;
+
+    size = 0;
+    while ((value + 1) >> (size + 1) != 0) begin
+      size++;
+    end
+    at += size;
+    for (int b = size; b >= 0; b--) begin
+      bits[at] = ((value + 1) >> b) & 1;
+      at++;
+    end
+    return at;
+  endfunction
+
+  task automatic craft_slot(input int i, input int k, input int scale);
+    logic [4095:0] bits;
+    logic [127:0]  value;
+    int            at;
+    int            run;
+    int            level;
+
+    bits  = '0;
+    value = '0;
+    at    = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (s > 0) begin
+        value[14 + 12 * (s - 1) +: 12] = 12'(at);
+      end
+      run = 0;
+      for (int p = 0; p < 192; p++) begin
+        level = craft_levels[s][p];
+        if (level == 0) begin
+          run++;
+          continue;
+        end
+        at  = put_code(bits, at, run);
+        at  = put_code(bits, at, 2 * (level < 0 ? -level : level) - 2 + (level < 0 ? 1 : 0));
+        run = 0;
+      end
+      if (run > 0) begin
+        at = put_code(bits, at, run);
+      end
+    end
+    if (at > 4096) begin
+      fail($sformatf("crafted slot of %0d bits", at));
+    end
+    value[0]    = 1'b1;
+    value[13:9] = 5'(scale);
+    descs[i * MAX_SLICES + k] = value;
+    for (int w = 0; w < WORDS; w++) begin
+      slot_words[(i * MAX_SLICES + k) * WORDS + w] = bits[256 * w +: 256];
+    end
+  endtask
+
+  function automatic int dct_constant(input int k, input int n);
+    real angle;
+    real scaled;
+
+    if (k == 0) begin
+      return 45;
+    end
+    angle  = real'((2 * n + 1) * k) * 3.14159265358979 / 16.0;
+    scaled = 64.0 * $cos(angle);
+    return scaled >= 0.0 ? $rtoi(scaled + 0.5) : -$rtoi(0.5 - scaled);
+  endfunction
+
+  function automatic longint clamp(input longint value, input longint low, input longint high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  function automatic longint dequantize(input int level, input int scale);
+    longint magnitude;
+    int     factor [4];
+
+    factor = '{16, 20, 23, 26};
+    if (level == 0) begin
+      return 0;
+    end
+    magnitude = (longint'(2 * (level < 0 ? -level : level) + 1) * factor[scale & 3] <<< (scale >> 2)) >>> 5;
+    return clamp(level < 0 ? -magnitude : magnitude, -32768, 32767);
+  endfunction
+
+  // Inverse transform of every block into the decoded beats of the sink
+  task automatic craft_expected(input int i, input int k, input int scale);
+    longint coefficient [8][8];
+    longint column      [8][8];
+    longint sum;
+    longint sample;
+    logic [79:0] beat;
+
+    for (int b = 0; b < 24; b++) begin
+      for (int v = 0; v < 8; v++) begin
+        for (int c = 0; c < 8; c++) begin
+          coefficient[v][c] = dequantize(craft_levels[v][8 * b + c], scale);
+        end
+      end
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          sum = 64;
+          for (int v = 0; v < 8; v++) begin
+            sum += dct_constant(v, r) * coefficient[v][c];
+          end
+          column[r][c] = clamp(sum >>> 7, -32768, 32767);
+        end
+      end
+      for (int r = 0; r < 8; r++) begin
+        for (int n = 0; n < 8; n++) begin
+          sum = 64;
+          for (int c = 0; c < 8; c++) begin
+            sum += dct_constant(c, n) * column[r][c];
+          end
+          sample = clamp((sum >>> 7) + 512, 0, 1023);
+          beat[10 * n +: 10] = 10'(sample);
+        end
+        sink.dec[((i * MAX_SLICES + k) * BEATS) + 8 * b + r] = beat;
+      end
+    end
+  endtask
+
+  // Row 0 of input 0 replaced by slots whose codes reach the widest
+  // leading zero counts, at four scales
+  task automatic crafted_pass();
+    int scales [4];
+
+    scales = '{0, 5, 13, 30};
+    core_reset();
+    frame_size(width, height, 1);
+    for (int k = 0; k < width; k++) begin
+      craft_substreams(5 * k);
+      craft_slot(0, k, scales[k % 4]);
+      craft_expected(0, k, scales[k % 4]);
+    end
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    cfg_enable = 1'b1;
+    expect_frame(0);
+    start_writer();
+    wait_output("slots of chosen levels");
+    check_status(0, 0, 0);
+    report_pass("slots of chosen levels");
+  endtask
+
+  // ==========================================================================
   // Retries and overruns
   // ==========================================================================
 
@@ -1452,6 +1629,13 @@ module decoder_tb;
     // run wants the write port busy
     slot_gap = BEATS - 18;
     case (test)
+      "scales": begin
+        timed = 1'b1;
+        for (int o = 0; o < 4; o++) begin
+          standard_pass(o);
+        end
+        crafted_pass();
+      end
       "backpressure": begin
         slot_gap       = 0;
         refuse_percent = 25;
