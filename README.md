@@ -26,9 +26,9 @@ macros' typical-only timing views.
 |---|---|---|---|
 | Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | worst setup slack +10.3 ps encoder, +36.9 ps decoder, +22.2 ps top, no TNS | placement, runs P22 to P24 at aed8b90 |
 | Size | about 330,000 cells, 49 macros | 364,500 cells (81,303 encoder, 59,195 per decoder, 46,434 top), 49 macros | synthesis, `runs/synthesis.rst` |
-| Encoder rate | 192 cycles per slice | 192 | top bench, workload run |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench, workload run |
-| Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench, workload run probes |
+| Encoder rate | 192 cycles per slice | 192 | top bench under sign-off, workload run, at 6c1ae3e |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench under sign-off, workload run, at 6c1ae3e |
+| Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes, at 6c1ae3e |
 | Insertion delay and skew | 646 ps (765 ps on clk_axi), 120 ps skew | not measured: no clock tree yet | |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
