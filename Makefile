@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/ref/vectors.mk
 -include model/murphi/model.mk
+-include mk/*.mk
 
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:

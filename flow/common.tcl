@@ -123,8 +123,9 @@ proc open_stage {stage {sdc_file ""}} {
 
 proc save_stage {stage} {
   global level_dir
-  write_db  $level_dir/$stage.odb
-  write_def $level_dir/$stage.def
+  write_db      $level_dir/$stage.odb
+  write_def     $level_dir/$stage.def
+  write_verilog $level_dir/$stage.v
 }
 
 proc microns {dbu} {
