@@ -1,0 +1,221 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the top with its partitions
+# ============================================================================
+
+set flow_dir [file normalize [file dirname [info script]]]
+set platform $::env(PLATFORM_DIR)
+set lib_dir  $platform/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Stand-in netlist and parasitics of an unrouted level
+# ----------------------------------------------------------------------------
+
+# Until the routed layouts exist, each level is estimated from its placed
+# database on a global route. No constraints are read here, because the
+# estimate leaves out ideal clock nets and nets held constant by case
+# analysis, and the flat session must find every net annotated.
+if {$::env(FLAT_TASK) eq "standin"} {
+  source $flow_dir/common.tcl
+  open_stage $::env(FLAT_STAGE) /dev/null
+  global_route -allow_congestion
+  estimate_parasitics -global_routing -spef_file $::env(FLAT_SPEF)
+  write_verilog -remove_cells {TAPCELL*} $::env(FLAT_NETLIST)
+  exit
+}
+
+set mode       $::env(FLAT_MODE)
+set corner     $::env(FLAT_CORNER)
+set sdc_file   $::env(FLAT_SDC)
+set stage      $::env(FLAT_STAGE)
+set source_dir $::env(FLAT_DIR)
+set report_dir $::env(FLAT_REPORTS)
+file mkdir $report_dir
+set_thread_count $::env(FLAT_THREADS)
+
+set summary [open $report_dir/summary.txt w]
+puts $summary "session $mode $corner $stage"
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+# The cell Liberty is in picoseconds and must come first, since the first
+# library sets the units. The macros have a typical view only.
+set corner_code [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_code}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_code}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_code}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_code}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+}
+foreach macro {fakeram7_256x256 fakeram7_128x64 fakeram7_64x256} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+with_output_to_variable units {report_units}
+regexp {time\s+(\S+)} $units -> time_unit
+puts $summary "time_unit $time_unit"
+
+# ----------------------------------------------------------------------------
+# Netlists, linked as one hierarchy
+# ----------------------------------------------------------------------------
+
+foreach level {splicer encoder decoder} {
+  foreach kind {v spef} {
+    set path($level,$kind) $source_dir/$level/$stage.$kind
+    if {![file readable $path($level,$kind)]} {
+      error "missing $path($level,$kind)"
+    }
+    puts $summary "input $level $kind [file normalize $path($level,$kind)]"
+  }
+  read_verilog $path($level,v)
+}
+link_design -hier splicer
+
+# Leaf instances without a library view are allowed only where they have no
+# signal pins (taps, fillers).
+set boxes 0
+foreach inst [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[get_property $inst liberty_cell] eq ""} {
+    if {[llength [get_pins -quiet -of_objects $inst]]} {
+      puts $summary "no_library [get_full_name $inst] [get_property $inst ref_name]"
+    } else {
+      incr boxes
+    }
+  }
+}
+puts $summary "physical_only $boxes"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The top's own file is read at the root, and each partition's file into
+# every placement of that partition.
+read_spef $path(splicer,spef)
+foreach level {encoder decoder} {
+  foreach inst [get_cells -filter "ref_name == $level" *] {
+    read_spef -path [get_full_name $inst] $path($level,spef)
+    puts $summary "partition [get_full_name $inst] $level"
+  }
+}
+
+# Drivers without parasitics count only where their net has loads.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set driver [string trim $line]
+  if {$driver eq "" || [string match "Found *" $driver]} continue
+  set object [get_pins -quiet $driver]
+  if {$object eq ""} {
+    set object [get_ports -quiet $driver]
+  }
+  if {$object eq ""} {
+    error "unannotated driver $driver not found"
+  }
+  if {[get_nets -quiet -of_objects $object] eq ""} continue
+  with_output_to_variable connections {report_net $driver}
+  if {![regexp {Number of loads:\s+(\d+)} $connections -> loads]} {
+    error "no load count for $driver"
+  }
+  if {$loads > 0} {
+    puts $summary "unannotated $driver $loads"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode
+# ----------------------------------------------------------------------------
+
+# The flow's own derate comes first, as in the layout stages, so that the
+# derates of the constraints win. The port budgets count from the mean
+# clock arrival once the tree is built.
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set ::clock_tree_built $::env(FLAT_TREE)
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts $summary "sdc [file normalize $sdc_file]"
+puts $summary "clock_tree_built $::clock_tree_built"
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+foreach {check side} {setup max hold min} {
+  with_output_to_variable text {report_worst_slack -$side -digits 2}
+  if {![regexp "worst slack $side (\\S+)" $text -> wns]} {
+    error "unread worst slack: $text"
+  }
+  with_output_to_variable text {report_tns -$side -digits 2}
+  if {![regexp "tns $side (\\S+)" $text -> tns]} {
+    error "unread total negative slack: $text"
+  }
+  puts $summary "${check}_wns $wns"
+  puts $summary "${check}_tns $tns"
+
+  report_checks -path_delay $side -group_path_count 20 -format json > $report_dir/$check.json
+  report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 2 > $report_dir/$check.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Paths between clk and clk_axi
+# ----------------------------------------------------------------------------
+
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+puts $summary "clocks $clocks"
+foreach {from to} {clk_axi clk clk clk_axi} {
+  if {$from ni $clocks || $to ni $clocks} continue
+  foreach {check side} {setup max hold min} {
+    set name ${from}_to_${to}_$check
+    report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+      -group_path_count 10 -format json > $report_dir/$name.json
+    report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+      -group_path_count 3 -format full_clock_expanded -digits 2 > $report_dir/$name.rpt
+    puts $summary "crossing $name"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# Every pin that carries a clock is listed with its worst slew. A register
+# clock pin is a sink and gets its early and late arrival of the rising
+# edge, which includes the source latency of a generated clock.
+set falling [all_registers -fall_clock [all_clocks] -clock_pins]
+puts $summary "falling_sinks [llength $falling]"
+
+set sink_list [all_registers -clock_pins]
+foreach pin $sink_list {
+  set sink([get_full_name $pin]) 1
+}
+
+set pin_file [open $report_dir/clock_pins.txt w]
+foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
+  set pin_clocks [get_property $pin clocks]
+  if {![llength $pin_clocks]} continue
+  set name  [get_full_name $pin]
+  set names [join [lmap clock $pin_clocks {get_name $clock}] ,]
+  set slew  [get_property $pin slew_max]
+  if {[info exists sink($name)]} {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst is_memory]} {
+      set kind macro
+    } elseif {[get_property $inst is_clock_gate]} {
+      set kind gate
+    } else {
+      set kind flop
+    }
+    puts $pin_file [format "%s %s %s %.3f %.3f %.3f" $kind $name $names $slew \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  } else {
+    puts $pin_file [format "tree %s %s %.3f" $name $names $slew]
+  }
+}
+close $pin_file
+puts $summary "sinks [llength $sink_list]"
+
+puts $summary "done"
+close $summary
