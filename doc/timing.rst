@@ -61,7 +61,7 @@ worst in full. The paths from ``clk_axi`` to ``clk`` and from ``clk`` to
 ----------------------------
 
 Every register clock pin and macro clock pin is a sink, those of the
-partitions included. The arrival of the rising edge at a sink is counted
+partitions included. Clock gates belong to the tree and are not sinks. The arrival of the rising edge at a sink is counted
 from the ``clk`` port, and for ``clk_axi`` it includes the path through
 the divider. The arrival of a sink is taken midway between its early and
 late arrival, as the port budgets take it, so that the derates do not

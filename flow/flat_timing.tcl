@@ -77,7 +77,7 @@ link_design -hier splicer
 # signal pins (taps, fillers).
 set boxes 0
 foreach inst [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
-  if {[get_property $inst liberty_cell] eq ""} {
+  if {[get_property $inst liberty_cell] in {"" NULL}} {
     if {[llength [get_pins -quiet -of_objects $inst]]} {
       puts $summary "no_library [get_full_name $inst] [get_property $inst ref_name]"
     } else {
@@ -183,7 +183,8 @@ foreach {from to} {clk_axi clk clk clk_axi} {
 
 # Every pin that carries a clock is listed with its worst slew. A register
 # clock pin is a sink and gets its early and late arrival of the rising
-# edge, which includes the source latency of a generated clock.
+# edge, which includes the source latency of a generated clock. Clock gates
+# are listed as sinks too, and the verdict counts them as tree cells.
 set falling [all_registers -fall_clock [all_clocks] -clock_pins]
 puts $summary "falling_sinks [llength $falling]"
 
@@ -191,6 +192,14 @@ set sink_list [all_registers -clock_pins]
 foreach pin $sink_list {
   set sink([get_full_name $pin]) 1
 }
+
+set unclocked 0
+foreach pin $sink_list {
+  if {![llength [get_property $pin clocks]]} {
+    incr unclocked
+  }
+}
+puts $summary "unclocked_sinks $unclocked"
 
 set pin_file [open $report_dir/clock_pins.txt w]
 foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {

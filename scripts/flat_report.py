@@ -161,7 +161,7 @@ def read_session(folder, verdict, session):
                 values["clocks"] = fields[1:]
             elif key == "crossing" and len(fields) == 2:
                 values["crossings"].append(fields[1])
-            elif key in ("falling_sinks", "sinks") and len(fields) == 2:
+            elif key in ("falling_sinks", "sinks", "unclocked_sinks") and len(fields) == 2:
                 values[key] = int(fields[1])
             elif key == "done" and len(fields) == 1:
                 done = True
@@ -245,6 +245,8 @@ def read_clock_pins(result, verdict, limits):
                 kind, pin, clocks = fields[0], fields[1], fields[2].split(",")
                 slew, early, late = (float(value) for value in fields[3:])
                 slews.append((slew, pin, clocks))
+                if kind == "gate":
+                    continue
                 head = pin.split("/", 1)[0]
                 instance = head if head in partitions else "top"
                 for clock in clocks:
@@ -363,6 +365,10 @@ def print_report(results, verdict, limits_note, only, stage, run):
             for instance, (low, high) in sorted(figures["instances"].items()):
                 out.append(f"{'':<12} {'':<8} {instance:>22} {low:>8.1f} {high:>8.1f}")
     out.append("")
+    for result in results:
+        if result.get("unclocked_sinks"):
+            out.append(f"{result['mode']}/{result['corner']}: {result['unclocked_sinks']} register clock pins "
+                       f"carry no clock and are left out of the clock figures")
     out.append(limits_note)
     out.append("")
     for key, reason in verdict.opened:
