@@ -47,3 +47,45 @@ scan-shift-bad:
 	    fi; \
 	    echo "$$recipe: chains $$failed of $$level fail, as the recipe broke them"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# Each level's RTL with the SRAM models from an all-X start through its reset.
+# The control outputs checked are listed by level in scripts/reset_x.py.
+RESET_LEVELS := encoder decoder splicer
+
+.PHONY: $(addprefix reset-x-,$(RESET_LEVELS)) reset-x-all reset-x-bad
+
+reset_x = $(PYTHON) scripts/reset_x.py $(1) --simulator '$(SIM_FOUR_STATE)'
+
+$(addprefix reset-x-,$(RESET_LEVELS)): reset-x-%:
+	$(call reset_x,$*) --out $(SIMCHECK)/reset/$*
+
+reset-x-all: $(addprefix reset-x-,$(RESET_LEVELS))
+
+# Each case patches a copy of one RTL file. The check must then fail with
+# the finding that the case's .expect file names, and the target fails if a
+# patch does not apply, or if the check passes or fails for another reason.
+RESET_BAD_CASES := $(wildcard tests/cases/reset_x/*.patch)
+
+reset-x-bad:
+	@test -n "$(RESET_BAD_CASES)" || { echo "no patch in tests/cases/reset_x"; exit 1; }
+	@for patch in $(RESET_BAD_CASES); do \
+	    case=$(SIMCHECK)/reset_bad/$$(basename $$patch .patch); \
+	    level=$$(sed -n 's/^level *//p' $${patch%.patch}.expect); \
+	    finding=$$(sed -n 's/^finding *//p' $${patch%.patch}.expect); \
+	    source=$$(sed -n 's|^+++ b/||p' $$patch); \
+	    test -n "$$level" -a -n "$$finding" -a -n "$$source" || { echo "$$patch: no level, finding or file"; exit 1; }; \
+	    rm -rf $$case && mkdir -p $$case; \
+	    cp $$source $$case/ && patch -s $$case/$$(basename $$source) $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	    $(call reset_x,$$level) --replace $$source=$$case/$$(basename $$source) --out $$case/check > $$case/check.txt; \
+	    status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q -F "$$finding" $$case/check/report.txt; then \
+	        cat $$case/check.txt; \
+	        echo "$$patch: expected a finding '$$finding', got exit $$status"; \
+	        exit 1; \
+	    fi; \
+	    grep -F "$$finding" $$case/check/report.txt | head -2; \
+	    echo "$$patch: the check of $$level fails as it must"; \
+	done
