@@ -64,6 +64,15 @@ $(addprefix reset-x-,$(RESET_LEVELS)): reset-x-%:
 
 reset-x-all: $(addprefix reset-x-,$(RESET_LEVELS))
 
+# The same runs on a partition's netlist. The top's run reads signals inside
+# its RTL hierarchy and has no netlist form.
+RESET_STAGE ?= final
+
+.PHONY: $(addprefix reset-x-gate-,$(PARTITIONS))
+
+$(addprefix reset-x-gate-,$(PARTITIONS)): reset-x-gate-%:
+	$(call reset_x,$*) --stage $(RESET_STAGE) --build $(BUILD) --out $(SIMCHECK)/reset_gate/$*_$(RESET_STAGE)
+
 # Each case patches a copy of one RTL file. The check must then fail with
 # the finding that the case's .expect file names, and the target fails if a
 # patch does not apply, or if the check passes or fails for another reason.

@@ -85,6 +85,7 @@ def check_trace(path, level):
 
     findings = []
     first_unknown = {}
+    last_unknown = {}
     release = None
     start = None
     end = None
@@ -126,12 +127,12 @@ def check_trace(path, level):
         cycles_checked += 1
         for name in settings["active"]:
             active[name] += values[name] == "1"
-        for name in settings["control"]:
-            if not known(values[name]) and name not in first_unknown:
-                first_unknown[name] = (cycle, values[name])
-        for name, valid in settings["qualified"].items():
-            if values[valid] == "1" and not known(values[name]) and name not in first_unknown:
-                first_unknown[name] = (cycle, values[name])
+        unknown = [name for name in settings["control"] if not known(values[name])]
+        unknown += [name for name, valid in settings["qualified"].items()
+                    if values[valid] == "1" and not known(values[name])]
+        for name in unknown:
+            first_unknown.setdefault(name, (cycle, values[name]))
+            last_unknown[name] = cycle
 
     if release is None or end is None:
         raise CannotRun("the run did not reach its release and end events")
@@ -145,7 +146,8 @@ def check_trace(path, level):
     if sweeps < settings["sweeps"]:
         findings.append(f"{sweeps} descriptor sweeps seen, {settings['sweeps']} expected")
     for name, (cycle, value) in sorted(first_unknown.items(), key=lambda item: item[1][0]):
-        findings.append(f"cycle {cycle}: {name} is {value}, {cycle - release} edges after the release")
+        findings.append(f"cycle {cycle}: {name} is {value}, {cycle - release} edges after the release, "
+                        f"last unknown at cycle {last_unknown[name]}")
     figures = dict(release=release, start=start, end=end, checked=cycles_checked,
                    returns=returns, sweeps=sweeps, reads=reads, active=active)
     return findings, figures
@@ -163,8 +165,26 @@ def run(arguments):
             raise CannotRun(f"{old} is not a file of {settings['design']}")
     sources = [pathlib.Path(replace.get(name, name)) for name in design["files"]]
     library = out / "cells.v"
-    kit_cells.write_library(library)
-    files = [library] + [pathlib.Path(model) for model in MODELS] + sources + [pathlib.Path(settings["harness"])]
+    defined = kit_cells.write_library(library)
+    models = [pathlib.Path(model) for model in MODELS]
+
+    # A partition's netlist in place of its RTL. The top's harness reads
+    # signals inside the RTL hierarchy, so the top runs on RTL only.
+    if arguments.stage:
+        if arguments.level == "splicer":
+            raise CannotRun("the top's run reads its RTL hierarchy and has no netlist form")
+        netlist = pathlib.Path(arguments.build) / arguments.level / f"{arguments.stage}.v"
+        if not netlist.is_file():
+            raise CannotRun(f"no netlist at {netlist}")
+        sources = [netlist]
+        physical, unknown = kit_cells.missing_cells(sources, defined | kit_cells.defined_modules(models))
+        if unknown:
+            raise CannotRun(f"no model for {', '.join(unknown[:10])}")
+        if physical:
+            empty = out / "physical_cells.v"
+            kit_cells.write_empty_modules(empty, physical)
+            sources.insert(0, empty)
+    files = [library] + models + sources + [pathlib.Path(settings["harness"])]
     for path in files:
         if not path.is_file():
             raise CannotRun(f"no file {path}")
@@ -188,6 +208,7 @@ def run(arguments):
 
     findings, figures = check_trace(trace_file, arguments.level)
     report = [f"four-state reset run of {arguments.level}"
+              + (f", netlist of stage {arguments.stage}" if arguments.stage else ", RTL")
               + (f" with {', '.join(sorted(replace.values()))}" if replace else ""),
               f"reset released at edge {figures['release']}, checked from edge {figures['start']} "
               f"to {figures['end']} ({figures['checked']} cycles), simulation {seconds:.1f} s",
@@ -211,6 +232,8 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command line with {files} for the file list and {top} for the harness")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--stage", help="run on the netlist build/LEVEL/STAGE.v in place of the RTL")
+    parser.add_argument("--build", default="build")
     parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW",
                         help="run with a changed copy of an RTL file")
     arguments = parser.parse_args()

@@ -6,11 +6,10 @@
 
 module reset_x_encoder_tb;
 
-  import splicer_pkg::*;
-
   localparam int RESET_CYCLES = 16;
   localparam int STORE_CYCLES = 133;
   localparam int SLICES       = 2;
+  localparam int SLICE_BEATS  = 192;
 
   logic        clk = 1'b0;
   logic        rst_n;
@@ -106,7 +105,7 @@ module reset_x_encoder_tb;
       vin_sof[port]   = 1'b0;
       vin_data[port]  = '0;
       wait (cfg_store_ready === 1'b1);
-      for (int beat = 0; beat < SLICES * BEATS_PER_SLICE; beat++) begin
+      for (int beat = 0; beat < SLICES * SLICE_BEATS; beat++) begin
         @(negedge clk);
         vin_valid[port] = 1'b1;
         vin_sof[port]   = beat == 0;
