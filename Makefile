@@ -19,8 +19,8 @@ content = $(patsubst %,$(BUILD)/content/%.sha256,$(1))
 
 $(BUILD)/content/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $< > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE: ;
@@ -31,7 +31,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/ref/vectors.mk
 -include model/murphi/model.mk
--include mk/*.mk
+-include $(wildcard mk/*.mk)
 
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:
@@ -62,7 +62,7 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
-$(BUILD)/%/synth.v: $$(call content,$$(call design_json,%) \
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $$(call content,$$(call design_json,%) \
                     $$(shell $(PYTHON) scripts/design_files.py $$(call design_json,%)) \
                     constraints/%_func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	@mkdir -p $(@D)

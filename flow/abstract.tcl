@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/tree.tcl
 
 # The model is timed without the input drivers of the constraints, because
 # a driving cell on the clock port would be counted into every arc.
@@ -15,7 +16,18 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $model_sdc
-open_stage $::env(ABSTRACT_STAGE) $level_dir/abstract.sdc
+
+# A view of the routed layout carries its tree and extracted wires.  Scan
+# enable is left free, as in the layout, so that the view keeps the checks
+# of both the functional and the shift inputs.
+set stage $::env(ABSTRACT_STAGE)
+if {[lsearch $tree_stages $stage] >= 0} {
+  open_tree_stage $stage [list $corner] [layout_sdc $level_dir/abstract.sdc]
+  read_spef $level_dir/$stage.spef
+} else {
+  open_stage $stage $level_dir/abstract.sdc
+  estimate_parasitics -placement
+}
 
 # The top places and routes against this outline, its pins and its M6
 # supply straps, and times against the model of each corner.
@@ -23,5 +35,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
 }
 
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $level_dir/${level}_$corner.lib

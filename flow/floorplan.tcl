@@ -67,13 +67,18 @@ proc macros_of {master_name {pattern .*}} {
 
 # Fixed macro with its lower-left corner on the row and site grid of the core.
 proc place_fixed {inst x y orientation} {
-  global block site_width row_height
+  global block site_width row_height platform
+  if {[llength [[ord::get_db_block] getTrackGrids]] == 0} {
+    source $platform/openRoad/make_tracks.tcl
+  }
   set core [$block getCoreArea]
   set x0 [microns [$core xMin]]
   set y0 [microns [$core yMin]]
   set x [expr {$x0 + [snap_down [expr {$x - $x0}] $site_width]}]
   set y [expr {$y0 + [snap_down [expr {$y - $y0}] $row_height]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  # Without -exact the macro is moved onto the routing tracks, so that the
+  # router finds a way into each of its pins.
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -83,7 +88,6 @@ proc place_fixed {inst x y orientation} {
 
 source $flow_dir/floorplan/$level.tcl
 
-source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set core [$block getCoreArea]
@@ -123,8 +127,19 @@ foreach {name box} [array get pin_regions] {
 }
 close $plan
 
+# A partition's horizontal straps shut the pins of their layer in on the west
+# and east edges, so such pins take the other layer there.
+set straps {}
+if {$power_grid eq "partition"} {
+  foreach {layer width spacing pitch offset} $power_straps {
+    if {[lsearch $pin_layers_horizontal $layer] >= 0} {
+      set straps [list $layer $width $spacing $pitch [expr {[microns [$core yMin]] + $offset}]]
+    }
+  }
+}
 exec $::env(PYTHON) $flow_dir/pins.py $level $level_dir/pin_plan.txt --lef-dir $build_dir \
-  --horizontal-layers $pin_layers_horizontal --vertical-layers $pin_layers_vertical > $level_dir/pins.tcl
+  --horizontal-layers $pin_layers_horizontal --vertical-layers $pin_layers_vertical \
+  --straps $straps > $level_dir/pins.tcl
 source $level_dir/pins.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages of each level, floorplan to placement
+# flow.mk : layout stages of each level, floorplan to GDS
 # ============================================================================
 
 .SECONDEXPANSION:
@@ -27,37 +27,58 @@ level_blocks = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS), \
 # Stages
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(call content,constraints/%_func.sdc $(FLOW_SCRIPTS) \
+# Stage files are named targets of static pattern rules, so that make never
+# takes them for intermediate files of a chain of implicit rules.
+level_files = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(1)))
+
+$(call level_files,floorplan.odb): $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(call content,constraints/%_func.sdc $(FLOW_SCRIPTS) \
                           flow/floorplan.tcl flow/floorplan/%.tcl flow/pins.py) \
                           $$(call level_blocks,$$*)
 	$(call run_stage,$*,floorplan,floorplan)
 
-$(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $$(call content,$(FLOW_SCRIPTS) flow/scan_swap.tcl)
+$(call level_files,scan.odb): $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $$(call content,$(FLOW_SCRIPTS) flow/scan_swap.tcl)
 	$(call run_stage,$*,scan_swap,scan)
 
-$(BUILD)/%/power.odb: $(BUILD)/%/scan.odb $$(call content,$(FLOW_SCRIPTS) flow/power.tcl \
+$(call level_files,power.odb): $(BUILD)/%/power.odb: $(BUILD)/%/scan.odb $$(call content,$(FLOW_SCRIPTS) flow/power.tcl \
                       flow/power/partition.tcl flow/power/top.tcl flow/bumps.tcl)
 	$(call run_stage,$*,power,power)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/power.odb $$(call content,$(FLOW_SCRIPTS) flow/place.tcl \
+$(call level_files,place.odb): $(BUILD)/%/place.odb: $(BUILD)/%/power.odb $$(call content,$(FLOW_SCRIPTS) flow/place.tcl \
                       flow/port_registers.tcl flow/scan_stitch.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,place,place)
 
-# Each stage writes its DEF beside its database.
-$(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
-$(BUILD)/%/scan.def: $(BUILD)/%/scan.odb ;
-$(BUILD)/%/power.def: $(BUILD)/%/power.odb ;
-$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+TREE_SCRIPTS := flow/tree.tcl flow/settings/%_tree.tcl
+
+$(call level_files,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/cts.tcl $(PNR_HOOKS))
+	$(call run_stage,$*,cts,cts)
+
+$(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl $(PNR_HOOKS))
+	$(call run_stage,$*,route,route)
+
+# The top's GDS takes in the partitions' own.
+level_gds = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
+
+$(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl \
+                      $(PNR_HOOKS)) $$(call level_gds,$$*)
+	$(call run_stage,$*,final,final)
+
+# Each stage writes its DEF and netlist beside its database, and the last
+# stage its parasitics and GDS too.
+STAGES := floorplan scan power place cts route final
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
+    $(eval $(BUILD)/$(level)/$(stage).def $(BUILD)/$(level)/$(stage).v: $(BUILD)/$(level)/$(stage).odb ;)))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final.gds: $(BUILD)/$(level)/final.odb ;))
 
 # Partition views for the top, from the placed partition, each corner's
 # timing model in a session of its own
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 VIEW_CORNERS   := slow typical fast
 
 abstract_views = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 define abstract_rule
-$(call abstract_views,$(1)) &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(call content,flow/abstract.tcl flow/common.tcl)
+$(call abstract_views,$(1)) &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb \
+    $(call content,flow/abstract.tcl flow/common.tcl flow/tree.tcl)
 	for corner in $(VIEW_CORNERS); do \
 	    $(call flow_env,$(1)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW_CORNER=$$$$corner \
 	        $(PNR_TOOL) -exit flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
@@ -70,21 +91,29 @@ $(foreach block,$(PARTITIONS),$(eval $(call abstract_rule,$(block))))
 
 # Netlists and stage files stay when make reaches them through this chain.
 .SECONDARY: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v \
-    $(foreach stage,floorplan scan power place,$(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).def))
+    $(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).def \
+    $(BUILD)/$(level)/$(stage).v) $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final.gds)
 
 # ----------------------------------------------------------------------------
 # Targets by level
 # ----------------------------------------------------------------------------
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-stage-$(level) scan-$(level) power-$(level) \
-    place-$(level) picture-$(level)) $(addprefix abstract-,$(PARTITIONS)) place-all
+    place-$(level) cts-$(level) route-$(level) final-$(level) picture-$(level)) \
+    $(addprefix abstract-,$(PARTITIONS)) place-all route-all final-all
 
 $(addprefix floorplan-stage-,$(LEVELS)): floorplan-stage-%: $(BUILD)/%/floorplan.odb
 $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/scan.odb
 $(addprefix power-,$(LEVELS)): power-%: $(BUILD)/%/power.odb
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
 
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/cts.odb
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.odb
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb
+
 place-all: $(addprefix place-,$(LEVELS))
+route-all: $(addprefix route-,$(LEVELS))
+final-all: $(addprefix final-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Pictures

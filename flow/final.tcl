@@ -1,0 +1,93 @@
+# ============================================================================
+# final.tcl : repair on extracted wires, fillers, checks, GDS and views
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/tree.tcl
+source $flow_dir/settings/${level}_tree.tcl
+open_tree_stage route
+
+set report_dir $level_dir/reports
+file mkdir $report_dir
+set rules $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules
+read_tree_constraints [layout_sdc $::env(SDC_FILE)]
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+  -route_args [list -output_drc $report_dir/final_drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set wiring_faults [check_wiring]
+set antenna_faults [check_antennas -report_file $report_dir/final_antennas.rpt]
+
+# A report that holds text but no marker the count knows is taken as one
+# violation, so that a change of its format cannot pass unseen.
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+set report [open $report_dir/final_drc.rpt]
+set text [read $report]
+close $report
+set route_violations [regexp -all -line {^\s*violation type} $text]
+if {$route_violations == 0 && [string trim $text] ne ""} {
+  set route_violations 1
+}
+puts "final checks: wiring faults $wiring_faults, antenna faults $antenna_faults, route violations $route_violations"
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules
+write_spef $level_dir/final.spef
+read_spef $level_dir/final.spef
+
+save_stage final
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_latency -digits 1 > $report_dir/final_latency.rpt
+report_clock_skew -digits 1 >> $report_dir/final_latency.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/final_latency.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_cell_usage -verbose > $report_dir/final_cells.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAM models have no layout, and the partitions' own GDS files are
+# merged in at the top.
+set gds_cells {}
+foreach vt {R L SL} {
+  lappend gds_cells $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach block $partitions {
+  lappend gds_cells $build_dir/$block/final.gds
+}
+set block_options {}
+if {[llength $partitions]} {
+  set block_options [list -blocks $partitions]
+}
+write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_cells -allow_empty {fakeram7_.*} \
+  {*}$block_options $level_dir/final.gds
