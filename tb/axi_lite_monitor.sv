@@ -37,6 +37,9 @@ module axi_lite_monitor (
   logic        aw_busy      = 1'b0;
   logic        w_busy       = 1'b0;
   logic        ar_busy      = 1'b0;
+  logic        aw_taken     = 1'b0;
+  logic        w_taken      = 1'b0;
+  int          b_due        = 0;
 
   // Sampled on rising edges of clk_axi only
   always @(posedge clk) begin
@@ -54,6 +57,9 @@ module axi_lite_monitor (
         aw_busy    = 1'b0;
         w_busy     = 1'b0;
         ar_busy    = 1'b0;
+        aw_taken   = 1'b0;
+        w_taken    = 1'b0;
+        b_due      = 0;
       end else begin
         assert ($isunknown({awready, wready, arready, bvalid, rvalid}) == 0)
           else fail("AXI handshake output unknown");
@@ -72,18 +78,41 @@ module axi_lite_monitor (
         assert (!(ar_busy && arready) || (rvalid && rready))
           else fail("AXI read address ready again before the read data");
 
+        // A write is performed at the first edge after its later handshake,
+        // and bvalid rises with it. An AXI reset in between may drop the write.
+        if (axi_reset) begin
+          b_due = 0;
+        end
+        if (b_due == 2) begin
+          assert (!bvalid)
+            else fail("AXI write response in the edge after the later handshake");
+        end
+        if (b_due == 1) begin
+          assert (bvalid === 1'b1)
+            else fail("AXI write response not valid in the second edge after the later handshake");
+        end
+        if (b_due > 0) begin
+          b_due--;
+        end
+
         // Responses only to requests taken
+        if (bvalid && bready) begin
+          responses++;
+          aw_taken = 1'b0;
+          w_taken  = 1'b0;
+        end
         if (awvalid && awready) begin
           addresses++;
+          aw_taken = 1'b1;
+          b_due    = w_taken ? 2 : 0;
         end
         if (wvalid && wready) begin
           data_beats++;
+          w_taken = 1'b1;
+          b_due   = aw_taken ? 2 : 0;
         end
         if (arvalid && arready) begin
           reads++;
-        end
-        if (bvalid && bready) begin
-          responses++;
         end
         if (rvalid && rready) begin
           read_data++;

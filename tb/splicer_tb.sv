@@ -16,6 +16,10 @@ module splicer_tb;
   localparam int CLEAR_LIMIT  = 200;
   localparam int RESET_CYCLES = 16;
 
+  // A status read may be 16 cycles old, and a core reset release reaches the top logic at edge 4
+  localparam int LOST_CHECK_TIME = 4200;
+  localparam int LOST_LATE       = 24;
+
   localparam logic [11:0] UNMAPPED [7] = '{12'h02C, 12'h03C, 12'h070, 12'h0FC, 12'h10C, 12'h400, 12'hFFC};
 
   // ==========================================================================
@@ -669,6 +673,9 @@ module splicer_tb;
     reg_expect(REG_ID, ID_VALUE, "identification");
     read_lanes();
     wait_store_ready();
+
+    // LOST_TIME is at its reset value, so no input can be lost yet
+    reg_expect(REG_IN_STATUS, 32'd0, "input status after both resets");
   endtask
 
   task automatic wait_store_ready();
@@ -1063,6 +1070,58 @@ module splicer_tb;
   // Egress backpressure
   // ==========================================================================
 
+  // Row 0 is written while the outputs are disabled, and then all four
+  // decoders start it at the same edge with the inputs idle. Every bank then
+  // sees four equal bursts of reads and no write. Round robin grants each
+  // decoder once in every four grants at a bank, so the decoders' longest
+  // latencies there differ by at most three refusals of 2 cycles.
+  task automatic expect_fair_banks(longint row);
+    logic [31:0] value;
+    int          latency [OUTPUTS][BANKS];
+    int          low;
+    int          high;
+    longint      start;
+
+    for (int i = 0; i < 2; i++) begin
+      input_live[i] = 1'b1;
+      play(i, stream_list[i % stream_count], 0, 4 * BEATS);
+    end
+    wait_inputs_idle(4'b0011, 4 * row);
+    start = cycle;
+    do begin
+      reg_read(REG_IN_STATUS, value);
+      if (cycle - start > 4 * row) begin
+        fail("row 0 never completed at inputs 0 and 1");
+        report();
+      end
+    end while (value[9:8] != 2'b11);
+
+    reg_write(REG_LAT_CLEAR, 32'd1);
+    wait_cycles(32);
+    reg_write(REG_OUT_ENABLE, 32'hF);
+    wait_rows(4'hF, 1, 2 * row);
+    for (int d = 0; d < OUTPUTS; d++) begin
+      reg_read(REG_LATENCY + 12'(4 * d), value);
+      for (int b = 0; b < BANKS; b++) begin
+        latency[d][b] = int'(value[8 * b +: 8]);
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      low  = latency[0][b];
+      high = latency[0][b];
+      for (int d = 1; d < OUTPUTS; d++) begin
+        low  = latency[d][b] < low ? latency[d][b] : low;
+        high = latency[d][b] > high ? latency[d][b] : high;
+      end
+      note($sformatf("bank %0d: longest latencies %0d %0d %0d %0d under equal bursts", b, latency[0][b],
+                     latency[1][b], latency[2][b], latency[3][b]));
+      if (low < 8 || high - low > 6) begin
+        fail($sformatf("bank %0d: longest latencies %0d %0d %0d %0d under equal bursts, round robin allows 6 apart",
+                       b, latency[0][b], latency[1][b], latency[2][b], latency[3][b]));
+      end
+    end
+  endtask
+
   task automatic run_backpressure();
     logic [3:0] inputs;
     longint     row;
@@ -1073,19 +1132,23 @@ module splicer_tb;
     void'(set_inputs());
     inputs = 4'b0011;
     row    = row_cycles(2, 4);
-    set_watchdog(20 * row + 20000);
+    set_watchdog(24 * row + 20000);
     set_frame(4, 4);
     set_timing(int'(10 * row), int'(10 * row), int'(row / 2));
     split_output(0, 0, 1, 2);
     split_output(1, 1, 0, 1);
     split_output(2, 0, 1, 3);
     split_output(3, 1, 0, 2);
-    reg_write(REG_OUT_ENABLE, 32'hF);
     check_codec(stream_list[0], 3);
     check_codec(stream_list[1 % stream_count], 3);
+    expect_fair_banks(row);
 
-    // Egress ready always high
-    play_all(inputs, 1'b1);
+    // Egress ready always high, the inputs going on from row 1
+    pace_inputs(inputs, 4);
+    for (int i = 0; i < 2; i++) begin
+      source_loop[i] = 1'b1;
+      play(i, stream_list[i % stream_count], 4 * BEATS, -1, 1'b0);
+    end
     wait_rows(4'hF, 3, 5 * row + 5000);
     expect_counters(4'b0000, "egress ready always high");
 
@@ -1410,9 +1473,12 @@ module splicer_tb;
     reg_write(REG_OUT_ENABLE, 32'hF);
     play_all(4'b0011, 1'b1);
 
-    // Rewritten in row 1 of frame 0, in use from frame 1
+    // Rewritten in row 1 of frame 0, in use from frame 1. Output 0 moves its
+    // right window from window 1 to window 2, so its window enables change too.
     wait_outputs_at(4'hF, 0, 1, 4 * row);
-    split_output(0, 1, 0, 1);
+    set_window(0, 0, 1'b1, 1, 0, 0, 0, 0, 511);
+    set_window(0, 2, 1'b1, 0, 1, 63, 1, 0, 511);
+    reg_write(window_address(0, 1, 0), 32'd0);
     set_window(1, 0, 1'b1, 0, 0, 1, 2, 0, 2);
     set_window(1, 1, 1'b1, 1, 2, 3, 0, 0, 2);
     set_window(2, 0, 1'b1, 1, 0, 3, 0, 1, 2);
@@ -1453,9 +1519,11 @@ module splicer_tb;
   // Resets in mid-traffic
   // ==========================================================================
 
+  // The tolerance is one high bit, so that any decoder which loses it stops
+  // waiting at once and shows the input that completes a row second as grey.
   task automatic configure_resets_run(longint row);
     set_frame(4, 3);
-    set_timing(int'(10 * row), int'(10 * row), int'(row / 2));
+    set_timing(int'(10 * row), int'(10 * row), 32'h0000_4000);
     split_output(0, 0, 1, 2);
     split_output(1, 1, 0, 1);
     split_output(2, 0, 1, 3);
@@ -1592,6 +1660,19 @@ module splicer_tb;
     reg_expect(REG_TOLERANCE, 32'h0066_CC88, "tolerance after a write of bytes 0 and 2");
     reg_write(REG_TOLERANCE + 12'd3, 32'h0000_0042);
     reg_expect(REG_TOLERANCE + 12'd2, 32'h0000_0042, "tolerance written and read at unaligned addresses");
+
+    // Address before data and data before address, each response taken late
+    for (int order = 1; order <= 2; order++) begin
+      u_axi.write_order    = order;
+      u_axi.response_delay = order;
+      reg_write(REG_LOST_TIME, 32'h0001_3579 * order);
+      reg_write(window_address(order, 3 - order, 2), {7'd0, 9'(100 * order), 7'd0, 9'(order)});
+      reg_expect(REG_LOST_TIME, 32'h0001_3579 * order, "lost time after a write with its channels apart");
+      reg_expect(window_address(order, 3 - order, 2), {7'd0, 9'(100 * order), 7'd0, 9'(order)},
+                 "window rows after a write with its channels apart");
+    end
+    u_axi.write_order    = 0;
+    u_axi.response_delay = 0;
 
     // Read-only, write-only and unmapped addresses
     reg_write(REG_ID, 32'd0);
@@ -1747,6 +1828,41 @@ module splicer_tb;
     if (lost != 4'hF || done != 4'h0 || stalled != 4'h0) begin
       fail($sformatf("input status stalled %b lost %b done %b with no input traffic", stalled, lost, done));
     end
+    expect_lost_from_release();
+  endtask
+
+  // With no row completed since a core reset, the lost time counts from its release
+  task automatic expect_lost_from_release();
+    logic [31:0] value;
+    longint      taken;
+    longint      due;
+
+    set_timing(LOST_CHECK_TIME, 100, 50);
+    @(negedge clk);
+    assert_core();
+    wait_cycles(RESET_CYCLES);
+    u_axi.axi_setup_point();
+    release_core();
+    due = core_release + LOST_CHECK_TIME;
+    do begin
+      reg_read(REG_IN_STATUS, value);
+      taken = u_axi.read_taken;
+      if (value[7:4] != 4'h0 && value[7:4] != 4'hF) begin
+        fail($sformatf("inputs %b lost at %0d cycles after a core reset, the others not", value[7:4],
+                       taken - core_release));
+        return;
+      end
+      if (value[7:4] == 4'hF && taken + 2 < due) begin
+        fail($sformatf("inputs lost %0d cycles after a core reset, LOST_TIME is %0d", taken - core_release,
+                       LOST_CHECK_TIME));
+      end
+      if (value[7:4] == 4'h0 && taken > due + LOST_LATE) begin
+        fail($sformatf("inputs not lost %0d cycles after a core reset, LOST_TIME is %0d", taken - core_release,
+                       LOST_CHECK_TIME));
+        return;
+      end
+    end while (value[7:4] != 4'hF);
+    note($sformatf("inputs read as lost %0d cycles after the core reset release", taken - core_release));
   endtask
 
   // ==========================================================================
