@@ -82,27 +82,31 @@ the proof reports the copy as not equivalent (status 1).
 4. Results
 ==========
 
-The placed netlists (``EQUIV_STAGE=place``) were checked, since no level had
-been routed yet. The netlists were synthesized from the RTL as of commit
-93579a4, which is the last change to the RTL. The results
-are given in the following table, with the wall time on 2 threads.
+The placed netlists (``EQUIV_STAGE=place``) of every level were checked, and
+the routed netlist (``final``) of the encoder once it existed. The netlists
+were synthesized from the RTL as of commit 93579a4, which is the last change
+to the RTL. The results are given in the following table, with the wall time
+on 2 threads.
 
 ================  ========  ===================  =========  ================================
 Level             Cells     Result               Time       Note
 ================  ========  ===================  =========  ================================
 encoder           86,798    equivalent           26 s       certificate accepted
+encoder, final    90,061    equivalent           33 s       certificate accepted
 decoder           62,208    undecided (2)        822 s      no relation between registers
 splicer           103,666   undecided (2)        765 s      no relation between registers
 bad input         86,798    not equivalent (1)   219 s      difference at macro data pins
 ================  ========  ===================  =========  ================================
 
-The cell counts are those of the placed netlists without tap cells. The
-splicer count includes the repeaters of the long top wires. The 40 macros
-and the 5 partition instances are compared at their pins.
+The cell counts are those of the netlists without tap and fill cells, which
+have no pins and are dropped from the copy. The splicer count includes the
+repeaters of the long top wires. The 40 macros and the 5 partition instances
+are compared at their pins.
 
-The decoder run ended with 79,332 compare points open and named the read
-request registers (``u_fetch.rd_req_addr`` and ``u_fetch.rd_req_bank``) among
-the points it could not relate. It found no difference. The same job with
+The decoder run found no difference and no relation between the registers.
+Its guide through the synthesis stages ran out of budget with 79,332 points
+undecided, the first of them the read request registers
+(``u_fetch.rd_req_addr`` and ``u_fetch.rd_req_bank``). The same job with
 ``rst_n`` named as the reset and held for 2 cycles had no verdict after
 1,936 s and was stopped. The same decoder RTL against the synthesized
 netlist ``build/decoder/synth.v``, before any layout step, was also
@@ -111,7 +115,11 @@ difference found. The difficulty therefore lies in the step from the RTL to
 the gates and not in the layout.
 
 The top's run named ``core_rst_n`` and ``axi_rst_n`` as the resets that
-could relate the two designs. A run with those resets was not made. The top
+could relate the two designs. The same job with both resets held for 16
+cycles, on a later placement of the same RTL, was undecided after 783 s. It
+found no difference and ended with the advice to let registers that no reset
+sets be chosen after the reset (``unset_registers``), which was not tried.
+The top
 reference also holds an unknown value, because the request FIFO of
 ``xbar_request`` can read past the end of its 7 entries for a pointer value
 that is not reached from reset.
@@ -120,8 +128,8 @@ that is not reached from reset.
 =============
 
 The decoder and the top are not proved equivalent. Both are listed in the
-pending list as ``equiv-decoder`` and ``equiv-splicer``. No routed netlist
-existed for these runs, so the default ``EQUIV_STAGE=final`` was not run.
+pending list as ``equiv-decoder`` and ``equiv-splicer``. The routed decoder
+netlist was not checked, and the top had no routed netlist.
 The netlists are flat, so a proof module by module would need a second
 synthesis that keeps the hierarchy, and its netlist would not be the placed
 one. That was not done. The following were not checked by equivalence:
