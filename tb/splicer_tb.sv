@@ -1630,6 +1630,21 @@ module splicer_tb;
     reg_expect(address, 32'd0, what);
   endtask
 
+  // One byte strobe at a time, then none
+  task automatic expect_strobes(logic [11:0] address, logic [31:0] mask, string what);
+    logic [31:0] expected;
+    reg_write(address, 32'd0);
+    expected = 32'd0;
+    for (int k = 0; k < 4; k++) begin
+      reg_write(address, 32'hFFFF_FFFF, 1'b0, 4'(1 << k));
+      expected |= mask & (32'h0000_00FF << (8 * k));
+      reg_expect(address, expected, $sformatf("%s after a write of byte %0d alone", what, k));
+    end
+    reg_write(address, 32'd0, 1'b0, 4'b0000);
+    reg_expect(address, mask, $sformatf("%s after a write without strobes", what));
+    reg_write(address, 32'd0);
+  endtask
+
   task automatic register_checks();
     logic [31:0] value;
     logic [31:0] seen;
@@ -1660,6 +1675,18 @@ module splicer_tb;
     reg_expect(REG_TOLERANCE, 32'h0066_CC88, "tolerance after a write of bytes 0 and 2");
     reg_write(REG_TOLERANCE + 12'd3, 32'h0000_0042);
     reg_expect(REG_TOLERANCE + 12'd2, 32'h0000_0042, "tolerance written and read at unaligned addresses");
+
+    // Each byte strobe alone, and none, on every kind of register
+    expect_strobes(REG_FRAME, 32'h01FF_007F, "frame");
+    expect_strobes(REG_LOST_TIME, 32'h00FF_FFFF, "lost time");
+    expect_strobes(REG_VBLANK_TIME, 32'h00FF_FFFF, "blanking time");
+    expect_strobes(window_address(1, 2, 0), 32'h0000_0031, "window control");
+    expect_strobes(window_address(2, 1, 1), 32'h003F_3F3F, "window columns");
+    expect_strobes(window_address(3, 0, 2), 32'h01FF_01FF, "window rows");
+
+    // Byte 0 of the output enable would start the outputs, so it stays out
+    reg_write(REG_OUT_ENABLE, 32'hFFFF_FFFF, 1'b0, 4'b1110);
+    reg_expect(REG_OUT_ENABLE, 32'd0, "output enable after a write without byte 0");
 
     // Address before data and data before address, each response taken late
     for (int order = 1; order <= 2; order++) begin
