@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees, then setup and hold repair
+# cts.tcl : clock trees, then setup repair
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -14,9 +14,23 @@ file mkdir $report_dir
 # Clock trees
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew \
+set tree_options [list -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  {*}[run_hook cts_options]
+  {*}$cts_options {*}[run_hook cts_options]]
+
+if {[llength $partitions]} {
+  source $flow_dir/block_clocks.tcl
+  set clock_nets [split_clock_roots $partitions $cts_divider_pins $cts_root_cell]
+  foreach gate $cts_clock_gates {
+    lappend clock_nets [[[[[ord::get_db_block] findInst $gate] findITerm Y] getNet] getName]
+  }
+  clock_tree_synthesis {*}$tree_options -clk_nets $clock_nets
+  read_tree_constraints [layout_sdc $::env(SDC_FILE)]
+  balance_branch divider divider_leads $partitions $cts_delay_cell $cts_balance_passes
+  balance_branch block block_leads $partitions $cts_delay_cell $cts_balance_passes
+} else {
+  clock_tree_synthesis {*}$tree_options
+}
 global_connect
 
 # The budgets of the ports follow the tree, so the constraints are read again.
@@ -29,11 +43,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Setup repair
 # ----------------------------------------------------------------------------
 
+# Hold is repaired once the wires are routed.  On estimated clock wires the
+# repair padded port paths with buffers that the routed tree did not need,
+# and they cost those paths their setup slack.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -12,11 +12,17 @@ file mkdir $report_dir
 set rules $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Hold padding and repair on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 read_tree_constraints [layout_sdc $::env(SDC_FILE)]
+extract_parasitics -for_timing -ext_model_file $rules
+
+source $flow_dir/hold_pad.tcl
+pad_hold $hold_margin $hold_pad_setup_keep $hold_pad_cell $hold_pad_rounds \
+  [list apply {{rules} {detailed_route; extract_parasitics -for_timing -ext_model_file $rules}} $rules]
+
 repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $report_dir/final_drc.rpt]
 
@@ -56,6 +62,11 @@ write_spef $level_dir/final.spef
 read_spef $level_dir/final.spef
 
 save_stage final
+
+# The register taken as the mean clock arrival is chosen again on the final
+# wires, as sign-off chooses it.
+read_tree_constraints [layout_sdc $::env(SDC_FILE)]
+read_spef $level_dir/final.spef
 
 report_design_area
 report_worst_slack -max

@@ -127,19 +127,23 @@ foreach {name box} [array get pin_regions] {
 }
 close $plan
 
-# A partition's horizontal straps shut the pins of their layer in on the west
-# and east edges, so such pins take the other layer there.
+# A partition's straps shut the pins of their layer in, so such pins take
+# the other layer on the west and east edges and step aside on the others.
 set straps {}
+set vertical_straps {}
 if {$power_grid eq "partition"} {
   foreach {layer width spacing pitch offset} $power_straps {
     if {[lsearch $pin_layers_horizontal $layer] >= 0} {
       set straps [list $layer $width $spacing $pitch [expr {[microns [$core yMin]] + $offset}]]
     }
+    if {[lsearch $pin_layers_vertical $layer] >= 0} {
+      set vertical_straps [list $layer $width $spacing $pitch [expr {[microns [$core xMin]] + $offset}]]
+    }
   }
 }
 exec $::env(PYTHON) $flow_dir/pins.py $level $level_dir/pin_plan.txt --lef-dir $build_dir \
   --horizontal-layers $pin_layers_horizontal --vertical-layers $pin_layers_vertical \
-  --straps $straps > $level_dir/pins.tcl
+  --straps $straps --vertical-straps $vertical_straps > $level_dir/pins.tcl
 source $level_dir/pins.tcl
 
 # ----------------------------------------------------------------------------

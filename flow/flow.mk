@@ -58,7 +58,7 @@ $(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call 
 # The top's GDS takes in the partitions' own.
 level_gds = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
 
-$(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl \
+$(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl flow/hold_pad.tcl \
                       $(PNR_HOOKS)) $$(call level_gds,$$*)
 	$(call run_stage,$*,final,final)
 

@@ -132,16 +132,19 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
 # ----------------------------------------------------------------------------
 
 # Buffer removal can leave the scan outputs on one tie net that keeps the
-# first port's name, so a new port net takes another name where that is
-# taken.
+# first port's name, and may still tie data pins low.  That net is renamed,
+# to a name with no port's in it, before the port gets a net of its own.
+# Left as it was, the written netlist showed the tie net under the port's
+# name, and checks that cut the scan outputs cut the tied pins too.
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
   if {[$bterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
+    set held [$block findNet $name]
+    if {$held ne "NULL"} {
+      $held rename "held_tie_[incr ::held_ties]"
     }
+    set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
   return [$bterm getNet]

@@ -9,8 +9,12 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # The kit has no scan flip-flop with an asynchronous reset, so the reset
-# synchronizers keep their plain flip-flops and stay out of the chains.
+# synchronizers keep their plain flip-flops and stay out of the chains, as
+# do the flip-flops that the settings name.
 set scan_enable [[$block findBTerm scan_en] getNet]
+if {![info exists scan_exclude]} {
+  set scan_exclude {}
+}
 set swapped   0
 set left_out  {}
 foreach inst [$block getInsts] {
@@ -19,7 +23,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} [$master getName] -> base suffix]
-      || ![dict exists $scan_twins $base]} {
+      || ![dict exists $scan_twins $base] || [lsearch -exact $scan_exclude [$inst getName]] >= 0} {
     lappend left_out [$inst getName]
     continue
   }

@@ -96,15 +96,5 @@ proc open_tree_stage {stage {corners {slow fast}} {sdc_file ""}} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use [get_lib_cells $::dont_use_cells]
-
-  # Hold repair may use the delay cells, which the thin-cell bar above takes
-  # out with the rest.
-  unset_dont_use [get_lib_cells HB*]
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-}
-
-# Extracted parasitics of the routed metal, for timing
-proc extract_routed {} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }

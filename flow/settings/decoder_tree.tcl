@@ -8,14 +8,26 @@
 
 set cts_max_skew         40
 set cts_max_slew         60
-set cts_cluster_size     16
-set cts_cluster_diameter 15
+set cts_cluster_size     30
+set cts_cluster_diameter 40
+
+# The tree is built of SLVT buffers.  Its latency sets what the 5% derates
+# take from the port budgets, and these cut it by a sixth.
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                          BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_options          {}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 set hold_margin          2
+
+# Padding of port and memory input paths, one buffer a path and round, while
+# the path keeps this much setup slack
+set hold_pad_cell        BUFx2_ASAP7_75t_R
+set hold_pad_setup_keep  28
+set hold_pad_rounds      4
 
 # ----------------------------------------------------------------------------
 # Finish

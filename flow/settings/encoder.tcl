@@ -30,8 +30,10 @@ set clock_layers         M4-M6
 set power_grid           partition
 
 # layer  width  spacing  pitch  offset
+# M5 pairs stand twice as close as the M6 ones.  At 5.4 um the encoder's
+# drop was 1.14% of VDD, over its 1% share.
 set power_straps {
-  M5     0.120  0.072    5.40   0.300
+  M5     0.120  0.072    2.70   0.300
   M6     0.288  0.096    5.40   0.513
 }
 

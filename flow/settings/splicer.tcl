@@ -41,3 +41,7 @@ set pin_registers        0
 # The top's own chains take scan_in[9:0] and scan_out[9:0].
 set scan_chains          10
 set scan_chain_max       2000
+
+# The clk_axi toggle flop is clocked from a branch of its own, well ahead of
+# the top's registers, so it stays out of the chains.
+set scan_exclude         {u_clock_reset.u_divider.divided$_DFF_P_}

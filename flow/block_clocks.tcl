@@ -1,0 +1,163 @@
+# ============================================================================
+# block_clocks.tcl : clock branch of the partitions at the top
+# ============================================================================
+
+# The partitions' own trees are 200 to 300 ps deep, so their clock pins must
+# be reached that much earlier than the top's registers.  The tree builder
+# balances every sink of one net to a common latency, which put the
+# partitions' registers 300 ps after the top's.  The partition pins are
+# therefore taken off the top's clock net onto a branch of their own, and so
+# is the clk_axi divider, whose own tree starts behind the toggle flop and
+# the select.  Each branch starts from a root buffer at the clock port, and
+# the earlier of it and the top's branch is then delayed until their
+# registers meet on average.
+
+proc clock_port_net {} {
+  return [[[ord::get_db_block] findBTerm clk] getNet]
+}
+
+proc new_root {name input_net master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Splits the clock port's loads onto root buffers: the partitions' clock
+# pins, the divider's clock pins and all the rest.  Returns the new nets.
+proc split_clock_roots {partitions divider_pins master_name} {
+  set port_net [clock_port_net]
+  set box [[[ord::get_db_block] findBTerm clk] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set loads [$port_net getITerms]
+  set top_net     [new_root clk_top_root $port_net $master_name $x [expr {$y + 2.0}]]
+  set block_net   [new_root clk_block_root $port_net $master_name $x [expr {$y + 4.0}]]
+  set divider_net [new_root clk_divider_root $port_net $master_name $x [expr {$y + 6.0}]]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set target $top_net
+    if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
+      set target $block_net
+    } elseif {[lsearch -exact $divider_pins [$inst getName]/[[$iterm getMTerm] getName]] >= 0} {
+      set target $divider_net
+    }
+    $iterm disconnect
+    $iterm connect $target
+  }
+  detailed_placement
+  return [list [$top_net getName] [$block_net getName] [$divider_net getName]]
+}
+
+# Middle of a partition's own latency, from its timing view's clock tree
+# arcs at the first input slew
+proc block_internal_latency {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "block_clocks: no $kind arc in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Middle of the early and late arrival at a pin, at one corner
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "block_clocks: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Latency of the top's registers, the mean as the port budgets take it
+proc top_mean_latency {corner} {
+  set found [::clock_arrival::sinks clk]
+  return [::clock_arrival::mean [dict get $found $corner]]
+}
+
+# Lead of each partition's registers on the top's, at the slow corner:
+# positive where the partition is early
+proc block_leads {partitions} {
+  global build_dir
+  set top [top_mean_latency slow]
+  set leads {}
+  foreach master $partitions {
+    set internal [block_internal_latency $build_dir/$master/${master}_slow.lib]
+    foreach inst [get_cells -filter "ref_name == $master"] {
+      set arrival [pin_arrival [get_pins [get_full_name $inst]/clk] slow]
+      dict set leads [get_full_name $inst] [expr {$top - $arrival - $internal}]
+    }
+  }
+  return $leads
+}
+
+# Delays the start of a branch by a chain of buffers between the port and
+# its root buffer.
+proc delay_branch {root_name count master_name} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set input [$root findITerm A]
+  lassign [$root getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set name ${root_name}_delay_[incr ::block_clock_delays]
+    set delay_net [new_root $name $net $master_name [microns $x] [microns $y]]
+    $input disconnect
+    $input connect $delay_net
+  }
+  detailed_placement
+}
+
+# Lead of the clk_axi registers on the top's clk registers, at the slow
+# corner: positive where clk_axi is early
+proc divider_leads {partitions} {
+  set found [::clock_arrival::sinks clk_axi]
+  return [dict create clk_axi [expr {[top_mean_latency slow] - [::clock_arrival::mean [dict get $found slow]]}]]
+}
+
+# Brings the mean lead of a branch to under one step, by delaying whichever
+# of it and the top's branch is early.  The delay of a step is measured as
+# it goes.
+proc balance_branch {branch lead_proc partitions master_name passes} {
+  set step 15.0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set leads [$lead_proc $partitions]
+    set lead [expr {[tcl::mathop::+ {*}[dict values $leads]] / [dict size $leads]}]
+    puts [format "%s clock pass %d: mean lead %.1f ps, %s" $branch $pass $lead \
+      [join [lmap {name value} $leads {format "%s %.1f" $name $value}] ", "]]
+    set count [expr {round(abs($lead) / $step)}]
+    if {$count == 0} {
+      return $lead
+    }
+    if {[info exists last_lead] && $last_count > 0} {
+      set measured [expr {abs($last_lead - $lead) / $last_count}]
+      if {$measured > 1.0} {
+        set step $measured
+        set count [expr {round(abs($lead) / $step)}]
+      }
+    }
+    if {$lead > 0} {
+      delay_branch clk_${branch}_root $count $master_name
+    } else {
+      delay_branch clk_top_root $count $master_name
+    }
+    set last_lead $lead
+    set last_count $count
+  }
+  estimate_parasitics -placement
+  set leads [$lead_proc $partitions]
+  return [expr {[tcl::mathop::+ {*}[dict values $leads]] / [dict size $leads]}]
+}

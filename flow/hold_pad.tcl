@@ -1,0 +1,67 @@
+# ============================================================================
+# hold_pad.tcl : hold padding of port and memory input paths
+# ============================================================================
+
+# An input may change at the mean clock arrival, so a port register whose
+# clock comes later than the mean at the fast corner needs delay before it,
+# and the memories ask 50 ps of hold at every pin.  Repair judges its hold
+# buffers as one batch and takes them all back when a few of them cost
+# setup, which left all of these paths short.  Here each path gets buffers
+# of its own, one round at a time, while its setup slack at the slow corner
+# still covers another buffer.
+
+proc hold_pad_endpoints {} {
+  set endpoints {}
+  foreach port [all_inputs] {
+    if {[get_name $port] eq "clk"} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -levels 4] {
+      lappend endpoints $pin
+    }
+  }
+  foreach inst [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![regexp {/clk$} [get_full_name $pin]]} {
+        lappend endpoints $pin
+      }
+    }
+  }
+  return [lsort -unique $endpoints]
+}
+
+# refresh is the command that brings wires and parasitics up to date after
+# each round.
+proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
+  set endpoints [hold_pad_endpoints]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Slacks are read for every path before any buffer goes in, so that the
+    # timer is not brought up to date after each one.
+    set chosen {}
+    foreach pin $endpoints {
+      set hold  [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold < $hold_margin && $setup > $setup_keep} {
+        lappend chosen $pin
+      }
+    }
+    set padded [llength $chosen]
+    global_route -start_incremental
+    foreach pin $chosen {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -buffer_name hold_pad -net_name hold_pad
+    }
+    detailed_placement
+    global_route -end_incremental
+    eval $refresh
+    incr total $padded
+    puts "hold padding round $round: $padded buffers"
+    report_worst_slack -max
+    report_worst_slack -min
+    if {$padded == 0} {
+      break
+    }
+  }
+  puts "hold padding: $total buffers on [llength $endpoints] paths"
+}
