@@ -51,7 +51,6 @@ SYNTH_RESETS_decoder := rst_n
 
 # Placed layouts, as the flow leaves them
 $(foreach level,$(LEVELS),$(eval PLACED_DEF_$(level) ?= $(BUILD)/$(level)/place.def))
-$(foreach level,$(LEVELS),$(eval PLACE_TARGET_$(level) ?= place-$(level)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -135,6 +134,20 @@ floorplan-bad:
 	    --settings tests/cases/floorplan_bad/settings.tcl --lef $(SYNTH_LEFS)
 
 # ----------------------------------------------------------------------------
+# Routed layouts: slack, route faults and GDS
+# ----------------------------------------------------------------------------
+# These read the final stage's log and never start the flow.
+.PHONY: $(addprefix layout-check-,$(LEVELS)) layout-bad
+
+$(addprefix layout-check-,$(LEVELS)): layout-check-%:
+	$(PYTHON) scripts/check_layout.py $* $(BUILD)/$*/final.log --gds $(BUILD)/$*/final.gds \
+	    --pending signoff/pending
+
+# Shows the layout check failing on a log with negative slack and faults
+layout-bad:
+	@! $(PYTHON) scripts/check_layout.py encoder tests/cases/layout_bad/final_stage.txt
+
+# ----------------------------------------------------------------------------
 # Supply sources of the top
 # ----------------------------------------------------------------------------
 # The bumps depend on the top's die, so the sources are written again, and
@@ -151,13 +164,20 @@ power-sources: $(BUILD)/splicer/floorplan.def scripts/power_sources.py flow/bump
 # counts as open, not failed, while the pending list holds a row ci/STEP with
 # its reason, and such a row must go once its step passes. A step that runs
 # past CI_STEP_MINUTES is stopped and fails.
-CI_STEPS := lock validate design-lists \
+CI_STEPS := lock validate design-lists vectors-check \
     $(addprefix function-,$(PARTITIONS)) \
     synth \
-    $(foreach level,$(LEVELS),$(PLACE_TARGET_$(level))) \
+    $(addprefix final-,$(LEVELS)) \
+    $(addprefix layout-check-,$(LEVELS)) layout-bad \
     $(addprefix early-,$(LEVELS)) \
     $(addprefix placed-,$(LEVELS)) \
-    $(addprefix floorplan-,$(LEVELS)) \
+    $(addprefix floorplan-,$(LEVELS)) floorplan-bad \
+    $(addprefix targets-,$(LEVELS)) targets-bad \
+    scan-shift-all scan-shift-bad \
+    reset-x-all reset-x-bad \
+    $(addprefix equiv-,$(LEVELS)) equiv-bad \
+    coverage coverage-bad \
+    flat-timing clock-tree flat-bad \
     function-splicer
 
 CI_STEP_MINUTES ?= 40
@@ -192,6 +212,21 @@ ci:
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml
+
+# Every level from the sources to GDS, the whole sign-off of each level one
+# after the other, since each takes most of the memory, and the project's
+# own checks.  Every part runs, and the target fails if any part failed.
+SIGNOFF_OWN := $(addprefix layout-check-,$(LEVELS)) targets scan-shift-all reset-x-all \
+    $(addprefix equiv-,$(LEVELS)) coverage flat-timing clock-tree
+
+.PHONY: signoff
+signoff: final-all
+	@failed=""; \
+	for step in $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_OWN); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step TARGETS_IR=yes || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -14,9 +14,13 @@ model-selftest:
 vectors: model-selftest
 	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.cases --out tests/cases
 
-# Regenerates into build/ and compares, so stale committed vectors fail
+# Regenerates into build/ and compares each generated set, so stale
+# committed vectors fail.  The hand-written bad inputs beside them are not
+# the model's.
 vectors-check: model-selftest
 	cd $(VECTOR_ROOT) && rm -rf $(VECTOR_CHECK)
 	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.cases --out $(VECTOR_CHECK)
-	cd $(VECTOR_ROOT) && diff -r -q -x README.rst tests/cases $(VECTOR_CHECK)
+	cd $(VECTOR_ROOT) && for set in $$(ls $(VECTOR_CHECK)); do \
+	    diff -r -q -x README.rst tests/cases/$$set $(VECTOR_CHECK)/$$set || exit 1; \
+	done
 	cd $(VECTOR_ROOT) && $(VECTOR_PYTHON) -m model.ref.selftest --files tests/cases
