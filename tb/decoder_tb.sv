@@ -811,39 +811,57 @@ module decoder_tb;
     return clamp(level < 0 ? -magnitude : magnitude, -32768, 32767);
   endfunction
 
-  // Inverse transform of every block into the decoded beats of the sink
-  task automatic craft_expected(input int i, input int k, input int scale);
+  // Dequantized and inverse transformed, as the decoder must show it. The
+  // transform is kept out of line because its unrolled loops are large.
+  function automatic void craft_block(input int levels [8][8], input int scale, output logic [79:0] beats [8]);
+    /*verilator no_inline_task*/
+    int     dct         [8][8];
     longint coefficient [8][8];
     longint column      [8][8];
     longint sum;
     longint sample;
-    logic [79:0] beat;
+
+    for (int v = 0; v < 8; v++) begin
+      for (int c = 0; c < 8; c++) begin
+        dct[v][c]         = dct_constant(v, c);
+        coefficient[v][c] = dequantize(levels[v][c], scale);
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        sum = 64;
+        for (int v = 0; v < 8; v++) begin
+          sum += dct[v][r] * coefficient[v][c];
+        end
+        column[r][c] = clamp(sum >>> 7, -32768, 32767);
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      for (int n = 0; n < 8; n++) begin
+        sum = 64;
+        for (int c = 0; c < 8; c++) begin
+          sum += dct[c][n] * column[r][c];
+        end
+        sample = clamp((sum >>> 7) + 512, 0, 1023);
+        beats[r][10 * n +: 10] = 10'(sample);
+      end
+    end
+  endfunction
+
+  // Decoded beats of every block of a crafted slot for the sink
+  task automatic craft_expected(input int i, input int k, input int scale);
+    int          levels [8][8];
+    logic [79:0] beats  [8];
 
     for (int b = 0; b < 24; b++) begin
       for (int v = 0; v < 8; v++) begin
         for (int c = 0; c < 8; c++) begin
-          coefficient[v][c] = dequantize(craft_levels[v][8 * b + c], scale);
+          levels[v][c] = craft_levels[v][8 * b + c];
         end
       end
+      craft_block(levels, scale, beats);
       for (int r = 0; r < 8; r++) begin
-        for (int c = 0; c < 8; c++) begin
-          sum = 64;
-          for (int v = 0; v < 8; v++) begin
-            sum += dct_constant(v, r) * coefficient[v][c];
-          end
-          column[r][c] = clamp(sum >>> 7, -32768, 32767);
-        end
-      end
-      for (int r = 0; r < 8; r++) begin
-        for (int n = 0; n < 8; n++) begin
-          sum = 64;
-          for (int c = 0; c < 8; c++) begin
-            sum += dct_constant(c, n) * column[r][c];
-          end
-          sample = clamp((sum >>> 7) + 512, 0, 1023);
-          beat[10 * n +: 10] = 10'(sample);
-        end
-        sink.dec[((i * MAX_SLICES + k) * BEATS) + 8 * b + r] = beat;
+        sink.dec[((i * MAX_SLICES + k) * BEATS) + 8 * b + r] = beats[r];
       end
     end
   endtask
