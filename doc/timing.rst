@@ -132,21 +132,72 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-The following table gives the figures of the last run, on the placed
-stand-ins of the layouts placed at ``ebcdf81``, without clock trees. The
-routed run has not been made yet.
+5.1 Routed layouts
+------------------
 
-==========  =============  =============  =============  ===========  ========  ========
-Session     Setup WNS      Hold WNS       clk insertion  clk skew     Time (s)  Peak GB
-==========  =============  =============  =============  ===========  ========  ========
-func/slow   -13,322.7 ns   -20,457.4 ns   1,740.4 ns     1,711.2 ns   23        2.0
-func/fast   -16,297.0 ns   -22,435.3 ns   1,940.5 ns     1,912.0 ns   25        2.0
-shift/slow  -13,950.7 ns   -20,457.4 ns   1,761.0 ns     1,731.8 ns   21        1.9
-shift/fast  -18,818.9 ns   -22,435.3 ns   1,940.5 ns     1,912.0 ns   22        1.9
-==========  =============  =============  =============  ===========  ========  ========
+The first run on routed layouts read the final netlists and extracted
+parasitics that the flow had written from a working tree at ``68b7a4d``
+with layout settings not yet committed, so it cannot be repeated from that
+commit alone. The following table gives its slack (ps) and the time and
+peak memory of each session, with one thread per session.
 
-Without a tree, one port drives more than 90,000 clock pins through a
-single routed net, so these figures only show that the method runs. The
-encoder's stand-in also names a net ``scan_out[0]`` that is not the net of
-port ``scan_out[0]`` in its netlist, which leaves one tie net without
-parasitics and fails the annotation check.
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   -32.8      -1,599.8    -54.5     -54.5       73        3.7
+func/fast   144.9      0.0         -97.3     -163.1      76        3.7
+shift/slow  -24.2      -24.2       -54.5     -339.8      65        3.6
+shift/fast  327.1      0.0         -97.3     -1,468.9    62        3.6
+==========  =========  ==========  ========  ==========  ========  ========
+
+The worst setup paths lie inside the encoder's DCT. The worst hold path at
+every corner and mode runs from the divider's ``divided`` flop to its
+``phase`` flop. At the fast corner the ``vout0_ready`` and ``vout1_ready``
+inputs miss hold at the decoders' egress by 17 ps, and in shift mode the
+register block misses hold into its ``cfg`` registers by up to 39 ps.
+
+The worst slack (ps) of the paths between the two clocks in the functional
+mode is given in the following table.
+
+======  ===============  ==============  ===============  ==============
+Corner  clk_axi to clk   clk_axi to clk  clk to clk_axi   clk to clk_axi
+        setup            hold            setup            hold
+======  ===============  ==============  ===============  ==============
+slow    65.1             60.4            303.9            10.7
+fast    412.5            2.2             491.5            8.1
+======  ===============  ==============  ===============  ==============
+
+The clock figures (ps) of the functional mode are given in the following
+table. The largest clock-pin slew was 91.4 ps at the slow corner and
+83.7 ps at the fast corner, and no constraint file limits it.
+
+======  =======  =====  =================  ===============  ===============  =====
+Corner  Clock    Sinks  Insertion min/max  Encoder sinks    Decoder sinks    Skew
+======  =======  =====  =================  ===============  ===============  =====
+slow    clk      91359  148.9 / 481.0      410.0 / 441.5    451.7 / 471.1    332.1
+slow    clk_axi  1090   460.8 / 481.2      none             none             20.3
+fast    clk      91359  105.1 / 330.1      278.1 / 300.9    307.1 / 323.6    225.0
+fast    clk_axi  1090   291.4 / 309.4      none             none             18.0
+======  =======  =====  =================  ===============  ===============  =====
+
+Both limits on insertion delay are met. The skew of ``clk`` is over its
+limit only because of the ``divided`` flop, which is clocked at 148.9 ps
+(105.1 ps fast). Without it the ``clk`` sinks span 410.0 to 481.0 ps
+(71.0 ps of skew) at the slow corner and 278.1 to 330.1 ps (52.0 ps) at the
+fast corner. The same early clock causes the hold miss into ``phase``. The
+misses stand in ``signoff/pending`` under the keys of section 3.4.
+
+5.2 Placed stand-ins
+--------------------
+
+The method was first run on stand-ins of the placed layouts, without clock
+trees. One port then drives more than 90,000 clock pins through a single
+net, so insertion delays of over 1.7 us were reported and every check
+failed. Those sessions took 21 to 25 s and 2.0 GB each. In that run the
+encoder's placed netlist named a tie net ``scan_out[0]`` that was not the
+net of port ``scan_out[0]``, which left the tie net without parasitics and
+failed the annotation check. The routed encoder netlist no longer shows it.
+
+With the routed layouts, the bad case of ``flat-bad`` fails on setup
+(-859.5 ps) and on the 5 ps clock-path slew limit (99,270 clock pins over,
+worst 91.4 ps), as it must.
