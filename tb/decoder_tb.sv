@@ -383,6 +383,14 @@ module decoder_tb;
     unseen_rows = 0;
   endtask
 
+  // Waits of the writer end early once a reset has ended its pass, so that
+  // the next pass finds the writer free
+  task automatic writer_wait(input int my_pass, input int cycles);
+    for (int n = 0; n < cycles && pass == my_pass; n++) begin
+      @(negedge clk);
+    end
+  endtask
+
   task automatic write(input bit is_desc, input int bank, input int address, input logic [255:0] data);
     wr_valid = 1'b1;
     wr_desc  = is_desc;
@@ -417,7 +425,7 @@ module decoder_tb;
         write(1'b0, bank, slot * WORDS + w, slot_words[(i * MAX_SLICES + k % slices) * WORDS + w]);
       end
       write(1'b1, bank, slot, {128'(0), value});
-      repeat (slot_gap) @(negedge clk);
+      writer_wait(my_pass, slot_gap);
     end
   endtask
 
@@ -460,7 +468,7 @@ module decoder_tb;
 
     late = late_slice[i][g];
     if (late >= 0 && late_mode[i][g] != 2) begin
-      repeat (LATE_CYCLES) @(negedge clk);
+      writer_wait(my_pass, LATE_CYCLES);
       write_slice(my_pass, i, g * width + late, own_tag[i], late_mode[i][g] == 1 ? 2 : 3);
     end
   endtask
@@ -486,7 +494,7 @@ module decoder_tb;
         write_row(my_pass, i, g);
       end
     end
-    repeat (WRITE_PIPE) @(negedge clk);
+    writer_wait(my_pass, WRITE_PIPE);
     for (int i = 0; i < 4; i++) begin
       if (members[i]) begin
         complete_row(my_pass, i, g);
@@ -499,7 +507,7 @@ module decoder_tb;
       end
     end
     if (group == 0) begin
-      repeat (100) @(negedge clk);
+      writer_wait(my_pass, 100);
     end
   endtask
 
@@ -666,14 +674,25 @@ module decoder_tb;
     end
   endtask
 
-  task automatic start_writer();
-    int my_pass;
+  // One writer process serves every pass, which keeps a single copy of the
+  // writer in the compiled bench
+  int writer_pass;
 
-    my_pass = pass;
-    fork
-      writer(my_pass);
-    join_none
+  task automatic start_writer();
+    writer_pass = pass;
   endtask
+
+  initial begin
+    int served;
+
+    writer_pass = 0;
+    served      = 0;
+    forever begin
+      wait (writer_pass != served);
+      served = writer_pass;
+      writer(served);
+    end
+  end
 
   task automatic report_pass(input string what);
     $display("%s: %0d slices, %0d reads, %0d refusals, %0d bubbles, %0d overruns, %0d retries, cycle %0d",
