@@ -445,8 +445,11 @@ def check_scan(level, layout, lefs, settings, findings):
                 faults.append(f"{instance}/scan_out[{pin}] does not reach scan_out[{pin + offset}]")
 
     flops = [name for name, (master, _) in components.items() if SCAN_FLOP.match(master)]
+    # Flip-flops that the settings keep out of the chains, with their reason
+    # there, may stay plain.
+    excluded = set(unescape(name) for name in settings.get("scan_exclude", "").split())
     plain = [name for name, (master, _) in components.items() if FLOP.match(master) and not SCAN_FLOP.match(master)
-             and not master.startswith("DFFASRHQN")]
+             and not master.startswith("DFFASRHQN") and unescape(name) not in excluded]
     stitched = [chain for chain in chains if chain[1] > 0]
     longest = max((chain[1] for chain in chains), default=0)
     wanted = int(settings.get("scan_chains", "0"))
