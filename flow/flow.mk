@@ -99,7 +99,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call abstract_rule,$(block))))
 # ----------------------------------------------------------------------------
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-stage-$(level) scan-$(level) power-$(level) \
-    place-$(level) cts-$(level) route-$(level) final-$(level) picture-$(level)) \
+    place-$(level) cts-$(level) route-$(level) final-$(level) picture-$(level) congestion-$(level)) \
     $(addprefix abstract-,$(PARTITIONS)) place-all route-all final-all
 
 $(addprefix floorplan-stage-,$(LEVELS)): floorplan-stage-%: $(BUILD)/%/floorplan.odb
@@ -119,7 +119,7 @@ final-all: $(addprefix final-,$(LEVELS))
 # Pictures
 # ----------------------------------------------------------------------------
 
-PICTURE_STAGE ?= place
+PICTURE_STAGE ?= final
 
 # The layout is drawn at twice the width or more and scaled down, in few
 # colours, so that cells show and the file stays small.
@@ -131,3 +131,10 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/$(PICTURE_STAGE).def flow
 	    > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 	$(MAGICK) $(BUILD)/$*/picture.png -resize $(PICTURE_WIDTH)x -colors 32 -strip \
 	    doc/images/$*_$(PICTURE_STAGE).png
+
+# Share of the tracks that the routed signal wires take, worst layer of each
+# 5 um bin, from the routed DEF
+$(addprefix congestion-,$(LEVELS)): congestion-%: $(BUILD)/%/route.def scripts/congestion_map.py
+	mkdir -p doc/images
+	$(PYTHON) scripts/congestion_map.py $< --die $$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $<) \
+	    --bin 5 --scale 2 -o doc/images/$*_congestion.png | tee $(BUILD)/$*/congestion.txt
