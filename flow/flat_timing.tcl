@@ -210,10 +210,23 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
   set slew  [get_property $pin slew_max]
   if {[info exists sink($name)]} {
     set inst [get_cells -of_objects $pin]
+    # A register whose output carries a clock, such as the clk_axi divider's
+    # toggle flop, is a source of a generated clock and no sink of its own
+    # clock's tree.  It runs ahead of the other registers on purpose, and is
+    # left out of insertion and skew as the sign-off's port budgets leave it
+    # out of the mean arrival.
+    set source 0
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      if {[llength [get_property $output clocks]]} {
+        set source 1
+      }
+    }
     if {[get_property $inst is_memory]} {
       set kind macro
     } elseif {[get_property $inst is_clock_gate]} {
       set kind gate
+    } elseif {$source} {
+      set kind source
     } else {
       set kind flop
     }

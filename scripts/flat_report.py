@@ -22,7 +22,7 @@ INSERTION_LIMIT = {"clk": 646.0, "clk_axi": 765.0}
 SKEW_LIMIT = 120.0
 JUDGED_MODES = {"func"}
 
-SINK_KINDS = {"flop", "macro", "gate"}
+SINK_KINDS = {"flop", "macro", "gate", "source"}
 SPEF_MISMATCH = re.compile(r"\.spef: .*(has no pin|has no node|not found|no net)")
 ERROR_LINE = re.compile(r"^(Error|\[ERROR)")
 
@@ -245,7 +245,7 @@ def read_clock_pins(result, verdict, limits):
                 kind, pin, clocks = fields[0], fields[1], fields[2].split(",")
                 slew, early, late = (float(value) for value in fields[3:])
                 slews.append((slew, pin, clocks))
-                if kind == "gate":
+                if kind in ("gate", "source"):
                     continue
                 head = pin.split("/", 1)[0]
                 instance = head if head in partitions else "top"
