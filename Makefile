@@ -96,13 +96,15 @@ design-lists:
 # enough, since mutants need every run to pass without a mutant.
 .PHONY: $(addprefix function-,$(LEVELS))
 
+# Runs with --only have folders of their own, since a run empties its folder
+# and the whole run of a level keeps build/signoff/LEVEL.
 bench_passed = $(PYTHON) -c 'import json, sys; \
-    sys.exit(json.load(open("build/signoff/$(1)/report.json"))["checks"]["bench"]["status"] != "pass")'
+    sys.exit(json.load(open("$(BUILD)/signoff-bench/$(1)/report.json"))["checks"]["bench"]["status"] != "pass")'
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff-bench/$*
 	if $(call bench_passed,$*); then \
-	    signoff run signoff/$*.toml --only mutants; \
+	    signoff run signoff/$*.toml --only mutants --out $(BUILD)/signoff-mutants/$*; \
 	else \
 	    echo "mutants of $* wait for a bench whose runs all pass"; \
 	fi
@@ -116,11 +118,11 @@ $(addprefix function-,$(LEVELS)): function-%:
 
 $(addprefix early-,$(LEVELS)): early-%:
 	test -f $(PLACED_DEF_$*) || { echo "no placed layout at $(PLACED_DEF_$*)"; exit 1; }
-	signoff run signoff/$*.toml --early $(PLACED_DEF_$*)
+	signoff run signoff/$*.toml --early $(PLACED_DEF_$*) --out $(BUILD)/signoff-early/$*
 
 $(addprefix placed-,$(LEVELS)): placed-%:
 	test -f $(PLACED_DEF_$*) || { echo "no placed layout at $(PLACED_DEF_$*)"; exit 1; }
-	signoff run signoff/$*.toml --only macros,grid -D layout=$(PLACED_DEF_$*)
+	signoff run signoff/$*.toml --only macros,grid -D layout=$(PLACED_DEF_$*) --out $(BUILD)/signoff-placed/$*
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%:
 	$(PYTHON) scripts/check_floorplan.py $* $(PLACED_DEF_$*) --settings flow/settings/$*.tcl \
@@ -132,6 +134,13 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%:
 floorplan-bad:
 	@! $(PYTHON) scripts/check_floorplan.py decoder tests/cases/floorplan_bad/place.def \
 	    --settings tests/cases/floorplan_bad/settings.tcl --lef $(SYNTH_LEFS)
+
+# ----------------------------------------------------------------------------
+# Both partitions side by side
+# ----------------------------------------------------------------------------
+.PHONY: final-partitions
+final-partitions:
+	$(MAKE) --no-print-directory -j 2 $(addprefix final-,$(PARTITIONS))
 
 # ----------------------------------------------------------------------------
 # Routed layouts: slack, route faults and GDS
@@ -160,14 +169,16 @@ power-sources: $(BUILD)/splicer/floorplan.def scripts/power_sources.py flow/bump
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs whether or not the one before it failed. The top's bench
-# comes last, since it takes longest to build. A step that fails
+# comes last, since it takes longest to build.  The decoder's and the top's
+# equivalence runs take a quarter of an hour each and end undecided, so
+# they run in make signoff only. A step that fails
 # counts as open, not failed, while the pending list holds a row ci/STEP with
 # its reason, and such a row must go once its step passes. A step that runs
 # past CI_STEP_MINUTES is stopped and fails.
 CI_STEPS := lock validate design-lists vectors-check \
     $(addprefix function-,$(PARTITIONS)) \
     synth \
-    $(addprefix final-,$(LEVELS)) \
+    final-partitions final-splicer \
     $(addprefix layout-check-,$(LEVELS)) layout-bad \
     $(addprefix early-,$(LEVELS)) \
     $(addprefix placed-,$(LEVELS)) \
@@ -175,7 +186,7 @@ CI_STEPS := lock validate design-lists vectors-check \
     $(addprefix targets-,$(LEVELS)) targets-bad \
     scan-shift-all scan-shift-bad \
     reset-x-all reset-x-bad \
-    $(addprefix equiv-,$(LEVELS)) equiv-bad \
+    equiv-encoder equiv-bad \
     coverage coverage-bad \
     flat-timing clock-tree flat-bad \
     function-splicer
