@@ -23,7 +23,7 @@ source $flow_dir/hold_pad.tcl
 pad_hold $hold_margin $hold_pad_setup_keep $hold_pad_cell $hold_pad_rounds \
   [list apply {{rules} {detailed_route; extract_parasitics -for_timing -ext_model_file $rules}} $rules]
 
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $report_dir/final_drc.rpt]
 
 # ----------------------------------------------------------------------------

@@ -27,6 +27,11 @@ proc hold_pad_endpoints {} {
       }
     }
   }
+  if {[info exists ::hold_pad_pins]} {
+    foreach name $::hold_pad_pins {
+      lappend endpoints [get_pins $name]
+    }
+  }
   return [lsort -unique $endpoints]
 }
 
@@ -38,19 +43,25 @@ proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
   for {set round 1} {$round <= $rounds} {incr round} {
     # Slacks are read for every path before any buffer goes in, so that the
     # timer is not brought up to date after each one.
+    # A path that misses by far gets a buffer for each 15 ps of the miss at
+    # once, as far as its setup slack covers them.
     set chosen {}
     foreach pin $endpoints {
       set hold  [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if {$hold < $hold_margin && $setup > $setup_keep} {
-        lappend chosen $pin
+        set count [expr {min(int(($hold_margin - $hold) / 15.0) + 1, int($setup / $setup_keep))}]
+        lappend chosen $pin $count
       }
     }
-    set padded [llength $chosen]
+    set padded 0
     global_route -start_incremental
-    foreach pin $chosen {
-      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-        -buffer_name hold_pad -net_name hold_pad
+    foreach {pin count} $chosen {
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+          -buffer_name hold_pad -net_name hold_pad
+        incr padded
+      }
     }
     detailed_placement
     global_route -end_incremental

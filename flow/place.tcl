@@ -70,6 +70,21 @@ source $flow_dir/scan_stitch.tcl
 global_connect
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Inputs that are exempt from a register at the pin still get a buffer at
+# the pin, which repair keeps.
+if {[info exists buffered_ports]} {
+  foreach name $buffered_ports {
+    set port_net [[$block findBTerm $name] getNet]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$port_net getName] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered]
+    set_dont_touch $buffer
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Design repair
 # ----------------------------------------------------------------------------
 

@@ -46,6 +46,9 @@ set place_density        0.72
 set pin_registers        1
 set pin_register_exempt  {clk scan_en test_mode vout_ready scan_in* scan_out*}
 
+# Exempt inputs that drive logic, and so need a buffer at the pin
+set buffered_ports       {vout_ready}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

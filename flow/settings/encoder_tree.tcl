@@ -23,6 +23,10 @@ set cts_options          {}
 
 set hold_margin          2
 
+# Sign-off read the decoder's routed setup slack 12 ps below the router's
+# own reading, so routed repair aims this far above zero.
+set setup_margin         8
+
 # Padding of port and memory input paths, one buffer a path and round, while
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R

@@ -32,11 +32,19 @@ set cts_divider_pins     {u_clock_reset.u_divider.divided$_DFF_P_/CLK u_clock_re
 
 set hold_margin          2
 
+# Sign-off read the decoder's routed setup slack 12 ps below the router's
+# own reading, so routed repair aims this far above zero.
+set setup_margin         8
+
 # Padding of port and memory input paths, one buffer a path and round, while
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R
 set hold_pad_setup_keep  28
 set hold_pad_rounds      4
+
+# The phase copy of the divider's toggle flop is on the top's branch, some
+# 350 ps after the toggle flop that feeds it.
+set hold_pad_pins        {u_clock_reset.u_divider.phase$_DFF_P_/D}
 
 # ----------------------------------------------------------------------------
 # Finish
