@@ -201,6 +201,16 @@ foreach pin $sink_list {
 }
 puts $summary "unclocked_sinks $unclocked"
 
+# Register clock pins behind the source pins of the generated clocks
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach source_pin [get_property $clock sources] {
+    foreach pin [get_fanin -to $source_pin -startpoints_only -trace_arcs all] {
+      set clock_source([get_full_name $pin]) 1
+    }
+  }
+}
+
 set pin_file [open $report_dir/clock_pins.txt w]
 foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
   set pin_clocks [get_property $pin clocks]
@@ -215,12 +225,7 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
     # clock's tree.  It runs ahead of the other registers on purpose, and is
     # left out of insertion and skew as the sign-off's port budgets leave it
     # out of the mean arrival.
-    set source 0
-    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-      if {[llength [get_property $output clocks]]} {
-        set source 1
-      }
-    }
+    set source [info exists clock_source($name)]
     if {[get_property $inst is_memory]} {
       set kind macro
     } elseif {[get_property $inst is_clock_gate]} {
