@@ -23,3 +23,10 @@ P21,splicer,place,16.7,0.0,,0,,216263,734ce32
 P22,encoder,place,10.3,0.0,,0,,22142,aed8b90
 P23,decoder,place,36.9,0.0,,0,,11477,aed8b90
 P24,splicer,place,22.2,0.0,,0,,216016,aed8b90
+P25,decoder,final,0.1,0.0,-15.7,0,0,11675,26f3b4b (RVT tree)
+P26,encoder,final,-19.1,-687.6,-20.3,0,0,22469,26f3b4b (RVT tree)
+P27,decoder,final,1.5,0.0,1.2,0,0,11701,764d428
+P28,encoder,final,3.5,0.0,-8.1,0,0,22427,764d428
+P29,splicer,cts,-61.6,-504.9,-349.0,,,,26f3b4b (one tree, stopped)
+P30,splicer,final,-11.8,-43.8,-97.3,0,0,,26f3b4b (clock branches)
+P31,splicer,final,-30.0,-125.2,-59.0,0,0,216430,764d428

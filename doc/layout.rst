@@ -1,0 +1,119 @@
+====================================
+Clock Trees, Routing and Final Views
+====================================
+
+1 Stages
+========
+
+Each level is taken from its placement to GDS in three more stages, which
+follow the floorplan, scan, power grid and placement stages described in
+the Floorplan and Placement document.
+
+=======  ==================================================================
+Stage    Work
+=======  ==================================================================
+cts      clock trees, constraints read again on the tree, setup repair
+route    global route, setup and hold repair on its wires, detailed route
+final    hold padding and repair on extracted wires, fillers, checks,
+         parasitics, netlist, GDS
+=======  ==================================================================
+
+From the tree on, every stage times the slow corner (setup) and the fast
+corner (hold) together, with the derates and uncertainties of the
+functional constraints.  Scan enable is left free in the layout, so that
+the shift paths are timed and repaired too.  Each stage saves a database, a
+DEF and a netlist, and make redoes a stage only when the content of one of
+its inputs changes.  The top is laid out against each partition's abstract
+and its timing views, which are written from the partition's final stage
+with its extracted wires, one session per corner.
+
+2 Clock trees
+=============
+
+2.1 Partitions
+--------------
+
+The partition trees are built of SLVT buffers, with leaves of at most 30
+registers within 40 um, a slew of 60 ps at the registers and a skew limit of
+40 ps.  The tree's depth matters more than its skew here.  An input may
+change at the mean clock arrival, and the 5% derates on the clock path take
+about a fifth of the slow-corner latency from the input's setup budget and a
+sixth of the fast-corner latency from its hold margin.  With the first,
+RVT trees (290 ps in the decoder, 345 ps in the encoder) no number of hold
+buffers met both at the input ports.  The SLVT trees, and the encoder's
+clock pin at the middle of its south edge, brought the latencies to 195 ps
+and 240 ps.
+
+2.2 Top
+-------
+
+Each partition's own tree is 200 to 250 ps deep, so its clock pin must be
+reached that much before the top's registers.  A single tree balances every
+sink of its net to one latency, which put the partitions' registers 300 ps
+after the top's.  The clock port therefore drives three root buffers:
+
+* the top's own registers and the SRAM clock pins, which are on the register
+  tree and not on a tree of their own,
+* the five partition clock pins, balanced among themselves against the
+  latencies of their timing views,
+* the clk_axi divider's toggle flop and the clock input of its bypass cell.
+
+The bypass cell's output, clk_axi, gets a tree of its own.  After the trees
+are built, the earlier of each branch and the top's branch is delayed by a
+chain of SLVT buffers at its root until the registers behind it meet the
+top's registers on average, to within one buffer.  The divider's toggle
+flop runs ahead of the other registers and is kept out of the scan chains.
+
+3 Hold
+======
+
+Hold is repaired once the wires are routed.  On the estimated clock wires
+of the tree stage, repair padded port paths that the routed tree did not
+need, at the cost of their setup slack.  On the extracted wires, the input
+port paths and the SRAM input pins (50 ps of hold at every corner) are
+padded first, one buffer a path and round, while the path keeps 28 ps of
+setup slack, and general repair follows.  Repair alone judged its hold
+buffers as one batch and took them all back when a few of them cost setup.
+
+4 Checks
+========
+
+The final stage counts wiring faults, antenna faults and route violations,
+and its report section gives the worst setup and hold slack after the
+constraints have been read again on the final wires, as sign-off reads
+them.  ``make layout-check-LEVEL`` holds these to zero faults and no
+negative slack, save what the pending list names under
+``layout/LEVEL/ITEM``.
+
+5 Results
+=========
+
+The layouts of the final stage, as the flow rebuilds them at commit
+764d428, give the following figures.  Slacks are the router's own reading
+on extracted wires, with the constraints read again on them.
+
+=======  =====  ===========  ==========  ==========  ===========  ==========
+Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
+                                                     violations
+=======  =====  ===========  ==========  ==========  ===========  ==========
+encoder  P28    22,427 um2   +3.5        -8.1        0            written
+decoder  P27    11,701 um2   +1.5        +1.2        0            written
+top      P31    216,430 um2  -30.0       -59.0       0            written
+=======  =====  ===========  ==========  ==========  ===========  ==========
+
+The cell areas include the SRAM macros, taps and tree.  The top's global
+route ended with no overflow on any layer (M2 to M7 at 5.4% to 15.2% of
+their resources), and its detailed route with no violation.  The share of
+the tracks that its routed signal wires take is drawn below, worst layer of
+each 5 um bin, green for none and red for all (``make congestion-splicer``).
+The worst bin takes 84% of its tracks, along the spine east of the band
+store.  The partitions' own wires lie inside their abstracts and are not
+drawn.
+
+.. image:: images/splicer_congestion.png
+   :width: 640
+
+Sign-off read the partitions' setup slack 6 to 22 ps below the router's
+reading (runs S01 and S02), on the encoder's DCT column stage and on the
+decoder's scan inputs.  Routed repair now aims 8 ps above zero, which was
+not enough for the encoder.  The open items are listed in the pending list.

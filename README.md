@@ -9,36 +9,39 @@ boundaries without re-encoding. It is built in ASAP7 at 1.4 GHz as one top
 (`splicer`), one encoder partition and four placements of one decoder
 partition, with 49 SRAM macros in all.
 
-![Top level after placement](doc/images/splicer_place.png)
+![Top level after routing](doc/images/splicer_final.png)
 
-The top after placement (run P24): the encoder on the west edge, four bank rows
+The top after routing (run P31): the encoder on the west edge, four bank rows
 of the band store in the middle, the four decoders stacked on the east edge.
 
 ## Targets and results
 
-The design is **not signed off**. Every level has been synthesized and placed
-at full size; clock trees, routing, GDS and the full sign-off runs have not
-been made yet, so the timing figures below are placement estimates (slow
-corner, 5% derates, estimated wires, ideal clocks) and rest on the SRAM
-macros' typical-only timing views.
+The design is **not signed off**. Every level has been taken from its RTL
+to a routed GDS at full size and through the whole sign-off run, and every
+miss stands in `signoff/pending` with its figure. Figures rest on the SRAM
+macros' typical-only timing views, so all timing figures are estimates.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | worst setup slack +10.3 ps encoder, +36.9 ps decoder, +22.2 ps top, no TNS | placement, runs P22 to P24 at aed8b90 |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | setup -18.8 ps encoder, -6.0 ps decoder at sign-off; top -30.0 ps at its final stage | sign-off runs S01, S02; run P31; `runs/` |
+| Hold | no negative slack at FF | -8.5 ps encoder at 17 ports, decoder met; top -59.0 ps on one divider path | sign-off runs S01, S02; run P31 |
 | Size | about 330,000 cells, 49 macros | 364,500 cells (81,303 encoder, 59,195 per decoder, 46,434 top), 49 macros | synthesis, `runs/synthesis.rst` |
-| Encoder rate | 192 cycles per slice | 192 | top bench under sign-off, workload run, at 6c1ae3e |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench under sign-off, workload run, at 6c1ae3e |
-| Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes, at 6c1ae3e |
-| Insertion delay and skew | 646 ps (765 ps on clk_axi), 120 ps skew | not measured: no clock tree yet | |
+| Encoder rate | 192 cycles per slice | 192 | encoder and top benches under sign-off |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench under sign-off, workload run |
+| Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 464 to 539 ps, clk_axi 488 to 499 ps (slow corner) | flat timing, `doc/timing.rst` |
+| Skew | 120 ps within each clock | clk 75.7 ps slow, 55.4 ps fast; clk_axi 11.0 ps | flat timing |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 6.2% encoder, 10.6% decoder, 2.3% top | placement, runs P22 to P24 |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
+| SLVT share | at most 35% | 8.6% encoder, 13.2% decoder, 8.4% top, 11.2% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.55%, decoder within its 1% | sign-off runs S01, S02 |
+| Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% | `make coverage`, `doc/coverage.rst` |
 | Sign-off | SIGNOFF PASS at every level | not reached; open items in `signoff/pending` | |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
-(59,195 cells, against 69,993 at eight lanes from `make decoder-lanes8`, whose bench runs also all pass at 192 cycles per slice).
+(59,195 cells, against 69,993 at eight lanes from `make decoder-lanes8`, whose
+bench runs also all pass at 192 cycles per slice).
 
 ## Documents
 
@@ -46,8 +49,12 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan and of later changes is
 `doc/design_review.rst`, and the notes for chip integration are
 `doc/integration.rst`. Floorplan and placement notes are in
-`doc/floorplan.rst`, and `runs/` holds the run table and a record of each run
-that decided something.
+`doc/floorplan.rst`, clock trees, routing and the final views in
+`doc/layout.rst`, and the project's own checks in `doc/timing.rst` (flat
+timing), `doc/gate_simulation.rst` (scan shift and four-state reset),
+`doc/equivalence.rst`, `doc/coverage.rst` and `doc/targets.rst`. `runs/`
+holds the run table, a record of each run that decided something and the
+sign-off figures (`runs/signoff.csv`).
 
 ## Layout of the repository
 
@@ -58,7 +65,7 @@ that decided something.
 | `model/` | Python reference model (`model/ref`) and Murphi models of the store protocol and the crossbar (`model/murphi`) |
 | `tests/cases/` | test vectors generated by the reference model |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, scan, power grid and placement stages, pictures |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and final stages, flat timing, pictures |
 | `signoff/` | sign-off configuration by level, the specification's locked limits and the open items |
 | `scripts/` | the project's own checks and helpers |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
@@ -77,18 +84,30 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the locked limits, the configurations and the design lists, runs the
-bench of every level under sign-off (and the mutation check once every run of
-a level passes), synthesizes and places every level at full size, and holds
-the placed layouts to the sign-off's early checks and to the floorplan and
-scan targets. A step that fails counts as open only while `signoff/pending`
-lists it with its reason. Other targets:
+It checks the locked limits, the configurations, the design lists and the
+model's vectors, runs the bench of each partition under sign-off (and the
+mutation check once every run of a level passes), synthesizes every level,
+takes every level at full size to a routed GDS, and holds the layouts to the
+router's checks and slack, the sign-off's early checks, the floorplan, scan
+and SLVT targets, the scan shift and reset simulations, the encoder's
+equivalence, coverage and flat timing, before the top's bench and mutants. A
+step that fails counts as open only while `signoff/pending` lists it with its
+reason. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | netlists of the three levels in `build/LEVEL/synth.v` |
 | `make place-all` | floorplan, scan, power grid and placement of every level |
-| `make picture-LEVEL` | the layout picture in `doc/images/` |
+| `make final-all` | clock trees, routing, final repair, fillers, netlist, parasitics and GDS of every level |
+| `make signoff` | every level from the sources to GDS, the whole sign-off of each level one after the other, and the project's own checks |
+| `make layout-check-LEVEL` | slack, route faults and GDS of a level's final stage |
+| `make flat-timing`, `make clock-tree` | flat timing of the top with its five partition instances, insertion and skew |
+| `make scan-shift-LEVEL`, `make reset-x-LEVEL` | scan shift through every chain, four-state reset simulation |
+| `make equiv-LEVEL` | equivalence of a level's final netlist to its RTL |
+| `make coverage` | line and branch coverage of every level's bench |
+| `make targets` | SLVT and IR-drop shares, floorplan targets on the final layouts |
+| `make congestion-LEVEL` | track usage map of a routed level in `doc/images/` |
+| `make picture-LEVEL` | the layout picture of the final stage in `doc/images/` |
 | `make vectors` | the test vectors, regenerated by the reference model |
 | `make model` | the Murphi models (outside CI, about four minutes) |
 | `make decoder-lanes8` | decoder bench and synthesis at eight lanes (outside CI) |
