@@ -61,7 +61,10 @@ worst in full. The paths from ``clk_axi`` to ``clk`` and from ``clk`` to
 ----------------------------
 
 Every register clock pin and macro clock pin is a sink, those of the
-partitions included. Clock gates belong to the tree and are not sinks. The arrival of the rising edge at a sink is counted
+partitions included. Clock gates belong to the tree and are not sinks, and
+neither are the registers in the fan-in of a generated clock's defining pin
+(the clk_axi divider's toggle flop), which run ahead of the other registers
+on purpose and which the port budgets leave out of the mean arrival too. The arrival of the rising edge at a sink is counted
 from the ``clk`` port, and for ``clk_axi`` it includes the path through
 the divider. The arrival of a sink is taken midway between its early and
 late arrival, as the port budgets take it, so that the derates do not
@@ -135,6 +138,41 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5.1 Routed layouts
 ------------------
 
+The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
+with the divider's toggle flop taken as a source, gave the following slack
+(ps), time and peak memory for each session, with one thread per session.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   -53.6      -6,051.1    5.8       0.0         57        3.6
+func/fast   122.1      0.0         -59.0     -59.0       55        3.6
+shift/slow  -46.8      -46.8       -36.7     -364.6      49        3.5
+shift/fast  302.7      0.0         -59.0     -17,711.8   46        3.5
+==========  =========  ==========  ========  ==========  ========  ========
+
+The worst setup paths run from ``vout0_ready`` through the top into
+decoder 0's egress, whose budget is not split between the two levels. The
+worst hold path runs from the divider's toggle flop to its phase copy. In
+shift mode the register port's outputs miss hold through the test bypass.
+The paths between the clocks met, at +207.6 and +323.4 ps of setup and
++76.6 and +5.8 ps of hold at the slow corner (``clk_axi`` to ``clk`` first),
+and +2.3 and +4.9 ps of hold at the fast corner.  Insertion and skew in the
+functional mode are given in the following table (ps).
+
+======  =======  ==================  =====  ==================
+Corner  Clock    Insertion           Skew   Limit
+======  =======  ==================  =====  ==================
+slow    clk      463.5 to 539.2      75.7   646, skew 120
+fast    clk      307.9 to 363.3      55.4   646, skew 120
+slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
+======  =======  ==================  =====  ==================
+
+``make clock-tree`` passes on these layouts.
+
+5.2 First routed layouts
+------------------------
+
 The first run on routed layouts read the final netlists and extracted
 parasitics that the flow had written from a working tree at ``68b7a4d``
 with layout settings not yet committed, so it cannot be repeated from that
@@ -187,7 +225,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.2 Placed stand-ins
+5.3 Placed stand-ins
 --------------------
 
 The method was first run on stand-ins of the placed layouts, without clock
