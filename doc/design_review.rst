@@ -28,10 +28,11 @@ yet is marked so, with its reason.
 | R1  | The row tag restarted every frame, so at a   | high     | Row tag is an 8-bit count that never     | top bench +test=wrap, +test=resets and   |
 |     | frame wrap a late decoder expecting row 268  |          | restarts at a frame start. All           | +test=random_start, encoder and decoder  |
 |     | found row 0 and retried for most of a frame, |          | descriptors are cleared after core reset | bench +test=reset, Murphi store_rows3    |
-|     | and an early one found row 268 and sent      |          | before any input is ready or any read is | and store_rows4 (store_noclear fails).   |
-|     | grey. After a core reset old valid           |          | granted.                                 | The four-state reset simulation has not  |
-|     | descriptors matched and were shown as new,   |          |                                          | run yet, since it has no script.         |
-|     | and at power-up descriptors read as unknown. |          |                                          |                                          |
+|     | and an early one found row 268 and sent      |          | before any input is ready or any read is | and store_rows4 (store_noclear fails),   |
+|     | grey. After a core reset old valid           |          | granted.                                 | and the four-state reset simulation of   |
+|     | descriptors matched and were shown as new,   |          |                                          | every level (make reset-x-LEVEL), which  |
+|     | and at power-up descriptors read as unknown. |          |                                          | also reads every descriptor after the    |
+|     |                                              |          |                                          | clear.                                   |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R2  | Nothing held a decoder a row behind the      | high     | Progress of every input goes to the      | top bench +test=workload (no overrun     |
 |     | encoder. With ready always high it reached   |          | decoders, and an output row starts only  | counted) and +test=backpressure (two     |
@@ -76,21 +77,23 @@ yet is marked so, with its reason.
 |     | to 29.                                       |          | outputs disabled.                        |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R9  | clk_axi sinks arrive at least 220 ps after   | medium   | Skew of 120 ps within each clock. Every  | top bench +test=crossing. Flat timing at |
-|     | clk sinks, so 120 ps of chip-wide skew could |          | crossing sits inside the register block  | both corners with the clk_axi to clk     |
-|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | paths, and insertion and skew per clock, |
-|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | have not run yet and are due once every  |
-|     | 168 ps for 450 um.                           |          |                                          | level has its clock tree and routing.    |
+|     | clk sinks, so 120 ps of chip-wide skew could |          | crossing sits inside the register block  | both corners (make flat-timing,          |
+|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | doc/timing.rst): clk_axi to clk paths    |
+|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | met, insertion 539 ps on clk and 499 ps  |
+|     | 168 ps for 450 um.                           |          |                                          | on clk_axi, skew 75.7 and 11.0 ps at the |
+|     |                                              |          |                                          | slow corner.                             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
-| R10 | Each pair's read data ran to the spine on    | medium   | A chain of 2:1 selects through the pair  | global route of the top placement P24    |
-|     | its own, 1,024 read nets plus address and    |          | channels brings 256 read nets to the     | (no overflow). The top global route with |
-|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | its congestion map in a run record has   |
-|     | against 1,312 M6 tracks.                     |          |                                          | not run yet and is due with the top's    |
-|     |                                              |          |                                          | routing.                                 |
+| R10 | Each pair's read data ran to the spine on    | medium   | A chain of 2:1 selects through the pair  | global route of the top P31 with no      |
+|     | its own, 1,024 read nets plus address and    |          | channels brings 256 read nets to the     | overflow, and its track usage map in     |
+|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | doc/layout.rst (worst 5 um bin at 84% of |
+|     | against 1,312 M6 tracks.                     |          |                                          | its tracks).                             |
+|     |                                              |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R11 | One scan_in and one scan_out port could not  | medium   | scan_in and scan_out are 54-bit buses,   | scan target check in CI on the placed    |
-|     | serve chains of at most 2,000 flops that     |          | with 10 chains in the top, 12 in the     | levels (P22 to P24). The scan shift      |
-|     | stay inside their level, since the top alone |          | encoder and 8 in each decoder, sized     | simulation through every chain has not   |
-|     | has over 10,000 flops.                       |          | from the first synthesis.                | run yet, since it has no script.         |
+|     | serve chains of at most 2,000 flops that     |          | with 10 chains in the top, 12 in the     | levels, and the scan shift simulation    |
+|     | stay inside their level, since the top alone |          | encoder and 8 in each decoder, sized     | through every chain of the final         |
+|     | has over 10,000 flops.                       |          | from the first synthesis.                | netlists and the assembled chip (make    |
+|     |                                              |          |                                          | scan-shift-all).                         |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | C1  | LOST_TIME is two row periods, but vertical   | high     | After the last row of a frame an input   | top bench +test=lost (blanking shorter   |
 |     | blanking lasts about 11, so every input was  |          | is lost only after LOST_TIME +           | than both lost times) and +test=wrap,    |
