@@ -57,6 +57,15 @@ puts "final checks: wiring faults $wiring_faults, antenna faults $antenna_faults
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
+# A net that shares its name with an instance, as the clock branches' root
+# nets do, stops netlist readers, so such nets are renamed.
+foreach inst [[ord::get_db_block] getInsts] {
+  set net [[ord::get_db_block] findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_net"
+  }
+}
+
 extract_parasitics -ext_model_file $rules
 write_spef $level_dir/final.spef
 read_spef $level_dir/final.spef

@@ -19,9 +19,10 @@ flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(ASAP7_DIR) THREADS=$(FLO
 run_stage = $(call flow_env,$(1)) $(PNR_TOOL) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
     || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
 
-# The top places against the partitions' abstracts.
-level_blocks = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS), \
-    $(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib))
+# The top places against the partitions' abstracts and times against their
+# views, and is laid out again when their content changes.
+level_blocks = $(if $(filter splicer,$(1)),$(call content,$(foreach block,$(PARTITIONS), \
+    $(BUILD)/$(block)/$(block).lef $(foreach corner,slow typical fast,$(BUILD)/$(block)/$(block)_$(corner).lib))))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -49,7 +50,8 @@ $(call level_files,place.odb): $(BUILD)/%/place.odb: $(BUILD)/%/power.odb $$(cal
 
 TREE_SCRIPTS := flow/tree.tcl flow/settings/%_tree.tcl
 
-$(call level_files,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/cts.tcl $(PNR_HOOKS))
+$(call level_files,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/cts.tcl \
+                    flow/block_clocks.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,cts,cts)
 
 $(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl $(PNR_HOOKS))
