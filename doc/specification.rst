@@ -1099,3 +1099,24 @@ in 27,791 cycles, 193 cycles a slice, which it reports but does not check.
 The decoder bench measures the interval between the first beats of two
 slices as its dec_slice_cycles, 384 at 4 lanes, which is the egress pace of
 section 5.6.
+
+13. RTL Freeze
+==============
+
+The RTL is frozen at commit 93579a4, the last change to ``rtl/``.  The
+clock trees, routing, sign-off runs and own checks of every level asked for
+no further change to it.  A later RTL change needs a reason from a report,
+a review or a failing test.  The outline of each level, sized from the
+frozen netlist at the starting utilization of the requirements, is given in
+the following table and is held as a target from here on.
+
+=========  ===========  =================  ============  ===========
+Level      Utilization  Die (um)           Die area      Core area
+=========  ===========  =================  ============  ===========
+encoder    62%          188.784 x 188.730  35,629 um2    34,818 um2
+decoder    64%          159.894 x 112.590  18,002 um2    17,419 um2
+splicer    56%          806.400 x 506.880  408,748 um2   386,273 um2
+=========  ===========  =================  ============  ===========
+
+The top's utilization is that of its placement with the partitions'
+outlines and the band store.

@@ -43,6 +43,15 @@ accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
 (59,195 cells, against 69,993 at eight lanes from `make decoder-lanes8`, whose
 bench runs also all pass at 192 cycles per slice).
 
+## RTL freeze
+
+The RTL is frozen at commit 93579a4, the last change to `rtl/`, since the
+layouts and sign-off runs of every level asked for no further RTL change.
+The outlines sized from it (encoder 188.784 x 188.730 um, decoder 159.894 x
+112.590 um, top 806.400 x 506.880 um) are held as targets from here on; the
+specification gives them in its section 13. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 ## Documents
 
 The specification is `doc/specification.rst`, the ports and registers are in
