@@ -29,7 +29,7 @@ Die area                 35,629 um2  18,003 um2
 Cell area                14,503 um2  10,080 um2
 Wire length              628 mm      309 mm
 Power (workload)         85.1 mW     42.9 mW
-Worst static drop        0.55%       within 1%
+Worst static drop        0.55%       0.71%
 Tree latency (mean)      200 ps      (passed)
 Skew at registers        31 ps       (passed)
 =======================  ==========  ==========

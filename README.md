@@ -34,7 +34,7 @@ macros' typical-only timing views, so all timing figures are estimates.
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
 | SLVT share | at most 35% | 8.6% encoder, 13.2% decoder, 8.4% top, 11.2% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.55%, decoder within its 1% | sign-off runs S01, S02 |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.55%, decoder 0.71% | sign-off runs S01, S02 |
 | Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% | `make coverage`, `doc/coverage.rst` |
 | Sign-off | SIGNOFF PASS at every level | not reached; open items in `signoff/pending` | |
 
