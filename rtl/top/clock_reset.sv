@@ -17,6 +17,7 @@ module clock_reset (
   logic       axi_sync_n;
   logic       both_reset;
   logic       both_seen;
+  logic [1:0] both_held;
   logic       phase_clear;
   logic       core_stage_n;
   logic [3:0] axi_hold_n;
@@ -64,15 +65,22 @@ module clock_reset (
     axi_reset_n <= axi_domain_sync_n;
   end
 
-  // The divider phase is set in the cycle after a period in which both
-  // resets were asserted together. Holding the divider through the reset
-  // would stop clk_axi, and the clk_axi synchronizer and register block would
-  // then see no reset edge in a simulation that starts with the resets low.
+  // The divider phase is set by a one-cycle clear after a period in which
+  // both resets were asserted together. Holding the divider through the
+  // reset would stop clk_axi, and the clk_axi synchronizer and register
+  // block would then see no reset edge in a simulation that starts with the
+  // resets low. The synchronizers' outputs fall as soon as a reset is
+  // asserted, so their conjunction passes two flops of its own before the
+  // clear is formed: the divider's data pins then see only clocked changes.
+  // The clear comes two cycles, one clk_axi period, later than it would
+  // straight from the synchronizers, so the divider's phase against the
+  // release is unchanged.
   assign both_reset  = ~core_sync_n & ~axi_sync_n;
-  assign phase_clear = both_seen & ~both_reset;
+  assign phase_clear = both_held[1] & ~both_held[0];
 
   always_ff @(posedge clk) begin
     both_seen <= both_reset;
+    both_held <= {both_held[0], both_seen};
   end
 
   clock_divider u_divider (
