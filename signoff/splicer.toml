@@ -99,3 +99,16 @@ scheme = "reset"
 from   = ["axi_rst_n"]
 modes  = ["func"]
 reason = "register port reset, asserted asynchronously and released through a two-stage synchronizer on clk_axi"
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every response of the register port is OKAY (Frame-Store Splicer Interface, section 4.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits 1:0 are ignored (Frame-Store Splicer Interface, section 4.5), and no register has a writable bit above bit 24 (section 5)"
