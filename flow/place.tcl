@@ -84,6 +84,52 @@ if {[info exists buffered_ports]} {
   }
 }
 
+# Where no register stands at the pins, each port that still meets logic
+# directly (an input whose load, or an output whose driver, is not a
+# buffer) gets a buffer of its own at the pin, since every switching port
+# needs a buffer between it and the logic.  Clock ports have their root
+# buffers already.
+proc is_buffer_master {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    # An input's loads, or an output's driver
+    if {$input != [$iterm isOutputSignal] && ![is_buffer_master $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists buffer_logic_ports] && $buffer_logic_ports} {
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports $name] >= 0} {
+      continue
+    }
+    if {![port_meets_logic $bterm]} {
+      continue
+    }
+    set safe [regsub -all {[\[\]]} $name _]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
+      -buffer_name ${safe}port_buffer -net_name ${safe}port_net]
+    incr port_buffers
+  }
+  puts "port buffers: $port_buffers"
+}
+
 # ----------------------------------------------------------------------------
 # Design repair
 # ----------------------------------------------------------------------------

@@ -33,6 +33,8 @@ set power_grid           top
 set tap_distance         25
 set place_density        0.60
 set pin_registers        0
+set buffer_logic_ports   1
+set clock_ports          {clk}
 
 # ----------------------------------------------------------------------------
 # Scan
