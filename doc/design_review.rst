@@ -13,8 +13,9 @@ was changed for each or the reason for no change was written down.
 The results are given in the following table. The prefix of each row names
 where the case was found. R1 to R11 come from the review of the plan and
 C1 to C6 from a second review of the changed design. M1 to M7 are findings of
-the Murphi models of the store protocol and the crossbar, and T1 to T3 are
-faults of the RTL that the testbenches found and that changed the design.
+the Murphi models of the store protocol and the crossbar, T1 to T3 are
+faults of the RTL that the testbenches found and that changed the design,
+and S1 is a fault that a sign-off check of the routed top found.
 
 A bench run is named by its +test argument, and the bench is the top
 testbench unless the encoder or decoder bench is named. The Murphi runs are
@@ -205,4 +206,14 @@ yet is marked so, with its reason.
 |     | (+test=windows), and an output whose enable  |          | frame start costs about 130 cycles.      |                                          |
 |     | an AXI reset cleared sent about 11 more      |          |                                          |                                          |
 |     | slices (+test=crossing).                     |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
+|     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |
+|     | through the synchronizers' asynchronous      |          | the clear is formed from them, one       | +test=resets and +test=crossing          |
+|     | assertion and the both-resets clear. A reset |          | clk_axi period later, so the divider's   |                                          |
+|     | asserted in the cycle of the clear could     |          | phase against the release is unchanged   |                                          |
+|     | change them between clock edges, and the     |          | (specification, section 8.1).            |                                          |
+|     | top's sign-off crossings check took both     |          |                                          |                                          |
+|     | flops as first synchronizer stages feeding   |          |                                          |                                          |
+|     | the whole clk_axi domain.                    |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+

@@ -84,8 +84,10 @@ the proof reports the copy as not equivalent (status 1).
 
 The placed netlists (``EQUIV_STAGE=place``) of every level were checked, and
 the routed netlist (``final``) of the encoder once it existed. The netlists
-were synthesized from the RTL as of commit 93579a4, which is the last change
-to the RTL. The results are given in the following table, with the wall time
+were synthesized from the RTL as of commit 93579a4. The partitions' RTL
+has not changed since; the top's changed once more at commit 2bb266c (the
+divider's phase clear), and the top's run below, which ended undecided, was
+not repeated on it. The results are given in the following table, with the wall time
 on 2 threads.
 
 ================  ========  ===================  =========  ================================

@@ -522,7 +522,7 @@ Reset       Ports                                                  Registers    
 ==========  =====================================================  ===============================================================================================  ===============================================================================
 core_rst_n  video ports idle, then inputs discard beats until sof  RW registers kept, core status reads reset values, STORE reads 0 until the clear ends            clk_axi keeps its phase
 axi_rst_n   AXI port idle, video ports keep running                RW registers to reset values, taken by each decoder at its next output frame start, status kept  clk_axi keeps its phase
-both        all ports idle                                         all registers to reset values                                                                    clk_axi keeps running, and its phase is set 3 clk edges after the first release
+both        all ports idle                                         all registers to reset values                                                                    clk_axi keeps running, and its phase is set 5 clk edges after the first release
 ==========  =====================================================  ===============================================================================================  ===============================================================================
 
 7.3 First cycle after a reset

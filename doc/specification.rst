@@ -677,9 +677,14 @@ the register block.
 The divider is a toggle flop behind the clock_divider wrapper. It keeps
 toggling through every reset, so that the clk_axi synchronizer and the
 register block see their reset. Its phase is set by a one-cycle clear in the
-clk cycle after the two resets, as seen through their two-flop synchronizers
-in clk, stop being asserted together, that is when the first of them is
-released. The clear holds clk_axi low for one more clk cycle. A reset of
+third clk cycle after the two resets, as seen through their two-flop
+synchronizers in clk, stop being asserted together, that is after the first
+of them is released. The clear is formed from two flops that follow the
+synchronizers' conjunction, so the divider's data pins change only at clock
+edges even when a reset is asserted during the clear; coming one clk_axi
+period after the synchronizers' release, it leaves the divider's phase
+against that release as it would be one period earlier. The clear holds
+clk_axi low for one more clk cycle. A reset of
 either domain alone never changes the phase. The axi_phase output is a clk
 flop with the same next state as the divider, so it is 1 while clk_axi is
 high. In scan, test_mode selects clk in place of clk_axi.
@@ -1103,9 +1108,12 @@ section 5.6.
 13. RTL Freeze
 ==============
 
-The RTL is frozen at commit 93579a4, the last change to ``rtl/``.  The
+The RTL is frozen at commit 2bb266c, the last change to ``rtl/``.  The
 clock trees, routing, sign-off runs and own checks of every level asked for
-no further change to it.  A later RTL change needs a reason from a report,
+no further change to it after that commit, which forms the clk_axi
+divider's phase clear from two clocked stages (section 8.1) since the top's
+sign-off crossings check found the raw resets reaching the divider's data
+pins; the partitions' RTL is unchanged since commit 93579a4.  A later RTL change needs a reason from a report,
 a review or a failing test.  The outline of each level, sized from the
 frozen netlist at the starting utilization of the requirements, is given in
 the following table and is held as a target from here on.

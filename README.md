@@ -45,8 +45,11 @@ bench runs also all pass at 192 cycles per slice).
 
 ## RTL freeze
 
-The RTL is frozen at commit 93579a4, the last change to `rtl/`, since the
-layouts and sign-off runs of every level asked for no further RTL change.
+The RTL is frozen at commit 2bb266c, the last change to `rtl/`, since the
+layouts and sign-off runs of every level asked for no further RTL change
+after it. That commit forms the clk_axi divider's phase clear from two
+clocked stages, for the top's sign-off crossings check; the partitions' RTL
+is unchanged since commit 93579a4.
 The outlines sized from it (encoder 188.784 x 188.730 um, decoder 159.894 x
 112.590 um, top 806.400 x 506.880 um) are held as targets from here on; the
 specification gives them in its section 13. A later RTL change needs a
