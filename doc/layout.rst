@@ -27,6 +27,11 @@ its inputs changes.  The top is laid out against each partition's abstract
 and its timing views, which are written from the partition's final stage
 with its extracted wires, one session per corner.
 
+The partitions have registers at their pins.  At the top, where none
+stand, each input whose loads, or output whose driver, is not a buffer gets
+a buffer at its pin after placement (196 in run P32), since every switching
+port needs one between it and the logic.
+
 2 Clock trees
 =============
 
@@ -89,8 +94,11 @@ negative slack, save what the pending list names under
 =========
 
 The layouts of the final stage, as the flow rebuilds them at commit
-764d428, give the following figures.  Slacks are the router's own reading
-on extracted wires, with the constraints read again on them.
+c149e49, give the following figures.  Slacks are the router's own reading
+on extracted wires, with the constraints read again on them.  The
+partitions' layouts are those of commit 764d428, which the later commits
+left unchanged; P31 is the top before the divider clear came from clocked
+stages and before its ports were buffered.
 
 =======  =====  ===========  ==========  ==========  ===========  ==========
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
@@ -98,12 +106,13 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P28    22,427 um2   +3.5        -8.1        0            written
 decoder  P27    11,701 um2   +1.5        +1.2        0            written
-top      P31    216,430 um2  -30.0       -59.0       0            written
+top      P32    216,688 um2  -23.5       +2.1        0            written
+top      P31    216,430 um2  -30.0       -59.0       0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
 The cell areas include the SRAM macros, taps and tree.  The top's global
-route ended with no overflow on any layer (M2 to M7 at 5.4% to 15.2% of
-their resources), and its detailed route with no violation.  The share of
+route (P32) ended with no overflow on any layer (M2 to M7 at 4.7% to 15.1%
+of their resources), and its detailed route with no violation.  The share of
 the tracks that its routed signal wires take is drawn below, worst layer of
 each 5 um bin, green for none and red for all (``make congestion-splicer``).
 The worst bin takes 84% of its tracks, along the spine east of the band

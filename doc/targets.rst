@@ -128,8 +128,21 @@ splicer  104,703      3.1%         2.3%                 pass
 chip     440,830      8.2%         7.4%                 pass
 =======  ===========  ===========  ===================  =======
 
-The floorplan check passed on the same layouts at every level. No level has
-been routed, so there is no ``final.def`` yet, and ``targets-LEVEL`` at the
-default stage fails for want of a layout. No sign-off run has reached the
-``ir`` check at any level, so the IR-drop shares have not been measured and
-fail for want of a report.
+The floorplan check passed on the same layouts at every level.
+
+On the routed layouts at the default (final) stage, with the top of run
+P32 and the partitions of runs P27 and P28, ``make targets-splicer`` gave the
+following shares.
+
+=======  ===========  ===========  ===================  =======
+Level    Logic cells  SLVT logic   SLVT with taps       Verdict
+=======  ===========  ===========  ===================  =======
+encoder  90,185       8.6%         6.4%                 pass
+decoder  64,865       13.2%        10.4%                pass
+splicer  116,274      6.2%         3.4%                 pass
+chip     465,919      10.6%        4.7%                 pass
+=======  ===========  ===========  ===================  =======
+
+The IR-drop shares are judged only with ``TARGETS_IR=yes``, from the
+sign-off reports; ``make signoff`` sets it. The partitions' sign-off runs S01
+and S02 read 0.55% (encoder) and 0.71% (decoder) against their 1% share.

@@ -138,9 +138,47 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5.1 Routed layouts
 ------------------
 
-The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
+The run on the routed layouts of commit c149e49 (runs P27, P28 and P32),
 with the divider's toggle flop taken as a source, gave the following slack
 (ps), time and peak memory for each session, with one thread per session.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   -50.3      -6,993.7    9.8       0.0         66        3.6
+func/fast   124.8      0.0         2.1       0.0         59        3.6
+shift/slow  151.2      0.0         -34.6     -176.8      54        3.5
+shift/fast  414.0      0.0         -58.5     -18,757.1   50        3.5
+==========  =========  ==========  ========  ==========  ========  ========
+
+The worst setup path runs from the divider clear's second flop, on the
+top's tree, to the divider's phase copy, whose clock comes some 350 ps
+earlier. Next come band store return data into the crossbar (-47.9 ps) and
+the paths from ``vout0_ready`` through the top into decoder 0's egress
+(-44.7 ps), whose budget is not split between the two levels. In shift mode
+the register port's outputs miss hold through the test bypass. The paths
+between the clocks met, at +215.7 and +309.3 ps of setup and +128.1 and
++9.8 ps of hold at the slow corner (``clk_axi`` to ``clk`` first), and +7.0
+and +20.0 ps of hold at the fast corner.  Insertion and skew in the
+functional mode are given in the following table (ps).
+
+======  =======  ==================  =====  ==================
+Corner  Clock    Insertion           Skew   Limit
+======  =======  ==================  =====  ==================
+slow    clk      442.8 to 504.4      61.6   646, skew 120
+fast    clk      300.0 to 348.1      48.1   646, skew 120
+slow    clk_axi  456.1 to 469.9      13.8   765, skew 120
+fast    clk_axi  282.8 to 294.5      11.7   765, skew 120
+======  =======  ==================  =====  ==================
+
+``make clock-tree`` passes on these layouts.
+
+5.2 Routed layouts of commit 764d428
+------------------------------------
+
+The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
+before the divider clear came from clocked stages and before the top's
+ports were buffered, gave the following figures.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
@@ -170,7 +208,7 @@ slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.2 First routed layouts
+5.3 First routed layouts
 ------------------------
 
 The first run on routed layouts read the final netlists and extracted
@@ -225,7 +263,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.3 Placed stand-ins
+5.4 Placed stand-ins
 --------------------
 
 The method was first run on stand-ins of the placed layouts, without clock
