@@ -161,3 +161,45 @@ proc balance_branch {branch lead_proc partitions master_name passes} {
   set leads [$lead_proc $partitions]
   return [expr {[tcl::mathop::+ {*}[dict values $leads]] / [dict size $leads]}]
 }
+
+# Delays the leg of a clock select that bypasses a divider, pin leg_name,
+# until its clock arrives with that of the divider's leg, pin source_name,
+# at the slow corner.  The chain goes between the leaf net and the pin.
+proc delay_bypass_leg {leg_name source_name master_name passes} {
+  set block [ord::get_db_block]
+  lassign [split $leg_name /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "block_clocks: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  lassign [$inst getLocation] x y
+  set step 20.0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set lag [expr {[pin_arrival [get_pins $source_name] slow] - [pin_arrival [get_pins $leg_name] slow]}]
+    puts [format "bypass leg pass %d: %.1f ps behind the divider's leg" $pass $lag]
+    set count [expr {round($lag / $step)}]
+    if {$count <= 0} {
+      return $lag
+    }
+    if {[info exists last_lag] && $last_count > 0} {
+      set measured [expr {($last_lag - $lag) / $last_count}]
+      if {$measured > 1.0} {
+        set step $measured
+        set count [expr {round($lag / $step)}]
+      }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set name [string map {. _} $inst_name]_${pin_name}_delay_[incr ::block_clock_delays]
+      set delay_net [new_root $name [$iterm getNet] $master_name [microns $x] [microns $y]]
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    detailed_placement
+    set last_lag $lag
+    set last_count $count
+  }
+  estimate_parasitics -placement
+  return [expr {[pin_arrival [get_pins $source_name] slow] - [pin_arrival [get_pins $leg_name] slow]}]
+}

@@ -28,6 +28,9 @@ if {[llength $partitions]} {
   read_tree_constraints [layout_sdc $::env(SDC_FILE)]
   balance_branch divider divider_leads $partitions $cts_delay_cell $cts_balance_passes
   balance_branch block block_leads $partitions $cts_delay_cell $cts_balance_passes
+  if {[info exists cts_bypass_pins]} {
+    delay_bypass_leg {*}$cts_bypass_pins $cts_delay_cell $cts_balance_passes
+  }
 } else {
   clock_tree_synthesis {*}$tree_options
 }
@@ -41,6 +44,16 @@ report_clock_latency -digits 1 > $report_dir/cts_latency_before_repair.rpt
 report_clock_skew -digits 1 >> $report_dir/cts_latency_before_repair.rpt
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Hold delay on driver legs
+# ----------------------------------------------------------------------------
+
+if {[info exists hold_pad_drivers]} {
+  source $flow_dir/hold_pad.tcl
+  pad_driver_legs $hold_margin $hold_pad_cell $hold_pad_rounds 12.0
+  report_worst_slack -min
+}
 
 # ----------------------------------------------------------------------------
 # Setup repair

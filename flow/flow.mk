@@ -51,7 +51,7 @@ $(call level_files,place.odb): $(BUILD)/%/place.odb: $(BUILD)/%/power.odb $$(cal
 TREE_SCRIPTS := flow/tree.tcl flow/settings/%_tree.tcl
 
 $(call level_files,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/cts.tcl \
-                    flow/block_clocks.tcl $(PNR_HOOKS))
+                    flow/block_clocks.tcl flow/hold_pad.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,cts,cts)
 
 $(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl $(PNR_HOOKS))

@@ -76,3 +76,77 @@ proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
   }
   puts "hold padding: $total buffers on [llength $endpoints] paths"
 }
+
+# Whether a load pin leads through buffers and inverters alone to one of
+# the named pins, as a toggle flop's output leads to its clock select
+proc leads_to_pins {iterm names depth} {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $names [$inst getName]/[[$iterm getMTerm] getName]] >= 0} {
+    return 1
+  }
+  if {$depth == 0 || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal] && [leads_to_pins $next $names [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The loads of the drivers named in hold_pad_drivers, but for those that
+# lead to a pin of hold_pad_skip_pins
+proc hold_pad_driver_loads {} {
+  set loads {}
+  if {![info exists ::hold_pad_drivers]} {
+    return $loads
+  }
+  set skipped [expr {[info exists ::hold_pad_skip_pins] ? $::hold_pad_skip_pins : {}}]
+  set block [ord::get_db_block]
+  foreach name $::hold_pad_drivers {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [leads_to_pins $iterm $skipped 4]} {
+        continue
+      }
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+# Hold delay on a driver's own output, once the tree stands and before any
+# other hold repair, where the delay must come ahead of logic that other,
+# later inputs share.  Repair would put it at the register's data pin,
+# where the later inputs pay it too.  Each round adds a buffer for each
+# step of the miss and measures again.
+proc pad_driver_legs {hold_margin buffer_cell rounds step} {
+  set total 0
+  foreach pin [hold_pad_driver_loads] {
+    set name [get_full_name $pin]
+    for {set round 1} {$round <= $rounds} {incr round} {
+      estimate_parasitics -placement
+      set hold [get_property [get_pins $name] slack_min]
+      puts [format "driver leg %s round %d: hold slack %.1f ps" $name $round $hold]
+      if {$hold >= $hold_margin} {
+        break
+      }
+      set count [expr {int(($hold_margin - $hold) / $step) + 1}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
+          -buffer_name hold_leg -net_name hold_leg
+      }
+      detailed_placement
+      incr total $count
+    }
+  }
+  puts "driver legs: $total hold buffers"
+}

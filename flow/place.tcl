@@ -61,6 +61,30 @@ global_placement -timing_driven {*}[run_hook placement_options] -density $place_
 remove_buffers
 
 # ----------------------------------------------------------------------------
+# Registers placed beside another
+# ----------------------------------------------------------------------------
+
+# A register whose data comes from a register on an earlier clock branch
+# needs hold delay on that path, and the delay is shared by every other
+# input of the same logic.  Placed beside the early register, such a
+# register keeps the wire of that logic short, and the placer's pull to its
+# other loads is left to repair.  Each pair names the register and the one
+# it goes beside.
+if {[info exists place_beside]} {
+  foreach {name anchor_name} $place_beside {
+    set inst [$block findInst $name]
+    set anchor [$block findInst $anchor_name]
+    if {$inst eq "NULL" || $anchor eq "NULL"} {
+      error "place: no instance $name or $anchor_name to place beside it"
+    }
+    lassign [$anchor getLocation] x y
+    $inst setLocation $x [expr {$y + [[$anchor getMaster] getHeight]}]
+    puts "placed $name beside $anchor_name"
+  }
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -93,6 +117,15 @@ proc is_buffer_master {master} {
   return [regexp {^(BUF|HB)} [$master getName]]
 }
 
+# The point of the core nearest a port's pin
+proc pin_place {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+  return [list $x $y]
+}
+
 proc port_meets_logic {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -103,6 +136,10 @@ proc port_meets_logic {bterm} {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} {
       continue
+    }
+    # An output driven by a tie cell never switches.
+    if {!$input && [$iterm isOutputSignal] && [regexp {^TIE} [$master getName]]} {
+      return 0
     }
     # An input's loads, or an output's driver
     if {$input != [$iterm isOutputSignal] && ![is_buffer_master $master]} {
@@ -125,6 +162,16 @@ if {[info exists buffer_logic_ports] && $buffer_logic_ports} {
     set safe [regsub -all {[\[\]]} $name _]
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
       -buffer_name ${safe}port_buffer -net_name ${safe}port_net]
+    # Repair would otherwise take the buffer out again where the port's
+    # net looks short enough without it: it removed 73 of 196.  Since it
+    # can then neither size nor move the buffer, the buffer goes to the
+    # core's edge beside its pin, and the next legalization puts it on a
+    # site there.
+    set_dont_touch $buffer
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    lassign [pin_place $bterm] x y
+    $buffer_inst setLocation $x $y
+    $buffer_inst setPlacementStatus PLACED
     incr port_buffers
   }
   puts "port buffers: $port_buffers"

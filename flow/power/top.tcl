@@ -67,6 +67,74 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen -dont_add_pins
 
 # ----------------------------------------------------------------------------
+# Slivers
+# ----------------------------------------------------------------------------
+
+# Where a macro's halo cuts an M5 strap along its length, the generator
+# keeps a sliver of 24 nm beside the halo, with vias of that width down to
+# the rails and up to M6.  A via up to M6 at a sliver's end has no M5 beyond
+# it, which the deck's rule on V5's enclosure by M5 forbids (four markers
+# in the top's sign-off).  Those end vias are removed; the sliver keeps the
+# vias along its length, which hold the rail stubs beside the halo.
+proc remove_sliver_end_vias {layer_name above_name min_width_um enclosure_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set min_width [expr {round($min_width_um * $units)}]
+  set enclosure [expr {round($enclosure_um * $units)}]
+  set slivers 0
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set ends {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {min([$sbox getDX], [$sbox getDY]) < $min_width} {
+          lappend ends [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          incr slivers
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[lsort [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]] ne
+            [lsort [list $layer_name $above_name]]} {
+          continue
+        }
+        foreach sliver $ends {
+          lassign $sliver x0 y0 x1 y1
+          if {[$sbox xMin] >= $x1 || [$sbox xMax] <= $x0 || [$sbox yMin] >= $y1 || [$sbox yMax] <= $y0} {
+            continue
+          }
+          if {$y1 - $y0 > $x1 - $x0} {
+            set at_end [expr {[$sbox yMin] < $y0 + $enclosure || [$sbox yMax] > $y1 - $enclosure}]
+          } else {
+            set at_end [expr {[$sbox xMin] < $x0 + $enclosure || [$sbox xMax] > $x1 - $enclosure}]
+          }
+          if {$at_end} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+          }
+          break
+        }
+      }
+    }
+  }
+  puts "power: $slivers slivers of $layer_name, $removed vias up to $above_name removed at their ends"
+}
+
+remove_sliver_end_vias M5 M6 0.120 0.011
+
+# ----------------------------------------------------------------------------
 # Bump pins
 # ----------------------------------------------------------------------------
 

@@ -36,6 +36,12 @@ set pin_registers        0
 set buffer_logic_ports   1
 set clock_ports          {clk}
 
+# The divider's phase copy is clocked some 350 ps after the toggle flop that
+# feeds it, and the hold delay that its data needs delayed the divider clear.
+# The placer took it 280 um towards the axi_phase pin, and that wire with
+# the hold delay cost the clear 55 ps of setup at sign-off.
+set place_beside         {u_clock_reset.u_divider.phase$_DFF_P_ u_clock_reset.u_divider.divided$_DFF_P_}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

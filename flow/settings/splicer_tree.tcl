@@ -26,6 +26,13 @@ set cts_balance_passes   4
 set cts_clock_gates      {u_clock_reset.u_divider.u_bypass}
 set cts_divider_pins     {u_clock_reset.u_divider.divided$_DFF_P_/CLK u_clock_reset.u_divider.u_bypass/A1}
 
+# In shift mode the select passes clk from its A1 pin, without the toggle
+# flop's clock-to-output delay, so clk_axi's registers were clocked that
+# much earlier than in the functional mode, and 1,121 shift paths into the
+# top's registers missed hold at sign-off.  The A1 leg is delayed to match
+# the toggle flop's leg, pin B1.
+set cts_bypass_pins      {u_clock_reset.u_divider.u_bypass/A1 u_clock_reset.u_divider.u_bypass/B1}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -43,8 +50,14 @@ set hold_pad_setup_keep  28
 set hold_pad_rounds      4
 
 # The phase copy of the divider's toggle flop is on the top's branch, some
-# 350 ps after the toggle flop that feeds it.
-set hold_pad_pins        {u_clock_reset.u_divider.phase$_DFF_P_/D}
+# 350 ps after the toggle flop that feeds it.  The hold delay goes on the
+# toggle flop's own output, ahead of the logic that forms the next phase,
+# and not on the phase copy's data pin, where it also delayed the divider
+# clear from the top's branch and cost that path its setup slack.  The
+# load that leads, through an inverter, to the clock select is left out,
+# since delay there would move clk_axi.
+set hold_pad_drivers     {u_clock_reset.u_divider.divided$_DFF_P_/QN}
+set hold_pad_skip_pins   {u_clock_reset.u_divider.u_bypass/B1}
 
 # ----------------------------------------------------------------------------
 # Finish
