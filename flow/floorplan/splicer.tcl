@@ -43,12 +43,15 @@ lassign [master_size [lindex $descriptors 0]] descriptor_width descriptor_height
 # Pair gap        back to back between pairs, halos only
 # Spine           arbiters, request FIFOs, bank read and return registers
 # Channel         least gap between stacked decoders
+# East channel    rows between the decoders and the core's east edge, for
+#                 the buffers of the egress ports, taken from the spine
 set edge_margin     8.64
 set write_side      30.72
 set pair_channel    12.0
 set pair_gap        4.32
-set spine_width     60.48
+set spine_width     56.16
 set decoder_channel 4.8
+set east_channel    4.32
 
 set decoder_pitch [grid_up [expr {$decoder_height + $decoder_channel}]]
 set stack_height  [expr {3 * $decoder_pitch + $decoder_height}]
@@ -68,7 +71,7 @@ set register_height [grid_up [expr {max(21.6, 2.0 * $register_area / $store_widt
 set store_x0   [grid_up [expr {$edge_margin + $encoder_width + $write_side}]]
 set store_x1   [expr {$store_x0 + $store_width}]
 set decoder_x  [grid_up [expr {$store_x1 + $spine_width}]]
-set die_width  [grid_up [expr {$decoder_x + $decoder_width + $edge_margin}]]
+set die_width  [grid_up [expr {$decoder_x + $decoder_width + $east_channel + $edge_margin}]]
 set stack_y0   $edge_margin
 set die_height [grid_up [expr {$stack_y0 + $stack_height + $register_height + $edge_margin}]]
 
