@@ -86,11 +86,15 @@ set_output_delay {*}$axi_edge -min   0 $axi_outputs
 # Scan ports (south, clk)
 # ----------------------------------------------------------------------------
 # The chains carry no functional data, but their ports are timed here too so
-# that no path from them is left unconstrained. They take the ingress budget.
-set_input_delay  {*}$core_edge -max 290 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -min   0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 290 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min   0 [get_ports scan_out*]
+# that no path from them is left unconstrained.  The tester drives and
+# samples them only in the shift mode, at 200 MHz (specification section
+# 8.3), so here they take the whole cycle and no external share.  With the
+# ingress budget of 290 ps, the scan outputs of decoder 3, some 470 um
+# from their pins on the south edge, missed by up to 38 ps.
+set_input_delay  {*}$core_edge -max 0 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Resets (south, asynchronous)

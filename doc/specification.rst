@@ -804,11 +804,13 @@ on the west edge, centred on the input pins. The band store fills the middle
 as four bank rows with bank 0 to the south. Each row holds its 8 payload
 macros as four mirrored pairs whose pins face a shared channel, where the
 pair registers sit, and its two descriptor macros at the east end. A spine of
-top logic about 60 um wide runs from north to south between the store and
+top logic about 56 um wide runs from north to south between the store and
 the decoders and holds the arbiters, the request FIFOs and the return
 registers. The four decoders are stacked on the east edge with decoder 0 to
-the south. The register block sits in the north, by the AXI pins. Channels
-between partitions are at most 12 um wide.
+the south, with a channel of rows about 5 um wide between them and the
+core's edge for the buffers of the output ports. The register block sits in
+the north, by the AXI pins. Channels between partitions are at most 12 um
+wide.
 
 The sizes planned from 60,000 cells per partition are given in the following
 table, with 8,600 um2 of cells for 60,000 cells. Macro areas are those of the
@@ -924,25 +926,27 @@ decoder vout data, valid, sof      714 - 21 - 36 - 200 - 320           137 ps
 voutN_ready to register enables    714 - 320 - 21                      373 ps
 s_axi inputs and outputs           1,428 - 21 - 71 - 785               551 ps
 axi_phase flop to port             714 - 21 - 36 - 320                 337 ps
-scan_in port to partition pin      714 - 21 - 36 - 290 - 150           217 ps
-partition scan_out pin to port     714 - 21 - 36 - 200 - 290           167 ps
+scan_in port to partition pin      714 - 21 - 36 - 150                 507 ps
+partition scan_out pin to port     714 - 21 - 36 - 200                 457 ps
 =================================  ==================================  ========
 
 vout_ready is exempt from the flop-at-pin rule. The decoder constrains it
 with the same 320 ps as the top port, so the decoder alone may take the whole
 373 ps from its pin to the enables of the output and skid registers, with the
 derate taken on the path delay. The voutN_ready port sits level with the
-decoder's pin, about 9 um away across the edge margin, and only the top's
-check covers port, wire and decoder together.
+decoder's pin, about 13 um away across the east channel and the edge
+margin, and only the top's check covers port, wire and decoder together.
 
 axi_phase leaves a clk flop and is timed on clk with the egress delay of
 320 ps, because an outside master uses it as a clock enable in the next clk
 cycle.
 
 The scan ports carry no data in the functional mode, but they are timed there
-as well, so that no path from them is left unconstrained. They take the
-ingress budget of 290 ps at the top ports and the partition budget at the
-partition pins. In the shift mode every port has 2 ns (section 8.3).
+as well, so that no path from them is left unconstrained. The tester drives
+and samples the top's scan ports only in the shift mode, so in the
+functional mode they take the whole cycle, with no external share; the
+partition pins keep the partition budget. In the shift mode every port has
+2 ns (section 8.3).
 
 11. Protocol Model Checks
 =========================
