@@ -92,8 +92,9 @@ the decoders and the core's east edge.  Without it, every buffer on the
 ``vout`` ports' paths went round the decoders, through the 5.5 um channels
 between them or into the spine, and the hold buffer on ``vout0_ready``
 landed 90 um from its pin; with it, the top's routed timing met on those
-ports (runs P32 and P33, in Clock Trees, Routing and Final Views, section 5).  The register block is held in a region of
-rows above the store, under the register port pins.
+ports (runs P32 and P33, in Clock Trees, Routing and Final Views, section
+5).  The register block is held in a region of rows above the store, under
+the register port pins.
 
 3.2 Sizes
 ---------

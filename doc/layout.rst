@@ -29,8 +29,11 @@ with its extracted wires, one session per corner.
 
 The partitions have registers at their pins.  At the top, where none
 stand, each input whose loads, or output whose driver, is not a buffer gets
-a buffer at its pin after placement (196 in run P32), since every switching
-port needs one between it and the logic.
+a buffer at its pin after placement (195 in run P33), since every switching
+port needs one between it and the logic.  The buffer goes to the core's
+edge beside its pin and is kept from repair, which in run P32 had taken
+out 73 of 196 such buffers and left those of the read address without one.
+An output driven by a tie cell never switches and gets none.
 
 2 Clock trees
 =============
@@ -69,12 +72,32 @@ chain of SLVT buffers at its root until the registers behind it meet the
 top's registers on average, to within one buffer.  The divider's toggle
 flop runs ahead of the other registers and is kept out of the scan chains.
 
+In shift mode the bypass cell passes clk from its A1 pin, without the
+toggle flop's clock-to-output delay, so clk_axi's registers were clocked
+about 90 ps (slow corner) earlier than in the functional mode, and sign-off
+found 1,121 shift paths into the top's registers short of hold (run S03).
+The A1 pin's leg is therefore delayed by a chain of the same buffers until
+its clock arrives with that of the B1 pin, to within one buffer (five
+buffers in run P33).
+
+The divider's phase copy, on the top's branch, takes its data from the
+toggle flop, some 350 ps earlier, through the logic that also takes the
+divider clear.  The placer had taken the copy 280 um towards the
+``axi_phase`` pin, and that wire, with the hold delay that the path needs,
+cost the clear 55 ps of setup at sign-off (run S03).  The copy is now
+placed beside the toggle flop, and the hold delay goes on the toggle
+flop's output ahead of that logic (section 3).
+
 3 Hold
 ======
 
 Hold is repaired once the wires are routed.  On the estimated clock wires
 of the tree stage, repair padded port paths that the routed tree did not
-need, at the cost of their setup slack.  On the extracted wires, the input
+need, at the cost of their setup slack.  One path is padded at the tree
+stage: the toggle flop's output into the logic of the divider's next phase,
+at the top, since repair puts its delay at the phase copy's data pin, where
+the divider clear from the top's branch pays it too.  Its load that leads
+to the bypass cell is left out, since delay there would move clk_axi.  On the extracted wires, the input
 port paths and the SRAM input pins (50 ps of hold at every corner) are
 padded first, one buffer a path and round, while the path keeps 28 ps of
 setup slack, and general repair follows.  Repair alone judged its hold
@@ -93,12 +116,11 @@ negative slack, save what the pending list names under
 5 Results
 =========
 
-The layouts of the final stage, as the flow rebuilds them at commit
-c149e49, give the following figures.  Slacks are the router's own reading
+The layouts of the final stage, as the flow rebuilds them from this
+commit, give the following figures.  Slacks are the router's own reading
 on extracted wires, with the constraints read again on them.  The
 partitions' layouts are those of commit 764d428, which the later commits
-left unchanged; P31 is the top before the divider clear came from clocked
-stages and before its ports were buffered.
+left unchanged; P32 and P31 are earlier layouts of the top.
 
 =======  =====  ===========  ==========  ==========  ===========  ==========
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
@@ -106,18 +128,21 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P28    22,427 um2   +3.5        -8.1        0            written
 decoder  P27    11,701 um2   +1.5        +1.2        0            written
-top      P32    216,688 um2  -23.5       +2.1        0            written
+top      P33    218,565 um2  -6.4        +0.6        0            written
+top      P32    216,688 um2  -23.5       +2.1        0            (earlier)
 top      P31    216,430 um2  -30.0       -59.0       0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
 The cell areas include the SRAM macros, taps and tree.  The top's global
-route (P32) ended with no overflow on any layer (M2 to M7 at 4.7% to 15.1%
+route (P33) ended with no overflow on any layer (M2 to M7 at 4.5% to 15.2%
 of their resources), and its detailed route with no violation.  The share of
 the tracks that its routed signal wires take is drawn below, worst layer of
 each 5 um bin, green for none and red for all (``make congestion-splicer``).
-The worst bin takes 84% of its tracks, along the spine east of the band
-store.  The partitions' own wires lie inside their abstracts and are not
-drawn.
+The worst bin takes 83% of its tracks, and 95% of the bins take at most
+51%.  The partitions' own wires lie inside their abstracts and are not
+drawn.  The top's one setup miss is at ``vout1_ready`` into decoder 1; run P33's
+record gives the runs that led to this layout and how far these port
+paths moved between them.
 
 .. image:: images/splicer_congestion.png
    :width: 640
