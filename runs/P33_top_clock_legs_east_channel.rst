@@ -89,7 +89,7 @@ What each run showed:
 ========
 
 The layout of P33.7, as the flow rebuilds it at commit 116aaa7 (P33 in the
-run table), with flat timing on it (the Timing document, section 5.1):
+run table), with flat timing on it (Frame-Store Splicer Flat Timing, section 5.1):
 
 * final stage: setup -6.4 ps at one end, ``vout1_ready`` into decoder 1
   (TNS -6.4 ps), hold +0.6 ps, 0 wiring faults, 0 antenna faults, 0 route
