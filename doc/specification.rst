@@ -926,8 +926,8 @@ decoder vout data, valid, sof      714 - 21 - 36 - 200 - 320           137 ps
 voutN_ready to register enables    714 - 320 - 21                      373 ps
 s_axi inputs and outputs           1,428 - 21 - 71 - 785               551 ps
 axi_phase flop to port             714 - 21 - 36 - 320                 337 ps
-scan_in port to partition pin      714 - 21 - 36 - 150                 507 ps
-partition scan_out pin to port     714 - 21 - 36 - 200                 457 ps
+scan_in port to partition pin      714 - 21 - 36 - 100 - 150           407 ps
+partition scan_out pin to port     714 - 21 - 36 - 200 - 100           357 ps
 =================================  ==================================  ========
 
 vout_ready is exempt from the flop-at-pin rule. The decoder constrains it
@@ -944,8 +944,8 @@ cycle.
 The scan ports carry no data in the functional mode, but they are timed there
 as well, so that no path from them is left unconstrained. The tester drives
 and samples the top's scan ports only in the shift mode, so in the
-functional mode they take the whole cycle, with no external share; the
-partition pins keep the partition budget. In the shift mode every port has
+functional mode they take an external share of 100 ps, about a third of the
+ingress budget; the partition pins keep the partition budget. In the shift mode every port has
 2 ns (section 8.3).
 
 11. Protocol Model Checks

@@ -63,13 +63,15 @@ sdc  = ["constraints/splicer_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The locked limits give the video and register ports. The scan ports carry no
-# data in functional mode and take the ingress budget there, and axi_phase
-# leaves a clk flop with the egress budget.
+# data in functional mode, where the tester neither drives nor samples them,
+# so they take an external share of 100 ps there, not the ingress budget
+# (specification sections 8.3 and 10.2); axi_phase leaves a clk flop with the
+# egress budget.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.290]
-output_ns = [0.0, 0.290]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name      = "axi_phase"
