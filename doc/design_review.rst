@@ -79,14 +79,14 @@ yet is marked so, with its reason.
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | R9  | clk_axi sinks arrive at least 220 ps after   | medium   | Skew of 120 ps within each clock. Every  | top bench +test=crossing. Flat timing at |
 |     | clk sinks, so 120 ps of chip-wide skew could |          | crossing sits inside the register block  | both corners (make flat-timing,          |
-|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | doc/timing.rst) on run P33: clk_axi to   |
-|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | clk setup -18.5 ps (pending), insertion  |
-|     | 168 ps for 450 um.                           |          |                                          | 574 ps on clk, 520 ps on clk_axi, skew   |
-|     |                                              |          |                                          | 62.6 and 17.8 ps at the slow corner.     |
+|     | not hold, and a configuration bit from the   |          | between adjacent registers, and          | doc/timing.rst) on run P34: clk_axi to   |
+|     | north register block to decoder 0 had about  |          | configuration and status travel on clk.  | clk paths met, insertion 508 ps on clk   |
+|     | 168 ps for 450 um.                           |          |                                          | and 519 ps on clk_axi, skew 72.5 and     |
+|     |                                              |          |                                          | 18.6 ps at the slow corner.              |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
-| R10 | Each pair's read data ran to the spine on    | medium   | A chain of 2:1 selects through the pair  | global route of the top P33 with no      |
+| R10 | Each pair's read data ran to the spine on    | medium   | A chain of 2:1 selects through the pair  | global route of the top P34 with no      |
 |     | its own, 1,024 read nets plus address and    |          | channels brings 256 read nets to the     | overflow, and its track usage map in     |
-|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | doc/layout.rst (worst 5 um bin at 83% of |
+|     | write data over the east macros of a row     |          | spine, about 525 of 1,312 tracks.        | doc/layout.rst (worst 5 um bin at 85% of |
 |     | against 1,312 M6 tracks.                     |          |                                          | its tracks).                             |
 |     |                                              |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+

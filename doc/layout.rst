@@ -120,7 +120,7 @@ The layouts of the final stage, as the flow rebuilds them from this
 commit, give the following figures.  Slacks are the router's own reading
 on extracted wires, with the constraints read again on them.  The
 partitions' layouts are those of commit 764d428, which the later commits
-left unchanged; P32 and P31 are earlier layouts of the top.
+left unchanged; P33, P32 and P31 are earlier layouts of the top.
 
 =======  =====  ===========  ==========  ==========  ===========  ==========
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
@@ -128,21 +128,21 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P28    22,427 um2   +3.5        -8.1        0            written
 decoder  P27    11,701 um2   +1.5        +1.2        0            written
-top      P33    218,565 um2  -6.4        +0.6        0            written
+top      P34    217,511 um2  +2.0        +2.2        0            written
+top      P33    218,565 um2  -6.4        +0.6        0            (earlier)
 top      P32    216,688 um2  -23.5       +2.1        0            (earlier)
 top      P31    216,430 um2  -30.0       -59.0       0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
 The cell areas include the SRAM macros, taps and tree.  The top's global
-route (P33) ended with no overflow on any layer (M2 to M7 at 4.5% to 15.2%
+route (P34) ended with no overflow on any layer (M2 to M7 at 4.6% to 15.4%
 of their resources), and its detailed route with no violation.  The share of
 the tracks that its routed signal wires take is drawn below, worst layer of
 each 5 um bin, green for none and red for all (``make congestion-splicer``).
-The worst bin takes 83% of its tracks, and 95% of the bins take at most
-51%.  The partitions' own wires lie inside their abstracts and are not
-drawn.  The top's one setup miss is at ``vout1_ready`` into decoder 1; run P33's
-record gives the runs that led to this layout and how far these port
-paths moved between them.
+The worst bin takes 85% of its tracks, and 95% of the bins take at most
+52%.  The partitions' own wires lie inside their abstracts and are not
+drawn.  Run P33's record gives the runs that led to this layout and how
+far the port paths moved between them.
 
 .. image:: images/splicer_congestion.png
    :width: 640

@@ -131,7 +131,7 @@ chip     440,830      8.2%         7.4%                 pass
 The floorplan check passed on the same layouts at every level.
 
 On the routed layouts at the default (final) stage, with the top of run
-P33 and the partitions of runs P27 and P28, ``make targets-splicer`` gave the
+P34 and the partitions of runs P27 and P28, ``make targets-splicer`` gave the
 following shares.
 
 =======  ===========  ===========  ===================  =======
@@ -139,8 +139,8 @@ Level    Logic cells  SLVT logic   SLVT with taps       Verdict
 =======  ===========  ===========  ===================  =======
 encoder  90,185       8.6%         6.4%                 pass
 decoder  64,865       13.2%        10.4%                pass
-splicer  130,084      7.1%         3.5%                 pass
-chip     479,729      10.7%        4.8%                 pass
+splicer  120,268      6.4%         2.8%                 pass
+chip     469,913      10.6%        4.3%                 pass
 =======  ===========  ===========  ===================  =======
 
 The IR-drop shares are judged only with ``TARGETS_IR=yes``, from the

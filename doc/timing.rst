@@ -138,29 +138,25 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5.1 Routed layouts
 ------------------
 
-The run on the routed layouts of commit 116aaa7 (runs P27, P28 and P33),
+The run on the routed layouts of commit ac6332f (runs P27, P28 and P34),
 with the divider's toggle flop taken as a source, gave the following slack
 (ps), time and peak memory for each session, with one thread per session.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
 ==========  =========  ==========  ========  ==========  ========  ========
-func/slow   -34.4      -2,032.1    16.1      0.0         60        3.6
-func/fast   131.6      0.0         0.6       0.0         58        3.6
-shift/slow  337.1      0.0         16.1      0.0         50        3.5
-shift/fast  526.3      0.0         -2.4      -3.6        52        3.5
+func/slow   -32.8      -1,292.0    16.1      0.0         65        3.6
+func/fast   162.4      0.0         1.4       0.0         63        3.6
+shift/slow  103.2      0.0         16.1      0.0         53        3.5
+shift/fast  389.6      0.0         -2.2      -2.2        49        3.5
 ==========  =========  ==========  ========  ==========  ========  ========
 
-The worst setup path runs from decoder 0's overrun status to the top's
-link register; next come paths inside the encoder's DCT row and column
-stages (-32.8 and -31.7 ps), which the encoder's own layout reads at
-+3.5 ps.  Of the paths between the clocks, ``clk_axi`` to ``clk`` misses
-setup by 18.5 ps at the slow corner, from the register block's window
-registers to their ``clk`` copies, through eleven hold buffers; the others
-met, at +328.5 ps of setup (``clk`` to ``clk_axi``) and +228.5 and
-+30.1 ps of hold at the slow corner, and +68.8 and +28.2 ps of hold at the
-fast corner (``clk_axi`` to ``clk`` first).  In shift mode two register
-port outputs miss hold by up to 2.4 ps at the fast corner; the shift-mode
+The worst setup paths lie inside the encoder's DCT row and column stages
+(-32.8 and -31.7 ps), which the encoder's own layout reads at +3.5 ps.  The
+paths between the clocks met, at +291.3 and +201.4 ps of setup and +57.5
+and +90.1 ps of hold at the slow corner, and +2.2 and +37.5 ps of hold at
+the fast corner (``clk_axi`` to ``clk`` first).  In shift mode one register
+port input misses hold by 2.2 ps at the fast corner; the shift-mode
 misses of the earlier layouts, up to -58.5 ps at 1,121 ends and more, came
 from clk_axi's early clock through the select's A1 pin, whose leg is now
 delayed to match the toggle flop's.  Insertion and skew in the functional
@@ -169,14 +165,14 @@ mode are given in the following table (ps).
 ======  =======  ==================  =====  ==================
 Corner  Clock    Insertion           Skew   Limit
 ======  =======  ==================  =====  ==================
-slow    clk      511.1 to 573.8      62.6   646, skew 120
-fast    clk      338.3 to 383.6      45.3   646, skew 120
-slow    clk_axi  502.6 to 520.4      17.8   765, skew 120
-fast    clk_axi  312.1 to 319.4      7.3    765, skew 120
+slow    clk      435.2 to 507.8      72.5   646, skew 120
+fast    clk      293.6 to 348.0      54.4   646, skew 120
+slow    clk_axi  500.7 to 519.2      18.6   765, skew 120
+fast    clk_axi  319.9 to 333.5      13.6   765, skew 120
 ======  =======  ==================  =====  ==================
 
 ``make clock-tree`` passes on these layouts.  The largest clock-pin slew
-was 90.6 ps at the slow corner and 83.6 ps at the fast corner, and no
+was 93.0 ps at the slow corner and 81.7 ps at the fast corner, and no
 constraint file limits it.
 
 5.2 Routed layouts of commit c149e49

@@ -54,6 +54,7 @@ P33.6   the same channel west of the encoder, from the write        -67.5       
         functional mode
 P33.7   P33.5 with the scan ports' whole cycle, no west channel     -6.4        +0.6       -6.4
 P33.8   P33.5 with the west channel, scan budget of 290 ps          -28.2       +4.2       -1,403.5
+P34     P33.7 with an external share of 100 ps on the scan ports    +2.0        +2.2       0
 ======  ==========================================================  ==========  =========  ===========
 
 What each run showed:
@@ -85,8 +86,14 @@ What each run showed:
   sections 8.3 and 10.2); the specification's limits give them no budget
   there.  This is the layout that the committed flow builds.
 
-3 Result
-========
+* P34: the early sign-off run of the top in CI refused the scan ports'
+  share of zero (its constraint check takes it for an easing), so they
+  take 100 ps, about a third of the ingress budget.  The layout rebuilt
+  with that share met setup and hold at the final stage; its setup slack
+  of +2.0 ps is no margin, given how far the earlier runs moved.
+
+3 Result of P33.7
+=================
 
 The layout of P33.7, as the flow rebuilds it at commit 116aaa7 (P33 in the
 run table), with flat timing on it (Frame-Store Splicer Flat Timing, section 5.1):
@@ -113,7 +120,34 @@ run table), with flat timing on it (Frame-Store Splicer Flat Timing, section 5.1
   stage, more than it needs: the step of 12 ps a buffer that the count
   assumes is below what a buffer gives there.
 
-4 Open
+4 Result of P34
+===============
+
+The layout that the committed flow builds, at commit ac6332f:
+
+* final stage: setup +2.0 ps, hold +2.2 ps, TNS 0, 0 wiring faults, 0
+  antenna faults, 0 route violations; design area 217,511 um2;
+* global route: no overflow on any layer (M2 to M7 at 4.6% to 15.4%); the
+  worst 5 um bin takes 85% of its tracks;
+* flat timing (Frame-Store Splicer Flat Timing, section 5.1): setup
+  -32.8 ps at the slow corner, on paths inside the encoder's DCT alone;
+  hold met in the functional mode at both corners, -2.2 ps at one register
+  port input in shift mode at the fast corner; clk insertion 435 to 508 ps
+  with 72.5 ps of skew, clk_axi 501 to 519 ps with 18.6 ps, at the slow
+  corner;
+* 190 port buffers, all in the final netlist; the same 6 sliver end vias
+  removed.
+
+The sign-off run with --only (slack, clocks, electrical, sdc, constrained,
+exceptions, structure, crossings, grid, routing) ran on layout P33.7, not
+on P34.  On P33.7 it passed structure, crossings, clocks, constrained,
+exceptions, grid and routing, and electrical on all its items (the pending row for
+the port buffers is gone); slack read setup -30.5 ps at 49 ends from
+decoder 0's overrun status to the top's link register and hold -3.9 ps at
+6 SRAM write data pins at the fast corner; sdc failed on the scan ports'
+share of zero, which P34 changed.
+
+5 Open
 ======
 
 The ``vout_ready`` paths still have a window of only a few ps at the top:

@@ -32,3 +32,4 @@ P30,splicer,final,-11.8,-43.8,-97.3,0,0,,26f3b4b (clock branches)
 P31,splicer,final,-30.0,-125.2,-59.0,0,0,216430,764d428
 P32,splicer,final,-23.5,-181.7,2.1,0,0,216688,c149e49
 P33,splicer,final,-6.4,-6.4,0.6,0,0,218565,116aaa7
+P34,splicer,final,2.0,0.0,2.2,0,0,217511,ac6332f

@@ -11,7 +11,7 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P33): the encoder on the west edge, four bank rows
+The top after routing (run P34): the encoder on the west edge, four bank rows
 of the band store in the middle, the four decoders stacked on the east edge.
 
 ## Targets and results
@@ -23,17 +23,17 @@ macros' typical-only timing views, so all timing figures are estimates.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | setup -18.8 ps encoder, -6.0 ps decoder at sign-off; top -6.4 ps at one end at its final stage | sign-off runs S01, S02; run P33; `runs/` |
-| Hold | no negative slack at FF | -8.5 ps encoder at 17 ports, decoder met; top met (+0.6 ps) at its final stage | sign-off runs S01, S02; run P33 |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | setup -18.8 ps encoder, -6.0 ps decoder at sign-off; top met (+2.0 ps) at its final stage | sign-off runs S01, S02; run P34; `runs/` |
+| Hold | no negative slack at FF | -8.5 ps encoder at 17 ports, decoder met; top met (+2.2 ps) at its final stage | sign-off runs S01, S02; run P34 |
 | Size | about 330,000 cells, 49 macros | 364,500 cells (81,303 encoder, 59,195 per decoder, 46,434 top), 49 macros | synthesis, `runs/synthesis.rst` |
 | Encoder rate | 192 cycles per slice | 192 | encoder and top benches under sign-off |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench under sign-off, workload run |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 511 to 574 ps, clk_axi 503 to 520 ps (slow corner) | flat timing on run P33, `doc/timing.rst` |
-| Skew | 120 ps within each clock | clk 62.6 ps slow, 45.3 ps fast; clk_axi 17.8 ps slow, 7.3 ps fast | flat timing on run P33 |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 435 to 508 ps, clk_axi 501 to 519 ps (slow corner) | flat timing on run P34, `doc/timing.rst` |
+| Skew | 120 ps within each clock | clk 72.5 ps slow, 54.4 ps fast; clk_axi 18.6 ps slow, 13.6 ps fast | flat timing on run P34 |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 8.6% encoder, 13.2% decoder, 7.1% top, 10.7% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
+| SLVT share | at most 35% | 8.6% encoder, 13.2% decoder, 6.4% top, 10.6% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
 | Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.55%, decoder 0.71% | sign-off runs S01, S02 |
 | Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% | `make coverage`, `doc/coverage.rst` |
 | Sign-off | SIGNOFF PASS at every level | not reached; open items in `signoff/pending` | |
