@@ -1131,4 +1131,6 @@ splicer    56%          806.400 x 506.880  408,748 um2   386,273 um2
 =========  ===========  =================  ============  ===========
 
 The top's utilization is that of its placement with the partitions'
-outlines and the band store.
+outlines and the band store.  Sign-off holds each die area as a goal of at most
+35,630 um2 for the encoder, 18,003 um2 for the decoder and 408,749 um2 for
+the top.

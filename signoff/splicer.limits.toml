@@ -84,3 +84,7 @@ min = 1.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"       # outline 806.400 x 506.880 um with the partitions and the band store, held from RTL freeze
+max = 408749

@@ -31,6 +31,7 @@ macros' typical-only timing views, so all timing figures are estimates.
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes |
 | Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 435 to 508 ps, clk_axi 501 to 519 ps (slow corner) | flat timing on run P34, `doc/timing.rst` |
 | Skew | 120 ps within each clock | clk 72.5 ps slow, 54.4 ps fast; clk_axi 18.6 ps slow, 13.6 ps fast | flat timing on run P34 |
+| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 | floorplans, specification section 13 |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
 | SLVT share | at most 35% | 8.6% encoder, 13.2% decoder, 6.4% top, 10.6% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
