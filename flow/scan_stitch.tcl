@@ -49,6 +49,321 @@ foreach direction {in out} {
 }
 
 # ----------------------------------------------------------------------------
+# Netlist model
+# ----------------------------------------------------------------------------
+
+# Truth table of each output of a kit cell, as a string of 0 and 1 indexed
+# by the input values with the first input in the lowest bit
+proc truth_tables {master} {
+  global truth_tables
+  set name [$master getName]
+  if {[info exists truth_tables($name)]} {
+    return $truth_tables($name)
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+  set inputs {}
+  set functions {}
+  if {$lib_cell ne ""} {
+    foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+      set direction [get_property $lib_pin direction]
+      if {$direction eq "input"} {
+        lappend inputs [get_full_name $lib_pin]
+      } elseif {$direction eq "output" && [get_property $lib_pin function] ne ""} {
+        lappend functions [get_full_name $lib_pin] [get_property $lib_pin function]
+      }
+    }
+  }
+  set tables {}
+  foreach {pin function} $functions {
+    set formula [string map {* " && " + " || "} [regsub -all {[A-Za-z_]\w*} $function {$value(&)}]]
+    set table ""
+    for {set index 0} {$index < (1 << [llength $inputs])} {incr index} {
+      set bit 0
+      foreach input $inputs {
+        set value($input) [expr {($index >> $bit) & 1}]
+        incr bit
+      }
+      append table [expr $formula]
+    }
+    lappend tables $pin $table
+  }
+  set truth_tables($name) [list $inputs $tables]
+  return $truth_tables($name)
+}
+
+# An output is 0 or 1 only where every value of its unknown inputs gives
+# the same, and X otherwise.
+proc table_output {table inputs} {
+  global value
+  set index 0
+  set unknown {}
+  set bit 1
+  foreach net $inputs {
+    if {![info exists value($net)]} {
+      lappend unknown $bit
+    } elseif {$value($net)} {
+      incr index $bit
+    }
+    set bit [expr {$bit << 1}]
+  }
+  set result [string index $table $index]
+  for {set choice 1} {$choice < (1 << [llength $unknown])} {incr choice} {
+    set other $index
+    set position 0
+    foreach bit $unknown {
+      if {($choice >> $position) & 1} {
+        incr other $bit
+      }
+      incr position
+    }
+    if {[string index $table $other] ne $result} {
+      return X
+    }
+  }
+  return $result
+}
+
+proc net_id {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getId]}]
+}
+
+# Gates, the gates that read each net, and the flops
+set gate_count 0
+set flop_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master isSequential]} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      dict set pins [[$iterm getMTerm] getName] [net_id $iterm]
+    }
+    lappend flop_cells [list $inst $pins]
+    continue
+  }
+  lassign [truth_tables $master] input_pins tables
+  if {![llength $tables]} {
+    continue
+  }
+  set inputs [lmap pin $input_pins {net_id [$inst findITerm $pin]}]
+  set outputs {}
+  foreach {pin table} $tables {
+    set net [net_id [$inst findITerm $pin]]
+    if {$net ne ""} {
+      lappend outputs $net $table
+    }
+  }
+  set gate_inputs($gate_count) $inputs
+  set gate_outputs($gate_count) $outputs
+  foreach net [lsort -unique $inputs] {
+    if {$net ne ""} {
+      lappend readers($net) $gate_count
+    }
+  }
+  incr gate_count
+}
+
+# Values only go from X to known in this run, so a gate is evaluated again
+# only when one of its inputs becomes known.
+proc settle {assignments} {
+  global value readers gate_inputs gate_outputs
+  set queue {}
+  foreach {net bit} $assignments {
+    if {$net ne "" && ![info exists value($net)]} {
+      set value($net) $bit
+      lappend queue $net
+    }
+  }
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set net [lindex $queue $head]
+    if {![info exists readers($net)]} {
+      continue
+    }
+    foreach gate $readers($net) {
+      foreach {output table} $gate_outputs($gate) {
+        if {![info exists value($output)]} {
+          set bit [table_output $table $gate_inputs($gate)]
+          if {$bit ne "X"} {
+            set value($output) $bit
+            lappend queue $output
+          }
+        }
+      }
+    }
+  }
+}
+
+# Buffers and inverters
+proc is_repeater {master} {
+  global repeaters
+  set name [$master getName]
+  if {![info exists repeaters($name)]} {
+    set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+    set repeaters($name) [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
+  }
+  return $repeaters($name)
+}
+
+# Port net behind buffers and inverters
+proc port_behind {net_id} {
+  global block
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [odb::dbNet_getNet $block $net_id]
+    if {[llength [$net getBTerms]]} {
+      return $net_id
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_repeater [[$iterm getInst] getMaster]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net_id ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net_id [[$input getNet] getId]
+      }
+    }
+    if {$net_id eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Flops that reset clears
+# ----------------------------------------------------------------------------
+
+# Reset reaches the scan flops through logic at their D pins, so the flops
+# that it clears are found by a four-state run of this netlist from all X,
+# with the reset_hold inputs held for the 16 cycles of the specification's
+# shortest reset.  A flop known at the end is cleared.  Unlike a search of
+# the D cone for the reset net, this proves that the logic forces a value.
+set held {}
+foreach {name bit} $reset_hold {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name to hold in reset"
+  }
+  lappend held [[$bterm getNet] getId] $bit
+}
+
+# Held inputs and tie cells
+set constants {}
+for {set gate 0} {$gate < $gate_count} {incr gate} {
+  if {![llength $gate_inputs($gate)]} {
+    foreach {output table} $gate_outputs($gate) {
+      lappend constants $output $table
+    }
+  }
+}
+settle [concat $held $constants]
+
+# A flop whose clock passes more than buffers and inverters (clk_axi behind
+# the divider) is taken as never clocked, so it stays unknown.
+set clocked {}
+foreach flop $flop_cells {
+  lassign $flop inst pins
+  set clock [expr {[dict exists $pins CLK] ? [dict get $pins CLK] : ""}]
+  if {$clock ne "" && [dict exists $pins QN] && [dict get $pins QN] ne "" && [port_behind $clock] ne ""} {
+    lappend clocked $flop
+  }
+}
+
+# Reset cycles
+for {set cycle 1} {$cycle <= 16} {incr cycle} {
+  set next {}
+  foreach flop $clocked {
+    lassign $flop inst pins
+    set output [dict get $pins QN]
+    if {[info exists value($output)]} {
+      continue
+    }
+    set data [dict get $pins D]
+    if {[dict exists $pins RESETN] && [info exists value([dict get $pins RESETN])] && !$value([dict get $pins RESETN])} {
+      lappend next $output 1
+    } elseif {[dict exists $pins SETN] && [info exists value([dict get $pins SETN])] && !$value([dict get $pins SETN])} {
+      lappend next $output 0
+    } elseif {[dict exists $pins SE] && !([info exists value([dict get $pins SE])] && !$value([dict get $pins SE]))} {
+      continue
+    } elseif {$data ne "" && [info exists value($data)]} {
+      lappend next $output [expr {!$value($data)}]
+    }
+  }
+  if {![llength $next]} {
+    break
+  }
+  settle $next
+}
+
+array set cleared {}
+foreach flop $clocked {
+  lassign $flop inst pins
+  if {[info exists value([dict get $pins QN])]} {
+    set cleared([$inst getName]) 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizer first stages
+# ----------------------------------------------------------------------------
+
+# A flop whose D pin sees, through logic alone, a flop kept out of the chains
+# (a reset synchronizer or the clock divider) or an input at such a flop's
+# reset pins is a synchronizer's first stage.  It may feed its next stage
+# only, so it neither starts nor ends a chain.
+set sources {}
+foreach flop $flop_cells {
+  lassign $flop inst pins
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict for {pin net} $pins {
+    if {$net eq ""} {
+      continue
+    }
+    if {$pin eq "QN" || $pin eq "Q"} {
+      lappend sources $net
+    } elseif {$pin ne "CLK" && $pin ne "D" && [port_behind $net] ne ""} {
+      lappend sources [port_behind $net]
+    }
+  }
+}
+
+# Forward through the gates
+set reached {}
+set queue [lsort -unique $sources]
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set net [lindex $queue $head]
+  if {[dict exists $reached $net]} {
+    continue
+  }
+  dict set reached $net 1
+  if {[info exists readers($net)]} {
+    foreach gate $readers($net) {
+      foreach {output table} $gate_outputs($gate) {
+        lappend queue $output
+      }
+    }
+  }
+}
+
+array set first_stages {}
+foreach flop $flop_cells {
+  lassign $flop inst pins
+  if {[dict exists $pins D] && [dict exists $reached [dict get $pins D]]} {
+    set first_stages([$inst getName]) 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
 
@@ -81,20 +396,30 @@ proc snake {flops outward} {
 
 # The flop nearest each scan pin starts or ends that chain, so that the
 # port paths stay short where a strip starts far from the edge, as it does
-# above a macro.
-foreach direction {in out} {
+# above a macro.  A chain ends in the nearest flop that reset clears, so that
+# scan_out is known from reset in the functional mode.  The ends are taken
+# first, since they have the fewer flops to choose from.  No synchronizer's
+# first stage starts or ends a chain.
+foreach direction {out in} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set nearest 0
+    set nearest -1
     set nearest_distance Inf
-    set index 0
+    set index -1
     foreach flop $flops {
       lassign $flop inst along depth
+      incr index
+      set name [$inst getName]
+      if {[info exists first_stages($name)] || ($direction eq "out" && ![info exists cleared($name)])} {
+        continue
+      }
       set distance [expr {abs($along - $pin_along($direction,$chain)) + $depth}]
       if {$distance < $nearest_distance} {
         set nearest $index
         set nearest_distance $distance
       }
-      incr index
+    }
+    if {$nearest < 0} {
+      error "scan: no flop left to take scan_${direction}\[$chain\]"
     }
     set chain_end($direction,$chain) [lindex $flops $nearest 0]
     set flops [lreplace $flops $nearest $nearest]
@@ -235,3 +560,5 @@ close $report
 
 puts [format "Scan: %d flip-flops in %d chains of at most %d, chain ends at most %.1f um from their pins" \
   $flop_count $scan_chains $chain_length $farthest_end]
+puts [format "Scan: reset clears %d of %d clocked flip-flops after %d cycles, %d synchronizer first stages" \
+  [array size cleared] [llength $clocked] [expr {$cycle - 1}] [array size first_stages]]

@@ -55,3 +55,6 @@ set buffered_ports       {vout_ready}
 
 set scan_chains          8
 set scan_chain_max       2000
+
+# Inputs held in the run that finds the flops reset clears
+set reset_hold           {rst_n 0 scan_en 0 test_mode 0}

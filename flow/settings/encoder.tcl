@@ -54,3 +54,6 @@ set pin_register_exempt  {clk scan_en test_mode scan_in* scan_out*}
 
 set scan_chains          12
 set scan_chain_max       2000
+
+# Inputs held in the run that finds the flops reset clears
+set reset_hold           {rst_n 0 scan_en 0 test_mode 0}

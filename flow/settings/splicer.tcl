@@ -50,6 +50,9 @@ set place_beside         {u_clock_reset.u_divider.phase$_DFF_P_ u_clock_reset.u_
 set scan_chains          10
 set scan_chain_max       2000
 
+# Inputs held in the run that finds the flops reset clears
+set reset_hold           {core_rst_n 0 axi_rst_n 0 scan_en 0 test_mode 0}
+
 # The clk_axi toggle flop is clocked from a branch of its own, well ahead of
 # the top's registers, so it stays out of the chains.
 set scan_exclude         {u_clock_reset.u_divider.divided$_DFF_P_}
