@@ -6,13 +6,15 @@
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Timing and repair aim at the sign-off reading.  The port delays are fixed
-# budgets, not shares of a period that may move, so they are held as written
-# (-ports 0).  Sign-off times without crosstalk, so repair does not buffer
-# against it (-coupling 1).  With the default the top took 46,000 buffers on
-# its long nets and lost 150 ns of TNS to weak repeater chains.
+# Timing and repair read the Liberty tables as they are, as sign-off does
+# (-placed: -share 1 -early 1 -coupling 1 -stacks 0 -ports 0).  Without
+# -share the router takes 0.94 of each late data delay below 1.2 V, which
+# read the encoder's DCT paths 22 ps and the decoder's scan ports 7.5 ps
+# better than sign-off.  The port delays are fixed budgets (-ports 0), and
+# sign-off times without crosstalk (-coupling 1).  With the default coupling
+# the top took 46,000 buffers on its long nets.
 proc hook_constraints {} {
-  set_signoff_aim -ports 0 -coupling 1
+  set_signoff_aim -placed
 }
 
 # ----------------------------------------------------------------------------
