@@ -726,9 +726,11 @@ module decoder_tb;
   int craft_levels [8][192];
 
   // Runs of every length class with levels of up to 13 leading zeros in
-  // their codes, so that each lane parses its widest level codes
-  task automatic craft_substreams(input int seed);
+  // their codes, so that each lane parses its widest level codes. A sparse
+  // set lengthens every run by 24, which leaves room in the slot.
+  task automatic craft_substreams(input int seed, input bit sparse);
     int position;
+    int run;
     int n;
 
     for (int s = 0; s < 8; s++) begin
@@ -737,13 +739,29 @@ module decoder_tb;
       end
       position = 0;
       n        = seed + 3 * s;
-      while (position + CRAFT_RUNS[n % 10] < 192) begin
-        position += CRAFT_RUNS[n % 10];
+      run      = CRAFT_RUNS[n % 10] + (sparse ? 24 : 0);
+      while (position + run < 192) begin
+        position += run;
         craft_levels[s][position] = CRAFT_LEVELS[(n * 7 + s) % 12];
         position++;
         n++;
+        run = CRAFT_RUNS[n % 10] + (sparse ? 24 : 0);
       end
     end
+  endtask
+
+  // DC codes of scale 31 across the 12-bit range, the first one negative
+  // when the seed is even. Only position 8b of substream 0 is used.
+  task automatic craft_dc_codes(input int seed);
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 192; p++) begin
+        craft_levels[s][p] = 0;
+      end
+    end
+    for (int b = 0; b < 24; b++) begin
+      craft_levels[0][8 * b] = ((b * 389 + seed * 1187) % 4096) - 2048;
+    end
+    craft_levels[0][0] = seed % 2 == 0 ? -1000 - seed : 1500 + seed;
   endtask
 
   // Exp-Golomb code of value at bit position at, MSB first
@@ -762,7 +780,10 @@ module decoder_tb;
     return at;
   endfunction
 
-  task automatic craft_slot(input int i, input int k, input int scale);
+  // A gap leaves unused bits after the substreams of one parity, which the
+  // decoder must pass over, since every substream ends at position 192
+  // before its bits run out. Scale 31 takes the DC codes alone.
+  task automatic craft_slot(input int i, input int k, input int scale, input int gap);
     logic [4095:0] bits;
     logic [127:0]  value;
     int            at;
@@ -772,8 +793,26 @@ module decoder_tb;
     bits  = '0;
     value = '0;
     at    = 0;
-    for (int s = 0; s < 8; s++) begin
+    if (scale == 31) begin
+      for (int b = 0; b < 24; b++) begin
+        for (int n = 0; n < 12; n++) begin
+          bits[12 * b + n] = (craft_levels[0][8 * b] >> (11 - n)) & 1;
+        end
+      end
+      for (int s = 1; s < 8; s++) begin
+        value[14 + 12 * (s - 1) +: 12] = 12'd288;
+      end
+
+      // Bits past the DC codes are set in one of them. The slot format
+      // keeps them 0, but at scale 31 the decoder must make every other
+      // coefficient 0 whatever the slot holds there.
+      for (int n = 288; n < 4096 && k % 4 == 0; n++) begin
+        bits[n] = (n * 7) % 5 < 2;
+      end
+    end
+    for (int s = 0; s < 8 && scale != 31; s++) begin
       if (s > 0) begin
+        at += (s - 1) % 2 == (k / 2) % 2 ? gap : 0;
         value[14 + 12 * (s - 1) +: 12] = 12'(at);
       end
       run = 0;
@@ -793,6 +832,9 @@ module decoder_tb;
     end
     if (at > 4096) begin
       fail($sformatf("crafted slot of %0d bits", at));
+    end
+    if (gap > 0) begin
+      $display("crafted slot %0d of input %0d: %0d bits with unused gaps of %0d", k, i, at, gap);
     end
     value[0]    = 1'b1;
     value[13:9] = 5'(scale);
@@ -844,6 +886,9 @@ module decoder_tb;
       for (int c = 0; c < 8; c++) begin
         dct[v][c]         = dct_constant(v, c);
         coefficient[v][c] = dequantize(levels[v][c], scale);
+        if (scale == 31) begin
+          coefficient[v][c] = v == 0 && c == 0 ? 2 * levels[0][0] : 0;
+        end
       end
     end
     for (int r = 0; r < 8; r++) begin
@@ -886,7 +931,13 @@ module decoder_tb;
   endtask
 
   // Row 0 of input 0 replaced by slots whose codes reach the widest
-  // leading zero counts, at four scales
+  // leading zero counts, at four scales. Row 1 holds slots of scale 31,
+  // whose first DC code is negative or large, one with bits set after the
+  // DC codes, and slots with 500 unused
+  // bits after every other substream, more than the three halves that a
+  // feed requests ahead, so the feed is still busy when its substream ends.
+  localparam int CRAFT_GAP = 500;
+
   task automatic crafted_pass();
     int scales [4];
 
@@ -894,9 +945,20 @@ module decoder_tb;
     core_reset();
     frame_size(width, height, 1);
     for (int k = 0; k < width; k++) begin
-      craft_substreams(5 * k);
-      craft_slot(0, k, scales[k % 4]);
+      craft_substreams(5 * k, 1'b0);
+      craft_slot(0, k, scales[k % 4], 0);
       craft_expected(0, k, scales[k % 4]);
+    end
+    for (int k = width; k < 2 * width; k++) begin
+      if (k % 2 == 0) begin
+        craft_dc_codes(k);
+        craft_slot(0, k, 31, 0);
+        craft_expected(0, k, 31);
+      end else begin
+        craft_substreams(3 * k, 1'b1);
+        craft_slot(0, k, scales[k % 4], CRAFT_GAP);
+        craft_expected(0, k, scales[k % 4]);
+      end
     end
     windows[0] = window(1, 0, 0, 63, 0, 511, 0);
     for (int w = 1; w < 4; w++) begin
@@ -1048,6 +1110,50 @@ module decoder_tb;
       check_status(1, 0, 0);
     end
     report_pass("overrun as the next slot of its row is allocated");
+  endtask
+
+  // A slot cancelled by an overrun in its row stays mid-grey however long
+  // its own fetch takes. The D2 of row 1 slice 2, whose D1 is an overrun, is
+  // held until slice 3 has issued its D1, and the D2 of slice 3 is then held
+  // until slice 2 has gone out and the first slices of row 2 fill every
+  // staging slot, so the cancelled slot is then the oldest one.
+  task automatic cancel_hold_pass();
+    int injected;
+
+    core_reset();
+    frame_size(width, 3, 1);
+    windows_of_output(0);
+    drive_windows();
+    cfg_enable   = 1'b1;
+    grey_from[1] = 2;
+    expect_frame(0);
+    injected = store.injected;
+    store.arm_held(2, 16, 1);
+    start_writer();
+    while (store.held_at < 0) begin
+      @(negedge clk);
+    end
+    store.arm_hold_second(3, 16, 1);
+    while (!store.inject_d1_seen) begin
+      @(negedge clk);
+    end
+    store.hold_release = 1'b1;
+    while (store.injected != injected + 2 || sink.slices_done < width + 3) begin
+      @(negedge clk);
+    end
+    repeat (300) @(negedge clk);
+    store.hold_release = 1'b1;
+    wait_output("cancelled slot held past the overrun of its row");
+    if (store.released_at < 0) begin
+      fail("the second descriptor of row 1 slice 3 was not held");
+    end
+    cfg_lat_clear = 1'b1;
+    latency_clear = 1'b1;
+    @(negedge clk);
+    cfg_lat_clear = 1'b0;
+    latency_clear = 1'b0;
+    check_status(1, 0, 0);
+    report_pass("cancelled slot held past the overrun of its row");
   endtask
 
   // ==========================================================================
@@ -1689,6 +1795,7 @@ module decoder_tb;
         overwrite_pass();
         lost_fetch_pass();
         overrun_sweep_pass();
+        cancel_hold_pass();
       end
       "probe": begin
         timed = 1'b1;

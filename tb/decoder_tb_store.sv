@@ -103,7 +103,8 @@ module decoder_tb_store (
   longint   total_reads;
   longint   refusals;
 
-  // D1/D2 fault injection: 1 gives D1 a tag two rows on, 2 clears D2
+  // D1/D2 fault injection: 1 gives D1 a tag two rows on, 2 clears D2, and
+  // 3 holds the return of an unchanged D2
   int       inject_kind;
   int       inject_bank;
   int       inject_slot;
@@ -193,6 +194,10 @@ module decoder_tb_store (
       injected++;
     end else if (!inject_d1_seen) begin
       inject_d1_seen = 1'b1;
+    end else if (inject_kind == 3) begin
+      hold_pending = 1'b1;
+      inject_kind  = 0;
+      injected++;
     end else begin
       result[0]   = 1'b0;
       result[8:1] = 8'(inject_tag + 2);
@@ -339,6 +344,11 @@ module decoder_tb_store (
   task automatic arm_held(input int bank, input int slot, input int tag);
     arm(1, bank, slot, tag);
     hold_second = 1'b1;
+  endtask
+
+  // D2 of the slot returned as written, but held until the bench lets it go
+  task automatic arm_hold_second(input int bank, input int slot, input int tag);
+    arm(3, bank, slot, tag);
   endtask
 
 endmodule
