@@ -53,7 +53,8 @@
       "+test=windows +set=workload",
       "+test=lost +set=workload",
       "+test=reset +set=workload",
-      "+test=row_tags +set=workload"
+      "+test=row_tags +set=workload",
+      "+test=hold +set=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -312,34 +312,40 @@ module decoder_tb;
     end
   endtask
 
-  // Output frame shows global input rows frame * H to frame * H + H - 1
-  task automatic expect_frame(input int frame);
-    int g;
+  // Output row y of a frame shows global input row g, and from column
+  // split on global input row later
+  task automatic expect_row(input int frame, input int y, input int g, input int split, input int later);
     int source;
     int index;
     int column;
+    int shown;
 
-    for (int y = 0; y < height; y++) begin
-      g = frame * height + y;
-      for (int x = 0; x < width; x++) begin
-        source = -1;
-        index  = 0;
-        for (int w = 0; w < 4; w++) begin
-          if (windows[w].enable && x >= windows[w].x0 && x <= windows[w].x1
-              && y >= windows[w].y0 && y <= windows[w].y1) begin
-            column = windows[w].sx + x - windows[w].x0;
-            if (column < width) begin
-              source = windows[w].source;
-              index  = (g * width + column) % slices;
-            end
-            break;
+    for (int x = 0; x < width; x++) begin
+      source = -1;
+      index  = 0;
+      shown  = x < split ? g : later;
+      for (int w = 0; w < 4; w++) begin
+        if (windows[w].enable && x >= windows[w].x0 && x <= windows[w].x1
+            && y >= windows[w].y0 && y <= windows[w].y1) begin
+          column = windows[w].sx + x - windows[w].x0;
+          if (column < width) begin
+            source = windows[w].source;
+            index  = (shown * width + column) % slices;
           end
+          break;
         end
-        if (source >= 0 && (grey_input[source][g] || x >= grey_from[g] || g >= rows)) begin
-          source = -1;
-        end
-        sink.expect_slice(y == 0 && x == 0, frame, y, x, source, index);
       end
+      if (source >= 0 && (grey_input[source][g] || x >= grey_from[g] || shown >= rows)) begin
+        source = -1;
+      end
+      sink.expect_slice(y == 0 && x == 0, frame, y, x, source, index);
+    end
+  endtask
+
+  // Output frame shows global input rows frame * H to frame * H + H - 1
+  task automatic expect_frame(input int frame);
+    for (int y = 0; y < height; y++) begin
+      expect_row(frame, y, frame * height + y, MAX_SLICES, 0);
     end
   endtask
 
@@ -350,6 +356,8 @@ module decoder_tb;
   int  pass;
   int  write_ahead;
   int  unseen_rows;
+  int  gate_row;
+  bit  gate_open;
   int  slot_gap;
   int  rows_written [4];
   int  own_tag      [4];
@@ -381,6 +389,8 @@ module decoder_tb;
     end
     write_ahead = 1;
     unseen_rows = 0;
+    gate_row    = -1;
+    gate_open   = 1'b0;
   endtask
 
   // Waits of the writer end early once a reset has ended its pass, so that
@@ -514,9 +524,12 @@ module decoder_tb;
   // Row g is written once output row g - 1 - write_ahead has gone out, so
   // the decoder has read the row that g overwrites. Input rows that no
   // output frame shows count as gone out, and a row may also wait for a
-  // given number of output rows.
+  // given number of output rows, or for the gate of its row to open.
   task automatic writer(input int my_pass);
     for (int g = 0; g < rows; g++) begin
+      while (pass == my_pass && g == gate_row && !gate_open) begin
+        @(negedge clk);
+      end
       if (!burst_row[g]) begin
         while (pass == my_pass && sink.rows_done + unseen_rows < g - write_ahead) begin
           @(negedge clk);
@@ -1685,6 +1698,74 @@ module decoder_tb;
   endtask
 
   // ==========================================================================
+  // Output held in the middle of a row
+  // ==========================================================================
+
+  localparam int HOLD_WIDTH  = 8;
+  localparam int HOLD_COLUMN = 2;
+
+  // Output row 1 of an 8 x 4 frame is held from beat 100 of slice 2, while
+  // input 0 completes rows 3 to 1 + held_rows. Slices 2 to 5 were issued
+  // before the hold and go out as fetched, slices 6 and 7 are fetched after
+  // it, from column 6 on they show global row later (mid-grey for -1), and
+  // output row 2 shows global row next. Rows after the hold come at the
+  // slice rate, but for waiting_rows written at once after it.
+  task automatic hold_pass(input int held_rows, input int waiting_rows, input int later, input int next,
+                           input int overruns, input string what);
+    int last_burst;
+
+    core_reset();
+    frame_size(HOLD_WIDTH, 4, (next + 10) / 4);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    last_burst = 1 + held_rows + waiting_rows;
+    for (int g = 3; g <= last_burst; g++) begin
+      burst_row[g] = 1'b1;
+    end
+    gate_row = 3;
+    if (later < 0) begin
+      grey_from[1] = HOLD_COLUMN + 4;
+    end
+    expect_row(0, 0, 0, MAX_SLICES, 0);
+    expect_row(0, 1, 1, HOLD_COLUMN + 4, later);
+    for (int y = 2; y < height; y++) begin
+      expect_row(0, y, next + y - 2, MAX_SLICES, 0);
+    end
+    for (int f = 1; f < 3; f++) begin
+      for (int y = 0; y < height; y++) begin
+        expect_row(f, y, next + f * height + y - 2, MAX_SLICES, 0);
+      end
+    end
+    slot_gap    = 0;
+    pass_cycles = 300000;
+    cfg_enable  = 1'b1;
+    start_writer();
+
+    while (sink.slices_done < width + HOLD_COLUMN || sink.beat < 100) begin
+      @(negedge clk);
+    end
+    ready_mode = 3;
+    gate_open  = 1'b1;
+    while (rows_written[0] < 2 + held_rows) begin
+      @(negedge clk);
+    end
+    repeat (200) @(negedge clk);
+    $display("%s: vout_ready low for %0d cycles while input 0 completed rows 2 to %0d",
+             what, cycle - last_take, 1 + held_rows);
+    unseen_rows = next - 2;
+    ready_mode  = 0;
+    wait_output(what);
+    check_status(overruns, 0, 0);
+    report_pass(what);
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -1813,6 +1894,18 @@ module decoder_tb;
       "reset": begin
         timed = 1'b1;
         reset_test();
+      end
+      "hold": begin
+        watchdog = 1500000;
+
+        // Inside the limit: 125 rows on, the rest of row 1 mid-grey
+        hold_pass(126, 0, -1, 126, 1, "vout_ready held while the input completes 126 rows");
+
+        // Row tags more than half the range on: row 2 waits for row 258
+        hold_pass(130, 127, -1, 258, 1, "vout_ready held while the input completes 130 rows");
+
+        // Slots of row 1 hold its tag again and show global row 257
+        hold_pass(256, 0, 257, 258, 0, "vout_ready held while the input completes 256 rows");
       end
       "row_tags": begin
         watchdog = 1500000;
