@@ -157,11 +157,13 @@ yet is marked so, with its reason.
 |     | same cycle, once their depths differed by    |          |                                          | 8 cycles)                                |
 |     | two stages.                                  |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
-| M6  | A decoder held by vout_ready for 256 input   | low      | None. Display blocks never hold ready    | none, because there is no fix. The case  |
-|     | rows (about 16 ms) in the middle of a row    |          | for a whole frame, and the 8-bit tag is  | lies outside the bound of the store      |
-|     | finds the tags of the remaining slots        |          | part of the slot format.                 | model.                                   |
-|     | matching again and can show slices of a      |          |                                          |                                          |
-|     | later row.                                   |          |                                          |                                          |
+| M6  | A decoder held by vout_ready for 256 input   | low      | Documented. The interface limits         | decoder bench +test=hold, with the input |
+|     | rows (about 16 ms) in the middle of a row    |          | vout_ready low to 124 input row periods  | 126, 130 and 256 rows on when ready      |
+|     | finds the tags of the remaining slots        |          | (about 7.3 ms) while an output row is in | returns (rest of the row mid-grey, next  |
+|     | matching again and can show slices of a      |          | progress, and gives the decoder's        | row waiting for the tags to come round,  |
+|     | later row.                                   |          | outcome beyond it (Interface, section    | slices of the row 256 rows on shown)     |
+|     |                                              |          | 4.6). The RTL is unchanged, because the  |                                          |
+|     |                                              |          | 8-bit tag is part of the slot format.    |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | M7  | The last tag of an input was updated only in | high     | Fixed. Every row that takes nothing from | decoder bench +test=row_tags (input 0    |
 |     | rows that waited for it. In a 2x2 mosaic at  |          | an input, late rows included, adds one   | not waited for in 129 rows at H = 130,   |

@@ -191,7 +191,7 @@ successive slices are at least 384 clk cycles apart, and the beats within a
 slice may have gaps. vout_ready may change in any cycle, and a decoder holds
 one beat in its skid register, so it loses no beat when ready falls. vout_sof
 is 1 on the first beat of slice (0, 0) of every output frame and 0 on every
-other beat.
+other beat. Section 4.6 limits how long vout_ready may stay low.
 
 4.2 Write port
 --------------
@@ -261,6 +261,76 @@ registers read 0, and writes to read-only registers are ignored.
 An outside master clocked by clk must launch and sample the AXI signals only
 at clk edges at which clk_axi rises. These are the edges at which axi_phase,
 sampled just before the edge, is 0.
+
+4.6 Output hold limit
+---------------------
+
+A decoder judges an output row once, when the row starts, and fetches every
+slice of that row with the row tag chosen then (Specification, section 5.4).
+While vout_ready is low the window scan stops four slices ahead of vout, so
+the rest of the row is fetched only after ready returns, and the inputs go on
+writing the band store meanwhile. Because row tags have 8 bits, the display
+block must not hold vout_ready low for 124 input row periods or more in all
+while one output row is in progress. That is 124 x 82,963 = 10,287,412 clk
+cycles, about 7.3 ms, with the row period of the active lines (Specification,
+section 2).
+
+The limit follows from the row rule, which takes a row from an input only if
+its tag is 1 to 127 rows after the last tag taken from that input. The last
+tags do not move while the output is held. When the held row started, each of
+its inputs had completed at most one row beyond it. The rest of the row takes
+less than one row period to send (60 x 384 = 23,040 cycles), and a hold of T
+cycles lets an input complete at most T / 82,963 + 1 rows. Within the limit
+the inputs have therefore completed at most 126 rows beyond the held row when
+the next row is judged, inside the 127 that the row rule can tell apart.
+
+Within the limit the decoder recovers as in normal operation. The first
+remaining slice whose slot an input has rewritten is an overrun, so it and the
+rest of the row go out mid-grey and one overrun is counted (Specification,
+section 5.5). The following rows follow the row rule until the output is back
+in step.
+
+Beyond the limit, each remaining slice of the held row is still fetched with
+the held row's tag r (Specification, section 3.6). Its slot is rewritten by
+every second row of its input, so it holds the tag of the row written last,
+and the outcome of the slice depends on that tag as given in the following
+table. The table repeats every 256 rows.
+
+=================================  ===========================================
+Tag in the slot                    Remaining slice of the held row
+=================================  ===========================================
+r, slot not yet rewritten          shown as written
+r + 2 to r + 252 (2 to 253 rows)   overrun, mid-grey with the rest of the row
+r - 2 (254 or 255 rows)            retried until the slot holds r, then shown
+                                   as the slice of the input row 256 rows
+                                   after the held row
+r (256 or 257 rows)                shown, as the slice of the input row 256
+                                   rows after the held row
+invalid, while being written       retried, then decided by the tag written
+=================================  ===========================================
+
+The next row is judged with the step of the row rule, which no longer gives
+the distance once an input has moved 128 rows or more. Where the step is then
+128 or more, the row waits with vout_valid at 0, and counts no overrun, until
+the step comes back to 1 to 127, which takes up to 256 more input rows. At
+H = 4 this is when the input completes the row 257 rows after the held row.
+At the 270 rows of a 4K frame the step stays below 128 for holds shorter than
+ten frames, so the following rows follow the row rule.
+
+The decoder bench run hold (``+test=hold``) covers the limit on an 8 x 4
+frame. Output row 1 is held from beat 100 of slice 2, while input 0 completes
+125, 129 and 255 rows beyond the one row it had completed ahead of row 1 when
+the row started. Slices 2 to 5 had been fetched before the hold and go out as
+written. The results are given in the following table, where n is the number
+of rows beyond row 1 that the input has completed when ready returns.
+
+=============  ==================================  ===================================  ========
+Rows n         Slices 6 and 7 of row 1             Next row                             Overruns
+=============  ==================================  ===================================  ========
+126            mid-grey                            row 2 shows input row 126            1
+130            mid-grey                            row 2 waits for input row 258        1
+256            show input row 257                  row 2 shows input row 258            0
+=============  ==================================  ===================================  ========
 
 5. Register Map
 ===============
