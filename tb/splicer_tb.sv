@@ -1075,7 +1075,7 @@ module splicer_tb;
   // sees four equal bursts of reads and no write. Round robin grants each
   // decoder once in every four grants at a bank, so the decoders' longest
   // latencies there differ by at most three refusals of 2 cycles.
-  task automatic expect_fair_banks(longint row);
+  task automatic expect_fair_banks(longint row, int width);
     logic [31:0] value;
     int          latency [OUTPUTS][BANKS];
     int          low;
@@ -1084,7 +1084,7 @@ module splicer_tb;
 
     for (int i = 0; i < 2; i++) begin
       input_live[i] = 1'b1;
-      play(i, stream_list[i % stream_count], 0, 4 * BEATS);
+      play(i, stream_list[i % stream_count], 0, width * BEATS);
     end
     wait_inputs_idle(4'b0011, 4 * row);
     start = cycle;
@@ -1122,18 +1122,23 @@ module splicer_tb;
     end
   endtask
 
+  // Eight slices a row, so that a held row still has slices to fetch
+  localparam int BACKPRESSURE_WIDTH = 8;
+
   task automatic run_backpressure();
     logic [3:0] inputs;
     longint     row;
+    int         held_index;
+    int         sent_before [2];
     int         base [OUTPUTS];
     bit         settled [OUTPUTS];
     bit         waiting;
 
     void'(set_inputs());
     inputs = 4'b0011;
-    row    = row_cycles(2, 4);
+    row    = row_cycles(2, BACKPRESSURE_WIDTH);
     set_watchdog(24 * row + 20000);
-    set_frame(4, 4);
+    set_frame(BACKPRESSURE_WIDTH, 4);
     set_timing(int'(10 * row), int'(10 * row), int'(row / 2));
     split_output(0, 0, 1, 2);
     split_output(1, 1, 0, 1);
@@ -1141,18 +1146,25 @@ module splicer_tb;
     split_output(3, 1, 0, 2);
     check_codec(stream_list[0], 3);
     check_codec(stream_list[1 % stream_count], 3);
-    expect_fair_banks(row);
+    expect_fair_banks(row, BACKPRESSURE_WIDTH);
 
     // Egress ready always high, the inputs going on from row 1
-    pace_inputs(inputs, 4);
+    pace_inputs(inputs, BACKPRESSURE_WIDTH);
     for (int i = 0; i < 2; i++) begin
       source_loop[i] = 1'b1;
-      play(i, stream_list[i % stream_count], 4 * BEATS, -1, 1'b0);
+      play(i, stream_list[i % stream_count], BACKPRESSURE_WIDTH * BEATS, -1, 1'b0);
     end
     wait_rows(4'hF, 3, 5 * row + 5000);
     expect_counters(4'b0000, "egress ready always high");
 
-    // Outputs 0 and 1 held for three input rows from the middle of a row
+    // Outputs 0 and 1 held from column 1 of row Y until inputs 0 and 1 have
+    // sent row Y + 4, the next row of the same index. By then the scan has
+    // issued columns 1 to 4, so column 5 is read after its slot has been
+    // written again, and its overrun leaves a grey staging slot that every
+    // lane must pass. Row Y + 1 then finds the inputs 3 rows on and waits for
+    // the next frame. At 2 rows on it would be overwritten, and the output
+    // would stay about one row behind for many rows, since a grey row takes as
+    // long as any other.
     while (sink_column[0] != 1) begin
       @(negedge clk);
     end
@@ -1163,8 +1175,17 @@ module splicer_tb;
         grey_allowed[o][i] = 1'b1;
       end
     end
+    held_index = sink_row[0];
+    for (int i = 0; i < 2; i++) begin
+      sent_before[i] = rows_sent[i];
+    end
     hold_outputs(4'b0011, 1'b1);
-    wait_cycles(int'(3 * row));
+    for (int i = 0; i < 2; i++) begin
+      while (rows_sent[i] == sent_before[i] || row_index[i][rows_sent[i] - 1] != held_index) begin
+        @(negedge clk);
+      end
+    end
+    wait_cycles(LAG_MARGIN);
     hold_outputs(4'b0011, 1'b0);
     for (int o = 0; o < OUTPUTS; o++) begin
       base[o]    = output_rows[o];
