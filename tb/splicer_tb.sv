@@ -1019,6 +1019,50 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // Scale 2 from a last choice of 1
+  // ==========================================================================
+
+  // No slice of the model's sets is coded at scale 2. After a core reset,
+  // input 0 sends slices 0, 0, 0 and 4 of the single set's stream, whose
+  // choices go 10, 4, 1 and then 2, as the reference model gives them. The
+  // row goes out on every output that shows input 0, checked against the
+  // bench's coder.
+  localparam int SCALE_TWO_PLAN [4] = '{0, 0, 0, 4};
+
+  task automatic scale_two_row();
+    int base [OUTPUTS];
+
+    check_codec(stream_list[0], 2);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      vout_check[o] = 1'b0;
+    end
+    @(negedge clk);
+    assert_core();
+    wait_cycles(RESET_CYCLES);
+    release_core();
+    wait_store_ready();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      base[o] = output_rows[o];
+    end
+    input_live[0] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      play(0, stream_list[0], SCALE_TWO_PLAN[k] * BEATS, BEATS, k == 0);
+      wait_inputs_idle(4'b0001, 4 * BEATS);
+    end
+    wait_cycles(LAG_MARGIN);
+    if (encoder_scale[0] != 2) begin
+      fail($sformatf("the bench's coder took scale %0d for the last slice of the plan, not 2", encoder_scale[0]));
+    end
+    for (int o = 0; o < OUTPUTS; o++) begin
+      while (output_enable[o] && output_rows[o] < base[o] + 1) begin
+        @(negedge clk);
+      end
+    end
+    stop_all();
+    expect_counters(4'b0000, "scale 2 row");
+  endtask
+
+  // ==========================================================================
   // Frame wraps and a core reset against the model
   // ==========================================================================
 
@@ -1968,6 +2012,9 @@ module splicer_tb;
     endcase
     if (test == "workload") begin
       workload_figures();
+    end
+    if (test == "single") begin
+      scale_two_row();
     end
     report();
   end
