@@ -41,23 +41,42 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Partition budget (clk)
 # ----------------------------------------------------------------------------
-# Every port but vout_ready is a flop at the pin. An output may arrive 200 ps
-# after the mean clock arrival and an input has 150 ps up to the capturing
-# flop, both with the 21 ps setup uncertainty already taken out of the rest
-# of the cycle.
+# Every port but vout_ready is a flop at the pin. The latest arrival keeps
+# 150 ps up to the capture where the top's arrivals of the farthest placement
+# need it, and the earliest is the top's launch at its own pin register or
+# port, derived in the specification's partition budget section. Outputs that
+# reach top registers must hold until their capture clock, which may come
+# 20 ps after the partition's mean.
 set core_edge [at_mean_arrival clk]
 
-set inputs [get_ports -filter "direction == input" {rd_* cfg_* rst_n scan_in*}]
-set_input_delay  {*}$core_edge -max 543 $inputs
-set_input_delay  {*}$core_edge -min   0 $inputs
-set_output_delay {*}$core_edge -max 493 [all_outputs]
-set_output_delay {*}$core_edge -min   0 [all_outputs]
+set link_inputs [get_ports cfg_*]
+set_input_delay  {*}$core_edge -max 415 $link_inputs
+set_input_delay  {*}$core_edge -min -18 $link_inputs
+
+set return_inputs [get_ports -filter "direction == input" rd_*]
+set_input_delay  {*}$core_edge -max 480 $return_inputs
+set_input_delay  {*}$core_edge -min -18 $return_inputs
+
+set_input_delay  {*}$core_edge -max 230 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min  -3 [get_ports rst_n]
+
+set_input_delay  {*}$core_edge -max 435 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min  -4 [get_ports scan_in*]
+
+set link_outputs [get_ports -filter "direction == output" {rd_* sts_*}]
+set_output_delay {*}$core_edge -max 493 $link_outputs
+set_output_delay {*}$core_edge -min -30 $link_outputs
+
+set port_outputs [get_ports -filter "direction == output" {vout_* scan_out*}]
+set_output_delay {*}$core_edge -max 493 $port_outputs
+set_output_delay {*}$core_edge -min   0 $port_outputs
 
 # ----------------------------------------------------------------------------
 # Egress handshake (vout_ready, clk)
 # ----------------------------------------------------------------------------
 # vout_ready is the one port without a flop at the pin. It enables the output
-# and skid registers directly, and gets what the 320 ps outside the chip and
-# the uncertainty leave of the cycle (373 ps).
-set_input_delay {*}$core_edge -max 320 [get_ports vout_ready]
-set_input_delay {*}$core_edge -min   0 [get_ports vout_ready]
+# and skid registers directly. Of the 373 ps that the 320 ps outside the chip
+# and the uncertainty leave, the top's wire from the port takes up to 65 ps
+# and the decoder the rest.
+set_input_delay {*}$core_edge -max 385 [get_ports vout_ready]
+set_input_delay {*}$core_edge -min -30 [get_ports vout_ready]

@@ -39,15 +39,33 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Partition budget (all ports, clk)
+# Partition budget (clk)
 # ----------------------------------------------------------------------------
-# Every port is a flop at the pin. An output may arrive 200 ps after the mean
-# clock arrival and an input has 150 ps up to the capturing flop, both with
-# the 21 ps setup uncertainty already taken out of the rest of the cycle.
+# Every port is a flop at the pin. The latest arrival keeps 150 ps up to the
+# capture where the top's arrivals need it, and the earliest is the top's
+# launch at its own pin register or port, derived in the specification's
+# partition budget section. Outputs that reach top registers must hold until
+# their capture clock, which may come 20 ps after the partition's mean.
 set core_edge [at_mean_arrival clk]
 
-set inputs [get_ports -filter "direction == input" {vin* cfg_* rst_n scan_in*}]
-set_input_delay  {*}$core_edge -max 543 $inputs
-set_input_delay  {*}$core_edge -min   0 $inputs
-set_output_delay {*}$core_edge -max 493 [all_outputs]
-set_output_delay {*}$core_edge -min   0 [all_outputs]
+set link_inputs [get_ports cfg_*]
+set_input_delay  {*}$core_edge -max 410 $link_inputs
+set_input_delay  {*}$core_edge -min -18 $link_inputs
+
+set_input_delay  {*}$core_edge -max 370 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min  -3 [get_ports rst_n]
+
+set video_inputs [get_ports -filter "direction == input" vin*]
+set_input_delay  {*}$core_edge -max 520 $video_inputs
+set_input_delay  {*}$core_edge -min  -3 $video_inputs
+
+set_input_delay  {*}$core_edge -max 275 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min  -3 [get_ports scan_in*]
+
+set link_outputs [get_ports -filter "direction == output" {wr_* sts_*}]
+set_output_delay {*}$core_edge -max 493 $link_outputs
+set_output_delay {*}$core_edge -min -30 $link_outputs
+
+set port_outputs [get_ports -filter "direction == output" {vin* scan_out*}]
+set_output_delay {*}$core_edge -max 493 $port_outputs
+set_output_delay {*}$core_edge -min   0 $port_outputs

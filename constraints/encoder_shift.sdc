@@ -41,11 +41,20 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Ports (clk)
 # ----------------------------------------------------------------------------
-# The partition shares the top's shift budget of 2,000 ps at every port.
+# The partition shares the top's shift budget of 2,000 ps at every port. The
+# earliest arrivals are those of the functional mode, since the launching
+# registers and the tree are the same.
 set core_edge [at_mean_arrival clk]
 
-set inputs [get_ports -filter "direction == input" {vin* cfg_* rst_n scan_in*}]
-set_input_delay  {*}$core_edge -max 2000 $inputs
-set_input_delay  {*}$core_edge -min    0 $inputs
-set_output_delay {*}$core_edge -max 2000 [all_outputs]
-set_output_delay {*}$core_edge -min    0 [all_outputs]
+set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" cfg_*]
+set_input_delay  {*}$core_edge -min  -18 [get_ports -filter "direction == input" cfg_*]
+set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" rst_n]
+set_input_delay  {*}$core_edge -min   -3 [get_ports -filter "direction == input" rst_n]
+set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" vin*]
+set_input_delay  {*}$core_edge -min   -3 [get_ports -filter "direction == input" vin*]
+set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" scan_in*]
+set_input_delay  {*}$core_edge -min   -3 [get_ports -filter "direction == input" scan_in*]
+set_output_delay {*}$core_edge -max 2000 [get_ports -filter "direction == output" {wr_* sts_*}]
+set_output_delay {*}$core_edge -min  -30 [get_ports -filter "direction == output" {wr_* sts_*}]
+set_output_delay {*}$core_edge -max 2000 [get_ports -filter "direction == output" {vin* scan_out*}]
+set_output_delay {*}$core_edge -min    0 [get_ports -filter "direction == output" {vin* scan_out*}]

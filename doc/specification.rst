@@ -875,12 +875,12 @@ all macros                   49      122 mW
 
 Every partition port except clk, scan_en, test_mode and vout_ready is driven
 by a flop at the pin or drives a flop at the pin, with at most a buffer in
-between. An output may take 200 ps from the clock arrival at the launching
+between, and the top meets it with a register beside the pin or with a top
+port. An output may take 200 ps from the clock arrival at the launching
 flop to the pin. An input may take 150 ps from the pin to the capture, setup
 included. The top leg between the two gets the rest of the cycle, less the
-uncertainty and a 5% derate taken on the whole cycle. Because every long wire
-then runs between top registers, one budget holds for all four decoder
-placements. The derivation is given in the following table.
+uncertainty and a 5% derate taken on the whole cycle. The derivation is
+given in the following table.
 
 ===============================================  ========
 Item                                             ps
@@ -893,20 +893,55 @@ partition input, pin to capture                  -150
 top leg, partition to partition or top flop      307
 ===============================================  ========
 
-The partition constraints give these budgets as external delays from the
-mean clock arrival at the partition's registers. The partition's own check
-takes the 21 ps setup uncertainty off the cycle again, so each external delay
-is the rest of the cycle less that uncertainty. The partition then keeps its
-full 200 ps and 150 ps, and the uncertainty is charged once, to the top leg.
-The values are given in the following table.
+The partition constraints give the budgets as external delays from the mean
+clock arrival at the partition's registers, in four parts.
 
-==========================  ============  ==============  ========
-Ports                       Constraint    Derivation      Value
-==========================  ============  ==============  ========
-every output                output delay  714 - 200 - 21  493 ps
-every input but vout_ready  input delay   714 - 150 - 21  543 ps
-vout_ready (decoder)        input delay   top port delay  320 ps
-==========================  ============  ==============  ========
+* The latest output arrival is 714 - 200 - 21 = 493 ps at every output. The
+  uncertainty is charged once, to the top leg.
+* The latest input arrival is the latest arrival that the top brings to the
+  pin, over every placement of the partition, at the slow corner, plus 15 ps
+  for later changes of the top's layout. It is at most 714 - 150 - 21 =
+  543 ps, so that the partition keeps at least its 150 ps. Where the top
+  arrives earlier, the partition gets the rest, which leaves room for hold
+  buffers at its input flops.
+* The earliest input arrival is set by the top's launch at the fast corner.
+  A top register beside the pin is clocked up to 50 ps before the
+  partition's mean arrival, and its clock-to-output adds at least 33 ps, so
+  its data can reach the pin 16 ps before that mean. The wire is taken as
+  zero. A top port has a minimum external delay of 0 ps from the top's mean
+  arrival, which lies 5 ps after the partitions' mean at the fast corner.
+* The earliest output arrival is set by the top's capture register. Its
+  clock comes up to 20 ps after the partition's mean at the fast corner, and
+  with its hold time of up to 8 ps the output must not change before 28 ps
+  after that mean. An output that reaches a top port needs only the top
+  port's 0 ps, which lies after the partition's mean.
+
+The arrivals come from flat timing of the routed layouts of run P34 (section
+5.1 of the flat timing notes), read with ``scripts/port_budgets.py`` from the
+partition port reports of the fast and slow functional sessions. They are
+given, with the budgets rounded from them, in the following table.
+Negative values lie before the mean arrival.
+
+========================  ===================  ===========  ==========  ============  ===========
+Ports                     Top end              Earliest FF  Latest SS   Minimum       Maximum
+========================  ===================  ===========  ==========  ============  ===========
+encoder cfg_*             register             -15.0        390.7       -18 ps        410 ps
+encoder rst_n             register             +5.5         353.6       -3 ps         370 ps
+encoder vin*              port                 +4.6         503.7       -3 ps         520 ps
+encoder scan_in*          port                 +4.6         259.6       -3 ps         275 ps
+decoder cfg_*             register             -16.1        397.5       -18 ps        415 ps
+decoder rd_*              register             -15.2        463.0       -18 ps        480 ps
+decoder rst_n             register             -0.1         210.6       -3 ps         230 ps
+decoder scan_in*          port                 -1.1         415.9       -4 ps         435 ps
+decoder vout_ready        port                 -27.4        365.9       -30 ps        385 ps
+outputs to top registers  register             +19.7        (clock)     -30 ps        493 ps
+outputs to top ports      port                 +5.2         (clock)     0 ps          493 ps
+========================  ===================  ===========  ==========  ============  ===========
+
+For an output, the earliest column holds the capture register's latest clock
+arrival. Every minimum lies at least 1.9 ps below the earliest arrival found
+at any placement, and every maximum at least 11 ps above the latest. The shift mode
+takes the same minimums, with 2,000 ps as the maximum at every port.
 
 The partition clock insertion is kept near 200 ps, so the top tree must reach
 the partition clock pins within 646 - 200 = 446 ps.
@@ -930,12 +965,14 @@ scan_in port to partition pin      714 - 21 - 36 - 100 - 150           407 ps
 partition scan_out pin to port     714 - 21 - 36 - 200 - 100           357 ps
 =================================  ==================================  ========
 
-vout_ready is exempt from the flop-at-pin rule. The decoder constrains it
-with the same 320 ps as the top port, so the decoder alone may take the whole
-373 ps from its pin to the enables of the output and skid registers, with the
-derate taken on the path delay. The voutN_ready port sits level with the
-decoder's pin, about 13 um away across the east channel and the edge
-margin, and only the top's check covers port, wire and decoder together.
+vout_ready is exempt from the flop-at-pin rule. Its 373 ps after the port's
+320 ps and the uncertainty are split between the top and the decoder. The
+top's wire and buffers from the voutN_ready port to the decoder's pin took
+45.9 ps at run P34, and are given up to 65 ps, so the decoder constrains the
+pin with 385 ps and keeps 308 ps from its pin to the enables of the output
+and skid registers, with the derate taken on the path delay. Its minimum of
+-30 ps comes from the same run (-27.4 ps at the fast corner). The top's check
+covers port, wire and decoder together.
 
 axi_phase leaves a clk flop and is timed on clk with the egress delay of
 320 ps, because an outside master uses it as a clock enable in the next clk

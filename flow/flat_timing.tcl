@@ -177,6 +177,98 @@ foreach {from to} {clk_axi clk clk clk_axi} {
   }
 }
 
+# Earliest and latest data arrival over the given pins, both edges
+proc pin_arrivals {pins} {
+  set early {}
+  set late {}
+  foreach pin $pins {
+    foreach property {arrival_min_rise arrival_min_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value]} {
+        lappend early $value
+      }
+    }
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value]} {
+        lappend late $value
+      }
+    }
+  }
+  if {![llength $early]} {
+    return "\t"
+  }
+  return [format "%.3f\t%.3f" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# ----------------------------------------------------------------------------
+# Partition ports
+# ----------------------------------------------------------------------------
+
+# Arrivals at each partition pin against the mean clock arrival at that
+# placement's registers, with the top's registers at the other end, for the
+# derivation of the partition budgets.
+set port_file [open $report_dir/partition_ports.tsv w]
+puts $port_file "kind\tpin\tother\tclock_min\tclock_max\tdata_min\tdata_max"
+foreach level {encoder decoder} {
+  foreach inst [get_cells -filter "ref_name == $level" *] {
+    set inst_name [get_full_name $inst]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      if {![string match "$inst_name/*" [get_full_name $pin]]} continue
+      if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    puts $port_file [format "mean\t%s\t%d\t%.3f\t%.3f\t\t" $inst_name $count \
+      [expr {$total / $count}] [expr {$total / $count}]]
+
+    foreach boundary [get_pins $inst_name/*] {
+      set direction [get_property $boundary direction]
+      set name [get_full_name $boundary]
+      if {[regexp {/(clk|scan_en|test_mode)$} $name]} continue
+      set net [get_nets -quiet $name]
+      if {$net eq ""} continue
+      set pins {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin is_hierarchical]} continue
+        if {[get_property $pin direction] eq [expr {$direction eq "input" ? "input" : "output"}]} {
+          lappend pins $pin
+        }
+      }
+      if {![llength $pins]} continue
+
+      # Input: the top's launch registers, their clock and output arrivals
+      if {$direction eq "input"} {
+        foreach start [get_fanin -to $pins -flat -startpoints_only] {
+          if {[get_property $start is_port]} {
+            puts $port_file "input_port\t$name\t[get_full_name $start]\t\t\t[pin_arrivals $pins]"
+            continue
+          }
+          set outputs [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == output"]
+          puts $port_file "input_register\t$name\t[get_full_name $start]\t[format %.3f [get_property $start arrival_min_rise]]\t[format %.3f [get_property $start arrival_max_rise]]\t[pin_arrivals $outputs]"
+        }
+        puts $port_file "input_pin\t$name\t\t\t\t[pin_arrivals $pins]"
+        continue
+      }
+
+      # Output: the top's capture registers and their clock arrival
+      foreach end [get_fanout -from $pins -flat -endpoints_only] {
+        if {[get_property $end is_port]} {
+          puts $port_file "output_port\t$name\t[get_full_name $end]\t\t\t[pin_arrivals $pins]"
+          continue
+        }
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"]
+        if {$clock_pin eq "" || [string match "$inst_name/*" [get_full_name $end]]} continue
+        set clock_pin [lindex $clock_pin 0]
+        puts $port_file "output_register\t$name\t[get_full_name $end]\t[format %.3f [get_property $clock_pin arrival_min_rise]]\t[format %.3f [get_property $clock_pin arrival_max_rise]]\t[pin_arrivals $pins]"
+      }
+    }
+  }
+}
+close $port_file
+
 # ----------------------------------------------------------------------------
 # Clock pins
 # ----------------------------------------------------------------------------

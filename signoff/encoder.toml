@@ -38,17 +38,48 @@ sdc  = ["constraints/encoder_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every port is a flop at the pin. An output may take 200 ps
-# after the mean clock arrival and an input 150 ps before the capture, with
-# the 21 ps setup uncertainty taken out of the rest of the 714 ps cycle.
+# The partition budget section of the specification derives each group from
+# the registers at both ends: the latest input arrival from the farthest
+# placement, the earliest from the top's launch register or port, and the
+# output hold from the top's latest capture clock.
 [[timing.port]]
-name      = "*"
+name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.543]
+input_ns  = [-0.018, 0.410]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [-0.003, 0.370]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "vin*"
+modes     = ["func"]
+input_ns  = [-0.003, 0.520]
 output_ns = [0.0, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
-
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [-0.003, 0.275]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.493]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.018, 0.543]
+output_ns = [-0.03, 0.493]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
