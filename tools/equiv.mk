@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 EQUIV_STAGE   ?= final
 EQUIV_THREADS ?= 2
-EQUIV_BUDGET  ?= 3600
+EQUIV_BUDGET  ?= 900
 
 # Macros are Liberty cells and the partitions are boxes at the top, so all
 # of them are compared at their pins.

@@ -53,9 +53,14 @@ if grep -q '^stop' "$work/in/ref.findings"; then
     fail_setup "the reference stopped: $(grep '^stop' "$work/in/ref.findings" | head -3)"
 fi
 
+# Places where the reference holds x, which the job lets take any value
+{ grep '^x ' "$work/in/ref.findings"; grep -h 'SV-276' "$work/ref.log"; } > "$work/x_places.txt"
+echo "equiv $run_name: x findings of the reference: $(grep -c '^x ' "$work/x_places.txt") (see $work/x_places.txt)"
+
 # ----------------------------------------------------------------------------
 # Netlist copy and hints
 # ----------------------------------------------------------------------------
+netlist_sha=$(sha256sum "$netlist" | cut -c1-12)
 "$PYTHON" tools/equiv/strip_netlist.py "$netlist" "$work/in/net.v" --top "$level" \
     --remove-port scan_out || fail_setup "the netlist copy failed"
 cp -r "$stages" "$work/in/stages" || fail_setup "cannot copy $stages"
@@ -96,9 +101,9 @@ if [ "$status" -eq 124 ]; then
     status=2
 fi
 
-printf '%s\t%s\t%s\t%s\t%s\n' "$run_name" "$(basename "$netlist")" "$status" "$seconds" \
-    "${verdict:-no verdict}" > result.tsv
-echo "equiv $run_name ($(basename "$netlist")): exit $status after $seconds s"
+printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$run_name" "$(basename "$netlist")" "$netlist_sha" "$status" \
+    "$seconds" "${verdict:-no verdict}" > result.tsv
+echo "equiv $run_name ($(basename "$netlist"), sha256 $netlist_sha): exit $status after $seconds s"
 echo "  ${verdict:-no verdict line, see $work/eqcheck.out}"
 if [ "$status" -ne 0 ]; then
     grep -E 'difference|diagnosis|point' eqcheck.out | head -20
