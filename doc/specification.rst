@@ -926,9 +926,9 @@ Negative values lie before the mean arrival.
 Ports                     Top end              Earliest FF  Latest SS   Minimum       Maximum
 ========================  ===================  ===========  ==========  ============  ===========
 encoder cfg_*             register             -15.0        390.7       -18 ps        410 ps
-encoder rst_n             register             +5.5         353.6       -3 ps         370 ps
-encoder vin*              port                 +4.6         503.7       -3 ps         520 ps
-encoder scan_in*          port                 +4.6         259.6       -3 ps         275 ps
+encoder rst_n             register             +5.5         353.6       +3 ps         370 ps
+encoder vin*              port                 +4.6         503.7       +2 ps         520 ps
+encoder scan_in*          port                 +4.6         259.6       +2 ps         275 ps
 decoder cfg_*             register             -16.1        397.5       -18 ps        415 ps
 decoder rd_*              register             -15.2        463.0       -18 ps        480 ps
 decoder rst_n             register             -0.1         210.6       -3 ps         230 ps
@@ -939,7 +939,7 @@ outputs to top ports      port                 +5.2         (clock)     0 ps    
 ========================  ===================  ===========  ==========  ============  ===========
 
 For an output, the earliest column holds the capture register's latest clock
-arrival. Every minimum lies at least 1.9 ps below the earliest arrival found
+arrival. Every minimum lies 1.9 to 2.9 ps below the earliest arrival found
 at any placement, and every maximum at least 11 ps above the latest. The shift mode
 takes the same minimums, with 2,000 ps as the maximum at every port.
 
