@@ -19,29 +19,49 @@ pins, and each partition is proved at its own level.
 The proof is made in the functional mode, with ``scan_en`` and ``test_mode``
 held at 0. The RTL ties ``scan_out`` to 0 and the flow stitches the chains to
 it at placement, so ``scan_out`` is removed from the reference and from a
-copy of the netlist, where it becomes an internal net. Tap cells have no pins
-and no function, and they are dropped from the copy. The scan shift itself
-is covered by the shift simulation through every chain.
+copy of the netlist, where it becomes an internal net. Tap and filler cells
+have no pins and no function, and they are dropped from the copy. The scan
+shift itself is covered by the shift simulation through every chain.
 
-Registers are not paired one to one. Every power-up state of the netlist
-must behave as some power-up state of the RTL, and an unknown value of the
-RTL must be matched for each value it can take. A pairing by name was tried
-on the encoder and left 36,443 registers without a partner, because the
-reference holds memory words and buses where the netlist holds single flops.
-The stages that synthesis writes guide the search. The top's ``clk_axi`` is
-made inside the block from ``clk``, so ``clk`` is the only clock input at
-every level. Because the top has two clocks, its check of glitches and
-crossings on clocks and resets is turned off, and those are covered by the
-clock-domain crossing check of sign-off.
+Registers are not paired one to one. Synthesis keeps every register under
+its RTL name, but it drops the few that no output depends on, such as bit 0
+of the decoder's ``u_fetch.top_bit_q``, which only decides the lowest bit of
+a sum that is then shifted out. A pairing by name has no partner for such a
+register and stops there. Every power-up state of the netlist must instead
+behave as some power-up state of the RTL. The stages that synthesis writes
+beside its netlist (``build/<level>/stages``) guide the search for the
+relation between the registers of the two designs. Nothing in them is taken
+on trust, so stages from another synthesis run cannot make a false pass, but
+the search then ends without an answer and the target fails. The stages must
+therefore come from the synthesis that the layout started from.
+
+Where the RTL leaves a value unknown, the netlist may hold any value there.
+This is the freedom that synthesis itself takes, and a four-state
+simulation of the RTL shows such a value as x. The unknown values come from reads past the end of an
+array and from selections whose default the reference writes as unknown.
+The reads past the end are those of the three-entry slot queues of
+``decoder_feed`` with a two-bit head pointer, and of the seven-entry request
+FIFO of ``xbar_request`` with a three-bit pointer. Each run lists the places
+that the reference reports in its ``x_places.txt``. When every unknown value
+had to match each value it can take, the proofs of the decoder and the top
+ended without an answer (section 4.2).
+
+The top's ``clk_axi`` is made inside the block from ``clk``, so ``clk`` is
+the only clock input at every level. Because the top has two clocks, its
+check of glitches and crossings on clocks and resets is turned off, and
+those are covered by the clock-domain crossing check of sign-off. The
+partitions are proved with that check on.
 
 2. Targets
 ==========
 
 The targets are listed in the following table. ``EQUIV_STAGE`` selects the
 netlist ``build/<level>/<stage>.v`` and is ``final`` by default. Each run
-works in ``build/equiv/<level>/``, which must be reached without the
-symbolic link of ``build``, and writes its job, report, log and a one-line
-``result.tsv`` there.
+works in ``build/equiv/<run>/``, which must be reached without the symbolic
+link of ``build``. It writes its job, report, log, the list of unknown values
+and a one-line ``result.tsv`` there. That line gives the run, the netlist,
+the first 12 digits of the netlist's SHA-256, the exit status, the wall time
+and the verdict.
 
 =====================  ==========================================================
 Target                 Check
@@ -63,7 +83,7 @@ Status  Meaning
 ======  ==================================================================
 0       equivalent
 1       not equivalent, with the differing points in the log
-2       no answer within the wall budget (3,600 s by default)
+2       no answer within the wall budget (900 s by default)
 3 to 5  netlist, job or reference refused, or the check could not run
 10      inputs not prepared (no netlist, no synthesis stages, no reference)
 ======  ==================================================================
@@ -74,68 +94,92 @@ Each proof runs on 2 threads. The wall budget can be set with
 3. Bad Input
 ============
 
-``make equiv-bad`` copies the encoder's netlist and exchanges the inputs A1
-and B of the first AO21 gate that drives a register, as
-``tests/cases/equiv_bad/README.rst`` describes. The target passes only when
+``make equiv-bad`` copies a level's netlist and exchanges the inputs A1 and
+B of the first AO21 gate that drives a register, as
+``tests/cases/equiv_bad/README.rst`` describes. The level is the encoder by
+default and is chosen with ``EQUIV_BAD_LEVEL``. The target passes only when
 the proof reports the copy as not equivalent (status 1).
 
 4. Results
 ==========
 
-The placed netlists (``EQUIV_STAGE=place``) of every level were checked, and
-the routed netlist (``final``) of the encoder once it existed. The netlists
-were synthesized from the RTL as of commit 93579a4. The partitions' RTL
-has not changed since; the top's changed once more at commit 2bb266c (the
-divider's phase clear), and the top's run below, which ended undecided, was
-not repeated on it. The results are given in the following table, with the wall time
-on 2 threads.
+4.1 Final Netlists
+------------------
 
-================  ========  ===================  =========  ================================
-Level             Cells     Result               Time       Note
-================  ========  ===================  =========  ================================
-encoder           86,798    equivalent           26 s       certificate accepted
-encoder, final    90,061    equivalent           33 s       certificate accepted
-decoder           62,208    undecided (2)        822 s      no relation between registers
-splicer           103,666   undecided (2)        765 s      no relation between registers
-bad input         86,798    not equivalent (1)   219 s      difference at macro data pins
-================  ========  ===================  =========  ================================
+The routed netlists (``EQUIV_STAGE=final``) of every level were checked with
+the method of section 1. The RTL is that of the freeze, commit 2bb266c. The
+netlists were those in ``build/`` at the time, each named by its SHA-256,
+since the layouts are rebuilt as the flow changes. The results are given in
+the following table, with the wall time on 2 threads.
 
-The cell counts are those of the netlists without tap and fill cells, which
-have no pins and are dropped from the copy. The splicer count includes the
-repeaters of the long top wires. The 40 macros and the 5 partition instances
-are compared at their pins.
+=========  ==============  ========  ===================  ======
+Level      Netlist         Cells     Result               Time
+=========  ==============  ========  ===================  ======
+encoder    013f62c148ec    90,881    equivalent (0)       31 s
+decoder    517fc090a182    65,868    equivalent (0)       23 s
+splicer    dfaad2bf04ed    120,188   equivalent (0)       12 s
+=========  ==============  ========  ===================  ======
 
-The decoder run found no difference and no relation between the registers.
-Its guide through the synthesis stages ran out of budget with 79,332 points
-undecided, the first of them the read request registers
-(``u_fetch.rd_req_addr`` and ``u_fetch.rd_req_bank``). The same job with
-``rst_n`` named as the reset and held for 2 cycles had no verdict after
-1,936 s and was stopped. The same decoder RTL against the synthesized
-netlist ``build/decoder/synth.v``, before any layout step, was also
-undecided (status 2) after 800 s with the same registers open and no
-difference found. The difficulty therefore lies in the step from the RTL to
-the gates and not in the layout.
+The cell counts are those of the netlist copies, without tap and filler
+cells. The splicer count includes the repeaters of the long top wires. The
+40 macros and the 5 partition instances are compared at their pins.
 
-The top's run named ``core_rst_n`` and ``axi_rst_n`` as the resets that
-could relate the two designs. The same job with both resets held for 16
-cycles, on a later placement of the same RTL, was undecided after 783 s. It
-found no difference and ended with the advice to let registers that no reset
-sets be chosen after the reset (``unset_registers``), which was not tried.
-The top
-reference also holds an unknown value, because the request FIFO of
-``xbar_request`` can read past the end of its 7 entries for a pointer value
-that is not reached from reset.
+4.2 Unknown Values Held to Every Value
+--------------------------------------
+
+Before the change of section 1, every unknown value of the RTL had to be
+matched for each value it can take. The same decoder netlist was run both
+ways, as the following table shows.
+
+==============================  =====================  =======
+Unknown values of the RTL       Result                 Time
+==============================  =====================  =======
+matched for every value         no answer (2)          752 s
+free to take any value          equivalent (0)         23 s
+==============================  =====================  =======
+
+The run that matched every value found no relation between the registers and
+no difference. Its open points were the read request registers
+(``u_fetch.rd_req_addr`` and ``u_fetch.rd_req_bank``). Earlier runs of that
+kind on the placed netlists also ended without an answer, after 822 s for
+the decoder and 765 s for the top.
+
+The synthesis stages are needed as well. On the routed decoder netlist of
+an earlier synthesis, with unknown values free but without the stages, the
+proof ended without an answer after 759 s, and after 873 s with ``rst_n``
+named as the reset and held for 2 cycles.
+
+4.3 Bad Inputs
+--------------
+
+The bad input of section 3 was run at every level on the netlists of
+section 4.1. The results are given in the following table, with the register
+that the edited gate drives and the first output or macro pin where the
+proof found a difference.
+
+=========  ====================================  ===================================  ======
+Level      Register behind the gate              First difference                     Time
+=========  ====================================  ===================================  ======
+encoder    ``u_dct.u_row.odd_a[1][2][6]``        ``wd_in[208]`` of the first          198 s
+                                                 coefficient macro
+decoder    ``u_monitor.latency_value_q[0]``      ``sts_latency[16]``                  80 s
+splicer    ``u_reg_block.s_axi_rdata[1]``        ``s_axi_rdata[1]``                   69 s
+=========  ====================================  ===================================  ======
+
+Every run ended as not equivalent (status 1).
+
+Because unknown values of the RTL are now free, one more copy of the decoder
+netlist was edited by hand, in the logic where the run of section 4.2 had
+its open points. Inputs A2 and B1 of the OAI22 gate that drives
+``u_fetch.rd_req_addr[0]`` were exchanged. The proof found the copy not
+equivalent at ``rd_req_addr[0]`` after 155 s.
 
 5. Open Items
 =============
 
-The decoder and the top are not proved equivalent. Both are listed in the
-pending list as ``equiv-decoder`` and ``equiv-splicer``. The routed decoder
-netlist was not checked, and the top had no routed netlist.
-The netlists are flat, so a proof module by module would need a second
-synthesis that keeps the hierarchy, and its netlist would not be the placed
-one. That was not done. The following were not checked by equivalence:
+The following are not checked by equivalence:
 
 * the shift mode and the scan chains
 * the ``scan_out`` ports, including the partitions' chain ends at the top
 * glitches and clock and reset crossings at the top
+* the behaviour of the netlist in states where the RTL gives an unknown value
