@@ -40,9 +40,9 @@ $(addprefix equiv-,$(LEVELS)): equiv-%:
 # ----------------------------------------------------------------------------
 # Bad input
 # ----------------------------------------------------------------------------
-# The encoder's netlist with two inputs of one gate swapped must be found not
-# equivalent (exit 1). A pass, an undecided run or a run that cannot start
-# fails this target.
+# A level's netlist (the encoder's unless EQUIV_BAD_LEVEL names another) with
+# two inputs of one gate swapped must be found not equivalent (exit 1). A
+# pass, an undecided run or a run that cannot start fails this target.
 EQUIV_BAD_LEVEL ?= encoder
 EQUIV_BAD_NET   := $(BUILD)/equiv/bad_input/$(EQUIV_BAD_LEVEL).v
 
