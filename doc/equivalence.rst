@@ -120,6 +120,11 @@ decoder    517fc090a182    65,868    equivalent (0)       23 s
 splicer    dfaad2bf04ed    120,188   equivalent (0)       12 s
 =========  ==============  ========  ===================  ======
 
+The targets also proved the layouts made just before these, the encoder's
+(dcc0bbf0e3ae) in 32 s and the top's (6e9d86a41c7b) in 13 s. With
+``EQUIV_BUDGET=5`` the decoder's target ended without an answer (status 2)
+and failed, as it must.
+
 The cell counts are those of the netlist copies, without tap and filler
 cells. The splicer count includes the repeaters of the long top wires. The
 40 macros and the 5 partition instances are compared at their pins.
