@@ -159,7 +159,126 @@ zero.dat            a zero count at every point
 missing.dat         a file that cannot be read
 ==================  =====================================================
 
-7. Not Covered
+7. Mutants
+==========
+
+The sign-off mutant check of each level draws 30 mutants over all modules and
+20 more in control logic, and runs every bench run of the level on each. The
+draw is fixed for a design, so every run of the check meets the same
+mutants, numbered as in its ``mutants.csv``. The results before and after the
+bench changes of this section are given in the following table. Each comes
+from ``signoff run signoff/LEVEL.toml --only mutants -j 4`` on the frozen
+RTL, and the bars are 26 of 30 and 14 of 20. The top's figures before are
+those of the last run of its check ahead of these changes.
+
+=======  ==============  ==============  ==================  ==================
+Level    All, before     All, after      Control, before     Control, after
+=======  ==============  ==============  ==================  ==================
+encoder  28 of 30        28 of 30        20 of 20            20 of 20
+decoder  27 of 30        27 of 30        17 of 20            20 of 20
+splicer  26 of 30        27 of 30        18 of 20            19 of 20
+=======  ==============  ==============  ==================  ==================
+
+The mutants that the benches now catch are listed in the following table,
+with the run that catches each.
+
+=======  ======  ==============================================  ==============================================
+Level    Mutant  Change                                          Caught by
+=======  ======  ==============================================  ==============================================
+decoder  91      feed of substream 5 never drops the rest of a   scales, a crafted slot with 500 unused bits
+                 substream that has ended                        after every other substream
+decoder  94      feed of substream 6 ignores scale 31 and reads  scales, a crafted slot of scale 31 with bits
+                 from its start in the descriptor                set after its DC codes
+decoder  101     cancel bit of the staging slot at the           retry_overrun, a slot cancelled by an overrun
+                 allocation pointer cleared in every cycle       in its row and held until it is the oldest
+splicer  1       cost lane 2 misreads bit 4 of the product by    single, a row whose last slice takes scale 2
+                 11, which only scale 2 uses
+splicer  93      feed of substream 4 in decoder 0 stays on a     backpressure, a held row at W = 8 whose slice
+                 grey staging slot                               5 overruns in staging
+=======  ======  ==============================================  ==============================================
+
+7.1 Equivalent mutants
+----------------------
+
+Three survivors change no output for any input that the design can receive.
+The argument for each follows.
+
+Encoder mutant 13 holds bit 0 of the coder's ``code_region`` at 1. The
+region only selects which of the four 16-word areas of the packer's slot
+buffer holds a slice, and with the mutant the slices use areas 1 and 3 in
+turn. Adjacent slices still use different areas, so the packer's check for
+words still waiting on the area being read gives the same result in every
+cycle. An area is now written again by the slice two later, whose first word
+follows the first column of the earlier slice by more than 384 cycles, since
+the transform gives one column per cycle and 192 per slice. The write port
+has read every word of the earlier slice long before that, because it starts
+once that slice's last column and tails are in, and each of its reads waits
+only for full words of the next slice, fewer than 25 in a slice. The same
+words therefore leave in the same cycles.
+
+Encoder mutant 26 takes ``valid`` as 1 in ``last_now = valid & last`` of
+packer lane 5. The coder lane registers ``last`` as ``code_valid &
+code_last`` and ``valid`` as ``code_valid``, and only ``valid`` has a reset,
+so ``last`` is 1 without ``valid`` only in the first cycle of the encoder's
+internal reset. ``last_now`` reaches only ``fill``, ``clear``,
+``flush_pending``, ``body_valid`` and ``tail_event``, and each of them takes
+its reset value at the next edge, because the reset lasts at least 16
+cycles.
+
+Decoder mutant 15 holds bit 1 of ``step_zeros`` at 1 after one of the first
+three steps of its search in lane 1. The search gives the highest set bit of
+the code of the remaining positions, so the value changes only where that
+code is 3 or less, that is where at most two positions of the substream are
+left. It is read only to end a substream on a run code of two or more
+leading zeros, and a substream coded as the Specification, section 4.4 has
+it, holds no run of three or more there. Its next code is ``1``, ``010`` or
+``011``, which the lane decodes by the short-run path without that value.
+Every slot that the decoder parses was written by the encoder in that code,
+because a slot whose tags do not match is shown mid-grey.
+
+7.2 Open mutants
+----------------
+
+The survivors of the following table are neither caught nor shown
+equivalent. Each changes at most the cycle of some event, or needs a case
+that no bench run can reach in its time.
+
+=======  ======  ==============================================================================
+Level    Mutant  Change and reason
+=======  ======  ==============================================================================
+decoder  0       Feed 6 reads one more 128-bit half when start[7] is 0 or 1 modulo 128. The
+                 lane ends the substream before that half, which is dropped, so the data
+                 is the same, but the extra staging read can delay another feed by a cycle.
+                 The workload set holds four such slots, and every run passes.
+decoder  14      A mid-grey slice waits to be accepted while all four staging slots are in
+                 use. The scan issues a slice only while fewer than four are unsent, so
+                 this needs a sent slice whose slot is not yet released, such as a slot
+                 cancelled while its lane still decodes it. The wait moves only the
+                 judgment of a later row, and no run showed a difference.
+splicer  20      Decoder 3 does not set the valid bit of input 0's last tag at a row start
+                 that finds input 0 overwritten. The bit is already set there unless
+                 cfg_in_lost of input 0 was 1 for exactly one cycle just before, which the
+                 top gives only when a row completes in the cycle after the lost time runs
+                 out. No run reaches that cycle.
+splicer  25      The staging arbiter of decoder 1 grants feed k - 4 in place of feed k at
+                 one step of its search, and feed k waits. Unless feed k - 4 has a request
+                 of its own, it reads the half of its last request again into the same
+                 queue entry. That is harmless unless the feed pushes a new request into
+                 that entry within the two cycles of the read, an alignment that no run
+                 reached.
+splicer  29      The packer's round robin puts lanes 4 to 7 ahead of lanes 0 to 3. A lane
+                 needs at least ten cycles for a word at 26 bits a cycle, so a waiting
+                 word is still written within eight cycles, before the lane's next word,
+                 and none is lost. Only the order of slot buffer writes changes, which can
+                 move the first write of a slice to the band store by some cycles, a
+                 timing that the specification leaves free.
+splicer  103     The last tag of an input in decoder 1 stays in rows that take nothing from
+                 it. This shows only after 127 such rows (review case M7), which the
+                 decoder bench run row_tags covers at its level and which would take the
+                 top bench about 100,000 cycles.
+=======  ======  ==============================================================================
+
+8. Not Covered
 ==============
 
 Toggle and expression coverage are not taken, and netlists are not measured.
