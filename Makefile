@@ -169,9 +169,7 @@ power-sources: $(BUILD)/splicer/floorplan.def scripts/power_sources.py flow/bump
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs whether or not the one before it failed. The top's bench
-# comes last, since it takes longest to build.  The decoder's and the top's
-# equivalence runs take a quarter of an hour each and end undecided, so
-# they run in make signoff only. A step that fails
+# comes last, since it takes longest to build. A step that fails
 # counts as open, not failed, while the pending list holds a row ci/STEP with
 # its reason, and such a row must go once its step passes. A step that runs
 # past CI_STEP_MINUTES is stopped and fails.
@@ -186,7 +184,7 @@ CI_STEPS := lock validate design-lists vectors-check \
     $(addprefix targets-,$(LEVELS)) targets-bad \
     scan-shift-all scan-shift-bad \
     reset-x-all reset-x-bad \
-    equiv-encoder equiv-bad \
+    $(addprefix equiv-,$(LEVELS)) equiv-bad \
     coverage coverage-bad \
     flat-timing clock-tree flat-bad \
     function-splicer

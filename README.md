@@ -102,7 +102,7 @@ model's vectors, runs the bench of each partition under sign-off (and the
 mutation check once every run of a level passes), synthesizes every level,
 takes every level at full size to a routed GDS, and holds the layouts to the
 router's checks and slack, the sign-off's early checks, the floorplan, scan
-and SLVT targets, the scan shift and reset simulations, the encoder's
+and SLVT targets, the scan shift and reset simulations, every level's
 equivalence, coverage and flat timing, before the top's bench and mutants. A
 step that fails counts as open only while `signoff/pending` lists it with its
 reason. Other targets:
