@@ -93,7 +93,7 @@ the decoders and the core's east edge.  Without it, every buffer on the
 between them or into the spine, and the hold buffer on ``vout0_ready``
 landed 90 um from its pin; with it, the top's routed timing met on those
 ports (runs P32 and P33, in Clock Trees, Routing and Final Views, section
-5).  The register block is held in a region of rows above the store, under
+6).  The register block is held in a region of rows above the store, under
 the register port pins.
 
 3.2 Sizes
@@ -203,9 +203,13 @@ flip-flops, since the kit has no scan flip-flop with an asynchronous reset.
 
 The chains are stitched on the timing-driven global placement, before
 repair, so that their order follows the final places.  The flip-flop
-nearest each ``scan_in`` pin starts its chain and the one nearest each
-``scan_out`` pin ends it, which keeps the scan port paths short in the
-functional mode as well.  The other flip-flops are shared out in equal
+nearest each ``scan_in`` pin starts its chain.  The flip-flop nearest each
+``scan_out`` pin among those that reset clears ends its chain, so that
+scan_out is known after reset in the functional mode.  Those flip-flops are
+found by a four-state run of the netlist that holds the reset for 16 cycles
+from an unknown start.  The ends are chosen before the starts, and no first
+stage of a synchronizer starts or ends a chain.  Both ends stay near their
+pins, so no scan port path crosses a partition.  The other flip-flops are shared out in equal
 numbers among strips that run across the scan edge, taken in the order of
 the chains' pins.  A chain runs out from the edge through the half of its
 strip on the ``scan_in`` side, in bands eight rows deep that alternate in
@@ -216,9 +220,9 @@ given in the following table.
 =======  =========  ======  ===========  =============  ====================
 Level    Scan edge  Chains  Flip-flops   Longest chain  Ends from their pins
 =======  =========  ======  ===========  =============  ====================
-encoder  south      12      20,576       1,715          31.4 um at most
-decoder  west       8       13,134       1,642          1.4 um at most
-splicer  south      10      19,282       1,929          57.6 um at most
+encoder  south      12      20,576       1,715          42.8 um at most
+decoder  west       8       13,134       1,642          19.7 um at most
+splicer  south      10      19,283       1,929          66.7 um at most
 =======  =========  ======  ===========  =============  ====================
 
 A chain holds at most 2,000 flip-flops.  The order of every chain is

@@ -195,18 +195,15 @@ Level    Design          Cycles    Simulation  Result
 splicer  RTL             4,381     0.8 s       pass
 encoder  RTL             4,149     0.2 s       pass
 decoder  RTL             2,274     0.2 s       pass
-encoder  place, cts      4,149     1.9 s       fail, scan_out[9:0] unknown after reset
-decoder  place, cts      2,274     1.5 s       pass
+encoder  place, final    4,149     1.9 s       pass
+decoder  place, final    2,274     1.5 s       pass
 =======  ==============  ========  ==========  ==============================================
 
 In the functional mode a netlist's scan_out carries the QN output of the last
-flop of each chain, where the RTL ties scan_out to 0. In the encoder, chains
-0 to 9 end in data flops without a reset (DCT transpose bank, coefficient
-store word, coder lane products), so scan_out[9:0] is unknown from the
-release (edge 16 of the run) until slice data first reaches those flops, by
-edge 384. With idle inputs they stay unknown. In the assembled top the same
-bits leave on scan_out[19:10]. The decoder's chains end in pin registers and
-a reset status flop, which hold known values in every cycle of this run.
+flop of each chain, where the RTL ties scan_out to 0. Every chain ends in a
+flop that reset clears, so scan_out is known from the release on. Before
+commit 2bb2d39 the encoder's chains 0 to 9 ended in data flops without a
+reset, and scan_out[9:0] stayed unknown until slice data first reached them.
 
 2.4 Patched copies
 ------------------
@@ -230,5 +227,6 @@ enable tree and the functional path into each flop are not exercised. The
 stage netlists carry no delays, so hold margins along the chains are left to
 timing in the shift mode. The reset runs start every flop unknown rather
 than at random values, and the reset pulses are the minimum length only.
-The top's reset run has no netlist form, and the partitions' routed and
-final netlists have not been run.
+The top's reset run has no netlist form, so the top's scan_out after reset
+rests on the stitch's own four-state run. A flop counted as cleared may be
+known only during reset, or known because its data input is tied.

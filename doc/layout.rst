@@ -113,7 +113,63 @@ them.  ``make layout-check-LEVEL`` holds these to zero faults and no
 negative slack, save what the pending list names under
 ``layout/LEVEL/ITEM``.
 
-5 Results
+5 Correlation with Sign-off
+===========================
+
+Sign-off extracts the routed layout afresh and times it in one session for
+each mode and corner, with the Liberty tables as they are.  The final stage
+of the flow times the same layout with the router's own extraction and
+timer.  On the layouts of runs P27 and P28 the two disagreed by 6 to 22 ps.
+Each part of the gap was measured by timing the same layout with one input
+exchanged at a time, and the results are given in the following table (run
+P35's record).
+
+===========================================  ============  ============
+Reading of the worst setup path              Decoder P27   Encoder P28
+===========================================  ============  ============
+router, as the flow stood                    +1.5 ps       +3.5 ps
+router, sign-off's parasitics                +1.5 ps       +4.1 ps
+router, tables as they are, own parasitics   -13.7 ps      -21.4 ps
+router, tables as they are, sign-off's       -6.1 ps       -19.0 ps
+sign-off                                     -6.0 ps       -18.8 ps
+===========================================  ============  ============
+
+Two causes were found.
+
+* The router's timer took 0.94 of every late data delay, its default for
+  libraries under 1.2 V.  Sign-off reads the tables as they are, so the
+  router read data paths 6% faster.  The flow now sets the router to read
+  the tables as sign-off does, and repair works on that reading from
+  placement on.
+* The router's extraction reads 5% to 12% more wire capacitance per net
+  than sign-off's (median 11.7%, total 8.9% on the decoder).  Its setup
+  reading is then up to 7.7 ps worse than sign-off's on wire-heavy paths,
+  and its hold reading up to 1.2 ps better.  The extraction engine's older
+  versions and a shallower context came closer (5.5% and 3.0%) but not to
+  zero, and were not taken, since the error lies on the safe side for
+  setup.
+
+Via resistance, the delay calculator, reading the parasitics once or per
+corner, and the clock paths (same reference register, same reconvergence
+credit, clock buffer delays within 0.4 ps) made no difference.
+
+The final stage times slow and fast in one session.  For a divided clock
+that mixes the corners' latencies ahead of the divider, which makes the
+top's hold on clk_axi paths read worse than sign-off's, on the safe side.
+
+The repair aims follow from the remaining gap.  After the change, the
+router read the partitions' worst setup slack between 0.3 ps better and
+2.0 ps worse than sign-off, and the worst hold slack between 1.1 ps better
+and 0.4 ps worse (run P35).  The hold aim of 2 ps covers the hold side, and
+the setup aim of 8 ps covers the setup side.  The run-to-run swing of run
+P33 (10 to 60 ps) came from changed inputs, not from repeats.  The same
+inputs at the pinned thread count give the same layout and slack, and each
+layout is judged on its own final reading, which now lies within that gap
+of sign-off's, so the aims are not raised for the swing.  A layout whose
+final reading ends below the aim is taken as it is, and sign-off's reading
+decides.
+
+6 Results
 =========
 
 The layouts of the final stage, as the flow rebuilds them from this

@@ -630,7 +630,7 @@ following table. Of the values 4 to 8, 4 lanes come nearest the planned
 60,000 cells. The 4-lane figure is that of the synthesis at commit aed8b90,
 whose netlists were placed in runs P22 to P24. The 8-lane decoder is built
 outside sign-off by ``make decoder-lanes8``, which synthesizes it and runs
-the decoder bench on it. All eleven bench runs pass there at 192 cycles per
+the decoder bench on it. All twelve bench runs pass there at 192 cycles per
 slice.
 
 =========  =========  ============================
@@ -1106,7 +1106,9 @@ unambiguous. This stands for a decoder never being stalled for about 127
 input rows (about 7.8 ms). A decoder may still find the writer further ahead
 at its first row, and then waits until the bound holds. A decoder that is
 H - 1 rows behind, and a longer stall in the middle of a row, are not
-covered. Start of frame, changes of FRAME, an input that becomes lost, the
+covered by the model. The decoder bench run hold covers the stall
+(Frame-Store Splicer Interface, section 4.6). Start of frame, changes of
+FRAME, an input that becomes lost, the
 genlock tolerance and late inputs, several windows of the modelled input,
 disabling an output, and the probe are left out, and reads and writes meet
 at the bank in any order rather than through the crossbar. The clearing of

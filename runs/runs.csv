@@ -33,3 +33,5 @@ P31,splicer,final,-30.0,-125.2,-59.0,0,0,216430,764d428
 P32,splicer,final,-23.5,-181.7,2.1,0,0,216688,c149e49
 P33,splicer,final,-6.4,-6.4,0.6,0,0,218565,116aaa7
 P34,splicer,final,2.0,0.0,2.2,0,0,217511,ac6332f
+P35,encoder,final,2.4,0.0,2.9,6,0,22471,492af1b
+P35,decoder,final,3.5,0.0,2.3,1,0,11771,60d867c
