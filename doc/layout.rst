@@ -5,7 +5,8 @@ Clock Trees, Routing and Final Views
 1 Stages
 ========
 
-Each level is taken from its placement to GDS in three more stages, which
+Each level is taken from its placement to GDS in three more stages, four at
+the top, which
 follow the floorplan, scan, power grid and placement stages described in
 the Floorplan and Placement document.
 
@@ -14,6 +15,7 @@ Stage    Work
 =======  ==================================================================
 cts      clock trees, constraints read again on the tree, setup repair
 route    global route, setup and hold repair on its wires, detailed route
+shift    at the top only, hold repair of the shift mode on extracted wires
 final    hold padding and repair on extracted wires, fillers, checks,
          parasitics, netlist, GDS
 =======  ==================================================================
@@ -78,7 +80,11 @@ about 90 ps (slow corner) earlier than in the functional mode, and sign-off
 found 1,121 shift paths into the top's registers short of hold (run S03).
 The A1 pin's leg is therefore delayed by a chain of the same buffers until
 its clock arrives with that of the B1 pin, to within one buffer (five
-buffers in run P33).
+buffers in run P33).  Once routed, the two legs still differed by a few ps, and
+flat timing found scan paths between clk_axi's and clk's registers up to
+6.5 ps short of hold in the shift mode alone (run P36).  The top's shift
+stage therefore repairs hold in a session that holds only the shift
+constraints, where scan_en at 1 leaves only the scan paths timed.
 
 The divider's phase copy, on the top's branch, takes its data from the
 toggle flop, some 350 ps earlier, through the logic that also takes the

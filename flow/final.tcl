@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/tree.tcl
 source $flow_dir/settings/${level}_tree.tcl
-open_tree_stage route
+open_tree_stage [expr {$level eq "splicer" ? "shift" : "route"}]
 
 set report_dir $level_dir/reports
 file mkdir $report_dir

@@ -1,0 +1,35 @@
+# ============================================================================
+# shift_hold.tcl : hold repair of the shift mode on routed wires
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/tree.tcl
+source $flow_dir/settings/${level}_tree.tcl
+
+# In the shift mode the clock select passes clk to the registers of clk_axi
+# through its bypass leg, whose delay matches the divider's leg only to a
+# few ps once routed.  Scan paths between the two sets of registers then
+# miss hold in the shift mode alone, so they are repaired in a session that
+# holds only the shift constraints.  With scan_en held at 1 only scan paths
+# are timed, and the functional paths keep their slack.
+set shift_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_shift.sdc]
+open_tree_stage route {slow fast} [layout_sdc $shift_sdc]
+
+set report_dir $level_dir/reports
+file mkdir $report_dir
+set rules $platform/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -min
+report_tns -min
+
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -skip_design \
+  -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $report_dir/shift_drc.rpt]
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $report_dir/shift_hold.rpt
+
+save_stage shift
