@@ -43,7 +43,7 @@ SYNTH_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_SCRIPT   := tools/synth.tcl
-SYNTH_THREADS  ?= 8
+SYNTH_THREADS  ?= 4
 
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the scan swap.
 # Negative-edge flops, latches, scan flops and clock gates are left to the
