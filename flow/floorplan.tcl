@@ -41,14 +41,24 @@ proc snap_down {value step} {
 
 # Rectangular partition at the level's utilization and aspect ratio.
 proc partition_outline {} {
-  global core_utilization core_aspect core_margin site_width row_height
+  global core_utilization core_aspect core_margin site_width row_height core_limit
   lassign [netlist_area] cell_area macro_area
   set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_width  [snap_up [expr {sqrt($core_area / $core_aspect)}] $site_width]
   set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-  initialize_floorplan -site asap7sc7p5t -core_space $core_margin \
-    -rows  [expr {round($core_height / $row_height)}] \
-    -sites [expr {round($core_width / $site_width)}]
+  set sites [expr {round($core_width / $site_width)}]
+  set rows  [expr {round($core_height / $row_height)}]
+
+  # The outline of the RTL freeze bounds the core, since a netlist synthesized
+  # again for new budgets may come out a little larger.
+  if {[info exists core_limit]} {
+    lassign $core_limit max_sites max_rows
+    set sites [expr {min($sites, $max_sites)}]
+    set rows  [expr {min($rows, $max_rows)}]
+    set core_width  [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+  }
+  initialize_floorplan -site asap7sc7p5t -core_space $core_margin -rows $rows -sites $sites
   puts [format "Floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 }

@@ -5,7 +5,7 @@
 .SECONDEXPANSION:
 
 # Runs repeat at a fixed thread count, so that results repeat too.
-FLOW_THREADS  ?= 8
+FLOW_THREADS  ?= 4
 OPENROAD      ?= openroad
 MAGICK        ?= convert
 PICTURE_WIDTH ?= 640

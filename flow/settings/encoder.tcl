@@ -12,6 +12,7 @@ set partitions           {}
 set core_utilization     0.62
 set core_aspect          1.00
 set core_margin          1.08
+set core_limit           {3456 691}
 set macro_halo           2.0
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}

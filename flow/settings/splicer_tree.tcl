@@ -37,10 +37,13 @@ set cts_bypass_pins      {u_clock_reset.u_divider.u_bypass/A1 u_clock_reset.u_di
 # Repair
 # ----------------------------------------------------------------------------
 
-set hold_margin          2
+# The router reads hold at the ends of the long clock branches up to 4.1 ps
+# better than sign-off (SRAM data pins, run P36), so the top's hold aim
+# covers that and 2 ps more.
+set hold_margin          6
 
-# Sign-off read the decoder's routed setup slack 12 ps below the router's
-# own reading, so routed repair aims this far above zero.
+# The router reads setup up to 2 ps worse than sign-off, so the aim covers
+# that with room for what fillers and the last routing add.
 set setup_margin         8
 
 # Padding of port and memory input paths, one buffer a path and round, while
