@@ -21,7 +21,9 @@ set cts_options          {}
 # Repair
 # ----------------------------------------------------------------------------
 
-set hold_margin          2
+# Sign-off read hold at an SRAM data pin 2.1 ps below the router's reading
+# (run S05.1), so the encoder's hold aim covers that and 2 ps more.
+set hold_margin          4
 
 # Sign-off read the decoder's routed setup slack 12 ps below the router's
 # own reading, so routed repair aims this far above zero.
