@@ -35,6 +35,10 @@ proc hold_pad_endpoints {} {
   return [lsort -unique $endpoints]
 }
 
+proc is_memory_pin {pin} {
+  return [string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
 # refresh is the command that brings wires and parasitics up to date after
 # each round.
 proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
@@ -49,8 +53,12 @@ proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
     foreach pin $endpoints {
       set hold  [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
-      if {$hold < $hold_margin && $setup > $setup_keep} {
-        set count [expr {min(int(($hold_margin - $hold) / 15.0) + 1, int($setup / $setup_keep))}]
+      set margin $hold_margin
+      if {[info exists ::hold_pad_macro_margin] && [is_memory_pin $pin]} {
+        set margin $::hold_pad_macro_margin
+      }
+      if {$hold < $margin && $setup > $setup_keep} {
+        set count [expr {min(int(($margin - $hold) / 15.0) + 1, int($setup / $setup_keep))}]
         lappend chosen $pin $count
       }
     }

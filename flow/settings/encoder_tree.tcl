@@ -21,9 +21,7 @@ set cts_options          {}
 # Repair
 # ----------------------------------------------------------------------------
 
-# Sign-off read hold at an SRAM data pin 2.1 ps below the router's reading
-# (run S05.1), so the encoder's hold aim covers that and 2 ps more.
-set hold_margin          4
+set hold_margin          2
 
 # Sign-off read the decoder's routed setup slack 12 ps below the router's
 # own reading, so routed repair aims this far above zero.
@@ -32,6 +30,11 @@ set setup_margin         8
 # Padding of port and memory input paths, one buffer a path and round, while
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R
+
+# Sign-off read hold at an SRAM data pin 2.1 ps below the router's reading
+# (run S05.1), so their padding aims at that and 2 ps more.  A hold aim of
+# 4 ps everywhere took setup from the video ports' window at the top.
+set hold_pad_macro_margin 4
 set hold_pad_setup_keep  28
 set hold_pad_rounds      4
 

@@ -37,10 +37,7 @@ set cts_bypass_pins      {u_clock_reset.u_divider.u_bypass/A1 u_clock_reset.u_di
 # Repair
 # ----------------------------------------------------------------------------
 
-# The router reads hold at the ends of the long clock branches up to 4.1 ps
-# better than sign-off (SRAM data pins, run P36), so the top's hold aim
-# covers that and 2 ps more.
-set hold_margin          6
+set hold_margin          2
 
 # The router reads setup up to 2 ps worse than sign-off, so the aim covers
 # that with room for what fillers and the last routing add.
@@ -49,6 +46,12 @@ set setup_margin         8
 # Padding of port and memory input paths, one buffer a path and round, while
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R
+
+# The router reads hold at the SRAM pins, at the ends of the longest clock
+# branches, up to 4.1 ps better than sign-off (run P36), so their padding
+# aims at that and 2 ps more.  Elsewhere the 6 ps aim cost the video ports
+# their setup.
+set hold_pad_macro_margin 6
 set hold_pad_setup_keep  28
 set hold_pad_rounds      4
 
