@@ -179,37 +179,39 @@ decides.
 =========
 
 The layouts of the final stage, as the flow rebuilds them from this
-commit, give the following figures.  Slacks are the router's own reading
-on extracted wires, with the constraints read again on them.  The
-partitions' layouts are those of commit 764d428, which the later commits
-left unchanged; P33, P32 and P31 are earlier layouts of the top.
+commit at 4 threads, give the following figures.  Slacks are the router's
+own reading on extracted wires, with the constraints read again on them.
+P34 to P31 are earlier layouts of the top, and P27 and P28 earlier layouts
+of the partitions.
 
 =======  =====  ===========  ==========  ==========  ===========  ==========
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
                                                      violations
 =======  =====  ===========  ==========  ==========  ===========  ==========
-encoder  P28    22,427 um2   +3.5        -8.1        0            written
-decoder  P27    11,701 um2   +1.5        +1.2        0            written
-top      P34    217,511 um2  +2.0        +2.2        0            written
+encoder  P36.7  22,481 um2   +0.7        +1.6        0            written
+decoder  P35.3  11,771 um2   +3.5        +2.3        0            written
+top      P36.7  217,414 um2  -6.4        +5.6        0            written
+top      P34    217,511 um2  +2.0        +2.2        0            (earlier)
 top      P33    218,565 um2  -6.4        +0.6        0            (earlier)
 top      P32    216,688 um2  -23.5       +2.1        0            (earlier)
-top      P31    216,430 um2  -30.0       -59.0       0            (earlier)
+encoder  P28    22,427 um2   +3.5        -8.1        0            (earlier)
+decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
-The cell areas include the SRAM macros, taps and tree.  The top's global
-route (P34) ended with no overflow on any layer (M2 to M7 at 4.6% to 15.4%
-of their resources), and its detailed route with no violation.  The share of
-the tracks that its routed signal wires take is drawn below, worst layer of
-each 5 um bin, green for none and red for all (``make congestion-splicer``).
-The worst bin takes 85% of its tracks, and 95% of the bins take at most
-52%.  The partitions' own wires lie inside their abstracts and are not
-drawn.  Run P33's record gives the runs that led to this layout and how
-far the port paths moved between them.
+The cell areas include the SRAM macros, taps and tree.  Sign-off passed the
+decoder of P35.3 (run S04), and the encoder's earlier layout of P36.5 (run
+S05); run S06 is the encoder of P36.7.  The top's global route (P36.7) left
+9 tracks of overflow on 9 gcell edges, and its detailed route no
+violation.  The share of the tracks that its routed signal wires take is
+drawn below, worst layer of each 5 um bin, green for none and red for all
+(``make congestion-splicer``).  The worst bin takes 85% of its tracks, and
+95% of the bins take at most 51%.  The partitions' own wires lie inside
+their abstracts and are not drawn.  Runs P33 and P36 give the runs that led
+to this layout and how far the port paths moved between them.
 
 .. image:: images/splicer_congestion.png
    :width: 640
 
-Sign-off read the partitions' setup slack 6 to 22 ps below the router's
-reading (runs S01 and S02), on the encoder's DCT column stage and on the
-decoder's scan inputs.  Routed repair now aims 8 ps above zero, which was
-not enough for the encoder.  The open items are listed in the pending list.
+Before run P35 sign-off read the partitions' setup slack 6 to 22 ps below
+the router's reading.  Section 5 gives the causes and the change.  The open
+items are listed in the pending list.

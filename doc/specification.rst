@@ -916,8 +916,8 @@ clock arrival at the partition's registers, in four parts.
   after that mean. An output that reaches a top port needs only the top
   port's 0 ps, which lies after the partition's mean.
 
-The arrivals come from flat timing of the routed layouts of run P34 (section
-5.1 of the flat timing notes), read with ``scripts/port_budgets.py`` from the
+The arrivals come from flat timing of the routed layouts of run P34
+(Frame-Store Splicer Flat Timing, section 5.2), read with ``scripts/port_budgets.py`` from the
 partition port reports of the fast and slow functional sessions. They are
 given, with the budgets rounded from them, in the following table.
 Negative values lie before the mean arrival.

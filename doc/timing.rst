@@ -138,6 +138,50 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5.1 Routed layouts
 ------------------
 
+The run on the routed layouts of commit ab0bbb0 (runs P35.3, P36.7 and the
+encoder of P36.7) gave the following slack (ps), time and peak memory for
+each session, with one thread per session.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   -12.5      -65.2       14.4      0.0         140       3.6
+func/fast   155.7      0.0         4.9       0.0         135       3.6
+shift/slow  43.6       0.0         14.4      0.0         80        3.5
+shift/fast  373.8      0.0         0.3       0.0         87        3.5
+==========  =========  ==========  ========  ==========  ========  ========
+
+The shift-mode hold misses are gone, since the top's shift stage repairs
+them.  The worst setup paths lie inside the encoder's DCT row stage
+(-12.5 ps), which the encoder's own final stage reads at +0.7 ps on the same
+extraction, and on the divider's phase copy to ``axi_phase`` (-10.6 ps).
+Insertion and skew in the functional mode are given in the following table
+(ps).
+
+======  =======  ==================  =====  ==================
+Corner  Clock    Insertion           Skew   Limit
+======  =======  ==================  =====  ==================
+slow    clk      577.1 to 650.5      73.4   646, skew 120
+fast    clk      383.4 to 441.3      57.9   646, skew 120
+slow    clk_axi  559.2 to 577.4      18.2   765, skew 120
+fast    clk_axi  345.3 to 357.9      12.6   765, skew 120
+======  =======  ==================  =====  ==================
+
+The top's tree lies about 130 ps later than on the layouts of commit
+ac6332f, and one register of the band store exceeds the insertion limit of
+clk by 4.5 ps.  The encoder's tree of run P36.7 came out of its tree stage
+with 140 to 266 ps of latency, and the top's branches are balanced to the
+partitions' views.  The arrivals at the partition pins
+(``scripts/port_budgets.py``) moved with the tree: the earliest lie up to
+19 ps below the minimum budgets of the Frame-Store Splicer Specification,
+section 10.1 (decoder 3's return data at -37.4 ps against -18 ps, and
+vout_ready at -56 ps against -30 ps), while the latest stay inside the
+maximums at all four decoder placements (at most 436.6 ps for return data
+against 480 ps).  Flat hold still meets, at +4.9 ps.
+
+5.2 Routed layouts of commit ac6332f
+------------------------------------
+
 The run on the routed layouts of commit ac6332f (runs P27, P28 and P34),
 with the divider's toggle flop taken as a source, gave the following slack
 (ps), time and peak memory for each session, with one thread per session.
@@ -175,7 +219,7 @@ fast    clk_axi  319.9 to 333.5      13.6   765, skew 120
 was 93.0 ps at the slow corner and 81.7 ps at the fast corner, and no
 constraint file limits it.
 
-5.2 Routed layouts of commit c149e49
+5.3 Routed layouts of commit c149e49
 ------------------------------------
 
 The run on the routed layouts of commit c149e49 (runs P27, P28 and P32),
@@ -213,7 +257,7 @@ fast    clk_axi  282.8 to 294.5      11.7   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.3 Routed layouts of commit 764d428
+5.4 Routed layouts of commit 764d428
 ------------------------------------
 
 The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
@@ -248,7 +292,7 @@ slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.4 First routed layouts
+5.5 First routed layouts
 ------------------------
 
 The first run on routed layouts read the final netlists and extracted
@@ -303,7 +347,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.5 Placed stand-ins
+5.6 Placed stand-ins
 --------------------
 
 The method was first run on stand-ins of the placed layouts, without clock

@@ -35,3 +35,5 @@ P33,splicer,final,-6.4,-6.4,0.6,0,0,218565,116aaa7
 P34,splicer,final,2.0,0.0,2.2,0,0,217511,ac6332f
 P35,encoder,final,2.4,0.0,2.9,6,0,22471,492af1b
 P35,decoder,final,3.5,0.0,2.3,1,0,11771,60d867c
+P36,encoder,final,0.7,0.0,1.6,3,0,22481,ab0bbb0
+P36,splicer,final,-6.4,-14.7,5.6,9,0,217414,ab0bbb0

@@ -1,31 +1,31 @@
 name,figure,value
 decoder,bench_dec_lanes,4
 decoder,bench_dec_slice_cycles,384
-decoder,cell_area_um2,10079.9
-decoder,core_area_um2,17418.6
-decoder,die_area_um2,18002.5
+decoder,cell_area_um2,10149.4
+decoder,core_area_um2,17412.6
+decoder,die_area_um2,17996.4
 decoder,excepted_endpoints,0
 decoder,exceptions,4
-decoder,hold_slack_ns,0.00088
+decoder,hold_slack_ns,0.002323
 decoder,period_ns,0.714
-decoder,power_mw,42.8672
-decoder,setup_slack_ns,-0.006011
-decoder,synth_cells,59195
+decoder,power_mw,42.978
+decoder,setup_slack_ns,0.005472
+decoder,synth_cells,59212
 decoder,timed_endpoints,53410
-decoder,wire_length_um,309393
+decoder,wire_length_um,314723
 encoder,bench_enc_slice_cycles,192
-encoder,cell_area_um2,14503.4
+encoder,cell_area_um2,14557.5
 encoder,core_area_um2,34818.4
 encoder,die_area_um2,35629.2
 encoder,excepted_endpoints,0
 encoder,exceptions,4
-encoder,hold_slack_ns,-0.008483
+encoder,hold_slack_ns,0.002723
 encoder,period_ns,0.714
-encoder,power_mw,85.1049
-encoder,setup_slack_ns,-0.018808
-encoder,synth_cells,81303
+encoder,power_mw,85.52
+encoder,setup_slack_ns,0.000269
+encoder,synth_cells,81652
 encoder,timed_endpoints,85256
-encoder,wire_length_um,627723
+encoder,wire_length_um,622114
 splicer,bench_cycles,31687
 splicer,bench_dec_lanes,4
 splicer,bench_dec_slice_cycles,376

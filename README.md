@@ -16,28 +16,29 @@ of the band store in the middle, the four decoders stacked on the east edge.
 
 ## Targets and results
 
-The design is **not signed off**. Every level has been taken from its RTL
-to a routed GDS at full size and through the whole sign-off run, and every
-miss stands in `signoff/pending` with its figure. Figures rest on the SRAM
-macros' typical-only timing views, so all timing figures are estimates.
+The design is **not signed off** at the top. The decoder and the encoder
+pass their whole sign-off runs. Every level has been taken from its RTL to a
+routed GDS at full size, and every miss stands in `signoff/pending` with its
+figure. Figures rest on the SRAM macros' typical-only timing views, so all
+timing figures are estimates.
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | setup -18.8 ps encoder, -6.0 ps decoder at sign-off; top met (+2.0 ps) at its final stage | sign-off runs S01, S02; run P34; `runs/` |
-| Hold | no negative slack at FF | -8.5 ps encoder at 17 ports, decoder met; top met (+2.2 ps) at its final stage | sign-off runs S01, S02; run P34 |
-| Size | about 330,000 cells, 49 macros | 364,500 cells (81,303 encoder, 59,195 per decoder, 46,434 top), 49 macros | synthesis, `runs/synthesis.rst` |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps) and the encoder (+0.3 ps); top -6.4 ps at its final stage (video ports into the encoder) | sign-off runs S04 to S06; run P36.7; `runs/` |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps) and the encoder (+2.7 ps); top +5.6 ps at its final stage | sign-off runs S04 to S06; run P36.7 |
+| Size | about 330,000 cells, 49 macros | 364,934 cells (81,652 encoder, 59,212 per decoder, 46,434 top), 49 macros | synthesis for the budgets of specification section 10.1; 364,500 at the RTL freeze, `runs/synthesis.rst` |
 | Encoder rate | 192 cycles per slice | 192 | encoder and top benches under sign-off |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench under sign-off, workload run |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 435 to 508 ps, clk_axi 501 to 519 ps (slow corner) | flat timing on run P34, `doc/timing.rst` |
-| Skew | 120 ps within each clock | clk 72.5 ps slow, 54.4 ps fast; clk_axi 18.6 ps slow, 13.6 ps fast | flat timing on run P34 |
-| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 | floorplans, specification section 13 |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 577 to 651 ps (4.5 ps over at one register), clk_axi 559 to 577 ps (slow corner) | flat timing on run P36.7, `doc/timing.rst` |
+| Skew | 120 ps within each clock | clk 73.4 ps slow, 57.9 ps fast; clk_axi 18.2 ps slow, 12.6 ps fast | flat timing on run P36.7 |
+| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,748 um2 | floorplans, specification section 13 |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
 | Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 8.6% encoder, 13.2% decoder, 6.4% top, 10.6% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.55%, decoder 0.71% | sign-off runs S01, S02 |
+| SLVT share | at most 35% | 9.4% encoder, 10.2% decoder, 7.8% top, 9.4% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.52%, decoder 0.61% | sign-off runs S04, S05 |
 | Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% | `make coverage`, `doc/coverage.rst` |
-| Sign-off | SIGNOFF PASS at every level | not reached; open items in `signoff/pending` | |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the decoder (S04) and the encoder (S06); top not signed off, open items in `signoff/pending` | `runs/S04_partition_signoff.rst` |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
