@@ -47,7 +47,7 @@ P36.3   shift stage, hold aim 6 ps everywhere               6        +4.5       
 P36.4   P36.3 at 4 threads, encoder within its outline      4        +6.2        +6.1
 P36.5   P36.4, encoder's hold aim 4 ps everywhere           4        -4.3        +6.1
 P36.6   P36.5, top's aim 6 ps at SRAM pins, 2 elsewhere     4        -15.1       +2.2
-P36.7   P36.6, encoder's aim 4 ps at SRAM pins, 2 elsewhere 4        -6.4        +5.6
+P36.7   P36.6, encoder's aim 4 ps at its SRAM pins only     4        -6.4        +5.6
 ======  ==================================================  =======  ==========  =========
 
 P36.7 is the layout that the flow builds.  Its setup misses lie on three
