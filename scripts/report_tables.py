@@ -341,9 +341,9 @@ def build_tables(build, runs, top_later):
     # Size
     out += heading("6 Size", "=")
     out += paragraph("The size of each level is given in the following table, with areas in um2. The cells "
-                     "of synthesis and the areas come from sign-off, and the placed logic cells, the "
-                     "utilization of the core and the SLVT share of the logic cells from the targets checks "
-                     "on the final layouts.")
+                     "of synthesis and the areas come from sign-off, and the placed logic cells, the share "
+                     "of the core that the placed cells use and the SLVT share of the logic cells from the "
+                     "targets checks on the final layouts.")
     rows = []
     for level in LEVELS:
         targets = build / "targets"
