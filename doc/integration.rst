@@ -115,9 +115,9 @@ block's register nearest the mean arrival of its registers, not from the
 ``clk`` pin. The chip's tree must therefore bring ``clk`` to the video input
 and display blocks at about the same time as it reaches that register, since
 the port budgets hold no margin for skew between blocks. The reference
-registers of the top's sign-off slack run on run P36.7 and their arrivals in
-flat timing of the same layouts, midway between early and late, are given in
-the following table.
+registers of the top's sign-off slack run on the layout of run P36.7, and
+their arrivals in flat timing of the same layouts, midway between early and
+late, are given in the following table.
 
 =======  ================================================================  ========  ========
 Ports    Reference register                                                Slow      Fast
@@ -470,7 +470,8 @@ skid registers.
 
 The arrivals at every partition pin were read from the partition port
 reports (``partition_ports.tsv``) of flat timing of run P36.7, with
-``scripts/port_budgets.py`` for the inputs and the output capture clocks.
+``scripts/port_budgets.py`` for the inputs and the output capture clocks,
+and from the output rows of the same reports for the latest output arrivals.
 Each is counted from the mean late clock arrival at the registers of its
 placement (encoder 641.2 ps slow and 439.3 ps fast, decoders 659.7 to
 661.3 ps slow and 448.7 to 450.1 ps fast). The earliest input is the
