@@ -1,0 +1,152 @@
+# ============================================================================
+# views.mk : hand-off views from the final layouts
+# ============================================================================
+
+HANDOFF       ?= $(BUILD)/handoff
+VIEWS_WORK    ?= $(HANDOFF)_work
+VIEWS_THREADS ?= 1
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+VIEW_MODES    := func shift
+VIEW_MODEL_CORNERS := slow fast
+VIEW_MACROS   := fakeram7_256x256 fakeram7_128x64 fakeram7_64x256
+VIEW_MACRO_LEFS := $(foreach macro,$(VIEW_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+VIEW_TECHNOLOGY := $(ASAP7_DIR)/KLayout/asap7.lyt
+VIEW_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Top cell contents that the merged GDS must hold
+VIEW_COUNTS   := encoder=1 decoder=4 fakeram7_*=49
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The final files are never prerequisites, so that these targets never start
+# the layout flow, and nothing is written beside them.
+VIEW_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef) \
+    $(BUILD)/splicer/final.gds \
+    $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.odb $(BUILD)/$(block)/final.def \
+        $(foreach corner,$(VIEW_MODEL_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib)) \
+    $(VIEW_MACRO_LEFS) $(VIEW_TECHNOLOGY) $(VIEW_TECH_LEF)
+
+# One session of the router: $(1) level, $(2) mode, $(3) log name, then the
+# task's own variables
+view_session = $(call flow_env,$(1)) THREADS=$(VIEWS_THREADS) SDC_FILE=constraints/$(1)_$(2).sdc \
+    VIEW_MODE=$(2) HANDOFF_WORK=$(VIEWS_WORK) \
+    /usr/bin/time -f '%e s, peak %M KB' -o $(VIEWS_WORK)/$(3).time env
+
+view_failed = { tail -30 $(VIEWS_WORK)/$(1).log; exit 1; }
+
+.PHONY: views views-inputs views-gds views-models views-sdc views-copies views-manifest views-bad
+
+views:
+	@$(MAKE) --no-print-directory views-inputs
+	@rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc manifest.txt) $(VIEWS_WORK)
+	@mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc) $(VIEWS_WORK)
+	@$(MAKE) --no-print-directory views-gds
+	@$(MAKE) --no-print-directory views-models
+	@$(MAKE) --no-print-directory views-sdc
+	@$(MAKE) --no-print-directory views-copies
+	@$(MAKE) --no-print-directory views-manifest
+
+views-inputs:
+	@missing=0; for file in $(VIEW_INPUTS); do \
+	    test -f $$file || { echo "no $$file"; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "views are written from the final layouts only; build them first"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Top GDS
+# ----------------------------------------------------------------------------
+# The kit has no layout of the SRAM macros, and the final stage leaves their
+# cells empty.  They are drawn from the macros' abstracts: outline, pins and
+# obstructions.
+views-gds:
+	@echo "merged GDS of the top in $(HANDOFF)/gds"
+	@/usr/bin/time -f '%e s, peak %M KB' -o $(VIEWS_WORK)/gds_merge.time \
+	    $(VIEWS_PYTHON) scripts/handoff_manifest.py gds $(BUILD)/splicer/final.gds \
+	    --technology $(VIEW_TECHNOLOGY) --tech-lef $(VIEW_TECH_LEF) --macro-lef $(VIEW_MACRO_LEFS) \
+	    --require $(VIEW_MACROS) -o $(HANDOFF)/gds/splicer.gds
+	@$(VIEWS_PYTHON) scripts/check_views.py gds $(HANDOFF)/gds/splicer.gds --top splicer \
+	    $(foreach count,$(VIEW_COUNTS),--count '$(count)')
+
+# ----------------------------------------------------------------------------
+# Partition abstracts and timing models
+# ----------------------------------------------------------------------------
+# One corner and one mode in each session.  The abstract does not depend on
+# the mode, and is written in the first session.
+views-models:
+	@for block in $(PARTITIONS); do \
+	    for mode in $(VIEW_MODES); do \
+	        for corner in $(VIEW_MODEL_CORNERS); do \
+	            name=$${block}_$${mode}_$${corner}; \
+	            lef=""; \
+	            if [ $$mode = func ] && [ $$corner = slow ]; then lef=$(HANDOFF)/lef/$${block}.lef; fi; \
+	            echo "timing model $$name"; \
+	            $(call view_session,$${block},$${mode},$${name}) \
+	                HANDOFF_TASK=model VIEW_CORNER=$$corner VIEW_LEF=$$lef VIEW_LIB=$(HANDOFF)/lib/$${name}.lib \
+	                $(PNR_TOOL) -exit flow/handoff.tcl > $(VIEWS_WORK)/$${name}.log 2>&1 \
+	                || $(call view_failed,$${name}); \
+	        done; \
+	    done; \
+	    $(PYTHON) scripts/check_views.py lef $(HANDOFF)/lef/$${block}.lef $(BUILD)/$${block}/final.def || exit 1; \
+	    $(PYTHON) scripts/check_views.py lib $(HANDOFF)/lib/$${block}_*.lib \
+	        --verilog $(BUILD)/$${block}/final.v --module $${block} || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The files source the sign-off's port budget procedures, so each is written
+# out by the router with every budget resolved on the final netlist.
+views-sdc:
+	@for level in $(LEVELS); do \
+	    for mode in $(VIEW_MODES); do \
+	        name=$${level}_$${mode}; \
+	        echo "constraints $$name"; \
+	        $(call view_session,$${level},$${mode},$${name}_sdc) \
+	            HANDOFF_TASK=sdc VIEW_SDC=$(HANDOFF)/sdc/$${name}.sdc \
+	            $(PNR_TOOL) -exit flow/handoff.tcl > $(VIEWS_WORK)/$${name}_sdc.log 2>&1 \
+	            || $(call view_failed,$${name}_sdc); \
+	    done; \
+	done
+
+# ----------------------------------------------------------------------------
+# Netlists, parasitics and manifest
+# ----------------------------------------------------------------------------
+views-copies:
+	@for level in $(LEVELS); do \
+	    cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	    cp $(BUILD)/$$level/final.spef $(HANDOFF)/spef/$$level.spef || exit 1; \
+	done
+	@echo "netlists and parasitics of $(LEVELS) copied"
+
+views-manifest:
+	@$(PYTHON) scripts/handoff_manifest.py manifest $(HANDOFF) --repository . -o $(HANDOFF)/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------------
+# Each check must fail on its crafted files, and for the reasons named.
+VIEWS_BAD := tests/cases/views_bad
+
+views-bad:
+	@out=$$($(VIEWS_PYTHON) scripts/check_views.py gds $(VIEWS_BAD)/splicer.cif --top splicer \
+	    $(foreach count,$(VIEW_COUNTS),--count '$(count)')); status=$$?; echo "$$out"; \
+	    test $$status -eq 1 \
+	    && grep -q '3 instances of decoder under splicer' <<< "$$out" \
+	    && grep -q '48 instances of fakeram7_\* under splicer' <<< "$$out" \
+	    && grep -q 'cell fakeram7_128x64 is empty' <<< "$$out"
+	@out=$$($(PYTHON) scripts/check_views.py lef $(VIEWS_BAD)/decoder.lef $(VIEWS_BAD)/decoder.def); status=$$?; \
+	    echo "$$out"; test $$status -eq 1 \
+	    && grep -q '3 pins in the LEF, 4 in the DEF' <<< "$$out" \
+	    && grep -q 'pin rd_req_valid of the DEF is not in the LEF' <<< "$$out" \
+	    && grep -q 'LEF size 12.000 x 8.000 um, DEF die 12.000 x 9.000 um' <<< "$$out"
+	@out=$$($(PYTHON) scripts/check_views.py lib $(VIEWS_BAD)/decoder.lib $(VIEWS_BAD)/decoder_garbled.lib \
+	    --verilog $(VIEWS_BAD)/decoder.v --module decoder); status=$$?; echo "$$out"; \
+	    test $$status -eq 1 \
+	    && grep -q 'port cfg_width\[0\] of the netlist has no pin' <<< "$$out" \
+	    && grep -q 'pin vout_valid has no timing group' <<< "$$out" \
+	    && grep -q 'decoder_garbled.lib:[0-9]*: unparsed statement' <<< "$$out" \
+	    && ! grep -q 'pin test_mode has no timing group' <<< "$$out"
+	@out=$$($(PYTHON) scripts/check_views.py lef $(VIEWS_BAD)/missing.lef $(VIEWS_BAD)/decoder.def); status=$$?; \
+	    echo "$$out"; test $$status -eq 1 && grep -q 'no file at' <<< "$$out"
