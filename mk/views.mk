@@ -13,6 +13,7 @@ VIEW_MACROS   := fakeram7_256x256 fakeram7_128x64 fakeram7_64x256
 VIEW_MACRO_LEFS := $(foreach macro,$(VIEW_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
 VIEW_TECHNOLOGY := $(ASAP7_DIR)/KLayout/asap7.lyt
 VIEW_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_LIBRARY  := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Top cell contents that the merged GDS must hold
 VIEW_COUNTS   := encoder=1 decoder=4 fakeram7_*=49
@@ -26,7 +27,7 @@ VIEW_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(le
     $(BUILD)/splicer/final.gds \
     $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.odb $(BUILD)/$(block)/final.def \
         $(foreach corner,$(VIEW_MODEL_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib)) \
-    $(VIEW_MACRO_LEFS) $(VIEW_TECHNOLOGY) $(VIEW_TECH_LEF)
+    $(VIEW_MACRO_LEFS) $(VIEW_TECHNOLOGY) $(VIEW_TECH_LEF) $(VIEW_LIBRARY)
 
 # One session of the router: $(1) level, $(2) mode, $(3) log name, then the
 # task's own variables
@@ -59,15 +60,16 @@ views-inputs:
 # ----------------------------------------------------------------------------
 # The kit has no layout of the SRAM macros, and the final stage leaves their
 # cells empty.  They are drawn from the macros' abstracts: outline, pins and
-# obstructions.
+# obstructions.  The standard cells are taken from the kit once more, since
+# the final stage draws most of them two or three times over.
 views-gds:
 	@echo "merged GDS of the top in $(HANDOFF)/gds"
 	@/usr/bin/time -f '%e s, peak %M KB' -o $(VIEWS_WORK)/gds_merge.time \
 	    $(VIEWS_PYTHON) scripts/handoff_manifest.py gds $(BUILD)/splicer/final.gds \
 	    --technology $(VIEW_TECHNOLOGY) --tech-lef $(VIEW_TECH_LEF) --macro-lef $(VIEW_MACRO_LEFS) \
-	    --require $(VIEW_MACROS) -o $(HANDOFF)/gds/splicer.gds
+	    --require $(VIEW_MACROS) --library $(VIEW_LIBRARY) -o $(HANDOFF)/gds/splicer.gds
 	@$(VIEWS_PYTHON) scripts/check_views.py gds $(HANDOFF)/gds/splicer.gds --top splicer \
-	    $(foreach count,$(VIEW_COUNTS),--count '$(count)')
+	    $(foreach count,$(VIEW_COUNTS),--count '$(count)') --library $(VIEW_LIBRARY)
 
 # ----------------------------------------------------------------------------
 # Partition abstracts and timing models
@@ -131,11 +133,12 @@ VIEWS_BAD := tests/cases/views_bad
 
 views-bad:
 	@out=$$($(VIEWS_PYTHON) scripts/check_views.py gds $(VIEWS_BAD)/splicer.cif --top splicer \
-	    $(foreach count,$(VIEW_COUNTS),--count '$(count)')); status=$$?; echo "$$out"; \
-	    test $$status -eq 1 \
+	    $(foreach count,$(VIEW_COUNTS),--count '$(count)') --library $(VIEWS_BAD)/library.cif); \
+	    status=$$?; echo "$$out"; test $$status -eq 1 \
 	    && grep -q '3 instances of decoder under splicer' <<< "$$out" \
 	    && grep -q '48 instances of fakeram7_\* under splicer' <<< "$$out" \
-	    && grep -q 'cell fakeram7_128x64 is empty' <<< "$$out"
+	    && grep -q 'cell fakeram7_128x64 is empty' <<< "$$out" \
+	    && grep -q 'cell TAPCELL_ASAP7_75t_R holds 2 shapes, the library 1' <<< "$$out"
 	@out=$$($(PYTHON) scripts/check_views.py lef $(VIEWS_BAD)/decoder.lef $(VIEWS_BAD)/decoder.def); status=$$?; \
 	    echo "$$out"; test $$status -eq 1 \
 	    && grep -q '3 pins in the LEF, 4 in the DEF' <<< "$$out" \

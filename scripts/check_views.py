@@ -74,7 +74,38 @@ def check_gds(arguments):
         for name in names:
             if layout.cell(name).is_empty():
                 failures.append(f"cell {name} is empty, so its layout is missing")
+
+    # Standard cells hold the library's shapes, once
+    library = db.Layout()
+    for path in arguments.library:
+        need_file(path)
+        library.read(path)
+    compared = 0
+    for index in copies:
+        cell = layout.cell(index)
+        if not library.has_cell(cell.name):
+            continue
+        compared += 1
+        found, expected_shapes = shape_counts(layout, cell), shape_counts(library, library.cell(cell.name))
+        if found != expected_shapes:
+            failures.append(f"cell {cell.name} holds {sum(found.values())} shapes, "
+                            f"the library {sum(expected_shapes.values())}")
+    if arguments.library and not compared:
+        failures.append("no cell under the top is in the library")
+    elif arguments.library and not failures:
+        print(f"PASS  views/gds/library  {compared} cells hold the library's shapes")
     return failures
+
+
+def shape_counts(layout, cell):
+    counts = {}
+    for index in layout.layer_indexes():
+        number = cell.shapes(index).size()
+        if number:
+            info = layout.get_info(index)
+            key = (info.layer, info.datatype)
+            counts[key] = counts.get(key, 0) + number
+    return counts
 
 
 # ----------------------------------------------------------------------------
@@ -412,6 +443,7 @@ def main():
     gds.add_argument("layout")
     gds.add_argument("--top", required=True)
     gds.add_argument("--count", action="append", required=True, help="CELL_PATTERN=NUMBER")
+    gds.add_argument("--library", nargs="*", default=[], help="layouts of the standard cells")
 
     lef = checks.add_parser("lef", help="LEF pins and size against the final DEF")
     lef.add_argument("lef")

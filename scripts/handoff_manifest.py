@@ -41,7 +41,7 @@ def macro_layouts(db, technology_file, tech_lef, lefs, dbu):
     for lef in lefs:
         layout.read(lef, options)
 
-    # A pin is drawn in metal as well as on the pin layer.
+    # Pins in metal too
     for index in list(layout.layer_indexes()):
         info = layout.get_info(index)
         if info.name.endswith(pin_suffix):
@@ -50,6 +50,10 @@ def macro_layouts(db, technology_file, tech_lef, lefs, dbu):
             for cell in layout.each_cell():
                 cell.shapes(target).insert(cell.shapes(index))
     return layout, technology
+
+
+def shape_count(layout, cell):
+    return sum(cell.shapes(index).size() for index in layout.layer_indexes())
 
 
 def merge(arguments):
@@ -84,11 +88,30 @@ def merge(arguments):
     if missing:
         raise ValueError(f"cells not found empty in {arguments.top_gds}: {' '.join(missing)}")
 
+    # The final stage adds each standard cell's shapes once for every file
+    # that holds the cell (the kit's and each partition's), so a cell used in
+    # both partitions holds three copies.  Each takes the kit's one copy.
+    library = db.Layout()
+    for path in arguments.library:
+        library.read(path)
+    restored = 0
+    for cell in top.each_cell():
+        if not library.has_cell(cell.name) or cell.child_instances():
+            continue
+        source = library.cell(cell.name)
+        if shape_count(top, cell) != shape_count(library, source):
+            cell.clear()
+            cell.copy_shapes(source)
+            restored += 1
+            if shape_count(top, cell) != shape_count(library, source):
+                raise ValueError(f"cell {cell.name} could not be copied from the library")
+
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     top.write(arguments.out)
     for name in sorted(filled):
         bbox = top.cell(name).dbbox()
         print(f"merged {name} ({bbox.width():.3f} x {bbox.height():.3f} um)")
+    print(f"{restored} standard cells held more shapes than the kit's and take the kit's own")
 
 
 # ----------------------------------------------------------------------------
@@ -155,6 +178,7 @@ def main():
     gds.add_argument("--dbu", type=float, default=0.00025, help="database unit of the GDS in um")
     gds.add_argument("--macro-lef", nargs="+", required=True)
     gds.add_argument("--require", nargs="*", default=[], help="cells that must be found empty and filled")
+    gds.add_argument("--library", nargs="*", default=[], help="the kit's standard cell GDS files")
     gds.add_argument("-o", "--out", required=True)
 
     listing = commands.add_parser("manifest", help="size and SHA-256 of every file")
