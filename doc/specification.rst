@@ -738,7 +738,7 @@ core_rst_n  cfg_store_ready at the encoder pin                         138
 core_rst_n  cfg_store_ready at the decoder pins                        139
 core_rst_n  first cycle in which vinN_ready can be 1                   140
 axi_rst_n   AXI handshake outputs can be 1 (7th clk_axi rising edge)   13 or 14
-both        divider phase set, counted from the first release          3
+both        divider phase set, counted from the first release          5
 ==========  =========================================================  ========
 
 The minimum length of either reset is 16 clk cycles at the pin. The core
