@@ -178,7 +178,7 @@ CI_STEPS := lock validate design-lists vectors-check \
     synth \
     final-partitions final-splicer \
     $(addprefix layout-check-,$(LEVELS)) layout-bad \
-    views-bad \
+    views-bad pin-order-bad \
     $(addprefix early-,$(LEVELS)) \
     $(addprefix placed-,$(LEVELS)) \
     $(addprefix floorplan-,$(LEVELS)) floorplan-bad \

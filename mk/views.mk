@@ -153,3 +153,27 @@ views-bad:
 	    && ! grep -q 'pin test_mode has no timing group' <<< "$$out"
 	@out=$$($(PYTHON) scripts/check_views.py lef $(VIEWS_BAD)/missing.lef $(VIEWS_BAD)/decoder.def); status=$$?; \
 	    echo "$$out"; test $$status -eq 1 && grep -q 'no file at' <<< "$$out"
+
+# ----------------------------------------------------------------------------
+# Pin orders
+# ----------------------------------------------------------------------------
+# The pin order tables are committed, written again from the final DEFs of
+# the run named by PIN_ORDER_RUN.
+PIN_ORDER_RUN ?=
+PIN_ORDER_BAD := $(wildcard tests/cases/pin_order_bad/*.def)
+
+.PHONY: pin-order pin-order-bad
+
+pin-order:
+	@test -n "$(PIN_ORDER_RUN)" || { echo "name the run of the layouts with PIN_ORDER_RUN"; exit 1; }
+	$(PYTHON) scripts/pin_order.py --build $(BUILD) --run $(PIN_ORDER_RUN) -o doc/pin_order.rst
+
+pin-order-bad:
+	@test -n "$(PIN_ORDER_BAD)" || { echo "no DEF in tests/cases/pin_order_bad"; exit 1; }
+	@mkdir -p $(BUILD)/pin_order_bad
+	@for def in $(PIN_ORDER_BAD); do \
+	    out=$(BUILD)/pin_order_bad/$$(basename $$def .def).rst; rm -f $$out; \
+	    $(PYTHON) scripts/pin_order.py --run bad $$def -o $$out; status=$$?; \
+	    if [ $$status -ne 1 ] || [ -e $$out ]; then echo "pin order took $$def (exit $$status)"; exit 1; fi; \
+	done; \
+	echo "pin order refused each of $(words $(PIN_ORDER_BAD)) bad DEFs"
