@@ -641,27 +641,56 @@ Interface, section 4.6.
 9. Hand-off Views
 =================
 
-The views handed to the chip integrators are given in the following table.
-They all come from one run of the flow, which the manifest names.
+The views are written by ``make views`` into ``build/handoff`` from the
+final layouts of one run of ``make signoff``, and the manifest names the
+commit they were built from. The folder holds the files given in the
+following table.
 
-=========  =================================================================
-View       Contents
-=========  =================================================================
-GDS        top level with the partitions and macros merged
-LEF        abstracts of the encoder and the decoder with pins, obstructions
-           and supply straps
-Liberty    timing models of the encoder and the decoder at the slow and
-           fast corners, for each mode
-netlist    Verilog of the top and of each partition after the final stage
-SPEF       extracted parasitics of the top and of each partition
-SDC        constraints of each level in the ``func`` and ``shift`` modes
-budgets    the partition I/O budgets of section 7
-pin order  the Frame-Store Splicer Pin Order
-manifest   every file of the views with its run and checksum
-=========  =================================================================
+=================================  ==========================================================
+File                               Contents
+=================================  ==========================================================
+``gds/splicer.gds``                top GDS with the encoder, the four decoders and the 49 SRAM
+                                   cells under the top cell ``splicer``
+``lef/encoder.lef``,               partition abstracts with outline, pins, obstructions and
+``lef/decoder.lef``                the M6 supply straps of the final layout
+``lib/LEVEL_MODE_CORNER.lib``      partition timing models, ``func`` and ``shift`` at the slow
+                                   and fast corners (8 files), each written in a session of its
+                                   own from the final layout and its parasitics
+``netlist/LEVEL.v``                netlists of the top and of each partition as the final stage
+                                   wrote them
+``spef/LEVEL.spef``                extracted parasitics of each level's final stage
+``sdc/LEVEL_MODE.sdc``             constraints of each level and mode, with the partition
+                                   budgets of section 7 and each port's reference register
+                                   resolved on the final layout
+``manifest.txt``                   every file with its size and SHA-256, the commit, and
+                                   whether the working tree differed from it
+=================================  ==========================================================
 
-The SRAM macros have a typical timing view only, so every timing figure
-that involves a macro, in these views and in these notes, is an estimate.
+``make views`` checks that the GDS holds exactly 1 encoder, 4 decoders and
+49 SRAM cells below its top cell and that every standard cell in it equals
+the kit's layout, that each LEF has the pins and the size of its final DEF,
+and that each timing model has a pin for every port of the partition's
+netlist and a timing group on every pin but the clock. The pin order tables
+are the Frame-Store Splicer Pin Order, which ``make pin-order`` writes from
+the same final DEFs.
+
+The following limits of the views must be taken into account.
+
+* The kit has no layout of the SRAM macros. Their cells in the GDS are drawn
+  from the macros' abstracts (outline, pins and obstructions), so no DRC or
+  LVS result inside a macro means anything.
+* The final stage of the flow draws most standard cells of the top two or
+  three times over, once for each GDS that holds them. The hand-off GDS
+  takes each of them from the kit once more, so it differs from the GDS that
+  sign-off read in those cell definitions and in the SRAM cells only.
+* ``test_mode`` reaches no cell inside either partition, so it has no timing
+  group in the models.
+* The models are written without the constraints' port constants, so that
+  ``scan_en`` keeps its checks, and the top holds those ports by its own case
+  analysis. The ``func`` and ``shift`` models of one corner therefore differ
+  only in their minimum period.
+* The SRAM macros have a typical timing view only, so every timing figure
+  that involves a macro, in these views and in these notes, is an estimate.
 
 10. Open Items
 ==============
