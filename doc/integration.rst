@@ -9,10 +9,10 @@ The splicer is a hard block in ASAP7 with a core clock of 714 ps. It is
 placed four times in the 16-port chip. Each placement takes four inputs from
 video input blocks on its west edge, drives four display output blocks on its
 east edge and is configured through an AXI4-Lite port on its north edge. The
-die of run P36.7 is 805.440 x 506.880 um.
+die of run R1 is 805.440 x 506.880 um.
 
 The ports are placed by interface on the edges given in the following table.
-The pin counts are those of the final layout of run P36.7.
+The pin counts are those of the final layout of run R1.
 
 =====  ======================================================================  ====
 Edge   Ports                                                                   Pins
@@ -28,7 +28,7 @@ both partitions, are given in the Frame-Store Splicer Pin Order. Ports,
 registers and protocols are specified in the Frame-Store Splicer Interface.
 
 The block contains one encoder partition and four placements of one decoder
-partition. Their places in the top's layout of run P36.7 are given in the
+partition. Their places in the top's layout of run R1 are given in the
 following table, as lower-left corners of the partition dies.
 
 ==========  =========  ==================  ===========  =================
@@ -45,9 +45,8 @@ The partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9
 carry power only, over the whole die, so chip signals must not be routed
 over the block.
 
-The decoder and the encoder pass their whole sign-off runs (S04 and S06).
-The top is not signed off. Its open items at the time of these notes are
-listed in section 10.
+The decoder and the encoder pass their whole sign-off runs in the release
+run R1. The top is not signed off. Its open items are listed in section 10.
 
 2. Clocks
 =========
@@ -57,7 +56,7 @@ listed in section 10.
 
 ``clk`` is the only clock input and the root of both clocks. Its pin is on
 the south edge, 489.468 um from the die's south-west corner, on M5 (run
-P36.7). It clocks every register and macro of the top, and those of the
+R1). It clocks every register and macro of the top, and those of the
 partitions through their ``clk`` pins.
 
 ``clk_axi`` is not a port. It is ``clk`` divided by 2 inside the block, at
@@ -71,7 +70,7 @@ divided clock.
 ----------------------------
 
 The insertion delay of each clock was measured by flat timing of the routed
-layouts of run P36.7, with the extracted parasitics of every level, in the
+layouts of run R1, with the extracted parasitics of every level, in the
 functional mode. A sink's arrival is counted from the ``clk`` pin, midway
 between its early and late arrival, and for ``clk_axi`` it includes the path
 through the divider. The results are given in the following table, with the
@@ -80,10 +79,10 @@ earliest early and latest late arrival beside them.
 ======  =======  ======  ==============  =====  =========  ========  ==========  =====
 Corner  Clock    Sinks   Insertion (ps)  Skew   Early min  Late max  Limit (ps)  Run
 ======  =======  ======  ==============  =====  =========  ========  ==========  =====
-slow    clk      91,360  577.1 to 650.5  73.4   542.0      691.2     646, 120    P36.7
-fast    clk      91,360  383.4 to 441.3  57.9   360.6      468.1     646, 120    P36.7
-slow    clk_axi  1,090   559.2 to 577.4  18.2   520.7      617.2     765, 120    P36.7
-fast    clk_axi  1,090   345.3 to 357.9  12.6   323.2      381.6     765, 120    P36.7
+slow    clk      91,360  577.1 to 650.5  73.4   542.0      691.2     646, 120    R1
+fast    clk      91,360  383.4 to 441.3  57.9   360.6      468.1     646, 120    R1
+slow    clk_axi  1,090   559.2 to 577.4  18.2   520.7      617.2     765, 120    R1
+fast    clk_axi  1,090   345.3 to 357.9  12.6   323.2      381.6     765, 120    R1
 ======  =======  ======  ==============  =====  =========  ========  ==========  =====
 
 The limit column gives the insertion limit and then the skew limit. The
@@ -91,7 +90,7 @@ The limit column gives the insertion limit and then the skew limit. The
 store (``u_band_store.u_bank1.u_pair3.read_data[173]``) is clocked at
 650.5 ps at the slow corner, 4.5 ps over the insertion limit of 646 ps. Every
 other figure is within its limit. The arrivals of ``clk`` at each level
-instance are given in the following table (ps, run P36.7).
+instance are given in the following table (ps, run R1).
 
 ===========  ==============  ==============
 Instance     Slow            Fast
@@ -105,7 +104,7 @@ u_decoder3   612.6 to 623.8  413.9 to 426.8
 ===========  ==============  ==============
 
 The largest slew at a clock pin was 104.0 ps at the slow corner and 95.7 ps
-at the fast corner (run P36.7). No constraint limits the clock-path slew.
+at the fast corner (run R1). No constraint limits the clock-path slew.
 
 2.3 Reference of the port delays
 --------------------------------
@@ -115,7 +114,7 @@ block's register nearest the mean arrival of its registers, not from the
 ``clk`` pin. The chip's tree must therefore bring ``clk`` to the video input
 and display blocks at about the same time as it reaches that register, since
 the port budgets hold no margin for skew between blocks. The reference
-registers of the top's sign-off slack run on the layout of run P36.7, and
+registers of the top's whole sign-off run in run R1, and
 their arrivals in flat timing of the same layouts, midway between early and
 late, are given in the following table.
 
@@ -274,7 +273,7 @@ the reset clears.
 
 Every chain stays inside its level instance and runs from ``scan_in[k]`` to
 ``scan_out[k]`` of the same bit k. Each level instance has its own range of
-the 54-bit buses. The stitched chains of run P36.7 (``scan_chains.txt`` of
+the 54-bit buses. The stitched chains of run R1 (``scan_chains.txt`` of
 each level) are given in the following table. Every scan flop passes its
 inverted output to the next, and a buffer drives ``scan_out``, so a chain of
 odd length returns its input inverted at ``scan_out``.
@@ -300,10 +299,9 @@ The block has 19,283 scan flops in the top, 20,576 in the encoder and
 13,134 in each decoder, 92,395 in all. All 54 chains shift together, so a
 load takes 1,929 shift cycles, 9.645 us at 200 MHz.
 
-The shift simulation passed on every chain of the placed netlists of every
-level and of the assembled block, and on the clock tree netlists of the
-partitions. It has not been run on the final netlists (Scan Shift and Reset
-Simulation, section 1.3). Flat timing of the shift mode on run P36.7 meets
+The shift simulation passed on every chain of the final netlists of every
+level (8, 12 and 10 chains) and of the assembled block (54 chains) in run
+R1. Flat timing of the shift mode on run R1 meets
 setup (+43.6 ps slow, +373.8 ps fast) and hold (+14.4 ps slow, +0.3 ps
 fast).
 
@@ -315,7 +313,7 @@ fast).
 
 The block has one supply pair, VDD and VSS, and is fed from an array of
 bumps on M9. The array is set by the power scripts and given in the
-following table for the die of run P36.7.
+following table for the die of run R1.
 
 ==================  ====================================================
 Item                Value
@@ -355,7 +353,7 @@ M9     1.6 um, VSS at x = 12k um, VDD at 6 + 12k    none
 
 Each partition is fed through its M6 straps, which run across the whole
 partition die and are its supply pins. The top's M7 straps land on them
-through M6 to M7 vias. The straps of run P36.7, in the partition's own
+through M6 to M7 vias. The straps of run R1, in the partition's own
 coordinates, are given in the following table (Pin Order, sections 3.5 and
 4.3).
 
@@ -382,14 +380,16 @@ estimates. The measured figures are given in the following table.
 =========  =====  ==================  ==================  ==============  ===========
 Level      Share  VDD                 VSS                 Workload power  Run
 =========  =====  ==================  ==================  ==============  ===========
-decoder    1%     0.560% (3.92 mV)    0.614% (4.30 mV)    43.0 mW         S04
-encoder    1%     0.517% (3.62 mV)    0.454% (3.18 mV)    85.5 mW         S06
-top        2%     release run R1      release run R1      release run R1  R1
+decoder    1%     0.560% (3.92 mV)    0.614% (4.30 mV)    43.0 mW         R1
+encoder    1%     0.517% (3.62 mV)    0.454% (3.18 mV)    85.5 mW         R1
+top        2%     2.145% (15.0 mV)    1.438% (10.1 mV)    567.2 mW        R1
 =========  =====  ==================  ==================  ==============  ===========
 
-The top's figure is taken from the ``ir`` check of the top's whole sign-off
-run in the release run R1. No whole sign-off of the top has been run on the
-layout of run P36.7, so the top's share and the total are not yet measured.
+The top's workload power includes the partitions at the figures of their
+own runs. The top's VDD drop lies 0.145 points over its share, at decoder 0
+(714.5, 64.9 um), where the top's grid carries the decoder's current. With
+the decoder's own drop the block reaches 2.70% on VDD and 2.05% on VSS, so
+the 3% limit per rail holds for the block as a whole.
 
 7. Partition I/O Budgets
 ========================
@@ -469,7 +469,7 @@ skid registers.
 ---------------------
 
 The arrivals at every partition pin were read from the partition port
-reports (``partition_ports.tsv``) of flat timing of run P36.7, with
+reports (``partition_ports.tsv``) of flat timing of run R1, with
 ``scripts/port_budgets.py`` for the inputs and the output capture clocks,
 and from the output rows of the same reports for the latest output arrivals.
 Each is counted from the mean late clock arrival at the registers of its
@@ -479,7 +479,7 @@ earliest output of the top's launch register or the earliest arrival from a
 top port, at the fast corner. The latest input is the latest arrival at the
 pin at the slow corner.
 
-The inputs of the encoder are given in the following table (ps, run P36.7).
+The inputs of the encoder are given in the following table (ps, run R1).
 
 ==============  ========  =======  ======  =======  ============================
 Ports           Earliest  Minimum  Latest  Maximum  Result
@@ -491,7 +491,7 @@ Ports           Earliest  Minimum  Latest  Maximum  Result
 ==============  ========  =======  ======  =======  ============================
 
 The inputs of the decoder at each placement are given in the following table
-(ps, run P36.7).
+(ps, run R1).
 
 ==================  ==========  ========  =======  ======  =======  =========================
 Ports               Placement   Earliest  Minimum  Latest  Maximum  Result
@@ -518,7 +518,7 @@ Ports               Placement   Earliest  Minimum  Latest  Maximum  Result
 ``vout_ready``      u_decoder3  -55.4     -30      321.8   385      minimum missed by 25.4 ps
 ==================  ==========  ========  =======  ======  =======  =========================
 
-The outputs are given in the following table (ps, run P36.7). The latest
+The outputs are given in the following table (ps, run R1). The latest
 arrival is at the pin at the slow corner, against the maximum of 493 ps. The
 capture clock is the latest clock arrival at the top's capture register at
 the fast corner, against the 20 ps that the derivation allows.
@@ -547,7 +547,7 @@ Ports                      Placement    Latest  Capture clock    Result
 Every maximum holds at every placement but the encoder's ``scan_in`` ports,
 whose latest arrival of 278.0 ps (``scan_in[11]``) lies 3.0 ps over the
 275 ps budget. The minimums do not hold. They were derived from run P34, and
-on the layouts of run P36.7 the top's launch registers and ports deliver
+on the layouts of run R1 the top's launch registers and ports deliver
 their data up to 26.4 ps earlier than the minimum budgets allow, the most at
 ``vout_ready`` of every decoder (25.0 to 26.4 ps) and at
 ``rd_ret_data[252]`` of decoder 3 (19.4 ps). The encoder's write port capture clock comes 2.6 ps later than the 20 ps of
@@ -586,7 +586,7 @@ all ports (shift)            both  clk      2,000          0          in a 5 ns 
 core_rst_n, axi_rst_n        in    none     asynchronous   none       714 to the synchronizers
 ===========================  ====  =======  =============  =========  ==============================
 
-The top's sign-off slack run on the layout of run P36.7 reads every port
+The top's whole sign-off run in run R1 reads every port
 within these delays but the video inputs. There setup misses by 7.2 ps at
 the slow corner (``vin1_data[77]``, 12 endpoints, TNS -36.7 ps), so on this
 layout the input blocks must reach the pins within 282.8 ps instead of
@@ -695,46 +695,42 @@ The following limits of the views must be taken into account.
 10. Open Items
 ==============
 
-The items that were open on the layouts of run P36.7 are given in the
-following table.
+The items that stay open after run R1 are given in the following table.
 
-====================================  ===================================================  ==========
-Item                                  Figure                                               Run
-====================================  ===================================================  ==========
-top sign-off                          not run whole, drc not run on this layout            P36.7
-top setup at the video inputs         -7.2 ps at SS, 12 endpoints (section 8.1)            P36.7
-flat setup                            -12.5 ps in the encoder's DCT row stage, -10.6 ps    P36.7
+====================================  ===================================================
+Item                                  Figure in run R1
+====================================  ===================================================
+top setup at the video inputs         -7.2 ps at SS, 12 endpoints (section 8.1)
+top IR drop                           VDD 2.145% against the top's 2% (section 6.3)
+top slew on ``test_mode``             0.452 ns against 0.32 ns at the decoder pins
+top ``vout_ready`` ports              no port buffer before the decoder pins
+flat setup                            -12.5 ps in the encoder's DCT row stage, -10.6 ps
                                       at ``axi_phase``
-``clk`` insertion                     650.5 ps against 646 ps (section 2.2)                P36.7
-top IR drop                           not measured (section 6.3)                           R1
-partition budget minimums             missed by up to 26.4 ps (section 7.3)                P36.7
-encoder ``scan_in`` maximum           278.0 ps against 275 ps (section 7.3)                P36.7
-scan shift of the final netlists      not run (section 5.2)                                none
-====================================  ===================================================  ==========
+``clk`` insertion                     650.5 ps against 646 ps (section 2.2)
+partition budget minimums             missed by up to 26.4 ps (section 7.3)
+encoder ``scan_in`` maximum           278.0 ps against 275 ps (section 7.3)
+====================================  ===================================================
 
 11. Figures and Their Runs
 ==========================
 
-Every figure of these notes comes from one of the files given in the
-following table. The release run R1 rebuilds the layouts from the same
-inputs, and the figures are then read again from the same files of R1.
+Every figure of these notes comes from release run R1 (Run record R1),
+from the files given in the following table, except the reset edges, which
+are the simulation figures of the Specification, section 8.2.
 
-======================================  ===============================================  ==============
-Figures                                 File                                             Run
-======================================  ===============================================  ==============
-die, pins, straps, placements           ``build/LEVEL/final.def``, Pin Order             P36.7
-insertion delay, skew, slew             ``build/flat/final/clock_verdict.txt``           P36.7
-clock arrivals of reference registers   ``build/flat/final/func_*/clock_pins.txt``       P36.7
-flat slack                              ``build/flat/final/verdict.txt``                 P36.7
-partition port arrivals                 ``build/flat/final/func_*/partition_ports.tsv``  P36.7
-top port slack                          ``build/so-top-final/report.json``               P36.7
-reference registers of the ports        ``build/so-top-final/timing/func/SS/sta.tsv``    P36.7
-scan chains                             ``build/LEVEL/scan_chains.txt``                  P36.7
-IR drop and power, decoder              ``build/signoff/decoder/report.json``            S04
-IR drop and power, encoder              ``build/signoff/encoder/report.json``            S06
-IR drop, top                            ``build/signoff/splicer/report.json``            R1
-reset edges                             RTL of the freeze, in simulation                 commit 2bb266c
-======================================  ===============================================  ==============
+======================================  ===============================================
+Figures                                 File
+======================================  ===============================================
+die, pins, straps, placements           ``build/LEVEL/final.def``, Pin Order
+insertion delay, skew, slew             ``build/flat/final/clock_verdict.txt``
+clock arrivals of reference registers   ``build/flat/final/func_*/clock_pins.txt``
+flat slack                              ``build/flat/final/verdict.txt``
+partition port arrivals                 ``build/flat/final/func_*/partition_ports.tsv``
+top port slack                          ``build/signoff/splicer/report.json``
+reference registers of the ports        ``build/signoff/splicer/timing/func/SS/sta.tsv``
+scan chains                             ``build/LEVEL/scan_chains.txt``
+IR drop and power                       ``build/signoff/LEVEL/report.json``
+======================================  ===============================================
 
-The layouts of run P36.7 hold the decoder of run P35.3, which the flow
-builds at the same commit (Run record of S04 to S06).
+Run R1 rebuilt the layouts of run R1 from the same inputs, and its DEF,
+netlist, SPEF and GDS files of every level are identical to those of P36.7.
