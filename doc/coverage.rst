@@ -79,20 +79,19 @@ shows the partitions' figures without their exclusions.
 ==========
 
 The figures of the following table were taken from every bench run of each
-level on the RTL and benches of commit 10d9509. All runs ended in
-``BENCH PASS``.
+level in release run R1. All runs ended in ``BENCH PASS``.
 
 =======  ====  ========================  =========================  ======
 Level    Runs  Lines                     Branches                   Result
 =======  ====  ========================  =========================  ======
 encoder  11    834 of 837 (99.6%)        354 of 355 (99.7%)         pass
-decoder  11    979 of 981 (99.8%)        434 of 441 (98.4%)         pass
-splicer  12    495 of 495 (100.0%)       147 of 162 (90.7%)         pass
+decoder  12    979 of 981 (99.8%)        434 of 441 (98.4%)         pass
+splicer  12    496 of 496 (100.0%)       161 of 162 (99.4%)         pass
 =======  ====  ========================  =========================  ======
 
 The top bench gives 838 of 841 lines (99.6%) and 356 of 357 branches (99.7%)
-of the encoder RTL, and 959 of 996 lines (96.3%) and 420 of 448 branches
-(93.8%) of the decoder RTL, without exclusions.
+of the encoder RTL, and 973 of 996 lines (97.7%) and 427 of 448 branches
+(95.3%) of the decoder RTL, without exclusions.
 
 The arms that are reachable but not reached are listed in the following
 table. They are left open rather than excluded.
@@ -107,9 +106,6 @@ decoder  decoder_fetch, overrun cancel           a later slot of the overrun row
 decoder  decoder_monitor                         overrun count saturating at 65,535
 decoder  decoder_scan, frame start               width 0 or above 64, height 0, height 256
 decoder  decoder_scan, tolerance timer           timer saturating after 2\ :sup:`24` cycles
-splicer  reg_block, FRAME, LOST_TIME,            a write with a byte strobe low, for 14 byte
-         VBLANK_TIME, OUT_ENABLE, WIN_CTRL,      lanes of these registers
-         WIN_X, WIN_Y
 splicer  input_progress, lost timer              timer saturating after 2\ :sup:`25` cycles
 =======  ======================================  ===============================================
 

@@ -91,8 +91,17 @@ encoder    cts    12      6,908         1,711-1,715  2.4 s       pass
 decoder    cts    8       6,616         1,640-1,642  1.3 s       pass
 =========  =====  ======  ============  ===========  ==========  ======
 
-The routed and final netlists did not exist when these runs were made, so
-the default stage (SCAN_STAGE=final) has not been run.
+The default stage (SCAN_STAGE=final) was run on the final netlists of
+release run R1, and every chain passed, as given in the following table.
+
+=========  =====  ======  ============  ===========  ==========  ======
+Level      Stage  Chains  Shift cycles  Chain flops  Simulation  Result
+=========  =====  ======  ============  ===========  ==========  ======
+decoder    final  8       6,616         1,640-1,642  1.4 s       pass
+encoder    final  12      6,908         1,711-1,715  1.7 s       pass
+splicer    final  10      7,764         1,922-1,929  4.9 s       pass
+chip       final  54      7,764         1,640-1,929  7.6 s       pass
+=========  =====  ======  ============  ===========  ==========  ======
 
 1.4 Broken chains
 -----------------

@@ -1173,3 +1173,25 @@ The top's utilization is that of its placement with the partitions'
 outlines and the band store.  Sign-off holds each die area as a goal of at most
 35,630 um2 for the encoder, 18,003 um2 for the decoder and 408,749 um2 for
 the top.
+
+14. Release 1.0
+===============
+
+Release 1.0 is built by release run R1 from the RTL of the freeze. The
+final dies are those of the following table. The decoder's netlist for the
+derived budgets is slightly smaller than the frozen one, so its die is
+0.054 um narrower. The top's width is rounded up to the 0.96 um grid of the
+partitions from the decoders' east edge, so it came out one grid step,
+0.960 um, narrower.
+
+=========  =================  ============  ==============================
+Level      Die (um)           Die area      Sign-off in run R1
+=========  =================  ============  ==============================
+encoder    188.784 x 188.730  35,629 um2    SIGNOFF PASS
+decoder    159.840 x 112.590  17,996 um2    SIGNOFF PASS
+splicer    805.440 x 506.880  408,261 um2   SIGNOFF FAIL (ir, electrical,
+                                            setup at the video inputs)
+=========  =================  ============  ==============================
+
+The figures of the release and the items that stay open are given in the
+Frame-Store Splicer Short Report.

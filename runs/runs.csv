@@ -37,3 +37,6 @@ P35,encoder,final,2.4,0.0,2.9,6,0,22471,492af1b
 P35,decoder,final,3.5,0.0,2.3,1,0,11771,60d867c
 P36,encoder,final,0.7,0.0,1.6,3,0,22481,ab0bbb0
 P36,splicer,final,-6.4,-14.7,5.6,9,0,217414,ab0bbb0
+R1,decoder,final,3.5,0.0,2.3,1,0,11771,c075911 (release 1.0, layout of P35.3)
+R1,encoder,final,0.7,0.0,1.6,3,0,22481,c075911 (release 1.0, layout of P36.7)
+R1,splicer,final,-6.4,-14.7,5.6,9,0,217414,c075911 (release 1.0, layout of P36.7)

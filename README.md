@@ -11,34 +11,56 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P34): the encoder on the west edge, four bank rows
-of the band store in the middle, the four decoders stacked on the east edge.
+The top after routing (release run R1): the encoder on the west edge, four
+bank rows of the band store in the middle, the four decoders stacked on the
+east edge.
+
+## Release 1.0
+
+Release 1.0 is built from commit 3e26298 by one run of `make signoff` from a
+clean checkout with `build/` empty, followed by `make views` (run R1,
+`runs/R1_release_1_0.rst`). Its hand-off views, listed in the Integration
+Notes section 9, come from that run's final layouts.
+
+The design is **not signed off**. The encoder and the decoder pass their
+whole sign-off runs and the release bars (SIGNOFF PASS). The top ends in
+SIGNOFF FAIL, and flat timing is open. The release therefore goes out from
+the best routed database, which is the layout of run P36.7, rebuilt byte for
+byte by R1. The items that stay open, each with its figure and cause, are
+listed in `signoff/pending`:
+
+- the top's setup at the video inputs into the encoder (-7.2 ps at SS);
+- the top's static drop on VDD (2.15% against its 2% share, 2.70% of 3% for the block);
+- the slew of the `test_mode` net into the decoders, and the `voutN_ready` ports without a port buffer;
+- flat setup (-12.5 ps in the encoder's DCT row) and the clk insertion delay (650.5 ps against 646 ps).
+
+The figures of the report (`doc/report.rst`), the integration notes and the
+table below are those of run R1.
 
 ## Targets and results
 
-The design is **not signed off** at the top. The decoder and the encoder
-pass their whole sign-off runs. Every level has been taken from its RTL to a
-routed GDS at full size, and every miss stands in `signoff/pending` with its
-figure. Figures rest on the SRAM macros' typical-only timing views, so all
-timing figures are estimates.
+Figures rest on the SRAM macros' typical-only timing views and stated
+powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured | Where from |
-|---|---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps) and the encoder (+0.3 ps); top -6.4 ps at its final stage (video ports into the encoder) | sign-off runs S04 to S06; run P36.7; `runs/` |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps) and the encoder (+2.7 ps); top +5.6 ps at its final stage | sign-off runs S04 to S06; run P36.7 |
-| Size | about 330,000 cells, 49 macros | 364,934 cells (81,652 encoder, 59,212 per decoder, 46,434 top), 49 macros | synthesis for the budgets of specification section 10.1; 364,500 at the RTL freeze, `runs/synthesis.rst` |
-| Encoder rate | 192 cycles per slice | 192 | encoder and top benches under sign-off |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) | top bench under sign-off, workload run |
-| Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs | top bench under sign-off, workload run probes |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 577 to 651 ps (4.5 ps over at one register), clk_axi 559 to 577 ps (slow corner) | flat timing on run P36.7, `doc/timing.rst` |
-| Skew | 120 ps within each clock | clk 73.4 ps slow, 57.9 ps fast; clk_axi 18.2 ps slow, 12.6 ps fast | flat timing on run P36.7 |
-| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,748 um2 | floorplans, specification section 13 |
-| Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan | `doc/floorplan.rst` |
-| Channels between partitions | at most 12 um | 5.5 um between decoders | `doc/floorplan.rst` |
-| SLVT share | at most 35% | 9.4% encoder, 10.2% decoder, 7.8% top, 9.4% over the chip (logic cells) | `make targets`, `doc/targets.rst` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.52%, decoder 0.61% | sign-off runs S04, S05 |
-| Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% | `make coverage`, `doc/coverage.rst` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the decoder (S04) and the encoder (S06); top not signed off, open items in `signoff/pending` | `runs/S04_partition_signoff.rst` |
+| Target | Specification | Measured (run R1) |
+|---|---|---|
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps) and the encoder (+0.3 ps); top -7.2 ps at SS on 12 video input paths into the encoder |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps), the encoder (+2.7 ps) and the top (+0.7 ps) |
+| Flat timing | clean at both corners | setup -12.5 ps at slow (encoder DCT row), met at fast; hold met (+0.3 ps) |
+| Size | about 330,000 cells, 49 macros | 365,364 cells at synthesis (81,652 encoder, 59,212 per decoder, 46,864 top), 49 macros |
+| Encoder rate | 192 cycles per slice | 192 |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) |
+| Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 577.1 to 650.5 ps (4.5 ps over at one register), clk_axi 559.2 to 577.4 ps (slow corner) |
+| Skew | 120 ps within each clock | clk 73.4 ps slow, 57.9 ps fast; clk_axi 18.2 ps slow, 12.6 ps fast |
+| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,261 um2 |
+| Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan |
+| Channels between partitions | at most 12 um | 5.5 um between decoders |
+| SLVT share | at most 35% | 9.4% encoder, 10.2% decoder, 7.8% top, 9.4% over the chip (logic cells) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.52%, decoder 0.61%, top 2.15% VDD and 1.44% VSS; block 2.70% VDD, 2.05% VSS |
+| Power | none stated | 567.2 mW on the workload run at TT, partitions included |
+| Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the decoder and the encoder; SIGNOFF FAIL for the top (ir, electrical, setup open) |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
@@ -61,8 +83,9 @@ reason from a report, a review or a failing test.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan and of later changes is
-`doc/design_review.rst`, and the notes for chip integration are
-`doc/integration.rst`. Floorplan and placement notes are in
+`doc/design_review.rst`, the notes for chip integration are
+`doc/integration.rst` with the pin order tables in `doc/pin_order.rst`, and
+the short report of the release figures is `doc/report.rst`. Floorplan and placement notes are in
 `doc/floorplan.rst`, clock trees, routing and the final views in
 `doc/layout.rst`, and the project's own checks in `doc/timing.rst` (flat
 timing), `doc/gate_simulation.rst` (scan shift and four-state reset),
@@ -106,7 +129,8 @@ router's checks and slack, the sign-off's early checks, the floorplan, scan
 and SLVT targets, the scan shift and reset simulations, every level's
 equivalence, coverage and flat timing, before the top's bench and mutants. A
 step that fails counts as open only while `signoff/pending` lists it with its
-reason. Other targets:
+reason. The release is built by `make signoff` and then `make views`. Other
+targets:
 
 | Target | Result |
 |---|---|
@@ -126,6 +150,9 @@ reason. Other targets:
 | `make model` | the Murphi models (outside CI, about four minutes) |
 | `make decoder-lanes8` | decoder bench and synthesis at eight lanes (outside CI) |
 | `make signoff-LEVEL` | the whole sign-off run of one level |
+| `make views` | the hand-off views in `build/handoff` from the final layouts, with their checks and manifest |
+| `make views-bad`, `make pin-order-bad` | the view checks and the pin order generator failing on their bad inputs (in CI) |
+| `make pin-order PIN_ORDER_RUN=NAME` | `doc/pin_order.rst` from the final DEFs of the named run |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
