@@ -125,6 +125,12 @@ top      not run, since a whole run of the top takes about 3 hours and the
          top has open items, which the release bars fail
 =======  ===================================================================
 
+The top's figures were recorded again from the release build by
+``signoff run --only size,placement,power,slack --record`` (52 minutes),
+which wrote 8 figures of run R1 into ``runs/signoff.csv`` in place of those
+of run S03 (cell area 16,364 um2, power 567.25 mW, setup -7.2 ps, hold
++0.7 ps). Its slack check read the same figures as the whole run.
+
 ``make views`` wrote the hand-off folder in 3.6 minutes, and every check
 that it makes passed, as given in the following table.
 
