@@ -114,3 +114,15 @@ reason = "every response of the register port is OKAY (Frame-Store Splicer Inter
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "address bits 1:0 are ignored (Frame-Store Splicer Interface, section 4.5), and no register has a writable bit above bit 24 (section 5)"
+
+# ----------------------------------------------------------------------------
+# Directed runs
+# ----------------------------------------------------------------------------
+# The design's bench already holds the twelve runs that sign-off allows. These
+# runs of the same bench reach cases that none of those reaches, and count for
+# the coverage and mutant checks.
+[[extra_bench]]
+top      = "splicer_tb"
+files    = ["tb/splicer_tb_pkg.sv", "tb/slice_codec_pkg.sv", "tb/axi_lite_master.sv", "tb/axi_lite_monitor.sv",
+            "tb/video_source.sv", "tb/video_sink.sv", "tb/splicer_tb.sv"]
+plusargs = ["+test=tag_step"]

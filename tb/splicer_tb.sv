@@ -1958,6 +1958,38 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // Last tag through a row without the input
+  // ==========================================================================
+
+  // At H = 255 a row of the input frame before has a tag step of 2. Output 1
+  // shows input 1 in rows 0 and 2 and input 0 alone in row 1, so its last tag
+  // of input 1 must step in row 1, or row 2 of input 1 reads as the old one
+  // and the output waits for it without end.
+  task automatic run_tag_step();
+    logic [3:0] inputs;
+    longint     row;
+
+    inputs = set_inputs();
+    row    = row_cycles(2, set_width);
+    set_watchdog(30 * row + 30000);
+    set_frame(set_width, 255);
+    set_timing(int'(20 * row), int'(20 * row), int'(4 * row));
+    set_window(1, 0, 1'b1, 1, 0, 63, 0, 0, 0);
+    set_window(1, 1, 1'b1, 0, 0, 63, 0, 1, 1);
+    set_window(1, 2, 1'b1, 1, 0, 63, 0, 2, 254);
+    reg_write(REG_OUT_ENABLE, 32'h2);
+
+    input_live[0] = 1'b1;
+    input_live[1] = 1'b1;
+    pace_inputs(4'b0011, set_width);
+    play(0, stream_list[0], 0, 6 * set_width * BEATS);
+    play(1, stream_list[1 % stream_count], 0, 6 * set_width * BEATS);
+    wait_rows(4'b0010, 5, 12 * row);
+    wait_inputs_idle(4'b0011, 4 * row);
+    expect_counters(4'b0000, "tag step");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2008,6 +2040,7 @@ module splicer_tb;
       "windows":      run_windows();
       "crossing":     run_crossing();
       "lost":         run_lost();
+      "tag_step":     run_tag_step();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (test == "workload") begin
