@@ -987,6 +987,96 @@ module decoder_tb;
   endtask
 
   // ==========================================================================
+  // Substreams that end on a half boundary
+  // ==========================================================================
+
+  // Every substream holds a level in each of its first and last 16 positions
+  // and in every fourth one between, so its lane has few positions of parsed
+  // events in hand at a slice boundary. Substream 7 starts on a multiple of
+  // 128 bits, so the last half of substream 6 ends with the substream, and
+  // substream 6 starts 4 bits before the end of a half, so its lane needs the
+  // second half of the next slot as soon as it starts.
+  localparam int ENDS_DENSE  = 16;
+  localparam int ENDS_OFFSET = 124;
+
+  task automatic craft_ends_levels(input int seed);
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 192; p++) begin
+        craft_levels[s][p] = 0;
+        if (p < ENDS_DENSE || p >= 192 - ENDS_DENSE || p % 4 == 3) begin
+          craft_levels[s][p] = (p * 5 + s * 3 + seed) % 7 == 0 ? -1 : 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic craft_ends_slot(input int i, input int k, input int scale);
+    logic [4095:0] bits;
+    logic [127:0]  value;
+    int            at;
+    int            run;
+    int            level;
+
+    bits  = '0;
+    value = '0;
+    at    = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (s == 6) begin
+        at += (ENDS_OFFSET - at % 128 + 128) % 128;
+      end
+      if (s == 7) begin
+        at = (at + 127) / 128 * 128;
+      end
+      if (s > 0) begin
+        value[14 + 12 * (s - 1) +: 12] = 12'(at);
+      end
+      run = 0;
+      for (int p = 0; p < 192; p++) begin
+        level = craft_levels[s][p];
+        if (level == 0) begin
+          run++;
+          continue;
+        end
+        at  = put_code(bits, at, run);
+        at  = put_code(bits, at, 2 * (level < 0 ? -level : level) - 2 + (level < 0 ? 1 : 0));
+        run = 0;
+      end
+    end
+    if (at > 4096) begin
+      fail($sformatf("crafted slot of %0d bits", at));
+    end
+    value[0]    = 1'b1;
+    value[13:9] = 5'(scale);
+    descs[i * MAX_SLICES + k] = value;
+    for (int w = 0; w < WORDS; w++) begin
+      slot_words[(i * MAX_SLICES + k) * WORDS + w] = bits[256 * w +: 256];
+    end
+  endtask
+
+  // Input 0 written back to back, so that the next slot is staged before a
+  // lane ends substream 6 of the one before
+  task automatic feed_ends_pass();
+    core_reset();
+    frame_size(width, 2, 1);
+    for (int k = 0; k < 2 * width; k++) begin
+      craft_ends_levels(k);
+      craft_ends_slot(0, k, 2 + k % 12);
+      craft_expected(0, k, 2 + k % 12);
+    end
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    cfg_enable = 1'b1;
+    expect_frame(0);
+    start_writer();
+    wait_output("substreams ending on a half boundary");
+    check_status(0, 0, 0);
+    report_pass("substreams ending on a half boundary");
+  endtask
+
+  // ==========================================================================
   // Retries and overruns
   // ==========================================================================
 
@@ -1877,6 +1967,11 @@ module decoder_tb;
         lost_fetch_pass();
         overrun_sweep_pass();
         cancel_hold_pass();
+      end
+      "feed_ends": begin
+        timed    = 1'b1;
+        slot_gap = 0;
+        feed_ends_pass();
       end
       "probe": begin
         timed = 1'b1;
