@@ -160,8 +160,8 @@ module splicer_tb;
     .rready    (rready)
   );
 
-  // From power-up clk_axi may be unknown until the divider phase is set as both resets end,
-  // so the AXI port and unknown values are judged only from then on.
+  // The ports and unknown values are judged from the cycle in which the power-up reset has
+  // reached every flop, through the reset and its release.
   logic ports_armed = 1'b0;
   logic axi_armed   = 1'b0;
   logic axi_quiet   = 1'b0;
@@ -665,11 +665,11 @@ module splicer_tb;
     assert_axi();
     wait_cycles(CORE_GRACE);
     ports_armed = 1'b1;
+    axi_armed   = 1'b1;
     wait_cycles(RESET_CYCLES);
     release_core();
     release_axi();
     wait_cycles(8);
-    axi_armed = 1'b1;
     reg_expect(REG_ID, ID_VALUE, "identification");
     read_lanes();
     wait_store_ready();
