@@ -184,7 +184,7 @@ CI_STEPS := lock validate design-lists vectors-check \
     $(addprefix floorplan-,$(LEVELS)) floorplan-bad \
     $(addprefix targets-,$(LEVELS)) targets-bad \
     scan-shift-all scan-shift-bad \
-    reset-x-all reset-x-bad \
+    reset-x-all reset-x-bad topbench-four-state \
     $(addprefix equiv-,$(LEVELS)) equiv-bad \
     coverage coverage-bad \
     flat-timing clock-tree flat-bad \
