@@ -1990,6 +1990,81 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // Decoder placements in step
+  // ==========================================================================
+
+  // The four decoders are one partition behind links of equal depth, and a
+  // lone decoder meets no read contention, so each one shows the same frame
+  // in the same cycles after a core reset. Each output in turn is the only
+  // one enabled through a core reset, input 0 plays one frame from the same
+  // cycle after the release, and the first beat of every slice must come in
+  // the same cycle as on output 0.
+  localparam int PLACEMENT_START = 300;
+
+  longint placement_first [OUTPUTS][MAX_SLICES];
+
+  task automatic run_placements();
+    logic [3:0] inputs;
+    longint     row;
+    longint     released;
+    longint     start;
+    int         slices;
+    int         taken;
+
+    inputs = set_inputs();
+    row    = row_cycles(1, set_width);
+    slices = set_width * set_height;
+    set_watchdog(OUTPUTS * (8 * set_height * row + 4000) + 20000);
+    set_frame(set_width, set_height);
+    set_timing(int'(8 * set_height * row), int'(8 * set_height * row), int'(row));
+    for (int o = 0; o < OUTPUTS; o++) begin
+      set_window(o, 0, 1'b1, 0, 0, 63, 0, 0, 511);
+    end
+
+    for (int o = 0; o < OUTPUTS; o++) begin
+      reg_write(REG_OUT_ENABLE, 32'(1 << o));
+      @(negedge clk);
+      assert_core();
+      wait_cycles(RESET_CYCLES);
+      release_core();
+      released = cycle;
+      wait_cycles(PLACEMENT_START);
+      input_live[0] = 1'b1;
+      pace_inputs(4'b0001, set_width);
+      play(0, stream_list[0], 0, slices * BEATS);
+
+      // First beat of every slice, counted from the release
+      taken = 0;
+      start = cycle;
+      while (taken < slices) begin
+        @(negedge clk);
+        if (output_beats[o] > taken * BEATS) begin
+          placement_first[o][taken] = cycle - released;
+          taken++;
+        end
+        if (cycle - start > 8 * set_height * row) begin
+          fail($sformatf("output %0d alone showed %0d of %0d slices", o, taken, slices));
+          report();
+        end
+      end
+      wait_inputs_idle(4'b0001, 4 * row);
+      input_live[0] = 1'b0;
+      if (o > 0) begin
+        for (int n = 0; n < slices; n++) begin
+          if (placement_first[o][n] != placement_first[0][n]) begin
+            fail($sformatf("output %0d alone: slice %0d starts %0d cycles after the release, on output 0 %0d",
+                           o, n, placement_first[o][n], placement_first[0][n]));
+            break;
+          end
+        end
+      end
+    end
+    note($sformatf("every output alone: first slice %0d cycles and last slice %0d cycles after the release",
+                   placement_first[0][0], placement_first[0][slices - 1]));
+    expect_counters(4'b0000, "decoder placements");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2041,6 +2116,7 @@ module splicer_tb;
       "crossing":     run_crossing();
       "lost":         run_lost();
       "tag_step":     run_tag_step();
+      "placements":   run_placements();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (test == "workload") begin
