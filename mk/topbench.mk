@@ -86,10 +86,11 @@ four_state_list = { echo $(2)/tb/$(TOPBENCH_FOUR_STATE_TOP).sv; ls $(2)/rtl/mode
     echo "-v $(TOPBENCH_CELLS)"; } > $(1)
 
 # four_state_run(file list, plusargs, log) runs one bench run and sets status
-# and verdict after it.
+# and verdict after it. Its input is closed, since the runs loop reads the
+# run list on its own input.
 four_state_run = timeout $(TOPBENCH_FOUR_STATE_SECONDS) \
     $(subst {files},$(1),$(subst {top},$(TOPBENCH_FOUR_STATE_TOP),$(SIM_FOUR_STATE))) \
-    $(2) +period_ns=$(TOPBENCH_PERIOD) > $(3) 2>&1; \
+    $(2) +period_ns=$(TOPBENCH_PERIOD) < /dev/null > $(3) 2>&1; \
     status=$$?; \
     verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(3) | tail -1)
 
