@@ -649,8 +649,9 @@ following table.
 =================================  ==========================================================
 File                               Contents
 =================================  ==========================================================
-``gds/splicer.gds``                top GDS with the encoder, the four decoders and the 49 SRAM
-                                   cells under the top cell ``splicer``
+``gds/splicer.gds``                top GDS that sign-off reads, with the encoder, the four
+                                   decoders and the 49 SRAM cells under the top cell
+                                   ``splicer`` and the SRAM cells drawn in
 ``lef/encoder.lef``,               partition abstracts with outline, pins, obstructions and
 ``lef/decoder.lef``                the M6 supply straps of the final layout
 ``lib/LEVEL_MODE_CORNER.lib``      partition timing models, ``func`` and ``shift`` at the slow
@@ -679,10 +680,10 @@ The following limits of the views must be taken into account.
 * The kit has no layout of the SRAM macros. Their cells in the GDS are drawn
   from the macros' abstracts (outline, pins and obstructions), so no DRC or
   LVS result inside a macro means anything.
-* The final stage of the flow draws most standard cells of the top two or
-  three times over, once for each GDS that holds them. The hand-off GDS
-  takes each of them from the kit once more, so it differs from the GDS that
-  sign-off read in those cell definitions and in the SRAM cells only.
+* The flow's GDS defines every cell once, each standard cell as the kit
+  draws it. The hand-off GDS is a copy of that file with the three SRAM
+  cells filled, so it differs from the GDS that sign-off read in those cells
+  only.
 * ``test_mode`` reaches no cell inside either partition, so it has no timing
   group in the models.
 * The models are written without the constraints' port constants, so that

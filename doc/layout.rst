@@ -17,7 +17,7 @@ cts      clock trees, constraints read again on the tree, setup repair
 route    global route, setup and hold repair on its wires, detailed route
 shift    at the top only, hold repair of the shift mode on extracted wires
 final    hold padding and repair on extracted wires, fillers, checks,
-         parasitics, netlist, GDS
+         parasitics, netlist
 =======  ==================================================================
 
 From the tree on, every stage times the slow corner (setup) and the fast
@@ -28,6 +28,22 @@ DEF and a netlist, and make redoes a stage only when the content of one of
 its inputs changes.  The top is laid out against each partition's abstract
 and its timing views, which are written from the partition's final stage
 with its extracted wires, one session per corner.
+
+The GDS of each level is streamed from its final DEF by a step of its own
+after the final stage (``scripts/final_gds.py``, on KLayout).  Every cell's
+layout is taken from exactly one file, the standard cells from the kit and,
+at the top, each partition from its own GDS.  A file that defines a cell
+already taken in another way is refused.  The SRAM cells stay empty,
+because the kit has no layout of them and sign-off takes them as black
+boxes.  Their abstracts cover every pin with obstruction metal, which would
+join the pins if it were drawn.  The same DEF and cell files give the same
+GDS, byte for byte.  In release run R1 and before, the final stage wrote
+the GDS itself, and the top's file held 253 of its 267 standard cells and 9
+via cells two or three times over, once for each file that held them.
+Streamed again from the final DEFs of run R1, the partitions' files hold the
+same layout as before, and the top's file the same shapes and instances with
+every cell defined once.  Sign-off's DRC and LVS have not yet read the
+streamed files.
 
 The partitions have registers at their pins.  At the top, where none
 stand, each input whose loads, or output whose driver, is not a buffer gets

@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : repair on extracted wires, fillers, checks, GDS and views
+# final.tcl : repair on extracted wires, fillers, checks and views
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -91,23 +91,3 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} > $report_dir/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_cell_usage -verbose > $report_dir/final_cells.rpt
-
-# ----------------------------------------------------------------------------
-# GDS
-# ----------------------------------------------------------------------------
-
-# The SRAM models have no layout, and the partitions' own GDS files are
-# merged in at the top.
-set gds_cells {}
-foreach vt {R L SL} {
-  lappend gds_cells $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-foreach block $partitions {
-  lappend gds_cells $build_dir/$block/final.gds
-}
-set block_options {}
-if {[llength $partitions]} {
-  set block_options [list -blocks $partitions]
-}
-write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_cells -allow_empty {fakeram7_.*} \
-  {*}$block_options $level_dir/final.gds

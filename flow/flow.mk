@@ -65,19 +65,40 @@ $(call level_files,shift.odb): $(BUILD)/%/shift.odb: $(BUILD)/%/route.odb $$(cal
                       constraints/%_shift.sdc $(PNR_HOOKS))
 	$(call run_stage,$*,shift_hold,shift)
 
-# The top's GDS takes in the partitions' own.
-level_gds = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
-
 $(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/$$(call shift_source,$$*).odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl flow/hold_pad.tcl \
-                      $(PNR_HOOKS)) $$(call level_gds,$$*)
+                      $(PNR_HOOKS))
 	$(call run_stage,$*,final,final)
 
 # Each stage writes its DEF and netlist beside its database, and the last
-# stage its parasitics and GDS too.
+# stage its parasitics too.
 STAGES := floorplan scan power place cts route shift final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
     $(eval $(BUILD)/$(level)/$(stage).def $(BUILD)/$(level)/$(stage).v: $(BUILD)/$(level)/$(stage).odb ;)))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final.gds: $(BUILD)/$(level)/final.odb ;))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb ;))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The final DEF is streamed with each cell taken from one layout file only,
+# the standard cells from the kit and, at the top, each partition from its
+# own GDS.  The SRAM cells stay empty.  The kit has no layout of them,
+# sign-off takes them as black boxes, and their abstracts cover every pin
+# with obstruction metal that would join the pins if it were drawn.
+GDS_PYTHON     ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_TECHNOLOGY := $(ASAP7_DIR)/KLayout/asap7.lyt
+GDS_LIBRARY    := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY      := fakeram7_.*
+
+# The top's GDS takes in the partitions' own, and its DEF reader knows them
+# by their abstracts.
+level_gds      = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds))
+level_gds_lefs = $(if $(filter splicer,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef))
+
+$(call level_files,final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $$(call content,scripts/final_gds.py) $$(call level_gds,$$*)
+	$(GDS_PYTHON) scripts/final_gds.py $(BUILD)/$*/final.def --top $* --technology $(GDS_TECHNOLOGY) \
+	    --lef $(SYNTH_LEFS) $(call level_gds_lefs,$*) --cells $(GDS_LIBRARY) $(call level_gds,$*) \
+	    --allow-empty '$(GDS_EMPTY)' -o $@ > $(BUILD)/$*/final_gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/$*/final_gds.log; exit 1; }
 
 # Partition views for the top, from the placed partition, each corner's
 # timing model in a session of its own
@@ -119,7 +140,7 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
 
 $(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/cts.odb
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/route.odb
-$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds
 
 place-all: $(addprefix place-,$(LEVELS))
 route-all: $(addprefix route-,$(LEVELS))

@@ -58,16 +58,16 @@ views-inputs:
 # ----------------------------------------------------------------------------
 # Top GDS
 # ----------------------------------------------------------------------------
-# The kit has no layout of the SRAM macros, and the final stage leaves their
-# cells empty.  They are drawn from the macros' abstracts: outline, pins and
-# obstructions.  The standard cells are taken from the kit once more, since
-# the final stage draws most of them two or three times over.
+# The top GDS is the one that sign-off reads, with each cell defined once.
+# The kit has no layout of the SRAM macros, and the flow's GDS leaves their
+# cells empty.  Only those cells are drawn here, from the macros' abstracts:
+# outline, pins and obstructions.
 views-gds:
-	@echo "merged GDS of the top in $(HANDOFF)/gds"
+	@echo "top GDS with the SRAM cells drawn in $(HANDOFF)/gds"
 	@/usr/bin/time -f '%e s, peak %M KB' -o $(VIEWS_WORK)/gds_merge.time \
 	    $(VIEWS_PYTHON) scripts/handoff_manifest.py gds $(BUILD)/splicer/final.gds \
 	    --technology $(VIEW_TECHNOLOGY) --tech-lef $(VIEW_TECH_LEF) --macro-lef $(VIEW_MACRO_LEFS) \
-	    --require $(VIEW_MACROS) --library $(VIEW_LIBRARY) -o $(HANDOFF)/gds/splicer.gds
+	    --require $(VIEW_MACROS) -o $(HANDOFF)/gds/splicer.gds
 	@$(VIEWS_PYTHON) scripts/check_views.py gds $(HANDOFF)/gds/splicer.gds --top splicer \
 	    $(foreach count,$(VIEW_COUNTS),--count '$(count)') --library $(VIEW_LIBRARY)
 
@@ -128,7 +128,9 @@ views-manifest:
 # ----------------------------------------------------------------------------
 # Checks on bad inputs
 # ----------------------------------------------------------------------------
-# Each check must fail on its crafted files, and for the reasons named.
+# Each check must fail on its crafted files, and for the reasons named.  The
+# flow's GDS step is held to the same: it must refuse a layout file that
+# defines a cell already taken, here the top, in another way.
 VIEWS_BAD := tests/cases/views_bad
 
 views-bad:
@@ -153,6 +155,11 @@ views-bad:
 	    && ! grep -q 'pin test_mode has no timing group' <<< "$$out"
 	@out=$$($(PYTHON) scripts/check_views.py lef $(VIEWS_BAD)/missing.lef $(VIEWS_BAD)/decoder.def); status=$$?; \
 	    echo "$$out"; test $$status -eq 1 && grep -q 'no file at' <<< "$$out"
+	@out=$$($(VIEWS_PYTHON) scripts/final_gds.py $(VIEWS_BAD)/decoder.def --top decoder --technology $(VIEW_TECHNOLOGY) \
+	    --lef $(VIEW_TECH_LEF) --cells $(VIEWS_BAD)/splicer.cif -o $(BUILD)/views_bad/decoder.gds 2>&1); status=$$?; \
+	    echo "$$out"; test $$status -eq 1 \
+	    && grep -q 'cell decoder of $(VIEWS_BAD)/splicer.cif differs from the one taken from $(VIEWS_BAD)/decoder.def' <<< "$$out" \
+	    && test ! -e $(BUILD)/views_bad/decoder.gds
 
 # ----------------------------------------------------------------------------
 # Pin orders

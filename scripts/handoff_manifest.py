@@ -52,10 +52,6 @@ def macro_layouts(db, technology_file, tech_lef, lefs, dbu):
     return layout, technology
 
 
-def shape_count(layout, cell):
-    return sum(cell.shapes(index).size() for index in layout.layer_indexes())
-
-
 def merge(arguments):
     import klayout.db as db
 
@@ -88,30 +84,14 @@ def merge(arguments):
     if missing:
         raise ValueError(f"cells not found empty in {arguments.top_gds}: {' '.join(missing)}")
 
-    # The final stage adds each standard cell's shapes once for every file
-    # that holds the cell (the kit's and each partition's), so a cell used in
-    # both partitions holds three copies.  Each takes the kit's one copy.
-    library = db.Layout()
-    for path in arguments.library:
-        library.read(path)
-    restored = 0
-    for cell in top.each_cell():
-        if not library.has_cell(cell.name) or cell.child_instances():
-            continue
-        source = library.cell(cell.name)
-        if shape_count(top, cell) != shape_count(library, source):
-            cell.clear()
-            cell.copy_shapes(source)
-            restored += 1
-            if shape_count(top, cell) != shape_count(library, source):
-                raise ValueError(f"cell {cell.name} could not be copied from the library")
-
+    # Date stamps are left out, so that one final GDS gives one hand-off file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
-    top.write(arguments.out)
+    top.write(arguments.out, options)
     for name in sorted(filled):
         bbox = top.cell(name).dbbox()
         print(f"merged {name} ({bbox.width():.3f} x {bbox.height():.3f} um)")
-    print(f"{restored} standard cells held more shapes than the kit's and take the kit's own")
 
 
 # ----------------------------------------------------------------------------
@@ -178,7 +158,6 @@ def main():
     gds.add_argument("--dbu", type=float, default=0.00025, help="database unit of the GDS in um")
     gds.add_argument("--macro-lef", nargs="+", required=True)
     gds.add_argument("--require", nargs="*", default=[], help="cells that must be found empty and filled")
-    gds.add_argument("--library", nargs="*", default=[], help="the kit's standard cell GDS files")
     gds.add_argument("-o", "--out", required=True)
 
     listing = commands.add_parser("manifest", help="size and SHA-256 of every file")
