@@ -9,8 +9,8 @@
 # therefore taken off the top's clock net onto a branch of their own, and so
 # is the clk_axi divider, whose own tree starts behind the toggle flop and
 # the select.  Each branch starts from a root buffer at the clock port, and
-# the earlier of it and the top's branch is then delayed until their
-# registers meet on average.
+# the branches that are early are then delayed until the registers of all
+# three meet on average.
 
 proc clock_port_net {} {
   return [[[ord::get_db_block] findBTerm clk] getNet]
@@ -87,20 +87,60 @@ proc top_mean_latency {corner} {
   return [::clock_arrival::mean [dict get $found $corner]]
 }
 
-# Lead of each partition's registers on the top's, at the slow corner:
-# positive where the partition is early
-proc block_leads {partitions} {
+# Mean arrival of each branch's registers at the slow corner.  A
+# partition's registers are reached through its own tree, so its view's
+# latency is added to the arrival at its clock pin.
+proc branch_means {partitions} {
   global build_dir
-  set top [top_mean_latency slow]
-  set leads {}
+  set sum 0.0
+  set count 0
   foreach master $partitions {
     set internal [block_internal_latency $build_dir/$master/${master}_slow.lib]
     foreach inst [get_cells -filter "ref_name == $master"] {
       set arrival [pin_arrival [get_pins [get_full_name $inst]/clk] slow]
-      dict set leads [get_full_name $inst] [expr {$top - $arrival - $internal}]
+      set sum [expr {$sum + $arrival + $internal}]
+      incr count
     }
   }
-  return $leads
+  set found [::clock_arrival::sinks clk_axi]
+  return [dict create \
+    top [top_mean_latency slow] \
+    divider [::clock_arrival::mean [dict get $found slow]] \
+    block [expr {$sum / $count}]]
+}
+
+# Instance that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Delay cells ahead of a branch's root buffer, the one next to the root first
+proc branch_delays {root_name} {
+  set inst [[ord::get_db_block] findInst $root_name]
+  set delays {}
+  while 1 {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match ${root_name}_delay_* [$driver getName]]} {
+      return $delays
+    }
+    lappend delays $driver
+    set inst $driver
+  }
+}
+
+# Delay of a branch's chain, from the input of its first cell to the root
+proc chain_delay {root_name} {
+  set delays [branch_delays $root_name]
+  if {![llength $delays]} {
+    return 0.0
+  }
+  set first [[lindex $delays end] getName]
+  return [expr {[pin_arrival [get_pins $root_name/A] slow] - [pin_arrival [get_pins $first/A] slow]}]
 }
 
 # Delays the start of a branch by a chain of buffers between the port and
@@ -117,49 +157,71 @@ proc delay_branch {root_name count master_name} {
     $input disconnect
     $input connect $delay_net
   }
-  detailed_placement
 }
 
-# Lead of the clk_axi registers on the top's clk registers, at the slow
-# corner: positive where clk_axi is early
-proc divider_leads {partitions} {
-  set found [::clock_arrival::sinks clk_axi]
-  return [dict create clk_axi [expr {[top_mean_latency slow] - [::clock_arrival::mean [dict get $found slow]]}]]
+# Takes delay cells out of a branch's chain, next to the root first.
+proc shorten_branch {root_name count} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $root_name] findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set delay [net_driver $net]
+    set upstream [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $upstream
+  }
 }
 
-# Brings the mean lead of a branch to under one step, by delaying whichever
-# of it and the top's branch is early.  The delay of a step is measured as
-# it goes.
-proc balance_branch {branch lead_proc partitions master_name passes} {
-  set step 15.0
+# Brings the top's registers, the clk_axi registers and the partitions'
+# registers to a common mean arrival.  Only the branches that are early are
+# delayed: each branch's own latency, without its chain, is compared with
+# that of the latest branch, and its chain is set to the count of delay
+# cells that makes up the difference.  A chain that overshoots is
+# shortened, so that no branch carries delay that the others then have to
+# follow.
+proc balance_branches {partitions master_name passes} {
+  set roots {top clk_top_root divider clk_divider_root block clk_block_root}
+  set step 20.0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
-    set leads [$lead_proc $partitions]
-    set lead [expr {[tcl::mathop::+ {*}[dict values $leads]] / [dict size $leads]}]
-    puts [format "%s clock pass %d: mean lead %.1f ps, %s" $branch $pass $lead \
-      [join [lmap {name value} $leads {format "%s %.1f" $name $value}] ", "]]
-    set count [expr {round(abs($lead) / $step)}]
-    if {$count == 0} {
-      return $lead
+    set means [branch_means $partitions]
+    set chain_total 0.0
+    set chain_cells 0
+    foreach {branch root} $roots {
+      set count($branch) [llength [branch_delays $root]]
+      set chain [chain_delay $root]
+      set own($branch) [expr {[dict get $means $branch] - $chain}]
+      set chain_total [expr {$chain_total + $chain}]
+      incr chain_cells $count($branch)
     }
-    if {[info exists last_lead] && $last_count > 0} {
-      set measured [expr {abs($last_lead - $lead) / $last_count}]
-      if {$measured > 1.0} {
-        set step $measured
-        set count [expr {round(abs($lead) / $step)}]
+    if {$chain_cells > 0} {
+      set step [expr {$chain_total / $chain_cells}]
+    }
+    set latest [tcl::mathfunc::max $own(top) $own(divider) $own(block)]
+    set changed 0
+    foreach {branch root} $roots {
+      set want [expr {round(($latest - $own($branch)) / $step)}]
+      puts [format "clock branches pass %d: %s mean %.1f ps, own %.1f ps, delay cells %d, wanted %d (%.1f ps each)" \
+        $pass $branch [dict get $means $branch] $own($branch) $count($branch) $want $step]
+      if {$want > $count($branch)} {
+        delay_branch $root [expr {$want - $count($branch)}] $master_name
+        set changed 1
+      } elseif {$want < $count($branch)} {
+        shorten_branch $root [expr {$count($branch) - $want}]
+        set changed 1
       }
     }
-    if {$lead > 0} {
-      delay_branch clk_${branch}_root $count $master_name
-    } else {
-      delay_branch clk_top_root $count $master_name
+    if {!$changed} {
+      return
     }
-    set last_lead $lead
-    set last_count $count
+    detailed_placement
   }
   estimate_parasitics -placement
-  set leads [$lead_proc $partitions]
-  return [expr {[tcl::mathop::+ {*}[dict values $leads]] / [dict size $leads]}]
+  set means [branch_means $partitions]
+  puts [format "clock branches after %d passes: top %.1f ps, divider %.1f ps, block %.1f ps" \
+    $passes [dict get $means top] [dict get $means divider] [dict get $means block]]
 }
 
 # Delays the leg of a clock select that bypasses a divider, pin leg_name,

@@ -26,8 +26,7 @@ if {[llength $partitions]} {
   }
   clock_tree_synthesis {*}$tree_options -clk_nets $clock_nets
   read_tree_constraints [layout_sdc $::env(SDC_FILE)]
-  balance_branch divider divider_leads $partitions $cts_delay_cell $cts_balance_passes
-  balance_branch block block_leads $partitions $cts_delay_cell $cts_balance_passes
+  balance_branches $partitions $cts_delay_cell $cts_balance_passes
   if {[info exists cts_bypass_pins]} {
     delay_bypass_leg {*}$cts_bypass_pins $cts_delay_cell $cts_balance_passes
   }
