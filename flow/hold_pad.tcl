@@ -17,6 +17,9 @@ proc hold_pad_endpoints {} {
       continue
     }
     foreach pin [get_fanout -from $port -endpoints_only -levels 4] {
+      if {[is_partition_pin $pin]} {
+        continue
+      }
       lappend endpoints $pin
     }
   }
@@ -33,6 +36,15 @@ proc hold_pad_endpoints {} {
     }
   }
   return [lsort -unique $endpoints]
+}
+
+# A port path into a partition is left to the partition, whose input
+# budget already takes the top's earliest arrival and whose own input flops
+# are padded for it.  Padding at the top as well put two buffers on the
+# video inputs and cost them their setup slack.
+proc is_partition_pin {pin} {
+  set inst [get_cells -of_objects $pin]
+  return [expr {[lsearch -exact $::partitions [get_property $inst ref_name]] >= 0}]
 }
 
 proc is_memory_pin {pin} {

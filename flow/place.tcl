@@ -134,7 +134,12 @@ proc port_meets_logic {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    # A partition's pin counts as logic.  vout_ready runs straight from its
+    # port to the decoders' pins and was left without a buffer.
     if {[$master isBlock]} {
+      if {$input != [$iterm isOutputSignal]} {
+        return 1
+      }
       continue
     }
     # An output driven by a tie cell never switches.
@@ -187,8 +192,14 @@ if {$pin_registers} {
   set_port_cells_status PLACED
 }
 
+# Long top wires get repeaters, since the routed wires ran longer than the
+# estimate and left slew misses on static nets at sign-off.
+set repair_options {}
+if {[info exists max_wire_length]} {
+  lappend repair_options -max_wire_length $max_wire_length
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_options
 release_added_cells
 detailed_placement
 

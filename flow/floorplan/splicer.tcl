@@ -45,7 +45,10 @@ lassign [master_size [lindex $descriptors 0]] descriptor_width descriptor_height
 # Channel         least gap between stacked decoders
 # East channel    rows between the decoders and the core's east edge, for
 #                 the buffers of the egress ports, taken from the spine
+# West channel    rows between the core's west edge and the encoder, for
+#                 the buffers of the video ports
 set edge_margin     8.64
+set west_channel    4.80
 set write_side      30.72
 set pair_channel    12.0
 set pair_gap        4.32
@@ -68,7 +71,8 @@ foreach inst [$block getInsts] {
 }
 set register_height [grid_up [expr {max(21.6, 2.0 * $register_area / $store_width)}]]
 
-set store_x0   [grid_up [expr {$edge_margin + $encoder_width + $write_side}]]
+set encoder_x  [expr {$edge_margin + $west_channel}]
+set store_x0   [grid_up [expr {$encoder_x + $encoder_width + $write_side}]]
 set store_x1   [expr {$store_x0 + $store_width}]
 set decoder_x  [grid_up [expr {$store_x1 + $spine_width}]]
 set die_width  [grid_up [expr {$decoder_x + $decoder_width + $east_channel + $edge_margin}]]
@@ -86,7 +90,7 @@ initialize_floorplan -site asap7sc7p5t \
 
 # The encoder faces the west pins, centred on the die.
 set encoder_y [grid_up [expr {($die_height - $encoder_height) / 2}]]
-place_macro -macro_name [$encoder getName] -location [list $edge_margin $encoder_y] -exact
+place_macro -macro_name [$encoder getName] -location [list $encoder_x $encoder_y] -exact
 $encoder setPlacementStatus FIRM
 
 # Decoders stack on the east edge, decoder 0 to the south.
@@ -147,7 +151,7 @@ foreach inst [$block getInsts] {
 
 # Pin spans for the top's own ports
 set pin_regions(registers) "$store_x0 $register_y0 $store_x1 $register_y1"
-set pin_regions(encoder)   "$edge_margin 0 [expr {$edge_margin + $encoder_width}] 0"
+set pin_regions(encoder)   "$encoder_x 0 [expr {$encoder_x + $encoder_width}] 0"
 set pin_regions(store)     "$store_x0 0 $store_x1 0"
 set pin_regions(spine)     "$store_x1 0 $decoder_x 0"
 

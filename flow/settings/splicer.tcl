@@ -26,6 +26,9 @@ set clock_layers         M4-M7
 
 set power_grid           top
 
+# Repeaters on top wires longer than this, in um
+set max_wire_length      200
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
