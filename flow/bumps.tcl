@@ -4,9 +4,10 @@
 
 # The top is fed from bumps on a 36 um square pitch, VDD and VSS in a
 # checkerboard, with the first bump centred at (18, 18) um.  Each pad is
-# 16 um wide and stays 10 um inside the die.  The M9 straps lie at 6 um
-# steps, VDD at 6 + 12k and VSS at 12k um, so every VDD pad sits on one VDD
-# strap and every VSS pad between two VSS straps.
+# 16 um wide and stays 10 um inside the die.  The M8 and M9 straps lie at
+# 4 um steps, VSS at 8k and VDD at 4 + 8k um, so that every pad covers two
+# straps of its own net whichever way its column falls on the 8 um pitch.
+# With one strap under each VDD pad, VDD dropped half as much again as VSS.
 #
 #   tclsh flow/bumps.tcl WIDTH HEIGHT   prints the sources for sign-off
 
@@ -14,8 +15,9 @@ set bump_pitch  36.0
 set bump_first  18.0
 set bump_pad    16.0
 set bump_edge   10.0
-set strap_step  6.0
-set strap_width 1.6
+set strap_step  4.0
+set strap_width 2.0
+set strap_reach 7.0
 
 # Bumps that fit on a die, as {net x y}.
 proc bump_array {die_width die_height} {
@@ -36,14 +38,26 @@ proc bump_array {die_width die_height} {
   return $bumps
 }
 
+# Offsets from a pad's centre of the straps of its net that lie under it
+proc pad_straps {net centre} {
+  global strap_step strap_reach
+  set pitch [expr {2 * $strap_step}]
+  set phase [expr {$net eq "VSS" ? 0.0 : $strap_step}]
+  set offsets {}
+  set first [expr {ceil(($centre - $strap_reach - $phase) / $pitch)}]
+  for {set strap [expr {$phase + $first * $pitch}]} {$strap <= $centre + $strap_reach} \
+      {set strap [expr {$strap + $pitch}]} {
+    lappend offsets [expr {$strap - $centre}]
+  }
+  return $offsets
+}
+
 # Feed points on the M9 straps under each pad, three along each strap.
 proc bump_sources {die_width die_height} {
-  global bump_pad strap_step
   set sources {}
   foreach bump [bump_array $die_width $die_height] {
     lassign $bump net x y
-    set offsets [expr {$net eq "VDD" ? [list 0.0] : [list -$strap_step $strap_step]}]
-    foreach dx $offsets {
+    foreach dx [pad_straps $net $x] {
       foreach dy {-6.0 0.0 6.0} {
         dict lappend sources $net [list M9 [expr {$x + $dx}] [expr {$y + $dy}]]
       }

@@ -30,17 +30,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -off
 # ----------------------------------------------------------------------------
 
 # M7 also carries the top's signals over the partitions, so its straps stay
-# sparse.  M8 and M9 carry power alone.  VSS comes first in each set, so the
-# M9 VSS straps fall on 12k um and VDD on 6 + 12k um, under the bumps.
+# sparse.  M8 and M9 carry power alone.  VDD comes first in each set, so the
+# VDD straps fall on 4 + 8k um and VSS on 8k um, two of each under every pad.
 set mesh_pitch [expr {2 * $strap_step}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.0 \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
-  -pitch $mesh_pitch -starts_with GROUND -extend_to_boundary \
-  -offset [strap_offset [expr {$bump_first - $strap_step}] $mesh_pitch $core_y0]
+  -pitch $mesh_pitch -starts_with POWER -extend_to_boundary \
+  -offset [strap_offset $strap_step $mesh_pitch $core_y0]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
-  -pitch $mesh_pitch -starts_with GROUND -extend_to_boundary \
-  -offset [strap_offset [expr {$bump_first - $strap_step}] $mesh_pitch $core_x0]
+  -pitch $mesh_pitch -starts_with POWER -extend_to_boundary \
+  -offset [strap_offset $strap_step $mesh_pitch $core_x0]
 
 # Cut pitches above M6 keep the via arrays to the deck's spacing, which
 # pdngen's own arrays break.
@@ -56,9 +56,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The partitions' supply pins are their M6 straps, reached from the M7 mesh.
+# Over the partitions the M7 straps come at twice the mesh's density, since
+# the decoders at the east edge draw their whole current through M7 and
+# dropped 2.15% on VDD with the mesh's straps alone.
 define_pdn_grid -name partitions -macro -cells {encoder decoder} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.35
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 define_pdn_grid -name memories -macro -cells {fakeram7_.*} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
@@ -151,8 +156,7 @@ foreach net_name {VDD VSS} {
 }
 foreach bump [bump_array [microns [$die dx]] [microns [$die dy]]] {
   lassign $bump net_name x y
-  set offsets [expr {$net_name eq "VDD" ? [list 0.0] : [list -$strap_step $strap_step]}]
-  foreach dx $offsets {
+  foreach dx [pad_straps $net_name $x] {
     set pin [odb::dbBPin_create [$block findBTerm $net_name]]
     odb::dbBox_create $pin $m9 \
       [dbu [expr {$x + $dx - $strap_width / 2}]] [dbu [expr {$y - $bump_pad / 2}]] \
