@@ -93,6 +93,43 @@ output_ns = [-0.03, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
+name      = "vout_ready"
+modes     = ["shift"]
+input_ns  = [-0.03, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [-0.018, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "rd_*"
+modes     = ["shift"]
+input_ns  = [-0.018, 2.0]
+output_ns = [-0.03, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "sts_*"
+modes     = ["shift"]
+output_ns = [-0.03, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [-0.003, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [-0.004, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
