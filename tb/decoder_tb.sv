@@ -1053,6 +1053,35 @@ module decoder_tb;
     end
   endtask
 
+  // Every position of every substream holds a level of 1 or -1, so each lane
+  // parses one event per step and never gets ahead of the generator. The
+  // design misses the 384-cycle pace with these slots, so this test is in no
+  // run list and reproduces the miss.
+  task automatic dense_slots_pass();
+    core_reset();
+    frame_size(width, 3, 1);
+    for (int k = 0; k < 3 * width; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int p = 0; p < 192; p++) begin
+          craft_levels[s][p] = (p * 5 + s * 3 + k) % 7 == 0 ? -1 : 1;
+        end
+      end
+      craft_slot(0, k, 4 + k % 8, 0);
+      craft_expected(0, k, 4 + k % 8);
+    end
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    cfg_enable = 1'b1;
+    expect_frame(0);
+    start_writer();
+    wait_output("slots dense in every position");
+    check_status(0, 0, 0);
+    report_pass("slots dense in every position");
+  endtask
+
   // Input 0 written back to back, so that the next slot is staged before a
   // lane ends substream 6 of the one before
   task automatic feed_ends_pass();
@@ -1967,6 +1996,11 @@ module decoder_tb;
         lost_fetch_pass();
         overrun_sweep_pass();
         cancel_hold_pass();
+      end
+      "dense_slots": begin
+        timed    = 1'b1;
+        slot_gap = 0;
+        dense_slots_pass();
       end
       "feed_ends": begin
         timed    = 1'b1;
