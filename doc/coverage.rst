@@ -165,15 +165,36 @@ mutants, numbered as in its ``mutants.csv``. The results before and after the
 bench changes of this section are given in the following table. Each comes
 from ``signoff run signoff/LEVEL.toml --only mutants -j 4`` on the frozen
 RTL, and the bars are 26 of 30 and 14 of 20. The top's figures before are
-those of the last run of its check ahead of these changes.
+those of the last run of its check ahead of these changes. The figures after
+for the decoder and the top are those of the sign-off mutants run of this
+change, which also ran the lock, design and bench checks. The encoder's were
+not taken again, because its RTL and bench did not change.
 
 =======  ==============  ==============  ==================  ==================
 Level    All, before     All, after      Control, before     Control, after
 =======  ==============  ==============  ==================  ==================
 encoder  28 of 30        28 of 30        20 of 20            20 of 20
 decoder  27 of 30        27 of 30        17 of 20            20 of 20
-splicer  26 of 30        27 of 30        18 of 20            19 of 20
+splicer  26 of 30        28 of 30        18 of 20            20 of 20
 =======  ==============  ==============  ==================  ==================
+
+The directed runs of the following table reach cases that none of the twelve
+runs of a level's bench reaches. Sign-off allows twelve runs in a design's
+bench, so they are listed as a second bench of the same files in the level's
+configuration. Sign-off does not count a second bench at a release, where
+the top's figures are those of its own bench alone, 27 of 30 and 19 of 20.
+
+=======  ==============  =====================================================
+Level    Run             Case
+=======  ==============  =====================================================
+decoder  feed_ends       substream 7 on a half boundary, substream 6 starting
+                         4 bits before the end of a half, slots dense at both
+                         ends and written back to back, every slice timed
+splicer  tag_step        H = 255, output 1 showing input 1 in rows 0 and 2
+                         and input 0 alone in row 1
+splicer  placements      each output alone through a core reset, every slice
+                         start compared with that of output 0
+=======  ==============  =====================================================
 
 The mutants that the benches now catch are listed in the following table,
 with the run that catches each.
@@ -191,6 +212,10 @@ splicer  1       cost lane 2 misreads bit 4 of the product by    single, a row w
                  11, which only scale 2 uses
 splicer  93      feed of substream 4 in decoder 0 stays on a     backpressure, a held row at W = 8 whose slice
                  grey staging slot                               5 overruns in staging
+splicer  25      staging arbiter of decoder 1 grants feed k - 4  placements, output 1 starts its first slice 64
+                 in place of feed k at one step of its search    cycles later than output 0
+splicer  103     last tag of input 1 in decoder 1 stays in rows  tag_step, row 2 of input 1 reads as a row of
+                 that take nothing from it                       the frame before, and output 1 stops
 =======  ======  ==============================================  ==============================================
 
 7.1 Equivalent mutants
@@ -236,42 +261,58 @@ because a slot whose tags do not match is shown mid-grey.
 ----------------
 
 The survivors of the following table are neither caught nor shown
-equivalent. Each changes at most the cycle of some event, or needs a case
-that no bench run can reach in its time.
+equivalent. For each, a copy of the RTL with the mutant applied by hand was
+run against the bench, and for those of the top every top run was compared
+with the design's at its row completions and at the first beat of every
+output slice.
 
 =======  ======  ==============================================================================
 Level    Mutant  Change and reason
 =======  ======  ==============================================================================
-decoder  0       Feed 6 reads one more 128-bit half when start[7] is 0 or 1 modulo 128. The
-                 lane ends the substream before that half, which is dropped, so the data
-                 is the same, but the extra staging read can delay another feed by a cycle.
-                 The workload set holds four such slots, and every run passes.
+decoder  0       Feed 6 reads one more 128-bit half when start[7] is a multiple of 128. The
+                 lane ends the substream before that half, which is dropped, so the data is
+                 the same. The run feed_ends reaches the case in all of its 8 slots, each
+                 followed by a slot whose substream 6 needs its second half at once. The
+                 extra half is read while the lane still decodes the substream, the halves
+                 of the next slot arrive no later than in the design, the lane takes its
+                 first chunk of every slot in the same cycle, and every slice starts 384
+                 cycles after the one before. A late read could show only where a lane has
+                 no parsed events in hand at a slot boundary, which needs a level in every
+                 position of the substream. With such slots (test dense_slots of the
+                 decoder bench, in no run list) the design itself starts slice 2 of every
+                 row 12 cycles late, so no timed run can use them.
 decoder  14      A mid-grey slice waits to be accepted while all four staging slots are in
-                 use. The scan issues a slice only while fewer than four are unsent, so
-                 this needs a sent slice whose slot is not yet released, such as a slot
-                 cancelled while its lane still decodes it. The wait moves only the
-                 judgment of a later row, and no run showed a difference.
+                 use. A slot is released one or two cycles after the egress sends the last
+                 beat of its slice into the output register, because by then the generator
+                 and every feed have moved on. The scan issues its next slice three or
+                 more cycles after vout takes that beat. At most four issued slices are
+                 unsent, the waiting mid-grey slice among them, so at most three slots are
+                 in use when it is offered, and no input leads to the wait. A copy of the
+                 RTL that reports the case met it in none of the twelve runs, and no run
+                 was written for it.
 splicer  20      Decoder 3 does not set the valid bit of input 0's last tag at a row start
                  that finds input 0 overwritten. The bit is already set there unless
-                 cfg_in_lost of input 0 was 1 for exactly one cycle just before, which the
-                 top gives only when a row completes in the cycle after the lost time runs
-                 out. No run reaches that cycle.
-splicer  25      The staging arbiter of decoder 1 grants feed k - 4 in place of feed k at
-                 one step of its search, and feed k waits. Unless feed k - 4 has a request
-                 of its own, it reads the half of its last request again into the same
-                 queue entry. That is harmless unless the feed pushes a new request into
-                 that entry within the two cycles of the read, an alignment that no run
-                 reached.
+                 cfg_in_lost of input 0 was 1 in exactly the cycle before the row start.
+                 The top gives a lost flag of one cycle only when a row of input 0
+                 completes in the cycle after its lost time runs out. The decoder still
+                 classifies input 0 by its progress before that row in the cycle after
+                 the flag, so the row start must then come from another cause, such as
+                 the end of the decoder's settle cycles after the last slice of the row
+                 before. Neither cycle is seen at the ports, so a run would have to try
+                 every pair of offsets between the row completion, LOST_TIME and the
+                 release of vout_ready, and each try needs input 0 idle for LOST_TIME. No
+                 such run was written, and the copy with the mutant matched the design in
+                 every top run.
 splicer  29      The packer's round robin puts lanes 4 to 7 ahead of lanes 0 to 3. A lane
-                 needs at least ten cycles for a word at 26 bits a cycle, so a waiting
-                 word is still written within eight cycles, before the lane's next word,
-                 and none is lost. Only the order of slot buffer writes changes, which can
-                 move the first write of a slice to the band store by some cycles, a
-                 timing that the specification leaves free.
-splicer  103     The last tag of an input in decoder 1 stays in rows that take nothing from
-                 it. This shows only after 127 such rows (review case M7), which the
-                 decoder bench run row_tags covers at its level and which would take the
-                 top bench about 100,000 cycles.
+                 needs at least ten cycles for a word at 26 bits a cycle, so every other
+                 lane is granted at most once while a word waits, and each word is still
+                 written within eight cycles. Words arrive as before, one is written in
+                 every cycle in which any waits, and the lanes take one column of the
+                 transform at a time, so a slice's words are all written before any lane
+                 fills a word of the next slice. The cycles of the writes, of the write
+                 port's reads and of the slice ready flag are therefore the same, and only
+                 the order of the slot buffer writes changes. This argument is not a proof.
+                 The copy with the mutant matched the design in every top run.
 =======  ======  ==============================================================================
 
 8. Not Covered
