@@ -273,10 +273,10 @@ decoder  0       Feed 6 reads one more 128-bit half when start[7] is a multiple 
                  lane ends the substream before that half, which is dropped, so the data is
                  the same. The run feed_ends reaches the case in all of its 8 slots, each
                  followed by a slot whose substream 6 needs its second half at once. The
-                 extra half is read while the lane still decodes the substream, the halves
-                 of the next slot arrive no later than in the design, the lane takes its
-                 first chunk of every slot in the same cycle, and every slice starts 384
-                 cycles after the one before. A late read could show only where a lane has
+                 extra half is read while the lane still decodes the substream, yet the
+                 lane ends substream 6 and takes its first chunk of every slot in the same
+                 cycles as in the design, and every slice starts 384 cycles after the one
+                 before. A late read could show only where a lane has
                  no parsed events in hand at a slot boundary, which needs a level in every
                  position of the substream. With such slots (test dense_slots of the
                  decoder bench, in no run list) the design itself starts slice 2 of every
