@@ -276,11 +276,11 @@ decoder  0       Feed 6 reads one more 128-bit half when start[7] is a multiple 
                  extra half is read while the lane still decodes the substream, yet the
                  lane ends substream 6 and takes its first chunk of every slot in the same
                  cycles as in the design, and every slice starts 384 cycles after the one
-                 before. A late read could show only where a lane has
-                 no parsed events in hand at a slot boundary, which needs a level in every
-                 position of the substream. With such slots (test dense_slots of the
-                 decoder bench, in no run list) the design itself starts slice 2 of every
-                 row 12 cycles late, so no timed run can use them.
+                 before. A late read could show only where a lane has no parsed events in
+                 hand at a slot boundary, which needs a level in every position of the
+                 substream. With such slots (test dense_slots of the decoder bench, in no
+                 run list) the design itself starts slice 2 of every row 12 cycles late,
+                 so no timed run can use them.
 decoder  14      A mid-grey slice waits to be accepted while all four staging slots are in
                  use. A slot is released one or two cycles after the egress sends the last
                  beat of its slice into the output register, because by then the generator
