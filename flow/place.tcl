@@ -155,6 +155,9 @@ proc port_meets_logic {bterm} {
 }
 
 if {[info exists buffer_logic_ports] && $buffer_logic_ports} {
+  if {![info exists port_buffer_cell]} {
+    set port_buffer_cell BUFx4_ASAP7_75t_R
+  }
   set port_buffers 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -165,7 +168,7 @@ if {[info exists buffer_logic_ports] && $buffer_logic_ports} {
       continue
     }
     set safe [regsub -all {[\[\]]} $name _]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] \
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
       -buffer_name ${safe}port_buffer -net_name ${safe}port_net]
     # Repair would otherwise take the buffer out again where the port's
     # net looks short enough without it: it removed 73 of 196.  Since it

@@ -37,6 +37,10 @@ set tap_distance         25
 set place_density        0.60
 set pin_registers        0
 set buffer_logic_ports   1
+
+# The port buffers are SLVT, since vout_ready's top leg is 65 ps and the
+# RVT buffer took 42 ps of it at the slow corner.
+set port_buffer_cell     BUFx4f_ASAP7_75t_SL
 set clock_ports          {clk}
 
 # The divider's phase copy is clocked some 350 ps after the toggle flop that
