@@ -220,8 +220,17 @@ ci:
 # ----------------------------------------------------------------------------
 .PHONY: $(addprefix signoff-,$(LEVELS))
 
+# The top's whole run is held to 8 cores.  With all 15 it ran drc, routing
+# and power side by side, and its main process grew past 45 GB of the
+# machine's 48 GB, where the kernel ended it.  At 8 cores its peak is given
+# in the run record of the top's sign-off.  The peak resident size of the
+# largest process is written beside each run.
+SIGNOFF_CORES_splicer := 8
+
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml
+	@mkdir -p $(BUILD)
+	/usr/bin/time -f '%e s, peak %M KB' -o $(BUILD)/signoff-$*.time \
+	    signoff run signoff/$*.toml $(if $(SIGNOFF_CORES_$*),-j $(SIGNOFF_CORES_$*))
 
 # Every level from the sources to GDS, the whole sign-off of each level one
 # after the other, since each takes most of the memory, and the project's
