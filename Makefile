@@ -165,6 +165,19 @@ layout-bad:
 power-sources: $(BUILD)/splicer/floorplan.def scripts/power_sources.py flow/bumps.tcl
 	$(PYTHON) scripts/power_sources.py $< -o signoff/splicer.power.toml
 
+# Static drop maps of the top's supplies, from the voltages that the top's
+# whole sign-off run reports, worst point of each 5 um bin, red at 2%
+IR_RUN ?= $(BUILD)/signoff/splicer
+
+.PHONY: ir-map
+ir-map:
+	mkdir -p doc/images
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(BUILD)/splicer/final.def); \
+	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv --die $$die --scale 3 \
+	    -o doc/images/splicer_ir_vdd.png && \
+	$(PYTHON) scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv --ground --die $$die --scale 3 \
+	    -o doc/images/splicer_ir_vss.png
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
