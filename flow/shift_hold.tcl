@@ -23,7 +23,10 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min
 report_tns -min
 
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -skip_design \
+if {![info exists shift_hold_margin]} {
+  set shift_hold_margin $hold_margin
+}
+repair_routed_timing -setup_margin 0 -hold_margin $shift_hold_margin -skip_design \
   -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $report_dir/shift_drc.rpt]
 
 extract_parasitics -for_timing -ext_model_file $rules

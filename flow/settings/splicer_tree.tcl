@@ -39,6 +39,12 @@ set cts_bypass_pins      {u_clock_reset.u_divider.u_bypass/A1 u_clock_reset.u_di
 
 set hold_margin          2
 
+# The final stage's functional repair, which comes after the shift stage,
+# moved the shift paths from the top's branch into clk_axi's registers by up
+# to 11.7 ps at the fast corner (run P37.4), so the shift stage aims higher.
+# Scan paths have 5 ns of setup in the shift mode.
+set shift_hold_margin    15
+
 # The router reads setup up to 2 ps worse than sign-off, so the aim covers
 # that with room for what fillers and the last routing add.
 set setup_margin         8
