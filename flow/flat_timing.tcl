@@ -13,7 +13,9 @@ set lib_dir  $platform/lib/NLDM
 # Until the routed layouts exist, each level is estimated from its placed
 # database on a global route. No constraints are read here, because the
 # estimate leaves out ideal clock nets and nets held constant by case
-# analysis, and the flat session must find every net annotated.
+# analysis, and the flat session must find every net annotated. This task
+# runs in the router, which reads the database; the timing sessions below
+# run in OpenSTA.
 if {$::env(FLAT_TASK) eq "standin"} {
   source $flow_dir/common.tcl
   open_stage $::env(FLAT_STAGE) /dev/null
@@ -30,9 +32,9 @@ set stage      $::env(FLAT_STAGE)
 set source_dir $::env(FLAT_DIR)
 set report_dir $::env(FLAT_REPORTS)
 file mkdir $report_dir
-set_thread_count $::env(FLAT_THREADS)
 
 set summary [open $report_dir/summary.txt w]
+fconfigure $summary -buffering line
 puts $summary "session $mode $corner $stage"
 
 # ----------------------------------------------------------------------------
@@ -71,7 +73,7 @@ foreach level {splicer encoder decoder} {
   }
   read_verilog $path($level,v)
 }
-link_design -hier splicer
+link_design splicer
 
 # Leaf instances without a library view are allowed only where they have no
 # signal pins (taps, fillers).
@@ -101,7 +103,9 @@ foreach level {encoder decoder} {
   }
 }
 
-# Drivers without parasitics count only where their net has loads.
+# Drivers without parasitics count only where their net has loads. OpenSTA
+# runs the body of with_output_to_variable inside its own procedure, where
+# the script's variables are unseen, so each command is built as a list.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 foreach line [lrange [split $annotation "\n"] 1 end] {
   set driver [string trim $line]
@@ -113,8 +117,9 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   if {$object eq ""} {
     error "unannotated driver $driver not found"
   }
-  if {[get_nets -quiet -of_objects $object] eq ""} continue
-  with_output_to_variable connections {report_net $driver}
+  set net [get_nets -quiet -of_objects $object]
+  if {$net in {"" NULL}} continue
+  with_output_to_variable connections [list report_net [get_full_name $net]]
   if {![regexp {Number of loads:\s+(\d+)} $connections -> loads]} {
     error "no load count for $driver"
   }
@@ -143,11 +148,11 @@ puts $summary "clock_tree_built $::clock_tree_built"
 # ----------------------------------------------------------------------------
 
 foreach {check side} {setup max hold min} {
-  with_output_to_variable text {report_worst_slack -$side -digits 2}
+  with_output_to_variable text [list report_worst_slack -$side -digits 2]
   if {![regexp "worst slack $side (\\S+)" $text -> wns]} {
     error "unread worst slack: $text"
   }
-  with_output_to_variable text {report_tns -$side -digits 2}
+  with_output_to_variable text [list report_tns -$side -digits 2]
   if {![regexp "tns $side (\\S+)" $text -> tns]} {
     error "unread total negative slack: $text"
   }
@@ -177,20 +182,21 @@ foreach {from to} {clk_axi clk clk clk_axi} {
   }
 }
 
-# Earliest and latest data arrival over the given pins, both edges
+# Earliest and latest data arrival over the given pins, both edges. An edge
+# that no path reaches reads as an infinite arrival and is skipped.
 proc pin_arrivals {pins} {
   set early {}
   set late {}
   foreach pin $pins {
     foreach property {arrival_min_rise arrival_min_fall} {
       set value [get_property $pin $property]
-      if {[string is double -strict $value]} {
+      if {[string is double -strict $value] && abs($value) < 1e6} {
         lappend early $value
       }
     }
     foreach property {arrival_max_rise arrival_max_fall} {
       set value [get_property $pin $property]
-      if {[string is double -strict $value]} {
+      if {[string is double -strict $value] && abs($value) < 1e6} {
         lappend late $value
       }
     }
@@ -302,6 +308,18 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# The clk_axi divider's toggle flop is clocked early on a branch of its own
+# in both modes. The shift mode defines no generated clock, so its clock pin
+# is taken from the tree settings, or it would count as a sink there.
+interp create tree_settings
+tree_settings eval [list source $flow_dir/settings/splicer_tree.tcl]
+foreach name [tree_settings eval {set cts_divider_pins}] {
+  if {[info exists sink($name)]} {
+    set clock_source($name) 1
+  }
+}
+interp delete tree_settings
 
 set pin_file [open $report_dir/clock_pins.txt w]
 foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {

@@ -21,9 +21,9 @@ FLAT_MODES   := func shift
 FLAT_CORNERS := slow fast
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-# Two sessions side by side, one thread each
+# Two sessions side by side, one thread each. A functional session of the
+# final layouts took 14 minutes and 14 GB.
 FLAT_JOBS    ?= 2
-FLAT_THREADS ?= 1
 FLAT_MINUTES ?= 30
 
 # ----------------------------------------------------------------------------
@@ -56,12 +56,19 @@ flat_inputs = $(if $(filter $(FLAT_STANDIN),$(FLAT_DIR)),flat-standins)
 # One mode at one corner per session. A session that fails or runs out of
 # time leaves its exit code for the verdict, which then fails, so that the
 # other sessions still run and report.
+#
+# The sessions run in OpenSTA, the timer of sign-off, on one thread. The
+# router's hierarchical session timed the full adders' CI to SN arc on its
+# own, 24 ps slower than the CI to CON to SN arcs that OpenSTA times, and
+# read the top's worst setup path at -12.5 ps where OpenSTA reads +11.7 ps.
+FLAT_STA     ?= sta
+
 flat_session = mkdir -p $(2) && rm -f $(2)/* && \
     FLAT_TASK=time FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
     FLAT_SDC=$(3) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(FLAT_DIR) FLAT_REPORTS=$(2) \
-    FLAT_TREE=$(FLAT_TREE) FLAT_THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(ASAP7_DIR) \
+    FLAT_TREE=$(FLAT_TREE) PLATFORM_DIR=$(ASAP7_DIR) \
     /usr/bin/time -f '%e %M' -o $(2)/time.txt \
-    timeout $(FLAT_MINUTES)m $(PNR_TOOL) -exit flow/flat_timing.tcl > $(2)/session.log 2>&1; \
+    timeout $(FLAT_MINUTES)m $(FLAT_STA) -no_init -no_splash -exit flow/flat_timing.tcl > $(2)/session.log 2>&1; \
     echo $$? > $(2)/exit_code
 
 .PHONY: flat-sessions $(addprefix flat-session-,$(FLAT_SESSIONS))

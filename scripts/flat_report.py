@@ -23,8 +23,13 @@ SKEW_LIMIT = 120.0
 JUDGED_MODES = {"func"}
 
 SINK_KINDS = {"flop", "macro", "gate", "source"}
-SPEF_MISMATCH = re.compile(r"\.spef: .*(has no pin|has no node|not found|no net)")
+SPEF_MISMATCH = re.compile(r"\.spef(:| line \d+,) .*(has no pin|has no node|not found|no net)")
 ERROR_LINE = re.compile(r"^(Error|\[ERROR)")
+
+# The clk_axi divider's toggle flop, named by the tree settings, is left out
+# of insertion and skew in every mode.
+TREE_SETTINGS = pathlib.Path("flow/settings/splicer_tree.tcl")
+DIVIDER_REASON = "source of clk_axi, clocked early on its own branch"
 
 
 class Verdict:
@@ -64,6 +69,13 @@ def read_pending(path):
             sys.exit(f"{path}:{number}: the row {fields[0]} needs a figure and a reason")
         rows[fields[0]] = " ".join(fields[1:])
     return rows
+
+
+def divider_pins(path):
+    match = re.search(r"^set\s+cts_divider_pins\s+\{([^}]*)\}", path.read_text(), re.MULTILINE)
+    if not match or not match.group(1).split():
+        raise ValueError(f"{path}: no cts_divider_pins")
+    return match.group(1).split()
 
 
 # ----------------------------------------------------------------------------
@@ -227,7 +239,7 @@ def read_paths(path, verdict, tag):
 # Clock pins of one session
 # ----------------------------------------------------------------------------
 
-def read_clock_pins(result, verdict, limits):
+def read_clock_pins(result, verdict, limits, divider):
     tag = f"{result['mode']}/{result['corner']}"
     path = result["folder"] / "clock_pins.txt"
     if not path.exists():
@@ -236,16 +248,27 @@ def read_clock_pins(result, verdict, limits):
     partitions = result["partitions"]
     sinks = {}
     slews = []
+    kinds = {}
+    result["left_out"] = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         try:
             if fields and fields[0] == "tree" and len(fields) == 4:
                 slews.append((float(fields[3]), fields[1], fields[2].split(",")))
+                kinds[fields[1]] = "tree"
             elif fields and fields[0] in SINK_KINDS and len(fields) == 6:
                 kind, pin, clocks = fields[0], fields[1], fields[2].split(",")
                 slew, early, late = (float(value) for value in fields[3:])
                 slews.append((slew, pin, clocks))
+                kinds[pin] = kind
                 if kind in ("gate", "source"):
+                    if pin in divider:
+                        reason = DIVIDER_REASON
+                    elif kind == "source":
+                        reason = "source of a generated clock"
+                    else:
+                        reason = "clock gate, counted with the tree"
+                    result["left_out"].append(f"{pin} ({reason})")
                     continue
                 head = pin.split("/", 1)[0]
                 instance = head if head in partitions else "top"
@@ -255,6 +278,15 @@ def read_clock_pins(result, verdict, limits):
                 raise ValueError
         except ValueError:
             verdict.hard(f"flat/report/{tag}", f"unparsed line {number} of {path}: {line}")
+
+    # The divider's register must be found, and as a source
+    for pin in divider:
+        if pin not in kinds:
+            verdict.hard(f"flat/clock/{tag}", f"{pin}, named in {TREE_SETTINGS}, is not among the clock pins")
+        elif kinds[pin] not in ("tree", "source"):
+            verdict.hard(f"flat/clock/{tag}", f"{pin}, named in {TREE_SETTINGS}, counts as a {kinds[pin]} sink")
+    if divider and not any(kinds.get(pin) == "source" for pin in divider):
+        verdict.hard(f"flat/clock/{tag}", f"no register clock pin among the divider pins of {TREE_SETTINGS}")
 
     result["clock"] = {}
     for clock in result.get("clocks", []):
@@ -366,6 +398,10 @@ def print_report(results, verdict, limits_note, only, stage, run):
                 out.append(f"{'':<12} {'':<8} {instance:>22} {low:>8.1f} {high:>8.1f}")
     out.append("")
     for result in results:
+        if "left_out" in result:
+            left_out = ", ".join(result["left_out"]) or "nothing"
+            out.append(f"{result['mode']}/{result['corner']} left out of insertion and skew: {left_out}")
+    for result in results:
         if result.get("unclocked_sinks"):
             out.append(f"{result['mode']}/{result['corner']}: {result['unclocked_sinks']} register clock pins "
                        f"carry no clock and are left out of the clock figures")
@@ -418,9 +454,15 @@ def main():
         limits_note = ("No constraint file sets set_max_transition -clock_path, so clock-pin slews are "
                        "reported and not judged: " + ", ".join(relative(file) for file in limit_files))
 
+    try:
+        divider = divider_pins(TREE_SETTINGS)
+    except (OSError, ValueError) as error:
+        verdict.hard("flat/clock/settings", str(error))
+        divider = []
     for result in results:
         read_clock_pins(result, verdict, [limit for limit in limits
-                                          if pathlib.Path(limit[0]).name.endswith(f"_{result['mode']}.sdc")])
+                                          if pathlib.Path(limit[0]).name.endswith(f"_{result['mode']}.sdc")],
+                        divider)
 
     if args.only == "clock":
         clock_keys = ("flat/insertion/", "flat/skew/", "flat/slew/", "flat/clock/", "flat/run/", "flat/report/")
