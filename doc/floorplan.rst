@@ -106,8 +106,9 @@ The sizes that set the die are given in the following table.
 ================  ===================  ==============================================
 Item              Size                 Derivation
 ================  ===================  ==============================================
-Edge margin       8.64 um              die edge to core, where partitions abut
-Write side        30.72 um             write port and the four bank write trunks
+Edge margin       8.64 um              die edge to core
+West channel      4.80 um              rows west of the encoder for the video ports' buffers
+Write side        26.88 um             write port and the four bank write trunks, less the west channel
 Pair channel      12.0 um              pair registers, hold buffers of 2 x 265 inputs
 Pair gap          4.32 um              two 2 um halos back to back
 Pair pitch        82.82 um             2 x 33.25 + 12.0 + 4.32

@@ -800,7 +800,8 @@ decoder k      8       22 + 8k +: 8 (29:22 to 53:46)
 -------------
 
 Data flows from west to east, and the floorplan follows it. The encoder sits
-on the west edge, centred on the input pins. The band store fills the middle
+on the west edge, centred on the input pins, behind a channel of rows about
+5 um wide that holds the buffers of the video ports. The band store fills the middle
 as four bank rows with bank 0 to the south. Each row holds its 8 payload
 macros as four mirrored pairs whose pins face a shared channel, where the
 pair registers sit, and its two descriptor macros at the east end. A spine of
@@ -835,7 +836,10 @@ utilization, and the placed levels of runs P22 to P24 have dies of
 188.8 x 188.7 um (encoder), 159.9 x 112.6 um (decoder) and 806.4 x 506.9 um
 (top). The encoder is about 34% larger in area than planned, and the die is
 about 76 um wider. The Floorplan and Placement notes, sections 2 and 3,
-derive these sizes.
+derive these sizes. From run P37 the encoder stands 4.80 um further east,
+behind the video ports' channel, and the channel between the encoder and
+the band store is 3.84 um narrower, so that the top stays within the outline
+of section 13 (806.40 um wide from run P37.6, 805.44 um in release 1.0).
 
 Partitions are rectangles at a starting utilization of 64% (decoder) and 62%
 (encoder). Partitions route signals to M6, with power straps on M5 and M6.
@@ -846,10 +850,14 @@ the cells are SLVT, and LVT is unrestricted.
 ---------
 
 Each partition has its own grid of M1 and M2 rails with straps on M5 and M6.
-The top has the same rails and straps in its logic areas, and a grid of M8
-and M9 straps over the whole die that feeds the partitions' M6 straps through
-via stacks. The top is fed from an array of supply points on M9, which the
-power grid script states and sign-off takes as its sources.
+The top has the same rails and straps in its logic areas, M7 straps, and a
+grid of M8 and M9 straps over the whole die that feeds the partitions' M6
+straps through via stacks. The M8 and M9 straps are 2.0 um wide at 4 um
+steps, so that every bump pad of the 36 um array covers two straps of its
+own net, and over the partitions the M7 straps come at twice the density of
+the top's logic areas. The top is fed from an array of supply points on M9,
+under each pad on the straps of its net, which the power grid script states
+and sign-off takes as its sources.
 
 The static drop is at most 3% per rail. Because the drops of the two levels
 add, 2% is given to the top and 1% to each partition.

@@ -46,10 +46,11 @@ lassign [master_size [lindex $descriptors 0]] descriptor_width descriptor_height
 # East channel    rows between the decoders and the core's east edge, for
 #                 the buffers of the egress ports, taken from the spine
 # West channel    rows between the core's west edge and the encoder, for
-#                 the buffers of the video ports
+#                 the buffers of the video ports, taken from the write side
+#                 so that the die keeps the outline of the RTL freeze
 set edge_margin     8.64
 set west_channel    4.80
-set write_side      30.72
+set write_side      26.88
 set pair_channel    12.0
 set pair_gap        4.32
 set spine_width     56.16
