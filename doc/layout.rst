@@ -85,10 +85,17 @@ after the top's.  The clock port therefore drives three root buffers:
 * the clk_axi divider's toggle flop and the clock input of its bypass cell.
 
 The bypass cell's output, clk_axi, gets a tree of its own.  After the trees
-are built, the earlier of each branch and the top's branch is delayed by a
-chain of SLVT buffers at its root until the registers behind it meet the
-top's registers on average, to within one buffer.  The divider's toggle
-flop runs ahead of the other registers and is kept out of the scan chains.
+are built, each branch's own latency is measured, that is the mean arrival
+at its registers less the delay of any chain at its root, and every branch
+but the latest gets a chain of SLVT buffers at its root that makes up the
+difference, to within one buffer.  A pass that overshoots shortens the
+chain again rather than delaying the other branches.  Until run P37 the
+branches were balanced in pairs, each pass delaying whichever side was
+early, and the overshoots left 13 buffers on the top's branch and 9 on the
+partitions', about 130 ps of insertion that every sink carried.  The
+divider's branch is the latest, and in run P37.6 the top's branch has 4
+buffers and the partitions' 1.  The divider's toggle flop runs ahead of
+the other registers and is kept out of the scan chains.
 
 In shift mode the bypass cell passes clk from its A1 pin, without the
 toggle flop's clock-to-output delay, so clk_axi's registers were clocked
@@ -100,7 +107,9 @@ buffers in run P33).  Once routed, the two legs still differed by a few ps, and
 flat timing found scan paths between clk_axi's and clk's registers up to
 6.5 ps short of hold in the shift mode alone (run P36).  The top's shift
 stage therefore repairs hold in a session that holds only the shift
-constraints, where scan_en at 1 leaves only the scan paths timed.
+constraints, where scan_en at 1 leaves only the scan paths timed.  The
+final stage's functional repair, which comes after it, moved such paths by
+up to 11.7 ps (run P37.4), so the shift stage aims at 15 ps of hold.
 
 The divider's phase copy, on the top's branch, takes its data from the
 toggle flop, some 350 ps earlier, through the logic that also takes the
@@ -120,10 +129,21 @@ stage: the toggle flop's output into the logic of the divider's next phase,
 at the top, since repair puts its delay at the phase copy's data pin, where
 the divider clear from the top's branch pays it too.  Its load that leads
 to the bypass cell is left out, since delay there would move clk_axi.  On the extracted wires, the input
-port paths and the SRAM input pins (50 ps of hold at every corner) are
-padded first, one buffer a path and round, while the path keeps 28 ps of
+port paths into the top's own logic and the SRAM input pins (50 ps of hold
+at every corner) are padded first, one buffer a path and round, while the path keeps 28 ps of
 setup slack, and general repair follows.  Repair alone judged its hold
 buffers as one batch and took them all back when a few of them cost setup.
+Port paths into a partition are left to the partition, whose input budget
+takes the top's earliest arrival.
+
+Every input and output port that meets logic, a partition's pin included,
+gets an SLVT buffer at its pin.  West of the encoder a channel of 4.80 um
+of rows holds the buffers of the video ports; without it those buffers were
+legalized above, below or east of the encoder, and each video input ran
+some 15 fF of wire out and back (run P37.1).  The top's repair also puts
+repeaters on every wire longer than 200 um, which gives the static test_mode
+net, held by case analysis and so never seen by the slew repair, a chain of
+buffers to the decoders.
 
 4 Checks
 ========
@@ -206,7 +226,8 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P36.7  22,481 um2   +0.7        +1.6        0            written
 decoder  P35.3  11,771 um2   +3.5        +2.3        0            written
-top      P36.7  217,414 um2  -6.4        +5.6        0            written
+top      P37.6  218,143 um2  +10.1       +7.4        0            written
+top      P36.7  217,414 um2  -6.4        +5.6        0            (earlier)
 top      P34    217,511 um2  +2.0        +2.2        0            (earlier)
 top      P33    218,565 um2  -6.4        +0.6        0            (earlier)
 top      P32    216,688 um2  -23.5       +2.1        0            (earlier)
@@ -216,14 +237,13 @@ decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 
 The cell areas include the SRAM macros, taps and tree.  Sign-off passed the
 decoder of P35.3 (run S04), and the encoder's earlier layout of P36.5 (run
-S05); run S06 is the encoder of P36.7.  The top's global route (P36.7) left
-9 tracks of overflow on 9 gcell edges, and its detailed route no
-violation.  The share of the tracks that its routed signal wires take is
-drawn below, worst layer of each 5 um bin, green for none and red for all
-(``make congestion-splicer``).  The worst bin takes 85% of its tracks, and
-95% of the bins take at most 51%.  The partitions' own wires lie inside
-their abstracts and are not drawn.  Runs P33 and P36 give the runs that led
-to this layout and how far the port paths moved between them.
+S05); run S06 is the encoder of P36.7.  The top's detailed route (P37.6)
+left no violation.  The share of the tracks that its routed signal wires
+take is drawn below, worst layer of each 5 um bin, green for none and red
+for all (``make congestion-splicer``).  The worst bin takes 84% of its
+tracks, and 95% of the bins take at most 49%.  The partitions' own wires lie
+inside their abstracts and are not drawn.  Runs P33, P36 and P37 give the
+runs that led to this layout.
 
 .. image:: images/splicer_congestion.png
    :width: 640

@@ -40,3 +40,9 @@ P36,splicer,final,-6.4,-14.7,5.6,9,0,217414,ab0bbb0
 R1,decoder,final,3.5,0.0,2.3,1,0,11771,c075911 (release 1.0, layout of P35.3)
 R1,encoder,final,0.7,0.0,1.6,3,0,22481,c075911 (release 1.0, layout of P36.7)
 R1,splicer,final,-6.4,-14.7,5.6,9,0,217414,c075911 (release 1.0, layout of P36.7)
+P37.1,splicer,final,-30.3,-104.5,3.0,,0,217933,212a50b without the west channel
+P37.2,splicer,final,5.0,0.0,2.6,,0,,212a50b
+P37.3,splicer,final,-8.5,-25.7,2.2,,0,217032,961d98d
+P37.4,splicer,final,9.2,0.0,2.5,,0,217757,fbb8c67
+P37.5,splicer,final,0.3,0.0,2.5,,0,217803,b084c7d
+P37.6,splicer,final,10.1,0.0,7.4,,0,218143,dd6d1bf

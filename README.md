@@ -11,9 +11,9 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (release run R1): the encoder on the west edge, four
-bank rows of the band store in the middle, the four decoders stacked on the
-east edge.
+The top after routing (run P37.6): the encoder on the west edge behind the
+video ports' channel, four bank rows of the band store in the middle, the
+four decoders stacked on the east edge.
 
 ## Release 1.0
 
