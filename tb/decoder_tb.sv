@@ -1082,6 +1082,21 @@ module decoder_tb;
     report_pass("slots dense in every position");
   endtask
 
+  // Slots that the reference model coded from pictures made for them, with a
+  // level in every position of every substream or in most of them, each
+  // output showing one input. Every slice is timed, and the slowest start of
+  // each output is printed, because the design is known to miss the pace here.
+  task automatic encoded_dense_passes();
+    int sink_errors_before;
+
+    for (int o = 0; o < 4; o++) begin
+      sink_errors_before = sink_errors;
+      standard_pass(o);
+      $display("output %0d: slowest slice start %0d cycles after the slice before, %0d sink errors",
+               o, sink.longest_interval, sink_errors - sink_errors_before);
+    end
+  endtask
+
   // Input 0 written back to back, so that the next slot is staged before a
   // lane ends substream 6 of the one before
   task automatic feed_ends_pass();
@@ -2006,6 +2021,10 @@ module decoder_tb;
         timed    = 1'b1;
         slot_gap = 0;
         feed_ends_pass();
+      end
+      "encoded_dense": begin
+        timed = 1'b1;
+        encoded_dense_passes();
       end
       "probe": begin
         timed = 1'b1;
