@@ -194,6 +194,9 @@ splicer  tag_step        H = 255, output 1 showing input 1 in rows 0 and 2
                          and input 0 alone in row 1
 splicer  placements      each output alone through a core reset, every slice
                          start compared with that of output 0
+splicer  lost_edge       row 5 of output 3 started in the cycle after a lost
+                         flag of input 0 that lasts one cycle, found by
+                         halving the release of vout_ready over 11 tries
 =======  ==============  =====================================================
 
 The mutants that the benches now catch are listed in the following table,
@@ -216,7 +219,17 @@ splicer  25      staging arbiter of decoder 1 grants feed k - 4  placements, out
                  in place of feed k at one step of its search    cycles later than output 0
 splicer  103     last tag of input 1 in decoder 1 stays in rows  tag_step, row 2 of input 1 reads as a row of
                  that take nothing from it                       the frame before, and output 1 stops
+splicer  20      decoder 3 does not set the valid bit of input   lost_edge, row 6 waits for input 0 where the
+                 0's last tag at a row start that finds input 0  design counts it overwritten again
+                 overwritten
 =======  ======  ==============================================  ==============================================
+
+Mutant 20 of the top is caught only on a copy of the RTL with the mutant
+applied by hand, where run lost_edge counts 2 overruns at the latest
+release whose row 5 finds input 0 overwritten and the design counts 3. The
+sign-off mutants check has not been run with lost_edge, so the figures of
+the top above do not include it. The fault case ``last_tag_after_lost`` of
+the top bench applies the same change to input 0 of all four decoders.
 
 7.1 Equivalent mutants
 ----------------------
@@ -280,7 +293,10 @@ decoder  0       Feed 6 reads one more 128-bit half when start[7] is a multiple 
                  hand at a slot boundary, which needs a level in every position of the
                  substream. With such slots (test dense_slots of the decoder bench, in no
                  run list) the design itself starts slice 2 of every row 12 cycles late,
-                 so no timed run can use them.
+                 so no timed run can use them. The encoder emits slots of this kind, and
+                 with those of set dense (decoder bench test encoded_dense) the design
+                 starts 31 of 84 slices late, the latest 401 cycles after the slice
+                 before.
 decoder  14      A mid-grey slice waits to be accepted while all four staging slots are in
                  use. A slot is released one or two cycles after the egress sends the last
                  beat of its slice into the output register, because by then the generator
@@ -290,19 +306,6 @@ decoder  14      A mid-grey slice waits to be accepted while all four staging sl
                  in use when it is offered, and no input leads to the wait. A copy of the
                  RTL that reports the case met it in none of the twelve runs, and no run
                  was written for it.
-splicer  20      Decoder 3 does not set the valid bit of input 0's last tag at a row start
-                 that finds input 0 overwritten. The bit is already set there unless
-                 cfg_in_lost of input 0 was 1 in exactly the cycle before the row start.
-                 The top gives a lost flag of one cycle only when a row of input 0
-                 completes in the cycle after its lost time runs out. The decoder still
-                 classifies input 0 by its progress before that row in the cycle after
-                 the flag, so the row start must then come from another cause, such as
-                 the end of the decoder's settle cycles after the last slice of the row
-                 before. Neither cycle is seen at the ports, so a run would have to try
-                 every pair of offsets between the row completion, LOST_TIME and the
-                 release of vout_ready, and each try needs input 0 idle for LOST_TIME. No
-                 such run was written, and the copy with the mutant matched the design in
-                 every top run.
 splicer  29      The packer's round robin puts lanes 4 to 7 ahead of lanes 0 to 3. A lane
                  needs at least ten cycles for a word at 26 bits a cycle, so every other
                  lane is granted at most once while a word waits, and each word is still

@@ -2065,6 +2065,126 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // Row start after a one-cycle lost flag
+  // ==========================================================================
+
+  // Output 3 shows input 0 alone at W = 1 and H = 16, with vout_ready held
+  // from each core reset. When input 0 has sent rows 0 to 7, decoder 3 holds
+  // rows 0 to 3 unsent and has started row 4, whose slot row 6 rewrites, so
+  // every try counts one overrun for that fetch. The first beat of row 8 is
+  // taken LOST_EDGE_GAP cycles after that of row 7, and a LOST_TIME three
+  // cycles shorter makes input 0 lost for exactly one cycle, the last before
+  // its progress shows row 8. The release of vout_ready sets the cycle in
+  // which row 5 starts, with input 0 two rows ahead. A start before the lost
+  // flag counts input 0 overwritten, the flag then clears its last tag, and
+  // row 6 waits for it. The decoder clears the valid bit one cycle before its
+  // row rule sees the flag, so a start in the cycle after the flag still
+  // counts input 0 overwritten and must take its last tag again, and row 6
+  // then counts a third overrun. A later start counts only row 4's. Each try
+  // begins at a core reset, and the latest release that counts row 5's
+  // overrun is found by halving.
+  localparam int LOST_EDGE_HEIGHT = 16;
+  localparam int LOST_EDGE_START  = 200;
+  localparam int LOST_EDGE_GAP    = 1200;
+  localparam int LOST_EDGE_WAIT   = 900;
+
+  // Cycles from play to the first beat taken
+  localparam int LOST_EDGE_LEAD   = 4;
+
+  // Releases on either side of the one that starts row 5 in the cycle after
+  // the lost flag, which is 3,048 cycles after the core reset release
+  localparam int LOST_EDGE_EARLY  = 2900;
+  localparam int LOST_EDGE_LATE   = 3200;
+
+  int lost_edge_tries = 0;
+
+  // Overruns of decoder 3 for one release, in cycles after the core reset release
+  task automatic lost_edge_try(int release_at, output int overruns);
+    logic [31:0] value;
+    longint      released;
+    longint      first_row7;
+
+    hold_outputs(4'b1000, 1'b1);
+    @(negedge clk);
+    assert_core();
+    wait_cycles(RESET_CYCLES);
+    release_core();
+    released = cycle;
+    fork
+      begin
+        wait_cycles(release_at);
+        hold_outputs(4'b1000, 1'b0);
+      end
+      begin
+        wait_cycles(LOST_EDGE_START);
+        play(0, stream_list[0], 0, 8 * BEATS);
+        wait_inputs_idle(4'b0001, 16 * BEATS);
+        first_row7 = encoder_first[0];
+        while (cycle < first_row7 + LOST_EDGE_GAP - LOST_EDGE_LEAD) begin
+          @(negedge clk);
+        end
+        play(0, stream_list[0], 8 * BEATS, BEATS, 1'b0);
+        wait_inputs_idle(4'b0001, 4 * BEATS);
+        if (encoder_first[0] != first_row7 + LOST_EDGE_GAP) begin
+          fail($sformatf("lost edge: row 8 of input 0 taken %0d cycles after row 7, not %0d",
+                         encoder_first[0] - first_row7, LOST_EDGE_GAP));
+        end
+      end
+    join
+    while (cycle < released + release_at + LOST_EDGE_WAIT) begin
+      @(negedge clk);
+    end
+    reg_read(REG_OVERRUNS + 12'(4 * 3), value);
+    overruns = int'(value[15:0]);
+    lost_edge_tries++;
+    note($sformatf("lost edge: release at %0d, %0d overruns", release_at, overruns));
+  endtask
+
+  task automatic run_lost_edge();
+    int low;
+    int high;
+    int middle;
+    int overruns;
+    int at_low;
+
+    void'(set_inputs());
+    set_watchdog(40 * (LOST_EDGE_LATE + LOST_EDGE_WAIT) + 20000);
+    set_frame(1, LOST_EDGE_HEIGHT);
+    set_timing(LOST_EDGE_GAP - 3, 1000000, 1000000);
+    set_window(3, 0, 1'b1, 0, 0, 63, 0, 0, 511);
+    reg_write(REG_OUT_ENABLE, 32'h8);
+    grey_allowed[3][0] = 1'b1;
+    lag_check[3]       = 1'b0;
+
+    // Row 5 overwritten at the early release and waiting at the late one
+    lost_edge_try(LOST_EDGE_EARLY, at_low);
+    lost_edge_try(LOST_EDGE_LATE, overruns);
+    if (at_low != 2 || overruns != 1) begin
+      fail($sformatf("lost edge: %0d overruns with release at %0d and %0d at %0d, expected 2 and 1",
+                     at_low, LOST_EDGE_EARLY, overruns, LOST_EDGE_LATE));
+      return;
+    end
+
+    // Latest release that counts row 5 overwritten
+    low  = LOST_EDGE_EARLY;
+    high = LOST_EDGE_LATE;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      lost_edge_try(middle, overruns);
+      if (overruns >= 2) begin
+        low    = middle;
+        at_low = overruns;
+      end else begin
+        high = middle;
+      end
+    end
+    note($sformatf("lost edge: latest release with row 5 overwritten at %0d after %0d tries", low, lost_edge_tries));
+    if (at_low != 3) begin
+      fail($sformatf("lost edge: the latest release whose row 5 counts an overrun gives %0d, not 3", at_low));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2107,6 +2227,7 @@ module splicer_tb;
 
     case (test)
       "workload", "single", "onebank", "scales": run_set(test, test == "onebank" ? 75 : 100);
+      "lost_edge":    run_lost_edge();
       "wrap":         run_wrap();
       "backpressure": run_backpressure();
       "stall":        run_stall();
