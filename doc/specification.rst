@@ -925,7 +925,7 @@ clock arrival at the partition's registers, in four parts.
   port's 0 ps, which lies after the partition's mean.
 
 The arrivals come from flat timing of the routed layouts of run P34
-(Frame-Store Splicer Flat Timing, section 5.2), read with ``scripts/port_budgets.py`` from the
+(Frame-Store Splicer Flat Timing, section 5.3), read with ``scripts/port_budgets.py`` from the
 partition port reports of the fast and slow functional sessions. They are
 given, with the budgets rounded from them, in the following table.
 Negative values lie before the mean arrival.

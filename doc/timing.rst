@@ -32,6 +32,13 @@ shift   fast    FF, LVT, RVT and SLVT                ``constraints/splicer_shift
 ASAP7 has one set of extraction rules, so one parasitics file per level
 serves both corners.
 
+Each session runs in OpenSTA, the timer of sign-off. Until run P37 the
+sessions ran in the router, whose hierarchical session timed the CI to SN
+arc of the full adder FAx1 at 66.5 ps where OpenSTA, and the router on the
+encoder alone, take CI to CON to SN at 42.6 ps, and so read the encoder's
+DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.2 to
+5.7 give those readings). A session takes about 13 minutes and 13 GB.
+
 2. Inputs
 =========
 
@@ -135,8 +142,38 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-5.1 Routed layouts
-------------------
+5.1 Routed layouts of run P37.6
+-------------------------------
+
+The first run in OpenSTA, on the routed layouts of run P37.6 (the
+partitions of release R1 and the top of P37.6, commit dd6d1bf), gave the
+following figures for the functional mode at the slow corner, with one
+thread per session.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   +8.7       0.0         14.4      0.0         740       13.0
+==========  =========  ==========  ========  ==========  ========  ========
+
+Insertion and skew are given in the following table (ps). The divider's
+toggle flop is left out as clk_axi's source.
+
+======  =======  ==================  =====  ==================
+Corner  Clock    Insertion           Skew   Limit
+======  =======  ==================  =====  ==================
+slow    clk      412.5 to 464.5      52.0   646, skew 120
+slow    clk_axi  474.1 to 494.3      20.3   765, skew 120
+======  =======  ==================  =====  ==================
+
+The clk_axi to clk crossing has 87.9 ps of setup and 88.7 ps of hold, and
+clk to clk_axi 300.4 ps and 49.4 ps. The other three sessions had not run on
+these layouts when this was written, since the top's whole sign-off held
+most of the memory; the router's session read their hold at +1.0 ps
+(functional) and +0.8 ps (shift) at the fast corner.
+
+5.2 Routed layouts of commit ab0bbb0
+------------------------------------
 
 The run on the routed layouts of commit ab0bbb0 (runs P35.3, P36.7 and the
 encoder of P36.7) gave the following slack (ps), time and peak memory for
@@ -179,7 +216,7 @@ vout_ready at -56 ps against -30 ps), while the latest stay inside the
 maximums at all four decoder placements (at most 436.6 ps for return data
 against 480 ps).  Flat hold still meets, at +4.9 ps.
 
-5.2 Routed layouts of commit ac6332f
+5.3 Routed layouts of commit ac6332f
 ------------------------------------
 
 The run on the routed layouts of commit ac6332f (runs P27, P28 and P34),
@@ -219,7 +256,7 @@ fast    clk_axi  319.9 to 333.5      13.6   765, skew 120
 was 93.0 ps at the slow corner and 81.7 ps at the fast corner, and no
 constraint file limits it.
 
-5.3 Routed layouts of commit c149e49
+5.4 Routed layouts of commit c149e49
 ------------------------------------
 
 The run on the routed layouts of commit c149e49 (runs P27, P28 and P32),
@@ -257,7 +294,7 @@ fast    clk_axi  282.8 to 294.5      11.7   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.4 Routed layouts of commit 764d428
+5.5 Routed layouts of commit 764d428
 ------------------------------------
 
 The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
@@ -292,7 +329,7 @@ slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.5 First routed layouts
+5.6 First routed layouts
 ------------------------
 
 The first run on routed layouts read the final netlists and extracted
@@ -347,7 +384,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.6 Placed stand-ins
+5.7 Placed stand-ins
 --------------------
 
 The method was first run on stand-ins of the placed layouts, without clock

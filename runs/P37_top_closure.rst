@@ -183,7 +183,23 @@ top's own cells under 1.4%. Two places pinched the current:
 * Over the partitions the M7 straps come at 5.4 um per net, twice the
   mesh's density, joined to M8 above and to the partitions' M6 below.
 
-The result is that of the top's whole run of this layout (run S07).
+The top's whole run of P37.6 (run S07) gives the drops of the following
+table, in percent of 0.7 V, against the top's share of 2%.
+
+==================================  ==========  ==========  ==========  ==========
+Point                               R1 VDD      R1 VSS      S07 VDD     S07 VSS
+==================================  ==========  ==========  ==========  ==========
+worst of the top                    2.15        1.44        1.48        1.66
+feed point of decoder 0             2.15        n/a         0.75        0.72
+feed points of the four decoders    2.03-2.15   n/a         0.66-0.75   0.70-0.76
+feed point of the encoder           1.79        n/a         0.79        0.76
+==================================  ==========  ==========  ==========  ==========
+
+The worst points now lie on clock buffers in the band store
+(clkbuf_2_0_0_clk_block_root for VDD, clkbuf_7_17__f_clk_top_root for VSS).
+The drop maps of S07 are ``doc/images/splicer_ir_vdd.png`` and
+``doc/images/splicer_ir_vss.png`` (``make ir-map``); R1's VSS figures at the
+partitions were not read out.
 
 5 Electrical
 ============
