@@ -149,7 +149,9 @@ branch add nothing to the gap: the removal is 61.6 ps in flat timing, the
 encoder's clock buffers below its first agree with the encoder's own
 reading to 0.1 ps, and the first, 5.6 ps slower in flat timing, lies on
 the path that launch and capture share. The encoder's
-constraints and repair aim stay as they are.
+constraints and repair aim stay as they are. Flat timing now runs its
+sessions in OpenSTA, and on P37.6 it reads +8.7 ps setup and +14.4 ps hold
+at the slow corner.
 
 axi_phase, -10.6 ps in R1's flat timing, is no longer among the 25 worst
 setup paths of P37.5 (+1.8 ps or better), since the divider's branch now

@@ -31,17 +31,17 @@ splicer,bench_dec_lanes,4
 splicer,bench_dec_slice_cycles,376
 splicer,bench_enc_slice_cycles,192
 splicer,bench_read_latency_cycles,8
-splicer,cell_area_um2,16364.4
-splicer,core_area_um2,385798
+splicer,cell_area_um2,17060.3
+splicer,core_area_um2,386273
 splicer,dec_samples_per_lane_cycle,1.02128
-splicer,die_area_um2,408261
+splicer,die_area_um2,408748
 splicer,excepted_endpoints,46
 splicer,exceptions,8
-splicer,hold_slack_ns,0.000728
+splicer,hold_slack_ns,0.001513
 splicer,max_delays_ns,0.714
 splicer,period_ns,0.714
-splicer,power_mw,567.247
-splicer,setup_slack_ns,-0.007164
+splicer,power_mw,570.492
+splicer,setup_slack_ns,0.033827
 splicer,synth_cells,46864
 splicer,timed_endpoints,101279
-splicer,wire_length_um,2.39627e+06
+splicer,wire_length_um,2.3301e+06
