@@ -235,9 +235,10 @@ ci:
 
 # The top's whole run is held to 8 cores.  With all 15 it ran drc, routing
 # and power side by side, and its main process grew past 45 GB of the
-# machine's 48 GB, where the kernel ended it.  At 8 cores its peak is given
-# in the run record of the top's sign-off.  The peak resident size of the
-# largest process is written beside each run.
+# machine's 48 GB, where the kernel ended it.  At 8 cores it took 158 minutes,
+# its main process peaked at 40.3 GB and the machine at 42.8 GB (run S07),
+# so nothing large may run beside it.  The time and the peak resident size
+# of the largest process are written beside each run.
 SIGNOFF_CORES_splicer := 8
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
