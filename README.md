@@ -15,6 +15,33 @@ The top after routing (run P37.6): the encoder on the west edge behind the
 video ports' channel, four bank rows of the band store in the middle, the
 four decoders stacked on the east edge.
 
+## After release 1.0
+
+Run P37 (`runs/P37_top_closure.rst`) reworked the top's clock branches,
+the video ports' buffering, the power grid, the electrical faults and the
+shift stage's hold aim, and gives the layout that the flow now builds
+(P37.6). The partitions are unchanged. The whole sign-off of each level was
+run again on these layouts, one level after the other in one build folder
+(run S07, `runs/S07_top_signoff.rst`):
+
+- encoder: SIGNOFF PASS (22.5 minutes);
+- decoder: SIGNOFF PASS (15.9 minutes);
+- top: SIGNOFF PASS (158 minutes on 8 cores): setup +33.8 ps at SS, hold
+  +1.5 ps at FF, static drop 1.48% on VDD and 1.66% on VSS against its 2%.
+
+Every own check passes on these layouts but the partition budgets: the
+earliest arrivals at the partition pins lie up to 26.7 ps below the
+minimums of the specification, section 10.1, which were derived from an
+older tree (flat hold still meets). The decoder also misses its pace of
+one slice every 384 cycles, by up to 17 cycles, when a substream is fully
+dense, which the encoder can emit; the data stays correct. Both are listed
+in `signoff/pending`.
+
+No release has been made from these layouts. A release needs one clean run
+of `make signoff`, the release bars of every level (`signoff run --release`)
+and `make views`, none of which has been run on them. The open items are
+listed in `signoff/pending`.
+
 ## Release 1.0
 
 Release 1.0 is built from commit 3e26298 by one run of `make signoff` from a
@@ -34,33 +61,34 @@ listed in `signoff/pending`:
 - the slew of the `test_mode` net into the decoders, and the `voutN_ready` ports without a port buffer;
 - flat setup (-12.5 ps in the encoder's DCT row) and the clk insertion delay (650.5 ps against 646 ps).
 
-The figures of the report (`doc/report.rst`), the integration notes and the
-table below are those of run R1.
+The figures of the report (`doc/report.rst`) and the integration notes are
+those of run R1.
 
 ## Targets and results
 
 Figures rest on the SRAM macros' typical-only timing views and stated
 powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured (run R1) |
+| Target | Specification | Measured (runs S07 and P37.6; the partitions' layouts are those of R1) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps) and the encoder (+0.3 ps); top -7.2 ps at SS on 12 video input paths into the encoder |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps), the encoder (+2.7 ps) and the top (+0.7 ps) |
-| Flat timing | clean at both corners | setup -12.5 ps at slow (encoder DCT row), met at fast; hold met (+0.3 ps) |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps), the encoder (+0.3 ps) and the top (+33.8 ps) |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps), the encoder (+2.7 ps) and the top (+1.5 ps) |
+| Flat timing | clean at both corners | setup +8.7 ps, hold +14.4 ps at slow (OpenSTA); the fast corner and the shift mode in OpenSTA not yet run on these layouts, in the router's session hold +1.0 ps and +0.8 ps |
 | Size | about 330,000 cells, 49 macros | 365,364 cells at synthesis (81,652 encoder, 59,212 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content; up to 401 cycles between slice starts with fully dense substreams (open) |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 577.1 to 650.5 ps (4.5 ps over at one register), clk_axi 559.2 to 577.4 ps (slow corner) |
-| Skew | 120 ps within each clock | clk 73.4 ps slow, 57.9 ps fast; clk_axi 18.2 ps slow, 12.6 ps fast |
-| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,261 um2 |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 412.5 to 464.5 ps, clk_axi 474.1 to 494.3 ps (slow corner, flat timing) |
+| Skew | 120 ps within each clock | clk 52.0 ps, clk_axi 20.3 ps (slow corner) |
+| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
-| SLVT share | at most 35% | 9.4% encoder, 10.2% decoder, 7.8% top, 9.4% over the chip (logic cells) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.52%, decoder 0.61%, top 2.15% VDD and 1.44% VSS; block 2.70% VDD, 2.05% VSS |
-| Power | none stated | 567.2 mW on the workload run at TT, partitions included |
-| Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 100% / 99.4% |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the decoder and the encoder; SIGNOFF FAIL for the top (ir, electrical, setup open) |
+| SLVT share | at most 35% | 9.4% encoder, 10.2% decoder, 10.9% top, 10.2% over the chip (logic cells) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.52%, decoder 0.61%, top 1.48% VDD and 1.66% VSS; block 2.04% VDD, 2.27% VSS |
+| Partition budgets | every placement inside the budgets of section 10.1 | minimums missed by up to 26.7 ps at the fast corner (open) |
+| Power | none stated | 570.5 mW on the workload run at TT, partitions included |
+| Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 99.7% / 98.4% |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at every level (run S07); not yet from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
