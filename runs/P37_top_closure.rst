@@ -218,7 +218,10 @@ test_mode a chain of 10 buffers. Timed without case analysis in P37.1,
 test_mode reached the decoders' pins with 112 ps of slew at most, scan_en
 with 61 ps and rst_n with 37 ps. vout_ready has a port
 buffer, SLVT since P37.4 because the RVT buffer took 42 ps of its 65 ps top
-leg. The result is that of run S07.
+leg. The top's whole run of P37.6 (run S07) passes the electrical check in
+both modes at every corner: the worst slew at SS is 0.157 ns (at the clock
+select's B2 pin, against 0.32 ns), and no port meets logic without a
+buffer.
 
 6 Shift-mode hold after the final stage
 =======================================
