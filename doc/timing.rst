@@ -147,30 +147,36 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 
 The first run in OpenSTA, on the routed layouts of run P37.6 (the
 partitions of release R1 and the top of P37.6, commit dd6d1bf), gave the
-following figures for the functional mode at the slow corner, with one
-thread per session.
+following slack (ps), time and peak memory for each session, with one
+thread per session. The verdict is FLAT PASS.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
 ==========  =========  ==========  ========  ==========  ========  ========
-func/slow   +8.7       0.0         14.4      0.0         740       13.0
+func/slow   +8.7       0.0         14.4      0.0         682       13.0
+func/fast   +179.0     0.0         5.7       0.0         686       13.0
+shift/slow  +71.9      0.0         14.4      0.0         673       13.0
+shift/fast  +366.4     0.0         5.7       0.0         671       13.0
 ==========  =========  ==========  ========  ==========  ========  ========
 
 Insertion and skew are given in the following table (ps). The divider's
-toggle flop is left out as clk_axi's source.
+toggle flop is left out in both modes as clk_axi's source.
 
-======  =======  ==================  =====  ==================
-Corner  Clock    Insertion           Skew   Limit
-======  =======  ==================  =====  ==================
-slow    clk      412.5 to 464.5      52.0   646, skew 120
-slow    clk_axi  474.1 to 494.3      20.3   765, skew 120
-======  =======  ==================  =====  ==================
+======  =====  =======  ==================  =====  ==================
+Mode    Corner Clock    Insertion           Skew   Limit
+======  =====  =======  ==================  =====  ==================
+func    slow   clk      412.5 to 464.5      52.0   646, skew 120
+func    fast   clk      272.6 to 326.4      53.7   646, skew 120
+func    slow   clk_axi  474.1 to 494.3      20.3   765, skew 120
+func    fast   clk_axi  298.2 to 309.9      11.7   765, skew 120
+shift   slow   clk      412.5 to 496.0      83.5   646, skew 120
+shift   fast   clk      272.6 to 330.1      57.4   646, skew 120
+======  =====  =======  ==================  =====  ==================
 
-The clk_axi to clk crossing has 87.9 ps of setup and 88.7 ps of hold, and
-clk to clk_axi 300.4 ps and 49.4 ps. The other three sessions had not run on
-these layouts when this was written, since the top's whole sign-off held
-most of the memory; the router's session read their hold at +1.0 ps
-(functional) and +0.8 ps (shift) at the fast corner.
+The clk_axi to clk crossing has 87.9 ps of setup and 8.4 ps of hold at the
+worse corner, and clk to clk_axi 300.4 ps and 35.2 ps. The arrivals at the
+partition pins lie up to 26.7 ps below the minimum budgets of the
+Frame-Store Splicer Specification, section 10.1 (run P37, section 7).
 
 5.2 Routed layouts of commit ab0bbb0
 ------------------------------------

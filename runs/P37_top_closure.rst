@@ -88,9 +88,12 @@ clk insertion is 464.5 ps against the cap of 646 ps and the aim of about
 tree, which the tree builder made 7 or 8 levels deep for the same 1,090
 registers.
 
-In the shift mode flat timing gives clk from 145.9 ps. That sink is the
-divider's toggle flop, which hangs on the divider's early branch on
-purpose and is left out in the functional mode as clk_axi's source.
+In the shift mode the router's session gave clk from 145.9 ps. That sink
+is the divider's toggle flop, which hangs on the divider's early branch on
+purpose and was left out only in the functional mode, as clk_axi's source.
+Flat timing now names it and leaves it out in both modes, and gives the
+shift mode 412.5 to 496.0 ps (skew 83.5 ps) at the slow corner, where R1
+read 198.3 to 650.5 ps (skew 452.2 ps).
 
 2 Setup of the video inputs
 ===========================
@@ -260,9 +263,9 @@ encoder vin2_data      u_encoder    -9.1      +2
 The misses reach 26.7 ps (decoder rst_n), as in R1 (26.4 ps). The tree is
 balanced at the slow corner, and at the fast corner the partitions' own
 trees shorten less than the top's, so the top's launch comes earlier
-against the partitions' mean there. Flat hold meets in the router's reading
-(+1.0 ps functional, +0.8 ps shift, fast corner), so the partitions' own
-hold margins still cover these arrivals, but with little room. The budgets
+against the partitions' mean there. Flat hold meets, at +5.7 ps in both modes at the fast corner in OpenSTA,
+so the partitions' own hold margins still cover these arrivals, but with
+little room. The budgets
 are to be derived again from this tree and the partitions laid out to them,
 which this run did not do. The item stays in the pending list.
 

@@ -94,8 +94,8 @@ equivalence, every level          EQUIVALENT (encoder 28 s, decoder 24 s,
 coverage                          pass at every level
 targets                           pass; SLVT 10.9% top, 10.2% chip; drop
                                   shares pass, chip 2.04% VDD, 2.27% VSS
-flat timing                       setup +8.7 ps, hold +14.4 ps at the slow
-                                  corner (OpenSTA, after the top's run)
+flat timing                       FLAT PASS (OpenSTA): setup +8.7 ps at
+                                  slow, hold +5.7 ps at fast, both modes
 ================================  =============================================
 
 5 Not run

@@ -73,13 +73,13 @@ powers, so timing, drop and power figures are estimates.
 |---|---|---|
 | Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps), the encoder (+0.3 ps) and the top (+33.8 ps) |
 | Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps), the encoder (+2.7 ps) and the top (+1.5 ps) |
-| Flat timing | clean at both corners | setup +8.7 ps, hold +14.4 ps at slow (OpenSTA); the fast corner and the shift mode in OpenSTA not yet run on these layouts, in the router's session hold +1.0 ps and +0.8 ps |
+| Flat timing | clean at both corners | clean in both modes at both corners: setup +8.7 ps at slow, hold +5.7 ps at fast |
 | Size | about 330,000 cells, 49 macros | 365,364 cells at synthesis (81,652 encoder, 59,212 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content; up to 401 cycles between slice starts with fully dense substreams (open) |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
 | Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 412.5 to 464.5 ps, clk_axi 474.1 to 494.3 ps (slow corner, flat timing) |
-| Skew | 120 ps within each clock | clk 52.0 ps, clk_axi 20.3 ps (slow corner) |
+| Skew | 120 ps within each clock | clk 52.0 ps slow, 53.7 ps fast (83.5 ps in the shift mode); clk_axi 20.3 ps slow, 11.7 ps fast |
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
