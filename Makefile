@@ -200,7 +200,7 @@ CI_STEPS := lock validate design-lists vectors-check \
     reset-x-all reset-x-bad topbench-four-state \
     $(addprefix equiv-,$(LEVELS)) equiv-bad \
     coverage coverage-bad \
-    flat-timing clock-tree flat-bad \
+    flat-timing clock-tree flat-bad port-budgets port-budgets-bad \
     function-splicer
 
 CI_STEP_MINUTES ?= 40
@@ -250,7 +250,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # after the other, since each takes most of the memory, and the project's
 # own checks.  Every part runs, and the target fails if any part failed.
 SIGNOFF_OWN := $(addprefix layout-check-,$(LEVELS)) targets scan-shift-all reset-x-all \
-    $(addprefix equiv-,$(LEVELS)) coverage flat-timing clock-tree
+    $(addprefix equiv-,$(LEVELS)) coverage flat-timing clock-tree port-budgets
 
 .PHONY: signoff
 signoff: final-all

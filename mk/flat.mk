@@ -105,3 +105,32 @@ flat-bad: $(flat_inputs)
 	@cat $(FLAT_BAD)/verdict.txt
 	@grep -q '^FAIL flat/setup/func/slow ' $(FLAT_BAD)/verdict.txt
 	@grep -q '^FAIL flat/slew/func/slow ' $(FLAT_BAD)/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+# The port arrivals of the functional sessions at both corners, against the
+# functional budgets of the partitions' sign-off configurations. A budget/
+# row of the pending list may list a miss.
+.PHONY: port-budgets port-budgets-bad
+
+PARTITION_CONFIGS := $(foreach level,$(PARTITIONS),signoff/$(level).toml)
+
+port-budgets:
+	$(PYTHON) scripts/port_budgets.py $(FLAT_RUN) --check $(PARTITION_CONFIGS) --pending $(FLAT_PENDING) \
+	    > $(FLAT_RUN)/budgets.txt || { cat $(FLAT_RUN)/budgets.txt; exit 1; }
+	@sed -n '/^$$/,$$p' $(FLAT_RUN)/budgets.txt
+
+# Shows the budget check failing on arrivals that miss an input minimum, an
+# input maximum and an output minimum, for exactly those three reasons.
+BUDGETS_BAD := tests/cases/budgets_bad
+
+port-budgets-bad:
+	@mkdir -p $(BUILD)/flat
+	@! $(PYTHON) scripts/port_budgets.py $(BUDGETS_BAD) --check $(PARTITION_CONFIGS) \
+	    --pending $(BUDGETS_BAD)/pending > $(BUILD)/flat/budgets_bad.txt
+	@cat $(BUILD)/flat/budgets_bad.txt
+	@test $$(grep -c '^FAIL ' $(BUILD)/flat/budgets_bad.txt) -eq 3
+	@grep -q '^FAIL budget/decoder/rd_ret_data/minimum ' $(BUILD)/flat/budgets_bad.txt
+	@grep -q '^FAIL budget/encoder/vin0_sof/maximum ' $(BUILD)/flat/budgets_bad.txt
+	@grep -q '^FAIL budget/decoder/sts_retries/minimum ' $(BUILD)/flat/budgets_bad.txt
