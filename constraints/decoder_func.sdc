@@ -51,17 +51,17 @@ set core_edge [at_mean_arrival clk]
 
 set link_inputs [get_ports cfg_*]
 set_input_delay  {*}$core_edge -max 415 $link_inputs
-set_input_delay  {*}$core_edge -min -18 $link_inputs
+set_input_delay  {*}$core_edge -min -45 $link_inputs
 
 set return_inputs [get_ports -filter "direction == input" rd_*]
 set_input_delay  {*}$core_edge -max 480 $return_inputs
-set_input_delay  {*}$core_edge -min -18 $return_inputs
+set_input_delay  {*}$core_edge -min -50 $return_inputs
 
 set_input_delay  {*}$core_edge -max 230 [get_ports rst_n]
-set_input_delay  {*}$core_edge -min  -3 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min -40 [get_ports rst_n]
 
 set_input_delay  {*}$core_edge -max 435 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -min  -4 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min -30 [get_ports scan_in*]
 
 set link_outputs [get_ports -filter "direction == output" {rd_* sts_*}]
 set_output_delay {*}$core_edge -max 493 $link_outputs
@@ -79,4 +79,4 @@ set_output_delay {*}$core_edge -min   0 $port_outputs
 # and the uncertainty leave, the top's wire from the port takes up to 65 ps
 # and the decoder the rest.
 set_input_delay {*}$core_edge -max 385 [get_ports vout_ready]
-set_input_delay {*}$core_edge -min -30 [get_ports vout_ready]
+set_input_delay {*}$core_edge -min -50 [get_ports vout_ready]

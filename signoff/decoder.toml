@@ -45,32 +45,32 @@ sdc  = ["constraints/decoder_shift.sdc"]
 [[timing.port]]
 name      = "vout_ready"
 modes     = ["func"]
-input_ns  = [-0.03, 0.385]
+input_ns  = [-0.05, 0.385]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.018, 0.415]
+input_ns  = [-0.045, 0.415]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rd_*"
 modes     = ["func"]
-input_ns  = [-0.018, 0.480]
+input_ns  = [-0.05, 0.480]
 output_ns = [-0.03, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.003, 0.230]
+input_ns  = [-0.04, 0.230]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [-0.004, 0.435]
+input_ns  = [-0.03, 0.435]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -95,19 +95,19 @@ load_ff   = 10
 [[timing.port]]
 name      = "vout_ready"
 modes     = ["shift"]
-input_ns  = [-0.03, 2.0]
+input_ns  = [-0.05, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["shift"]
-input_ns  = [-0.018, 2.0]
+input_ns  = [-0.045, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rd_*"
 modes     = ["shift"]
-input_ns  = [-0.018, 2.0]
+input_ns  = [-0.05, 2.0]
 output_ns = [-0.03, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -120,13 +120,13 @@ load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift"]
-input_ns  = [-0.003, 2.0]
+input_ns  = [-0.04, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [-0.004, 2.0]
+input_ns  = [-0.03, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]

@@ -45,26 +45,26 @@ sdc  = ["constraints/encoder_shift.sdc"]
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.018, 0.410]
+input_ns  = [-0.03, 0.410]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.003, 0.370]
+input_ns  = [-0.025, 0.370]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "vin*"
 modes     = ["func"]
-input_ns  = [0.002, 0.520]
+input_ns  = [-0.02, 0.520]
 output_ns = [0.0, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.002, 0.275]
+input_ns  = [0.0, 0.275]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -83,14 +83,14 @@ load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift"]
-input_ns  = [0.003, 2.0]
+input_ns  = [-0.025, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "vin*"
 modes     = ["shift"]
-input_ns  = [0.002, 2.0]
+input_ns  = [-0.02, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -98,7 +98,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.002, 2.0]
+input_ns  = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
