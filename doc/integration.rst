@@ -422,14 +422,14 @@ partition's registers, and are set in four parts.
   the pin over every placement at the slow corner in run P34, plus 15 ps. It
   is at most 714 - 150 - 21 = 543 ps, so the partition keeps at least its
   150 ps.
-* The earliest input arrival is the top's launch at the fast corner. A top
-  register beside the pin is clocked up to 50 ps before the partition's mean
-  and adds at least 33 ps of clock-to-output, with the wire taken as zero. A
-  top port has a minimum external delay of 0 ps.
-* The earliest output arrival is set by the top's capture register, whose
-  clock came up to 20 ps after the partition's mean in run P34. With its
-  hold time of up to 8 ps the output must not change before 28 ps after the
-  mean, and the budget is set at 30 ps.
+* The earliest input arrival is the top's launch at the fast corner, read
+  from flat timing of run P37.6 at every placement. Each minimum is the
+  earliest arrival less 8 ps, rounded down to a multiple of 5 ps. The
+  partition pads its own input paths for hold against it.
+* The earliest output arrival is set by the top's capture register. The
+  budget allows its clock up to 22 ps after the partition's mean, and with
+  its hold time of up to 8 ps the output must not change before 30 ps after
+  the mean.
 
 7.2 Budgets
 -----------
@@ -442,19 +442,19 @@ with 2,000 ps as the maximum at every port.
 =========  ==========================  ===  ========  ============  ============
 Partition  Ports                       Dir  Top end   Minimum (ps)  Maximum (ps)
 =========  ==========================  ===  ========  ============  ============
-encoder    ``cfg_*``                   in   register  -18           410
-encoder    ``rst_n``                   in   register  +3            370
-encoder    ``vin*``                    in   port      +2            520
-encoder    ``scan_in*``                in   port      +2            275
+encoder    ``cfg_*``                   in   register  -30           410
+encoder    ``rst_n``                   in   register  -25           370
+encoder    ``vin*``                    in   port      -20           520
+encoder    ``scan_in*``                in   port      0             275
 encoder    ``wr_*``, ``sts_*``         out  register  -30           493
 encoder    ``vin*_ready``,             out  port      0             493
            ``scan_out*``
-decoder    ``cfg_*``                   in   register  -18           415
-decoder    ``rd_req_credit``,          in   register  -18           480
+decoder    ``cfg_*``                   in   register  -45           415
+decoder    ``rd_req_credit``,          in   register  -50           480
            ``rd_ret_*``
-decoder    ``rst_n``                   in   register  -3            230
-decoder    ``scan_in*``                in   port      -4            435
-decoder    ``vout_ready``              in   port      -30           385
+decoder    ``rst_n``                   in   register  -40           230
+decoder    ``scan_in*``                in   port      -30           435
+decoder    ``vout_ready``              in   port      -50           385
 decoder    ``rd_req_*``, ``sts_*``     out  register  -30           493
 decoder    ``vout_*``, ``scan_out*``   out  port      0             493
 =========  ==========================  ===  ========  ============  ============

@@ -912,44 +912,55 @@ clock arrival at the partition's registers, in four parts.
   543 ps, so that the partition keeps at least its 150 ps. Where the top
   arrives earlier, the partition gets the rest, which leaves room for hold
   buffers at its input flops.
-* The earliest input arrival is set by the top's launch at the fast corner.
-  A top register beside the pin is clocked up to 50 ps before the
-  partition's mean arrival, and its clock-to-output adds at least 33 ps, so
-  its data can reach the pin 16 ps before that mean. The wire is taken as
-  zero. A top port has a minimum external delay of 0 ps from the top's mean
-  arrival, which lies 5 ps after the partitions' mean at the fast corner.
-* The earliest output arrival is set by the top's capture register. Its
-  clock comes up to 20 ps after the partition's mean at the fast corner, and
-  with its hold time of up to 8 ps the output must not change before 28 ps
-  after that mean. An output that reaches a top port needs only the top
-  port's 0 ps, which lies after the partition's mean.
+* The earliest input arrival is set by the top's launch at the fast corner,
+  with the early derate on the launching clock and the late derate on the
+  partition's mean. With the tree of run P37, a top register beside a
+  decoder pin is clocked up to 74 ps before the decoder's mean, and its data
+  reaches the pin from 40 ps before that mean. A top port has a minimum
+  external delay of 0 ps from the top's mean arrival, and its data reaches
+  the decoders' ``vout_ready`` pins from 39 ps before their mean. Each
+  minimum is the earliest arrival found at any placement less 8 ps, rounded
+  down to a multiple of 5 ps, which leaves 8 to 13 ps for later changes of
+  the top's tree. The partition pads its input paths for hold against these
+  minimums, and the top's own padding of port paths leaves partition pins
+  to them.
+* The earliest output arrival is set by the top's capture register. The
+  budget allows its clock up to 22 ps after the partition's mean at the fast
+  corner, and with its hold time of up to 8 ps the output must not change
+  before 30 ps after that mean. An output that reaches a top port needs only
+  the top port's 0 ps.
 
-The arrivals come from flat timing of the routed layouts of run P34
-(Frame-Store Splicer Flat Timing, section 5.3), read with ``scripts/port_budgets.py`` from the
-partition port reports of the fast and slow functional sessions. They are
-given, with the budgets rounded from them, in the following table.
-Negative values lie before the mean arrival.
+The earliest arrivals come from flat timing of the routed layouts of run
+P37.6, and the latest from that of run P34 (Frame-Store Splicer Flat Timing,
+section 5), both read with ``scripts/port_budgets.py`` from the partition
+port reports of the fast and slow functional sessions. They are given, with
+the budgets derived from them, in the following table. Negative values lie
+before the mean arrival.
 
-========================  ===================  ===========  ==========  ============  ===========
-Ports                     Top end              Earliest FF  Latest SS   Minimum       Maximum
-========================  ===================  ===========  ==========  ============  ===========
-encoder cfg_*             register             -15.0        390.7       -18 ps        410 ps
-encoder rst_n             register             +5.5         353.6       +3 ps         370 ps
-encoder vin*              port                 +4.6         503.7       +2 ps         520 ps
-encoder scan_in*          port                 +4.6         259.6       +2 ps         275 ps
-decoder cfg_*             register             -16.1        397.5       -18 ps        415 ps
-decoder rd_*              register             -15.2        463.0       -18 ps        480 ps
-decoder rst_n             register             -0.1         210.6       -3 ps         230 ps
-decoder scan_in*          port                 -1.1         415.9       -4 ps         435 ps
-decoder vout_ready        port                 -27.4        365.9       -30 ps        385 ps
-outputs to top registers  register             +19.7        (clock)     -30 ps        493 ps
-outputs to top ports      port                 +5.2         (clock)     0 ps          493 ps
-========================  ===================  ===========  ==========  ============  ===========
+========================  ========  ==============  ============  ==========  ===========
+Ports                     Top end   Earliest FF     Latest SS     Minimum     Maximum
+                                    (P37.6)         (P34)
+========================  ========  ==============  ============  ==========  ===========
+encoder cfg_*             register  -19.0           390.7         -30 ps      410 ps
+encoder rst_n             register  -12.6           353.6         -25 ps      370 ps
+encoder vin*              port      -9.3            503.7         -20 ps      520 ps
+encoder scan_in*          port      +10.7           259.6         0 ps        275 ps
+decoder cfg_*             register  -36.9           397.5         -45 ps      415 ps
+decoder rd_*              register  -40.1           463.0         -50 ps      480 ps
+decoder rst_n             register  -29.7           210.6         -40 ps      230 ps
+decoder scan_in*          port      -17.8           415.9         -30 ps      435 ps
+decoder vout_ready        port      -39.0           365.9         -50 ps      385 ps
+outputs to top registers  register  -0.3            (clock)       -30 ps      493 ps
+outputs to top ports      port      (no register)   (clock)       0 ps        493 ps
+========================  ========  ==============  ============  ==========  ===========
 
-For an output, the earliest column holds the capture register's latest clock
-arrival. Every minimum lies 1.9 to 2.9 ps below the earliest arrival found
-at any placement, and every maximum at least 11 ps above the latest. The shift mode
-takes the same minimums, with 2,000 ps as the maximum at every port.
+For an output to a top register, the earliest column holds the capture
+register's latest clock arrival. Every input minimum lies 8 to 13 ps below
+the earliest arrival found at any placement in run P37.6, and every maximum
+at least 11 ps above the latest of run P34. The latest arrivals of run P37.6
+lie at least 19 ps below every maximum. The shift mode takes the same
+minimums, with 2,000 ps as the maximum at every port. ``make port-budgets``
+judges every placement's arrivals in flat timing against these budgets.
 
 The partition clock insertion is kept near 200 ps, so the top tree must reach
 the partition clock pins within 646 - 200 = 446 ps.
