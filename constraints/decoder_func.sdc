@@ -50,14 +50,14 @@ set_load 10 [all_outputs]
 set core_edge [at_mean_arrival clk]
 
 set link_inputs [get_ports cfg_*]
-set_input_delay  {*}$core_edge -max 415 $link_inputs
+set_input_delay  {*}$core_edge -max 370 $link_inputs
 set_input_delay  {*}$core_edge -min -45 $link_inputs
 
 set return_inputs [get_ports -filter "direction == input" rd_*]
-set_input_delay  {*}$core_edge -max 480 $return_inputs
+set_input_delay  {*}$core_edge -max 415 $return_inputs
 set_input_delay  {*}$core_edge -min -50 $return_inputs
 
-set_input_delay  {*}$core_edge -max 230 [get_ports rst_n]
+set_input_delay  {*}$core_edge -max 130 [get_ports rst_n]
 set_input_delay  {*}$core_edge -min -40 [get_ports rst_n]
 
 set_input_delay  {*}$core_edge -max 435 [get_ports scan_in*]

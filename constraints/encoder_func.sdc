@@ -49,17 +49,17 @@ set_load 10 [all_outputs]
 set core_edge [at_mean_arrival clk]
 
 set link_inputs [get_ports cfg_*]
-set_input_delay  {*}$core_edge -max 410 $link_inputs
+set_input_delay  {*}$core_edge -max 355 $link_inputs
 set_input_delay  {*}$core_edge -min -30 $link_inputs
 
-set_input_delay  {*}$core_edge -max 370 [get_ports rst_n]
+set_input_delay  {*}$core_edge -max 335 [get_ports rst_n]
 set_input_delay  {*}$core_edge -min -25 [get_ports rst_n]
 
 set video_inputs [get_ports -filter "direction == input" vin*]
-set_input_delay  {*}$core_edge -max 520 $video_inputs
+set_input_delay  {*}$core_edge -max 455 $video_inputs
 set_input_delay  {*}$core_edge -min -20 $video_inputs
 
-set_input_delay  {*}$core_edge -max 275 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -max 260 [get_ports scan_in*]
 set_input_delay  {*}$core_edge -min   0 [get_ports scan_in*]
 
 set link_outputs [get_ports -filter "direction == output" {wr_* sts_*}]

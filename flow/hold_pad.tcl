@@ -10,13 +10,15 @@
 # of its own, one round at a time, while its setup slack at the slow corner
 # still covers another buffer.
 
+# Repair on global routes may already have put a chain of buffers ahead of a
+# port's flop, so the search goes well past one buffer.
 proc hold_pad_endpoints {} {
   set endpoints {}
   foreach port [all_inputs] {
     if {[get_name $port] eq "clk"} {
       continue
     }
-    foreach pin [get_fanout -from $port -endpoints_only -levels 4] {
+    foreach pin [get_fanout -from $port -endpoints_only -levels 16] {
       if {[is_partition_pin $pin]} {
         continue
       }

@@ -51,20 +51,20 @@ load_ff   = 10
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.045, 0.415]
+input_ns  = [-0.045, 0.370]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rd_*"
 modes     = ["func"]
-input_ns  = [-0.05, 0.480]
+input_ns  = [-0.05, 0.415]
 output_ns = [-0.03, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.04, 0.230]
+input_ns  = [-0.04, 0.130]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]

@@ -45,26 +45,26 @@ sdc  = ["constraints/encoder_shift.sdc"]
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.03, 0.410]
+input_ns  = [-0.03, 0.355]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.025, 0.370]
+input_ns  = [-0.025, 0.335]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "vin*"
 modes     = ["func"]
-input_ns  = [-0.02, 0.520]
+input_ns  = [-0.02, 0.455]
 output_ns = [0.0, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.275]
+input_ns  = [0.0, 0.260]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
