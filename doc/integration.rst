@@ -419,9 +419,10 @@ partition's registers, and are set in four parts.
 
 * The latest output arrival is 714 - 200 - 21 = 493 ps at every output.
 * The latest input arrival is the latest arrival that the top brought to
-  the pin over every placement at the slow corner in run P34, plus 15 ps. It
-  is at most 714 - 150 - 21 = 543 ps, so the partition keeps at least its
-  150 ps.
+  the pin over every placement at the slow corner in run P37.6, plus 15 ps
+  and rounded up to a multiple of 5 ps. It is at most 714 - 150 - 21 =
+  543 ps, so the partition keeps at least its 150 ps. ``vout_ready`` keeps
+  its own budget of 385 ps.
 * The earliest input arrival is the top's launch at the fast corner, read
   from flat timing of run P37.6 at every placement. Each minimum is the
   earliest arrival less 8 ps, rounded down to a multiple of 5 ps. The
@@ -442,17 +443,17 @@ with 2,000 ps as the maximum at every port.
 =========  ==========================  ===  ========  ============  ============
 Partition  Ports                       Dir  Top end   Minimum (ps)  Maximum (ps)
 =========  ==========================  ===  ========  ============  ============
-encoder    ``cfg_*``                   in   register  -30           410
-encoder    ``rst_n``                   in   register  -25           370
-encoder    ``vin*``                    in   port      -20           520
-encoder    ``scan_in*``                in   port      0             275
+encoder    ``cfg_*``                   in   register  -30           355
+encoder    ``rst_n``                   in   register  -25           335
+encoder    ``vin*``                    in   port      -20           455
+encoder    ``scan_in*``                in   port      0             260
 encoder    ``wr_*``, ``sts_*``         out  register  -30           493
 encoder    ``vin*_ready``,             out  port      0             493
            ``scan_out*``
-decoder    ``cfg_*``                   in   register  -45           415
-decoder    ``rd_req_credit``,          in   register  -50           480
+decoder    ``cfg_*``                   in   register  -45           370
+decoder    ``rd_req_credit``,          in   register  -50           415
            ``rd_ret_*``
-decoder    ``rst_n``                   in   register  -40           230
+decoder    ``rst_n``                   in   register  -40           130
 decoder    ``scan_in*``                in   port      -30           435
 decoder    ``vout_ready``              in   port      -50           385
 decoder    ``rd_req_*``, ``sts_*``     out  register  -30           493

@@ -908,7 +908,10 @@ clock arrival at the partition's registers, in four parts.
   uncertainty is charged once, to the top leg.
 * The latest input arrival is the latest arrival that the top brings to the
   pin, over every placement of the partition, at the slow corner, plus 15 ps
-  for later changes of the top's layout. It is at most 714 - 150 - 21 =
+  for later changes of the top's layout, rounded up to a multiple of 5 ps.
+  With the tree of run P37 this lowered the maximums by up to 100 ps, and
+  the room it leaves holds the hold buffers that the new minimums ask. It
+  is at most 714 - 150 - 21 =
   543 ps, so that the partition keeps at least its 150 ps. Where the top
   arrives earlier, the partition gets the rest, which leaves room for hold
   buffers at its input flops.
@@ -930,36 +933,34 @@ clock arrival at the partition's registers, in four parts.
   before 30 ps after that mean. An output that reaches a top port needs only
   the top port's 0 ps.
 
-The earliest arrivals come from flat timing of the routed layouts of run
-P37.6, and the latest from that of run P34 (Frame-Store Splicer Flat Timing,
-section 5), both read with ``scripts/port_budgets.py`` from the partition
-port reports of the fast and slow functional sessions. They are given, with
+The arrivals come from flat timing of the routed layouts of run P37.6
+(Frame-Store Splicer Flat Timing, section 5), read with
+``scripts/port_budgets.py`` from the partition port reports of the fast and
+slow functional sessions. They are given, with
 the budgets derived from them, in the following table. Negative values lie
 before the mean arrival.
 
 ========================  ========  ==============  ============  ==========  ===========
 Ports                     Top end   Earliest FF     Latest SS     Minimum     Maximum
-                                    (P37.6)         (P34)
 ========================  ========  ==============  ============  ==========  ===========
-encoder cfg_*             register  -19.0           390.7         -30 ps      410 ps
-encoder rst_n             register  -12.6           353.6         -25 ps      370 ps
-encoder vin*              port      -9.3            503.7         -20 ps      520 ps
-encoder scan_in*          port      +10.7           259.6         0 ps        275 ps
-decoder cfg_*             register  -36.9           397.5         -45 ps      415 ps
-decoder rd_*              register  -40.1           463.0         -50 ps      480 ps
-decoder rst_n             register  -29.7           210.6         -40 ps      230 ps
+encoder cfg_*             register  -19.0           339.6         -30 ps      355 ps
+encoder rst_n             register  -12.6           317.8         -25 ps      335 ps
+encoder vin*              port      -9.3            436.6         -20 ps      455 ps
+encoder scan_in*          port      +10.7           240.5         0 ps        260 ps
+decoder cfg_*             register  -36.9           353.4         -45 ps      370 ps
+decoder rd_*              register  -40.1           397.8         -50 ps      415 ps
+decoder rst_n             register  -29.7           112.2         -40 ps      130 ps
 decoder scan_in*          port      -17.8           415.9         -30 ps      435 ps
-decoder vout_ready        port      -39.0           365.9         -50 ps      385 ps
+decoder vout_ready        port      -39.0           336.0         -50 ps      385 ps
 outputs to top registers  register  -0.3            (clock)       -30 ps      493 ps
 outputs to top ports      port      (no register)   (clock)       0 ps        493 ps
 ========================  ========  ==============  ============  ==========  ===========
 
 For an output to a top register, the earliest column holds the capture
 register's latest clock arrival. Every input minimum lies 8 to 13 ps below
-the earliest arrival found at any placement in run P37.6, and every maximum
-at least 11 ps above the latest of run P34. The latest arrivals of run P37.6
-lie at least 19 ps below every maximum. The shift mode takes the same
-minimums, with 2,000 ps as the maximum at every port. ``make port-budgets``
+the earliest arrival found at any placement, and every maximum but that of
+``vout_ready`` 15 to 20 ps above the latest. ``vout_ready`` keeps the
+385 ps of its own budget below. The shift mode takes the same minimums, with 2,000 ps as the maximum at every port. ``make port-budgets``
 judges every placement's arrivals in flat timing against these budgets.
 
 The partition clock insertion is kept near 200 ps, so the top tree must reach
