@@ -227,7 +227,7 @@ module decoder #(
   logic [3:0]       slot_grey;
   logic [3:0][4:0]  slot_scale;
   logic [3:0][83:0] slot_starts;
-  logic [3:0][4:0]  slot_last_half;
+  logic [3:0][6:0]  slot_last_chunk;
   logic [2:0]       alloc_pointer;
   logic [7:0][2:0]  feed_pointer;
   logic [2:0]       generator_pointer;
@@ -262,7 +262,7 @@ module decoder #(
     .slot_grey         (slot_grey),
     .slot_scale        (slot_scale),
     .slot_starts       (slot_starts),
-    .slot_last_half    (slot_last_half),
+    .slot_last_chunk   (slot_last_chunk),
     .alloc_pointer     (alloc_pointer),
     .feed_pointer      (feed_pointer),
     .generator_pointer (generator_pointer),
@@ -325,6 +325,7 @@ module decoder #(
   logic [7:0][4:0]  chunk_skip;
   logic [7:0]       chunk_first;
   logic [7:0][1:0]  chunk_mode;
+  logic [7:0]       chunk_final;
   logic [7:0]       chunk_take;
   logic [7:0]       terminal;
 
@@ -338,7 +339,7 @@ module decoder #(
       .slot_grey      (slot_grey),
       .slot_scale     (slot_scale),
       .slot_starts    (slot_starts),
-      .slot_last_half (slot_last_half),
+      .slot_last_chunk (slot_last_chunk),
       .alloc_pointer  (alloc_pointer),
       .slot_pointer   (feed_pointer[s]),
       .read_request   (read_request[s]),
@@ -354,6 +355,7 @@ module decoder #(
       .chunk_skip     (chunk_skip[s]),
       .chunk_first    (chunk_first[s]),
       .chunk_mode     (chunk_mode[s]),
+      .chunk_final    (chunk_final[s]),
       .chunk_take     (chunk_take[s]),
       .terminal       (terminal[s])
     );
@@ -379,6 +381,7 @@ module decoder #(
     logic [1:0][4:0]  lane_chunk_skip;
     logic [1:0]       lane_chunk_first;
     logic [1:0][1:0]  lane_chunk_mode;
+    logic [1:0]       lane_chunk_final;
     logic [1:0]       lane_chunk_take;
     logic [1:0]       lane_terminal;
     logic             coef_nonzero;
@@ -394,6 +397,7 @@ module decoder #(
         assign lane_chunk_skip[r]  = chunk_skip[S];
         assign lane_chunk_first[r] = chunk_first[S];
         assign lane_chunk_mode[r]  = chunk_mode[S];
+        assign lane_chunk_final[r] = chunk_final[S];
         assign chunk_take[S]       = lane_chunk_take[r];
         assign terminal[S]         = lane_terminal[r];
       end else begin : g_unused
@@ -402,6 +406,7 @@ module decoder #(
         assign lane_chunk_skip[r]  = 5'd0;
         assign lane_chunk_first[r] = 1'b0;
         assign lane_chunk_mode[r]  = 2'd0;
+        assign lane_chunk_final[r] = 1'b0;
 
         logic unused_context;
         assign unused_context = lane_chunk_take[r] ^ lane_terminal[r];
@@ -425,6 +430,7 @@ module decoder #(
       .chunk_skip    (lane_chunk_skip),
       .chunk_first   (lane_chunk_first),
       .chunk_mode    (lane_chunk_mode),
+      .chunk_final   (lane_chunk_final),
       .chunk_take    (lane_chunk_take),
       .terminal      (lane_terminal),
       .ready         (lane_ready[l]),

@@ -13,7 +13,7 @@ module decoder_feed #(
   input  logic [3:0]       slot_grey,
   input  logic [3:0][4:0]  slot_scale,
   input  logic [3:0][83:0] slot_starts,
-  input  logic [3:0][4:0]  slot_last_half,
+  input  logic [3:0][6:0]  slot_last_chunk,
   input  logic [2:0]       alloc_pointer,
   output logic [2:0]       slot_pointer,
 
@@ -27,12 +27,14 @@ module decoder_feed #(
   input  logic [1:0]       return_entry,
   input  logic [127:0]     return_data,
 
-  // Chunks to the lane, first slot bit in chunk_data[31]
+  // Chunks to the lane, first slot bit in chunk_data[31], chunk_skip unused
+  // bits at the bottom
   output logic             chunk_valid,
   output logic [31:0]      chunk_data,
   output logic [4:0]       chunk_skip,
   output logic             chunk_first,
   output logic [1:0]       chunk_mode,
+  output logic             chunk_final,
   input  logic             chunk_take,
   input  logic             terminal
 );
@@ -53,6 +55,7 @@ module decoder_feed #(
   logic [11:0] start;
   logic [4:0]  first_half;
   logic [4:0]  last_half;
+  logic [1:0]  last_chunk;
   logic [1:0]  mode;
   logic [12:0] bound;
 
@@ -65,22 +68,28 @@ module decoder_feed #(
     first_half = start[11:7];
 
     if (SUBSTREAM == 7) begin
-      last_half = slot_last_half[slot];
+      last_half  = slot_last_chunk[slot][6:2];
+      last_chunk = slot_last_chunk[slot][1:0];
     end else if (bound > {1'b0, start}) begin
-      last_half = 5'(({1'b0, bound} - 14'd1) >> 7);
+      last_half  = 5'(({1'b0, bound} - 14'd1) >> 7);
+      last_chunk = 2'(({1'b0, bound} - 14'd1) >> 5);
     end else begin
-      last_half = first_half;
+      last_half  = first_half;
+      last_chunk = start[6:5];
     end
     if (last_half < first_half) begin
-      last_half = first_half;
+      last_half  = first_half;
+      last_chunk = 2'd3;
     end
 
+    // The DC codes of scale 31 end at bit 287, in the first chunk of half 2
     mode = FEED_NORMAL;
     if (slot_scale[slot] == 5'd31) begin
       mode = (SUBSTREAM == 0) ? FEED_DC : FEED_ZERO;
       start = 12'd0;
       first_half = 5'd0;
       last_half = 5'd2;
+      last_chunk = 2'd0;
     end
   end
 
@@ -93,6 +102,7 @@ module decoder_feed #(
   logic [4:0]  half_q;
   logic [4:0]  last_q;
   logic [4:0]  first_q;
+  logic [1:0]  last_chunk_q;
   logic [1:0]  chunk0_q;
   logic [4:0]  skip_q;
   logic [1:0]  mode_q;
@@ -146,12 +156,13 @@ module decoder_feed #(
 
   always_ff @(posedge clk) begin
     if (!busy_q) begin
-      half_q   <= first_half;
-      last_q   <= last_half;
-      first_q  <= first_half;
-      chunk0_q <= start[6:5];
-      skip_q   <= start[4:0];
-      mode_q   <= mode;
+      half_q       <= first_half;
+      last_q       <= last_half;
+      last_chunk_q <= last_chunk;
+      first_q      <= first_half;
+      chunk0_q     <= start[6:5];
+      skip_q       <= start[4:0];
+      mode_q       <= mode;
     end else if (push) begin
       half_q <= half_q + 5'd1;
     end
@@ -173,39 +184,59 @@ module decoder_feed #(
   logic [2:0]        stale_q;
   logic [2:0]        start_q;
   logic [2:0]        final_q;
+  logic [2:0][1:0]   final_chunk_q;
   logic [2:0][1:0]   entry_chunk0_q;
   logic [2:0][4:0]   entry_skip_q;
   logic [2:0][1:0]   entry_mode_q;
   logic [2:0][1:0]   slice_q;
   logic [1:0]        index_q;
   logic              started_q;
-  logic              blank_q;
+  logic [4:0]        carry_q;
 
   logic [1:0]        index;
+  logic [1:0]        next_entry;
   logic              head_start;
   logic              head_ready;
+  logic              head_final;
+  logic              spliced;
+  logic              spliced_ready;
   logic [31:0]       chunk;
+  logic [31:0]       following;
+  logic [4:0]        shift;
+  logic [31:0]       aligned;
 
   assign head_start = start_q[head_q] & !started_q;
-  assign head_ready = blank_q | ((used_q != 2'd0) & filled_q[head_q] & !stale_q[head_q]);
+  assign head_ready = (used_q != 2'd0) & filled_q[head_q] & !stale_q[head_q];
   assign index      = started_q ? index_q : (start_q[head_q] ? entry_chunk0_q[head_q] : 2'd0);
-  assign chunk      = blank_q ? 32'd0 : data_q[head_q][32 * index +: 32];
+  assign head_final = final_q[head_q] & (index == final_chunk_q[head_q]);
+  assign next_entry = (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
+  assign chunk      = data_q[head_q][32 * index +: 32];
+
+  // A first chunk that starts inside a chunk takes its last bits from the
+  // chunk after it, so that the lane starts with 32 bits and parses at once.
+  // The chunk after it then goes without those bits.
+  assign spliced       = head_start & (entry_skip_q[head_q] != 5'd0) & !head_final;
+  assign spliced_ready = (index != 2'd3) | ((used_q >= 2'd2) & filled_q[next_entry] & !stale_q[next_entry]);
+  assign following     = (index == 2'd3) ? data_q[next_entry][31:0] : data_q[head_q][32 * 2'(index + 2'd1) +: 32];
+  assign shift         = head_start ? entry_skip_q[head_q] : carry_q;
+  assign aligned       = 32'({(spliced ? following : 32'd0), chunk} >> shift);
 
   for (genvar i = 0; i < 32; i++) begin : g_reverse
-    assign chunk_data[31 - i] = chunk[i];
+    assign chunk_data[31 - i] = aligned[i];
   end
 
-  assign chunk_valid = head_ready;
-  assign chunk_first = head_start & !blank_q;
-  assign chunk_skip  = chunk_first ? entry_skip_q[head_q] : 5'd0;
+  assign chunk_valid = head_ready & (!spliced | spliced_ready);
+  assign chunk_first = head_start;
+  assign chunk_skip  = spliced ? 5'd0 : shift;
   assign chunk_mode  = entry_mode_q[head_q];
+  assign chunk_final = head_final;
 
-  // Once the last half of a substream is used up the feed gives zero chunks
-  // until the substream ends. They fill the token window at its end, and the
-  // queue is free for the halves of the next slice.
+  // The last chunk of a substream moves the feed on to the next one, whose
+  // first chunk the lane holds until the substream ends. Entries left over
+  // from a substream that ended early are dropped at its end.
   always_comb begin
     pop = 1'b0;
-    if (chunk_take && !blank_q && index == 2'd3) begin
+    if (chunk_take && (index == 2'd3 || head_final)) begin
       pop = 1'b1;
     end else if (used_q != 2'd0 && filled_q[head_q] && stale_q[head_q]) begin
       pop = 1'b1;
@@ -218,13 +249,14 @@ module decoder_feed #(
     end
     if (push) begin
       start_q[tail]        <= half_q == first_q;
-      final_q[tail]        <= half_q == last_q;
+      final_q[tail]        <= (half_q == last_q) | (mode_q == FEED_ZERO);
+      final_chunk_q[tail]  <= (half_q == last_q) ? last_chunk_q : 2'd0;
       entry_chunk0_q[tail] <= chunk0_q;
       entry_skip_q[tail]   <= skip_q;
       entry_mode_q[tail]   <= mode_q;
       slice_q[tail]        <= fill_slice_q;
     end
-    if (chunk_take && !blank_q) begin
+    if (chunk_take) begin
       index_q <= index + 2'd1;
     end
   end
@@ -236,22 +268,20 @@ module decoder_feed #(
       filled_q       <= 3'b000;
       stale_q        <= 3'b000;
       started_q      <= 1'b0;
-      blank_q        <= 1'b0;
+      carry_q        <= 5'd0;
       parse_slice_q  <= 2'd0;
     end else begin
       used_q <= used_q + {1'b0, push} - {1'b0, pop};
 
       if (pop) begin
-        head_q    <= (head_q == 2'd2) ? 2'd0 : head_q + 2'd1;
+        head_q    <= next_entry;
         started_q <= 1'b0;
-      end else if (chunk_take && !blank_q) begin
+      end else if (chunk_take) begin
         started_q <= 1'b1;
       end
 
-      if (terminal) begin
-        blank_q <= 1'b0;
-      end else if (chunk_take && !blank_q && index == 2'd3 && final_q[head_q]) begin
-        blank_q <= 1'b1;
+      if (chunk_take) begin
+        carry_q <= spliced ? entry_skip_q[head_q] : 5'd0;
       end
 
       if (return_valid) begin

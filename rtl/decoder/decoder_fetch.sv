@@ -31,7 +31,7 @@ module decoder_fetch (
   output logic [3:0]       slot_grey,
   output logic [3:0][4:0]  slot_scale,
   output logic [3:0][83:0] slot_starts,
-  output logic [3:0][4:0]  slot_last_half,
+  output logic [3:0][6:0]  slot_last_chunk,
   output logic [2:0]       alloc_pointer,
   input  logic [7:0][2:0]  feed_pointer,
   input  logic [2:0]       generator_pointer,
@@ -370,7 +370,7 @@ module decoder_fetch (
   // ==========================================================================
 
   // Substream 7 has no end in the descriptor. Its last code ends at most 14
-  // bits after the last one bit of the slot, which bounds the halves it reads.
+  // bits after the last one bit of the slot, which bounds the chunks it reads.
   // The search is registered, because the bound is needed only at the second
   // descriptor.
   logic        found_q;
@@ -378,8 +378,8 @@ module decoder_fetch (
   logic [3:0]  found_word_q;
   logic [7:0]  top_bit_q;
   logic [7:0]  top_bit;
-  logic [5:0]  last_bit_half;
-  logic [4:0]  word_last_half;
+  logic [7:0]  last_bit_chunk;
+  logic [6:0]  word_last_chunk;
 
   always_comb begin
     top_bit = 8'd0;
@@ -404,8 +404,8 @@ module decoder_fetch (
     top_bit_q    <= top_bit;
   end
 
-  assign last_bit_half  = 6'(({1'b0, found_word_q, top_bit_q} + 13'd14) >> 7);
-  assign word_last_half = last_bit_half[5] ? 5'd31 : last_bit_half[4:0];
+  assign last_bit_chunk  = 8'(({1'b0, found_word_q, top_bit_q} + 13'd14) >> 5);
+  assign word_last_chunk = last_bit_chunk[7] ? 7'd127 : last_bit_chunk[6:0];
 
   // ==========================================================================
   // Slot state
@@ -435,13 +435,13 @@ module decoder_fetch (
 
   always_ff @(posedge clk) begin
     if (head_first) begin
-      first_q[head_slot]        <= first_result;
-      slot_scale[head_slot]     <= ret_data[13:9];
-      slot_starts[head_slot]    <= ret_data[97:14];
-      slot_last_half[head_slot] <= 5'd31;
+      first_q[head_slot]         <= first_result;
+      slot_scale[head_slot]      <= ret_data[13:9];
+      slot_starts[head_slot]     <= ret_data[97:14];
+      slot_last_chunk[head_slot] <= 7'd127;
     end
     if (found_q) begin
-      slot_last_half[found_slot_q] <= word_last_half;
+      slot_last_chunk[found_slot_q] <= word_last_chunk;
     end
   end
 

@@ -23,6 +23,7 @@ module decoder_lane #(
   input  logic [1:0][4:0]  chunk_skip,
   input  logic [1:0]       chunk_first,
   input  logic [1:0][1:0]  chunk_mode,
+  input  logic [1:0]       chunk_final,
   output logic [1:0]       chunk_take,
   output logic [1:0]       terminal,
 
@@ -129,6 +130,9 @@ module decoder_lane #(
   logic [1:0][5:0]  stage_width_q;
   logic [1:0]       stage_first_q;
   logic [1:0][1:0]  stage_mode_q;
+  logic [1:0]       stage_final_q;
+  logic [1:0]       tail_q;
+  logic             finished_q;
 
   logic [95:0]      bits_next;
   logic [6:0]       count_next;
@@ -145,6 +149,8 @@ module decoder_lane #(
   logic [5:0]       stage_width_next;
   logic             stage_first_next;
   logic [1:0]       stage_mode_next;
+  logic             stage_final_next;
+  logic             tail_next;
 
   logic             head;
   logic [95:0]      bits;
@@ -160,6 +166,8 @@ module decoder_lane #(
   logic [5:0]       stage_width;
   logic             stage_first;
   logic [1:0]       stage_mode;
+  logic             stage_final;
+  logic             tail;
 
   assign head  = round & (ROUNDS == 2);
   assign bits  = bits_q[0];
@@ -177,10 +185,44 @@ module decoder_lane #(
   assign stage_width = stage_width_q[0];
   assign stage_first = stage_first_q[0];
   assign stage_mode  = stage_mode_q[0];
+  assign stage_final = stage_final_q[0];
+  assign tail        = tail_q[0];
+
+  // A finished context whose stage already holds the first chunk of its next
+  // substream starts that substream on the way to slot 0 and takes the second
+  // chunk in the same cycle, so its next two parse steps read the new
+  // substream. Starting from idle would cost up to three steps at every
+  // substream end, which a substream with a level in every position cannot
+  // spare.
+  logic        launch;
+  logic        ring_take;
+  logic        head_launch;
+  logic [95:0] launch_bits;
+  logic [6:0]  launch_count;
+  logic [1:0]  launch_mode;
+  logic        launch_final;
+
+  if (ROUNDS == 2) begin : g_launch_ring
+    assign launch       = finished_q & staged_q[1] & stage_first_q[1] & (stage_mode_q[1] != FEED_ZERO);
+    assign ring_take    = launch & chunk_valid[!head];
+    assign head_launch  = 1'b0;
+    assign launch_bits  = {stage_data_q[1], 64'b0};
+    assign launch_count = {1'b0, stage_width_q[1]};
+    assign launch_mode  = (stage_mode_q[1] == FEED_NORMAL) ? MODE_RUN : MODE_DC;
+    assign launch_final = stage_final_q[1];
+  end else begin : g_launch_head
+    assign launch       = finish & staged & stage_first & (stage_mode != FEED_ZERO);
+    assign ring_take    = 1'b0;
+    assign head_launch  = launch;
+    assign launch_bits  = {stage_data, 64'b0};
+    assign launch_count = {1'b0, stage_width};
+    assign launch_mode  = (stage_mode == FEED_NORMAL) ? MODE_RUN : MODE_DC;
+    assign launch_final = stage_final;
+  end
 
   always_ff @(posedge clk) begin
     if (ROUNDS == 1) begin
-      bits_q[0] <= parsed_next ? drop(bits_next, shift_next) : bits_next;
+      bits_q[0] <= launch ? launch_bits : parsed_next ? drop(bits_next, shift_next) : bits_next;
       pos_q[0] <= pos_next;
       end_code_q[0] <= end_code_next;
       end_zeros_q[0] <= end_zeros_next;
@@ -190,6 +232,13 @@ module decoder_lane #(
       stage_width_q[0] <= stage_width_next;
       stage_first_q[0] <= stage_first_next;
       stage_mode_q[0] <= stage_mode_next;
+      stage_final_q[0] <= stage_final_next;
+      if (launch) begin
+        pos_q[0]       <= 8'd0;
+        end_code_q[0]  <= 8'd193;
+        end_zeros_q[0] <= 3'd7;
+        near_q[0]      <= 5'd1 << NEAR_0;
+      end
     end else begin
       bits_q[1] <= bits_next;
       pos_q[1] <= pos_next;
@@ -201,16 +250,18 @@ module decoder_lane #(
       stage_width_q[1] <= stage_width_next;
       stage_first_q[1] <= stage_first_next;
       stage_mode_q[1] <= stage_mode_next;
-      bits_q[0] <= parsed_q ? drop(bits_q[1], shift_q) : bits_q[1];
-      pos_q[0] <= pos_q[1];
-      end_code_q[0] <= end_code_q[1];
-      end_zeros_q[0] <= end_zeros_q[1];
-      near_q[0] <= near_q[1];
+      stage_final_q[1] <= stage_final_next;
+      bits_q[0] <= launch ? launch_bits : parsed_q ? drop(bits_q[1], shift_q) : bits_q[1];
+      pos_q[0] <= launch ? 8'd0 : pos_q[1];
+      end_code_q[0] <= launch ? 8'd193 : end_code_q[1];
+      end_zeros_q[0] <= launch ? 3'd7 : end_zeros_q[1];
+      near_q[0] <= launch ? 5'd1 << NEAR_0 : near_q[1];
       run_q[0] <= run_q[1];
-      stage_data_q[0] <= stage_data_q[1];
-      stage_width_q[0] <= stage_width_q[1];
-      stage_first_q[0] <= stage_first_q[1];
-      stage_mode_q[0] <= stage_mode_q[1];
+      stage_data_q[0] <= ring_take ? chunk_data[!head] : stage_data_q[1];
+      stage_width_q[0] <= ring_take ? 6'd32 - {1'b0, chunk_skip[!head]} : stage_width_q[1];
+      stage_first_q[0] <= ring_take ? chunk_first[!head] : stage_first_q[1];
+      stage_mode_q[0] <= ring_take ? chunk_mode[!head] : stage_mode_q[1];
+      stage_final_q[0] <= ring_take ? chunk_final[!head] : stage_final_q[1];
     end
   end
 
@@ -219,26 +270,38 @@ module decoder_lane #(
       mode_q   <= '0;
       count_q  <= '0;
       staged_q <= '0;
+      tail_q   <= '0;
     end else if (ROUNDS == 1) begin
       mode_q[0]   <= mode_next;
       count_q[0]  <= count_next - (parsed_next ? length(shift_next) : 7'd0);
       staged_q[0] <= staged_next;
+      tail_q[0]   <= tail_next;
+      if (launch) begin
+        mode_q[0]   <= launch_mode;
+        count_q[0]  <= launch_count;
+        staged_q[0] <= take;
+        tail_q[0]   <= launch_final;
+      end
     end else begin
       mode_q[1]   <= mode_next;
-      mode_q[0]   <= mode_q[1];
+      mode_q[0]   <= launch ? launch_mode : mode_q[1];
       count_q[1]  <= count_next;
-      count_q[0]  <= count_q[1] - (parsed_q ? length(shift_q) : 7'd0);
+      count_q[0]  <= launch ? launch_count : count_q[1] - (parsed_q ? length(shift_q) : 7'd0);
       staged_q[1] <= staged_next;
-      staged_q[0] <= staged_q[1];
+      staged_q[0] <= launch ? ring_take : staged_q[1];
+      tail_q[1]   <= tail_next;
+      tail_q[0]   <= launch ? launch_final : tail_q[1];
     end
   end
 
   if (ROUNDS == 2) begin : g_shift
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        parsed_q <= 1'b0;
+        parsed_q   <= 1'b0;
+        finished_q <= 1'b0;
       end else begin
-        parsed_q <= parsed_next;
+        parsed_q   <= parsed_next;
+        finished_q <= finish;
       end
     end
 
@@ -246,8 +309,9 @@ module decoder_lane #(
       shift_q <= shift_next;
     end
   end else begin : g_no_shift
-    assign parsed_q = 1'b0;
-    assign shift_q  = 6'd0;
+    assign parsed_q   = 1'b0;
+    assign shift_q    = 6'd0;
+    assign finished_q = 1'b0;
   end
 
   // ==========================================================================
@@ -275,12 +339,14 @@ module decoder_lane #(
   logic [4:0]  feed_skip;
   logic        feed_first;
   logic [1:0]  feed_mode;
+  logic        feed_final;
 
   assign feed_valid = chunk_valid[head];
   assign feed_data  = chunk_data[head];
   assign feed_skip  = chunk_skip[head];
   assign feed_first = chunk_first[head];
   assign feed_mode  = chunk_mode[head];
+  assign feed_final = chunk_final[head];
 
   // ==========================================================================
   // Chunk insertion
@@ -290,6 +356,7 @@ module decoder_lane #(
   logic        start;
   logic        start_zero;
   logic        insert;
+  logic        pad;
   logic [95:0] insert_bits;
   logic [95:0] merged;
 
@@ -298,10 +365,15 @@ module decoder_lane #(
   assign start_zero = idle & staged & stage_first & (stage_mode == FEED_ZERO) & room;
   assign insert     = !idle & staged & !stage_first & (count <= 7'd64);
 
+  // After the last chunk of a substream the lane counts in zero chunks of its
+  // own, since the bits below the count are zero. The feed is then free to
+  // hand over the first chunk of the next substream, which waits in the stage.
+  assign pad = tail & !idle & !(staged & !stage_first) & (count <= 7'd64);
+
   // A held chunk is already shifted past the bits of the previous substream,
   // and the buffer is empty at a start, so every chunk goes in at the count.
   // Bits below the count are always zero, except after a finish, when only
-  // a start can follow.
+  // a start or a launch can follow.
   assign insert_bits = {stage_data, 64'b0} >> count;
   assign merged      = (start ? 96'd0 : bits) | ((start | insert) ? insert_bits : 96'd0);
 
@@ -421,7 +493,7 @@ module decoder_lane #(
 
   logic [6:0] grown;
 
-  assign grown = count + (insert ? {1'b0, stage_width} : 7'd0);
+  assign grown = count + (insert ? {1'b0, stage_width} : pad ? 7'd32 : 7'd0);
 
   // ==========================================================================
   // Next state of the head context
@@ -442,8 +514,10 @@ module decoder_lane #(
     end_zeros_next = end_zeros;
     near_next      = near;
     run_next   = run;
+    tail_next  = tail | (insert & stage_final);
 
     if (start) begin
+      tail_next  = stage_final;
       count_next = {1'b0, stage_width};
       mode_next  = (stage_mode == FEED_NORMAL) ? MODE_RUN : MODE_DC;
       pos_next       = 8'd0;
@@ -471,6 +545,7 @@ module decoder_lane #(
         count_next  = 7'd0;
         parsed_next = 1'b0;
         mode_next   = MODE_IDLE;
+        tail_next   = 1'b0;
       end
     end
   end
@@ -524,7 +599,7 @@ module decoder_lane #(
   // finished substream are dropped, also one taken in the finishing cycle.
   logic take;
 
-  assign take = feed_valid & (!staged | start | insert) & !start_zero;
+  assign take = feed_valid & (!staged | start | insert | head_launch) & !start_zero;
 
   always_comb begin
     staged_next      = staged & !(start | start_zero | insert) & !(finish & !stage_first);
@@ -532,19 +607,22 @@ module decoder_lane #(
     stage_width_next = stage_width;
     stage_first_next = stage_first;
     stage_mode_next  = stage_mode;
+    stage_final_next = stage_final;
     if (take) begin
       staged_next      = !(finish & !feed_first);
-      stage_data_next  = feed_data << feed_skip;
+      stage_data_next  = feed_data;
       stage_width_next = 6'd32 - {1'b0, feed_skip};
       stage_first_next = feed_first;
       stage_mode_next  = feed_mode;
+      stage_final_next = feed_final;
     end
   end
 
   always_comb begin
     chunk_take = 2'b00;
     terminal   = 2'b00;
-    chunk_take[head] = take;
+    chunk_take[!head] = ring_take;
+    chunk_take[head]  = take;
     terminal[head]   = finish | start_zero;
   end
 
