@@ -1054,9 +1054,8 @@ module decoder_tb;
   endtask
 
   // Every position of every substream holds a level of 1 or -1, so each lane
-  // parses one event per step and never gets ahead of the generator. The
-  // design misses the 384-cycle pace with these slots, so this test is in no
-  // run list and reproduces the miss.
+  // parses one event per step and never gets ahead of the generator. A step
+  // lost at the end of a substream shows as a slice that starts late.
   task automatic dense_slots_pass();
     core_reset();
     frame_size(width, 3, 1);
@@ -1085,7 +1084,7 @@ module decoder_tb;
   // Slots that the reference model coded from pictures made for them, with a
   // level in every position of every substream or in most of them, each
   // output showing one input. Every slice is timed, and the slowest start of
-  // each output is printed, because the design is known to miss the pace here.
+  // each output is printed.
   task automatic encoded_dense_passes();
     int sink_errors_before;
 
