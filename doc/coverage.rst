@@ -93,6 +93,12 @@ The top bench gives 838 of 841 lines (99.6%) and 356 of 357 branches (99.7%)
 of the encoder RTL, and 973 of 996 lines (97.7%) and 427 of 448 branches
 (95.3%) of the decoder RTL, without exclusions.
 
+The decoder's RTL of commit 2acd03a gives 1,000 of 1,012 lines (98.8%) and
+469 of 480 branches (97.7%) with the same twelve runs (``make
+coverage-decoder``), and the check passes. Four of the branch arms not
+reached are new, the two arms of each ``if (launch)`` of the one-round lane,
+which exists only at eight lanes. They are not yet in the exclusion list.
+
 The arms that are reachable but not reached are listed in the following
 table. They are left open rather than excluded.
 
@@ -178,6 +184,15 @@ decoder  27 of 30        27 of 30        17 of 20            20 of 20
 splicer  26 of 30        28 of 30        18 of 20            20 of 20
 =======  ==============  ==============  ==================  ==================
 
+The decoder's RTL changed after these runs, at commit 2acd03a, which keeps
+the decoder's pace with fully dense substreams, and a changed RTL draws its
+mutants anew. The sign-off function run of that commit (``signoff run
+signoff/decoder.toml --only function -j 4``) caught 26 of 30 and 20 of 20 in
+the decoder, proved mutant 22 equivalent and left mutants 0, 14, 16 and 29.
+The decoder mutants named below carry the numbers of that draw. Mutants 0,
+14, 91, 94 and 101 are the same changes as before, and mutant 16 was
+mutant 15.
+
 The directed runs of the following table reach cases that none of the twelve
 runs of a level's bench reaches. Sign-off allows twelve runs in a design's
 bench, so they are listed as a second bench of the same files in the level's
@@ -234,7 +249,7 @@ the top bench applies the same change to input 0 of all four decoders.
 7.1 Equivalent mutants
 ----------------------
 
-Three survivors change no output for any input that the design can receive.
+Four survivors change no output for any input that the design can receive.
 The argument for each follows.
 
 Encoder mutant 13 holds bit 0 of the coder's ``code_region`` at 1. The
@@ -259,7 +274,7 @@ internal reset. ``last_now`` reaches only ``fill``, ``clear``,
 its reset value at the next edge, because the reset lasts at least 16
 cycles.
 
-Decoder mutant 15 holds bit 1 of ``step_zeros`` at 1 after one of the first
+Decoder mutant 16 holds bit 1 of ``step_zeros`` at 1 after one of the first
 three steps of its search in lane 1. The search gives the highest set bit of
 the code of the remaining positions, so the value changes only where that
 code is 3 or less, that is where at most two positions of the substream are
@@ -269,6 +284,14 @@ it, holds no run of three or more there. Its next code is ``1``, ``010`` or
 ``011``, which the lane decodes by the short-run path without that value.
 Every slot that the decoder parses was written by the encoder in that code,
 because a slot whose tags do not match is shown mid-grey.
+
+Decoder mutant 29 keeps lane 1 from padding when its count is exactly 64.
+Once the last chunk of a substream is in, the pad adds 32 zero bits to the
+count, and a parse step needs 32 bits and takes at most 32. Without the pad
+at 64 the count after the step is still 32 or more, and the pad follows at
+the next step. Every parse step of the lane therefore comes in the same
+cycle as before and reads the same bits, since the bits below the count are
+zero either way.
 
 7.2 Open mutants
 ----------------
@@ -282,21 +305,19 @@ output slice.
 =======  ======  ==============================================================================
 Level    Mutant  Change and reason
 =======  ======  ==============================================================================
-decoder  0       Feed 6 reads one more 128-bit half when start[7] is a multiple of 128. The
-                 lane ends the substream before that half, which is dropped, so the data is
-                 the same. The run feed_ends reaches the case in all of its 8 slots, each
-                 followed by a slot whose substream 6 needs its second half at once. The
-                 extra half is read while the lane still decodes the substream, yet the
-                 lane ends substream 6 and takes its first chunk of every slot in the same
-                 cycles as in the design, and every slice starts 384 cycles after the one
-                 before. A late read could show only where a lane has no parsed events in
-                 hand at a slot boundary, which needs a level in every position of the
-                 substream. With such slots (test dense_slots of the decoder bench, in no
-                 run list) the design itself starts slice 2 of every row 12 cycles late,
-                 so no timed run can use them. The encoder emits slots of this kind, and
-                 with those of set dense (decoder bench test encoded_dense) the design
-                 starts 31 of 84 slices late, the latest 401 cycles after the slice
-                 before.
+decoder  0       Feed 6 takes the chunk after the one that holds the last bit of substream 6
+                 as its last chunk when start[7] is a multiple of 32, and reads one more
+                 128-bit half when it is a multiple of 128. The extra chunk holds bits after
+                 the end of the substream, which the lane never parses, so the data is the
+                 same. The lane pads zeros only once the extra chunk is in, so it would lose
+                 a step only if that chunk came after fewer than 32 bits of the substream
+                 were left. The feed requests it two halves ahead, long before that. Every
+                 slot of input 0 in set dense has start[7] at 2,688, a multiple of 128, and
+                 the run feed_ends reaches the case in all of its 8 slots. With the mutant
+                 applied by hand, the decoder bench tests dense_slots and encoded_dense,
+                 the run feed_ends and every listed run passed at commit 2acd03a with every
+                 slice 384 cycles after the one before. No input was found that delays the
+                 extra chunk, and this argument is not a proof.
 decoder  14      A mid-grey slice waits to be accepted while all four staging slots are in
                  use. A slot is released one or two cycles after the egress sends the last
                  beat of its slice into the output register, because by then the generator

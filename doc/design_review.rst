@@ -13,7 +13,7 @@ was changed for each or the reason for no change was written down.
 The results are given in the following table. The prefix of each row names
 where the case was found. R1 to R11 come from the review of the plan and
 C1 to C6 from a second review of the changed design. M1 to M7 are findings of
-the Murphi models of the store protocol and the crossbar, T1 to T3 are
+the Murphi models of the store protocol and the crossbar, T1 to T4 are
 faults of the RTL that the testbenches found and that changed the design,
 and S1 is a fault that a sign-off check of the routed top found.
 
@@ -208,6 +208,19 @@ yet is marked so, with its reason.
 |     | (+test=windows), and an output whose enable  |          | frame start costs about 130 cycles.      |                                          |
 |     | an AXI reset cleared sent about 11 more      |          |                                          |                                          |
 |     | slices (+test=crossing).                     |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T4  | A lane parses at most one position per step, | medium   | The feed hands over the first chunk of   | decoder bench +test=dense_slots and      |
+|     | as fast as the generator takes them, so with |          | the next substream right after the last  | +test=encoded_dense, every slice 384     |
+|     | a level in all 192 positions of a substream, |          | chunk of the current one, filled to 32   | cycles after the one before at four      |
+|     | which the encoder emits, it never gets       |          | bits from the chunk after it, and the    | lanes and 192 at eight. Both are in no   |
+|     | ahead. Each substream end cost the lane up   |          | lane pads zeros itself. A finished lane  | run list yet, since the decoder's bench  |
+|     | to three steps (taking the first chunk, a    |          | starts the held substream on the way to  | holds the twelve runs that sign-off      |
+|     | start from idle and a wait for the second    |          | its next parse step and takes the second | allows.                                  |
+|     | chunk), so decoder bench +test=dense_slots   |          | chunk in the same cycle, so it loses no  |                                          |
+|     | started slice 2 of every row 396 cycles      |          | step (commit 2acd03a).                   |                                          |
+|     | after slice 1. With the encoder's slots of   |          |                                          |                                          |
+|     | +test=encoded_dense slices started up to 401 |          |                                          |                                          |
+|     | cycles apart, and 201 at eight lanes.        |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
 |     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |

@@ -32,10 +32,11 @@ run again on these layouts, one level after the other in one build folder
 Every own check passes on these layouts but the partition budgets: the
 earliest arrivals at the partition pins lie up to 26.7 ps below the
 minimums of the specification, section 10.1, which were derived from an
-older tree (flat hold still meets). The decoder also misses its pace of
-one slice every 384 cycles, by up to 17 cycles, when a substream is fully
-dense, which the encoder can emit; the data stays correct. Both are listed
-in `signoff/pending`.
+older tree (flat hold still meets). The decoder of these layouts also misses
+its pace of one slice every 384 cycles, by up to 17 cycles, when a substream
+is fully dense, which the encoder can emit, with the data still correct. The
+decoder's RTL keeps that pace from commit 2acd03a on, but it has not been laid
+out or signed off yet. Both are listed in `signoff/pending`.
 
 No release has been made from these layouts. A release needs one clean run
 of `make signoff`, the release bars of every level (`signoff run --release`)
@@ -76,7 +77,7 @@ powers, so timing, drop and power figures are estimates.
 | Flat timing | clean at both corners | clean in both modes at both corners: setup +8.7 ps at slow, hold +5.7 ps at fast |
 | Size | about 330,000 cells, 49 macros | 365,364 cells at synthesis (81,652 encoder, 59,212 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content; up to 401 cycles between slice starts with fully dense substreams (open) |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content; with fully dense substreams up to 401 cycles between slice starts on these layouts, and 384 in the RTL of commit 2acd03a, not yet laid out (open) |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
 | Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 412.5 to 464.5 ps, clk_axi 474.1 to 494.3 ps (slow corner, flat timing) |
 | Skew | 120 ps within each clock | clk 52.0 ps slow, 53.7 ps fast (83.5 ps in the shift mode); clk_axi 20.3 ps slow, 11.7 ps fast |
