@@ -46,7 +46,7 @@ set_load 10 [all_outputs]
 # need it, and the earliest is the top's launch at its own pin register or
 # port, derived in the specification's partition budget section. Outputs that
 # reach top registers must hold until their capture clock, which may come
-# 20 ps after the partition's mean.
+# 32 ps after the partition's mean.
 set core_edge [at_mean_arrival clk]
 
 set link_inputs [get_ports cfg_*]
@@ -57,15 +57,15 @@ set return_inputs [get_ports -filter "direction == input" rd_*]
 set_input_delay  {*}$core_edge -max 415 $return_inputs
 set_input_delay  {*}$core_edge -min -50 $return_inputs
 
-set_input_delay  {*}$core_edge -max 130 [get_ports rst_n]
+set_input_delay  {*}$core_edge -max 175 [get_ports rst_n]
 set_input_delay  {*}$core_edge -min -40 [get_ports rst_n]
 
 set_input_delay  {*}$core_edge -max 435 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -min -30 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min -40 [get_ports scan_in*]
 
 set link_outputs [get_ports -filter "direction == output" {rd_* sts_*}]
 set_output_delay {*}$core_edge -max 493 $link_outputs
-set_output_delay {*}$core_edge -min -30 $link_outputs
+set_output_delay {*}$core_edge -min -40 $link_outputs
 
 set port_outputs [get_ports -filter "direction == output" {vout_* scan_out*}]
 set_output_delay {*}$core_edge -max 493 $port_outputs

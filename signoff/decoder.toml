@@ -58,19 +58,19 @@ load_ff   = 10
 name      = "rd_*"
 modes     = ["func"]
 input_ns  = [-0.05, 0.415]
-output_ns = [-0.03, 0.493]
+output_ns = [-0.04, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.04, 0.130]
+input_ns  = [-0.04, 0.175]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [-0.03, 0.435]
+input_ns  = [-0.04, 0.435]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -89,7 +89,7 @@ load_ff   = 10
 name      = "*"
 modes     = ["func"]
 input_ns  = [-0.018, 0.543]
-output_ns = [-0.03, 0.493]
+output_ns = [-0.04, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -108,13 +108,13 @@ load_ff   = 10
 name      = "rd_*"
 modes     = ["shift"]
 input_ns  = [-0.05, 2.0]
-output_ns = [-0.03, 2.0]
+output_ns = [-0.04, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "sts_*"
 modes     = ["shift"]
-output_ns = [-0.03, 2.0]
+output_ns = [-0.04, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -126,7 +126,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [-0.03, 2.0]
+input_ns  = [-0.04, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
