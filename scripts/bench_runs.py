@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW")
     parser.add_argument("--extra", action="append", default=[])
     parser.add_argument("--period-ns", default="0.7143")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
+                        help="a further run beside those of the design JSON")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -42,7 +44,7 @@ def main():
     # Runs
     passed = 0
     failed = 0
-    for number, plusargs in enumerate(design["bench"]["plusargs"]):
+    for number, plusargs in enumerate(design["bench"]["plusargs"] + args.run):
         command = [str(out / "obj" / "bench")] + plusargs.split() + [f"+period_ns={args.period_ns}"]
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
         text = result.stdout + result.stderr
