@@ -46,7 +46,7 @@ set_load 10 [all_outputs]
 # need it, and the earliest is the top's launch at its own pin register or
 # port, derived in the specification's partition budget section. Outputs that
 # reach top registers must hold until their capture clock, which may come
-# 32 ps after the partition's mean.
+# 27 ps after the partition's mean.
 set core_edge [at_mean_arrival clk]
 
 set link_inputs [get_ports cfg_*]
@@ -65,7 +65,7 @@ set_input_delay  {*}$core_edge -min -40 [get_ports scan_in*]
 
 set link_outputs [get_ports -filter "direction == output" {rd_* sts_*}]
 set_output_delay {*}$core_edge -max 493 $link_outputs
-set_output_delay {*}$core_edge -min -40 $link_outputs
+set_output_delay {*}$core_edge -min -35 $link_outputs
 
 set port_outputs [get_ports -filter "direction == output" {vout_* scan_out*}]
 set_output_delay {*}$core_edge -max 493 $port_outputs
@@ -79,4 +79,4 @@ set_output_delay {*}$core_edge -min   0 $port_outputs
 # and the uncertainty leave, the top's wire from the port takes up to 65 ps
 # and the decoder the rest.
 set_input_delay {*}$core_edge -max 385 [get_ports vout_ready]
-set_input_delay {*}$core_edge -min -50 [get_ports vout_ready]
+set_input_delay {*}$core_edge -min -45 [get_ports vout_ready]

@@ -45,7 +45,7 @@ sdc  = ["constraints/decoder_shift.sdc"]
 [[timing.port]]
 name      = "vout_ready"
 modes     = ["func"]
-input_ns  = [-0.05, 0.385]
+input_ns  = [-0.045, 0.385]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -58,7 +58,7 @@ load_ff   = 10
 name      = "rd_*"
 modes     = ["func"]
 input_ns  = [-0.05, 0.415]
-output_ns = [-0.04, 0.493]
+output_ns = [-0.035, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -89,13 +89,13 @@ load_ff   = 10
 name      = "*"
 modes     = ["func"]
 input_ns  = [-0.018, 0.543]
-output_ns = [-0.04, 0.493]
+output_ns = [-0.035, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "vout_ready"
 modes     = ["shift"]
-input_ns  = [-0.05, 2.0]
+input_ns  = [-0.045, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
@@ -108,13 +108,13 @@ load_ff   = 10
 name      = "rd_*"
 modes     = ["shift"]
 input_ns  = [-0.05, 2.0]
-output_ns = [-0.04, 2.0]
+output_ns = [-0.035, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
 name      = "sts_*"
 modes     = ["shift"]
-output_ns = [-0.04, 2.0]
+output_ns = [-0.035, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 [[timing.port]]
