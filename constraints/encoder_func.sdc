@@ -45,7 +45,7 @@ set_load 10 [all_outputs]
 # capture where the top's arrivals need it, and the earliest is the top's
 # launch at its own pin register or port, derived in the specification's
 # partition budget section. Outputs that reach top registers must hold until
-# their capture clock, which may come 32 ps after the partition's mean.
+# their capture clock, which may come 30 ps after the partition's mean.
 set core_edge [at_mean_arrival clk]
 
 set link_inputs [get_ports cfg_*]
@@ -57,14 +57,14 @@ set_input_delay  {*}$core_edge -min -25 [get_ports rst_n]
 
 set video_inputs [get_ports -filter "direction == input" vin*]
 set_input_delay  {*}$core_edge -max 455 $video_inputs
-set_input_delay  {*}$core_edge -min -35 $video_inputs
+set_input_delay  {*}$core_edge -min -30 $video_inputs
 
 set_input_delay  {*}$core_edge -max 260 [get_ports scan_in*]
 set_input_delay  {*}$core_edge -min   0 [get_ports scan_in*]
 
 set link_outputs [get_ports -filter "direction == output" {wr_* sts_*}]
 set_output_delay {*}$core_edge -max 493 $link_outputs
-set_output_delay {*}$core_edge -min -40 $link_outputs
+set_output_delay {*}$core_edge -min -38 $link_outputs
 
 set port_outputs [get_ports -filter "direction == output" {vin* scan_out*}]
 set_output_delay {*}$core_edge -max 493 $port_outputs

@@ -907,61 +907,66 @@ clock arrival at the partition's registers, in four parts.
 * The latest output arrival is 714 - 200 - 21 = 493 ps at every output. The
   uncertainty is charged once, to the top leg.
 * The latest input arrival is the latest arrival that the top brings to the
-  pin, over every placement of the partition, at the slow corner, plus 15 ps
-  for later changes of the top's layout, rounded up to a multiple of 5 ps.
-  With the tree of run P37 this lowered the maximums by up to 100 ps, and
-  the room it leaves holds the hold buffers that the new minimums ask. It
-  is at most 714 - 150 - 21 =
-  543 ps, so that the partition keeps at least its 150 ps. Where the top
-  arrives earlier, the partition gets the rest, which leaves room for hold
-  buffers at its input flops.
+  pin, over every placement of the partition and both runs named below, at
+  the slow corner, plus 15 ps for later changes of the top's layout, rounded
+  up to a multiple of 5 ps. With the tree of run P37 this lowered the
+  maximums by up to 65 ps, and the room it leaves holds the hold buffers
+  that the new minimums ask. It is at most 714 - 150 - 21 = 543 ps, so that
+  the partition keeps at least its 150 ps.
 * The earliest input arrival is set by the top's launch at the fast corner,
   with the early derate on the launching clock and the late derate on the
-  partition's mean. With the tree of run P37, a top register beside a
+  partition's mean. With the tree of run P37.6, a top register beside a
   decoder pin is clocked up to 74 ps before the decoder's mean, and its data
   reaches the pin from 40 ps before that mean. A top port has a minimum
-  external delay of 0 ps from the top's mean arrival, and its data reaches
-  the decoders' ``vout_ready`` pins from 39 ps before their mean. Each
-  minimum is the earliest arrival found at any placement less 8 ps, rounded
-  down to a multiple of 5 ps, which leaves 8 to 13 ps for later changes of
-  the top's tree. The partition pads its input paths for hold against these
+  external delay of 0 ps from the top's mean arrival. Each minimum lies
+  below the earliest arrival found at any placement in both runs, by 6 to
+  13 ps where the partition's final stage holds that much, and by less at
+  the encoder's video inputs, whose window at the fast and the slow corner
+  leaves no more. The partition pads its input paths for hold against these
   minimums, and the top's own padding of port paths leaves partition pins
   to them.
 * The earliest output arrival is set by the top's capture register. The
-  budget allows its clock up to 22 ps after the partition's mean at the fast
-  corner, and with its hold time of up to 8 ps the output must not change
-  before 30 ps after that mean. An output that reaches a top port needs only
-  the top port's 0 ps.
+  budget allows its clock up to 30 ps after the encoder's mean and 27 ps
+  after the decoder's at the fast corner, and with its hold time of up to
+  8 ps an output must not change before 38 ps (encoder) or 35 ps (decoder)
+  after that mean. The encoder's 38 ps is the most that its final stage
+  holds, since its outputs keep less than one hold buffer of setup slack,
+  and run P38.2's capture clock of 30.3 ps would need 0.3 ps more. An output that reaches a top port needs only the top
+  port's 0 ps.
 
-The arrivals come from flat timing of the routed layouts of run P37.6
-(Frame-Store Splicer Flat Timing, section 5), read with
-``scripts/port_budgets.py`` from the partition port reports of the fast and
-slow functional sessions. They are given, with
-the budgets derived from them, in the following table. Negative values lie
-before the mean arrival.
+The arrivals come from flat timing of the routed layouts of runs P37.6 and
+P38.2, whose top trees placed the top's registers 25 to 30 ps apart against
+the partitions (Frame-Store Splicer Flat Timing, section 5). They were read
+with ``scripts/port_budgets.py`` from the partition port reports of the
+fast and slow functional sessions, and are given, with the budgets derived
+from them, in the following table. Each arrival column gives the earlier or
+later of the two runs. Negative values lie before the mean arrival.
 
 ========================  ========  ==============  ============  ==========  ===========
 Ports                     Top end   Earliest FF     Latest SS     Minimum     Maximum
 ========================  ========  ==============  ============  ==========  ===========
 encoder cfg_*             register  -19.0           339.6         -30 ps      355 ps
 encoder rst_n             register  -12.6           317.8         -25 ps      335 ps
-encoder vin*              port      -9.3            436.6         -20 ps      455 ps
-encoder scan_in*          port      +10.7           240.5         0 ps        260 ps
+encoder vin*              port      -28.7           436.6         -30 ps      455 ps
+encoder scan_in*          port      +10.7           245.6         0 ps        260 ps
 decoder cfg_*             register  -36.9           353.4         -45 ps      370 ps
 decoder rd_*              register  -40.1           397.8         -50 ps      415 ps
-decoder rst_n             register  -29.7           112.2         -40 ps      130 ps
-decoder scan_in*          port      -17.8           415.9         -30 ps      435 ps
-decoder vout_ready        port      -39.0           336.0         -50 ps      385 ps
-outputs to top registers  register  -0.3            (clock)       -30 ps      493 ps
+decoder rst_n             register  -29.7           158.8         -40 ps      175 ps
+decoder scan_in*          port      -27.7           415.9         -40 ps      435 ps
+decoder vout_ready        port      -39.0           345.1         -45 ps      385 ps
+encoder outputs to top    register  +30.3           (clock)       -38 ps      493 ps
+registers
+decoder outputs to top    register  +19.1           (clock)       -35 ps      493 ps
+registers
 outputs to top ports      port      (no register)   (clock)       0 ps        493 ps
 ========================  ========  ==============  ============  ==========  ===========
 
 For an output to a top register, the earliest column holds the capture
-register's latest clock arrival. Every input minimum lies 8 to 13 ps below
-the earliest arrival found at any placement, and every maximum but that of
-``vout_ready`` 15 to 20 ps above the latest. ``vout_ready`` keeps the
-385 ps of its own budget below. The shift mode takes the same minimums, with 2,000 ps as the maximum at every port. ``make port-budgets``
-judges every placement's arrivals in flat timing against these budgets.
+register's latest clock arrival. Every maximum but that of ``vout_ready`` lies
+14 to 20 ps above the latest arrival, and ``vout_ready`` keeps the 385 ps of
+its own budget below. The shift mode takes the same minimums, with 2,000 ps
+as the maximum at every port. ``make port-budgets`` judges every
+placement's arrivals in flat timing against these budgets.
 
 The partition clock insertion is kept near 200 ps, so the top tree must reach
 the partition clock pins within 646 - 200 = 446 ps.

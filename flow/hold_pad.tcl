@@ -25,6 +25,13 @@ proc hold_pad_endpoints {} {
       lappend endpoints $pin
     }
   }
+  # A partition holds its outputs until the top's capture clock, which may
+  # come well after its mean, and repair left a few of those short.
+  if {[info exists ::hold_pad_output_margin]} {
+    foreach port [all_outputs] {
+      lappend endpoints $port
+    }
+  }
   foreach inst [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
       if {![regexp {/clk$} [get_full_name $pin]]} {
@@ -49,14 +56,20 @@ proc is_partition_pin {pin} {
   return [expr {[lsearch -exact $::partitions [get_property $inst ref_name]] >= 0}]
 }
 
+# A port gives no cell or the cells on its net, never one owner.
 proc is_memory_pin {pin} {
-  return [string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]]
+  set cells [get_cells -quiet -of_objects $pin]
+  if {[llength $cells] != 1} {
+    return 0
+  }
+  return [string match fakeram7_* [get_property $cells ref_name]]
 }
 
 # refresh is the command that brings wires and parasitics up to date after
 # each round.
 proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
   set endpoints [hold_pad_endpoints]
+  set outputs [all_outputs]
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Slacks are read for every path before any buffer goes in, so that the
@@ -70,6 +83,9 @@ proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
       set margin $hold_margin
       if {[info exists ::hold_pad_macro_margin] && [is_memory_pin $pin]} {
         set margin $::hold_pad_macro_margin
+      }
+      if {[info exists ::hold_pad_output_margin] && [lsearch -exact $outputs $pin] >= 0} {
+        set margin $::hold_pad_output_margin
       }
       if {$hold < $margin && $setup > $setup_keep} {
         set count [expr {min(int(($margin - $hold) / 15.0) + 1, int($setup / $setup_keep))}]

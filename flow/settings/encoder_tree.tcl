@@ -37,6 +37,9 @@ set hold_pad_cell        BUFx2_ASAP7_75t_R
 set hold_pad_macro_margin 4
 set hold_pad_setup_keep  28
 set hold_pad_rounds      4
+# Outputs are padded too, with room for the final repair, which took up to
+# 3 ps back from them
+set hold_pad_output_margin 6
 
 # ----------------------------------------------------------------------------
 # Finish
