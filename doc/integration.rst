@@ -419,18 +419,19 @@ partition's registers, and are set in four parts.
 
 * The latest output arrival is 714 - 200 - 21 = 493 ps at every output.
 * The latest input arrival is the latest arrival that the top brought to
-  the pin over every placement at the slow corner in run P37.6, plus 15 ps
-  and rounded up to a multiple of 5 ps. It is at most 714 - 150 - 21 =
+  the pin over every placement at the slow corner in runs P37.6 and P38.2,
+  plus 15 ps and rounded up to a multiple of 5 ps. It is at most 714 - 150 - 21 =
   543 ps, so the partition keeps at least its 150 ps. ``vout_ready`` keeps
   its own budget of 385 ps.
 * The earliest input arrival is the top's launch at the fast corner, read
-  from flat timing of run P37.6 at every placement. Each minimum is the
-  earliest arrival less 8 ps, rounded down to a multiple of 5 ps. The
-  partition pads its own input paths for hold against it.
+  from flat timing of runs P37.6 and P38.2 at every placement. Each minimum
+  lies 6 to 13 ps below the earliest arrival, but at the encoder's video
+  inputs, where it lies 1.3 ps below. The partition pads its own input
+  paths for hold against it.
 * The earliest output arrival is set by the top's capture register. The
-  budget allows its clock up to 22 ps after the partition's mean, and with
-  its hold time of up to 8 ps the output must not change before 30 ps after
-  the mean.
+  budget allows its clock up to 30 ps after the encoder's mean and 27 ps
+  after the decoder's, and with its hold time of up to 8 ps an output must
+  not change before 38 ps (encoder) or 35 ps (decoder) after the mean.
 
 7.2 Budgets
 -----------
@@ -445,18 +446,18 @@ Partition  Ports                       Dir  Top end   Minimum (ps)  Maximum (ps)
 =========  ==========================  ===  ========  ============  ============
 encoder    ``cfg_*``                   in   register  -30           355
 encoder    ``rst_n``                   in   register  -25           335
-encoder    ``vin*``                    in   port      -20           455
+encoder    ``vin*``                    in   port      -30           455
 encoder    ``scan_in*``                in   port      0             260
-encoder    ``wr_*``, ``sts_*``         out  register  -30           493
+encoder    ``wr_*``, ``sts_*``         out  register  -38           493
 encoder    ``vin*_ready``,             out  port      0             493
            ``scan_out*``
 decoder    ``cfg_*``                   in   register  -45           370
 decoder    ``rd_req_credit``,          in   register  -50           415
            ``rd_ret_*``
-decoder    ``rst_n``                   in   register  -40           130
-decoder    ``scan_in*``                in   port      -30           435
-decoder    ``vout_ready``              in   port      -50           385
-decoder    ``rd_req_*``, ``sts_*``     out  register  -30           493
+decoder    ``rst_n``                   in   register  -40           175
+decoder    ``scan_in*``                in   port      -40           435
+decoder    ``vout_ready``              in   port      -45           385
+decoder    ``rd_req_*``, ``sts_*``     out  register  -35           493
 decoder    ``vout_*``, ``scan_out*``   out  port      0             493
 =========  ==========================  ===  ========  ============  ============
 
