@@ -57,7 +57,7 @@ set_input_delay  {*}$core_edge -min -25 [get_ports rst_n]
 
 set video_inputs [get_ports -filter "direction == input" vin*]
 set_input_delay  {*}$core_edge -max 455 $video_inputs
-set_input_delay  {*}$core_edge -min -30 $video_inputs
+set_input_delay  {*}$core_edge -min -28 $video_inputs
 
 set_input_delay  {*}$core_edge -max 260 [get_ports scan_in*]
 set_input_delay  {*}$core_edge -min   0 [get_ports scan_in*]

@@ -51,7 +51,7 @@ set_input_delay  {*}$core_edge -min  -30 [get_ports -filter "direction == input"
 set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" rst_n]
 set_input_delay  {*}$core_edge -min  -25 [get_ports -filter "direction == input" rst_n]
 set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" vin*]
-set_input_delay  {*}$core_edge -min  -30 [get_ports -filter "direction == input" vin*]
+set_input_delay  {*}$core_edge -min  -28 [get_ports -filter "direction == input" vin*]
 set_input_delay  {*}$core_edge -max 2000 [get_ports -filter "direction == input" scan_in*]
 set_input_delay  {*}$core_edge -min    0 [get_ports -filter "direction == input" scan_in*]
 set_output_delay {*}$core_edge -max 2000 [get_ports -filter "direction == output" {wr_* sts_*}]

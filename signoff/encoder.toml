@@ -57,7 +57,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "vin*"
 modes     = ["func"]
-input_ns  = [-0.03, 0.455]
+input_ns  = [-0.028, 0.455]
 output_ns = [0.0, 0.493]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -90,7 +90,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "vin*"
 modes     = ["shift"]
-input_ns  = [-0.03, 2.0]
+input_ns  = [-0.028, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
