@@ -426,8 +426,9 @@ partition's registers, and are set in four parts.
 * The earliest input arrival is the top's launch at the fast corner, read
   from flat timing of runs P37.6 and P38.2 at every placement. Each minimum
   lies 6 to 13 ps below the earliest arrival, but at the encoder's video
-  inputs, where it lies 1.3 ps below. The partition pads its own input
-  paths for hold against it.
+  inputs, which keep the -28 ps that the encoder's sign-off holds. The top
+  of run P38.9 brings them from -28.2 ps, which is listed as open. The
+  partition pads its own input paths for hold against its minimums.
 * The earliest output arrival is set by the top's capture register. The
   budget allows its clock up to 30 ps after the encoder's mean and 27 ps
   after the decoder's, and with its hold time of up to 8 ps an output must
@@ -446,7 +447,7 @@ Partition  Ports                       Dir  Top end   Minimum (ps)  Maximum (ps)
 =========  ==========================  ===  ========  ============  ============
 encoder    ``cfg_*``                   in   register  -30           355
 encoder    ``rst_n``                   in   register  -25           335
-encoder    ``vin*``                    in   port      -30           455
+encoder    ``vin*``                    in   port      -28           455
 encoder    ``scan_in*``                in   port      0             260
 encoder    ``wr_*``, ``sts_*``         out  register  -38           493
 encoder    ``vin*_ready``,             out  port      0             493

@@ -913,26 +913,27 @@ clock arrival at the partition's registers, in four parts.
   maximums by up to 65 ps, and the room it leaves holds the hold buffers
   that the new minimums ask. It is at most 714 - 150 - 21 = 543 ps, so that
   the partition keeps at least its 150 ps.
-* The earliest input arrival is set by the top's launch at the fast corner,
-  with the early derate on the launching clock and the late derate on the
-  partition's mean. With the tree of run P37.6, a top register beside a
-  decoder pin is clocked up to 74 ps before the decoder's mean, and its data
-  reaches the pin from 40 ps before that mean. A top port has a minimum
-  external delay of 0 ps from the top's mean arrival. Each minimum lies
-  below the earliest arrival found at any placement in both runs, by 6 to
-  13 ps where the partition's final stage holds that much, and by less at
-  the encoder's video inputs, whose window at the fast and the slow corner
-  leaves no more. The partition pads its input paths for hold against these
-  minimums, and the top's own padding of port paths leaves partition pins
-  to them.
+* The earliest input arrival is set by the top's launch at the fast
+  corner, with the early derate on the launching clock and the late derate
+  on the partition's mean. With the tree of run P37.6, a top register
+  beside a decoder pin is clocked up to 74 ps before the decoder's mean,
+  and its data reaches the pin from 40 ps before that mean. A top port has
+  a minimum external delay of 0 ps from the top's mean arrival. Each
+  minimum lies below the earliest arrival found at any placement in both
+  runs, by 6 to 13 ps where the partition's final stage holds that much.
+  The encoder's video inputs keep -28 ps, the earliest that the encoder's
+  window at the fast and the slow corner holds at its sign-off, and the
+  top of run P38.9 brings them from -28.2 ps (listed as open). The
+  partition pads its input paths for hold against these minimums, and the
+  top's own padding of port paths leaves partition pins to them.
 * The earliest output arrival is set by the top's capture register. The
   budget allows its clock up to 30 ps after the encoder's mean and 27 ps
   after the decoder's at the fast corner, and with its hold time of up to
   8 ps an output must not change before 38 ps (encoder) or 35 ps (decoder)
   after that mean. The encoder's 38 ps is the most that its final stage
   holds, since its outputs keep less than one hold buffer of setup slack,
-  and run P38.2's capture clock of 30.3 ps would need 0.3 ps more. An output that reaches a top port needs only the top
-  port's 0 ps.
+  and run P38.2's capture clock of 30.3 ps would need 0.3 ps more. An
+  output that reaches a top port needs only the top port's 0 ps.
 
 The arrivals come from flat timing of the routed layouts of runs P37.6 and
 P38.2, whose top trees placed the top's registers 25 to 30 ps apart against
@@ -947,7 +948,7 @@ Ports                     Top end   Earliest FF     Latest SS     Minimum     Ma
 ========================  ========  ==============  ============  ==========  ===========
 encoder cfg_*             register  -19.0           339.6         -30 ps      355 ps
 encoder rst_n             register  -12.6           317.8         -25 ps      335 ps
-encoder vin*              port      -28.7           436.6         -30 ps      455 ps
+encoder vin*              port      -28.7           436.6         -28 ps      455 ps
 encoder scan_in*          port      +10.7           245.6         0 ps        260 ps
 decoder cfg_*             register  -36.9           353.4         -45 ps      370 ps
 decoder rd_*              register  -40.1           397.8         -50 ps      415 ps

@@ -46,3 +46,19 @@ P37.3,splicer,final,-8.5,-25.7,2.2,,0,217032,961d98d
 P37.4,splicer,final,9.2,0.0,2.5,,0,217757,fbb8c67
 P37.5,splicer,final,0.3,0.0,2.5,,0,217803,b084c7d
 P37.6,splicer,final,10.1,0.0,7.4,,0,218143,dd6d1bf
+P38.1,encoder,final,-5.3,,-20.3,,0,,67f7971 with the minimums from P37.6
+P38.1,decoder,final,0.6,,-28.9,,0,,67f7971 with the minimums from P37.6
+P38.2,encoder,final,1.3,0.0,4.2,,0,22488,8de93fc
+P38.2,decoder,final,2.7,0.0,0.4,,0,11915,8de93fc
+P38.2,splicer,final,2.6,0.0,2.3,,0,217973,8de93fc
+P38.3,decoder,final,0.2,0.0,1.1,,0,12386,1d18756 decoder RTL 2acd03a and staging macro moved
+P38.4,encoder,final,-0.8,,-9.1,,0,22505,7c9ae2f
+P38.4,decoder,final,-3.0,,-4.6,,0,12295,7c9ae2f
+P38.5,encoder,final,-1.1,,-4.1,,0,22507,f51dcad
+P38.5,decoder,final,0.7,0.0,0.9,,0,12293,f51dcad
+P38.6,encoder,final,1.6,0.0,-3.2,,0,,uncommitted trial state with encoder vin -30 ps
+P38.7,encoder,final,1.0,0.0,-0.2,,0,,uncommitted trial state with the encoder's outputs padded
+P38.8,encoder,final,1.0,0.0,1.1,,0,,e3122eb
+P38.8,splicer,final,27.0,0.0,2.2,,0,,e3122eb
+P38.9,encoder,final,1.6,0.0,1.7,,0,22498,5bae04b
+P38.9,splicer,final,8.1,0.0,7.4,,0,217137,5bae04b
