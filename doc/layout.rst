@@ -217,16 +217,19 @@ decides.
 The layouts of the final stage, as the flow rebuilds them from this
 commit at 4 threads, give the following figures.  Slacks are the router's
 own reading on extracted wires, with the constraints read again on them.
-P34 to P31 are earlier layouts of the top, and P27 and P28 earlier layouts
-of the partitions.
+The rows marked earlier are earlier layouts, of the partitions up to
+P36.7 and of the top up to P37.6.
 
 =======  =====  ===========  ==========  ==========  ===========  ==========
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
                                                      violations
 =======  =====  ===========  ==========  ==========  ===========  ==========
-encoder  P36.7  22,481 um2   +0.7        +1.6        0            written
-decoder  P35.3  11,771 um2   +3.5        +2.3        0            written
-top      P37.6  218,143 um2  +10.1       +7.4        0            written
+encoder  P38.9  22,498 um2   +1.6        +1.7        0            written
+decoder  P38.5  12,293 um2   +0.7        +0.9        0            written
+top      P38.9  217,137 um2  +8.1        +7.4        0            written
+encoder  P36.7  22,481 um2   +0.7        +1.6        0            (earlier)
+decoder  P35.3  11,771 um2   +3.5        +2.3        0            (earlier)
+top      P37.6  218,143 um2  +10.1       +7.4        0            (earlier)
 top      P36.7  217,414 um2  -6.4        +5.6        0            (earlier)
 top      P34    217,511 um2  +2.0        +2.2        0            (earlier)
 top      P33    218,565 um2  -6.4        +0.6        0            (earlier)
@@ -235,15 +238,17 @@ encoder  P28    22,427 um2   +3.5        -8.1        0            (earlier)
 decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
-The cell areas include the SRAM macros, taps and tree.  Sign-off passed the
-decoder of P35.3 (run S04), and the encoder's earlier layout of P36.5 (run
-S05); run S06 is the encoder of P36.7.  The top's detailed route (P37.6)
-left no violation.  The share of the tracks that its routed signal wires
-take is drawn below, worst layer of each 5 um bin, green for none and red
-for all (``make congestion-splicer``).  The worst bin takes 84% of its
-tracks, and 95% of the bins take at most 49%.  The partitions' own wires lie
+The cell areas include the SRAM macros, taps and tree.  The decoder of
+P38.5, with the RTL of commit 2acd03a, is the one that run P38.9 uses.
+Sign-off passed the partitions of P38.9 (run S08); run P38 gives the
+layouts that led to them.  The decoder's final stage ends below the setup
+aim of 8 ps, and its sign-off reads +1.2 ps setup and +0.2 ps hold.  The
+top's detailed route (P38.9) left no violation.  The share of the tracks
+that its routed signal wires take is drawn below, worst layer of each 5 um
+bin, green for none and red for all (``make congestion-splicer``).  The
+worst bin takes 82% of its tracks, and 95% of the bins take at most 49%.  The partitions' own wires lie
 inside their abstracts and are not drawn.  Runs P33, P36 and P37 give the
-runs that led to this layout.
+runs that led to the top's tree and grid, and run P38 to this layout.
 
 .. image:: images/splicer_congestion.png
    :width: 640
