@@ -97,7 +97,9 @@ The decoder's RTL of commit 2acd03a gives 1,000 of 1,012 lines (98.8%) and
 469 of 480 branches (97.7%) with the same twelve runs (``make
 coverage-decoder``), and the check passes. Four of the branch arms not
 reached are new, the two arms of each ``if (launch)`` of the one-round lane,
-which exists only at eight lanes. They are not yet in the exclusion list.
+which exists only at eight lanes, and the exclusion list now names them.
+Sign-off's coverage check of the decoder in run S08 reads 99.8% of lines and
+98.5% of branches by the design's own bench.
 
 The arms that are reachable but not reached are listed in the following
 table. They are left open rather than excluded.
