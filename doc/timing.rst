@@ -36,8 +36,8 @@ Each session runs in OpenSTA, the timer of sign-off. Until run P37 the
 sessions ran in the router, whose hierarchical session timed the CI to SN
 arc of the full adder FAx1 at 66.5 ps where OpenSTA, and the router on the
 encoder alone, take CI to CON to SN at 42.6 ps, and so read the encoder's
-DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.2 to
-5.7 give those readings). A session takes about 13 minutes and 13 GB.
+DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.3 to
+5.8 give those readings). A session takes about 13 minutes and 13 GB.
 
 2. Inputs
 =========
@@ -142,7 +142,46 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-5.1 Routed layouts of run P37.6
+5.1 Routed layouts of run P38.9
+-------------------------------
+
+The run on the routed layouts of run P38.9 (commit 5bae04b) gave the
+following slack (ps), time and peak memory for each session, with one
+thread per session. The verdict is FLAT OPEN: hold in the shift mode at the
+fast corner misses by 5.7 ps, on the register block's scan paths that the
+top's sign-off fails too (run S08), and the pending list holds it.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   +7.8       0.0         20.2      0.0         792       13.2
+func/fast   +180.9     0.0         7.4       0.0         809       13.3
+shift/slow  +75.7      0.0         20.2      0.0         750       13.2
+shift/fast  +363.7     0.0         -5.7      -24.3       763       13.3
+==========  =========  ==========  ========  ==========  ========  ========
+
+Insertion and skew are given in the following table (ps). The divider's
+toggle flop is left out in both modes as clk_axi's source.
+
+======  =====  =======  ==================  =====  ==================
+Mode    Corner Clock    Insertion           Skew   Limit
+======  =====  =======  ==================  =====  ==================
+func    slow   clk      396.9 to 460.4      63.6   646, skew 120
+func    fast   clk      267.8 to 315.9      48.1   646, skew 120
+func    slow   clk_axi  466.9 to 482.6      15.7   765, skew 120
+func    fast   clk_axi  297.4 to 309.7      12.4   765, skew 120
+shift   slow   clk      396.9 to 489.5      92.6   646, skew 120
+shift   fast   clk      267.8 to 332.2      64.4   646, skew 120
+======  =====  =======  ==================  =====  ==================
+
+The clk_axi to clk crossing has 94.5 ps of setup and 8.1 ps of hold at the
+worse corner, and clk to clk_axi 323.4 ps and 16.9 ps. The partition budget
+check (``make port-budgets``) judges 157 port groups and placements, and
+finds the encoder's video inputs from 28.2 ps before its mean against the
+minimum of -28 ps of the Frame-Store Splicer Specification, section 10.1,
+which the pending list holds (run P38, section 2).
+
+5.2 Routed layouts of run P37.6
 -------------------------------
 
 The first run in OpenSTA, on the routed layouts of run P37.6 (the
@@ -178,7 +217,7 @@ worse corner, and clk to clk_axi 300.4 ps and 35.2 ps. The arrivals at the
 partition pins lie up to 26.7 ps below the minimum budgets of the
 Frame-Store Splicer Specification, section 10.1 (run P37, section 7).
 
-5.2 Routed layouts of commit ab0bbb0
+5.3 Routed layouts of commit ab0bbb0
 ------------------------------------
 
 The run on the routed layouts of commit ab0bbb0 (runs P35.3, P36.7 and the
@@ -222,7 +261,7 @@ vout_ready at -56 ps against -30 ps), while the latest stay inside the
 maximums at all four decoder placements (at most 436.6 ps for return data
 against 480 ps).  Flat hold still meets, at +4.9 ps.
 
-5.3 Routed layouts of commit ac6332f
+5.4 Routed layouts of commit ac6332f
 ------------------------------------
 
 The run on the routed layouts of commit ac6332f (runs P27, P28 and P34),
@@ -262,7 +301,7 @@ fast    clk_axi  319.9 to 333.5      13.6   765, skew 120
 was 93.0 ps at the slow corner and 81.7 ps at the fast corner, and no
 constraint file limits it.
 
-5.4 Routed layouts of commit c149e49
+5.5 Routed layouts of commit c149e49
 ------------------------------------
 
 The run on the routed layouts of commit c149e49 (runs P27, P28 and P32),
@@ -300,7 +339,7 @@ fast    clk_axi  282.8 to 294.5      11.7   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.5 Routed layouts of commit 764d428
+5.6 Routed layouts of commit 764d428
 ------------------------------------
 
 The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
@@ -335,7 +374,7 @@ slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.6 First routed layouts
+5.7 First routed layouts
 ------------------------
 
 The first run on routed layouts read the final netlists and extracted
@@ -390,7 +429,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.7 Placed stand-ins
+5.8 Placed stand-ins
 --------------------
 
 The method was first run on stand-ins of the placed layouts, without clock

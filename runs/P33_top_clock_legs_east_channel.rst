@@ -96,7 +96,7 @@ What each run showed:
 =================
 
 The layout of P33.7, as the flow rebuilds it at commit 116aaa7 (P33 in the
-run table), with flat timing on it (Frame-Store Splicer Flat Timing, section 5.3):
+run table), with flat timing on it (Frame-Store Splicer Flat Timing, section 5.4):
 
 * final stage: setup -6.4 ps at one end, ``vout1_ready`` into decoder 1
   (TNS -6.4 ps), hold +0.6 ps, 0 wiring faults, 0 antenna faults, 0 route
@@ -129,7 +129,7 @@ The layout that the committed flow builds, at commit ac6332f:
   antenna faults, 0 route violations; design area 217,511 um2;
 * global route: no overflow on any layer (M2 to M7 at 4.6% to 15.4%); the
   worst 5 um bin takes 85% of its tracks;
-* flat timing (Frame-Store Splicer Flat Timing, section 5.3): setup
+* flat timing (Frame-Store Splicer Flat Timing, section 5.4): setup
   -32.8 ps at the slow corner, on paths inside the encoder's DCT alone;
   hold met in the functional mode at both corners, -2.2 ps at one register
   port input in shift mode at the fast corner; clk insertion 435 to 508 ps

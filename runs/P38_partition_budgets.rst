@@ -109,3 +109,22 @@ on the way to the lane's next parse step (design review row T4). Both tests
 are now among the decoder's directed runs, and ``make decoder-lanes8`` runs
 them at eight lanes. Synthesis grew from 59,628 to 62,621 cells, and the
 decoder's utilization from 68% to 71%.
+
+4 Result of P38.9
+=================
+
+The top of P38.9 meets setup and hold at the router's final stage (+8.1 ps
+and +7.4 ps). Flat timing in the functional mode reads setup +7.8 ps at
+slow and hold +7.4 ps at fast, with clk at 396.9 to 460.4 ps at slow
+(skew 63.6 ps). In the shift mode it misses hold at fast by 5.7 ps on
+scan paths inside the register block. The budget check finds 156 of 157 port groups and
+placements inside their budgets. The encoder's video inputs arrive from
+28.2 ps before its mean, 0.2 ps earlier than their minimum of -28 ps, and
+stay in the pending list: the top's port paths arrived from -9.3 ps (P37.6)
+to -28.7 ps (P38.2) as the top's tree moved between layouts, and the
+encoder's own window holds no earlier minimum at its sign-off.
+
+The whole sign-off of every level on P38.9 is run S08. The encoder and the
+decoder pass. The top fails on hold in the shift mode (-6.7 ps inside the
+register block) and on the die area goal, since the die came out one
+0.96 um grid step wider (``runs/S08_signoff.rst``).

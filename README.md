@@ -11,7 +11,7 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P37.6): the encoder on the west edge behind the
+The top after routing (run P38.9): the encoder on the west edge behind the
 video ports' channel, four bank rows of the band store in the middle, the
 four decoders stacked on the east edge.
 
@@ -19,29 +19,34 @@ four decoders stacked on the east edge.
 
 Run P37 (`runs/P37_top_closure.rst`) reworked the top's clock branches,
 the video ports' buffering, the power grid, the electrical faults and the
-shift stage's hold aim, and gives the layout that the flow now builds
-(P37.6). The partitions are unchanged. The whole sign-off of each level was
-run again on these layouts, one level after the other in one build folder
-(run S07, `runs/S07_top_signoff.rst`):
+shift stage's hold aim. Run P38 (`runs/P38_partition_budgets.rst`) derived
+the partition budgets of the specification, section 10.1, again from the
+new tree, laid out the decoder with the RTL that keeps its pace with fully
+dense substreams (commit 2acd03a), and laid out every level again. P38.9 is
+the layout that the flow now builds. The whole sign-off of each level was
+run on it, one level after the other in one build folder (run S08,
+`runs/S08_signoff.rst`):
 
-- encoder: SIGNOFF PASS (22.5 minutes);
-- decoder: SIGNOFF PASS (15.9 minutes);
-- top: SIGNOFF PASS (158 minutes on 8 cores): setup +33.8 ps at SS, hold
-  +1.5 ps at FF, static drop 1.48% on VDD and 1.66% on VSS against its 2%.
+- encoder: SIGNOFF PASS (20.3 minutes): setup +2.2 ps at SS, hold +2.3 ps at FF;
+- decoder: SIGNOFF PASS (15.2 minutes): setup +1.2 ps, hold +0.2 ps;
+- top: SIGNOFF FAIL (155 minutes on 8 cores) on two items: hold in the shift
+  mode at FF, -6.7 ps on 10 scan paths inside the register block, and the
+  die area goal, since the die came out one 0.96 um grid step wider
+  (409,235 um2 against 408,749 um2). Setup is +13.2 ps at SS, functional
+  hold +4.3 ps at FF, and the static drop 1.27% on VDD and 1.25% on VSS
+  against its 2%.
 
-Every own check passes on these layouts but the partition budgets: the
-earliest arrivals at the partition pins lie up to 26.7 ps below the
-minimums of the specification, section 10.1, which were derived from an
-older tree (flat hold still meets). The decoder of these layouts also misses
-its pace of one slice every 384 cycles, by up to 17 cycles, when a substream
-is fully dense, which the encoder can emit, with the data still correct. The
-decoder's RTL keeps that pace from commit 2acd03a on, but it has not been laid
-out or signed off yet. Both are listed in `signoff/pending`.
+Flat timing passes in the functional mode at both corners (setup +7.8 ps at
+slow, hold +7.4 ps at fast). In the shift mode it misses hold at the fast
+corner by 5.7 ps, on the scan paths that the top's sign-off fails. One budget stays open: the top of
+P38.9 brings the encoder's video inputs from 28.2 ps before its mean clock,
+0.2 ps earlier than the minimum of -28 ps that the encoder's own window
+holds. These items are listed in `signoff/pending` with their causes,
+and each needs a new top layout and its whole sign-off.
 
 No release has been made from these layouts. A release needs one clean run
 of `make signoff`, the release bars of every level (`signoff run --release`)
-and `make views`, none of which has been run on them. The open items are
-listed in `signoff/pending`.
+and `make views`, none of which has been run on them.
 
 ## Release 1.0
 
@@ -70,26 +75,26 @@ those of run R1.
 Figures rest on the SRAM macros' typical-only timing views and stated
 powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured (runs S07 and P37.6; the partitions' layouts are those of R1) |
+| Target | Specification | Measured (runs S08 and P38.9) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.5 ps), the encoder (+0.3 ps) and the top (+33.8 ps) |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+2.3 ps), the encoder (+2.7 ps) and the top (+1.5 ps) |
-| Flat timing | clean at both corners | clean in both modes at both corners: setup +8.7 ps at slow, hold +5.7 ps at fast |
-| Size | about 330,000 cells, 49 macros | 365,364 cells at synthesis (81,652 encoder, 59,212 per decoder, 46,864 top), 49 macros |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+1.2 ps), the encoder (+2.2 ps) and the top (+13.2 ps) |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+0.2 ps) and the encoder (+2.3 ps); the top meets it in the functional mode (+4.3 ps) and misses it in the shift mode by 6.7 ps (open) |
+| Flat timing | clean at both corners | functional mode clean at both corners (setup +7.8 ps at slow, hold +7.4 ps at fast); shift mode hold -5.7 ps at fast (open) |
+| Size | about 330,000 cells, 49 macros | 378,836 cells at synthesis (81,488 encoder, 62,621 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content; with fully dense substreams up to 401 cycles between slice starts on these layouts, and 384 in the RTL of commit 2acd03a, not yet laid out (open) |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content, and one slice every 384 cycles with fully dense substreams |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 412.5 to 464.5 ps, clk_axi 474.1 to 494.3 ps (slow corner, flat timing) |
-| Skew | 120 ps within each clock | clk 52.0 ps slow, 53.7 ps fast (83.5 ps in the shift mode); clk_axi 20.3 ps slow, 11.7 ps fast |
-| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 17,996 and 408,748 um2 |
-| Starting utilization | 64% decoder, 62% encoder | 64% decoder, 62% encoder at the floorplan |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 396.9 to 460.4 ps, clk_axi 466.9 to 482.6 ps (slow corner, flat timing) |
+| Skew | 120 ps within each clock | clk 63.6 ps slow, 48.1 ps fast (92.6 ps in the shift mode); clk_axi 15.7 ps slow, 12.4 ps fast |
+| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 409,235 um2 (top open, one 0.96 um grid step wider) |
+| Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 66.4% of the held outline's core since the pace fix |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
-| SLVT share | at most 35% | 9.4% encoder, 10.2% decoder, 10.9% top, 10.2% over the chip (logic cells) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.52%, decoder 0.61%, top 1.48% VDD and 1.66% VSS; block 2.04% VDD, 2.27% VSS |
-| Partition budgets | every placement inside the budgets of section 10.1 | minimums missed by up to 26.7 ps at the fast corner (open) |
-| Power | none stated | 570.5 mW on the workload run at TT, partitions included |
-| Coverage | 90% of lines and branches per level | encoder 99.6% / 99.7%, decoder 99.8% / 98.4%, top 99.7% / 98.4% |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at every level (run S07); not yet from a clean checkout, and the release bars not run |
+| SLVT share | at most 35% | 9.9% encoder, 10.8% decoder, 7.6% top, 9.9% over the chip (logic cells) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.35%, decoder 0.67%, top 1.27% VDD and 1.25% VSS; block 1.94% VDD, 1.90% VSS |
+| Partition budgets | every placement inside the budgets of section 10.1 | 156 of 157 port groups and placements inside; the encoder's video inputs from -28.2 ps against -28 ps (open) |
+| Power | none stated | 567.9 mW on the workload run at TT, partitions included |
+| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.5%, top 99.7% / 98.7% |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder and the decoder, SIGNOFF FAIL for the top on two items (run S08); not from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
@@ -99,14 +104,17 @@ bench runs, the two with fully dense substreams among them, also all pass at
 
 ## RTL freeze
 
-The RTL is frozen at commit 2bb266c, the last change to `rtl/`, since the
-layouts and sign-off runs of every level asked for no further RTL change
-after it. That commit forms the clk_axi divider's phase clear from two
-clocked stages, for the top's sign-off crossings check; the partitions' RTL
-is unchanged since commit 93579a4.
+The RTL was frozen at commit 2bb266c, which forms the clk_axi divider's
+phase clear from two clocked stages, for the top's sign-off crossings check.
+One change followed with a failing test as its reason: commit 2acd03a makes
+the decoder keep one slice every 384 cycles with fully dense substreams
+(decoder bench test dense_slots, design review row T4). The encoder's RTL is
+unchanged since commit 93579a4.
 The outlines sized from it (encoder 188.784 x 188.730 um, decoder 159.894 x
 112.590 um, top 806.400 x 506.880 um) are held as targets from here on; the
-specification gives them in its section 13. A later RTL change needs a
+specification gives them in its section 13. With the decoder's change its
+cells take 66.4% of the held outline's core at the floorplan, against the
+64% starting utilization that it was sized for. A later RTL change needs a
 reason from a report, a review or a failing test.
 
 ## Documents
