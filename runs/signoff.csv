@@ -1,18 +1,18 @@
 name,figure,value
 decoder,bench_dec_lanes,4
 decoder,bench_dec_slice_cycles,384
-decoder,cell_area_um2,10149.4
-decoder,core_area_um2,17412.6
-decoder,die_area_um2,17996.4
+decoder,cell_area_um2,10674
+decoder,core_area_um2,17418.6
+decoder,die_area_um2,18002.5
 decoder,excepted_endpoints,0
 decoder,exceptions,4
-decoder,hold_slack_ns,0.002323
+decoder,hold_slack_ns,0.000232
 decoder,period_ns,0.714
-decoder,power_mw,42.978
-decoder,setup_slack_ns,0.005472
-decoder,synth_cells,59212
-decoder,timed_endpoints,53410
-decoder,wire_length_um,314723
+decoder,power_mw,42.8881
+decoder,setup_slack_ns,0.001179
+decoder,synth_cells,62621
+decoder,timed_endpoints,53906
+decoder,wire_length_um,347056
 encoder,bench_enc_slice_cycles,192
 encoder,cell_area_um2,14574.4
 encoder,core_area_um2,34818.4
