@@ -39,6 +39,11 @@ The last lines of the three runs were the following::
 The lock check is not applicable in a checkout outside the project's own
 folder. ``signoff lock`` in the project's folder passes.
 
+The decoder's whole run wrote its figures into a checkout that was reset
+before they were copied, so they were written again by sign-off's bench,
+size, placement, routing, power, slack, constrained and exceptions checks
+on the same layout with ``--record`` (SIGNOFF PARTIAL, 8 passed).
+
 Excerpts of the partitions' reports are given in the following table.
 
 ========================  ==========================  ==========================
