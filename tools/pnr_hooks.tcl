@@ -31,3 +31,23 @@ proc hook_placement_options {} {
 proc hook_place_reports {report_dir} {
   report_failing_paths -format tsv -max_count 500 -file $report_dir/place_failing.tsv
 }
+
+# ----------------------------------------------------------------------------
+# Routed repair and checks
+# ----------------------------------------------------------------------------
+
+# Setup and hold repair on extracted wires, with the detailed route of what
+# it changed.  With design 0 only timing is repaired, not slew or load.
+proc hook_routed_repair {setup_margin hold_margin rules drc_report design} {
+  set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]]
+  if {!$design} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options
+}
+
+# Opens, shorts and dangling wires of the routed nets, as a count.
+proc hook_wiring_faults {} {
+  return [check_wiring]
+}
