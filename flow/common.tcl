@@ -24,6 +24,15 @@ proc run_hook {name args} {
   return {}
 }
 
+# A step that only the layout tool's own commands can make fails without its
+# hook.
+proc need_hook {name args} {
+  if {![llength [info procs hook_$name]]} {
+    error "no hook_$name in the hooks file: this step has no stand-in"
+  }
+  return [hook_$name {*}$args]
+}
+
 # ----------------------------------------------------------------------------
 # Corner
 # ----------------------------------------------------------------------------

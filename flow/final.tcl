@@ -23,8 +23,7 @@ source $flow_dir/hold_pad.tcl
 pad_hold $hold_margin $hold_pad_setup_keep $hold_pad_cell $hold_pad_rounds \
   [list apply {{rules} {detailed_route; extract_parasitics -for_timing -ext_model_file $rules}} $rules]
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-  -route_args [list -output_drc $report_dir/final_drc.rpt]
+need_hook routed_repair $setup_margin $hold_margin $rules $report_dir/final_drc.rpt 1
 
 # ----------------------------------------------------------------------------
 # Fillers
@@ -38,7 +37,7 @@ check_placement
 # Checks
 # ----------------------------------------------------------------------------
 
-set wiring_faults [check_wiring]
+set wiring_faults [need_hook wiring_faults]
 set antenna_faults [check_antennas -report_file $report_dir/final_antennas.rpt]
 
 # A report that holds text but no marker the count knows is taken as one

@@ -11,9 +11,10 @@ source $flow_dir/settings/${level}_tree.tcl
 # few ps once routed.  Scan paths between the two sets of registers then
 # miss hold in the shift mode alone, so they are repaired in a session that
 # holds only the shift constraints.  With scan_en held at 1 only scan paths
-# are timed, and the functional paths keep their slack.
+# are timed, and the functional paths keep their slack.  Hold is read at the
+# fast corner alone, one corner in the session as sign-off reads it.
 set shift_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_shift.sdc]
-open_tree_stage route {slow fast} [layout_sdc $shift_sdc]
+open_tree_stage route {fast} [layout_sdc $shift_sdc]
 
 set report_dir $level_dir/reports
 file mkdir $report_dir
@@ -26,8 +27,7 @@ report_tns -min
 if {![info exists shift_hold_margin]} {
   set shift_hold_margin $hold_margin
 }
-repair_routed_timing -setup_margin 0 -hold_margin $shift_hold_margin -skip_design \
-  -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $report_dir/shift_drc.rpt]
+need_hook routed_repair 0 $shift_hold_margin $rules $report_dir/shift_drc.rpt 0
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min
