@@ -87,7 +87,7 @@ its two macros.  The two descriptor macros of a bank stand one above the
 other at the east end of the row, facing the spine.  The spine is an open
 strip of top logic between the store and the decoders.  The decoders are
 stacked on the east edge, decoder 0 to the south, and bank k lies beside
-decoder k on the same pitch.  A channel of 4.32 um of rows runs between
+decoder k on the same pitch.  A channel of 4.266 um of rows runs between
 the decoders and the core's east edge.  Without it, every buffer on the
 ``vout`` ports' paths went round the decoders, through the 5.5 um channels
 between them or into the spine, and the hold buffer on ``vout0_ready``
@@ -114,7 +114,7 @@ Pair gap          4.32 um              two 2 um halos back to back
 Pair pitch        82.82 um             2 x 33.25 + 12.0 + 4.32
 Store width       348.0 um             4 x 82.82 + 16.72 (descriptor macro)
 Spine             56.16 um             arbiters, request FIFOs, read and return
-East channel      4.32 um              rows east of the decoders, taken from the spine
+East channel      4.266 um             rows east of the decoders, taken from the spine
 Decoder pitch     118.08 um            112.59 decoder + 4.8 least channel, on grid
 Decoder channel   5.49 um              plain, under the 12 um limit
 Stack height      466.8 um             3 x 118.08 + 112.59

@@ -44,7 +44,9 @@ lassign [master_size [lindex $descriptors 0]] descriptor_width descriptor_height
 # Spine           arbiters, request FIFOs, bank read and return registers
 # Channel         least gap between stacked decoders
 # East channel    rows between the decoders and the core's east edge, for
-#                 the buffers of the egress ports, taken from the spine
+#                 the buffers of the egress ports, taken from the spine.
+#                 Its width is a floor: the die is rounded up to the grid, and
+#                 the decoder's 159.894 um width leaves the channel 4.266 um
 # West channel    rows between the core's west edge and the encoder, for
 #                 the buffers of the video ports, taken from the write side
 #                 so that the die keeps the outline of the RTL freeze
@@ -55,7 +57,7 @@ set pair_channel    12.0
 set pair_gap        4.32
 set spine_width     56.16
 set decoder_channel 4.8
-set east_channel    4.32
+set east_channel    4.26
 
 set decoder_pitch [grid_up [expr {$decoder_height + $decoder_channel}]]
 set stack_height  [expr {3 * $decoder_pitch + $decoder_height}]
