@@ -23,8 +23,10 @@ set cts_options          {}
 
 set hold_margin          2
 
-# Sign-off read the decoder's routed setup slack 12 ps below the router's
-# own reading, so routed repair aims this far above zero.
+# Routed repair aims this far above zero to leave the partition some setup
+# margin for flat timing at the top.  In run P38 it stopped short of the aim
+# (encoder +1.6 ps, decoder +0.7 ps), and sign-off read both layouts within
+# 0.6 ps of the router's final stage.
 set setup_margin         8
 
 # Padding of port and memory input paths, one buffer a path and round, while
