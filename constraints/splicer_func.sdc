@@ -73,14 +73,30 @@ set_output_delay {*}$core_edge -min   0 [get_ports axi_phase]
 # ----------------------------------------------------------------------------
 # Register port (north, clk_axi)
 # ----------------------------------------------------------------------------
+# The register master is clocked by clk at the mean arrival of clk and
+# enabled on the clk_axi phase, while the delays count from clk_axi's mean.
+# The gap between the two means is added to each delay on the side where it
+# tightens the check, at every loaded corner, and left out on the other, so
+# the port keeps its full 785 ps counted from clk.  The gap is zero until
+# the tree is built.
 set axi_edge [at_mean_arrival clk_axi]
+
+set master_late  0.0
+set master_early 0.0
+foreach corner {slow fast} {
+  set gap [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival clk_axi $corner]}]
+  set master_late  [expr {max($master_late, $gap)}]
+  set master_early [expr {max($master_early, -$gap)}]
+}
+set master_late  [format %.1f $master_late]
+set master_early [format %.1f $master_early]
 
 set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay  {*}$axi_edge -max 785 $axi_inputs
-set_input_delay  {*}$axi_edge -min   0 $axi_inputs
-set_output_delay {*}$axi_edge -max 785 $axi_outputs
-set_output_delay {*}$axi_edge -min   0 $axi_outputs
+set_input_delay  {*}$axi_edge -max [expr {785 + $master_late}] $axi_inputs
+set_input_delay  {*}$axi_edge -min [expr {-$master_early}]     $axi_inputs
+set_output_delay {*}$axi_edge -max [expr {785 + $master_early}] $axi_outputs
+set_output_delay {*}$axi_edge -min [expr {-$master_late}]       $axi_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports (south, clk)

@@ -110,20 +110,28 @@ at the fast corner (run R1). No constraint limits the clock-path slew.
 --------------------------------
 
 The external delays of the ports are counted from the clock arrival at the
-block's register nearest the mean arrival of its registers, not from the
-``clk`` pin. The chip's tree must therefore bring ``clk`` to the video input
-and display blocks at about the same time as it reaches that register, since
-the port budgets hold no margin for skew between blocks. The reference
-registers of the top's whole sign-off run in run R1, and
-their arrivals in flat timing of the same layouts, midway between early and
-late, are given in the following table.
+block's ``clk`` register nearest the mean arrival of its ``clk`` registers,
+not from the ``clk`` pin. This holds for the ``s_axi`` ports too, since the
+register master runs on ``clk`` (section 4). The chip's tree must therefore
+bring ``clk`` to the video input and display blocks and to the register
+master at about the same time as it reaches that register, since the port
+budgets hold no margin for skew between blocks. The reference register of
+the top's whole sign-off run in run R1, and its arrival in flat timing of
+the same layouts, midway between early and late, are given in the following
+table.
 
 =======  ================================================================  ========  ========
-Ports    Reference register                                                Slow      Fast
+Clock    Reference register                                                Slow      Fast
 =======  ================================================================  ========  ========
 clk      ``u_band_store.u_crossbar.g_decoder[3].u_request.rd_req_credit``  621.3 ps  416.1 ps
-clk_axi  ``u_reg_block.win_y0[79]``                                        570.8 ps  350.5 ps
 =======  ================================================================  ========  ========
+
+The ``s_axi`` registers are clocked by ``clk_axi``, whose mean arrival
+differs from that of ``clk`` by the divider and its branch of the tree. The
+constraints count the ``s_axi`` delays from the mean arrival of ``clk_axi``
+and add the gap between the two means, at each corner, to each delay on the
+side where the gap tightens the check, so the budgets of section 4 hold from
+the ``clk`` reference above.
 
 3. Resets
 =========
@@ -225,7 +233,7 @@ after power-up, also before any reset.
 A register master outside the block uses ``axi_phase`` as follows.
 
 1. It is clocked by ``clk`` from the same root as the splicer, with the
-   arrival of section 2.3.
+   arrival of the ``clk`` reference register of section 2.3.
 2. Every flop that drives or samples an ``s_axi`` signal takes
    ``~axi_phase`` as its clock enable. These flops therefore launch and
    sample only at the ``clk`` edges at which ``clk_axi`` rises, and hold at
@@ -588,6 +596,10 @@ scan_in, scan_out (func)     both  clk      100            0          407 in, 35
 all ports (shift)            both  clk      2,000          0          in a 5 ns cycle
 core_rst_n, axi_rst_n        in    none     asynchronous   none       714 to the synchronizers
 ===========================  ====  =======  =============  =========  ==============================
+
+The ``s_axi`` delays count from the ``clk`` reference, where the register
+master is clocked, so the leg of 551 ps is shortened by the gap between the
+mean arrivals of ``clk`` and ``clk_axi`` at each corner (section 2.3).
 
 The top's whole sign-off run in run R1 reads every port
 within these delays but the video inputs. There setup misses by 7.2 ps at

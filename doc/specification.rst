@@ -1000,6 +1000,11 @@ and skid registers, with the derate taken on the path delay. Its minimum of
 -30 ps comes from the same run (-27.4 ps at the fast corner). The top's check
 covers port, wire and decoder together.
 
+The register master is clocked by clk, and the s_axi registers by clk_axi.
+The s_axi delays therefore count from the mean arrival of clk, and the gap
+between the mean arrivals of clk and clk_axi at each corner is taken from
+the 551 ps leg of the table above on the side where it tightens the check.
+
 axi_phase leaves a clk flop and is timed on clk with the egress delay of
 320 ps, because an outside master uses it as a clock enable in the next clk
 cycle.
