@@ -157,8 +157,9 @@ then. The cycles are given in section 8.2.
 3.6 Slot read
 -------------
 
-A decoder reads a slot as the descriptor (D1), the 16 payload words and the
-descriptor again (D2), with exp the row tag of the output row (section 5.4).
+A decoder reads a slot as the descriptor (D1), the 16 payload words from
+word 0 and the descriptor again (D2), with exp the row tag of the output
+row (section 5.4).
 The outcome is decided when D2 returns. It is given in the following table,
 where the first matching line applies.
 
@@ -316,9 +317,10 @@ before its slots are in the macros.
 
 An input becomes lost when it completes no row for LOST_TIME cycles, or for
 LOST_TIME + VBLANK_TIME cycles after completing the last row (H - 1) of a
-frame. Without a completed row since reset the time counts from the release
-of the core reset. An input that completes a row is no longer lost. Lost
-inputs are not fetched, and their windows are mid-grey.
+frame. An input is lost while the time since its last completed row, or
+since the core release, is at least that limit, so a write that raises the
+limit above the time passed ends it. An input that completes a row is no
+longer lost. Lost inputs are not fetched, and their windows are mid-grey.
 
 The reset values of the time registers follow from the rates of section 2.
 LOST_TIME is two row periods (2 x 86,400 = 172,800 cycles). VBLANK_TIME
@@ -372,14 +374,16 @@ any other d                                 waiting
 
 Row Y starts as soon as no input of P is waiting. Once at least one input of
 P is completed or overwritten, the decoder waits at most TOLERANCE cycles for
-the others, and the inputs still waiting then are late. If P is empty, row Y
+the others, counted from the first cycle in which one is, and started again
+whenever none is. The inputs still waiting then are late. If P is empty, row Y
 starts at once. This is the case when every input of U is lost, or when no
 window covers row Y and no input is live. The decoder evaluates the rule in
 every cycle while it waits.
 
 At the start of row Y the decoder acts as follows:
 
-* Every input of P that is completed or overwritten takes r as its last tag.
+* Every input of P that is completed or overwritten takes r as its last tag
+  and sets its valid bit.
 * Every other input, late ones included, adds one to its last tag.
 * The windows of a completed input of U are fetched with row tag r
   (section 3.6).
@@ -399,7 +403,9 @@ row that uses the input is classified without a last tag.
 An input that is H - 1 rows ahead cannot be told from one that is one row
 behind, so row Y then waits for row Y of the next input frame and counts no
 overrun. The tag test keeps a decoder that gets ahead of an input, for example
-by passing rows of lost inputs at once, from taking the same input row twice.
+by passing rows of lost inputs at once, from taking the same input row twice
+while the input's valid bit is set. After the bit is cleared, the first row
+taken from the input may be one that the output showed before.
 With the valid bit clear, an input that is 2 to H - 2 rows away may be behind
 the output as well as ahead of it, so it waits and no overrun is counted. An
 output that starts without last tags, after core reset or after it was
@@ -415,6 +421,9 @@ row Y of the input frame before then has a step of 1.
 
 A D1/D2 overrun of a slice in row Y makes that slice and every later slice of
 row Y mid-grey, including slices already fetched, and counts one overrun.
+A slice that an earlier overrun in its row has made mid-grey is not read
+again, and its own overrun or retry, if its D2 still returns, is counted as
+section 3.6 gives.
 Later rows follow the row rule, so rows that are already overwritten go out
 mid-grey until the decoder is back in step.
 
@@ -423,24 +432,29 @@ mid-grey until the decoder is back in step.
 
 An enabled decoder sends every row of every frame in order, each slice as 192
 beats, with vout_sof on the first beat of slice (0, 0). The first beats of two
-successive slices are at least 192 x ceil(8 / DEC_LANES) = 384 cycles apart,
-for mid-grey slices as well, so every slice of a row goes out at the same
-pace.
+successive slices are presented at least 192 x ceil(8 / DEC_LANES) = 384 clk
+cycles apart when vout_ready stayed high through the earlier slice, for
+mid-grey slices as well, so every slice of a row goes out at the same pace.
+The decoder spaces the first beats as it loads them for the output, so a
+first beat held behind a stalled beat is presented late, and the next may
+follow sooner.
 
 The window scan issues a slice only while fewer than four of the slices it has
 issued, mid-grey ones included, are still waiting for their last beat to be
 taken at vout. Four is the number of staging slots, so the fetch always has a
 slot for an issued slice, and with vout_ready high the decoder still sends one
-slice every 384 cycles. A row is therefore judged at most four slices before
-its first slice goes out, however long vout_ready has been low.
+slice every 384 cycles. A row is judged as soon as the last slice of the row
+before has been issued, while up to four issued slices still wait at vout,
+so it is judged at most four slices before its first slice goes out, however
+long vout_ready has been low.
 
 A new output frame starts only after the last beat of the frame before has
 been taken. The decoder then takes the enable, the frame size and the
 windows as its configuration ports show them at the first clk edge after the
-edge at which vout takes that beat. A disabled decoder keeps vout_valid at 0
-and samples the enable at every edge, so enabling takes effect at once as a
-frame start, with the values sampled at that edge. Disabling takes effect at
-the end of the frame in progress.
+edge at which vout takes that beat. A disabled decoder, and a decoder after
+core reset, keeps vout_valid at 0 and starts a frame at the first edge at
+which its enable and the store's ready are both 1, with the values sampled
+at that edge. Disabling takes effect at the end of the frame in progress.
 
 The first slice of a frame is judged, fetched and decoded only after the
 frame start. With that row complete at every input of P and no read
@@ -670,9 +684,14 @@ clk_axi  clk divided by 2 in clock_divider, in the top  1,428 ps  765 ps max
 
 Skew is at most 120 ps within each clock. Setup uncertainty is 21 ps and hold
 uncertainty 8 ps, and timing uses a 5% derate. clk_axi is synchronous to clk,
-so paths between the two are timed without exceptions. Its sinks arrive about
-100 to 200 ps after the clk sinks, which is why every crossing stays inside
-the register block.
+so paths between the two are timed without exceptions, and data passes
+between them without synchronizers. clk_axi has a tree of its own, and the
+skew limit does not bound the offset between its sinks and those of clk, so
+a path between the two clocks takes that offset on top of its own delay.
+The register block is the only logic on clk_axi apart from the reset
+synchronizer of axi_rst_n (section 8.2), and it holds the clk register of
+every transfer as well, so every data path between the two clocks is a
+short one inside the block (section 6.2).
 
 The divider is a toggle flop behind the clock_divider wrapper. It keeps
 toggling through every reset, so that the clk_axi synchronizer and the
@@ -996,9 +1015,9 @@ vout_ready is exempt from the flop-at-pin rule. Its 373 ps after the port's
 top's wire and buffers from the voutN_ready port to the decoder's pin took
 45.9 ps at run P34, and are given up to 65 ps, so the decoder constrains the
 pin with 385 ps and keeps 308 ps from its pin to the enables of the output
-and skid registers, with the derate taken on the path delay. Its minimum of
--30 ps comes from the same run (-27.4 ps at the fast corner). The top's check
-covers port, wire and decoder together.
+and skid registers, with the derate taken on the path delay. Its minimum is
+the -45 ps of section 10.1. The top's check covers port, wire and decoder
+together.
 
 axi_phase leaves a clk flop and is timed on clk with the egress delay of
 320 ps, because an outside master uses it as a clock enable in the next clk
@@ -1177,15 +1196,20 @@ section 5.6.
 13. RTL Freeze
 ==============
 
-The RTL is frozen at commit 2bb266c, the last change to ``rtl/``.  The
-clock trees, routing, sign-off runs and own checks of every level asked for
-no further change to it after that commit, which forms the clk_axi
-divider's phase clear from two clocked stages (section 8.1) since the top's
-sign-off crossings check found the raw resets reaching the divider's data
-pins; the partitions' RTL is unchanged since commit 93579a4.  A later RTL change needs a reason from a report,
-a review or a failing test.  The outline of each level, sized from the
-frozen netlist at the starting utilization of the requirements, is given in
-the following table and is held as a target from here on.
+The RTL was frozen at commit 2bb266c, which forms the clk_axi divider's
+phase clear from two clocked stages (section 8.1). A later RTL change needs
+a reason from a report, a review or a failing test.
+
+After the freeze the RTL has been changed only by the commits below, each
+for the reason given.
+Commit 2acd03a changes the decoder so that it keeps one slice every 384
+cycles (192 at eight lanes) with fully dense substreams, because decoder
+bench test dense_slots started slices more than 384 cycles apart (design
+review, row T4).
+
+The outline of each level, sized from the frozen netlist at the starting
+utilization of the requirements, is given in the following table and is
+held as a target from here on.
 
 =========  ===========  =================  ============  ===========
 Level      Utilization  Die (um)           Die area      Core area
