@@ -123,7 +123,7 @@ Port             Width  Dir  Edge  Clock  Description
 rd_req_valid     1      out  west  clk    one-cycle read request
 rd_req_desc      1      out  west  clk    1 for a descriptor read
 rd_req_bank      2      out  west  clk    bank
-rd_req_addr      11     out  west  clk    payload word address, or slot in bits 6:0
+rd_req_addr      11     out  west  clk    payload word address, or slot in bits 6:0 and 0 in bits 10:7
 rd_req_credit    1      in   west  clk    one pulse per granted request
 rd_ret_valid     1      in   west  clk    returned word valid
 rd_ret_data      256    in   west  clk    returned word, descriptor in bits 127:0
@@ -187,8 +187,9 @@ ready low, until that input's next slice is taken.
 
 A decoder raises vout_valid only with a beat, and keeps vout_valid, vout_data
 and vout_sof unchanged until the beat is taken. The first beats of two
-successive slices are at least 384 clk cycles apart, and the beats within a
-slice may have gaps. vout_ready may change in any cycle, and a decoder holds
+successive slices are presented at least 384 clk cycles apart when vout_ready
+stayed high through the earlier slice, and the beats within a slice may have
+gaps. vout_ready may change in any cycle, and a decoder holds
 one beat in its skid register, so it loses no beat when ready falls. vout_sof
 is 1 on the first beat of slice (0, 0) of every output frame and 0 on every
 other beat. Section 4.6 limits how long vout_ready may stay low.
@@ -239,8 +240,9 @@ change 3 clk cycles after the last descriptor write of a row has been
 performed in the macro. A decoder takes cfg_enable, cfg_width, cfg_height and
 the window ports only at its output frame starts, as they are at its pins at
 the first clk edge after the edge at which vout takes the last beat of the
-frame before. A disabled decoder starts a frame with the values at the first
-edge at which its cfg_enable pin is 1. cfg_store_ready is 0 from
+frame before. A disabled decoder, and a decoder after core reset, starts a
+frame with the values at the first edge at which its cfg_enable and
+cfg_store_ready pins are both 1. cfg_store_ready is 0 from
 core reset until the descriptor clear has ended, and 1 after it.
 
 4.5 AXI4-Lite
@@ -537,6 +539,7 @@ AXI read and write of different registers in one cycle                         b
 window, size or enable register written mid-frame                              takes effect at the decoder's next output frame start
 such a write within 16 clk cycles before the last beat of a frame is taken     order free, that frame start or the next
 the three registers of one window written across a frame start                 one frame may show old and new fields together, which disabling the window first avoids
+FRAME written while every input is between frames                              the encoder uses it from the next slice of each input, and each decoder from its next output frame start
 FRAME written while an input is mid-frame                                      not supported, that input's rows are wrong until its next sof
 PROBE while the decoder is fetching                                            kept and served when the decoder is idle, and a second PROBE to that decoder before then replaces it
 LAT_CLEAR in the cycle of a latency update                                     order free, the monitor holds 0 or the new latency
