@@ -276,6 +276,7 @@ module decoder #(
     .stage_write       (stage_write),
     .stage_address     (stage_address),
     .input_lost        (in_lost_q),
+    .input_tag         (in_tag_q),
     .probe             (probe_q),
     .probe_bank        (probe_bank_q),
     .overrun_event     (overrun_event),

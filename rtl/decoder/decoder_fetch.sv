@@ -51,6 +51,7 @@ module decoder_fetch (
 
   // Inputs and probe
   input  logic [3:0]       input_lost,
+  input  logic [31:0]      input_tag,
   input  logic             probe,
   input  logic [1:0]       probe_bank,
 
@@ -348,10 +349,24 @@ module decoder_fetch (
   assign expected     = tag_q[head_slot];
   assign second_match = desc_valid & (desc_tag == expected);
 
+  // A slot without its row once the input has completed a later row will
+  // never get that tag, so D1 then counts as an overrun and is not retried.
+  // The progress is taken as D1 returns, and every row that it counts was
+  // written before D1 was read.
+  logic [3:0] passed_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] step;
+      step        = input_tag[8 * input_q[k] +: 8] - tag_q[k];
+      passed_q[k] <= (step != 8'd0) & !step[7];
+    end
+  end
+
   always_comb begin
     if (desc_valid && desc_tag == expected) begin
       first_result = FIRST_OK;
-    end else if (!desc_valid || desc_tag == expected - 8'd2) begin
+    end else if ((!desc_valid || desc_tag == expected - 8'd2) && !passed_q[head_slot]) begin
       first_result = FIRST_RETRY;
     end else begin
       first_result = FIRST_OVERRUN;
