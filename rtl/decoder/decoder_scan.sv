@@ -66,11 +66,14 @@ module decoder_scan (
   logic [3:0][8:0]  y1_q;
   logic [7:0]       earlier_step_q;
   logic [2:0]       unsent_q;
+  logic             between_frames;
   logic             frame_start;
 
   // A frame starts only once every slice of the frame before has left at
   // vout, so that its shadows hold what was written before its first beat.
-  assign frame_start = (state_q == SCAN_IDLE) & cfg_store_ready & cfg_enable & (unsent_q == 3'd0);
+  // The enable is taken only in that interval as well.
+  assign between_frames = (state_q == SCAN_IDLE) & (unsent_q == 3'd0);
+  assign frame_start    = between_frames & cfg_store_ready & cfg_enable;
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
@@ -305,13 +308,14 @@ module decoder_scan (
 
   // A lost input may come back with a new frame phase, and a disabled
   // output loses step with every input, so both start again from the index.
-  // An enabled scan waiting for the last frame to leave keeps its tags.
+  // A scan whose last slices are still waiting at vout keeps its tags
+  // whatever the enable, as a frame start would not yet take it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid_q <= 4'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (cfg_in_lost[i] || (state_q == SCAN_IDLE && !cfg_enable)) begin
+        if (cfg_in_lost[i] || (between_frames && !cfg_enable)) begin
           last_valid_q[i] <= 1'b0;
         end else if (row_start && pace_q[i] && (done_q[i] || ahead_q[i])) begin
           last_valid_q[i] <= 1'b1;
