@@ -538,6 +538,9 @@ window, size or enable register written mid-frame                              t
 such a write within 16 clk cycles before the last beat of a frame is taken     order free, that frame start or the next
 the three registers of one window written across a frame start                 one frame may show old and new fields together, which disabling the window first avoids
 FRAME written while an input is mid-frame                                      not supported, that input's rows are wrong until its next sof
+FRAME written between input frames while an output frame is open               the open frame ends with its own W and H, and a slice whose source column the input's new rows lack is an overrun (Specification,
+                                                                               section 3.6), mid-grey with the rest of its row
+enable cleared and set again before the last beat of a frame is taken          no effect, the next frame keeps the decoder's last row tags (Specification, section 5.4)
 PROBE while the decoder is fetching                                            kept and served when the decoder is idle, and a second PROBE to that decoder before then replaces it
 LAT_CLEAR in the cycle of a latency update                                     order free, the monitor holds 0 or the new latency
 progress update in the cycle a decoder classifies a row                        order free, the decoder sees the old or new progress

@@ -162,14 +162,14 @@ descriptor again (D2), with exp the row tag of the output row (section 5.4).
 The outcome is decided when D2 returns. It is given in the following table,
 where the first matching line applies.
 
-=================================  ===========================  ======================
-D1                                 D2                           Outcome
-=================================  ===========================  ======================
-valid, tag = exp                   valid, tag = exp             slot used
-invalid, or tag = exp - 2 mod 256  any                          not written, retried
-valid, tag = exp                   invalid or other tag         overrun
-valid, any other tag               any                          overrun
-=================================  ===========================  ======================
+===============================================  ===========================  ======================
+D1                                               D2                           Outcome
+===============================================  ===========================  ======================
+valid, tag = exp                                 valid, tag = exp             slot used
+invalid, or tag = exp - 2 mod 256, no later row  any                          not written, retried
+valid, tag = exp                                 invalid or other tag         overrun
+any other                                        any                          overrun
+===============================================  ===========================  ======================
 
 A decoder has four staging slots. It issues the 18 reads of a slot back to
 back, as credits allow, and only once a staging slot is free for it, so the
@@ -179,10 +179,19 @@ returns cannot be cancelled. Each return is matched to its read through a
 queue of request tags, so the returns of a retried or overrun fetch are never
 taken for those of another.
 
+A later row is one that the input has completed after row exp. The decoder
+sees it in the progress tag t of the input in the cycle in which D1 returns,
+when (t - exp) mod 256 is 1 to 127. Every write of a row is performed before
+the row is counted (section 5.1), so a slot that does not hold exp by then
+will never be written with exp. Its slice is an overrun (section 5.5) and is
+not counted as a retry. This is the case of a slot that the input's rows no
+longer have, after FRAME was made narrower while an output frame was open, or
+of a slot that the input has not written since core reset.
+
 A retried slot is read again in full (D1, payload and D2) as the oldest slot
-waiting to be issued. Retries have no limit. If the input of a retried slot
-is lost when its D2 returns, the slice is mid-grey and no retry is counted.
-Every other retry is counted once.
+waiting to be issued. Retries therefore end once the input completes the row
+after exp. If the input of a retried slot is lost when its D2 returns, the
+slice is mid-grey and no retry is counted. Every other retry is counted once.
 
 4. Codec Arithmetic
 ===================
@@ -391,10 +400,13 @@ At the start of row Y the decoder acts as follows:
 The last tag of an input therefore follows the output row by row, also through
 rows that do not wait for the input, and a row of an input in step with the
 output gives a step of 1. Core reset clears the valid bit. It is also cleared
-in every cycle in which the input is lost, and in every cycle between frames
-in which the decoder's enable is 0. A lost input may come back with a new
-frame phase, and a disabled output loses step with every input, so the next
-row that uses the input is classified without a last tag.
+in every cycle in which the input is lost, and in every cycle between frames in
+which the decoder's enable is 0. The decoder is between frames from the edge at
+which vout takes the last beat of a frame until the next frame start, and it
+samples the enable there as at a frame start (section 5.6). An enable that is 0
+only before that last beat therefore clears nothing. A lost input may come back
+with a new frame phase, and a disabled output loses step with every input, so
+the next row that uses the input is classified without a last tag.
 
 An input that is H - 1 rows ahead cannot be told from one that is one row
 behind, so row Y then waits for row Y of the next input frame and counts no
