@@ -99,8 +99,8 @@ module encoder_ingress
   logic       owner_valid;
   logic [1:0] owner;
   logic [1:0] last_pick;
-  logic       reserved_valid;
-  logic [1:0] reserved;
+  logic [3:0][1:0] waiting;
+  logic [3:0]      reserved;
   logic [1:0] queue [4];
   logic [2:0] queue_count;
 
@@ -167,14 +167,16 @@ module encoder_ingress
                  | cut
                  | (filling & slice_done & (current == owner));
 
-  // A sof beat that cuts a slice already sits in the port with the beat
-  // after it. The port stays reserved for that input until the filled
-  // slice's choice is registered, so no other input starts a slice while
-  // this one is open.
+  // A sof beat that cuts a slice opens a slice in its port that no grant
+  // covers, and waiting counts these per input (two at most, since the two
+  // sof beats then fill the port). While one is counted only such inputs
+  // are granted, so a cut that reaches a reserved or filling port holds it
+  // too.
   for (genvar i = 0; i < 4; i++) begin : g_eligible
+    assign reserved[i] = waiting[i] != 2'd0;
     assign eligible[i] = synced[i] & (discard[i] == 8'd0) & ~pending[i]
                        & (head_valid[i] | offered[i]) & store_ready
-                       & (~reserved_valid | (reserved == 2'(i)));
+                       & (~|reserved | reserved[i]);
   end
 
   always_comb begin
@@ -190,7 +192,8 @@ module encoder_ingress
 
   logic pick_now;
 
-  assign pick_now = trigger & ~cut & pick_valid & (queue_count != 3'd4);
+  // No pick while a cut is not yet counted in waiting
+  assign pick_now = trigger & ~|slice_cut & pick_valid & (queue_count != 3'd4);
 
   always_comb begin
     grant = 4'd0;
@@ -242,8 +245,7 @@ module encoder_ingress
       owner_valid    <= 1'b0;
       owner          <= 2'd0;
       last_pick      <= 2'd3;
-      reserved_valid <= 1'b0;
-      reserved       <= 2'd0;
+      waiting        <= '0;
       queue_count    <= 3'd0;
       pos            <= 8'd0;
       filling        <= 1'b0;
@@ -269,11 +271,12 @@ module encoder_ingress
           last_pick <= pick;
         end
       end
-      if (cut) begin
-        reserved_valid <= 1'b1;
-        reserved       <= owner;
-      end else if (pick_now) begin
-        reserved_valid <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (slice_cut[i]) begin
+          waiting[i] <= waiting[i] + 2'd1;
+        end else if (grant[i] && reserved[i]) begin
+          waiting[i] <= waiting[i] - 2'd1;
+        end
       end
 
       // Consumer queue
