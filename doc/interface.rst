@@ -177,7 +177,10 @@ cycles apart. An input's next slice starts only once the scale of its last
 slice is chosen. After a beat with sof inside a slice, the sof beat and the
 beat after it wait in the input's port with its ready low, and no other input
 is served until the slice filled with grey has its scale. The sof beat then
-starts the new slice.
+starts the new slice. Every slice that a sof beat starts in this way is taken
+before another input is served, also when the beat after it has sof again or
+a later sof beat cuts the new slice, so the input keeps the port until its
+last such slice has been taken to its end.
 
 While an input discards beats, after core reset until a sof beat or for the
 rest of a slice completed with grey after a stall, the encoder raises its

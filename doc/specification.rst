@@ -487,8 +487,10 @@ of row 0. The filled slice keeps its own position, so unless it was the last
 slice of its row, that row is not completed and its tag passes to row 0 of the
 new frame. After such a sof beat the input keeps the port, with its ready
 low, until the choice of the filled slice is registered, which takes less than
-the 256 cycles of a stall. After core reset each input discards beats until a
-beat with sof.
+the 256 cycles of a stall. A further sof beat, right after the first or later
+in the new slice, cuts that slice in the same way, and the input keeps the
+port until the slice of its last sof beat has been taken whole. After core
+reset each input discards beats until a beat with sof.
 
 While an input discards beats, its port raises ready only for a beat that the
 source already offers, seen in the pin register after a cycle without ready,
