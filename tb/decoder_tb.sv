@@ -354,6 +354,7 @@ module decoder_tb;
   // ==========================================================================
 
   int  pass;
+  int  size_row;
   int  write_ahead;
   int  unseen_rows;
   int  gate_row;
@@ -387,6 +388,7 @@ module decoder_tb;
       hold_row[g]    = 1'b0;
       write_after[g] = 0;
     end
+    size_row    = 0;
     write_ahead = 1;
     unseen_rows = 0;
     gate_row    = -1;
@@ -440,7 +442,7 @@ module decoder_tb;
   endtask
 
   task automatic report_progress(input int i, input int g, input int tag);
-    cfg_in_index[9 * i +: 9] = 9'(g % height);
+    cfg_in_index[9 * i +: 9] = 9'((g - size_row) % height);
     cfg_in_tag[8 * i +: 8]   = 8'(tag);
     cfg_in_done[i]           = 1'b1;
     lost[i]                  = 1'b0;
@@ -551,10 +553,16 @@ module decoder_tb;
   // Bench errors and status
   // ==========================================================================
 
-  int errors;
-  int reported;
+  int     errors;
+  int     reported;
+  string  first_error;
+  longint first_error_cycle = -1;
 
   function automatic void fail(input string text);
+    if (first_error_cycle < 0) begin
+      first_error       = text;
+      first_error_cycle = cycle;
+    end
     errors++;
     if (reported < 40) begin
       $display("ERROR cycle %0d: %s", cycle, text);
@@ -564,6 +572,30 @@ module decoder_tb;
 
   function automatic int total_errors();
     return errors + store_errors + sink_errors;
+  endfunction
+
+  // Verdict with the earliest reason that the bench, the store or the sink gave
+  function automatic void verdict();
+    string  text;
+    longint at;
+
+    text = first_error;
+    at   = first_error_cycle;
+    if (store.first_error_cycle >= 0 && (at < 0 || store.first_error_cycle < at)) begin
+      text = store.first_error;
+      at   = store.first_error_cycle;
+    end
+    if (sink.first_error_cycle >= 0 && (at < 0 || sink.first_error_cycle < at)) begin
+      text = sink.first_error;
+      at   = sink.first_error_cycle;
+    end
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else if (at >= 0) begin
+      $display("BENCH FAIL: %0d errors, first at cycle %0d: %s", total_errors(), at, text);
+    end else begin
+      $display("BENCH FAIL: %0d errors", total_errors());
+    end
   endfunction
 
   // Status after the read port has been idle long enough for the monitors
@@ -1831,6 +1863,158 @@ module decoder_tb;
   endtask
 
   // ==========================================================================
+  // Frame size and enable changed in an open frame
+  // ==========================================================================
+
+  localparam int WIDE   = 8;
+  localparam int NARROW = 4;
+
+  // Output row of an open frame 8 slices wide that shows global input row g,
+  // written since at the current width, so the columns past it are mid-grey
+  task automatic expect_narrowed_row(input int frame, input int y, input int g);
+    for (int x = 0; x < WIDE; x++) begin
+      sink.expect_slice(y == 0 && x == 0, frame, y, x, x < width ? 0 : -1, (g * width + x) % slices);
+    end
+  endtask
+
+  // Waits for output rows that a stopped output never reaches
+  task automatic wait_rows(input int count, input int limit, input string what);
+    longint start;
+
+    start = cycle;
+    while (sink.rows_done < count && cycle < start + limit) begin
+      @(negedge clk);
+    end
+    if (sink.rows_done < count) begin
+      fail($sformatf("%s: %0d of %0d output rows out after %0d cycles, %0d retries", what, sink.rows_done,
+                     count, limit, sts_retries));
+    end
+  endtask
+
+  // FRAME goes from W = 8 to W = 4, and from H = old_height to new_height,
+  // just after output frame 1 has started at the old size, while input 0
+  // waits between frames after its row old_height - 1. The input then writes
+  // rows 4 slots wide, so columns 4 to 7 of its rows keep the tag of the row
+  // two back. Frame 1 must still end with columns 4 to 7 mid-grey, and frame
+  // 2 takes the new size. At H = 4 to 3, output row 3 of frame 1 waits for
+  // the input's next row 0, so it shows row 2 of the frame before, and the
+  // input then runs two rows ahead of the output's row count.
+  task automatic narrow_pass(input int old_height, input int new_height, input string what);
+    int first;
+
+    core_reset();
+    frame_size(WIDE, old_height, 3);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    expect_frame(0);
+    gate_row    = old_height;
+    pass_cycles = 30000;
+    cfg_enable  = 1'b1;
+    start_writer();
+    wait_rows(old_height, 30000, what);
+    repeat (20) @(negedge clk);
+
+    // New size once frame 1 has started
+    frame_size(NARROW, new_height, 1);
+    size_row = old_height;
+    first    = old_height;
+    for (int y = 0; y < old_height; y++) begin
+      expect_narrowed_row(1, y, y < new_height ? first + y : first + 2 * new_height - 1);
+    end
+    first = y_after(old_height, new_height);
+    for (int y = 0; y < height; y++) begin
+      expect_row(2, y, first + y, MAX_SLICES, 0);
+    end
+    rows      = first + height;
+    gate_open = 1'b1;
+    if (old_height > new_height) begin
+      wait_rows(2 * old_height - 1, 30000, what);
+      unseen_rows = 2 * (old_height - new_height);
+    end
+    wait_output(what);
+    report_pass(what);
+  endtask
+
+  // First global input row of frame 2
+  function automatic int y_after(input int old_height, input int new_height);
+    return old_height == new_height ? 2 * old_height : old_height + 2 * new_height;
+  endfunction
+
+  // Output enable low for 400 cycles while vout_ready holds the last slices
+  // of frame 1, and 1 again before their last beat. Input 0 then completes
+  // rows 0 to 2 of its next frame. Frame 2 must start at once with the last
+  // tag of frame 1 still valid, so row 0 finds the input two rows on: it goes
+  // out mid-grey and one overrun is counted.
+  localparam int PULSE_CYCLES = 400;
+
+  task automatic enable_pulse_pass();
+    longint released;
+
+    core_reset();
+    frame_size(4, 4, 3);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    gate_row = 2 * height;
+    for (int g = 2 * height; g < 2 * height + 3; g++) begin
+      burst_row[g] = 1'b1;
+    end
+    grey_input[0][2 * height] = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      expect_frame(f);
+    end
+    cfg_enable = 1'b1;
+    start_writer();
+
+    // Ready low from beat 1 of slice (0, 3) of frame 1, the rest of the row issued
+    while (sink.rows_done < 2 * height - 1 || sink.beat < 1) begin
+      @(negedge clk);
+    end
+    ready_mode = 3;
+    repeat (600) @(negedge clk);
+
+    // Enable pulse, then rows 0 to 2 of the next input frame
+    cfg_enable = 1'b0;
+    repeat (PULSE_CYCLES) @(negedge clk);
+    cfg_enable = 1'b1;
+    repeat (PULSE_CYCLES) @(negedge clk);
+    gate_open = 1'b1;
+    while (rows_written[0] < 2 * height + 3) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    $display("enable pulse: vout_ready low for %0d cycles, input 0 at row index %0d", cycle - last_take,
+             cfg_in_index[8:0]);
+
+    // Frame 2 starts once the four slices of row 3 are out
+    ready_mode = 0;
+    released   = cycle;
+    while (sink.row_start[2 * height] < 0 && cycle < released + 4 * slice_cycles + START_MARGIN) begin
+      @(negedge clk);
+    end
+    if (sink.row_start[2 * height] < 0) begin
+      fail($sformatf("frame 2 row 0 not started %0d cycles after vout_ready rose, with input 0 two rows on",
+                     4 * slice_cycles + START_MARGIN));
+      return;
+    end
+    $display("frame 2 row 0 started %0d cycles after vout_ready rose", sink.row_start[2 * height] - released);
+    wait_output("enable low in the last slices of a frame");
+    check_status(1, 0, 0);
+    report_pass("enable low in the last slices of a frame");
+  endtask
+
+  // ==========================================================================
   // Output held in the middle of a row
   // ==========================================================================
 
@@ -1907,7 +2091,7 @@ module decoder_tb;
   always @(posedge clk) begin
     if (cycle == watchdog) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog));
-      $display("BENCH FAIL");
+      verdict();
       $finish;
     end
   end
@@ -2054,6 +2238,13 @@ module decoder_tb;
         // Slots of row 1 hold its tag again and show global row 257
         hold_pass(256, 0, 257, 258, 0, "vout_ready held while the input completes 256 rows");
       end
+      "narrow_frame": begin
+        narrow_pass(3, 3, "FRAME narrowed from W = 8 to 4 in an open frame");
+        narrow_pass(4, 3, "FRAME from W = 8, H = 4 to W = 4, H = 3 in an open frame");
+      end
+      "enable_pulse": begin
+        enable_pulse_pass();
+      end
       "row_tags": begin
         watchdog = 1500000;
         skipped_rows_pass();
@@ -2073,11 +2264,7 @@ module decoder_tb;
       $display("FIGURE dec_slice_cycles %0d", longest_interval);
     end
     $display("%0d errors", total_errors());
-    if (total_errors() == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
+    verdict();
     $finish;
   end
 

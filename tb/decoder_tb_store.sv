@@ -138,7 +138,14 @@ module decoder_tb_store (
     end
   end
 
+  string  first_error;
+  longint first_error_cycle = -1;
+
   function automatic void fail(input string text);
+    if (first_error_cycle < 0) begin
+      first_error       = text;
+      first_error_cycle = cycle;
+    end
     errors++;
     if (reported < 40) begin
       $display("ERROR cycle %0d: %s", cycle, text);
