@@ -54,7 +54,8 @@
       "+test=geometry +set=workload +width=3 +height=4",
       "+test=tall +set=workload +width=1 +height=33 +sof=first",
       "+test=fit +set=fit",
-      "+test=cut +set=stall"
+      "+test=cut +set=stall",
+      "+test=sof_twice +set=workload"
     ]
   },
   "spec": "doc/specification.rst",

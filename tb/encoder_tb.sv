@@ -123,6 +123,10 @@ module encoder_tb;
   bit     gaps;
   bit     hold_last;
   bit     cut;
+  int     twice_at   [4];
+  int     twice_gap  [4];
+  int     loose_from [4];
+  int     inserted   [4];
   bit     timed;
   bit     rotation;
   bit     active     [4];
@@ -145,6 +149,8 @@ module encoder_tb;
       .gaps               (gaps),
       .hold_last          (hold_last),
       .cut                (cut),
+      .twice_at           (twice_at[i]),
+      .twice_gap          (twice_gap[i]),
       .timed              (timed),
       .data               (vin_data[i]),
       .valid              (vin_valid[i]),
@@ -194,6 +200,8 @@ module encoder_tb;
     .wr_row_last  (wr_row_last),
     .active       (active_mask),
     .tail         (tail_mask),
+    .loose_from   (loose_from),
+    .inserted     (inserted),
     .sof_start    (sof_start),
     .complete     (complete),
     .errors       (store_errors),
@@ -204,10 +212,16 @@ module encoder_tb;
   // Bench errors
   // ==========================================================================
 
-  int errors;
-  int reported;
+  int     errors;
+  int     reported;
+  string  first_error;
+  longint first_error_cycle = -1;
 
   function automatic void fail(input string text);
+    if (first_error_cycle < 0) begin
+      first_error       = text;
+      first_error_cycle = cycle;
+    end
     errors++;
     if (reported < 40) begin
       $display("ERROR cycle %0d: %s", cycle, text);
@@ -222,6 +236,16 @@ module encoder_tb;
       total += source_errors[i];
     end
     return total;
+  endfunction
+
+  function automatic void verdict();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else if (first_error_cycle >= 0) begin
+      $display("BENCH FAIL: %0d errors, first at cycle %0d: %s", total_errors(), first_error_cycle, first_error);
+    end else begin
+      $display("BENCH FAIL: %0d errors in the sources or the store", total_errors());
+    end
   endfunction
 
   // ==========================================================================
@@ -278,7 +302,7 @@ module encoder_tb;
   always @(posedge clk) begin
     if (cycle == watchdog + QUIET_CYCLES + 1000) begin
       fail($sformatf("watchdog: test %s still running", test));
-      $display("BENCH FAIL");
+      verdict();
       $finish;
     end
   end
@@ -352,6 +376,7 @@ module encoder_tb;
   int drop_beats  [4];
   bit wait_sof    [4];
   int quiet       [4];
+  int held_cut    [4];
   bit streaming   [4];
   bit cut_slice   [4];
   int last_start;
@@ -368,6 +393,7 @@ module encoder_tb;
         drop_beats[i]  = 0;
         wait_sof[i]    = 1'b1;
         quiet[i]       = 0;
+        held_cut[i]    = 0;
         streaming[i]   = 1'b0;
         cut_slice[i]   = 1'b0;
         opened[i]      = 0;
@@ -376,10 +402,16 @@ module encoder_tb;
 
       // Ready must hold while a slice streams. After a sof beat that cuts a
       // slice, the port holds that beat and the next one while the choice of
-      // the filled slice is pending, so ready may fall only before the third.
+      // the filled slice is pending, so ready may fall only before the third,
+      // and for less than the 256 cycles of a stall.
       if (vin_valid[i] !== 1'b1 || vin_ready[i] !== 1'b1) begin
         if (vin_valid[i] === 1'b1 && streaming[i] && !(cut_slice[i] && slice_beats[i] < 3)) begin
           fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", i, slice_beats[i]));
+        end
+        held_cut[i] = vin_valid[i] === 1'b1 && cut_slice[i] && slice_beats[i] > 0 ? held_cut[i] + 1 : 0;
+        if (held_cut[i] == STALL) begin
+          fail($sformatf("input %0d: ready low for %0d cycles with beat %0d of a slice started by sof offered",
+                         i, STALL, slice_beats[i]));
         end
         streaming[i] = 1'b0;
         if (slice_beats[i] > 0) begin
@@ -395,6 +427,7 @@ module encoder_tb;
 
       // Beat taken
       quiet[i]     = 0;
+      held_cut[i]  = 0;
       streaming[i] = 1'b0;
       if (vin_sof[i] === 1'b1) begin
         cut_slice[i]   = slice_beats[i] > 0;
@@ -490,6 +523,10 @@ module encoder_tb;
     for (int i = 0; i < 4; i++) begin
       junk_beats[i] = 0;
       tail[i]       = 1'b0;
+      twice_at[i]   = -1;
+      twice_gap[i]  = 0;
+      loose_from[i] = RECORDS;
+      inserted[i]   = 0;
     end
 
     // Run options
@@ -512,6 +549,20 @@ module encoder_tb;
     cut       = test == "cut";
     for (int i = 0; i < 4; i++) begin
       tail[i] = test == "stall";
+    end
+
+    // A sof beat at beat 26 of a slice starts a frame one beat long (input
+    // 1, slice 33) or two beats long (input 3, slice 30), whose own slice the
+    // next sof beat cuts. The set coded neither slice, and the slices after
+    // them follow another last choice, so they are checked for form only.
+    if (test == "sof_twice") begin
+      twice_gap[1] = 1;
+      twice_gap[3] = 2;
+      for (int i = 1; i < 4; i += 2) begin
+        loose_from[i] = i == 1 ? 33 : 30;
+        twice_at[i]   = loose_from[i] * 192 + 26;
+        inserted[i]   = 1;
+      end
     end
 
     // Slice time is judged only where every source is always valid, and
@@ -575,11 +626,7 @@ module encoder_tb;
       $display("FIGURE enc_slice_cycles %0d", longest);
     end
     $display("%0d slices timed, %0d errors", timed_slices, total_errors());
-    if (total_errors() == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
+    verdict();
     $finish;
   end
 

@@ -14,6 +14,8 @@ module encoder_tb_source #(
   input  bit          gaps,
   input  bit          hold_last,
   input  bit          cut,
+  input  int          twice_at,
+  input  int          twice_gap,
   input  bit          timed,
   output logic [79:0] data,
   output logic        valid,
@@ -180,8 +182,22 @@ module encoder_tb_source #(
     cut_sof = 1'b0;
     while (beat < beat_count) begin
       if (beat % BEATS == 0) begin
-        slice_clean  = 1'b1;
+        slice_clean  = !cut_sof;
         slice_filled = 1'b0;
+      end
+
+      // Two sof beats twice_gap beats apart, the first one inside a slice.
+      // The second one starts the set's next slice.
+      if (beat == twice_at) begin
+        for (int n = 0; n < twice_gap; n++) begin
+          send(beats[beat + n][79:0], n == 0);
+          if (aborted) begin
+            return;
+          end
+        end
+        beat    = (beat / BEATS + 1) * BEATS;
+        cut_sof = 1'b1;
+        continue;
       end
 
       // Pauses from the vector set, or short random gaps

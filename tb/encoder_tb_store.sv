@@ -20,6 +20,8 @@ module encoder_tb_store #(
   input  logic         wr_row_last,
   input  bit  [3:0]    active,
   input  bit  [3:0]    tail,
+  input  int           loose_from [4],
+  input  int           inserted   [4],
   input  bit           sof_start [4][0:MAX_SLICES+TAIL-1],
   output bit           complete,
   output int           errors,
@@ -165,7 +167,13 @@ module encoder_tb_store #(
   endtask
 
   function automatic int expected_slices(input int i);
-    return active[i] ? slices + (tail[i] ? TAIL : 0) : 0;
+    return active[i] ? slices + inserted[i] + (tail[i] ? TAIL : 0) : 0;
+  endfunction
+
+  // Slices that the set coded. From loose_from on the source sent slices
+  // that the set did not code, which are checked for form only.
+  function automatic bit coded(input int i, input int k);
+    return k < slices && k < loose_from[i];
   endfunction
 
   initial begin
@@ -214,7 +222,7 @@ module encoder_tb_store #(
       if (next_word[bank][slot] != WORDS) begin
         fail($sformatf("bank %0d slot %0d: final descriptor after %0d words", bank, slot, next_word[bank][slot]));
       end
-      if (k < slices) begin
+      if (coded(i, k)) begin
         expected = expected_descriptor(i, k);
         if (value !== expected) begin
           fail($sformatf("input %0d slice %0d: final descriptor %h, expected %h (scale %0d)",
@@ -242,7 +250,7 @@ module encoder_tb_store #(
       fail($sformatf("input %0d slice %0d: opened at bank %0d slot %0d, expected bank %0d slot %0d",
                      i, k, bank, slot, slice_x[i][k] % 4, slot_of(i, k)));
     end
-    if (k < slices) begin
+    if (coded(i, k)) begin
       expected    = expected_descriptor(i, k);
       expected[0] = 1'b0;
       if (value !== expected) begin
@@ -273,7 +281,7 @@ module encoder_tb_store #(
     if (word != next_word[bank][slot]) begin
       fail($sformatf("input %0d slice %0d: word %0d written, expected word %0d", i, k, word, next_word[bank][slot]));
     end
-    if (k < slices && value !== slot_words[(i * MAX_SLICES + k) * WORDS + word]) begin
+    if (coded(i, k) && value !== slot_words[(i * MAX_SLICES + k) * WORDS + word]) begin
       fail($sformatf("input %0d slice %0d word %0d: %h, expected %h (scale %0d)",
                      i, k, word, value, slot_words[(i * MAX_SLICES + k) * WORDS + word], scales[i * MAX_SLICES + k]));
     end
@@ -349,7 +357,7 @@ module encoder_tb_store #(
       for (int s = 0; s < 128; s++) begin
         k = last_slice[b][s];
         i = s >> 5;
-        if (k < 0 || k >= slices) begin
+        if (k < 0 || !coded(i, k)) begin
           continue;
         end
         if (desc[b][s] !== expected_descriptor(i, k)) begin
