@@ -225,8 +225,10 @@ module splicer_tb;
       note($sformatf("output %0d: %0d frames, %0d rows, %0d beats, %0d grey window slices, %0d instance changes",
                      o, output_frames[o], output_rows[o], output_beats[o], output_grey[o], output_resyncs[o]));
     end
-    note($sformatf("longest slice %0d cycles at the input, %0d at an output with ready high (limit %0d)",
-                   enc_slice_cycles, dec_slice_cycles, slice_limit));
+    note($sformatf("input slices up to %0d cycles long, started up to %0d cycles apart", enc_slice_span,
+                   enc_slice_cycles));
+    note($sformatf("output slices of a row up to %0d cycles apart with ready high (limit %0d for one slice)",
+                   dec_slice_cycles, slice_limit));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -965,8 +967,14 @@ module splicer_tb;
     if (span * 100 > longint'(ingress_slices) * BEATS * 101) begin
       fail($sformatf("four inputs always valid: %0d slices took %0d cycles", ingress_slices, span));
     end
-    if (enc_slice_cycles != BEATS) begin
-      fail($sformatf("a slice took %0d cycles to enter, %0d expected", enc_slice_cycles, BEATS));
+    if (enc_slice_span != BEATS) begin
+      fail($sformatf("a slice took %0d cycles to enter, %0d expected", enc_slice_span, BEATS));
+    end
+    if (enc_slice_cycles < BEATS || enc_slice_cycles > BEATS + 1) begin
+      fail($sformatf("with four inputs always valid, slices started up to %0d cycles apart", enc_slice_cycles));
+    end
+    if (dec_slice_cycles < BEATS) begin
+      fail($sformatf("no two slices of an output row %0d or more cycles apart with ready high", BEATS));
     end
     $display("FIGURE enc_slice_cycles %0d", enc_slice_cycles);
     $display("FIGURE dec_slice_cycles %0d", dec_slice_cycles);

@@ -231,6 +231,9 @@ package splicer_tb_pkg;
 
   // Figures
   int          enc_slice_cycles = 0;
+  int          enc_slice_span   = 0;
+  longint      ingress_start    = -1;
+  bit          ingress_paced    = 1'b0;
   int          dec_slice_cycles = 0;
   int          slice_limit      = 0;
   longint      ingress_first    = 0;

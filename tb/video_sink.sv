@@ -35,6 +35,7 @@ module video_sink #(
   longint      row_before_end    = 0;
   longint      slice_first       = 0;
   bit          slice_paced       = 1'b1;
+  bit          interval_paced    = 1'b0;
   longint      frame_end         = 0;
   int          stream_beat_count = 0;
   int          vout_reported     = -1;
@@ -294,6 +295,9 @@ module video_sink #(
       if (in_frame && beat > 0 && !ready) begin
         slice_paced = 1'b0;
       end
+      if (!ready) begin
+        interval_paced = 1'b0;
+      end
 
       if (valid && ready) begin
         // Against the model's composed output, one report per slice
@@ -319,8 +323,13 @@ module video_sink #(
         end
 
         if (beat == 0) begin
-          slice_first = cycle;
-          slice_paced = 1'b1;
+          // Interval from the first beat of the slice before in the row, ready high throughout
+          if (column > 0 && interval_paced && int'(cycle - slice_first) > dec_slice_cycles) begin
+            dec_slice_cycles = int'(cycle - slice_first);
+          end
+          slice_first    = cycle;
+          slice_paced    = 1'b1;
+          interval_paced = 1'b1;
           if (column == 0) begin
             if (row_gap_limit > 0 && output_last[INDEX] > 0 && cycle - output_last[INDEX] > row_gap_limit) begin
               fail($sformatf("output %0d: row %0d started %0d cycles after the previous one", INDEX, row,
@@ -333,9 +342,6 @@ module video_sink #(
         slice_beats[beat] = data;
         beat++;
         if (beat == BEATS) begin
-          if (slice_paced && int'(cycle - slice_first) + 1 > dec_slice_cycles) begin
-            dec_slice_cycles = int'(cycle - slice_first) + 1;
-          end
           if (slice_paced && slice_limit > 0 && int'(cycle - slice_first) + 1 > slice_limit) begin
             fail($sformatf("output %0d frame %0d row %0d column %0d: slice took %0d cycles with ready high",
                            INDEX, output_frames[INDEX], row, column, int'(cycle - slice_first) + 1));

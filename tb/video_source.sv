@@ -133,14 +133,21 @@ module video_source #(
       encoder_stream[INDEX]  = source_stream[INDEX];
       encoder_aligned[INDEX] = !junk && position % BEATS == 0;
       encoder_first[INDEX]   = cycle;
+
+      // Interval from the slice start before, of any input, with every input valid since
+      if (ingress_paced && ingress_start >= 0 && int'(cycle - ingress_start) > enc_slice_cycles) begin
+        enc_slice_cycles = int'(cycle - ingress_start);
+      end
+      ingress_start = cycle;
+      ingress_paced = 1'b1;
     end else if (junk || position != encoder_start[INDEX] + encoder_beat[INDEX]) begin
       encoder_aligned[INDEX] = 1'b0;
     end
     encoder_samples[INDEX][encoder_beat[INDEX]] = beat;
     encoder_beat[INDEX]++;
     if (encoder_beat[INDEX] == BEATS) begin
-      if (int'(cycle - encoder_first[INDEX]) + 1 > enc_slice_cycles) begin
-        enc_slice_cycles = int'(cycle - encoder_first[INDEX]) + 1;
+      if (int'(cycle - encoder_first[INDEX]) + 1 > enc_slice_span) begin
+        enc_slice_span = int'(cycle - encoder_first[INDEX]) + 1;
       end
       if (ingress_first == 0) begin
         ingress_first = encoder_first[INDEX];
@@ -156,6 +163,9 @@ module video_source #(
   // ==========================================================================
 
   always @(posedge clk) begin
+    if (!valid || core_reset) begin
+      ingress_paced = 1'b0;
+    end
     if (core_reset) begin
       // Beats taken while the reset spreads are lost, and the source keeps its place
       encoder_idle[INDEX] = 0;
