@@ -1928,10 +1928,10 @@ module decoder_tb;
       expect_narrowed_row(1, y, y < new_height ? first + y : first + 2 * new_height - 1);
     end
     first = y_after(old_height, new_height);
+    rows  = first + height;
     for (int y = 0; y < height; y++) begin
       expect_row(2, y, first + y, MAX_SLICES, 0);
     end
-    rows      = first + height;
     gate_open = 1'b1;
     if (old_height > new_height) begin
       wait_rows(2 * old_height - 1, 30000, what);
