@@ -66,9 +66,12 @@ proc is_memory_pin {pin} {
 }
 
 # refresh is the command that brings wires and parasitics up to date after
-# each round.
-proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh} {
-  set endpoints [hold_pad_endpoints]
+# each round.  Without a list of endpoints the port and memory paths are
+# padded.
+proc pad_hold {hold_margin setup_keep buffer_cell rounds refresh {endpoints {}}} {
+  if {![llength $endpoints]} {
+    set endpoints [hold_pad_endpoints]
+  }
   set outputs [all_outputs]
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -187,4 +190,17 @@ proc pad_driver_legs {hold_margin buffer_cell rounds step} {
     }
   }
   puts "driver legs: $total hold buffers"
+}
+
+# Register pins of the given name whose hold slack is under the margin
+proc short_register_pins {pin_name margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[get_property $pin lib_pin_name] eq $pin_name} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
 }
