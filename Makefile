@@ -274,8 +274,7 @@ clean-synth:
 # The decoder is built at four lanes. This target checks the sizing parameter's
 # other end: the decoder bench and synthesis with DEC_LANES at 8, from a copy
 # of the decoder's top file with only the default changed.  The bench also
-# runs the directed tests with fully dense substreams, which hold the pace of
-# 192 cycles a slice.
+# runs the directed tests of the second bench in signoff/decoder.toml.
 LANES8 := $(BUILD)/lanes8
 
 .PHONY: decoder-lanes8
@@ -285,7 +284,8 @@ decoder-lanes8:
 	grep -q 'parameter int DEC_LANES = 8$$' $(LANES8)/decoder.sv
 	$(PYTHON) scripts/bench_runs.py designs/decoder.json --out $(LANES8)/bench \
 	    --replace rtl/decoder/decoder.sv=$(LANES8)/decoder.sv --extra rtl/models/fakeram7_64x256.sv \
-	    --run '+test=dense_slots +set=workload' --run '+test=encoded_dense +set=dense'
+	    --run '+test=feed_ends +set=workload' --run '+test=dense_slots +set=workload' --run '+test=encoded_dense +set=dense' \
+	    --run '+test=narrow_frame +set=workload' --run '+test=enable_pulse +set=workload'
 	$(PYTHON) scripts/design_files.py designs/decoder.json \
 	    | sed 's|^rtl/decoder/decoder.sv$$|$(LANES8)/decoder.sv|' > $(LANES8)/synth_files.f
 	$(call synth_command,decoder,$(LANES8)/synth_files.f,constraints/decoder_func.sdc,$(LANES8),$(SYNTH_RESETS_decoder),) \

@@ -13,7 +13,7 @@ was changed for each or the reason for no change was written down.
 The results are given in the following table. The prefix of each row names
 where the case was found. R1 to R11 come from the review of the plan and
 C1 to C6 from a second review of the changed design. M1 to M7 are findings of
-the Murphi models of the store protocol and the crossbar, T1 to T4 are
+the Murphi models of the store protocol and the crossbar, T1 to T7 are
 faults of the RTL that the testbenches found and that changed the design,
 and S1 is a fault that a sign-off check of the routed top found.
 
@@ -212,15 +212,46 @@ yet is marked so, with its reason.
 | T4  | A lane parses at most one position per step, | medium   | The feed hands over the first chunk of   | decoder bench +test=dense_slots and      |
 |     | as fast as the generator takes them, so with |          | the next substream right after the last  | +test=encoded_dense, every slice 384     |
 |     | a level in all 192 positions of a substream, |          | chunk of the current one, filled to 32   | cycles after the one before at four      |
-|     | which the encoder emits, it never gets       |          | bits from the chunk after it, and the    | lanes and 192 at eight. Both are in no   |
-|     | ahead. Each substream end cost the lane up   |          | lane pads zeros itself. A finished lane  | run list yet, since the decoder's bench  |
-|     | to three steps (taking the first chunk, a    |          | starts the held substream on the way to  | holds the twelve runs that sign-off      |
-|     | start from idle and a wait for the second    |          | its next parse step and takes the second | allows.                                  |
+|     | which the encoder emits, it never gets       |          | bits from the chunk after it, and the    | lanes and 192 at eight. Both are runs of |
+|     | ahead. Each substream end cost the lane up   |          | lane pads zeros itself. A finished lane  | the decoder's second bench, since its    |
+|     | to three steps (taking the first chunk, a    |          | starts the held substream on the way to  | first holds the twelve runs that         |
+|     | start from idle and a wait for the second    |          | its next parse step and takes the second | sign-off allows.                         |
 |     | chunk), so decoder bench +test=dense_slots   |          | chunk in the same cycle, so it loses no  |                                          |
 |     | started slice 2 of every row 396 cycles      |          | step (commit 2acd03a).                   |                                          |
 |     | after slice 1. With the encoder's slots of   |          |                                          |                                          |
 |     | +test=encoded_dense slices started up to 401 |          |                                          |                                          |
 |     | cycles apart, and 201 at eight lanes.        |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T5  | FRAME written narrower (W 8 to 4) while an   | high     | A slot that holds exp - 2 is retried     | decoder bench +test=narrow_frame (W 8 to |
+|     | output frame was open and the input stood    |          | only while its input has completed no    | 4 with H kept, and H 4 to 3, in an open  |
+|     | between frames: the open frame fetched       |          | row after exp, read from the input's     | frame) and +test=retry_overrun, at four  |
+|     | columns 4 to 7 of input rows that were now 4 |          | progress tag when D1 returns. Once a     | and eight lanes                          |
+|     | slices wide. Their slots still held the tag  |          | later row is counted the slot can never  |                                          |
+|     | exp - 2, so every fetch was retried, the     |          | be written with exp, so its slice is an  |                                          |
+|     | frame never ended and vout stopped for good  |          | overrun and goes out mid-grey            |                                          |
+|     | (decoder bench +test=narrow_frame, 836       |          | (specification, section 3.6, commit      |                                          |
+|     | retries before the watchdog).                |          | 07b4be2).                                |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T6  | A sof beat right after a sof cut (encoder    | medium   | Each input counts the slices that sof    | encoder bench +test=sof_twice (two sof   |
+|     | bench +test=sof_twice, input 1 at beat 26)   |          | beats have opened in its port without a  | beats in a row, and two beats apart) and |
+|     | was not seen as a cut, because the cut was   |          | grant, whoever owns the port, and while  | +test=cut                                |
+|     | taken only while the port had an owner. At   |          | any is counted only such inputs are      |                                          |
+|     | the end of the grey fill the port passed to  |          | granted (commit 4b4adb1).                |                                          |
+|     | the next input while the slice that the      |          |                                          |                                          |
+|     | second sof beat started already had beats in |          |                                          |                                          |
+|     | its port, and other inputs took 66 beats     |          |                                          |                                          |
+|     | inside that slice.                           |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T7  | The enable pin low for 400 cycles in the     | medium   | The last tags are cleared for a low      | decoder bench +test=enable_pulse, at     |
+|     | last slices of a frame, with vout_ready low, |          | enable only between frames, once every   | four and eight lanes                     |
+|     | cleared the decoder's last tags, since the   |          | issued slice has been sent, the          |                                          |
+|     | clear ran from the end of the window scan    |          | condition of the frame start             |                                          |
+|     | and not from the frame's last beat. With     |          | (specification, section 5.4, commit      |                                          |
+|     | enable 1 again before that beat, row 0 of    |          | 6574c3e).                                |                                          |
+|     | the next frame waited for its input to come  |          |                                          |                                          |
+|     | round instead of going out mid-grey as       |          |                                          |                                          |
+|     | overwritten (decoder bench                   |          |                                          |                                          |
+|     | +test=enable_pulse).                         |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
 |     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |

@@ -98,9 +98,9 @@ powers, so timing, drop and power figures are estimates.
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
-(62,621 cells, against 73,442 at eight lanes from `make decoder-lanes8`, whose
-bench runs, the two with fully dense substreams among them, also all pass at
-192 cycles per slice).
+(62,599 cells, against 72,766 at eight lanes from `make decoder-lanes8`, whose
+bench runs, those of the second bench among them, also all pass at 192 cycles
+per slice).
 
 ## RTL freeze
 
