@@ -1219,12 +1219,18 @@ The RTL was frozen at commit 2bb266c, which forms the clk_axi divider's
 phase clear from two clocked stages (section 8.1). A later RTL change needs
 a reason from a report, a review or a failing test.
 
-After the freeze the RTL has been changed only by the commits below, each
-for the reason given.
-Commit 2acd03a changes the decoder so that it keeps one slice every 384
-cycles (192 at eight lanes) with fully dense substreams, because decoder
-bench test dense_slots started slices more than 384 cycles apart (design
-review, row T4).
+After the freeze the RTL has been changed only by the commits of the
+following table, each with a failing bench run as its reason. The rows of
+the design review give the failing case and the fix.
+
+=======  =======  ==========================================  ======
+Commit   Level    Failing run                                 Review
+=======  =======  ==========================================  ======
+2acd03a  decoder  decoder bench dense_slots                   T4
+07b4be2  decoder  decoder bench narrow_frame                  T5
+4b4adb1  encoder  encoder bench sof_twice                     T6
+6574c3e  decoder  decoder bench enable_pulse                  T7
+=======  =======  ==========================================  ======
 
 The outline of each level, sized from the frozen netlist at the starting
 utilization of the requirements, is given in the following table and is
