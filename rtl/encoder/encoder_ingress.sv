@@ -54,7 +54,7 @@ module encoder_ingress
   logic [3:0]                sof_offered;
   logic [3:0]                careful;
   logic [3:0]                abandon;
-  logic [3:0]                slice_received;
+  logic [3:0]                slice_asked;
   logic [3:0]                slice_cut;
 
   for (genvar i = 0; i < 4; i++) begin : g_port
@@ -76,7 +76,7 @@ module encoder_ingress
       .head_data       (head_data[i]),
       .offered         (offered[i]),
       .sof_offered     (sof_offered[i]),
-      .slice_received  (slice_received[i]),
+      .slice_asked     (slice_asked[i]),
       .slice_cut       (slice_cut[i])
     );
   end
@@ -159,11 +159,14 @@ module encoder_ingress
   logic       pick_valid;
   logic [1:0] pick;
 
+  // The port passes on at the last ready of a slice, before that beat is
+  // known to come. A source that holds it back leaves the next input with at
+  // most two beats in its port buffer, since the consumer keeps to current.
   // After a stall the port passes on only once the grey fill has left, so
   // that the next input is not held back by a full port buffer.
   assign cut     = owner_valid & slice_cut[owner];
   assign trigger = ~owner_valid
-                 | slice_received[owner]
+                 | slice_asked[owner]
                  | cut
                  | (filling & slice_done & (current == owner));
 
@@ -264,11 +267,16 @@ module encoder_ingress
     end else begin
 
       // Port owner
+      // A reserved grant leaves the turn where it was. A sof beat that ends
+      // a slice can reserve its input after the next one was granted, and
+      // that input would otherwise get the turn after the reserved one too.
       if (trigger) begin
         owner_valid <= pick_now;
         if (pick_now) begin
-          owner     <= pick;
-          last_pick <= pick;
+          owner <= pick;
+          if (!reserved[pick]) begin
+            last_pick <= pick;
+          end
         end
       end
       for (int i = 0; i < 4; i++) begin

@@ -25,7 +25,7 @@ module encoder_input_port
   output logic [BEAT_BITS-1:0]  head_data,
   output logic                  offered,
   output logic                  sof_offered,
-  output logic                  slice_received,
+  output logic                  slice_asked,
   output logic                  slice_cut
 );
 
@@ -140,9 +140,10 @@ module encoder_input_port
   assign budget_ok  = ~(synced | new_slice) | (open_next & (requested_live < 8'(BEATS_PER_SLICE)));
   assign ready_next = reset_n & store_ready & space_ok & budget_ok & (~careful | peeked_junk) & ~abandon;
 
-  // The last ready of a slice may find the source without a beat, so the
-  // port is handed on only once the last beat is in the pin register.
-  assign slice_received = open & beat_in & ~new_slice & (known == 8'(BEATS_PER_SLICE - 1));
+  // The 192nd live ready of the slice. A ready that the pin register shows
+  // unused (refund) leaves the count one short, and a sof beat arriving now
+  // has just reset it.
+  assign slice_asked = ready_q & open & (requested == 8'(BEATS_PER_SLICE)) & ~refund & ~new_slice;
 
   always_ff @(posedge clk) begin
     if (!pin_reset_n) begin
