@@ -606,9 +606,9 @@ An input block sends 8 samples of 10 bits per beat (sample j in bits
 frame. A beat is taken at an edge at which ``vinN_valid`` and
 ``vinN_ready`` are both 1, and the block holds data, valid and sof until
 the beat is taken. ``vinN_ready`` is a registered output and does not depend
-on ``vinN_valid``. The encoder takes a whole slice of 192 beats from one
-input before it serves the next, so an input sees ready low while another
-input's slice is taken.
+on ``vinN_valid``. The encoder takes whole slices of 192 beats from the
+inputs in turn, so an input sees ready low while another input's slice is
+taken.
 
 The inputs are genlocked 4K60 streams, one slice every 1,440 ``clk`` cycles
 on average. A slice that stops for 256 cycles is completed with mid-grey,

@@ -45,10 +45,10 @@ cycles.
 
 A slice holds 64 x 8 x 3 = 1,536 samples. A codec takes one sample per lane
 per cycle. The encoder has 8 lanes and takes the beats of a slice in 192
-cycles. The ingress hands its port to the next input one cycle after the last
-beat of a slice (section 6.1), so with all four inputs a slice occupies 193
-cycles and the encoder is busy for 4 x 193 = 772 of every 1,440 cycles (54%,
-or 56% of the 1,383 cycles during active lines). A decoder has 4 lanes
+cycles. The ingress hands its port to the next input with the last ready of
+a slice (section 6.1), so with all four inputs a slice occupies 192 cycles
+and the encoder is busy for 4 x 192 = 768 of every 1,440 cycles (53%, or 56%
+of the 1,383 cycles during active lines). A decoder has 4 lanes
 (section 7) and needs 384 cycles for a slice, which is 27% of its 1,440
 cycles.
 
@@ -70,7 +70,7 @@ Figure                                 Derivation                Value
 =====================================  ========================  ==========
 Cycles per slice per input (average)   1.4 GHz / 972,000         1,440
 Cycles per slice, encoder (8 lanes)    1,536 / 8                 192
-Encoder load for four inputs           4 x (192 + 1) of 1,440    772
+Encoder load for four inputs           4 x 192 of 1,440          768
 Cycles per slice, decoder (4 lanes)    1,536 / 4                 384
 Row period                             60 x 1,440                86,400
 Store slots used                       4 x 2 x 60 of 4 x 128     480 of 512
@@ -473,9 +473,12 @@ The ingress takes whole slices, round-robin among the inputs that are valid.
 It starts an input's next slice only when that input's last choice L is
 registered, because the candidates of the next slice depend on it. With a
 source that is always valid, the 192 beats of a slice are accepted in 192
-consecutive cycles. The next input's ready rises one cycle after the last beat
-of a slice has reached the pin register, because a source may hold that beat
-back, so slices of different inputs start at least 193 cycles apart.
+consecutive cycles. The port passes to the next input with the last ready of
+a slice, so slices of different inputs start 192 cycles apart. A source may
+hold that last beat back. The next input's port then takes at most two beats
+into its buffer and keeps ready low until the slice before is complete, and
+the ingress reads only the input at the head of its queue, so slices still
+reach the transform whole and one input at a time.
 
 A slice that receives no beat for 256 cycles is completed with mid-grey beats,
 and the input is marked stalled. The beats of that slice that arrive later are
@@ -489,8 +492,11 @@ new frame. After such a sof beat the input keeps the port, with its ready
 low, until the choice of the filled slice is registered, which takes less than
 the 256 cycles of a stall. A further sof beat, right after the first or later
 in the new slice, cuts that slice in the same way, and the input keeps the
-port until the slice of its last sof beat has been taken whole. After core
-reset each input discards beats until a beat with sof.
+port until the slice of its last sof beat has been taken whole. A sof beat
+taken at the last ready of a slice arrives after the port has passed on, so
+the slice of the next input is taken first and the new slice follows before
+any other. That grant to the input with sof leaves the round-robin turn where
+it was. After core reset each input discards beats until a beat with sof.
 
 While an input discards beats, its port raises ready only for a beat that the
 source already offers, seen in the pin register after a cycle without ready,
