@@ -101,6 +101,18 @@ module video_source #(
     end
   endfunction
 
+  // A slice granted at the last ready of another input's slice waits in its
+  // port with ready low, and its stall time starts only once that slice is
+  // complete.
+  function automatic bit behind_open_slice();
+    for (int j = 0; j < INPUTS; j++) begin
+      if (j != INDEX && encoder_beat[j] > 0 && encoder_first[j] < encoder_first[INDEX]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // A beat taken by the ingress, treated as the encoder must treat it
   function automatic void take_beat(logic [79:0] beat, logic start, int position, bit junk);
     if (start) begin
@@ -213,7 +225,7 @@ module video_source #(
         fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", INDEX, encoder_beat[INDEX]));
       end
       in_slice = 1'b0;
-      if (encoder_beat[INDEX] > 0) begin
+      if (encoder_beat[INDEX] > 0 && !behind_open_slice()) begin
         encoder_idle[INDEX]++;
         if (encoder_idle[INDEX] == STALL_CYCLES) begin
           // The ingress completes the slice with grey and drops its missing beats
