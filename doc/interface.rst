@@ -176,10 +176,11 @@ the last ready of a slice, so with four inputs always valid the slices start
 the encoder raises its ready again every second cycle, and the next input may
 already be served. Up to two of its beats are taken and wait in its port, with
 its ready low, until the slice before is complete, by its last beat or by the
-grey fill after a stall. Slices still enter the encoder whole, one input at a
-time. An input's next slice starts only once the scale of its last slice is
-chosen. After a beat with sof inside a slice, the sof beat and the beat after
-it wait in the input's port with its ready low, and no other input is served
+grey fill after a stall. The stall time of its own slice starts only then.
+Slices still enter the encoder whole, one input at a time. An input's next
+slice starts only once the scale of its last slice is chosen. After a beat
+with sof inside a slice, the sof beat and the beat after it wait in the
+input's port with its ready low, and no other input is served
 until the slice filled with grey has its scale. The sof beat then starts the
 new slice. Every slice that a sof beat starts in this way is taken before
 another input is served, also when the beat after it has sof again or a later

@@ -481,7 +481,9 @@ the ingress reads only the input at the head of its queue, so slices still
 reach the transform whole and one input at a time.
 
 A slice that receives no beat for 256 cycles is completed with mid-grey beats,
-and the input is marked stalled. The beats of that slice that arrive later are
+and the input is marked stalled. These cycles are counted only while the slice
+is at the head of the queue, so the wait of a slice granted at the last ready
+of another does not count. The beats of that slice that arrive later are
 accepted and discarded, unless a beat with sof comes first. The stalled flag
 clears when the input completes a slice normally. A sof beat in the middle of
 a slice also completes the partial slice with mid-grey, but leaves the stalled
