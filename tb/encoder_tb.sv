@@ -383,12 +383,62 @@ module encoder_tb;
   int next_start;
   int opened [4];
 
+  // The port passes on with the last ready of a slice, a ready with 191
+  // beats in that follows no refused ready. When the source withholds the
+  // last beat there, the next input may take up to EARLY_BEATS beats before
+  // it, and its ready may stay low until EARLY_RESUME cycles after that
+  // slice has ended. A sof beat taken after the last ready lets one slice of
+  // the next input in ahead of the slice that the sof beat starts.
+  localparam int EARLY_BEATS  = 2;
+  localparam int EARLY_RESUME = 2;
+
+  bit     refused    [4];
+  bit     passed     [4];
+  int     early      [4];
+  int     holder;
+  longint holder_end;
+  bit     holder_fill;
+  bit     late_sof   [4];
+  int     late_next  [4];
+  bit     late_held  [4];
+  bit     overtaken;
+  int     early_slices;
+  int     late_slices;
+
+  initial begin
+    early_slices = 0;
+    late_slices  = 0;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      last_start = -1;
+      last_start  = -1;
+      holder      = -1;
+      holder_end  = -1;
+      holder_fill = 1'b0;
+    end
+
+    // Slice still open after its last ready, as it stood before this edge.
+    // The grey beat of a fill leaves a cycle after the stall count ends.
+    if (holder >= 0 && (!passed[holder] || slice_beats[holder] == 0)) begin
+      holder      = -1;
+      holder_end  = cycle - 1 + longint'(holder_fill);
+      holder_fill = 1'b0;
     end
     for (int i = 0; i < 4; i++) begin
+      if (rst_n && holder < 0 && passed[i] && slice_beats[i] > 0) begin
+        holder = i;
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
       if (!rst_n) begin
+        refused[i]     = 1'b0;
+        passed[i]      = 1'b0;
+        late_sof[i]    = 1'b0;
+        late_next[i]   = -1;
+        late_held[i]   = 1'b0;
+        early[i]       = 0;
         slice_beats[i] = 0;
         drop_beats[i]  = 0;
         wait_sof[i]    = 1'b1;
@@ -400,26 +450,53 @@ module encoder_tb;
         continue;
       end
 
+      // The last ready of a slice, and a ready that found no beat
+      if (vin_ready[i] === 1'b1 && slice_beats[i] == 191 && !refused[i]) begin
+        passed[i] = 1'b1;
+      end
+      refused[i] = vin_ready[i] === 1'b1 && vin_valid[i] !== 1'b1 && slice_beats[i] > 0;
+
+      // Early beats wait in the port while the slice before is open
+      if (early[i] > 0 && early[i] == slice_beats[i] && !cut_slice[i] && vin_valid[i] === 1'b1 && vin_ready[i] !== 1'b1
+          && holder < 0 && cycle > holder_end + EARLY_RESUME) begin
+        fail($sformatf("input %0d: ready still low %0d cycles after the slice before it ended (beat %0d)",
+                       i, cycle - holder_end, slice_beats[i]));
+        early[i] = 0;
+      end
+
       // Ready must hold while a slice streams. After a sof beat that cuts a
       // slice, the port holds that beat and the next one while the choice of
       // the filled slice is pending, so ready may fall only before the third,
       // and for less than the 256 cycles of a stall.
       if (vin_valid[i] !== 1'b1 || vin_ready[i] !== 1'b1) begin
-        if (vin_valid[i] === 1'b1 && streaming[i] && !(cut_slice[i] && slice_beats[i] < 3)) begin
+        if (vin_valid[i] === 1'b1 && streaming[i] && !(cut_slice[i] && slice_beats[i] < 3)
+            && !(early[i] == slice_beats[i] && (holder >= 0 && holder != i || cycle <= holder_end + EARLY_RESUME))) begin
           fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", i, slice_beats[i]));
         end
-        held_cut[i] = vin_valid[i] === 1'b1 && cut_slice[i] && slice_beats[i] > 0 ? held_cut[i] + 1 : 0;
+        overtaken = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          overtaken |= late_sof[j] && late_held[j] && late_next[j] == i;
+        end
+        held_cut[i] = vin_valid[i] === 1'b1 && cut_slice[i] && slice_beats[i] > 0 && !overtaken ? held_cut[i] + 1 : 0;
         if (held_cut[i] == STALL) begin
           fail($sformatf("input %0d: ready low for %0d cycles with beat %0d of a slice started by sof offered",
                          i, STALL, slice_beats[i]));
         end
         streaming[i] = 1'b0;
-        if (slice_beats[i] > 0) begin
+
+        // Beats that wait in the port for another input's slice are no stall
+        if (early[i] > 0 && early[i] == slice_beats[i] && holder >= 0 && holder != i || overtaken) begin
+          quiet[i] = 0;
+        end else if (slice_beats[i] > 0) begin
           quiet[i]++;
           if (quiet[i] == STALL) begin
+            holder_fill    = i == holder;
             drop_beats[i]  = 192 - slice_beats[i];
             slice_beats[i] = 0;
             cut_slice[i]   = 1'b0;
+            passed[i]      = 1'b0;
+            early[i]       = 0;
+            late_sof[i]    = 1'b0;
           end
         end
         continue;
@@ -430,8 +507,19 @@ module encoder_tb;
       held_cut[i]  = 0;
       streaming[i] = 1'b0;
       if (vin_sof[i] === 1'b1) begin
+        for (int j = 0; j < 4; j++) begin
+          if (late_sof[j] && late_next[j] == i && slice_beats[i] > 0) begin
+            late_held[j] = 1'b1;
+          end
+        end
+        late_sof[i]    = slice_beats[i] > 0 && passed[i];
+        late_slices   += late_sof[i];
+        late_next[i]   = -1;
+        late_held[i]   = 1'b0;
         cut_slice[i]   = slice_beats[i] > 0;
         slice_beats[i] = 0;
+        passed[i]      = 1'b0;
+        early[i]       = 0;
         drop_beats[i]  = 0;
         wait_sof[i]    = 1'b0;
       end else if (wait_sof[i] || drop_beats[i] > 0) begin
@@ -440,8 +528,34 @@ module encoder_tb;
         end
         continue;
       end
+      if (holder >= 0 && holder != i) begin
+        if (early[i] == 0 && slice_beats[i] > 0) begin
+          fail($sformatf("input %0d: beat %0d taken while the slice of input %0d waits for its last beat",
+                         i, slice_beats[i], holder));
+        end
+        early[i]++;
+        early_slices += early[i] == 1;
+        if (early[i] == EARLY_BEATS + 1) begin
+          fail($sformatf("input %0d: %0d beats taken before the last beat of input %0d",
+                         i, early[i], holder));
+        end
+      end else if (slice_beats[i] == 0) begin
+        early[i] = 0;
+      end
+
+      // A slice started by sof after the last ready of the slice before
+      // waits with two beats while one slice of the next input goes first.
+      // When that slice is cut by sof as well, the waiting slice goes next.
       for (int j = 0; j < 4; j++) begin
-        if (j != i && slice_beats[j] > 0) begin
+        if (j == i || slice_beats[j] == 0 || j == holder && passed[j] || i == holder && early[j] > 0
+            || late_sof[i] && slice_beats[i] <= 1
+            || late_sof[i] && late_held[i] && late_next[i] == j && slice_beats[j] <= 2) begin
+          continue;
+        end
+        if (late_sof[j] && slice_beats[j] <= 2
+            && (late_next[j] < 0 || late_next[j] == i && (late_held[j] ? slice_beats[i] <= 1 : slice_beats[i] > 0))) begin
+          late_next[j] = i;
+        end else begin
           fail($sformatf("input %0d: beat taken while the slice of input %0d has %0d of 192 beats",
                          i, j, slice_beats[j]));
         end
@@ -469,6 +583,11 @@ module encoder_tb;
       if (slice_beats[i] == 192) begin
         slice_beats[i] = 0;
         cut_slice[i]   = 1'b0;
+        passed[i]      = 1'b0;
+        early[i]       = 0;
+      end
+      if (slice_beats[i] == 0) begin
+        late_sof[i] = 1'b0;
       end
       streaming[i] = slice_beats[i] > 0;
     end
@@ -625,6 +744,8 @@ module encoder_tb;
     if (timed_slices > 0) begin
       $display("FIGURE enc_slice_cycles %0d", longest);
     end
+    $display("%0d slices started before the last beat of the slice before, %0d sof beats at a last ready",
+             early_slices, late_slices);
     $display("%0d slices timed, %0d errors", timed_slices, total_errors());
     verdict();
     $finish;
