@@ -970,7 +970,7 @@ module splicer_tb;
     if (enc_slice_span != BEATS) begin
       fail($sformatf("a slice took %0d cycles to enter, %0d expected", enc_slice_span, BEATS));
     end
-    if (enc_slice_cycles < BEATS || enc_slice_cycles > BEATS + 1) begin
+    if (enc_slice_cycles != BEATS) begin
       fail($sformatf("with four inputs always valid, slices started up to %0d cycles apart", enc_slice_cycles));
     end
     if (dec_slice_cycles < BEATS) begin

@@ -23,6 +23,8 @@ package splicer_tb_pkg;
   // Encoder rules
   localparam int STALL_CYCLES   = 256;
   localparam int STALL_MARGIN   = 6;
+  localparam int EARLY_BEATS    = 2;
+  localparam int EARLY_RESUME   = 2;
   localparam int SCALE_RESET    = 16;
   localparam int MAX_PAUSES     = 8;
 
@@ -220,6 +222,16 @@ package splicer_tb_pkg;
   int          encoder_fills      [INPUTS];
   int          encoder_stream     [INPUTS];
 
+  // Slices open after their last ready, seen at the falling edge, the
+  // cycle at which each input's last such slice ended, and slices started
+  // by a sof beat after the last ready of the slice before
+  bit          encoder_passed     [INPUTS];
+  bit          encoder_waiting    [INPUTS];
+  longint      encoder_closed     [INPUTS];
+  bit          encoder_late_sof   [INPUTS];
+  int          encoder_late_next  [INPUTS];
+  bit          encoder_late_held  [INPUTS];
+
   // Slices and rows completed since the last core reset
   int          sent_slices     [INPUTS];
   logic [79:0] sent_decoded    [INPUTS][MAX_BEATS];
@@ -248,6 +260,11 @@ package splicer_tb_pkg;
     encoder_y[i]        = 0;
     encoder_scale[i]    = SCALE_RESET;
     encoder_idle[i]     = 0;
+    encoder_passed[i]   = 1'b0;
+    encoder_waiting[i]  = 1'b0;
+    encoder_closed[i]   = -1;
+    encoder_late_sof[i] = 1'b0;
+    encoder_late_held[i] = 1'b0;
     encoder_aligned[i]  = 1'b0;
     sent_slices[i]      = 0;
     rows_sent[i]        = 0;

@@ -23,6 +23,10 @@ module video_source #(
   bit          sof_cut    = 1'b0;
   int          hold_left  = 0;
   int          gap_left   = 0;
+  bit          refused    = 1'b0;
+  bit          overtaken  = 1'b0;
+  int          early      = 0;
+  int          holder     = -1;
 
   initial begin
     data  = '0;
@@ -104,8 +108,17 @@ module video_source #(
   // A beat taken by the ingress, treated as the encoder must treat it
   function automatic void take_beat(logic [79:0] beat, logic start, int position, bit junk);
     if (start) begin
+      for (int j = 0; j < INPUTS; j++) begin
+        if (encoder_late_sof[j] && encoder_late_next[j] == INDEX && encoder_beat[INDEX] > 0) begin
+          encoder_late_held[j] = 1'b1;
+        end
+      end
+      encoder_late_sof[INDEX]  = encoder_beat[INDEX] > 0 && encoder_passed[INDEX];
+      encoder_late_next[INDEX] = -1;
+      encoder_late_held[INDEX] = 1'b0;
       if (encoder_beat[INDEX] > 0) begin
         finish_slice(1'b1);
+        close_slice(1'b0);
       end
       encoder_wait_sof[INDEX] = 1'b0;
       encoder_discard[INDEX]  = 0;
@@ -120,9 +133,42 @@ module video_source #(
       return;
     end
 
-    // One input at a time, for a whole slice
+    // One input at a time, for a whole slice. Once the last ready of a slice
+    // has found no beat, the next input may send EARLY_BEATS beats ahead.
+    if (encoder_beat[INDEX] == 0) begin
+      early  = 0;
+      holder = -1;
+    end
     for (int j = 0; j < INPUTS; j++) begin
-      if (j != INDEX && encoder_beat[j] > 0) begin
+      if (j != INDEX && encoder_waiting[j]) begin
+        if (early == 0 && encoder_beat[INDEX] > 0) begin
+          fail($sformatf("input %0d: beat %0d taken while the slice of input %0d waits for its last beat", INDEX,
+                         encoder_beat[INDEX], j));
+        end
+        early++;
+        holder = j;
+        if (early == EARLY_BEATS + 1) begin
+          fail($sformatf("input %0d: %0d beats taken before the last beat of input %0d", INDEX, early, j));
+        end
+      end
+    end
+
+    // A sof beat taken after the last ready of a slice waits in its port with
+    // the beat after it while one slice of the next input is taken. When that
+    // slice is cut by sof as well, the waiting slice goes next.
+    for (int j = 0; j < INPUTS; j++) begin
+      if (j == INDEX || encoder_beat[j] == 0 || encoder_waiting[j] ||
+          encoder_waiting[INDEX] && encoder_beat[j] <= EARLY_BEATS ||
+          encoder_late_sof[INDEX] && encoder_beat[INDEX] <= 1 ||
+          encoder_late_sof[INDEX] && encoder_late_held[INDEX] && encoder_late_next[INDEX] == j &&
+          encoder_beat[j] <= 2) begin
+        continue;
+      end
+      if (encoder_late_sof[j] && encoder_beat[j] <= 2 &&
+          (encoder_late_next[j] < 0 || encoder_late_next[j] == INDEX &&
+           (encoder_late_held[j] ? encoder_beat[INDEX] <= 1 : encoder_beat[INDEX] > 0))) begin
+        encoder_late_next[j] = INDEX;
+      end else begin
         fail($sformatf("input %0d: beat taken while the slice of input %0d has %0d of 192 beats", INDEX, j,
                        encoder_beat[j]));
       end
@@ -158,6 +204,21 @@ module video_source #(
     end
   endfunction
 
+  // The slice has ended, by its last beat, a fill or a frame start. The
+  // grey beat of a fill leaves a cycle after the stall count ends.
+  function automatic void close_slice(bit filled);
+    if (encoder_passed[INDEX]) begin
+      encoder_passed[INDEX] = 1'b0;
+      encoder_closed[INDEX] = cycle + longint'(filled);
+    end
+  endfunction
+
+  // Early beats wait while the slice before is open and for EARLY_RESUME cycles after it
+  function automatic bit early_wait();
+    return early > 0 && early == encoder_beat[INDEX] && holder >= 0 &&
+           (encoder_waiting[holder] || cycle <= encoder_closed[holder] + EARLY_RESUME);
+  endfunction
+
   // ==========================================================================
   // Port handshake
   // ==========================================================================
@@ -166,11 +227,22 @@ module video_source #(
     if (!valid || core_reset) begin
       ingress_paced = 1'b0;
     end
+
+    // The last ready of a slice, with 191 beats in and no refused ready just before
+    if (!core_reset && ready && encoder_beat[INDEX] == BEATS - 1 && !refused) begin
+      encoder_passed[INDEX] = 1'b1;
+    end
+    refused = !core_reset && ready && !valid && encoder_beat[INDEX] > 0;
+
     if (core_reset) begin
       // Beats taken while the reset spreads are lost, and the source keeps its place
-      encoder_idle[INDEX] = 0;
+      encoder_idle[INDEX]     = 0;
+      encoder_passed[INDEX]   = 1'b0;
+      encoder_late_sof[INDEX] = 1'b0;
       in_slice = 1'b0;
       sof_cut  = 1'b0;
+      early    = 0;
+      holder   = -1;
     end else if (valid && ready) begin
       if (sof && in_slice) begin
         sof_cut = 1'b1;
@@ -214,21 +286,39 @@ module video_source #(
       in_slice = encoder_beat[INDEX] > 0;
       if (!in_slice) begin
         sof_cut = 1'b0;
+        close_slice(1'b0);
+        encoder_late_sof[INDEX] = 1'b0;
       end
     end else begin
       // No bubble inside a slice while the source keeps its beats coming. A
       // slice opened by a sof inside another waits until the cut slice has
-      // its scale, so ready may fall in it.
-      if (valid && in_slice && !sof_cut) begin
+      // its scale, so ready may fall in it, and so may a slice whose first
+      // beats came before the last beat of the slice before.
+      if (valid && in_slice && !sof_cut && !early_wait()) begin
         fail($sformatf("input %0d: ready fell inside a slice (beat %0d)", INDEX, encoder_beat[INDEX]));
       end
+      if (valid && !ready && early > 0 && early == encoder_beat[INDEX] && !sof_cut && !early_wait()) begin
+        fail($sformatf("input %0d: ready still low %0d cycles after the slice before it ended (beat %0d)", INDEX,
+                       cycle - encoder_closed[holder], encoder_beat[INDEX]));
+        early = 0;
+      end
       in_slice = 1'b0;
-      if (encoder_beat[INDEX] > 0) begin
+
+      // The encoder counts idle cycles only once the slice before has left
+      overtaken = 1'b0;
+      for (int j = 0; j < INPUTS; j++) begin
+        overtaken |= encoder_late_sof[j] && encoder_late_held[j] && encoder_late_next[j] == INDEX;
+      end
+      if (early > 0 && early == encoder_beat[INDEX] && holder >= 0 && encoder_waiting[holder] || overtaken) begin
+        encoder_idle[INDEX] = 0;
+      end else if (encoder_beat[INDEX] > 0) begin
         encoder_idle[INDEX]++;
         if (encoder_idle[INDEX] == STALL_CYCLES) begin
           // The ingress completes the slice with grey and drops its missing beats
           encoder_discard[INDEX] = BEATS - encoder_beat[INDEX];
           finish_slice(1'b1);
+          close_slice(1'b1);
+          encoder_late_sof[INDEX] = 1'b0;
         end
       end
     end
@@ -272,6 +362,7 @@ module video_source #(
   end
 
   always @(negedge clk) begin
+    encoder_waiting[INDEX] = encoder_passed[INDEX] && encoder_beat[INDEX] > 0;
     valid <= next_valid;
     data  <= next_data;
     sof   <= next_valid & next_sof;
