@@ -13,7 +13,7 @@ was changed for each or the reason for no change was written down.
 The results are given in the following table. The prefix of each row names
 where the case was found. R1 to R11 come from the review of the plan and
 C1 to C6 from a second review of the changed design. M1 to M7 are findings of
-the Murphi models of the store protocol and the crossbar, T1 to T7 are
+the Murphi models of the store protocol and the crossbar, T1 to T8 are
 faults of the RTL that the testbenches found and that changed the design,
 and S1 is a fault that a sign-off check of the routed top found.
 
@@ -252,6 +252,16 @@ yet is marked so, with its reason.
 |     | round instead of going out mid-grey as       |          |                                          |                                          |
 |     | overwritten (decoder bench                   |          |                                          |                                          |
 |     | +test=enable_pulse).                         |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T8  | With four inputs always valid the encoder    | medium   | The port passes on at the last ready of  | top bench +test=workload (slices 192     |
+|     | started slices 193 cycles apart, since the   |          | a slice. When the source withholds that  | cycles apart, checked), encoder bench    |
+|     | port passed on only once the last beat of a  |          | last beat, at most the first two beats   | +test=scales, +test=stall and +test=cut  |
+|     | slice was in the pin register (the gap of    |          | of the next input's slice are taken and  | (withheld last beats and a sof beat at   |
+|     | row T1). Top bench +test=workload, measuring |          | wait in its port, and slices still enter | the last ready, early beats counted and  |
+|     | the interval between slice starts, read 193  |          | the encoder whole, one input at a time.  | checked), top bench +test=stall          |
+|     | against the 192 cycles per slice of          |          | A waiting slice's stall time starts once |                                          |
+|     | requirement 4.                               |          | the slice before is complete (interface, |                                          |
+|     |                                              |          | section 4.1, commit 530004c).            |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
 |     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |

@@ -167,29 +167,34 @@ top never overrides it, so every decoder has 4 lanes.
 
 A video beat is taken at an edge where valid and ready are both 1. An input
 source may lower vinN_valid between beats at any time. The encoder's ready is
-a registered output and does not depend on valid in the same cycle. The
-encoder serves one input at a time for a whole slice, in round-robin order
-among the inputs whose valid is 1. A slice from a source that is always valid
+a registered output and does not depend on valid in the same cycle.
+
+The encoder takes whole slices, one input at a time, in round-robin order
+among the inputs whose valid is 1. An input's next slice starts only once the
+scale of its last slice is chosen. A slice from a source that is always valid
 is taken in 192 consecutive cycles. The port passes to the next input with
 the last ready of a slice, so with four inputs always valid the slices start
-192 cycles apart. When the source does not offer the last beat at that ready,
-the encoder raises its ready again every second cycle, and the next input may
-already be served. Up to two of its beats are taken and wait in its port, with
-its ready low, until the slice before is complete, by its last beat or by the
-grey fill after a stall. The stall time of its own slice starts only then.
-Slices still enter the encoder whole, one input at a time. An input's next
-slice starts only once the scale of its last slice is chosen. After a beat
-with sof inside a slice, the sof beat and the beat after it wait in the
-input's port with its ready low, and no other input is served
-until the slice filled with grey has its scale. The sof beat then starts the
-new slice. Every slice that a sof beat starts in this way is taken before
-another input is served, also when the beat after it has sof again or a later
-sof beat cuts the new slice, so the input keeps the port until its last such
-slice has been taken to its end. A sof beat taken at the last ready of a slice
-cuts it in the same way, with one grey beat, but the port has then already
-passed to the next input. That input's slice is taken first, the new slices
-of the input with sof follow before any other input, and the round-robin order
-then goes on from the input served first.
+192 cycles apart.
+
+When the source does not offer the last beat at that ready, the encoder
+raises its ready again every second cycle, and the next input may already be
+served. At most the first two beats of its slice are then taken, and they
+wait in its port with its ready low until the slice before is complete, by
+its last beat or by the grey fill after a stall. Its ready is 1 again at most
+2 cycles after that last beat is taken, or 3 after the fill, and the stall
+time of its own slice starts only then.
+
+After a beat with sof inside a slice, the sof beat and the beat after it wait
+in the input's port with its ready low, and no other input is served until
+the slice filled with grey has its scale. The sof beat then starts the new
+slice. Every slice that a sof beat starts in this way is taken before another
+input is served, also when the beat after it has sof again or a later sof
+beat cuts the new slice. A sof beat taken at the last ready of a slice cuts
+it in the same way, with one grey beat, but the port has then already passed
+to the next input. That input's slice is taken first, and the new slices of
+the input with sof follow before any other input is served, also when a sof
+beat has cut that slice as well, whose new slices then come after them. The
+round-robin order then goes on from the input served first.
 
 While an input discards beats, after core reset until a sof beat or for the
 rest of a slice completed with grey after a stall, the encoder raises its

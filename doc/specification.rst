@@ -1238,6 +1238,7 @@ Commit   Level    Failing run                                 Review
 07b4be2  decoder  decoder bench narrow_frame                  T5
 4b4adb1  encoder  encoder bench sof_twice                     T6
 6574c3e  decoder  decoder bench enable_pulse                  T7
+530004c  encoder  top bench workload                          T8
 =======  =======  ==========================================  ======
 
 The outline of each level, sized from the frozen netlist at the starting

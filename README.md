@@ -106,12 +106,13 @@ per slice).
 
 The RTL was frozen at commit 2bb266c, which forms the clk_axi divider's
 phase clear from two clocked stages, for the top's sign-off crossings check.
-Four changes followed, each with a failing bench run as its reason
-(specification, section 13, and design review rows T4 to T7): the decoder
+Five changes followed, each with a failing bench run as its reason
+(specification, section 13, and design review rows T4 to T8): the decoder
 keeps its pace with fully dense substreams (2acd03a), ends the retry of a
 slot that its input no longer writes (07b4be2) and clears its last tags for
 a low enable only between frames (6574c3e), and the encoder keeps the port
-for every slice that a sof beat opens (4b4adb1).
+for every slice that a sof beat opens (4b4adb1) and passes the port on at
+the last ready of a slice, 192 cycles a slice (530004c).
 The outlines sized from it (encoder 188.784 x 188.730 um, decoder 159.894 x
 112.590 um, top 806.400 x 506.880 um) are held as targets from here on; the
 specification gives them in its section 13. With the decoder's change its
