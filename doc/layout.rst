@@ -5,24 +5,23 @@ Clock Trees, Routing and Final Views
 1 Stages
 ========
 
-Each level is taken from its placement to GDS in three more stages, four at
-the top, which
-follow the floorplan, scan, power grid and placement stages described in
-the Floorplan and Placement document.
+Each level is taken from its placement to GDS in four more stages, five at
+the top, which follow the floorplan, scan, power grid and placement stages
+described in the Floorplan and Placement document.
 
 =======  ==================================================================
 Stage    Work
 =======  ==================================================================
 cts      clock trees, constraints read again on the tree, setup repair
 route    global route, setup and hold repair on its wires, detailed route
+repair   hold padding and repair on extracted wires
 shift    at the top only, hold repair of the shift mode on extracted wires
-final    hold padding and repair on extracted wires, fillers, checks,
-         parasitics, netlist
+final    fillers, checks, parasitics, netlist
 =======  ==================================================================
 
-From the tree on, every stage times the slow corner (setup) and the fast
-corner (hold) together, with the derates and uncertainties of the
-functional constraints.  Scan enable is left free in the layout, so that
+From the tree on, every stage but the shift stage times the slow corner
+(setup) and the fast corner (hold) together, with the derates and
+uncertainties of the functional constraints.  Scan enable is left free in the layout, so that
 the shift paths are timed and repaired too.  Each stage saves a database, a
 DEF and a netlist, and make redoes a stage only when the content of one of
 its inputs changes.  The top is laid out against each partition's abstract
@@ -107,9 +106,13 @@ buffers in run P33).  Once routed, the two legs still differed by a few ps, and
 flat timing found scan paths between clk_axi's and clk's registers up to
 6.5 ps short of hold in the shift mode alone (run P36).  The top's shift
 stage therefore repairs hold in a session that holds only the shift
-constraints, where scan_en at 1 leaves only the scan paths timed.  The
-final stage's functional repair, which comes after it, moved such paths by
-up to 11.7 ps (run P37.4), so the shift stage aims at 15 ps of hold.
+constraints at the fast corner, where scan_en at 1 leaves only the scan
+paths timed, and aims at 15 ps.  It follows the repair stage, since the
+functional repair took load off the launch registers of some of these paths
+and made them up to 21 ps faster when it came after the shift stage (run
+P39).  Scan inputs and data pins of clk_axi's registers that the shift
+stage's repair leaves short get buffers of their own, the data pins only up
+to the functional hold aim of 2 ps.
 
 The divider's phase copy, on the top's branch, takes its data from the
 toggle flop, some 350 ps earlier, through the logic that also takes the

@@ -1,29 +1,15 @@
 # ============================================================================
-# final.tcl : repair on extracted wires, fillers, checks and views
+# final.tcl : fillers, checks, parasitics and views
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/tree.tcl
 source $flow_dir/settings/${level}_tree.tcl
-open_tree_stage [expr {$level eq "splicer" ? "shift" : "route"}]
+open_tree_stage [expr {$level eq "splicer" ? "shift" : "repair"}]
 
 set report_dir $level_dir/reports
 file mkdir $report_dir
 set rules $platform/rcx_patterns.rules
-
-# ----------------------------------------------------------------------------
-# Hold padding and repair on extracted wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -for_timing -ext_model_file $rules
-read_tree_constraints [layout_sdc $::env(SDC_FILE)]
-extract_parasitics -for_timing -ext_model_file $rules
-
-source $flow_dir/hold_pad.tcl
-pad_hold $hold_margin $hold_pad_setup_keep $hold_pad_cell $hold_pad_rounds \
-  [list apply {{rules} {detailed_route; extract_parasitics -for_timing -ext_model_file $rules}} $rules]
-
-need_hook routed_repair $setup_margin $hold_margin $rules $report_dir/final_drc.rpt 1
 
 # ----------------------------------------------------------------------------
 # Fillers

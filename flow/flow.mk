@@ -57,21 +57,25 @@ $(call level_files,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(call co
 $(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,route,route)
 
+$(call level_files,repair.odb): $(BUILD)/%/repair.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/repair.tcl \
+                      flow/hold_pad.tcl $(PNR_HOOKS))
+	$(call run_stage,$*,repair,repair)
+
 # Only the top has registers on two clocks that the shift mode runs from one,
 # so only the top's final stage starts from the shift stage.
-shift_source = $(if $(filter splicer,$(1)),shift,route)
+shift_source = $(if $(filter splicer,$(1)),shift,repair)
 
-$(call level_files,shift.odb): $(BUILD)/%/shift.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/shift_hold.tcl \
-                      constraints/%_shift.sdc $(PNR_HOOKS))
+$(call level_files,shift.odb): $(BUILD)/%/shift.odb: $(BUILD)/%/repair.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/shift_hold.tcl \
+                      flow/hold_pad.tcl constraints/%_shift.sdc $(PNR_HOOKS))
 	$(call run_stage,$*,shift_hold,shift)
 
-$(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/$$(call shift_source,$$*).odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl flow/hold_pad.tcl \
+$(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/$$(call shift_source,$$*).odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl \
                       $(PNR_HOOKS))
 	$(call run_stage,$*,final,final)
 
 # Each stage writes its DEF and netlist beside its database, and the last
 # stage its parasitics too.
-STAGES := floorplan scan power place cts route shift final
+STAGES := floorplan scan power place cts route repair shift final
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES), \
     $(eval $(BUILD)/$(level)/$(stage).def $(BUILD)/$(level)/$(stage).v: $(BUILD)/$(level)/$(stage).odb ;)))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb ;))

@@ -10,11 +10,13 @@ source $flow_dir/settings/${level}_tree.tcl
 # through its bypass leg, whose delay matches the divider's leg only to a
 # few ps once routed.  Scan paths between the two sets of registers then
 # miss hold in the shift mode alone, so they are repaired in a session that
-# holds only the shift constraints.  With scan_en held at 1 only scan paths
+# holds only the shift constraints.  This follows the functional repair,
+# which took load off the launch registers of some of these paths and made
+# them up to 21 ps faster after an earlier shift repair (run P39).  With scan_en held at 1 only scan paths
 # are timed, and the functional paths keep their slack.  Hold is read at the
 # fast corner alone, one corner in the session as sign-off reads it.
 set shift_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_shift.sdc]
-open_tree_stage route {fast} [layout_sdc $shift_sdc]
+open_tree_stage repair {fast} [layout_sdc $shift_sdc]
 
 set report_dir $level_dir/reports
 file mkdir $report_dir

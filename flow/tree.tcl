@@ -2,7 +2,7 @@
 # tree.tcl : corners and constraints from the clock tree on
 # ============================================================================
 
-set tree_stages {cts route shift final}
+set tree_stages {cts route repair shift final}
 
 proc corner_libs {corner} {
   global lib_dir

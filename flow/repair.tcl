@@ -1,0 +1,38 @@
+# ============================================================================
+# repair.tcl : hold padding and repair on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/tree.tcl
+source $flow_dir/settings/${level}_tree.tcl
+open_tree_stage route
+
+set report_dir $level_dir/reports
+file mkdir $report_dir
+set rules $platform/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+read_tree_constraints [layout_sdc $::env(SDC_FILE)]
+extract_parasitics -for_timing -ext_model_file $rules
+
+# ----------------------------------------------------------------------------
+# Hold padding
+# ----------------------------------------------------------------------------
+
+source $flow_dir/hold_pad.tcl
+pad_hold $hold_margin $hold_pad_setup_keep $hold_pad_cell $hold_pad_rounds \
+  [list apply {{rules} {detailed_route; extract_parasitics -for_timing -ext_model_file $rules}} $rules]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+need_hook routed_repair $setup_margin $hold_margin $rules $report_dir/repair_drc.rpt 1
+
+save_stage repair
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
