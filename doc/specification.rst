@@ -1201,24 +1201,26 @@ mid-traffic and the probe are left out.
 The reference model of the codec and the splice writes the test vectors. The
 top testbench is self-checking, and its workload run drives all four inputs at
 full rate and reads all four outputs. It prints the figures of the following
-table, given with the values of the run on the RTL of commit aed8b90.
+table, given with the values of the run on the RTL and testbench of commit
+8d42e50.
 
 ===================  ===================================  ==========  ========
 Figure               Meaning                              Limit       Measured
 ===================  ===================================  ==========  ========
-enc_slice_cycles     first to last beat of an input       192         192
-                     slice
-dec_slice_cycles     first to last beat of an output      384         376
-                     slice with vout_ready high
+enc_slice_cycles     longest interval between the first   192         192
+                     beats of successive input slices
+                     while all four inputs are valid
+dec_slice_cycles     longest interval between the first   384         384
+                     beats of successive slices of an
+                     output row with vout_ready high
 dec_lanes            DEC_LANES                            4           4
 read_latency_cycles  largest monitor after 16 probes      10          8
 ===================  ===================================  ==========  ========
 
-All 16 probes of that run give 8 cycles. The same run takes 144 input slices
-in 27,791 cycles, 193 cycles a slice, which it reports but does not check.
-The decoder bench measures the interval between the first beats of two
-slices as its dec_slice_cycles, 384 at 4 lanes, which is the egress pace of
-section 5.6.
+The run fails when slices start more than 192 cycles apart at the ingress.
+It takes 144 input slices in 27,648 cycles, 192 cycles a slice, and all 16
+probes give 8 cycles. The decoder's rate, 1,536 samples in 384 cycles of 4
+lanes, is one sample per lane per cycle.
 
 13. RTL Freeze
 ==============

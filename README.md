@@ -81,8 +81,8 @@ powers, so timing, drop and power figures are estimates.
 | Hold | no negative slack at FF | met at sign-off by the decoder (+0.2 ps) and the encoder (+2.3 ps); the top meets it in the functional mode (+4.3 ps) and misses it in the shift mode by 6.7 ps (open) |
 | Flat timing | clean at both corners | functional mode clean at both corners (setup +7.8 ps at slow, hold +7.4 ps at fast); shift mode hold -5.7 ps at fast (open) |
 | Size | about 330,000 cells, 49 macros | 378,836 cells at synthesis (81,488 encoder, 62,621 per decoder, 46,864 top), 49 macros |
-| Encoder rate | 192 cycles per slice | 192 |
-| Decoder rate | 1 sample per lane per cycle | 4 lanes, 376 cycles per slice (1.02) on the bench's content, and one slice every 384 cycles with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
+| Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
+| Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
 | Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 396.9 to 460.4 ps, clk_axi 466.9 to 482.6 ps (slow corner, flat timing) |
 | Skew | 120 ps within each clock | clk 63.6 ps slow, 48.1 ps fast (92.6 ps in the shift mode); clk_axi 15.7 ps slow, 12.4 ps fast |
