@@ -232,10 +232,10 @@ yet is marked so, with its reason.
 |     | (decoder bench +test=narrow_frame, 836       |          | (specification, section 3.6, commit      |                                          |
 |     | retries before the watchdog).                |          | 07b4be2).                                |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
-| T6  | A sof beat right after a sof cut (encoder    | medium   | Each input counts the slices that sof    | encoder bench +test=sof_twice (two sof   |
-|     | bench +test=sof_twice, input 1 at beat 26)   |          | beats have opened in its port without a  | beats in a row, and two beats apart) and |
-|     | was not seen as a cut, because the cut was   |          | grant, whoever owns the port, and while  | +test=cut                                |
-|     | taken only while the port had an owner. At   |          | any is counted only such inputs are      |                                          |
+| T6  | A sof beat right after a sof cut (encoder    | medium   | Each input counts the slices that sof    | encoder bench +test=sof_twice (two and   |
+|     | bench +test=sof_twice, input 1 at beat 26)   |          | beats have opened in its port without a  | three sof beats in a row, and two beats  |
+|     | was not seen as a cut, because the cut was   |          | grant, whoever owns the port, and while  | apart, with the turn order checked) and  |
+|     | taken only while the port had an owner. At   |          | any is counted only such inputs are      | +test=cut                                |
 |     | the end of the grey fill the port passed to  |          | granted (commit 4b4adb1).                |                                          |
 |     | the next input while the slice that the      |          |                                          |                                          |
 |     | second sof beat started already had beats in |          |                                          |                                          |

@@ -125,6 +125,7 @@ module encoder_tb;
   bit     cut;
   int     twice_at   [4];
   int     twice_gap  [4];
+  int     sof_frames [4];
   int     loose_from [4];
   int     inserted   [4];
   bit     timed;
@@ -151,6 +152,7 @@ module encoder_tb;
       .cut                (cut),
       .twice_at           (twice_at[i]),
       .twice_gap          (twice_gap[i]),
+      .sof_frames         (sof_frames[i]),
       .timed              (timed),
       .data               (vin_data[i]),
       .valid              (vin_valid[i]),
@@ -410,6 +412,10 @@ module encoder_tb;
     late_slices  = 0;
   end
 
+  function automatic bit in_turn(input int i);
+    return active[i] && !finished[i] && (junk_beats[i] == 0 || opened[i] > 0);
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       last_start  = -1;
@@ -561,11 +567,15 @@ module encoder_tb;
         end
       end
 
-      // With every source always valid the inputs take turns in index order
-      if (slice_beats[i] == 0) begin
-        if (rotation && last_start >= 0) begin
+      // With every source always valid the inputs take turns in index order.
+      // An input that discards beats first joins with its first slice, and
+      // one whose stream has ended leaves. A slice started by a sof beat
+      // inside a slice takes no turn, so the order goes on from the input
+      // that held the turn before it.
+      if (slice_beats[i] == 0 && !(vin_sof[i] === 1'b1 && cut_slice[i])) begin
+        if (rotation && last_start >= 0 && in_turn(i)) begin
           next_start = (last_start + 1) % 4;
-          while (!active[next_start]) begin
+          while (!in_turn(next_start)) begin
             next_start = (next_start + 1) % 4;
           end
           if (i != next_start) begin
@@ -574,6 +584,8 @@ module encoder_tb;
           end
         end
         last_start = i;
+      end
+      if (slice_beats[i] == 0) begin
         if (opened[i] < RECORDS) begin
           sof_start[i][opened[i]] = vin_sof[i] === 1'b1;
         end
@@ -644,6 +656,7 @@ module encoder_tb;
       tail[i]       = 1'b0;
       twice_at[i]   = -1;
       twice_gap[i]  = 0;
+      sof_frames[i] = 1;
       loose_from[i] = RECORDS;
       inserted[i]   = 0;
     end
@@ -671,23 +684,30 @@ module encoder_tb;
     end
 
     // A sof beat at beat 26 of a slice starts a frame one beat long (input
-    // 1, slice 33) or two beats long (input 3, slice 30), whose own slice the
-    // next sof beat cuts. The set coded neither slice, and the slices after
-    // them follow another last choice, so they are checked for form only.
+    // 1, slice 33), two beats long (input 3, slice 30), or two frames one
+    // beat long (input 2, slice 31), and the next sof beat cuts each. Input
+    // 2 then has two slices opened by sof waiting when the first of them is
+    // granted, and a third sof beat arrives before the second. The set coded
+    // none of these slices, and the slices after them follow another last
+    // choice, so they are checked for form only.
     if (test == "sof_twice") begin
-      twice_gap[1] = 1;
-      twice_gap[3] = 2;
-      for (int i = 1; i < 4; i += 2) begin
-        loose_from[i] = i == 1 ? 33 : 30;
-        twice_at[i]   = loose_from[i] * 192 + 26;
-        inserted[i]   = 1;
+      twice_gap[1]  = 1;
+      twice_gap[2]  = 1;
+      twice_gap[3]  = 2;
+      sof_frames[2] = 2;
+      loose_from[1] = 33;
+      loose_from[2] = 31;
+      loose_from[3] = 30;
+      for (int i = 1; i < 4; i++) begin
+        twice_at[i] = loose_from[i] * 192 + 26;
+        inserted[i] = sof_frames[i];
       end
     end
 
     // Slice time is judged only where every source is always valid, and
-    // the turn order only where no input also waits for sof
+    // the turn order only where no source also pauses
     timed    = test != "scales" && test != "stall" && test != "cut";
-    rotation = test == "workload";
+    rotation = test == "workload" || test == "sof_twice";
 
     #1;
     cfg_width  = 7'(store.width);

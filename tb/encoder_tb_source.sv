@@ -16,6 +16,7 @@ module encoder_tb_source #(
   input  bit          cut,
   input  int          twice_at,
   input  int          twice_gap,
+  input  int          sof_frames,
   input  bit          timed,
   output logic [79:0] data,
   output logic        valid,
@@ -186,11 +187,11 @@ module encoder_tb_source #(
         slice_filled = 1'b0;
       end
 
-      // Two sof beats twice_gap beats apart, the first one inside a slice.
-      // The second one starts the set's next slice.
+      // Frames of twice_gap beats each, sof_frames of them, from a sof
+      // beat inside a slice. The next sof beat starts the set's next slice.
       if (beat == twice_at) begin
-        for (int n = 0; n < twice_gap; n++) begin
-          send(beats[beat + n][79:0], n == 0);
+        for (int n = 0; n < sof_frames * twice_gap; n++) begin
+          send(beats[beat + n][79:0], n % twice_gap == 0);
           if (aborted) begin
             return;
           end
