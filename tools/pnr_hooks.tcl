@@ -18,6 +18,18 @@ proc hook_constraints {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# No tree is built later than it could be to spare hold buffers on the paths
+# into it (CTS-0957).  At the top the tree of clk_axi was built 163 ps late
+# for that, and the branch balance then delayed every clk sink past its
+# insertion limit (run P41).
+proc hook_cts_options {} {
+  return {-no_tree_balance}
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
