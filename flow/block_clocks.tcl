@@ -265,3 +265,48 @@ proc delay_bypass_leg {leg_name source_name master_name passes} {
   estimate_parasitics -placement
   return [expr {[pin_arrival [get_pins $source_name] slow] - [pin_arrival [get_pins $leg_name] slow]}]
 }
+
+# Brings the partitions' branch back to the top's mean on global routes,
+# ahead of hold repair.  On routed wires the top's registers came 15 to 19
+# ps later against the partitions than the tree stage's estimate (run P41),
+# which took that much from the budgets of the decoders' ports, and hold
+# buffers on the decoders' outputs took more.  The branch gets or loses
+# whole delay cells, and only once the difference is half a cell or more.
+# The divider's branch is left alone, since the top's paths into the
+# divider's toggle flop hold no room for a whole cell.
+proc balance_block_branch {partitions master_name} {
+  set ::block_clock_delays 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_delay_(\d+)$} [$inst getName] -> index]} {
+      set ::block_clock_delays [expr {max($::block_clock_delays, $index)}]
+    }
+  }
+  set means [branch_means $partitions]
+  set cells 0
+  set chain 0.0
+  foreach root {clk_top_root clk_block_root} {
+    incr cells [llength [branch_delays $root]]
+    set chain [expr {$chain + [chain_delay $root]}]
+  }
+  if {$cells == 0} {
+    error "block_clocks: no delay cell on the top's or the partitions' branch to measure a step by"
+  }
+  set step [expr {$chain / $cells}]
+  set count [llength [branch_delays clk_block_root]]
+  set want [expr {$count + round(([dict get $means top] - [dict get $means block]) / $step)}]
+  set want [expr {max(0, $want)}]
+  puts [format "partition branch on global routes: top %.1f ps, partitions %.1f ps, delay cells %d, wanted %d (%.1f ps each)" \
+    [dict get $means top] [dict get $means block] $count $want $step]
+  if {$want == $count} {
+    return 0
+  }
+  global_route -start_incremental
+  if {$want > $count} {
+    delay_branch clk_block_root [expr {$want - $count}] $master_name
+  } else {
+    shorten_branch clk_block_root [expr {$count - $want}]
+  }
+  detailed_placement
+  global_route -end_incremental
+  return 1
+}

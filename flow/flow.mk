@@ -54,7 +54,8 @@ $(call level_files,cts.odb): $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $$(call co
                     flow/block_clocks.tcl flow/hold_pad.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,cts,cts)
 
-$(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl $(PNR_HOOKS))
+$(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/route.tcl \
+                      flow/block_clocks.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,route,route)
 
 $(call level_files,repair.odb): $(BUILD)/%/repair.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/repair.tcl \

@@ -204,3 +204,32 @@ proc short_register_pins {pin_name margin} {
   }
   return [lsort -unique $pins]
 }
+
+# Hold buffers of the given masters on paths short of the setup aim are
+# swapped for the faster cell while each endpoint keeps its hold aim.  Repair
+# chose BUFx4 for hold on the video inputs, which at the slow corner takes
+# about 11 ps more than BUFx2 for the same delay at the fast corner, and left
+# those paths a few tenths of a ps short of setup.  Returns the swap count.
+proc trade_hold_buffers {setup_aim hold_margin masters faster} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_aim \
+                  -group_path_count 500 -endpoint_path_count 1] {
+    set pin [$path pin]
+    foreach cell [get_fanin -to $pin -only_cells -flat -levels 12] {
+      set master [get_property $cell ref_name]
+      if {[lsearch -exact $masters $master] < 0 || ![string match hold* [get_name $cell]]} {
+        continue
+      }
+      if {[get_property $pin slack_max] >= $setup_aim} {
+        break
+      }
+      replace_cell $cell $faster
+      if {[get_property $pin slack_min] < $hold_margin} {
+        replace_cell $cell $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}

@@ -29,6 +29,20 @@ pad_hold $hold_margin $hold_pad_setup_keep $hold_pad_cell $hold_pad_rounds \
 
 need_hook routed_repair $setup_margin $hold_margin $rules $report_dir/repair_drc.rpt 1
 
+# ----------------------------------------------------------------------------
+# Hold buffers that cost setup
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rules
+global_route -start_incremental
+set traded [trade_hold_buffers $setup_margin $hold_margin $hold_trade_masters $hold_pad_cell]
+puts "hold buffers traded: $traded"
+detailed_placement
+global_route -end_incremental
+if {$traded > 0} {
+  detailed_route -output_drc $report_dir/repair_drc.rpt
+}
+
 save_stage repair
 
 extract_parasitics -for_timing -ext_model_file $rules

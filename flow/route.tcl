@@ -23,6 +23,17 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_tree_constraints [layout_sdc $::env(SDC_FILE)]
 estimate_parasitics -global_routing
+
+# Partitions' clock branch on the routed tree
+if {[llength $partitions]} {
+  source $flow_dir/block_clocks.tcl
+  if {[balance_block_branch $partitions $cts_delay_cell]} {
+    estimate_parasitics -global_routing
+    read_tree_constraints [layout_sdc $::env(SDC_FILE)]
+    estimate_parasitics -global_routing
+  }
+}
+
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup

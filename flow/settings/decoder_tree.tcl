@@ -32,6 +32,10 @@ set setup_margin         8
 # Padding of port and memory input paths, one buffer a path and round, while
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R
+
+# Hold buffers that repair chose and that are swapped for the pad cell where
+# a path is short of setup (hold_pad.tcl)
+set hold_trade_masters   {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set hold_pad_setup_keep  28
 set hold_pad_rounds      4
 

@@ -33,6 +33,10 @@ set setup_margin         8
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R
 
+# Hold buffers that repair chose and that are swapped for the pad cell where
+# a path is short of setup (hold_pad.tcl)
+set hold_trade_masters   {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
 # Sign-off read hold at an SRAM data pin 2.1 ps below the router's reading
 # (run S05.1), so their padding aims at that and 2 ps more.  A hold aim of
 # 4 ps everywhere took setup from the video ports' window at the top.

@@ -53,6 +53,10 @@ set setup_margin         8
 # the path keeps this much setup slack
 set hold_pad_cell        BUFx2_ASAP7_75t_R
 
+# Hold buffers that repair chose and that are swapped for the pad cell where
+# a path is short of setup (hold_pad.tcl)
+set hold_trade_masters   {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
 # The router reads hold at the SRAM pins, at the ends of the longest clock
 # branches, up to 4.1 ps better than sign-off (run P36), so their padding
 # aims at that and 2 ps more.  Elsewhere the 6 ps aim cost the video ports
