@@ -62,3 +62,18 @@ P38.8,encoder,final,1.0,0.0,1.1,,0,,e3122eb
 P38.8,splicer,final,27.0,0.0,2.2,,0,,e3122eb
 P38.9,encoder,final,1.6,0.0,1.7,,0,22498,5bae04b
 P38.9,splicer,final,8.1,0.0,7.4,,0,217137,5bae04b
+P39.1,encoder,final,1.6,0.0,1.7,,0,22498,54e6040 rebuilt on a new machine
+P39.1,decoder,final,0.7,0.0,0.9,,0,12293,54e6040 rebuilt on a new machine
+P39.1,splicer,final,9.3,0.0,2.5,,0,217498,54e6040 with the east channel and register port constraints of b833b67
+P39.2,splicer,final,9.0,0.0,2.5,,0,217498,dfa5553 (shift stage pads); flat shift hold -6.6
+P40,encoder,final,-8.1,-329.8,-3.4,,0,22513,dfa5553 with encoder RTL 4b4adb1 and decoder RTL 6574c3e
+P40,decoder,final,-0.2,-0.2,1.7,,0,12371,dfa5553 with encoder RTL 4b4adb1 and decoder RTL 6574c3e
+P40,splicer,final,8.3,0.0,2.3,,0,218486,dfa5553 with encoder RTL 4b4adb1 and decoder RTL 6574c3e
+P41.1,encoder,final,-0.2,-0.2,-0.6,,0,22558,4838132 (repair stage)
+P41.1,decoder,final,-0.2,-0.2,1.7,,0,12369,4838132 (repair stage)
+P41.1,splicer,final,-9.8,,12.3,,0,217498,4838132 (repair stage)
+P41.2,encoder,final,-0.2,-0.2,-0.6,,0,22558,uncommitted trial state with hold buffers traded
+P41.2,decoder,final,0.5,0.0,1.7,,0,12369,uncommitted trial state with hold buffers traded
+P41.2,splicer,final,-24.1,,6.2,,0,,uncommitted trial state with every branch balanced on routed wires
+P41.3,splicer,final,-29.9,,4.0,,0,,uncommitted trial state with the partitions' branch balanced on global routes
+P41.4,splicer,final,9.3,0.0,5.7,,0,217174,b319bbc
