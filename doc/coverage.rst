@@ -79,27 +79,22 @@ shows the partitions' figures without their exclusions.
 ==========
 
 The figures of the following table were taken from every bench run of each
-level in release run R1. All runs ended in ``BENCH PASS``.
+level on the RTL and benches of commit 7f289a4 (``make coverage``), which
+run P41.4 was laid out from. All runs ended in ``BENCH PASS``.
 
 =======  ====  ========================  =========================  ======
 Level    Runs  Lines                     Branches                   Result
 =======  ====  ========================  =========================  ======
-encoder  11    834 of 837 (99.6%)        354 of 355 (99.7%)         pass
-decoder  12    979 of 981 (99.8%)        434 of 441 (98.4%)         pass
+encoder  12    834 of 837 (99.6%)        356 of 357 (99.7%)         pass
+decoder  12    1,005 of 1,007 (99.8%)    469 of 476 (98.5%)         pass
 splicer  12    496 of 496 (100.0%)       161 of 162 (99.4%)         pass
 =======  ====  ========================  =========================  ======
 
-The top bench gives 838 of 841 lines (99.6%) and 356 of 357 branches (99.7%)
-of the encoder RTL, and 973 of 996 lines (97.7%) and 427 of 448 branches
-(95.3%) of the decoder RTL, without exclusions.
-
-The decoder's RTL of commit 2acd03a gives 1,000 of 1,012 lines (98.8%) and
-469 of 480 branches (97.7%) with the same twelve runs (``make
-coverage-decoder``), and the check passes. Four of the branch arms not
-reached are new, the two arms of each ``if (launch)`` of the one-round lane,
-which exists only at eight lanes, and the exclusion list now names them.
-Sign-off's coverage check of the decoder in run S08 reads 99.8% of lines and
-98.5% of branches by the design's own bench.
+The top bench gives 838 of 841 lines (99.6%) and 358 of 359 branches (99.7%)
+of the encoder RTL, and 997 of 1,034 lines (96.4%) and 461 of 489 branches
+(94.3%) of the decoder RTL, without exclusions. Sign-off's coverage check in
+run S09 reads 99.2% of lines and 99.2% of branches of the encoder, and
+99.8% and 98.5% of the decoder, by the design's own bench.
 
 The arms that are reachable but not reached are listed in the following
 table. They are left open rather than excluded.
@@ -194,6 +189,17 @@ the decoder, proved mutant 22 equivalent and left mutants 0, 14, 16 and 29.
 The decoder mutants named below carry the numbers of that draw. Mutants 0,
 14, 91, 94 and 101 are the same changes as before, and mutant 16 was
 mutant 15.
+
+The mends of commits 07b4be2, 6574c3e, 4b4adb1 and 530004c changed both
+partitions' RTL again, so both drew anew. The whole sign-off runs of run
+S09 caught 28 of 30 and 20 of 20 in the encoder, with mutants 13 and 26
+left, and 26 of 30 and 20 of 20 in the decoder, with mutants 0, 14, 16 and
+29 left. These are the same changes as the survivors of the same numbers
+below. Before commit 7f289a4 the encoder's control mutant 109, which reads
+bit 1 of an input's count of cut slices as 0 when it is decremented,
+survived. The encoder bench's run sof_twice now sends three sof beats in a
+row, which brings the count from 2 to 1 before the next cut, and checks the
+round-robin order after cuts, and catches it.
 
 The directed runs of the following table reach cases that none of the twelve
 runs of a level's bench reaches. Sign-off allows twelve runs in a design's
