@@ -227,9 +227,12 @@ P36.7 and of the top up to P37.6.
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
                                                      violations
 =======  =====  ===========  ==========  ==========  ===========  ==========
-encoder  P38.9  22,498 um2   +1.6        +1.7        0            written
-decoder  P38.5  12,293 um2   +0.7        +0.9        0            written
-top      P38.9  217,137 um2  +8.1        +7.4        0            written
+encoder  P41.4  22,558 um2   -0.2        -0.6        0            written
+decoder  P41.4  12,369 um2   +0.5        +1.7        0            written
+top      P41.4  217,174 um2  +9.3        +5.7        0            written
+encoder  P38.9  22,498 um2   +1.6        +1.7        0            (earlier)
+decoder  P38.5  12,293 um2   +0.7        +0.9        0            (earlier)
+top      P38.9  217,137 um2  +8.1        +7.4        0            (earlier)
 encoder  P36.7  22,481 um2   +0.7        +1.6        0            (earlier)
 decoder  P35.3  11,771 um2   +3.5        +2.3        0            (earlier)
 top      P37.6  218,143 um2  +10.1       +7.4        0            (earlier)
@@ -241,17 +244,16 @@ encoder  P28    22,427 um2   +3.5        -8.1        0            (earlier)
 decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
-The cell areas include the SRAM macros, taps and tree.  The decoder of
-P38.5, with the RTL of commit 2acd03a, is the one that run P38.9 uses.
-Sign-off passed the partitions of P38.9 (run S08); run P38 gives the
-layouts that led to them.  The decoder's final stage ends below the setup
-aim of 8 ps, and its sign-off reads +1.2 ps setup and +0.2 ps hold.  The
-top's detailed route (P38.9) left no violation.  The share of the tracks
-that its routed signal wires take is drawn below, worst layer of each 5 um
-bin, green for none and red for all (``make congestion-splicer``).  The
-worst bin takes 82% of its tracks, and 95% of the bins take at most 49%.  The partitions' own wires lie
-inside their abstracts and are not drawn.  Runs P33, P36 and P37 give the
-runs that led to the top's tree and grid, and run P38 to this layout.
+The cell areas include the SRAM macros, taps and tree.  Sign-off passed
+the partitions of P41.4 (run S09), reading the encoder at +1.8 ps of setup
+and +1.1 ps of hold where its final stage reads -0.2 ps and -0.6 ps on two
+write data outputs, and the decoder at +5.0 ps and +0.7 ps.  Runs P39 to P41
+give the layouts that led to them.  The top's detailed route (P41.4) left
+no violation.  The share of the tracks that its routed signal wires take is
+drawn below, worst layer of each 5 um bin, green for none and red for all
+(``make congestion-splicer``).  The worst bin takes 85% of its tracks, and
+95% of the bins take at most 50%.  The partitions' own wires lie inside
+their abstracts and are not drawn.
 
 .. image:: images/splicer_congestion.png
    :width: 640
