@@ -142,44 +142,54 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-5.1 Routed layouts of run P38.9
+5.1 Routed layouts of run P41.4
 -------------------------------
 
-The run on the routed layouts of run P38.9 (commit 5bae04b) gave the
+The run on the routed layouts of run P41.4 (commit b319bbc) gave the
 following slack (ps), time and peak memory for each session, with one
-thread per session. The verdict is FLAT OPEN: hold in the shift mode at the
-fast corner misses by 5.7 ps, on the register block's scan paths that the
-top's sign-off fails too (run S08), and the pending list holds it.
+thread per session. The verdict is FLAT OPEN: setup in the functional mode
+at the slow corner misses by 15.1 ps on the paths from the vout_ready ports
+to the decoders' egress registers, and the pending list holds it.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
 ==========  =========  ==========  ========  ==========  ========  ========
-func/slow   +7.8       0.0         20.2      0.0         792       13.2
-func/fast   +180.9     0.0         7.4       0.0         809       13.3
-shift/slow  +75.7      0.0         20.2      0.0         750       13.2
-shift/fast  +363.7     0.0         -5.7      -24.3       763       13.3
+func/slow   -15.1      -1,784.0    23.7      0.0         765       13.3
+func/fast   +156.3     0.0         4.4       0.0         779       13.4
+shift/slow  +154.8     0.0         23.7      0.0         693       13.3
+shift/fast  +399.2     0.0         4.4       0.0         704       13.4
 ==========  =========  ==========  ========  ==========  ========  ========
 
 Insertion and skew are given in the following table (ps). The divider's
 toggle flop is left out in both modes as clk_axi's source.
 
-======  =====  =======  ==================  =====  ==================
-Mode    Corner Clock    Insertion           Skew   Limit
-======  =====  =======  ==================  =====  ==================
-func    slow   clk      396.9 to 460.4      63.6   646, skew 120
-func    fast   clk      267.8 to 315.9      48.1   646, skew 120
-func    slow   clk_axi  466.9 to 482.6      15.7   765, skew 120
-func    fast   clk_axi  297.4 to 309.7      12.4   765, skew 120
-shift   slow   clk      396.9 to 489.5      92.6   646, skew 120
-shift   fast   clk      267.8 to 332.2      64.4   646, skew 120
-======  =====  =======  ==================  =====  ==================
+======  ======  =======  ==================  =====  ==================
+Mode    Corner  Clock    Insertion           Skew   Limit
+======  ======  =======  ==================  =====  ==================
+func    slow    clk      420.3 to 525.7      105.3  646, skew 120
+func    fast    clk      284.4 to 365.6      81.2   646, skew 120
+func    slow    clk_axi  462.8 to 482.6      19.8   765, skew 120
+func    fast    clk_axi  284.1 to 304.0      19.9   765, skew 120
+shift   slow    clk      420.3 to 525.7      105.3  646, skew 120
+shift   fast    clk      284.4 to 365.6      81.2   646, skew 120
+======  ======  =======  ==================  =====  ==================
 
-The clk_axi to clk crossing has 94.5 ps of setup and 8.1 ps of hold at the
-worse corner, and clk to clk_axi 323.4 ps and 16.9 ps. The partition budget
+The top's registers arrive at 420.3 to 481.1 ps at the slow corner, the
+decoders' at 483.8 to 500.2 ps and the encoder's at 494.8 to 525.7 ps. The
+route stage had moved the partitions' branch two delay cells later, by the
+latency that the partitions' timing views give, which is where the clock
+skew and both misses come from. The missing paths count from the register
+nearest the chip's mean, a decoder register at 524.1 ps, to egress
+registers clocked at 453.4 ps. The top's sign-off, which times the
+partitions by their views, reads the same ports at +4.0 ps (run S09).
+
+The clk_axi to clk crossing has 98.1 ps of setup and 5.6 ps of hold at the
+worse corner, and clk to clk_axi 328.2 ps and 37.7 ps. The partition budget
 check (``make port-budgets``) judges 157 port groups and placements, and
-finds the encoder's video inputs from 28.2 ps before its mean against the
-minimum of -28 ps of the Frame-Store Splicer Specification, section 10.1,
-which the pending list holds (run P38, section 2).
+finds five of the encoder's minimums exceeded, on cfg_height, cfg_width and
+cfg_store_ready (up to -53.2 ps against -30 ps), rst_n (-26.2 ps against
+-25 ps) and scan_in (-10.1 ps against 0 ps), which the pending list holds.
+The shift mode's hold misses of run P38.9 are gone.
 
 5.2 Routed layouts of run P37.6
 -------------------------------
@@ -201,16 +211,16 @@ shift/fast  +366.4     0.0         5.7       0.0         671       13.0
 Insertion and skew are given in the following table (ps). The divider's
 toggle flop is left out in both modes as clk_axi's source.
 
-======  =====  =======  ==================  =====  ==================
-Mode    Corner Clock    Insertion           Skew   Limit
-======  =====  =======  ==================  =====  ==================
-func    slow   clk      412.5 to 464.5      52.0   646, skew 120
-func    fast   clk      272.6 to 326.4      53.7   646, skew 120
-func    slow   clk_axi  474.1 to 494.3      20.3   765, skew 120
-func    fast   clk_axi  298.2 to 309.9      11.7   765, skew 120
-shift   slow   clk      412.5 to 496.0      83.5   646, skew 120
-shift   fast   clk      272.6 to 330.1      57.4   646, skew 120
-======  =====  =======  ==================  =====  ==================
+======  ======  =======  ==================  =====  ==================
+Mode    Corner  Clock    Insertion           Skew   Limit
+======  ======  =======  ==================  =====  ==================
+func    slow    clk      412.5 to 464.5      52.0   646, skew 120
+func    fast    clk      272.6 to 326.4      53.7   646, skew 120
+func    slow    clk_axi  474.1 to 494.3      20.3   765, skew 120
+func    fast    clk_axi  298.2 to 309.9      11.7   765, skew 120
+shift   slow    clk      412.5 to 496.0      83.5   646, skew 120
+shift   fast    clk      272.6 to 330.1      57.4   646, skew 120
+======  ======  =======  ==================  =====  ==================
 
 The clk_axi to clk crossing has 87.9 ps of setup and 8.4 ps of hold at the
 worse corner, and clk to clk_axi 300.4 ps and 35.2 ps. The arrivals at the

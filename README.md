@@ -11,42 +11,56 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P38.9): the encoder on the west edge behind the
+The top after routing (run P41.4): the encoder on the west edge behind the
 video ports' channel, four bank rows of the band store in the middle, the
 four decoders stacked on the east edge.
 
 ## After release 1.0
 
-Run P37 (`runs/P37_top_closure.rst`) reworked the top's clock branches,
-the video ports' buffering, the power grid, the electrical faults and the
-shift stage's hold aim. Run P38 (`runs/P38_partition_budgets.rst`) derived
-the partition budgets of the specification, section 10.1, again from the
-new tree, laid out the decoder with the RTL that keeps its pace with fully
-dense substreams (commit 2acd03a), and laid out every level again. P38.9 is
-the layout that the flow now builds. The whole sign-off of each level was
-run on it, one level after the other in one build folder (run S08,
-`runs/S08_signoff.rst`):
+Runs P37 and P38 reworked the top's clock branches, power grid and shift
+hold, and derived the partition budgets of the specification, section 10.1,
+again. Five RTL changes followed, each with a failing bench run as its
+reason (see RTL freeze below), and runs P39 to P41
+(`runs/P39_P41_mends.rst`) laid out every level again. The top's die is back
+on the outline of the RTL freeze, its shift stage follows the functional
+repair, the partitions' clock branch is balanced again on global routes,
+and no clock tree is built late for hold. The register port's delays count
+from clk's mean arrival, where the register master is clocked (integration
+notes, sections 2.3 and 4). P41.4 is the layout that the flow now builds.
+The whole sign-off of each level was run on it (run S09,
+`runs/S09_signoff.rst`):
 
-- encoder: SIGNOFF PASS (20.3 minutes): setup +2.2 ps at SS, hold +2.3 ps at FF;
-- decoder: SIGNOFF PASS (15.2 minutes): setup +1.2 ps, hold +0.2 ps;
-- top: SIGNOFF FAIL (155 minutes on 8 cores) on two items: hold in the shift
-  mode at FF, -6.7 ps on 10 scan paths inside the register block, and the
-  die area goal, since the die came out one 0.96 um grid step wider
-  (409,235 um2 against 408,749 um2). Setup is +13.2 ps at SS, functional
-  hold +4.3 ps at FF, and the static drop 1.27% on VDD and 1.25% on VSS
-  against its 2%.
+- encoder: SIGNOFF PASS (37 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF;
+- decoder: SIGNOFF PASS (30 minutes on 4 cores): setup +5.0 ps, hold +0.7 ps;
+- top: SIGNOFF FAIL (151 minutes on 8 cores) on two rows of the pending
+  list that covered nothing any more. The items under them passed: hold in
+  the shift mode at FF (+11.6 ps) and the die area goal (408,748 um2 of
+  408,749). All else passed: setup +4.0 ps at SS, hold +1.5 ps at FF, the
+  static drop 1.33% on VDD and 1.37% on VSS against its 2%, and the bench
+  goals of 192 cycles per encoder slice and 1.00 sample per decoder lane and
+  cycle. The two rows are gone, and no whole run of the top has been made
+  without them.
 
-Flat timing passes in the functional mode at both corners (setup +7.8 ps at
-slow, hold +7.4 ps at fast). In the shift mode it misses hold at the fast
-corner by 5.7 ps, on the scan paths that the top's sign-off fails. One budget stays open: the top of
-P38.9 brings the encoder's video inputs from 28.2 ps before its mean clock,
-0.2 ps earlier than the minimum of -28 ps that the encoder's own window
-holds. These items are listed in `signoff/pending` with their causes,
-and each needs a new top layout and its whole sign-off.
+Flat timing of P41.4 passes hold in both modes at both corners (+4.4 ps at
+fast), the shift mode's misses of run S08 included, and misses setup in the
+functional mode at slow by 15.1 ps on the vout_ready ports into the
+decoders' egress registers, which the top's sign-off with the partitions'
+timing views reads at +4.0 ps. The port budget check finds five of the
+encoder's minimums exceeded, up to 53.2 ps before its mean against -30 ps on
+its configuration pins. Both come from one cause: the route stage moved the
+partitions' clock branch two delay cells later, by the latency that their
+timing views give, and flat timing reads the partitions' registers up to
+45 ps after the top's.
+
+The router's final stage reads the encoder at -0.24 ps of setup and -0.60
+ps of hold on two write data outputs, which sign-off reads as met. These
+items are listed in `signoff/pending` with their causes, and the flat and
+budget items need a new top layout and its whole sign-off.
 
 No release has been made from these layouts. A release needs one clean run
 of `make signoff`, the release bars of every level (`signoff run --release`)
-and `make views`, none of which has been run on them.
+and `make views`, none of which has been run on them. No ECO script or patch
+exists. Every layout comes from the flow.
 
 ## Release 1.0
 
@@ -75,26 +89,26 @@ those of run R1.
 Figures rest on the SRAM macros' typical-only timing views and stated
 powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured (runs S08 and P38.9) |
+| Target | Specification | Measured (runs S09 and P41.4) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+1.2 ps), the encoder (+2.2 ps) and the top (+13.2 ps) |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+0.2 ps) and the encoder (+2.3 ps); the top meets it in the functional mode (+4.3 ps) and misses it in the shift mode by 6.7 ps (open) |
-| Flat timing | clean at both corners | functional mode clean at both corners (setup +7.8 ps at slow, hold +7.4 ps at fast); shift mode hold -5.7 ps at fast (open) |
-| Size | about 330,000 cells, 49 macros | 378,836 cells at synthesis (81,488 encoder, 62,621 per decoder, 46,864 top), 49 macros |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.0 ps), the encoder (+1.8 ps) and the top (+4.0 ps) |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+0.7 ps), the encoder (+1.1 ps) and the top (+1.5 ps, and +11.6 ps in the shift mode) |
+| Flat timing | clean at both corners | hold met in both modes at both corners (+4.4 ps at fast); setup -15.1 ps at slow in the functional mode on the decoders' vout_ready paths (open) |
+| Size | about 330,000 cells, 49 macros | 378,924 cells at synthesis (81,664 encoder, 62,599 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 396.9 to 460.4 ps, clk_axi 466.9 to 482.6 ps (slow corner, flat timing) |
-| Skew | 120 ps within each clock | clk 63.6 ps slow, 48.1 ps fast (92.6 ps in the shift mode); clk_axi 15.7 ps slow, 12.4 ps fast |
-| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 409,235 um2 (top open, one 0.96 um grid step wider) |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 420.3 to 525.7 ps, clk_axi 462.8 to 482.6 ps (slow corner, flat timing) |
+| Skew | 120 ps within each clock | clk 105.3 ps slow, 81.2 ps fast; clk_axi 19.8 ps slow, 19.9 ps fast |
+| Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 66.4% of the held outline's core since the pace fix |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
-| SLVT share | at most 35% | 9.9% encoder, 10.8% decoder, 7.6% top, 9.9% over the chip (logic cells) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.35%, decoder 0.67%, top 1.27% VDD and 1.25% VSS; block 1.94% VDD, 1.90% VSS |
-| Partition budgets | every placement inside the budgets of section 10.1 | 156 of 157 port groups and placements inside; the encoder's video inputs from -28.2 ps against -28 ps (open) |
-| Power | none stated | 567.9 mW on the workload run at TT, partitions included |
-| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.5%, top 99.7% / 98.7% |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder and the decoder, SIGNOFF FAIL for the top on two items (run S08); not from a clean checkout, and the release bars not run |
+| SLVT share | at most 35% | 9.2% encoder, 15.5% decoder, 10.0% top, 13.0% over the chip (logic cells) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86%, decoder 0.64%, top 1.33% VDD and 1.37% VSS; block 2.19% VDD, 2.12% VSS |
+| Partition budgets | every placement inside the budgets of section 10.1 | 152 of 157 port groups and placements inside; five of the encoder's minimums exceeded, up to -53.2 ps against -30 ps on its configuration pins (open) |
+| Power | none stated | 571.3 mW on the workload run at TT, partitions included |
+| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.5%, top 99.7% / 98.5% |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder and the decoder; SIGNOFF FAIL for the top on two stale rows of the pending list, its design items all met (run S09); not from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
