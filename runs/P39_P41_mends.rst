@@ -99,7 +99,14 @@ the insertion limit of 646 ps. The tree stage now builds no tree later for
 hold. In P41.4 the tree stage balanced the top, the divider and the
 partitions at 485.5, 481.5 and 471.6 ps, and on global routes the top's
 mean was 517.1 ps against the partitions' 477.7 ps, so the partitions'
-branch got two delay cells. The vout_ready paths then held setup.
+branch got two delay cells. The vout_ready paths then held setup at the
+router and at the top's sign-off (+4.0 ps, run S09). Flat timing of P41.4,
+however, read the partitions' registers up to 45 ps after the top's, and
+missed setup by 15.1 ps on the same ports, counted from the chip's mean,
+while five of the encoder's input minimums were exceeded (Flat Timing,
+section 5.1). The two cells follow the latency that the partitions' timing
+views give, and one cell fewer would have served flat timing better. That
+layout was not built.
 
 3 Partitions
 ============
