@@ -285,9 +285,25 @@ decoder-lanes8:
 	$(PYTHON) scripts/bench_runs.py designs/decoder.json --out $(LANES8)/bench \
 	    --replace rtl/decoder/decoder.sv=$(LANES8)/decoder.sv --extra rtl/models/fakeram7_64x256.sv \
 	    --run '+test=feed_ends +set=workload' --run '+test=dense_slots +set=workload' --run '+test=encoded_dense +set=dense' \
-	    --run '+test=narrow_frame +set=workload' --run '+test=enable_pulse +set=workload'
+	    --run '+test=narrow_frame +set=workload' --run '+test=enable_pulse +set=workload' \
+	    --run '+test=lower_frame +set=workload'
 	$(PYTHON) scripts/design_files.py designs/decoder.json \
 	    | sed 's|^rtl/decoder/decoder.sv$$|$(LANES8)/decoder.sv|' > $(LANES8)/synth_files.f
 	$(call synth_command,decoder,$(LANES8)/synth_files.f,constraints/decoder_func.sdc,$(LANES8),$(SYNTH_RESETS_decoder),) \
 	    > $(LANES8)/synth.log 2>&1 || { tail -40 $(LANES8)/synth.log; exit 1; }
 	$(PYTHON) scripts/cell_mix.py $(LANES8)/synth.v --top decoder --lef $(SYNTH_LEFS)
+
+# The same bench runs at five lanes, the smallest count that does not
+# balance the substreams, without synthesis
+LANES5 := $(BUILD)/lanes5
+
+.PHONY: decoder-lanes5
+decoder-lanes5:
+	mkdir -p $(LANES5)
+	sed 's/parameter int DEC_LANES = 4$$/parameter int DEC_LANES = 5/' rtl/decoder/decoder.sv > $(LANES5)/decoder.sv
+	grep -q 'parameter int DEC_LANES = 5$$' $(LANES5)/decoder.sv
+	$(PYTHON) scripts/bench_runs.py designs/decoder.json --out $(LANES5)/bench \
+	    --replace rtl/decoder/decoder.sv=$(LANES5)/decoder.sv --extra rtl/models/fakeram7_64x256.sv \
+	    --run '+test=feed_ends +set=workload' --run '+test=dense_slots +set=workload' --run '+test=encoded_dense +set=dense' \
+	    --run '+test=narrow_frame +set=workload' --run '+test=enable_pulse +set=workload' \
+	    --run '+test=lower_frame +set=workload'

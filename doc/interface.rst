@@ -325,7 +325,10 @@ r - 2 (254 or 255 rows)            retried until the slot holds r, then shown
                                    after the held row
 r (256 or 257 rows)                shown, as the slice of the input row 256
                                    rows after the held row
-invalid, while being written       retried, then decided by the tag written
+invalid, while being written, the  overrun, mid-grey with the rest of the
+input 1 to 127 rows past r         row, and no retry is counted
+invalid, while being written, the  retried, then decided by the tag written
+input 128 to 256 rows past r
 =================================  ===========================================
 
 The next row is judged with the step of the row rule, which no longer gives
@@ -558,8 +561,9 @@ such a write within 16 clk cycles before the last beat of a frame is taken     o
 the three registers of one window written across a frame start                 one frame may show old and new fields together, which disabling the window first avoids
 FRAME written while every input is between frames                              the encoder uses it from the next slice of each input, and each decoder from its next output frame start
 FRAME written while an input is mid-frame                                      not supported, that input's rows are wrong until its next sof
-FRAME written between input frames while an output frame is open               the open frame ends with its own W and H, and a slice whose source column the input's new rows lack is an overrun (Specification,
-                                                                               section 3.6), mid-grey with the rest of its row
+FRAME written between input frames while an output frame is open               the open frame ends with its own W and H. Its rows that the inputs' new frames lack wait for no input and are
+                                                                               mid-grey (Specification, section 5.4), and a slice whose source column the input's new rows lack is an overrun
+                                                                               (Specification, section 3.6), mid-grey with the rest of its row
 enable cleared and set again before the last beat of a frame is taken          no effect, the next frame keeps the decoder's last row tags (Specification, section 5.4)
 PROBE while the decoder is fetching                                            kept and served when the decoder is idle, and a second PROBE to that decoder before then replaces it
 LAT_CLEAR in the cycle of a latency update                                     order free, the monitor holds 0 or the new latency

@@ -360,11 +360,18 @@ more, still puts its input in U. The row waits for the set P of inputs, which
 is the live inputs of U. If no enabled window covers row Y, P is every live
 input instead, which keeps the output frame in step with the inputs.
 
+H in this section is the height in FRAME as it is now, which every input
+frame started since the last FRAME write has. It differs from the height of
+the open output frame only while an output frame that started before such a
+write is open. An input whose index is below Y while Y is H or more lacks
+row Y, because its frames no longer have that row, and it is left out of P
+for row Y.
+
 For every input the decoder keeps the tag of the last row that it took from
 that input, with a valid bit. For each input of P with progress (index, tag
-t, done) the decoder computes the distance d = (index - Y) mod H and the row
-tag r = (t - d) mod 256, which is the tag of row Y if the input is d rows
-ahead. With the step s = (r - last tag) mod 256, the row tag is newer when
+t, done) the decoder computes the distance d, which is index - Y when index
+is Y or more and index - Y + H otherwise, and the row tag r = (t - d) mod
+256, which is the tag of row Y if the input is d rows ahead. With the step s = (r - last tag) mod 256, the row tag is newer when
 the valid bit is clear, or when s is 1 to 127 and s is not (1 - H) mod 256.
 The second condition refuses row Y of the input frame before, which the
 first condition alone would pass when H is 130 to 255 or 386 to 511. At
@@ -385,8 +392,8 @@ Row Y starts as soon as no input of P is waiting. Once at least one input of
 P is completed or overwritten, the decoder waits at most TOLERANCE cycles for
 the others, counted from the first cycle in which one is, and started again
 whenever none is. The inputs still waiting then are late. If P is empty, row Y
-starts at once. This is the case when every input of U is lost, or when no
-window covers row Y and no input is live. The decoder evaluates the rule in
+starts at once. This is the case when every input of U is lost or lacks row
+Y, or when no window covers row Y and no live input has the row. The decoder evaluates the rule in
 every cycle while it waits.
 
 At the start of row Y the decoder acts as follows:
@@ -396,8 +403,8 @@ At the start of row Y the decoder acts as follows:
 * Every other input, late ones included, adds one to its last tag.
 * The windows of a completed input of U are fetched with row tag r
   (section 3.6).
-* The windows of an input of U that is overwritten, late or lost are
-  mid-grey for the whole row.
+* The windows of an input of U that is overwritten, late, lost or lacks
+  row Y are mid-grey for the whole row.
 * Each overwritten input of U counts one overrun. An input of P that is not
   in U is never counted.
 
@@ -666,7 +673,7 @@ following table. Of the values 4 to 8, 4 lanes come nearest the planned
 60,000 cells. The figures are those of the RTL of commit 6574c3e. The 8-lane
 decoder is built outside sign-off by ``make decoder-lanes8``, which
 synthesizes it and runs the decoder bench on it. All twelve runs of the
-bench and the five of the second bench in the decoder's sign-off
+bench and the six of the second bench in the decoder's sign-off
 configuration pass there, at 192 cycles per slice.
 
 =========  =========  ============================

@@ -164,4 +164,5 @@ reason = "the decoder has no clock divider or reset bypass, so test_mode reaches
 top      = "decoder_tb"
 files    = ["tb/decoder_tb_sink.sv", "tb/decoder_tb_store.sv", "tb/decoder_tb.sv"]
 plusargs = ["+test=feed_ends +set=workload", "+test=dense_slots +set=workload", "+test=encoded_dense +set=dense",
-            "+test=narrow_frame +set=workload", "+test=enable_pulse +set=workload"]
+            "+test=narrow_frame +set=workload", "+test=enable_pulse +set=workload",
+            "+test=lower_frame +set=workload"]

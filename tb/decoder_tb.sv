@@ -360,6 +360,8 @@ module decoder_tb;
   int  gate_row;
   bit  gate_open;
   int  slot_gap;
+  int  row_period;
+  longint row_due;
   int  rows_written [4];
   int  own_tag      [4];
   bit  skip_row    [4][MAX_ROWS];
@@ -393,6 +395,8 @@ module decoder_tb;
     unseen_rows = 0;
     gate_row    = -1;
     gate_open   = 1'b0;
+    row_period  = 0;
+    row_due     = 0;
   endtask
 
   // Waits of the writer end early once a reset has ended its pass, so that
@@ -526,7 +530,8 @@ module decoder_tb;
   // Row g is written once output row g - 1 - write_ahead has gone out, so
   // the decoder has read the row that g overwrites. Input rows that no
   // output frame shows count as gone out, and a row may also wait for a
-  // given number of output rows, or for the gate of its row to open.
+  // given number of output rows, for the gate of its row to open, or for
+  // the row period since the row before began.
   task automatic writer(input int my_pass);
     for (int g = 0; g < rows; g++) begin
       while (pass == my_pass && g == gate_row && !gate_open) begin
@@ -540,6 +545,10 @@ module decoder_tb;
       while (pass == my_pass && sink.rows_done < write_after[g]) begin
         @(negedge clk);
       end
+      while (pass == my_pass && cycle < row_due) begin
+        @(negedge clk);
+      end
+      row_due = cycle + row_period;
       for (int group = 0; group < 2 && pass == my_pass; group++) begin
         write_group(my_pass, g, group);
       end
@@ -1896,9 +1905,10 @@ module decoder_tb;
   // waits between frames after its row old_height - 1. The input then writes
   // rows 4 slots wide, so columns 4 to 7 of its rows keep the tag of the row
   // two back. Frame 1 must still end with columns 4 to 7 mid-grey, and frame
-  // 2 takes the new size. At H = 4 to 3, output row 3 of frame 1 waits for
-  // the input's next row 0, so it shows row 2 of the frame before, and the
-  // input then runs two rows ahead of the output's row count.
+  // 2 takes the new size. At H = 4 to 3, the input's new frames lack output
+  // row 3 of frame 1, which goes out mid-grey at once. Row 0 of frame 2 then
+  // finds no newer row tag before global input row 10, and the input runs two
+  // rows ahead of the output's row count.
   task automatic narrow_pass(input int old_height, input int new_height, input string what);
     int first;
 
@@ -1924,8 +1934,13 @@ module decoder_tb;
     frame_size(NARROW, new_height, 1);
     size_row = old_height;
     first    = old_height;
-    for (int y = 0; y < old_height; y++) begin
-      expect_narrowed_row(1, y, y < new_height ? first + y : first + 2 * new_height - 1);
+    for (int y = 0; y < new_height; y++) begin
+      expect_narrowed_row(1, y, first + y);
+    end
+    for (int y = new_height; y < old_height; y++) begin
+      for (int x = 0; x < WIDE; x++) begin
+        sink.expect_slice(1'b0, 1, y, x, -1, 0);
+      end
     end
     first = y_after(old_height, new_height);
     rows  = first + height;
@@ -2012,6 +2027,222 @@ module decoder_tb;
     wait_output("enable low in the last slices of a frame");
     check_status(1, 0, 0);
     report_pass("enable low in the last slices of a frame");
+  endtask
+
+  // ==========================================================================
+  // Frame made lower in an open frame
+  // ==========================================================================
+
+  localparam int TALL         = 8;
+  localparam int LOW          = 4;
+  localparam int LOW_FRAMES   = 3;
+  localparam int ROW_PERIOD   = 1500;
+  localparam int SLOW_PERIOD  = 3000;
+  localparam int STALL_CYCLES = 20000;
+
+  bit     stall_watch;
+  longint stall_since;
+
+  initial begin
+    stall_watch = 1'b0;
+    stall_since = 0;
+  end
+
+  // A row waits at most for 12,000 cycles of input rows (8 rows at 1,500 or
+  // 4 at 3,000 cycles), and its first beat for four slices at vout, 13,536
+  // cycles in all at 4 lanes. Only cycles with vout_ready high count.
+  always @(posedge clk) begin
+    if (!stall_watch || sink.pending() == 0 || vout_ready !== 1'b1 || vout_valid === 1'b1) begin
+      stall_since <= cycle;
+    end else if (cycle == stall_since + STALL_CYCLES) begin
+      fail($sformatf("no vout beat for %0d cycles with vout_ready high, %0d rows out, rows written %0d %0d",
+                     STALL_CYCLES, sink.rows_done, rows_written[0], rows_written[1]));
+    end
+  end
+
+  // Input 0 fills output rows 0 to 3 and input 1 rows 4 to 7 of frames 8 rows
+  // high, and both complete a row every 1,500 cycles. The inputs stop after
+  // their row 7, and FRAME goes to H = 4 just after output frame 2 has
+  // started. Frame 2 shows the new rows 0 to 3 of input 0, and its rows 4 to
+  // 7, which the new frames lack, go out mid-grey with no overrun. Frame 3
+  // has 4 rows, and its row 0 waits for global input row 24, because rows 4
+  // to 7 of frame 2 stepped the last tag of input 0 on to 23.
+  task automatic tall_then_low();
+    core_reset();
+    frame_size(2, TALL, 2);
+    rows       = 2 * TALL + (LOW_FRAMES + 2) * LOW;
+    windows[0] = window(1, 0, 0, 63, 0, LOW - 1, 0);
+    windows[1] = window(1, 1, 0, 63, LOW, TALL - 1, 0);
+    windows[2] = window(0, 0, 0, 0, 0, 0, 0);
+    windows[3] = window(0, 0, 0, 0, 0, 0, 0);
+    drive_windows();
+    skip_input(2);
+    skip_input(3);
+    gate_row   = 2 * TALL;
+    row_period = ROW_PERIOD;
+    for (int g = 2 * TALL; g < rows; g++) begin
+      burst_row[g] = 1'b1;
+    end
+
+    // Frames 0 and 1, frame 2 at H = 8, then frames at H = 4
+    expect_frame(0);
+    expect_frame(1);
+    for (int y = 0; y < LOW; y++) begin
+      expect_row(2, y, 2 * TALL + y, MAX_SLICES, 0);
+    end
+    for (int y = LOW; y < TALL; y++) begin
+      for (int x = 0; x < width; x++) begin
+        sink.expect_slice(1'b0, 2, y, x, -1, 0);
+      end
+    end
+    for (int f = 0; f < LOW_FRAMES; f++) begin
+      for (int y = 0; y < LOW; y++) begin
+        expect_row(3 + f, y, 2 * TALL + (f + 2) * LOW + y, MAX_SLICES, 0);
+      end
+    end
+  endtask
+
+  // New height 20 cycles into an output frame, for inputs that go on from
+  // global row first_row
+  task automatic lower_at(input int first_row);
+    int last;
+
+    last = rows;
+    repeat (20) @(negedge clk);
+    frame_size(2, LOW, 0);
+    rows        = last;
+    size_row    = first_row;
+    gate_open   = 1'b1;
+    stall_watch = 1'b1;
+  endtask
+
+  // The output is disabled across the end of frame 1, which clears its last
+  // tags, so the rows of frame 2 past the new height would wait for good if
+  // they waited for input 1
+  task automatic lower_frame_pass();
+    string what;
+
+    what = "FRAME from H = 8 to H = 4 in an open frame";
+    tall_then_low();
+    cfg_enable = 1'b1;
+    start_writer();
+
+    // Output disabled from frame 1 row 1 until after the end of frame 1
+    wait_rows(TALL + 1, 4 * TALL * ROW_PERIOD, what);
+    cfg_enable = 1'b0;
+    wait_rows(2 * TALL, 4 * TALL * ROW_PERIOD, what);
+    repeat (4) @(negedge clk);
+    expect_idle = 1'b1;
+    repeat (200) @(negedge clk);
+    expect_idle = 1'b0;
+    cfg_enable  = 1'b1;
+    lower_at(2 * TALL);
+    wait_output(what);
+    stall_watch = 1'b0;
+    check_status(0, 0, 0);
+    report_pass(what);
+  endtask
+
+  // The last tags stay valid, and vout_ready is low from row 2 of frame 2
+  // until input 1 has completed global row 23, the last of the second new
+  // frame, so row 5 finds input 1 two rows on with a newer row tag. Input 1
+  // lacks the row and counts no overrun. Global row 24 is written only once
+  // frame 2 has gone out, so input 1 still stands at row 23 then.
+  task automatic lower_hold_pass();
+    string what;
+
+    what = "FRAME from H = 8 to H = 4 in a held frame";
+    tall_then_low();
+    write_after[2 * TALL + 2 * LOW] = 3 * TALL;
+    cfg_enable = 1'b1;
+    start_writer();
+    wait_rows(2 * TALL, 4 * TALL * ROW_PERIOD, what);
+    lower_at(2 * TALL);
+
+    while (sink.rows_done < 2 * TALL + 2 || sink.beat < 1) begin
+      @(negedge clk);
+    end
+    ready_mode = 3;
+    while (rows_written[1] < 2 * TALL + 2 * LOW) begin
+      @(negedge clk);
+    end
+    repeat (100) @(negedge clk);
+    $display("%s: vout_ready low for %0d cycles, input 1 at row index %0d", what, cycle - last_take,
+             cfg_in_index[17:9]);
+    ready_mode = 0;
+    wait_output(what);
+    stall_watch = 1'b0;
+    check_status(0, 0, 0);
+    report_pass(what);
+  endtask
+
+  // Input 0 fills output rows 0, 1 and 3 up, and lost input 2 row 2, of a
+  // first output frame that starts old_height rows high. FRAME goes to H = 4
+  // 20 cycles into it, before the input's first row. vout_ready is low from
+  // row 0 until the input has completed written rows, so row 3 is judged
+  // only then, and must show global input row shown. From a height of 8 the
+  // next frame, at the new height, is checked as well.
+  task automatic late_row_pass(input int old_height, input int written, input int shown, input string what);
+    core_reset();
+    frame_size(2, old_height, 1);
+    rows       = old_height == TALL ? shown + 1 + 2 * LOW : written + LOW;
+    windows[0] = window(1, 0, 0, 63, 0, 1, 0);
+    windows[1] = window(1, 2, 0, 63, 2, 2, 0);
+    windows[2] = window(1, 0, 0, 63, 3, 511, 0);
+    windows[3] = window(0, 0, 0, 0, 0, 0, 0);
+    drive_windows();
+    lost[2]        = 1'b1;
+    cfg_in_lost[2] = 1'b1;
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      grey_input[2][g] = 1'b1;
+      burst_row[g]     = 1'b1;
+    end
+    gate_row = 0;
+
+    // Rows 4 up of frame 0 lack the input, and rows of frame 1 follow the
+    // tag of row 3
+    expect_row(0, 0, 0, MAX_SLICES, 0);
+    expect_row(0, 1, 1, MAX_SLICES, 0);
+    expect_row(0, 2, 2, MAX_SLICES, 0);
+    expect_row(0, 3, shown, MAX_SLICES, 0);
+    for (int y = LOW; y < old_height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        sink.expect_slice(1'b0, 0, y, x, -1, 0);
+      end
+    end
+    if (old_height == TALL) begin
+      for (int y = 0; y < LOW; y++) begin
+        expect_row(1, y, shown + 1 + LOW + y, MAX_SLICES, 0);
+      end
+    end
+    pass_cycles = 200000;
+    cfg_enable  = 1'b1;
+    lower_at(0);
+    start_writer();
+
+    // Input rows at the slice rate under the hold. The last two come at the
+    // slow period, so that no later row overwrites row 3 before it is fetched.
+    while (sink.beat < 1) begin
+      @(negedge clk);
+    end
+    ready_mode = 3;
+    while (rows_written[0] < written - 2) begin
+      @(negedge clk);
+    end
+    row_period = SLOW_PERIOD;
+    while (rows_written[0] < written) begin
+      @(negedge clk);
+    end
+    repeat (50) @(negedge clk);
+    ready_mode = 0;
+    wait_output(what);
+    stall_watch = 1'b0;
+    pass_cycles = PASS_CYCLES;
+    check_status(0, 0, 0);
+    report_pass(what);
   endtask
 
   // ==========================================================================
@@ -2244,6 +2475,19 @@ module decoder_tb;
       end
       "enable_pulse": begin
         enable_pulse_pass();
+      end
+      "lower_frame": begin
+        watchdog = 1000000;
+        timed    = 1'b1;
+        lower_frame_pass();
+        timed = 1'b0;
+        lower_hold_pass();
+
+        // Row 3 finds the input one row on, three rows on, and 117 row
+        // tags on, which is a step of 1 - H for H = 140 and no longer refused
+        late_row_pass(TALL, 5, 3, "row 3 of an open frame judged one row into the next input frame");
+        late_row_pass(TALL, 7, 7, "row 3 of an open frame judged three rows into the next input frame");
+        late_row_pass(140, 120, 119, "row 3 of an open frame judged 117 row tags on");
       end
       "row_tags": begin
         watchdog = 1500000;

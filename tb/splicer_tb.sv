@@ -2193,6 +2193,171 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // FRAME made lower while an output frame is open
+  // ==========================================================================
+
+  // Output 0 shows input 0 in rows 0 to 3 and input 1 in rows 4 to 7 at
+  // W = 2 and H = 8. It is disabled after two frames, opens a frame of 8 rows
+  // with both inputs between frames, and FRAME is then written to H = 4
+  // before the inputs go on. Rows 4 to 7 of the open frame are rows that the
+  // inputs' new frames lack, so they wait for no input and go out mid-grey
+  // without an overrun, and the next frame has 4 rows. The last tags step
+  // through those 4 rows, so that frame shows the second input frame after
+  // the write, as the scoreboard's row instances follow.
+  localparam int LOWER_FRAME_PERIOD = 600;
+  localparam int LOWER_FRAME_OPEN   = 300;
+  localparam int LOWER_FRAME_RESUME = 50;
+  localparam int LOWER_FRAME_NEW    = 6;
+
+  // Output 0 must take a beat within quiet_limit cycles while quiet_check is set
+  bit     quiet_check   = 1'b0;
+  longint quiet_limit   = 0;
+  longint quiet_from    = 0;
+  longint quiet_longest = 0;
+  int     quiet_beats   = 0;
+
+  always @(negedge clk) begin
+    if (!quiet_check || output_beats[0] != quiet_beats) begin
+      quiet_beats = output_beats[0];
+      quiet_from  = cycle;
+    end else begin
+      if (cycle - quiet_from > quiet_longest) begin
+        quiet_longest = cycle - quiet_from;
+      end
+      if (cycle - quiet_from > quiet_limit) begin
+        fail($sformatf("output 0 took no beat for %0d cycles while the inputs sent (row %0d of frame %0d)",
+                       quiet_limit, sink_row[0], output_frames[0]));
+        report();
+      end
+    end
+  end
+
+  // One slice of inputs 0 and 1 every LOWER_FRAME_PERIOD cycles, from stream slice first on
+  task automatic lower_frame_send(int first, int slices, int frame_slices);
+    longint start;
+    start = cycle;
+    for (int n = 0; n < slices; n++) begin
+      while (cycle < start + longint'(n) * LOWER_FRAME_PERIOD) begin
+        @(negedge clk);
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (source_play[i]) begin
+          fail($sformatf("lower frame: input %0d still sends a slice after %0d cycles", i, LOWER_FRAME_PERIOD));
+        end
+        play(i, stream_list[i % stream_count], (first + n) * BEATS, BEATS, n % frame_slices == 0);
+      end
+    end
+    wait_inputs_idle(4'b0011, LOWER_FRAME_PERIOD);
+  endtask
+
+  task automatic run_lower_frame();
+    longint row;
+    longint started;
+    longint gap_limit;
+    int     grey;
+
+    void'(set_inputs());
+    row = 2 * LOWER_FRAME_PERIOD;
+    set_watchdog(80 * row + 30000);
+    set_frame(2, 8);
+    set_timing(int'(20 * row), int'(20 * row), int'(4 * row));
+    set_window(0, 0, 1'b1, 0, 0, 63, 0, 0, 3);
+    set_window(0, 1, 1'b1, 1, 0, 63, 0, 4, 7);
+    reg_write(REG_OUT_ENABLE, 32'h1);
+    check_codec(stream_list[0], 3);
+    check_codec(stream_list[1 % stream_count], 3);
+    input_live[0] = 1'b1;
+    input_live[1] = 1'b1;
+
+    // In step, the output waits at most for the row after the one it showed
+    // last, and after the open frame for row 0 of the second input frame
+    // after the write. One input frame of the new height and the bench's lag
+    // margin bound both waits.
+    quiet_limit = 4 * row + LAG_MARGIN;
+
+    // Two frames of 2 x 8, the output disabled during the second
+    quiet_check = 1'b1;
+    fork
+      lower_frame_send(0, 32, 16);
+      begin
+        while (!(output_frames[0] == 1 && sink_in_frame[0] && sink_row[0] >= 2)) begin
+          @(negedge clk);
+        end
+        reg_write(REG_OUT_ENABLE, 32'h0);
+      end
+    join
+    quiet_check = 1'b0;
+    note($sformatf("lower frame: output 0 at most %0d cycles without a beat at H = 8", quiet_longest));
+
+    // Output 0 between frames with its enable 0
+    while (output_frames[0] < 2 || sink_in_frame[0]) begin
+      @(negedge clk);
+    end
+    wait_cycles(200);
+    if (output_frames[0] != 2 || output_rows[0] != 16) begin
+      fail($sformatf("lower frame: output 0 stands after %0d frames and %0d rows, not 2 and 16",
+                     output_frames[0], output_rows[0]));
+    end
+
+    // A frame of 8 rows opens, then FRAME goes to H = 4 before the inputs go on
+    held_width[0]      = 2;
+    held_height[0]     = 8;
+    grey_allowed[0][1] = 1'b1;
+    grey               = output_grey[0];
+    reg_write(REG_OUT_ENABLE, 32'h1);
+    wait_cycles(LOWER_FRAME_OPEN);
+    set_frame(2, 4);
+    wait_cycles(LOWER_FRAME_RESUME);
+    quiet_longest = 0;
+    quiet_check   = 1'b1;
+    fork
+      lower_frame_send(32, 8 * LOWER_FRAME_NEW, 8);
+      begin
+        // Rows 4 to 7 start one row of slices after the row before
+        gap_limit = 2 * slice_limit + 64;
+        while (!(output_frames[0] == 2 && sink_in_frame[0] && sink_row[0] == 3)) begin
+          @(negedge clk);
+        end
+        started = output_last[0];
+        for (int r = 3; r < 8; r++) begin
+          while (output_last[0] == started) begin
+            @(negedge clk);
+          end
+          if (r > 3 && output_last[0] - started > gap_limit) begin
+            fail($sformatf("lower frame: row %0d of the open frame started %0d cycles after row %0d", r,
+                           output_last[0] - started, r - 1));
+          end
+          started = output_last[0];
+        end
+
+        // The open frame ends with 8 rows, rows 4 to 7 mid-grey
+        while (output_frames[0] < 3) begin
+          @(negedge clk);
+        end
+        grey_allowed[0][1] = 1'b0;
+        if (output_rows[0] != 24) begin
+          fail($sformatf("lower frame: output 0 has %0d rows after the open frame, not 24", output_rows[0]));
+        end
+        if (output_grey[0] - grey != 8) begin
+          fail($sformatf("lower frame: the open frame has %0d mid-grey slices, not 8", output_grey[0] - grey));
+        end
+        reg_expect(REG_OVERRUNS, 32'd0, "overruns after the open frame");
+      end
+    join
+    quiet_check = 1'b0;
+    note($sformatf("lower frame: output 0 at most %0d cycles without a beat after the write", quiet_longest));
+
+    // Frames of 4 rows from the second input frame after the write on
+    wait_rows(4'b0001, 24 + 4 * (LOWER_FRAME_NEW - 2), 4 * row);
+    wait_cycles(int'(2 * row));
+    if (output_frames[0] != 3 + LOWER_FRAME_NEW - 2 || output_rows[0] != 24 + 4 * (LOWER_FRAME_NEW - 2)) begin
+      fail($sformatf("lower frame: output 0 ends with %0d frames and %0d rows, not %0d and %0d", output_frames[0],
+                     output_rows[0], 3 + LOWER_FRAME_NEW - 2, 24 + 4 * (LOWER_FRAME_NEW - 2)));
+    end
+    expect_counters(4'b0000, "lower frame");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2246,6 +2411,7 @@ module splicer_tb;
       "lost":         run_lost();
       "tag_step":     run_tag_step();
       "placements":   run_placements();
+      "lower_frame":  run_lower_frame();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (test == "workload") begin

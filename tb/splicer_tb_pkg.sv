@@ -307,6 +307,11 @@ package splicer_tb_pkg;
   bit     config_timing  = 1'b1;
   bit     debug          = 1'b0;
 
+  // Size of an output's next frame when its decoder took the size before a
+  // FRAME write that the mirror already holds, given by the run
+  int     held_width     [OUTPUTS];
+  int     held_height    [OUTPUTS];
+
   function automatic void scoreboard_strict();
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int i = 0; i < INPUTS; i++) begin
@@ -314,6 +319,8 @@ package splicer_tb_pkg;
       end
       resync_allowed[o] = 1'b0;
       lag_check[o]      = 1'b1;
+      held_width[o]     = 0;
+      held_height[o]    = 0;
     end
   endfunction
 

@@ -218,7 +218,8 @@ module video_sink #(
   endfunction
 
   function automatic void start_frame();
-    if (config_timing && !restarted && config_written > frame_end - 32) begin
+    // A held size is the run's own account of the frame start, so the time of the write is not judged
+    if (config_timing && !restarted && held_height[INDEX] == 0 && config_written > frame_end - 32) begin
       fail($sformatf("output %0d: bench wrote configuration too close to a frame start", INDEX));
     end
     if (!output_enable[INDEX] && config_timing) begin
@@ -231,6 +232,12 @@ module video_sink #(
       for (int w = 0; w < WINDOWS; w++) begin
         windows[w] = window_register[INDEX][w];
       end
+    end
+    if (held_height[INDEX] > 0) begin
+      shown_width        = held_width[INDEX];
+      shown_height       = held_height[INDEX];
+      held_width[INDEX]  = 0;
+      held_height[INDEX] = 0;
     end
     in_frame  = 1'b1;
     restarted = 1'b0;

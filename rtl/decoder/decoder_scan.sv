@@ -96,14 +96,20 @@ module decoder_scan (
     end
   end
 
+  // Inputs' frames take FRAME's height from their next frame, while the open
+  // output frame keeps its own, so input distances use the live height.
+  logic [8:0] input_height_q;
+
+  always_ff @(posedge clk) begin
+    input_height_q <= (cfg_height == 9'd0) ? 9'd1 : cfg_height;
+  end
+
   // Row Y of the input frame before has a tag step of 1 - H, which lies in
   // the newer half for H of 130 to 255 and 386 to 511 and is refused apart.
   // At H = 256 that is the step of row Y itself, so 0, which is always
   // refused, is kept in its place.
   always_ff @(posedge clk) begin
-    if (frame_start) begin
-      earlier_step_q <= (cfg_height[7:0] == 8'd0) ? 8'd0 : 8'd1 - cfg_height[7:0];
-    end
+    earlier_step_q <= (input_height_q[7:0] == 8'd0) ? 8'd0 : 8'd1 - input_height_q[7:0];
   end
 
   // ==========================================================================
@@ -191,6 +197,7 @@ module decoder_scan (
   logic [3:0]      seen_live_q;
   logic [3:0]      seen_row_q;
   logic [3:0]      seen_done_q;
+  logic [3:0]      seen_lacking_q;
   logic [3:0][8:0] seen_distance_q;
   logic [3:0][7:0] seen_tag_q;
   logic [3:0]      used_q;
@@ -201,7 +208,8 @@ module decoder_scan (
   logic [3:0][7:0] last_tag_q;
   logic [3:0]      last_valid_q;
 
-  // Distance of each input's last completed row ahead of the output row
+  // Distance of each input's last completed row ahead of the output row. A
+  // row past the inputs' new height is never completed, so no input waits.
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
       row_hit_q[w] <= enable_q[w] & (y_q >= y0_q[w]) & (y_q <= y1_q[w]);
@@ -216,7 +224,8 @@ module decoder_scan (
         end
       end
       difference            = {1'b0, cfg_in_index[9 * i +: 9]} - {1'b0, y_q};
-      seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, height_q}) : difference[8:0];
+      seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, input_height_q}) : difference[8:0];
+      seen_lacking_q[i]    <= difference[9] & (y_q >= input_height_q);
       seen_used_q[i]       <= in_row & !cfg_in_lost[i];
       seen_live_q[i]       <= !cfg_in_lost[i];
       seen_row_q[i]        <= in_row;
@@ -240,10 +249,10 @@ module decoder_scan (
       step    = row_tag - last_tag_q[i];
       newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7] & (step != earlier_step_q));
       used_q[i]    <= seen_used_q[i];
-      pace_q[i]    <= (seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i];
-      done_q[i]    <= seen_done_q[i] & newer & (seen_distance_q[i] <= 9'd1);
-      ahead_q[i]   <= seen_done_q[i] & last_valid_q[i] & newer & (seen_distance_q[i] >= 9'd2)
-                    & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, height_q});
+      pace_q[i]    <= ((seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i]) & !seen_lacking_q[i];
+      done_q[i]    <= seen_done_q[i] & !seen_lacking_q[i] & newer & (seen_distance_q[i] <= 9'd1);
+      ahead_q[i]   <= seen_done_q[i] & !seen_lacking_q[i] & last_valid_q[i] & newer & (seen_distance_q[i] >= 9'd2)
+                    & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, input_height_q});
       use_tag_q[i] <= row_tag;
     end
   end
