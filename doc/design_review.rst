@@ -263,6 +263,16 @@ yet is marked so, with its reason.
 |     | requirement 4.                               |          | the slice before is complete (interface, |                                          |
 |     |                                              |          | section 4.1, commit 530004c).            |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T9  | FRAME made lower (H 8 to 4) between input    | high     | A row past FRAME's present height        | decoder bench +test=lower_frame (H 8 to  |
+|     | frames while an output frame was open: the   |          | waits for no input whose index lies      | 4 in an open frame, with last tags       |
+|     | row distance used the open frame's H against |          | below it, since the inputs' new frames   | cleared and set, and a late row 3 from   |
+|     | an index that now ran 0 to 3, so row 4 found |          | lack it, and its windows are mid-grey.   | H 8 and 140) at four, five and eight     |
+|     | input 1 waiting at every distance and, with  |          | Distances, the overwritten bound and     | lanes, top bench +test=lower_frame,      |
+|     | that input alone in P, no TOLERANCE timer    |          | the refused step use that height         | decoder bench +test=narrow_frame         |
+|     | ran. Output 0 sent no beat for good (decoder |          | (specification, section 5.4, commit      |                                          |
+|     | bench +test=lower_frame, top bench           |          | 7f0c222).                                |                                          |
+|     | +test=lower_frame).                          |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
 |     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |
 |     | through the synchronizers' asynchronous      |          | the clear is formed from them, one       | +test=resets and +test=crossing          |

@@ -1248,6 +1248,7 @@ Commit   Level    Failing run                                 Review
 4b4adb1  encoder  encoder bench sof_twice                     T6
 6574c3e  decoder  decoder bench enable_pulse                  T7
 530004c  encoder  top bench workload                          T8
+7f0c222  decoder  decoder bench lower_frame                   T9
 =======  =======  ==========================================  ======
 
 The outline of each level, sized from the frozen netlist at the starting
