@@ -21,7 +21,9 @@ set cts_options          {}
 # Repair
 # ----------------------------------------------------------------------------
 
-set hold_margin          2
+# Sign-off read hold on the return data inputs' flops 0.5 ps below the
+# router (run P42.1), so the aim covers that with a picosecond to spare.
+set hold_margin          3
 
 # Routed repair aims this far above zero to leave the partition some setup
 # margin for flat timing at the top.  In run P38 it stopped short of the aim
