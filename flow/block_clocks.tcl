@@ -10,7 +10,9 @@
 # is the clk_axi divider, whose own tree starts behind the toggle flop and
 # the select.  Each branch starts from a root buffer at the clock port, and
 # the branches that are early are then delayed until the registers of all
-# three meet on average.
+# three meet on average.  A partition named in cts_own_branches gets a root
+# of its own, which the tree stage delays with the partitions' branch and
+# the route stage leaves alone.
 
 proc clock_port_net {} {
   return [[[ord::get_db_block] findBTerm clk] getNet]
@@ -40,10 +42,20 @@ proc split_clock_roots {partitions divider_pins master_name} {
   set top_net     [new_root clk_top_root $port_net $master_name $x [expr {$y + 2.0}]]
   set block_net   [new_root clk_block_root $port_net $master_name $x [expr {$y + 4.0}]]
   set divider_net [new_root clk_divider_root $port_net $master_name $x [expr {$y + 6.0}]]
+  set nets [list $top_net $block_net $divider_net]
+  set offset 8.0
+  foreach master [own_branches] {
+    set own_net($master) [new_root [own_root $master] $port_net $master_name $x [expr {$y + $offset}]]
+    lappend nets $own_net($master)
+    set offset [expr {$offset + 2.0}]
+  }
   foreach iterm $loads {
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     set target $top_net
-    if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
+    if {[info exists own_net($master)]} {
+      set target $own_net($master)
+    } elseif {[lsearch -exact $partitions $master] >= 0} {
       set target $block_net
     } elseif {[lsearch -exact $divider_pins [$inst getName]/[[$iterm getMTerm] getName]] >= 0} {
       set target $divider_net
@@ -52,7 +64,19 @@ proc split_clock_roots {partitions divider_pins master_name} {
     $iterm connect $target
   }
   detailed_placement
-  return [list [$top_net getName] [$block_net getName] [$divider_net getName]]
+  return [lmap net $nets {$net getName}]
+}
+
+# Partitions with a branch of their own, and the root buffer of each
+proc own_branches {} {
+  if {[info exists ::cts_own_branches]} {
+    return $::cts_own_branches
+  }
+  return {}
+}
+
+proc own_root {master} {
+  return clk_${master}_root
 }
 
 # Middle of a partition's own latency, from its timing view's clock tree
@@ -90,11 +114,14 @@ proc top_mean_latency {corner} {
 # Mean arrival of each branch's registers at the slow corner.  A
 # partition's registers are reached through its own tree, so its view's
 # latency is added to the arrival at its clock pin.
-proc branch_means {partitions} {
+proc branch_means {partitions {block_masters {}}} {
   global build_dir
+  if {![llength $block_masters]} {
+    set block_masters $partitions
+  }
   set sum 0.0
   set count 0
-  foreach master $partitions {
+  foreach master $block_masters {
     set internal [block_internal_latency $build_dir/$master/${master}_slow.lib]
     foreach inst [get_cells -filter "ref_name == $master"] {
       set arrival [pin_arrival [get_pins [get_full_name $inst]/clk] slow]
@@ -205,12 +232,19 @@ proc balance_branches {partitions master_name passes} {
       set want [expr {round(($latest - $own($branch)) / $step)}]
       puts [format "clock branches pass %d: %s mean %.1f ps, own %.1f ps, delay cells %d, wanted %d (%.1f ps each)" \
         $pass $branch [dict get $means $branch] $own($branch) $count($branch) $want $step]
-      if {$want > $count($branch)} {
-        delay_branch $root [expr {$want - $count($branch)}] $master_name
-        set changed 1
-      } elseif {$want < $count($branch)} {
-        shorten_branch $root [expr {$count($branch) - $want}]
-        set changed 1
+      set followers [list $root]
+      if {$branch eq "block"} {
+        lappend followers {*}[lmap master [own_branches] {own_root $master}]
+      }
+      foreach follower $followers {
+        set have [llength [branch_delays $follower]]
+        if {$want > $have} {
+          delay_branch $follower [expr {$want - $have}] $master_name
+          set changed 1
+        } elseif {$want < $have} {
+          shorten_branch $follower [expr {$have - $want}]
+          set changed 1
+        }
       }
     }
     if {!$changed} {
@@ -273,7 +307,8 @@ proc delay_bypass_leg {leg_name source_name master_name passes} {
 # buffers on the decoders' outputs took more.  The branch gets or loses
 # whole delay cells, and only once the difference is half a cell or more.
 # The divider's branch is left alone, since the top's paths into the
-# divider's toggle flop hold no room for a whole cell.
+# divider's toggle flop hold no room for a whole cell, and so are the
+# partitions with a branch of their own.
 proc balance_block_branch {partitions master_name} {
   set ::block_clock_delays 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -281,7 +316,13 @@ proc balance_block_branch {partitions master_name} {
       set ::block_clock_delays [expr {max($::block_clock_delays, $index)}]
     }
   }
-  set means [branch_means $partitions]
+  set shared {}
+  foreach master $partitions {
+    if {$master ni [own_branches]} {
+      lappend shared $master
+    }
+  }
+  set means [branch_means $partitions $shared]
   set cells 0
   set chain 0.0
   foreach root {clk_top_root clk_block_root} {

@@ -58,8 +58,12 @@ $(call level_files,route.odb): $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb $$(call 
                       flow/block_clocks.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,route,route)
 
+# The top pads its port paths into the partitions to their sign-off budgets.
+level_budgets = $(if $(filter splicer,$(1)),$(call content,flow/partition_pad.tcl \
+    $(foreach block,$(PARTITIONS),signoff/$(block).toml)))
+
 $(call level_files,repair.odb): $(BUILD)/%/repair.odb: $(BUILD)/%/route.odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/repair.tcl \
-                      flow/hold_pad.tcl $(PNR_HOOKS))
+                      flow/hold_pad.tcl $(PNR_HOOKS)) $$(call level_budgets,$$*)
 	$(call run_stage,$*,repair,repair)
 
 # Only the top has registers on two clocks that the shift mode runs from one,

@@ -37,6 +37,12 @@ extract_parasitics -for_timing -ext_model_file $rules
 global_route -start_incremental
 set traded [trade_hold_buffers $setup_margin $hold_margin $hold_trade_masters $hold_pad_cell]
 puts "hold buffers traded: $traded"
+if {[info exists partition_pad_margin]} {
+  source $flow_dir/partition_pad.tcl
+  set padded [pad_partition_minimums $partition_pad_margin $partition_pad_setup_keep $hold_pad_cell 12.0 30.0]
+  puts "partition input buffers: $padded"
+  incr traded $padded
+}
 detailed_placement
 global_route -end_incremental
 if {$traded > 0} {

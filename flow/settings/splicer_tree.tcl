@@ -22,6 +22,12 @@ set cts_options          {}
 # delayed against the top's branch.  The divider's output gets its own tree.
 set cts_root_cell        BUFx12f_ASAP7_75t_SL
 set cts_delay_cell       BUFx4_ASAP7_75t_SL
+
+# The encoder's own tree is about 35 ps deeper than the decoder's. Flat
+# timing of run P41.4 read its registers 21 ps after the decoders' and 47 ps
+# after the top's, past its input minimums, once the route stage had delayed
+# the partitions' branch for the decoders' vout_ready paths.
+set cts_own_branches     {encoder}
 set cts_balance_passes   4
 set cts_clock_gates      {u_clock_reset.u_divider.u_bypass}
 set cts_divider_pins     {u_clock_reset.u_divider.divided$_DFF_P_/CLK u_clock_reset.u_divider.u_bypass/A1}
@@ -56,6 +62,14 @@ set hold_pad_cell        BUFx2_ASAP7_75t_R
 # Hold buffers that repair chose and that are swapped for the pad cell where
 # a path is short of setup (hold_pad.tcl)
 set hold_trade_masters   {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# Port paths into a partition are padded to its input budgets with this
+# margin, since the estimate of its mean read up to 9 ps later than flat
+# timing (run P42.5), while they keep this much setup slack. Flat timing
+# reads the vout_ready paths about 30 ps below the top's own timing, which
+# counts the decoders by their views (partition_pad.tcl).
+set partition_pad_margin 10
+set partition_pad_setup_keep 60
 
 # The router reads hold at the SRAM pins, at the ends of the longest clock
 # branches, up to 4.1 ps better than sign-off (run P36), so their padding
