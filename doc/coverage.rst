@@ -79,22 +79,22 @@ shows the partitions' figures without their exclusions.
 ==========
 
 The figures of the following table were taken from every bench run of each
-level on the RTL and benches of commit 7f289a4 (``make coverage``), which
-run P41.4 was laid out from. All runs ended in ``BENCH PASS``.
+level on the RTL and benches of commit 6ed6441 (``make coverage``), which
+runs P42.3 and P42.6 were laid out from. All runs ended in ``BENCH PASS``.
 
 =======  ====  ========================  =========================  ======
 Level    Runs  Lines                     Branches                   Result
 =======  ====  ========================  =========================  ======
 encoder  12    834 of 837 (99.6%)        356 of 357 (99.7%)         pass
-decoder  12    1,005 of 1,007 (99.8%)    469 of 476 (98.5%)         pass
+decoder  12    1,007 of 1,009 (99.8%)    468 of 474 (98.7%)         pass
 splicer  12    496 of 496 (100.0%)       161 of 162 (99.4%)         pass
 =======  ====  ========================  =========================  ======
 
 The top bench gives 838 of 841 lines (99.6%) and 358 of 359 branches (99.7%)
-of the encoder RTL, and 997 of 1,034 lines (96.4%) and 461 of 489 branches
-(94.3%) of the decoder RTL, without exclusions. Sign-off's coverage check in
-run S09 reads 99.2% of lines and 99.2% of branches of the encoder, and
-99.8% and 98.5% of the decoder, by the design's own bench.
+of the encoder RTL, and 999 of 1,036 lines (96.4%) and 460 of 487 branches
+(94.5%) of the decoder RTL, without exclusions. Sign-off's coverage check
+reads 99.2% of lines and 99.2% of branches of the encoder (run S09), and
+99.8% and 98.7% of the decoder (run S10), by the design's own bench.
 
 The arms that are reachable but not reached are listed in the following
 table. They are left open rather than excluded.
@@ -107,7 +107,7 @@ encoder  encoder_ingress, drop state             a beat with sof while the rest 
 decoder  decoder_fetch, overrun cancel           a later slot of the overrun row that is already
                                                  ready when the row is cancelled
 decoder  decoder_monitor                         overrun count saturating at 65,535
-decoder  decoder_scan, frame start               width 0 or above 64, height 0, height 256
+decoder  decoder_scan, frame start               width 0 or above 64, height 0
 decoder  decoder_scan, tolerance timer           timer saturating after 2\ :sup:`24` cycles
 splicer  input_progress, lost timer              timer saturating after 2\ :sup:`25` cycles
 =======  ======================================  ===============================================

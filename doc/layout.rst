@@ -75,12 +75,14 @@ and 240 ps.
 Each partition's own tree is 200 to 250 ps deep, so its clock pin must be
 reached that much before the top's registers.  A single tree balances every
 sink of its net to one latency, which put the partitions' registers 300 ps
-after the top's.  The clock port therefore drives three root buffers:
+after the top's.  The clock port therefore drives four root buffers:
 
 * the top's own registers and the SRAM clock pins, which are on the register
   tree and not on a tree of their own,
-* the five partition clock pins, balanced among themselves against the
+* the four decoder clock pins, balanced among themselves against the
   latencies of their timing views,
+* the encoder's clock pin, whose own tree is about 35 ps deeper than the
+  decoder's,
 * the clk_axi divider's toggle flop and the clock input of its bypass cell.
 
 The bypass cell's output, clk_axi, gets a tree of its own.  After the trees
@@ -92,9 +94,14 @@ chain again rather than delaying the other branches.  Until run P37 the
 branches were balanced in pairs, each pass delaying whichever side was
 early, and the overshoots left 13 buffers on the top's branch and 9 on the
 partitions', about 130 ps of insertion that every sink carried.  The
-divider's branch is the latest, and in run P37.6 the top's branch has 4
-buffers and the partitions' 1.  The divider's toggle flop runs ahead of
-the other registers and is kept out of the scan chains.
+divider's branch is the latest. The encoder's branch gets as many buffers
+as the decoders', so that both are judged by their mean. On global routes
+the route stage measures the decoders' mean again and moves their branch
+alone by whole buffers. In run P42.6 the top's branch has 5 buffers, the
+encoder's 4 and the decoders' 5. With one branch for all five, the route
+stage had moved the encoder along with the decoders, and flat timing read
+its registers 47 ps after the top's (run P41.4). The divider's toggle flop
+runs ahead of the other registers and is kept out of the scan chains.
 
 In shift mode the bypass cell passes clk from its A1 pin, without the
 toggle flop's clock-to-output delay, so clk_axi's registers were clocked
@@ -136,8 +143,16 @@ port paths into the top's own logic and the SRAM input pins (50 ps of hold
 at every corner) are padded first, one buffer a path and round, while the path keeps 28 ps of
 setup slack, and general repair follows.  Repair alone judged its hold
 buffers as one batch and took them all back when a few of them cost setup.
-Port paths into a partition are left to the partition, whose input budget
-takes the top's earliest arrival.
+The top's own check times a partition pin against the partition's view,
+which asks less than the partition's input minimum. Paths from the top's
+ports into a partition are therefore padded to that minimum after repair,
+counted from an estimate of the placement's mean clock arrival (the late
+arrival at its clock pin and its view's latest clock tree latency), with a
+margin of 10 ps for the estimate and while the path keeps 60 ps of setup
+slack. Flat timing reads the vout_ready paths about 30 ps below the top's
+own timing, so they get no padding there. Paths that the top's registers
+launch are left to the partition, since their minimum counts from the
+launch register.
 
 Every input and output port that meets logic, a partition's pin included,
 gets an SLVT buffer at its pin.  West of the encoder a channel of 4.80 um
@@ -228,8 +243,10 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
                                                      violations
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P41.4  22,558 um2   -0.2        -0.6        0            written
-decoder  P41.4  12,369 um2   +0.5        +1.7        0            written
-top      P41.4  217,174 um2  +9.3        +5.7        0            written
+decoder  P42.3  12,363 um2   +0.1        -0.3        0            written
+top      P42.6  217,678 um2  +12.1       +3.0        0            written
+decoder  P41.4  12,369 um2   +0.5        +1.7        0            (earlier)
+top      P41.4  217,174 um2  +9.3        +5.7        0            (earlier)
 encoder  P38.9  22,498 um2   +1.6        +1.7        0            (earlier)
 decoder  P38.5  12,293 um2   +0.7        +0.9        0            (earlier)
 top      P38.9  217,137 um2  +8.1        +7.4        0            (earlier)
@@ -244,15 +261,17 @@ encoder  P28    22,427 um2   +3.5        -8.1        0            (earlier)
 decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
-The cell areas include the SRAM macros, taps and tree.  Sign-off passed
-the partitions of P41.4 (run S09), reading the encoder at +1.8 ps of setup
-and +1.1 ps of hold where its final stage reads -0.2 ps and -0.6 ps on two
-write data outputs, and the decoder at +5.0 ps and +0.7 ps.  Runs P39 to P41
-give the layouts that led to them.  The top's detailed route (P41.4) left
-no violation.  The share of the tracks that its routed signal wires take is
+The cell areas include the SRAM macros, taps and tree.  The encoder's
+layout of P41.4 is rebuilt bit for bit by the flow of P42.  Sign-off passed
+it (run S09), reading +1.8 ps of setup and +1.1 ps of hold where its final
+stage reads -0.2 ps and -0.6 ps on two write data outputs, and passed the
+decoder of P42.3 (run S10) at +0.2 ps and +1.7 ps, where its final stage
+reads -0.3 ps of hold on a vout_ready path.  Runs P39 to P42 give the
+layouts that led to them.  The top's detailed route (P42.6) left no
+violation.  The share of the tracks that its routed signal wires take is
 drawn below, worst layer of each 5 um bin, green for none and red for all
 (``make congestion-splicer``).  The worst bin takes 85% of its tracks, and
-95% of the bins take at most 50%.  The partitions' own wires lie inside
+95% of the bins take at most 51%.  The partitions' own wires lie inside
 their abstracts and are not drawn.
 
 .. image:: images/splicer_congestion.png

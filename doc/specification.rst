@@ -670,17 +670,19 @@ so a full column reaches the IDCT every ceil(8 / DEC_LANES) cycles.
 
 The value was chosen from the decoder's synthesized size, given in the
 following table. Of the values 4 to 8, 4 lanes come nearest the planned
-60,000 cells. The figures are those of the RTL of commit 6574c3e. The 8-lane
+60,000 cells. The figures are those of the RTL of commit 7f0c222. The 8-lane
 decoder is built outside sign-off by ``make decoder-lanes8``, which
 synthesizes it and runs the decoder bench on it. All twelve runs of the
 bench and the six of the second bench in the decoder's sign-off
-configuration pass there, at 192 cycles per slice.
+configuration pass there, at 192 cycles per slice. ``make decoder-lanes5``
+runs the same bench runs at five lanes, where they pass at 384 cycles per
+slice.
 
 =========  =========  ============================
 DEC_LANES  Cells      Source
 =========  =========  ============================
-4          62,599     synthesis at 6574c3e
-8          72,766     make decoder-lanes8
+4          63,290     synthesis at 7f0c222
+8          72,646     make decoder-lanes8
 =========  =========  ============================
 
 The cycles per slice and the rate per lane for each value are given in the

@@ -77,3 +77,9 @@ P41.2,decoder,final,0.5,0.0,1.7,,0,12369,uncommitted trial state with hold buffe
 P41.2,splicer,final,-24.1,,6.2,,0,,uncommitted trial state with every branch balanced on routed wires
 P41.3,splicer,final,-29.9,,4.0,,0,,uncommitted trial state with the partitions' branch balanced on global routes
 P41.4,splicer,final,9.3,0.0,5.7,,0,217174,b319bbc
+P42.1,decoder,final,0.1,0.0,-0.3,,0,12363,uncommitted trial state with hold aim 2 ps on RTL 7f0c222
+P42.2,decoder,final,-1.5,-2.6,0.4,,0,,uncommitted trial state with vout_ready taken 25 ps late
+P42.3,decoder,final,0.1,0.0,-0.3,,0,12363,5ed9cf5
+P42.4,splicer,final,0.3,0.0,8.4,,0,,uncommitted trial state with the encoder on its own clock branch and the decoder of P42.2
+P42.5,splicer,final,12.1,0.0,3.0,,0,217654,uncommitted trial state with the encoder on its own clock branch
+P42.6,splicer,final,12.1,0.0,3.0,,0,217678,562c5dc
