@@ -36,8 +36,8 @@ Each session runs in OpenSTA, the timer of sign-off. Until run P37 the
 sessions ran in the router, whose hierarchical session timed the CI to SN
 arc of the full adder FAx1 at 66.5 ps where OpenSTA, and the router on the
 encoder alone, take CI to CON to SN at 42.6 ps, and so read the encoder's
-DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.3 to
-5.8 give those readings). A session takes about 13 minutes and 13 GB.
+DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.4 to
+5.9 give those readings). A session takes about 13 minutes and 13 GB.
 
 2. Inputs
 =========
@@ -142,7 +142,48 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-5.1 Routed layouts of run P41.4
+5.1 Routed layouts of run P42.6
+-------------------------------
+
+The run on the routed layouts of run P42.6 (the top of P42.6, the decoder
+of P42.3 and the encoder of P41.4, commit 6ed6441) gave the following slack
+(ps), time and peak memory for each session, with one thread per session.
+Only the functional sessions had been run when this was written, and they
+meet setup and hold. The shift-mode sessions and the verdict are not
+recorded.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   +10.0      0.0         22.0      0.0         843       13.3
+func/fast   +170.0     0.0         3.0       0.0         855       13.4
+==========  =========  ==========  ========  ==========  ========  ========
+
+Insertion and skew are given in the following table (ps).
+
+==========  =====  =======  ==================  =====  ==================
+Mode        Corner Clock    Insertion           Skew   Limit
+==========  =====  =======  ==================  =====  ==================
+func        slow   clk      457.4 to 510.4      53.0   646, skew 120
+func        fast   clk      308.5 to 345.4      36.9   646, skew 120
+func        slow   clk_axi  469.9 to 491.0      21.1   765, skew 120
+func        fast   clk_axi  294.7 to 310.0      15.3   765, skew 120
+==========  =====  =======  ==================  =====  ==================
+
+These figures are the middle of each register's early and late arrival,
+read from the sessions' clock pin lists, and not the ``clock-tree``
+verdict, which was not run.
+
+The worst setup path lies inside the encoder's DCT and the worst hold path
+in the top's register block. The registers' mean arrivals at the slow
+corner are 475.0 ps for the top, 473.7 ps for the encoder, 470.4 and
+471.6 ps for decoders 0 and 1, and 501.0 and 503.5 ps for decoders 2 and
+3. The partition budget check (``make port-budgets``) judges 157 port
+groups and placements and finds every one inside its budget. The tightest
+are the vout_ready minimum of decoder 2 (-43.9 ps against -45 ps) and the
+configuration inputs of decoders 2 and 3 (-30.5 ps against -45 ps).
+
+5.2 Routed layouts of run P41.4
 -------------------------------
 
 The run on the routed layouts of run P41.4 (commit b319bbc) gave the
@@ -191,7 +232,7 @@ cfg_store_ready (up to -53.2 ps against -30 ps), rst_n (-26.2 ps against
 -25 ps) and scan_in (-10.1 ps against 0 ps), which the pending list holds.
 The shift mode's hold misses of run P38.9 are gone.
 
-5.2 Routed layouts of run P37.6
+5.3 Routed layouts of run P37.6
 -------------------------------
 
 The first run in OpenSTA, on the routed layouts of run P37.6 (the
@@ -227,7 +268,7 @@ worse corner, and clk to clk_axi 300.4 ps and 35.2 ps. The arrivals at the
 partition pins lie up to 26.7 ps below the minimum budgets of the
 Frame-Store Splicer Specification, section 10.1 (run P37, section 7).
 
-5.3 Routed layouts of commit ab0bbb0
+5.4 Routed layouts of commit ab0bbb0
 ------------------------------------
 
 The run on the routed layouts of commit ab0bbb0 (runs P35.3, P36.7 and the
@@ -271,7 +312,7 @@ vout_ready at -56 ps against -30 ps), while the latest stay inside the
 maximums at all four decoder placements (at most 436.6 ps for return data
 against 480 ps).  Flat hold still meets, at +4.9 ps.
 
-5.4 Routed layouts of commit ac6332f
+5.5 Routed layouts of commit ac6332f
 ------------------------------------
 
 The run on the routed layouts of commit ac6332f (runs P27, P28 and P34),
@@ -311,7 +352,7 @@ fast    clk_axi  319.9 to 333.5      13.6   765, skew 120
 was 93.0 ps at the slow corner and 81.7 ps at the fast corner, and no
 constraint file limits it.
 
-5.5 Routed layouts of commit c149e49
+5.6 Routed layouts of commit c149e49
 ------------------------------------
 
 The run on the routed layouts of commit c149e49 (runs P27, P28 and P32),
@@ -349,7 +390,7 @@ fast    clk_axi  282.8 to 294.5      11.7   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.6 Routed layouts of commit 764d428
+5.7 Routed layouts of commit 764d428
 ------------------------------------
 
 The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
@@ -384,7 +425,7 @@ slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.7 First routed layouts
+5.8 First routed layouts
 ------------------------
 
 The first run on routed layouts read the final netlists and extracted
@@ -439,7 +480,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.8 Placed stand-ins
+5.9 Placed stand-ins
 --------------------
 
 The method was first run on stand-ins of the placed layouts, without clock

@@ -104,7 +104,7 @@ router and at the top's sign-off (+4.0 ps, run S09). Flat timing of P41.4,
 however, read the partitions' registers up to 45 ps after the top's, and
 missed setup by 15.1 ps on the same ports, counted from the chip's mean,
 while five of the encoder's input minimums were exceeded (Flat Timing,
-section 5.1). The two cells follow the latency that the partitions' timing
+section 5.2). The two cells follow the latency that the partitions' timing
 views give, and one cell fewer would have served flat timing better. That
 layout was not built.
 

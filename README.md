@@ -11,7 +11,7 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P41.4): the encoder on the west edge behind the
+The top after routing (run P41.4; the picture of P42.6 was not drawn): the encoder on the west edge behind the
 video ports' channel, four bank rows of the band store in the middle, the
 four decoders stacked on the east edge.
 
@@ -19,43 +19,32 @@ four decoders stacked on the east edge.
 
 Runs P37 and P38 reworked the top's clock branches, power grid and shift
 hold, and derived the partition budgets of the specification, section 10.1,
-again. Five RTL changes followed, each with a failing bench run as its
-reason (see RTL freeze below), and runs P39 to P41
-(`runs/P39_P41_mends.rst`) laid out every level again. The top's die is back
-on the outline of the RTL freeze, its shift stage follows the functional
-repair, the partitions' clock branch is balanced again on global routes,
-and no clock tree is built late for hold. The register port's delays count
-from clk's mean arrival, where the register master is clocked (integration
-notes, sections 2.3 and 4). P41.4 is the layout that the flow now builds.
-The whole sign-off of each level was run on it (run S09,
-`runs/S09_signoff.rst`):
+again. Six RTL changes followed, each with a failing bench run as its
+reason (see RTL freeze below), and runs P39 to P42 (`runs/P39_P41_mends.rst`,
+`runs/P42_row_rule_and_partition_clocks.rst`) laid out every level again.
+The top's die is back on the outline of the RTL freeze, and its shift stage
+follows the functional repair. The encoder has a clock branch of its own
+beside the decoders', whose branch is balanced again on global routes, and
+no clock tree is built late for hold. The top pads the paths from its ports
+into a partition to the partition's input budgets. The register port's
+delays count from clk's mean arrival, where the register master is clocked
+(integration notes, sections 2.3 and 4). The flow now builds the top of
+P42.6, the decoder of P42.3 and the encoder of P41.4, which it rebuilds bit
+for bit. The whole sign-off of each level was run on them:
 
-- encoder: SIGNOFF PASS (37 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF;
-- decoder: SIGNOFF PASS (30 minutes on 4 cores): setup +5.0 ps, hold +0.7 ps;
-- top: SIGNOFF FAIL (151 minutes on 8 cores) on two rows of the pending
-  list that covered nothing any more. The items under them passed: hold in
-  the shift mode at FF (+11.6 ps) and the die area goal (408,748 um2 of
-  408,749). All else passed: setup +4.0 ps at SS, hold +1.5 ps at FF, the
-  static drop 1.33% on VDD and 1.37% on VSS against its 2%, and the bench
-  goals of 192 cycles per encoder slice and 1.00 sample per decoder lane and
-  cycle. The two rows are gone, and no whole run of the top has been made
-  without them.
+- encoder: SIGNOFF PASS (run S09, 37 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF;
+- decoder: SIGNOFF PASS (run S10, 20 minutes on 8 cores): setup +0.2 ps, hold +1.7 ps;
+- top: the whole run of P42.6 (run S11, 8 cores) was still running when this was written, in its routing check. Every check it had finished passed: setup and hold at every corner and mode, IR drop, power, DRC, LVS, equivalence, the bench with its goals, coverage, mutants, crossings, clocks and the constraint checks. Its verdict is not recorded.
 
-Flat timing of P41.4 passes hold in both modes at both corners (+4.4 ps at
-fast), the shift mode's misses of run S08 included, and misses setup in the
-functional mode at slow by 15.1 ps on the vout_ready ports into the
-decoders' egress registers, which the top's sign-off with the partitions'
-timing views reads at +4.0 ps. The port budget check finds five of the
-encoder's minimums exceeded, up to 53.2 ps before its mean against -30 ps on
-its configuration pins. Both come from one cause: the route stage moved the
-partitions' clock branch two delay cells later, by the latency that their
-timing views give, and flat timing reads the partitions' registers up to
-45 ps after the top's.
+Flat timing of P42.6 meets the functional mode at both corners (setup
++10.0 ps at slow, hold +3.0 ps at fast). Its shift-mode sessions had not
+finished when this was written. The port budget check finds all 157 port
+groups and placements inside their budgets.
 
 The router's final stage reads the encoder at -0.24 ps of setup and -0.60
-ps of hold on two write data outputs, which sign-off reads as met. These
-items are listed in `signoff/pending` with their causes, and the flat and
-budget items need a new top layout and its whole sign-off.
+ps of hold on two write data outputs, and the decoder at -0.27 ps of hold
+on one vout_ready path, which sign-off reads as met. These items are listed
+in `signoff/pending` with their causes.
 
 No release has been made from these layouts. A release needs one clean run
 of `make signoff`, the release bars of every level (`signoff run --release`)
@@ -89,48 +78,49 @@ those of run R1.
 Figures rest on the SRAM macros' typical-only timing views and stated
 powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured (runs S09 and P41.4) |
+| Target | Specification | Measured (runs S09, S10, S11 and P42) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+5.0 ps), the encoder (+1.8 ps) and the top (+4.0 ps) |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+0.7 ps), the encoder (+1.1 ps) and the top (+1.5 ps, and +11.6 ps in the shift mode) |
-| Flat timing | clean at both corners | hold met in both modes at both corners (+4.4 ps at fast); setup -15.1 ps at slow in the functional mode on the decoders' vout_ready paths (open) |
-| Size | about 330,000 cells, 49 macros | 378,924 cells at synthesis (81,664 encoder, 62,599 per decoder, 46,864 top), 49 macros |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+0.2 ps) and the encoder (+1.8 ps); the top's slack check passed in run S11, whose verdict is not recorded |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+1.7 ps) and the encoder (+1.1 ps); the top's slack check passed in run S11, whose verdict is not recorded |
+| Flat timing | clean at both corners | functional mode met at both corners (setup +10.0 ps at slow, hold +3.0 ps at fast); shift mode not yet timed on P42.6 |
+| Size | about 330,000 cells, 49 macros | 381,688 cells at synthesis (81,664 encoder, 63,290 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 420.3 to 525.7 ps, clk_axi 462.8 to 482.6 ps (slow corner, flat timing) |
-| Skew | 120 ps within each clock | clk 105.3 ps slow, 81.2 ps fast; clk_axi 19.8 ps slow, 19.9 ps fast |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 457.4 to 510.4 ps, clk_axi 469.9 to 491.0 ps (slow corner, flat timing, middle of early and late arrival) |
+| Skew | 120 ps within each clock | clk 53.0 ps slow, 36.9 ps fast; clk_axi 21.1 ps slow, 15.3 ps fast (flat timing, functional mode) |
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
-| Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 66.4% of the held outline's core since the pace fix |
+| Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 66.7% of the held outline's core (P42.3) |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
 | SLVT share | at most 35% | 9.2% encoder, 15.5% decoder, 10.0% top, 13.0% over the chip (logic cells) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86%, decoder 0.64%, top 1.33% VDD and 1.37% VSS; block 2.19% VDD, 2.12% VSS |
-| Partition budgets | every placement inside the budgets of section 10.1 | 152 of 157 port groups and placements inside; five of the encoder's minimums exceeded, up to -53.2 ps against -30 ps on its configuration pins (open) |
+| Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside, the tightest the vout_ready minimum of decoder 2 (-43.9 ps against -45 ps) |
 | Power | none stated | 571.3 mW on the workload run at TT, partitions included |
-| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.5%, top 99.7% / 98.5% |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder and the decoder; SIGNOFF FAIL for the top on two stale rows of the pending list, its design items all met (run S09); not from a clean checkout, and the release bars not run |
+| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.7%, top 99.7% / 98.5% (run S09; S11 not recorded) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S09) and the decoder (S10); the top's whole run of P42.6 (S11) not finished when this was written; not from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
-(62,599 cells, against 72,766 at eight lanes from `make decoder-lanes8`, whose
+(63,290 cells, against 72,646 at eight lanes from `make decoder-lanes8`, whose
 bench runs, those of the second bench among them, also all pass at 192 cycles
-per slice).
+per slice, as they do at five lanes, `make decoder-lanes5`, at 384).
 
 ## RTL freeze
 
 The RTL was frozen at commit 2bb266c, which forms the clk_axi divider's
 phase clear from two clocked stages, for the top's sign-off crossings check.
-Five changes followed, each with a failing bench run as its reason
-(specification, section 13, and design review rows T4 to T8): the decoder
+Six changes followed, each with a failing bench run as its reason
+(specification, section 13, and design review rows T4 to T9): the decoder
 keeps its pace with fully dense substreams (2acd03a), ends the retry of a
-slot that its input no longer writes (07b4be2) and clears its last tags for
-a low enable only between frames (6574c3e), and the encoder keeps the port
-for every slice that a sof beat opens (4b4adb1) and passes the port on at
-the last ready of a slice, 192 cycles a slice (530004c).
+slot that its input no longer writes (07b4be2), clears its last tags for
+a low enable only between frames (6574c3e) and waits for no input in a row
+past the height that the inputs' frames now have (7f0c222), and the encoder
+keeps the port for every slice that a sof beat opens (4b4adb1) and passes
+the port on at the last ready of a slice, 192 cycles a slice (530004c).
 The outlines sized from it (encoder 188.784 x 188.730 um, decoder 159.894 x
 112.590 um, top 806.400 x 506.880 um) are held as targets from here on; the
 specification gives them in its section 13. With the decoder's change its
-cells take 66.4% of the held outline's core at the floorplan, against the
+cells take 66.7% of the held outline's core at the floorplan, against the
 64% starting utilization that it was sized for. A later RTL change needs a
 reason from a report, a review or a failing test.
 
