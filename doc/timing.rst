@@ -148,40 +148,41 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 The run on the routed layouts of run P42.6 (the top of P42.6, the decoder
 of P42.3 and the encoder of P41.4, commit 6ed6441) gave the following slack
 (ps), time and peak memory for each session, with one thread per session.
-Only the functional sessions had been run when this was written, and they
-meet setup and hold. The shift-mode sessions and the verdict are not
-recorded.
+The verdict is FLAT PASS.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
 ==========  =========  ==========  ========  ==========  ========  ========
 func/slow   +10.0      0.0         22.0      0.0         843       13.3
 func/fast   +170.0     0.0         3.0       0.0         855       13.4
+shift/slow  +137.3     0.0         22.0      0.0         915       13.3
+shift/fast  +395.2     0.0         8.8       0.0         960       13.4
 ==========  =========  ==========  ========  ==========  ========  ========
 
-Insertion and skew are given in the following table (ps).
+Insertion and skew are given in the following table (ps). The divider's
+toggle flop is left out in both modes as clk_axi's source.
 
-==========  =====  =======  ==================  =====  ==================
-Mode        Corner Clock    Insertion           Skew   Limit
-==========  =====  =======  ==================  =====  ==================
-func        slow   clk      457.4 to 510.4      53.0   646, skew 120
-func        fast   clk      308.5 to 345.4      36.9   646, skew 120
-func        slow   clk_axi  469.9 to 491.0      21.1   765, skew 120
-func        fast   clk_axi  294.7 to 310.0      15.3   765, skew 120
-==========  =====  =======  ==================  =====  ==================
-
-These figures are the middle of each register's early and late arrival,
-read from the sessions' clock pin lists, and not the ``clock-tree``
-verdict, which was not run.
+======  ======  =======  ==================  =====  ==================
+Mode    Corner  Clock    Insertion           Skew   Limit
+======  ======  =======  ==================  =====  ==================
+func    slow    clk      436.6 to 510.4      73.8   646, skew 120
+func    fast    clk      298.0 to 345.4      47.4   646, skew 120
+func    slow    clk_axi  469.9 to 491.0      21.1   765, skew 120
+func    fast    clk_axi  294.7 to 310.0      15.3   765, skew 120
+shift   slow    clk      436.6 to 510.4      73.8   646, skew 120
+shift   fast    clk      298.0 to 345.4      47.4   646, skew 120
+======  ======  =======  ==================  =====  ==================
 
 The worst setup path lies inside the encoder's DCT and the worst hold path
 in the top's register block. The registers' mean arrivals at the slow
 corner are 475.0 ps for the top, 473.7 ps for the encoder, 470.4 and
 471.6 ps for decoders 0 and 1, and 501.0 and 503.5 ps for decoders 2 and
-3. The partition budget check (``make port-budgets``) judges 157 port
-groups and placements and finds every one inside its budget. The tightest
-are the vout_ready minimum of decoder 2 (-43.9 ps against -45 ps) and the
-configuration inputs of decoders 2 and 3 (-30.5 ps against -45 ps).
+3. The clk_axi to clk crossing has 41.4 ps of setup and 3.0 ps of hold at
+the worse corner, and clk to clk_axi 295.2 ps and 36.0 ps. The partition
+budget check (``make port-budgets``) judges 157 port groups and placements
+and finds every one inside its budget. The tightest are the vout_ready
+minimum of decoder 2 (-43.9 ps against -45 ps) and the configuration
+inputs of decoders 2 and 3 (-30.5 ps against -45 ps).
 
 5.2 Routed layouts of run P41.4
 -------------------------------

@@ -117,7 +117,7 @@ Video inputs into the encoder, min     -10.2 to -25.5  -21.1 to -21.3
 Encoder cfg_* minimum                  -53.2           -17.6
 Decoders' vout_ready minimum           -26.0 to -27.1  -24.1 to -43.9
 Port groups and placements inside      152 of 157      157 of 157
-clk insertion, slow corner             420.3 to 525.7  457.4 to 510.4
+clk insertion, slow corner             420.3 to 525.7  436.6 to 510.4
 =====================================  ==============  ==============
 
 The worst functional setup path lies inside the encoder's DCT, and the worst
@@ -127,9 +127,12 @@ ps. It keeps the port buffer and the one hold buffer that repair gave it,
 because its setup slack at the top (41 ps) is below the 60 ps that padding
 keeps.
 
-The decoder's whole sign-off passed on P42.3 (run S10). The top's whole
-sign-off of P42.6 (run S11) had passed every check that it had finished
-when this record was written, and its routing check was still running.
+The shift mode's flat sessions read setup +137.3 ps and hold +22.0 ps at
+slow, and +395.2 ps and +8.8 ps at fast, and flat timing's verdict is FLAT
+PASS. The decoder's whole sign-off passed on P42.3 (run S10). The top's
+whole sign-off of P42.6 (run S11) passed every check that it finished, and
+was stopped in its routing check by the out-of-memory killer (run record
+S10 and S11).
 
 4 Not done
 ==========

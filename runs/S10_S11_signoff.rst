@@ -18,7 +18,7 @@ them. Both runs were made with ``--record``, so that their figures went to
 Level      Commit    Cores      Minutes     Peak of one process
 =========  ========  =========  ==========  =======================
 decoder    5ed9cf5   8          19.8        7.6 GB
-top        6ed6441   8          not ended   not read
+top        6ed6441   8          164.0       41.2 GB, killed
 =========  ========  =========  ==========  =======================
 
 2 Decoder
@@ -54,9 +54,11 @@ section 4).
 3 Top
 =====
 
-The top's run had not ended when this record was written, two hours and
-55 minutes after it started. It was then in its routing check, on the
-ninth part of one tile. Every check that it had finished had passed, as
+The top's run did not end. After 9,841 seconds, in its routing check, on
+the ninth part of one tile, the kernel's out-of-memory killer stopped its
+main process (27.1 GB resident), when a flat timing session (13 GB) had
+been started beside it. That start broke the rule that nothing large runs
+beside the top's sign-off. Every check that it had finished had passed, as
 the following lines of its log show::
 
   PASS  size         2 of 2 items passed, 135 s
@@ -85,5 +87,5 @@ the following lines of its log show::
   PASS  constrained  19 of 19 items passed, 9440 s
   PASS  sdc          20 of 20 items passed, 9441 s
 
-The routing, levels and goals checks and the verdict are not recorded, and
-no figure of the top's run was written to ``runs/signoff.csv``.
+The routing, levels and goals checks and the verdict were not reached,
+and no figure of the top's run was written to ``runs/signoff.csv``.

@@ -34,12 +34,12 @@ for bit. The whole sign-off of each level was run on them:
 
 - encoder: SIGNOFF PASS (run S09, 37 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF;
 - decoder: SIGNOFF PASS (run S10, 20 minutes on 8 cores): setup +0.2 ps, hold +1.7 ps;
-- top: the whole run of P42.6 (run S11, 8 cores) was still running when this was written, in its routing check. Every check it had finished passed: setup and hold at every corner and mode, IR drop, power, DRC, LVS, equivalence, the bench with its goals, coverage, mutants, crossings, clocks and the constraint checks. Its verdict is not recorded.
+- top: the whole run of P42.6 (run S11, 8 cores) did not end. The kernel's out-of-memory killer stopped it after 164 minutes, in its routing check, when a flat timing session was started beside it. Every check it had finished passed: setup and hold at every corner and mode, IR drop, power, DRC, LVS, equivalence, the bench, coverage, mutants, crossings, clocks and the constraint checks. Its routing, levels and goals checks and its verdict were not reached.
 
-Flat timing of P42.6 meets the functional mode at both corners (setup
-+10.0 ps at slow, hold +3.0 ps at fast). Its shift-mode sessions had not
-finished when this was written. The port budget check finds all 157 port
-groups and placements inside their budgets.
+Flat timing of P42.6 passes in both modes at both corners (setup +10.0 ps
+at slow, hold +3.0 ps at fast in the functional mode, +8.8 ps in the shift
+mode). The port budget check finds all 157 port groups and placements
+inside their budgets.
 
 The router's final stage reads the encoder at -0.24 ps of setup and -0.60
 ps of hold on two write data outputs, and the decoder at -0.27 ps of hold
@@ -80,15 +80,15 @@ powers, so timing, drop and power figures are estimates.
 
 | Target | Specification | Measured (runs S09, S10, S11 and P42) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+0.2 ps) and the encoder (+1.8 ps); the top's slack check passed in run S11, whose verdict is not recorded |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+1.7 ps) and the encoder (+1.1 ps); the top's slack check passed in run S11, whose verdict is not recorded |
-| Flat timing | clean at both corners | functional mode met at both corners (setup +10.0 ps at slow, hold +3.0 ps at fast); shift mode not yet timed on P42.6 |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+0.2 ps) and the encoder (+1.8 ps); the top's slack check passed in run S11, which did not end |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+1.7 ps) and the encoder (+1.1 ps); the top's slack check passed in run S11, which did not end |
+| Flat timing | clean at both corners | met in both modes at both corners: setup +10.0 ps at slow, hold +3.0 ps at fast (functional) and +8.8 ps (shift) |
 | Size | about 330,000 cells, 49 macros | 381,688 cells at synthesis (81,664 encoder, 63,290 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 457.4 to 510.4 ps, clk_axi 469.9 to 491.0 ps (slow corner, flat timing, middle of early and late arrival) |
-| Skew | 120 ps within each clock | clk 53.0 ps slow, 36.9 ps fast; clk_axi 21.1 ps slow, 15.3 ps fast (flat timing, functional mode) |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 436.6 to 510.4 ps, clk_axi 469.9 to 491.0 ps (slow corner, flat timing) |
+| Skew | 120 ps within each clock | clk 73.8 ps slow, 47.4 ps fast; clk_axi 21.1 ps slow, 15.3 ps fast |
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 66.7% of the held outline's core (P42.3) |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
@@ -96,8 +96,8 @@ powers, so timing, drop and power figures are estimates.
 | Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86%, decoder 0.64%, top 1.33% VDD and 1.37% VSS; block 2.19% VDD, 2.12% VSS |
 | Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside, the tightest the vout_ready minimum of decoder 2 (-43.9 ps against -45 ps) |
 | Power | none stated | 571.3 mW on the workload run at TT, partitions included |
-| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.7%, top 99.7% / 98.5% (run S09; S11 not recorded) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S09) and the decoder (S10); the top's whole run of P42.6 (S11) not finished when this was written; not from a clean checkout, and the release bars not run |
+| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.7%, top 99.7% / 98.5% (run S09; S11 passed its coverage check and did not end) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S09) and the decoder (S10); the top's whole run of P42.6 (S11) stopped by the out-of-memory killer before its verdict; not from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
