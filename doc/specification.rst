@@ -360,12 +360,14 @@ more, still puts its input in U. The row waits for the set P of inputs, which
 is the live inputs of U. If no enabled window covers row Y, P is every live
 input instead, which keeps the output frame in step with the inputs.
 
-H in this section is the height in FRAME as it is now, which every input
-frame started since the last FRAME write has. It differs from the height of
-the open output frame only while an output frame that started before such a
-write is open. An input whose index is below Y while Y is H or more lacks
-row Y, because its frames no longer have that row, and it is left out of P
-for row Y.
+H in this section is the height of the input's present frame, which is the
+height in FRAME while the input's index is 0, and FRAME's present height
+while the input is lost or has completed no row since core reset. FRAME is
+written only between input frames, so an input that has not begun a frame
+since a FRAME write still has the old height, and H can differ from the
+height of the open output frame. An input whose index is below Y while Y is
+H or more lacks row Y, because its frame has no such row, and it is left out
+of P for row Y.
 
 For every input the decoder keeps the tag of the last row that it took from
 that input, with a valid bit. For each input of P with progress (index, tag
@@ -410,9 +412,18 @@ At the start of row Y the decoder acts as follows:
 
 The last tag of an input therefore follows the output row by row, also through
 rows that do not wait for the input, and a row of an input in step with the
-output gives a step of 1. Core reset clears the valid bit. It is also cleared
-in every cycle in which the input is lost, and in every cycle between frames in
-which the decoder's enable is 0. The decoder is between frames from the edge at
+output gives a step of 1. It keeps step with the input's tags only while the
+output frames and the input's frames have one height. A frame start that
+changes the height, or that follows an output frame in which the input
+completed row 0 of a frame of another height, therefore checks the last tag
+against the input's present frame, whose row 0 has the tag f = (t - index)
+mod 256. If (last tag - f) mod 256 is less than H, the output has already
+reached that frame, and the last tag becomes (f + H - 1) mod 256, the tag of
+its last row, so that row 0 waits for the input's next frame. At H = 256 the
+refused step is dropped, so such a frame start clears the valid bit instead.
+Core reset clears the valid bit. It is also cleared in every cycle in which
+the input is lost, and in every cycle between frames in which the decoder's
+enable is 0. The decoder is between frames from the edge at
 which vout takes the last beat of a frame until the next frame start, and it
 samples the enable there as at a frame start (section 5.6). An enable that is 0
 only before that last beat therefore clears nothing. A lost input may come back

@@ -7,7 +7,7 @@ module decoder_tb;
   localparam int BEATS        = 192;
   localparam int WORDS        = 16;
   localparam int MAX_SLICES   = 64;
-  localparam int MAX_ROWS     = 512;
+  localparam int MAX_ROWS     = 1152;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_ACTS   = 3;
   localparam int CLEAR_CYCLES = 130;
@@ -2041,22 +2041,25 @@ module decoder_tb;
   localparam int STALL_CYCLES = 20000;
 
   bit     stall_watch;
+  int     stall_limit;
   longint stall_since;
 
   initial begin
     stall_watch = 1'b0;
+    stall_limit = STALL_CYCLES;
     stall_since = 0;
   end
 
   // A row waits at most for 12,000 cycles of input rows (8 rows at 1,500 or
   // 4 at 3,000 cycles), and its first beat for four slices at vout, 13,536
-  // cycles in all at 4 lanes. Only cycles with vout_ready high count.
+  // cycles in all at 4 lanes. Only cycles with vout_ready high count. Runs
+  // with longer input frames raise the limit.
   always @(posedge clk) begin
     if (!stall_watch || sink.pending() == 0 || vout_ready !== 1'b1 || vout_valid === 1'b1) begin
       stall_since <= cycle;
-    end else if (cycle == stall_since + STALL_CYCLES) begin
+    end else if (cycle == stall_since + stall_limit) begin
       fail($sformatf("no vout beat for %0d cycles with vout_ready high, %0d rows out, rows written %0d %0d",
-                     STALL_CYCLES, sink.rows_done, rows_written[0], rows_written[1]));
+                     stall_limit, sink.rows_done, rows_written[0], rows_written[1]));
     end
   end
 
@@ -2240,6 +2243,112 @@ module decoder_tb;
     ready_mode = 0;
     wait_output(what);
     stall_watch = 1'b0;
+    pass_cycles = PASS_CYCLES;
+    check_status(0, 0, 0);
+    report_pass(what);
+  endtask
+
+  // ==========================================================================
+  // Frame made higher in an open frame
+  // ==========================================================================
+
+  // A row every 600 cycles is longer than an output row of one slice (384
+  // cycles at most), so every output row still waits for its input row.
+  localparam int HIGH_PERIOD = 600;
+
+  // Output frame that has just started, with done rows out, must end within
+  // two input frames at the present height, and no overrun may be counted
+  task automatic frame_in_time(input int done, input int frame, input string what, output bit late);
+    longint start;
+    int     limit;
+
+    limit = 2 * height * HIGH_PERIOD;
+    start = cycle;
+    wait_rows(done + height, limit, what);
+    late = sink.rows_done < done + height;
+    if (!late) begin
+      $display("%s: frame %0d of %0d rows out %0d cycles after its start, input frames of %0d cycles", what,
+               frame, height, cycle - start, height * HIGH_PERIOD);
+    end
+    if (sts_overruns != 0) begin
+      fail($sformatf("%s: %0d overruns by the end of frame %0d", what, sts_overruns, frame));
+    end
+  endtask
+
+  // Input 0 fills the output and completes a row every 600 cycles. It stops
+  // after the last row of its second frame of old_height rows, and FRAME goes
+  // to new_height 20 cycles after output frame 2 has started, before its first
+  // beat. The input is then one row behind row 0, so frame 2 keeps its own
+  // height, waits for the input's new frame and shows its rows 0 to
+  // old_height - 1 in step. Frame 3 starts with the input near row old_height
+  // of that frame. The rule lets its row 0 wait for the input to come round,
+  // and row 0 of the input's next frame is the first one left to show, since
+  // the one before was shown and then overwritten. No row is mid-grey and
+  // no overrun is counted.
+  task automatic higher_pass(input int old_height, input int new_height, input int new_frames, input string what);
+    int first;
+    int last;
+    bit late;
+
+    core_reset();
+    frame_size(1, old_height, 2);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      burst_row[g] = 1'b1;
+    end
+    gate_row   = 2 * old_height;
+    row_period = HIGH_PERIOD;
+
+    // Frames 0 and 1, the open frame, then frames at the new height
+    first = 2 * old_height + new_height;
+    rows  = first + new_frames * new_height;
+    expect_frame(0);
+    expect_frame(1);
+    for (int y = 0; y < old_height; y++) begin
+      expect_row(2, y, 2 * old_height + y, MAX_SLICES, 0);
+    end
+    for (int f = 0; f < new_frames; f++) begin
+      for (int y = 0; y < new_height; y++) begin
+        expect_row(3 + f, y, first + f * new_height + y, MAX_SLICES, 0);
+      end
+    end
+    pass_cycles = 2 * new_height * HIGH_PERIOD;
+    cfg_enable  = 1'b1;
+    start_writer();
+
+    // New height once frame 2 has started
+    wait_rows(2 * old_height, 3 * old_height * HIGH_PERIOD, what);
+    repeat (20) @(negedge clk);
+    if (sink.slices_done != 2 * old_height || sink.beat != 0) begin
+      fail($sformatf("%s: frame 2 had begun before the FRAME write", what));
+    end
+    last = rows;
+    frame_size(1, new_height, 0);
+    rows      = last;
+    size_row  = 2 * old_height;
+    gate_open = 1'b1;
+
+    // A row waits at most one input frame, and its first beat four slices
+    stall_limit = new_height * HIGH_PERIOD + 4 * slice_cycles;
+    stall_watch = 1'b1;
+    wait_rows(3 * old_height, 2 * old_height * HIGH_PERIOD + 4 * slice_cycles, what);
+    late = sink.rows_done < 3 * old_height;
+    if (sts_overruns != 0) begin
+      fail($sformatf("%s: %0d overruns by the end of frame 2", what, sts_overruns));
+    end
+    for (int f = 0; f < new_frames && !late; f++) begin
+      frame_in_time(3 * old_height + f * new_height, 3 + f, what, late);
+    end
+    wait_output(what);
+    stall_watch = 1'b0;
+    stall_limit = STALL_CYCLES;
     pass_cycles = PASS_CYCLES;
     check_status(0, 0, 0);
     report_pass(what);
@@ -2488,6 +2597,14 @@ module decoder_tb;
         late_row_pass(TALL, 5, 3, "row 3 of an open frame judged one row into the next input frame");
         late_row_pass(TALL, 7, 7, "row 3 of an open frame judged three rows into the next input frame");
         late_row_pass(140, 120, 119, "row 3 of an open frame judged 117 row tags on");
+      end
+      "higher_frame": begin
+        watchdog = 6000000;
+        timed    = 1'b1;
+        higher_pass(135, 270, 2, "FRAME from H = 135 to H = 270 in an open frame");
+        higher_pass(135, 256, 1, "FRAME from H = 135 to H = 256 in an open frame");
+        higher_pass(200, 256, 1, "FRAME from H = 200 to H = 256 in an open frame");
+        higher_pass(4, 256, 1, "FRAME from H = 4 to H = 256 in an open frame");
       end
       "row_tags": begin
         watchdog = 1500000;

@@ -2358,6 +2358,143 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // FRAME made higher while an output frame is open
+  // ==========================================================================
+
+  // Output 0 shows input 0 whole at W = 1 and H = 135. Input 0 sends one
+  // frame and stops, output 0 ends its frame and opens the next with
+  // H = 135, and FRAME is then written to H = 256 before input 0 goes on
+  // with frames of 256 rows. Input 0 at row 134 is one row behind row 0, so
+  // the open frame waits for the rows of the new input frame and shows them
+  // without an overrun.
+  //
+  // The rows that the open frame showed have left the band store by the
+  // time it ends, so row 0 of the first frame of 256 rows can only show row 0
+  // of the next input frame. That row waits up to 122 input rows for it, and
+  // the scoreboard is moved to that row instance. The next frame is in step.
+  localparam int HIGHER_FRAME_PERIOD = 450;
+  localparam int HIGHER_FRAME_OLD    = 135;
+  localparam int HIGHER_FRAME_NEW    = 256;
+  localparam int HIGHER_FRAME_OPEN   = 100;
+  localparam int HIGHER_FRAME_RESUME = 50;
+
+  // One slice of input 0 every HIGHER_FRAME_PERIOD cycles, from stream slice first on
+  task automatic higher_frame_send(int first, int slices, int frame_slices);
+    longint start;
+    start = cycle;
+    for (int n = 0; n < slices; n++) begin
+      while (cycle < start + longint'(n) * HIGHER_FRAME_PERIOD) begin
+        @(negedge clk);
+      end
+      if (source_play[0]) begin
+        fail($sformatf("higher frame: input 0 still sends a slice after %0d cycles", HIGHER_FRAME_PERIOD));
+      end
+      play(0, stream_list[0], (first + n) * BEATS, BEATS, n % frame_slices == 0);
+    end
+    wait_inputs_idle(4'b0001, HIGHER_FRAME_PERIOD);
+  endtask
+
+  task automatic run_higher_frame();
+    longint period;
+    longint closed;
+    longint waited;
+    int     next_first;
+    int     rows;
+
+    void'(set_inputs());
+    period = HIGHER_FRAME_PERIOD;
+    set_watchdog(longint'(HIGHER_FRAME_OLD + 3 * HIGHER_FRAME_NEW + 8) * period + 20000);
+    set_frame(1, HIGHER_FRAME_OLD);
+    set_window(0, 0, 1'b1, 0, 0, 63, 0, 0, 511);
+    reg_write(REG_OUT_ENABLE, 32'h1);
+    check_codec(stream_list[0], 3);
+    input_live[0] = 1'b1;
+
+    // In step, output 0 waits at most for the row after the one it showed last
+    quiet_limit   = 2 * period + LAG_MARGIN;
+    quiet_longest = 0;
+    quiet_check   = 1'b1;
+
+    // One input frame of 135 rows
+    higher_frame_send(0, HIGHER_FRAME_OLD, HIGHER_FRAME_OLD);
+    while (output_frames[0] < 1) begin
+      @(negedge clk);
+    end
+
+    // A frame of 135 rows opens, then FRAME goes to H = 256 before input 0 goes on
+    wait_cycles(HIGHER_FRAME_OPEN);
+    if (output_beats[0] != HIGHER_FRAME_OLD * BEATS) begin
+      fail($sformatf("higher frame: output 0 sent %0d beats of its next frame before the FRAME write",
+                     output_beats[0] - HIGHER_FRAME_OLD * BEATS));
+    end
+    held_width[0]  = 1;
+    held_height[0] = HIGHER_FRAME_OLD;
+    set_frame(1, HIGHER_FRAME_NEW);
+    wait_cycles(HIGHER_FRAME_RESUME);
+    fork
+      higher_frame_send(HIGHER_FRAME_OLD, 3 * HIGHER_FRAME_NEW, HIGHER_FRAME_NEW);
+      begin
+        // The open frame ends with 135 rows of the new input frame
+        while (output_frames[0] < 2) begin
+          @(negedge clk);
+        end
+        closed      = cycle;
+        quiet_check = 1'b0;
+        next_first  = HIGHER_FRAME_OLD + HIGHER_FRAME_NEW;
+        g_output[0].u_sink.expected[0] = next_first;
+        if (output_rows[0] != 2 * HIGHER_FRAME_OLD) begin
+          fail($sformatf("higher frame: output 0 has %0d rows after the open frame, not %0d", output_rows[0],
+                         2 * HIGHER_FRAME_OLD));
+        end
+        reg_expect(REG_OVERRUNS, 32'd0, "higher frame: overruns after the open frame");
+
+        // Row 0 of the first frame of 256 rows follows row 0 of the next input frame
+        while (output_last[0] < closed) begin
+          @(negedge clk);
+        end
+        waited = output_last[0] - closed;
+        if (rows_sent[0] <= next_first) begin
+          fail($sformatf("higher frame: the first frame of %0d rows started before row 0 of the next input frame",
+                         HIGHER_FRAME_NEW));
+        end else if (output_last[0] - row_sent[0][next_first] > LAG_MARGIN) begin
+          fail($sformatf("higher frame: the first frame of %0d rows started %0d cycles after its input row",
+                         HIGHER_FRAME_NEW, output_last[0] - row_sent[0][next_first]));
+        end
+        quiet_check = 1'b1;
+        note($sformatf("higher frame: the first frame of %0d rows waited %0d cycles for row 0", HIGHER_FRAME_NEW,
+                       waited));
+
+        // Within two input frames of its start, then one more frame in step
+        while (output_frames[0] < 3) begin
+          @(negedge clk);
+        end
+        if (cycle - closed > 2 * HIGHER_FRAME_NEW * period + LAG_MARGIN) begin
+          fail($sformatf("higher frame: the first frame of %0d rows took %0d cycles", HIGHER_FRAME_NEW,
+                         cycle - closed));
+        end
+        while (output_frames[0] < 4) begin
+          @(negedge clk);
+        end
+      end
+    join
+    quiet_check = 1'b0;
+    note($sformatf("higher frame: output 0 at most %0d cycles without a beat outside the wait for row 0",
+                   quiet_longest));
+
+    // Nothing more once input 0 has stopped
+    wait_cycles(int'(2 * period));
+    rows = 2 * HIGHER_FRAME_OLD + 2 * HIGHER_FRAME_NEW;
+    if (output_frames[0] != 4 || output_rows[0] != rows || sink_in_frame[0]) begin
+      fail($sformatf("higher frame: output 0 ends with %0d frames and %0d rows, not 4 and %0d", output_frames[0],
+                     output_rows[0], rows));
+    end
+    if (output_grey[0] != 0) begin
+      fail($sformatf("higher frame: output 0 sent %0d mid-grey slices", output_grey[0]));
+    end
+    expect_counters(4'b0000, "higher frame");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2412,6 +2549,7 @@ module splicer_tb;
       "tag_step":     run_tag_step();
       "placements":   run_placements();
       "lower_frame":  run_lower_frame();
+      "higher_frame": run_higher_frame();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (test == "workload") begin

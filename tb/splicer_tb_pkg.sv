@@ -15,7 +15,8 @@ package splicer_tb_pkg;
   localparam int BEATS       = 192;
   localparam int MAX_SLICES  = 128;
   localparam int MAX_BEATS   = MAX_SLICES * BEATS;
-  localparam int MAX_ROWS    = 128;
+  localparam int MAX_SENT    = 1024;
+  localparam int MAX_ROWS    = MAX_SENT;
   localparam int MAX_OUTPUT  = 4 * MAX_BEATS;
 
   localparam logic [79:0] GREY_BEAT = {8{10'd512}};
@@ -234,7 +235,7 @@ package splicer_tb_pkg;
 
   // Slices and rows completed since the last core reset
   int          sent_slices     [INPUTS];
-  logic [79:0] sent_decoded    [INPUTS][MAX_BEATS];
+  logic [79:0] sent_decoded    [INPUTS][MAX_SENT * BEATS];
   int          rows_sent       [INPUTS];
   int          row_first_slice [INPUTS][MAX_ROWS];
   int          row_width       [INPUTS][MAX_ROWS];

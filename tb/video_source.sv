@@ -66,7 +66,7 @@ module video_source #(
     first     = encoder_start[INDEX] / BEATS;
     fill_from = filled ? encoder_beat[INDEX] : BEATS;
     n         = sent_slices[INDEX];
-    if (n >= MAX_SLICES) begin
+    if (n >= MAX_SENT) begin
       fail($sformatf("input %0d: more slices than the bench holds", INDEX));
       return;
     end

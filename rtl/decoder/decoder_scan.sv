@@ -64,7 +64,6 @@ module decoder_scan (
   logic [3:0][5:0]  sx_q;
   logic [3:0][8:0]  y0_q;
   logic [3:0][8:0]  y1_q;
-  logic [7:0]       earlier_step_q;
   logic [2:0]       unsent_q;
   logic             between_frames;
   logic             frame_start;
@@ -78,7 +77,6 @@ module decoder_scan (
   always_ff @(posedge clk) begin
     if (frame_start) begin
       width_q  <= (cfg_width == 7'd0) ? 7'd1 : ((cfg_width > 7'd64) ? 7'd64 : cfg_width);
-      height_q <= (cfg_height == 9'd0) ? 9'd1 : cfg_height;
       input_q  <= cfg_win_input;
       x0_q     <= cfg_win_x0;
       x1_q     <= cfg_win_x1;
@@ -96,12 +94,38 @@ module decoder_scan (
     end
   end
 
-  // Inputs' frames take FRAME's height from their next frame, while the open
-  // output frame keeps its own, so input distances use the live height.
-  logic [8:0] input_height_q;
+  // Input frames
+  logic [8:0]      frame_height;
+  logic [8:0]      input_height_q;
+  logic [3:0][8:0] in_height;
+  logic [3:0][8:0] in_height_q;
+  logic [3:0][7:0] earlier_step_q;
+  logic [3:0]      height_moved_q;
+  logic            height_change;
+
+  assign frame_height = (cfg_height == 9'd0) ? 9'd1 : cfg_height;
 
   always_ff @(posedge clk) begin
-    input_height_q <= (cfg_height == 9'd0) ? 9'd1 : cfg_height;
+    input_height_q <= frame_height;
+  end
+
+  // FRAME changes only between input frames, so while an input's index is 0
+  // it holds the height of that input's frame. Distances, the lacking test,
+  // the overwritten bound and the refused step take each input's own height,
+  // since an input that has not yet begun a frame after a FRAME write still
+  // counts rows of the old one.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n || cfg_in_lost[i] || !cfg_in_done[i] || cfg_in_index[9 * i +: 9] == 9'd0) begin
+        in_height[i] = input_height_q;
+      end else begin
+        in_height[i] = in_height_q[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_height_q <= in_height;
   end
 
   // Row Y of the input frame before has a tag step of 1 - H, which lies in
@@ -109,7 +133,28 @@ module decoder_scan (
   // At H = 256 that is the step of row Y itself, so 0, which is always
   // refused, is kept in its place.
   always_ff @(posedge clk) begin
-    earlier_step_q <= (input_height_q[7:0] == 8'd0) ? 8'd0 : 8'd1 - input_height_q[7:0];
+    for (int i = 0; i < 4; i++) begin
+      earlier_step_q[i] <= (in_height_q[i][7:0] == 8'd0) ? 8'd0 : 8'd1 - in_height_q[i][7:0];
+    end
+  end
+
+  // Output frame heights
+  assign height_change = frame_height != height_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      height_q       <= 9'd1;
+      height_moved_q <= 4'd0;
+    end else if (frame_start) begin
+      height_q       <= frame_height;
+      height_moved_q <= 4'd0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (cfg_in_done[i] && cfg_in_index[9 * i +: 9] == 9'd0 && height_change) begin
+          height_moved_q[i] <= 1'b1;
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -209,7 +254,8 @@ module decoder_scan (
   logic [3:0]      last_valid_q;
 
   // Distance of each input's last completed row ahead of the output row. A
-  // row past the inputs' new height is never completed, so no input waits.
+  // row past the height of an input's frame is never completed there, so
+  // that input is not waited for.
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
       row_hit_q[w] <= enable_q[w] & (y_q >= y0_q[w]) & (y_q <= y1_q[w]);
@@ -224,8 +270,8 @@ module decoder_scan (
         end
       end
       difference            = {1'b0, cfg_in_index[9 * i +: 9]} - {1'b0, y_q};
-      seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, input_height_q}) : difference[8:0];
-      seen_lacking_q[i]    <= difference[9] & (y_q >= input_height_q);
+      seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, in_height_q[i]}) : difference[8:0];
+      seen_lacking_q[i]    <= difference[9] & (y_q >= in_height_q[i]);
       seen_used_q[i]       <= in_row & !cfg_in_lost[i];
       seen_live_q[i]       <= !cfg_in_lost[i];
       seen_row_q[i]        <= in_row;
@@ -247,12 +293,12 @@ module decoder_scan (
       logic       newer;
       row_tag = seen_tag_q[i] - seen_distance_q[i][7:0];
       step    = row_tag - last_tag_q[i];
-      newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7] & (step != earlier_step_q));
+      newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7] & (step != earlier_step_q[i]));
       used_q[i]    <= seen_used_q[i];
       pace_q[i]    <= ((seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i]) & !seen_lacking_q[i];
       done_q[i]    <= seen_done_q[i] & !seen_lacking_q[i] & newer & (seen_distance_q[i] <= 9'd1);
       ahead_q[i]   <= seen_done_q[i] & !seen_lacking_q[i] & last_valid_q[i] & newer & (seen_distance_q[i] >= 9'd2)
-                    & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, input_height_q});
+                    & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, in_height_q[i]});
       use_tag_q[i] <= row_tag;
     end
   end
@@ -303,14 +349,35 @@ module decoder_scan (
   // Last tag taken from each input. A row that takes nothing from the input,
   // because it is not waited for or is late, adds one to it, so that it
   // keeps pace with the output and never falls half the tag range behind.
+  // The last tag keeps step with an input only while the output frames and
+  // the input's frames have one height. At a frame start that changes the
+  // height, or after the input began a frame of another height than the open
+  // output frame, a last tag that lies in the input's present frame moves to
+  // that frame's last row, so row 0 waits for the input's next frame.
+  logic [3:0] height_step;
+  logic [3:0] frame_taken;
+  logic [3:0][7:0] frame_first_tag;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] offset;
+      frame_first_tag[i] = cfg_in_tag[8 * i +: 8] - cfg_in_index[9 * i +: 8];
+      offset             = last_tag_q[i] - frame_first_tag[i];
+      height_step[i]     = frame_start & (height_change | height_moved_q[i]);
+      frame_taken[i]     = {1'b0, offset} < in_height[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (row_start) begin
-      for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++) begin
+      if (row_start) begin
         if (pace_q[i] && (done_q[i] || ahead_q[i])) begin
           last_tag_q[i] <= use_tag_q[i];
         end else begin
           last_tag_q[i] <= last_tag_q[i] + 8'd1;
         end
+      end else if (height_step[i] && frame_taken[i]) begin
+        last_tag_q[i] <= frame_first_tag[i] + in_height[i][7:0] - 8'd1;
       end
     end
   end
@@ -318,13 +385,17 @@ module decoder_scan (
   // A lost input may come back with a new frame phase, and a disabled
   // output loses step with every input, so both start again from the index.
   // A scan whose last slices are still waiting at vout keeps its tags
-  // whatever the enable, as a frame start would not yet take it.
+  // whatever the enable, as a frame start would not yet take it. At H = 256
+  // the refused step is lost, so a change of height there starts again from
+  // the index as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid_q <= 4'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (cfg_in_lost[i] || (between_frames && !cfg_enable)) begin
+          last_valid_q[i] <= 1'b0;
+        end else if (height_step[i] && in_height[i][7:0] == 8'd0) begin
           last_valid_q[i] <= 1'b0;
         end else if (row_start && pace_q[i] && (done_q[i] || ahead_q[i])) begin
           last_valid_q[i] <= 1'b1;
