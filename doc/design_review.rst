@@ -263,15 +263,29 @@ yet is marked so, with its reason.
 |     | requirement 4.                               |          | the slice before is complete (interface, |                                          |
 |     |                                              |          | section 4.1, commit 530004c).            |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
-| T9  | FRAME made lower (H 8 to 4) between input    | high     | A row past FRAME's present height        | decoder bench +test=lower_frame (H 8 to  |
-|     | frames while an output frame was open: the   |          | waits for no input whose index lies      | 4 in an open frame, with last tags       |
-|     | row distance used the open frame's H against |          | below it, since the inputs' new frames   | cleared and set, and a late row 3 from   |
-|     | an index that now ran 0 to 3, so row 4 found |          | lack it, and its windows are mid-grey.   | H 8 and 140) at four, five and eight     |
-|     | input 1 waiting at every distance and, with  |          | Distances, the overwritten bound and     | lanes, top bench +test=lower_frame,      |
-|     | that input alone in P, no TOLERANCE timer    |          | the refused step use that height         | decoder bench +test=narrow_frame         |
-|     | ran. Output 0 sent no beat for good (decoder |          | (specification, section 5.4, commit      |                                          |
-|     | bench +test=lower_frame, top bench           |          | 7f0c222).                                |                                          |
+| T9  | FRAME made lower (H 8 to 4) between input    | high     | A row past the height of an input's      | decoder bench +test=lower_frame (H 8 to  |
+|     | frames while an output frame was open: the   |          | frame waits for no input whose index     | 4 in an open frame, with last tags       |
+|     | row distance used the open frame's H against |          | lies below it, since the input's new     | cleared and set, and a late row 3 from H |
+|     | an index that now ran 0 to 3, so row 4 found |          | frame lacks it, and its windows are      | 8 and 140) at four, five and eight       |
+|     | input 1 waiting at every distance and, with  |          | mid-grey (specification, section 5.4,    | lanes, top bench +test=lower_frame,      |
+|     | that input alone in P, no TOLERANCE timer    |          | commit 7f0c222). The height that each    | decoder bench +test=narrow_frame         |
+|     | ran. Output 0 sent no beat for good (decoder |          | input's distance takes is that of row    |                                          |
+|     | bench +test=lower_frame, top bench           |          | T10.                                     |                                          |
 |     | +test=lower_frame).                          |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T10 | FRAME made higher (H 135 to 270) between     | high     | Each input keeps the height of its       | decoder bench +test=higher_frame (H 135  |
+|     | input frames while an output frame was open: |          | present frame, taken from FRAME while    | to 270, 135 and 200 to 256, 4 to 256) at |
+|     | the distance, overwritten bound and refused  |          | its index is 0. A frame start that       | four, five and eight lanes, top bench    |
+|     | step took the new height for an input still  |          | changes the height moves a last tag that | +test=higher_frame (H 135 to 256),       |
+|     | in a frame of the old one, so the open frame |          | lies in the input's present frame to     | decoder bench +test=lower_frame and      |
+|     | went out mid-grey with 135 overruns. The     |          | that frame's last row, so the next frame | +test=narrow_frame                       |
+|     | last tags, which had followed the open       |          | starts from the input's next frame, and  |                                          |
+|     | frame's 135 rows, then lay more than 127     |          | at H = 256 it clears the valid bit       |                                          |
+|     | tags from the input's rows, and the next     |          | (specification, section 5.4, commit      |                                          |
+|     | frame sent no beat for 328,800 cycles. From  |          | dc6bd3e).                                |                                          |
+|     | H 4, 135 or 200 to 256 the output stopped    |          |                                          |                                          |
+|     | for good (decoder bench +test=higher_frame,  |          |                                          |                                          |
+|     | top bench +test=higher_frame).               |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
 |     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |

@@ -83,14 +83,14 @@ powers, so timing, drop and power figures are estimates.
 | Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+0.2 ps) and the encoder (+1.8 ps); the top's slack check passed in run S11, which did not end |
 | Hold | no negative slack at FF | met at sign-off by the decoder (+1.7 ps) and the encoder (+1.1 ps); the top's slack check passed in run S11, which did not end |
 | Flat timing | clean at both corners | met in both modes at both corners: setup +10.0 ps at slow, hold +3.0 ps at fast (functional) and +8.8 ps (shift) |
-| Size | about 330,000 cells, 49 macros | 381,688 cells at synthesis (81,664 encoder, 63,290 per decoder, 46,864 top), 49 macros |
+| Size | about 330,000 cells, 49 macros | 382,268 cells at synthesis (81,664 encoder, 63,435 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
 | Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 436.6 to 510.4 ps, clk_axi 469.9 to 491.0 ps (slow corner, flat timing) |
 | Skew | 120 ps within each clock | clk 73.8 ps slow, 47.4 ps fast; clk_axi 21.1 ps slow, 15.3 ps fast |
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
-| Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 66.7% of the held outline's core (P42.3) |
+| Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 67.0% of the held outline's core (P43.1) |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
 | SLVT share | at most 35% | 9.2% encoder, 15.5% decoder, 10.0% top, 13.0% over the chip (logic cells) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86%, decoder 0.64%, top 1.33% VDD and 1.37% VSS; block 2.19% VDD, 2.12% VSS |
@@ -101,7 +101,7 @@ powers, so timing, drop and power figures are estimates.
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
-(63,290 cells, against 72,646 at eight lanes from `make decoder-lanes8`, whose
+(63,435 cells, against 75,019 at eight lanes from `make decoder-lanes8`, whose
 bench runs, those of the second bench among them, also all pass at 192 cycles
 per slice, as they do at five lanes, `make decoder-lanes5`, at 384).
 
@@ -109,18 +109,20 @@ per slice, as they do at five lanes, `make decoder-lanes5`, at 384).
 
 The RTL was frozen at commit 2bb266c, which forms the clk_axi divider's
 phase clear from two clocked stages, for the top's sign-off crossings check.
-Six changes followed, each with a failing bench run as its reason
-(specification, section 13, and design review rows T4 to T9): the decoder
+Seven changes followed, each with a failing bench run as its reason
+(specification, section 13, and design review rows T4 to T10): the decoder
 keeps its pace with fully dense substreams (2acd03a), ends the retry of a
 slot that its input no longer writes (07b4be2), clears its last tags for
-a low enable only between frames (6574c3e) and waits for no input in a row
-past the height that the inputs' frames now have (7f0c222), and the encoder
+a low enable only between frames (6574c3e), waits for no input in a row
+past the height of that input's frame (7f0c222) and keeps each input's
+own frame height and its last tags in step across a change of height
+(dc6bd3e), and the encoder
 keeps the port for every slice that a sof beat opens (4b4adb1) and passes
 the port on at the last ready of a slice, 192 cycles a slice (530004c).
 The outlines sized from it (encoder 188.784 x 188.730 um, decoder 159.894 x
 112.590 um, top 806.400 x 506.880 um) are held as targets from here on; the
-specification gives them in its section 13. With the decoder's change its
-cells take 66.7% of the held outline's core at the floorplan, against the
+specification gives them in its section 13. With the decoder's changes its
+cells take 67.0% of the held outline's core at the floorplan, against the
 64% starting utilization that it was sized for. A later RTL change needs a
 reason from a report, a review or a failing test.
 
