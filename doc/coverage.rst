@@ -79,22 +79,23 @@ shows the partitions' figures without their exclusions.
 ==========
 
 The figures of the following table were taken from every bench run of each
-level on the RTL and benches of commit 6ed6441 (``make coverage``), which
-runs P42.3 and P42.6 were laid out from. All runs ended in ``BENCH PASS``.
+level on the RTL and benches of commit 697bb68 (``make coverage``), whose
+RTL runs P43.1 and P43.2 were laid out from. All runs ended in ``BENCH
+PASS``.
 
 =======  ====  ========================  =========================  ======
 Level    Runs  Lines                     Branches                   Result
 =======  ====  ========================  =========================  ======
 encoder  12    834 of 837 (99.6%)        356 of 357 (99.7%)         pass
-decoder  12    1,007 of 1,009 (99.8%)    468 of 474 (98.7%)         pass
+decoder  12    1,036 of 1,040 (99.6%)    475 of 481 (98.8%)         pass
 splicer  12    496 of 496 (100.0%)       161 of 162 (99.4%)         pass
 =======  ====  ========================  =========================  ======
 
 The top bench gives 838 of 841 lines (99.6%) and 358 of 359 branches (99.7%)
-of the encoder RTL, and 999 of 1,036 lines (96.4%) and 460 of 487 branches
-(94.5%) of the decoder RTL, without exclusions. Sign-off's coverage check
-reads 99.2% of lines and 99.2% of branches of the encoder (run S09), and
-99.8% and 98.7% of the decoder (run S10), by the design's own bench.
+of the encoder RTL, and 1,028 of 1,067 lines (96.3%) and 467 of 494
+branches (94.5%) of the decoder RTL, without exclusions. Sign-off's coverage
+check reads 99.2% of lines and 99.2% of branches of the encoder (run S09),
+and 99.6% and 98.8% of the decoder (run S12), by the design's own bench.
 
 The arms that are reachable but not reached are listed in the following
 table. They are left open rather than excluded.
@@ -213,6 +214,11 @@ Level    Run             Case
 decoder  feed_ends       substream 7 on a half boundary, substream 6 starting
                          4 bits before the end of a half, slots dense at both
                          ends and written back to back, every slice timed
+decoder  lower_frame     FRAME from H = 8 to H = 4 in an open output frame,
+                         with last tags cleared and set, and a late row 3
+decoder  higher_frame    FRAME from H = 135 to 270, 135 and 200 to 256, and
+                         4 to 256 in an open output frame, and the frames
+                         after it
 splicer  tag_step        H = 255, output 1 showing input 1 in rows 0 and 2
                          and input 0 alone in row 1
 splicer  placements      each output alone through a core reset, every slice
@@ -220,6 +226,10 @@ splicer  placements      each output alone through a core reset, every slice
 splicer  lost_edge       row 5 of output 3 started in the cycle after a lost
                          flag of input 0 that lasts one cycle, found by
                          halving the release of vout_ready over 11 tries
+splicer  lower_frame     FRAME from H = 8 to H = 4 while output 0 has a frame
+                         open
+splicer  higher_frame    FRAME from H = 135 to H = 256 at W = 1 while output
+                         0 has a frame open, and the two frames after it
 =======  ==============  =====================================================
 
 The mutants that the benches now catch are listed in the following table,

@@ -97,8 +97,8 @@ partitions', about 130 ps of insertion that every sink carried.  The
 divider's branch is the latest. The encoder's branch gets as many buffers
 as the decoders', so that both are judged by their mean. On global routes
 the route stage measures the decoders' mean again and moves their branch
-alone by whole buffers. In run P42.6 the top's branch has 5 buffers, the
-encoder's 4 and the decoders' 5. With one branch for all five, the route
+alone by whole buffers. In run P43.2 the top's branch has 5 buffers, the
+encoder's 4 and the decoders' 6. With one branch for all five, the route
 stage had moved the encoder along with the decoders, and flat timing read
 its registers 47 ps after the top's (run P41.4). The divider's toggle flop
 runs ahead of the other registers and is kept out of the scan chains.
@@ -235,16 +235,17 @@ decides.
 The layouts of the final stage, as the flow rebuilds them from this
 commit at 4 threads, give the following figures.  Slacks are the router's
 own reading on extracted wires, with the constraints read again on them.
-The rows marked earlier are earlier layouts, of the partitions up to
-P36.7 and of the top up to P37.6.
+The rows marked earlier are earlier layouts.
 
 =======  =====  ===========  ==========  ==========  ===========  ==========
 Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
                                                      violations
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P41.4  22,558 um2   -0.2        -0.6        0            written
-decoder  P42.3  12,363 um2   +0.1        -0.3        0            written
-top      P42.6  217,678 um2  +12.1       +3.0        0            written
+decoder  P43.1  12,430 um2   +0.2        +1.0        0            written
+top      P43.2  218,269 um2  +8.2        +3.0        0            written
+decoder  P42.3  12,363 um2   +0.1        -0.3        0            (earlier)
+top      P42.6  217,678 um2  +12.1       +3.0        0            (earlier)
 decoder  P41.4  12,369 um2   +0.5        +1.7        0            (earlier)
 top      P41.4  217,174 um2  +9.3        +5.7        0            (earlier)
 encoder  P38.9  22,498 um2   +1.6        +1.7        0            (earlier)
@@ -262,17 +263,16 @@ decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
 The cell areas include the SRAM macros, taps and tree.  The encoder's
-layout of P41.4 is rebuilt bit for bit by the flow of P42.  Sign-off passed
-it (run S09), reading +1.8 ps of setup and +1.1 ps of hold where its final
-stage reads -0.2 ps and -0.6 ps on two write data outputs, and passed the
-decoder of P42.3 (run S10) at +0.2 ps and +1.7 ps, where its final stage
-reads -0.3 ps of hold on a vout_ready path.  Runs P39 to P42 give the
-layouts that led to them.  The top's detailed route (P42.6) left no
-violation.  The share of the tracks that its routed signal wires take is
-drawn below, worst layer of each 5 um bin, green for none and red for all
-(``make congestion-splicer``).  The worst bin takes 85% of its tracks, and
-95% of the bins take at most 51%.  The partitions' own wires lie inside
-their abstracts and are not drawn.
+layout is that of P41.4.  Sign-off passed it (run S09), reading +1.8 ps of
+setup and +1.1 ps of hold where its final stage reads -0.2 ps and -0.6 ps
+on two write data outputs, and passed the decoder of P43.1 (run S12) at
++1.8 ps and +0.7 ps.  Runs P39 to P43 give the layouts that led to them.
+The top's detailed route (P43.2) left no violation.  The share of the
+tracks that its routed signal wires take is drawn below, worst layer of
+each 5 um bin, green for none and red for all (``make
+congestion-splicer``).  The worst bin takes 84% of its tracks, and 95% of
+the bins take at most 50%.  The partitions' own wires lie inside their
+abstracts and are not drawn.
 
 .. image:: images/splicer_congestion.png
    :width: 640
@@ -280,3 +280,12 @@ their abstracts and are not drawn.
 Before run P35 sign-off read the partitions' setup slack 6 to 22 ps below
 the router's reading.  Section 5 gives the causes and the change.  The open
 items are listed in the pending list.
+
+The partitions' final layouts are drawn below (``make picture-LEVEL``), the
+encoder of P41.4 first and the decoder of P43.1 second.
+
+.. image:: images/encoder_final.png
+   :width: 480
+
+.. image:: images/decoder_final.png
+   :width: 480

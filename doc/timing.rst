@@ -142,21 +142,21 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-5.1 Routed layouts of run P42.6
+5.1 Routed layouts of run P43.2
 -------------------------------
 
-The run on the routed layouts of run P42.6 (the top of P42.6, the decoder
-of P42.3 and the encoder of P41.4, commit 6ed6441) gave the following slack
+The run on the routed layouts of run P43.2 (the top of P43.2, the decoder
+of P43.1 and the encoder of P41.4, commit 697bb68) gave the following slack
 (ps), time and peak memory for each session, with one thread per session.
 The verdict is FLAT PASS.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
 ==========  =========  ==========  ========  ==========  ========  ========
-func/slow   +10.0      0.0         22.0      0.0         843       13.3
-func/fast   +170.0     0.0         3.0       0.0         855       13.4
-shift/slow  +137.3     0.0         22.0      0.0         915       13.3
-shift/fast  +395.2     0.0         8.8       0.0         960       13.4
+func/slow   +1.8       0.0         22.0      0.0         1,115     13.4
+func/fast   +166.1     0.0         3.1       0.0         1,177     13.5
+shift/slow  +96.5      0.0         22.0      0.0         1,077     13.4
+shift/fast  +356.8     0.0         8.6       0.0         1,083     13.5
 ==========  =========  ==========  ========  ==========  ========  ========
 
 Insertion and skew are given in the following table (ps). The divider's
@@ -165,24 +165,25 @@ toggle flop is left out in both modes as clk_axi's source.
 ======  ======  =======  ==================  =====  ==================
 Mode    Corner  Clock    Insertion           Skew   Limit
 ======  ======  =======  ==================  =====  ==================
-func    slow    clk      436.6 to 510.4      73.8   646, skew 120
-func    fast    clk      298.0 to 345.4      47.4   646, skew 120
-func    slow    clk_axi  469.9 to 491.0      21.1   765, skew 120
-func    fast    clk_axi  294.7 to 310.0      15.3   765, skew 120
-shift   slow    clk      436.6 to 510.4      73.8   646, skew 120
-shift   fast    clk      298.0 to 345.4      47.4   646, skew 120
+func    slow    clk      418.7 to 495.8      77.1   646, skew 120
+func    fast    clk      278.2 to 338.9      60.6   646, skew 120
+func    slow    clk_axi  459.0 to 469.0      10.1   765, skew 120
+func    fast    clk_axi  283.3 to 293.8      10.5   765, skew 120
+shift   slow    clk      418.7 to 495.8      77.1   646, skew 120
+shift   fast    clk      278.2 to 338.9      60.6   646, skew 120
 ======  ======  =======  ==================  =====  ==================
 
-The worst setup path lies inside the encoder's DCT and the worst hold path
-in the top's register block. The registers' mean arrivals at the slow
-corner are 475.0 ps for the top, 473.7 ps for the encoder, 470.4 and
-471.6 ps for decoders 0 and 1, and 501.0 and 503.5 ps for decoders 2 and
-3. The clk_axi to clk crossing has 41.4 ps of setup and 3.0 ps of hold at
-the worse corner, and clk to clk_axi 295.2 ps and 36.0 ps. The partition
-budget check (``make port-budgets``) judges 157 port groups and placements
-and finds every one inside its budget. The tightest are the vout_ready
-minimum of decoder 2 (-43.9 ps against -45 ps) and the configuration
-inputs of decoders 2 and 3 (-30.5 ps against -45 ps).
+The worst setup path runs from the vout3_ready port to decoder 3's egress
+registers, and the worst hold path lies in the top's register block. The
+registers' mean arrivals at the slow corner are 457.2 ps for the top,
+472.9 ps for the encoder, and 478.1, 480.2, 479.8 and 487.4 ps for
+decoders 0 to 3. The clk_axi to clk crossing has 63.5 ps of setup and 3.1
+ps of hold at the worse corner, and clk to clk_axi 318.1 ps and 37.1 ps.
+The partition budget check (``make port-budgets``) judges 157 port groups
+and placements and finds every one inside its budget. The tightest are the
+encoder's cfg_height and cfg_width minimums (-28.7 ps against -30 ps), its
+rst_n minimum (-23.6 ps against -25 ps) and its scan_in maximum (249.9 ps
+against 260 ps).
 
 5.2 Routed layouts of run P41.4
 -------------------------------

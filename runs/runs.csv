@@ -83,3 +83,5 @@ P42.3,decoder,final,0.1,0.0,-0.3,,0,12363,5ed9cf5
 P42.4,splicer,final,0.3,0.0,8.4,,0,,uncommitted trial state with the encoder on its own clock branch and the decoder of P42.2
 P42.5,splicer,final,12.1,0.0,3.0,,0,217654,uncommitted trial state with the encoder on its own clock branch
 P42.6,splicer,final,12.1,0.0,3.0,,0,217678,562c5dc
+P43.1,decoder,final,0.2,0.0,1.0,,0,12430,dc6bd3e
+P43.2,splicer,final,8.2,0.0,3.0,,0,218269,dc6bd3e

@@ -11,7 +11,7 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P41.4; the picture of P42.6 was not drawn): the encoder on the west edge behind the
+The top after routing (run P43.2): the encoder on the west edge behind the
 video ports' channel, four bank rows of the band store in the middle, the
 four decoders stacked on the east edge.
 
