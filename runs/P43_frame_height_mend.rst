@@ -73,8 +73,16 @@ decoder 3's egress registers, the placement clocked latest. The encoder's
 cfg_height and cfg_width minimums are 1.3 ps inside their budget of -30
 ps, and its rst_n minimum 1.4 ps inside -25 ps.
 
+The top's whole sign-off of P43.2 (run S13) passed every check but the
+static drop, which reads 2.21% on VDD against the top's 2% share at one
+BUFx24 clock buffer that the tree stage placed in the channel between the
+two SRAM macros of bank 0, pair 2 (run record S12 and S13).
+
 4 Not done
 ==========
+
+The layout was not changed for the static drop, since a new top layout
+and its whole sign-off (229 minutes) did not fit in the time left.
 
 Why the top's own registers came out 18 ps earlier than on P42.6, and
 the decoders more evenly, was not examined. The encoder's budget minimums

@@ -19,32 +19,32 @@ four decoders stacked on the east edge.
 
 Runs P37 and P38 reworked the top's clock branches, power grid and shift
 hold, and derived the partition budgets of the specification, section 10.1,
-again. Six RTL changes followed, each with a failing bench run as its
-reason (see RTL freeze below), and runs P39 to P42 (`runs/P39_P41_mends.rst`,
-`runs/P42_row_rule_and_partition_clocks.rst`) laid out every level again.
-The top's die is back on the outline of the RTL freeze, and its shift stage
-follows the functional repair. The encoder has a clock branch of its own
-beside the decoders', whose branch is balanced again on global routes, and
-no clock tree is built late for hold. The top pads the paths from its ports
-into a partition to the partition's input budgets. The register port's
-delays count from clk's mean arrival, where the register master is clocked
+again. Seven RTL changes followed, each with a failing bench run as its
+reason (see RTL freeze below), and runs P39 to P43 (`runs/P39_P41_mends.rst`,
+`runs/P42_row_rule_and_partition_clocks.rst`,
+`runs/P43_frame_height_mend.rst`) laid out every level again. The top's die
+is back on the outline of the RTL freeze, and its shift stage follows the
+functional repair. The encoder has a clock branch of its own beside the
+decoders', whose branch is balanced again on global routes, and no clock
+tree is built late for hold. The top pads the paths from its ports into a
+partition to the partition's input budgets. The register port's delays
+count from clk's mean arrival, where the register master is clocked
 (integration notes, sections 2.3 and 4). The flow now builds the top of
-P42.6, the decoder of P42.3 and the encoder of P41.4, which it rebuilds bit
-for bit. The whole sign-off of each level was run on them:
+P43.2, the decoder of P43.1 and the encoder of P41.4. The whole sign-off of
+each level was run on them:
 
 - encoder: SIGNOFF PASS (run S09, 37 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF;
-- decoder: SIGNOFF PASS (run S10, 20 minutes on 8 cores): setup +0.2 ps, hold +1.7 ps;
-- top: the whole run of P42.6 (run S11, 8 cores) did not end. The kernel's out-of-memory killer stopped it after 164 minutes, in its routing check, when a flat timing session was started beside it. Every check it had finished passed: setup and hold at every corner and mode, IR drop, power, DRC, LVS, equivalence, the bench, coverage, mutants, crossings, clocks and the constraint checks. Its routing, levels and goals checks and its verdict were not reached.
+- decoder: SIGNOFF PASS (run S12, 23 minutes on 8 cores): setup +1.8 ps at SS, hold +0.7 ps at FF;
+- top: SIGNOFF FAIL (run S13, 229 minutes on 8 cores), on the static drop alone: 2.21% on VDD and 2.20% on VSS against the top's 2% share, at one BUFx24 clock buffer in the channel between two SRAM macros, where every other 25 um bin of the die reads at most 1.18%. Every other check passed, setup +10.6 ps at SS and hold +2.9 ps at FF among them. The drop is listed in `signoff/pending` with its cause, and its fix needs a new top layout and another whole run.
 
-Flat timing of P42.6 passes in both modes at both corners (setup +10.0 ps
-at slow, hold +3.0 ps at fast in the functional mode, +8.8 ps in the shift
+Flat timing of P43.2 passes in both modes at both corners (setup +1.8 ps
+at slow, hold +3.1 ps at fast in the functional mode, +8.6 ps in the shift
 mode). The port budget check finds all 157 port groups and placements
 inside their budgets.
 
 The router's final stage reads the encoder at -0.24 ps of setup and -0.60
-ps of hold on two write data outputs, and the decoder at -0.27 ps of hold
-on one vout_ready path, which sign-off reads as met. These items are listed
-in `signoff/pending` with their causes.
+ps of hold on two write data outputs, which sign-off reads as met. These
+items are listed in `signoff/pending` with their causes.
 
 No release has been made from these layouts. A release needs one clean run
 of `make signoff`, the release bars of every level (`signoff run --release`)
@@ -78,26 +78,26 @@ those of run R1.
 Figures rest on the SRAM macros' typical-only timing views and stated
 powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured (runs S09, S10, S11 and P42) |
+| Target | Specification | Measured (runs S09, S12, S13 and P43) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+0.2 ps) and the encoder (+1.8 ps); the top's slack check passed in run S11, which did not end |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+1.7 ps) and the encoder (+1.1 ps); the top's slack check passed in run S11, which did not end |
-| Flat timing | clean at both corners | met in both modes at both corners: setup +10.0 ps at slow, hold +3.0 ps at fast (functional) and +8.8 ps (shift) |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+1.8 ps), the encoder (+1.8 ps) and the top (+10.6 ps) |
+| Hold | no negative slack at FF | met at sign-off by the decoder (+0.7 ps), the encoder (+1.1 ps) and the top (+2.9 ps) |
+| Flat timing | clean at both corners | met in both modes at both corners: setup +1.8 ps at slow, hold +3.1 ps at fast (functional) and +8.6 ps (shift) |
 | Size | about 330,000 cells, 49 macros | 382,268 cells at synthesis (81,664 encoder, 63,435 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 436.6 to 510.4 ps, clk_axi 469.9 to 491.0 ps (slow corner, flat timing) |
-| Skew | 120 ps within each clock | clk 73.8 ps slow, 47.4 ps fast; clk_axi 21.1 ps slow, 15.3 ps fast |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 418.7 to 495.8 ps, clk_axi 459.0 to 469.0 ps (slow corner, flat timing) |
+| Skew | 120 ps within each clock | clk 77.1 ps slow, 60.6 ps fast; clk_axi 10.1 ps slow, 10.5 ps fast |
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 67.0% of the held outline's core (P43.1) |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
-| SLVT share | at most 35% | 9.2% encoder, 15.5% decoder, 10.0% top, 13.0% over the chip (logic cells) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86%, decoder 0.64%, top 1.33% VDD and 1.37% VSS; block 2.19% VDD, 2.12% VSS |
-| Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside, the tightest the vout_ready minimum of decoder 2 (-43.9 ps against -45 ps) |
-| Power | none stated | 571.3 mW on the workload run at TT, partitions included |
-| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2%, decoder 99.8% / 98.7%, top 99.7% / 98.5% (run S09; S11 passed its coverage check and did not end) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S09) and the decoder (S10); the top's whole run of P42.6 (S11) stopped by the out-of-memory killer before its verdict; not from a clean checkout, and the release bars not run |
+| SLVT share | at most 35% | 9.2% encoder, 19.3% decoder, 12.7% top, 15.7% over the chip (logic cells) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86% (S09), decoder 0.52% (S12), top 2.21% VDD and 2.20% VSS (S13), over its 2% share at one clock buffer; block 3.07% VDD, over 3%, and 2.95% VSS; the misses are listed in `signoff/pending` |
+| Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside, the tightest the encoder's cfg_height and cfg_width minimums (-28.7 ps against -30 ps) |
+| Power | none stated | 570.5 mW on the workload run at TT, partitions included (run S13) |
+| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2% (S09), decoder 99.6% / 98.8% (S12), top 99.4% / 98.3% (S13) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S09) and the decoder (S12); the top's whole run of P43.2 (S13) ends in SIGNOFF FAIL on its static drop alone (2.21% against 2%), which `signoff/pending` lists; not from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
