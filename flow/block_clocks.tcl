@@ -351,3 +351,97 @@ proc balance_block_branch {partitions master_name} {
   global_route -end_incremental
   return 1
 }
+
+# Placement blockages over the channels between macros that face each other
+# across at most max_gap microns.  Returns the new blockages.
+proc block_macro_channels {max_gap} {
+  set block [ord::get_db_block]
+  set gap [dbu $max_gap]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blockages {}
+  foreach first $boxes {
+    lassign $first ax0 ay0 ax1 ay1
+    foreach second $boxes {
+      lassign $second bx0 by0 bx1 by1
+      set y0 [expr {max($ay0, $by0)}]
+      set y1 [expr {min($ay1, $by1)}]
+      if {$bx0 > $ax1 && $bx0 - $ax1 <= $gap && $y1 > $y0} {
+        lappend blockages [odb::dbBlockage_create $block $ax1 $y0 $bx0 $y1]
+      }
+      set x0 [expr {max($ax0, $bx0)}]
+      set x1 [expr {min($ax1, $bx1)}]
+      if {$by0 > $ay1 && $by0 - $ay1 <= $gap && $x1 > $x0} {
+        lappend blockages [odb::dbBlockage_create $block $x0 $ay1 $x1 $by0]
+      }
+    }
+  }
+  return $blockages
+}
+
+proc is_clock_cell {inst} {
+  set output [$inst getFirstOutput]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+
+# Clock cells whose outline meets one of the areas, each a list of x0 y0 x1
+# y1 in database units
+proc clock_cells_in {areas} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_cell $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# The tree places its cells clear of the blockages but not yet in legal
+# sites, and a later legalization took them into the free rows of the
+# channels.  They are legalized at once, with the blockages in place and
+# every other cell held, and the blockages are then removed.  The tree's
+# cells are then held themselves, since the legalization after setup repair
+# still moved 15 of them into the channels' end rows.  Returns the areas
+# that were blocked.
+proc legalize_clock_cells {blockages} {
+  set held {}
+  set tree {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[is_clock_cell $inst]} {
+      lappend tree $inst
+    } else {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $tree {
+    $inst setPlacementStatus FIRM
+  }
+  set areas {}
+  foreach blockage $blockages {
+    set box [$blockage getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  return $areas
+}

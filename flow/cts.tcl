@@ -24,7 +24,9 @@ if {[llength $partitions]} {
   foreach gate $cts_clock_gates {
     lappend clock_nets [[[[[ord::get_db_block] findInst $gate] findITerm Y] getNet] getName]
   }
+  set channels [block_macro_channels $cts_channel_gap]
   clock_tree_synthesis {*}$tree_options -clk_nets $clock_nets
+  set channels [legalize_clock_cells $channels]
   read_tree_constraints [layout_sdc $::env(SDC_FILE)]
   balance_branches $partitions $cts_delay_cell $cts_balance_passes
   if {[info exists cts_bypass_pins]} {
@@ -64,6 +66,9 @@ if {[info exists hold_pad_drivers]} {
 repair_timing -setup
 detailed_placement
 check_placement
+if {[info exists channels]} {
+  puts "clock cells in macro channels: [clock_cells_in $channels] of [llength $channels] channels"
+}
 
 save_stage cts
 

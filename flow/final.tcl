@@ -62,6 +62,16 @@ save_stage final
 read_tree_constraints [layout_sdc $::env(SDC_FILE)]
 read_spef $level_dir/final.spef
 
+# ----------------------------------------------------------------------------
+# Setup ECO
+# ----------------------------------------------------------------------------
+
+if {[info exists eco_setup_aim]} {
+  source $flow_dir/eco.tcl
+  puts "setup ECO: [swap_threshold_for_setup $eco_setup_aim $hold_margin $eco_rounds] cells swapped"
+  save_stage final
+}
+
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

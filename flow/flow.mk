@@ -75,7 +75,7 @@ $(call level_files,shift.odb): $(BUILD)/%/shift.odb: $(BUILD)/%/repair.odb $$(ca
 	$(call run_stage,$*,shift_hold,shift)
 
 $(call level_files,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/$$(call shift_source,$$*).odb $$(call content,$(FLOW_SCRIPTS) $(TREE_SCRIPTS) flow/final.tcl \
-                      $(PNR_HOOKS))
+                      flow/eco.tcl $(PNR_HOOKS))
 	$(call run_stage,$*,final,final)
 
 # Each stage writes its DEF and netlist beside its database, and the last

@@ -41,6 +41,13 @@ set hold_trade_masters   {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set hold_pad_setup_keep  28
 set hold_pad_rounds      4
 
+# Where the routed repair leaves a path short of this setup slack, the final
+# stage swaps cells of the path to a faster threshold (eco.tcl).  In run P44
+# the hold cells that the repair added moved others, and two return data
+# inputs ended 3.2 ps short.
+set eco_setup_aim        2
+set eco_rounds           4
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

@@ -21,6 +21,15 @@ set cts_options          {}
 # their own, which start at root buffers beside the clock port and are
 # delayed against the top's branch.  The divider's output gets its own tree.
 set cts_root_cell        BUFx12f_ASAP7_75t_SL
+
+# The halo of the macro on a pair channel's west side cuts the M5 straps
+# beside it, so the rails in the 12 um channel are fed through fewer via
+# stacks than in open rows (in bank 0, pair 2, the VSS strap at x 430.14 um
+# has none and the VDD strap at 430.33 um 23 of 156).  A BUFx24 of the tree
+# placed there dropped 2.21% of VDD at sign-off (run S13) against the top's
+# 2%, where no other 25 um bin read over 1.18%.  The tree is built with the
+# pair channels, and every other channel between macros, blocked.
+set cts_channel_gap      13.0
 set cts_delay_cell       BUFx4_ASAP7_75t_SL
 
 # The encoder's own tree is about 35 ps deeper than the decoder's. Flat
