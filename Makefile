@@ -286,7 +286,8 @@ decoder-lanes8:
 	    --replace rtl/decoder/decoder.sv=$(LANES8)/decoder.sv --extra rtl/models/fakeram7_64x256.sv \
 	    --run '+test=feed_ends +set=workload' --run '+test=dense_slots +set=workload' --run '+test=encoded_dense +set=dense' \
 	    --run '+test=narrow_frame +set=workload' --run '+test=enable_pulse +set=workload' \
-	    --run '+test=lower_frame +set=workload' --run '+test=higher_frame +set=workload'
+	    --run '+test=lower_frame +set=workload' --run '+test=higher_frame +set=workload' \
+	    --run '+test=lower_frame_open +set=workload'
 	$(PYTHON) scripts/design_files.py designs/decoder.json \
 	    | sed 's|^rtl/decoder/decoder.sv$$|$(LANES8)/decoder.sv|' > $(LANES8)/synth_files.f
 	$(call synth_command,decoder,$(LANES8)/synth_files.f,constraints/decoder_func.sdc,$(LANES8),$(SYNTH_RESETS_decoder),) \
@@ -306,4 +307,5 @@ decoder-lanes5:
 	    --replace rtl/decoder/decoder.sv=$(LANES5)/decoder.sv --extra rtl/models/fakeram7_64x256.sv \
 	    --run '+test=feed_ends +set=workload' --run '+test=dense_slots +set=workload' --run '+test=encoded_dense +set=dense' \
 	    --run '+test=narrow_frame +set=workload' --run '+test=enable_pulse +set=workload' \
-	    --run '+test=lower_frame +set=workload' --run '+test=higher_frame +set=workload'
+	    --run '+test=lower_frame +set=workload' --run '+test=higher_frame +set=workload' \
+	    --run '+test=lower_frame_open +set=workload'

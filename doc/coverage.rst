@@ -209,29 +209,32 @@ configuration. Sign-off does not count a second bench at a release, where
 the top's figures are those of its own bench alone, 27 of 30 and 20 of 20
 (run S13).
 
-=======  ==============  =====================================================
-Level    Run             Case
-=======  ==============  =====================================================
-decoder  feed_ends       substream 7 on a half boundary, substream 6 starting
-                         4 bits before the end of a half, slots dense at both
-                         ends and written back to back, every slice timed
-decoder  lower_frame     FRAME from H = 8 to H = 4 in an open output frame,
-                         with last tags cleared and set, and a late row 3
-decoder  higher_frame    FRAME from H = 135 to 270, 135 and 200 to 256, and
-                         4 to 256 in an open output frame, and the frames
-                         after it
-splicer  tag_step        H = 255, output 1 showing input 1 in rows 0 and 2
-                         and input 0 alone in row 1
-splicer  placements      each output alone through a core reset, every slice
-                         start compared with that of output 0
-splicer  lost_edge       row 5 of output 3 started in the cycle after a lost
-                         flag of input 0 that lasts one cycle, found by
-                         halving the release of vout_ready over 11 tries
-splicer  lower_frame     FRAME from H = 8 to H = 4 while output 0 has a frame
-                         open
-splicer  higher_frame    FRAME from H = 135 to H = 256 at W = 1 while output
-                         0 has a frame open, and the two frames after it
-=======  ==============  =====================================================
+=======  ================  =====================================================
+Level    Run               Case
+=======  ================  =====================================================
+decoder  feed_ends         substream 7 on a half boundary, substream 6 starting
+                           4 bits before the end of a half, slots dense at both
+                           ends and written back to back, every slice timed
+decoder  lower_frame       FRAME from H = 8 to H = 4 in an open output frame,
+                           with last tags cleared and set, and a late row 3
+decoder  higher_frame      FRAME from H = 135 to 270, 135 and 200 to 256, and
+                           4 to 256 in an open output frame, and the frames
+                           after it
+decoder  lower_frame_open  FRAME from H = 130 to 5 and then 256, 270 to 90, 130
+                           to 3, and 200 to 130 and then 256 in an open output
+                           frame with input 0 in step, and the frames after it
+splicer  tag_step          H = 255, output 1 showing input 1 in rows 0 and 2
+                           and input 0 alone in row 1
+splicer  placements        each output alone through a core reset, every slice
+                           start compared with that of output 0
+splicer  lost_edge         row 5 of output 3 started in the cycle after a lost
+                           flag of input 0 that lasts one cycle, found by
+                           halving the release of vout_ready over 11 tries
+splicer  lower_frame       FRAME from H = 8 to H = 4 while output 0 has a frame
+                           open
+splicer  higher_frame      FRAME from H = 135 to H = 256 at W = 1 while output
+                           0 has a frame open, and the two frames after it
+=======  ================  =====================================================
 
 The mutants that the benches now catch are listed in the following table,
 with the run that catches each.

@@ -563,9 +563,10 @@ FRAME written while every input is between frames                              t
 FRAME written while an input is mid-frame                                      not supported, that input's rows are wrong until its next sof
 FRAME written between input frames while an output frame is open               the open frame ends with its own W and H. Its rows that the inputs' new frames lack wait for no input and are
                                                                                mid-grey (Specification, section 5.4), and a slice whose source column the input's new rows lack is an overrun
-                                                                               (Specification, section 3.6), mid-grey with the rest of its row. Its other rows wait for the rows of the inputs' new frames.
-                                                                               The next frame, at the new height, starts from the next frame of each input whose present frame the open frame has
-                                                                               already shown, and counts no overrun for an input in step (Specification, section 5.4)
+                                                                               (Specification, section 3.6), mid-grey with the rest of its row. Its other rows wait for the rows of the inputs' new frames,
+                                                                               also rows that an input's frame before lacked. The next frame, at the new height, starts from the next frame of each
+                                                                               input whose present frame the open frame has already shown or passed, and counts no overrun for an input in step
+                                                                               (Specification, section 5.4)
 enable cleared and set again before the last beat of a frame is taken          no effect, the next frame keeps the decoder's last row tags (Specification, section 5.4)
 PROBE while the decoder is fetching                                            kept and served when the decoder is idle, and a second PROBE to that decoder before then replaces it
 LAT_CLEAR in the cycle of a latency update                                     order free, the monitor holds 0 or the new latency

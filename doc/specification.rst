@@ -367,17 +367,26 @@ written only between input frames, so an input that has not begun a frame
 since a FRAME write still has the old height, and H can differ from the
 height of the open output frame. An input whose index is below Y while Y is
 H or more lacks row Y, because its frame has no such row, and it is left out
-of P for row Y.
+of P for row Y. E is the height of the input's frame before the present one,
+which the decoder takes from H as the input's index returns to 0. It is
+FRAME's present height while the input is lost or has completed no row since
+core reset.
 
 For every input the decoder keeps the tag of the last row that it took from
 that input, with a valid bit. For each input of P with progress (index, tag
 t, done) the decoder computes the distance d, which is index - Y when index
-is Y or more and index - Y + H otherwise, and the row tag r = (t - d) mod
-256, which is the tag of row Y if the input is d rows ahead. With the step s = (r - last tag) mod 256, the row tag is newer when
-the valid bit is clear, or when s is 1 to 127 and s is not (1 - H) mod 256.
-The second condition refuses row Y of the input frame before, which the
-first condition alone would pass when H is 130 to 255 or 386 to 511. At
-H = 256 both rows have the same step, and the second condition is dropped.
+is Y or more and index - Y + E otherwise, and the row tag r = (t - d) mod
+256, which is the tag of row Y if the input is d rows ahead. An input whose
+index is below Y while Y is E or more has not yet written row Y, because its
+frame before had no such row. With the step
+s = (r - last tag) mod 256, the row tag is newer when the valid bit is
+clear, when index is Y or more while Y is E or more, or when s is 1 to 127
+and s is not (1 - H') mod 256. H' is H when index is Y or more and E
+otherwise. The last condition refuses row Y of the input frame before, which
+the step alone would pass when H' is 130 to 255 or 386 to 511. At H' = 256
+both rows have the same step, and that condition is dropped. The second
+condition takes row Y of the first input frame that has it after a shorter
+one, whatever the last tag.
 The input is then classified as shown in the following table, where the
 first matching line applies.
 
@@ -385,8 +394,9 @@ first matching line applies.
 Condition                                   Class
 ==========================================  ===========
 done = 0, or r is not newer                 waiting
+index below Y while Y is E or more          waiting
 d = 0 or d = 1                              completed
-d = 2 to H - 2, valid bit set               overwritten
+d = 2 to H' - 2, valid bit set              overwritten
 any other d                                 waiting
 ==========================================  ===========
 
@@ -402,7 +412,9 @@ At the start of row Y the decoder acts as follows:
 
 * Every input of P that is completed or overwritten takes r as its last tag
   and sets its valid bit.
-* Every other input, late ones included, adds one to its last tag.
+* Every other input, late ones and those that lack row Y included, adds one
+  to its last tag. An input that lacks row Y adds nothing once its last tag
+  is 127 steps past t, because one more step would read as a tag behind t.
 * The windows of a completed input of U are fetched with row tag r
   (section 3.6).
 * The windows of an input of U that is overwritten, late, lost or lacks
@@ -413,14 +425,18 @@ At the start of row Y the decoder acts as follows:
 The last tag of an input therefore follows the output row by row, also through
 rows that do not wait for the input, and a row of an input in step with the
 output gives a step of 1. It keeps step with the input's tags only while the
-output frames and the input's frames have one height. A frame start that
-changes the height, or that follows an output frame in which the input
-completed row 0 of a frame of another height, therefore checks the last tag
-against the input's present frame, whose row 0 has the tag f = (t - index)
-mod 256. If (last tag - f) mod 256 is less than H, the output has already
-reached that frame, and the last tag becomes (f + H - 1) mod 256, the tag of
-its last row, so that row 0 waits for the input's next frame. At H = 256 the
-refused step is dropped, so such a frame start clears the valid bit instead.
+output frames and the input's frames have one height. Rows that the input
+lacks go out at the decoder's pace rather than the input's, so they can take
+the last tag past t. A frame start that changes the height, or that follows
+an output frame in which the input completed row 0 of a frame of another
+height or lacked a row after the last row taken from it, therefore checks the
+last tag against the input's present frame, whose row 0 has the tag
+f = (t - index) mod 256. If (last tag - f) mod 256 is less than H, the output
+has already reached that frame, and if (last tag - t) mod 256 is 1 to 127, it
+has passed the input. In either case the last tag becomes (f + H - 1) mod 256,
+the tag of the frame's last row, so that row 0 waits for the input's next
+frame. At H = 256 the refused step is dropped, so such a frame start clears
+the valid bit instead.
 Core reset clears the valid bit. It is also cleared in every cycle in which
 the input is lost, and in every cycle between frames in which the decoder's
 enable is 0. The decoder is between frames from the edge at

@@ -165,4 +165,5 @@ top      = "decoder_tb"
 files    = ["tb/decoder_tb_sink.sv", "tb/decoder_tb_store.sv", "tb/decoder_tb.sv"]
 plusargs = ["+test=feed_ends +set=workload", "+test=dense_slots +set=workload", "+test=encoded_dense +set=dense",
             "+test=narrow_frame +set=workload", "+test=enable_pulse +set=workload",
-            "+test=lower_frame +set=workload", "+test=higher_frame +set=workload"]
+            "+test=lower_frame +set=workload", "+test=higher_frame +set=workload",
+            "+test=lower_frame_open +set=workload"]

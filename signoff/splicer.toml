@@ -126,4 +126,4 @@ top      = "splicer_tb"
 files    = ["tb/splicer_tb_pkg.sv", "tb/slice_codec_pkg.sv", "tb/axi_lite_master.sv", "tb/axi_lite_monitor.sv",
             "tb/video_source.sv", "tb/video_sink.sv", "tb/splicer_tb.sv"]
 plusargs = ["+test=tag_step", "+test=placements", "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-            "+test=lost_edge", "+test=lower_frame", "+test=higher_frame"]
+            "+test=lost_edge", "+test=lower_frame", "+test=higher_frame", "+test=lower_frame_open"]

@@ -2179,16 +2179,68 @@ module decoder_tb;
     report_pass(what);
   endtask
 
+  // Frame 1 of late_row_pass. Rows 4 up of frame 0 step the last tag of
+  // input 0 on to that of global row shown + old_height - 4. Frame 1 starts
+  // as the last beat of frame 0 is taken, and with the last tag in or past
+  // the input's present frame, it shows the input frame after that one. An
+  // input already in a later frame is not judged here.
+  localparam int NEAR_CYCLES = 16;
+
+  task automatic low_frame_after(input int old_height, input int shown, input string what);
+    longint ended;
+    int     tag_row;
+    int     last;
+    int     present;
+    int     first;
+    int     earlier;
+
+    wait_rows(old_height, pass_cycles, what);
+    if (sink.rows_done < old_height) begin
+      return;
+    end
+    ended   = cycle;
+    tag_row = shown + old_height - LOW;
+    last    = rows_written[0] - 1;
+    present = last / LOW * LOW;
+    first   = present + LOW;
+    $display("%s: input 0 at global row %0d, completed %0d cycles before frame 0 ended, last tag at global row %0d",
+             what, last, ended - completed_at[0][last], tag_row);
+    if (last < shown) begin
+      fail($sformatf("%s: input 0 at global row %0d as frame 0 ends, before row %0d that frame 0 showed", what,
+                     last, shown));
+      return;
+    end
+    if (present > tag_row) begin
+      fail($sformatf("%s: input 0 at global row %0d as frame 0 ends, past the frame of the last tag (row %0d), %s",
+                     what, last, tag_row, "which the rule then keeps, so frame 1 is not judged"));
+      return;
+    end
+    rows = first + LOW;
+    for (int y = 0; y < LOW; y++) begin
+      expect_row(1, y, first + y, MAX_SLICES, 0);
+    end
+
+    // An input frame that begins near the frame start leaves the input's
+    // frame there uncertain, so the pass fails rather than guess
+    repeat (NEAR_CYCLES) @(negedge clk);
+    earlier = ended - completed_at[0][last] < NEAR_CYCLES ? last - 1 : last;
+    if (earlier / LOW != (rows_written[0] - 1) / LOW) begin
+      fail($sformatf("%s: input 0 began a frame within %0d cycles of the end of frame 0, too near to judge", what,
+                     NEAR_CYCLES));
+    end
+  endtask
+
   // Input 0 fills output rows 0, 1 and 3 up, and lost input 2 row 2, of a
   // first output frame that starts old_height rows high. FRAME goes to H = 4
   // 20 cycles into it, before the input's first row. vout_ready is low from
   // row 0 until the input has completed written rows, so row 3 is judged
   // only then, and must show global input row shown. From a height of 8 the
-  // next frame, at the new height, is checked as well.
+  // next frame, at the new height, is checked as well. It starts from the
+  // input frame after the one that input 0 is in as frame 0 ends.
   task automatic late_row_pass(input int old_height, input int written, input int shown, input string what);
     core_reset();
     frame_size(2, old_height, 1);
-    rows       = old_height == TALL ? shown + 1 + 2 * LOW : written + LOW;
+    rows       = old_height == TALL ? shown + old_height + LOW : written + LOW;
     windows[0] = window(1, 0, 0, 63, 0, 1, 0);
     windows[1] = window(1, 2, 0, 63, 2, 2, 0);
     windows[2] = window(1, 0, 0, 63, 3, 511, 0);
@@ -2216,11 +2268,6 @@ module decoder_tb;
         sink.expect_slice(1'b0, 0, y, x, -1, 0);
       end
     end
-    if (old_height == TALL) begin
-      for (int y = 0; y < LOW; y++) begin
-        expect_row(1, y, shown + 1 + LOW + y, MAX_SLICES, 0);
-      end
-    end
     pass_cycles = 200000;
     cfg_enable  = 1'b1;
     lower_at(0);
@@ -2241,6 +2288,9 @@ module decoder_tb;
     end
     repeat (50) @(negedge clk);
     ready_mode = 0;
+    if (old_height == TALL) begin
+      low_frame_after(old_height, shown, what);
+    end
     wait_output(what);
     stall_watch = 1'b0;
     pass_cycles = PASS_CYCLES;
@@ -2352,6 +2402,341 @@ module decoder_tb;
     pass_cycles = PASS_CYCLES;
     check_status(0, 0, 0);
     report_pass(what);
+  endtask
+
+  // ==========================================================================
+  // Frame made lower in an open frame, input in step
+  // ==========================================================================
+
+  localparam int STEP_PERIOD = 600;
+  localparam int SLOW_STEP   = 1200;
+  localparam int TALLEST     = 256;
+  localparam int PACE_MARGIN = 64;
+
+  // Output rows from output_row on show global input rows from input_row
+  // on. Input 0 is slower than the output, so each row must start soon after
+  // input 0 has completed it.
+  task automatic rows_in_step(input int output_row, input int input_row, input int count, input string what);
+    longint delay;
+
+    for (int r = 0; r < count; r++) begin
+      delay = sink.row_start[output_row + r] - completed_at[0][input_row + r];
+      if (sink.row_start[output_row + r] < 0 || completed_at[0][input_row + r] < 0 || delay < 0) begin
+        fail($sformatf("%s: output row %0d started before input 0 completed global row %0d", what, output_row + r,
+                       input_row + r));
+        return;
+      end
+      if (delay > START_MARGIN) begin
+        fail($sformatf("%s: output row %0d started %0d cycles after input 0 completed global row %0d, not 0 to %0d",
+                       what, output_row + r, delay, input_row + r, START_MARGIN));
+        return;
+      end
+    end
+  endtask
+
+  // Rows that wait for no input go out at the decoder's pace
+  task automatic rows_at_pace(input int output_row, input int count, input string what);
+    longint gap;
+
+    for (int r = output_row; r < output_row + count; r++) begin
+      gap = sink.row_start[r] - sink.row_start[r - 1];
+      if (sink.row_start[r] < 0 || gap > 2 * slice_cycles + PACE_MARGIN) begin
+        fail($sformatf("%s: mid-grey output row %0d started %0d cycles after the row before, not at most %0d",
+                       what, r, gap, 2 * slice_cycles + PACE_MARGIN));
+        return;
+      end
+    end
+  endtask
+
+  // Output frame of frame_rows rows that has just started, with done rows
+  // out, must end within two input frames of input_height rows, and no
+  // overrun may be counted
+  task automatic lower_in_time(input int done, input int frame_rows, input int input_height, input int frame,
+                               input string what, output bit late);
+    longint start;
+
+    start = cycle;
+    wait_rows(done + frame_rows, 2 * input_height * row_period, what);
+    late = sink.rows_done < done + frame_rows;
+    if (!late) begin
+      $display("%s: frame %0d of %0d rows out %0d cycles after its start, input frames of %0d cycles", what,
+               frame, frame_rows, cycle - start, input_height * row_period);
+    end
+    if (sts_overruns != 0) begin
+      fail($sformatf("%s: %0d overruns by the end of frame %0d", what, sts_overruns, frame));
+    end
+  endtask
+
+  // Input 0 fills the output at W = 1 and completes a row every period
+  // cycles. It stops after the last row of its second frame of old_height
+  // rows, and FRAME goes to new_height 20 cycles after output frame 2 has
+  // started, before its first beat. Frame 2 shows rows 0 to new_height - 1
+  // of the input's new frame in step, and the caller queues the rest of it.
+  task automatic lower_open_start(input int old_height, input int new_height, input int period, input string what);
+    core_reset();
+    frame_size(1, old_height, 2);
+    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    for (int w = 1; w < 4; w++) begin
+      windows[w] = window(0, 0, 0, 0, 0, 0, 0);
+    end
+    drive_windows();
+    for (int i = 1; i < 4; i++) begin
+      skip_input(i);
+    end
+    for (int g = 0; g < MAX_ROWS; g++) begin
+      burst_row[g] = 1'b1;
+    end
+    gate_row   = 2 * old_height;
+    row_period = period;
+
+    expect_frame(0);
+    expect_frame(1);
+    rows = MAX_ROWS;
+    for (int y = 0; y < new_height; y++) begin
+      expect_row(2, y, 2 * old_height + y, MAX_SLICES, 0);
+    end
+    pass_cycles = 2 * TALLEST * period;
+    cfg_enable  = 1'b1;
+    start_writer();
+
+    // New height once frame 2 has started
+    wait_rows(2 * old_height, 3 * old_height * period, what);
+    repeat (20) @(negedge clk);
+    if (sink.slices_done != 2 * old_height || sink.beat != 0) begin
+      fail($sformatf("%s: frame 2 had begun before the FRAME write", what));
+    end
+    frame_size(1, new_height, 0);
+    rows        = MAX_ROWS;
+    size_row    = 2 * old_height;
+    stall_limit = TALLEST * period + 4 * slice_cycles;
+    stall_watch = 1'b1;
+  endtask
+
+  task automatic lower_open_end(input string what);
+    wait_output(what);
+    stall_watch = 1'b0;
+    stall_limit = STALL_CYCLES;
+    pass_cycles = PASS_CYCLES;
+    check_status(0, 0, 0);
+    report_pass(what);
+  endtask
+
+  // Rows new_height up of frame 2 go out mid-grey at the decoder's pace,
+  // which is three times the input's or more. As the first of them starts,
+  // input 0 is gated after the last frame that it ends at least one input row
+  // before frame 2 ends, so that it waits there when frame 3 starts.
+  task automatic gate_at_frame_end(input int old_height, input int new_height, input string what);
+    longint ends;
+    longint written;
+    int     last;
+
+    wait_rows(2 * old_height + new_height, 2 * new_height * row_period + START_MARGIN, what);
+    ends    = cycle + longint'(old_height - new_height) * slice_cycles;
+    written = completed_at[0][2 * old_height + new_height - 1];
+    last    = new_height - 1 + int'((ends - row_period - written) / row_period);
+    gate_open = 1'b0;
+    gate_row  = 2 * old_height + (last + 1) / new_height * new_height;
+    if (gate_row <= rows_written[0]) begin
+      fail($sformatf("%s: input 0 is already past global row %0d, where it should wait", what, gate_row));
+    end
+  endtask
+
+  // Frame 2 ends with its own height, and frame 3 starts before any beat
+  // with input 0 waiting at its gate
+  task automatic open_frame_end(input int old_height, input int new_height, input string what);
+    wait_rows(3 * old_height, (old_height - new_height) * (2 * slice_cycles + PACE_MARGIN) + 2 * row_period, what);
+    if (rows_written[0] != gate_row) begin
+      fail($sformatf("%s: input 0 has completed %0d rows as frame 3 starts, not the %0d before its gate", what,
+                     rows_written[0], gate_row));
+    end
+    repeat (20) @(negedge clk);
+    if (sink.slices_done != 3 * old_height || sink.beat != 0) begin
+      fail($sformatf("%s: frame 3 had begun before input 0 went on", what));
+    end
+  endtask
+
+  // FRAME from old_height to new_height in frame 2, then to next_height
+  // once frame 3 has started with input 0 between frames. Frame 3 shows rows
+  // 0 to new_height - 1 of the input's next frame, and next_frames frames of
+  // next_height rows follow, each from the input frame after.
+  task automatic lower_gated_pass(input int old_height, input int new_height, input int next_height,
+                                  input int next_frames, input string what);
+    int first;
+    int done;
+    bit late;
+
+    lower_open_start(old_height, new_height, STEP_PERIOD, what);
+    for (int y = new_height; y < old_height; y++) begin
+      sink.expect_slice(1'b0, 2, y, 0, -1, 0);
+    end
+    gate_open = 1'b1;
+    gate_at_frame_end(old_height, new_height, what);
+    open_frame_end(old_height, new_height, what);
+
+    first = gate_row;
+    frame_size(1, next_height, 0);
+    rows     = first + (next_frames + 1) * next_height;
+    size_row = first;
+    for (int y = 0; y < new_height; y++) begin
+      expect_row(3, y, first + y, MAX_SLICES, 0);
+    end
+    for (int f = 0; f < next_frames; f++) begin
+      for (int y = 0; y < next_height; y++) begin
+        expect_row(4 + f, y, first + (f + 1) * next_height + y, MAX_SLICES, 0);
+      end
+    end
+    gate_open = 1'b1;
+
+    // Frame 3, then the frames of next_height rows
+    done = 3 * old_height;
+    late = sink.rows_done < done;
+    if (!late) begin
+      rows_in_step(2 * old_height, 2 * old_height, new_height, what);
+      rows_at_pace(2 * old_height + new_height, old_height - new_height, what);
+      lower_in_time(done, new_height, next_height, 3, what, late);
+    end
+    if (!late) begin
+      rows_in_step(done, first, new_height, what);
+    end
+    done += new_height;
+    for (int f = 0; f < next_frames && !late; f++) begin
+      lower_in_time(done, next_height, next_height, 4 + f, what, late);
+      if (!late) begin
+        rows_in_step(done, first + (f + 1) * next_height, next_height, what);
+      end
+      done += next_height;
+    end
+    lower_open_end(what);
+  endtask
+
+  // FRAME from 270 to 90 in frame 2, with input 0 going on at its pace. Frame
+  // 3 starts with input 0 well inside a frame, whose row 0 has been
+  // overwritten, and shows the input's next frame.
+  localparam int MIDDLE_OLD = 270;
+  localparam int MIDDLE_NEW = 90;
+
+  task automatic lower_mid_frame_pass();
+    string what;
+    int    last;
+    int    index;
+    int    first;
+    int    done;
+    bit    late;
+
+    what = "FRAME from H = 270 to H = 90 in an open frame, input 0 inside a frame at the next frame start";
+    lower_open_start(MIDDLE_OLD, MIDDLE_NEW, STEP_PERIOD, what);
+    for (int y = MIDDLE_NEW; y < MIDDLE_OLD; y++) begin
+      sink.expect_slice(1'b0, 2, y, 0, -1, 0);
+    end
+    gate_open = 1'b1;
+
+    // Frame 3 from the input frame after the one that input 0 stands in
+    done = 3 * MIDDLE_OLD;
+    wait_rows(done, 2 * MIDDLE_NEW * row_period + (MIDDLE_OLD - MIDDLE_NEW) * (2 * slice_cycles + PACE_MARGIN), what);
+    last  = rows_written[0] - 1 - 2 * MIDDLE_OLD;
+    index = last % MIDDLE_NEW;
+    first = 2 * MIDDLE_OLD + (last / MIDDLE_NEW + 1) * MIDDLE_NEW;
+    $display("%s: input 0 at row index %0d as frame 3 starts", what, index);
+    if (index < 2) begin
+      fail($sformatf("%s: input 0 at row index %0d as frame 3 starts, too near its frame start to judge", what,
+                     index));
+    end
+    rows = first + 2 * MIDDLE_NEW;
+    for (int f = 0; f < 2; f++) begin
+      for (int y = 0; y < MIDDLE_NEW; y++) begin
+        expect_row(3 + f, y, first + f * MIDDLE_NEW + y, MAX_SLICES, 0);
+      end
+    end
+
+    late = sink.rows_done < done;
+    if (!late) begin
+      rows_in_step(2 * MIDDLE_OLD, 2 * MIDDLE_OLD, MIDDLE_NEW, what);
+      rows_at_pace(2 * MIDDLE_OLD + MIDDLE_NEW, MIDDLE_OLD - MIDDLE_NEW, what);
+    end
+    for (int f = 0; f < 2 && !late; f++) begin
+      lower_in_time(done, MIDDLE_NEW, MIDDLE_NEW, 3 + f, what, late);
+      if (!late) begin
+        rows_in_step(done, first + f * MIDDLE_NEW, MIDDLE_NEW, what);
+      end
+      done += MIDDLE_NEW;
+    end
+    lower_open_end(what);
+  endtask
+
+  // FRAME from 200 to 130 in frame 2, with input 0 completing a row every
+  // 1,200 cycles, and to 256 as input 0 ends its frame of 130 rows. Rows 130
+  // up of frame 2 that start before input 0 completes row 0 of its frame of
+  // 256 rows are mid-grey. A row judged a few slices ahead of vout may still
+  // be, but none that goes out later. From the first that shows the input,
+  // each row Y waits for row Y of that frame, and frame 3 shows the input's
+  // next frame.
+  localparam int TWICE_OLD = 200;
+  localparam int TWICE_NEW = 130;
+
+  task automatic lower_twice_pass();
+    string  what;
+    int     first;
+    int     grey;
+    int     done;
+    longint resumed;
+    bit     late;
+
+    what = "FRAME from H = 200 to H = 130 in an open frame, then to H = 256 at the input's frame end";
+    lower_open_start(TWICE_OLD, TWICE_NEW, SLOW_STEP, what);
+    first = 2 * TWICE_OLD + TWICE_NEW;
+    for (int y = TWICE_NEW; y < TWICE_OLD; y++) begin
+      sink.expect_slice(1'b0, 2, y, 0, 0, (first + y) % slices, 1'b1);
+    end
+    for (int y = 0; y < TALLEST; y++) begin
+      expect_row(3, y, first + TALLEST + y, MAX_SLICES, 0);
+    end
+    gate_open = 1'b0;
+    gate_row  = first;
+
+    // FRAME to 256 once input 0 has completed its frame of 130 rows
+    resumed = cycle;
+    while (rows_written[0] < first && cycle < resumed + 2 * TWICE_NEW * row_period) begin
+      @(negedge clk);
+    end
+    if (rows_written[0] != first) begin
+      fail($sformatf("%s: input 0 completed %0d rows, not %0d", what, rows_written[0], first));
+    end
+    frame_size(1, TALLEST, 0);
+    rows      = first + 2 * TALLEST;
+    size_row  = first;
+    gate_open = 1'b1;
+    while (completed_at[0][first] < 0 && cycle < resumed + 2 * TWICE_NEW * row_period + 2 * row_period) begin
+      @(negedge clk);
+    end
+
+    // Rest of frame 2, then frame 3
+    done = 3 * TWICE_OLD;
+    wait_rows(done, 2 * TALLEST * row_period, what);
+    late = sink.rows_done < done;
+    grey = sink.either_grey;
+    $display("%s: rows %0d to %0d of frame 2 mid-grey, the last %0d cycles after input 0 completed row 0", what,
+             TWICE_NEW, TWICE_NEW + grey - 1, sink.either_grey_at - completed_at[0][first]);
+    if (grey == 0) begin
+      fail($sformatf("%s: row %0d of frame 2 waited for input 0, whose frame of %0d rows lacks it", what,
+                     TWICE_NEW, TWICE_NEW));
+    end else if (completed_at[0][first] < 0
+                 || sink.either_grey_at > completed_at[0][first] + 5 * slice_cycles + START_MARGIN) begin
+      fail($sformatf("%s: row %0d of frame 2 went out mid-grey %0d cycles after input 0 began its frame of %0d rows",
+                     what, TWICE_NEW + grey - 1, sink.either_grey_at - completed_at[0][first], TALLEST));
+    end
+    if (!late) begin
+      rows_at_pace(2 * TWICE_OLD + TWICE_NEW, grey, what);
+      rows_in_step(2 * TWICE_OLD + TWICE_NEW + grey, first + TWICE_NEW + grey, TWICE_OLD - TWICE_NEW - grey, what);
+      lower_in_time(done, TALLEST, TALLEST, 3, what, late);
+      if (!late) begin
+        rows_in_step(done, first + TALLEST, TALLEST, what);
+      end
+    end
+    rows_in_step(2 * TWICE_OLD, 2 * TWICE_OLD, TWICE_NEW, what);
+    if (sts_overruns != 0) begin
+      fail($sformatf("%s: %0d overruns by the end of frame 2", what, sts_overruns));
+    end
+    lower_open_end(what);
   endtask
 
   // ==========================================================================
@@ -2605,6 +2990,14 @@ module decoder_tb;
         higher_pass(135, 256, 1, "FRAME from H = 135 to H = 256 in an open frame");
         higher_pass(200, 256, 1, "FRAME from H = 200 to H = 256 in an open frame");
         higher_pass(4, 256, 1, "FRAME from H = 4 to H = 256 in an open frame");
+      end
+      "lower_frame_open": begin
+        watchdog = 8000000;
+        timed    = 1'b1;
+        lower_gated_pass(130, 5, TALLEST, 1, "FRAME from H = 130 to H = 5 in an open frame, then to H = 256");
+        lower_mid_frame_pass();
+        lower_gated_pass(130, 3, 3, 5, "FRAME from H = 130 to H = 3 in an open frame");
+        lower_twice_pass();
       end
       "row_tags": begin
         watchdog = 1500000;

@@ -19,7 +19,7 @@ module decoder_tb_sink (
 
   localparam int BEATS      = 192;
   localparam int MAX_SLICES = 64;
-  localparam int MAX_ROWS   = 256;
+  localparam int MAX_ROWS   = 2048;
   localparam logic [79:0] GREY = {8{10'd512}};
 
   // ==========================================================================
@@ -74,6 +74,7 @@ module decoder_tb_sink (
     int column;
     int source;
     int index;
+    bit either;
   } slice_t;
 
   slice_t expected [$];
@@ -96,10 +97,12 @@ module decoder_tb_sink (
     reported++;
   endfunction
 
-  // Source -1 is a mid-grey slice, otherwise input source and its slice index
+  // Source -1 is a mid-grey slice, otherwise input source and its slice
+  // index. With either set, the slice may also be mid-grey.
   task automatic expect_slice(input bit first, input int frame, input int row, input int column,
-                              input int source, input int index);
-    expected.push_back('{first: first, frame: frame, row: row, column: column, source: source, index: index});
+                              input int source, input int index, input bit either = 1'b0);
+    expected.push_back('{first: first, frame: frame, row: row, column: column, source: source, index: index,
+                         either: either});
   endtask
 
   function automatic logic [79:0] beat_data(input slice_t entry, input int n);
@@ -195,6 +198,9 @@ module decoder_tb_sink (
   longint slice_start;
   string  slice_name;
   longint row_start [MAX_ROWS];
+  int     either_grey;
+  longint either_grey_at;
+  bit     either_shown;
   bit           waiting;
   logic [79:0]  held_data;
   logic         held_sof;
@@ -211,6 +217,9 @@ module decoder_tb_sink (
     longest_interval = 0;
     slice_start      = -1;
     waiting          = 1'b0;
+    either_grey      = 0;
+    either_grey_at   = -1;
+    either_shown     = 1'b0;
     for (int r = 0; r < MAX_ROWS; r++) begin
       row_start[r] = -1;
     end
@@ -239,7 +248,25 @@ module decoder_tb_sink (
       return;
     end
     entry = expected[0];
-    data  = beat_data(entry, beat);
+
+    // Either slice, judged by its first beat. Once one has shown its input,
+    // the later ones must show theirs.
+    if (beat == 0 && entry.either) begin
+      if (vout_data === GREY && beat_data(entry, 0) !== GREY) begin
+        if (either_shown) begin
+          fail($sformatf("frame %0d row %0d slice %0d: mid-grey in place of %s after a slice that showed its input",
+                         entry.frame, entry.row, entry.column, describe(entry)));
+        end
+        entry.source   = -1;
+        either_grey++;
+        either_grey_at = cycle;
+      end else begin
+        either_shown = 1'b1;
+      end
+      entry.either = 1'b0;
+      expected[0]  = entry;
+    end
+    data = beat_data(entry, beat);
 
     // Slice start and the interval to the slice before it in the row
     if (beat == 0) begin

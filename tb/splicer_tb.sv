@@ -2495,6 +2495,184 @@ module splicer_tb;
   endtask
 
   // ==========================================================================
+  // FRAME made lower while an output frame is open, input in step
+  // ==========================================================================
+
+  // Output 0 shows input 0 whole at W = 1 and H = 100, and input 0 sends a
+  // slice every 1,440 cycles, the slice period of the specification. Input 0
+  // stops after one frame, output 0 ends its frame and opens the next with
+  // H = 100, and FRAME is then written to H = 20 before input 0 goes on with
+  // frames of 20 rows. The open frame shows rows 0 to 19 of the new input
+  // frame and sends rows 20 to 99 mid-grey at the decoder's pace, while the
+  // input sends about 21 rows more.
+  //
+  // The frames after it must follow input 0 in step. Row 0 of the first frame
+  // of 20 rows shows row 0 of the input frame that holds the input's last
+  // row, or of the next one if that row has left the band store, so the
+  // scoreboard may move on for that row alone.
+  localparam int LOWER_OPEN_PERIOD = 1440;
+  localparam int LOWER_OPEN_OLD    = 100;
+  localparam int LOWER_OPEN_NEW    = 20;
+  localparam int LOWER_OPEN_FRAMES = 6;
+  localparam int LOWER_OPEN_WAIT   = 100;
+  localparam int LOWER_OPEN_RESUME = 50;
+
+  // One slice of input 0 every LOWER_OPEN_PERIOD cycles, from stream slice first on
+  task automatic lower_open_send(int first, int slices, int frame_slices);
+    longint start;
+    start = cycle;
+    for (int n = 0; n < slices; n++) begin
+      while (cycle < start + longint'(n) * LOWER_OPEN_PERIOD) begin
+        @(negedge clk);
+      end
+      if (source_play[0]) begin
+        fail($sformatf("lower open frame: input 0 still sends a slice after %0d cycles", LOWER_OPEN_PERIOD));
+      end
+      play(0, stream_list[0], (first + n) * BEATS, BEATS, n % frame_slices == 0);
+    end
+    wait_inputs_idle(4'b0001, LOWER_OPEN_PERIOD);
+  endtask
+
+  task automatic run_lower_frame_open();
+    longint period;
+    longint closed;
+    longint started;
+    longint ended;
+    longint gap_limit;
+    longint frame_limit;
+    int     latest;
+    int     next_first;
+    int     shown;
+    int     sent;
+
+    void'(set_inputs());
+    period = LOWER_OPEN_PERIOD;
+    set_watchdog(longint'(LOWER_OPEN_OLD + LOWER_OPEN_FRAMES * LOWER_OPEN_NEW + 8) * period + 20000);
+    set_frame(1, LOWER_OPEN_OLD);
+    set_window(0, 0, 1'b1, 0, 0, 63, 0, 0, 511);
+    reg_write(REG_OUT_ENABLE, 32'h1);
+    check_codec(stream_list[0], 3);
+    input_live[0] = 1'b1;
+
+    // In step, output 0 waits at most for the row after the one it showed last
+    quiet_limit   = 2 * period + LAG_MARGIN;
+    quiet_longest = 0;
+    quiet_check   = 1'b1;
+
+    // One input frame of 100 rows
+    lower_open_send(0, LOWER_OPEN_OLD, LOWER_OPEN_OLD);
+    while (output_frames[0] < 1) begin
+      @(negedge clk);
+    end
+
+    // A frame of 100 rows opens, then FRAME goes to H = 20 before input 0 goes on
+    wait_cycles(LOWER_OPEN_WAIT);
+    if (output_beats[0] != LOWER_OPEN_OLD * BEATS) begin
+      fail($sformatf("lower open frame: output 0 sent %0d beats of its next frame before the FRAME write",
+                     output_beats[0] - LOWER_OPEN_OLD * BEATS));
+    end
+    held_width[0]      = 1;
+    held_height[0]     = LOWER_OPEN_OLD;
+    grey_allowed[0][0] = 1'b1;
+    set_frame(1, LOWER_OPEN_NEW);
+    wait_cycles(LOWER_OPEN_RESUME);
+
+    // Row 0 of the first frame of 20 rows may wait one input frame
+    quiet_limit = (LOWER_OPEN_NEW + 2) * period + LAG_MARGIN;
+    frame_limit = 2 * LOWER_OPEN_NEW * period + LAG_MARGIN;
+    sent        = LOWER_OPEN_OLD + LOWER_OPEN_FRAMES * LOWER_OPEN_NEW;
+    fork
+      lower_open_send(LOWER_OPEN_OLD, LOWER_OPEN_FRAMES * LOWER_OPEN_NEW, LOWER_OPEN_NEW);
+      begin
+        // Rows 20 to 99 start one row of slices after the row before
+        gap_limit = 2 * slice_limit + 64;
+        while (!(output_frames[0] == 1 && sink_in_frame[0] && sink_row[0] == LOWER_OPEN_NEW)) begin
+          @(negedge clk);
+        end
+        started = output_last[0];
+        for (int r = LOWER_OPEN_NEW; r < LOWER_OPEN_OLD; r++) begin
+          while (output_last[0] == started) begin
+            @(negedge clk);
+          end
+          if (output_last[0] - started > gap_limit) begin
+            fail($sformatf("lower open frame: row %0d of the open frame started %0d cycles after row %0d", r,
+                           output_last[0] - started, r - 1));
+          end
+          started = output_last[0];
+        end
+
+        // The open frame ends with its own 100 rows, rows 20 to 99 mid-grey
+        while (output_frames[0] < 2) begin
+          @(negedge clk);
+        end
+        closed             = cycle;
+        grey_allowed[0][0] = 1'b0;
+        latest             = rows_sent[0] - 1;
+        next_first         = latest - (latest - LOWER_OPEN_OLD) % LOWER_OPEN_NEW;
+        g_output[0].u_sink.expected[0] = next_first;
+        resync_allowed[0]  = 1'b1;
+        if (output_rows[0] != 2 * LOWER_OPEN_OLD) begin
+          fail($sformatf("lower open frame: output 0 has %0d rows after the open frame, not %0d", output_rows[0],
+                         2 * LOWER_OPEN_OLD));
+        end
+        if (output_grey[0] != LOWER_OPEN_OLD - LOWER_OPEN_NEW) begin
+          fail($sformatf("lower open frame: the open frame has %0d mid-grey slices, not %0d", output_grey[0],
+                         LOWER_OPEN_OLD - LOWER_OPEN_NEW));
+        end
+        reg_expect(REG_OVERRUNS, 32'd0, "lower open frame: overruns after the open frame");
+
+        // Row 0 of the first frame of 20 rows follows its input row
+        while (output_last[0] < closed) begin
+          @(negedge clk);
+        end
+        started = output_last[0];
+        while (output_rows[0] < 2 * LOWER_OPEN_OLD + 1) begin
+          @(negedge clk);
+        end
+        resync_allowed[0] = 1'b0;
+        shown = g_output[0].u_sink.expected[0] - 1;
+        note($sformatf("lower open frame: input 0 at row %0d as the open frame ended, row %0d shown after %0d cycles",
+                       latest, shown, started - closed));
+        if (shown < next_first || started - row_sent[0][shown] > LAG_MARGIN) begin
+          fail($sformatf("lower open frame: the first frame of %0d rows shows row %0d, %0d cycles after it was sent",
+                         LOWER_OPEN_NEW, shown, started - row_sent[0][shown]));
+        end
+
+        // Two frames of 20 rows, each within two input frames of its start
+        while (output_frames[0] < 3) begin
+          @(negedge clk);
+        end
+        ended = cycle;
+        if (ended - closed > frame_limit) begin
+          fail($sformatf("lower open frame: the first frame of %0d rows took %0d cycles", LOWER_OPEN_NEW,
+                         ended - closed));
+        end
+        while (output_frames[0] < 4) begin
+          @(negedge clk);
+        end
+        if (cycle - ended > frame_limit) begin
+          fail($sformatf("lower open frame: the second frame of %0d rows took %0d cycles", LOWER_OPEN_NEW,
+                         cycle - ended));
+        end
+      end
+    join
+    quiet_check = 1'b0;
+    note($sformatf("lower open frame: output 0 at most %0d cycles without a beat", quiet_longest));
+
+    // Every input row from that row 0 on, and nothing more once input 0 has stopped
+    wait_cycles(int'(2 * period));
+    if (output_rows[0] != 2 * LOWER_OPEN_OLD + sent - shown || sink_in_frame[0]) begin
+      fail($sformatf("lower open frame: output 0 ends with %0d rows, not %0d", output_rows[0],
+                     2 * LOWER_OPEN_OLD + sent - shown));
+    end
+    if (output_grey[0] != LOWER_OPEN_OLD - LOWER_OPEN_NEW) begin
+      fail($sformatf("lower open frame: output 0 sent %0d mid-grey slices, not %0d", output_grey[0],
+                     LOWER_OPEN_OLD - LOWER_OPEN_NEW));
+    end
+    expect_counters(4'b0000, "lower open frame");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2550,6 +2728,7 @@ module splicer_tb;
       "placements":   run_placements();
       "lower_frame":  run_lower_frame();
       "higher_frame": run_higher_frame();
+      "lower_frame_open": run_lower_frame_open();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (test == "workload") begin

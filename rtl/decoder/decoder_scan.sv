@@ -99,7 +99,6 @@ module decoder_scan (
   logic [8:0]      input_height_q;
   logic [3:0][8:0] in_height;
   logic [3:0][8:0] in_height_q;
-  logic [3:0][7:0] earlier_step_q;
   logic [3:0]      height_moved_q;
   logic            height_change;
 
@@ -110,8 +109,8 @@ module decoder_scan (
   end
 
   // FRAME changes only between input frames, so while an input's index is 0
-  // it holds the height of that input's frame. Distances, the lacking test,
-  // the overwritten bound and the refused step take each input's own height,
+  // it holds the height of that input's frame. The lacking test and the
+  // distance of an input at or past the row take each input's own height,
   // since an input that has not yet begun a frame after a FRAME write still
   // counts rows of the old one.
   always_comb begin
@@ -128,14 +127,31 @@ module decoder_scan (
     in_height_q <= in_height;
   end
 
-  // Row Y of the input frame before has a tag step of 1 - H, which lies in
-  // the newer half for H of 130 to 255 and 386 to 511 and is refused apart.
-  // At H = 256 that is the step of row Y itself, so 0, which is always
-  // refused, is kept in its place.
+  // Height of the input frame before the present one, taken as the index
+  // returns to 0. A row that this frame lacked cannot have been written
+  // there, so an input behind such a row is never taken as having wrapped
+  // past it.
+  logic [3:0]      index_zero_q;
+  logic [3:0][8:0] earlier_height;
+  logic [3:0][8:0] earlier_height_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n || cfg_in_lost[i] || !cfg_in_done[i]) begin
+        earlier_height[i] = input_height_q;
+      end else if (cfg_in_index[9 * i +: 9] == 9'd0 && !index_zero_q[i]) begin
+        earlier_height[i] = in_height_q[i];
+      end else begin
+        earlier_height[i] = earlier_height_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      earlier_step_q[i] <= (in_height_q[i][7:0] == 8'd0) ? 8'd0 : 8'd1 - in_height_q[i][7:0];
+      index_zero_q[i] <= cfg_in_index[9 * i +: 9] == 9'd0;
     end
+    earlier_height_q <= earlier_height;
   end
 
   // Output frame heights
@@ -245,6 +261,12 @@ module decoder_scan (
   logic [3:0]      seen_lacking_q;
   logic [3:0][8:0] seen_distance_q;
   logic [3:0][7:0] seen_tag_q;
+  logic [3:0]      seen_fresh_q;
+  logic [3:0]      seen_far_q;
+  logic [3:0][7:0] seen_refused_q;
+  logic [3:0]      lacking_q;
+  logic [3:0]      lead_full_q;
+  logic [3:0]      lacked_q;
   logic [3:0]      used_q;
   logic [3:0]      pace_q;
   logic [3:0]      done_q;
@@ -270,7 +292,29 @@ module decoder_scan (
         end
       end
       difference            = {1'b0, cfg_in_index[9 * i +: 9]} - {1'b0, y_q};
-      seen_distance_q[i]   <= difference[9] ? 9'(difference + {1'b0, in_height_q[i]}) : difference[8:0];
+
+      // Row Y of the input frame before has a tag step of 1 - H from row
+      // Y - 1, which lies in the newer half for H of 130 to 255 and 386 to
+      // 511 and is refused apart. At H = 256 that is the step of row Y
+      // itself, so 0, which is always refused, is kept in its place. An input
+      // behind a row that its frame before lacked gets a distance that no
+      // class takes, so the row waits.
+      if (!difference[9]) begin
+        seen_distance_q[i] <= difference[8:0];
+        seen_fresh_q[i]    <= y_q >= earlier_height[i];
+        seen_far_q[i]      <= difference + 10'd2 <= {1'b0, in_height_q[i]};
+        seen_refused_q[i]  <= (in_height_q[i][7:0] == 8'd0) ? 8'd0 : 8'd1 - in_height_q[i][7:0];
+      end else if (y_q < earlier_height[i]) begin
+        seen_distance_q[i] <= 9'(difference + {1'b0, earlier_height[i]});
+        seen_fresh_q[i]    <= 1'b0;
+        seen_far_q[i]      <= {1'b0, cfg_in_index[9 * i +: 9]} + 10'd2 <= {1'b0, y_q};
+        seen_refused_q[i]  <= (earlier_height[i][7:0] == 8'd0) ? 8'd0 : 8'd1 - earlier_height[i][7:0];
+      end else begin
+        seen_distance_q[i] <= 9'h1FF;
+        seen_fresh_q[i]    <= 1'b0;
+        seen_far_q[i]      <= 1'b0;
+        seen_refused_q[i]  <= 8'd0;
+      end
       seen_lacking_q[i]    <= difference[9] & (y_q >= in_height_q[i]);
       seen_used_q[i]       <= in_row & !cfg_in_lost[i];
       seen_live_q[i]       <= !cfg_in_lost[i];
@@ -293,13 +337,15 @@ module decoder_scan (
       logic       newer;
       row_tag = seen_tag_q[i] - seen_distance_q[i][7:0];
       step    = row_tag - last_tag_q[i];
-      newer   = !last_valid_q[i] | ((step != 8'd0) & !step[7] & (step != earlier_step_q[i]));
+      newer   = !last_valid_q[i] | seen_fresh_q[i] | ((step != 8'd0) & !step[7] & (step != seen_refused_q[i]));
       used_q[i]    <= seen_used_q[i];
       pace_q[i]    <= ((seen_row_q != 4'd0) ? seen_used_q[i] : seen_live_q[i]) & !seen_lacking_q[i];
       done_q[i]    <= seen_done_q[i] & !seen_lacking_q[i] & newer & (seen_distance_q[i] <= 9'd1);
       ahead_q[i]   <= seen_done_q[i] & !seen_lacking_q[i] & last_valid_q[i] & newer & (seen_distance_q[i] >= 9'd2)
-                    & ({1'b0, seen_distance_q[i]} + 10'd2 <= {1'b0, in_height_q[i]});
+                    & seen_far_q[i];
       use_tag_q[i] <= row_tag;
+      lacking_q[i] <= seen_done_q[i] & seen_live_q[i] & seen_lacking_q[i];
+      lead_full_q[i] <= last_tag_q[i] + 8'd1 - seen_tag_q[i] == 8'h80;
     end
   end
 
@@ -347,24 +393,33 @@ module decoder_scan (
   end
 
   // Last tag taken from each input. A row that takes nothing from the input,
-  // because it is not waited for or is late, adds one to it, so that it
-  // keeps pace with the output and never falls half the tag range behind.
+  // because it is not waited for, is late or lacks the row, adds one to it,
+  // so that it keeps pace with the output and never falls half the tag range
+  // behind. Rows that the input's present frame lacks go out at the
+  // decoder's pace, so their steps can take the last tag past the input's
+  // newest tag. They stop at 127 rows past it, where the tag range would
+  // turn it into a tag behind the input.
   // The last tag keeps step with an input only while the output frames and
   // the input's frames have one height. At a frame start that changes the
   // height, or after the input began a frame of another height than the open
-  // output frame, a last tag that lies in the input's present frame moves to
-  // that frame's last row, so row 0 waits for the input's next frame.
+  // output frame, or after lacked rows, a last tag that lies in the input's
+  // present frame or past its newest tag moves to that frame's last row, so
+  // row 0 waits for the input's next frame.
   logic [3:0] height_step;
   logic [3:0] frame_taken;
+  logic [3:0] past_input;
   logic [3:0][7:0] frame_first_tag;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [7:0] offset;
+      logic [7:0] lead;
       frame_first_tag[i] = cfg_in_tag[8 * i +: 8] - cfg_in_index[9 * i +: 8];
       offset             = last_tag_q[i] - frame_first_tag[i];
-      height_step[i]     = frame_start & (height_change | height_moved_q[i]);
+      lead               = last_tag_q[i] - cfg_in_tag[8 * i +: 8];
+      height_step[i]     = frame_start & (height_change | height_moved_q[i] | lacked_q[i]);
       frame_taken[i]     = {1'b0, offset} < in_height[i];
+      past_input[i]      = (lead != 8'd0) & !lead[7];
     end
   end
 
@@ -373,12 +428,23 @@ module decoder_scan (
       if (row_start) begin
         if (pace_q[i] && (done_q[i] || ahead_q[i])) begin
           last_tag_q[i] <= use_tag_q[i];
-        end else begin
+        end else if (!(lacking_q[i] && lead_full_q[i])) begin
           last_tag_q[i] <= last_tag_q[i] + 8'd1;
         end
-      end else if (height_step[i] && frame_taken[i]) begin
+      end else if (height_step[i] && (frame_taken[i] || past_input[i])) begin
         last_tag_q[i] <= frame_first_tag[i] + in_height[i][7:0] - 8'd1;
       end
+    end
+  end
+
+  // Lacked rows since the last row taken from each input
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lacked_q <= 4'd0;
+    end else if (frame_start) begin
+      lacked_q <= 4'd0;
+    end else if (row_start) begin
+      lacked_q <= (lacked_q | lacking_q) & ~(pace_q & (done_q | ahead_q));
     end
   end
 
