@@ -79,6 +79,18 @@ proc own_root {master} {
   return clk_${master}_root
 }
 
+# Delay cells that an own branch takes beyond those of the partitions' branch
+proc branch_shift {root_name} {
+  if {[info exists ::cts_own_branch_shift]} {
+    foreach {master shift} $::cts_own_branch_shift {
+      if {$root_name eq [own_root $master]} {
+        return $shift
+      }
+    }
+  }
+  return 0
+}
+
 # Middle of a partition's own latency, from its timing view's clock tree
 # arcs at the first input slew
 proc block_internal_latency {lib_file} {
@@ -238,11 +250,12 @@ proc balance_branches {partitions master_name passes} {
       }
       foreach follower $followers {
         set have [llength [branch_delays $follower]]
-        if {$want > $have} {
-          delay_branch $follower [expr {$want - $have}] $master_name
+        set need [expr {max(0, $want + [branch_shift $follower])}]
+        if {$need > $have} {
+          delay_branch $follower [expr {$need - $have}] $master_name
           set changed 1
-        } elseif {$want < $have} {
-          shorten_branch $follower [expr {$have - $want}]
+        } elseif {$need < $have} {
+          shorten_branch $follower [expr {$have - $need}]
           set changed 1
         }
       }

@@ -37,6 +37,13 @@ set cts_delay_cell       BUFx4_ASAP7_75t_SL
 # after the top's, past its input minimums, once the route stage had delayed
 # the partitions' branch for the decoders' vout_ready paths.
 set cts_own_branches     {encoder}
+
+# With the tree kept out of the channels (run P44), flat timing read the
+# encoder's registers 30 ps after the decoders', and the minimums of its
+# cfg_*, rst_n and scan_in inputs 6 to 18 ps outside their budgets, while
+# its latest inputs lay 28 ps or more inside their maximums.  Its branch
+# takes one delay cell (22 ps) fewer than the partitions' branch.
+set cts_own_branch_shift {encoder -1}
 set cts_balance_passes   4
 set cts_clock_gates      {u_clock_reset.u_divider.u_bypass}
 set cts_divider_pins     {u_clock_reset.u_divider.divided$_DFF_P_/CLK u_clock_reset.u_divider.u_bypass/A1}
