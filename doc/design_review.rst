@@ -13,7 +13,7 @@ was changed for each or the reason for no change was written down.
 The results are given in the following table. The prefix of each row names
 where the case was found. R1 to R11 come from the review of the plan and
 C1 to C6 from a second review of the changed design. M1 to M7 are findings of
-the Murphi models of the store protocol and the crossbar, T1 to T8 are
+the Murphi models of the store protocol and the crossbar, T1 to T11 are
 faults of the RTL that the testbenches found and that changed the design,
 and S1 is a fault that a sign-off check of the routed top found.
 
@@ -286,6 +286,23 @@ yet is marked so, with its reason.
 |     | H 4, 135 or 200 to 256 the output stopped    |          |                                          |                                          |
 |     | for good (decoder bench +test=higher_frame,  |          |                                          |                                          |
 |     | top bench +test=higher_frame).               |          |                                          |                                          |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
+| T11 | FRAME made lower (H 130 to 5 then 256, 270   | high     | Each input keeps the height of its frame | decoder bench +test=lower_frame_open     |
+|     | to 90, 130 to 3) between input frames while  |          | before the present one. An input below   | (four cases) at four, five and eight     |
+|     | an output frame was open: the open frame's   |          | row Y takes its distance from it, and    | lanes, top bench +test=lower_frame_open  |
+|     | lacked rows went out at the decoder's pace   |          | where that frame lacked row Y the input  | (H 100 to 20), decoder bench             |
+|     | and each added one to the input's last tag,  |          | waits and then takes row Y of its        | +test=lower_frame, +test=higher_frame    |
+|     | which then lay past the input's newest tag,  |          | present frame. A lacked row stops adding | and +test=narrow_frame                   |
+|     | where the frame start's check did not look.  |          | to the last tag 127 steps past the       |                                          |
+|     | The next frame sent no beat for good, sent   |          | input's newest tag, and a frame start    |                                          |
+|     | an in-step input's rows mid-grey with 80     |          | after lacked rows moves a last tag that  |                                          |
+|     | overruns, or waited about 91 input rows.     |          | lies in the input's present frame or     |                                          |
+|     | With a second FRAME write in the open frame  |          | past its newest tag to that frame's last |                                          |
+|     | (H 200 to 130 then 256) the first row of the |          | row (specification, section 5.4, commit  |                                          |
+|     | taller input frame read a step of 131 and    |          | de11bdf).                                |                                          |
+|     | never started (decoder bench                 |          |                                          |                                          |
+|     | +test=lower_frame_open, top bench            |          |                                          |                                          |
+|     | +test=lower_frame_open).                     |          |                                          |                                          |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------------------+
 | S1  | The raw resets reached the data pins of the  | medium   | The conjunction of the synchronized      | the top's sign-off crossings check on    |
 |     | clk_axi divider's toggle flop and phase copy |          | resets passes two flops of its own, and  | the routed top (4 of 4 items), top bench |

@@ -16,7 +16,8 @@ cts      clock trees, constraints read again on the tree, setup repair
 route    global route, setup and hold repair on its wires, detailed route
 repair   hold padding and repair on extracted wires
 shift    at the top only, hold repair of the shift mode on extracted wires
-final    fillers, checks, parasitics, netlist
+final    fillers, checks, parasitics, netlist, and at the decoder threshold
+         swaps on paths short of setup
 =======  ==================================================================
 
 From the tree on, every stage but the shift stage times the slow corner
@@ -94,14 +95,27 @@ chain again rather than delaying the other branches.  Until run P37 the
 branches were balanced in pairs, each pass delaying whichever side was
 early, and the overshoots left 13 buffers on the top's branch and 9 on the
 partitions', about 130 ps of insertion that every sink carried.  The
-divider's branch is the latest. The encoder's branch gets as many buffers
-as the decoders', so that both are judged by their mean. On global routes
-the route stage measures the decoders' mean again and moves their branch
-alone by whole buffers. In run P43.2 the top's branch has 5 buffers, the
-encoder's 4 and the decoders' 6. With one branch for all five, the route
-stage had moved the encoder along with the decoders, and flat timing read
-its registers 47 ps after the top's (run P41.4). The divider's toggle flop
-runs ahead of the other registers and is kept out of the scan chains.
+divider's branch is the latest. The encoder's branch gets one buffer fewer
+than the decoders', so that its inputs' minimums, which count from its
+registers' mean, keep inside their budgets (run P44.3 read them up to 18
+ps outside with as many buffers). On global routes the route stage
+measures the decoders' mean again and moves their branch alone by whole
+buffers. In run P44.4 the top's branch has 6 buffers, the encoder's 5 and
+the decoders' 6. With one branch for all five, the route stage had moved
+the encoder along with the decoders, and flat timing read its registers 47
+ps after the top's (run P41.4). The divider's toggle flop runs ahead of
+the other registers and is kept out of the scan chains.
+
+The tree is built with placement blockages over the 43 channels of 13 um or
+less between macros, the 12 um pair channels of the band store among them.
+The halo of the macro on a pair channel's west side cuts the M5 straps
+beside it, so the channel's rails are fed through fewer via stacks than
+open rows, and a BUFx24 of the tree in one of them dropped 2.21% of VDD at
+sign-off (run S13). The tree's cells are legalized at once with the
+blockages in place and every other cell held, and are then held
+themselves, since later legalizations had moved up to 62 of them into the
+channels' free rows (run P44.2). The stage reports the count left in the
+channels, none in run P44.4.
 
 In shift mode the bypass cell passes clk from its A1 pin, without the
 toggle flop's clock-to-output delay, so clk_axi's registers were clocked
@@ -242,8 +256,10 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
                                                      violations
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P41.4  22,558 um2   -0.2        -0.6        0            written
-decoder  P43.1  12,430 um2   +0.2        +1.0        0            written
-top      P43.2  218,269 um2  +8.2        +3.0        0            written
+decoder  P44.1  12,623 um2   +2.0        +2.0        0            written
+top      P44.4  217,389 um2  +4.0        +2.3        0            written
+decoder  P43.1  12,430 um2   +0.2        +1.0        0            (earlier)
+top      P43.2  218,269 um2  +8.2        +3.0        0            (earlier)
 decoder  P42.3  12,363 um2   +0.1        -0.3        0            (earlier)
 top      P42.6  217,678 um2  +12.1       +3.0        0            (earlier)
 decoder  P41.4  12,369 um2   +0.5        +1.7        0            (earlier)
@@ -263,15 +279,14 @@ decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
 The cell areas include the SRAM macros, taps and tree.  The encoder's
-layout is that of P41.4.  Sign-off passed it (run S09), reading +1.8 ps of
-setup and +1.1 ps of hold where its final stage reads -0.2 ps and -0.6 ps
-on two write data outputs, and passed the decoder of P43.1 (run S12) at
-+1.8 ps and +0.7 ps.  Runs P39 to P43 give the layouts that led to them.
-The top's detailed route (P43.2) left no violation.  The share of the
-tracks that its routed signal wires take is drawn below, worst layer of
-each 5 um bin, green for none and red for all (``make
-congestion-splicer``).  The worst bin takes 84% of its tracks, and 95% of
-the bins take at most 50%.  The partitions' own wires lie inside their
+layout is that of P41.4, which the flow of P44 rebuilds to the same DEF.
+The decoder's final stage swaps 19 cells to a faster threshold on paths
+that its routed repair left short of 2 ps setup (run P44.1, -3.2 ps before
+the swaps).  Runs P39 to P44 give the layouts that led to these.  The
+top's detailed route (P44.4) left no violation.  The share of the tracks
+that its routed signal wires take is drawn below, worst layer of each 5 um
+bin, green for none and red for all (``make congestion-splicer``).  The
+worst bin takes 86% of its tracks, and 95% of the bins take at most 50%.  The partitions' own wires lie inside their
 abstracts and are not drawn.
 
 .. image:: images/splicer_congestion.png
@@ -282,7 +297,7 @@ the router's reading.  Section 5 gives the causes and the change.  The open
 items are listed in the pending list.
 
 The partitions' final layouts are drawn below (``make picture-LEVEL``), the
-encoder of P41.4 first and the decoder of P43.1 second.
+encoder of P41.4 first and the decoder of P44.1 second.
 
 .. image:: images/encoder_final.png
    :width: 480

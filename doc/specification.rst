@@ -697,10 +697,10 @@ so a full column reaches the IDCT every ceil(8 / DEC_LANES) cycles.
 
 The value was chosen from the decoder's synthesized size, given in the
 following table. Of the values 4 to 8, 4 lanes come nearest the planned
-60,000 cells. The figures are those of the RTL of commit dc6bd3e. The 8-lane
+60,000 cells. The figures are those of the RTL of commit de11bdf. The 8-lane
 decoder is built outside sign-off by ``make decoder-lanes8``, which
 synthesizes it and runs the decoder bench on it. All twelve runs of the
-bench and the seven of the second bench in the decoder's sign-off
+bench and the eight of the second bench in the decoder's sign-off
 configuration pass there, at 192 cycles per slice. ``make decoder-lanes5``
 runs the same bench runs at five lanes, where they pass at 384 cycles per
 slice.
@@ -708,8 +708,8 @@ slice.
 =========  =========  ============================
 DEC_LANES  Cells      Source
 =========  =========  ============================
-4          63,435     synthesis at dc6bd3e
-8          75,019     make decoder-lanes8
+4          65,330     synthesis at de11bdf
+8          73,942     make decoder-lanes8
 =========  =========  ============================
 
 The cycles per slice and the rate per lane for each value are given in the
@@ -1279,6 +1279,7 @@ Commit   Level    Failing run                                 Review
 530004c  encoder  top bench workload                          T8
 7f0c222  decoder  decoder bench lower_frame                   T9
 dc6bd3e  decoder  decoder bench higher_frame                  T10
+de11bdf  decoder  decoder bench lower_frame_open              T11
 =======  =======  ==========================================  ======
 
 The outline of each level, sized from the frozen netlist at the starting

@@ -85,3 +85,7 @@ P42.5,splicer,final,12.1,0.0,3.0,,0,217654,uncommitted trial state with the enco
 P42.6,splicer,final,12.1,0.0,3.0,,0,217678,562c5dc
 P43.1,decoder,final,0.2,0.0,1.0,,0,12430,dc6bd3e
 P43.2,splicer,final,8.2,0.0,3.0,,0,218269,dc6bd3e
+P44.1,decoder,final,2.0,0.0,2.0,,0,12623,de11bdf with the final stage's threshold swaps of 38119b7 (-3.2 before the swaps)
+P44.2,splicer,final,3.4,0.0,2.4,,0,217327,uncommitted trial state with the channels between macros blocked during the tree only
+P44.3,splicer,final,4.2,0.0,2.3,,0,217313,38119b7; flat minimums of encoder cfg_* rst_n scan_in outside budget
+P44.4,splicer,final,4.0,0.0,2.3,,0,217389,593c716
