@@ -2750,10 +2750,11 @@ module decoder_tb;
   // input 0 completes rows 3 to 1 + held_rows. Slices 2 to 5 were issued
   // before the hold and go out as fetched, slices 6 and 7 are fetched after
   // it, from column 6 on they show global row later (mid-grey for -1), and
-  // output row 2 shows global row next. Rows after the hold come at the
-  // slice rate, but for waiting_rows written at once after it.
+  // output row 2 shows global row next, mid-grey if overwritten. Rows after
+  // the hold come at the slice rate, but for waiting_rows written at once
+  // after it.
   task automatic hold_pass(input int held_rows, input int waiting_rows, input int later, input int next,
-                           input int overruns, input string what);
+                           input bit overwritten, input int overruns, input string what);
     int last_burst;
 
     core_reset();
@@ -2774,6 +2775,7 @@ module decoder_tb;
     if (later < 0) begin
       grey_from[1] = HOLD_COLUMN + 4;
     end
+    grey_input[0][next] = overwritten;
     expect_row(0, 0, 0, MAX_SLICES, 0);
     expect_row(0, 1, 1, HOLD_COLUMN + 4, later);
     for (int y = 2; y < height; y++) begin
@@ -2955,13 +2957,17 @@ module decoder_tb;
         watchdog = 1500000;
 
         // Inside the limit: 125 rows on, the rest of row 1 mid-grey
-        hold_pass(126, 0, -1, 126, 1, "vout_ready held while the input completes 126 rows");
+        hold_pass(126, 0, -1, 126, 0, 1, "vout_ready held while the input completes 126 rows");
 
         // Row tags more than half the range on: row 2 waits for row 258
-        hold_pass(130, 127, -1, 258, 1, "vout_ready held while the input completes 130 rows");
+        hold_pass(130, 127, -1, 258, 0, 1, "vout_ready held while the input completes 130 rows");
 
         // Slots of row 1 hold its tag again and show global row 257
-        hold_pass(256, 0, 257, 258, 0, "vout_ready held while the input completes 256 rows");
+        hold_pass(256, 0, 257, 258, 0, 0, "vout_ready held while the input completes 256 rows");
+
+        // Input in row 0 of its next frame as row 2 starts: row 2 lies two
+        // rows back and is overwritten, row 3 one row back and completed
+        hold_pass(127, 0, -1, 126, 1, 2, "vout_ready held until the input wraps past rows 2 and 3");
       end
       "narrow_frame": begin
         narrow_pass(3, 3, "FRAME narrowed from W = 8 to 4 in an open frame");
