@@ -2746,26 +2746,28 @@ module decoder_tb;
   localparam int HOLD_WIDTH  = 8;
   localparam int HOLD_COLUMN = 2;
 
-  // Output row 1 of an 8 x 4 frame is held from beat 100 of slice 2, while
-  // input 0 completes rows 3 to 1 + held_rows. Slices 2 to 5 were issued
-  // before the hold and go out as fetched, slices 6 and 7 are fetched after
-  // it, from column 6 on they show global row later (mid-grey for -1), and
-  // output row 2 shows global row next, mid-grey if overwritten. Rows after
-  // the hold come at the slice rate, but for waiting_rows written at once
-  // after it.
-  task automatic hold_pass(input int held_rows, input int waiting_rows, input int later, input int next,
-                           input bit overwritten, input int overruns, input string what);
+  // Output row 1 of an 8 x 4 frame, all from input source, is held from
+  // beat 100 of slice 2 while that input completes rows 3 to 1 + held_rows.
+  // Slices 2 to 5 were issued before the hold and go out as fetched, slices
+  // 6 and 7 are fetched after it, from column 6 on they show global row
+  // later (mid-grey for -1), and output row 2 shows global row next,
+  // mid-grey if overwritten. Rows after the hold come at the slice rate, but
+  // for waiting_rows written at once after it.
+  task automatic hold_pass(input int source, input int held_rows, input int waiting_rows, input int later,
+                           input int next, input bit overwritten, input int overruns, input string what);
     int last_burst;
 
     core_reset();
     frame_size(HOLD_WIDTH, 4, (next + 10) / 4);
-    windows[0] = window(1, 0, 0, 63, 0, 511, 0);
+    windows[0] = window(1, source, 0, 63, 0, 511, 0);
     for (int w = 1; w < 4; w++) begin
       windows[w] = window(0, 0, 0, 0, 0, 0, 0);
     end
     drive_windows();
-    for (int i = 1; i < 4; i++) begin
-      skip_input(i);
+    for (int i = 0; i < 4; i++) begin
+      if (i != source) begin
+        skip_input(i);
+      end
     end
     last_burst = 1 + held_rows + waiting_rows;
     for (int g = 3; g <= last_burst; g++) begin
@@ -2775,7 +2777,7 @@ module decoder_tb;
     if (later < 0) begin
       grey_from[1] = HOLD_COLUMN + 4;
     end
-    grey_input[0][next] = overwritten;
+    grey_input[source][next] = overwritten;
     expect_row(0, 0, 0, MAX_SLICES, 0);
     expect_row(0, 1, 1, HOLD_COLUMN + 4, later);
     for (int y = 2; y < height; y++) begin
@@ -2796,12 +2798,12 @@ module decoder_tb;
     end
     ready_mode = 3;
     gate_open  = 1'b1;
-    while (rows_written[0] < 2 + held_rows) begin
+    while (rows_written[source] < 2 + held_rows) begin
       @(negedge clk);
     end
     repeat (200) @(negedge clk);
-    $display("%s: vout_ready low for %0d cycles while input 0 completed rows 2 to %0d",
-             what, cycle - last_take, 1 + held_rows);
+    $display("%s: vout_ready low for %0d cycles while input %0d completed rows 2 to %0d",
+             what, cycle - last_take, source, 1 + held_rows);
     unseen_rows = next - 2;
     ready_mode  = 0;
     wait_output(what);
@@ -2957,17 +2959,21 @@ module decoder_tb;
         watchdog = 1500000;
 
         // Inside the limit: 125 rows on, the rest of row 1 mid-grey
-        hold_pass(126, 0, -1, 126, 0, 1, "vout_ready held while the input completes 126 rows");
+        hold_pass(0, 126, 0, -1, 126, 0, 1, "vout_ready held while the input completes 126 rows");
 
         // Row tags more than half the range on: row 2 waits for row 258
-        hold_pass(130, 127, -1, 258, 0, 1, "vout_ready held while the input completes 130 rows");
+        hold_pass(0, 130, 127, -1, 258, 0, 1, "vout_ready held while the input completes 130 rows");
 
         // Slots of row 1 hold its tag again and show global row 257
-        hold_pass(256, 0, 257, 258, 0, 0, "vout_ready held while the input completes 256 rows");
+        hold_pass(0, 256, 0, 257, 258, 0, 0, "vout_ready held while the input completes 256 rows");
 
         // Input in row 0 of its next frame as row 2 starts: row 2 lies two
-        // rows back and is overwritten, row 3 one row back and completed
-        hold_pass(127, 0, -1, 126, 1, 2, "vout_ready held until the input wraps past rows 2 and 3");
+        // rows back and is overwritten, row 3 one row back and completed.
+        // Each input has its own compare, so each takes the window in turn.
+        for (int i = 0; i < 4; i++) begin
+          hold_pass(i, 127, 0, -1, 126, 1, 2,
+                    $sformatf("vout_ready held until input %0d wraps past rows 2 and 3", i));
+        end
       end
       "narrow_frame": begin
         narrow_pass(3, 3, "FRAME narrowed from W = 8 to 4 in an open frame");
