@@ -366,10 +366,12 @@ proc balance_block_branch {partitions master_name} {
 }
 
 # Placement blockages over the channels between macros that face each other
-# across at most max_gap microns.  Returns the new blockages.
-proc block_macro_channels {max_gap} {
+# across at most max_gap microns, each drawn on past the macros' ends by
+# mouth microns.  Returns the new blockages.
+proc block_macro_channels {max_gap mouth} {
   set block [ord::get_db_block]
   set gap [dbu $max_gap]
+  set extend [dbu $mouth]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -385,12 +387,12 @@ proc block_macro_channels {max_gap} {
       set y0 [expr {max($ay0, $by0)}]
       set y1 [expr {min($ay1, $by1)}]
       if {$bx0 > $ax1 && $bx0 - $ax1 <= $gap && $y1 > $y0} {
-        lappend blockages [odb::dbBlockage_create $block $ax1 $y0 $bx0 $y1]
+        lappend blockages [odb::dbBlockage_create $block $ax1 [expr {$y0 - $extend}] $bx0 [expr {$y1 + $extend}]]
       }
       set x0 [expr {max($ax0, $bx0)}]
       set x1 [expr {min($ax1, $bx1)}]
       if {$by0 > $ay1 && $by0 - $ay1 <= $gap && $x1 > $x0} {
-        lappend blockages [odb::dbBlockage_create $block $x0 $ay1 $x1 $by0]
+        lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $extend}] $ay1 [expr {$x1 + $extend}] $by0]
       }
     }
   }
@@ -422,9 +424,9 @@ proc clock_cells_in {areas} {
   return $count
 }
 
-# The tree places its cells clear of the blockages but not yet in legal
-# sites, and a later legalization took them into the free rows of the
-# channels.  They are legalized at once, with the blockages in place and
+# No tree cell lies in a blockage, but the legalizations after the tree took
+# 51 of them into the free rows of the channels (run P44.2).  They are
+# legalized at once, with the blockages in place and
 # every other cell held, and the blockages are then removed.  The tree's
 # cells are then held themselves, since the legalization after setup repair
 # still moved 15 of them into the channels' end rows.  Returns the areas

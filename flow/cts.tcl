@@ -24,7 +24,7 @@ if {[llength $partitions]} {
   foreach gate $cts_clock_gates {
     lappend clock_nets [[[[[ord::get_db_block] findInst $gate] findITerm Y] getNet] getName]
   }
-  set channels [block_macro_channels $cts_channel_gap]
+  set channels [block_macro_channels $cts_channel_gap $cts_channel_mouth]
   clock_tree_synthesis {*}$tree_options -clk_nets $clock_nets
   set channels [legalize_clock_cells $channels]
   read_tree_constraints [layout_sdc $::env(SDC_FILE)]

@@ -30,6 +30,12 @@ set cts_root_cell        BUFx12f_ASAP7_75t_SL
 # 2%, where no other 25 um bin read over 1.18%.  The tree is built with the
 # pair channels, and every other channel between macros, blocked.
 set cts_channel_gap      13.0
+
+# The rows at a channel's ends, within the macros' 2 um halo, are fed no
+# better than the channel's own.  With the channels alone blocked, the tree
+# moved its cells to those ends, and the drop rose to 2.99% on VDD and 3.99%
+# on VSS (run S16).  The blockages reach 1 um past the halo.
+set cts_channel_mouth    3.0
 set cts_delay_cell       BUFx4_ASAP7_75t_SL
 
 # The encoder's own tree is about 35 ps deeper than the decoder's. Flat
@@ -38,12 +44,13 @@ set cts_delay_cell       BUFx4_ASAP7_75t_SL
 # the partitions' branch for the decoders' vout_ready paths.
 set cts_own_branches     {encoder}
 
-# With the tree kept out of the channels (run P44), flat timing read the
+# With the tree kept out of the channels (run P44.3), flat timing read the
 # encoder's registers 30 ps after the decoders', and the minimums of its
 # cfg_*, rst_n and scan_in inputs 6 to 18 ps outside their budgets, while
-# its latest inputs lay 28 ps or more inside their maximums.  Its branch
-# takes one delay cell (22 ps) fewer than the partitions' branch.
-set cts_own_branch_shift {encoder -1}
+# its latest inputs lay 28 ps or more inside their maximums.  With one
+# delay cell fewer than the partitions' branch three minimums were still
+# outside (P44.4), and with two every port group is inside (P44.5).
+set cts_own_branch_shift {encoder -2}
 set cts_balance_passes   4
 set cts_clock_gates      {u_clock_reset.u_divider.u_bypass}
 set cts_divider_pins     {u_clock_reset.u_divider.divided$_DFF_P_/CLK u_clock_reset.u_divider.u_bypass/A1}
