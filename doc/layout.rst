@@ -95,27 +95,30 @@ chain again rather than delaying the other branches.  Until run P37 the
 branches were balanced in pairs, each pass delaying whichever side was
 early, and the overshoots left 13 buffers on the top's branch and 9 on the
 partitions', about 130 ps of insertion that every sink carried.  The
-divider's branch is the latest. The encoder's branch gets one buffer fewer
-than the decoders', so that its inputs' minimums, which count from its
-registers' mean, keep inside their budgets (run P44.3 read them up to 18
-ps outside with as many buffers). On global routes the route stage
-measures the decoders' mean again and moves their branch alone by whole
-buffers. In run P44.4 the top's branch has 6 buffers, the encoder's 5 and
-the decoders' 6. With one branch for all five, the route stage had moved
+divider's branch is the latest. The encoder's branch gets two buffers
+fewer than the decoders', so that its inputs' minimums, which count from
+its registers' mean, keep inside their budgets (run P44.3 read them up to
+18 ps outside with as many buffers, and P44.4 up to 6 ps with one fewer).
+On global routes the route stage measures the decoders' mean again and
+moves their branch alone by whole buffers. In run P44.5 the top's branch
+has 6 buffers, the encoder's 2 and the decoders' 5. With one branch for all five, the route stage had moved
 the encoder along with the decoders, and flat timing read its registers 47
 ps after the top's (run P41.4). The divider's toggle flop runs ahead of
 the other registers and is kept out of the scan chains.
 
 The tree is built with placement blockages over the 43 channels of 13 um or
-less between macros, the 12 um pair channels of the band store among them.
-The halo of the macro on a pair channel's west side cuts the M5 straps
-beside it, so the channel's rails are fed through fewer via stacks than
-open rows, and a BUFx24 of the tree in one of them dropped 2.21% of VDD at
-sign-off (run S13). The tree's cells are legalized at once with the
-blockages in place and every other cell held, and are then held
-themselves, since later legalizations had moved up to 62 of them into the
-channels' free rows (run P44.2). The stage reports the count left in the
-channels, none in run P44.4.
+less between macros, the 12 um pair channels of the band store among them,
+each drawn 3 um past the macros' ends. The halo of the macro on a pair
+channel's west side cuts the M5 straps beside it, so the rails of the
+channel and of the rows at its ends are fed through fewer via stacks than
+open rows. A BUFx24 of the tree in one channel dropped 2.21% of VDD at
+sign-off (run S13), and with the channels alone blocked the tree's cells
+at the channels' ends dropped 2.99% of VDD and 3.99% of VSS (run S16). The
+tree's cells are legalized at once with the blockages in place and every
+other cell held, and are then held themselves, since later legalizations
+had moved up to 62 of them into the channels' free rows (run P44.2). The
+stage reports the count left in the blocked areas, none in runs P44.4 and
+P44.5.
 
 In shift mode the bypass cell passes clk from its A1 pin, without the
 toggle flop's clock-to-output delay, so clk_axi's registers were clocked
@@ -257,7 +260,8 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P41.4  22,558 um2   -0.2        -0.6        0            written
 decoder  P44.1  12,623 um2   +2.0        +2.0        0            written
-top      P44.4  217,389 um2  +4.0        +2.3        0            written
+top      P44.5  218,010 um2  +8.4        +15.1       0            written
+top      P44.4  217,389 um2  +4.0        +2.3        0            (earlier)
 decoder  P43.1  12,430 um2   +0.2        +1.0        0            (earlier)
 top      P43.2  218,269 um2  +8.2        +3.0        0            (earlier)
 decoder  P42.3  12,363 um2   +0.1        -0.3        0            (earlier)
@@ -283,10 +287,10 @@ layout is that of P41.4, which the flow of P44 rebuilds to the same DEF.
 The decoder's final stage swaps 19 cells to a faster threshold on paths
 that its routed repair left short of 2 ps setup (run P44.1, -3.2 ps before
 the swaps).  Runs P39 to P44 give the layouts that led to these.  The
-top's detailed route (P44.4) left no violation.  The share of the tracks
+top's detailed route (P44.5) left no violation.  The share of the tracks
 that its routed signal wires take is drawn below, worst layer of each 5 um
 bin, green for none and red for all (``make congestion-splicer``).  The
-worst bin takes 86% of its tracks, and 95% of the bins take at most 50%.  The partitions' own wires lie inside their
+worst bin takes 85% of its tracks, and 95% of the bins take at most 50%.  The partitions' own wires lie inside their
 abstracts and are not drawn.
 
 .. image:: images/splicer_congestion.png

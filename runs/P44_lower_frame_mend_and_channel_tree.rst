@@ -25,6 +25,7 @@ P44.1  RTL de11bdf, final stage's threshold swaps          +2.0 / +2.0
 P44.2  tree built with the channels blocked (trial)        as P44.1        +3.4 / +2.4
 P44.3  tree cells legalized in the blocked channels, held  as P44.1        +4.2 / +2.3
 P44.4  encoder's branch one delay cell shorter             as P44.1        +4.0 / +2.3
+P44.5  blockages 3 um past the channels' ends, two cells   as P44.1        +8.4 / +15.1
 =====  ==================================================  ==============  ==============
 
 2 Decoder
@@ -107,6 +108,53 @@ the 12 scan_in pins, P44.4 on 8 of them. The
 three misses are listed in the pending list. A second cell off the
 encoder's branch was not tried, because its top layout and the whole
 sign-off after it did not fit in the time left.
+
+3.3 Channel ends
+----------------
+
+The top's whole sign-off of P44.4 (run S16) read a static drop of 2.99% on
+VDD and 3.99% on VSS, at tree cells in the first rows past the ends of the
+pair channels, inside the macros' halo (run record S14 to S18). P44.5 draws
+each blockage 3 um past the macros' ends, 1 um past the halo, and takes a
+second delay cell off the encoder's branch. Its tree stage leaves no clock
+cell in the blocked areas, the top's branch has 6 delay cells, the
+decoders' 5 and the encoder's 2, and the top pads no partition pin. Flat
+timing of its functional sessions read the following (ps).
+
+=====================================  ==============  ==============
+Item                                   P44.4           P44.5
+=====================================  ==============  ==============
+Functional setup, slow corner          +6.83           +9.99
+Functional hold, fast corner           +2.34           +9.21
+Encoder registers, slow corner         500.3 to 531.2  436.8 to 467.7
+Decoder registers, slow corner         483.6 to 518.3  487.0 to 507.6
+Encoder cfg_width minimum (-30)        -30.4           -1.9
+Encoder rst_n minimum (-25)            -31.0           +13.1
+Encoder scan_in minimum (0)            -0.8            +27.1
+Encoder scan_in maximum (260)          237.1           256.7
+Encoder vin* data maximum (455)        409.7           344.3
+Port groups and placements inside      154 of 157      157 of 157
+=====================================  ==============  ==============
+
+The encoder's registers now come 50 ps before the decoders'. Its scan_in
+maximum is the tightest budget, 3.3 ps inside. The shift sessions read
++184.1 ps of setup at slow and +9.21 ps of hold at fast, and flat timing of
+P44.5 gives FLAT PASS in both modes at both corners.
+
+The drop check of the sign-off was then run alone on P44.5 (``signoff run
+--only ir``, 42 minutes). It read 1.74% on VDD at clkbuf_leaf_5_clk_top_root
+(351.5, 346.4 um) and 1.64% on VSS at clkbuf_8_21__f_clk_top_root (351.1,
+346.7 um), inside the top's 2% share, and failed only the two pending rows
+of S16's drop, under which nothing fails any more::
+
+  FAIL  ir           2 of 4 items passed, 2537 s
+          fail pending/drop/VDD: nothing fails under the pending row splicer:ir:drop/VDD: remove the row
+          fail pending/drop/VSS: nothing fails under the pending row splicer:ir:drop/VSS: remove the row
+
+The worst points lie just past the blockages, 3.5 um beyond the macros'
+ends. The drop maps are ``doc/images/splicer_ir_vdd_p44_5.png`` and
+``doc/images/splicer_ir_vss_p44_5.png``. The rows have left the pending
+list. The whole sign-off of P44.5 has not been run.
 
 4 Not done
 ==========

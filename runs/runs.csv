@@ -89,3 +89,4 @@ P44.1,decoder,final,2.0,0.0,2.0,,0,12623,de11bdf with the final stage's threshol
 P44.2,splicer,final,3.4,0.0,2.4,,0,217327,uncommitted trial state with the channels between macros blocked during the tree only
 P44.3,splicer,final,4.2,0.0,2.3,,0,217313,38119b7; flat minimums of encoder cfg_* rst_n scan_in outside budget
 P44.4,splicer,final,4.0,0.0,2.3,,0,217389,593c716
+P44.5,splicer,final,8.4,0.0,15.1,,0,218010,401514d

@@ -1,18 +1,18 @@
 name,figure,value
 decoder,bench_dec_lanes,4
 decoder,bench_dec_slice_cycles,384
-decoder,cell_area_um2,10811.2
+decoder,cell_area_um2,11004.8
 decoder,core_area_um2,17418.6
 decoder,die_area_um2,18002.5
 decoder,excepted_endpoints,0
 decoder,exceptions,4
-decoder,hold_slack_ns,0.0007
+decoder,hold_slack_ns,0.001583
 decoder,period_ns,0.714
-decoder,power_mw,43.3145
-decoder,setup_slack_ns,0.001849
-decoder,synth_cells,63435
-decoder,timed_endpoints,54230
-decoder,wire_length_um,345984
+decoder,power_mw,43.6248
+decoder,setup_slack_ns,0.002202
+decoder,synth_cells,65330
+decoder,timed_endpoints,54470
+decoder,wire_length_um,352651
 encoder,bench_enc_slice_cycles,192
 encoder,cell_area_um2,14634.5
 encoder,core_area_um2,34818.4
