@@ -115,7 +115,7 @@ powers, so timing, drop and power figures are estimates.
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 69.6% of the held outline's core (P44.1) |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
-| SLVT share | at most 35% | 9.2% encoder, 17.5% decoder, 8.9% top, 14.0% over the chip (logic cells, P44) |
+| SLVT share | at most 35% | 9.2% encoder, 17.5% decoder, 8.3% top, 13.8% over the chip (logic cells, P44.5) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86% (S15), decoder 0.59% (S18); top of P44.4 2.99% VDD and 3.99% VSS (S16), over its 2% share at clock buffers past the pair channels' ends, and so the block over 3% on both rails; top of P44.5 1.74% VDD and 1.64% VSS in a run of the drop check alone, the block 2.60% on VDD |
 | Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside on P44.5, the tightest the encoder's scan_in maximum (256.7 ps against 260 ps) |
 | Power | none stated | encoder 85.4 mW (S15), decoder 43.6 mW per placement (S17); the top's figure was not written by the stopped run S16 (570.5 mW on P43.2, run S13) |
