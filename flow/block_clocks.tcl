@@ -424,14 +424,21 @@ proc clock_cells_in {areas} {
   return $count
 }
 
-# No tree cell lies in a blockage, but the legalizations after the tree took
-# 51 of them into the free rows of the channels (run P44.2).  They are
-# legalized at once, with the blockages in place and
-# every other cell held, and the blockages are then removed.  The tree's
-# cells are then held themselves, since the legalization after setup repair
-# still moved 15 of them into the channels' end rows.  Returns the areas
-# that were blocked.
+# No tree cell may lie in a blockage.  The tree's cells are legalized at once,
+# with the blockages in place.  Only the other cells that stand in a blocked
+# area are held, so that the legalizer keeps them where they are; every other
+# cell may move aside, and a tree cell that the builder stacked on another is
+# placed next to its spot rather than at the nearest free site of a row.
+# The blockages are then removed, and the tree's cells are held themselves,
+# since the legalization after setup repair would otherwise move them into
+# the channels' end rows.  Reports the farthest move of a tree cell and
+# returns the areas that were blocked.
 proc legalize_clock_cells {blockages} {
+  set areas {}
+  foreach blockage $blockages {
+    set box [$blockage getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set held {}
   set tree {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -439,23 +446,38 @@ proc legalize_clock_cells {blockages} {
       continue
     }
     if {[is_clock_cell $inst]} {
-      lappend tree $inst
-    } else {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+      lappend tree [list $inst {*}[$inst getLocation]]
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        break
+      }
     }
   }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach inst $tree {
+  set farthest 0
+  set farthest_name ""
+  foreach entry $tree {
+    lassign $entry inst x y
+    lassign [$inst getLocation] nx ny
+    set move [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$move > $farthest} {
+      set farthest $move
+      set farthest_name [$inst getName]
+    }
     $inst setPlacementStatus FIRM
   }
-  set areas {}
+  puts [format "tree cells legalized: %d, %d other cells held in blocked areas, the farthest moved %.1f um (%s)" \
+    [llength $tree] [llength $held] [microns $farthest] $farthest_name]
   foreach blockage $blockages {
-    set box [$blockage getBBox]
-    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
   }
   return $areas
