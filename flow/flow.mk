@@ -178,3 +178,17 @@ $(addprefix congestion-,$(LEVELS)): congestion-%: $(BUILD)/%/route.def scripts/c
 	mkdir -p doc/images
 	$(PYTHON) scripts/congestion_map.py $< --die $$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $<) \
 	    --bin 5 --scale 2 -o doc/images/$*_congestion.png | tee $(BUILD)/$*/congestion.txt
+
+# ----------------------------------------------------------------------------
+# Clock-pin slews
+# ----------------------------------------------------------------------------
+# Worst clock-pin slews at the typical corner on the router's extraction,
+# with the driver of each pin and its distance.  It reads the final stage
+# and never starts the flow.
+.PHONY: $(addprefix clock-slew-,$(LEVELS))
+$(addprefix clock-slew-,$(LEVELS)): clock-slew-%:
+	@test -f $(BUILD)/$*/final.odb -a -f $(BUILD)/$*/final.spef || { echo "no final stage of $*: build it first"; exit 1; }
+	@mkdir -p $(BUILD)/$*/reports
+	@$(call flow_env,$*) VIEW_CORNER=typical $(PNR_TOOL) -exit flow/clock_slew.tcl > $(BUILD)/$*/clock_slew.log 2>&1 \
+	    || { tail -30 $(BUILD)/$*/clock_slew.log; exit 1; }
+	@grep -E "^clock pins at|^report:" $(BUILD)/$*/clock_slew.log

@@ -209,6 +209,7 @@ targets:
 | `make final-all` | clock trees, routing, final repair, fillers, netlist, parasitics and GDS of every level |
 | `make signoff` | every level from the sources to GDS, the whole sign-off of each level one after the other, and the project's own checks |
 | `make layout-check-LEVEL` | slack, route faults and GDS of a level's final stage |
+| `make clock-slew-LEVEL` | worst clock-pin slews of a level's final stage at the typical corner, on the router's extraction, in `build/LEVEL/reports/clock_slew_typical.rpt` (a look ahead of the sign-off's clock check, which judges it) |
 | `make flat-timing`, `make clock-tree` | flat timing of the top with its five partition instances, insertion and skew |
 | `make scan-shift-LEVEL`, `make reset-x-LEVEL` | scan shift through every chain, four-state reset simulation |
 | `make equiv-LEVEL` | equivalence of a level's final netlist to its RTL |
