@@ -100,7 +100,7 @@ fewer than the decoders', so that its inputs' minimums, which count from
 its registers' mean, keep inside their budgets (run P44.3 read them up to
 18 ps outside with as many buffers, and P44.4 up to 6 ps with one fewer).
 On global routes the route stage measures the decoders' mean again and
-moves their branch alone by whole buffers. In run P44.5 the top's branch
+moves their branch alone by whole buffers. In runs P44.5 and P45.1 the top's branch
 has 6 buffers, the encoder's 2 and the decoders' 5. With one branch for all five, the route stage had moved
 the encoder along with the decoders, and flat timing read its registers 47
 ps after the top's (run P41.4). The divider's toggle flop runs ahead of
@@ -114,11 +114,17 @@ channel and of the rows at its ends are fed through fewer via stacks than
 open rows. A BUFx24 of the tree in one channel dropped 2.21% of VDD at
 sign-off (run S13), and with the channels alone blocked the tree's cells
 at the channels' ends dropped 2.99% of VDD and 3.99% of VSS (run S16). The
-tree's cells are legalized at once with the blockages in place and every
-other cell held, and are then held themselves, since later legalizations
-had moved up to 62 of them into the channels' free rows (run P44.2). The
-stage reports the count left in the blocked areas, none in runs P44.4 and
-P44.5.
+tree's cells are legalized at once with the blockages in place, and are
+then held themselves, since later legalizations had moved up to 62 of them
+into the channels' free rows (run P44.2). In that legalization only the
+cells that stand in a blocked area are held; every other cell may move
+aside, so that the builder's stacks of tree cells, up to ten buffers on one
+spot at a channel's end, are placed beside their spot and not at the
+nearest free site along the channel, where a leaf buffer's clock pins
+exceed the 60 ps slew limit at the typical corner (run record P45). The
+stage reports the count left in the blocked areas,
+none in runs P44.4 to P45.1, and the farthest move of a tree cell, 18.7 um
+in P45.1.
 
 In shift mode the bypass cell passes clk from its A1 pin, without the
 toggle flop's clock-to-output delay, so clk_axi's registers were clocked
@@ -260,7 +266,8 @@ Level    Run    Cell area    Setup (ps)  Hold (ps)   Route        GDS
 =======  =====  ===========  ==========  ==========  ===========  ==========
 encoder  P41.4  22,558 um2   -0.2        -0.6        0            written
 decoder  P44.1  12,623 um2   +2.0        +2.0        0            written
-top      P44.5  218,010 um2  +8.4        +15.1       0            written
+top      P45.1  218,006 um2  +10.1       +14.0       0            written
+top      P44.5  218,010 um2  +8.4        +15.1       0            (earlier)
 top      P44.4  217,389 um2  +4.0        +2.3        0            (earlier)
 decoder  P43.1  12,430 um2   +0.2        +1.0        0            (earlier)
 top      P43.2  218,269 um2  +8.2        +3.0        0            (earlier)
@@ -283,14 +290,14 @@ decoder  P27    11,701 um2   +1.5        +1.2        0            (earlier)
 =======  =====  ===========  ==========  ==========  ===========  ==========
 
 The cell areas include the SRAM macros, taps and tree.  The encoder's
-layout is that of P41.4, which the flow of P44 rebuilds to the same DEF.
+layout is that of P41.4, which the flow of P44 and P45 rebuilds to the same DEF.
 The decoder's final stage swaps 19 cells to a faster threshold on paths
 that its routed repair left short of 2 ps setup (run P44.1, -3.2 ps before
-the swaps).  Runs P39 to P44 give the layouts that led to these.  The
-top's detailed route (P44.5) left no violation.  The share of the tracks
+the swaps).  Runs P39 to P45 give the layouts that led to these.  The
+top's detailed route (P45.1) left no violation.  The share of the tracks
 that its routed signal wires take is drawn below, worst layer of each 5 um
 bin, green for none and red for all (``make congestion-splicer``).  The
-worst bin takes 85% of its tracks, and 95% of the bins take at most 50%.  The partitions' own wires lie inside their
+worst bin takes 83% of its tracks, and 95% of the bins take at most 48%.  The partitions' own wires lie inside their
 abstracts and are not drawn.
 
 .. image:: images/splicer_congestion.png

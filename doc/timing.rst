@@ -36,8 +36,8 @@ Each session runs in OpenSTA, the timer of sign-off. Until run P37 the
 sessions ran in the router, whose hierarchical session timed the CI to SN
 arc of the full adder FAx1 at 66.5 ps where OpenSTA, and the router on the
 encoder alone, take CI to CON to SN at 42.6 ps, and so read the encoder's
-DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.6 to
-5.11 give those readings). A session takes about 13 minutes and 13 GB.
+DCT row stage 24 ps worse than the encoder's own sign-off (sections 5.7 to
+5.12 give those readings). A session takes about 13 minutes and 13 GB.
 
 2. Inputs
 =========
@@ -142,7 +142,44 @@ the verdict to ``build/flat/<stage>/verdict.txt``.
 5. Results
 ==========
 
-5.1 Routed layouts of run P44.5
+5.1 Routed layouts of run P45.1
+-------------------------------
+
+The run on the routed layouts of run P45.1 (the top of P45.1, commit
+f834251, the decoder of P44.1 and the encoder of P41.4), made by the
+project's CI steps from a clean clone, gave the following slack (ps), time
+and peak memory for each session, with one thread per session and two
+sessions side by side. The verdict is FLAT PASS.
+
+==========  =========  ==========  ========  ==========  ========  ========
+Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB
+==========  =========  ==========  ========  ==========  ========  ========
+func/slow   +10.0      0.0         24.8      0.0         981       13.4
+func/fast   +176.2     0.0         9.2       0.0         1005      13.6
+shift/slow  +52.2      0.0         24.8      0.0         934       13.4
+shift/fast  +341.0     0.0         9.2       0.0         932       13.6
+==========  =========  ==========  ========  ==========  ========  ========
+
+Insertion and skew are given in the following table (ps).
+
+======  ======  =======  ==================  =====  ==================
+Mode    Corner  Clock    Insertion           Skew   Limit
+======  ======  =======  ==================  =====  ==================
+func    slow    clk      431.7 to 501.4      69.7   646, skew 120
+func    fast    clk      295.7 to 343.5      47.8   646, skew 120
+func    slow    clk_axi  470.9 to 482.9      12.0   765, skew 120
+func    fast    clk_axi  294.6 to 310.1      15.5   765, skew 120
+======  ======  =======  ==================  =====  ==================
+
+The registers arrive at 447.3 to 494.3 ps at the slow corner for the top,
+481.7 to 501.4 ps for the decoders and 431.7 to 462.6 ps for the encoder.
+The clk_axi to clk crossing has 14.0 ps of hold and clk to clk_axi 37.0 ps
+at the worse corner. The report gives the clock-pin slews without judging
+them, since no constraint file sets a clock-path transition limit: 78.4 ps
+at most at the slow corner and 70.3 ps at the fast one. The sign-off's
+clocks check judges the slew at the typical corner.
+
+5.2 Routed layouts of run P44.5
 -------------------------------
 
 The run on the routed layouts of run P44.5 (the top of P44.5, commit
@@ -178,7 +215,7 @@ corner. The partition budget check finds all 157 port groups and
 placements inside their budgets, the tightest the encoder's scan_in
 maximum (256.7 ps against 260 ps).
 
-5.2 Routed layouts of run P44.4
+5.3 Routed layouts of run P44.4
 -------------------------------
 
 The functional sessions on the routed layouts of run P44.4 (the top of
@@ -215,7 +252,7 @@ minimum (-30.4 ps against -30 ps), rst_n minimum (-31.0 ps against -25 ps)
 and scan_in minimum (-0.8 ps against 0 ps) lie outside, and the pending
 list holds them with their cause (run record P44).
 
-5.3 Routed layouts of run P43.2
+5.4 Routed layouts of run P43.2
 -------------------------------
 
 The run on the routed layouts of run P43.2 (the top of P43.2, the decoder
@@ -258,7 +295,7 @@ encoder's cfg_height and cfg_width minimums (-28.7 ps against -30 ps), its
 rst_n minimum (-23.6 ps against -25 ps) and its scan_in maximum (249.9 ps
 against 260 ps).
 
-5.4 Routed layouts of run P41.4
+5.5 Routed layouts of run P41.4
 -------------------------------
 
 The run on the routed layouts of run P41.4 (commit b319bbc) gave the
@@ -307,7 +344,7 @@ cfg_store_ready (up to -53.2 ps against -30 ps), rst_n (-26.2 ps against
 -25 ps) and scan_in (-10.1 ps against 0 ps), which the pending list holds.
 The shift mode's hold misses of run P38.9 are gone.
 
-5.5 Routed layouts of run P37.6
+5.6 Routed layouts of run P37.6
 -------------------------------
 
 The first run in OpenSTA, on the routed layouts of run P37.6 (the
@@ -343,7 +380,7 @@ worse corner, and clk to clk_axi 300.4 ps and 35.2 ps. The arrivals at the
 partition pins lie up to 26.7 ps below the minimum budgets of the
 Frame-Store Splicer Specification, section 10.1 (run P37, section 7).
 
-5.6 Routed layouts of commit ab0bbb0
+5.7 Routed layouts of commit ab0bbb0
 ------------------------------------
 
 The run on the routed layouts of commit ab0bbb0 (runs P35.3, P36.7 and the
@@ -387,7 +424,7 @@ vout_ready at -56 ps against -30 ps), while the latest stay inside the
 maximums at all four decoder placements (at most 436.6 ps for return data
 against 480 ps).  Flat hold still meets, at +4.9 ps.
 
-5.7 Routed layouts of commit ac6332f
+5.8 Routed layouts of commit ac6332f
 ------------------------------------
 
 The run on the routed layouts of commit ac6332f (runs P27, P28 and P34),
@@ -427,7 +464,7 @@ fast    clk_axi  319.9 to 333.5      13.6   765, skew 120
 was 93.0 ps at the slow corner and 81.7 ps at the fast corner, and no
 constraint file limits it.
 
-5.8 Routed layouts of commit c149e49
+5.9 Routed layouts of commit c149e49
 ------------------------------------
 
 The run on the routed layouts of commit c149e49 (runs P27, P28 and P32),
@@ -465,8 +502,8 @@ fast    clk_axi  282.8 to 294.5      11.7   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.9 Routed layouts of commit 764d428
-------------------------------------
+5.10 Routed layouts of commit 764d428
+-------------------------------------
 
 The run on the routed layouts of commit 764d428 (runs P27, P28 and P31),
 before the divider clear came from clocked stages and before the top's
@@ -500,7 +537,7 @@ slow    clk_axi  487.7 to 498.7      11.0   765, skew 120
 
 ``make clock-tree`` passes on these layouts.
 
-5.10 First routed layouts
+5.11 First routed layouts
 -------------------------
 
 The first run on routed layouts read the final netlists and extracted
@@ -555,7 +592,7 @@ limit only because of the ``divided`` flop, which is clocked at 148.9 ps
 fast corner. The same early clock causes the hold miss into ``phase``. The
 misses stand in ``signoff/pending`` under the keys of section 3.4.
 
-5.11 Placed stand-ins
+5.12 Placed stand-ins
 ---------------------
 
 The method was first run on stand-ins of the placed layouts, without clock

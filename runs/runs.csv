@@ -90,3 +90,4 @@ P44.2,splicer,final,3.4,0.0,2.4,,0,217327,uncommitted trial state with the chann
 P44.3,splicer,final,4.2,0.0,2.3,,0,217313,38119b7; flat minimums of encoder cfg_* rst_n scan_in outside budget
 P44.4,splicer,final,4.0,0.0,2.3,,0,217389,593c716
 P44.5,splicer,final,8.4,0.0,15.1,,0,218010,401514d
+P45.1,splicer,final,10.1,0.0,14.0,,0,218006,f834251; worst TT clock-pin slew 45.5 ps on the router's extraction (P44.5 rebuilt: 62.1 ps)
