@@ -149,7 +149,9 @@ The run on the routed layouts of run P45.1 (the top of P45.1, commit
 f834251, the decoder of P44.1 and the encoder of P41.4), made by the
 project's CI steps from a clean clone, gave the following slack (ps), time
 and peak memory for each session, with one thread per session and two
-sessions side by side. The verdict is FLAT PASS.
+sessions side by side. The verdict is FLAT PASS. The run was made again on
+the build folder of sign-off runs S19 to S21, after them, with the same
+slack, insertion and skew, in 988, 997, 857 and 883 seconds.
 
 ==========  =========  ==========  ========  ==========  ========  ========
 Session     Setup WNS  Setup TNS   Hold WNS  Hold TNS    Time (s)  Peak GB

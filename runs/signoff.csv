@@ -31,17 +31,17 @@ splicer,bench_dec_lanes,4
 splicer,bench_dec_slice_cycles,384
 splicer,bench_enc_slice_cycles,192
 splicer,bench_read_latency_cycles,8
-splicer,cell_area_um2,17161.8
+splicer,cell_area_um2,16898.8
 splicer,core_area_um2,386273
 splicer,dec_samples_per_lane_cycle,1
 splicer,die_area_um2,408748
 splicer,excepted_endpoints,46
 splicer,exceptions,8
-splicer,hold_slack_ns,0.002878
+splicer,hold_slack_ns,0.012144
 splicer,max_delays_ns,0.714
 splicer,period_ns,0.714
-splicer,power_mw,570.455
-splicer,setup_slack_ns,0.010607
+splicer,power_mw,572.976
+splicer,setup_slack_ns,0.018077
 splicer,synth_cells,46864
 splicer,timed_endpoints,101279
-splicer,wire_length_um,2.29876e+06
+splicer,wire_length_um,2.29222e+06

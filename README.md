@@ -11,7 +11,7 @@ partition, with 49 SRAM macros in all.
 
 ![Top level after routing](doc/images/splicer_final.png)
 
-The top after routing (run P44.5): the encoder on the west edge behind the
+The top after routing (run P45.1): the encoder on the west edge behind the
 video ports' channel, four bank rows of the band store in the middle, the
 four decoders stacked on the east edge.
 
@@ -20,59 +20,54 @@ four decoders stacked on the east edge.
 Runs P37 and P38 reworked the top's clock branches, power grid and shift
 hold, and derived the partition budgets of the specification, section 10.1,
 again. Eight RTL changes followed, each with a failing bench run as its
-reason (see RTL freeze below), and runs P39 to P44 (`runs/P39_P41_mends.rst`,
+reason (see RTL freeze below), and runs P39 to P45 (`runs/P39_P41_mends.rst`,
 `runs/P42_row_rule_and_partition_clocks.rst`,
 `runs/P43_frame_height_mend.rst`,
-`runs/P44_lower_frame_mend_and_channel_tree.rst`) laid out every level
-again. The top's die is back on the outline of the RTL freeze, and its
+`runs/P44_lower_frame_mend_and_channel_tree.rst`,
+`runs/P45_clock_cell_legalization.rst`) laid out every level again. The top's die is back on the outline of the RTL freeze, and its
 shift stage follows the functional repair. The encoder has a clock branch
 of its own beside the decoders', two delay cells shorter, whose branch is
 balanced again on global routes, and no clock tree is built late for hold.
 The top's clock tree is built with the channels between macros and 3 um
-past their ends blocked, and its cells are held, so that no clock buffer
-stands on the thinly fed rails there. The top pads the paths from its
+past their ends blocked, so that no clock buffer stands on the thinly fed
+rails there. The tree's cells are then legalized beside their spots, with
+only the other cells that stand in the blocked areas held, and are held
+from there on. The top pads the paths from its
 ports into a partition to the partition's input budgets. The decoder's
 final stage swaps cells of paths short of setup to a faster threshold
 (`flow/eco.tcl`), a scripted step of the flow on the routed database. The
 register port's delays count from clk's mean arrival, where the register
 master is clocked (integration notes, sections 2.3 and 4).
 
-The flow now builds the top of P44.5 (commit 401514d), the decoder of P44.1
-and the encoder of P41.4 (the same DEF). The whole sign-off of the top has
-not been run on P44.5. The last whole sign-off runs
-(`runs/S14_S18_signoff.rst`) were made on the layouts that commit 593c716
-builds, the top of P44.4 among them:
+The flow builds the top of P45.1 (commit f834251), the decoder of P44.1
+and the encoder of P41.4 (the same DEF). Each level of these layouts has
+passed its whole sign-off, run from commit f8924f6 in one build folder,
+the partitions' runs first and the top's alone after them
+(`runs/S19_S21_signoff.rst`):
 
-- encoder: SIGNOFF PASS (run S15, 30 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF;
-- decoder: SIGNOFF PASS (run S18 from commit d7c828e, whose decoder bench catches the mutant that failed runs S14 and S17, 16 minutes on 8 cores): setup +2.2 ps at SS, hold +1.6 ps at FF;
-- top (P44.4): SIGNOFF FAIL on the static drop (run S16): 2.99% on VDD and 3.99% on VSS against the top's 2% share, at clock buffers in the first rows past the ends of the band store's pair channels, inside the macros' halo, where the rails are fed as poorly as in the channels. The run was stopped after 104 minutes once this was known; every check it had finished passed (lvs, drc, grid, power, electrical, slack and corners among them, setup +2.8 ps at SS and hold +0.1 ps at FF), and the checks exceptions, clocks, constrained, sdc, routing, levels and goals did not run. The drop is listed in `signoff/pending` with its cause.
+- encoder: SIGNOFF PASS (run S19, 41 minutes on 4 cores): setup +1.8 ps at SS, hold +1.1 ps at FF, drop 0.86% on VDD and 0.76% on VSS;
+- decoder: SIGNOFF PASS (run S20, 38 minutes on 4 cores): setup +2.2 ps at SS, hold +1.6 ps at FF, drop 0.49% on VDD and 0.59% on VSS;
+- top (P45.1): SIGNOFF PASS (run S21, 185 minutes on 8 cores): setup +18.1 ps at SS, hold +12.1 ps at FF, drop 1.76% on VDD and 1.89% on VSS against the top's 2% share (2.62% and 2.64% for the block with the encoder's drop, against 3%), and the slowest clock pin at 46.3 ps at the typical corner in both modes against 60 ps.
 
-Flat timing of P44.5 passes in both modes at both corners (FLAT PASS:
-setup +9.99 ps at slow and hold +9.21 ps at fast in the functional mode,
-+184.1 ps and +9.21 ps in the shift mode), and the port budget check finds
-all 157 port groups and placements inside their budgets, the tightest the
-encoder's scan_in maximum (256.7 ps against 260 ps). On P44.4, whose shift
-sessions did not run, the functional sessions passed and the budget check found
-the encoder's cfg_width, rst_n and scan_in minimums 0.4, 6.0 and 0.8 ps
-outside, which P44.5 mends.
-
-The top's static drop on P44.5 was checked alone (`signoff run --only ir`,
-from the same configuration): 1.74% on VDD and 1.64% on VSS, inside the
-top's 2% share, so the block reads 2.60% on VDD with the encoder's 0.86%.
-The worst points still lie past the channels' ends, beyond the blockages.
-This is not a sign-off verdict. The drop's rows have left
-`signoff/pending`, and the next step is the top's whole sign-off of P44.5,
-after the partitions' runs in the same build folder, since its levels check
-reads them.
+Flat timing of these layouts passes in both modes at both corners (FLAT
+PASS: setup +10.0 ps at slow and hold +9.2 ps at fast in the functional
+mode, +52.2 ps and +9.2 ps in the shift mode), and the port budget check
+finds all 157 port groups and placements inside their budgets, the
+tightest decoder 1's vout_ready minimum (-43.2 ps against -45 ps). Both
+ran after S21 on its build folder, as `make signoff` runs them.
 
 The router's final stage reads the encoder at -0.24 ps of setup and -0.60
 ps of hold on two write data outputs, which sign-off reads as met. These
 items are listed in `signoff/pending` with their causes.
 
-No release has been made from these layouts. A release needs one clean run
-of `make signoff`, the release bars of every level (`signoff run --release`)
-and `make views`, none of which has been run on them. No ECO script or
-patch stands outside the flow. Every layout comes from the flow.
+No release has been made from these layouts. A release needs one run of
+`make signoff` from a clean checkout, the release bars of every level
+(`signoff run --release`) and `make views`. On these layouts the parts of
+`make signoff` were run one by one (runs S19 to S21, flat timing, the port
+budgets, the targets and the layout checks); its scan shift, reset,
+equivalence and coverage steps were run only by CI, and the command as one
+run, the release bars and `make views` not at all. No ECO script or patch
+stands outside the flow. Every layout comes from the flow.
 
 ## Release 1.0
 
@@ -101,26 +96,26 @@ those of run R1.
 Figures rest on the SRAM macros' typical-only timing views and stated
 powers, so timing, drop and power figures are estimates.
 
-| Target | Specification | Measured (runs S15 to S18, P44.4 and P44.5) |
+| Target | Specification | Measured (sign-off runs S19 to S21 on P45.1, P44.1 and P41.4) |
 |---|---|---|
-| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the decoder (+2.2 ps), the encoder (+1.8 ps) and the top of P44.4 (+2.8 ps, slack check of the stopped run S16) |
-| Hold | no negative slack at FF | met at sign-off by the decoder (+1.6 ps), the encoder (+1.1 ps) and the top of P44.4 (+0.1 ps, S16) |
-| Flat timing | clean at both corners | met on P44.5: setup +9.99 ps at slow, hold +9.21 ps at fast (functional), shift mode setup +184.1 ps at slow and hold +9.21 ps at fast |
+| Core clock | 714 ps at SS, 0.63 V, 100 C, 5% OCV | met at sign-off by the encoder (+1.8 ps, S19), the decoder (+2.2 ps, S20) and the top (+18.1 ps, S21) |
+| Hold | no negative slack at FF | met at sign-off by the encoder (+1.1 ps, S19), the decoder (+1.6 ps, S20) and the top (+12.1 ps, S21) |
+| Flat timing | clean at both corners | met on P45.1: setup +10.0 ps at slow, hold +9.2 ps at fast (functional), shift mode setup +52.2 ps at slow and hold +9.2 ps at fast |
 | Size | about 330,000 cells, 49 macros | 389,848 cells at synthesis (81,664 encoder, 65,330 per decoder, 46,864 top), 49 macros |
 | Encoder rate | 192 cycles per slice | 192 cycles between slice starts with four inputs always valid (top bench workload: 144 slices in 27,648 cycles) |
 | Decoder rate | 1 sample per lane per cycle | 4 lanes, 384 cycles between the slice starts of a row (1.00, top bench workload), also with fully dense substreams; 5 to 7 lanes: 384 cycles per slice, 0.80 to 0.57, missed |
 | Read latency | at most 10 cycles, every decoder-bank pair | 8 for all 16 pairs |
-| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 436.8 to 512.5 ps, clk_axi 479.3 to 496.3 ps (slow corner, flat timing of P44.5) |
-| Skew | 120 ps within each clock | clk 75.7 ps, clk_axi 17.0 ps at the slow corner (P44.5) |
+| Insertion delay | 646 ps on clk, 765 ps on clk_axi | clk 431.7 to 501.4 ps, clk_axi 470.9 to 482.9 ps (slow corner, flat timing of P45.1) |
+| Skew | 120 ps within each clock | clk 69.7 ps, clk_axi 12.0 ps at the slow corner (flat timing of P45.1); the sign-off's slowest clock pin 46.3 ps at the typical corner against 60 ps (S21) |
 | Die area | at most 35,630 um2 encoder, 18,003 um2 decoder, 408,749 um2 top (the outlines of the RTL freeze) | 35,629, 18,002 and 408,748 um2 |
 | Starting utilization | 64% decoder, 62% encoder | 62% encoder; the decoder is set to 64%, and its cells take 69.6% of the held outline's core (P44.1) |
 | Channels between partitions | at most 12 um | 5.5 um between decoders |
-| SLVT share | at most 35% | 9.2% encoder, 17.5% decoder, 8.3% top, 13.8% over the chip (logic cells, P44.5) |
-| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86% (S15), decoder 0.59% (S18); top of P44.4 2.99% VDD and 3.99% VSS (S16), over its 2% share at clock buffers past the pair channels' ends, and so the block over 3% on both rails; top of P44.5 1.74% VDD and 1.64% VSS in a run of the drop check alone, the block 2.60% on VDD |
-| Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside on P44.5, the tightest the encoder's scan_in maximum (256.7 ps against 260 ps) |
-| Power | none stated | encoder 85.4 mW (S15), decoder 43.6 mW per placement (S17); the top's figure was not written by the stopped run S16 (570.5 mW on P43.2, run S13) |
-| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2% (S15), decoder 99.2% / 98.2% (S18), top 99.4% / 98.1% (S16) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S15) and the decoder (S18); the top's whole run of P44.4 (S16) ends in SIGNOFF FAIL on its static drop, and no whole run of the top of P44.5 has been made; not from a clean checkout, and the release bars not run |
+| SLVT share | at most 35% | 9.2% encoder, 17.5% decoder, 8.4% top, 13.8% over the chip (logic cells, `make targets` on P45.1) |
+| Static IR drop | 3% per rail (2% top, 1% partition) | encoder 0.86% VDD, 0.76% VSS (S19), decoder 0.49% VDD, 0.59% VSS (S20), top 1.76% VDD, 1.89% VSS (S21); the block 2.62% VDD, 2.64% VSS with the encoder's drop |
+| Partition budgets | every placement inside the budgets of section 10.1 | all 157 port groups and placements inside on P45.1, the tightest decoder 1's vout_ready minimum (-43.2 ps against -45 ps) |
+| Power | none stated | encoder 85.4 mW (S19), decoder 43.6 mW per placement (S20), top 573.0 mW (S21) |
+| Coverage | 90% of lines and branches per level | sign-off, own bench: encoder 99.2% / 99.2% (S19), decoder 99.2% / 98.2% (S20), top 99.4% / 98.1% (S21) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the encoder (S19), the decoder (S20) and the top (S21), from one build folder; not by one run of `make signoff` from a clean checkout, and the release bars not run |
 
 The decoder is built with four lanes (`DEC_LANES = 4`), the value in the
 accepted range of 4 to 8 whose decoder comes nearest the planned 60,000 cells
